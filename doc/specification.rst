@@ -1,0 +1,939 @@
+HARQ decode job arbiter specification
+=====================================
+
+The HARQ decode job arbiter sits between the downlink scheduler of a
+multi-carrier 5G handset modem and four external LDPC decoders. It takes
+downlink grants for up to eight component carriers, keeps the HARQ soft-buffer
+state of every carrier, turns each transmitted code block group (CBG) into
+code-block decode jobs, hands those jobs to the decoders in earliest-deadline
+order within soft-memory occupancy budgets, and merges the decoder results
+into HARQ-ACK feedback. It also carries the demapper's LLR bus from west to
+east in three register stages.
+
+The block is built in ASAP7 at 800 MHz as eight instances of one hardened
+carrier partition, ``harq_part`` (``u_part0`` to ``u_part7``, carrier index
+equal to the suffix), under a top level, ``harq_top``. The partitions are
+identical and do not know their carrier index. The top adds the carrier field
+to jobs and feedback and removes it from grants and results.
+
+What is seen at the ports and registers, with the outcome of every collision,
+is given in the interface description. This document gives the function,
+formats, limits and structure.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - serves
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - all logic but the register-port side of ``reg_if``
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - the register port (``reg_if``)
+   * - scan clocks
+     - ``clk``, ``reg_clk``
+     - 10 ns
+     - scan shift (``scan_en`` = 1, ``test_mode`` = 1)
+
+The timing modes are ``func``, ``shift`` and ``mbist`` (BIST collars selected,
+800 MHz).
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Both are asynchronous and active low at the pin. Each has its own two-stage
+synchronizer, and every functional flop uses a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. The clock must run while a reset
+is asserted, and a reset must be held for at least four cycles of its clock.
+The synchronized core reset is pipelined to the partitions (``rst``, active
+high). While ``test_mode`` is 1 the core reset is taken straight from
+``rst_n`` so that scan can control it.
+
+Reset of the core domain alone (``rst_n``)
+   Every ``clk`` register of the top and the partitions returns to its reset
+   value, including the ``clk`` side of the register-port crossing. Grants,
+   jobs, results and feedback in flight are lost. ``grant_ready`` and
+   ``occ_ready`` stay low, and results are discarded, until every partition
+   has cleared its descriptor and result banks (256 cycles) and the drain time
+   ``DRAIN_CYCLES`` has passed. The occupancy budgets come out of reset at zero
+   free and must be loaded before a job can be dispatched. The register port
+   keeps working from its own domain. A register access that is waiting for
+   the core is served once the core has left reset, and a register access
+   whose acknowledge the core reset cut off is performed again, so it can be
+   performed twice but is acknowledged once.
+
+Reset of the register domain alone (``reg_rst_n``)
+   ``reg_ack`` and ``reg_rdata`` go low. The synchronized reset is passed to
+   the ``clk`` side of the crossing, which drops an access in flight without
+   acknowledging it (a partition access that was already sent completes
+   inside the partition, and its answer is thrown away). After the reset
+   ``reg_ack`` stays low, and a new request waits, until the ``clk`` side is
+   idle again. Grants, jobs, results, feedback and all configuration keep
+   running and keep their values.
+
+The combining memory controller and the decoders must be reset together with
+``rst_n``, because the occupancy budgets restart from zero.
+
+Formats
+-------
+
+Bit 0 is the least significant bit. Reserved input bits are ignored. Reserved
+output bits are driven low. The SystemVerilog package ``harq_pkg`` holds the
+same layouts as packed structures.
+
+Grant (``grant_data``, 80 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``carrier``
+     - component carrier, selects partition ``u_part<carrier>``
+   * - 6:3
+     - ``process``
+     - HARQ process, 0 to 15
+   * - 7
+     - ``tb``
+     - transport block, 0 or 1
+   * - 8
+     - ``ndi``
+     - new data indicator
+   * - 10:9
+     - ``rv``
+     - redundancy version
+   * - 18:11
+     - ``cbgti``
+     - CBG transmission mask, bit i for CBG i
+   * - 19
+     - ``cbgfi``
+     - CBG flush indicator: the transmitted CBGs are flushed, not combined
+   * - 22:20
+     - ``cbg_count_m1``
+     - CBGs in the transport block, less one
+   * - 27:23
+     - ``cb_count_m1``
+     - code blocks in each CBG, less one (1 to 32 code blocks)
+   * - 43:28
+     - ``deadline``
+     - HARQ-ACK feedback deadline, in ticks of ``now``
+   * - 53:44
+     - ``footprint``
+     - soft-memory units of one code-block buffer
+   * - 54
+     - ``bg``
+     - LDPC base graph (0 for BG1, 1 for BG2)
+   * - 63:55
+     - ``zc``
+     - lifting size
+   * - 68:64
+     - ``max_iter``
+     - decoder iteration limit
+   * - 78:69
+     - ``filler``
+     - filler bits in each code block
+   * - 79
+     - reserved
+     -
+
+Bits of ``cbgti`` at or above ``cbg_count_m1`` + 1 are ignored.
+
+Decoder job (``jobK_data``, 96 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``carrier``
+     - carrier of the grant
+   * - 6:3
+     - ``process``
+     - HARQ process
+   * - 7
+     - ``tb``
+     - transport block
+   * - 10:8
+     - ``cbg``
+     - CBG index
+   * - 15:11
+     - ``cb``
+     - code block within the CBG
+   * - 17:16
+     - ``gen``
+     - generation of the CBG, to be echoed in the result
+   * - 18
+     - ``combine``
+     - 1 to combine with the buffer, 0 to flush it first
+   * - 20:19
+     - ``rv``
+     - redundancy version
+   * - 44:21
+     - ``sb_addr``
+     - soft-buffer address of the code block
+   * - 60:45
+     - ``deadline``
+     - cut-off tick (feedback deadline less ``CUTOFF_LEAD``)
+   * - 70:61
+     - ``charge``
+     - units charged to the budgets for this job
+   * - 71
+     - ``bg``
+     - base graph
+   * - 80:72
+     - ``zc``
+     - lifting size
+   * - 85:81
+     - ``max_iter``
+     - iteration limit
+   * - 95:86
+     - ``filler``
+     - filler bits
+
+Decoder result (``resK_data``, 48 bits, valid only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``carrier``
+     - as in the job
+   * - 6:3
+     - ``process``
+     - as in the job
+   * - 7
+     - ``tb``
+     - as in the job
+   * - 10:8
+     - ``cbg``
+     - as in the job
+   * - 15:11
+     - ``cb``
+     - as in the job
+   * - 17:16
+     - ``gen``
+     - as in the job
+   * - 18
+     - ``crc_pass``
+     - code-block CRC passed
+   * - 23:19
+     - ``iterations``
+     - iterations used (early termination count)
+   * - 47:24
+     - reserved
+     -
+
+HARQ-ACK feedback (``fb_data``, 64 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``carrier``
+     - carrier of the grant
+   * - 6:3
+     - ``process``
+     - HARQ process
+   * - 7
+     - ``tb``
+     - transport block
+   * - 8
+     - ``ndi``
+     - NDI of the grant
+   * - 16:9
+     - ``ack``
+     - bit i is 1 when every code block of CBG i has passed, in this or an
+       earlier transmission of the same data; 0 above ``cbg_count_m1``
+   * - 24:17
+     - ``timeout``
+     - bit i is 1 when CBG i was transmitted and closed at its cut-off with a
+       result missing
+   * - 27:25
+     - ``cbg_count_m1``
+     - as in the grant
+   * - 43:28
+     - ``deadline``
+     - feedback deadline of the grant
+   * - 48:44
+     - ``max_iter``
+     - highest ``iterations`` among the results merged for this grant
+   * - 63:49
+     - reserved
+     -
+
+Occupancy release (``occ_data``, 32 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``carrier``
+     - carrier whose units are released
+   * - 18:3
+     - ``units``
+     - units released, added to the carrier and the global budget
+   * - 31:19
+     - reserved
+     -
+
+Normal operation
+----------------
+
+Ticks and deadlines
+~~~~~~~~~~~~~~~~~~~
+
+``now`` is a 16-bit tick counter in the top. It advances by one every
+``TICK_DIV`` + 1 cycles and is sent to the partitions. Ticks are compared as
+serial numbers: tick *a* is earlier than tick *b* when (*a* - *b*) mod 2^16 is
+2^15 or more, and a tick *d* has been reached when (``now`` - *d*) mod 2^16 is
+less than 2^15. Every deadline must lie less than 2^15 ticks ahead of ``now``.
+
+When a partition accepts a grant it computes the grant's cut-off, ``deadline``
+- ``CUTOFF_LEAD`` (mod 2^16). Every job of the grant carries the cut-off as
+its ``deadline``. The cut-off orders jobs, drops late jobs and closes CBGs, so
+that the feedback word leaves before the feedback deadline. ``CUTOFF_LEAD``
+must cover the partition's feedback path, a full merge of eight carriers and
+the output register: at least 24 cycles, rounded up to whole ticks.
+
+Grant acceptance
+~~~~~~~~~~~~~~~~
+
+A grant enters at the west edge into a two-entry skid buffer. The top decodes
+its carrier, removes the carrier and reserved bits, and passes it to that
+partition when the partition has a free entry in its four-entry grant queue
+(``grant_q``). Grants leave the skid buffer in order, so a grant whose
+partition has no room holds back the grants behind it.
+
+A partition starts the grant at the head of ``grant_q`` when all of the
+following hold:
+
+- a grant slot (one of 16) is free;
+- no other grant slot holds the same process and transport block;
+- the open-CBG table has room for the grant's first CBG.
+
+A grant for a process and transport block that still holds a slot therefore
+waits until the earlier grant's feedback word has left and all its jobs are
+gone. Two grants of one transport block are never in the descriptor pipeline
+together, so a grant never meets a descriptor still in flight.
+
+The slot keeps the fields that all jobs of the grant share (``grant_tab``).
+
+CBGs with work
+~~~~~~~~~~~~~~
+
+A transmitted CBG has work unless all of the following hold, in which case it
+is acknowledged at once and its descriptor is left alone:
+
+- the transport block has been seen before with the same NDI (flop state per
+  process and transport block);
+- ``cbgfi`` is 0;
+- every code block of the CBG has passed (flop state per CBG).
+
+The partition works through the CBGs with work in ascending order, starting
+at the first, so passed CBGs cost no cycles.
+
+Descriptor read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``desc_rmw`` reads the descriptor and the result bitmap of each CBG with work
+at index {process, tb, cbg} (8 bits). The macros' outputs, the BIST collar
+multiplexer and the decision reach the decision register in the cycle after
+the read, and the descriptor is written back in the next cycle. Each CBG
+therefore costs two cycles of the descriptor bank.
+
+.. list-table:: Descriptor word (descriptor bank, 64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``valid``
+     - the CBG has been opened since the last clear
+   * - 1
+     - ``ndi``
+     - NDI of the last transmission
+   * - 3:2
+     - ``gen``
+     - generation, bumped at every opening
+   * - 5:4
+     - ``rv``
+     - RV of the last transmission
+   * - 9:6
+     - ``tx_count``
+     - transmissions since the last flush, saturating at 15
+   * - 14:10
+     - ``cb_count_m1``
+     - code blocks less one, from the flushing grant
+   * - 24:15
+     - ``footprint``
+     - units charged for each held code-block buffer
+   * - 48:25
+     - ``sb_base``
+     - soft-buffer base of the CBG, set at a flush
+   * - 63:49
+     - reserved
+     - written as 0
+
+The result bank word at the same index holds one pass bit for each code
+block of the CBG.
+
+The decision is a flush when the descriptor is not valid, when the NDI
+differs from the descriptor's, when ``cbgfi`` is 1, or when ``cb_count_m1``
+differs from the descriptor's; otherwise it is a combine.
+
+.. list-table:: Decision
+   :header-rows: 1
+
+   * - item
+     - flush
+     - combine
+   * - code blocks with work
+     - every code block of the CBG
+     - those whose pass bit is 0
+   * - ``sb_base``
+     - ``SB_BASE`` + ({process, tb, cbg} << (5 + ``CB_SHIFT``))
+     - the descriptor's
+   * - ``gen``
+     - descriptor's + 1 (mod 4)
+     - descriptor's + 1 (mod 4)
+   * - ``tx_count``
+     - 1
+     - descriptor's + 1, saturating
+   * - ``footprint`` written back
+     - see occupancy charging
+     - see occupancy charging
+
+A code block's soft-buffer address is ``sb_base`` + (``cb`` << ``CB_SHIFT``).
+
+Occupancy charging
+~~~~~~~~~~~~~~~~~~
+
+Occupancy counts soft memory that is held, from the first job that uses a
+code-block buffer until the combining memory controller frees it. The
+controller frees a code-block buffer when a decode of it passes CRC, and
+otherwise keeps it for combining or for the next flush of the same buffer.
+For each buffer it adds up the ``charge`` of the jobs that it accepted for
+that buffer, and releases the total when it frees the buffer.
+
+The partition keeps one ``held`` bit per CBG, set when the CBG closes with
+every result in and at least one failed code block. Each code block of a held
+CBG whose pass bit is 0 then owns a buffer of the descriptor's ``footprint``
+units. A job is charged as follows, with *F* the grant's footprint and *H*
+the descriptor's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code block
+     - ``charge``
+   * - its buffer is held (CBG held and pass bit 0)
+     - *F* - *H* when *F* > *H*, else 0
+   * - any other
+     - *F*
+
+The descriptor's footprint is written back as the larger of *F* and *H* when
+the CBG is held, else *F*. A retransmission therefore charges only the growth
+of a buffer that it already occupies, and a retransmission into a budget of
+one footprint is dispatched. A CBG that closed at its cut-off with a result
+missing is not held, and its next transmission charges every code block in
+full. That charge can count a buffer twice, which the controller's release of
+the total repays.
+
+Expansion and the ready list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cbg_expand`` turns each decision into one job token a cycle, one for each
+code block with work, in ascending order. A token (49 bits) holds the slot,
+CBG, code block, generation, combine flag, charge and soft-buffer address.
+Tokens pass through the 64-entry pending-job queue (``job_queue``, the 64x64
+register file), which is bypassed while it is empty, into the ready list.
+
+The ready list holds ``READY_DEPTH`` entries in flops, each a token and its
+cut-off, sorted by cut-off (ties in arrival order). It takes one token and
+removes one entry a cycle. The earliest entry that has not been sent to the
+top is rebuilt into a full job from its token and the slot's fields in the
+head register, and offered to the top.
+
+Each partition counts its undispatched tokens per slot, from the token's
+creation until the top reports the job dispatched or dropped, or the
+partition drops it. A slot is freed only when its feedback word has left and
+its count is zero.
+
+Head buffers and the job hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps a head buffer for each partition, sorted by cut-off, of four
+entries and one more for a replacement. A job sent to the top stays in the
+partition's ready list, marked sent, until the top reports it dispatched or
+dropped (``job_done``), or evicted (``job_evict``), which makes it unsent
+again. The tag of a job is {slot, cbg, cb}, unique among live jobs.
+
+The partition sends its earliest unsent job when fewer than four of its
+entries are marked sent, or when exactly four are and that job is earlier
+than the latest sent one. When a head buffer then holds five entries, the top
+evicts the latest and reports it. An urgent job therefore overtakes the later
+jobs of its own carrier, and a partition never has more than five entries in
+flight to the top.
+
+Pick, budget and charge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle the top checks the head (earliest entry) of each head buffer:
+
+- a head whose cut-off has been reached is removed, counted in
+  ``EXPIRED_DROPS`` and reported as done, without a charge, whether or not it
+  fits;
+- a head fits when its ``charge`` is no more than the free units of its
+  carrier and no more than the global free units.
+
+Of the heads that fit and have not expired, the one with the earliest
+cut-off is dispatched, the lower partition index first among equals, provided
+a decoder port has room. Its charge is taken from its carrier's and the
+global budget in the same cycle, so the next cycle's fit test sees it. The
+pick is exact in every cycle and there is no idle cycle after a dispatch.
+
+A job waits at the head of its buffer until it fits or its cut-off passes.
+The jobs behind it wait too. Budgets are 16-bit counters of free units. A
+release adds to the carrier's and the global counter. A counter that would
+pass 65535 stops there and sets its sticky bit in ``OCC_ERROR``.
+
+Dispatch
+~~~~~~~~
+
+The dispatched job gets its carrier field and goes to one of the four
+decoder ports, chosen round-robin among the ports that have room. Each port
+has a two-entry skid buffer at the east edge whose output registers drive
+``jobK_valid`` and ``jobK_data``. The block dispatches one job a cycle while
+the partitions together have jobs that fit and the decoders accept them.
+
+Results and the open-CBG table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Results enter at the east edge into registers, pass a register stage at the
+centre of the strip, and are broadcast as four lanes along the strip. The top
+raises a lane's valid bit only at the partition of the result's carrier.
+Results need no flow control: each partition merges up to four results a
+cycle.
+
+``cbg_track`` holds up to 32 open CBGs. An entry is opened by the decision
+with the CBG's generation, its code blocks with work as outstanding, and its
+earlier pass bits. A result merges into the entry whose process, transport
+block, CBG and generation match: it clears the code block's outstanding bit,
+sets its pass bit on ``crc_pass`` and keeps the highest ``iterations``. A
+result that matches no open entry is discarded and counted in
+``STALE_RESULTS``. A CBG closes when no code block is outstanding, or when
+its cut-off is reached. On closing, its pass bitmap is written to the result
+bank and its ``all passed`` and ``held`` bits are set.
+
+Feedback
+~~~~~~~~
+
+When every transmitted CBG of a grant has closed, ``fb_build`` sends one
+feedback word. ``fb_merge`` in the top forwards words from the eight
+partitions round-robin, through the output register at the north end of the
+centre channel, one word a cycle while ``fb_ready`` is high.
+
+The LLR pass-through
+~~~~~~~~~~~~~~~~~~~~
+
+``llr_in`` and ``llr_in_valid`` pass three register stages, at the west end,
+the centre and the east end of the strip, to ``llr_out`` and
+``llr_out_valid``. An input sampled at clock edge *n* is at the output after
+edge *n* + 3. The valid bit travels with the data and enables the stages'
+clock gates, so the data of a cycle without valid is not carried and
+``llr_out`` holds its last value.
+
+Errors and limits
+-----------------
+
+Generations and late results
+   Each opening of a CBG bumps its 2-bit generation. A result from an earlier
+   opening, or one that arrives after its CBG closed, matches no open entry
+   and is discarded and counted. A result that reaches the partition in the
+   cycle in which its CBG's cut-off is reached is discarded too, because the
+   close takes effect in that cycle.
+
+Expiry
+   A job whose cut-off has been reached is dropped where it is, without a
+   charge: at the top head buffers (counted in ``EXPIRED_DROPS``) or at the
+   partition's ready list (counted in ``EXPIRED``). Its CBG then closes at
+   the same cut-off with a result missing and its feedback bit in ``timeout``.
+
+Oversized jobs and missing releases
+   A job whose charge never fits waits at the head of its buffer until its
+   cut-off, and is then dropped, so traffic behind it goes on.
+
+Budgets
+   A write to a budget register replaces the free count. A charge or release
+   in the same cycle is applied to the written value.
+
+Drain time
+   For ``DRAIN_CYCLES`` cycles after every partition has cleared its banks
+   following ``rst_n``, results are discarded and counted in
+   ``DISCARDED_RESULTS``, so that results from before the reset cannot reach
+   the new state.
+
+Decoder interface assumption
+   Each decoder returns the result of a job within *D* cycles of accepting
+   it. A CBG stays open for about 10 cycles of pipeline plus *D*. With 32
+   open CBGs per partition, eight busy carriers sustain one job a cycle for
+   CBGs of one code block while *D* is at most about 240 cycles. One carrier
+   alone with CBGs of *k* code blocks reaches at most
+   min(*k*/2, 32 *k* / (10 + *D*)) jobs a cycle, because the descriptor bank
+   takes two cycles a CBG. That is one job a cycle from *k* = 7 at *D* = 200.
+
+Throughput and latency
+----------------------
+
+The block sends one job a cycle while the partitions together have jobs that
+fit, and merges every result that arrives, up to four a cycle.
+
+.. list-table:: Uncontended grant-to-job latency
+   :header-rows: 1
+
+   * - register boundary
+     - cycle
+   * - west skid buffer
+     - 1
+   * - strip stage
+     - 2
+   * - partition grant input register
+     - 3
+   * - descriptor and bitmap read (macro output)
+     - 4
+   * - decision register
+     - 5
+   * - ``cbg_expand`` token register
+     - 6
+   * - ready-list entry (queue bypassed)
+     - 7
+   * - partition head register (job rebuilt)
+     - 8
+   * - top head buffer
+     - 9
+   * - dispatch register, budget charged
+     - 10
+   * - east skid buffer, ``jobK_valid`` high
+     - 11
+
+The first job is valid at the decoder port 11 cycles after the grant
+handshake, against a bound of 12, when the grant's first transmitted CBG has
+work, or when earlier CBGs are skipped because they passed.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` with a four-phase handshake. The
+requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+``reg_req``, and holds them until ``reg_ack`` is high. The block performs the
+access, sets ``reg_rdata`` for a read (zero for a write) and raises
+``reg_ack``. The requester then drops ``reg_req``, and the block drops
+``reg_ack``. A new request may start once ``reg_ack`` is low.
+
+``reg_addr[15:12]`` must be 0. ``reg_addr[11:8]`` selects the top (0) or
+partition *p* (*p* + 1), and ``reg_addr[7:0]`` is the byte address inside it;
+bits 1:0 are ignored. Every other address reads 0, ignores writes and is
+acknowledged.
+
+.. list-table:: Top registers (``reg_addr[11:8]`` = 0)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x48415251
+     - block identifier
+   * - 0x04
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 ready (banks cleared and drain time over), bit 1 BIST busy,
+       bit 2 BIST refused (sticky until the next ``BIST_CTRL`` write),
+       bit 3 BIST done (until the next start), bit 4 idle, bit 5 any
+       ``OCC_ERROR`` bit
+   * - 0x08
+     - ``TICK_DIV``
+     - read, write
+     - 799
+     - cycles per tick less one, 16 bits
+   * - 0x0C
+     - ``NOW``
+     - read
+     - 0
+     - current tick
+   * - 0x10
+     - ``DRAIN_CYCLES``
+     - read, write
+     - 1024
+     - drain time after reset, 16 bits
+   * - 0x14
+     - ``GLOBAL_FREE``
+     - read, write
+     - 0
+     - global free units, 16 bits
+   * - 0x18
+     - ``OCC_ERROR``
+     - read, write 1 to clear
+     - 0
+     - bit *c* carrier *c* budget saturated, bit 8 global budget saturated
+   * - 0x1C
+     - ``EXPIRED_DROPS``
+     - read, write clears
+     - 0
+     - jobs dropped at the head buffers, saturating at 65535
+   * - 0x20
+     - ``DISCARDED_RESULTS``
+     - read, write clears
+     - 0
+     - results discarded during drain time or BIST, saturating
+   * - 0x24
+     - ``BIST_CTRL``
+     - write
+     - 0
+     - bit 0 starts BIST
+   * - 0x28
+     - ``BIST_FAIL``
+     - read
+     - 0
+     - bit 3 *p* + *m* is 1 when macro *m* of partition *p* failed (*m* = 0
+       descriptor bank, 1 result bank, 2 job queue)
+   * - 0x2C
+     - ``BIST_CYCLES``
+     - read
+     - 0
+     - cycles from the accepted start to the end of the last partition's run
+   * - 0x40 + 4 *c*
+     - ``CARRIER_FREE``
+     - read, write
+     - 0
+     - free units of carrier *c*, 16 bits
+
+.. list-table:: Partition registers (``reg_addr[11:8]`` = *p* + 1)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``SB_BASE``
+     - read, write
+     - 0
+     - soft-buffer base of the carrier, 24 bits
+   * - 0x04
+     - ``CB_SHIFT``
+     - read, write
+     - 0
+     - log2 of the soft-buffer stride of one code block, 4 bits
+   * - 0x08
+     - ``CUTOFF_LEAD``
+     - read, write
+     - 0
+     - ticks between a job's cut-off and its feedback deadline, 16 bits
+   * - 0x0C
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 banks cleared, bit 1 idle, bits 12:8 slots in use, bits 21:16
+       open CBGs
+   * - 0x10
+     - ``STALE_RESULTS``
+     - read, write clears
+     - 0
+     - results that matched no open CBG, saturating
+   * - 0x14
+     - ``EXPIRED``
+     - read, write clears
+     - 0
+     - jobs dropped at the ready list, saturating
+   * - 0x18
+     - ``TIMEOUTS``
+     - read, write clears
+     - 0
+     - CBGs closed at their cut-off with a result missing, saturating
+   * - 0x1C
+     - ``GRANTS``
+     - read, write clears
+     - 0
+     - grants accepted, saturating
+
+``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. They
+should be written while the partition is idle.
+
+Memory BIST
+-----------
+
+Writing 1 to ``BIST_CTRL`` bit 0 starts the BIST of all 24 macros, if the
+block is ready and idle: every grant queue, slot, open-CBG entry, job queue,
+ready list, head buffer, skid buffer and feedback buffer empty. Otherwise the
+start is ignored and ``STATUS`` bit 2 is set.
+
+Each partition runs March C- on its three macros in parallel: up w0; up
+(r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); down r0. On the 256-word
+banks that takes 2,560 cycles. While BIST runs, ``grant_ready`` and
+``occ_ready`` are low and results are discarded and counted. At the end
+``STATUS`` bit 3 is set, ``BIST_FAIL`` holds one bit for each macro and
+``BIST_CYCLES`` the run's length, which is less than 4,000 cycles. BIST leaves
+every word zero, the queue pointers reset and the CBG state cleared, as after
+the bank clear that follows ``rst_n``, so the block resumes as if reset apart
+from its registers.
+
+Test
+----
+
+Full scan with clock gates that take ``scan_en`` as their test enable. There
+are 64 chains of at most 1,000 flops. Partition *p* owns chains 7 *p* to
+7 *p* + 6 on ``scan_in`` and ``scan_out`` bits of the same numbers, and the
+top owns chains 56 to 63. Only synchronizer stages stay off the chains. While
+``test_mode`` is 1 the macros are disabled, so scan capture neither reads nor
+writes them. In the RTL the scan outputs are driven low; the chains are
+stitched in the layout.
+
+Partition ports
+---------------
+
+Every partition port stands on the south edge and is registered inside the
+partition. Valid/ready pairs between top and partition use credits: the
+sender holds a credit counter set to the receiver's buffer depth at reset,
+and the receiver pulses the ready signal once for each entry that leaves its
+buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high
+   * - ``now``
+     - in
+     - 16
+     - current tick
+   * - ``grant_valid``, ``grant_data``
+     - in
+     - 1, 76
+     - a grant without carrier and reserved bits (``part_grant_t``)
+   * - ``grant_ready``
+     - out
+     - 1
+     - credit: a grant left ``grant_q`` (depth 4)
+   * - ``job_valid``, ``job_data``
+     - out
+     - 1, 97
+     - a job sent to the head buffer: slot above the job without carrier
+       (``part_job_t``)
+   * - ``job_done``, ``job_done_tag``
+     - in
+     - 1, 12
+     - the tagged job was dispatched or dropped
+   * - ``job_evict``, ``job_evict_tag``
+     - in
+     - 1, 12
+     - the tagged job was evicted and is unsent again
+   * - ``res_valid``, ``res_data``
+     - in
+     - 4, 84
+     - four result lanes of 21 bits (``part_result_t``), lane *k* in bits
+       21 *k* + 20 to 21 *k*
+   * - ``fb_valid``, ``fb_data``
+     - out
+     - 1, 46
+     - a feedback word without carrier (``part_fb_t``)
+   * - ``fb_ready``
+     - in
+     - 1
+     - credit: a word left the top's buffer for this partition (depth 2)
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - a one-cycle register request
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - a one-cycle answer, read data valid with it
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle BIST start
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 3
+     - BIST finished (held until the next start); failing macros
+   * - ``init_done``
+     - out
+     - 1
+     - banks cleared after reset
+   * - ``idle``
+     - out
+     - 1
+     - every queue, slot, table and entry in flight empty
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 1, 1, 7
+     - test
+   * - ``scan_out``
+     - out
+     - 7
+     - test
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - grant queue
+     - 4 entries per partition
+   * - grant slots
+     - 16 per partition
+   * - open-CBG table
+     - 32 entries per partition
+   * - ready list
+     - ``READY_DEPTH`` entries, 16 planned, 8 to 24 allowed
+   * - head buffer
+     - 4 entries and one for replacement, per partition
+   * - decoder skid buffers
+     - 2 entries per port
+   * - feedback buffer in the top
+     - 2 words per partition
