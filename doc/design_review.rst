@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, who worked concrete cases through it. Each row gives the failing case,
+its severity, the fix taken into the specification, and the test or run that
+covers it. Rows R1 to R12 come from the review of the first plan, rows S1 to
+S6 from a second reading of the plan. Bench runs are named as in
+``designs/harq_top.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A partition job is 93 bits but the queue macro is 64 bits wide, so two
+       words a job would halve the queue's rate.
+     - serious
+     - The queue and the ready list hold 49-bit tokens; the shared fields of
+       a grant stay in ``grant_tab`` and the job is rebuilt in the head
+       register.
+     - ``test=workload`` checks every field of every job against the bench's
+       model; synthesis shows one queue word a job.
+   * - R2
+     - A compare matrix registered only when a head changes is stale after a
+       pop, so either a later deadline goes first or the pick idles every
+       other cycle.
+     - serious
+     - The pick compares the current heads in every cycle, from registered
+       head-buffer state, and charges in the same cycle.
+     - ``test=urgent`` (dispatch order across partitions), ``test=workload``
+       (``jobs_per_cycle``).
+   * - R3
+     - One-block CBGs cost two cycles each on the single-port bank, and a
+       16-entry open-CBG table capped a carrier at 16/(10 + D) jobs a cycle.
+     - serious
+     - 32 open CBGs; decoder latency D stated as an interface assumption; the
+       single-carrier limit min(k/2, 32k/(10 + D)) stated.
+     - ``test=workload``, ``test=single``.
+   * - R4
+     - BIST started with jobs queued zeroes the words while the pointers still
+       count entries, and results during BIST write the bank under test.
+     - serious
+     - A start is taken only while the block is idle, else refused with a
+       status bit; results during BIST are discarded and counted; BIST resets
+       the queue pointers and the CBG state.
+     - ``test=bist``.
+   * - R5
+     - A late job or a pre-reset result merges into a CBG reopened by a new
+       grant, giving a needless NACK or a false ACK.
+     - serious
+     - 2-bit generation per CBG carried in the job and echoed in the result;
+       mismatches discarded and counted; expired jobs dropped uncharged; a
+       drain time after ``rst_n``.
+     - ``test=expiry``, ``test=rst_core``.
+   * - R6
+     - ``rst_n`` alone clears the occupancy counters while the combining
+       memory still holds charged units.
+     - serious
+     - Budgets come out of reset at zero free and must be loaded; counters
+       saturate with a sticky error bit; the integration notes ask for the
+       controller and decoders to be reset with ``rst_n``.
+     - ``test=rst_core``, ``test=budget``.
+   * - R7
+     - The empty skid buffer takes a grant in the first cycle after reset while
+       the partitions still clear their banks.
+     - minor
+     - ``grant_ready`` and ``occ_ready`` stay low until every partition has
+       cleared its banks and the drain time has passed.
+     - ``test=rst_core``.
+   * - R8
+     - ``reg_rst_n`` alone during a read lets the next access receive the old
+       acknowledge and data; a write is acknowledged and lost.
+     - serious
+     - The synchronized ``reg_rst_n`` makes the ``clk`` side drop the access
+       without acknowledging, and ``reg_ack`` stays low until that side is
+       idle.
+     - ``test=rst_reg``.
+   * - R9
+     - A 60 um spine between two rows of partitions was in effect a channel
+       five times the 12 um cap, and the LLR bus never met the partition row.
+     - serious
+     - One row of eight partitions with 12 um channels and a 60 um strip
+       along the south edge for the top's cells and every west-east bus.
+     - CI floorplan check; layout picture in the README.
+   * - R10
+     - Balancing the top's tree to the partitions' flops puts launch latency
+       near 470 ps, against about 590 ps left by the 50% output budgets.
+     - serious
+     - The top's registers are balanced among themselves under 400 ps at SS;
+       the boundary offset is carried in the partition port budgets.
+     - Top-level timing sign-off and the flat timing script (not yet run).
+   * - R11
+     - Result lanes driven in one hop from the east edge to the western
+       partitions need 530 to 620 ps.
+     - minor
+     - A register stage at the centre of the strip.
+     - Placed and routed timing of the top.
+   * - R12
+     - A fit test that reserves the largest footprint in flight hangs a
+       carrier whose budget is less than twice its footprint.
+     - minor
+     - The fit is exact against the budget left after every earlier charge.
+     - ``test=budget`` with a budget of one footprint.
+   * - S1
+     - A grant slot is reused while tokens of the old grant are still queued,
+       so an old token is rebuilt with the new grant's fields and its result
+       can merge into the new grant.
+     - serious
+     - Each slot counts its undispatched tokens and is freed only when its
+       feedback has left and the count is zero; one live grant per process
+       and transport block.
+     - ``test=expiry`` (slot reuse with queued tokens).
+   * - S2
+     - A job that expires in its head buffer is never dropped, and one that
+       never fits blocks every carrier through the shared grant skid buffer.
+     - serious
+     - Every head is checked against its cut-off in every cycle and dropped
+       uncharged whether or not it fits.
+     - ``test=expiry`` (a job whose charge never fits).
+   * - S3
+     - A retransmission is charged again for soft memory it already holds, so
+       with a budget of one footprint it never fits, or the budget shows free
+       space that the memory does not have.
+     - serious
+     - Occupancy counts held memory; the controller releases each buffer's
+       total charge when it frees the buffer; a job on a held buffer is
+       charged only the buffer's growth.
+     - ``test=budget`` (retransmission into a budget of one footprint).
+   * - S4
+     - Feedback for a CBG with a missing result is built only after the
+       feedback deadline, so the word and its good ACKs are late.
+     - serious
+     - CBGs close and jobs are dropped at a cut-off, the feedback deadline
+       less ``CUTOFF_LEAD``, which covers the feedback path.
+     - ``test=expiry`` (feedback before its deadline).
+   * - S5
+     - An urgent job waits behind a full head buffer of later jobs while other
+       carriers keep winning, and expires.
+     - serious
+     - Sorted head buffers with a fifth entry; a partition keeps each job
+       until the top reports it dispatched, and an earlier job makes the top
+       evict its latest entry back to the partition.
+     - ``test=urgent``.
+   * - S6
+     - A retransmission whose first CBGs passed spends two cycles on each of
+       them, and its first job misses the 12-cycle bound.
+     - serious
+     - All-passed bits per CBG and the last NDI per transport block are kept
+       in flops, so CBGs without work are skipped at no cost.
+     - ``test=retx`` (first seven CBGs passed).

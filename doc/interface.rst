@@ -1,0 +1,202 @@
+HARQ decode job arbiter interface
+=================================
+
+This document gives what is seen at the ports and registers of ``harq_top``,
+fully enough to verify the block from its pins. Word layouts, register maps
+and the rules behind the outcomes are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - edge
+     - protocol
+   * - grant
+     - ``grant_valid``, ``grant_ready``, ``grant_data[79:0]``
+     - ``clk``
+     - west
+     - valid/ready
+   * - occupancy release
+     - ``occ_valid``, ``occ_ready``, ``occ_data[31:0]``
+     - ``clk``
+     - west
+     - valid/ready
+   * - LLR in
+     - ``llr_in_valid``, ``llr_in[271:0]``
+     - ``clk``
+     - west
+     - valid only
+   * - LLR out
+     - ``llr_out_valid``, ``llr_out[271:0]``
+     - ``clk``
+     - east
+     - valid only
+   * - decoder jobs
+     - ``jobK_valid``, ``jobK_ready``, ``jobK_data[95:0]``, K = 0 to 3
+     - ``clk``
+     - east
+     - valid/ready
+   * - decoder results
+     - ``resK_valid``, ``resK_data[47:0]``, K = 0 to 3
+     - ``clk``
+     - east
+     - valid only
+   * - feedback
+     - ``fb_valid``, ``fb_ready``, ``fb_data[63:0]``
+     - ``clk``
+     - north
+     - valid/ready
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - ``reg_clk``
+     - south
+     - four-phase request/acknowledge
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[63:0]``, ``scan_out[63:0]``
+     - ``clk``
+     - south
+     - scan
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     -
+     - south
+     - resets asynchronous, active low
+
+A valid/ready transfer takes place at a rising edge of ``clk`` at which both
+are 1. A sender must hold valid and data until the transfer. Every output is
+driven by a register, and ``grant_ready`` and ``occ_ready`` are register
+outputs that do not depend on ``grant_valid`` or ``occ_valid`` in the same
+cycle. A result is taken at every edge at which its valid bit is 1.
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation and during
+BIST.
+
+Normal transactions
+-------------------
+
+Grant
+   A grant taken at the port produces, for each transmitted CBG with work,
+   one job for each of its code blocks with work, and finally one feedback
+   word. A grant whose CBGs all passed earlier produces no job and one
+   feedback word with those CBGs acknowledged.
+
+Jobs
+   Each job leaves on exactly one decoder port, once, unless it is dropped
+   because its cut-off was reached. Which port carries a job is free among
+   the ports with room. Jobs leave in earliest-cut-off order among the jobs
+   that are at the heads of the per-carrier head buffers and fit their
+   budgets, the lower carrier first among equal cut-offs. The order of jobs
+   with equal cut-offs of one carrier follows their arrival.
+
+Results
+   A result must carry the fields of its job. Each decoder returns a job's
+   result within *D* cycles of taking the job; the throughput figures of the
+   specification assume it. A result for a job that the block no longer
+   tracks is discarded and counted.
+
+Feedback
+   One word per grant, sent when every transmitted CBG of the grant has
+   closed, at the latest shortly after the grant's cut-off. Feedback words of
+   different carriers leave in a free order, round-robin under contention.
+   Words of one carrier leave in the order in which their grants completed.
+
+Occupancy release
+   A release adds its units to the carrier's and to the global free count.
+   The combining memory controller must follow the release rule of the
+   specification (release, for each code-block buffer, the total charge of
+   the jobs that used it, when it frees the buffer).
+
+LLR bus
+   ``llr_out`` and ``llr_out_valid`` show at edge *n* + 3 what ``llr_in`` and
+   ``llr_in_valid`` held at edge *n*. When ``llr_in_valid`` was 0,
+   ``llr_out_valid`` is 0 three edges later and ``llr_out`` keeps its last
+   value.
+
+Register port
+   An access starts when ``reg_req`` rises with ``reg_write``, ``reg_addr``
+   and ``reg_wdata`` stable. ``reg_ack`` rises a few ``reg_clk`` cycles later
+   with ``reg_rdata`` valid (0 for a write). ``reg_ack`` falls after
+   ``reg_req`` falls. The access takes effect before ``reg_ack`` rises. A
+   partition register takes a few more cycles than a top register. Only one
+   access can be in progress.
+
+Collisions and their outcomes
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a charge and a release for one carrier in one cycle
+     - both apply: free + release - charge, with the release saturating at
+       65535 and setting the sticky error bit
+   * - a register write to a budget in the cycle of a dispatch that charges it
+     - the written value replaces the count and the charge is taken from it;
+       a release in that cycle is added to it
+   * - two results for one CBG in one cycle (different code blocks)
+     - both merge
+   * - two results for one code block in one cycle, or one twice
+     - the pass bits are ORed, the highest iteration count is kept, the code
+       block counts as received once
+   * - a grant for a process and transport block whose earlier grant has not
+       finished (a descriptor in flight, queued jobs, or feedback not sent)
+     - the grant waits at the head of its partition's grant queue until the
+       earlier grant's feedback word has left and its jobs are gone; the
+       grants behind it in that queue wait too
+   * - a result and the cut-off of its CBG in one cycle
+     - the CBG closes; the result is discarded and counted in
+       ``STALE_RESULTS``, and the CBG's feedback bit is a NACK with its
+       ``timeout`` bit set if a result was still missing
+   * - a job's cut-off and its dispatch in one cycle
+     - the job is dropped, not dispatched and not charged
+   * - a job that never fits its budget
+     - it waits at the head of its carrier's head buffer until its cut-off,
+       then it is dropped and counted in ``EXPIRED_DROPS``
+   * - an urgent job on a carrier whose head buffer holds four later jobs
+     - the urgent job is sent to the head buffer and the latest job there
+       goes back to the partition, which sends it again later
+   * - a result for a CBG that was reopened (new generation)
+     - discarded and counted in ``STALE_RESULTS``
+   * - a BIST start while the block is busy or not ready
+     - ignored, ``STATUS`` bit 2 set; traffic continues untouched
+   * - results while BIST runs or during the drain time
+     - discarded and counted in ``DISCARDED_RESULTS``
+   * - a write to ``SB_BASE`` or ``CB_SHIFT`` while CBGs are open
+     - flushes decided after the write use the new values; combining jobs
+       keep the base stored at their CBG's flush
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - seen at the ports
+   * - ``rst_n`` asserted
+     - within two cycles ``grant_ready``, ``occ_ready``, every ``jobK_valid``,
+       ``fb_valid`` and ``llr_out_valid`` are 0; jobs, grants and feedback in
+       flight are lost
+   * - ``rst_n`` released
+     - ``grant_ready`` and ``occ_ready`` stay 0 for at least 256 +
+       ``DRAIN_CYCLES`` cycles (bank clear and drain time); results in that
+       time are discarded and counted; budgets read 0; every register holds
+       its reset value; a grant presented in the first cycle after the
+       release is taken only when ``grant_ready`` rises
+   * - register access across ``rst_n``
+     - an access in progress is acknowledged once the core is out of reset;
+       a write may be performed twice, and lands on the reset state
+   * - ``reg_rst_n`` asserted
+     - ``reg_ack`` and ``reg_rdata`` are 0; an access in progress is dropped
+       without an acknowledge; grants, jobs, results and feedback go on
+   * - ``reg_rst_n`` released
+     - a request presented in the first ``reg_clk`` cycle after the release
+       is acknowledged once the core side has finished the dropped access,
+       and is performed once
