@@ -1,0 +1,260 @@
+module ready_list #(
+  parameter int DEPTH = 16
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [15:0]         now,
+
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  harq_pkg::token_t    in_token,
+
+  output logic [3:0]          cut_rd_slot,
+  input  logic [15:0]         cut_rd_cutoff,
+
+  output logic [3:0]          job_rd_slot,
+  input  logic [3:0]          job_rd_process,
+  input  logic                job_rd_tb,
+  input  logic [1:0]          job_rd_rv,
+  input  logic                job_rd_bg,
+  input  logic [8:0]          job_rd_zc,
+  input  logic [4:0]          job_rd_max_iter,
+  input  logic [9:0]          job_rd_filler,
+
+  output logic                job_valid,
+  output harq_pkg::part_job_t job_data,
+
+  input  logic                job_done,
+  input  harq_pkg::job_tag_t  job_done_tag,
+  input  logic                job_evict,
+  input  harq_pkg::job_tag_t  job_evict_tag,
+
+  output logic                del0_valid,
+  output logic [3:0]          del0_slot,
+  output logic                del1_valid,
+  output logic [3:0]          del1_slot,
+  output logic                expired_drop,
+  output logic                empty
+);
+
+  // entries
+  logic [DEPTH-1:0]                   valid_q;
+  logic [DEPTH-1:0]                   sent_q;
+  harq_pkg::token_t [DEPTH-1:0]       token_q;
+  logic [DEPTH-1:0][15:0]             cutoff_q;
+  logic [2:0]                         sent_count_q;
+
+  // Entries stay where they were inserted, and their order is kept as a
+  // matrix with one flop per pair (precedes[i][j] is 1 when entry i goes first).
+  logic [DEPTH-1:0][DEPTH-1:0]        precedes;
+  logic [DEPTH-1:0][DEPTH-1:0]        same_cutoff;
+
+  // insertion
+  logic [DEPTH-1:0] insert;
+  logic [DEPTH-1:0] new_before;
+  logic [DEPTH-1:0] new_same;
+
+  assign in_ready = !(&valid_q);
+  assign cut_rd_slot = in_token.slot;
+
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      insert[i] = in_valid && !valid_q[i] && !taken;
+      taken = taken || !valid_q[i];
+    end
+  end
+
+  // ties go behind the entries already held, so equal cut-offs keep arrival order
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      new_before[j] = harq_pkg::earlier(cut_rd_cutoff, cutoff_q[j]);
+      new_same[j] = cut_rd_cutoff == cutoff_q[j];
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    assign precedes[i][i] = 1'b0;
+    assign same_cutoff[i][i] = 1'b1;
+
+    for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
+      logic order_q;
+      logic same_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          order_q <= 1'b0;
+          same_q <= 1'b0;
+        end else if (insert[i]) begin
+          order_q <= new_before[j];
+          same_q <= new_same[j];
+        end else if (insert[j]) begin
+          order_q <= !new_before[i];
+          same_q <= new_same[i];
+        end
+      end
+
+      assign precedes[i][j] = order_q;
+      assign precedes[j][i] = !order_q;
+      assign same_cutoff[i][j] = same_q;
+      assign same_cutoff[j][i] = same_q;
+    end
+  end
+
+  // candidates
+  logic [DEPTH-1:0] reached;
+  logic [DEPTH-1:0] offer_candidate;
+  logic [DEPTH-1:0] expire_candidate;
+  logic [DEPTH-1:0] ahead_of_sent;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      reached[i] = harq_pkg::reached(now, cutoff_q[i]);
+      offer_candidate[i] = valid_q[i] && !sent_q[i] && !reached[i];
+      expire_candidate[i] = valid_q[i] && !sent_q[i] && reached[i];
+    end
+  end
+
+  // An equal cut-off never overtakes, because the top would evict the new job
+  // again and the same pair would trade places every cycle.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ahead_of_sent[i] = 1'b0;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (sent_q[j] && precedes[i][j] && !same_cutoff[i][j])
+          ahead_of_sent[i] = 1'b1;
+      end
+    end
+  end
+
+  // earliest of each candidate set
+  logic [DEPTH-1:0] offer_pick;
+  logic [DEPTH-1:0] expire_pick;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      offer_pick[i] = offer_candidate[i];
+      expire_pick[i] = expire_candidate[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != i && offer_candidate[j] && !precedes[i][j])
+          offer_pick[i] = 1'b0;
+        if (j != i && expire_candidate[j] && !precedes[i][j])
+          expire_pick[i] = 1'b0;
+      end
+    end
+  end
+
+  // offer
+  logic             send;
+  harq_pkg::token_t offer_token;
+  logic [15:0]      offer_cutoff;
+
+  assign send = (|offer_candidate)
+             && (sent_count_q < 3'd4 || (sent_count_q == 3'd4 && |(offer_pick & ahead_of_sent)));
+
+  always_comb begin
+    offer_token = '0;
+    offer_cutoff = 16'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (offer_pick[i]) begin
+        offer_token = offer_token | token_q[i];
+        offer_cutoff = offer_cutoff | cutoff_q[i];
+      end
+    end
+  end
+
+  assign job_rd_slot = offer_token.slot;
+
+  // head register, rebuilt from the token and the slot's shared fields
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid <= 1'b0;
+      job_data <= '0;
+    end else begin
+      job_valid <= send;
+      if (send) begin
+        job_data.slot <= offer_token.slot;
+        job_data.filler <= job_rd_filler;
+        job_data.max_iter <= job_rd_max_iter;
+        job_data.zc <= job_rd_zc;
+        job_data.bg <= job_rd_bg;
+        job_data.charge <= offer_token.charge;
+        job_data.deadline <= offer_cutoff;
+        job_data.sb_addr <= offer_token.sb_addr;
+        job_data.rv <= job_rd_rv;
+        job_data.combine <= offer_token.combine;
+        job_data.gen <= offer_token.gen;
+        job_data.cb <= offer_token.cb;
+        job_data.cbg <= offer_token.cbg;
+        job_data.tb <= job_rd_tb;
+        job_data.process <= job_rd_process;
+      end
+    end
+  end
+
+  // reports from the top
+  logic [DEPTH-1:0] done_hit;
+  logic [DEPTH-1:0] evict_hit;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      done_hit[i] = job_done && sent_q[i]
+                 && job_done_tag == {token_q[i].slot, token_q[i].cbg, token_q[i].cb};
+      evict_hit[i] = job_evict && sent_q[i] && !done_hit[i]
+                  && job_evict_tag == {token_q[i].slot, token_q[i].cbg, token_q[i].cb};
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      sent_q <= '0;
+      sent_count_q <= 3'd0;
+    end else begin
+      valid_q <= (valid_q & ~done_hit & ~expire_pick) | insert;
+      sent_q <= (sent_q & ~done_hit & ~evict_hit) | (offer_pick & {DEPTH{send}});
+      sent_count_q <= sent_count_q + {2'd0, send} - {2'd0, |done_hit} - {2'd0, |evict_hit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (insert[i]) begin
+        token_q[i] <= in_token;
+        cutoff_q[i] <= cut_rd_cutoff;
+      end
+    end
+  end
+
+  // removals, one report for each, expiries on del1
+  logic [3:0] expire_slot;
+
+  always_comb begin
+    expire_slot = 4'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (expire_pick[i])
+        expire_slot = expire_slot | token_q[i].slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      del0_valid <= 1'b0;
+      del0_slot <= 4'd0;
+      del1_valid <= 1'b0;
+      del1_slot <= 4'd0;
+    end else begin
+      del0_valid <= |done_hit;
+      del0_slot <= job_done_tag.slot;
+      del1_valid <= |expire_pick;
+      del1_slot <= expire_slot;
+    end
+  end
+
+  assign expired_drop = del1_valid;
+
+  assign empty = !(|valid_q);
+
+endmodule
