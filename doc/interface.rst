@@ -113,9 +113,9 @@ Occupancy release
    the jobs that used it, when it frees the buffer).
 
 LLR bus
-   ``llr_out`` and ``llr_out_valid`` show at edge *n* + 3 what ``llr_in`` and
-   ``llr_in_valid`` held at edge *n*. When ``llr_in_valid`` was 0,
-   ``llr_out_valid`` is 0 three edges later and ``llr_out`` keeps its last
+   ``llr_out`` and ``llr_out_valid`` show in cycle *c* + 3 what ``llr_in``
+   and ``llr_in_valid`` held in cycle *c*. When ``llr_in_valid`` was 0,
+   ``llr_out_valid`` is 0 three cycles later and ``llr_out`` keeps its last
    value.
 
 Register port
@@ -191,8 +191,9 @@ Resets at the ports
        its reset value; a grant presented in the first cycle after the
        release is taken only when ``grant_ready`` rises
    * - register access across ``rst_n``
-     - an access in progress is acknowledged once the core is out of reset;
-       a write may be performed twice, and lands on the reset state
+     - an access in progress is acknowledged once the core is out of reset
+       and a further 31 cycles have passed, which lets the register side
+       settle; a write may be performed twice, and lands on the reset state
    * - ``reg_rst_n`` asserted
      - ``reg_ack`` and ``reg_rdata`` are 0; an access in progress is dropped
        without an acknowledge; grants, jobs, results and feedback go on

@@ -563,8 +563,8 @@ The LLR pass-through
 
 ``llr_in`` and ``llr_in_valid`` pass three register stages, at the west end,
 the centre and the east end of the strip, to ``llr_out`` and
-``llr_out_valid``. An input sampled at clock edge *n* is at the output after
-edge *n* + 3. The valid bit travels with the data and enables the stages'
+``llr_out_valid``. A word presented at the input in cycle *c* is at the
+output in cycle *c* + 3. The valid bit travels with the data and enables the stages'
 clock gates, so the data of a cycle without valid is not carried and
 ``llr_out`` holds its last value.
 
