@@ -789,7 +789,9 @@ acknowledged.
      - grants accepted, saturating
 
 ``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. They
-should be written while the partition is idle.
+should be written while the partition is idle. ``CUTOFF_LEAD`` must be
+written only while no grant slot is in use, because the feedback deadline of
+a held grant is rebuilt from its cut-off and the current lead.
 
 Memory BIST
 -----------
@@ -930,7 +932,8 @@ Sizes
    * - open-CBG table
      - 32 entries per partition
    * - ready list
-     - ``READY_DEPTH`` entries, 16 planned, 8 to 24 allowed
+     - ``READY_DEPTH`` entries, 8 (16 planned, 8 to 24 allowed; 8 brings the
+       partition nearest its cell estimate)
    * - head buffer
      - 4 entries and one for replacement, per partition
    * - decoder skid buffers

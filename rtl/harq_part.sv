@@ -1,7 +1,7 @@
 module harq_part
   import harq_pkg::*;
 #(
-  parameter int READY_DEPTH = 16
+  parameter int READY_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst,
