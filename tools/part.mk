@@ -1,0 +1,93 @@
+# the partition's layout with laypnr, through placement and its views
+PART_SETTINGS := flow/part/settings.tcl
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+MEMORY_LEFS := $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeregfile_64x64.lef
+LAYPNR := RESULTS=$(PART) laypnr
+
+part: $(PART)/8_detail_place.odb $(PART)/reports/timing.txt
+
+$(PART)/floorplan/size.tcl: flow/floorplan.py flow/partition.py $(PART_SETTINGS) $(PART_SYNTH)/summary.txt
+	@mkdir -p $(@D)
+	$(PYTHON) flow/floorplan.py $(PART_SETTINGS) $(PART_SYNTH)/summary.txt $@ $(MEMORY_LEFS)
+
+# $(call stage,NAME,SCRIPT,INPUTS): one session of the layout, restarted from
+# the stage before, with its stamp, database, DEF, log and run record
+define stage
+$(PART)/$(1).sum: flow/part/$(2).tcl $(PART_SETTINGS) $(PART_LAYOUT_SDC) $(3) FORCE
+	@$$(stamp)
+$(PART)/$(1).odb: $(PART)/$(1).sum
+	@mkdir -p $(PART)/logs
+	$(LAYPNR) -exit flow/part/$(2).tcl > $(PART)/logs/$(1).log 2>&1 \
+	    || (tail -30 $(PART)/logs/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(PART_SYNTH)/harq_part.v $(PART)/floorplan/size.tcl))
+$(eval $(call stage,2_macros,macros,$(PART)/1_floorplan.odb))
+$(eval $(call stage,3_pins,pins,$(PART)/2_macros.odb))
+$(eval $(call stage,4_pdn,pdn,$(PART)/3_pins.odb))
+$(eval $(call stage,5_scan_swap,scan_swap,$(PART)/4_pdn.odb))
+$(eval $(call stage,6_global_place,global_place,$(PART)/5_scan_swap.odb))
+$(eval $(call stage,7_scan_stitch,scan_stitch,$(PART)/6_global_place.odb))
+$(eval $(call stage,8_detail_place,detail_place,$(PART)/7_scan_stitch.odb))
+
+$(PART)/scan/chains.txt: $(PART)/7_scan_stitch.odb ;
+$(PART)/8_detail_place.v: $(PART)/8_detail_place.odb ;
+
+# slow-corner timing of the placed partition in each mode
+$(PART)/reports/timing.txt: flow/part/report.tcl $(wildcard constraints/harq_part/*.sdc) $(PART)/8_detail_place.odb
+	@mkdir -p $(@D)
+	for mode in func shift mbist; do \
+	    MODE=$$mode $(LAYPNR) -exit flow/part/report.tcl \
+	        > $(PART)/logs/report_$$mode.log 2>&1 || (tail -30 $(PART)/logs/report_$$mode.log; exit 1); \
+	done
+	head -3 $(PART)/reports/8_{func,shift,mbist}.txt > $@
+
+# the top's views of the partition: LEF abstract, and Liberty at each corner
+ABSTRACT := $(PART)/abstract
+abstract: $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib $(ABSTRACT)/harq_part_FF.lib
+$(ABSTRACT)/harq_part_%.lib: flow/part/abstract.tcl constraints/harq_part/abstract.sdc $(PART)/8_detail_place.odb
+	@mkdir -p $(@D) $(PART)/logs
+	CORNER=$* $(LAYPNR) -exit flow/part/abstract.tcl \
+	    > $(PART)/logs/abstract_$*.log 2>&1 || (tail -30 $(PART)/logs/abstract_$*.log; exit 1)
+$(ABSTRACT)/harq_part.lef: $(ABSTRACT)/harq_part_SS.lib ;
+
+# picture of the placed partition, drawn by OpenROAD's GUI without a screen
+# and cut down to a few colours
+picture: doc/images/harq_part_placed.png
+doc/images/harq_part_placed.png: flow/part/picture.tcl $(PART)/8_detail_place.odb
+	@mkdir -p $(@D) $(PART)/logs
+	PICTURE_DEF=$(PART)/8_detail_place.def PICTURE=$(PART)/reports/placed.png PICTURE_WIDTH=400 RESULTS=$(PART) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/part/picture.tcl > $(PART)/logs/picture.log 2>&1 \
+	    || (tail -20 $(PART)/logs/picture.log; exit 1)
+	convert $(PART)/reports/placed.png -resize 300x -colors 8 PNG8:$@
+
+# eqcheck proves the last netlist of the placement against the RTL, scan
+# held off and the scan outputs taken out of both; it refuses links and
+# inputs in its own folder, hence the real path and the in/ folder
+EQ := $(PART)/equivalence
+SS_LIBS = $(sort $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE SEQ, \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2[12]*.lib*))))
+MEMORY_LIBS = $(foreach memory,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
+equivalence: $(EQ)/pass
+$(EQ)/pass: $(PART)/8_detail_place.odb flow/netlist_ports.py $(PART_RTL)
+	rm -rf $(EQ) && mkdir -p $(EQ)/in
+	gatesyn ref --top harq_part $(addprefix --lib ,$(SS_LIBS) $(MEMORY_LIBS)) --remove-port scan_out \
+	    --findings $(EQ)/findings.txt -o $(EQ)/in/ref.v $(PART_RTL) > $(EQ)/ref.log 2>&1 || (tail -20 $(EQ)/ref.log; exit 1)
+	$(PYTHON) flow/netlist_ports.py --drop scan_out $(PART)/8_detail_place.v $(EQ)/in/net.v
+	cp -r $(PART_SYNTH)/hints $(EQ)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: harq_part"; \
+	  echo "verilog_design2_top: harq_part"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS) $(MEMORY_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 900"; } > $(EQ)/job.yaml
+	cd $$(realpath $(EQ)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+	tail -3 $(EQ)/eqcheck.log > $@
