@@ -1,0 +1,63 @@
+# Every result is built under build/ from the committed files and the
+# installed tools. The tools' own rules stand in tools/*.mk.
+BUILD := build
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHONDONTWRITEBYTECODE := 1
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all ci test synth part abstract picture check check-top equivalence early FORCE
+
+all: part abstract picture
+
+# A stage depends on a stamp of its inputs' content, which is rewritten only
+# when that content changes, so a new date alone redoes nothing.
+stamp = $(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
+
+comma := ,
+space := $(subst ,, )
+
+RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PART_RTL := $(shell $(PYTHON) flow/rtl_files.py harq_part $(RTL))
+PART := $(BUILD)/harq_part
+PART_SYNTH := $(PART)/synth
+PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/drivers.sdc \
+    constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc
+
+include tools/*.mk
+
+# floorplan and scan targets of the placed partition
+check: $(PART)/reports/check_floorplan.txt
+$(PART)/reports/check_floorplan.txt: scripts/check_floorplan.py flow/partition.py flow/part/settings.tcl \
+        $(PART)/8_detail_place.odb $(PART)/scan/chains.txt $(PART_SYNTH)/summary.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(PART)/8_detail_place.def --chains $(PART)/scan/chains.txt \
+	    --summary $(PART_SYNTH)/summary.txt --settings flow/part/settings.tcl > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# the row of partitions in the placed top
+check-top: $(BUILD)/harq_top/reports/check_row.txt
+$(BUILD)/harq_top/reports/check_row.txt: scripts/check_floorplan.py flow/partition.py $(PART)/8_detail_place.odb \
+        $(BUILD)/harq_top/7_detail_place.odb
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --def $(PART)/8_detail_place.def --settings flow/part/settings.tcl \
+	    --top-def $(BUILD)/harq_top/7_detail_place.def > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# constraints and taps of the placed partition against its limits
+early: $(BUILD)/so_part_early/verdict.txt
+$(BUILD)/so_part_early/verdict.txt: signoff/harq_part.toml signoff/harq_part.limits.toml designs/harq_part.json \
+        $(wildcard constraints/harq_part/*.sdc) $(PART)/8_detail_place.odb
+	signoff run signoff/harq_part.toml --early $(PART)/8_detail_place.def --out $(BUILD)/so_part_early \
+	    > $(BUILD)/so_part_early.log 2>&1 || (tail -40 $(BUILD)/so_part_early.log; exit 1)
+	tail -1 $(BUILD)/so_part_early.log > $@
+
+# the floorplan check must fail on a floorplan that breaks its targets
+test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+ci: $(PART)/8_detail_place.odb equivalence early check test
+
+FORCE:

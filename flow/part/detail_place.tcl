@@ -1,0 +1,19 @@
+source flow/part/settings.tcl
+open_stage 7_scan_stitch
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# limits of slew, load and fan-out after stitching, then legal sites
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# every cell now sits on the rails
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 8_detail_place
