@@ -791,7 +791,7 @@ acknowledged.
 ``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. They
 should be written while the partition is idle. ``CUTOFF_LEAD`` must be
 written only while no grant slot is in use, because the feedback deadline of
-a held grant is rebuilt from its cut-off and the current lead.
+a held grant is rebuilt from its cut-off and the current ``CUTOFF_LEAD``.
 
 Memory BIST
 -----------
