@@ -1,0 +1,204 @@
+Top-level floorplan
+===================
+
+The top level ``harq_top`` is one row of eight hardened carrier partitions
+(``u_part0`` at the west to ``u_part7`` at the east) standing on a strip of
+standard cells along the south edge. Every partition is placed R0 with its pin
+edge facing south onto the strip. The strip holds the top's own logic and every
+bus that runs west to east, so that no horizontal top-level wire crosses a
+partition. Plain channels between the partitions carry buffers and vertical
+wires only. The figures below are for the current partition abstract of
+61.776 x 182.790 um, larger than the 58 x 172 um first planned.
+
+.. image:: images/harq_top_placed.png
+   :width: 100%
+
+Outline
+-------
+
+The outline follows from the partition size and the margins in the table. The
+partition origins are kept on a 0.576 um grid, the common period of the M3,
+M5 and M7 tracks (0.036, 0.048 and 0.064 um), so that the top's vertical
+tracks meet the partition pins on track. The strip height is kept on an
+8.64 um grid, the common period of the 0.27 um rows and the M4 and M6 tracks,
+so that the partitions' horizontal tracks line up with the top's as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - value (um)
+   * - channel cap
+     - required
+     - 12.0
+   * - partition pitch
+     - largest multiple of 0.576 not above 61.776 + 12.0
+     - 73.728
+   * - channel
+     - pitch less partition width
+     - 11.952
+   * - west margin
+     - 20 rounded up to 0.576
+     - 20.160
+   * - east edge of ``u_part7``
+     - 20.160 + 7 x 73.728 + 61.776
+     - 598.032
+   * - die width
+     - 598.032 + 20, rounded up to 0.576
+     - 618.048
+   * - strip
+     - 60 rounded up to 8.64
+     - 60.480
+   * - die height
+     - 60.480 + 182.790 + 8, rounded up to 0.27
+     - 251.370
+   * - core
+     - die less 1.08 (four rows) on every side
+     - 615.888 x 249.210
+
+The die is 618.048 x 251.370 um, a ratio of 2.46 with the long side west to
+east. The east margin comes out at 20.016 um and the north margin at 8.100 um.
+The outline is recomputed from the partition abstract whenever it changes, and
+is frozen with the RTL.
+
+Strip
+-----
+
+The strip height is set by horizontal wires. M4 and M6 give 20.8 and 15.6
+tracks per micrometre, 2,205 tracks over 60.48 um. Just west of the centre
+about 1,200 signals cross the strip (the western partitions' heads, the LLR
+bus, the result lanes, grants, the register bus and feedback chain, and the
+occupancy, BIST and time signals), which uses 54% of them before the supply
+straps are counted.
+
+Four placement fences hold cells where the data flow needs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fence
+     - place
+     - cells
+   * - ``llr_west``
+     - a 6 um column across the strip at the west edge of the core
+     - registers loaded from ``llr_in``
+   * - ``llr_centre``
+     - a 6 um column across the strip under the centre channel
+     - the next LLR register stage
+   * - ``llr_east``
+     - a 6 um column across the strip at the east edge of the core
+     - registers that drive ``llr_out``
+   * - ``feedback_output``
+     - the north 16 um of the centre channel and the north margin above it
+     - registers that drive ``fb_valid`` and ``fb_data``
+
+The LLR fences split the bus into two equal hops of about 300 um. Without
+them the placer is free to slide the stations along the strip, and the first
+placement lost 129 ps on ``llr_out``. Each channel carries a soft placement
+blockage, so that only the buffers of repair land there. The centre channel
+leaves its north 16 um open for the feedback output register. The rows in the
+channels are 9.8 um long between the partition halos of 1.08 um, and each gets
+its own taps.
+
+The top's cells gather at the partition pins along the north edge of the
+strip, where the horizontal buses also run. During global placement a band
+6.48 um deep under the pin edges is held to 30% density. It is taken away
+before legalization. On the 63.9 x 188.5 um partition of an earlier abstract
+it cut the global route's overflow at the centre from 1,065 to 593 tracks at a
+placement density of 0.45. On the current partition the worst setup slack is
+93 ps better with it than without. A density of 0.35 cut the overflow to 112
+tracks but cost 235 ps of setup slack, so 0.45 is kept.
+
+Pins
+----
+
+Pins stand on the edge that faces their outside partner and follow the data
+flow along it. West and east pins alternate between M4 and M6, south and north
+pins between M5 and M7 (south pins on M5 only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - stretch
+   * - west
+     - ``llr_in_valid``, ``llr_in`` from bit 0
+     - the strip, 1.5 to 59.0 um
+   * - west
+     - grant, then occupancy release
+     - above the strip to the north end
+   * - east
+     - ``llr_out_valid``, ``llr_out`` from bit 0
+     - the strip, 1.5 to 59.0 um
+   * - east
+     - for each decoder *K* from 0 up, ``jobK`` then ``resK``
+     - four equal bands above the strip
+   * - north
+     - ``fb_valid``, ``fb_ready``, ``fb_data``
+     - centred on the centre channel, 0.384 um apart
+   * - south
+     - ``clk`` at the centre of the channel between ``u_part3`` and ``u_part4``,
+       ``rst_n``, ``test_mode`` and ``scan_en`` west of it, then ``reg_clk``,
+       ``reg_rst_n`` and the register port east of it
+     - the centre, 0.576 um apart
+   * - south
+     - for partition *p*, its chains 7 *p* to 7 *p* + 6 and the top chain
+       56 + *p*
+     - under the partition's own scan pins
+
+The LLR bus enters and leaves straight into the strip, so its stations need no
+vertical wiring. The 861 east pins cannot all face the strip. Above it they
+are spread over the whole edge and reach the strip through the 20 um east
+margin, where their port registers stand.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018, 0.27
+   * - M5
+     - straps over the strip, margins and channels
+     - 0.12, 5.4 per pair
+   * - M7
+     - straps over each partition, onto its M6 supply pins
+     - 0.544, 5.4 per pair
+   * - M8
+     - mesh
+     - 1.6, 10.872 per pair
+   * - M9
+     - mesh
+     - 1.6, 10.8 per pair
+
+The M5 pitch puts at least one strap of each net in every channel. The M5
+straps over the north margin reach the mesh only down the channels, so the M8
+pitch is the one nearest 10.8 um that centres a pair on the north margin. The via arrays
+between M6 and M7, M7 and M8, and M8 and M9 use cut pitches of 0.078, 0.08 and
+0.114 um, because the default arrays break the V6, V7 and V8 spacing rules.
+
+The mesh is fed at bumps on a 50 um grid for each rail, VDD and VSS 25 um
+apart along x. Each bump is taken as a 16 um pad and feeds every M9 strap of
+its net under it at three points, 6 um apart. These points are the sign-off's
+power sources and are written from the layout. The top's share of the static
+drop is 2%.
+
+Scan
+----
+
+The top's scan flops form chains 56 to 63, of 959 or 960 flops each in the
+current netlist. After global placement the strip is cut into eight stretches
+of equal flop count from west to east, one chain each, matching the scan pins
+under the partitions. A chain climbs the
+west half of its stretch in 5.4 um bands and comes back down the east half,
+so it starts and ends at the south edge. The register-port flops end the
+chain that covers them, because that clock's short tree would make a shift
+from them into a core flop race. The twelve synchronizer stages stay off the
+chains.
