@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all ci test synth part abstract picture check check-top equivalence early FORCE
+.PHONY: all ci test bench mutants synth part abstract picture check check-top equivalence early FORCE
 
 all: part abstract picture
 
@@ -28,6 +28,7 @@ PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/driver
     constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc
 
 include tools/*.mk
+include model/model.mk
 
 # floorplan and scan targets of the placed partition
 check: $(PART)/reports/check_floorplan.txt
@@ -58,6 +59,23 @@ $(BUILD)/so_part_early/verdict.txt: signoff/harq_part.toml signoff/harq_part.lim
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-ci: $(PART)/8_detail_place.odb equivalence early check test
+# Sign-off groups that need only the sources, run on every call because
+# their inputs are the whole RTL, bench and configuration.
+LEVELS := harq_part harq_top
+bench: $(LEVELS:%=$(BUILD)/so_bench_%/verdict.txt)
+$(BUILD)/so_bench_%/verdict.txt: FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/so_bench_$* \
+	    > $(BUILD)/so_bench_$*.log 2>&1 || (tail -60 $(BUILD)/so_bench_$*.log; exit 1)
+	tail -1 $(BUILD)/so_bench_$*.log > $@
+
+mutants: $(BUILD)/so_mutants_harq_top/verdict.txt
+$(BUILD)/so_mutants_harq_top/verdict.txt: FORCE
+	@mkdir -p $(@D)
+	signoff run -j 4 signoff/harq_top.toml --only mutants --out $(BUILD)/so_mutants_harq_top \
+	    > $(BUILD)/so_mutants_harq_top.log 2>&1 || (tail -60 $(BUILD)/so_mutants_harq_top.log; exit 1)
+	tail -1 $(BUILD)/so_mutants_harq_top.log > $@
+
+ci: bench test $(PART)/8_detail_place.odb equivalence early check top-early
 
 FORCE:

@@ -607,6 +607,53 @@ Decoder interface assumption
    min(*k*/2, 32 *k* / (10 + *D*)) jobs a cycle, because the descriptor bank
    takes two cycles a CBG. That is one job a cycle from *k* = 7 at *D* = 200.
 
+Rules settled by the protocol models
+------------------------------------
+
+The message model and the descriptor pipeline model (``make model``) found
+the cases below. Each rule is part of this specification, and each case is
+a bench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case found
+     - rule
+   * - a flush job expires before dispatch and the same data is sent again,
+       so the combining job names a buffer that the controller never received
+     - the combining memory controller decodes a combining job for a buffer
+       that it does not hold as a flush; the job carries the full charge,
+       because its CBG is not held
+   * - a held CBG is flushed by data with more code blocks
+     - a code block counts as held only below the descriptor's
+       ``cb_count_m1`` + 1; a new code block is charged in full
+   * - a grant repeats the NDI with another ``cb_count_m1``, and a passed CBG
+       is skipped with an ACK
+     - a grant that repeats the NDI of its transport block must keep its
+       ``cb_count_m1`` and ``cbg_count_m1``
+   * - new data names only some CBGs, and a later grant's CBG is skipped on
+       the older data's pass bits
+     - a grant with new data (first grant of the transport block, NDI
+       toggled) must set ``cbgti`` for every CBG up to ``cbg_count_m1``; on
+       new data every all-passed bit of the transport block is cleared
+   * - a CBG is reopened while a job of its previous opening is still in the
+       decoder, so one buffer is decoded twice
+     - the decoder interface assumption includes that a retransmission of a
+       CBG is granted at least *D* cycles after the previous grant's feedback
+       word; a result that still arrives late is discarded by its generation
+   * - two CBGs close at one cut-off and the feedback word leaves with a
+       bitmap write pending
+     - a CBG counts as closed for feedback only after its bitmap write and
+       its flop update
+   * - a read is issued for a CBG while the open-CBG table has room only for
+       the decision already in flight
+     - a descriptor read is issued only while the table has a free entry for
+       it, counting the decision in flight
+
+A CBG closed at its cut-off is not held. A CBG whose decision comes after
+its cut-off is opened and closed at once with its ``timeout`` bit set. One
+``cb_count_m1`` applies to every CBG of a grant.
+
 Throughput and latency
 ----------------------
 

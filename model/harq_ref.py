@@ -1,0 +1,435 @@
+from dataclasses import dataclass, field, fields
+
+NUM_PARTS = 8
+NUM_CBGS = 8
+TICK_MASK = 0xFFFF
+BUDGET_MAX = 0xFFFF
+COUNTER_MAX = 0xFFFF
+
+
+def bit_field(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+def earlier(a, b):
+    return ((a - b) & TICK_MASK) >= 0x8000
+
+
+def reached(now, tick):
+    return ((now - tick) & TICK_MASK) < 0x8000
+
+
+class Word:
+    LAYOUT = ()
+
+    @classmethod
+    def decode(cls, word):
+        return cls(**{name: bit_field(word, low, width) for name, low, width in cls.LAYOUT})
+
+    def encode(self):
+        word = 0
+        for name, low, width in self.LAYOUT:
+            value = getattr(self, name)
+            if value < 0 or value >= 1 << width:
+                raise ValueError(f"{type(self).__name__}.{name} = {value} does not fit {width} bits")
+            word |= value << low
+        return word
+
+    def replace(self, **changes):
+        values = {item.name: getattr(self, item.name) for item in fields(self)}
+        values.update(changes)
+        return type(self)(**values)
+
+
+@dataclass(frozen=True)
+class Grant(Word):
+    carrier: int = 0
+    process: int = 0
+    tb: int = 0
+    ndi: int = 0
+    rv: int = 0
+    cbgti: int = 0
+    cbgfi: int = 0
+    cbg_count_m1: int = 0
+    cb_count_m1: int = 0
+    deadline: int = 0
+    footprint: int = 0
+    bg: int = 0
+    zc: int = 0
+    max_iter: int = 0
+    filler: int = 0
+
+    LAYOUT = (
+        ("carrier", 0, 3), ("process", 3, 4), ("tb", 7, 1), ("ndi", 8, 1),
+        ("rv", 9, 2), ("cbgti", 11, 8), ("cbgfi", 19, 1), ("cbg_count_m1", 20, 3),
+        ("cb_count_m1", 23, 5), ("deadline", 28, 16), ("footprint", 44, 10),
+        ("bg", 54, 1), ("zc", 55, 9), ("max_iter", 64, 5), ("filler", 69, 10),
+    )
+
+
+@dataclass(frozen=True)
+class Job(Word):
+    carrier: int = 0
+    process: int = 0
+    tb: int = 0
+    cbg: int = 0
+    cb: int = 0
+    gen: int = 0
+    combine: int = 0
+    rv: int = 0
+    sb_addr: int = 0
+    deadline: int = 0
+    charge: int = 0
+    bg: int = 0
+    zc: int = 0
+    max_iter: int = 0
+    filler: int = 0
+
+    LAYOUT = (
+        ("carrier", 0, 3), ("process", 3, 4), ("tb", 7, 1), ("cbg", 8, 3),
+        ("cb", 11, 5), ("gen", 16, 2), ("combine", 18, 1), ("rv", 19, 2),
+        ("sb_addr", 21, 24), ("deadline", 45, 16), ("charge", 61, 10),
+        ("bg", 71, 1), ("zc", 72, 9), ("max_iter", 81, 5), ("filler", 86, 10),
+    )
+
+
+@dataclass(frozen=True)
+class Result(Word):
+    carrier: int = 0
+    process: int = 0
+    tb: int = 0
+    cbg: int = 0
+    cb: int = 0
+    gen: int = 0
+    crc_pass: int = 0
+    iterations: int = 0
+
+    LAYOUT = (
+        ("carrier", 0, 3), ("process", 3, 4), ("tb", 7, 1), ("cbg", 8, 3),
+        ("cb", 11, 5), ("gen", 16, 2), ("crc_pass", 18, 1), ("iterations", 19, 5),
+    )
+
+
+@dataclass(frozen=True)
+class Feedback(Word):
+    carrier: int = 0
+    process: int = 0
+    tb: int = 0
+    ndi: int = 0
+    ack: int = 0
+    timeout: int = 0
+    cbg_count_m1: int = 0
+    deadline: int = 0
+    max_iter: int = 0
+
+    LAYOUT = (
+        ("carrier", 0, 3), ("process", 3, 4), ("tb", 7, 1), ("ndi", 8, 1),
+        ("ack", 9, 8), ("timeout", 17, 8), ("cbg_count_m1", 25, 3),
+        ("deadline", 28, 16), ("max_iter", 44, 5),
+    )
+
+
+@dataclass(frozen=True)
+class Release(Word):
+    carrier: int = 0
+    units: int = 0
+
+    LAYOUT = (("carrier", 0, 3), ("units", 3, 16))
+
+
+@dataclass
+class Descriptor:
+    valid: bool = False
+    ndi: int = 0
+    gen: int = 0
+    rv: int = 0
+    tx_count: int = 0
+    cb_count_m1: int = 0
+    footprint: int = 0
+    sb_base: int = 0
+
+
+@dataclass
+class CbgState:
+    desc: Descriptor = field(default_factory=Descriptor)
+    bitmap: int = 0
+    all_passed: bool = False
+    held: bool = False
+
+
+@dataclass
+class Opening:
+    cbg: int
+    gen: int
+    flush: bool
+    cb_count_m1: int
+    work: frozenset
+    earlier_passed: int
+    jobs: tuple
+    passed: int = 0
+    outstanding: frozenset = frozenset()
+    max_iter: int = 0
+    closed: bool = False
+    timed_out: bool = False
+
+    def __post_init__(self):
+        self.passed = self.earlier_passed
+        self.outstanding = self.work
+
+    @property
+    def all_passed(self):
+        return self.passed == (1 << (self.cb_count_m1 + 1)) - 1
+
+
+@dataclass
+class GrantPlan:
+    grant: Grant
+    cutoff: int
+    new_data: bool
+    transmitted: int
+    skipped: int
+    openings: dict
+    not_sent_ack: int
+
+    @property
+    def jobs(self):
+        return [job for opening in self.openings.values() for job in opening.jobs]
+
+
+class Partition:
+    def __init__(self, carrier=0):
+        self.carrier = carrier
+        self.sb_base = 0
+        self.cb_shift = 0
+        self.cutoff_lead = 0
+        self.reset()
+
+    # core reset and BIST both leave the banks and flops cleared
+    def reset(self, registers=True):
+        if registers:
+            self.sb_base = 0
+            self.cb_shift = 0
+            self.cutoff_lead = 0
+        self.cbgs = {}
+        self.tb_ndi = {}
+        self.stale_results = 0
+        self.timeouts = 0
+        self.grants = 0
+
+    def write_register(self, address, data):
+        if address == 0x00:
+            self.sb_base = data & 0xFFFFFF
+        elif address == 0x04:
+            self.cb_shift = data & 0xF
+        elif address == 0x08:
+            self.cutoff_lead = data & TICK_MASK
+        elif address == 0x10:
+            self.stale_results = 0
+        elif address == 0x18:
+            self.timeouts = 0
+        elif address == 0x1C:
+            self.grants = 0
+
+    def cbg_state(self, process, tb, cbg):
+        return self.cbgs.setdefault((process, tb, cbg), CbgState())
+
+    def flush_base(self, process, tb, cbg):
+        index = (process << 4) | (tb << 3) | cbg
+        return (self.sb_base + (index << (5 + self.cb_shift))) & 0xFFFFFF
+
+    def charge(self, state, cb, footprint):
+        held_buffer = (state.held and cb <= state.desc.cb_count_m1
+                       and not (state.bitmap >> cb) & 1)
+        if held_buffer:
+            return max(footprint - state.desc.footprint, 0)
+        return footprint
+
+    def start(self, grant):
+        self.grants = min(self.grants + 1, COUNTER_MAX)
+        key = (grant.process, grant.tb)
+        new_data = key not in self.tb_ndi or self.tb_ndi[key] != grant.ndi
+        self.tb_ndi[key] = grant.ndi
+        cutoff = (grant.deadline - self.cutoff_lead) & TICK_MASK
+        in_tb = (1 << (grant.cbg_count_m1 + 1)) - 1
+
+        # new data transmits every CBG, so that no CBG keeps passes of older data
+        transmitted = in_tb if new_data else grant.cbgti & in_tb
+
+        skipped = 0
+        not_sent_ack = 0
+        openings = {}
+        for cbg in range(grant.cbg_count_m1 + 1):
+            state = self.cbg_state(grant.process, grant.tb, cbg)
+            if not (transmitted >> cbg) & 1:
+                if state.all_passed:
+                    not_sent_ack |= 1 << cbg
+            elif not new_data and not grant.cbgfi and state.all_passed:
+                skipped |= 1 << cbg
+            else:
+                openings[cbg] = self.decide(grant, cbg, state, cutoff)
+        plan = GrantPlan(grant, cutoff, new_data, transmitted, skipped, openings, not_sent_ack)
+        for cbg, opening in openings.items():
+            if not opening.work:
+                self.close(plan, cbg)
+        return plan
+
+    def decide(self, grant, cbg, state, cutoff):
+        desc = state.desc
+        flush = (not desc.valid or desc.ndi != grant.ndi or grant.cbgfi
+                 or desc.cb_count_m1 != grant.cb_count_m1)
+        gen = (desc.gen + 1) % 4
+        sb_base = self.flush_base(grant.process, grant.tb, cbg) if flush else desc.sb_base
+        code_blocks = range(grant.cb_count_m1 + 1)
+        if flush:
+            work = frozenset(code_blocks)
+            earlier_passed = 0
+        else:
+            work = frozenset(cb for cb in code_blocks if not (state.bitmap >> cb) & 1)
+            earlier_passed = state.bitmap & ((1 << (grant.cb_count_m1 + 1)) - 1)
+
+        jobs = tuple(
+            Job(carrier=self.carrier, process=grant.process, tb=grant.tb, cbg=cbg, cb=cb,
+                gen=gen, combine=0 if flush else 1, rv=grant.rv,
+                sb_addr=(sb_base + (cb << self.cb_shift)) & 0xFFFFFF, deadline=cutoff,
+                charge=self.charge(state, cb, grant.footprint), bg=grant.bg, zc=grant.zc,
+                max_iter=grant.max_iter, filler=grant.filler)
+            for cb in sorted(work))
+
+        # descriptor write-back
+        footprint = grant.footprint
+        if state.held:
+            footprint = max(footprint, desc.footprint)
+        state.desc = Descriptor(valid=True, ndi=grant.ndi, gen=gen, rv=grant.rv,
+                                tx_count=1 if flush else min(desc.tx_count + 1, 15),
+                                cb_count_m1=grant.cb_count_m1, footprint=footprint,
+                                sb_base=sb_base)
+        return Opening(cbg, gen, flush, grant.cb_count_m1, work, earlier_passed, jobs)
+
+    def merge(self, plan, result):
+        opening = plan.openings.get(result.cbg)
+        match = (opening is not None and not opening.closed
+                 and result.process == plan.grant.process and result.tb == plan.grant.tb
+                 and result.gen == opening.gen)
+        if not match:
+            self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
+            return False
+        opening.outstanding = opening.outstanding - {result.cb}
+        if result.crc_pass:
+            opening.passed |= 1 << result.cb
+        opening.max_iter = max(opening.max_iter, result.iterations)
+        if not opening.outstanding:
+            self.close(plan, result.cbg)
+        return True
+
+    def close(self, plan, cbg, timed_out=False):
+        opening = plan.openings[cbg]
+        if opening.closed:
+            return
+        opening.closed = True
+        opening.timed_out = timed_out and bool(opening.outstanding)
+        if opening.timed_out:
+            self.timeouts = min(self.timeouts + 1, COUNTER_MAX)
+        state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
+        state.bitmap = opening.passed
+        state.all_passed = opening.all_passed
+        state.held = not opening.outstanding and not opening.all_passed
+
+    def reach_cutoff(self, plan):
+        for cbg in plan.openings:
+            self.close(plan, cbg, timed_out=True)
+
+    def feedback(self, plan):
+        ack = plan.skipped | plan.not_sent_ack
+        timeout = 0
+        max_iter = 0
+        for cbg, opening in plan.openings.items():
+            if not opening.closed:
+                raise RuntimeError(f"feedback with CBG {cbg} still open")
+            if opening.all_passed:
+                ack |= 1 << cbg
+            if opening.timed_out:
+                timeout |= 1 << cbg
+            max_iter = max(max_iter, opening.max_iter)
+        grant = plan.grant
+        return Feedback(carrier=self.carrier, process=grant.process, tb=grant.tb, ndi=grant.ndi,
+                        ack=ack, timeout=timeout, cbg_count_m1=grant.cbg_count_m1,
+                        deadline=grant.deadline, max_iter=max_iter)
+
+
+class Top:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.tick_div = 799
+        self.drain_cycles = 1024
+        self.carrier_free = [0] * NUM_PARTS
+        self.global_free = 0
+        self.occ_error = 0
+        self.expired_drops = 0
+        self.parts = [Partition(carrier) for carrier in range(NUM_PARTS)]
+
+    def write_register(self, address, data):
+        block = (address >> 8) & 0xF
+        offset = address & 0xFC
+        if address >> 12:
+            return
+        if block:
+            if block <= NUM_PARTS:
+                self.parts[block - 1].write_register(offset, data)
+            return
+        if offset == 0x08:
+            self.tick_div = data & 0xFFFF
+        elif offset == 0x10:
+            self.drain_cycles = data & 0xFFFF
+        elif offset == 0x14:
+            self.global_free = data & 0xFFFF
+        elif offset == 0x18:
+            self.occ_error &= ~data & 0x1FF
+        elif offset == 0x1C:
+            self.expired_drops = 0
+        elif 0x40 <= offset < 0x40 + 4 * NUM_PARTS:
+            self.carrier_free[(offset - 0x40) // 4] = data & 0xFFFF
+
+    @staticmethod
+    def route_grant(word):
+        grant = Grant.decode(word)
+        return grant.carrier, grant
+
+    def fits(self, job):
+        return job.charge <= self.carrier_free[job.carrier] and job.charge <= self.global_free
+
+    def expired(self, job, now):
+        return reached(now, job.deadline)
+
+    # head of one partition's buffer: dropped, dispatched or left waiting
+    def offer(self, job, now):
+        if self.expired(job, now):
+            self.expired_drops = min(self.expired_drops + 1, COUNTER_MAX)
+            return "dropped"
+        if not self.fits(job):
+            return "waiting"
+        self.carrier_free[job.carrier] -= job.charge
+        self.global_free -= job.charge
+        return "dispatched"
+
+    def pick(self, heads, now):
+        live = [(index, job) for index, job in enumerate(heads)
+                if job is not None and not self.expired(job, now) and self.fits(job)]
+        best = None
+        for index, job in live:
+            if best is None or earlier(job.deadline, best[1].deadline):
+                best = (index, job)
+        return best
+
+    def release(self, release):
+        total = self.carrier_free[release.carrier] + release.units
+        if total > BUDGET_MAX:
+            total = BUDGET_MAX
+            self.occ_error |= 1 << release.carrier
+        self.carrier_free[release.carrier] = total
+        total = self.global_free + release.units
+        if total > BUDGET_MAX:
+            total = BUDGET_MAX
+            self.occ_error |= 1 << 8
+        self.global_free = total
