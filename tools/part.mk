@@ -4,7 +4,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 MEMORY_LEFS := $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeregfile_64x64.lef
 LAYPNR := RESULTS=$(PART) laypnr
 
-part: $(PART)/8_detail_place.odb $(PART)/reports/timing.txt
+part: $(PART)/9_cts.odb $(PART)/reports/timing.txt
 
 $(PART)/floorplan/size.tcl: flow/floorplan.py flow/partition.py $(PART_SETTINGS) $(PART_SYNTH)/summary.txt
 	@mkdir -p $(@D)
@@ -29,23 +29,28 @@ $(eval $(call stage,5_scan_swap,scan_swap,$(PART)/4_pdn.odb))
 $(eval $(call stage,6_global_place,global_place,$(PART)/5_scan_swap.odb))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(PART)/6_global_place.odb))
 $(eval $(call stage,8_detail_place,detail_place,$(PART)/7_scan_stitch.odb))
+$(eval $(call stage,9_cts,cts,$(PART)/8_detail_place.odb))
 
 $(PART)/scan/chains.txt: $(PART)/7_scan_stitch.odb ;
 $(PART)/8_detail_place.v: $(PART)/8_detail_place.odb ;
+$(PART)/9_cts.def $(PART)/9_cts.v: $(PART)/9_cts.odb ;
 
-# slow-corner timing of the placed partition in each mode
-$(PART)/reports/timing.txt: flow/part/report.tcl $(wildcard constraints/harq_part/*.sdc) $(PART)/8_detail_place.odb
+# timing of the partition with its clock tree in each mode: setup and hold
+# at the slow corner, hold at the fast one, and the tree's latency
+$(PART)/reports/timing.txt: flow/part/report.tcl $(wildcard constraints/harq_part/*.sdc) $(PART)/9_cts.odb
 	@mkdir -p $(@D)
-	for mode in func shift mbist; do \
-	    MODE=$$mode $(LAYPNR) -exit flow/part/report.tcl \
-	        > $(PART)/logs/report_$$mode.log 2>&1 || (tail -30 $(PART)/logs/report_$$mode.log; exit 1); \
-	done
-	head -3 $(PART)/reports/8_{func,shift,mbist}.txt > $@
+	for mode in func shift mbist; do for corner in SS FF; do \
+	    MODE=$$mode CORNER=$$corner $(LAYPNR) -exit flow/part/report.tcl \
+	        > $(PART)/logs/report_$${mode}_$$corner.log 2>&1 || (tail -30 $(PART)/logs/report_$${mode}_$$corner.log; exit 1); \
+	done; done
+	head -3 $(PART)/reports/9_{func,shift,mbist}_SS.txt > $@
+	for mode in func shift mbist; do echo "==> $$mode FF hold"; sed -n 3p $(PART)/reports/9_$${mode}_FF.txt; done >> $@
+	cat $(PART)/reports/9_clock_SS.txt $(PART)/reports/9_clock_FF.txt >> $@
 
 # the top's views of the partition: LEF abstract, and Liberty at each corner
 ABSTRACT := $(PART)/abstract
-abstract: $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib $(ABSTRACT)/harq_part_FF.lib
-$(ABSTRACT)/harq_part_%.lib: flow/part/abstract.tcl constraints/harq_part/abstract.sdc $(PART)/8_detail_place.odb
+abstract: $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib
+$(ABSTRACT)/harq_part_%.lib: flow/part/abstract.tcl $(wildcard constraints/harq_part/*.sdc) $(PART)/9_cts.odb
 	@mkdir -p $(@D) $(PART)/logs
 	CORNER=$* $(LAYPNR) -exit flow/part/abstract.tcl \
 	    > $(PART)/logs/abstract_$*.log 2>&1 || (tail -30 $(PART)/logs/abstract_$*.log; exit 1)
@@ -54,9 +59,9 @@ $(ABSTRACT)/harq_part.lef: $(ABSTRACT)/harq_part_SS.lib ;
 # picture of the placed partition, drawn by OpenROAD's GUI without a screen
 # and cut down to a few colours
 picture: doc/images/harq_part_placed.png
-doc/images/harq_part_placed.png: flow/part/picture.tcl $(PART)/8_detail_place.odb
+doc/images/harq_part_placed.png: flow/part/picture.tcl $(PART)/9_cts.odb
 	@mkdir -p $(@D) $(PART)/logs
-	PICTURE_DEF=$(PART)/8_detail_place.def PICTURE=$(PART)/reports/placed.png PICTURE_WIDTH=400 RESULTS=$(PART) \
+	PICTURE_DEF=$(PART)/9_cts.def PICTURE=$(PART)/reports/placed.png PICTURE_WIDTH=400 RESULTS=$(PART) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/part/picture.tcl > $(PART)/logs/picture.log 2>&1 \
 	    || (tail -20 $(PART)/logs/picture.log; exit 1)
 	convert $(PART)/reports/placed.png -resize 300x -colors 8 PNG8:$@

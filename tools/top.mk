@@ -4,7 +4,8 @@ TOP := $(BUILD)/harq_top
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_SDC := $(wildcard constraints/harq_top/*.sdc)
 PART_ABSTRACT := $(PART)/abstract
-PART_VIEWS := $(PART_ABSTRACT)/harq_part.lef $(PART_ABSTRACT)/harq_part_SS.lib $(PART_ABSTRACT)/harq_part_FF.lib
+PART_VIEWS := $(PART_ABSTRACT)/harq_part.lef $(PART_ABSTRACT)/harq_part_SS.lib $(PART_ABSTRACT)/harq_part_TT.lib \
+    $(PART_ABSTRACT)/harq_part_FF.lib
 TOP_LAYPNR := RESULTS=$(TOP) PART_ABSTRACT=$(PART_ABSTRACT) NETLIST=$(TOP_SYNTH)/harq_top.v laypnr --run-record
 
 .PHONY: top top-picture top-early
