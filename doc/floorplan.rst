@@ -190,6 +190,18 @@ its net under it at three points, 6 um apart. These points are the sign-off's
 power sources and are written from the layout. The top's share of the static
 drop is 2%.
 
+Clock
+-----
+
+``clk`` enters at the centre of the south edge. The top's tree is not yet
+built, so placement and its repair time an ideal clock with the latencies
+planned for the tree at the slow corner: 300 ps at the top's registers and
+231 ps at each partition's ``clk`` pin, which puts the partition's
+registers 150 ps behind the top's. The figures are derived in the
+partition port budgets (section Clock offset). With them the placed top
+meets setup at the slow corner in ``func`` and ``mbist`` with 57 ps to
+spare.
+
 Scan
 ----
 

@@ -18,12 +18,48 @@ balanced away.
 Clock offset
 ------------
 
-A trial clock tree on the placed partition (6,979 registers, 955 clock
-gates, M5 clock wires) gave a mean register latency of 376 ps at the slow
-corner, against under 400 ps for the top's own registers. The budgets take
-an offset of 150 ps, so the top must feed each partition's ``clk`` pin about
-225 ps ahead of its own boundary registers. Flat timing across both levels
-checks the offset.
+The partition's tree is built after detailed placement from
+``BUFx12f_ASAP7_75t_L`` cells, with its wires on M5 and a skew bound of
+40 ps. The memories' clock pins hang on the register tree, each behind a
+buffer of its own. The offset of 150 ps is kept in the budgets, and the
+early feed of the partition's ``clk`` pin follows from the measured
+insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - slow corner
+     - derivation
+   * - partition insertion delay
+     - 219 ps
+     - mean register latency of the built tree (132 ps at the fast corner)
+   * - clock offset
+     - 150 ps
+     - carried in the budgets below
+   * - early feed of the partition pin
+     - 69 ps
+     - insertion delay less the offset
+   * - top register insertion, planned
+     - 300 ps
+     - under the plan's 400 ps, about 80 ps of trunk to the die's west and
+       east edges above a local tree like the partition's
+   * - latency of the partition pin
+     - 231 ps
+     - top register insertion less the early feed
+   * - latency of the partition's registers
+     - 450 ps
+     - pin latency plus the insertion delay, 150 ps after the top's
+
+Until the top's tree is built, the top is placed and timed with an ideal
+clock that carries these latencies: 300 ps on ``clk`` and ``reg_clk`` and
+450 ps on each partition's ``clk`` pin. The timer reads a latency on a
+block's clock pin as that of the block's registers and takes the
+insertion delay of the timing view off it, so the pin itself is timed at
+231 ps. The register port clock gets the same latency because the tester
+drives both clocks in step during scan shift, where the paths between them
+are timed. These figures apply to the slow corner only. Flat timing across
+both levels checks the offset once the top's tree is built.
 
 Budgets
 -------
@@ -65,5 +101,8 @@ The same budgets hold for every interface: clock, reset and time (``rst``,
 ``now``), the grant queue, the job hand-over, the result lanes, feedback,
 register access, memory BIST and status, and test. Ports are driven by a
 ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF in the partition's own timing.
-The partition's timing views are written without the driver, because a
-driver on the clock port would be counted into every arc of the view.
+Every output is driven at its pin by a ``BUFx4f_ASAP7_75t_R``, which
+drives the top's long wires along the strip. The partition's timing views
+are written from the built tree at the slow, typical and fast corners, one
+corner per session, and without the driver, because a driver on the clock
+port would be counted into every arc of the view.

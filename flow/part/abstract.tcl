@@ -1,9 +1,12 @@
 source flow/part/settings.tcl
 
 # One corner per session: with several loaded, the fast view would get the
-# slow clock-to-output.
+# slow clock-to-output. The clock is propagated through the partition's own
+# tree, so every arc carries its insertion delay.
 set corner $::env(CORNER)
-open_stage 8_detail_place $corner constraints/harq_part/abstract.sdc
+set ::clock_tree_built 1
+open_stage 9_cts $corner constraints/harq_part/abstract.sdc
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

@@ -3,6 +3,11 @@ open_stage 7_scan_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Every output gets a buffer at its pin that can drive the strip's long
+# wires. The port registers drive their pins through an INVx1, whose
+# timing view at the top came out 270 ps late where its wire is short.
+buffer_ports -outputs -buffer_cell $port_buffer
+
 # limits of slew, load and fan-out after stitching, then legal sites
 estimate_parasitics -placement
 repair_design

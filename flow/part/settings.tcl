@@ -46,16 +46,26 @@ proc read_constraints {sdc} {
     if {$failed} { error $message }
 }
 
-# Opens the database of an earlier stage at one corner, with the layout's
-# constraints and the kit's wire values.
-proc open_stage {stage {corner SS} {sdc constraints/harq_part/layout.sdc}} {
-    global tech_lef cell_lefs macro_lefs results kit dont_use
+# Opens the database of an earlier stage at one corner or several (SS
+# first), with the layout's constraints and the kit's wire values. Clock
+# wires are estimated on M5, where the tree is routed, instead of the kit's
+# mean over all layers.
+proc open_stage {stage {corners SS} {sdc constraints/harq_part/layout.sdc}} {
+    global tech_lef cell_lefs macro_lefs results kit dont_use clock_wire_layer
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-    foreach lib [corner_libs $corner] { read_liberty $lib }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib [corner_libs $corners] { read_liberty $lib }
+    }
     read_db $results/$stage.odb
     read_constraints $sdc
     source $kit/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
     set_dont_use $dont_use
     set_thread_count 4
 }
@@ -83,6 +93,7 @@ set tap_distance 25
 # pins
 set pin_layer M5
 set pin_end_margin 2.0
+set port_buffer BUFx4f_ASAP7_75t_R
 
 # power grid
 set strap_pitch 5.4
@@ -90,9 +101,16 @@ set strap_pitch 5.4
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set clock_wire_layer M5
 
 # placement
 set place_density 0.66
+
+# clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # scan
 set scan_chains 7

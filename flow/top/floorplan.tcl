@@ -6,6 +6,7 @@ foreach lib [corner_libs SS] { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc constraints/harq_top/func.sdc
+read_sdc constraints/harq_top/planned_clock.sdc
 source $kit/setRC.tcl
 
 # partitions by their abstract, west to east in index order

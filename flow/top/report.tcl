@@ -1,7 +1,8 @@
 source flow/top/settings.tcl
 
-# One mode per session at the slow corner. The clock is ideal until the
-# tree is built, and the uncertainty stands in for its skew.
+# One mode per session at the slow corner. Until the tree is built the
+# clock is ideal with the latencies planned for it, and the uncertainty
+# stands in for its skew.
 set mode $::env(MODE)
 open_stage 7_detail_place SS constraints/harq_top/$mode.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers

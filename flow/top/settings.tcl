@@ -23,7 +23,8 @@ proc corner_libs {corner} {
 }
 
 # Opens an earlier stage's database at one corner, with one mode's
-# constraints and the kit's wire values.
+# constraints, the clock latencies planned for the tree and the kit's wire
+# values.
 proc open_stage {stage {corner SS} {sdc constraints/harq_top/func.sdc}} {
     global tech_lef cell_lefs part_lef results kit
     read_lef $tech_lef
@@ -31,6 +32,7 @@ proc open_stage {stage {corner SS} {sdc constraints/harq_top/func.sdc}} {
     foreach lib [corner_libs $corner] { read_liberty $lib }
     read_db $results/$stage.odb
     read_sdc $sdc
+    read_sdc constraints/harq_top/planned_clock.sdc
     source $kit/setRC.tcl
     set_thread_count 4
 }
