@@ -48,6 +48,7 @@ module harq_part
 );
 
   // input registers
+  logic         rst_q;
   logic [15:0]  now_q;
   logic         job_done_q;
   job_tag_t     job_done_tag_q;
@@ -62,8 +63,13 @@ module harq_part
   logic [31:0]  cfg_wdata_q;
   logic         bist_start_q;
 
+  // the reset lands in a register at the pin like every other input
   always_ff @(posedge clk) begin
-    if (rst) begin
+    rst_q <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
       now_q <= 16'd0;
       job_done_q <= 1'b0;
       job_evict_q <= 1'b0;
@@ -116,7 +122,7 @@ module harq_part
 
   mbist_eng u_mbist_eng (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_q),
     .bist_start (bist_start_q),
     .bist_sel   (bist_sel),
     .init_done  (init_done),
@@ -155,7 +161,7 @@ module harq_part
 
   part_regs u_part_regs (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_q),
     .cfg_sel     (cfg_sel_q),
     .cfg_write   (cfg_write_q),
     .cfg_addr    (cfg_addr_q),
@@ -185,7 +191,7 @@ module harq_part
 
   grant_q u_grant_q (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_q),
     .grant_valid (grant_valid),
     .grant_data  (grant_data),
     .head_valid  (head_valid),
@@ -220,7 +226,7 @@ module harq_part
 
   grant_tab u_grant_tab (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_q),
     .now                (now_q),
     .cutoff_lead        (cutoff_lead),
     .wr_valid           (head_valid && slot_free),
@@ -288,7 +294,7 @@ module harq_part
 
   desc_rmw u_desc_rmw (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_q),
     .run              (init_done && !bist_sel),
     .head_valid       (head_valid),
     .head             (head),
@@ -373,7 +379,7 @@ module harq_part
 
   cbg_track u_cbg_track (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_q),
     .mem_clear        (mem_clear),
     .open_valid       (open_valid),
     .open_slot        (open_slot),
@@ -450,7 +456,7 @@ module harq_part
 
   cbg_expand u_cbg_expand (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_q),
     .dec_valid       (dec_valid),
     .dec_ready       (dec_ready),
     .dec_slot        (dec_slot),
@@ -473,7 +479,7 @@ module harq_part
 
   job_queue u_job_queue (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_q),
     .mem_clear (mem_clear),
     .in_valid  (tok_valid),
     .in_ready  (queue_in_ready),
@@ -513,7 +519,7 @@ module harq_part
     .DEPTH (READY_DEPTH)
   ) u_ready_list (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_q),
     .now             (now_q),
     .in_valid        (queue_out_valid),
     .in_ready        (queue_out_ready),
@@ -547,7 +553,7 @@ module harq_part
 
   fb_build u_fb_build (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_q),
     .start              (start),
     .start_slot         (start_slot),
     .start_work         (start_work),
@@ -581,7 +587,7 @@ module harq_part
 
   // idle for the BIST start
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       idle <= 1'b0;
     end else begin
       idle <= grant_q_empty && fb_empty && track_empty && !desc_busy

@@ -1,12 +1,14 @@
 package harq_pkg;
 
-  // sizes
+  // sizes; each level uses only some of them
+  /* verilator lint_off UNUSEDPARAM */
   localparam int NUM_PARTS = 8;
   localparam int NUM_DEC = 4;
   localparam int NUM_SLOTS = 16;
   localparam int NUM_OPEN = 32;
   localparam int HEAD_DEPTH = 4;
   localparam int LLR_WIDTH = 272;
+  /* verilator lint_on UNUSEDPARAM */
 
   // grant port word, 80 bits
   typedef struct packed {
@@ -172,7 +174,9 @@ package harq_pkg;
     logic       valid;
   } desc_t;
 
-  // serial-number order on 16-bit ticks
+  // serial-number order on 16-bit ticks: only the sign of the difference
+  // is read
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic earlier(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] diff;
     diff = a - b;
@@ -184,5 +188,6 @@ package harq_pkg;
     diff = now - deadline;
     return !diff[15];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
