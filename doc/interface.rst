@@ -181,9 +181,11 @@ Resets at the ports
    * - event
      - seen at the ports
    * - ``rst_n`` asserted
-     - within two cycles ``grant_ready``, ``occ_ready``, every ``jobK_valid``,
-       ``fb_valid`` and ``llr_out_valid`` are 0; jobs, grants and feedback in
-       flight are lost
+     - within eight cycles ``grant_ready``, ``occ_ready``, every
+       ``jobK_valid``, ``fb_valid`` and ``llr_out_valid`` are 0, because the
+       assertion passes the reset synchronizer and the reset pipeline to the
+       partitions; transfers in those cycles may still take place; jobs,
+       grants and feedback in flight are lost
    * - ``rst_n`` released
      - ``grant_ready`` and ``occ_ready`` stay 0 for at least 256 +
        ``DRAIN_CYCLES`` cycles (bank clear and drain time); results in that
