@@ -1,0 +1,90 @@
+{
+  "top": "harq_part",
+  "files": [
+    "rtl/harq_pkg.sv",
+    "rtl/harq_part.sv",
+    "rtl/grant_q.sv",
+    "rtl/desc_rmw.sv",
+    "rtl/grant_tab.sv",
+    "rtl/cbg_expand.sv",
+    "rtl/job_queue.sv",
+    "rtl/ready_list.sv",
+    "rtl/cbg_track.sv",
+    "rtl/fb_build.sv",
+    "rtl/part_regs.sv",
+    "rtl/mbist_eng.sv",
+    "rtl/mem_desc.sv",
+    "rtl/mem_result.sv",
+    "rtl/mem_jobq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "harq_tb",
+    "files": [
+      "rtl/clk_gate.sv",
+      "rtl/fb_merge.sv",
+      "rtl/grant_route.sv",
+      "rtl/harq_top.sv",
+      "rtl/input_skid.sv",
+      "rtl/job_arb.sv",
+      "rtl/job_disp.sv",
+      "rtl/llr_pipe.sv",
+      "rtl/mbist_ctl.sv",
+      "rtl/occ_budget.sv",
+      "rtl/occ_route.sv",
+      "rtl/reg_file.sv",
+      "rtl/reg_if.sv",
+      "rtl/res_route.sv",
+      "rtl/rst_ctl.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/time_base.sv",
+      "sim/fakeram_256x64.v",
+      "sim/fakeram7_256x32.v",
+      "sim/fakeregfile_64x64.v",
+      "sim/ICGx1_ASAP7_75t_R.v",
+      "tb/harq_tb_pkg.sv",
+      "tb/harq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/harq_ref.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/part/settings.tcl",
+    "sdc": [
+      "constraints/harq_part/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

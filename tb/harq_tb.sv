@@ -1,0 +1,1622 @@
+module harq_tb;
+
+  import harq_pkg::*;
+  import harq_tb_pkg::*;
+
+  localparam int MAX_GRANTS = 4096;
+
+  // port to merge, an upper bound used only to class results near a cut-off
+  localparam int RESULT_LATENCY = 12;
+
+  localparam int G_QUEUED = 1;
+  localparam int G_ACTIVE = 2;
+  localparam int G_COMPLETE = 3;
+  localparam int G_DONE = 4;
+
+  localparam int J_PREDICTED = 1;
+  localparam int J_DISPATCHED = 2;
+
+  // clocks and resets
+  real clk_half = 0.625;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  longint cycle = 0;
+  longint watchdog_cycles = 60000;
+
+  initial begin
+    real period;
+    period = 1.25;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_half = period / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // 5 ns, started off every clk edge
+  initial begin
+    #(0.37);
+    forever #(2.5) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      $display("BENCH FAIL cycle %0d: watchdog, the run did not finish", cycle);
+      $finish;
+    end
+  end
+
+  // ports
+  logic grant_valid = 1'b0;
+  logic grant_ready;
+  logic [79:0] grant_data = '0;
+  logic occ_valid = 1'b0;
+  logic occ_ready;
+  logic [31:0] occ_data = '0;
+  logic llr_in_valid = 1'b0;
+  logic [271:0] llr_in = '0;
+  logic llr_out_valid;
+  logic [271:0] llr_out;
+  logic [3:0] job_valid;
+  logic [3:0] job_ready = '0;
+  logic [95:0] job_data [4];
+  logic [3:0] res_valid = '0;
+  logic [47:0] res_data [4];
+  logic fb_valid;
+  logic fb_ready = 1'b0;
+  logic [63:0] fb_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [63:0] scan_out;
+
+  initial begin
+    for (int k = 0; k < 4; k++)
+      res_data[k] = '0;
+  end
+
+  harq_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .grant_valid(grant_valid),
+    .grant_ready(grant_ready),
+    .grant_data(grant_data),
+    .occ_valid(occ_valid),
+    .occ_ready(occ_ready),
+    .occ_data(occ_data),
+    .llr_in_valid(llr_in_valid),
+    .llr_in(llr_in),
+    .llr_out_valid(llr_out_valid),
+    .llr_out(llr_out),
+    .job0_valid(job_valid[0]),
+    .job0_ready(job_ready[0]),
+    .job0_data(job_data[0]),
+    .job1_valid(job_valid[1]),
+    .job1_ready(job_ready[1]),
+    .job1_data(job_data[1]),
+    .job2_valid(job_valid[2]),
+    .job2_ready(job_ready[2]),
+    .job2_data(job_data[2]),
+    .job3_valid(job_valid[3]),
+    .job3_ready(job_ready[3]),
+    .job3_data(job_data[3]),
+    .res0_valid(res_valid[0]),
+    .res0_data(res_data[0]),
+    .res1_valid(res_valid[1]),
+    .res1_data(res_data[1]),
+    .res2_valid(res_valid[2]),
+    .res2_data(res_data[2]),
+    .res3_valid(res_valid[3]),
+    .res3_data(res_data[3]),
+    .fb_valid(fb_valid),
+    .fb_ready(fb_ready),
+    .fb_data(fb_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(64'd0),
+    .scan_out(scan_out)
+  );
+
+  // reporting
+  int errors = 0;
+  int feedback_checked = 0;
+  bit trace_on = 1'b0;
+  string test_name = "workload";
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  always @(posedge clk)
+    if (errors > 30) begin
+      $display("BENCH FAIL: stopped after %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+
+  // random numbers, the same sequence in every simulator for one seed
+  logic [31:0] rng = 32'h2545_f491;
+
+  function automatic int unsigned rand32();
+    rng = xorshift32(rng);
+    return rng;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    int unsigned span;
+    span = high - low + 1;
+    return low + int'(rand32() % span);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    if (percent >= 100)
+      return 1'b1;
+    if (percent <= 0)
+      return 1'b0;
+    return (rand32() % 100) < percent;
+  endfunction
+
+  // tick mirror: now took the value tick_ref at some edge in [tick_lo, tick_hi]
+  int tick_period = 800;
+  logic [15:0] tick_ref = '0;
+  longint tick_lo = 0;
+  longint tick_hi = 0;
+  bit tick_known = 1'b0;
+
+  function automatic longint floor_div(input longint a, input longint b);
+    if (a >= 0)
+      return a / b;
+    return -((-a + b - 1) / b);
+  endfunction
+
+  function automatic logic [15:0] now_lo(input longint at);
+    return tick_ref + 16'(floor_div(at - tick_hi, tick_period));
+  endfunction
+
+  function automatic logic [15:0] now_hi(input longint at);
+    return tick_ref + 16'(floor_div(at - tick_lo, tick_period));
+  endfunction
+
+  function automatic bit surely_reached(input logic [15:0] tick, input longint at);
+    return tick_known && tick_reached(now_lo(at), tick);
+  endfunction
+
+  function automatic bit maybe_reached(input logic [15:0] tick, input longint at);
+    return !tick_known || tick_reached(now_hi(at), tick);
+  endfunction
+
+  // configuration as written
+  logic [23:0] cfg_sb_base [8];
+  logic [3:0] cfg_cb_shift [8];
+  logic [15:0] cfg_cutoff_lead [8];
+
+  // CBG state, index {carrier, process, tb, cbg}
+  bit d_valid [2048];
+  bit d_ndi [2048];
+  logic [1:0] d_gen [2048];
+  logic [4:0] d_cbm1 [2048];
+  logic [9:0] d_fp [2048];
+  logic [23:0] d_base [2048];
+  logic [31:0] s_pass [2048];
+  bit s_all [2048];
+  bit s_held [2048];
+
+  // transport block state, index {carrier, process, tb}
+  bit tb_seen [256];
+  bit tb_ndi [256];
+  int tb_queue [256][$];
+
+  // grant records
+  logic [79:0] g_word [MAX_GRANTS];
+  logic [15:0] g_cutoff [MAX_GRANTS];
+  int g_state [MAX_GRANTS];
+  bit g_ambiguous [MAX_GRANTS];
+  bit g_from_gen [MAX_GRANTS];
+  bit g_check_deadline [MAX_GRANTS];
+  longint g_taken [MAX_GRANTS];
+  longint g_first_job [MAX_GRANTS];
+  longint g_fb_cycle [MAX_GRANTS];
+  logic [7:0] g_work [MAX_GRANTS];
+  logic [7:0] g_open [MAX_GRANTS];
+  logic [7:0] g_timeout [MAX_GRANTS];
+  logic [31:0] g_outstanding [MAX_GRANTS][8];
+  logic [31:0] g_passed [MAX_GRANTS][8];
+  logic [31:0] g_carried [MAX_GRANTS][8];
+  logic [4:0] g_max_iter [MAX_GRANTS];
+  logic [63:0] g_feedback [MAX_GRANTS];
+  int g_jobs [MAX_GRANTS];
+  int grant_count = 0;
+  int grants_open = 0;
+  int active_list [$];
+
+  // predicted jobs by job key
+  logic [95:0] pool_word [int];
+  int pool_grant [int];
+  int pool_state [int];
+  int jobs_predicted = 0;
+  int jobs_dispatched = 0;
+
+  // expected counters
+  int exp_grants [8];
+  int exp_timeouts [8];
+  int exp_stale_min [8];
+  int exp_stale_max [8];
+  int exp_discard_min = 0;
+  int exp_discard_max = 0;
+  logic [8:0] exp_occ_error = '0;
+  bit exp_bist_refused = 1'b0;
+  bit exp_bist_done = 1'b0;
+
+  // budgets as the bench knows them, index 8 is the global budget
+  int trk_free [9];
+  bit trk_known [9];
+  bit ports_free = 1'b0;
+  bit fb_deadline_check = 1'b0;
+
+  // traffic counts
+  longint jobs_seen = 0;
+  longint results_sent = 0;
+  int epoch = 0;
+  longint reset_release = 0;
+  longint ready_not_before = 0;
+  bit checks_on = 1'b0;
+  longint discard_sure_from = 0;
+  longint discard_sure_to = -1;
+  longint discard_maybe_from = 0;
+  longint discard_maybe_to = -1;
+
+  // decoders
+  int dec_latency [4];
+  int ready_percent [4];
+  longint res_due [4][$];
+  logic [47:0] res_word [4][$];
+  int res_epoch [4][$];
+  bit res_pause = 1'b0;
+  int fail_percent = 0;
+  bit script_fail [int];
+  bit script_hold [int];
+  bit script_drop [int];
+  int script_iter [int];
+  logic [47:0] held_word [$];
+  int held_port [$];
+  int held_epoch [$];
+
+  // combining memory controller
+  int buffer_charge [int];
+  logic [31:0] occ_queue [$];
+  bit occ_enable = 1'b1;
+
+  // grant source
+  logic [79:0] gnt_words [$];
+  int gnt_ids [$];
+  int grant_bubble_percent = 0;
+  int fb_ready_percent = 100;
+
+  function automatic int cbg_index(input logic [2:0] carrier, input logic [3:0] process,
+                                   input logic tb, input logic [2:0] cbg);
+    return int'({carrier, process, tb, cbg});
+  endfunction
+
+  function automatic int tb_index(input logic [2:0] carrier, input logic [3:0] process, input logic tb);
+    return int'({carrier, process, tb});
+  endfunction
+
+  function automatic int make_job_key(input int carrier, input int process, input int tb,
+                                      input int cbg, input int cb, input int gen);
+    return (carrier << 15) | (process << 11) | (tb << 10) | (cbg << 7) | (cb << 2) | gen;
+  endfunction
+
+  function automatic logic [31:0] cb_mask(input logic [4:0] cb_count_m1);
+    logic [32:0] full;
+    full = (33'd1 << (cb_count_m1 + 1)) - 33'd1;
+    return full[31:0];
+  endfunction
+
+  // model reset, as after the bank clear
+  function automatic void clear_cbg_state();
+    for (int i = 0; i < 2048; i++) begin
+      d_valid[i] = 1'b0;
+      d_ndi[i] = 1'b0;
+      d_gen[i] = '0;
+      d_cbm1[i] = '0;
+      d_fp[i] = '0;
+      d_base[i] = '0;
+      s_pass[i] = '0;
+      s_all[i] = 1'b0;
+      s_held[i] = 1'b0;
+    end
+    for (int t = 0; t < 256; t++) begin
+      tb_seen[t] = 1'b0;
+      tb_ndi[t] = 1'b0;
+    end
+  endfunction
+
+  function automatic void clear_model_for_core_reset();
+    clear_cbg_state();
+    for (int t = 0; t < 256; t++)
+      tb_queue[t].delete();
+    for (int c = 0; c < 8; c++) begin
+      cfg_sb_base[c] = '0;
+      cfg_cb_shift[c] = '0;
+      cfg_cutoff_lead[c] = '0;
+      exp_grants[c] = 0;
+      exp_timeouts[c] = 0;
+      exp_stale_min[c] = 0;
+      exp_stale_max[c] = 0;
+    end
+    for (int i = 0; i < 9; i++) begin
+      trk_free[i] = 0;
+      trk_known[i] = 1'b1;
+    end
+    for (int g = 0; g < grant_count; g++)
+      if (g_state[g] != G_DONE)
+        g_state[g] = G_DONE;
+    active_list.delete();
+    grants_open = 0;
+    pool_word.delete();
+    pool_grant.delete();
+    pool_state.delete();
+    jobs_predicted = 0;
+    jobs_dispatched = 0;
+    exp_discard_min = 0;
+    exp_discard_max = 0;
+    exp_occ_error = '0;
+    exp_bist_refused = 1'b0;
+    exp_bist_done = 1'b0;
+    buffer_charge.delete();
+    occ_queue.delete();
+    gnt_words.delete();
+    gnt_ids.delete();
+    tick_period = 800;
+    tick_known = 1'b0;
+    epoch++;
+  endfunction
+
+  // grant acceptance and decision
+  function automatic int new_grant(input logic [79:0] word);
+    int gid;
+    gid = grant_count;
+    if (grant_count >= MAX_GRANTS) begin
+      fail("bench grant table full");
+      return 0;
+    end
+    grant_count++;
+    g_word[gid] = word;
+    g_state[gid] = 0;
+    g_ambiguous[gid] = 1'b0;
+    g_from_gen[gid] = 1'b0;
+    g_check_deadline[gid] = 1'b0;
+    g_taken[gid] = -1;
+    g_first_job[gid] = -1;
+    g_fb_cycle[gid] = -1;
+    g_work[gid] = '0;
+    g_open[gid] = '0;
+    g_timeout[gid] = '0;
+    g_max_iter[gid] = '0;
+    g_feedback[gid] = '0;
+    g_jobs[gid] = 0;
+    for (int i = 0; i < 8; i++) begin
+      g_outstanding[gid][i] = '0;
+      g_passed[gid][i] = '0;
+      g_carried[gid][i] = '0;
+    end
+    return gid;
+  endfunction
+
+  function automatic void start_grant(input int gid);
+    grant_t g;
+    int t;
+    int idx;
+    int key;
+    bit seen_same;
+    bit flush;
+    bit held;
+    logic [9:0] charge;
+    logic [9:0] h_fp;
+    logic [23:0] base;
+    logic [1:0] gen;
+    logic [31:0] old_pass;
+    logic [10:0] sb_index;
+    job_t j;
+
+    g = g_word[gid];
+    t = tb_index(g.carrier, g.process, g.tb);
+    g_cutoff[gid] = g.deadline - cfg_cutoff_lead[g.carrier];
+    seen_same = tb_seen[t] && (tb_ndi[t] == g.ndi);
+    g_state[gid] = G_ACTIVE;
+
+    // new data clears every all-passed bit of the transport block
+    if (!seen_same)
+      for (int i = 0; i < 8; i++)
+        s_all[cbg_index(g.carrier, g.process, g.tb, 3'(i))] = 1'b0;
+
+    for (int i = 0; i <= int'(g.cbg_count_m1); i++) begin
+      if (!g.cbgti[i])
+        continue;
+      idx = cbg_index(g.carrier, g.process, g.tb, 3'(i));
+      if (seen_same && !g.cbgfi && s_all[idx])
+        continue;
+
+      flush = !d_valid[idx] || (d_ndi[idx] != g.ndi) || g.cbgfi || (d_cbm1[idx] != g.cb_count_m1);
+      held = s_held[idx];
+      h_fp = d_fp[idx];
+      old_pass = s_pass[idx];
+      sb_index = {g.process, g.tb, 3'(i)};
+      if (flush)
+        base = cfg_sb_base[g.carrier] + (24'(sb_index) << (5 + cfg_cb_shift[g.carrier]));
+      else
+        base = d_base[idx];
+      gen = d_gen[idx] + 2'd1;
+
+      g_work[gid][i] = 1'b1;
+      g_carried[gid][i] = flush ? 32'd0 : (old_pass & cb_mask(g.cb_count_m1));
+      for (int cb = 0; cb <= int'(g.cb_count_m1); cb++) begin
+        if (!flush && old_pass[cb])
+          continue;
+        if (held && !old_pass[cb] && cb <= int'(d_cbm1[idx]))
+          charge = (g.footprint > h_fp) ? (g.footprint - h_fp) : 10'd0;
+        else
+          charge = g.footprint;
+        j = '0;
+        j.carrier = g.carrier;
+        j.process = g.process;
+        j.tb = g.tb;
+        j.cbg = 3'(i);
+        j.cb = 5'(cb);
+        j.gen = gen;
+        j.combine = !flush;
+        j.rv = g.rv;
+        j.sb_addr = base + (24'(cb) << cfg_cb_shift[g.carrier]);
+        j.deadline = g_cutoff[gid];
+        j.charge = charge;
+        j.bg = g.bg;
+        j.zc = g.zc;
+        j.max_iter = g.max_iter;
+        j.filler = g.filler;
+        key = job_key(j);
+        if (pool_state.exists(key) && pool_state[key] == J_PREDICTED)
+          fail($sformatf("bench: job key reused while still pending: %s", job_text(j)));
+        pool_word[key] = j;
+        pool_grant[key] = gid;
+        pool_state[key] = J_PREDICTED;
+        jobs_predicted++;
+        g_jobs[gid]++;
+        g_outstanding[gid][i][cb] = 1'b1;
+      end
+
+      d_valid[idx] = 1'b1;
+      d_ndi[idx] = g.ndi;
+      d_gen[idx] = gen;
+      d_cbm1[idx] = g.cb_count_m1;
+      d_fp[idx] = (held && h_fp > g.footprint) ? h_fp : g.footprint;
+      d_base[idx] = base;
+    end
+
+    tb_seen[t] = 1'b1;
+    tb_ndi[t] = g.ndi;
+    g_open[gid] = g_work[gid];
+    if (g_open[gid] == '0)
+      complete_grant(gid);
+    else
+      active_list.push_back(gid);
+  endfunction
+
+  function automatic void complete_grant(input int gid);
+    grant_t g;
+    fb_t f;
+    int idx;
+    int t;
+    logic [31:0] pass;
+    logic [31:0] mask;
+    bit all_passed;
+
+    g = g_word[gid];
+    f = '0;
+    f.carrier = g.carrier;
+    f.process = g.process;
+    f.tb = g.tb;
+    f.ndi = g.ndi;
+    f.cbg_count_m1 = g.cbg_count_m1;
+    f.deadline = g.deadline;
+    f.max_iter = g_max_iter[gid];
+    f.timeout = g_timeout[gid];
+    mask = cb_mask(g.cb_count_m1);
+    for (int i = 0; i <= int'(g.cbg_count_m1); i++) begin
+      idx = cbg_index(g.carrier, g.process, g.tb, 3'(i));
+      if (g_work[gid][i]) begin
+        pass = (g_carried[gid][i] | g_passed[gid][i]) & mask;
+        all_passed = (pass == mask);
+        s_pass[idx] = pass;
+        s_all[idx] = all_passed;
+        s_held[idx] = !g_timeout[gid][i] && !all_passed;
+        f.ack[i] = all_passed;
+      end else if (g.cbgti[i]) begin
+        f.ack[i] = 1'b1;
+      end else begin
+        f.ack[i] = s_all[idx];
+      end
+    end
+    g_feedback[gid] = f;
+    g_state[gid] = G_COMPLETE;
+
+    // the next grant of this transport block can start
+    t = tb_index(g.carrier, g.process, g.tb);
+    for (int n = 0; n < tb_queue[t].size(); n++) begin
+      if (g_state[tb_queue[t][n]] == G_QUEUED) begin
+        start_grant(tb_queue[t][n]);
+        break;
+      end
+      if (g_state[tb_queue[t][n]] == G_ACTIVE)
+        break;
+    end
+  endfunction
+
+  function automatic void close_by_cutoff(input int gid, input int i);
+    grant_t g;
+    g = g_word[gid];
+    if (!g_open[gid][i])
+      return;
+    g_open[gid][i] = 1'b0;
+    if (g_outstanding[gid][i] != '0) begin
+      g_timeout[gid][i] = 1'b1;
+      exp_timeouts[g.carrier]++;
+    end
+    if (g_open[gid] == '0)
+      complete_grant(gid);
+  endfunction
+
+  function automatic void grant_taken(input int gid, input longint at);
+    grant_t g;
+    int t;
+    bit first;
+    g = g_word[gid];
+    g_taken[gid] = at;
+    g_state[gid] = G_QUEUED;
+    grants_open++;
+    exp_grants[g.carrier]++;
+    if (trace_on)
+      $display("TRACE %0d GRANT %020h", at, g_word[gid]);
+    t = tb_index(g.carrier, g.process, g.tb);
+    first = 1'b1;
+    for (int n = 0; n < tb_queue[t].size(); n++)
+      if (g_state[tb_queue[t][n]] == G_QUEUED || g_state[tb_queue[t][n]] == G_ACTIVE)
+        first = 1'b0;
+    tb_queue[t].push_back(gid);
+    if (first)
+      start_grant(gid);
+  endfunction
+
+  // cut-off scan
+  always @(posedge clk) begin
+    int gid;
+    int n;
+    n = 0;
+    while (n < active_list.size()) begin
+      gid = active_list[n];
+      if (g_state[gid] != G_ACTIVE) begin
+        active_list.delete(n);
+        continue;
+      end
+      if (surely_reached(g_cutoff[gid], cycle))
+        for (int i = 0; i < 8; i++)
+          close_by_cutoff(gid, i);
+      if (g_state[gid] != G_ACTIVE)
+        active_list.delete(n);
+      else
+        n++;
+    end
+  end
+
+  // results as the partition will merge them
+  function automatic void model_result(input logic [47:0] word, input longint at);
+    result_t r;
+    int key;
+    int gid;
+    int i;
+    r = word;
+    key = make_job_key(r.carrier, r.process, r.tb, r.cbg, r.cb, r.gen);
+    if (!pool_grant.exists(key)) begin
+      exp_stale_min[r.carrier]++;
+      exp_stale_max[r.carrier]++;
+      return;
+    end
+    gid = pool_grant[key];
+    i = r.cbg;
+    if (g_state[gid] == G_ACTIVE && g_open[gid][i] && surely_reached(g_cutoff[gid], at))
+      close_by_cutoff(gid, i);
+    if (g_state[gid] != G_ACTIVE || !g_open[gid][i]) begin
+      exp_stale_min[r.carrier]++;
+      exp_stale_max[r.carrier]++;
+      return;
+    end
+    if (maybe_reached(g_cutoff[gid], at + RESULT_LATENCY)) begin
+      g_ambiguous[gid] = 1'b1;
+      exp_stale_max[r.carrier]++;
+    end
+    g_outstanding[gid][i][r.cb] = 1'b0;
+    if (r.crc_pass)
+      g_passed[gid][i][r.cb] = 1'b1;
+    if (r.iterations > g_max_iter[gid])
+      g_max_iter[gid] = r.iterations;
+    if (g_outstanding[gid][i] == '0) begin
+      g_open[gid][i] = 1'b0;
+      if (g_open[gid] == '0)
+        complete_grant(gid);
+    end
+  endfunction
+
+  // budgets
+  function automatic void budget_charge(input int carrier, input int charge);
+    int slots [2];
+    slots[0] = carrier;
+    slots[1] = 8;
+    foreach (slots[n]) begin
+      if (!trk_known[slots[n]])
+        continue;
+      if (ports_free && charge > trk_free[slots[n]])
+        fail($sformatf("job of carrier %0d charged %0d while %s budget had at most %0d free",
+                       carrier, charge, slots[n] == 8 ? "the global" : "its", trk_free[slots[n]]));
+      trk_free[slots[n]] -= charge;
+    end
+  endfunction
+
+  function automatic void budget_release(input int carrier, input int units);
+    int slots [2];
+    slots[0] = carrier;
+    slots[1] = 8;
+    foreach (slots[n]) begin
+      if (!trk_known[slots[n]])
+        continue;
+      trk_free[slots[n]] += units;
+      if (trk_free[slots[n]] > 65535) begin
+        trk_free[slots[n]] = 65535;
+        exp_occ_error[slots[n]] = 1'b1;
+      end
+    end
+  endfunction
+
+  // decoder ports
+  // dispatch log for order checks
+  bit log_on = 1'b0;
+  longint log_cycle [$];
+  logic [15:0] log_cutoff [$];
+  int log_carrier [$];
+  int log_charge [$];
+
+  function automatic void take_job(input int port, input logic [95:0] word);
+    job_t j;
+    int key;
+    int gid;
+    int bkey;
+    result_t r;
+    bit fail_crc;
+    j = word;
+    key = job_key(word);
+    jobs_seen++;
+    if (trace_on)
+      $display("TRACE %0d JOB %0d %024h", cycle, port, word);
+    if (log_on) begin
+      log_cycle.push_back(cycle);
+      log_cutoff.push_back(j.deadline);
+      log_carrier.push_back(j.carrier);
+      log_charge.push_back(j.charge);
+    end
+    if (!pool_state.exists(key)) begin
+      fail($sformatf("job on port %0d matches no grant: %s", port, job_text(word)));
+    end else if (pool_state[key] == J_DISPATCHED) begin
+      fail($sformatf("job on port %0d dispatched twice: %s", port, job_text(word)));
+    end else if (pool_word[key] !== word) begin
+      fail($sformatf("job on port %0d: %s, expected %s", port, job_text(word), job_text(pool_word[key])));
+    end else begin
+      gid = pool_grant[key];
+      pool_state[key] = J_DISPATCHED;
+      jobs_dispatched++;
+      if (g_first_job[gid] < 0)
+        g_first_job[gid] = cycle;
+      if (ports_free && surely_reached(j.deadline, cycle - 4))
+        fail($sformatf("job dispatched after its cut-off %04h (now at least %04h): %s",
+                       j.deadline, now_lo(cycle - 4), job_text(word)));
+    end
+
+    budget_charge(j.carrier, j.charge);
+    bkey = buffer_key(word);
+    if (buffer_charge.exists(bkey))
+      buffer_charge[bkey] += j.charge;
+    else
+      buffer_charge[bkey] = j.charge;
+
+    if (script_drop.exists(key))
+      return;
+    fail_crc = script_fail.exists(key) ? script_fail[key] : chance(fail_percent);
+    r = '0;
+    r.carrier = j.carrier;
+    r.process = j.process;
+    r.tb = j.tb;
+    r.cbg = j.cbg;
+    r.cb = j.cb;
+    r.gen = j.gen;
+    r.crc_pass = !fail_crc;
+    if (script_iter.exists(key))
+      r.iterations = 5'(script_iter[key]);
+    else
+      r.iterations = 5'(rand_range(1, (j.max_iter == 0) ? 1 : int'(j.max_iter)));
+    if (script_hold.exists(key)) begin
+      held_word.push_back(r);
+      held_port.push_back(port);
+      held_epoch.push_back(epoch);
+    end else begin
+      res_due[port].push_back(cycle + dec_latency[port]);
+      res_word[port].push_back(r);
+      res_epoch[port].push_back(epoch);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n)
+      for (int k = 0; k < 4; k++)
+        if (job_valid[k] && job_ready[k])
+          take_job(k, job_data[k]);
+    for (int k = 0; k < 4; k++)
+      job_ready[k] <= chance(ready_percent[k]);
+  end
+
+  function automatic void result_sent(input int port, input logic [47:0] word, input int from_epoch,
+                                      input longint at);
+    result_t r;
+    int bkey;
+    r = word;
+    results_sent++;
+    if (trace_on)
+      $display("TRACE %0d RESULT %0d %012h", at, port, word);
+    if (at >= discard_sure_from && at <= discard_sure_to) begin
+      exp_discard_min++;
+      exp_discard_max++;
+      return;
+    end
+    if (at >= discard_maybe_from && at <= discard_maybe_to) begin
+      exp_discard_max++;
+      return;
+    end
+    if (from_epoch != epoch) begin
+      fail("bench: a result from before the core reset left outside the drain time");
+      return;
+    end
+    if (r.crc_pass) begin
+      bkey = int'({r.carrier, r.process, r.tb, r.cbg, r.cb});
+      if (buffer_charge.exists(bkey)) begin
+        if (buffer_charge[bkey] > 0)
+          occ_queue.push_back({13'd0, 16'(buffer_charge[bkey]), r.carrier});
+        buffer_charge.delete(bkey);
+      end
+    end
+    model_result(word, at);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!res_pause && res_due[k].size() > 0 && res_due[k][0] <= cycle) begin
+        res_valid[k] <= 1'b1;
+        res_data[k] <= res_word[k][0];
+        result_sent(k, res_word[k][0], res_epoch[k][0], cycle + 1);
+        res_due[k].delete(0);
+        res_word[k].delete(0);
+        res_epoch[k].delete(0);
+      end else begin
+        res_valid[k] <= 1'b0;
+        res_data[k] <= {16'(rand32()), rand32()};
+      end
+    end
+  end
+
+  function automatic int results_pending();
+    int n;
+    n = 0;
+    for (int k = 0; k < 4; k++)
+      n += res_due[k].size();
+    return n;
+  endfunction
+
+  // results held back by a test go out on their port now
+  function automatic void release_held(input int carrier, input int process, input int tb, input int gen);
+    result_t r;
+    int n;
+    n = 0;
+    while (n < held_word.size()) begin
+      r = held_word[n];
+      if ((carrier < 0 || r.carrier == carrier) && (process < 0 || r.process == process) &&
+          (tb < 0 || r.tb == tb) && (gen < 0 || r.gen == gen)) begin
+        res_due[held_port[n]].push_back(cycle);
+        res_word[held_port[n]].push_back(held_word[n]);
+        res_epoch[held_port[n]].push_back(held_epoch[n]);
+        held_word.delete(n);
+        held_port.delete(n);
+        held_epoch.delete(n);
+      end else begin
+        n++;
+      end
+    end
+  endfunction
+
+  // a result for no job, sent on a port now
+  function automatic void inject_result(input int port, input logic [47:0] word);
+    res_due[port].push_back(cycle);
+    res_word[port].push_back(word);
+    res_epoch[port].push_back(epoch);
+  endfunction
+
+  // occupancy releases
+  always @(posedge clk) begin
+    if (checks_on && rst_n && occ_valid && occ_ready) begin
+      if (trace_on)
+        $display("TRACE %0d OCC %08h", cycle, occ_data);
+      budget_release(int'(occ_data[2:0]), int'(occ_data[18:3]));
+      occ_queue.delete(0);
+    end
+    if (!rst_n)
+      occ_valid <= 1'b0;
+    else if (occ_valid && !occ_ready)
+      occ_valid <= 1'b1;
+    else if (occ_queue.size() > 0 && occ_enable) begin
+      occ_valid <= 1'b1;
+      occ_data <= occ_queue[0];
+    end else begin
+      occ_valid <= 1'b0;
+    end
+  end
+
+  // grants
+  always @(posedge clk) begin
+    if (checks_on && rst_n && grant_valid && grant_ready && gnt_ids.size() > 0) begin
+      grant_taken(gnt_ids[0], cycle);
+      gnt_words.delete(0);
+      gnt_ids.delete(0);
+    end
+    if (!rst_n || gnt_words.size() == 0)
+      grant_valid <= 1'b0;
+    else if (grant_valid && !grant_ready)
+      grant_valid <= 1'b1;
+    else if (gnt_words.size() > 0 && !chance(grant_bubble_percent)) begin
+      grant_valid <= 1'b1;
+      grant_data <= gnt_words[0];
+    end else begin
+      grant_valid <= 1'b0;
+    end
+  end
+
+  function automatic int queue_grant(input logic [79:0] word);
+    int gid;
+    gid = new_grant(word);
+    gnt_words.push_back(word);
+    gnt_ids.push_back(gid);
+    return gid;
+  endfunction
+
+  // feedback
+  function automatic void feedback_taken(input logic [63:0] word, input longint at);
+    fb_t f;
+    fb_t e;
+    int t;
+    int gid;
+    grant_t g;
+    logic [63:0] identity;
+    f = word;
+    feedback_checked++;
+    if (trace_on)
+      $display("TRACE %0d FB %016h", at, word);
+    t = tb_index(f.carrier, f.process, f.tb);
+    if (tb_queue[t].size() == 0) begin
+      fail($sformatf("feedback for no open grant: %s", fb_text(word)));
+      return;
+    end
+    gid = tb_queue[t][0];
+    g = g_word[gid];
+    if (g_state[gid] == G_QUEUED) begin
+      fail($sformatf("feedback before its grant could start: %s", fb_text(word)));
+      return;
+    end
+    if (g_state[gid] == G_ACTIVE) begin
+      for (int i = 0; i < 8; i++) begin
+        if (!g_open[gid][i])
+          continue;
+        if (maybe_reached(g_cutoff[gid], at)) begin
+          close_by_cutoff(gid, i);
+        end else begin
+          fail($sformatf("feedback before CBG %0d could close (results missing, cut-off %04h not reached): %s",
+                         i, g_cutoff[gid], fb_text(word)));
+          g_open[gid][i] = 1'b0;
+        end
+      end
+      if (g_state[gid] == G_ACTIVE)
+        complete_grant(gid);
+    end
+    tb_queue[t].delete(0);
+    g_state[gid] = G_DONE;
+    g_fb_cycle[gid] = at;
+    grants_open--;
+    e = g_feedback[gid];
+    if (g_ambiguous[gid]) begin
+      identity = {15'h7fff, 5'd0, 16'hffff, 3'h7, 8'd0, 8'd0, 1'b1, 1'b1, 4'hf, 3'h7};
+      if ((word & identity) !== (g_feedback[gid] & identity))
+        fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(g_feedback[gid])));
+    end else if (word !== g_feedback[gid]) begin
+      fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(g_feedback[gid])));
+    end
+    if (fb_deadline_check && g_check_deadline[gid] && surely_reached(g.deadline, at))
+      fail($sformatf("feedback left after its deadline %04h (now at least %04h): %s",
+                     g.deadline, now_lo(at), fb_text(word)));
+    if (g_from_gen[gid])
+      generator_feedback(gid, word);
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && fb_valid && fb_ready)
+      feedback_taken(fb_data, cycle);
+    fb_ready <= chance(fb_ready_percent);
+  end
+
+  // ports while the core is in reset, and until the bank clear and drain time are over
+  int reset_low_edges = 0;
+  int reset_quiet_edges = 8;
+  int reset_port_delay = 0;
+  bit reset_ports_reported = 1'b0;
+  always @(posedge clk) begin
+    bit active;
+    if (!rst_n)
+      reset_low_edges <= reset_low_edges + 1;
+    else
+      reset_low_edges <= 0;
+    active = (grant_ready !== 1'b0 || occ_ready !== 1'b0 || job_valid !== 4'd0 || fb_valid !== 1'b0 ||
+              llr_out_valid !== 1'b0);
+    if (!rst_n && reset_low_edges >= reset_quiet_edges && active) begin
+      if (!reset_ports_reported)
+        fail($sformatf("port active %0d edges into a core reset: grant_ready %b occ_ready %b job_valid %b fb_valid %b llr_out_valid %b",
+                       reset_low_edges, grant_ready, occ_ready, job_valid, fb_valid, llr_out_valid));
+      reset_ports_reported = 1'b1;
+      reset_port_delay = reset_low_edges + 1;
+    end
+    if (rst_n && reset_low_edges > 0) begin
+      if (reset_ports_reported)
+        $display("ports went quiet %0d edges into the core reset", reset_port_delay);
+      reset_ports_reported = 1'b0;
+    end
+    if (rst_n && checks_on && cycle < ready_not_before) begin
+      if (grant_ready !== 1'b0 || occ_ready !== 1'b0)
+        fail($sformatf("grant_ready %b occ_ready %b only %0d cycles after the core reset, before bank clear and drain time",
+                       grant_ready, occ_ready, cycle - reset_release));
+      if (job_valid !== 4'd0 || fb_valid !== 1'b0)
+        fail("job or feedback valid during bank clear and drain time");
+    end
+  end
+
+  // LLR pass-through, checked against what was driven four bench edges earlier
+  bit llr_enable = 1'b1;
+  longint llr_armed = 0;
+  bit llr_hist_valid [8];
+  logic [271:0] llr_hist_data [8];
+  logic [271:0] llr_last = '0;
+  bit llr_have_last = 1'b0;
+  int llr_percent = 50;
+  bit llr_pulse = 1'b0;
+  longint llr_pulse_edge = -1;
+  longint llr_seen_edge = -1;
+
+  always @(posedge clk) begin
+    int slot;
+    logic [271:0] data;
+    bit valid;
+    slot = int'((cycle - 4) % 8);
+    if (rst_n && checks_on && cycle >= llr_armed) begin
+      if (llr_out_valid !== llr_hist_valid[slot]) begin
+        fail($sformatf("llr_out_valid %b, llr_in_valid was %b three edges earlier", llr_out_valid, llr_hist_valid[slot]));
+      end else if (llr_hist_valid[slot]) begin
+        if (llr_out !== llr_hist_data[slot])
+          fail("llr_out differs from llr_in three edges earlier");
+        llr_last = llr_hist_data[slot];
+        llr_have_last = 1'b1;
+      end else if (llr_have_last && llr_out !== llr_last) begin
+        fail("llr_out changed without llr_out_valid");
+      end
+    end
+    for (int w = 0; w < 9; w++)
+      data[w * 32 +: 32] = rand32();
+    data[271:256] = 16'(rand32());
+    if (llr_pulse_edge >= 0 && llr_seen_edge < 0 && llr_out_valid === 1'b1)
+      llr_seen_edge = cycle;
+    valid = rst_n && llr_enable && (cycle >= llr_armed - 4) && chance(llr_percent);
+    if (llr_pulse && rst_n) begin
+      valid = 1'b1;
+      llr_pulse = 1'b0;
+      llr_pulse_edge = cycle;
+    end
+    llr_in_valid <= valid;
+    llr_in <= data;
+    llr_hist_valid[int'(cycle % 8)] = valid;
+    llr_hist_data[int'(cycle % 8)] = data;
+  end
+
+  // register port
+  longint reg_start = 0;
+  longint reg_end = 0;
+  bit reg_aborted = 1'b0;
+  int reg_accesses = 0;
+  longint reg_access_cycles = 0;
+  int reg_timeout = 3000;
+
+  // an acknowledge is only seen while a request is up or falling
+  bit reg_in_access = 1'b0;
+  always @(posedge reg_clk)
+    if (reg_rst_n && checks_on && reg_ack === 1'b1 && !reg_in_access)
+      fail("reg_ack high with no access in progress");
+
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int n;
+    reg_aborted = 1'b0;
+    rdata = '0;
+    @(posedge reg_clk);
+    n = 0;
+    while ((reg_ack !== 1'b0 || !reg_rst_n) && n < reg_timeout) begin
+      @(posedge reg_clk);
+      n++;
+    end
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= write ? wdata : rand32();
+    reg_req <= 1'b1;
+    reg_in_access = 1'b1;
+    reg_start = cycle;
+    n = 0;
+    do begin
+      @(posedge reg_clk);
+      n++;
+    end while (reg_ack !== 1'b1 && reg_rst_n && n < reg_timeout);
+    if (!reg_rst_n) begin
+      reg_aborted = 1'b1;
+      reg_req <= 1'b0;
+      reg_in_access = 1'b0;
+      return;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register access to %04h not acknowledged", addr));
+      reg_req <= 1'b0;
+      reg_in_access = 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    reg_end = cycle;
+    reg_accesses++;
+    reg_access_cycles += reg_end - reg_start;
+    if (write && reg_rdata !== 32'd0)
+      fail($sformatf("reg_rdata %08h on a write to %04h, expected 0", reg_rdata, addr));
+    if (write && trace_on)
+      $display("TRACE %0d REGW %04h %08h", cycle, addr, wdata);
+    reg_req <= 1'b0;
+    n = 0;
+    do begin
+      @(posedge reg_clk);
+      n++;
+    end while (reg_ack !== 1'b0 && reg_rst_n && n < 100);
+    if (reg_ack !== 1'b0 && reg_rst_n)
+      fail($sformatf("reg_ack stays high after the request to %04h fell", addr));
+    reg_in_access = 1'b0;
+  endtask
+
+  task automatic reg_rd(input logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  function automatic void note_write(input logic [15:0] addr, input logic [31:0] data);
+    int block;
+    block = int'(addr[11:8]);
+    if (block == 0) begin
+      case ({addr[7:2], 2'b00})
+        REG_TICK_DIV: begin
+          tick_period = int'(data[15:0]) + 1;
+          tick_known = 1'b0;
+        end
+        REG_OCC_ERROR: exp_occ_error = exp_occ_error & ~data[8:0];
+        REG_BIST_CTRL: exp_bist_refused = 1'b0;
+        default: ;
+      endcase
+    end else if (block >= 1 && block <= 8) begin
+      case ({addr[7:2], 2'b00})
+        PREG_SB_BASE: cfg_sb_base[block - 1] = data[23:0];
+        PREG_CB_SHIFT: cfg_cb_shift[block - 1] = data[3:0];
+        PREG_CUTOFF_LEAD: cfg_cutoff_lead[block - 1] = data[15:0];
+        PREG_STALE_RESULTS: begin
+          exp_stale_min[block - 1] = 0;
+          exp_stale_max[block - 1] = 0;
+        end
+        PREG_TIMEOUTS: exp_timeouts[block - 1] = 0;
+        PREG_GRANTS: exp_grants[block - 1] = 0;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // a budget write is taken from its request on, so jobs held by an empty budget
+  // are charged against the written value; no release may be pending then
+  function automatic int budget_slot(input logic [15:0] addr);
+    if (addr[15:8] != 8'd0)
+      return -1;
+    if ({addr[7:2], 2'b00} == REG_GLOBAL_FREE)
+      return 8;
+    if ({addr[7:2], 2'b00} >= REG_CARRIER_FREE && {addr[7:2], 2'b00} < REG_CARRIER_FREE + 8'h20)
+      return int'(addr[4:2]);
+    return -1;
+  endfunction
+
+  task automatic reg_wr(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    int slot;
+    slot = budget_slot(addr);
+    if (slot >= 0) begin
+      trk_free[slot] = int'(data[15:0]);
+      trk_known[slot] = 1'b1;
+    end
+    reg_access(1'b1, addr, data, unused);
+    if (!reg_aborted)
+      note_write(addr, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] data;
+    reg_rd(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %s (%04h) read %08h, expected %08h (mask %08h)", name, addr, data, expected, mask));
+  endtask
+
+  task automatic reg_expect_range(input logic [15:0] addr, input int low, input int high, input string name,
+                                  output int value);
+    logic [31:0] data;
+    reg_rd(addr, data);
+    value = int'(data);
+    if (int'(data) < low || int'(data) > high)
+      fail($sformatf("register %s (%04h) read %0d, expected %0d to %0d", name, addr, data, low, high));
+  endtask
+
+  // tick calibration: poll NOW until it steps
+  task automatic calibrate_now();
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint previous_start;
+    longint start;
+    longint limit;
+    reg_rd(top_addr(REG_NOW), previous);
+    previous_start = reg_start;
+    limit = cycle + 2 * tick_period + 400;
+    tick_known = 1'b0;
+    while (!tick_known && cycle < limit) begin
+      reg_rd(top_addr(REG_NOW), value);
+      start = reg_start;
+      if (value[31:16] != 16'd0)
+        fail($sformatf("NOW read %08h, upper bits set", value));
+      if (value[15:0] == previous[15:0] + 16'd1) begin
+        tick_ref = value[15:0];
+        tick_lo = previous_start;
+        tick_hi = reg_end;
+        tick_known = 1'b1;
+      end else if (value[15:0] != previous[15:0]) begin
+        fail($sformatf("NOW stepped from %04h to %04h between two reads", previous[15:0], value[15:0]));
+      end
+      previous = value;
+      previous_start = start;
+    end
+    if (!tick_known)
+      fail($sformatf("NOW did not advance within %0d cycles (TICK_DIV + 1 = %0d)", 2 * tick_period + 400, tick_period));
+  endtask
+
+  task automatic check_now();
+    logic [31:0] value;
+    if (!tick_known)
+      return;
+    reg_rd(top_addr(REG_NOW), value);
+    if (tick_before(value[15:0], now_lo(reg_start)) || tick_before(now_hi(reg_end), value[15:0]))
+      fail($sformatf("NOW read %04h, expected %04h to %04h", value[15:0], now_lo(reg_start), now_hi(reg_end)));
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // resets
+  task automatic note_core_release();
+    reset_release = cycle;
+    ready_not_before = cycle + 256 + 1024;
+    discard_maybe_from = cycle;
+    discard_maybe_to = cycle + 4;
+    discard_sure_from = cycle + 5;
+    discard_sure_to = cycle + 256 + 1024 - 1;
+    llr_armed = cycle + 16;
+    llr_have_last = 1'b0;
+    checks_on = 1'b1;
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(clk_half / 2.0);
+    rst_n = 1'b0;
+    if (trace_on)
+      $display("TRACE %0d RESET core", cycle);
+    clear_model_for_core_reset();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(clk_half / 2.0);
+    rst_n = 1'b1;
+    note_core_release();
+  endtask
+
+  task automatic reg_reset_pulse(input int reg_cycles);
+    @(posedge reg_clk);
+    #(1.0);
+    reg_rst_n = 1'b0;
+    reg_req <= 1'b0;
+    if (trace_on)
+      $display("TRACE %0d RESET reg", cycle);
+    for (int n = 0; n < reg_cycles; n++) begin
+      @(posedge reg_clk);
+      if (n >= 2 && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
+        fail($sformatf("reg_ack %b reg_rdata %08h during reg_rst_n", reg_ack, reg_rdata));
+    end
+    #(1.0);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(input int limit);
+    logic [31:0] status;
+    longint stop;
+    stop = cycle + limit;
+    status = '0;
+    while (!status[ST_READY] && cycle < stop)
+      reg_rd(top_addr(REG_STATUS), status);
+    if (!status[ST_READY])
+      fail("STATUS ready bit not set after the bank clear and drain time");
+    while (grant_ready !== 1'b1 && cycle < stop)
+      @(posedge clk);
+    if (grant_ready !== 1'b1)
+      fail("grant_ready not high once STATUS shows ready");
+  endtask
+
+  // first reset from time zero, with outputs judged only once it has acted
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_quiet_edges = 24;
+    if (trace_on)
+      $display("TRACE %0d RESET core", cycle);
+    clear_model_for_core_reset();
+    repeat (8) @(posedge reg_clk);
+    #(1.0);
+    reg_rst_n = 1'b1;
+    core_reset_release();
+    reset_quiet_edges = 8;
+  endtask
+
+  // configuration of every partition and the budgets
+  task automatic configure(input int tick_div, input int lead, input int carrier_free, input int global_free);
+    for (int p = 0; p < 8; p++) begin
+      reg_wr(part_addr(p, PREG_SB_BASE), {8'd0, 24'(rand32())});
+      reg_wr(part_addr(p, PREG_CB_SHIFT), 32'(rand_range(2, 9)));
+      reg_wr(part_addr(p, PREG_CUTOFF_LEAD), 32'(lead));
+    end
+    for (int c = 0; c < 8; c++)
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'(carrier_free));
+    reg_wr(top_addr(REG_GLOBAL_FREE), 32'(global_free));
+    if (tick_div != 799)
+      reg_wr(top_addr(REG_TICK_DIV), 32'(tick_div));
+  endtask
+
+  task automatic bring_up(input int tick_div, input int lead, input int carrier_free, input int global_free);
+    power_up();
+    configure(tick_div, lead, carrier_free, global_free);
+    wait_ready(4000);
+    calibrate_now();
+  endtask
+
+  // traffic
+  task automatic set_ports(input int percent, input int latency);
+    for (int k = 0; k < 4; k++) begin
+      ready_percent[k] = percent;
+      dec_latency[k] = latency;
+    end
+    ports_free = (percent >= 100);
+  endtask
+
+  function automatic bit traffic_done();
+    return gnt_words.size() == 0 && grants_open == 0 && results_pending() == 0 &&
+           occ_queue.size() == 0 && !occ_valid && !grant_valid;
+  endfunction
+
+  task automatic wait_quiet(input int limit);
+    longint stop;
+    stop = cycle + limit;
+    while (!traffic_done() && cycle < stop)
+      @(posedge clk);
+    if (!traffic_done()) begin
+      fail($sformatf("traffic did not drain in %0d cycles: %0d grants queued, %0d grants open, %0d results pending, %0d releases",
+                     limit, gnt_words.size(), grants_open, results_pending(), occ_queue.size()));
+      foreach (tb_queue[t])
+        if (tb_queue[t].size() > 0)
+          $display("  open: %s state %0d work %02h open %02h",
+                   fb_text({24'd0, g_word[tb_queue[t][0]][39:0]}), g_state[tb_queue[t][0]],
+                   g_work[tb_queue[t][0]], g_open[tb_queue[t][0]]);
+    end
+    wait_cycles(40);
+  endtask
+
+  // register audit at quiescence
+  task automatic audit();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int value;
+    int expired_sum;
+    int undispatched;
+    job_t j;
+
+    expected = '0;
+    expected[ST_READY] = 1'b1;
+    expected[ST_BIST_REFUSED] = exp_bist_refused;
+    expected[ST_BIST_DONE] = exp_bist_done;
+    expected[ST_IDLE] = 1'b1;
+    expected[ST_OCC_ERROR] = (exp_occ_error != '0);
+    reg_expect(top_addr(REG_STATUS), expected, 32'h0000_003f, "STATUS");
+    reg_expect(top_addr(REG_OCC_ERROR), {23'd0, exp_occ_error}, 32'hffff_ffff, "OCC_ERROR");
+
+    undispatched = 0;
+    foreach (pool_state[key]) begin
+      if (pool_state[key] != J_PREDICTED)
+        continue;
+      undispatched++;
+      j = pool_word[key];
+      if (!g_timeout[pool_grant[key]][j.cbg])
+        fail($sformatf("job never dispatched, and its CBG did not time out: %s", job_text(j)));
+    end
+
+    expired_sum = 0;
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS", p));
+      reg_expect(part_addr(p, PREG_GRANTS), 32'(exp_grants[p]), 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
+      reg_expect(part_addr(p, PREG_TIMEOUTS), 32'(exp_timeouts[p]), 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS", p));
+      reg_expect_range(part_addr(p, PREG_STALE_RESULTS), exp_stale_min[p], exp_stale_max[p],
+                       $sformatf("partition %0d STALE_RESULTS", p), value);
+      reg_expect_range(part_addr(p, PREG_EXPIRED), 0, undispatched, $sformatf("partition %0d EXPIRED", p), value);
+      expired_sum += value;
+    end
+    reg_expect_range(top_addr(REG_EXPIRED_DROPS), 0, undispatched, "EXPIRED_DROPS", value);
+    expired_sum += value;
+    if (expired_sum != undispatched)
+      fail($sformatf("EXPIRED of the partitions and EXPIRED_DROPS add up to %0d, but %0d jobs were not dispatched",
+                     expired_sum, undispatched));
+    reg_expect_range(top_addr(REG_DISCARDED_RESULTS), exp_discard_min, exp_discard_max, "DISCARDED_RESULTS", value);
+
+    for (int c = 0; c < 8; c++) begin
+      reg_rd(top_addr(REG_CARRIER_FREE + 8'(4 * c)), data);
+      if (trk_known[c] && data !== 32'(trk_free[c]))
+        fail($sformatf("CARRIER_FREE %0d read %0d, expected %0d", c, data, trk_free[c]));
+      trk_free[c] = int'(data);
+      trk_known[c] = 1'b1;
+    end
+    reg_rd(top_addr(REG_GLOBAL_FREE), data);
+    if (trk_known[8] && data !== 32'(trk_free[8]))
+      fail($sformatf("GLOBAL_FREE read %0d, expected %0d", data, trk_free[8]));
+    trk_free[8] = int'(data);
+    trk_known[8] = 1'b1;
+    check_now();
+  endtask
+
+  // workload generator
+  bit gen_on = 1'b0;
+  int gen_first = 0;
+  int gen_last = 7;
+  int gen_limit = 8;
+  int gen_cb_max = 4;
+  int gen_cbg_max = 8;
+  int gen_fresh_cbgs = 0;
+  int gen_deadline_low = 20;
+  int gen_deadline_high = 40;
+  int gen_flush_percent = 10;
+  int gen_depth = 2;
+  int gen_inflight [8];
+  int gen_turn = 0;
+  bit gtb_used [256];
+  bit gtb_busy [256];
+  bit gtb_ndi [256];
+  logic [7:0] gtb_nack [256];
+  logic [2:0] gtb_cbgm1 [256];
+  logic [4:0] gtb_cbm1 [256];
+  logic [9:0] gtb_fp [256];
+  logic [1:0] gtb_rv [256];
+  longint gtb_free_at [256];
+  int gen_retx_gap = 100;
+
+  function automatic void generator_feedback(input int gid, input logic [63:0] word);
+    fb_t f;
+    int t;
+    logic [7:0] mask;
+    f = word;
+    t = tb_index(f.carrier, f.process, f.tb);
+    mask = 8'((9'd1 << (gtb_cbgm1[t] + 1)) - 9'd1);
+    gtb_busy[t] = 1'b0;
+    gtb_free_at[t] = cycle + gen_retx_gap;
+    gtb_nack[t] = ~f.ack & mask;
+    gen_inflight[f.carrier]--;
+  endfunction
+
+  function automatic void generate_grant();
+    int c;
+    int t;
+    int gid;
+    int span;
+    logic [7:0] cbgti;
+    logic [7:0] mask;
+    bit cbgfi;
+    logic [15:0] deadline;
+    span = gen_last - gen_first + 1;
+    c = -1;
+    for (int n = 0; n < span; n++) begin
+      c = gen_first + (gen_turn % span);
+      gen_turn++;
+      if (gen_inflight[c] < gen_limit)
+        break;
+      c = -1;
+    end
+    if (c < 0)
+      return;
+    t = -1;
+    for (int n = 0; n < 6; n++) begin
+      t = tb_index(3'(c), 4'(rand32()), 1'(rand32()));
+      if (!gtb_busy[t] && (!gtb_used[t] || cycle >= gtb_free_at[t]))
+        break;
+      t = -1;
+    end
+    if (t < 0)
+      return;
+    if (!gtb_used[t]) begin
+      gtb_used[t] = 1'b1;
+      gtb_cbgm1[t] = (gen_fresh_cbgs > 0) ? 3'(gen_fresh_cbgs - 1) : 3'(rand_range(0, gen_cbg_max - 1));
+      gtb_cbm1[t] = 5'(rand_range(0, gen_cb_max - 1));
+      gtb_fp[t] = 10'(rand_range(8, 64));
+      gtb_ndi[t] = 1'(rand32());
+      gtb_nack[t] = '0;
+      gtb_rv[t] = '0;
+    end
+    mask = 8'((9'd1 << (gtb_cbgm1[t] + 1)) - 9'd1);
+    cbgfi = 1'b0;
+    if (gtb_nack[t] == '0) begin
+      gtb_ndi[t] = ~gtb_ndi[t];
+      gtb_rv[t] = '0;
+      cbgti = 8'hff;
+    end else begin
+      gtb_rv[t] = gtb_rv[t] + 2'd1;
+      cbgti = gtb_nack[t] | (8'(rand32()) & 8'(rand32()));
+      cbgfi = chance(gen_flush_percent);
+      if (chance(20) && gtb_fp[t] < 10'd1000)
+        gtb_fp[t] = gtb_fp[t] + 10'(rand_range(1, 4));
+    end
+    deadline = now_hi(cycle) + 16'(rand_range(gen_deadline_low, gen_deadline_high));
+    gid = queue_grant(make_grant(3'(c), 4'(t >> 1), 1'(t), gtb_ndi[t], gtb_rv[t], cbgti, cbgfi, gtb_cbgm1[t],
+                                 gtb_cbm1[t], deadline, gtb_fp[t], 1'(rand32()), 9'(rand32()),
+                                 5'(rand_range(1, 31)), 10'(rand32())));
+    g_from_gen[gid] = 1'b1;
+    g_check_deadline[gid] = 1'b1;
+    gtb_busy[t] = 1'b1;
+    gen_inflight[c]++;
+  endfunction
+
+  always @(posedge clk)
+    if (gen_on && rst_n && tick_known && gnt_words.size() < gen_depth)
+      generate_grant();
+
+  task automatic generator_reset();
+    for (int t = 0; t < 256; t++) begin
+      gtb_used[t] = 1'b0;
+      gtb_busy[t] = 1'b0;
+    end
+    for (int c = 0; c < 8; c++)
+      gen_inflight[c] = 0;
+  endtask
+
+  // a grant from a test
+  function automatic int send_grant_at(input int carrier, input int process, input int tb, input int ndi,
+                                       input int rv, input logic [7:0] cbgti, input int cbgfi,
+                                       input int cbg_count, input int cb_count, input logic [15:0] deadline,
+                                       input int footprint);
+    int gid;
+    gid = queue_grant(make_grant(3'(carrier), 4'(process), 1'(tb), 1'(ndi), 2'(rv), cbgti, 1'(cbgfi),
+                                 3'(cbg_count - 1), 5'(cb_count - 1), deadline, 10'(footprint),
+                                 1'(rand32()), 9'(rand32()), 5'(rand_range(1, 31)), 10'(rand32())));
+    return gid;
+  endfunction
+
+  // deadline in ticks from now
+  function automatic int send_grant(input int carrier, input int process, input int tb, input int ndi,
+                                    input int rv, input logic [7:0] cbgti, input int cbgfi,
+                                    input int cbg_count, input int cb_count, input int ticks_ahead,
+                                    input int footprint);
+    return send_grant_at(carrier, process, tb, ndi, rv, cbgti, cbgfi, cbg_count, cb_count,
+                         now_hi(cycle) + 16'(ticks_ahead), footprint);
+  endfunction
+
+  task automatic wait_grant_done(input int gid, input int limit);
+    longint stop;
+    stop = cycle + limit;
+    while (g_state[gid] != G_DONE && cycle < stop)
+      @(posedge clk);
+    if (g_state[gid] != G_DONE)
+      fail($sformatf("no feedback for grant %s within %0d cycles", fb_text({24'd0, g_word[gid][39:0]}), limit));
+  endtask
+
+  task automatic wait_jobs_seen(input int gid, input int count, input int limit);
+    longint stop;
+    int seen;
+    stop = cycle + limit;
+    seen = 0;
+    while (seen < count && cycle < stop) begin
+      @(posedge clk);
+      seen = 0;
+      foreach (pool_grant[key])
+        if (pool_grant[key] == gid && pool_state[key] == J_DISPATCHED)
+          seen++;
+    end
+    if (seen < count)
+      fail($sformatf("only %0d of %0d jobs of a grant dispatched within %0d cycles", seen, count, limit));
+  endtask
+
+  function automatic int dispatched_of(input int gid);
+    int n;
+    n = 0;
+    foreach (pool_grant[key])
+      if (pool_grant[key] == gid && pool_state[key] == J_DISPATCHED)
+        n++;
+    return n;
+  endfunction
+
+  task automatic finish_run();
+    $display("%0d grants, %0d jobs, %0d results, %0d feedback words, %0d register accesses, %0d cycles",
+             grant_count, jobs_seen, results_sent, feedback_checked, reg_accesses, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // runs
+  `include "harq_tb_runs.svh"
+
+  initial begin
+    int seed;
+    for (int k = 0; k < 4; k++) begin
+      dec_latency[k] = 40;
+      ready_percent[k] = 100;
+    end
+    for (int c = 0; c < 8; c++)
+      gen_inflight[c] = 0;
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed))
+      rng = xorshift32(32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9));
+    if ($test$plusargs("trace"))
+      trace_on = 1'b1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
