@@ -1,0 +1,125 @@
+Runs
+====
+
+Each row is one run of the flow, named as in the records. Slack is setup at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the memories and
+35 ps of uncertainty, from placed databases with estimated wires. Hold is
+the worst hold slack of the same run, at FF where the partition's tree is
+built and with ideal or planned clocks elsewhere. Nothing has been routed,
+so there is no DRC count yet. Overflow is the global router's estimate
+where it was read. The memories have a typical timing view only, so every
+figure on a memory path is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``part-synth-1``
+     - before ``ece15ad`` (working tree)
+     - ``harq_part``
+     - synthesis, ``READY_DEPTH`` 16
+     - +10 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 36,431 cells, 7,882 flops, 5,438 um2
+   * - ``top-synth-1``
+     - before ``ece15ad`` (working tree)
+     - ``harq_top``
+     - synthesis
+     - +2 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 28,080 cells, 7,382 flops, 4,184 um2
+   * - ``part-place-1``
+     - ``eb328b5`` (working tree)
+     - ``harq_part``
+     - detailed placement, ``READY_DEPTH`` 16
+     - +67.3
+     - 0
+     - -158.5 (no tree)
+     - not read
+     - n/a
+     - 64.368 x 189.00 um, 60.6%
+   * - ``part-place-2``
+     - ``f2aa951``
+     - ``harq_part``
+     - detailed placement, ``READY_DEPTH`` 8
+     - +98.8
+     - 0
+     - -156.5 (no tree)
+     - not read
+     - n/a
+     - 32,788 cells, 6,263 flops, 61.776 x 182.79 um, 61%
+   * - ``top-place-1``
+     - ``d48c526``
+     - ``harq_top``
+     - detailed placement, views without a tree
+     - -122.6
+     - -28.0
+     - +20.0 (ideal)
+     - 1,283 tracks
+     - n/a
+     - 618.048 x 251.37 um, 65%
+   * - ``part-cts-1``
+     - ``df70973``
+     - ``harq_part``
+     - clock tree
+     - +3.9
+     - 0
+     - +5.5 (FF)
+     - 113% worst spot
+     - n/a
+     - 64%
+   * - ``top-place-2``
+     - ``df70973``
+     - ``harq_top``
+     - detailed placement, planned latencies
+     - +57.4
+     - 0
+     - +20.0 (planned)
+     - 1% of die over 100%
+     - n/a
+     - 618.048 x 251.37 um
+   * - ``part-cts-2``
+     - ``e4002d7``
+     - ``harq_part``
+     - clock tree
+     - +34.9
+     - 0
+     - +9.8 (FF)
+     - not read
+     - n/a
+     - 33,210 cells, 6,264 flops, 62.208 x 182.52 um, 64%
+   * - ``top-place-3``
+     - ``e4002d7``
+     - ``harq_top``
+     - detailed placement, planned latencies
+     - +66.7
+     - 0
+     - +20.4 (planned)
+     - not read
+     - n/a
+     - 27,870 cells, 7,686 flops, 618.624 x 251.10 um, 64%
+
+Records
+-------
+
+- ``synthesis.rst``: the first synthesis of both levels and the flop count
+  against the scan chains, which led to ``READY_DEPTH`` 8.
+- ``placement.rst``: the top's miss against views written without a clock
+  tree, the partition's tree, its buffered outputs and the planned latencies
+  that brought the top within target.
+- ``ready_depth.rst``: the choice of ``READY_DEPTH``.
