@@ -76,6 +76,6 @@ $(BUILD)/so_mutants_harq_top/verdict.txt: FORCE
 	    > $(BUILD)/so_mutants_harq_top.log 2>&1 || (tail -60 $(BUILD)/so_mutants_harq_top.log; exit 1)
 	tail -1 $(BUILD)/so_mutants_harq_top.log > $@
 
-ci: bench test $(PART)/8_detail_place.odb equivalence early check top-early
+ci: mutants bench test $(PART)/8_detail_place.odb equivalence early check top-early
 
 FORCE:

@@ -123,3 +123,4 @@ Records
   tree, the partition's tree, its buffered outputs and the planned latencies
   that brought the top within target.
 - ``ready_depth.rst``: the choice of ``READY_DEPTH``.
+- ``mutants.rst``: the first mutant check (``mutants-1``) and its survivors.
