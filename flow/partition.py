@@ -1,4 +1,4 @@
-"""Readers shared by the partition's floorplan helpers and checks."""
+"""Readers shared by the partition's floorplan scripts and checks."""
 import re
 
 SETTING = re.compile(r"^\s*set\s+(\w+)\s+(\S+)\s*$")
