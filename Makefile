@@ -2,6 +2,8 @@
 # installed tools. The tools' own rules stand in tools/*.mk.
 BUILD := build
 PYTHON ?= python3
+# the Python that carries the klayout module
+PYTHON_EXE ?= /opt/eda/bin/python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHONDONTWRITEBYTECODE := 1
 

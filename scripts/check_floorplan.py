@@ -17,6 +17,10 @@ TAP_REACH = 30.0
 PARTITION_CHANNEL = 12.0
 PARTITIONS = 8
 TOLERANCE = 0.001
+# A gap lower than one row holds no cell, so it counts as closed. Memories
+# stand up to one M4 track below their flush place to put their pins on
+# tracks.
+ROW_HEIGHT = 0.27
 # supply pins on the top layer of the partition's grid, for the top's M7 straps
 SUPPLY_LAYER = "M6"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -86,7 +90,7 @@ def gap_faults(name, rect, others, die):
     faults = []
     edges = {"west": x0 - die[0], "east": die[2] - x1, "south": y0 - die[1], "north": die[3] - y1}
     for side, gap in edges.items():
-        if TOLERANCE < gap < LEAST_CHANNEL:
+        if ROW_HEIGHT <= gap < LEAST_CHANNEL:
             faults.append(f"{name} leaves {gap:.2f} um to the {side} edge")
     for other, (u0, v0, u1, v1) in others.items():
         if v0 < y1 and v1 > y0:
@@ -95,7 +99,7 @@ def gap_faults(name, rect, others, die):
             gap = max(v0 - y1, y0 - v1)
         else:
             continue
-        if TOLERANCE < gap < LEAST_CHANNEL:
+        if ROW_HEIGHT <= gap < LEAST_CHANNEL:
             faults.append(f"{name} leaves {gap:.2f} um to {other}")
     return faults
 
@@ -146,7 +150,7 @@ def check_floorplan(design, masters, settings, summary, findings):
         faults = gap_faults(name, rect, others, (die[0], core_bottom, die[2], die[3]))
         findings.check(not faults, f"{name} leaves no channel under {LEAST_CHANNEL:.0f} um"
                        + (": " + "; ".join(faults) if faults else ""))
-    north = [name for name, rect in macro_boxes.items() if abs(rect[3] - die[3]) <= TOLERANCE]
+    north = [name for name, rect in macro_boxes.items() if die[3] - rect[3] < ROW_HEIGHT]
     findings.check(len(north) >= 2, f"{len(north)} memories stand against the north edge")
 
     # keep-outs round the macros

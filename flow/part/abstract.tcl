@@ -5,10 +5,9 @@ source flow/part/settings.tcl
 # tree, so every arc carries its insertion delay.
 set corner $::env(CORNER)
 set ::clock_tree_built 1
-open_stage 9_cts $corner constraints/harq_part/abstract.sdc
+open_stage final $corner constraints/harq_part/abstract.sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+read_spef $results/final.spef
 
 file mkdir $results/abstract
 write_timing_model -library_name ${design}_$corner $results/abstract/${design}_$corner.lib

@@ -21,23 +21,53 @@ proc size {inst} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# The router reaches a memory's M4 pins only where they sit on M4 tracks,
+# so each memory goes down from its flush place to the first height at
+# which they do, at most one track pitch (48 nm).
+proc on_track_below {inst bottom} {
+    global dbu block
+    set layer [[ord::get_db_tech] findLayer M4]
+    set grid [$block findTrackGrid $layer]
+    set origin [lindex [$grid getGridY] 0]
+    set pitch [expr {[lindex [$grid getGridY] 1] - $origin}]
+    set offset ""
+    foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+                    break
+                }
+            }
+            if {$offset ne ""} break
+        }
+        if {$offset ne ""} break
+    }
+    if {$offset eq ""} { error "macros: [$inst getName] has no M4 pin" }
+    set wanted [expr {round($bottom * $dbu)}]
+    set steps [expr {int(floor(double($wanted + $offset - $origin) / $pitch))}]
+    expr {($origin + $steps * $pitch - $offset) / double($dbu)}
+}
+
 # The fakeram pins lie on the west edge of the unturned macro. The
 # descriptor bank stands in the north-west corner mirrored, its pins facing
 # east, and the result bank in the north-east corner, its pins facing west,
 # so that both face the descriptor read-modify-write logic between them.
 set desc [dict get $placed_memory fakeram_256x64]
 lassign [size $desc] width height
-place_macro -macro_name [$desc getName] -location [list 0 [expr {$core_top - $height}]] -orientation MY -exact
+set desc_bottom [on_track_below $desc [expr {$core_top - $height}]]
+place_macro -macro_name [$desc getName] -location [list 0 $desc_bottom] -orientation MY -exact
 
 set result [dict get $placed_memory fakeram7_256x32]
 lassign [size $result] width height
-set result_bottom [expr {$core_top - $height}]
+set result_bottom [on_track_below $result [expr {$core_top - $height}]]
 place_macro -macro_name [$result getName] -location [list [expr {$core_right - $width}] $result_bottom] -orientation R0 -exact
 
 # the job queue stands under the result bank, against the east edge
 set queue [dict get $placed_memory fakeregfile_64x64]
 lassign [size $queue] width height
-place_macro -macro_name [$queue getName] -location [list [expr {$core_right - $width}] [expr {$result_bottom - $height}]] -orientation R0 -exact
+set queue_bottom [on_track_below $queue [expr {$result_bottom - $height}]]
+place_macro -macro_name [$queue getName] -location [list [expr {$core_right - $width}] $queue_bottom] -orientation R0 -exact
 
 foreach inst [dict values $placed_memory] {
     $inst setPlacementStatus FIRM

@@ -1,0 +1,27 @@
+source flow/part/settings.tcl
+
+# routing stages
+set route_threads 8
+set route_adjustment_low 0.45
+set route_adjustment_high 0.25
+set congestion_iterations 100
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set extraction_rules $kit/rcx_patterns.rules
+set eco_setup_margin 10
+set eco_hold_margin 5
+
+# Times the open stage on extracted wires, at each corner loaded.
+proc report_routed {stage} {
+    global reports extraction_rules
+    extract_parasitics -ext_model_file $extraction_rules
+    set out $reports/${stage}.txt
+    report_worst_slack -max -digits 1 > $out
+    report_tns -max -digits 1 >> $out
+    report_worst_slack -min -digits 1 >> $out
+    report_tns -min -digits 1 >> $out
+    report_design_area >> $out
+    report_check_types -max_slew -max_capacitance -max_fanout >> $out
+    report_checks -path_delay max -group_path_count 20 -format end >> $out
+    report_checks -path_delay min -group_path_count 20 -format end >> $out
+    report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 >> $out
+}
