@@ -4,7 +4,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 MEMORY_LEFS := $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeregfile_64x64.lef
 LAYPNR := RESULTS=$(PART) laypnr
 
-part: $(PART)/9_cts.odb $(PART)/reports/timing.txt
+part: $(PART)/final.gds $(PART)/reports/timing.txt
 
 $(PART)/floorplan/size.tcl: flow/floorplan.py flow/partition.py $(PART_SETTINGS) $(PART_SYNTH)/summary.txt
 	@mkdir -p $(@D)
@@ -17,7 +17,7 @@ $(PART)/$(1).sum: flow/part/$(2).tcl $(PART_SETTINGS) $(PART_LAYOUT_SDC) $(3) FO
 	@$$(stamp)
 $(PART)/$(1).odb: $(PART)/$(1).sum
 	@mkdir -p $(PART)/logs
-	$(LAYPNR) -exit flow/part/$(2).tcl > $(PART)/logs/$(1).log 2>&1 \
+	FLOW_HOOKS=tools/hooks/routed_repair.tcl $(LAYPNR) -exit flow/part/$(2).tcl > $(PART)/logs/$(1).log 2>&1 \
 	    || (tail -30 $(PART)/logs/$(1).log; exit 1)
 endef
 
@@ -30,6 +30,22 @@ $(eval $(call stage,6_global_place,global_place,$(PART)/5_scan_swap.odb))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(PART)/6_global_place.odb))
 $(eval $(call stage,8_detail_place,detail_place,$(PART)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,cts,$(PART)/8_detail_place.odb))
+$(eval $(call stage,10_global_route,global_route,flow/part/route_settings.tcl $(PART)/9_cts.odb))
+$(eval $(call stage,11_detail_route,detail_route,flow/part/route_settings.tcl $(PART)/10_global_route.odb))
+$(eval $(call stage,12_eco,eco,flow/part/route_settings.tcl tools/hooks/routed_repair.tcl $(PART)/11_detail_route.odb))
+$(eval $(call stage,final,final,flow/part/route_settings.tcl $(PART)/12_eco.odb))
+$(PART)/final.def $(PART)/final.v $(PART)/final.spef: $(PART)/final.odb ;
+
+# the partition's GDS, streamed by KLayout with the kit's layer map; the
+# kit ships no layout of its memories
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(PART)/final.gds: flow/gds.py $(PART)/final.odb
+	$(PYTHON_EXE) flow/gds.py --def $(PART)/final.def --tech $(KIT)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(KIT_LEFS) $(MEMORY_LEFS)) $(addprefix --cells ,$(KIT_GDS)) \
+	    --allow-empty fakeram --allow-empty fakeregfile --out $@ > $(PART)/logs/gds.log 2>&1 \
+	    || (tail -20 $(PART)/logs/gds.log; exit 1)
 
 $(PART)/scan/chains.txt: $(PART)/7_scan_stitch.odb ;
 $(PART)/8_detail_place.v: $(PART)/8_detail_place.odb ;
@@ -50,7 +66,7 @@ $(PART)/reports/timing.txt: flow/part/report.tcl $(wildcard constraints/harq_par
 # the top's views of the partition: LEF abstract, and Liberty at each corner
 ABSTRACT := $(PART)/abstract
 abstract: $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib
-$(ABSTRACT)/harq_part_%.lib: flow/part/abstract.tcl $(wildcard constraints/harq_part/*.sdc) $(PART)/9_cts.odb
+$(ABSTRACT)/harq_part_%.lib: flow/part/abstract.tcl $(wildcard constraints/harq_part/*.sdc) $(PART)/final.odb
 	@mkdir -p $(@D) $(PART)/logs
 	CORNER=$* $(LAYPNR) -exit flow/part/abstract.tcl \
 	    > $(PART)/logs/abstract_$*.log 2>&1 || (tail -30 $(PART)/logs/abstract_$*.log; exit 1)
