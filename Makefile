@@ -81,3 +81,22 @@ $(BUILD)/so_mutants_harq_top/verdict.txt: FORCE
 ci: mutants bench test $(PART)/8_detail_place.odb equivalence early check top-early
 
 FORCE:
+
+# Whole sign-off of each level, the partition first, since the top's run
+# reads the partition's verdict on the same GDS. Each runs alone.
+SIGNOFF_CORES ?= 8
+.PHONY: signoff signoff-part signoff-top
+signoff-part: $(BUILD)/signoff/harq_part.verdict
+$(BUILD)/signoff/harq_part.verdict: $(PART)/final.gds $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib \
+        $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib FORCE
+	@mkdir -p $(@D)
+	signoff run -j $(SIGNOFF_CORES) signoff/harq_part.toml > $(BUILD)/signoff/harq_part.log 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/signoff/harq_part.log > $@; exit $$status
+signoff-top: $(BUILD)/signoff/harq_top.verdict
+$(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/final.gds FORCE
+	signoff run -j $(SIGNOFF_CORES) signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/signoff/harq_top.log > $@; exit $$status
+
+# the project's own sign-off scripts, after both levels
+signoff: signoff-top
+	$(MAKE) gate flat-timing clock-report macro-slack vt-mix

@@ -6,7 +6,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Every output gets a buffer at its pin that can drive the strip's long
 # wires. The port registers drive their pins through an INVx1, whose
 # timing view at the top came out 270 ps late where its wire is short.
-buffer_ports -outputs -buffer_cell $port_buffer
+# Inputs get one too, so that the top's wire ends on a single known pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # limits of slew, load and fan-out after stitching, then legal sites
 estimate_parasitics -placement

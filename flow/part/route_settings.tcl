@@ -14,6 +14,12 @@ set eco_hold_margin 5
 proc report_routed {stage} {
     global reports extraction_rules
     extract_parasitics -ext_model_file $extraction_rules
+
+    # The budgets' reference register is picked from the clock arrivals at
+    # the time the constraints are read, so they are read again on the
+    # extracted wires, as sign-off reads them.
+    read_constraints constraints/harq_part/layout.sdc
+    set_propagated_clock [all_clocks]
     set out $reports/${stage}.txt
     report_worst_slack -max -digits 1 > $out
     report_tns -max -digits 1 >> $out
