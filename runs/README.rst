@@ -3,12 +3,13 @@ Runs
 
 Each row is one run of the flow, named as in the records. Slack is setup at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the memories and
-35 ps of uncertainty, from placed databases with estimated wires. Hold is
-the worst hold slack of the same run, at FF where the partition's tree is
-built and with ideal or planned clocks elsewhere. Nothing has been routed,
-so there is no DRC count yet. Overflow is the global router's estimate
-where it was read. The memories have a typical timing view only, so every
-figure on a memory path is an estimate.
+35 ps of uncertainty. Placed runs use estimated wires; routed runs give the
+figure of the stage named in brackets, or sign-off's where it ran. Hold is
+the worst hold slack of the same run, at FF where a tree is built and with
+ideal or planned clocks before. Overflow is the global router's where it
+was read, and the DRC count is the router's own after detailed routing
+(sign-off's DRC figures are in the records). The memories have a typical
+timing view only, so every figure on a memory path is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +114,37 @@ figure on a memory path is an estimate.
      - not read
      - n/a
      - 27,870 cells, 7,686 flops, 618.624 x 251.10 um, 64%
+   * - ``part-route-1``
+     - ``3a832fe`` (working tree)
+     - ``harq_part``
+     - global route; detailed route stopped (DRT-0073, 422 memory pins off
+       the M4 tracks)
+     - +1.6
+     - 0
+     - +10.8 (FF)
+     - 311 tracks over the adjusted capacity, all with free tracks
+     - n/a
+     - 64%
+   * - ``part-route-2``
+     - ``5f80a33``
+     - ``harq_part``
+     - GDS; sign-off timing groups
+     - +34.5 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 311 tracks over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 7,245 um2, 65%
+   * - ``part-route-3``
+     - ``974c484``
+     - ``harq_part``
+     - GDS, inputs buffered
+     - +22.1 (repair stage)
+     - 0
+     - +5.2 (repair stage)
+     - 240 tracks over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 7,210 um2, 64%
 
 Records
 -------
@@ -123,4 +155,11 @@ Records
   tree, the partition's tree, its buffered outputs and the planned latencies
   that brought the top within target.
 - ``ready_depth.rst``: the choice of ``READY_DEPTH``.
-- ``mutants.rst``: the first mutant check (``mutants-1``) and its survivors.
+- ``mutants.rst``: the mutant checks and their survivors.
+- ``part_routing.rst``: the partition's routing, the memories moved onto the
+  M4 tracks, and the input buffers that sign-off's electrical check asked
+  for.
+- ``gate_level.rst``: scan shift, gate-level BIST, four-state and latency
+  runs on the netlists.
+- ``flat_timing.rst``: timing of the assembled hierarchy at SS and FF.
+- ``clock_trees.rst``: clock tree figures of both levels at each corner.
