@@ -1,4 +1,4 @@
-include = ["signoff/harq_top.limits.toml", "signoff/harq_top.bumps.toml"]
+include = ["signoff/harq_top.limits.toml", "signoff/harq_top.bumps.toml", "signoff/harq_top.coverage.toml"]
 design = "designs/harq_top.json"
 patience = 3
 

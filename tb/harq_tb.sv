@@ -33,10 +33,11 @@ module harq_tb;
     forever #(clk_half) clk = ~clk;
   end
 
-  // 5 ns, started off every clk edge
+  // 5.03 ns, so that its phase to clk drifts through every position. the
+  // offset and the half period keep its edges from ever meeting a clk edge.
   initial begin
-    #(0.37);
-    forever #(2.5) reg_clk = ~reg_clk;
+    #(0.372);
+    forever #(2.515) reg_clk = ~reg_clk;
   end
 
   always @(posedge clk) begin
@@ -148,11 +149,11 @@ module harq_tb;
     end
 
   // random numbers, the same sequence in every simulator for one seed
-  logic [31:0] rng = 32'h2545_f491;
+  logic [31:0] random_state = 32'h2545_f491;
 
   function automatic int unsigned rand32();
-    rng = xorshift32(rng);
-    return rng;
+    random_state = xorshift32(random_state);
+    return random_state;
   endfunction
 
   function automatic int rand_range(input int low, input int high);
@@ -169,7 +170,7 @@ module harq_tb;
     return (rand32() % 100) < percent;
   endfunction
 
-  // tick mirror: now took the value tick_ref at some edge in [tick_lo, tick_hi]
+  // tick mirror, now took the value tick_ref at an edge from tick_lo to tick_hi
   int tick_period = 800;
   logic [15:0] tick_ref = '0;
   longint tick_lo = 0;
@@ -204,15 +205,15 @@ module harq_tb;
   logic [15:0] cfg_cutoff_lead [8];
 
   // CBG state, index {carrier, process, tb, cbg}
-  bit d_valid [2048];
-  bit d_ndi [2048];
-  logic [1:0] d_gen [2048];
-  logic [4:0] d_cbm1 [2048];
-  logic [9:0] d_fp [2048];
-  logic [23:0] d_base [2048];
-  logic [31:0] s_pass [2048];
-  bit s_all [2048];
-  bit s_held [2048];
+  bit desc_valid [2048];
+  bit desc_ndi [2048];
+  logic [1:0] desc_gen [2048];
+  logic [4:0] desc_cb_count_m1 [2048];
+  logic [9:0] desc_footprint [2048];
+  logic [23:0] desc_base [2048];
+  logic [31:0] cbg_pass [2048];
+  bit cbg_all_passed [2048];
+  bit cbg_held [2048];
 
   // transport block state, index {carrier, process, tb}
   bit tb_seen [256];
@@ -220,24 +221,24 @@ module harq_tb;
   int tb_queue [256][$];
 
   // grant records
-  logic [79:0] g_word [MAX_GRANTS];
-  logic [15:0] g_cutoff [MAX_GRANTS];
-  int g_state [MAX_GRANTS];
-  bit g_ambiguous [MAX_GRANTS];
-  bit g_from_gen [MAX_GRANTS];
-  bit g_check_deadline [MAX_GRANTS];
-  longint g_taken [MAX_GRANTS];
-  longint g_first_job [MAX_GRANTS];
-  longint g_fb_cycle [MAX_GRANTS];
-  logic [7:0] g_work [MAX_GRANTS];
-  logic [7:0] g_open [MAX_GRANTS];
-  logic [7:0] g_timeout [MAX_GRANTS];
-  logic [31:0] g_outstanding [MAX_GRANTS][8];
-  logic [31:0] g_passed [MAX_GRANTS][8];
-  logic [31:0] g_carried [MAX_GRANTS][8];
-  logic [4:0] g_max_iter [MAX_GRANTS];
-  logic [63:0] g_feedback [MAX_GRANTS];
-  int g_jobs [MAX_GRANTS];
+  logic [79:0] grant_word [MAX_GRANTS];
+  logic [15:0] grant_cutoff [MAX_GRANTS];
+  int grant_state [MAX_GRANTS];
+  bit grant_ambiguous [MAX_GRANTS];
+  bit grant_from_source [MAX_GRANTS];
+  bit grant_check_deadline [MAX_GRANTS];
+  longint grant_taken_at [MAX_GRANTS];
+  longint grant_first_job [MAX_GRANTS];
+  longint grant_feedback_at [MAX_GRANTS];
+  logic [7:0] grant_work [MAX_GRANTS];
+  logic [7:0] grant_open [MAX_GRANTS];
+  logic [7:0] grant_timeout [MAX_GRANTS];
+  logic [31:0] grant_outstanding [MAX_GRANTS][8];
+  logic [31:0] grant_passed [MAX_GRANTS][8];
+  logic [31:0] grant_carried [MAX_GRANTS][8];
+  logic [4:0] grant_max_iter [MAX_GRANTS];
+  logic [63:0] grant_feedback [MAX_GRANTS];
+  int grant_jobs [MAX_GRANTS];
   int grant_count = 0;
   int grants_open = 0;
   int active_list [$];
@@ -250,21 +251,21 @@ module harq_tb;
   int jobs_dispatched = 0;
 
   // expected counters
-  int exp_grants [8];
-  int exp_timeouts [8];
-  int exp_stale_min [8];
-  int exp_stale_max [8];
-  int exp_discard_min = 0;
-  int exp_discard_max = 0;
-  logic [8:0] exp_occ_error = '0;
-  bit exp_bist_refused = 1'b0;
-  bit exp_bist_done = 1'b0;
+  int expect_grants [8];
+  int expect_timeouts [8];
+  int expect_stale_min [8];
+  int expect_stale_max [8];
+  int expect_discard_min = 0;
+  int expect_discard_max = 0;
+  logic [8:0] expect_occ_error = '0;
+  bit expect_bist_refused = 1'b0;
+  bit expect_bist_done = 1'b0;
 
   // budgets as the bench knows them, index 8 is the global budget
-  int trk_free [9];
-  bit trk_known [9];
+  int budget_free [9];
+  bit budget_known [9];
   bit ports_free = 1'b0;
-  bit fb_deadline_check = 1'b0;
+  bit feedback_deadline_check = 1'b0;
 
   // traffic counts
   longint jobs_seen = 0;
@@ -279,12 +280,12 @@ module harq_tb;
   longint discard_maybe_to = -1;
 
   // decoders
-  int dec_latency [4];
+  int decoder_latency [4];
   int ready_percent [4];
-  longint res_due [4][$];
-  logic [47:0] res_word [4][$];
-  int res_epoch [4][$];
-  bit res_pause = 1'b0;
+  longint result_due [4][$];
+  logic [47:0] result_word [4][$];
+  int result_epoch [4][$];
+  bit result_pause = 1'b0;
   int fail_percent = 0;
   bit script_fail [int];
   bit script_hold [int];
@@ -300,8 +301,8 @@ module harq_tb;
   bit occ_enable = 1'b1;
 
   // grant source
-  logic [79:0] gnt_words [$];
-  int gnt_ids [$];
+  logic [79:0] grant_queue_words [$];
+  int grant_queue_ids [$];
   int grant_bubble_percent = 0;
   int fb_ready_percent = 100;
 
@@ -328,15 +329,15 @@ module harq_tb;
   // model reset, as after the bank clear
   function automatic void clear_cbg_state();
     for (int i = 0; i < 2048; i++) begin
-      d_valid[i] = 1'b0;
-      d_ndi[i] = 1'b0;
-      d_gen[i] = '0;
-      d_cbm1[i] = '0;
-      d_fp[i] = '0;
-      d_base[i] = '0;
-      s_pass[i] = '0;
-      s_all[i] = 1'b0;
-      s_held[i] = 1'b0;
+      desc_valid[i] = 1'b0;
+      desc_ndi[i] = 1'b0;
+      desc_gen[i] = '0;
+      desc_cb_count_m1[i] = '0;
+      desc_footprint[i] = '0;
+      desc_base[i] = '0;
+      cbg_pass[i] = '0;
+      cbg_all_passed[i] = 1'b0;
+      cbg_held[i] = 1'b0;
     end
     for (int t = 0; t < 256; t++) begin
       tb_seen[t] = 1'b0;
@@ -352,18 +353,18 @@ module harq_tb;
       cfg_sb_base[c] = '0;
       cfg_cb_shift[c] = '0;
       cfg_cutoff_lead[c] = '0;
-      exp_grants[c] = 0;
-      exp_timeouts[c] = 0;
-      exp_stale_min[c] = 0;
-      exp_stale_max[c] = 0;
+      expect_grants[c] = 0;
+      expect_timeouts[c] = 0;
+      expect_stale_min[c] = 0;
+      expect_stale_max[c] = 0;
     end
     for (int i = 0; i < 9; i++) begin
-      trk_free[i] = 0;
-      trk_known[i] = 1'b1;
+      budget_free[i] = 0;
+      budget_known[i] = 1'b1;
     end
     for (int g = 0; g < grant_count; g++)
-      if (g_state[g] != G_DONE)
-        g_state[g] = G_DONE;
+      if (grant_state[g] != G_DONE)
+        grant_state[g] = G_DONE;
     active_list.delete();
     grants_open = 0;
     pool_word.delete();
@@ -371,15 +372,15 @@ module harq_tb;
     pool_state.delete();
     jobs_predicted = 0;
     jobs_dispatched = 0;
-    exp_discard_min = 0;
-    exp_discard_max = 0;
-    exp_occ_error = '0;
-    exp_bist_refused = 1'b0;
-    exp_bist_done = 1'b0;
+    expect_discard_min = 0;
+    expect_discard_max = 0;
+    expect_occ_error = '0;
+    expect_bist_refused = 1'b0;
+    expect_bist_done = 1'b0;
     buffer_charge.delete();
     occ_queue.delete();
-    gnt_words.delete();
-    gnt_ids.delete();
+    grant_queue_words.delete();
+    grant_queue_ids.delete();
     tick_period = 800;
     tick_known = 1'b0;
     epoch++;
@@ -394,24 +395,24 @@ module harq_tb;
       return 0;
     end
     grant_count++;
-    g_word[gid] = word;
-    g_state[gid] = 0;
-    g_ambiguous[gid] = 1'b0;
-    g_from_gen[gid] = 1'b0;
-    g_check_deadline[gid] = 1'b0;
-    g_taken[gid] = -1;
-    g_first_job[gid] = -1;
-    g_fb_cycle[gid] = -1;
-    g_work[gid] = '0;
-    g_open[gid] = '0;
-    g_timeout[gid] = '0;
-    g_max_iter[gid] = '0;
-    g_feedback[gid] = '0;
-    g_jobs[gid] = 0;
+    grant_word[gid] = word;
+    grant_state[gid] = 0;
+    grant_ambiguous[gid] = 1'b0;
+    grant_from_source[gid] = 1'b0;
+    grant_check_deadline[gid] = 1'b0;
+    grant_taken_at[gid] = -1;
+    grant_first_job[gid] = -1;
+    grant_feedback_at[gid] = -1;
+    grant_work[gid] = '0;
+    grant_open[gid] = '0;
+    grant_timeout[gid] = '0;
+    grant_max_iter[gid] = '0;
+    grant_feedback[gid] = '0;
+    grant_jobs[gid] = 0;
     for (int i = 0; i < 8; i++) begin
-      g_outstanding[gid][i] = '0;
-      g_passed[gid][i] = '0;
-      g_carried[gid][i] = '0;
+      grant_outstanding[gid][i] = '0;
+      grant_passed[gid][i] = '0;
+      grant_carried[gid][i] = '0;
     end
     return gid;
   endfunction
@@ -419,7 +420,7 @@ module harq_tb;
   function automatic void start_grant(input int gid);
     grant_t g;
     int t;
-    int idx;
+    int index;
     int key;
     bit seen_same;
     bit flush;
@@ -432,41 +433,41 @@ module harq_tb;
     logic [10:0] sb_index;
     job_t j;
 
-    g = g_word[gid];
+    g = grant_word[gid];
     t = tb_index(g.carrier, g.process, g.tb);
-    g_cutoff[gid] = g.deadline - cfg_cutoff_lead[g.carrier];
+    grant_cutoff[gid] = g.deadline - cfg_cutoff_lead[g.carrier];
     seen_same = tb_seen[t] && (tb_ndi[t] == g.ndi);
-    g_state[gid] = G_ACTIVE;
+    grant_state[gid] = G_ACTIVE;
 
     // new data clears every all-passed bit of the transport block
     if (!seen_same)
       for (int i = 0; i < 8; i++)
-        s_all[cbg_index(g.carrier, g.process, g.tb, 3'(i))] = 1'b0;
+        cbg_all_passed[cbg_index(g.carrier, g.process, g.tb, 3'(i))] = 1'b0;
 
     for (int i = 0; i <= int'(g.cbg_count_m1); i++) begin
       if (!g.cbgti[i])
         continue;
-      idx = cbg_index(g.carrier, g.process, g.tb, 3'(i));
-      if (seen_same && !g.cbgfi && s_all[idx])
+      index = cbg_index(g.carrier, g.process, g.tb, 3'(i));
+      if (seen_same && !g.cbgfi && cbg_all_passed[index])
         continue;
 
-      flush = !d_valid[idx] || (d_ndi[idx] != g.ndi) || g.cbgfi || (d_cbm1[idx] != g.cb_count_m1);
-      held = s_held[idx];
-      h_fp = d_fp[idx];
-      old_pass = s_pass[idx];
+      flush = !desc_valid[index] || (desc_ndi[index] != g.ndi) || g.cbgfi || (desc_cb_count_m1[index] != g.cb_count_m1);
+      held = cbg_held[index];
+      h_fp = desc_footprint[index];
+      old_pass = cbg_pass[index];
       sb_index = {g.process, g.tb, 3'(i)};
       if (flush)
         base = cfg_sb_base[g.carrier] + (24'(sb_index) << (5 + cfg_cb_shift[g.carrier]));
       else
-        base = d_base[idx];
-      gen = d_gen[idx] + 2'd1;
+        base = desc_base[index];
+      gen = desc_gen[index] + 2'd1;
 
-      g_work[gid][i] = 1'b1;
-      g_carried[gid][i] = flush ? 32'd0 : (old_pass & cb_mask(g.cb_count_m1));
+      grant_work[gid][i] = 1'b1;
+      grant_carried[gid][i] = flush ? 32'd0 : (old_pass & cb_mask(g.cb_count_m1));
       for (int cb = 0; cb <= int'(g.cb_count_m1); cb++) begin
         if (!flush && old_pass[cb])
           continue;
-        if (held && !old_pass[cb] && cb <= int'(d_cbm1[idx]))
+        if (held && !old_pass[cb] && cb <= int'(desc_cb_count_m1[index]))
           charge = (g.footprint > h_fp) ? (g.footprint - h_fp) : 10'd0;
         else
           charge = g.footprint;
@@ -480,7 +481,7 @@ module harq_tb;
         j.combine = !flush;
         j.rv = g.rv;
         j.sb_addr = base + (24'(cb) << cfg_cb_shift[g.carrier]);
-        j.deadline = g_cutoff[gid];
+        j.deadline = grant_cutoff[gid];
         j.charge = charge;
         j.bg = g.bg;
         j.zc = g.zc;
@@ -493,22 +494,22 @@ module harq_tb;
         pool_grant[key] = gid;
         pool_state[key] = J_PREDICTED;
         jobs_predicted++;
-        g_jobs[gid]++;
-        g_outstanding[gid][i][cb] = 1'b1;
+        grant_jobs[gid]++;
+        grant_outstanding[gid][i][cb] = 1'b1;
       end
 
-      d_valid[idx] = 1'b1;
-      d_ndi[idx] = g.ndi;
-      d_gen[idx] = gen;
-      d_cbm1[idx] = g.cb_count_m1;
-      d_fp[idx] = (held && h_fp > g.footprint) ? h_fp : g.footprint;
-      d_base[idx] = base;
+      desc_valid[index] = 1'b1;
+      desc_ndi[index] = g.ndi;
+      desc_gen[index] = gen;
+      desc_cb_count_m1[index] = g.cb_count_m1;
+      desc_footprint[index] = (held && h_fp > g.footprint) ? h_fp : g.footprint;
+      desc_base[index] = base;
     end
 
     tb_seen[t] = 1'b1;
     tb_ndi[t] = g.ndi;
-    g_open[gid] = g_work[gid];
-    if (g_open[gid] == '0)
+    grant_open[gid] = grant_work[gid];
+    if (grant_open[gid] == '0)
       complete_grant(gid);
     else
       active_list.push_back(gid);
@@ -517,13 +518,13 @@ module harq_tb;
   function automatic void complete_grant(input int gid);
     grant_t g;
     fb_t f;
-    int idx;
+    int index;
     int t;
     logic [31:0] pass;
     logic [31:0] mask;
     bit all_passed;
 
-    g = g_word[gid];
+    g = grant_word[gid];
     f = '0;
     f.carrier = g.carrier;
     f.process = g.process;
@@ -531,68 +532,68 @@ module harq_tb;
     f.ndi = g.ndi;
     f.cbg_count_m1 = g.cbg_count_m1;
     f.deadline = g.deadline;
-    f.max_iter = g_max_iter[gid];
-    f.timeout = g_timeout[gid];
+    f.max_iter = grant_max_iter[gid];
+    f.timeout = grant_timeout[gid];
     mask = cb_mask(g.cb_count_m1);
     for (int i = 0; i <= int'(g.cbg_count_m1); i++) begin
-      idx = cbg_index(g.carrier, g.process, g.tb, 3'(i));
-      if (g_work[gid][i]) begin
-        pass = (g_carried[gid][i] | g_passed[gid][i]) & mask;
+      index = cbg_index(g.carrier, g.process, g.tb, 3'(i));
+      if (grant_work[gid][i]) begin
+        pass = (grant_carried[gid][i] | grant_passed[gid][i]) & mask;
         all_passed = (pass == mask);
-        s_pass[idx] = pass;
-        s_all[idx] = all_passed;
-        s_held[idx] = !g_timeout[gid][i] && !all_passed;
+        cbg_pass[index] = pass;
+        cbg_all_passed[index] = all_passed;
+        cbg_held[index] = !grant_timeout[gid][i] && !all_passed;
         f.ack[i] = all_passed;
       end else if (g.cbgti[i]) begin
         f.ack[i] = 1'b1;
       end else begin
-        f.ack[i] = s_all[idx];
+        f.ack[i] = cbg_all_passed[index];
       end
     end
-    g_feedback[gid] = f;
-    g_state[gid] = G_COMPLETE;
+    grant_feedback[gid] = f;
+    grant_state[gid] = G_COMPLETE;
 
     // the next grant of this transport block can start
     t = tb_index(g.carrier, g.process, g.tb);
     for (int n = 0; n < tb_queue[t].size(); n++) begin
-      if (g_state[tb_queue[t][n]] == G_QUEUED) begin
+      if (grant_state[tb_queue[t][n]] == G_QUEUED) begin
         start_grant(tb_queue[t][n]);
         break;
       end
-      if (g_state[tb_queue[t][n]] == G_ACTIVE)
+      if (grant_state[tb_queue[t][n]] == G_ACTIVE)
         break;
     end
   endfunction
 
   function automatic void close_by_cutoff(input int gid, input int i);
     grant_t g;
-    g = g_word[gid];
-    if (!g_open[gid][i])
+    g = grant_word[gid];
+    if (!grant_open[gid][i])
       return;
-    g_open[gid][i] = 1'b0;
-    if (g_outstanding[gid][i] != '0) begin
-      g_timeout[gid][i] = 1'b1;
-      exp_timeouts[g.carrier]++;
+    grant_open[gid][i] = 1'b0;
+    if (grant_outstanding[gid][i] != '0) begin
+      grant_timeout[gid][i] = 1'b1;
+      expect_timeouts[g.carrier]++;
     end
-    if (g_open[gid] == '0)
+    if (grant_open[gid] == '0)
       complete_grant(gid);
   endfunction
 
-  function automatic void grant_taken(input int gid, input longint at);
+  function automatic void take_grant(input int gid, input longint at);
     grant_t g;
     int t;
     bit first;
-    g = g_word[gid];
-    g_taken[gid] = at;
-    g_state[gid] = G_QUEUED;
+    g = grant_word[gid];
+    grant_taken_at[gid] = at;
+    grant_state[gid] = G_QUEUED;
     grants_open++;
-    exp_grants[g.carrier]++;
+    expect_grants[g.carrier]++;
     if (trace_on)
-      $display("TRACE %0d GRANT %020h", at, g_word[gid]);
+      $display("TRACE %0d GRANT %020h", at, grant_word[gid]);
     t = tb_index(g.carrier, g.process, g.tb);
     first = 1'b1;
     for (int n = 0; n < tb_queue[t].size(); n++)
-      if (g_state[tb_queue[t][n]] == G_QUEUED || g_state[tb_queue[t][n]] == G_ACTIVE)
+      if (grant_state[tb_queue[t][n]] == G_QUEUED || grant_state[tb_queue[t][n]] == G_ACTIVE)
         first = 1'b0;
     tb_queue[t].push_back(gid);
     if (first)
@@ -606,14 +607,14 @@ module harq_tb;
     n = 0;
     while (n < active_list.size()) begin
       gid = active_list[n];
-      if (g_state[gid] != G_ACTIVE) begin
+      if (grant_state[gid] != G_ACTIVE) begin
         active_list.delete(n);
         continue;
       end
-      if (surely_reached(g_cutoff[gid], cycle))
+      if (surely_reached(grant_cutoff[gid], cycle))
         for (int i = 0; i < 8; i++)
           close_by_cutoff(gid, i);
-      if (g_state[gid] != G_ACTIVE)
+      if (grant_state[gid] != G_ACTIVE)
         active_list.delete(n);
       else
         n++;
@@ -629,31 +630,31 @@ module harq_tb;
     r = word;
     key = make_job_key(r.carrier, r.process, r.tb, r.cbg, r.cb, r.gen);
     if (!pool_grant.exists(key)) begin
-      exp_stale_min[r.carrier]++;
-      exp_stale_max[r.carrier]++;
+      expect_stale_min[r.carrier]++;
+      expect_stale_max[r.carrier]++;
       return;
     end
     gid = pool_grant[key];
     i = r.cbg;
-    if (g_state[gid] == G_ACTIVE && g_open[gid][i] && surely_reached(g_cutoff[gid], at))
+    if (grant_state[gid] == G_ACTIVE && grant_open[gid][i] && surely_reached(grant_cutoff[gid], at))
       close_by_cutoff(gid, i);
-    if (g_state[gid] != G_ACTIVE || !g_open[gid][i]) begin
-      exp_stale_min[r.carrier]++;
-      exp_stale_max[r.carrier]++;
+    if (grant_state[gid] != G_ACTIVE || !grant_open[gid][i]) begin
+      expect_stale_min[r.carrier]++;
+      expect_stale_max[r.carrier]++;
       return;
     end
-    if (maybe_reached(g_cutoff[gid], at + RESULT_LATENCY)) begin
-      g_ambiguous[gid] = 1'b1;
-      exp_stale_max[r.carrier]++;
+    if (maybe_reached(grant_cutoff[gid], at + RESULT_LATENCY)) begin
+      grant_ambiguous[gid] = 1'b1;
+      expect_stale_max[r.carrier]++;
     end
-    g_outstanding[gid][i][r.cb] = 1'b0;
+    grant_outstanding[gid][i][r.cb] = 1'b0;
     if (r.crc_pass)
-      g_passed[gid][i][r.cb] = 1'b1;
-    if (r.iterations > g_max_iter[gid])
-      g_max_iter[gid] = r.iterations;
-    if (g_outstanding[gid][i] == '0) begin
-      g_open[gid][i] = 1'b0;
-      if (g_open[gid] == '0)
+      grant_passed[gid][i][r.cb] = 1'b1;
+    if (r.iterations > grant_max_iter[gid])
+      grant_max_iter[gid] = r.iterations;
+    if (grant_outstanding[gid][i] == '0) begin
+      grant_open[gid][i] = 1'b0;
+      if (grant_open[gid] == '0)
         complete_grant(gid);
     end
   endfunction
@@ -664,12 +665,12 @@ module harq_tb;
     slots[0] = carrier;
     slots[1] = 8;
     foreach (slots[n]) begin
-      if (!trk_known[slots[n]])
+      if (!budget_known[slots[n]])
         continue;
-      if (ports_free && charge > trk_free[slots[n]])
+      if (ports_free && charge > budget_free[slots[n]])
         fail($sformatf("job of carrier %0d charged %0d while %s budget had at most %0d free",
-                       carrier, charge, slots[n] == 8 ? "the global" : "its", trk_free[slots[n]]));
-      trk_free[slots[n]] -= charge;
+                       carrier, charge, slots[n] == 8 ? "the global" : "its", budget_free[slots[n]]));
+      budget_free[slots[n]] -= charge;
     end
   endfunction
 
@@ -678,17 +679,16 @@ module harq_tb;
     slots[0] = carrier;
     slots[1] = 8;
     foreach (slots[n]) begin
-      if (!trk_known[slots[n]])
+      if (!budget_known[slots[n]])
         continue;
-      trk_free[slots[n]] += units;
-      if (trk_free[slots[n]] > 65535) begin
-        trk_free[slots[n]] = 65535;
-        exp_occ_error[slots[n]] = 1'b1;
+      budget_free[slots[n]] += units;
+      if (budget_free[slots[n]] > 65535) begin
+        budget_free[slots[n]] = 65535;
+        expect_occ_error[slots[n]] = 1'b1;
       end
     end
   endfunction
 
-  // decoder ports
   // dispatch log for order checks
   bit log_on = 1'b0;
   longint log_cycle [$];
@@ -696,11 +696,12 @@ module harq_tb;
   int log_carrier [$];
   int log_charge [$];
 
+  // decoder ports
   function automatic void take_job(input int port, input logic [95:0] word);
     job_t j;
     int key;
     int gid;
-    int bkey;
+    int buffer;
     result_t r;
     bit fail_crc;
     j = word;
@@ -724,19 +725,19 @@ module harq_tb;
       gid = pool_grant[key];
       pool_state[key] = J_DISPATCHED;
       jobs_dispatched++;
-      if (g_first_job[gid] < 0)
-        g_first_job[gid] = cycle;
+      if (grant_first_job[gid] < 0)
+        grant_first_job[gid] = cycle;
       if (ports_free && surely_reached(j.deadline, cycle - 4))
         fail($sformatf("job dispatched after its cut-off %04h (now at least %04h): %s",
                        j.deadline, now_lo(cycle - 4), job_text(word)));
     end
 
     budget_charge(j.carrier, j.charge);
-    bkey = buffer_key(word);
-    if (buffer_charge.exists(bkey))
-      buffer_charge[bkey] += j.charge;
+    buffer = buffer_key(word);
+    if (buffer_charge.exists(buffer))
+      buffer_charge[buffer] += j.charge;
     else
-      buffer_charge[bkey] = j.charge;
+      buffer_charge[buffer] = j.charge;
 
     if (script_drop.exists(key))
       return;
@@ -758,9 +759,9 @@ module harq_tb;
       held_port.push_back(port);
       held_epoch.push_back(epoch);
     end else begin
-      res_due[port].push_back(cycle + dec_latency[port]);
-      res_word[port].push_back(r);
-      res_epoch[port].push_back(epoch);
+      result_due[port].push_back(cycle + decoder_latency[port]);
+      result_word[port].push_back(r);
+      result_epoch[port].push_back(epoch);
     end
   endfunction
 
@@ -776,18 +777,18 @@ module harq_tb;
   function automatic void result_sent(input int port, input logic [47:0] word, input int from_epoch,
                                       input longint at);
     result_t r;
-    int bkey;
+    int buffer;
     r = word;
     results_sent++;
     if (trace_on)
       $display("TRACE %0d RESULT %0d %012h", at, port, word);
     if (at >= discard_sure_from && at <= discard_sure_to) begin
-      exp_discard_min++;
-      exp_discard_max++;
+      expect_discard_min++;
+      expect_discard_max++;
       return;
     end
     if (at >= discard_maybe_from && at <= discard_maybe_to) begin
-      exp_discard_max++;
+      expect_discard_max++;
       return;
     end
     if (from_epoch != epoch) begin
@@ -795,11 +796,11 @@ module harq_tb;
       return;
     end
     if (r.crc_pass) begin
-      bkey = int'({r.carrier, r.process, r.tb, r.cbg, r.cb});
-      if (buffer_charge.exists(bkey)) begin
-        if (buffer_charge[bkey] > 0)
-          occ_queue.push_back({13'd0, 16'(buffer_charge[bkey]), r.carrier});
-        buffer_charge.delete(bkey);
+      buffer = int'({r.carrier, r.process, r.tb, r.cbg, r.cb});
+      if (buffer_charge.exists(buffer)) begin
+        if (buffer_charge[buffer] > 0)
+          occ_queue.push_back({13'd0, 16'(buffer_charge[buffer]), r.carrier});
+        buffer_charge.delete(buffer);
       end
     end
     model_result(word, at);
@@ -807,13 +808,13 @@ module harq_tb;
 
   always @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!res_pause && res_due[k].size() > 0 && res_due[k][0] <= cycle) begin
+      if (!result_pause && result_due[k].size() > 0 && result_due[k][0] <= cycle) begin
         res_valid[k] <= 1'b1;
-        res_data[k] <= res_word[k][0];
-        result_sent(k, res_word[k][0], res_epoch[k][0], cycle + 1);
-        res_due[k].delete(0);
-        res_word[k].delete(0);
-        res_epoch[k].delete(0);
+        res_data[k] <= result_word[k][0];
+        result_sent(k, result_word[k][0], result_epoch[k][0], cycle + 1);
+        result_due[k].delete(0);
+        result_word[k].delete(0);
+        result_epoch[k].delete(0);
       end else begin
         res_valid[k] <= 1'b0;
         res_data[k] <= {16'(rand32()), rand32()};
@@ -825,7 +826,7 @@ module harq_tb;
     int n;
     n = 0;
     for (int k = 0; k < 4; k++)
-      n += res_due[k].size();
+      n += result_due[k].size();
     return n;
   endfunction
 
@@ -838,9 +839,9 @@ module harq_tb;
       r = held_word[n];
       if ((carrier < 0 || r.carrier == carrier) && (process < 0 || r.process == process) &&
           (tb < 0 || r.tb == tb) && (gen < 0 || r.gen == gen)) begin
-        res_due[held_port[n]].push_back(cycle);
-        res_word[held_port[n]].push_back(held_word[n]);
-        res_epoch[held_port[n]].push_back(held_epoch[n]);
+        result_due[held_port[n]].push_back(cycle);
+        result_word[held_port[n]].push_back(held_word[n]);
+        result_epoch[held_port[n]].push_back(held_epoch[n]);
         held_word.delete(n);
         held_port.delete(n);
         held_epoch.delete(n);
@@ -852,9 +853,9 @@ module harq_tb;
 
   // a result for no job, sent on a port now
   function automatic void inject_result(input int port, input logic [47:0] word);
-    res_due[port].push_back(cycle);
-    res_word[port].push_back(word);
-    res_epoch[port].push_back(epoch);
+    result_due[port].push_back(cycle);
+    result_word[port].push_back(word);
+    result_epoch[port].push_back(epoch);
   endfunction
 
   // occupancy releases
@@ -879,18 +880,18 @@ module harq_tb;
 
   // grants
   always @(posedge clk) begin
-    if (checks_on && rst_n && grant_valid && grant_ready && gnt_ids.size() > 0) begin
-      grant_taken(gnt_ids[0], cycle);
-      gnt_words.delete(0);
-      gnt_ids.delete(0);
+    if (checks_on && rst_n && grant_valid && grant_ready && grant_queue_ids.size() > 0) begin
+      take_grant(grant_queue_ids[0], cycle);
+      grant_queue_words.delete(0);
+      grant_queue_ids.delete(0);
     end
-    if (!rst_n || gnt_words.size() == 0)
+    if (!rst_n || grant_queue_words.size() == 0)
       grant_valid <= 1'b0;
     else if (grant_valid && !grant_ready)
       grant_valid <= 1'b1;
-    else if (gnt_words.size() > 0 && !chance(grant_bubble_percent)) begin
+    else if (grant_queue_words.size() > 0 && !chance(grant_bubble_percent)) begin
       grant_valid <= 1'b1;
-      grant_data <= gnt_words[0];
+      grant_data <= grant_queue_words[0];
     end else begin
       grant_valid <= 1'b0;
     end
@@ -899,15 +900,14 @@ module harq_tb;
   function automatic int queue_grant(input logic [79:0] word);
     int gid;
     gid = new_grant(word);
-    gnt_words.push_back(word);
-    gnt_ids.push_back(gid);
+    grant_queue_words.push_back(word);
+    grant_queue_ids.push_back(gid);
     return gid;
   endfunction
 
   // feedback
   function automatic void feedback_taken(input logic [63:0] word, input longint at);
     fb_t f;
-    fb_t e;
     int t;
     int gid;
     grant_t g;
@@ -922,43 +922,42 @@ module harq_tb;
       return;
     end
     gid = tb_queue[t][0];
-    g = g_word[gid];
-    if (g_state[gid] == G_QUEUED) begin
+    g = grant_word[gid];
+    if (grant_state[gid] == G_QUEUED) begin
       fail($sformatf("feedback before its grant could start: %s", fb_text(word)));
       return;
     end
-    if (g_state[gid] == G_ACTIVE) begin
+    if (grant_state[gid] == G_ACTIVE) begin
       for (int i = 0; i < 8; i++) begin
-        if (!g_open[gid][i])
+        if (!grant_open[gid][i])
           continue;
-        if (maybe_reached(g_cutoff[gid], at)) begin
+        if (maybe_reached(grant_cutoff[gid], at)) begin
           close_by_cutoff(gid, i);
         end else begin
           fail($sformatf("feedback before CBG %0d could close (results missing, cut-off %04h not reached): %s",
-                         i, g_cutoff[gid], fb_text(word)));
-          g_open[gid][i] = 1'b0;
+                         i, grant_cutoff[gid], fb_text(word)));
+          grant_open[gid][i] = 1'b0;
         end
       end
-      if (g_state[gid] == G_ACTIVE)
+      if (grant_state[gid] == G_ACTIVE)
         complete_grant(gid);
     end
     tb_queue[t].delete(0);
-    g_state[gid] = G_DONE;
-    g_fb_cycle[gid] = at;
+    grant_state[gid] = G_DONE;
+    grant_feedback_at[gid] = at;
     grants_open--;
-    e = g_feedback[gid];
-    if (g_ambiguous[gid]) begin
+    if (grant_ambiguous[gid]) begin
       identity = {15'h7fff, 5'd0, 16'hffff, 3'h7, 8'd0, 8'd0, 1'b1, 1'b1, 4'hf, 3'h7};
-      if ((word & identity) !== (g_feedback[gid] & identity))
-        fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(g_feedback[gid])));
-    end else if (word !== g_feedback[gid]) begin
-      fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(g_feedback[gid])));
+      if ((word & identity) !== (grant_feedback[gid] & identity))
+        fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(grant_feedback[gid])));
+    end else if (word !== grant_feedback[gid]) begin
+      fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(grant_feedback[gid])));
     end
-    if (fb_deadline_check && g_check_deadline[gid] && surely_reached(g.deadline, at))
+    if (feedback_deadline_check && grant_check_deadline[gid] && surely_reached(g.deadline, at))
       fail($sformatf("feedback left after its deadline %04h (now at least %04h): %s",
                      g.deadline, now_lo(at), fb_text(word)));
-    if (g_from_gen[gid])
-      generator_feedback(gid, word);
+    if (grant_from_source[gid])
+      source_feedback(gid, word);
   endfunction
 
   always @(posedge clk) begin
@@ -970,7 +969,7 @@ module harq_tb;
   // ports while the core is in reset, and until the bank clear and drain time are over
   int reset_low_edges = 0;
   int reset_quiet_edges = 8;
-  int reset_port_delay = 0;
+  int reset_quiet_delay = 0;
   bit reset_ports_reported = 1'b0;
   always @(posedge clk) begin
     bit active;
@@ -985,11 +984,11 @@ module harq_tb;
         fail($sformatf("port active %0d edges into a core reset: grant_ready %b occ_ready %b job_valid %b fb_valid %b llr_out_valid %b",
                        reset_low_edges, grant_ready, occ_ready, job_valid, fb_valid, llr_out_valid));
       reset_ports_reported = 1'b1;
-      reset_port_delay = reset_low_edges + 1;
+      reset_quiet_delay = reset_low_edges + 1;
     end
     if (rst_n && reset_low_edges > 0) begin
       if (reset_ports_reported)
-        $display("ports went quiet %0d edges into the core reset", reset_port_delay);
+        $display("ports went quiet %0d edges into the core reset", reset_quiet_delay);
       reset_ports_reported = 1'b0;
     end
     if (rst_n && checks_on && cycle < ready_not_before) begin
@@ -1004,8 +1003,8 @@ module harq_tb;
   // LLR pass-through, checked against what was driven four bench edges earlier
   bit llr_enable = 1'b1;
   longint llr_armed = 0;
-  bit llr_hist_valid [8];
-  logic [271:0] llr_hist_data [8];
+  bit llr_history_valid [8];
+  logic [271:0] llr_history_data [8];
   logic [271:0] llr_last = '0;
   bit llr_have_last = 1'b0;
   int llr_percent = 50;
@@ -1019,12 +1018,12 @@ module harq_tb;
     bit valid;
     slot = int'((cycle - 4) % 8);
     if (rst_n && checks_on && cycle >= llr_armed) begin
-      if (llr_out_valid !== llr_hist_valid[slot]) begin
-        fail($sformatf("llr_out_valid %b, llr_in_valid was %b three edges earlier", llr_out_valid, llr_hist_valid[slot]));
-      end else if (llr_hist_valid[slot]) begin
-        if (llr_out !== llr_hist_data[slot])
+      if (llr_out_valid !== llr_history_valid[slot]) begin
+        fail($sformatf("llr_out_valid %b, llr_in_valid was %b three edges earlier", llr_out_valid, llr_history_valid[slot]));
+      end else if (llr_history_valid[slot]) begin
+        if (llr_out !== llr_history_data[slot])
           fail("llr_out differs from llr_in three edges earlier");
-        llr_last = llr_hist_data[slot];
+        llr_last = llr_history_data[slot];
         llr_have_last = 1'b1;
       end else if (llr_have_last && llr_out !== llr_last) begin
         fail("llr_out changed without llr_out_valid");
@@ -1043,8 +1042,8 @@ module harq_tb;
     end
     llr_in_valid <= valid;
     llr_in <= data;
-    llr_hist_valid[int'(cycle % 8)] = valid;
-    llr_hist_data[int'(cycle % 8)] = data;
+    llr_history_valid[int'(cycle % 8)] = valid;
+    llr_history_data[int'(cycle % 8)] = data;
   end
 
   // register port
@@ -1061,63 +1060,6 @@ module harq_tb;
     if (reg_rst_n && checks_on && reg_ack === 1'b1 && !reg_in_access)
       fail("reg_ack high with no access in progress");
 
-  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata);
-    int n;
-    reg_aborted = 1'b0;
-    rdata = '0;
-    @(posedge reg_clk);
-    n = 0;
-    while ((reg_ack !== 1'b0 || !reg_rst_n) && n < reg_timeout) begin
-      @(posedge reg_clk);
-      n++;
-    end
-    reg_write <= write;
-    reg_addr <= addr;
-    reg_wdata <= write ? wdata : rand32();
-    reg_req <= 1'b1;
-    reg_in_access = 1'b1;
-    reg_start = cycle;
-    n = 0;
-    do begin
-      @(posedge reg_clk);
-      n++;
-    end while (reg_ack !== 1'b1 && reg_rst_n && n < reg_timeout);
-    if (!reg_rst_n) begin
-      reg_aborted = 1'b1;
-      reg_req <= 1'b0;
-      reg_in_access = 1'b0;
-      return;
-    end
-    if (reg_ack !== 1'b1) begin
-      fail($sformatf("register access to %04h not acknowledged", addr));
-      reg_req <= 1'b0;
-      reg_in_access = 1'b0;
-      return;
-    end
-    rdata = reg_rdata;
-    reg_end = cycle;
-    reg_accesses++;
-    reg_access_cycles += reg_end - reg_start;
-    if (write && reg_rdata !== 32'd0)
-      fail($sformatf("reg_rdata %08h on a write to %04h, expected 0", reg_rdata, addr));
-    if (write && trace_on)
-      $display("TRACE %0d REGW %04h %08h", cycle, addr, wdata);
-    reg_req <= 1'b0;
-    n = 0;
-    do begin
-      @(posedge reg_clk);
-      n++;
-    end while (reg_ack !== 1'b0 && reg_rst_n && n < 100);
-    if (reg_ack !== 1'b0 && reg_rst_n)
-      fail($sformatf("reg_ack stays high after the request to %04h fell", addr));
-    reg_in_access = 1'b0;
-  endtask
-
-  task automatic reg_rd(input logic [15:0] addr, output logic [31:0] data);
-    reg_access(1'b0, addr, '0, data);
-  endtask
-
   function automatic void note_write(input logic [15:0] addr, input logic [31:0] data);
     int block;
     block = int'(addr[11:8]);
@@ -1127,8 +1069,8 @@ module harq_tb;
           tick_period = int'(data[15:0]) + 1;
           tick_known = 1'b0;
         end
-        REG_OCC_ERROR: exp_occ_error = exp_occ_error & ~data[8:0];
-        REG_BIST_CTRL: exp_bist_refused = 1'b0;
+        REG_OCC_ERROR: expect_occ_error = expect_occ_error & ~data[8:0];
+        REG_BIST_CTRL: expect_bist_refused = 1'b0;
         default: ;
       endcase
     end else if (block >= 1 && block <= 8) begin
@@ -1137,18 +1079,18 @@ module harq_tb;
         PREG_CB_SHIFT: cfg_cb_shift[block - 1] = data[3:0];
         PREG_CUTOFF_LEAD: cfg_cutoff_lead[block - 1] = data[15:0];
         PREG_STALE_RESULTS: begin
-          exp_stale_min[block - 1] = 0;
-          exp_stale_max[block - 1] = 0;
+          expect_stale_min[block - 1] = 0;
+          expect_stale_max[block - 1] = 0;
         end
-        PREG_TIMEOUTS: exp_timeouts[block - 1] = 0;
-        PREG_GRANTS: exp_grants[block - 1] = 0;
+        PREG_TIMEOUTS: expect_timeouts[block - 1] = 0;
+        PREG_GRANTS: expect_grants[block - 1] = 0;
         default: ;
       endcase
     end
   endfunction
 
-  // a budget write is taken from its request on, so jobs held by an empty budget
-  // are charged against the written value; no release may be pending then
+  // track a budget write from its request, because jobs held by an empty budget
+  // are charged against the written value. a release must not be pending then.
   function automatic int budget_slot(input logic [15:0] addr);
     if (addr[15:8] != 8'd0)
       return -1;
@@ -1159,82 +1101,8 @@ module harq_tb;
     return -1;
   endfunction
 
-  task automatic reg_wr(input logic [15:0] addr, input logic [31:0] data);
-    logic [31:0] unused;
-    int slot;
-    slot = budget_slot(addr);
-    if (slot >= 0) begin
-      trk_free[slot] = int'(data[15:0]);
-      trk_known[slot] = 1'b1;
-    end
-    reg_access(1'b1, addr, data, unused);
-    if (!reg_aborted)
-      note_write(addr, data);
-  endtask
-
-  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
-                            input string name);
-    logic [31:0] data;
-    reg_rd(addr, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register %s (%04h) read %08h, expected %08h (mask %08h)", name, addr, data, expected, mask));
-  endtask
-
-  task automatic reg_expect_range(input logic [15:0] addr, input int low, input int high, input string name,
-                                  output int value);
-    logic [31:0] data;
-    reg_rd(addr, data);
-    value = int'(data);
-    if (int'(data) < low || int'(data) > high)
-      fail($sformatf("register %s (%04h) read %0d, expected %0d to %0d", name, addr, data, low, high));
-  endtask
-
-  // tick calibration: poll NOW until it steps
-  task automatic calibrate_now();
-    logic [31:0] value;
-    logic [31:0] previous;
-    longint previous_start;
-    longint start;
-    longint limit;
-    reg_rd(top_addr(REG_NOW), previous);
-    previous_start = reg_start;
-    limit = cycle + 2 * tick_period + 400;
-    tick_known = 1'b0;
-    while (!tick_known && cycle < limit) begin
-      reg_rd(top_addr(REG_NOW), value);
-      start = reg_start;
-      if (value[31:16] != 16'd0)
-        fail($sformatf("NOW read %08h, upper bits set", value));
-      if (value[15:0] == previous[15:0] + 16'd1) begin
-        tick_ref = value[15:0];
-        tick_lo = previous_start;
-        tick_hi = reg_end;
-        tick_known = 1'b1;
-      end else if (value[15:0] != previous[15:0]) begin
-        fail($sformatf("NOW stepped from %04h to %04h between two reads", previous[15:0], value[15:0]));
-      end
-      previous = value;
-      previous_start = start;
-    end
-    if (!tick_known)
-      fail($sformatf("NOW did not advance within %0d cycles (TICK_DIV + 1 = %0d)", 2 * tick_period + 400, tick_period));
-  endtask
-
-  task automatic check_now();
-    logic [31:0] value;
-    if (!tick_known)
-      return;
-    reg_rd(top_addr(REG_NOW), value);
-    if (tick_before(value[15:0], now_lo(reg_start)) || tick_before(now_hi(reg_end), value[15:0]))
-      fail($sformatf("NOW read %04h, expected %04h to %04h", value[15:0], now_lo(reg_start), now_hi(reg_end)));
-  endtask
-
-  task automatic wait_cycles(input int n);
-    repeat (n) @(posedge clk);
-  endtask
-
   // resets
-  task automatic note_core_release();
+  function automatic void note_core_release();
     reset_release = cycle;
     ready_not_before = cycle + 256 + 1024;
     discard_maybe_from = cycle;
@@ -1244,221 +1112,61 @@ module harq_tb;
     llr_armed = cycle + 16;
     llr_have_last = 1'b0;
     checks_on = 1'b1;
-  endtask
-
-  task automatic core_reset_assert();
-    @(posedge clk);
-    #(clk_half / 2.0);
-    rst_n = 1'b0;
-    if (trace_on)
-      $display("TRACE %0d RESET core", cycle);
-    clear_model_for_core_reset();
-  endtask
-
-  task automatic core_reset_release();
-    @(posedge clk);
-    #(clk_half / 2.0);
-    rst_n = 1'b1;
-    note_core_release();
-  endtask
-
-  task automatic reg_reset_pulse(input int reg_cycles);
-    @(posedge reg_clk);
-    #(1.0);
-    reg_rst_n = 1'b0;
-    reg_req <= 1'b0;
-    if (trace_on)
-      $display("TRACE %0d RESET reg", cycle);
-    for (int n = 0; n < reg_cycles; n++) begin
-      @(posedge reg_clk);
-      if (n >= 2 && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
-        fail($sformatf("reg_ack %b reg_rdata %08h during reg_rst_n", reg_ack, reg_rdata));
-    end
-    #(1.0);
-    reg_rst_n = 1'b1;
-  endtask
-
-  task automatic wait_ready(input int limit);
-    logic [31:0] status;
-    longint stop;
-    stop = cycle + limit;
-    status = '0;
-    while (!status[ST_READY] && cycle < stop)
-      reg_rd(top_addr(REG_STATUS), status);
-    if (!status[ST_READY])
-      fail("STATUS ready bit not set after the bank clear and drain time");
-    while (grant_ready !== 1'b1 && cycle < stop)
-      @(posedge clk);
-    if (grant_ready !== 1'b1)
-      fail("grant_ready not high once STATUS shows ready");
-  endtask
-
-  // first reset from time zero, with outputs judged only once it has acted
-  task automatic power_up();
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    reset_quiet_edges = 24;
-    if (trace_on)
-      $display("TRACE %0d RESET core", cycle);
-    clear_model_for_core_reset();
-    repeat (8) @(posedge reg_clk);
-    #(1.0);
-    reg_rst_n = 1'b1;
-    core_reset_release();
-    reset_quiet_edges = 8;
-  endtask
-
-  // configuration of every partition and the budgets
-  task automatic configure(input int tick_div, input int lead, input int carrier_free, input int global_free);
-    for (int p = 0; p < 8; p++) begin
-      reg_wr(part_addr(p, PREG_SB_BASE), {8'd0, 24'(rand32())});
-      reg_wr(part_addr(p, PREG_CB_SHIFT), 32'(rand_range(2, 9)));
-      reg_wr(part_addr(p, PREG_CUTOFF_LEAD), 32'(lead));
-    end
-    for (int c = 0; c < 8; c++)
-      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'(carrier_free));
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'(global_free));
-    if (tick_div != 799)
-      reg_wr(top_addr(REG_TICK_DIV), 32'(tick_div));
-  endtask
-
-  task automatic bring_up(input int tick_div, input int lead, input int carrier_free, input int global_free);
-    power_up();
-    configure(tick_div, lead, carrier_free, global_free);
-    wait_ready(4000);
-    calibrate_now();
-  endtask
+  endfunction
 
   // traffic
-  task automatic set_ports(input int percent, input int latency);
+  function automatic void set_ports(input int percent, input int latency);
     for (int k = 0; k < 4; k++) begin
       ready_percent[k] = percent;
-      dec_latency[k] = latency;
+      decoder_latency[k] = latency;
     end
     ports_free = (percent >= 100);
-  endtask
+  endfunction
 
   function automatic bit traffic_done();
-    return gnt_words.size() == 0 && grants_open == 0 && results_pending() == 0 &&
+    return grant_queue_words.size() == 0 && grants_open == 0 && results_pending() == 0 &&
            occ_queue.size() == 0 && !occ_valid && !grant_valid;
   endfunction
 
-  task automatic wait_quiet(input int limit);
-    longint stop;
-    stop = cycle + limit;
-    while (!traffic_done() && cycle < stop)
-      @(posedge clk);
-    if (!traffic_done()) begin
-      fail($sformatf("traffic did not drain in %0d cycles: %0d grants queued, %0d grants open, %0d results pending, %0d releases",
-                     limit, gnt_words.size(), grants_open, results_pending(), occ_queue.size()));
-      foreach (tb_queue[t])
-        if (tb_queue[t].size() > 0)
-          $display("  open: %s state %0d work %02h open %02h",
-                   fb_text({24'd0, g_word[tb_queue[t][0]][39:0]}), g_state[tb_queue[t][0]],
-                   g_work[tb_queue[t][0]], g_open[tb_queue[t][0]]);
-    end
-    wait_cycles(40);
-  endtask
-
-  // register audit at quiescence
-  task automatic audit();
-    logic [31:0] data;
-    logic [31:0] expected;
-    int value;
-    int expired_sum;
-    int undispatched;
-    job_t j;
-
-    expected = '0;
-    expected[ST_READY] = 1'b1;
-    expected[ST_BIST_REFUSED] = exp_bist_refused;
-    expected[ST_BIST_DONE] = exp_bist_done;
-    expected[ST_IDLE] = 1'b1;
-    expected[ST_OCC_ERROR] = (exp_occ_error != '0);
-    reg_expect(top_addr(REG_STATUS), expected, 32'h0000_003f, "STATUS");
-    reg_expect(top_addr(REG_OCC_ERROR), {23'd0, exp_occ_error}, 32'hffff_ffff, "OCC_ERROR");
-
-    undispatched = 0;
-    foreach (pool_state[key]) begin
-      if (pool_state[key] != J_PREDICTED)
-        continue;
-      undispatched++;
-      j = pool_word[key];
-      if (!g_timeout[pool_grant[key]][j.cbg])
-        fail($sformatf("job never dispatched, and its CBG did not time out: %s", job_text(j)));
-    end
-
-    expired_sum = 0;
-    for (int p = 0; p < 8; p++) begin
-      reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS", p));
-      reg_expect(part_addr(p, PREG_GRANTS), 32'(exp_grants[p]), 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
-      reg_expect(part_addr(p, PREG_TIMEOUTS), 32'(exp_timeouts[p]), 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS", p));
-      reg_expect_range(part_addr(p, PREG_STALE_RESULTS), exp_stale_min[p], exp_stale_max[p],
-                       $sformatf("partition %0d STALE_RESULTS", p), value);
-      reg_expect_range(part_addr(p, PREG_EXPIRED), 0, undispatched, $sformatf("partition %0d EXPIRED", p), value);
-      expired_sum += value;
-    end
-    reg_expect_range(top_addr(REG_EXPIRED_DROPS), 0, undispatched, "EXPIRED_DROPS", value);
-    expired_sum += value;
-    if (expired_sum != undispatched)
-      fail($sformatf("EXPIRED of the partitions and EXPIRED_DROPS add up to %0d, but %0d jobs were not dispatched",
-                     expired_sum, undispatched));
-    reg_expect_range(top_addr(REG_DISCARDED_RESULTS), exp_discard_min, exp_discard_max, "DISCARDED_RESULTS", value);
-
-    for (int c = 0; c < 8; c++) begin
-      reg_rd(top_addr(REG_CARRIER_FREE + 8'(4 * c)), data);
-      if (trk_known[c] && data !== 32'(trk_free[c]))
-        fail($sformatf("CARRIER_FREE %0d read %0d, expected %0d", c, data, trk_free[c]));
-      trk_free[c] = int'(data);
-      trk_known[c] = 1'b1;
-    end
-    reg_rd(top_addr(REG_GLOBAL_FREE), data);
-    if (trk_known[8] && data !== 32'(trk_free[8]))
-      fail($sformatf("GLOBAL_FREE read %0d, expected %0d", data, trk_free[8]));
-    trk_free[8] = int'(data);
-    trk_known[8] = 1'b1;
-    check_now();
-  endtask
-
   // workload generator
-  bit gen_on = 1'b0;
-  int gen_first = 0;
-  int gen_last = 7;
-  int gen_limit = 8;
-  int gen_cb_max = 4;
-  int gen_cbg_max = 8;
-  int gen_fresh_cbgs = 0;
-  int gen_deadline_low = 20;
-  int gen_deadline_high = 40;
-  int gen_flush_percent = 10;
-  int gen_depth = 2;
-  int gen_inflight [8];
-  int gen_turn = 0;
-  bit gtb_used [256];
-  bit gtb_busy [256];
-  bit gtb_ndi [256];
-  logic [7:0] gtb_nack [256];
-  logic [2:0] gtb_cbgm1 [256];
-  logic [4:0] gtb_cbm1 [256];
-  logic [9:0] gtb_fp [256];
-  logic [1:0] gtb_rv [256];
-  longint gtb_free_at [256];
-  int gen_retx_gap = 100;
+  bit source_on = 1'b0;
+  int source_first = 0;
+  int source_last = 7;
+  int source_limit = 8;
+  int source_cb_max = 4;
+  int source_cbg_max = 8;
+  int source_cbgs = 0;
+  int source_deadline_low = 20;
+  int source_deadline_high = 40;
+  int source_flush_percent = 10;
+  int source_depth = 2;
+  int source_inflight [8];
+  int source_turn = 0;
+  bit source_used [256];
+  bit source_busy [256];
+  bit source_ndi [256];
+  logic [7:0] source_nack [256];
+  logic [2:0] source_cbg_count_m1 [256];
+  logic [4:0] source_cb_count_m1 [256];
+  logic [9:0] source_footprint [256];
+  logic [1:0] source_rv [256];
+  longint source_free_at [256];
+  int source_retx_gap = 100;
 
-  function automatic void generator_feedback(input int gid, input logic [63:0] word);
+  function automatic void source_feedback(input int gid, input logic [63:0] word);
     fb_t f;
     int t;
     logic [7:0] mask;
     f = word;
     t = tb_index(f.carrier, f.process, f.tb);
-    mask = 8'((9'd1 << (gtb_cbgm1[t] + 1)) - 9'd1);
-    gtb_busy[t] = 1'b0;
-    gtb_free_at[t] = cycle + gen_retx_gap;
-    gtb_nack[t] = ~f.ack & mask;
-    gen_inflight[f.carrier]--;
+    mask = 8'((9'd1 << (source_cbg_count_m1[t] + 1)) - 9'd1);
+    source_busy[t] = 1'b0;
+    source_free_at[t] = cycle + source_retx_gap;
+    source_nack[t] = ~f.ack & mask;
+    source_inflight[f.carrier]--;
   endfunction
 
-  function automatic void generate_grant();
+  function automatic void source_grant();
     int c;
     int t;
     int gid;
@@ -1467,12 +1175,12 @@ module harq_tb;
     logic [7:0] mask;
     bit cbgfi;
     logic [15:0] deadline;
-    span = gen_last - gen_first + 1;
+    span = source_last - source_first + 1;
     c = -1;
     for (int n = 0; n < span; n++) begin
-      c = gen_first + (gen_turn % span);
-      gen_turn++;
-      if (gen_inflight[c] < gen_limit)
+      c = source_first + (source_turn % span);
+      source_turn++;
+      if (source_inflight[c] < source_limit)
         break;
       c = -1;
     end
@@ -1481,56 +1189,57 @@ module harq_tb;
     t = -1;
     for (int n = 0; n < 6; n++) begin
       t = tb_index(3'(c), 4'(rand32()), 1'(rand32()));
-      if (!gtb_busy[t] && (!gtb_used[t] || cycle >= gtb_free_at[t]))
+      if (!source_busy[t] && (!source_used[t] || cycle >= source_free_at[t]))
         break;
       t = -1;
     end
     if (t < 0)
       return;
-    if (!gtb_used[t]) begin
-      gtb_used[t] = 1'b1;
-      gtb_cbgm1[t] = (gen_fresh_cbgs > 0) ? 3'(gen_fresh_cbgs - 1) : 3'(rand_range(0, gen_cbg_max - 1));
-      gtb_cbm1[t] = 5'(rand_range(0, gen_cb_max - 1));
-      gtb_fp[t] = 10'(rand_range(8, 64));
-      gtb_ndi[t] = 1'(rand32());
-      gtb_nack[t] = '0;
-      gtb_rv[t] = '0;
+    if (!source_used[t]) begin
+      source_used[t] = 1'b1;
+      source_cbg_count_m1[t] = (source_cbgs > 0) ? 3'(source_cbgs - 1) : 3'(rand_range(0, source_cbg_max - 1));
+      source_cb_count_m1[t] = 5'(rand_range(0, source_cb_max - 1));
+      source_footprint[t] = 10'(rand_range(8, 64));
+      source_ndi[t] = 1'(rand32());
+      source_nack[t] = '0;
+      source_rv[t] = '0;
     end
-    mask = 8'((9'd1 << (gtb_cbgm1[t] + 1)) - 9'd1);
+    mask = 8'((9'd1 << (source_cbg_count_m1[t] + 1)) - 9'd1);
     cbgfi = 1'b0;
-    if (gtb_nack[t] == '0) begin
-      gtb_ndi[t] = ~gtb_ndi[t];
-      gtb_rv[t] = '0;
+    if (source_nack[t] == '0) begin
+      source_ndi[t] = ~source_ndi[t];
+      source_rv[t] = '0;
       cbgti = 8'hff;
     end else begin
-      gtb_rv[t] = gtb_rv[t] + 2'd1;
-      cbgti = gtb_nack[t] | (8'(rand32()) & 8'(rand32()));
-      cbgfi = chance(gen_flush_percent);
-      if (chance(20) && gtb_fp[t] < 10'd1000)
-        gtb_fp[t] = gtb_fp[t] + 10'(rand_range(1, 4));
+      source_rv[t] = source_rv[t] + 2'd1;
+      cbgti = source_nack[t] | (8'(rand32()) & 8'(rand32()));
+      cbgfi = chance(source_flush_percent);
+      if (chance(20) && source_footprint[t] < 10'd1000)
+        source_footprint[t] = source_footprint[t] + 10'(rand_range(1, 4));
     end
-    deadline = now_hi(cycle) + 16'(rand_range(gen_deadline_low, gen_deadline_high));
-    gid = queue_grant(make_grant(3'(c), 4'(t >> 1), 1'(t), gtb_ndi[t], gtb_rv[t], cbgti, cbgfi, gtb_cbgm1[t],
-                                 gtb_cbm1[t], deadline, gtb_fp[t], 1'(rand32()), 9'(rand32()),
+    deadline = now_hi(cycle) + 16'(rand_range(source_deadline_low, source_deadline_high));
+    gid = queue_grant(make_grant(3'(c), 4'(t >> 1), 1'(t), source_ndi[t], source_rv[t], cbgti, cbgfi, source_cbg_count_m1[t],
+                                 source_cb_count_m1[t], deadline, source_footprint[t], 1'(rand32()), 9'(rand32()),
                                  5'(rand_range(1, 31)), 10'(rand32())));
-    g_from_gen[gid] = 1'b1;
-    g_check_deadline[gid] = 1'b1;
-    gtb_busy[t] = 1'b1;
-    gen_inflight[c]++;
+    grant_from_source[gid] = 1'b1;
+    grant_check_deadline[gid] = 1'b1;
+    source_busy[t] = 1'b1;
+    source_inflight[c]++;
   endfunction
 
   always @(posedge clk)
-    if (gen_on && rst_n && tick_known && gnt_words.size() < gen_depth)
-      generate_grant();
+    if (source_on && rst_n && tick_known && grant_queue_words.size() < source_depth)
+      source_grant();
 
-  task automatic generator_reset();
+  function automatic void source_reset();
     for (int t = 0; t < 256; t++) begin
-      gtb_used[t] = 1'b0;
-      gtb_busy[t] = 1'b0;
+      source_used[t] = 1'b0;
+      source_busy[t] = 1'b0;
+      source_free_at[t] = 0;
     end
     for (int c = 0; c < 8; c++)
-      gen_inflight[c] = 0;
-  endtask
+      source_inflight[c] = 0;
+  endfunction
 
   // a grant from a test
   function automatic int send_grant_at(input int carrier, input int process, input int tb, input int ndi,
@@ -1544,6 +1253,20 @@ module harq_tb;
     return gid;
   endfunction
 
+  // the NDI that makes the next grant of a transport block new data
+  function automatic int new_data_ndi(input int carrier, input int process, input int tb);
+    int t;
+    t = tb_index(3'(carrier), 4'(process), 1'(tb));
+    return tb_seen[t] ? int'(!tb_ndi[t]) : 1;
+  endfunction
+
+  // generation of the next jobs of a CBG
+  function automatic int next_gen(input int carrier, input int process, input int tb, input int cbg);
+    logic [1:0] gen;
+    gen = desc_gen[cbg_index(3'(carrier), 4'(process), 1'(tb), 3'(cbg))] + 2'd1;
+    return int'(gen);
+  endfunction
+
   // deadline in ticks from now
   function automatic int send_grant(input int carrier, input int process, input int tb, input int ndi,
                                     input int rv, input logic [7:0] cbgti, input int cbgfi,
@@ -1552,31 +1275,6 @@ module harq_tb;
     return send_grant_at(carrier, process, tb, ndi, rv, cbgti, cbgfi, cbg_count, cb_count,
                          now_hi(cycle) + 16'(ticks_ahead), footprint);
   endfunction
-
-  task automatic wait_grant_done(input int gid, input int limit);
-    longint stop;
-    stop = cycle + limit;
-    while (g_state[gid] != G_DONE && cycle < stop)
-      @(posedge clk);
-    if (g_state[gid] != G_DONE)
-      fail($sformatf("no feedback for grant %s within %0d cycles", fb_text({24'd0, g_word[gid][39:0]}), limit));
-  endtask
-
-  task automatic wait_jobs_seen(input int gid, input int count, input int limit);
-    longint stop;
-    int seen;
-    stop = cycle + limit;
-    seen = 0;
-    while (seen < count && cycle < stop) begin
-      @(posedge clk);
-      seen = 0;
-      foreach (pool_grant[key])
-        if (pool_grant[key] == gid && pool_state[key] == J_DISPATCHED)
-          seen++;
-    end
-    if (seen < count)
-      fail($sformatf("only %0d of %0d jobs of a grant dispatched within %0d cycles", seen, count, limit));
-  endtask
 
   function automatic int dispatched_of(input int gid);
     int n;
@@ -1587,36 +1285,363 @@ module harq_tb;
     return n;
   endfunction
 
-  task automatic finish_run();
-    $display("%0d grants, %0d jobs, %0d results, %0d feedback words, %0d register accesses, %0d cycles",
-             grant_count, jobs_seen, results_sent, feedback_checked, reg_accesses, cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
-    $finish;
-  endtask
+  // timed steps are class methods, because Verilator copies a module task into
+  // every caller and the bench became one coroutine of 12 MB
+  class bench_steps;
 
-  // runs
-  `include "harq_tb_runs.svh"
+    static task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                     output logic [31:0] rdata);
+      int n;
+      reg_aborted = 1'b0;
+      rdata = '0;
+      @(posedge reg_clk);
+      n = 0;
+      while ((reg_ack !== 1'b0 || !reg_rst_n) && n < reg_timeout) begin
+        @(posedge reg_clk);
+        n++;
+      end
+      reg_write <= write;
+      reg_addr <= addr;
+      reg_wdata <= write ? wdata : rand32();
+      reg_req <= 1'b1;
+      reg_in_access = 1'b1;
+      reg_start = cycle;
+      n = 0;
+      do begin
+        @(posedge reg_clk);
+        n++;
+      end while (reg_ack !== 1'b1 && reg_rst_n && n < reg_timeout);
+      if (!reg_rst_n) begin
+        reg_aborted = 1'b1;
+        reg_req <= 1'b0;
+        reg_in_access = 1'b0;
+        return;
+      end
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("register access to %04h not acknowledged", addr));
+        reg_req <= 1'b0;
+        reg_in_access = 1'b0;
+        return;
+      end
+      rdata = reg_rdata;
+      reg_end = cycle;
+      reg_accesses++;
+      reg_access_cycles += reg_end - reg_start;
+      if (write && reg_rdata !== 32'd0)
+        fail($sformatf("reg_rdata %08h on a write to %04h, expected 0", reg_rdata, addr));
+      if (write && trace_on)
+        $display("TRACE %0d REGW %04h %08h", cycle, addr, wdata);
+      reg_req <= 1'b0;
+      n = 0;
+      do begin
+        @(posedge reg_clk);
+        n++;
+      end while (reg_ack !== 1'b0 && reg_rst_n && n < 100);
+      if (reg_ack !== 1'b0 && reg_rst_n)
+        fail($sformatf("reg_ack stays high after the request to %04h fell", addr));
+      reg_in_access = 1'b0;
+    endtask
+
+    static task automatic reg_rd(input logic [15:0] addr, output logic [31:0] data);
+      reg_access(1'b0, addr, '0, data);
+    endtask
+
+    static task automatic reg_wr(input logic [15:0] addr, input logic [31:0] data);
+      logic [31:0] unused;
+      int slot;
+      slot = budget_slot(addr);
+      if (slot >= 0) begin
+        budget_free[slot] = int'(data[15:0]);
+        budget_known[slot] = 1'b1;
+      end
+      reg_access(1'b1, addr, data, unused);
+      if (!reg_aborted)
+        note_write(addr, data);
+    endtask
+
+    static task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                                     input string name);
+      logic [31:0] data;
+      reg_rd(addr, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("register %s (%04h) read %08h, expected %08h (mask %08h)", name, addr, data, expected, mask));
+    endtask
+
+    static task automatic reg_expect_range(input logic [15:0] addr, input int low, input int high, input string name,
+                                           output int value);
+      logic [31:0] data;
+      reg_rd(addr, data);
+      value = int'(data);
+      if (int'(data) < low || int'(data) > high)
+        fail($sformatf("register %s (%04h) read %0d, expected %0d to %0d", name, addr, data, low, high));
+    endtask
+
+    // tick calibration: poll NOW until it steps
+    static task automatic calibrate_now();
+      int step;
+      logic [31:0] value;
+      logic [31:0] previous;
+      longint previous_start;
+      longint start;
+      longint limit;
+      reg_rd(top_addr(REG_NOW), previous);
+      previous_start = reg_start;
+      limit = cycle + 2 * tick_period + 400;
+      tick_known = 1'b0;
+      while (!tick_known && cycle < limit) begin
+        reg_rd(top_addr(REG_NOW), value);
+        start = reg_start;
+        if (value[31:16] != 16'd0)
+          fail($sformatf("NOW read %08h, upper bits set", value));
+        step = int'(value[15:0] - previous[15:0]);
+        if (step > 0 && longint'(step - 1) * tick_period <= reg_end - previous_start) begin
+          tick_ref = value[15:0];
+          tick_lo = previous_start + longint'(step - 1) * tick_period;
+          tick_hi = reg_end;
+          tick_known = 1'b1;
+        end else if (step != 0) begin
+          fail($sformatf("NOW stepped from %04h to %04h between two reads %0d cycles apart, TICK_DIV + 1 = %0d",
+                         previous[15:0], value[15:0], reg_end - previous_start, tick_period));
+        end
+        previous = value;
+        previous_start = start;
+      end
+      if (!tick_known)
+        fail($sformatf("NOW did not advance within %0d cycles (TICK_DIV + 1 = %0d)", 2 * tick_period + 400, tick_period));
+    endtask
+
+    static task automatic check_now();
+      logic [31:0] value;
+      if (!tick_known)
+        return;
+      reg_rd(top_addr(REG_NOW), value);
+      if (tick_before(value[15:0], now_lo(reg_start)) || tick_before(now_hi(reg_end), value[15:0]))
+        fail($sformatf("NOW read %04h, expected %04h to %04h", value[15:0], now_lo(reg_start), now_hi(reg_end)));
+    endtask
+
+    static task automatic wait_cycles(input int n);
+      repeat (n) @(posedge clk);
+    endtask
+
+    static task automatic core_reset_assert();
+      @(posedge clk);
+      #(clk_half / 2.0);
+      rst_n = 1'b0;
+      if (trace_on)
+        $display("TRACE %0d RESET core", cycle);
+      clear_model_for_core_reset();
+    endtask
+
+    static task automatic core_reset_release();
+      @(posedge clk);
+      #(clk_half / 2.0);
+      rst_n = 1'b1;
+      note_core_release();
+    endtask
+
+    static task automatic reg_reset_pulse(input int reg_cycles);
+      @(posedge reg_clk);
+      #(1.0);
+      reg_rst_n = 1'b0;
+      reg_req <= 1'b0;
+      if (trace_on)
+        $display("TRACE %0d RESET reg", cycle);
+      for (int n = 0; n < reg_cycles; n++) begin
+        @(posedge reg_clk);
+        if (n >= 2 && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
+          fail($sformatf("reg_ack %b reg_rdata %08h during reg_rst_n", reg_ack, reg_rdata));
+      end
+      #(1.0);
+      reg_rst_n = 1'b1;
+    endtask
+
+    static task automatic wait_ready(input int limit);
+      logic [31:0] status;
+      longint stop;
+      stop = cycle + limit;
+      status = '0;
+      while (!status[ST_READY] && cycle < stop) begin
+        reg_rd(top_addr(REG_STATUS), status);
+        if (status[ST_BIST_REFUSED] !== expect_bist_refused || status[ST_BIST_DONE] !== expect_bist_done ||
+            status[ST_OCC_ERROR] !== (expect_occ_error != '0) || status[31:6] !== '0)
+          fail($sformatf("STATUS read %08h while waiting for ready", status));
+      end
+      if (!status[ST_READY])
+        fail("STATUS ready bit not set after the bank clear and drain time");
+      while (grant_ready !== 1'b1 && cycle < stop)
+        @(posedge clk);
+      if (grant_ready !== 1'b1)
+        fail("grant_ready not high once STATUS shows ready");
+    endtask
+
+    // first reset from time zero, with outputs judged only once it has acted
+    static task automatic power_up();
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      reset_quiet_edges = 24;
+      if (trace_on)
+        $display("TRACE %0d RESET core", cycle);
+      clear_model_for_core_reset();
+      repeat (8) @(posedge reg_clk);
+      #(1.0);
+      reg_rst_n = 1'b1;
+      core_reset_release();
+      reset_quiet_edges = 8;
+    endtask
+
+    // configuration of every partition and the budgets
+    static task automatic configure(input int tick_div, input int lead, input int carrier_free, input int global_free);
+      for (int p = 0; p < 8; p++) begin
+        reg_wr(part_addr(p, PREG_SB_BASE), {8'd0, 24'(rand32())});
+        reg_wr(part_addr(p, PREG_CB_SHIFT), 32'(rand_range(2, 9)));
+        reg_wr(part_addr(p, PREG_CUTOFF_LEAD), 32'(lead));
+      end
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'(carrier_free));
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'(global_free));
+      if (tick_div != 799)
+        reg_wr(top_addr(REG_TICK_DIV), 32'(tick_div));
+    endtask
+
+    static task automatic bring_up(input int tick_div, input int lead, input int carrier_free, input int global_free);
+      power_up();
+      configure(tick_div, lead, carrier_free, global_free);
+      wait_ready(4000);
+      calibrate_now();
+    endtask
+
+    static task automatic wait_quiet(input int limit);
+      longint stop;
+      stop = cycle + limit;
+      while (!traffic_done() && cycle < stop)
+        @(posedge clk);
+      if (!traffic_done()) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d grants queued, %0d grants open, %0d results pending, %0d releases",
+                       limit, grant_queue_words.size(), grants_open, results_pending(), occ_queue.size()));
+        foreach (tb_queue[t])
+          if (tb_queue[t].size() > 0)
+            $display("  open: %s state %0d work %02h open %02h",
+                     grant_text(grant_word[tb_queue[t][0]]), grant_state[tb_queue[t][0]],
+                     grant_work[tb_queue[t][0]], grant_open[tb_queue[t][0]]);
+      end
+      wait_cycles(40);
+    endtask
+
+    // register audit at quiescence
+    static task automatic audit();
+      logic [31:0] data;
+      logic [31:0] expected;
+      int value;
+      int expired_sum;
+      int undispatched;
+      job_t j;
+
+      expected = '0;
+      expected[ST_READY] = 1'b1;
+      expected[ST_BIST_REFUSED] = expect_bist_refused;
+      expected[ST_BIST_DONE] = expect_bist_done;
+      expected[ST_IDLE] = 1'b1;
+      expected[ST_OCC_ERROR] = (expect_occ_error != '0);
+      reg_expect(top_addr(REG_STATUS), expected, 32'h0000_003f, "STATUS");
+      reg_expect(top_addr(REG_OCC_ERROR), {23'd0, expect_occ_error}, 32'hffff_ffff, "OCC_ERROR");
+
+      undispatched = 0;
+      foreach (pool_state[key]) begin
+        if (pool_state[key] != J_PREDICTED)
+          continue;
+        undispatched++;
+        j = pool_word[key];
+        if (!grant_timeout[pool_grant[key]][j.cbg])
+          fail($sformatf("job never dispatched, and its CBG did not time out: %s", job_text(j)));
+      end
+
+      expired_sum = 0;
+      for (int p = 0; p < 8; p++) begin
+        reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS", p));
+        reg_expect(part_addr(p, PREG_GRANTS), 32'(expect_grants[p]), 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
+        reg_expect(part_addr(p, PREG_TIMEOUTS), 32'(expect_timeouts[p]), 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS", p));
+        reg_expect_range(part_addr(p, PREG_STALE_RESULTS), expect_stale_min[p], expect_stale_max[p],
+                         $sformatf("partition %0d STALE_RESULTS", p), value);
+        reg_expect_range(part_addr(p, PREG_EXPIRED), 0, undispatched, $sformatf("partition %0d EXPIRED", p), value);
+        expired_sum += value;
+      end
+      reg_expect_range(top_addr(REG_EXPIRED_DROPS), 0, undispatched, "EXPIRED_DROPS", value);
+      expired_sum += value;
+      if (expired_sum != undispatched)
+        fail($sformatf("EXPIRED of the partitions and EXPIRED_DROPS add up to %0d, but %0d jobs were not dispatched",
+                       expired_sum, undispatched));
+      reg_expect_range(top_addr(REG_DISCARDED_RESULTS), expect_discard_min, expect_discard_max, "DISCARDED_RESULTS", value);
+
+      for (int c = 0; c < 8; c++) begin
+        reg_rd(top_addr(REG_CARRIER_FREE + 8'(4 * c)), data);
+        if (budget_known[c] && data !== 32'(budget_free[c]))
+          fail($sformatf("CARRIER_FREE %0d read %0d, expected %0d", c, data, budget_free[c]));
+        budget_free[c] = int'(data);
+        budget_known[c] = 1'b1;
+      end
+      reg_rd(top_addr(REG_GLOBAL_FREE), data);
+      if (budget_known[8] && data !== 32'(budget_free[8]))
+        fail($sformatf("GLOBAL_FREE read %0d, expected %0d", data, budget_free[8]));
+      budget_free[8] = int'(data);
+      budget_known[8] = 1'b1;
+      check_now();
+    endtask
+
+    static task automatic wait_grant_done(input int gid, input int limit);
+      longint stop;
+      stop = cycle + limit;
+      while (grant_state[gid] != G_DONE && cycle < stop)
+        @(posedge clk);
+      if (grant_state[gid] != G_DONE)
+        fail($sformatf("no feedback for grant %s within %0d cycles", grant_text(grant_word[gid]), limit));
+    endtask
+
+    static task automatic wait_jobs_seen(input int gid, input int count, input int limit);
+      longint stop;
+      int seen;
+      stop = cycle + limit;
+      seen = 0;
+      while (seen < count && cycle < stop) begin
+        @(posedge clk);
+        seen = 0;
+        foreach (pool_grant[key])
+          if (pool_grant[key] == gid && pool_state[key] == J_DISPATCHED)
+            seen++;
+      end
+      if (seen < count)
+        fail($sformatf("only %0d of %0d jobs of a grant dispatched within %0d cycles", seen, count, limit));
+    endtask
+
+    static task automatic finish_run();
+      $display("%0d grants, %0d jobs, %0d results, %0d feedback words, %0d register accesses, %0d cycles",
+               grant_count, jobs_seen, results_sent, feedback_checked, reg_accesses, cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish;
+    endtask
+
+    `include "harq_tb_runs.svh"
+
+  endclass
 
   initial begin
     int seed;
     for (int k = 0; k < 4; k++) begin
-      dec_latency[k] = 40;
+      decoder_latency[k] = 40;
       ready_percent[k] = 100;
     end
-    for (int c = 0; c < 8; c++)
-      gen_inflight[c] = 0;
+    source_reset();
     seed = 1;
     if ($value$plusargs("seed=%d", seed))
-      rng = xorshift32(32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9));
+      random_state = xorshift32(32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9));
     if ($test$plusargs("trace"))
       trace_on = 1'b1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    run_test(test_name);
-    finish_run();
+    bench_steps::run_test(test_name);
+    bench_steps::finish_run();
   end
 
 endmodule

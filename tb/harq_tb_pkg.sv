@@ -127,6 +127,14 @@ package harq_tb_pkg;
                      j.deadline, j.charge, j.bg, j.zc, j.max_iter, j.filler);
   endfunction
 
+  function automatic string grant_text(input logic [79:0] word);
+    grant_t g;
+    g = word;
+    return $sformatf("c%0d p%0d tb%0d ndi%0d rv%0d cbgti%02h cbgfi%0d cbgs%0d cbs%0d dl%04h fp%0d",
+                     g.carrier, g.process, g.tb, g.ndi, g.rv, g.cbgti, g.cbgfi, g.cbg_count_m1 + 1,
+                     g.cb_count_m1 + 1, g.deadline, g.footprint);
+  endfunction
+
   function automatic string fb_text(input logic [63:0] word);
     fb_t f;
     f = word;

@@ -1,1055 +1,1177 @@
-  // sustained eight-carrier traffic, measures the job and result rates
-  task automatic test_workload();
-    int latency;
-    int window;
-    longint jobs_start;
-    longint results_start;
-    longint window_start;
-    real jobs_rate;
-    real results_rate;
+    // sustained eight-carrier traffic, measures the job and result rates
+    static task automatic test_workload();
+      int latency;
+      int window;
+      longint jobs_start;
+      longint results_start;
+      longint window_start;
+      real jobs_rate;
+      real results_rate;
 
-    latency = 100;
-    window = 3000;
-    watchdog_cycles = 30000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, latency);
-    fail_percent = 4;
-    fb_deadline_check = 1'b1;
-    gen_first = 0;
-    gen_last = 7;
-    gen_limit = 8;
-    gen_on = 1'b1;
+      latency = 100;
+      window = 3000;
+      watchdog_cycles = 30000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, latency);
+      fail_percent = 4;
+      feedback_deadline_check = 1'b1;
+      source_first = 0;
+      source_last = 7;
+      source_limit = 8;
+      source_on = 1'b1;
 
-    while (jobs_seen < 600 && cycle < 20000)
-      @(posedge clk);
-    window_start = cycle;
-    jobs_start = jobs_seen;
-    wait_cycles(latency);
-    results_start = results_sent;
-    wait_cycles(window - latency);
-    jobs_rate = real'(jobs_seen - jobs_start) / real'(window);
-    wait_cycles(latency);
-    results_rate = real'(results_sent - results_start) / real'(window);
-    $display("FIGURE jobs_per_cycle %0.4f", jobs_rate);
-    $display("FIGURE results_per_cycle %0.4f", results_rate);
-    $display("FIGURE window_start_ns %0d", longint'(real'(window_start) * clk_half * 2.0));
-    $display("FIGURE window_end_ns %0d", longint'(real'(window_start + window) * clk_half * 2.0));
+      while (jobs_seen < 600 && cycle < 20000)
+        @(posedge clk);
+      window_start = cycle;
+      jobs_start = jobs_seen;
+      wait_cycles(latency);
+      results_start = results_sent;
+      wait_cycles(window - latency);
+      jobs_rate = real'(jobs_seen - jobs_start) / real'(window);
+      wait_cycles(latency);
+      results_rate = real'(results_sent - results_start) / real'(window);
+      $display("FIGURE jobs_per_cycle %0.4f", jobs_rate);
+      $display("FIGURE results_per_cycle %0.4f", results_rate);
+      $display("FIGURE window_start_ns %0d", longint'(real'(window_start) * clk_half * 2.0));
+      $display("FIGURE window_end_ns %0d", longint'(real'(window_start + window) * clk_half * 2.0));
 
-    gen_on = 1'b0;
-    wait_quiet(10000);
-    audit();
-    $display("FIGURE cycles %0d", cycle);
-  endtask
+      source_on = 1'b0;
+      wait_quiet(10000);
+      audit();
+      $display("FIGURE cycles %0d", cycle);
+    endtask
 
-  // uncontended grant-to-job latency and the LLR stages
-  task automatic test_latency();
-    int gid;
-    int latency;
-    int worst;
-    int llr_cycles;
+    // uncontended grant-to-job latency and the LLR stages
+    static task automatic test_latency();
+      int gid;
+      int latency;
+      int worst;
+      int llr_cycles;
 
-    watchdog_cycles = 12000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, 30);
-    worst = 0;
-    for (int c = 0; c < 8; c++) begin
-      wait_quiet(2000);
-      gid = send_grant(c, c, c % 2, 1, 0, 8'h07, 0, 3, 2, 40, 16);
-      wait_grant_done(gid, 2000);
-      latency = int'(g_first_job[gid] - g_taken[gid]);
-      if (g_first_job[gid] < 0 || latency > 12)
-        fail($sformatf("first job of an uncontended grant on carrier %0d left %0d cycles after the grant, bound 12",
-                       c, latency));
-      if (latency > worst)
-        worst = latency;
-    end
-    $display("FIGURE grant_to_job_cycles %0d", worst);
-
-    llr_enable = 1'b0;
-    wait_cycles(10);
-    llr_pulse_edge = -1;
-    llr_seen_edge = -1;
-    llr_pulse = 1'b1;
-    wait_cycles(12);
-    llr_cycles = int'(llr_seen_edge - llr_pulse_edge - 1);
-    if (llr_seen_edge < 0 || llr_cycles != 3)
-      fail($sformatf("LLR bus latency %0d cycles, expected 3", llr_cycles));
-    $display("FIGURE llr_latency_cycles %0d", llr_cycles);
-    llr_enable = 1'b1;
-    wait_cycles(300);
-    wait_quiet(2000);
-    audit();
-  endtask
-
-  // random stalls on every decoder port, feedback and the grant source
-  task automatic test_backpressure();
-    watchdog_cycles = 30000;
-    bring_up(799, 2, 60000, 65000);
-    for (int k = 0; k < 4; k++)
-      dec_latency[k] = 20 + 15 * k;
-    fail_percent = 5;
-    grant_bubble_percent = 30;
-    gen_limit = 6;
-    gen_on = 1'b1;
-    for (int phase = 0; phase < 8; phase++) begin
-      for (int k = 0; k < 4; k++)
-        ready_percent[k] = rand_range(5, 90);
-      fb_ready_percent = rand_range(5, 90);
-      ports_free = 1'b0;
-      wait_cycles(600);
-    end
-    gen_on = 1'b0;
-    for (int k = 0; k < 4; k++)
-      ready_percent[k] = 50;
-    fb_ready_percent = 50;
-    wait_quiet(15000);
-    audit();
-  endtask
-
-  // tight budgets
-  task automatic test_budget();
-    int gid;
-    int gids [12];
-    int total;
-    int low;
-    int high;
-    int found;
-    int smallest;
-    longint request;
-    longint acknowledge;
-    logic [31:0] data;
-
-    watchdog_cycles = 30000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, 30);
-    fail_percent = 0;
-    fb_deadline_check = 1'b1;
-
-    // a carrier budget of one footprint serialises its jobs
-    reg_wr(top_addr(REG_CARRIER_FREE), 32'd40);
-    gid = send_grant(0, 1, 0, 1, 0, 8'h03, 0, 2, 3, 40, 40);
-    wait_grant_done(gid, 3000);
-    wait_quiet(2000);
-    reg_expect(top_addr(REG_CARRIER_FREE), 32'd40, 32'hffff_ffff, "CARRIER_FREE 0");
-
-    // a held buffer is charged only its growth, so the retransmission fits
-    reg_wr(top_addr(REG_CARRIER_FREE + 8'h04), 32'd20);
-    gid = send_grant(1, 2, 0, 0, 0, 8'h01, 0, 1, 1, 40, 20);
-    script_fail[make_job_key(1, 2, 0, 0, 0, 1)] = 1'b1;
-    wait_grant_done(gid, 2000);
-    wait_quiet(2000);
-    reg_expect(top_addr(REG_CARRIER_FREE + 8'h04), 32'd0, 32'hffff_ffff, "CARRIER_FREE 1 with one held buffer");
-    gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 1, 40, 20);
-    script_fail[make_job_key(1, 2, 0, 0, 0, 2)] = 1'b1;
-    wait_grant_done(gid, 2000);
-    if (g_first_job[gid] < 0)
-      fail("retransmission into an empty budget with its buffer held was not dispatched");
-    wait_quiet(2000);
-    reg_wr(top_addr(REG_CARRIER_FREE + 8'h04), 32'd6);
-    gid = send_grant(1, 2, 0, 0, 2, 8'h01, 0, 1, 1, 40, 26);
-    wait_grant_done(gid, 2000);
-    wait_quiet(2000);
-    reg_expect(top_addr(REG_CARRIER_FREE + 8'h04), 32'd26, 32'hffff_ffff, "CARRIER_FREE 1 after the release");
-
-    // a global budget of one footprint
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd32);
-    for (int c = 2; c < 5; c++)
-      gids[c] = send_grant(c, 3, 1, 1, 0, 8'h01, 0, 1, 2, 40, 32);
-    for (int c = 2; c < 5; c++)
-      wait_grant_done(gids[c], 3000);
-    wait_quiet(2000);
-    reg_expect(top_addr(REG_GLOBAL_FREE), 32'd32, 32'hffff_ffff, "GLOBAL_FREE");
-
-    // charges and releases in the same cycles
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd400);
-    for (int c = 5; c < 8; c++)
-      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd150);
-    set_ports(100, 6);
-    gen_first = 5;
-    gen_last = 7;
-    gen_cb_max = 2;
-    gen_limit = 6;
-    gen_on = 1'b1;
-    wait_cycles(2500);
-    gen_on = 1'b0;
-    wait_quiet(6000);
-    audit();
-
-    // a global budget write while jobs are dispatched
-    set_ports(100, 30);
-    for (int c = 0; c < 5; c++)
-      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
-    occ_enable = 1'b0;
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd0);
-    for (int g = 0; g < 3; g++)
-      for (int c = 0; c < 4; c++)
-        gids[g * 4 + c] = send_grant(c, 4 + g, 1, 1, 0, 8'h01, 0, 1, 8, 60 + 4 * g + c, 10 + 3 * c);
-    wait_cycles(500);
-    log_cycle.delete();
-    log_charge.delete();
-    log_carrier.delete();
-    log_cutoff.delete();
-    log_on = 1'b1;
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd600);
-    trk_known[8] = 1'b0;
-    reg_access(1'b1, top_addr(REG_GLOBAL_FREE), 32'd500, data);
-    request = reg_start;
-    acknowledge = reg_end;
-    trk_known[8] = 1'b0;
-    wait_cycles(300);
-    log_on = 1'b0;
-    reg_rd(top_addr(REG_GLOBAL_FREE), data);
-
-    // the write lands between the jobs seen before its request and those seen after its acknowledge
-    low = 0;
-    high = 0;
-    total = 0;
-    foreach (log_cycle[n]) begin
-      if (log_cycle[n] <= request)
-        low++;
-      if (log_cycle[n] <= acknowledge + 4)
-        high++;
-      total += log_charge[n];
-    end
-    found = -1;
-    for (int k = low; k <= high && k <= log_cycle.size(); k++) begin
-      int charged_before;
-      int charged_after;
-      charged_before = 0;
-      charged_after = 0;
-      foreach (log_charge[n])
-        if (n < k)
-          charged_before += log_charge[n];
-        else
-          charged_after += log_charge[n];
-      if (charged_before <= 600 && charged_after <= 500 && int'(data) == 500 - charged_after)
-        found = k;
-    end
-    if (found < 0)
-      fail($sformatf("GLOBAL_FREE %0d after a write of 500 during dispatch fits no split of the %0d jobs dispatched (%0d units)",
-                     data, log_cycle.size(), total));
-    smallest = 1000;
-    foreach (pool_state[key])
-      if (pool_state[key] == J_PREDICTED && int'(pool_word[key][70:61]) < smallest &&
-          int'(pool_word[key][70:61]) <= trk_free[pool_word[key][2:0]])
-        smallest = int'(pool_word[key][70:61]);
-    if (smallest <= int'(data))
-      fail($sformatf("GLOBAL_FREE %0d is left while a job of charge %0d waits", data, smallest));
-    if (log_cycle.size() == 0 || log_cycle[0] > request)
-      fail("no job was dispatched before the second global budget write");
-    $display("global budget write: %0d jobs seen before its request, %0d by its acknowledge, %0d in all",
-             low, high, log_cycle.size());
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd60000);
-    occ_enable = 1'b1;
-    wait_quiet(4000);
-    audit();
-  endtask
-
-  // one carrier with one-block CBGs
-  task automatic test_single();
-    int latency;
-    int window;
-    longint jobs_start;
-    real rate;
-    real limit;
-
-    latency = 40;
-    window = 2000;
-    watchdog_cycles = 20000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, latency);
-    gen_first = 5;
-    gen_last = 5;
-    gen_cb_max = 1;
-    gen_fresh_cbgs = 8;
-    gen_limit = 14;
-    gen_depth = 3;
-    gen_on = 1'b1;
-    while (jobs_seen < 300 && cycle < 12000)
-      @(posedge clk);
-    jobs_start = jobs_seen;
-    wait_cycles(window);
-    rate = real'(jobs_seen - jobs_start) / real'(window);
-    limit = 32.0 / real'(10 + latency);
-    if (limit > 0.5)
-      limit = 0.5;
-    $display("FIGURE single_carrier_jobs_per_cycle %0.4f", rate);
-    $display("single carrier limit min(k/2, 32k/(10 + D)) = %0.4f at k = 1, D = %0d", limit, latency);
-    if (rate > limit + 2.0 / real'(window))
-      fail($sformatf("one carrier reached %0.4f jobs a cycle, above its limit %0.4f", rate, limit));
-    gen_on = 1'b0;
-    wait_quiet(6000);
-    audit();
-  endtask
-
-  // combine, flush and feedback bitmaps over retransmissions
-  task automatic test_retx();
-    int gid;
-    int gid2;
-    int latency;
-    result_t r;
-
-    watchdog_cycles = 20000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, 30);
-    fail_percent = 0;
-    fb_deadline_check = 1'b1;
-
-    // partial failure, retransmissions, and new data queued behind the last of them
-    script_fail[make_job_key(2, 3, 1, 1, 1, 1)] = 1'b1;
-    for (int cb = 0; cb < 3; cb++)
-      script_fail[make_job_key(2, 3, 1, 2, cb, 1)] = 1'b1;
-    script_fail[make_job_key(2, 3, 1, 2, 2, 2)] = 1'b1;
-    script_iter[make_job_key(2, 3, 1, 2, 2, 2)] = 7;
-    gid = send_grant(2, 3, 1, 0, 0, 8'h0f, 0, 4, 3, 60, 24);
-    g_check_deadline[gid] = 1'b1;
-    wait_grant_done(gid, 2000);
-    wait_cycles(40);
-    gid = send_grant(2, 3, 1, 0, 1, 8'h06, 0, 4, 3, 60, 24);
-    g_check_deadline[gid] = 1'b1;
-    wait_grant_done(gid, 2000);
-    wait_cycles(40);
-    gid = send_grant(2, 3, 1, 0, 2, 8'hf4, 0, 4, 3, 60, 28);
-    g_check_deadline[gid] = 1'b1;
-    wait_grant_done(gid, 2000);
-    wait_cycles(40);
-    gid = send_grant(2, 3, 1, 0, 3, 8'h01, 1, 4, 3, 60, 24);
-    g_check_deadline[gid] = 1'b1;
-    gid2 = send_grant(2, 3, 1, 1, 0, 8'h0f, 0, 4, 3, 60, 24);
-    g_check_deadline[gid2] = 1'b1;
-    wait_grant_done(gid2, 4000);
-    if (g_taken[gid2] >= g_fb_cycle[gid])
-      fail("bench: new data was not queued behind the retransmission");
-    wait_quiet(3000);
-
-    // the first seven CBGs passed: the job of the eighth still leaves within 12 cycles
-    script_fail[make_job_key(6, 9, 0, 7, 0, 1)] = 1'b1;
-    gid = send_grant(6, 9, 0, 1, 0, 8'hff, 0, 8, 1, 60, 16);
-    wait_grant_done(gid, 3000);
-    wait_quiet(2000);
-    wait_cycles(40);
-    gid = send_grant(6, 9, 0, 1, 1, 8'hff, 0, 8, 1, 60, 16);
-    wait_grant_done(gid, 3000);
-    latency = int'(g_first_job[gid] - g_taken[gid]);
-    $display("retransmission with seven passed CBGs: first job %0d cycles after the grant", latency);
-    if (g_first_job[gid] < 0 || latency > 12)
-      fail($sformatf("first job of a retransmission whose first seven CBGs passed left %0d cycles after the grant, bound 12",
-                     latency));
-    wait_quiet(2000);
-
-    // a held CBG flushed by cbgfi: its failed buffers are charged only their growth
-    script_fail[make_job_key(4, 1, 0, 0, 1, 1)] = 1'b1;
-    script_fail[make_job_key(4, 1, 0, 0, 3, 1)] = 1'b1;
-    gid = send_grant(4, 1, 0, 0, 0, 8'h01, 0, 1, 4, 60, 20);
-    wait_grant_done(gid, 2000);
-    wait_cycles(40);
-    gid = send_grant(4, 1, 0, 0, 1, 8'h01, 1, 1, 4, 60, 20);
-    wait_grant_done(gid, 3000);
-    wait_quiet(2000);
-
-    // a grant whose CBGs all passed earlier: no job, feedback at once
-    gid = send_grant(4, 1, 0, 0, 2, 8'h01, 0, 1, 4, 60, 20);
-    wait_grant_done(gid, 1000);
-    if (g_first_job[gid] >= 0)
-      fail("a grant whose CBGs had all passed produced a job");
-
-    // two results for one code block in one cycle, then the other code block
-    script_hold[make_job_key(1, 7, 1, 0, 0, 1)] = 1'b1;
-    script_hold[make_job_key(1, 7, 1, 0, 1, 1)] = 1'b1;
-    gid = send_grant(1, 7, 1, 1, 0, 8'h01, 0, 1, 2, 60, 12);
-    wait_jobs_seen(gid, 2, 1000);
-    held_word.delete();
-    held_port.delete();
-    held_epoch.delete();
-    r = '0;
-    r.carrier = 3'd1;
-    r.process = 4'd7;
-    r.tb = 1'b1;
-    r.gen = 2'd1;
-    r.cb = 5'd0;
-    r.crc_pass = 1'b0;
-    r.iterations = 5'd3;
-    inject_result(0, r);
-    r.crc_pass = 1'b1;
-    r.iterations = 5'd9;
-    inject_result(1, r);
-    wait_cycles(20);
-    r.cb = 5'd1;
-    r.crc_pass = 1'b1;
-    r.iterations = 5'd2;
-    inject_result(2, r);
-    wait_grant_done(gid, 1000);
-    wait_quiet(2000);
-    audit();
-  endtask
-
-  // cut-offs, late results, oversized charges and slot reuse
-  task automatic test_expiry();
-    int gid;
-    int blocker;
-    int behind;
-    int other;
-    int big;
-    logic [15:0] cutoff;
-
-    watchdog_cycles = 30000;
-    bring_up(127, 1, 60000, 65000);
-    set_ports(100, 30);
-    fail_percent = 0;
-    fb_deadline_check = 1'b1;
-
-    // a CBG closes at its cut-off, reopens, then the late results arrive
-    for (int cb = 0; cb < 2; cb++) begin
-      script_hold[make_job_key(1, 2, 0, 0, cb, 1)] = 1'b1;
-      script_iter[make_job_key(1, 2, 0, 0, cb, 1)] = 31;
-      script_hold[make_job_key(1, 2, 0, 0, cb, 2)] = 1'b1;
-      script_iter[make_job_key(1, 2, 0, 0, cb, 2)] = 3 + cb;
-    end
-    script_fail[make_job_key(1, 2, 0, 0, 1, 2)] = 1'b1;
-    gid = send_grant(1, 2, 0, 0, 0, 8'h01, 0, 1, 2, 4, 16);
-    g_check_deadline[gid] = 1'b1;
-    wait_grant_done(gid, 2000);
-    gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 2, 60, 16);
-    wait_jobs_seen(gid, 2, 1000);
-    release_held(1, 2, 0, 1);
-    wait_cycles(60);
-    release_held(1, 2, 0, 2);
-    wait_grant_done(gid, 1000);
-    wait_quiet(2000);
-
-    // a job whose charge never fits holds its carrier until its cut-off
-    reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd30);
-    blocker = send_grant(2, 0, 0, 1, 0, 8'h01, 0, 1, 1, 4, 40);
-    g_check_deadline[blocker] = 1'b1;
-    behind = send_grant(2, 1, 0, 1, 0, 8'h01, 0, 1, 2, 10, 20);
-    g_check_deadline[behind] = 1'b1;
-    wait_cycles(100);
-    other = send_grant(3, 0, 0, 1, 0, 8'h01, 0, 1, 1, 30, 8);
-    wait_grant_done(other, 1000);
-    if (g_first_job[other] < 0 || g_first_job[other] - g_taken[other] > 40)
-      fail("traffic of another carrier stalled behind a job that does not fit");
-    wait_grant_done(blocker, 3000);
-    wait_grant_done(behind, 3000);
-    if (g_first_job[blocker] >= 0)
-      fail("a job whose charge exceeds its budget was dispatched");
-    if (g_first_job[behind] >= 0 && !maybe_reached(g_cutoff[blocker], g_first_job[behind]))
-      fail("a job behind an oversized one was dispatched before the oversized one reached its cut-off");
-    wait_quiet(2000);
-    reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd60000);
-
-    // slot reuse while the tokens of an expired grant are still queued
-    for (int cbg = 0; cbg < 8; cbg++)
-      for (int cb = 0; cb < 32; cb++)
-        script_hold[make_job_key(4, 0, 0, cbg, cb, 1)] = 1'b1;
-    big = send_grant(4, 0, 0, 1, 0, 8'hff, 0, 8, 32, 2, 1);
-    for (int n = 1; n <= 20; n++)
-      gid = send_grant(4, (n - 1) % 15 + 1, (n - 1) / 15, 1, 0, 8'h01, 0, 1, 1, 40, 2);
-    wait_grant_done(big, 4000);
-    wait_grant_done(gid, 4000);
-    release_held(4, 0, 0, -1);
-    wait_quiet(4000);
-    $display("expired grant of 256 jobs: %0d dispatched before its cut-off, feedback %0d cycles after the grant",
-             dispatched_of(big), g_fb_cycle[big] - g_taken[big]);
-
-    // a NACK for a CBG with a missing result, before the feedback deadline
-    script_drop[make_job_key(6, 3, 1, 1, 1, 1)] = 1'b1;
-    gid = send_grant(6, 3, 1, 1, 0, 8'h03, 0, 2, 2, 4, 8);
-    g_check_deadline[gid] = 1'b1;
-    wait_grant_done(gid, 2000);
-    if (g_feedback[gid][24:17] != 8'h02)
-      fail("the CBG with a missing result was not reported as timed out");
-
-    // a grant past its cut-off on arrival: no job, every CBG timed out
-    gid = send_grant(7, 5, 0, 1, 0, 8'h01, 0, 1, 3, -4, 8);
-    wait_grant_done(gid, 2000);
-    if (g_first_job[gid] >= 0)
-      fail("a job past its cut-off was dispatched");
-    wait_quiet(3000);
-    audit();
-  endtask
-
-  // dispatch order across partitions, and an urgent job
-  task automatic test_urgent();
-    int gid;
-    int late;
-    int urgent;
-    longint queued;
-    logic [15:0] base;
-    int offsets [16];
-    longint stop;
-
-    watchdog_cycles = 30000;
-    bring_up(63, 1, 60000, 0);
-    set_ports(100, 20);
-    fail_percent = 0;
-
-    // every head buffer filled while the global budget is empty, then opened
-    base = now_hi(cycle) + 16'd200;
-    for (int c = 0; c < 8; c++) begin
-      offsets[2 * c] = ((c * 3) % 8) * 2;
-      offsets[2 * c + 1] = ((c * 5 + 3) % 8) * 2 + 1;
-    end
-    offsets[2 * 5] = offsets[2 * 2];
-    offsets[2 * 7 + 1] = offsets[1];
-    for (int c = 0; c < 8; c++)
-      for (int g = 0; g < 2; g++)
-        gid = send_grant_at(c, 2 + g, 0, 1, 0, 8'h01, 0, 1, 2, base + 16'(offsets[2 * c + g]), 8);
-    wait_cycles(400);
-    log_cycle.delete();
-    log_charge.delete();
-    log_carrier.delete();
-    log_cutoff.delete();
-    log_on = 1'b1;
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd60000);
-    stop = cycle + 500;
-    while (log_cycle.size() < 32 && cycle < stop)
-      @(posedge clk);
-    log_on = 1'b0;
-    if (log_cycle.size() != 32)
-      fail($sformatf("%0d of 32 held jobs dispatched after the budget was opened", log_cycle.size()));
-    for (int n = 1; n < log_cycle.size(); n++) begin
-      if (tick_before(log_cutoff[n], log_cutoff[n - 1]) ||
-          (log_cutoff[n] == log_cutoff[n - 1] && log_carrier[n] < log_carrier[n - 1]))
-        fail($sformatf("dispatch order: carrier %0d cut-off %04h after carrier %0d cut-off %04h",
-                       log_carrier[n], log_cutoff[n], log_carrier[n - 1], log_cutoff[n - 1]));
-      if (log_cycle[n] != log_cycle[n - 1] + 1)
-        fail($sformatf("%0d idle cycles between two dispatches of held jobs", log_cycle[n] - log_cycle[n - 1] - 1));
-    end
-    wait_quiet(2000);
-
-    // a carrier whose head buffer is full of later jobs gets an urgent one
-    gen_first = 1;
-    gen_last = 7;
-    gen_cb_max = 1;
-    gen_limit = 4;
-    gen_deadline_low = 100;
-    gen_deadline_high = 200;
-    gen_on = 1'b1;
-    wait_cycles(300);
-    late = send_grant(0, 8, 0, 1, 0, 8'h01, 0, 1, 6, 400, 4);
-    wait_cycles(300);
-    $display("%0d of 6 later jobs of carrier 0 dispatched before the urgent grant", dispatched_of(late));
-    gen_on = 1'b0;
-    while (gnt_words.size() > 0)
-      @(posedge clk);
-    queued = cycle;
-    urgent = send_grant(0, 9, 0, 1, 0, 8'h01, 0, 1, 1, 4, 4);
-    g_check_deadline[urgent] = 1'b1;
-    while (g_taken[urgent] < 0)
-      @(posedge clk);
-    gen_on = 1'b1;
-    $display("urgent grant taken %0d cycles after it was queued, cut-off %04h, now %04h to %04h",
-             g_taken[urgent] - queued, g_cutoff[urgent], now_lo(cycle), now_hi(cycle));
-    wait_grant_done(urgent, 1500);
-    if (g_first_job[urgent] < 0)
-      fail("urgent job on a carrier with a full head buffer was not dispatched before its cut-off");
-    else
-      $display("urgent job dispatched %0d cycles after its grant", g_first_job[urgent] - g_taken[urgent]);
-    wait_cycles(300);
-    gen_on = 1'b0;
-    wait_quiet(20000);
-    audit();
-  endtask
-
-  // core reset alone, in mid-traffic
-  task automatic test_rst_core();
-    int gid;
-    bit write_done;
-    logic [31:0] data;
-    logic [47:0] deferred_word [$];
-    int deferred_port [$];
-    int deferred_epoch [$];
-    result_t r;
-
-    watchdog_cycles = 30000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, 60);
-    fail_percent = 3;
-    gen_limit = 6;
-    gen_on = 1'b1;
-    wait_cycles(1200);
-
-    // a partition register write is cut by the reset, then performed after it
-    gen_on = 1'b0;
-    write_done = 1'b0;
-    fork
-      begin
-        reg_wr(part_addr(3, PREG_SB_BASE), 32'h0012_3456);
-        write_done = 1'b1;
-      end
-    join_none
-    @(posedge reg_clk);
-    @(posedge reg_clk);
-    res_pause = 1'b1;
-    core_reset_assert();
-    generator_reset();
-    wait_cycles(8);
-    core_reset_release();
-    while (!write_done && cycle < reset_release + 2000)
-      @(posedge clk);
-    if (!write_done || reg_aborted)
-      fail("register write across the core reset was not acknowledged");
-    cfg_sb_base[3] = 24'h12_3456;
-    reg_expect(part_addr(3, PREG_SB_BASE), 32'h0012_3456, 32'hffff_ffff, "partition 3 SB_BASE written across the core reset");
-
-    // results from before the reset go out in the drain time
-    while (cycle < reset_release + 300)
-      @(posedge clk);
-    res_pause = 1'b0;
-
-    // every register back at its reset value
-    reg_expect(top_addr(REG_TICK_DIV), 32'd799, 32'hffff_ffff, "TICK_DIV");
-    reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd1024, 32'hffff_ffff, "DRAIN_CYCLES");
-    reg_expect(top_addr(REG_GLOBAL_FREE), 32'd0, 32'hffff_ffff, "GLOBAL_FREE");
-    for (int c = 0; c < 8; c++)
-      reg_expect(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0, 32'hffff_ffff, $sformatf("CARRIER_FREE %0d", c));
-    for (int p = 0; p < 8; p++) begin
-      if (p != 3)
-        reg_expect(part_addr(p, PREG_SB_BASE), 32'd0, 32'hffff_ffff, $sformatf("partition %0d SB_BASE", p));
-      reg_expect(part_addr(p, PREG_CB_SHIFT), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CB_SHIFT", p));
-      reg_expect(part_addr(p, PREG_CUTOFF_LEAD), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CUTOFF_LEAD", p));
-      reg_expect(part_addr(p, PREG_GRANTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
-    end
-    wait_ready(3000);
-    configure(799, 2, 60000, 65000);
-    calibrate_now();
-    wait_quiet(3000);
-    audit();
-
-    // traffic again, then a reset followed by a grant, a result and a register access in its first cycle
-    gen_on = 1'b1;
-    wait_cycles(1000);
-    gen_on = 1'b0;
-    res_pause = 1'b1;
-    core_reset_assert();
-    generator_reset();
-    for (int k = 0; k < 4; k++) begin
-      while (res_word[k].size() > 0) begin
-        deferred_word.push_back(res_word[k][0]);
-        deferred_port.push_back(k);
-        deferred_epoch.push_back(res_epoch[k][0]);
-        res_word[k].delete(0);
-        res_due[k].delete(0);
-        res_epoch[k].delete(0);
-      end
-    end
-    wait_cycles(8);
-    write_done = 1'b0;
-    core_reset_release();
-    gid = send_grant_at(0, 5, 0, 1, 0, 8'h01, 0, 1, 2, 16'd40, 16);
-    if (deferred_word.size() > 0) begin
-      res_due[0].push_back(cycle);
-      res_word[0].push_back(deferred_word[0]);
-      res_epoch[0].push_back(deferred_epoch[0]);
-      deferred_word.delete(0);
-      deferred_port.delete(0);
-      deferred_epoch.delete(0);
-    end else begin
-      r = '0;
-      r.carrier = 3'd0;
-      r.process = 4'd5;
-      r.gen = 2'd1;
-      r.crc_pass = 1'b1;
-      res_due[0].push_back(cycle);
-      res_word[0].push_back(r);
-      res_epoch[0].push_back(epoch - 1);
-    end
-    res_pause = 1'b0;
-    fork
-      begin
-        reg_wr(part_addr(0, PREG_CUTOFF_LEAD), 32'd2);
-        write_done = 1'b1;
-      end
-    join_none
-    while (!write_done && cycle < reset_release + 2000)
-      @(posedge clk);
-    if (!write_done)
-      fail("register write in the first cycle after the core reset was not acknowledged");
-    reg_expect(part_addr(0, PREG_CUTOFF_LEAD), 32'd2, 32'hffff_ffff, "partition 0 CUTOFF_LEAD written after the core reset");
-    while (cycle < reset_release + 300)
-      @(posedge clk);
-    foreach (deferred_word[n]) begin
-      res_due[deferred_port[n]].push_back(cycle);
-      res_word[deferred_port[n]].push_back(deferred_word[n]);
-      res_epoch[deferred_port[n]].push_back(deferred_epoch[n]);
-    end
-    wait_ready(3000);
-
-    // the grant waits for its budgets
-    calibrate_now();
-    wait_cycles(100);
-    if (g_first_job[gid] >= 0)
-      fail("a job was dispatched before the budgets were loaded after the core reset");
-    for (int c = 0; c < 8; c++)
-      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd65000);
-    wait_grant_done(gid, 2000);
-    for (int p = 1; p < 8; p++) begin
-      reg_wr(part_addr(p, PREG_SB_BASE), {8'd0, 24'(rand32())});
-      reg_wr(part_addr(p, PREG_CB_SHIFT), 32'(rand_range(2, 9)));
-      reg_wr(part_addr(p, PREG_CUTOFF_LEAD), 32'd2);
-    end
-    gen_on = 1'b1;
-    wait_cycles(800);
-    gen_on = 1'b0;
-    wait_quiet(6000);
-    audit();
-  endtask
-
-  // register reset alone, in mid-access, with the core busy
-  task automatic test_rst_reg();
-    logic [31:0] data;
-    bit access_done;
-    logic [23:0] old_base;
-
-    watchdog_cycles = 20000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, 40);
-    fail_percent = 3;
-    gen_first = 0;
-    gen_last = 6;
-    gen_limit = 6;
-    gen_on = 1'b1;
-    wait_cycles(500);
-    reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd500);
-
-    // a read cut by the reset, then a read and a write in its first cycle
-    access_done = 1'b0;
-    fork
-      begin
-        reg_rd(part_addr(5, PREG_CUTOFF_LEAD), data);
-        access_done = 1'b1;
-      end
-    join_none
-    @(posedge reg_clk);
-    reg_reset_pulse(6);
-    while (!access_done)
-      @(posedge reg_clk);
-    if (!reg_aborted)
-      fail("the read was acknowledged although reg_rst_n cut it");
-    reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID after reg_rst_n");
-    reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd501);
-    reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd501, 32'hffff_ffff, "DRAIN_CYCLES after reg_rst_n");
-
-    // a top register write cut by the reset
-    access_done = 1'b0;
-    fork
-      begin
-        reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd300);
-        access_done = 1'b1;
-      end
-    join_none
-    @(posedge reg_clk);
-    reg_reset_pulse(6);
-    while (!access_done)
-      @(posedge reg_clk);
-    reg_rd(top_addr(REG_DRAIN_CYCLES), data);
-    if (data != 32'd501 && data != 32'd300)
-      fail($sformatf("DRAIN_CYCLES read %0d after a write cut by reg_rst_n, expected 501 or 300", data));
-
-    // a partition register write cut by the reset, on the idle carrier
-    old_base = cfg_sb_base[7];
-    access_done = 1'b0;
-    fork
-      begin
-        reg_wr(part_addr(7, PREG_SB_BASE), 32'h00ab_cdef);
-        access_done = 1'b1;
-      end
-    join_none
-    @(posedge reg_clk);
-    @(posedge reg_clk);
-    reg_reset_pulse(5);
-    while (!access_done)
-      @(posedge reg_clk);
-    reg_rd(part_addr(7, PREG_SB_BASE), data);
-    if (data != {8'd0, old_base} && data != 32'h00ab_cdef)
-      fail($sformatf("partition 7 SB_BASE read %08h after a write cut by reg_rst_n, expected %06h or abcdef",
-                     data, old_base));
-    cfg_sb_base[7] = data[23:0];
-
-    wait_cycles(500);
-    gen_on = 1'b0;
-    wait_quiet(6000);
-    audit();
-  endtask
-
-  // every register
-  task automatic test_regs();
-    logic [31:0] data;
-    logic [31:0] patterns [2];
-    int gid;
-    result_t r;
-    logic [15:0] addr;
-
-    watchdog_cycles = 30000;
-    power_up();
-
-    // reset values, read during the drain time
-    reg_expect(top_addr(REG_STATUS), 32'd0, 32'hffff_ffef, "STATUS before ready");
-    wait_ready(4000);
-    reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID");
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS");
-    reg_expect(top_addr(REG_TICK_DIV), 32'd799, 32'hffff_ffff, "TICK_DIV");
-    reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd1024, 32'hffff_ffff, "DRAIN_CYCLES");
-    reg_expect(top_addr(REG_GLOBAL_FREE), 32'd0, 32'hffff_ffff, "GLOBAL_FREE");
-    reg_expect(top_addr(REG_OCC_ERROR), 32'd0, 32'hffff_ffff, "OCC_ERROR");
-    reg_expect(top_addr(REG_EXPIRED_DROPS), 32'd0, 32'hffff_ffff, "EXPIRED_DROPS");
-    reg_expect(top_addr(REG_DISCARDED_RESULTS), 32'd0, 32'hffff_ffff, "DISCARDED_RESULTS");
-    reg_expect(top_addr(REG_BIST_FAIL), 32'd0, 32'hffff_ffff, "BIST_FAIL");
-    reg_expect(top_addr(REG_BIST_CYCLES), 32'd0, 32'hffff_ffff, "BIST_CYCLES");
-    for (int c = 0; c < 8; c++)
-      reg_expect(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0, 32'hffff_ffff, $sformatf("CARRIER_FREE %0d", c));
-    for (int p = 0; p < 8; p++) begin
-      reg_expect(part_addr(p, PREG_SB_BASE), 32'd0, 32'hffff_ffff, $sformatf("partition %0d SB_BASE", p));
-      reg_expect(part_addr(p, PREG_CB_SHIFT), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CB_SHIFT", p));
-      reg_expect(part_addr(p, PREG_CUTOFF_LEAD), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CUTOFF_LEAD", p));
-      reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS", p));
-      reg_expect(part_addr(p, PREG_STALE_RESULTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d STALE_RESULTS", p));
-      reg_expect(part_addr(p, PREG_EXPIRED), 32'd0, 32'hffff_ffff, $sformatf("partition %0d EXPIRED", p));
-      reg_expect(part_addr(p, PREG_TIMEOUTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS", p));
-      reg_expect(part_addr(p, PREG_GRANTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
-    end
-    calibrate_now();
-    check_now();
-
-    // read and write, with the bits each register holds
-    patterns[0] = 32'hffff_ffff;
-    patterns[1] = 32'ha5c3_5a3c;
-    for (int n = 0; n < 2; n++) begin
-      reg_wr(top_addr(REG_DRAIN_CYCLES), patterns[n]);
-      reg_expect(top_addr(REG_DRAIN_CYCLES), patterns[n] & 32'hffff, 32'hffff_ffff, "DRAIN_CYCLES");
-      reg_wr(top_addr(REG_GLOBAL_FREE), patterns[n]);
-      reg_expect(top_addr(REG_GLOBAL_FREE), patterns[n] & 32'hffff, 32'hffff_ffff, "GLOBAL_FREE");
+      watchdog_cycles = 12000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, 30);
+      worst = 0;
       for (int c = 0; c < 8; c++) begin
-        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), patterns[n] ^ 32'(c));
-        reg_expect(top_addr(REG_CARRIER_FREE + 8'(4 * c)), (patterns[n] ^ 32'(c)) & 32'hffff, 32'hffff_ffff,
-                   $sformatf("CARRIER_FREE %0d", c));
+        wait_quiet(2000);
+        gid = send_grant(c, c, c % 2, 1, 0, 8'h07, 0, 3, 2, 40, 16);
+        wait_grant_done(gid, 2000);
+        latency = int'(grant_first_job[gid] - grant_taken_at[gid]);
+        if (grant_first_job[gid] < 0 || latency > 12)
+          fail($sformatf("first job of an uncontended grant on carrier %0d left %0d cycles after the grant, bound 12",
+                         c, latency));
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("FIGURE grant_to_job_cycles %0d", worst);
+
+      llr_enable = 1'b0;
+      wait_cycles(10);
+      llr_pulse_edge = -1;
+      llr_seen_edge = -1;
+      llr_pulse = 1'b1;
+      wait_cycles(12);
+      llr_cycles = int'(llr_seen_edge - llr_pulse_edge - 1);
+      if (llr_seen_edge < 0 || llr_cycles != 3)
+        fail($sformatf("LLR bus latency %0d cycles, expected 3", llr_cycles));
+      $display("FIGURE llr_latency_cycles %0d", llr_cycles);
+      llr_enable = 1'b1;
+      wait_cycles(300);
+      wait_quiet(2000);
+      audit();
+    endtask
+
+    // random stalls on every decoder port, feedback and the grant source
+    static task automatic test_backpressure();
+      watchdog_cycles = 30000;
+      bring_up(799, 2, 60000, 65000);
+      for (int k = 0; k < 4; k++)
+        decoder_latency[k] = 20 + 15 * k;
+      fail_percent = 5;
+      grant_bubble_percent = 30;
+      source_limit = 6;
+      source_on = 1'b1;
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int k = 0; k < 4; k++)
+          ready_percent[k] = rand_range(5, 90);
+        fb_ready_percent = rand_range(5, 90);
+        ports_free = 1'b0;
+        wait_cycles(600);
+      end
+      source_on = 1'b0;
+      for (int k = 0; k < 4; k++)
+        ready_percent[k] = 50;
+      fb_ready_percent = 50;
+      wait_quiet(15000);
+      audit();
+    endtask
+
+    // tight budgets
+    static task automatic test_budget();
+      int gid;
+      int gids [12];
+      int total;
+      int low;
+      int high;
+      int found;
+      int smallest;
+      longint request;
+      longint acknowledge;
+      logic [31:0] data;
+
+      watchdog_cycles = 30000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, 30);
+      fail_percent = 0;
+      feedback_deadline_check = 1'b1;
+
+      // a carrier budget of one footprint serialises its jobs
+      reg_wr(top_addr(REG_CARRIER_FREE), 32'd40);
+      gid = send_grant(0, 1, 0, 1, 0, 8'h03, 0, 2, 3, 40, 40);
+      wait_grant_done(gid, 3000);
+      wait_quiet(2000);
+      reg_expect(top_addr(REG_CARRIER_FREE), 32'd40, 32'hffff_ffff, "CARRIER_FREE 0");
+
+      // a held buffer is charged only its growth, so the retransmission fits
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h04), 32'd20);
+      gid = send_grant(1, 2, 0, 0, 0, 8'h01, 0, 1, 1, 40, 20);
+      script_fail[make_job_key(1, 2, 0, 0, 0, 1)] = 1'b1;
+      wait_grant_done(gid, 2000);
+      wait_quiet(2000);
+      reg_expect(top_addr(REG_CARRIER_FREE + 8'h04), 32'd0, 32'hffff_ffff, "CARRIER_FREE 1 with one held buffer");
+      gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 1, 40, 20);
+      script_fail[make_job_key(1, 2, 0, 0, 0, 2)] = 1'b1;
+      wait_grant_done(gid, 2000);
+      if (grant_first_job[gid] < 0)
+        fail("retransmission into an empty budget with its buffer held was not dispatched");
+      wait_quiet(2000);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h04), 32'd6);
+      gid = send_grant(1, 2, 0, 0, 2, 8'h01, 0, 1, 1, 40, 26);
+      wait_grant_done(gid, 2000);
+      wait_quiet(2000);
+      reg_expect(top_addr(REG_CARRIER_FREE + 8'h04), 32'd26, 32'hffff_ffff, "CARRIER_FREE 1 after the release");
+
+      // a global budget of one footprint
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd32);
+      for (int c = 2; c < 5; c++)
+        gids[c] = send_grant(c, 3, 1, 1, 0, 8'h01, 0, 1, 2, 40, 32);
+      for (int c = 2; c < 5; c++)
+        wait_grant_done(gids[c], 3000);
+      wait_quiet(2000);
+      reg_expect(top_addr(REG_GLOBAL_FREE), 32'd32, 32'hffff_ffff, "GLOBAL_FREE");
+
+      // charges and releases in the same cycles
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd400);
+      for (int c = 5; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd150);
+      set_ports(100, 6);
+      source_first = 5;
+      source_last = 7;
+      source_cb_max = 2;
+      source_limit = 6;
+      source_on = 1'b1;
+      wait_cycles(2500);
+      source_on = 1'b0;
+      wait_quiet(6000);
+      audit();
+
+      // a global budget write while jobs are dispatched
+      set_ports(100, 30);
+      for (int c = 0; c < 5; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      occ_enable = 1'b0;
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd0);
+      for (int g = 0; g < 3; g++)
+        for (int c = 0; c < 4; c++)
+          gids[g * 4 + c] = send_grant(c, 4 + g, 1, 1, 0, 8'h01, 0, 1, 8, 60 + 4 * g + c, 10 + 3 * c);
+      wait_cycles(500);
+      log_cycle.delete();
+      log_charge.delete();
+      log_carrier.delete();
+      log_cutoff.delete();
+      log_on = 1'b1;
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd600);
+      budget_known[8] = 1'b0;
+      reg_access(1'b1, top_addr(REG_GLOBAL_FREE), 32'd500, data);
+      request = reg_start;
+      acknowledge = reg_end;
+      budget_known[8] = 1'b0;
+      wait_cycles(300);
+      log_on = 1'b0;
+      reg_rd(top_addr(REG_GLOBAL_FREE), data);
+
+      // the write lands between the jobs seen before its request and those seen after its acknowledge
+      low = 0;
+      high = 0;
+      total = 0;
+      foreach (log_cycle[n]) begin
+        if (log_cycle[n] <= request)
+          low++;
+        if (log_cycle[n] <= acknowledge + 4)
+          high++;
+        total += log_charge[n];
+      end
+      found = -1;
+      for (int k = low; k <= high && k <= log_cycle.size(); k++) begin
+        int charged_before;
+        int charged_after;
+        charged_before = 0;
+        charged_after = 0;
+        foreach (log_charge[n])
+          if (n < k)
+            charged_before += log_charge[n];
+          else
+            charged_after += log_charge[n];
+        if (charged_before <= 600 && charged_after <= 500 && int'(data) == 500 - charged_after)
+          found = k;
+      end
+      if (found < 0)
+        fail($sformatf("GLOBAL_FREE %0d after a write of 500 during dispatch fits no split of the %0d jobs dispatched (%0d units)",
+                       data, log_cycle.size(), total));
+      smallest = 1000;
+      foreach (pool_state[key])
+        if (pool_state[key] == J_PREDICTED && int'(pool_word[key][70:61]) < smallest &&
+            int'(pool_word[key][70:61]) <= budget_free[pool_word[key][2:0]])
+          smallest = int'(pool_word[key][70:61]);
+      if (smallest <= int'(data))
+        fail($sformatf("GLOBAL_FREE %0d is left while a job of charge %0d waits", data, smallest));
+      if (log_cycle.size() == 0 || log_cycle[0] > request)
+        fail("no job was dispatched before the second global budget write");
+      $display("global budget write: %0d jobs seen before its request, %0d by its acknowledge, %0d in all",
+               low, high, log_cycle.size());
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd60000);
+      occ_enable = 1'b1;
+      wait_quiet(4000);
+      audit();
+    endtask
+
+    // one carrier with one-block CBGs
+    static task automatic test_single();
+      int latency;
+      int window;
+      longint jobs_start;
+      real rate;
+      real limit;
+
+      latency = 40;
+      window = 2000;
+      watchdog_cycles = 20000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, latency);
+      source_first = 5;
+      source_last = 5;
+      source_cb_max = 1;
+      source_cbgs = 8;
+      source_limit = 14;
+      source_depth = 3;
+      source_on = 1'b1;
+      while (jobs_seen < 300 && cycle < 12000)
+        @(posedge clk);
+      jobs_start = jobs_seen;
+      wait_cycles(window);
+      rate = real'(jobs_seen - jobs_start) / real'(window);
+      limit = 32.0 / real'(10 + latency);
+      if (limit > 0.5)
+        limit = 0.5;
+      $display("FIGURE single_carrier_jobs_per_cycle %0.4f", rate);
+      $display("single carrier limit min(k/2, 32k/(10 + D)) = %0.4f at k = 1, D = %0d", limit, latency);
+      if (rate > limit + 2.0 / real'(window))
+        fail($sformatf("one carrier reached %0.4f jobs a cycle, above its limit %0.4f", rate, limit));
+      source_on = 1'b0;
+      wait_quiet(6000);
+      audit();
+    endtask
+
+    // combine, flush and feedback bitmaps over retransmissions
+    static task automatic test_retx();
+      int gid;
+      int gid2;
+      int latency;
+      int far_grants [8];
+      int slot_grants [128];
+      int waiting [8];
+      int held;
+      int ndi;
+      longint stop;
+      logic [15:0] far;
+      result_t r;
+
+      watchdog_cycles = 20000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, 30);
+      fail_percent = 0;
+      feedback_deadline_check = 1'b1;
+
+      // partial failure, retransmissions, and new data queued behind the last of them
+      script_fail[make_job_key(2, 3, 1, 1, 1, 1)] = 1'b1;
+      for (int cb = 0; cb < 3; cb++)
+        script_fail[make_job_key(2, 3, 1, 2, cb, 1)] = 1'b1;
+      script_fail[make_job_key(2, 3, 1, 2, 2, 2)] = 1'b1;
+      script_iter[make_job_key(2, 3, 1, 2, 2, 2)] = 7;
+      gid = send_grant(2, 3, 1, 0, 0, 8'h0f, 0, 4, 3, 60, 24);
+      grant_check_deadline[gid] = 1'b1;
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      gid = send_grant(2, 3, 1, 0, 1, 8'h06, 0, 4, 3, 60, 24);
+      grant_check_deadline[gid] = 1'b1;
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      gid = send_grant(2, 3, 1, 0, 2, 8'hf4, 0, 4, 3, 60, 28);
+      grant_check_deadline[gid] = 1'b1;
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      gid = send_grant(2, 3, 1, 0, 3, 8'h01, 1, 4, 3, 60, 24);
+      grant_check_deadline[gid] = 1'b1;
+      gid2 = send_grant(2, 3, 1, 1, 0, 8'h0f, 0, 4, 3, 60, 24);
+      grant_check_deadline[gid2] = 1'b1;
+      wait_grant_done(gid2, 4000);
+      if (grant_taken_at[gid2] >= grant_feedback_at[gid])
+        fail("bench: new data was not queued behind the retransmission");
+      wait_quiet(3000);
+
+      // the first seven CBGs passed: the job of the eighth still leaves within 12 cycles
+      script_fail[make_job_key(6, 9, 0, 7, 0, 1)] = 1'b1;
+      gid = send_grant(6, 9, 0, 1, 0, 8'hff, 0, 8, 1, 60, 16);
+      wait_grant_done(gid, 3000);
+      wait_quiet(2000);
+      wait_cycles(40);
+      gid = send_grant(6, 9, 0, 1, 1, 8'hff, 0, 8, 1, 60, 16);
+      wait_grant_done(gid, 3000);
+      latency = int'(grant_first_job[gid] - grant_taken_at[gid]);
+      $display("retransmission with seven passed CBGs: first job %0d cycles after the grant", latency);
+      if (grant_first_job[gid] < 0 || latency > 12)
+        fail($sformatf("first job of a retransmission whose first seven CBGs passed left %0d cycles after the grant, bound 12",
+                       latency));
+      wait_quiet(2000);
+
+      // a held CBG flushed by cbgfi: its failed buffers are charged only their growth
+      script_fail[make_job_key(4, 1, 0, 0, 1, 1)] = 1'b1;
+      script_fail[make_job_key(4, 1, 0, 0, 3, 1)] = 1'b1;
+      gid = send_grant(4, 1, 0, 0, 0, 8'h01, 0, 1, 4, 60, 20);
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      gid = send_grant(4, 1, 0, 0, 1, 8'h01, 1, 1, 4, 60, 20);
+      wait_grant_done(gid, 3000);
+      wait_quiet(2000);
+
+      // a grant whose CBGs all passed earlier: no job, feedback at once
+      gid = send_grant(4, 1, 0, 0, 2, 8'h01, 0, 1, 4, 60, 20);
+      wait_grant_done(gid, 1000);
+      if (grant_first_job[gid] >= 0)
+        fail("a grant whose CBGs had all passed produced a job");
+
+      // retransmissions that start at code block 28, with deadlines far ahead, on every carrier
+      far = now_hi(cycle) + 16'h4000 + 16'd60;
+      for (int c = 0; c < 8; c++) begin
+        script_fail[make_job_key(c, 4, 1, 0, 28, 1)] = 1'b1;
+        script_fail[make_job_key(c, 4, 1, 0, 30, 1)] = 1'b1;
+        far_grants[c] = send_grant_at(c, 4, 1, 0, 0, 8'h01, 0, 1, 32, far + 16'(c), 4);
+      end
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(far_grants[c], 4000);
+      wait_cycles(40);
+      for (int c = 0; c < 8; c++)
+        far_grants[c] = send_grant_at(c, 4, 1, 0, 1, 8'h01, 0, 1, 32, far + 16'(c), 4);
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(far_grants[c], 2000);
+      wait_quiet(2000);
+
+      // every grant slot of every partition in use, and a grant waiting for one in each.
+      // the deadlines are 352 ticks ahead, to set a middle bit of the stored cut-offs.
+      for (int c = 0; c < 8; c++)
+        for (int n = 0; n < 16; n++) begin
+          script_hold[make_job_key(c, n, 0, 0, 0, next_gen(c, n, 0, 0))] = 1'b1;
+          slot_grants[16 * c + n] = send_grant(c, n, 0, new_data_ndi(c, n, 0), 0, 8'h01, 0, 1, 1, 352, 4);
+        end
+      for (int c = 0; c < 8; c++)
+        waiting[c] = send_grant(c, 0, 1, new_data_ndi(c, 0, 1), 0, 8'h01, 0, 1, 1, 352, 4);
+      stop = cycle + 3000;
+      held = 0;
+      while (held < 128 && cycle < stop) begin
+        @(posedge clk);
+        held = 0;
+        for (int n = 0; n < 128; n++)
+          if (grant_first_job[slot_grants[n]] >= 0)
+            held++;
+      end
+      if (held < 128)
+        fail($sformatf("only %0d of 128 grants that fill every slot dispatched", held));
+      for (int p = 0; p < 8; p++)
+        reg_expect(part_addr(p, PREG_STATUS), 32'h0010_1001, 32'hffff_ffff,
+                   $sformatf("partition %0d STATUS with every slot in use", p));
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0001, 32'h0000_0011, "STATUS with every slot in use");
+      for (int c = 0; c < 8; c++)
+        if (grant_first_job[waiting[c]] >= 0)
+          fail($sformatf("a grant of carrier %0d started while every slot of its partition was in use", c));
+      release_held(-1, 0, 0, -1);
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(waiting[c], 2000);
+
+      // with a slot free, new data for the transport block of each other slot waits for it
+      for (int n = 1; n < 16; n++) begin
+        for (int c = 0; c < 8; c++)
+          waiting[c] = send_grant(c, n, 0, new_data_ndi(c, n, 0), 0, 8'h01, 0, 1, 1, 352, 4);
+        wait_cycles(40);
+        for (int c = 0; c < 8; c++)
+          if (grant_first_job[waiting[c]] >= 0)
+            fail($sformatf("a grant of carrier %0d process %0d started before the earlier grant of its transport block finished",
+                           c, n));
+        release_held(-1, n, 0, -1);
+        for (int c = 0; c < 8; c++)
+          wait_grant_done(waiting[c], 2000);
+      end
+      wait_quiet(2000);
+
+      // a CBG that fails sixteen transmissions in a row, past the transmission count's limit
+      ndi = new_data_ndi(5, 12, 1);
+      for (int n = 0; n < 17; n++) begin
+        script_fail[make_job_key(5, 12, 1, 0, 0, next_gen(5, 12, 1, 0))] = (n < 16);
+        gid = send_grant(5, 12, 1, ndi, n % 4, 8'h01, 0, 1, 1, 60, 8);
+        wait_grant_done(gid, 2000);
+        wait_cycles(10);
+      end
+      wait_quiet(2000);
+
+      // two results for one code block in one cycle, then the other code block
+      script_hold[make_job_key(1, 7, 1, 0, 0, 1)] = 1'b1;
+      script_hold[make_job_key(1, 7, 1, 0, 1, 1)] = 1'b1;
+      gid = send_grant(1, 7, 1, 1, 0, 8'h01, 0, 1, 2, 60, 12);
+      wait_jobs_seen(gid, 2, 1000);
+      held_word.delete();
+      held_port.delete();
+      held_epoch.delete();
+      r = '0;
+      r.carrier = 3'd1;
+      r.process = 4'd7;
+      r.tb = 1'b1;
+      r.gen = 2'd1;
+      r.cb = 5'd0;
+      r.crc_pass = 1'b0;
+      r.iterations = 5'd3;
+      inject_result(0, r);
+      r.crc_pass = 1'b1;
+      r.iterations = 5'd9;
+      inject_result(1, r);
+      wait_cycles(20);
+      r.cb = 5'd1;
+      r.crc_pass = 1'b1;
+      r.iterations = 5'd2;
+      inject_result(2, r);
+      wait_grant_done(gid, 1000);
+      wait_quiet(2000);
+      audit();
+    endtask
+
+    // cut-offs, late results, oversized charges and slot reuse
+    static task automatic test_expiry();
+      int gid;
+      int blocker;
+      int behind;
+      int other;
+      int big;
+      int expiring [8];
+
+      watchdog_cycles = 30000;
+      bring_up(127, 1, 60000, 65000);
+      set_ports(100, 30);
+      fail_percent = 0;
+      feedback_deadline_check = 1'b1;
+
+      // a CBG closes at its cut-off, reopens, then the late results arrive
+      for (int cb = 0; cb < 2; cb++) begin
+        script_hold[make_job_key(1, 2, 0, 0, cb, 1)] = 1'b1;
+        script_iter[make_job_key(1, 2, 0, 0, cb, 1)] = 31;
+        script_hold[make_job_key(1, 2, 0, 0, cb, 2)] = 1'b1;
+        script_iter[make_job_key(1, 2, 0, 0, cb, 2)] = 3 + cb;
+      end
+      script_fail[make_job_key(1, 2, 0, 0, 1, 2)] = 1'b1;
+      gid = send_grant(1, 2, 0, 0, 0, 8'h01, 0, 1, 2, 4, 16);
+      grant_check_deadline[gid] = 1'b1;
+      wait_grant_done(gid, 2000);
+      gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 2, 60, 16);
+      wait_jobs_seen(gid, 2, 1000);
+      release_held(1, 2, 0, 1);
+      wait_cycles(60);
+      release_held(1, 2, 0, 2);
+      wait_grant_done(gid, 1000);
+      wait_quiet(2000);
+
+      // a job whose charge never fits holds its carrier until its cut-off
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd30);
+      blocker = send_grant(2, 0, 0, 1, 0, 8'h01, 0, 1, 1, 4, 40);
+      grant_check_deadline[blocker] = 1'b1;
+      behind = send_grant(2, 1, 0, 1, 0, 8'h01, 0, 1, 2, 10, 20);
+      grant_check_deadline[behind] = 1'b1;
+      wait_cycles(100);
+      other = send_grant(3, 0, 0, 1, 0, 8'h01, 0, 1, 1, 30, 8);
+      wait_grant_done(other, 1000);
+      if (grant_first_job[other] < 0 || grant_first_job[other] - grant_taken_at[other] > 40)
+        fail("traffic of another carrier stalled behind a job that does not fit");
+      wait_grant_done(blocker, 3000);
+      wait_grant_done(behind, 3000);
+      if (grant_first_job[blocker] >= 0)
+        fail("a job whose charge exceeds its budget was dispatched");
+      if (grant_first_job[behind] >= 0 && !maybe_reached(grant_cutoff[blocker], grant_first_job[behind]))
+        fail("a job behind an oversized one was dispatched before the oversized one reached its cut-off");
+      wait_quiet(2000);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd60000);
+
+      // slot reuse while the tokens of an expired grant are still queued
+      for (int cbg = 0; cbg < 8; cbg++)
+        for (int cb = 0; cb < 32; cb++)
+          script_hold[make_job_key(4, 0, 0, cbg, cb, 1)] = 1'b1;
+      big = send_grant(4, 0, 0, 1, 0, 8'hff, 0, 8, 32, 2, 1);
+      for (int n = 1; n <= 20; n++)
+        gid = send_grant(4, (n - 1) % 15 + 1, (n - 1) / 15, 1, 0, 8'h01, 0, 1, 1, 40, 2);
+      wait_grant_done(big, 4000);
+      wait_grant_done(gid, 4000);
+      release_held(4, 0, 0, -1);
+      wait_quiet(4000);
+      $display("expired grant of 256 jobs: %0d dispatched before its cut-off, feedback %0d cycles after the grant",
+               dispatched_of(big), grant_feedback_at[big] - grant_taken_at[big]);
+
+      // a NACK for a CBG with a missing result, before the feedback deadline
+      script_drop[make_job_key(6, 3, 1, 1, 1, 1)] = 1'b1;
+      gid = send_grant(6, 3, 1, 1, 0, 8'h03, 0, 2, 2, 4, 8);
+      grant_check_deadline[gid] = 1'b1;
+      wait_grant_done(gid, 2000);
+      if (grant_feedback[gid][24:17] != 8'h02)
+        fail("the CBG with a missing result was not reported as timed out");
+
+      // a grant past its cut-off on arrival: no job, every CBG timed out
+      gid = send_grant(7, 5, 0, 1, 0, 8'h01, 0, 1, 3, -4, 8);
+      wait_grant_done(gid, 2000);
+      if (grant_first_job[gid] >= 0)
+        fail("a job past its cut-off was dispatched");
+      wait_quiet(3000);
+
+      // ready lists full of jobs that expire together, none of which fits
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0);
+      for (int c = 0; c < 8; c++)
+        expiring[c] = send_grant(c, 15, 1, 1, 0, 8'h01, 0, 1, 32, 3, 8);
+      for (int c = 0; c < 8; c++) begin
+        wait_grant_done(expiring[c], 3000);
+        if (grant_first_job[expiring[c]] >= 0)
+          fail($sformatf("a job of carrier %0d was dispatched from an empty budget", c));
+      end
+      wait_quiet(2000);
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+
+      // every grant slot of every partition reaches its cut-off with a result missing
+      result_pause = 1'b1;
+      for (int c = 0; c < 8; c++)
+        for (int n = 0; n < 16; n++)
+          gid = send_grant(c, n, 0, new_data_ndi(c, n, 0), 0, 8'h01, 0, 1, 1, 6, 4);
+      wait_grant_done(gid, 3000);
+      result_pause = 1'b0;
+      wait_quiet(3000);
+
+      // more than 64 timeouts in every partition
+      for (int n = 0; n < 9; n++)
+        for (int c = 0; c < 8; c++)
+          gid = send_grant(c, 6 + n, 1, 1, 0, 8'hff, 0, 8, 1, -4, 8);
+      wait_quiet(4000);
+      audit();
+    endtask
+
+    // dispatch order across partitions, and an urgent job
+    static task automatic test_urgent();
+      int gid;
+      int late;
+      int urgent;
+      longint queued;
+      logic [15:0] base;
+      int offsets [16];
+      longint stop;
+
+      watchdog_cycles = 30000;
+      bring_up(63, 1, 60000, 0);
+      set_ports(100, 20);
+      fail_percent = 0;
+
+      // every head buffer filled while the global budget is empty, then opened
+      base = now_hi(cycle) + 16'd200;
+      for (int c = 0; c < 8; c++) begin
+        offsets[2 * c] = ((c * 3) % 8) * 2;
+        offsets[2 * c + 1] = ((c * 5 + 3) % 8) * 2 + 1;
+      end
+      offsets[2 * 5] = offsets[2 * 2];
+      offsets[2 * 7 + 1] = offsets[1];
+      for (int c = 0; c < 8; c++)
+        for (int g = 0; g < 2; g++)
+          gid = send_grant_at(c, 2 + g, 0, 1, 0, 8'h01, 0, 1, 2, base + 16'(offsets[2 * c + g]), 8);
+      wait_cycles(400);
+      log_cycle.delete();
+      log_charge.delete();
+      log_carrier.delete();
+      log_cutoff.delete();
+      log_on = 1'b1;
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd60000);
+      stop = cycle + 500;
+      while (log_cycle.size() < 32 && cycle < stop)
+        @(posedge clk);
+      log_on = 1'b0;
+      if (log_cycle.size() != 32)
+        fail($sformatf("%0d of 32 held jobs dispatched after the budget was opened", log_cycle.size()));
+      for (int n = 1; n < log_cycle.size(); n++) begin
+        if (tick_before(log_cutoff[n], log_cutoff[n - 1]) ||
+            (log_cutoff[n] == log_cutoff[n - 1] && log_carrier[n] < log_carrier[n - 1]))
+          fail($sformatf("dispatch order: carrier %0d cut-off %04h after carrier %0d cut-off %04h",
+                         log_carrier[n], log_cutoff[n], log_carrier[n - 1], log_cutoff[n - 1]));
+        if (log_cycle[n] != log_cycle[n - 1] + 1)
+          fail($sformatf("%0d idle cycles between two dispatches of held jobs", log_cycle[n] - log_cycle[n - 1] - 1));
+      end
+      wait_quiet(2000);
+
+      // a carrier whose head buffer is full of later jobs gets an urgent one
+      source_first = 1;
+      source_last = 7;
+      source_cb_max = 1;
+      source_limit = 4;
+      source_deadline_low = 100;
+      source_deadline_high = 200;
+      source_on = 1'b1;
+      wait_cycles(300);
+      late = send_grant(0, 8, 0, 1, 0, 8'h01, 0, 1, 6, 400, 4);
+      wait_cycles(300);
+      $display("%0d of 6 later jobs of carrier 0 dispatched before the urgent grant", dispatched_of(late));
+      source_on = 1'b0;
+      while (grant_queue_words.size() > 0)
+        @(posedge clk);
+      queued = cycle;
+      urgent = send_grant(0, 9, 0, 1, 0, 8'h01, 0, 1, 1, 4, 4);
+      grant_check_deadline[urgent] = 1'b1;
+      while (grant_taken_at[urgent] < 0)
+        @(posedge clk);
+      source_on = 1'b1;
+      $display("urgent grant taken %0d cycles after it was queued, cut-off %04h, now %04h to %04h",
+               grant_taken_at[urgent] - queued, grant_cutoff[urgent], now_lo(cycle), now_hi(cycle));
+      wait_grant_done(urgent, 1500);
+      if (grant_first_job[urgent] < 0)
+        fail("urgent job on a carrier with a full head buffer was not dispatched before its cut-off");
+      else
+        $display("urgent job dispatched %0d cycles after its grant", grant_first_job[urgent] - grant_taken_at[urgent]);
+      wait_cycles(300);
+      source_on = 1'b0;
+      wait_quiet(20000);
+      audit();
+    endtask
+
+    // core reset alone, in mid-traffic
+    static task automatic test_rst_core();
+      int gid;
+      bit write_done;
+      logic [31:0] data;
+      logic [47:0] deferred_word [$];
+      int deferred_port [$];
+      int deferred_epoch [$];
+      result_t r;
+
+      watchdog_cycles = 30000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, 60);
+      fail_percent = 3;
+      source_limit = 6;
+      source_on = 1'b1;
+      wait_cycles(1200);
+
+      // a partition register write is cut by the reset, then performed after it
+      source_on = 1'b0;
+      write_done = 1'b0;
+      fork
+        begin
+          reg_wr(part_addr(3, PREG_SB_BASE), 32'h0012_3456);
+          write_done = 1'b1;
+        end
+      join_none
+      @(posedge reg_clk);
+      @(posedge reg_clk);
+      result_pause = 1'b1;
+      core_reset_assert();
+      source_reset();
+      wait_cycles(8);
+      core_reset_release();
+      while (!write_done && cycle < reset_release + 2000)
+        @(posedge clk);
+      if (!write_done || reg_aborted)
+        fail("register write across the core reset was not acknowledged");
+      cfg_sb_base[3] = 24'h12_3456;
+      reg_expect(part_addr(3, PREG_SB_BASE), 32'h0012_3456, 32'hffff_ffff, "partition 3 SB_BASE written across the core reset");
+
+      // results from before the reset go out in the drain time
+      while (cycle < reset_release + 300)
+        @(posedge clk);
+      result_pause = 1'b0;
+
+      // every register back at its reset value
+      reg_expect(top_addr(REG_TICK_DIV), 32'd799, 32'hffff_ffff, "TICK_DIV");
+      reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd1024, 32'hffff_ffff, "DRAIN_CYCLES");
+      reg_expect(top_addr(REG_GLOBAL_FREE), 32'd0, 32'hffff_ffff, "GLOBAL_FREE");
+      for (int c = 0; c < 8; c++)
+        reg_expect(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0, 32'hffff_ffff, $sformatf("CARRIER_FREE %0d", c));
+      for (int p = 0; p < 8; p++) begin
+        if (p != 3)
+          reg_expect(part_addr(p, PREG_SB_BASE), 32'd0, 32'hffff_ffff, $sformatf("partition %0d SB_BASE", p));
+        reg_expect(part_addr(p, PREG_CB_SHIFT), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CB_SHIFT", p));
+        reg_expect(part_addr(p, PREG_CUTOFF_LEAD), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CUTOFF_LEAD", p));
+        reg_expect(part_addr(p, PREG_GRANTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
+      end
+      wait_ready(3000);
+      configure(799, 2, 60000, 65000);
+      calibrate_now();
+      wait_quiet(3000);
+      audit();
+
+      // traffic again, then a reset followed by a grant, a result and a register access in its first cycle
+      source_on = 1'b1;
+      wait_cycles(1000);
+      source_on = 1'b0;
+      result_pause = 1'b1;
+      core_reset_assert();
+      source_reset();
+      for (int k = 0; k < 4; k++) begin
+        while (result_word[k].size() > 0) begin
+          deferred_word.push_back(result_word[k][0]);
+          deferred_port.push_back(k);
+          deferred_epoch.push_back(result_epoch[k][0]);
+          result_word[k].delete(0);
+          result_due[k].delete(0);
+          result_epoch[k].delete(0);
+        end
+      end
+      wait_cycles(8);
+      write_done = 1'b0;
+      core_reset_release();
+      gid = send_grant_at(0, 5, 0, 1, 0, 8'h01, 0, 1, 2, 16'd40, 16);
+      if (deferred_word.size() > 0) begin
+        result_due[0].push_back(cycle);
+        result_word[0].push_back(deferred_word[0]);
+        result_epoch[0].push_back(deferred_epoch[0]);
+        deferred_word.delete(0);
+        deferred_port.delete(0);
+        deferred_epoch.delete(0);
+      end else begin
+        r = '0;
+        r.carrier = 3'd0;
+        r.process = 4'd5;
+        r.gen = 2'd1;
+        r.crc_pass = 1'b1;
+        result_due[0].push_back(cycle);
+        result_word[0].push_back(r);
+        result_epoch[0].push_back(epoch - 1);
+      end
+      result_pause = 1'b0;
+      fork
+        begin
+          reg_wr(part_addr(0, PREG_CUTOFF_LEAD), 32'd2);
+          write_done = 1'b1;
+        end
+      join_none
+      while (!write_done && cycle < reset_release + 2000)
+        @(posedge clk);
+      if (!write_done)
+        fail("register write in the first cycle after the core reset was not acknowledged");
+      reg_expect(part_addr(0, PREG_CUTOFF_LEAD), 32'd2, 32'hffff_ffff, "partition 0 CUTOFF_LEAD written after the core reset");
+      while (cycle < reset_release + 300)
+        @(posedge clk);
+      foreach (deferred_word[n]) begin
+        result_due[deferred_port[n]].push_back(cycle);
+        result_word[deferred_port[n]].push_back(deferred_word[n]);
+        result_epoch[deferred_port[n]].push_back(deferred_epoch[n]);
+      end
+      wait_ready(3000);
+
+      // the grant waits for its budgets
+      calibrate_now();
+      wait_cycles(100);
+      if (grant_first_job[gid] >= 0)
+        fail("a job was dispatched before the budgets were loaded after the core reset");
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd65000);
+      wait_grant_done(gid, 2000);
+      for (int p = 1; p < 8; p++) begin
+        reg_wr(part_addr(p, PREG_SB_BASE), {8'd0, 24'(rand32())});
+        reg_wr(part_addr(p, PREG_CB_SHIFT), 32'(rand_range(2, 9)));
+        reg_wr(part_addr(p, PREG_CUTOFF_LEAD), 32'd2);
+      end
+      source_on = 1'b1;
+      wait_cycles(800);
+      source_on = 1'b0;
+      wait_quiet(6000);
+      audit();
+    endtask
+
+    // register reset alone, in mid-access, with the core busy
+    static task automatic test_rst_reg();
+      logic [31:0] data;
+      bit access_done;
+      logic [23:0] old_base;
+
+      watchdog_cycles = 20000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, 40);
+      fail_percent = 3;
+      source_first = 0;
+      source_last = 6;
+      source_limit = 6;
+      source_on = 1'b1;
+      wait_cycles(500);
+      reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd500);
+
+      // a read cut by the reset, then a read and a write in its first cycle
+      access_done = 1'b0;
+      fork
+        begin
+          reg_rd(part_addr(5, PREG_SB_BASE), data);
+          access_done = 1'b1;
+        end
+      join_none
+      @(posedge reg_clk);
+      reg_reset_pulse(6);
+      while (!access_done)
+        @(posedge reg_clk);
+      if (!reg_aborted)
+        fail("the read was acknowledged although reg_rst_n cut it");
+      reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID after reg_rst_n");
+      reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd501);
+      reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd501, 32'hffff_ffff, "DRAIN_CYCLES after reg_rst_n");
+
+      // a top register write cut by the reset
+      access_done = 1'b0;
+      fork
+        begin
+          reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd300);
+          access_done = 1'b1;
+        end
+      join_none
+      @(posedge reg_clk);
+      reg_reset_pulse(6);
+      while (!access_done)
+        @(posedge reg_clk);
+      reg_rd(top_addr(REG_DRAIN_CYCLES), data);
+      if (data != 32'd501 && data != 32'd300)
+        fail($sformatf("DRAIN_CYCLES read %0d after a write cut by reg_rst_n, expected 501 or 300", data));
+
+      // a partition register write cut by the reset, on the idle carrier
+      old_base = cfg_sb_base[7];
+      access_done = 1'b0;
+      fork
+        begin
+          reg_wr(part_addr(7, PREG_SB_BASE), 32'h00ab_cdef);
+          access_done = 1'b1;
+        end
+      join_none
+      @(posedge reg_clk);
+      @(posedge reg_clk);
+      reg_reset_pulse(5);
+      while (!access_done)
+        @(posedge reg_clk);
+      reg_rd(part_addr(7, PREG_SB_BASE), data);
+      if (data != {8'd0, old_base} && data != 32'h00ab_cdef)
+        fail($sformatf("partition 7 SB_BASE read %08h after a write cut by reg_rst_n, expected %06h or abcdef",
+                       data, old_base));
+      cfg_sb_base[7] = data[23:0];
+
+      wait_cycles(500);
+      source_on = 1'b0;
+      wait_quiet(6000);
+      audit();
+    endtask
+
+    // every register
+    static task automatic test_regs();
+      logic [31:0] data;
+      logic [31:0] patterns [2];
+      int gid;
+      result_t r;
+      logic [15:0] addr;
+
+      watchdog_cycles = 50000;
+      power_up();
+
+      // reset values, read during the drain time
+      reg_expect(top_addr(REG_STATUS), 32'd0, 32'hffff_ffef, "STATUS before ready");
+      wait_ready(4000);
+      reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID");
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS");
+      reg_expect(top_addr(REG_TICK_DIV), 32'd799, 32'hffff_ffff, "TICK_DIV");
+      reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd1024, 32'hffff_ffff, "DRAIN_CYCLES");
+      reg_expect(top_addr(REG_GLOBAL_FREE), 32'd0, 32'hffff_ffff, "GLOBAL_FREE");
+      reg_expect(top_addr(REG_OCC_ERROR), 32'd0, 32'hffff_ffff, "OCC_ERROR");
+      reg_expect(top_addr(REG_EXPIRED_DROPS), 32'd0, 32'hffff_ffff, "EXPIRED_DROPS");
+      reg_expect(top_addr(REG_DISCARDED_RESULTS), 32'd0, 32'hffff_ffff, "DISCARDED_RESULTS");
+      reg_expect(top_addr(REG_BIST_FAIL), 32'd0, 32'hffff_ffff, "BIST_FAIL");
+      reg_expect(top_addr(REG_BIST_CYCLES), 32'd0, 32'hffff_ffff, "BIST_CYCLES");
+      for (int c = 0; c < 8; c++)
+        reg_expect(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0, 32'hffff_ffff, $sformatf("CARRIER_FREE %0d", c));
+      for (int p = 0; p < 8; p++) begin
+        reg_expect(part_addr(p, PREG_SB_BASE), 32'd0, 32'hffff_ffff, $sformatf("partition %0d SB_BASE", p));
+        reg_expect(part_addr(p, PREG_CB_SHIFT), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CB_SHIFT", p));
+        reg_expect(part_addr(p, PREG_CUTOFF_LEAD), 32'd0, 32'hffff_ffff, $sformatf("partition %0d CUTOFF_LEAD", p));
+        reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS", p));
+        reg_expect(part_addr(p, PREG_STALE_RESULTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d STALE_RESULTS", p));
+        reg_expect(part_addr(p, PREG_EXPIRED), 32'd0, 32'hffff_ffff, $sformatf("partition %0d EXPIRED", p));
+        reg_expect(part_addr(p, PREG_TIMEOUTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS", p));
+        reg_expect(part_addr(p, PREG_GRANTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
+      end
+      calibrate_now();
+      check_now();
+
+      // read and write, with the bits each register holds
+      patterns[0] = 32'hffff_ffff;
+      patterns[1] = 32'ha5c3_5a3c;
+      for (int n = 0; n < 2; n++) begin
+        reg_wr(top_addr(REG_DRAIN_CYCLES), patterns[n]);
+        reg_expect(top_addr(REG_DRAIN_CYCLES), patterns[n] & 32'hffff, 32'hffff_ffff, "DRAIN_CYCLES");
+        reg_wr(top_addr(REG_GLOBAL_FREE), patterns[n]);
+        reg_expect(top_addr(REG_GLOBAL_FREE), patterns[n] & 32'hffff, 32'hffff_ffff, "GLOBAL_FREE");
+        for (int c = 0; c < 8; c++) begin
+          reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), patterns[n] ^ 32'(c));
+          reg_expect(top_addr(REG_CARRIER_FREE + 8'(4 * c)), (patterns[n] ^ 32'(c)) & 32'hffff, 32'hffff_ffff,
+                     $sformatf("CARRIER_FREE %0d", c));
+        end
+        for (int p = 0; p < 8; p++) begin
+          reg_wr(part_addr(p, PREG_SB_BASE), patterns[n] ^ 32'(p << 4));
+          reg_expect(part_addr(p, PREG_SB_BASE), (patterns[n] ^ 32'(p << 4)) & 32'hff_ffff, 32'hffff_ffff,
+                     $sformatf("partition %0d SB_BASE", p));
+          reg_wr(part_addr(p, PREG_CB_SHIFT), patterns[n] ^ 32'(p));
+          reg_expect(part_addr(p, PREG_CB_SHIFT), (patterns[n] ^ 32'(p)) & 32'hf, 32'hffff_ffff,
+                     $sformatf("partition %0d CB_SHIFT", p));
+          reg_wr(part_addr(p, PREG_CUTOFF_LEAD), patterns[n] ^ 32'(p << 8));
+          reg_expect(part_addr(p, PREG_CUTOFF_LEAD), (patterns[n] ^ 32'(p << 8)) & 32'hffff, 32'hffff_ffff,
+                     $sformatf("partition %0d CUTOFF_LEAD", p));
+        end
+      end
+      reg_wr(top_addr(REG_TICK_DIV), 32'h0001_0003);
+      reg_expect(top_addr(REG_TICK_DIV), 32'd3, 32'hffff_ffff, "TICK_DIV");
+      calibrate_now();
+      wait_cycles(2000);
+      check_now();
+      reg_wr(top_addr(REG_TICK_DIV), 32'd199);
+      calibrate_now();
+
+      // read-only registers ignore writes
+      reg_wr(top_addr(REG_ID), 32'h0);
+      reg_wr(top_addr(REG_STATUS), 32'hffff_ffff);
+      reg_wr(top_addr(REG_BIST_FAIL), 32'hffff_ffff);
+      reg_wr(top_addr(REG_BIST_CYCLES), 32'hffff_ffff);
+      reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID after a write");
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS after a write");
+      reg_expect(top_addr(REG_BIST_FAIL), 32'd0, 32'hffff_ffff, "BIST_FAIL after a write");
+      reg_expect(top_addr(REG_BIST_CYCLES), 32'd0, 32'hffff_ffff, "BIST_CYCLES after a write");
+      for (int p = 0; p < 8; p++) begin
+        reg_wr(part_addr(p, PREG_STATUS), 32'hffff_ffff);
+        reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS after a write", p));
+      end
+      reg_wr(top_addr(REG_NOW), 32'h0000_7000);
+      check_now();
+
+      // address bits 1:0 are ignored
+      reg_expect(16'h0001, ID_VALUE, 32'hffff_ffff, "ID at byte 1");
+      reg_expect(16'h0003, ID_VALUE, 32'hffff_ffff, "ID at byte 3");
+      reg_wr(16'h0017, 32'd1234);
+      reg_expect(top_addr(REG_GLOBAL_FREE), 32'd1234, 32'hffff_ffff, "GLOBAL_FREE written at byte 3");
+      reg_wr(part_addr(4, 8'h0a), 32'd77);
+      reg_expect(part_addr(4, PREG_CUTOFF_LEAD), 32'd77, 32'hffff_ffff, "partition 4 CUTOFF_LEAD written at byte 2");
+
+      // reserved addresses read 0, ignore writes and are acknowledged
+      for (int a = 8'h30; a < 8'h40; a += 4) begin
+        reg_wr(top_addr(8'(a)), 32'hffff_ffff);
+        reg_expect(top_addr(8'(a)), 32'd0, 32'hffff_ffff, $sformatf("reserved top %02h", a));
+      end
+      for (int a = 8'h60; a < 256; a += 8'h14) begin
+        reg_wr(top_addr(8'(a)), 32'hffff_ffff);
+        reg_expect(top_addr(8'(a)), 32'd0, 32'hffff_ffff, $sformatf("reserved top %02h", a));
       end
       for (int p = 0; p < 8; p++) begin
-        reg_wr(part_addr(p, PREG_SB_BASE), patterns[n] ^ 32'(p << 4));
-        reg_expect(part_addr(p, PREG_SB_BASE), (patterns[n] ^ 32'(p << 4)) & 32'hff_ffff, 32'hffff_ffff,
-                   $sformatf("partition %0d SB_BASE", p));
-        reg_wr(part_addr(p, PREG_CB_SHIFT), patterns[n] ^ 32'(p));
-        reg_expect(part_addr(p, PREG_CB_SHIFT), (patterns[n] ^ 32'(p)) & 32'hf, 32'hffff_ffff,
-                   $sformatf("partition %0d CB_SHIFT", p));
-        reg_wr(part_addr(p, PREG_CUTOFF_LEAD), patterns[n] ^ 32'(p << 8));
-        reg_expect(part_addr(p, PREG_CUTOFF_LEAD), (patterns[n] ^ 32'(p << 8)) & 32'hffff, 32'hffff_ffff,
-                   $sformatf("partition %0d CUTOFF_LEAD", p));
+        for (int a = 8'h20 + 4 * p; a < 256; a += 8'h6c) begin
+          reg_wr(part_addr(p, 8'(a)), 32'hffff_ffff);
+          reg_expect(part_addr(p, 8'(a)), 32'd0, 32'hffff_ffff, $sformatf("reserved partition %0d %02h", p, a));
+        end
       end
-    end
-    reg_wr(top_addr(REG_TICK_DIV), 32'h0001_00c7);
-    reg_expect(top_addr(REG_TICK_DIV), 32'd199, 32'hffff_ffff, "TICK_DIV");
-    calibrate_now();
-
-    // read-only registers ignore writes
-    reg_wr(top_addr(REG_ID), 32'h0);
-    reg_wr(top_addr(REG_STATUS), 32'hffff_ffff);
-    reg_wr(top_addr(REG_BIST_FAIL), 32'hffff_ffff);
-    reg_wr(top_addr(REG_BIST_CYCLES), 32'hffff_ffff);
-    reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID after a write");
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS after a write");
-    reg_expect(top_addr(REG_BIST_FAIL), 32'd0, 32'hffff_ffff, "BIST_FAIL after a write");
-    reg_expect(top_addr(REG_BIST_CYCLES), 32'd0, 32'hffff_ffff, "BIST_CYCLES after a write");
-    for (int p = 0; p < 8; p++) begin
-      reg_wr(part_addr(p, PREG_STATUS), 32'hffff_ffff);
-      reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS after a write", p));
-    end
-    reg_wr(top_addr(REG_NOW), 32'h0000_7000);
-    check_now();
-
-    // address bits 1:0 are ignored
-    reg_expect(16'h0001, ID_VALUE, 32'hffff_ffff, "ID at byte 1");
-    reg_expect(16'h0003, ID_VALUE, 32'hffff_ffff, "ID at byte 3");
-    reg_wr(16'h0017, 32'd1234);
-    reg_expect(top_addr(REG_GLOBAL_FREE), 32'd1234, 32'hffff_ffff, "GLOBAL_FREE written at byte 3");
-    reg_wr(part_addr(4, 8'h0a), 32'd77);
-    reg_expect(part_addr(4, PREG_CUTOFF_LEAD), 32'd77, 32'hffff_ffff, "partition 4 CUTOFF_LEAD written at byte 2");
-
-    // reserved addresses read 0, ignore writes and are acknowledged
-    for (int a = 8'h30; a < 8'h40; a += 4) begin
-      reg_wr(top_addr(8'(a)), 32'hffff_ffff);
-      reg_expect(top_addr(8'(a)), 32'd0, 32'hffff_ffff, $sformatf("reserved top %02h", a));
-    end
-    for (int a = 8'h60; a < 256; a += 8'h14) begin
-      reg_wr(top_addr(8'(a)), 32'hffff_ffff);
-      reg_expect(top_addr(8'(a)), 32'd0, 32'hffff_ffff, $sformatf("reserved top %02h", a));
-    end
-    for (int p = 0; p < 8; p++) begin
-      for (int a = 8'h20 + 4 * p; a < 256; a += 8'h6c) begin
-        reg_wr(part_addr(p, 8'(a)), 32'hffff_ffff);
-        reg_expect(part_addr(p, 8'(a)), 32'd0, 32'hffff_ffff, $sformatf("reserved partition %0d %02h", p, a));
+      for (int block = 9; block < 16; block++) begin
+        addr = {4'd0, 4'(block), 8'(rand32() & 32'hfc)};
+        reg_wr(addr, 32'hffff_ffff);
+        reg_expect(addr, 32'd0, 32'hffff_ffff, $sformatf("reserved block %0d", block));
+        addr = {4'd0, 4'(block), 8'h00};
+        reg_expect(addr, 32'd0, 32'hffff_ffff, $sformatf("reserved block %0d", block));
       end
-    end
-    for (int block = 9; block < 16; block++) begin
-      addr = {4'd0, 4'(block), 8'(rand32() & 32'hfc)};
-      reg_wr(addr, 32'hffff_ffff);
-      reg_expect(addr, 32'd0, 32'hffff_ffff, $sformatf("reserved block %0d", block));
-      addr = {4'd0, 4'(block), 8'h00};
-      reg_expect(addr, 32'd0, 32'hffff_ffff, $sformatf("reserved block %0d", block));
-    end
-    reg_expect(top_addr(REG_GLOBAL_FREE), 32'd1234, 32'hffff_ffff, "GLOBAL_FREE after reserved writes");
-    reg_expect(part_addr(4, PREG_CUTOFF_LEAD), 32'd77, 32'hffff_ffff, "partition 4 CUTOFF_LEAD after reserved writes");
+      reg_expect(top_addr(REG_GLOBAL_FREE), 32'd1234, 32'hffff_ffff, "GLOBAL_FREE after reserved writes");
+      reg_expect(part_addr(4, PREG_CUTOFF_LEAD), 32'd77, 32'hffff_ffff, "partition 4 CUTOFF_LEAD after reserved writes");
 
-    // counters with traffic, then cleared by a write
-    configure(199, 1, 60000, 65000);
-    calibrate_now();
-    set_ports(100, 20);
-    for (int c = 0; c < 8; c++)
-      for (int n = 0; n < c + 1; n++)
-        gid = send_grant(c, n, 0, 1, 0, 8'h01, 0, 1, 1, 40, 8);
-    gid = send_grant(5, 15, 1, 1, 0, 8'h03, 0, 2, 2, -3, 8);
-    for (int c = 0; c < 8; c++) begin
-      r = '0;
-      r.carrier = 3'(c);
-      r.process = 4'd14;
-      r.tb = 1'b1;
-      r.cbg = 3'(c);
-      inject_result(c % 4, r);
-      wait_cycles(2);
-    end
-    wait_quiet(4000);
-    audit();
-    for (int p = 0; p < 8; p++) begin
-      reg_wr(part_addr(p, PREG_GRANTS), 32'hffff_ffff);
-      reg_wr(part_addr(p, PREG_STALE_RESULTS), 32'd0);
-      reg_wr(part_addr(p, PREG_TIMEOUTS), 32'd1);
-      reg_wr(part_addr(p, PREG_EXPIRED), 32'd5);
-      reg_expect(part_addr(p, PREG_GRANTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d GRANTS cleared", p));
-      reg_expect(part_addr(p, PREG_STALE_RESULTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d STALE_RESULTS cleared", p));
-      reg_expect(part_addr(p, PREG_TIMEOUTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS cleared", p));
-      reg_expect(part_addr(p, PREG_EXPIRED), 32'd0, 32'hffff_ffff, $sformatf("partition %0d EXPIRED cleared", p));
-    end
-    reg_wr(top_addr(REG_EXPIRED_DROPS), 32'd9);
-    reg_expect(top_addr(REG_EXPIRED_DROPS), 32'd0, 32'hffff_ffff, "EXPIRED_DROPS cleared");
-    reg_wr(top_addr(REG_DISCARDED_RESULTS), 32'd9);
-    reg_expect(top_addr(REG_DISCARDED_RESULTS), 32'd0, 32'hffff_ffff, "DISCARDED_RESULTS cleared");
-    foreach (pool_state[key])
-      if (pool_state[key] == J_PREDICTED)
-        pool_state[key] = J_DISPATCHED;
-    exp_discard_min = 0;
-    exp_discard_max = 0;
+      // counters with traffic, then cleared by a write
+      configure(199, 1, 60000, 65000);
+      calibrate_now();
+      set_ports(100, 20);
+      for (int c = 0; c < 8; c++)
+        for (int n = 0; n < c + 1; n++)
+          gid = send_grant(c, n, 0, 1, 0, 8'h01, 0, 1, 1, 40, 8);
+      gid = send_grant(5, 15, 1, 1, 0, 8'h03, 0, 2, 2, -3, 8);
+      for (int c = 0; c < 8; c++) begin
+        r = '0;
+        r.carrier = 3'(c);
+        r.process = 4'd14;
+        r.tb = 1'b1;
+        r.cbg = 3'(c);
+        inject_result(c % 4, r);
+        wait_cycles(2);
+      end
+      wait_quiet(4000);
+      audit();
+      for (int p = 0; p < 8; p++) begin
+        reg_wr(part_addr(p, PREG_GRANTS), 32'hffff_ffff);
+        reg_wr(part_addr(p, PREG_STALE_RESULTS), 32'd0);
+        reg_wr(part_addr(p, PREG_TIMEOUTS), 32'd1);
+        reg_wr(part_addr(p, PREG_EXPIRED), 32'd5);
+        reg_expect(part_addr(p, PREG_GRANTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d GRANTS cleared", p));
+        reg_expect(part_addr(p, PREG_STALE_RESULTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d STALE_RESULTS cleared", p));
+        reg_expect(part_addr(p, PREG_TIMEOUTS), 32'd0, 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS cleared", p));
+        reg_expect(part_addr(p, PREG_EXPIRED), 32'd0, 32'hffff_ffff, $sformatf("partition %0d EXPIRED cleared", p));
+      end
+      reg_wr(top_addr(REG_EXPIRED_DROPS), 32'd9);
+      reg_expect(top_addr(REG_EXPIRED_DROPS), 32'd0, 32'hffff_ffff, "EXPIRED_DROPS cleared");
+      reg_wr(top_addr(REG_DISCARDED_RESULTS), 32'd9);
+      reg_expect(top_addr(REG_DISCARDED_RESULTS), 32'd0, 32'hffff_ffff, "DISCARDED_RESULTS cleared");
+      foreach (pool_state[key])
+        if (pool_state[key] == J_PREDICTED)
+          pool_state[key] = J_DISPATCHED;
+      expect_discard_min = 0;
+      expect_discard_max = 0;
 
-    // budget saturation, sticky bits and write 1 to clear
-    reg_wr(top_addr(REG_CARRIER_FREE + 8'h0c), 32'd65530);
-    reg_wr(top_addr(REG_GLOBAL_FREE), 32'd65530);
-    occ_queue.push_back({13'd0, 16'd10, 3'd3});
-    wait_cycles(60);
-    reg_expect(top_addr(REG_CARRIER_FREE + 8'h0c), 32'd65535, 32'hffff_ffff, "CARRIER_FREE 3 saturated");
-    reg_expect(top_addr(REG_GLOBAL_FREE), 32'd65535, 32'hffff_ffff, "GLOBAL_FREE saturated");
-    reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0108, 32'hffff_ffff, "OCC_ERROR after saturation");
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0031, 32'hffff_ffff, "STATUS with a budget error");
-    reg_wr(top_addr(REG_OCC_ERROR), 32'h0000_0008);
-    reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0100, 32'hffff_ffff, "OCC_ERROR after clearing bit 3");
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0031, 32'hffff_ffff, "STATUS with the global budget error");
-    reg_wr(top_addr(REG_OCC_ERROR), 32'h0000_0000);
-    reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0100, 32'hffff_ffff, "OCC_ERROR after writing 0");
-    reg_wr(top_addr(REG_OCC_ERROR), 32'hffff_ffff);
-    reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0000, 32'hffff_ffff, "OCC_ERROR cleared");
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS after the budget errors cleared");
-    wait_quiet(1000);
-    audit();
-  endtask
+      // budget saturation, sticky bits and write 1 to clear
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h0c), 32'd65530);
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd65530);
+      occ_queue.push_back({13'd0, 16'd10, 3'd3});
+      wait_cycles(60);
+      reg_expect(top_addr(REG_CARRIER_FREE + 8'h0c), 32'd65535, 32'hffff_ffff, "CARRIER_FREE 3 saturated");
+      reg_expect(top_addr(REG_GLOBAL_FREE), 32'd65535, 32'hffff_ffff, "GLOBAL_FREE saturated");
+      reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0108, 32'hffff_ffff, "OCC_ERROR after saturation");
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0031, 32'hffff_ffff, "STATUS with a budget error");
+      reg_wr(top_addr(REG_OCC_ERROR), 32'h0000_0008);
+      reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0100, 32'hffff_ffff, "OCC_ERROR after clearing bit 3");
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0031, 32'hffff_ffff, "STATUS with the global budget error");
+      reg_wr(top_addr(REG_OCC_ERROR), 32'h0000_0000);
+      reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0100, 32'hffff_ffff, "OCC_ERROR after writing 0");
+      reg_wr(top_addr(REG_OCC_ERROR), 32'hffff_ffff);
+      reg_expect(top_addr(REG_OCC_ERROR), 32'h0000_0000, 32'hffff_ffff, "OCC_ERROR cleared");
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS after the budget errors cleared");
+      wait_quiet(1000);
+      audit();
+    endtask
 
-  // memory BIST refused while busy, then run while idle
-  task automatic test_bist();
-    int gids [8];
-    logic [31:0] data;
-    longint accepted;
-    longint stop;
-    int cycles;
-    result_t r;
+    // memory BIST refused while busy, then run while idle
+    static task automatic test_bist();
+      int gids [8];
+      int complete;
+      logic [31:0] data;
+      longint accepted;
+      longint stop;
+      int cycles;
+      result_t r;
 
-    watchdog_cycles = 20000;
-    bring_up(799, 2, 60000, 65000);
-    set_ports(100, 30);
-    fail_percent = 0;
+      watchdog_cycles = 20000;
+      bring_up(799, 2, 60000, 65000);
+      set_ports(100, 30);
+      fail_percent = 0;
 
-    // refused while feedback and jobs are held in the block
-    fb_ready_percent = 0;
-    ready_percent[0] = 0;
-    ready_percent[1] = 0;
-    ready_percent[2] = 0;
-    ready_percent[3] = 0;
-    ports_free = 1'b0;
-    for (int c = 0; c < 8; c++)
-      gids[c] = send_grant(c, 1, 0, 1, 0, 8'h07, 0, 3, 2, 60, 8);
-    wait_cycles(200);
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0001, 32'h0000_001f, "STATUS while busy");
-    reg_wr(top_addr(REG_BIST_CTRL), 32'd1);
-    exp_bist_refused = 1'b1;
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0005, 32'h0000_001f, "STATUS after a refused BIST start");
-    if (grant_ready !== 1'b1)
-      fail("grant_ready low after a refused BIST start");
-    set_ports(100, 30);
-    fb_ready_percent = 100;
-    for (int c = 0; c < 8; c++)
-      wait_grant_done(gids[c], 2000);
-    wait_quiet(2000);
-    audit();
+      // refused while one feedback word of every partition waits in the top
+      fb_ready_percent = 0;
+      for (int c = 0; c < 8; c++)
+        gids[c] = send_grant(c, 1, 0, 1, 0, 8'h07, 0, 3, 2, 60, 8);
+      stop = cycle + 2000;
+      complete = 0;
+      while (complete < 8 && cycle < stop) begin
+        @(posedge clk);
+        complete = 0;
+        for (int c = 0; c < 8; c++)
+          if (grant_state[gids[c]] == G_COMPLETE)
+            complete++;
+      end
+      if (complete < 8)
+        fail($sformatf("only %0d of 8 grants completed while feedback was held", complete));
+      wait_cycles(100);
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0001, 32'h0000_001f, "STATUS while busy");
+      reg_wr(top_addr(REG_BIST_CTRL), 32'd1);
+      expect_bist_refused = 1'b1;
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0005, 32'h0000_001f, "STATUS after a refused BIST start");
+      if (grant_ready !== 1'b1)
+        fail("grant_ready low after a refused BIST start");
+      set_ports(100, 30);
+      fb_ready_percent = 100;
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(gids[c], 2000);
+      wait_quiet(2000);
+      audit();
 
-    // accepted while idle
-    reg_wr(top_addr(REG_BIST_CTRL), 32'd1);
-    accepted = reg_end;
-    exp_bist_refused = 1'b0;
-    reg_expect(top_addr(REG_STATUS), 32'h0000_0002, 32'h0000_000e, "STATUS while BIST runs");
-    discard_sure_from = accepted + 50;
-    discard_sure_to = accepted + 2400;
-    while (cycle < accepted + 100)
-      @(posedge clk);
-    for (int n = 0; n < 8; n++) begin
-      r = '0;
-      r.carrier = 3'(n);
-      r.process = 4'(n);
-      r.crc_pass = 1'b1;
-      inject_result(n % 4, r);
-    end
-    wait_cycles(4);
-    stop = accepted + 4400;
-    data = '0;
-    while (!data[ST_BIST_DONE] && cycle < stop) begin
-      if (cycle < accepted + 2500 && (grant_ready !== 1'b0 || occ_ready !== 1'b0))
-        fail("grant_ready or occ_ready high while BIST runs");
-      reg_rd(top_addr(REG_STATUS), data);
-    end
-    if (!data[ST_BIST_DONE])
-      fail($sformatf("BIST not done %0d cycles after its start", cycle - accepted));
-    exp_bist_done = 1'b1;
-    reg_expect(top_addr(REG_BIST_FAIL), 32'd0, 32'hffff_ffff, "BIST_FAIL");
-    reg_rd(top_addr(REG_BIST_CYCLES), data);
-    cycles = int'(data);
-    if (cycles < 2560 || cycles >= 4000)
-      fail($sformatf("BIST_CYCLES %0d, expected 2560 to 3999", cycles));
-    $display("BIST took %0d cycles", cycles);
-    wait_ready(2000);
+      // accepted while idle
+      reg_wr(top_addr(REG_BIST_CTRL), 32'd1);
+      accepted = reg_end;
+      expect_bist_refused = 1'b0;
+      reg_expect(top_addr(REG_STATUS), 32'h0000_0002, 32'h0000_000e, "STATUS while BIST runs");
+      discard_sure_from = accepted + 50;
+      discard_sure_to = accepted + 2400;
+      while (cycle < accepted + 100)
+        @(posedge clk);
+      for (int n = 0; n < 8; n++) begin
+        r = '0;
+        r.carrier = 3'(n);
+        r.process = 4'(n);
+        r.crc_pass = 1'b1;
+        inject_result(n % 4, r);
+      end
+      wait_cycles(4);
+      stop = accepted + 4400;
+      data = '0;
+      while (!data[ST_BIST_DONE] && cycle < stop) begin
+        if (cycle < accepted + 2500 && (grant_ready !== 1'b0 || occ_ready !== 1'b0))
+          fail("grant_ready or occ_ready high while BIST runs");
+        reg_expect(top_addr(REG_BIST_FAIL), 32'd0, 32'hffff_ffff, "BIST_FAIL while BIST runs");
+        reg_rd(top_addr(REG_STATUS), data);
+      end
+      if (!data[ST_BIST_DONE])
+        fail($sformatf("BIST not done %0d cycles after its start", cycle - accepted));
+      expect_bist_done = 1'b1;
+      reg_expect(top_addr(REG_BIST_FAIL), 32'd0, 32'hffff_ffff, "BIST_FAIL");
+      reg_rd(top_addr(REG_BIST_CYCLES), data);
+      cycles = int'(data);
+      // the march itself takes 2,560 cycles, and the start and done stages
+      // between the top and the partitions add a few
+      if (cycles < 2560 || cycles > 2560 + 32)
+        fail($sformatf("BIST_CYCLES %0d, expected 2560 to 2592", cycles));
+      $display("BIST took %0d cycles", cycles);
+      wait_ready(2000);
 
-    // descriptors empty afterwards: every grant flushes as if new
-    clear_cbg_state();
-    calibrate_now();
-    for (int c = 0; c < 8; c++)
-      gids[c] = send_grant(c, 1, 0, 1, 1, 8'h07, 0, 3, 2, 60, 8);
-    for (int c = 0; c < 8; c++)
-      wait_grant_done(gids[c], 2000);
-    gen_on = 1'b1;
-    wait_cycles(600);
-    gen_on = 1'b0;
-    wait_quiet(4000);
-    audit();
-  endtask
+      // descriptors empty afterwards: every grant flushes as if new
+      clear_cbg_state();
+      calibrate_now();
+      for (int c = 0; c < 8; c++)
+        gids[c] = send_grant(c, 1, 0, 1, 1, 8'h07, 0, 3, 2, 60, 8);
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(gids[c], 2000);
+      source_on = 1'b1;
+      wait_cycles(600);
+      source_on = 1'b0;
+      wait_quiet(4000);
+      audit();
+    endtask
 
-  task automatic run_test(input string name);
-    case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "backpressure": test_backpressure();
-      "budget": test_budget();
-      "single": test_single();
-      "retx": test_retx();
-      "expiry": test_expiry();
-      "urgent": test_urgent();
-      "rst_core": test_rst_core();
-      "rst_reg": test_rst_reg();
-      "regs": test_regs();
-      "bist": test_bist();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+    static task automatic run_test(input string name);
+      case (name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "backpressure": test_backpressure();
+        "budget": test_budget();
+        "single": test_single();
+        "retx": test_retx();
+        "expiry": test_expiry();
+        "urgent": test_urgent();
+        "rst_core": test_rst_core();
+        "rst_reg": test_rst_reg();
+        "regs": test_regs();
+        "bist": test_bist();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
