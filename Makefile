@@ -67,7 +67,7 @@ LEVELS := harq_part harq_top
 bench: $(LEVELS:%=$(BUILD)/so_bench_%/verdict.txt)
 $(BUILD)/so_bench_%/verdict.txt: FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/so_bench_$* \
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/so_bench_$* \
 	    > $(BUILD)/so_bench_$*.log 2>&1 || (tail -60 $(BUILD)/so_bench_$*.log; exit 1)
 	tail -1 $(BUILD)/so_bench_$*.log > $@
 

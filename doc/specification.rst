@@ -522,6 +522,14 @@ The jobs behind it wait too. Budgets are 16-bit counters of free units. A
 release adds to the carrier's and the global counter. A counter that would
 pass 65535 stops there and sets its sticky bit in ``OCC_ERROR``.
 
+A register write of a budget, a release and a charge can meet on one counter
+in one cycle. The counter then becomes the written value (or, with no
+write, its old value) plus the release less the charge, taken in full
+precision and then limited to the range 0 to 65535. A result outside that
+range sets the counter's sticky bit. Only a write smaller than the charge
+of the same cycle can go below 0, since a charge is never taken unless it
+fits the old value.
+
 Dispatch
 ~~~~~~~~
 
@@ -853,7 +861,12 @@ Each partition runs March C- on its three macros in parallel: up w0; up
 banks that takes 2,560 cycles. While BIST runs, ``grant_ready`` and
 ``occ_ready`` are low and results are discarded and counted. At the end
 ``STATUS`` bit 3 is set, ``BIST_FAIL`` holds one bit for each macro and
-``BIST_CYCLES`` the run's length, which is less than 4,000 cycles. BIST leaves
+``BIST_CYCLES`` the run's length, which is less than 4,000 cycles.
+The start clears ``BIST_FAIL`` and ``BIST_CYCLES``. While the run goes on,
+``BIST_CYCLES`` reads the cycles counted so far, and each partition's three
+bits of ``BIST_FAIL`` read 0 until that partition's march ends. The length is the 2,560
+cycles of the march plus the start and status pipeline (5 cycles in this
+design). BIST leaves
 every word zero, the queue pointers reset and the CBG state cleared, as after
 the bank clear that follows ``rst_n``, so the block resumes as if reset apart
 from its registers.
