@@ -65,7 +65,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +trace",
+      "+test=latency",
+      "+test=backpressure +seed=3",
+      "+test=budget +seed=4",
+      "+test=single",
+      "+test=retx +trace",
+      "+test=expiry +seed=7",
+      "+test=urgent +seed=8",
+      "+test=rst_core +seed=9",
+      "+test=rst_reg +seed=10",
+      "+test=regs",
+      "+test=bist +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,7 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 set_dont_use $hold_cells
 repair_timing -setup -skip_pin_swap
 detailed_placement

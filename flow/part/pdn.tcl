@@ -18,10 +18,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The memories' own supply pins run on M4 and meet the M5 straps above them.
+# The memories' own supply pins run on M4. Each memory draws 3 mW through
+# them, so M5 straps stand over it at a fifth of the core's pitch: with the
+# core's straps alone the job queue dropped 1.13% of the supply, over the
+# partition's 1% share.
+set memory_strap_pitch [expr {$strap_pitch / 5}]
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
     -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

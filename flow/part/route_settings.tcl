@@ -5,10 +5,17 @@ set route_threads 8
 set route_adjustment_low 0.45
 set route_adjustment_high 0.25
 set congestion_iterations 100
+
+# Sign-off read hold 6 ps worse than the routed repair on the result lane
+# inputs (-0.7 against +5.2 ps at FF), and the routed repair cannot pad
+# them once the job queue's write enable, which it cannot mend, is the
+# worst end. Hold is therefore padded with a wider margin on the global
+# routes.
+set route_hold_margin 20
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set extraction_rules $kit/rcx_patterns.rules
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 15
 
 # Times the open stage on extracted wires, at each corner loaded.
 proc report_routed {stage} {
