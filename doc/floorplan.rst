@@ -193,14 +193,96 @@ drop is 2%.
 Clock
 -----
 
-``clk`` enters at the centre of the south edge. The top's tree is not yet
-built, so placement and its repair time an ideal clock with the latencies
-planned for the tree at the slow corner: 300 ps at the top's registers and
-231 ps at each partition's ``clk`` pin, which puts the partition's
-registers 150 ps behind the top's. The figures are derived in the
-partition port budgets (section Clock offset). With them the placed top
-meets setup at the slow corner in ``func`` and ``mbist`` with 57 ps to
-spare.
+``clk`` enters at the centre of the south edge. Its tree is built after
+detailed placement from ``BUFx12f_ASAP7_75t_SL`` cells, in clusters of up
+to 64 sinks within 80 um, with a skew bound of 40 ps and wires estimated on
+M5. The top's registers are balanced among themselves, those behind clock
+gates included. The super-low threshold and the large clusters took the
+mean register latency at the slow corner from 410 ps, with the
+low-threshold buffer and the tree builder's own clusters, to about 300 ps
+(the trials are in the run record of the top-level layout, section Clock
+tree).
+
+The partitions' ``clk`` pins are left off the clock while the tree is
+built, because the tree builder would balance them against the top's
+registers as sinks. Each pin is then fed by a buffer of its own, just south
+of the pin, from a net of the ungated tree. The tap and the drive of that
+buffer (``BUFx2`` to ``BUFx12f``) are chosen by the timer so that the
+partition's registers stand 150 ps behind the mean of the top's registers
+at the slow corner, aiming within 5 ps. The partition's own insertion delay is
+read from its timing view, midway between its shortest and longest clock
+tree path at the slew at the pin, so a new view needs no change to the
+flow. The partition's tree gains more at the fast corner than the top's
+trunk does, so the offset is smaller there.
+
+.. list-table:: Clock arrival in run ``top-route-3`` (ps)
+   :header-rows: 1
+
+   * - quantity
+     - slow corner
+     - fast corner
+   * - mean latency of the top's registers, tree stage
+     - 294
+     - 195
+   * - the same, routed and extracted
+     - 285
+     - 188
+   * - partition insertion delay, from the view
+     - 209 to 213
+     - 130 to 133
+   * - partition registers behind the top's, tree stage
+     - 145 to 157
+     - 87 to 99
+   * - the same, routed and extracted
+     - 145 to 162
+     - 85 to 105
+
+After routing, the repair stage measures the offsets again on extracted
+wires and swaps the feed buffer of each partition that is off by more
+than 5 ps.
+
+``reg_clk`` has a tree of its own from its pin beside ``clk``. During scan
+shift the tester drives both clocks in step and the paths between them
+are timed, so a chain of 16 clock buffers at the root of ``reg_clk`` puts
+its registers at the mean of the core registers, 2 ps early at both
+corners. The chain is made of the clock buffer because its delay at the
+fast corner is 0.74 of that at the slow one, near the 0.70 of the core
+tree. The delay cells give 0.50 to 0.60, and a chain of them that met the
+mean at the slow corner left the port registers 45 ps early at the fast
+one. The few shift hold misses that remain on the crossings are repaired
+with scan shift loaded as a second mode at the fast corner.
+
+Setup is repaired at the slow corner and hold at the fast one with a
+margin of 10 ps, after the tree and again on the global routes. The
+placement stages before the tree time an ideal clock with the latencies
+planned for it: 300 ps at the top's registers and 231 ps at each
+partition's ``clk`` pin, as derived in the partition port budgets (section
+Clock offset).
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. The partitions
+block M1 to M6, so only M7, which is vertical, passes over them, and every
+west-east wire stays in the strip. Global routing holds back 45% of M2 and
+M3 for the pin access of the rows and 25% of M4 to M7. It is judged before
+detailed routing starts: a route that leaves a gcell edge short of tracks
+stops the flow.
+
+Repair on the global routes buffers only for the limits and for timing.
+The router's cures of nets that switching neighbours may disturb answer no
+limit of the sign-off, and on the first global route they added 14,660
+buffers and left setup 39 ps and hold 25 ps worse, so they are switched
+off. In run ``top-route-3`` no gcell edge is short of tracks after
+repair, and detailed routing ends with no violation. The remaining setup
+and hold misses are then repaired on the extracted database, and only the
+nets that the repair touched are routed again.
+
+The rows are then filled with filler cells, and the taps stay where they
+are. Decap cells are not used, because their M1 shapes would stand next to
+routed wires. The DEF is written before extraction, which drops the
+router's patches, and the parasitics of the final database are extracted
+with the kit's rules into its SPEF.
 
 Scan
 ----

@@ -22,19 +22,57 @@ proc corner_libs {corner} {
     lappend files $abstract/harq_part_$corner.lib
 }
 
-# Opens an earlier stage's database at one corner, with one mode's
-# constraints, the clock latencies planned for the tree and the kit's wire
-# values.
-proc open_stage {stage {corner SS} {sdc constraints/harq_top/func.sdc}} {
-    global tech_lef cell_lefs part_lef results kit
+# Opens an earlier stage's database at one corner or several (SS first),
+# with one mode's constraints and the kit's wire values. Clock wires are
+# estimated on M5, where the tree is routed. Until the tree is built the
+# clock is ideal, with the latencies planned for it; a stage that sets
+# ::clock_tree_built reads no plan, and from 1 on the clocks propagate.
+# With shift_hold, scan shift joins as a second mode at FF, where its hold
+# paths between clk and reg_clk bind.
+proc open_stage {stage {corners SS} {sdc constraints/harq_top/func.sdc} {shift_hold 0}} {
+    global tech_lef cell_lefs part_lef results kit clock_wire_layer
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $part_lef] { read_lef $lef }
-    foreach lib [corner_libs $corner] { read_liberty $lib }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib [corner_libs $corners] { read_liberty $lib }
+    }
     read_db $results/$stage.odb
-    read_sdc $sdc
-    read_sdc constraints/harq_top/planned_clock.sdc
+    if {$shift_hold} {
+        read_modes $sdc
+        define_scene shift_FF -mode shift -liberty [corner_libs FF]
+    } else {
+        read_sdc $sdc
+    }
+    if {![info exists ::clock_tree_built]} {
+        read_sdc constraints/harq_top/planned_clock.sdc
+    } elseif {$::clock_tree_built && !$shift_hold} {
+        set_propagated_clock [all_clocks]
+    }
     source $kit/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
     set_thread_count 4
+}
+
+# Reads the main mode's constraints and those of scan shift, each in a mode
+# of its own name. The first mode named takes the place of the default one
+# and drops its constraints, so this comes before any other read.
+proc read_modes {sdc} {
+    set mode [file rootname [file tail $sdc]]
+    set_mode $mode
+    read_sdc $sdc
+    read_sdc -mode shift constraints/harq_top/shift.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach each [list $mode shift] {
+            set_mode $each
+            set_propagated_clock [all_clocks]
+        }
+        set_mode $mode
+    }
 }
 
 proc save_stage {stage} {
@@ -77,6 +115,7 @@ set mesh_offset 3.0
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set clock_wire_layer M5
 
 # placement
 set place_density 0.45
@@ -88,3 +127,15 @@ set scan_first_chain 56
 set scan_chains 8
 set scan_chain_limit 1000
 set scan_band 5.4
+
+# Clock tree. Super-low threshold buffers and clusters of up to 64 sinks
+# took the mean register latency at the slow corner from 410 to 300 ps.
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_cluster_size 64
+set clock_cluster_diameter 80
+set clock_offset 150
+set feed_tolerance 5
+set feed_reach 80
+set feed_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set hold_margin 10
