@@ -80,20 +80,30 @@ output leaves 150 ps later.
    * - ``func``, ``mbist``
      - 1250 ps
      - 475 ps (38%)
-     - -150 ps
+     - -80 ps
      - 775 ps (62%)
      - 0 ps
    * - ``shift``
      - 10 ns
      - 4850 ps
-     - -150 ps
+     - -80 ps
      - 5150 ps
      - 0 ps
 
-The top drives an input from a register clocked 150 ps before the
-partition's, so new data can reach the pin before the partition's edge has
-passed. The partition holds each input for that time itself, next to its
-port registers, where the delay is local and the strip stays free. An
+The top drives an input from a register clocked before the partition's,
+so new data can reach the pin before the partition's edge has passed. The
+partition holds each input itself, next to its port registers, where the
+delay is local and the strip stays free. The hold window is set by the fast
+corner, where the offset is smallest in time but the hold check is
+hardest: flat timing of the routed levels (run ``flat-2``) measured an
+offset of 72 to 95 ps at FF, and the top's quickest launch into a partition
+pin, the scan input's port buffer, takes about 15 ps there. A window of
+80 ps covers it. The delay cells that hold an input for 80 ps at FF hold it
+for about three times as long at SS, more than the 150 ps offset there.
+The first layouts held every input for the full 150 ps at FF as well,
+which took about 600 ps of delay cells per input at SS and left the scan
+inputs, whose top budget is half the cycle, 22 ps short at the top
+(run ``top-route-4``). Flat timing checks the window at both corners. An
 output changes only after the partition's edge, which comes after the
 top's, so it needs no hold margin.
 

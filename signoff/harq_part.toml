@@ -51,13 +51,13 @@ reason = "word-aligned registers of at most 24 bits; the partition decodes cfg_a
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
-input_ns = [-0.15, 0.475]
+input_ns = [-0.08, 0.475]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.15, 4.85]
+input_ns = [-0.08, 4.85]
 output_ns = [0.0, 5.15]
 
 [[timing.port]]

@@ -5,14 +5,19 @@ set clock_offset 150
 set input_budget [expr {$clock_period / 2 - $clock_offset}]
 set output_budget [expr {$clock_period / 2 + $clock_offset}]
 
-# Data from the top can change at the top's edge, which comes clock_offset
-# before the partition's, so the partition holds its inputs for the offset.
+# Data from the top can change soon after the top's edge, which comes before
+# the partition's, so the partition holds its inputs for a window. At the
+# fast corner the offset is 72 to 95 ps (flat timing, run flat-2) and the
+# top's quickest launch, a port buffer, takes about 15 ps, so the window is
+# 80 ps. Held for 80 ps at the fast corner, an input is held for about three
+# times as long at the slow one, which covers the 150 ps offset there.
 # An output changes after the partition's edge and needs no hold delay.
+set hold_window 80
 proc port_budget {reference inputs outputs} {
-    global input_budget output_budget clock_offset
+    global input_budget output_budget hold_window
     if {[llength $inputs]} {
         set_input_delay {*}$reference -max $input_budget $inputs
-        set_input_delay {*}$reference -min [expr {-$clock_offset}] $inputs
+        set_input_delay {*}$reference -min [expr {-$hold_window}] $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$reference -max $output_budget $outputs

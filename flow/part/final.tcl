@@ -15,4 +15,3 @@ check_power_grid -net VSS
 # The DEF is written before extraction, which drops the router's patches.
 save_stage final
 report_routed final
-write_spef $results/final.spef

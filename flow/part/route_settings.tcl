@@ -19,8 +19,12 @@ set eco_hold_margin 15
 
 # Times the open stage on extracted wires, at each corner loaded.
 proc report_routed {stage} {
-    global reports extraction_rules
+    global reports extraction_rules results
+    # The extracted wires are timed from their SPEF, read back as OpenROAD
+    # reads it, since the extraction alone leaves the timer on its estimates.
     extract_parasitics -ext_model_file $extraction_rules
+    write_spef $results/${stage}.spef
+    read_spef $results/${stage}.spef
 
     # The budgets' reference register is picked from the clock arrivals at
     # the time the constraints are read, so they are read again on the
