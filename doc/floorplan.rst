@@ -7,8 +7,9 @@ standard cells along the south edge. Every partition is placed R0 with its pin
 edge facing south onto the strip. The strip holds the top's own logic and every
 bus that runs west to east, so that no horizontal top-level wire crosses a
 partition. Plain channels between the partitions carry buffers and vertical
-wires only. The figures below are for the current partition abstract of
-61.776 x 182.790 um, larger than the 58 x 172 um first planned.
+wires only. The figures below are for the partition of 62.208 x 182.52 um,
+sized at 54% utilization of its synthesized area (run ``part-cts-2``), larger
+than the 58 x 172 um first planned.
 
 .. image:: images/harq_top_placed.png
    :width: 100%
@@ -33,34 +34,34 @@ so that the partitions' horizontal tracks line up with the top's as well.
      - required
      - 12.0
    * - partition pitch
-     - largest multiple of 0.576 not above 61.776 + 12.0
+     - largest multiple of 0.576 not above 62.208 + 12.0
      - 73.728
    * - channel
      - pitch less partition width
-     - 11.952
+     - 11.520
    * - west margin
      - 20 rounded up to 0.576
      - 20.160
    * - east edge of ``u_part7``
-     - 20.160 + 7 x 73.728 + 61.776
-     - 598.032
+     - 20.160 + 7 x 73.728 + 62.208
+     - 598.464
    * - die width
-     - 598.032 + 20, rounded up to 0.576
-     - 618.048
+     - 598.464 + 20, rounded up to 0.576
+     - 618.624
    * - strip
      - 60 rounded up to 8.64
      - 60.480
    * - die height
-     - 60.480 + 182.790 + 8, rounded up to 0.27
-     - 251.370
+     - 60.480 + 182.520 + 8, rounded up to 0.27
+     - 251.100
    * - core
      - die less 1.08 (four rows) on every side
-     - 615.888 x 249.210
+     - 616.464 x 248.940
 
-The die is 618.048 x 251.370 um, a ratio of 2.46 with the long side west to
-east. The east margin comes out at 20.016 um and the north margin at 8.100 um.
+The die is 618.624 x 251.100 um, a ratio of 2.46 with the long side west to
+east. The east margin comes out at 20.160 um and the north margin at 8.100 um.
 The outline is recomputed from the partition abstract whenever it changes, and
-is frozen with the RTL.
+is frozen with the RTL at these figures.
 
 Strip
 -----

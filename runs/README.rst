@@ -145,6 +145,56 @@ timing view only, so every figure on a memory path is an estimate.
      - 240 tracks over the adjusted capacity, all with free tracks
      - 0 (router)
      - 7,210 um2, 64%
+   * - ``part-route-4``
+     - ``d56ec8a``
+     - ``harq_part``
+     - GDS; whole sign-off ``signoff-part-2``
+     - +30.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 296 tracks over the adjusted capacity, all with free tracks
+     - 0 (router), DRC passed
+     - 5,939 um2 of cells, 64%
+   * - ``part-route-5``
+     - ``88bc05d``
+     - ``harq_part``
+     - GDS, inputs held for 80 ps; whole sign-off ``signoff-part-3``
+     - +26.9 (final stage)
+     - 0
+     - +16.1 (final stage)
+     - not read
+     - 0 (router)
+     - 64%
+   * - ``top-route-1`` to ``top-route-3``
+     - working trees after ``e90d2cc``
+     - ``harq_top``
+     - GDS (see the top layout record)
+     - -12.1, -1.4, -0.03
+     - 0 to -0.05
+     - +9.6, +7.9, +5.7
+     - no edge short of tracks
+     - 0 (router)
+     - 64,046, 51,551 and 50,847 cells
+   * - ``top-route-4``
+     - ``c7fa161``
+     - ``harq_top``
+     - GDS, on the views of ``part-route-4``
+     - -21.8 (final stage)
+     - -0.17
+     - +7.1
+     - no edge short of tracks
+     - 0 (router)
+     - 64%
+   * - ``top-route-5``
+     - ``88bc05d``
+     - ``harq_top``
+     - GDS, on the views of ``part-route-5``
+     - +65.0 (final stage)
+     - 0
+     - +9.2
+     - 1,722 tracks over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 50,775 cells, 98,133 um2 with the partitions, 64%
 
 Records
 -------
@@ -163,3 +213,6 @@ Records
   runs on the netlists.
 - ``flat_timing.rst``: timing of the assembled hierarchy at SS and FF.
 - ``clock_trees.rst``: clock tree figures of both levels at each corner.
+- ``top_layout.rst``: the top's clock tree, partition clock feeds, routing
+  and the scan inputs that led to the partitions' 80 ps hold window.
+- ``signoff.rst``: the whole sign-off runs of each level.

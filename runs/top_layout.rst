@@ -100,6 +100,36 @@ and ``top-route-3`` was built from the floorplan on with one set of views.
      - -0.03
      - +5.7
      - 50,847
+   * - ``top-route-4``
+     - views of the partition with denser memory straps and 20 ps of hold
+       margin on its global routes
+     - -21.8
+     - +7.1
+     - n/r
+   * - ``top-route-5``
+     - views of the partition that holds its inputs for 80 ps
+     - +65.0
+     - +9.2
+     - 50,775
+
+Scan inputs
+-----------
+
+In ``top-route-4`` every worst setup path ran from a top ``scan_in`` port
+into a partition's ``scan_in`` pin, 11 to 22 ps short at SS in ``func`` and
+``mbist``::
+
+  u_part3/scan_in[3] (harq_part)        924.17  945.95  -21.78 (VIOLATED)
+  u_part4/scan_in[3] (harq_part)        925.33  947.07  -21.74 (VIOLATED)
+
+The port's budget is half the cycle, and inside the partition each input
+passed about 600 ps of delay cells at SS before its first register, sized
+to hold it for 150 ps at FF. The partition now holds its inputs for 80 ps,
+the offset measured at FF less the top's quickest launch (see the partition
+port budgets). In ``top-route-5`` the worst setup is +65.0 ps and the worst
+hold +9.2 ps, in every mode. ``top-route-5`` overflowed nowhere: 1,722 tracks
+stand over the adjusted capacity on 1,704 gcell edges, all with free tracks,
+and the tightest gcell is at 92%. The router ended with no violation.
 
 Clock tree
 ----------

@@ -1,0 +1,65 @@
+Sign-off runs
+=============
+
+Each whole run of the sign-off command is made from a clean checkout of the
+named commit, with ``build/`` shared, one run at a time. The last line of
+each run and its failing checks are quoted. Figures on memory paths rest on
+the memories' typical-only views and are estimates.
+
+signoff-part-1 (commit ``974c484``, partition layout part-route-3)
+--------------------------------------------------------------------
+
+The first whole run of ``harq_part``, eight cores, 57 minutes. Every check of
+the layout, the decks and the timing passed but IR drop and hold at one
+input::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 10 unread inputs not listed under [[allow]]
+                 what = "unread_input": cfg_addr[0], cfg_addr[1], cfg_wdata[24],
+                 cfg_wdata[25], cfg_wdata[26] and 5 more
+    FAIL  slack        51 of 54 items passed
+            fail hold/func/FF: -0.000665 ns (at least 0), res_data[21] to
+                 res_lane_q[21]$_DFF_P_/D; 1 of 13584 endpoints miss
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.1301 % (at most 1), 7.91 mV at u_mem_jobq.u_regfile
+            fail drop/VSS: 1.0941 % (at most 1), 7.66 mV at u_mem_jobq.u_regfile
+    FAIL  mutants      1 of 2 items passed
+            fail all: 53.333 % (at least 85), 16 of 30 caught
+    SIGNOFF FAIL harq_part (not signed off): 23 passed; failed: mutants,
+            structure, ir, slack, record
+
+The fixes, in commit ``d56ec8a`` and the one before:
+
+- The unread inputs are the byte offset of the register address and the top
+  byte of the write data, which no word-aligned register of at most 24 bits
+  reads. They are listed under ``[[allow]]`` with that reason.
+- The routed repair read +5.2 ps of hold where sign-off read -0.7 ps. Hold is
+  now padded to 20 ps on the global routes.
+- The job queue draws its 3 mW through M4 pins that met only the core's M5
+  straps at a 5.4 um pitch. M5 straps now stand over each memory at a fifth
+  of that pitch.
+- The partition's bench entry ran only the workload, so a mutant in the
+  partition met one test. It now runs all twelve runs.
+
+DRC ran on 36 of the die's 133 windows and passed, with its markers in the
+rules that stock blocks break as well. LVS, routing, grid, equivalence with
+the synthesized netlist and the RTL, crossings, gate-level runs, power and
+every timing check but the one hold item passed.
+
+signoff-part-2 (commit ``d56ec8a``, part-route-4)
+--------------------------------------------------
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed
+    PASS  slack        54 of 54 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught
+    figures: ... setup_slack_ns=0.030527 hold_slack_ns=0.012771 power_mw=25.044
+    SIGNOFF FAIL harq_part (not signed off): 26 passed; failed: mutants
+
+Every check but the mutant draw passed. The seven survivors are listed in
+the mutants record and in ``signoff/pending``. The layout of this run was
+replaced before the top was routed on it, because the partitions' hold
+padding left the top's scan inputs 22 ps short (see
+``doc/partition_budgets.rst``).
