@@ -112,3 +112,12 @@ $(EQ)/pass: $(PART)/8_detail_place.odb flow/netlist_ports.py $(PART_RTL)
 	  echo "budget_wall_s: 900"; } > $(EQ)/job.yaml
 	cd $$(realpath $(EQ)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
 	tail -3 $(EQ)/eqcheck.log > $@
+
+# picture of the routed partition
+picture: doc/images/harq_part_routed.png
+doc/images/harq_part_routed.png: flow/part/picture.tcl $(PART)/final.odb
+	@mkdir -p $(@D) $(PART)/logs
+	PICTURE_DEF=$(PART)/final.def PICTURE=$(PART)/reports/routed.png PICTURE_WIDTH=400 RESULTS=$(PART) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/part/picture.tcl > $(PART)/logs/picture_routed.log 2>&1 \
+	    || (tail -20 $(PART)/logs/picture_routed.log; exit 1)
+	convert $(PART)/reports/routed.png -resize 300x -colors 8 PNG8:$@

@@ -123,3 +123,13 @@ $(BUILD)/so_top_early/verdict.txt: signoff/harq_top.toml signoff/harq_top.limits
 	signoff run -j 4 signoff/harq_top.toml --early $(TOP_SYNTH)/harq_top.v --out $(BUILD)/so_top_early \
 	    > $(BUILD)/so_top_early.log 2>&1 || (tail -40 $(BUILD)/so_top_early.log; exit 1)
 	tail -1 $(BUILD)/so_top_early.log > $@
+
+# picture of the routed top: wires of M2 to M7 over the cells, without
+# fillers, supplies and tracks
+top-picture: doc/images/harq_top_routed.png
+doc/images/harq_top_routed.png: flow/top/picture_routed.tcl $(TOP)/final.odb
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(TOP)/final.def PICTURE=$(TOP)/reports/routed.png PICTURE_WIDTH=1200 RESULTS=$(TOP) \
+	    PART_ABSTRACT=$(PART_ABSTRACT) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/top/picture_routed.tcl \
+	    > $(TOP)/logs/picture_routed.log 2>&1 || (tail -20 $(TOP)/logs/picture_routed.log; exit 1)
+	convert $(TOP)/reports/routed.png -resize 640x -colors 16 PNG8:$@
