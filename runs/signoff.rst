@@ -63,3 +63,43 @@ the mutants record and in ``signoff/pending``. The layout of this run was
 replaced before the top was routed on it, because the partitions' hold
 padding left the top's scan inputs 22 ps short (see
 ``doc/partition_budgets.rst``).
+
+signoff-part-3 (commit ``88bc05d``, part-route-5)
+--------------------------------------------------
+
+The layout that the top is built on. Eight cores, 36 minutes.
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 133 windows; --seed draws others
+            note: 16885 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught
+    figures: ... cell_area_um2=5852.9 power_mw=24.95 setup_slack_ns=0.037426
+             hold_slack_ns=0.015247
+    SIGNOFF OPEN harq_part (not signed off): 26 passed; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func`` at SS
+     - +37.4 ps
+   * - hold slack, worst (``mbist`` at FF)
+     - +15.2 ps
+   * - static IR drop (limit 1%, the partition's share)
+     - 0.44% (3.07 mV)
+   * - DRC, router violations
+     - 0 and 0 (16,885 markers in the rules that stock blocks break)
+   * - power on the workload (memories at 3 mW each)
+     - 24.95 mW, of which 18.0 mW memories
+   * - gate-level bench runs
+     - 24 of 24 (synthesized and final netlists, four starts each)
+
+The only open check is the partition's mutant draw, which stands in
+``signoff/pending``.

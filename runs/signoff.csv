@@ -1,0 +1,21 @@
+name,figure,value
+harq_part,bench_cycles,9422
+harq_part,bench_grant_to_job_cycles,11
+harq_part,bench_jobs_per_cycle,1
+harq_part,bench_llr_latency_cycles,3
+harq_part,bench_results_per_cycle,1
+harq_part,bench_single_carrier_jobs_per_cycle,0.5
+harq_part,bench_window_end_ns,7616
+harq_part,bench_window_start_ns,3866
+harq_part,cell_area_um2,5852.89
+harq_part,core_area_um2,11219.8
+harq_part,die_area_um2,11354.2
+harq_part,excepted_endpoints,0
+harq_part,exceptions,7
+harq_part,hold_slack_ns,0.015247
+harq_part,period_ns,1.25
+harq_part,power_mw,24.9501
+harq_part,setup_slack_ns,0.037426
+harq_part,synth_cells,33210
+harq_part,timed_endpoints,41074
+harq_part,wire_length_um,279281
