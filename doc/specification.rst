@@ -20,6 +20,11 @@ What is seen at the ports and registers, with the outcome of every collision,
 is given in the interface description. This document gives the function,
 formats, limits and structure.
 
+The RTL that this document describes is frozen as of commit ``84c09e0``.
+Later changes to the function are made as ECOs on the frozen layout, and
+each one is added here with the review finding or failing test that asks
+for it.
+
 Clocks and resets
 -----------------
 
