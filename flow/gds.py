@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Streams a routed DEF to GDS with the layouts of its cells and blocks."""
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -28,7 +29,8 @@ def main():
     tech.load(args.tech)
     options = tech.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder.
+    config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
     layout = db.Layout()
@@ -41,6 +43,7 @@ def main():
     # A block's placeholder is renamed so that its own GDS comes in whole,
     # while the standard cells inside it join the kit's copies by name.
     placeholders = {}
+    counts = {}
     for entry in args.block:
         name, _ = entry.split("=", 1)
         cell = layout.cell(name)
@@ -63,9 +66,14 @@ def main():
         if block is None or block.is_empty():
             sys.exit(f"gds: {gds} holds no cell {name}")
         placeholder = placeholders[name]
-        for instance in list(placeholder.each_parent_inst()):
-            instance.inst().cell_index = block.cell_index()
+        placed = 0
+        for parent in list(placeholder.each_parent_inst()):
+            parent.child_inst().cell_index = block.cell_index()
+            placed += 1
+        if not placed or any(True for _ in placeholder.each_parent_inst()):
+            sys.exit(f"gds: the instances of {name} could not be given its layout")
         layout.delete_cell(placeholder.cell_index())
+        counts[name] = placed
 
     # library cells that nothing places are dropped
     for cell in list(layout.top_cells()):
@@ -82,7 +90,17 @@ def main():
     if empty:
         sys.exit("gds: cells without a layout: " + " ".join(sorted(empty)[:20]))
 
-    layout.write(args.out)
+    # each block stands in the GDS as often as the DEF places it
+    for name, placed in counts.items():
+        index = layout.cell(name).cell_index()
+        found = sum(1 for instance in top.each_inst() if instance.cell_index == index)
+        if found != placed:
+            sys.exit(f"gds: {found} instances of {name} in the GDS, {placed} in the DEF")
+
+    # no write time in the header, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out} top {top.name}, {len(list(top.called_cells()))} cells")
 
 
