@@ -27,7 +27,7 @@ PART_RTL := $(shell $(PYTHON) flow/rtl_files.py harq_part $(RTL))
 PART := $(BUILD)/harq_part
 PART_SYNTH := $(PART)/synth
 PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/drivers.sdc \
-    constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc
+    constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc constraints/harq_part/memory_margin.sdc
 
 include tools/*.mk
 include model/model.mk

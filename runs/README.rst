@@ -195,6 +195,26 @@ timing view only, so every figure on a memory path is an estimate.
      - 1,722 tracks over the adjusted capacity, all with free tracks
      - 0 (router)
      - 50,775 cells, 98,133 um2 with the partitions, 64%
+   * - ``part-route-6``
+     - working tree after ``a2869e3``, separate build
+     - ``harq_part``
+     - GDS, 60 ps of layout margin on the memory inputs
+     - +22.3 (final stage, layout constraints)
+     - 0
+     - +18.9 (final stage)
+     - not read
+     - 0 (router)
+     - 2.2% SLVT; memory paths +107.8 ps
+   * - ``top-route-6``
+     - as ``part-route-6``
+     - ``harq_top``
+     - GDS, on the views of ``part-route-6``
+     - +61.9 (final stage)
+     - 0
+     - +8.1
+     - not read
+     - 0 (router)
+     - 64%
 
 Records
 -------

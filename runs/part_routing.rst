@@ -88,3 +88,40 @@ final stage's report shows hold misses at the result lane inputs and at
 the job queue's read enable that the repair stage's extraction of the same
 wiring does not show. Whole sign-off of this layout is the judge
 (``signoff-part-1``).
+
+part-route-6 (working tree after ``a2869e3``, separate build)
+--------------------------------------------------------------
+
+The project's memory path check on part-route-5 (run ``flat-3``) found two
+paths under the specification's 60 ps::
+
+    miss: u_mem_desc.u_ram addr_in: setup slack 38.1 ps under 60
+    miss: u_mem_result.u_ram addr_in: setup slack 43.1 ps under 60
+
+Sign-off's own slack check passes them (+37.4 ps is the partition's worst
+path), and the layout aimed only at sign-off's constraints. The layout's
+constraints now put 60 ps more setup uncertainty on the memories' clock
+pins, so that every path into a memory is repaired to 60 ps more than the
+cycle needs. Run part-route-6 of that flow, built from synthesis on in a
+build folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-route-5
+     - part-route-6
+   * - worst path into a memory (``macro-slack``)
+     - +38.1 ps (descriptor bank address)
+     - +107.8 ps (descriptor bank address)
+   * - worst setup on the layout's constraints, final stage
+     - +26.9 ps
+     - +22.3 ps
+   * - worst hold, final stage
+     - +16.1 ps
+     - +18.9 ps
+   * - SLVT share
+     - 5.2%
+     - 2.2%
+
+Neither level has been through a whole sign-off run on part-route-6.

@@ -103,3 +103,45 @@ The layout that the top is built on. Eight cores, 36 minutes.
 
 The only open check is the partition's mutant draw, which stands in
 ``signoff/pending``.
+
+signoff-top-1 (commit ``70239b4``, top-route-5 on part-route-5)
+----------------------------------------------------------------
+
+The first whole run of ``harq_top``, stopped after 20 minutes once its LVS
+and crossing checks had failed, so that a second run could start with the
+fixes:
+
+.. code-block:: text
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 15 constant outputs not listed under [[allow]]
+                 what = "constant_output": fb_data[49], fb_data[50], ...
+            fail unread_input: 110 unread inputs not listed under [[allow]]
+                 what = "unread_input": grant_data[79], occ_data[19], ...
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim
+    FAIL  lvs          1 of 3 items passed
+            fail gds/cells: 8 cells differ between the GDS and the database:
+                 u_part0 (harq_part) is not at its place in the GDS, ...
+    FAIL  crossings    7 of 11 items passed
+            fail reset/rst_n: rst_n reaches u_part0.rst, which is no flip-flop, ...
+            fail qualified/u_reg_if.acc_write*: ... matches no crossing
+
+- The unread inputs and constant outputs are the formats' reserved bits,
+  now listed under ``[[allow]]``.
+- The GDS held no partition: the streaming script re-pointed a copy of
+  each partition instance and then deleted the placeholder with the
+  instances. It now re-points the instances themselves and checks their
+  count against the DEF.
+- The qualified crossing named the register port's held registers by an
+  old name (``acc_*`` for ``access_*``).
+- Synthesis merged the test-mode reset bypass into the OA222 that drives
+  each partition's ``rst`` from the reset pipeline, and the crossing search
+  cannot rule out its ``rst_n`` input. With ``test_mode`` at 0 the pipeline
+  alone drives the pin, so the path is listed as scheme ``other`` with that
+  reason, which sign-off prints as not verified. A bypass cell kept apart
+  behind a wrapper would let the search prove it; that is an RTL change
+  after the freeze and is not made.
+- The last flop of one top scan chain is a register port flop that drives
+  its ``scan_out`` pin, which the search reports as a crossing into ``clk``.
+  It is listed as ``other``, since the pin carries data only in scan shift.

@@ -339,3 +339,11 @@ and routing had not ended after 75 minutes and the run was stopped, so
 they are unchecked. The GDS of ``top-route-3`` was
 merged with the partition's GDS (271 cells); DRC, LVS, IR drop, power and
 flat timing across both levels were not run on it here.
+
+Top on the partition with the memory margin (top-route-6)
+---------------------------------------------------------
+
+Built in the same separate build folder as part-route-6, from synthesis on,
+with that partition's views: setup +61.9 ps at SS and hold +8.1 ps at FF in
+every mode, and no violation from the router. No whole sign-off run has
+judged it.
