@@ -172,3 +172,151 @@ Survivors left
        the term was lost. The second opening then waits for a further free
        entry, a stall that no port shows. A test would fill the table to 30
        entries with results held and send a grant of two CBGs.
+
+Partition draw
+--------------
+
+The partition's own sign-off configuration draws 30 mutants over the
+partition's modules and 20 more in their control logic, and runs the same
+twelve bench runs with the partition as ``dut.u_part0`` to ``dut.u_part7``.
+A mutant of this draw sits in the module ``harq_part``, so it is present in
+all eight partitions at once. Run ``signoff-part-2`` (commit ``d56ec8a``)
+caught 23 of 30 over all modules (77%, at least 85 needed) and 18 of 20 in
+control logic (90%, at least 70 needed).
+
+Each survivor was rerun on its own against the draw's mutated netlist, with
+the bench rebuilt around it. Three of the seven break a guaranteed
+behaviour that no run had reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what it breaks, and why the runs missed it
+     - test added, and what the run reports
+   * - 7
+     - bit 8 of the descriptor walk's slot hold stuck at 1
+     - Slot 8 stays in use while any decision waits for the expander, so a
+       finished grant in slot 8 keeps its transport block busy. No run kept
+       a decision waiting while another grant finished.
+     - Every carrier's budget at 0 until the last CBG of a grant of 4 x 32
+       jobs waits in each partition, then two grants without work for one
+       transport block. The second must finish within 300 cycles and
+       partition ``STATUS`` must show eight slots in use (``budget``, where
+       the second grant gets no feedback and ``STATUS`` reads
+       ``000b0901``).
+   * - 20
+     - code block 4 taken as work in the expander's first-block search
+     - A decision whose work starts above code block 4, with block 4
+       passed, has its first job renamed to the block number ORed with 4.
+       The existing test started at block 28, which already has that bit.
+     - A 16-block CBG whose block 8 fails on every carrier, then its
+       retransmission (``retx``, which sees a job for block 12 that
+       matches no grant and then stops at its watchdog).
+   * - 27
+     - entry 2 no longer holds back entry 1 in the ready list's expiry pick
+     - When entry 2 is the oldest expired entry and entry 1 the next, both
+       are dropped in one cycle with one count. ``EXPIRED`` then misses a
+       job and the slot keeps a token, so it is never freed. Every earlier
+       run refilled the entries in ascending order.
+     - Single jobs with cut-offs 3, 5 and 4 ticks ahead in entries 0 to 2
+       and a grant of 12 jobs at 6 ticks behind them, with the budgets at
+       0. The long grant's later jobs land in entries 0, 2 and 1 and expire
+       together. Partition ``STATUS`` must then read ``00000003``
+       (``expiry``, where it reads ``00000101``).
+
+Run mutants-part-2
+~~~~~~~~~~~~~~~~~~
+
+Run ``mutants-part-2`` on the working tree, with the RTL of ``619e5d9``
+(``signoff run -j 4 signoff/harq_part.toml --only mutants``, 7 minutes on
+four threads), passed both draws. Its failed item is the row of
+``signoff/pending`` for this check, which has nothing left to cover::
+
+    all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    pending/* fail nothing fails under the pending row harq_part:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - ``signoff-part-2``
+     - ``mutants-part-2``
+     - bar
+   * - all modules
+     - 23 of 30 (77%)
+     - 26 of 30 (87%)
+     - 85%
+   * - control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+     - 70%
+
+The control survivor that ``signoff-part-2`` numbered 105 is numbered 104
+in this run, with the same change. With the added steps the twelve runs
+take 15 seconds together in Verilator.
+
+The top's draw was run again on the same tree as ``mutants-4``
+(``signoff run -j 4 signoff/harq_top.toml --only mutants``, 17 minutes on
+four threads). It kept the figures of ``mutants-3``, 28 of 30 over all
+modules with one more proved equivalent and 18 of 20 in control logic, with
+the same four survivors (16, 20, 96 and 98 of that draw).
+
+Survivors left in the partition draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these shows at the ports of ``harq_top``, which is where the bench
+drives the partitions, and each passed all twelve runs in
+``mutants-part-2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why it survives
+   * - 4
+     - bit 1 of the partition's ``bist_fail`` comes out of reset at 1
+     - The top takes a partition's failure bits only when its done bit
+       rises again during an accepted run, and the start clears
+       ``bist_fail`` at the same edge as it drops the done bit. The reset
+       value therefore never reaches ``BIST_FAIL``. The specification gives
+       no value for the partition's port before its first run.
+   * - 23
+     - ``fb_valid`` of the feedback builder not cleared by reset
+     - The partition then repeats its last send into the first cycle of its
+       reset. The partitions enter reset one cycle before the top's centre
+       logic, so the stray valid reaches ``fb_merge`` while that is in
+       reset itself, and its count's reset wins. In a copy of the RTL with
+       this change, ``rst_core`` with seed 1 produced the stray valid in
+       partitions 2 and 3 and passed.
+   * - 24
+     - the tie flop of ready-list entries 4 and 6 comes out of reset at 1
+     - The flop is read only while one of the two entries is marked sent,
+       so that entry has been inserted since reset, and every insertion
+       into either entry rewrites the flop. The reset value is never read.
+   * - 25
+     - the test for an earlier job than those sent always true
+     - With four jobs sent the partition offers its earliest unsent job in
+       every cycle. The top puts it in the fifth place and evicts it again,
+       unless a head leaves in that cycle, when it fills the gap early. Only
+       the timing changes: every run passed, and ``workload`` dispatched
+       4,214 jobs where the unchanged design dispatched 4,002, at one job a
+       cycle in both. The specification fixes neither the refill delay nor
+       the evictions, so no port check can tell the two apart.
+   * - 98 (control)
+     - read enable of the job queue macro held at 1
+     - As mutant 20 of the top draw: the extra reads change no output.
+   * - 104 (control)
+     - the tie flop of ready-list entries 0 and 4 follows the token at the
+       input instead of entry 4
+     - It matters only while an urgent job waits unsent in entry 0 or 4
+       with a later job sent from the other. The ready list sends an urgent
+       job in its first cycle, when the flop still holds the value written
+       at the insertion. A test with an urgent job in entry 0, a later job
+       sent from entry 4 and three earlier jobs that never fit was tried
+       and did not catch it, and was left out. The change would show only
+       where the urgent job's first offer is held back by a job already in
+       flight to the fifth place, which no run produces.

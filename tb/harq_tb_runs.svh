@@ -110,6 +110,9 @@
     static task automatic test_budget();
       int gid;
       int gids [12];
+      int same_ndi [8];
+      int unworked [8];
+      int repeated [8];
       int total;
       int low;
       int high;
@@ -243,6 +246,42 @@
       occ_enable = 1'b1;
       wait_quiet(4000);
       audit();
+
+      // passed data for the grants without work below
+      for (int c = 0; c < 8; c++) begin
+        same_ndi[c] = new_data_ndi(c, 15, 0);
+        gids[c] = send_grant(c, 15, 0, same_ndi[c], 0, 8'h01, 0, 1, 1, 40, 8);
+      end
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(gids[c], 2000);
+      wait_quiet(2000);
+
+      // Empty budgets fill the job path until a decision waits in every
+      // partition, here the last CBG of the grant in slot 7. Grants without
+      // work then take slot 8 and must free it once their feedback has left.
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0);
+      for (int c = 0; c < 8; c++) begin
+        for (int n = 0; n < 7; n++)
+          gid = send_grant(c, n, 1, new_data_ndi(c, n, 1), 0, 8'h01, 0, 1, 1, 40, 8);
+        gid = send_grant(c, 7, 1, new_data_ndi(c, 7, 1), 0, 8'h0f, 0, 4, 32, 40, 8);
+        unworked[c] = send_grant(c, 15, 0, same_ndi[c], 1, 8'h01, 0, 1, 1, 40, 8);
+        repeated[c] = send_grant(c, 15, 0, same_ndi[c], 2, 8'h01, 0, 1, 1, 40, 8);
+      end
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(unworked[c], 2000);
+      for (int c = 0; c < 8; c++) begin
+        wait_grant_done(repeated[c], 300);
+        if (grant_first_job[unworked[c]] >= 0 || grant_first_job[repeated[c]] >= 0)
+          fail($sformatf("a grant of carrier %0d whose CBGs had all passed produced a job", c));
+      end
+      for (int p = 0; p < 8; p++)
+        reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0801, 32'h0000_1f03,
+                   $sformatf("partition %0d STATUS with eight grants waiting for budget", p));
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      wait_quiet(8000);
+      audit();
     endtask
 
     // one carrier with one-block CBGs
@@ -290,6 +329,7 @@
       int far_grants [8];
       int slot_grants [128];
       int waiting [8];
+      int same_ndi [8];
       int held;
       int ndi;
       longint stop;
@@ -374,6 +414,25 @@
         far_grants[c] = send_grant_at(c, 4, 1, 0, 1, 8'h01, 0, 1, 32, far + 16'(c), 4);
       for (int c = 0; c < 8; c++)
         wait_grant_done(far_grants[c], 2000);
+      wait_quiet(2000);
+
+      // retransmissions that start at code block 8, on every carrier
+      for (int c = 0; c < 8; c++) begin
+        same_ndi[c] = new_data_ndi(c, 5, 1);
+        script_fail[make_job_key(c, 5, 1, 0, 8, next_gen(c, 5, 1, 0))] = 1'b1;
+        far_grants[c] = send_grant(c, 5, 1, same_ndi[c], 0, 8'h01, 0, 1, 16, 60, 4);
+      end
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(far_grants[c], 2000);
+      wait_cycles(40);
+      for (int c = 0; c < 8; c++)
+        far_grants[c] = send_grant(c, 5, 1, same_ndi[c], 1, 8'h01, 0, 1, 16, 60, 4);
+      for (int c = 0; c < 8; c++) begin
+        wait_grant_done(far_grants[c], 2000);
+        if (grant_jobs[far_grants[c]] != 1)
+          fail($sformatf("bench: the retransmission of carrier %0d has %0d jobs, expected 1",
+                         c, grant_jobs[far_grants[c]]));
+      end
       wait_quiet(2000);
 
       // every grant slot of every partition in use, and a grant waiting for one in each.
@@ -544,6 +603,27 @@
       if (grant_first_job[gid] >= 0)
         fail("a job past its cut-off was dispatched");
       wait_quiet(3000);
+
+      // Three single jobs take ready-list entries 0 to 2, the middle one with
+      // the latest cut-off, and a longer grant fills the rest. The single jobs
+      // leave at their cut-offs, so the long grant's later jobs land in entries
+      // 0, 2 and 1 in that order, and all of them expire together.
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0);
+      for (int c = 0; c < 8; c++) begin
+        gid = send_grant(c, 10, 0, new_data_ndi(c, 10, 0), 0, 8'h01, 0, 1, 1, 4, 8);
+        gid = send_grant(c, 11, 0, new_data_ndi(c, 11, 0), 0, 8'h01, 0, 1, 1, 6, 8);
+        gid = send_grant(c, 12, 0, new_data_ndi(c, 12, 0), 0, 8'h01, 0, 1, 1, 5, 8);
+        expiring[c] = send_grant(c, 13, 0, new_data_ndi(c, 13, 0), 0, 8'h01, 0, 1, 12, 7, 8);
+      end
+      for (int c = 0; c < 8; c++)
+        wait_grant_done(expiring[c], 3000);
+      wait_quiet(2000);
+      for (int p = 0; p < 8; p++)
+        reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff,
+                   $sformatf("partition %0d STATUS once every expired job is dropped", p));
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
 
       // ready lists full of jobs that expire together, none of which fits
       for (int c = 0; c < 8; c++)
