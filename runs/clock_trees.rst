@@ -1,10 +1,8 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-2``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-3``,
 and is rewritten with every run of the clock report.
-
-In this run both levels are the routed ones, with their extracted parasitics.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
 the early and the late arrival with the 5% derates, in picoseconds from the clock port. The
@@ -30,50 +28,50 @@ Registers
      - ``clk``
      - SS
      - 6264
-     - 205.2
-     - 216.3
-     - 233.4
-     - 28.2
+     - 194.6
+     - 208.1
+     - 234.4
+     - 39.8
    * - ``harq_top``
      - ``clk``
      - SS
      - 7594
-     - 271.3
-     - 295.4
-     - 313.6
-     - 42.3
+     - 261.7
+     - 277.9
+     - 300.1
+     - 38.4
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 92
-     - 302.4
-     - 306.1
-     - 308.4
-     - 6.0
+     - 281.6
+     - 284.8
+     - 288.6
+     - 7.0
    * - ``harq_part``
      - ``clk``
      - FF
      - 6264
-     - 122.4
-     - 131.1
-     - 143.6
-     - 21.3
+     - 114.4
+     - 125.3
+     - 140.5
+     - 26.1
    * - ``harq_top``
      - ``clk``
      - FF
      - 7594
-     - 191.4
-     - 206.9
-     - 222.2
-     - 30.8
+     - 174.4
+     - 187.0
+     - 207.5
+     - 33.1
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 92
-     - 197.9
-     - 200.9
-     - 203.3
-     - 5.4
+     - 183.5
+     - 186.7
+     - 190.4
+     - 6.9
 
 Port registers
 --------------
@@ -97,55 +95,55 @@ period of that clock.
    * - ``harq_part``
      - ``clk``
      - SS
-     - 429
-     - 213.2
-     - 216.3
-     - 11.1
+     - 430
+     - 205.2
+     - 208.1
+     - 11.8
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - SS
      - 1317
-     - 298.7
-     - 295.4
-     - 19.4
+     - 288.8
+     - 277.9
+     - 22.2
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 84
-     - 306.0
-     - 306.1
-     - 3.7
+     - 284.9
+     - 284.8
+     - 3.8
      - 250.0
      - yes
    * - ``harq_part``
      - ``clk``
      - FF
-     - 429
-     - 129.9
-     - 131.1
-     - 7.6
+     - 430
+     - 123.4
+     - 125.3
+     - 10.9
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - FF
      - 1317
-     - 210.9
-     - 206.9
-     - 15.3
+     - 196.7
+     - 187.0
+     - 20.5
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 84
-     - 200.9
-     - 200.9
-     - 3.0
+     - 186.8
+     - 186.7
+     - 3.8
      - 250.0
      - yes
 
@@ -168,69 +166,69 @@ that of the copy's port registers from its own mean at SS.
      - FF offset
      - port distance
    * - ``u_part0``
-     - 429.7
-     - 28.2
-     - 134.3
-     - 288.2
-     - 21.3
-     - 81.3
-     - 11.0
+     - 408.8
+     - 39.8
+     - 130.9
+     - 262.7
+     - 26.1
+     - 75.7
+     - 11.8
    * - ``u_part1``
-     - 428.9
-     - 28.2
-     - 133.5
-     - 278.4
-     - 21.3
-     - 71.5
-     - 11.1
+     - 421.3
+     - 39.8
+     - 143.4
+     - 270.6
+     - 26.1
+     - 83.6
+     - 11.8
    * - ``u_part2``
-     - 431.9
-     - 28.2
-     - 136.5
-     - 285.1
-     - 21.3
-     - 78.2
-     - 11.0
+     - 417.3
+     - 39.8
+     - 139.4
+     - 267.7
+     - 26.1
+     - 80.7
+     - 11.8
    * - ``u_part3``
-     - 437.6
-     - 28.2
-     - 142.2
-     - 282.8
-     - 21.3
-     - 75.9
-     - 10.9
+     - 416.9
+     - 39.8
+     - 139.0
+     - 267.3
+     - 26.1
+     - 80.3
+     - 11.8
    * - ``u_part4``
-     - 429.3
-     - 28.2
-     - 133.9
-     - 285.3
-     - 21.3
-     - 78.4
-     - 9.7
+     - 411.4
+     - 39.8
+     - 133.5
+     - 262.4
+     - 26.1
+     - 75.4
+     - 11.8
    * - ``u_part5``
-     - 440.8
-     - 28.2
-     - 145.4
-     - 295.9
-     - 21.3
-     - 89.0
-     - 9.7
+     - 413.1
+     - 39.8
+     - 135.2
+     - 259.4
+     - 26.1
+     - 72.4
+     - 11.8
    * - ``u_part6``
-     - 440.4
-     - 28.2
-     - 145.0
-     - 286.3
-     - 21.3
-     - 79.4
-     - 9.7
+     - 428.7
+     - 39.8
+     - 150.8
+     - 274.6
+     - 26.1
+     - 87.6
+     - 11.8
    * - ``u_part7``
-     - 448.6
-     - 28.2
-     - 153.2
-     - 301.6
-     - 21.3
-     - 94.7
-     - 11.0
+     - 409.3
+     - 39.8
+     - 131.4
+     - 262.2
+     - 26.1
+     - 75.2
+     - 11.8
 
 Memories
 --------
@@ -253,73 +251,73 @@ less the mean of those registers.
      - pin less mean
    * - ``u_mem_desc.u_ram/clk``
      - SS
-     - 241.4
-     - 57
-     - 205.3 to 228.0
-     - 26.2
+     - 246.8
+     - 59
+     - 198.0 to 223.8
+     - 41.4
      - 85
-     - 208.8 to 232.6
-     - 26.9
+     - 198.8 to 223.9
+     - 40.6
    * - ``u_mem_jobq.u_regfile/rclk``
      - SS
-     - 244.2
-     - 82
-     - 205.3 to 224.4
-     - 30.7
+     - 251.8
+     - 81
+     - 197.8 to 218.6
+     - 47.2
      - 99
-     - 208.0 to 220.2
-     - 31.1
+     - 199.5 to 206.9
+     - 48.4
    * - ``u_mem_jobq.u_regfile/wclk``
      - SS
-     - 244.8
-     - 82
-     - 205.3 to 224.4
-     - 31.3
+     - 251.2
+     - 81
+     - 197.8 to 218.6
+     - 46.6
      - 99
-     - 208.0 to 220.2
-     - 31.7
+     - 199.5 to 206.9
+     - 47.8
    * - ``u_mem_result.u_ram/clk``
      - SS
-     - 234.5
-     - 14
-     - 205.3 to 233.2
-     - 12.4
+     - 245.1
+     - 16
+     - 198.0 to 214.3
+     - 36.8
      - 66
-     - 208.5 to 232.6
-     - 20.6
+     - 196.3 to 223.9
+     - 40.6
    * - ``u_mem_desc.u_ram/clk``
      - FF
-     - 152.6
-     - 57
-     - 124.6 to 137.1
-     - 22.8
+     - 157.3
+     - 59
+     - 115.7 to 135.3
+     - 33.1
      - 85
-     - 125.3 to 143.3
-     - 23.6
+     - 117.3 to 135.3
+     - 32.3
    * - ``u_mem_jobq.u_regfile/rclk``
      - FF
-     - 147.8
-     - 79
-     - 124.6 to 134.6
-     - 18.9
+     - 156.2
+     - 80
+     - 115.1 to 128.2
+     - 33.0
      - 99
-     - 123.8 to 131.0
-     - 20.8
+     - 116.7 to 126.3
+     - 32.0
    * - ``u_mem_jobq.u_regfile/wclk``
      - FF
-     - 148.4
-     - 79
-     - 124.6 to 134.6
-     - 19.5
+     - 155.6
+     - 80
+     - 115.1 to 128.2
+     - 32.4
      - 99
-     - 123.8 to 131.0
-     - 21.4
+     - 116.7 to 126.3
+     - 31.4
    * - ``u_mem_result.u_ram/clk``
      - FF
-     - 144.3
-     - 14
-     - 124.6 to 143.5
-     - 7.9
+     - 155.6
+     - 16
+     - 115.7 to 126.8
+     - 32.6
      - 66
-     - 126.0 to 143.3
-     - 15.4
+     - 117.3 to 135.3
+     - 32.2
