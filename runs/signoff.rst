@@ -145,3 +145,47 @@ fixes:
 - The last flop of one top scan chain is a register port flop that drives
   its ``scan_out`` pin, which the search reports as a crossing into ``clk``.
   It is listed as ``other``, since the pin carries data only in scan shift.
+
+signoff-top-2 (commit ``a2869e3``, top-route-5 on part-route-5)
+----------------------------------------------------------------
+
+The whole run of ``harq_top`` with the fixed GDS and crossing entries, ten
+cores. Its verdict at the time of writing, with the checks finished so far:
+
+.. code-block:: text
+
+    PASS  structure    6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs
+    FAIL  drc          3 of 4 items passed, 3668 s
+            fail rule/M6.W.2: 866 of 'Max. vertical width of M6 : 640nm' at
+                 (353.77, 9.51) in harq_top, (359.17, 9.51) in harq_top,
+                 (353.58, 14.94) in harq_top and 863 more; stock blocks have none
+            note: the deck ran on 323 of the die's 1612 windows
+            note: 209904 markers lie in 14 rules that stock blocks break too
+    PASS  grid
+    PASS  parasitics
+    FAIL  electrical   16 of 19 items passed, 5045 s
+            fail slew/func/SS: 14 pins over; worst _30027_/A1 0.4301 ns (at most 0.32)
+            fail slew/shift/SS: 14 pins over; ...
+            fail slew/mbist/SS: 14 pins over; ...
+    PASS  slack        54 of 54 items passed, 5048 s
+            note: timed by the project's Liberty views as given, not flat: harq_part
+    PASS  corners      14 of 14 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  macros
+    PASS  placement
+
+Worst setup in ``func`` at SS is +72.0 ps and worst hold +9.1 ps at FF.
+
+The M6.W.2 markers lie 5.4 um apart along the strip, at the crossings of
+the strip's M5 straps with the 1.6 um M8 mesh. pdngen stacks vias from M5
+to M8 there, and their M6 pads take the height of the M8 strap, against
+the deck's 640 nm limit for M6 across its direction. The partition's grid,
+which stops at M6, has no such pad. The slew misses are one net: an INVx1
+drives the inverted ``test_mode`` to the reset bypass gates of all eight
+partitions along the strip, and the top's layout times ``test_mode`` as a
+constant, so its repair never sized that net. Both are listed in
+``signoff/pending``; neither has been mended and run again.
