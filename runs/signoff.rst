@@ -150,7 +150,7 @@ signoff-top-2 (commit ``a2869e3``, top-route-5 on part-route-5)
 ----------------------------------------------------------------
 
 The whole run of ``harq_top`` with the fixed GDS and crossing entries, ten
-cores. Its verdict at the time of writing, with the checks finished so far:
+cores, 2 hours 40 minutes, of which DRC took an hour:
 
 .. code-block:: text
 
@@ -177,6 +177,19 @@ cores. Its verdict at the time of writing, with the checks finished so far:
     PASS  crossings    13 of 13 items passed
     PASS  macros
     PASS  placement
+    PASS  power
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  levels       0 of 1 items passed
+            fail harq_part: build/signoff/harq_part/report.json says OPEN
+                 [open: listed at the block's level]
+    figures: ... power_mw=215.96 setup_slack_ns=0.072046 hold_slack_ns=0.009099
+    SIGNOFF FAIL harq_top (not signed off): 27 passed; failed: drc, electrical;
+            open: levels
+
+IR drop is 0.69% (4.8 mV) against the top's 2% share, fed at the bump points
+of the mesh; power is 216 mW on the workload, 200 mW of it the memories at
+3 mW each. The levels count 293,454 logic cells.
 
 Worst setup in ``func`` at SS is +72.0 ps and worst hold +9.1 ps at FF.
 
