@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.28]
+
+# outline at 54% utilization of the synthesized cell and memory area
+[[goal]]
+figure = "die_area_um2"
+max = 11400.0

@@ -111,3 +111,15 @@ max = 3.0
 [[goal]]
 figure = "bench_grant_to_job_cycles"
 max = 12.0
+
+# outline: one row of partitions at 54% utilization, channels within 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 156000.0
+
+# about 2.4:1, long side west to east
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.28
+max = 2.52
