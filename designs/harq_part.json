@@ -47,6 +47,7 @@
       "rtl/reg_file.sv",
       "rtl/reg_if.sv",
       "rtl/res_route.sv",
+      "rtl/rst_bypass.sv",
       "rtl/rst_ctl.sv",
       "rtl/sync_2ff.sv",
       "rtl/time_base.sv",
@@ -54,6 +55,8 @@
       "sim/fakeram7_256x32.v",
       "sim/fakeregfile_64x64.v",
       "sim/ICGx1_ASAP7_75t_R.v",
+      "sim/INVx1_ASAP7_75t_R.v",
+      "sim/AO22x1_ASAP7_75t_R.v",
       "tb/harq_tb_pkg.sv",
       "tb/harq_tb.sv"
     ],

@@ -59,13 +59,56 @@ module rst_ctl
   end
 
   // scan controls the resets from the pins
-  assign part_rst = test_mode ? {NUM_PARTS{!rst_n}} : part_rst_q;
-  assign rst_west = test_mode ? !rst_n : top_rst_q[0];
-  assign rst_west_next = test_mode ? !rst_n : top_delay[1];
-  assign rst_centre = test_mode ? !rst_n : top_rst_q[1];
-  assign rst_east = test_mode ? !rst_n : top_rst_q[2];
-  assign reg_rst = test_mode ? !reg_rst_n : !reg_released;
-  assign reg_rst_core = test_mode ? !reg_rst_n : !reg_core_released;
+  for (genvar part = 0; part < NUM_PARTS; part++) begin : g_part_bypass
+    rst_bypass u_bypass (
+      .test_mode(test_mode),
+      .pin_rst_n(rst_n),
+      .pipe_rst(part_rst_q[part]),
+      .rst(part_rst[part])
+    );
+  end
+
+  rst_bypass u_west_bypass (
+    .test_mode(test_mode),
+    .pin_rst_n(rst_n),
+    .pipe_rst(top_rst_q[0]),
+    .rst(rst_west)
+  );
+
+  rst_bypass u_west_next_bypass (
+    .test_mode(test_mode),
+    .pin_rst_n(rst_n),
+    .pipe_rst(top_delay[1]),
+    .rst(rst_west_next)
+  );
+
+  rst_bypass u_centre_bypass (
+    .test_mode(test_mode),
+    .pin_rst_n(rst_n),
+    .pipe_rst(top_rst_q[1]),
+    .rst(rst_centre)
+  );
+
+  rst_bypass u_east_bypass (
+    .test_mode(test_mode),
+    .pin_rst_n(rst_n),
+    .pipe_rst(top_rst_q[2]),
+    .rst(rst_east)
+  );
+
+  rst_bypass u_reg_bypass (
+    .test_mode(test_mode),
+    .pin_rst_n(reg_rst_n),
+    .pipe_rst(!reg_released),
+    .rst(reg_rst)
+  );
+
+  rst_bypass u_reg_core_bypass (
+    .test_mode(test_mode),
+    .pin_rst_n(reg_rst_n),
+    .pipe_rst(!reg_core_released),
+    .rst(reg_rst_core)
+  );
 
   // banks cleared, then the drain time
   logic [NUM_PARTS-1:0] init_q;
