@@ -72,28 +72,11 @@ names = ["fb_data[49]", "fb_data[50]", "fb_data[51]", "fb_data[52]", "fb_data[53
 reason = "reserved feedback bits 63:49, driven low"
 
 # resets
-# With test_mode at 0 the partitions' rst comes from the reset pipeline
-# alone. Synthesis merged the test bypass mux into one OA222 with the
-# pipeline's last flop, and the timer cannot rule out its rst_n input, so
-# the crossing search reaches the partitions' rst pins from rst_n.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_part*.rst"]
-modes = ["func", "mbist"]
-reason = "test-mode reset bypass merged into the pipeline's output gate; test_mode = 0 selects the pipelined reset"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "outside pins, each reaching only its own two-flop synchronizers in rst_ctl"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "with test_mode high the resets come straight from the pins, which the tester drives in step with the scan clocks"
 
 [[crossing]]
 scheme = "static"
@@ -115,13 +98,6 @@ reason = "acknowledge and idle levels from the core side into the port side"
 scheme = "qualified"
 from = ["u_reg_if.access_write*", "u_reg_if.access_addr*", "u_reg_if.access_wdata*"]
 reason = "captured on reg_clk before the request is raised and held until the acknowledge, so the core reads them only after the synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reg_if.reg_rdata[30]"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "the last flop of a top scan chain is a register port flop; its scan_out pin carries data only in scan shift, where the tester drives both clocks in step"
 
 [[crossing]]
 scheme = "qualified"

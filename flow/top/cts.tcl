@@ -4,7 +4,7 @@ source flow/top/route_settings.tcl
 # are loaded, with scan shift for its hold. The planned latencies are left
 # out, since the tree replaces them.
 set ::clock_tree_built 0
-open_stage 7_detail_place {SS FF} constraints/harq_top/func.sdc 1
+open_stage 7_detail_place {SS FF} constraints/harq_top/layout.sdc 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -39,7 +39,7 @@ foreach port {clk reg_clk} {
 # Budgets now count from the register nearest the mean clock arrival, so
 # the constraints are read again with the tree in place.
 set ::clock_tree_built 1
-read_modes constraints/harq_top/func.sdc
+read_modes constraints/harq_top/layout.sdc
 estimate_parasitics -placement
 
 # During scan shift the tester drives clk and reg_clk in step, and the
@@ -77,47 +77,7 @@ if {[llength $chain]} { set_dont_touch $chain }
 puts [format "cts: reg_clk delayed by %d cells, %.1f ps (SS) and %.1f ps (FF) before the core mean" \
     [llength $chain] {*}$gaps]
 
-# a net is on the free part of the clk tree if only buffers stand between
-# it and the port
-proc ungated {net} {
-    global block
-    set root [[$block findBTerm clk] getNet]
-    while {$net ne $root} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 1
-}
-
-# buffers of the free tree with their arrival and place
-set taps {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || ![ungated $net]} continue
-    lassign [$inst getLocation] x y
-    lappend taps [list $net [arrival [$inst getName]/Y] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# taps within reach, nearest first by the arrival that they are guessed to
-# give at the pin, with 20 ps for the feed buffer and 0.25 ps/um of wire
-proc nearest_taps {goal x y count} {
-    global taps feed_reach
-    set ranked {}
-    foreach tap $taps {
-        lassign $tap net at tap_x tap_y
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$distance > $feed_reach} continue
-        set guess [expr {$at + 20.0 + 0.25 * $distance}]
-        lappend ranked [list [expr {abs($guess - $goal)}] $net]
-    }
-    if {![llength $ranked]} { error "cts: no tree buffer within $feed_reach um of $x $y" }
-    lmap entry [lrange [lsort -real -index 0 $ranked] 0 $count-1] { lindex $entry 1 }
-}
+set taps [clock_taps]
 
 # Each partition's clk pin is fed by a buffer of its own just south of the
 # pin. The buffers are made legal first, since the feeds are timed from
@@ -130,7 +90,7 @@ foreach partition $partitions {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMin] / double($dbu) - 1.0}]
     set target [expr {[dict get $top_mean SS] + $clock_offset - [insertion SS 20.0]}]
-    $pin connect [lindex [nearest_taps $target $x $y 1] 0]
+    $pin connect [lindex [nearest_taps $taps $target $x $y 1] 0]
     set feed [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/clk] \
         -location [list $x $y] -buffer_name ${name}_clkbuf -net_name ${name}_clk]
     lappend feeds [list $name [sta::sta_to_db_inst $feed] $x $y $target]
@@ -161,13 +121,18 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set master [$feed getMaster]
         set net [[$feed findITerm A] getNet]
         if {abs([feed_error $name $feed $net $master]) <= $feed_tolerance} continue
+        # The guess can miss by 20 ps where the taps near a pin are all
+        # late, so a feed still off its aim tries more taps from further.
         set best ""
-        foreach net [nearest_taps $target $x $y 3] {
-            foreach cell $feed_cells {
-                set master [$db findMaster $cell]
-                set error [feed_error $name $feed $net $master]
-                if {$best eq "" || abs($error) < abs([lindex $best 2])} { set best [list $net $master $error] }
+        foreach {count reach} [list 3 $feed_reach 8 [expr {2 * $feed_reach}]] {
+            foreach net [nearest_taps $taps $target $x $y $count $reach] {
+                foreach cell $feed_cells {
+                    set master [$db findMaster $cell]
+                    set error [feed_error $name $feed $net $master]
+                    if {$best eq "" || abs($error) < abs([lindex $best 2])} { set best [list $net $master $error] }
+                }
             }
+            if {abs([lindex $best 2]) <= $feed_tolerance} break
         }
         lassign $best net master error
         feed_error $name $feed $net $master

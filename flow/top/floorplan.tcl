@@ -5,7 +5,7 @@ foreach lef [concat $cell_lefs $part_lef] { read_lef $lef }
 foreach lib [corner_libs SS] { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc constraints/harq_top/func.sdc
+read_sdc constraints/harq_top/layout.sdc
 read_sdc constraints/harq_top/planned_clock.sdc
 source $kit/setRC.tcl
 

@@ -66,6 +66,7 @@ $band setMaxDensity $pin_band_density
 
 # Placement times the flow's constraints with an ideal clock and repairs
 # as it goes.
+source $::env(ROUTE_OPTIONS)
 global_placement -timing_driven -routability_driven -density $place_density
 odb::dbBlockage_destroy $band
 

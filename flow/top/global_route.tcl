@@ -3,7 +3,7 @@ source flow/top/route_settings.tcl
 # Setup is repaired at the slow corner and hold at the fast one, scan
 # shift included, with the budgets counted from the tree.
 set ::clock_tree_built 1
-open_stage 8_cts {SS FF} constraints/harq_top/func.sdc 1
+open_stage 8_cts {SS FF} constraints/harq_top/layout.sdc 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(ROUTE_OPTIONS)
 

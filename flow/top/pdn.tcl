@@ -38,7 +38,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
     -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# The stack from M5 to the 1.6 um mesh leaves an M6 pad as tall as its via
+# array, and M6 may be at most 0.64 um tall (M6.W.2). Eight rows of cuts
+# give a 0.614 um pad.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: M7 straps land on their M6 supply pins and meet the mesh.

@@ -55,6 +55,56 @@ proc partition_offsets {corner out} {
     }
 }
 
+# A net is on the free part of the clk tree if only buffers stand between
+# it and the port.
+proc ungated {net} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm clk] getNet]
+    while {$net ne $root} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+# Buffers of the free tree, with the arrival and place of each, that a
+# partition's feed can tap. The feeds themselves are left out.
+proc clock_taps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match *_clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ![ungated $net]} continue
+        lassign [$inst getLocation] x y
+        lappend taps [list $net [arrival [$inst getName]/Y] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    return $taps
+}
+
+# Taps within reach, nearest first by the arrival that they are guessed to
+# give at the pin, with 20 ps for the feed buffer and 0.25 ps/um of wire.
+proc nearest_taps {taps goal x y count {reach 0}} {
+    global feed_reach
+    if {$reach == 0} { set reach $feed_reach }
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap net at tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $reach} continue
+        set guess [expr {$at + 20.0 + 0.25 * $distance}]
+        lappend ranked [list [expr {abs($guess - $goal)}] $net]
+    }
+    if {![llength $ranked]} { error "no clock tree buffer within $reach um of $x $y" }
+    lmap entry [lrange [lsort -real -index 0 $ranked] 0 $count-1] { lindex $entry 1 }
+}
+
 # routing stages
 set route_threads 8
 set route_adjustment_low 0.45
@@ -63,7 +113,10 @@ set congestion_iterations 100
 set route_drc_iterations 64
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set extraction_rules $kit/rcx_patterns.rules
-set eco_setup_margin 10
+# The routed repair aims 30 ps above zero setup slack. With 10 ps, the
+# east inputs ended 15 to 20 ps from a miss in top-route-10, and sign-off's
+# slack differs from the flow's by about 5 ps.
+set eco_setup_margin 30
 set eco_hold_margin 5
 
 # Times the open stage on extracted wires at each corner and mode loaded.

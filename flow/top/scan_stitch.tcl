@@ -11,8 +11,9 @@ proc centre {inst} {
 }
 
 # Scan flops with their placed centres. Those of the register port clock
-# are kept apart: they end the chain nearest to them, because that clock's
-# short tree would make a shift from them into a core flop race.
+# are kept apart and start the chain nearest to them. A chain then ends on
+# a core flop, so scan_out is timed in the core clock alone, and the shift
+# from the port flops into the core flops gets its hold repair in shift.
 set port_clock {}
 foreach cell [all_registers -clock reg_clk -cells] {
     dict set port_clock [[sta::sta_to_db_inst $cell] getName] 1
@@ -77,7 +78,7 @@ set chain 0
 foreach stretch $stretches {
     set half [expr {[llength $stretch] / 2}]
     set order [concat [snake [lrange $stretch 0 $half-1] 1] [snake [lrange $stretch $half end] 0]]
-    if {$chain == $port_chain} { lappend order {*}[snake $port_flops 0] }
+    if {$chain == $port_chain} { set order [concat [snake $port_flops 1] $order] }
     lappend chains $order
     incr chain
 }

@@ -29,7 +29,7 @@ proc corner_libs {corner} {
 # ::clock_tree_built reads no plan, and from 1 on the clocks propagate.
 # With shift_hold, scan shift joins as a second mode at FF, where its hold
 # paths between clk and reg_clk bind.
-proc open_stage {stage {corners SS} {sdc constraints/harq_top/func.sdc} {shift_hold 0}} {
+proc open_stage {stage {corners SS} {sdc constraints/harq_top/layout.sdc} {shift_hold 0}} {
     global tech_lef cell_lefs part_lef results kit clock_wire_layer
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $part_lef] { read_lef $lef }
