@@ -9,8 +9,8 @@ read_constraints constraints/harq_part/layout.sdc
 source $kit/setRC.tcl
 set_thread_count 4
 
-# outline from the synthesized area; the core leaves a strip for the pins
-source $results/floorplan/size.tcl
+# outline frozen at RTL freeze; the core leaves a strip for the pins
+source flow/part/outline.tcl
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 $core_bottom $die_width $die_height]
