@@ -6,10 +6,6 @@ LAYPNR := RESULTS=$(PART) laypnr
 
 part: $(PART)/final.gds $(PART)/reports/timing.txt
 
-$(PART)/floorplan/size.tcl: flow/floorplan.py flow/partition.py $(PART_SETTINGS) $(PART_SYNTH)/summary.txt
-	@mkdir -p $(@D)
-	$(PYTHON) flow/floorplan.py $(PART_SETTINGS) $(PART_SYNTH)/summary.txt $@ $(MEMORY_LEFS)
-
 # $(call stage,NAME,SCRIPT,INPUTS): one session of the layout, restarted from
 # the stage before, with its stamp, database, DEF, log and run record
 define stage
@@ -21,7 +17,7 @@ $(PART)/$(1).odb: $(PART)/$(1).sum
 	    || (tail -30 $(PART)/logs/$(1).log; exit 1)
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(PART_SYNTH)/harq_part.v $(PART)/floorplan/size.tcl))
+$(eval $(call stage,1_floorplan,floorplan,$(PART_SYNTH)/harq_part.v flow/part/outline.tcl))
 $(eval $(call stage,2_macros,macros,$(PART)/1_floorplan.odb))
 $(eval $(call stage,3_pins,pins,$(PART)/2_macros.odb))
 $(eval $(call stage,4_pdn,pdn,$(PART)/3_pins.odb))

@@ -2,7 +2,7 @@
 # the eight partitions as hard macros from their abstract
 TOP := $(BUILD)/harq_top
 TOP_SETTINGS := flow/top/settings.tcl
-TOP_SDC := $(wildcard constraints/harq_top/*.sdc)
+TOP_SDC := $(filter-out %/abstract.sdc,$(wildcard constraints/harq_top/*.sdc))
 PART_ABSTRACT := $(PART)/abstract
 PART_VIEWS := $(PART_ABSTRACT)/harq_part.lef $(PART_ABSTRACT)/harq_part_SS.lib $(PART_ABSTRACT)/harq_part_TT.lib \
     $(PART_ABSTRACT)/harq_part_FF.lib
@@ -47,7 +47,7 @@ $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_SYNTH)/harq_top.v))
 $(eval $(call top_stage,2_pins,pins,$(TOP)/1_floorplan.odb))
 $(eval $(call top_stage,3_pdn,pdn,$(TOP)/2_pins.odb))
 $(eval $(call top_stage,4_scan_swap,scan_swap,$(TOP)/3_pdn.odb))
-$(eval $(call top_stage,5_global_place,global_place,$(TOP)/4_scan_swap.odb,$(UNPLACED_CHECKS)))
+$(eval $(call top_stage,5_global_place,global_place,$(TOP_ROUTE_OPTIONS) $(TOP)/4_scan_swap.odb,$(UNPLACED_CHECKS),ROUTE_OPTIONS=$(TOP_ROUTE_OPTIONS)))
 $(eval $(call top_stage,6_scan_stitch,scan_stitch,$(TOP)/5_global_place.odb,$(STITCHED_CHECKS)))
 $(eval $(call top_stage,7_detail_place,detail_place,$(TOP)/6_scan_stitch.odb))
 $(eval $(call top_stage,8_cts,cts,$(TOP_ROUTE_SETTINGS) $(TOP)/7_detail_place.odb,$(BUILT_CHECKS)))
