@@ -1,0 +1,15 @@
+source flow/top/route_settings.tcl
+
+# One corner per session: with several loaded, the fast view would get the
+# slow clock-to-output. The clocks propagate through the top's own tree, so
+# every arc carries its insertion delay.
+set corner $::env(CORNER)
+set ::clock_tree_built 1
+open_stage final $corner constraints/harq_top/abstract.sdc
+read_spef $results/final.spef
+
+file mkdir $results/abstract
+write_timing_model -library_name ${design}_$corner $results/abstract/${design}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $results/abstract/$design.lef
+}

@@ -1,0 +1,277 @@
+Timing views against the final netlists
+=======================================
+
+Each level hands off a Liberty view at SS, TT and FF, which the level above
+times it by: the partition's views time the eight partitions in the top, and
+the top's views are what the chip sees of the arbiter. Each view is written
+from the routed database with its extracted parasitics, one corner a session,
+from the level's ``abstract.sdc``. That file holds the functional clocks,
+uncertainty, derates and exceptions without the driving cell, which the
+writer would otherwise count into every arc. The partition's holds no case
+analysis, so its views carry the scan paths as well. The top's reads
+``func.sdc`` with the board's driver and load set aside, and its views are
+those of functional mode.
+
+``make view-check`` holds every arc of each view against the same paths
+timed on the level's final netlist with its SPEF, at each corner. ``make
+handoff`` runs it after filling ``build/handoff/harq_part`` and
+``build/handoff/harq_top``, and fails on its verdict.
+
+Method
+------
+
+The netlist is timed by ``scripts/timing/views.tcl`` under the view's own
+constraints, with the clocks propagated. Port delays, drivers and loads are
+left out, as the view's writer leaves them out. Every data input is given a
+zero input delay on each clock in turn, and every output a zero output
+delay, and only paths launched and captured by that clock are read.
+
+.. list-table:: Arcs compared
+   :header-rows: 1
+
+   * - arc
+     - view
+     - netlist, worst path of each port and edge
+   * - setup
+     - ``setup_rising`` constraint
+     - data delay less the capture clock latency, plus the library setup time
+   * - hold
+     - ``hold_rising`` constraint
+     - capture clock latency less the data delay, plus the library hold time
+   * - late
+     - ``rising_edge`` delay
+     - latest arrival at the output
+   * - early
+     - ``rising_edge`` delay with an ``sdf_cond``
+     - earliest arrival at the output
+
+The views' checks carry the constraints' derates and their delays carry
+none, since the level above derates a block's delays as its own. In the
+partition's SS view, ``bist_done`` has a late delay of 394.15 ps, and its
+netlist path takes 413.41 ps with the 5% derate and 393.72 ps without. The
+checks are therefore timed with the derates and the delays without them.
+
+Exceptions are held back while the values are taken, so that every path is
+a plain check against its clock's latency, as the views' arcs are. They are
+then applied to find which arcs the constraints time at all. A view must
+have an arc wherever the netlist times a path, and none where it times
+none: the top's ``rst_n`` and ``reg_rst_n`` have no hold arc in the view
+and no timed hold path, since the constraints set hold from the reset pins
+false.
+
+Each arc is compared at three conditions, in which every input, the clocks
+included, gets one slew and every output one load beyond its own wire.
+
+.. list-table:: Conditions
+   :header-rows: 1
+
+   * - condition
+     - slew at the inputs (ps)
+     - load on the outputs (fF)
+   * - bare
+     - 0
+     - 0
+   * - light
+     - 20
+     - 3
+   * - loaded
+     - 40
+     - 10
+
+The view is looked up as the level above looks it up, linear between its
+table points. Its load axis counts the output's own wire, and a timer adds
+the view's pin capacitance to the net that the pin drives. In the top's
+layout of ``views-1``, ``u_part0/job_data[92]`` drives 4.82 fF, of which
+1.58 fF is the pin capacitance of the partition's view. The lookup
+therefore takes the condition's load plus the pin capacitance, and bare is
+the first entry of every table.
+
+The check fails when a view promises more than the netlist gives by more
+than 2 ps on any port, edge and condition: a setup, hold or late value
+below the netlist's, or an early value above it. It also fails on a port
+that only one side has, on an arc that only one side has, on a loaded net
+without parasitics, and on an unread view or report. Both sides are timed
+by the same timer from the same netlist, parasitics, libraries and derates,
+so only the view's tables stand between them, rounded to 0.01 ps and read
+between their points. Away from the top's occupancy release port, the views
+were at most 0.6 ps optimistic at any corner and condition. The tolerance
+of 2 ps is over three times that, and a quarter of the 8 ps hold
+uncertainty, the smallest margin that the level above keeps on a path
+through a view. ``tests/test_view_check.py``
+shows the check failing on a view 5 ps short in setup and 4 ps late in its
+early delay, and on a view without a port and a hold arc
+(``tests/cases/views``).
+
+Runs
+----
+
+``views-2`` read the partition's ``final`` stage (``final.v`` and
+``final.spef`` after ``12_eco``, with the views written from its
+``final.odb``) and the top's ``final`` stage (after ``10_eco``), laid out on
+those partition views, from the working tree after ``b9e2e1c``. The top's
+views were written from its ``final.odb`` by ``make top-abstract``. The
+netlists' SHA-256 sums begin with ``c90c9a6e`` (partition) and ``395899e9``
+(top), as the hand-off MANIFESTs list them. ``views-1`` read an earlier top
+layout, the ``final`` stage from before the partition's last layout, timed
+and written with the same partition views as ``views-2``. Every session ran
+on four threads. The views and the check took 75 s for both levels and
+three corners.
+
+.. list-table:: Worst optimism of the views (ps), over ports, edges and conditions
+   :header-rows: 1
+
+   * - run
+     - level
+     - corner
+     - arcs
+     - setup
+     - hold
+     - late
+     - early
+     - verdict
+   * - ``views-2``
+     - ``harq_part``
+     - SS
+     - 886
+     - +0.3
+     - 0.0
+     - -0.1
+     - 0.0
+     - pass
+   * - ``views-2``
+     - ``harq_part``
+     - TT
+     - 886
+     - +0.3
+     - 0.0
+     - 0.0
+     - 0.0
+     - pass
+   * - ``views-2``
+     - ``harq_part``
+     - FF
+     - 886
+     - +0.3
+     - 0.0
+     - 0.0
+     - 0.0
+     - pass
+   * - ``views-1``
+     - ``harq_top``
+     - SS
+     - 2,807
+     - +0.7
+     - **+3.0**
+     - 0.0
+     - 0.0
+     - fail
+   * - ``views-1``
+     - ``harq_top``
+     - TT
+     - 2,807
+     - +0.7
+     - **+3.4**
+     - 0.0
+     - 0.0
+     - fail
+   * - ``views-1``
+     - ``harq_top``
+     - FF
+     - 2,807
+     - +0.8
+     - **+3.3**
+     - 0.0
+     - 0.0
+     - fail
+   * - ``views-2``
+     - ``harq_top``
+     - SS
+     - 2,807
+     - **+2.5**
+     - 0.0
+     - 0.0
+     - 0.0
+     - fail
+   * - ``views-2``
+     - ``harq_top``
+     - TT
+     - 2,807
+     - **+2.6**
+     - 0.0
+     - 0.0
+     - 0.0
+     - fail
+   * - ``views-2``
+     - ``harq_top``
+     - FF
+     - 2,807
+     - **+2.7**
+     - 0.0
+     - 0.0
+     - 0.0
+     - fail
+
+An arc is one kind at one port against one clock. No port is missing on
+either side: the partition has 454 ports and the top 1,533. Every loaded net
+of both netlists carries parasitics.
+
+The partition's views hold. Their largest optimism, 0.3 ps of setup at
+``res_data[67]`` with slew, is the reading of the tables. Their late delays
+come out up to 0.7 ps later than the netlist's, which is pessimistic, and up
+to 1.4 ps in the top's views.
+
+The top's views fail both times on the occupancy release port, and only
+there. In ``views-2`` the setup of ``occ_data[0]`` matches without slew
+and falls short with it, at every corner::
+
+    miss: SS loaded: occ_data[0] setup rise from clk: view 43.6 ps, netlist 46.1 ps, optimistic by 2.5 ps
+    miss: TT loaded: occ_data[0] setup fall from clk: view 20.6 ps, netlist 23.2 ps, optimistic by 2.6 ps
+    miss: FF loaded: occ_data[0] setup rise from clk: view 6.8 ps, netlist 9.4 ps, optimistic by 2.7 ps
+
+The netlist's worst path ends at ``u_occ_route.u_skid.out_data[0]`` at
+every slew. From 0 to 40 ps of slew its setup grows by 5.6 ps at SS, and
+the view's by 3.1 ps. The port's net, at 6.7 fF the heaviest behind any of
+the top's inputs, turns 40 ps at the port into 58 ps at the first inverter
+of the chain behind it, so the view most likely leaves out that loss. In
+``views-1`` the hold of ``occ_valid`` rising was 3.0 ps short at SS in
+every condition. Its worst netlist path ends at
+``u_occ_route.u_skid.count[0]`` through a full adder's ``CON`` output into
+its ``SN`` output. The view's value, 13.87 ps, equals that of the next
+endpoint, ``count[1]``, so that path is missing from the view.
+
+No fix was made. The top's views stay failed until they match the
+netlist within the tolerance, and the top's hand-off names that verdict in
+its MANIFEST.
+
+Hand-off
+--------
+
+``make handoff`` copies each level's ``final.gds``, ``final.v`` and
+``final.spef`` and its views into ``build/handoff/LEVEL``, with each mode's
+constraints as ``signoff/LEVEL.toml`` lists them in ``sdc/``. The
+constraints are copied, not flattened, with the files that they source
+from their own folder, so that they read as sign-off reads them and keep
+their written reasons. They still source the sign-off command's helper
+from its installed place for the port budgets, and the MANIFEST says so.
+Flat files, written by the timer from each final netlist with SS and FF
+loaded, were tried first. A flat file fixes one reference register for the
+port budgets where sign-off picks one at each corner, and at SS it moved
+the top's worst functional setup slack by 5.4 ps and its worst shift hold
+slack by 2.5 ps (the partition's by under 0.3 ps), so the copies were kept. A
+MANIFEST written by the rule lists every file, what it is for, and its
+SHA-256, and names the view check's verdict. In ``views-2`` the partition's
+folder held 126 MB and the top's 454 MB. The top's ``final.gds`` in the
+build then still held the earlier layout, so for this hand-off the top's
+GDS was streamed by the project's GDS rule from the current ``final.def``
+into a separate build folder.
+
+Not checked
+-----------
+
+The views' clock arcs (insertion delay, minimum period and pulse width),
+their output slews, pin capacitances and limits are not compared. Paths
+between two clocks are not compared, because the views carry none of the
+constraints' exceptions between ``clk`` and ``reg_clk``. The top's views
+are of functional mode only, with ``scan_en`` and ``test_mode`` held low,
+so those two pins have no arcs. The memories have a typical timing view
+only, so every figure on a memory path is an estimate.
