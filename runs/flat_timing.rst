@@ -11,120 +11,223 @@ the fast corner (FF) for hold, each in a session of its own. ``make
 flat-timing`` runs both and judges them, and ``make clock-report`` writes
 the clock figures of the same sessions into the clock tree record.
 
-Paths are sorted into groups. Those that start at a register and end at a
-register, a memory or a clock gate are judged, as a whole (``internal``) and
-where they cross a partition pin (``top_to_partition`` and
-``partition_to_top``). Every judged group must have a path and a slack of at
-least zero, and every loaded net must carry parasitics. Paths from the
-top's inputs and to its outputs are reported but left to the top's own
-sign-off. Read flat, the top's port budgets count from the register nearest
-the mean arrival of all 57,700 registers, and seven in eight of them are
-partition registers, which run about 150 ps behind the top's. The reference
-therefore moves by that much against the top's own registers, which the
-top's sign-off takes as its reference.
+Paths are sorted into groups: every path (``all``), paths that start at a
+register (``internal``), those of them that cross a partition pin
+(``top_to_partition`` and ``partition_to_top``), paths from the top's
+inputs (``from_ports``) and paths to its outputs (``to_ports``). The groups
+that start at a register leave out the paths that end at a top port, which
+``to_ports`` takes. Every group is judged: it must have a path and a slack
+of at least zero, and every loaded net must carry parasitics.
+
+The top's port budgets count from the register nearest the mean clock
+arrival at the top's own registers, as in the top's sign-off, where the
+partitions are blocks. The constraints call the sign-off helper that picks
+that register, and flat it would count the 50,112 partition registers too,
+which run about 150 ps behind the top's (``flat-2`` took a partition
+register at 418 ps against a top mean of 295 ps at SS). The session
+therefore keeps the partition copies out of the helper's register list, and
+the report names the register chosen for ``clk`` and ``reg_clk`` at each
+corner. The check fails if that register lies inside a partition or if the
+helper never asked for the list. In ``flat-4`` the latency of the register
+chosen lies within 0.2 ps of the mean of the top's own registers (7,594 on
+``clk`` and 92 on ``reg_clk``) at both corners.
 
 Runs
 ----
 
 ``flat-1`` took the partition's routed database and the top's clock tree
 stage, whose wires were estimated from the placement, so 1,465 loaded nets
-of the top had no parasitics and the check was run with
-``TIMING_UNANNOTATED_MAX=20000``. It showed the moved reference (below) and
-led to the grouping above. ``flat-2`` took both routed databases
-(``final.v`` and ``final.spef`` of each level, built from the working tree
-after ``dba9365``) and read parasitics for every loaded net. It passes. Each corner took under
-a minute, with both run side by side on four threads each. The memories
-have a typical view only, so every figure on a memory path is an estimate.
+of the top had no parasitics. ``flat-2`` and ``flat-3`` took both routed
+databases, judged only the groups that start at a register and left the
+port paths to the top's sign-off, because the reference then counted the
+partition registers. ``flat-4`` judges every group with the reference on
+the top's own registers. It took ``final.v`` and ``final.spef`` of both
+levels, after the ECO stage: the partition of ``part-route-6``, built again
+from the working tree after ``b9e2e1c`` with the same figures, and the top
+of ``top-route-7``, laid out from that tree on the partition's views (both
+described in the cell growth record). Each corner took under two minutes on
+four threads. The memories have a typical view only, so every
+figure on a memory path is an estimate.
 
 .. list-table:: Worst slack (ps)
    :header-rows: 1
 
    * - paths
-     - ``flat-1`` SS setup
      - ``flat-2`` SS setup
-     - ``flat-2`` SS hold
-     - ``flat-1`` FF hold
+     - ``flat-4`` SS setup
+     - ``flat-4`` SS hold
      - ``flat-2`` FF hold
-   * - between registers (judged)
-     - 14.6
+     - ``flat-4`` FF hold
+   * - between registers
      - 11.4
-     - 22.9
-     - 4.4
+     - 22.3
+     - 27.0
      - 10.1
-   * - top to partition (judged)
-     - 14.6
+     - 9.9
+   * - top to partition
      - 35.4
-     - 310.9
-     - 134.1
+     - 105.2
+     - 191.6
      - 124.3
-   * - partition to top (judged)
-     - 42.8
+     - 75.0
+   * - partition to top
      - 11.9
-     - 241.9
-     - 132.4
+     - 39.3
+     - 276.1
      - 121.9
+     - 131.7
    * - from the top's inputs
-     - -162.7
-     - -155.3
-     - 51.2
-     - 14.4
+     - -155.3 (not judged)
+     - 88.4
+     - 43.2
      - 14.0
+     - 5.0
    * - to the top's outputs
-     - 215.8
      - 205.8
-     - -50.7
-     - -49.2
-     - -44.8
+     - 43.5
+     - 89.0
+     - -44.8 (not judged)
+     - 32.2
 
-Paths across the partition pins
--------------------------------
+``flat-4`` passes. The reference registers were:
 
-In ``flat-2`` the worst path out of a partition is the ready-list head of
-``u_part7`` into the head buffer of ``u_job_arb``, which starts 483 ps into
-the cycle because the copy runs 153 ps behind the top::
+.. list-table:: Reference of the top's port budgets in ``flat-4``
+   :header-rows: 1
 
-   483.3  483.3   clock network delay (propagated)
-   120.3  603.6 ^ u_part7/u_ready_list.job_data[45]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
-    41.4  669.8 v u_part7/output3251/Y (BUFx2_ASAP7_75t_R)
-    ...
-           1455.8   data arrival time
-   268.7 1518.7   clock network delay (propagated)
-           11.9   slack (MET)
+   * - corner
+     - clock
+     - register
+     - latency (ps)
+   * - SS
+     - ``clk``
+     - ``u_fb_merge.head[357]``
+     - 246.6
+   * - SS
+     - ``reg_clk``
+     - ``u_reg_if.access_wdata[2]``
+     - 265.9
+   * - FF
+     - ``clk``
+     - ``u_job_arb.slot[1225]``
+     - 171.9
+   * - FF
+     - ``reg_clk``
+     - ``u_reg_if.reg_rdata[21]``
+     - 174.1
 
-Into the partitions, every path passes the hold padding that the partition
-puts at its inputs, up to six delay cells and 564 ps on the result lanes in
-``flat-1``. The padding was sized for an offset of 150 ps at every corner.
-In ``flat-2`` the copies run 134 to 153 ps behind the top's registers at SS
-but only 72 to 95 ps at FF (see the clock tree record), so the fast corner
-needs less than it got, and the inputs keep 124 ps of hold slack there.
+Before ``flat-4`` the same check ran on the top's layout ``top-route-5``
+with the newer partition in its eight places. That top was laid out on the
+views of ``part-route-5``, and one path from the partition's ready list
+into the head buffer missed by 1.2 ps at SS::
 
-Paths at the top's ports
-------------------------
+   miss: SS setup partition_to_top: slack -1.2 ps under 0.0
+   path setup partition_to_top -1.2 u_part2/u_ready_list.job_data[53]$_SDFFE_PP0P_/QN u_job_arb.head_deadline[33]$_DFF_P_/D
 
-The failing port paths show the moved reference. In ``flat-2`` the top's
-port budgets count from ``u_part1/u_part_regs.cfg_rdata[19]$_SDFF_PP0_`` at
-418 ps, where the top's registers average 295 ps at SS, and at FF from a
-register at 277 ps against 207 ps. The scan input of each partition chain
-then misses setup, and the feedback, LLR and scan outputs miss hold::
+Its port groups passed (+50.4 ps setup from the inputs, +4.0 ps to the
+outputs). The two levels are timed flat only as they were built together.
 
-   451.6  451.6   clock network delay (propagated)
-   625.0 1076.6 v input external delay
-     4.4 1081.0 v scan_in[31] (in)
-    ...
-   111.9 1673.3 v u_part4/hold4391/Y (HB4xp67_ASAP7_75t_R)
-    ...
-           1745.5   data arrival time
-           -155.3   slack (VIOLATED)
+Worst paths of ``flat-4``
+-------------------------
 
-   path hold to_ports -44.8 u_llr_pipe.out_data[3]$_DFF_P_/QN scan_out[63]
-   path hold to_ports -42.1 u_fb_merge.out_word[22]$_DFFE_PP_/QN fb_data[22]
+.. list-table:: Across the partition pins
+   :header-rows: 1
 
-Counted from the top's own mean, the output holds gain 70 ps and pass. The
-scan input gains about 120 ps and still misses by some 30 ps, because the
-partition pads its inputs for the 150 ps offset, this one with 643 ps of
-delay cells. That path reaches only the scan
-input of the first flop of a chain, which ``scan_en`` holds off in
-``func``, but it is timed in that mode. The top's own sign-off judges it.
+   * - group
+     - check
+     - slack (ps)
+     - from
+     - to
+   * - ``top_to_partition``
+     - setup SS
+     - 105.2
+     - ``u_grant_route.part_grant_data[40]``
+     - ``u_part7/u_grant_q.in_grant[40]``
+   * - ``top_to_partition``
+     - hold SS
+     - 191.6
+     - ``u_grant_route.part_grant_data[11]``
+     - ``u_part0/u_grant_q.in_grant[11]``
+   * - ``top_to_partition``
+     - hold FF
+     - 75.0
+     - ``u_grant_route.part_grant_data[11]``
+     - ``u_part0/u_grant_q.in_grant[11]``
+   * - ``partition_to_top``
+     - setup SS
+     - 39.3
+     - ``u_part4/u_ready_list.job_data[48]``
+     - ``u_job_arb.slot[1931]``
+   * - ``partition_to_top``
+     - hold SS
+     - 276.1
+     - ``u_part4/u_ready_list.job_data[42]``
+     - ``u_job_arb.slot[1885]``
+   * - ``partition_to_top``
+     - hold FF
+     - 131.7
+     - ``u_part4/u_ready_list.job_data[42]``
+     - ``u_job_arb.slot[1885]``
+
+.. list-table:: At the top's ports
+   :header-rows: 1
+
+   * - group
+     - check
+     - slack (ps)
+     - from
+     - to
+   * - ``from_ports``
+     - setup SS
+     - 88.4
+     - ``scan_in[31]``
+     - ``u_part4/u_grant_tab.slot[592]`` (scan input)
+   * - ``from_ports``
+     - hold SS
+     - 43.2
+     - ``reg_addr[1]``
+     - ``u_reg_if.access_addr[1]``
+   * - ``from_ports``
+     - hold FF
+     - 5.0
+     - ``res1_data[0]``
+     - ``u_res_route.edge_carrier[3]``
+   * - ``to_ports``
+     - setup SS
+     - 43.5
+     - ``u_part3/u_grant_q.in_grant[55]`` (last flop of a chain)
+     - ``scan_out[21]``
+   * - ``to_ports``
+     - hold SS
+     - 89.0
+     - ``u_job_disp.job_data[56]``
+     - ``job0_data[56]``
+   * - ``to_ports``
+     - hold FF
+     - 32.2
+     - ``u_job_disp.job_data[56]``
+     - ``job0_data[56]``
+
+The worst path between registers stays inside a partition: the feedback
+builder's CBG order into its bitmap word in ``u_part7``, +22.3 ps at SS.
+The tightest port path is the hold of the result lane at FF, which passes
+two repeaters after the port and meets the 8 ps uncertainty by 5.0 ps::
+
+   158.6  158.6   clock network delay (propagated)
+     0.0  158.6 v input external delay
+     2.0  160.6 v res1_data[0] (in)
+    19.2  179.8 v rebuffer191/Y (BUFx4_ASAP7_75t_R)
+    22.5  202.4 v rebuffer189/Y (BUFx2_ASAP7_75t_R)
+     1.6  204.0 v u_res_route.edge_carrier[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   189.8  189.8   clock network delay (propagated)
+     8.0  197.8   clock uncertainty
+     1.1  198.9   library hold time
+           5.0   slack (MET)
+
+The scan input that missed by 155 ps in ``flat-2`` now keeps 88.4 ps: the
+reference moved from the partition register at 418 ps to the top's mean,
+and the partition's input padding was cut to the 80 ps hold window. That
+path reaches only the scan input of the first flop of a chain, which
+``scan_en`` holds off in ``func``, but it is timed in that mode.
 
 Memory paths and threshold mix
 ------------------------------
@@ -160,6 +263,7 @@ Not checked
 -----------
 
 The mode ``mbist`` is not timed flat, because the top's constraints for it
-are those of ``func``. The paths at the top's ports are judged only by the
-top's sign-off. No run has timed the memories by anything but their
-typical view.
+are those of ``func``. ``flat-4`` did not rerun the memory path check or
+the threshold mix, and its clock figures were not written into the clock
+tree record, which still holds those of ``flat-3``. No run has timed the
+memories by anything but their typical view.

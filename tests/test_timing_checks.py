@@ -25,9 +25,31 @@ def test_flat_timing_passes_when_every_slack_is_met(tmp_path):
     result = flat(tmp_path)
     assert result.returncode == 0, result.stdout
     assert result.stdout.rstrip().endswith("flat timing: PASS")
-    assert "SS     setup partition_to_top             42.8  yes" in result.stdout
-    # a port path below zero is shown but left to the top's own sign-off
-    assert "SS     setup from_ports                  -12.3  no" in result.stdout
+    assert "SS     setup partition_to_top             42.8" in result.stdout
+    assert "SS     setup from_ports                   50.4" in result.stdout
+    assert "SS clk u_job_arb.slot[2095]$_DFFE_PP_/CLK 277.9" in result.stdout
+    assert "SS setup to_ports 4.0 u_part3/u_grant_q.in_grant[55]$_DFFE_PP_/QN -> scan_out[21]" in result.stdout
+
+
+def test_flat_timing_fails_on_a_port_path_miss(tmp_path):
+    result = flat(tmp_path, slow="flat_SS_port_miss.txt")
+    assert result.returncode == 1
+    assert misses(result) == ["miss: SS setup all: slack -31.6 ps under 0.0",
+                              "miss: SS setup from_ports: slack -31.6 ps under 0.0"]
+    assert "SS setup from_ports -31.6 scan_in[31] -> u_part4/u_grant_q.entry[12]$_DFFE_PP_/SI" in result.stdout
+
+
+def test_flat_timing_fails_on_a_reference_inside_a_partition(tmp_path):
+    result = flat(tmp_path, slow="flat_SS_partition_reference.txt")
+    assert result.returncode == 1
+    assert misses(result) == ["miss: SS: the port budgets of clk count from "
+                              "u_part1/u_part_regs.cfg_rdata[19]$_SDFF_PP0_/CLK, inside a partition"]
+
+
+def test_flat_timing_fails_when_the_reference_was_not_filtered(tmp_path):
+    result = flat(tmp_path, slow="flat_SS_no_filter.txt")
+    assert result.returncode == 1
+    assert misses(result) == ["miss: SS: the port budgets' reference was not counted over the top's own registers"]
 
 
 def test_flat_timing_fails_on_fast_hold_miss(tmp_path):

@@ -8,12 +8,16 @@ puts $report "corner $corner"
 write_annotation $report
 
 # The top's port budgets count from the register nearest the mean arrival
-# of every register in the hierarchy, the partitions' included.
-if {[info exists core_io] && [llength $core_io] == 4} {
-    set reference [lindex $core_io 3]
-    puts $report [format "reference %s %.1f" [get_full_name $reference] [clock_pin_latency $reference]]
-} else {
-    puts $report "reference none"
+# of the top's own registers, as in the top's sign-off.
+puts $report "figure reference_register_queries $::top_register_queries"
+foreach {clock words} [list clk [expr {[info exists core_io] ? $core_io : ""}] \
+        reg_clk [expr {[info exists register_io] ? $register_io : ""}]] {
+    if {[llength $words] == 4} {
+        set reference [lindex $words 3]
+        puts $report [format "reference %s %s %.1f" $clock [get_full_name $reference] [clock_pin_latency $reference]]
+    } else {
+        puts $report "reference $clock none"
+    }
 }
 
 # partition pins in place, the clock pin aside
@@ -31,10 +35,8 @@ foreach copy $copies {
 }
 
 # Worst paths overall, between registers, across the partition pins and
-# at the top's ports. A path from or to a top port is judged by the top's
-# sign-off, since flat its budget counts from a reference that the
-# partitions' registers move. Every other group starts at a register and
-# leaves out the paths that end at a port.
+# at the top's ports. The groups that start at a register leave out the
+# paths that end at a port, which the port groups take.
 set registers [all_registers -clock_pins]
 set checks [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
 set groups [list all {} internal [list -from $registers] \

@@ -70,8 +70,34 @@ proc open_assembly {} {
     if {[llength $copies] != 8} { error "timing: found [llength $copies] partition copies, not 8" }
     set parasitics [list "" $::env(TOP_SPEF)]
     foreach copy $copies { lappend parasitics $copy $::env(PART_SPEF) }
+    top_registers_only $copies
     read_mode constraints/harq_top/func.sdc $parasitics
     return $copies
+}
+
+# The top's sign-off times the partitions as blocks, so its port budgets
+# count from the mean arrival at the top's own registers. Flat, the
+# constraints' helper would count the copies' registers too and move the
+# reference about 150 ps late. The helper looks up all_registers in its own
+# namespace first, so a filter there leaves the copies out of its count and
+# of nothing else.
+proc top_registers_only {copies} {
+    set ::top_copies $copies
+    set ::top_register_queries 0
+    namespace eval ::clock_arrival {}
+    proc ::clock_arrival::all_registers {args} {
+        incr ::top_register_queries
+        set pins {}
+        foreach pin [::all_registers {*}$args] {
+            set name [get_full_name $pin]
+            set inside 0
+            foreach copy $::top_copies {
+                if {[string match $copy/* $name]} { set inside 1; break }
+            }
+            if {!$inside} { lappend pins $pin }
+        }
+        return $pins
+    }
 }
 
 # Annotation of the loaded nets, as the file's first lines. A driver whose
