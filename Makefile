@@ -30,6 +30,7 @@ PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/driver
     constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc constraints/harq_part/memory_margin.sdc
 
 include tools/*.mk
+include scripts/docs.mk scripts/cell_growth.mk
 include model/model.mk
 
 # floorplan and scan targets of the placed partition
