@@ -20,10 +20,25 @@ What is seen at the ports and registers, with the outcome of every collision,
 is given in the interface description. This document gives the function,
 formats, limits and structure.
 
-The RTL that this document describes is frozen as of commit ``84c09e0``.
-Later changes to the function are made as ECOs on the frozen layout, and
-each one is added here with the review finding or failing test that asks
-for it.
+The RTL that this document describes was frozen as of commit ``84c09e0``.
+Later changes are made as ECOs on the frozen layout, and each one is added
+here with the review finding, report or failing test that asks for it. One
+change was made before the layout was signed off, and it leaves the
+function as it was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - asked for by
+   * - The test-mode reset bypasses of ``rst_ctl`` stand in a wrapper,
+       ``rst_bypass``, built of kit cells that synthesis keeps. Synthesis
+       had merged each bypass into the reset pipeline's output gate with a
+       redundant term, through which ``rst_n`` still reached the
+       partitions' ``rst`` with ``test_mode`` held low.
+     - the crossing report of the top's sign-off runs ``signoff-top-1`` and
+       ``signoff-top-2``, which could verify that path only as scheme
+       ``other``
 
 Clocks and resets
 -----------------
@@ -57,8 +72,10 @@ synchronizer, and every functional flop uses a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The clock must run while a reset
 is asserted, and a reset must be held for at least four cycles of its clock.
 The synchronized core reset is pipelined to the partitions (``rst``, active
-high). While ``test_mode`` is 1 the core reset is taken straight from
-``rst_n`` so that scan can control it.
+high). While ``test_mode`` is 1 every reset is taken straight from its pin
+so that scan can control it. The select is a wrapper of kit cells
+(``rst_bypass``), so that with ``test_mode`` low the pin reaches only its
+synchronizer.
 
 Reset of the core domain alone (``rst_n``)
    Every ``clk`` register of the top and the partitions returns to its reset
@@ -885,7 +902,8 @@ are 64 chains of at most 1,000 flops. Partition *p* owns chains 7 *p* to
 top owns chains 56 to 63. Only synchronizer stages stay off the chains. While
 ``test_mode`` is 1 the macros are disabled, so scan capture neither reads nor
 writes them. In the RTL the scan outputs are driven low; the chains are
-stitched in the layout.
+stitched in the layout. The ``reg_clk`` flops of the top start the chain
+nearest to them, so that every chain ends on a ``clk`` flop.
 
 Partition ports
 ---------------
@@ -1005,3 +1023,194 @@ Sizes
      - 2 entries per port
    * - feedback buffer in the top
      - 2 words per partition
+
+Cell counts
+~~~~~~~~~~~
+
+The plan estimated 26,000 cells for each partition and 17,000 for the top.
+Synthesis of the frozen RTL gave 33,210 partition cells at ``READY_DEPTH`` 8
+(run ``part-cts-2``) and 27,870 top cells (run ``top-place-3``), 28% and 64%
+over the estimates, and these counts replace them as the planned sizes. The
+partition's excess is mostly the open-CBG table, whose 32 entries and four
+result lanes a cycle the throughput needs, and the top's is the head
+buffers and the pick across eight partitions. Layout adds about 21% to the
+partition and 75% to the top, most of it repeaters on the strip buses and
+hold cells (see the cell growth record). The eight partitions and the top
+hold 368,000 standard cells after layout, without taps and fillers, against
+about 225,000 in the requirements.
+
+The tables give each unit's cells in the synthesis and the final netlist of
+runs ``part-route-6`` (32,931 cells synthesized) and ``top-route-7`` (27,943),
+which differ from the counts above by later changes to the constraints and
+the reset bypass. A cell between registers counts with the unit of the
+nearest register or memory that it feeds, else of the nearest that feeds
+it, and a cell that layout added goes by the same rule in the final
+netlist. Memories, partitions, taps and fillers are left out.
+
+.. list-table:: Partition cells by unit
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells, synthesis
+     - flops
+     - cells after layout
+   * - ``u_cbg_track``
+     - open-CBG table and result merge
+     - 18,426
+     - 3,039
+     - 21,160
+   * - ``u_fb_build``
+     - feedback words
+     - 3,832
+     - 547
+     - 4,211
+   * - ``u_ready_list``
+     - ready list, ``READY_DEPTH`` 8
+     - 3,168
+     - 703
+     - 3,778
+   * - ``u_desc_rmw``
+     - descriptor read-modify-write
+     - 1,886
+     - 182
+     - 2,071
+   * - ``u_grant_tab``
+     - grant slots
+     - 1,434
+     - 848
+     - 2,033
+   * - ``u_cbg_expand``
+     - CBG expansion
+     - 1,146
+     - 185
+     - 1,309
+   * - ``u_grant_q``
+     - grant queue
+     - 758
+     - 308
+     - 1,353
+   * - ``u_part_regs``
+     - partition registers
+     - 582
+     - 141
+     - 706
+   * - ``u_mem_result``
+     - result bitmap memory and its collar
+     - 578
+     - 0
+     - 701
+   * - ``u_job_queue``
+     - pending-job queue
+     - 356
+     - 120
+     - 426
+   * - ``u_mbist_eng``
+     - BIST engine
+     - 275
+     - 25
+     - 304
+   * - ``harq_part``
+     - its own port registers
+     - 236
+     - 166
+     - 1,179
+   * - ``u_mem_jobq``
+     - job queue memory and its collar
+     - 153
+     - 0
+     - 358
+   * - ``u_mem_desc``
+     - descriptor memory and its collar
+     - 101
+     - 0
+     - 261
+   * - total
+     - all units
+     - 32,931
+     - 6,264
+     - 39,850
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells, synthesis
+     - flops
+     - cells after layout
+   * - ``u_job_arb``
+     - head buffers and the earliest-deadline pick
+     - 15,816
+     - 3,765
+     - 22,184
+   * - ``u_fb_merge``
+     - feedback merge
+     - 2,586
+     - 1,034
+     - 4,842
+   * - ``u_job_disp``
+     - decoder job ports
+     - 2,209
+     - 780
+     - 3,950
+   * - ``u_occ_budget``
+     - occupancy budgets
+     - 2,123
+     - 153
+     - 2,407
+   * - ``u_llr_pipe``
+     - LLR stations
+     - 1,644
+     - 819
+     - 6,389
+   * - ``u_reg_file``
+     - register file
+     - 1,124
+     - 266
+     - 2,874
+   * - ``u_grant_route``
+     - grant skid buffer and routing
+     - 789
+     - 278
+     - 2,073
+   * - ``u_res_route``
+     - result lanes
+     - 494
+     - 219
+     - 2,050
+   * - ``u_reg_if``
+     - register port crossing
+     - 367
+     - 134
+     - 611
+   * - ``u_mbist_ctl``
+     - BIST control
+     - 302
+     - 98
+     - 523
+   * - ``u_rst_ctl``
+     - reset synchronizers and test bypass
+     - 175
+     - 46
+     - 229
+   * - ``u_time_base``
+     - tick counter
+     - 162
+     - 32
+     - 282
+   * - ``u_occ_route``
+     - occupancy release
+     - 152
+     - 62
+     - 377
+   * - (between ports and partitions)
+     - port feeds of the partitions
+     - 0
+     - 0
+     - 221
+   * - total
+     - all units
+     - 27,943
+     - 7,686
+     - 49,012
