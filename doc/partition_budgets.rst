@@ -116,3 +116,68 @@ drives the top's long wires along the strip. The partition's timing views
 are written from the built tree at the slow, typical and fast corners, one
 corner per session, and without the driver, because a driver on the clock
 port would be counted into every arc of the view.
+
+Budgets by port
+---------------
+
+The tables below are written by ``scripts/port_budgets.py`` from the modes of
+the partition's sign-off configuration (``make port-budgets``). The script
+reads each mode's SDC files in plain Tcl, records every clock, port delay and
+case analysis that they set, and applies them to the ports of the
+synthesized netlist. It stops without a table when a port has neither a
+delay nor a clock nor a constant in some mode, or when the SDC uses a
+command that it does not know. A delay is the time that the top takes
+outside the partition, counted from the mean clock arrival at the
+partition's registers. The partition keeps the rest of the period, less
+the uncertainty: 740 ps for an input and 440 ps for an output in ``func``
+and ``mbist``.
+
+.. include:: generated/budgets_harq_part.rst
+
+The last table gives the bounds of the sign-off configuration, which the
+sign-off's constraint check holds the SDC to.
+
+What the budgets assume
+-----------------------
+
+The budgets assume that the partition's registers run ``clock_offset``
+(150 ps) behind the top's boundary registers at the slow corner, and that
+the top's data change no sooner than ``hold_window`` (80 ps) before the
+partition's clock edge at the fast corner. The run that holds them is
+``flat-3``, flat timing of the signed layouts (``part-route-5`` in all eight
+places of ``top-route-5``), with the copies' offsets taken from the clock
+tree record of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - assumed
+     - ``flat-3``, SS
+     - ``flat-3``, FF
+   * - partition registers behind the top's (mean, per copy)
+     - 150 ps
+     - 130.9 to 150.8 ps
+     - 72.4 to 87.6 ps
+   * - setup slack, top into partition
+     - at least 0
+     - +174.7 ps
+     - not timed
+   * - setup slack, partition into top
+     - at least 0
+     - +65.8 ps
+     - not timed
+   * - hold slack, top into partition
+     - at least 0
+     - +194.8 ps
+     - +72.5 ps
+   * - hold slack, partition into top
+     - at least 0
+     - +234.4 ps
+     - +113.3 ps
+
+Flat timing judges these groups on every path that crosses a partition pin
+between registers, in ``func`` only, because the top's ``mbist``
+constraints are those of ``func`` and ``shift`` is not timed flat. The
+partition's memories have a typical view only, so paths through them are
+estimates.
