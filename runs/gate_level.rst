@@ -1,11 +1,30 @@
 Gate-level simulation
 =====================
 
-The gate-level checks simulate the top netlist with the partition netlist
-in all eight places, the kit's cell models and the project's memory models.
-They run at zero delay, with the cells' timing blocks off, from an unknown
-start in four states. Each check is a make target that fails on a finding, on
-a crash and on a bench that ends without its pass line.
+The gate-level checks simulate the final routed netlists of both levels
+together: the top's netlist (``build/harq_top/final.v``), which holds eight
+instances of ``harq_part``, and the partition's netlist
+(``build/harq_part/final.v``), the one module that all eight instances take.
+The cells run on the kit's Verilog models with their timing blocks in place,
+the memories on the project's behavioural models, from an unknown start in
+four states. Fill, tap, tie, hold and clock buffer cells are simulated as
+they stand in the routed netlists.
+
+Every check runs twice, once with the delays of the slow corner (SS, late
+values) and once with those of the fast corner (FF, early values). The
+timer writes them as SDF from the same two netlists and their extracted
+parasitics (``final.spef`` of each level, each partition instance reading
+the partition's file), in the sessions that flat timing uses
+(``scripts/gate_sdf.tcl``). The simulator annotates every cell, wire and
+timing check of the file, and the memories at their pins.
+
+Each check is a make target that fails on a finding of its bench, on a
+crash, on a bench that ends without its pass line, on an annotation that
+leaves out a cell, path, wire or check, and on any timing violation other
+than at the first stage of a synchronizer. Timing checks report and do not
+make a register unknown, so that a violation at a synchronizer, which
+samples another clock by design, is counted and left out of the verdict
+(``scripts/gate_timing.py``).
 
 .. list-table::
    :header-rows: 1
@@ -24,143 +43,243 @@ a crash and on a bench that ends without its pass line.
        own memory alone
    * - ``four-state``
      - ``tb/gate/four_state_tb.sv``
-     - no control output of the top or of a partition is unknown once reset
-       has acted
+     - no control output is unknown after reset, and no port takes a transfer
+       while the logic behind it is in reset, with both resets released
+       together and each released alone
    * - ``gate-latency``
      - ``tb/gate/latency_tb.sv``
      - grant-to-job latency on each carrier and the LLR bus latency
    * - ``gate-cases``
-     - the four above
+     - the four above and the timing judge
      - each check fails on its faulty input in ``tests/cases/gate/``, on
        exactly the items that the case names
+   * - ``gate-sdf``
+     - ``scripts/gate_sdf.tcl``
+     - the delays at SS and FF
+   * - ``gate``
+     - all of the above
+     - with ``build/gate/summary.txt``, the pass lines and figures of every run
 
-``PART_NETLIST`` and ``TOP_NETLIST`` name the netlists, and ``PART_CHAINS``
-and ``TOP_CHAINS`` the layout's chain lists. They default to the final
-netlists and the lists that the scan stitch writes.
+The make variables ``GATE_PART_NETLIST``, ``GATE_TOP_NETLIST``,
+``GATE_PART_SPEF``, ``GATE_TOP_SPEF``, ``GATE_PART_CHAINS``,
+``GATE_TOP_CHAINS`` and ``GATE_SYNCHRONIZERS`` name the inputs. They
+default to the final netlists and parasitics in ``build/harq_part`` and
+``build/harq_top``, the chain lists that the scan stitch writes and the
+top's list of synchronizer flops, so the runs follow every new layout.
 
-Run ``gate-1``
+Stimulus and sampling
+---------------------
+
+Inputs change on the falling edge of their clock and outputs are read 40 ps
+before the rising edge (``tb/gate/clocks.svh``). The port budgets count from
+the mean clock arrival at the registers, which flat timing puts at about
+0.4 ns after the port's edge at SS and 0.26 ns at FF. An output may
+therefore move after the falling edge at SS, while an input that changes on
+the falling edge is inside every input budget at both corners (45% of the
+period for the grant, 40% for feedback) and no earlier than the zero hold
+requirement. The register clock runs at 5.002 ns, so that its edges drift
+across the core period. The resets are held for at least six register
+cycles, above the four that the specification asks.
+
+The four-state bench takes its expected behaviour from the specification
+and the interface description:
+
+- From the eighth cycle of each clock after power-up no control output is
+  unknown. While ``rst_n`` is asserted, ``grant_ready``, ``occ_ready``,
+  ``llr_out_valid``, every ``jobK_valid`` and ``fb_valid`` are 0.
+- After the release of ``rst_n``, ``grant_ready`` and ``occ_ready`` stay 0
+  for at least 256 + ``DRAIN_CYCLES`` cycles (1,280 at the reset value). A
+  grant and an occupancy release of no units are offered from the eighth
+  cycle, through the reset and the first cycle after it, and must be taken
+  only when the ready rises.
+- ``reg_ack`` and ``reg_rdata`` are 0 while ``reg_rst_n`` is asserted. A
+  read of ``ID`` is requested while the register side is in reset and held
+  across its release. It must not be acknowledged while ``rst_n`` is
+  asserted nor within 31 core cycles of its release, and must return
+  0x48415251.
+- Each partition's ``grant_ready``, ``job_valid``, ``fb_valid``,
+  ``cfg_ack``, ``bist_done``, ``bist_fail``, ``init_done`` and ``idle`` are
+  known from the eighth core cycle.
+
+The release orders are ``both`` (released together after 48 core cycles),
+``core`` (``rst_n`` released first, ``reg_rst_n`` held 1,400 core cycles
+longer, past the rise of ``grant_ready``) and ``register`` (``reg_rst_n``
+released first, ``rst_n`` held 200 core cycles longer).
+
+Run ``gate-2``
 --------------
 
-No final netlist existed yet. The run took the partition after its clock
-tree (``build/harq_part/9_cts.v``) and the top after detailed placement
-(``build/harq_top/7_detail_place.v``), which has no clock tree of its own,
-with the chain lists of the same layouts, all copied at working tree
-``3a832fe``. The five benches and the four cases took 46 s together on four
-threads.
-
-Scan shift
-~~~~~~~~~~
-
-``clk`` and ``reg_clk`` take one 100 MHz clock, as mode ``shift`` defines
-them, with ``scan_en`` and ``test_mode`` high. The bench shifts 1,256 random
-bits into every chain and finds, for each chain, the shift count and polarity
-at which the output repeats the input over at least the last 256 bits.
-Every chain matched its list.
+``make gate`` on four threads, at the working tree after ``b9e2e1c``, on
+the final routed netlists and parasitics then in ``build/``:
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - flops in each
-     - polarity at ``scan_out``
-   * - 7 *p* (partition chain 0), *p* = 0 to 7
-     - 894
-     - true
-   * - 7 *p* + 1 to 7 *p* + 6
-     - 895
-     - inverted
-   * - 56, 58, 59, 60, 62, 63
-     - 959
-     - inverted
-   * - 57, 61
-     - 960
-     - true
+   * - level
+     - database
+     - netlist (sha256)
+     - parasitics (sha256)
+   * - ``harq_part``
+     - stage ``final`` of the partition layout, on ``12_eco.odb``
+     - ``c90c9a6e0c2acb65``
+     - ``1e327f7e014801b1``
+   * - ``harq_top``
+     - stage ``final`` of the top layout, on ``10_eco.odb``, synthesized with
+       the reset bypass cells behind wrappers (``rtl/rst_bypass.sv``)
+     - ``395899e99f76d34d``
+     - ``9c96c93e933982c4``
 
-Every scan flop of both levels is an SDFH, whose only output is QN, so a
-chain inverts when it holds an odd number of flops. The expected polarity
-is counted from the cells of the listed flops, not assumed.
+The netlists hold these cells, counted by cell type and, for hold and clock
+buffers, by the names that the layout gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - ``harq_part`` (each of 8)
+     - ``harq_top``
+   * - logic, memories and partitions
+     - 35,744
+     - 47,404
+   * - hold buffers
+     - 3,642
+     - 1,415
+   * - clock tree buffers and inverters
+     - 395
+     - 200
+   * - tie cells
+     - 72
+     - 1
+   * - tap cells
+     - 1,934
+     - 15,746
+   * - fill cells
+     - 132,401
+     - 1,788,742
+
+The SDF files are 903 MB (SS) and 902 MB (FF) and take about 40 s each. Both
+annotated in full:
 
 .. code-block:: text
 
-   chain 56: 959 flops, inverted
-   chain 57: 960 flops, true
-   SCAN SHIFT PASS: 64 chains, 1256 shift cycles
+   annotation: 367260 cells, 6146845 paths, 1171883 wires, 2585411 checks, 24 memories at their pins
 
-Memory BIST
-~~~~~~~~~~~
+The whole target took about 40 minutes. Scan shift takes 6 to 7 minutes a
+corner and each other run about a minute.
 
-The core clock runs at 800 MHz and the register clock at 5.002 ns, so that
-its edges drift across the core period. After the resets the bench writes
-``DRAIN_CYCLES`` to 16, waits for ``STATUS`` ready and idle, writes
-``BIST_CTRL``, polls ``STATUS`` until the done bit, and reads ``BIST_FAIL``
-and ``BIST_CYCLES``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - variant
-     - ``BIST_FAIL``
-     - ``BIST_CYCLES``
-     - start request to done read
-   * - every memory sound
-     - 0x000000
-     - 2,565
-     - 2,641 cycles
-   * - bit 9 of word 77 stuck at 1 in the result bank of partition 5
-     - 0x010000 (macro 16 alone)
-     - 2,565
-     - 2,641 cycles
-
-The second figure is measured by the bench from the rising request of the
-start to the acknowledge of the read that saw the done bit, so it includes
-two register accesses and bounds the run from above.
-
-Four-state reset
-~~~~~~~~~~~~~~~~
-
-Both resets are asserted from time zero for 16 core cycles, with every
-register and memory word unknown, and the run goes on for 1,400 cycles after
-the release. A control output fails when it is unknown, or high while
-reset is asserted, at any falling edge from the eighth core cycle on, which
-is the eight-cycle reach of ``rst_n`` that the interface description gives.
-``reg_ack`` and ``reg_rdata`` are held to the same rule in ``reg_clk`` cycles.
-The top's outputs are ``grant_ready``, ``occ_ready``, ``llr_out_valid``, the
-four ``jobK_valid``, ``fb_valid`` and ``reg_ack``. Each partition adds
-``grant_ready``, ``job_valid``, ``fb_valid``, ``cfg_ack``, ``bist_done``,
-``bist_fail``, ``init_done`` and ``idle``, seen at its pins.
-
-The top's control outputs were low from core cycle 7 and the partitions'
-known from cycle 6. ``grant_ready`` rose 1,291 cycles after the release,
-after the 256-cycle bank clear and the default drain time of 1,024 cycles.
-
-Latency
+Results
 ~~~~~~~
 
-After the drain time the bench loads every budget far above one footprint,
-then sends one grant on each carrier in turn, each for one code block of
-CBG 0, and counts cycles from the grant's handshake to the first job's
-handshake at a decoder port. It then sends one LLR word between idle
-cycles.
+Every run passed at both corners, and the figures are the same at SS and
+FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - measured
+   * - run
+     - figure
+     - SS
+     - FF
      - bound
-   * - grant to first job, each of the eight carriers
+   * - scan shift
+     - chains that shift with their listed length and polarity
+     - 64 of 64
+     - 64 of 64
+     - 64
+   * - memory BIST
+     - ``BIST_FAIL``, every memory sound
+     - 0x000000
+     - 0x000000
+     - 0
+   * - memory BIST
+     - ``BIST_FAIL``, bit 9 of word 77 stuck at 1 in the result bank of
+       partition 5
+     - 0x010000 (macro 16 alone)
+     - 0x010000
+     - macro 16 alone
+   * - memory BIST
+     - ``BIST_CYCLES``
+     - 2,565
+     - 2,565
+     - under 4,000
+   * - memory BIST
+     - start request to the read that saw done, in core cycles
+     - 2,641
+     - 2,641
+     - under 4,000
+   * - latency
+     - grant to first job, each of the eight carriers
      - 11 cycles
-     - 12
-   * - LLR word in to out
+     - 11 cycles
+     - at most 12
+   * - latency
+     - LLR word in to out
+     - 3 cycles
      - 3 cycles
      - exactly 3
+   * - four-state, all orders
+     - top control outputs low while ``rst_n`` is asserted, from core cycle
+     - 7
+     - 7
+     - 8
+   * - four-state, all orders
+     - partition control outputs known from core cycle
+     - 6
+     - 6
+     - 8
+   * - four-state, all orders
+     - ``grant_ready`` and ``occ_ready`` rise after the ``rst_n`` release
+     - 1,291 cycles
+     - 1,291 cycles
+     - at least 1,280
+   * - four-state ``both``
+     - ``ID`` read acknowledged after the release
+     - 70 cycles
+     - 70 cycles
+     - at least 31
+   * - four-state ``core``
+     - ``ID`` read acknowledged after the ``reg_rst_n`` release
+     - 38 cycles
+     - 38 cycles
+     - after the release
+   * - four-state ``register``
+     - ``ID`` read acknowledged after the ``rst_n`` release
+     - 70 cycles (270 after ``reg_rst_n``)
+     - 70 cycles
+     - at least 31
+   * - every run
+     - timing violations beyond synchronizer first stages
+     - 0
+     - 0
+     - 0
+
+The register read returned 0x48415251 in every order. With the register
+side held in reset, the core side left its reset alone, cleared its banks
+and raised ``grant_ready`` on time, and the offered grant and release were
+taken at that edge. With the core held in reset, the read waited and no
+control output rose.
+
+The only timing violations were at ``u_reg_if.u_req_sync.meta``, the first
+stage of the register request synchronizer, which samples ``reg_req`` from
+the register clock: 2 at SS and 3 at FF in the BIST runs, and 2 in the
+latency run at FF.
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 64 chains, 1256 shift cycles, SS
+   GATE MBIST PASS: BIST_FAIL 0x000000 as expected, 2565 cycles, FF
+   FOUR STATE PASS: release order register, 9 top and 80 partition control outputs known through 1604 cycles, SS
+   GATE LATENCY PASS: grant to job at most 11 cycles, LLR 3 cycles, FF
+   timing checks: 3 violations, 3 at synchronizer first stages
+     mbist_tb.dut.u_reg_if.u_req_sync.meta$_DFF_P_: 3
 
 Faulty inputs
 ~~~~~~~~~~~~~
 
-Each case is built from the same netlists by ``scripts/gate_case.py``, which
-rewires a copy or swaps a memory model, and the check must fail on exactly
-the items the case names.
+Each bench case is built from the same netlists by ``scripts/gate_case.py``,
+which rewires a copy, swaps a memory model or sets a bench option, and runs
+with the SS delays. The two timing cases feed the judge a stored log and
+report. Each check failed on exactly the items of its case.
 
 .. list-table::
    :header-rows: 1
@@ -179,18 +298,44 @@ the items the case names.
      - macro 16 (partition 5 result bank) reads fail
    * - ``open_grant_ready``
      - the data input of the register behind ``grant_ready`` left open
-     - ``grant_ready`` unknown at core cycle 8
+     - ``grant_ready`` unknown at core cycle 8, then the offered grant's
+       unknown handshake in partition 0 and at the job and feedback ports
    * - ``open_llr_valid``
      - the data input of the register behind ``llr_out_valid`` left open
      - no LLR word seen within 20 cycles, and the valid bit not low after it
+   * - ``core_reset_from_register``
+     - the core reset synchronizer samples ``reg_rst_n``, run in the
+       ``register`` order
+     - ``reg_ack`` high while ``rst_n`` is asserted, ``grant_ready`` and
+       ``occ_ready`` high 1,091 cycles after the ``rst_n`` release
+   * - ``timing_violation``
+     - a hold violation at a partition register and at each stage of the
+       request synchronizer
+     - the partition register and the second synchronizer stage
+   * - ``sdf_unmatched``
+     - an annotation that misses 12 cells and 825 wires
+     - the annotation
+
+With both resets released together, ``core_reset_from_register`` passes
+the four-state bench, so only the release of each reset alone finds it.
+``tests/test_gate_checks.py`` runs the timing judge and the case judge on
+the same inputs in CI.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The runs are at zero delay, so they show function and not timing. The
-top had no clock tree, and the partition netlist was not yet routed, so
-the final netlists still have to be run. A shift that raced through one
-flop, from clock buffers at zero delay, would have shown as a short chain,
-and none did. The memories are the project's behavioural models. The
-four-state run holds both resets together and does not reset one domain
-alone.
+The memories are the project's behavioural models, timed at their pins by
+the SDF, which rests on their typical-only timing views. The delays carry
+no on-chip variation, and a synchronizer's metastability is not modelled.
+Each run shows one clock phase between the two clocks, and the resets are
+released from power-up, not in mid-traffic (the RTL testbench covers that).
+No run was made at zero delay.
+
+Run ``gate-1``
+--------------
+
+The first run came before any final netlist. It took the partition after
+its clock tree and the top after detailed placement, at zero delay with
+the cells' timing blocks off, and released both resets together. It gave
+the same figures for chains, BIST, grant-to-job and LLR latency as
+``gate-2``, which replaces it.

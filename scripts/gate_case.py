@@ -58,6 +58,10 @@ class Netlist:
             net = pins["A"]
         sys.exit(f"case: no register found behind {net}")
 
+    def declares(self, net):
+        pattern = r"^\s*(input|output|wire)\s+(\[[^]]*\]\s*)?%s\s*;" % re.escape(net)
+        return re.search(pattern, self.text, re.M) is not None
+
     def declare(self, net):
         header_end = self.text.index(";", self.text.index("module ")) + 1
         self.text = self.text[:header_end] + f"\n wire {net};" + self.text[header_end:]
@@ -95,6 +99,7 @@ def build(args):
     netlists = {"harq_part": Netlist(args.part_netlist), "harq_top": Netlist(args.top_netlist)}
     chains = {"harq_part": read_chains(args.part_chains), "harq_top": read_chains(args.top_chains)}
     models = []
+    plusargs = []
     for words in read_case(args.case):
         verb = words[0]
         if verb == "skip":
@@ -111,8 +116,15 @@ def build(args):
             if OPEN_NET not in netlist.text:
                 netlist.declare(OPEN_NET)
             netlist.connect(netlist.register_of(port), "D", OPEN_NET)
+        elif verb == "drive":
+            level, instance, pin, net = words[1], words[2], words[3], words[4]
+            if not netlists[level].declares(net):
+                sys.exit(f"case: {net} is not a net of {level}")
+            netlists[level].connect(instance, pin, net)
         elif verb == "model":
             models.append(words[1])
+        elif verb == "plusarg":
+            plusargs.append(words[1])
         elif verb != "fails":
             sys.exit(f"{args.case}: unknown step {verb}")
 
@@ -126,6 +138,8 @@ def build(args):
     kept = [model for model in args.models if module_of(model) not in replaced]
     with open(os.path.join(args.out, "models.f"), "w") as listing:
         listing.write("".join(f"{model}\n" for model in kept + models))
+    with open(os.path.join(args.out, "plusargs.f"), "w") as listing:
+        listing.write("".join(f"{plusarg}\n" for plusarg in plusargs))
 
 
 def natural(item):

@@ -6,25 +6,12 @@ module latency_tb;
   localparam int GRANT_TO_JOB_LIMIT = 12;
   localparam int LLR_STAGES = 3;
   localparam int JOB_WAIT = 200;
+  localparam int RESET_CYCLES = 24;
 
-  // The register clock runs 0.04% slow, so that its edges sweep the whole
-  // core period in the course of a run.
-  logic clk = 1'b0;
-  logic reg_clk = 1'b0;
+  `include "clocks.svh"
+
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
-  longint cycle = 0;
-
-  always #0.625 clk = ~clk;
-
-  initial begin
-    #0.37;
-    forever #2.501 reg_clk = ~reg_clk;
-  end
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
-
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
 
@@ -52,21 +39,23 @@ module latency_tb;
     return word;
   endfunction
 
-  // Cycles are counted between falling edges. A handshake or a valid word
-  // seen at one falling edge is taken at the next rising one.
+  // Cycles are counted between rising edges. A handshake or a valid word
+  // read before a rising edge is taken at that edge.
   task automatic measure_grant(input int carrier, output int latency);
     longint taken;
     int port;
     @(negedge clk);
     grant_data = grant_word(carrier);
     grant_valid = 1'b1;
+    @(posedge core_sample);
     while (grant_ready !== 1'b1)
-      @(negedge clk);
+      @(posedge core_sample);
     taken = cycle;
     @(negedge clk);
     grant_valid = 1'b0;
     latency = -1;
     while (latency < 0 && cycle - taken < JOB_WAIT) begin
+      @(posedge core_sample);
       for (port = 0; port < 4; port++) begin
         if (job_valid[port] === 1'b1 && latency < 0) begin
           latency = int'(cycle - taken);
@@ -74,8 +63,6 @@ module latency_tb;
             fail($sformatf("job of carrier %0d", carrier), $sformatf("carries 0x%024h", job_data[port]));
         end
       end
-      if (latency < 0)
-        @(negedge clk);
     end
   endtask
 
@@ -85,7 +72,7 @@ module latency_tb;
     longint presented;
     logic [271:0] word;
 
-    repeat (8) @(posedge clk);
+    repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -120,12 +107,13 @@ module latency_tb;
     @(negedge clk);
     llr_in = ~word;
     llr_in_valid = 1'b0;
+    @(posedge core_sample);
     while (llr_out_valid !== 1'b1 && cycle - presented < 20)
-      @(negedge clk);
+      @(posedge core_sample);
     latency = int'(cycle - presented);
     if (llr_out !== word)
       fail("llr_out", "differs from the word sent");
-    @(negedge clk);
+    @(posedge core_sample);
     if (llr_out_valid !== 1'b0 || llr_out !== word)
       fail("llr_out", "does not hold the word after it with valid low");
     $display("LLR word out %0d cycles after it was presented", latency);
@@ -133,7 +121,7 @@ module latency_tb;
       fail("LLR latency", $sformatf("%0d cycles, expected %0d", latency, LLR_STAGES));
 
     if (failures == 0)
-      $display("GATE LATENCY PASS: grant to job at most %0d cycles, LLR %0d cycles", worst, latency);
+      $display("GATE LATENCY PASS: grant to job at most %0d cycles, LLR %0d cycles, %s", worst, latency, delays);
     else
       $error("GATE LATENCY FAIL: %0d findings", failures);
     $finish;

@@ -5,30 +5,17 @@ module mbist_tb;
   localparam int PARTS = 8;
   localparam int MACROS = 3 * PARTS;
   localparam int BIST_LIMIT = 4000;
+  localparam int RESET_CYCLES = 24;
 
   localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] BIST_CTRL = 16'h0024;
   localparam logic [15:0] BIST_FAIL = 16'h0028;
   localparam logic [15:0] BIST_CYCLES = 16'h002C;
 
-  // The register clock runs 0.04% slow, so that its edges sweep the whole
-  // core period in the course of a run.
-  logic clk = 1'b0;
-  logic reg_clk = 1'b0;
+  `include "clocks.svh"
+
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
-  longint cycle = 0;
-
-  always #0.625 clk = ~clk;
-
-  initial begin
-    #0.37;
-    forever #2.501 reg_clk = ~reg_clk;
-  end
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
-
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
 
@@ -51,8 +38,8 @@ module mbist_tb;
     expected_fail = '0;
     void'($value$plusargs("expect_fail=%h", expected_fail));
 
-    // both resets over eight core cycles, released together
-    repeat (8) @(posedge clk);
+    // both resets over six register cycles, released together
+    repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -99,7 +86,7 @@ module mbist_tb;
     end
 
     if (failures == 0)
-      $display("GATE MBIST PASS: BIST_FAIL 0x%06h as expected, %0d cycles", fail_bits, value);
+      $display("GATE MBIST PASS: BIST_FAIL 0x%06h as expected, %0d cycles, %s", fail_bits, value, delays);
     else
       $error("GATE MBIST FAIL: %0d findings", failures);
     $finish;

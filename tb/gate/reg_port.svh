@@ -7,7 +7,8 @@
     failures++;
   endtask
 
-  // four-phase access, driven and sampled on the falling edge of reg_clk
+  // four-phase access, driven on the falling edge of reg_clk and read just
+  // before its rising edge
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] rdata);
     longint start;
@@ -17,21 +18,24 @@
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    @(posedge register_sample);
     while (reg_ack !== 1'b1) begin
-      @(negedge reg_clk);
       if (cycle - start > ACCESS_LIMIT) begin
         fail("register port", $sformatf("no acknowledge for 0x%04h", address));
         $finish;
       end
+      @(posedge register_sample);
     end
     rdata = reg_rdata;
+    @(negedge reg_clk);
     reg_req = 1'b0;
+    @(posedge register_sample);
     while (reg_ack !== 1'b0) begin
-      @(negedge reg_clk);
       if (cycle - start > ACCESS_LIMIT) begin
         fail("register port", $sformatf("acknowledge for 0x%04h stays high", address));
         $finish;
       end
+      @(posedge register_sample);
     end
   endtask
 

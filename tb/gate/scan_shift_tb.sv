@@ -25,6 +25,10 @@ module scan_shift_tb;
 
   always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
 
+  // corner of the delays, for the summary line
+  string delays = "zero delay";
+  initial void'($value$plusargs("delays=%s", delays));
+
   // listed length in bits 15:0, listed polarity in bit 16
   logic [16:0] expected [CHAINS];
   logic [CHAINS-1:0] sent [SHIFTS];
@@ -104,7 +108,7 @@ module scan_shift_tb;
     end
 
     if (failures == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", CHAINS, SHIFTS);
+      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles, %s", CHAINS, SHIFTS, delays);
     end else begin
       $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
     end
