@@ -91,13 +91,13 @@ signoff-part: $(BUILD)/signoff/harq_part.verdict
 $(BUILD)/signoff/harq_part.verdict: $(PART)/final.gds $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib \
         $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib FORCE
 	@mkdir -p $(@D)
-	signoff run -j $(SIGNOFF_CORES) signoff/harq_part.toml > $(BUILD)/signoff/harq_part.log 2>&1; \
+	signoff run -j $(SIGNOFF_CORES) --record signoff/harq_part.toml > $(BUILD)/signoff/harq_part.log 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/signoff/harq_part.log > $@; exit $$status
 signoff-top: $(BUILD)/signoff/harq_top.verdict
-$(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/final.gds FORCE
-	signoff run -j $(SIGNOFF_CORES) signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
+$(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/final.gds $(TOP)/bumps.toml FORCE
+	signoff run -j $(SIGNOFF_CORES) --record signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/signoff/harq_top.log > $@; exit $$status
 
-# the project's own sign-off scripts, after both levels
-signoff: signoff-top
-	$(MAKE) gate flat-timing clock-report macro-slack vt-mix
+# The project's own sign-off scripts need only the final layouts, so make -j
+# runs them beside the top's sign-off.
+signoff: signoff-top gate flat-timing clock-report macro-slack vt-mix
