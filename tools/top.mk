@@ -57,6 +57,7 @@ $(eval $(call top_stage,10_eco,eco,$(TOP_ROUTE_SETTINGS) $(TOP_REPAIR_HOOK) $(TO
 $(eval $(call top_stage,final,final,$(TOP_ROUTE_SETTINGS) $(TOP)/10_eco.odb,$(ROUTED_CHECKS)))
 
 $(TOP)/scan/chains.txt: $(TOP)/6_scan_stitch.odb ;
+$(TOP)/synchronizers.txt: $(TOP)/4_scan_swap.odb ;
 $(TOP)/7_detail_place.def $(TOP)/7_detail_place.v: $(TOP)/7_detail_place.odb ;
 $(TOP)/8_cts.def $(TOP)/8_cts.v: $(TOP)/8_cts.odb ;
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
