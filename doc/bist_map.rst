@@ -43,19 +43,31 @@ Check against the gate-level runs
 
 The gate-level BIST bench (``make gate-mbist``) runs the sequence above on
 the final netlists of both levels and prints each macro's index, partition,
-bank and result, and the value of ``BIST_FAIL``. It runs twice: with every
-memory model sound (``build/gate/mbist.log``), and with a model of the
-result bank that holds bit 9 of word 77 at 1 in ``u_part5`` alone
-(``build/gate/mbist_stuck.log``).
+bank and result, and the value of ``BIST_FAIL``. It runs twice at each of the
+two corners (SS and FF): with every memory model sound
+(``build/gate/<corner>/mbist.bench``), and with a model of the result bank
+that holds bit 9 of word 77 at 1 in ``u_part5`` alone
+(``build/gate/<corner>/mbist_stuck.bench``). These bench logs hold the
+bench's lines and those of the timing judge without the simulator's own
+messages.
 
-``make bist-map-check`` holds the map against both logs. For each log it
+``make bist-map-check`` holds the map against all four logs. For each log it
 checks that every macro of the map is reported once, with the partition and
 bank that the map gives it, that a macro reads fail exactly when the map's
 fail bit is set in the ``BIST_FAIL`` value that the bench read, that the
 sound run has no failing macro and the faulty run fails exactly the result
 bank of ``u_part5``, and that ``BIST_CYCLES`` is at least the march's
-2,560 cycles. A line that it cannot read, or a log without the bench's
-pass line, fails the check. Its report is ``build/docs/bist_map_check.txt``.
+2,560 cycles. ``BIST_CYCLES`` is counted in core cycles, so it must be the
+same in every log.
+
+A missing log of either run at either corner fails the check. Each log must
+hold the bench's pass line, naming the corner that the log stands for, and
+the pass line of the timing checks. Besides the bench's own lines, the check
+takes only the figures of the timing checks. Any other line, such as a line
+of the simulator's own, fails it. Its report is
+``build/docs/bist_map_check.txt``. The corners and the log paths are set by
+``DOCS_CORNERS``, ``DOCS_MBIST_LOG`` and ``DOCS_MBIST_STUCK_LOG`` in
+``scripts/docs.mk``, where ``%`` stands for the corner.
 
 The check covers the index, partition and bank of every macro, and the
 start and read sequence as the bench performs it. A fault is put into one

@@ -52,12 +52,24 @@ Check against the shift run
 ---------------------------
 
 ``make scan-map-check`` holds the map against the gate-level shift run
-(``make scan-shift``, log ``build/gate/scan_shift.log``), whose bench finds
-the length and polarity of each chain from the bits that come out of it.
+(``make scan-shift``), whose bench finds the length and polarity of each
+chain from the bits that come out of it. The run is made with the delays of
+both corners, and the check reads the bench log of each
+(``build/gate/SS/scan_shift.bench`` and ``build/gate/FF/scan_shift.bench``),
+which holds the bench's lines and those of the timing judge without the
+simulator's own messages.
+Every chain must have the map's length and polarity in both logs.
+
 The check fails when a chain's length or polarity differs between the map
-and the log, when a chain is missing from either, when the log holds a line
-that it cannot read, and when the log lacks the bench's pass line. Its
-report is ``build/docs/scan_map_check.txt``.
+and either log, when a chain is missing from the map or from a log, and when
+a corner's log is missing. Each log must hold the bench's pass line, naming
+the corner that the log stands for, and the pass line of the timing checks.
+Besides the chain lines, the check takes only the figures of the timing
+checks. Any other line, such as a failed timing check or a line of the
+simulator's own, fails it. Its report is
+``build/docs/scan_map_check.txt``. The corners and the log paths are set by
+``DOCS_CORNERS`` and ``DOCS_SHIFT_LOG`` in ``scripts/docs.mk``, where ``%``
+stands for the corner.
 
 Results
 -------

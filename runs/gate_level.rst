@@ -24,7 +24,9 @@ leaves out a cell, path, wire or check, and on any timing violation other
 than at the first stage of a synchronizer. Timing checks report and do not
 make a register unknown, so that a violation at a synchronizer, which
 samples another clock by design, is counted and left out of the verdict
-(``scripts/gate_timing.py``).
+(``tools/gate_timing.py``). Each judged run then leaves its bench log beside
+the simulator's log (``build/gate/<corner>/<run>.bench`` next to
+``<run>.log``), with the bench's lines and the judge's alone.
 
 .. list-table::
    :header-rows: 1

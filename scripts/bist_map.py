@@ -2,6 +2,7 @@
 """Maps the memories under BIST from the RTL and netlists, and holds the map to the gate-level BIST runs."""
 import argparse
 import csv
+import os
 import re
 import sys
 
@@ -12,7 +13,12 @@ REGISTERS = ("STATUS", "BIST_CTRL", "BIST_FAIL", "BIST_CYCLES")
 LOG_MACRO = re.compile(r"^macro (\d+) \(partition (\d+) ([a-z ]+)\): (pass|fail, as expected)$")
 LOG_CYCLES = re.compile(r"^BIST_CYCLES (\d+), start request to done read (\d+) core cycles$")
 LOG_READY = re.compile(r"^ready and idle at cycle \d+$")
-LOG_PASS = re.compile(r"^GATE MBIST PASS: BIST_FAIL 0x([0-9a-fA-F]+) as expected, (\d+) cycles$")
+LOG_PASS = re.compile(r"^GATE MBIST PASS: BIST_FAIL 0x([0-9a-fA-F]+) as expected, (\d+) cycles, (.+)$")
+LOG_TIMING_PASS = re.compile(r"^TIMING CHECKS PASS$")
+# the timing judge's figures, with its count at each synchronizer
+LOG_RUN = [re.compile(pattern) for pattern in (
+    r"^annotation: \d+ cells, \d+ paths, \d+ wires, \d+ checks, \d+ memories at their pins$",
+    r"^timing checks: \d+ violations, \d+ at synchronizer first stages$", r"^  \S+: \d+$")]
 
 
 def read(path):
@@ -237,16 +243,19 @@ def read_map(path):
     return macros
 
 
-def check_log(path, macros, failing):
-    """Findings of one BIST log against the map, where failing names the macros that must fail."""
+def check_log(corner, path, macros, failing):
+    """Findings of one corner's BIST log against the map, where failing names the macros that must fail."""
+    if not os.path.isfile(path):
+        return f"{corner}: no log at {path}", None, [f"{corner}: no BIST log at {path}"]
     faults = []
     seen = {}
     value = None
     cycles = None
+    judged = False
     with open(path) as log:
         for number, line in enumerate(log, 1):
             line = line.rstrip("\n")
-            if not line.strip() or LOG_READY.match(line):
+            if not line.strip() or LOG_READY.match(line) or any(kind.match(line) for kind in LOG_RUN):
                 continue
             match = LOG_MACRO.match(line)
             if match:
@@ -260,10 +269,17 @@ def check_log(path, macros, failing):
             match = LOG_PASS.match(line)
             if match:
                 value = int(match.group(1), 16)
+                if match.group(3) != corner:
+                    faults.append(f"{path}:{number}: pass line of corner {match.group(3)}, expected {corner}")
+                continue
+            if LOG_TIMING_PASS.match(line):
+                judged = True
                 continue
             faults.append(f"{path}:{number}: unparsed line: {line}")
     if value is None:
         faults.append(f"{path}: no pass line, the run failed or did not finish")
+    if not judged:
+        faults.append(f"{path}: no timing check pass line")
     if not seen:
         faults.append(f"{path}: no macro reported")
     for index in sorted(set(macros) | set(seen)) if seen else []:
@@ -291,30 +307,45 @@ def check_log(path, macros, failing):
         faults.append(f"{path}: no BIST_CYCLES line")
     elif cycles < march:
         faults.append(f"{path}: BIST_CYCLES {cycles}, under the march's {march} cycles")
-    summary = f"{path}: {len(seen)} macros, BIST_FAIL " + (f"0x{value:06X}" if value is not None else "unread") + \
+    summary = f"{corner} {path}: {len(seen)} macros, BIST_FAIL " + \
+        (f"0x{value:06X}" if value is not None else "unread") + \
         f", BIST_CYCLES {cycles if cycles is not None else 'unread'}"
-    return summary, faults
+    return summary, cycles, faults
 
 
 def check(args):
     macros = read_map(args.map)
     report = []
     faults = []
-    summary, found = check_log(args.log, macros, set())
-    report.append(summary)
-    faults += found
+    runs = [(corner, path, set(), "") for corner, path in args.log]
     if args.stuck_log:
         part, cell = args.stuck_memory
         failing = {index for index, entry in macros.items()
                    if entry["instance"].startswith(f"{part}/") and entry["memory"] == cell}
         if len(failing) != 1:
             faults.append(f"the map has {len(failing)} memories {cell} in {part}")
-        summary, found = check_log(args.stuck_log, macros, failing)
-        report.append(summary + f", expected to fail: macro {', '.join(str(index) for index in sorted(failing))}")
+        expected = f", expected to fail: macro {', '.join(str(index) for index in sorted(failing))}"
+        runs += [(corner, path, failing, expected) for corner, path in args.stuck_log]
+        sound, stuck = [corner for corner, _ in args.log], [corner for corner, _ in args.stuck_log]
+        for corner in sorted(set(sound) ^ set(stuck)):
+            faults.append(f"corner {corner}: {'no stuck-bit run' if corner in sound else 'no sound run'}")
+
+    # The count is in core cycles from the accepted start, so every run,
+    # at either corner, must read the same.
+    counted = {}
+    for corner, path, failing, expected in runs:
+        summary, cycles, found = check_log(corner, path, macros, failing)
+        report.append(summary + expected)
         faults += found
+        if cycles is not None:
+            counted[f"{corner} {path}"] = cycles
+    if len(set(counted.values())) > 1:
+        faults.append("BIST_CYCLES differs between the runs: " +
+                      ", ".join(f"{cycles} in {run}" for run, cycles in counted.items()))
+
     text = "\n".join(report + [f"FAIL  {fault}" for fault in faults])
     text += f"\n{'BIST MAP FAIL' if faults else 'BIST MAP PASS'}: {len(macros)} macros in the map, " \
-            f"{len(faults)} findings\n"
+            f"{len(runs)} runs, {len(faults)} findings\n"
     print(text, end="")
     if args.out:
         with open(args.out, "w") as handle:
@@ -333,16 +364,22 @@ def main():
     build.add_argument("--top-netlist", required=True)
     build.add_argument("--run", required=True, help="name of the layout run, for the file's first line")
     build.add_argument("--out", required=True)
-    held = commands.add_parser("check", help="hold the map to the gate-level BIST logs")
+    held = commands.add_parser("check", help="hold the map to the gate-level BIST logs of every corner")
     held.add_argument("--map", required=True)
-    held.add_argument("--log", required=True, help="a run on sound memories")
-    held.add_argument("--stuck-log", help="a run with one faulty memory model")
+    held.add_argument("--log", required=True, nargs=2, action="append", metavar=("CORNER", "PATH"),
+                      help="one corner's run on sound memories, such as SS build/gate/SS/mbist.bench")
+    held.add_argument("--stuck-log", nargs=2, action="append", metavar=("CORNER", "PATH"),
+                      help="one corner's run with one faulty memory model")
     held.add_argument("--stuck-memory", nargs=2, metavar=("PARTITION", "MEMORY"),
                       help="where the faulty model sits, such as u_part5 fakeram7_256x32")
     held.add_argument("--out")
     args = parser.parse_args()
     if args.command == "check" and bool(args.stuck_log) != bool(args.stuck_memory):
         parser.error("--stuck-log and --stuck-memory go together")
+    for runs in (args.log, args.stuck_log) if args.command == "check" else ():
+        corners = [corner for corner, _ in runs or []]
+        if len(set(corners)) != len(corners):
+            parser.error(f"a corner is given twice: {' '.join(corners)}")
 
     try:
         if args.command == "check":

@@ -10,9 +10,14 @@ DOCS_PART_CHAINS ?= $(PART)/scan/chains.txt
 DOCS_TOP_CHAINS ?= $(BUILD)/harq_top/scan/chains.txt
 DOCS_PART_SYNTH ?= $(PART)/synth/harq_part.v
 DOCS_TOP_SYNTH ?= $(BUILD)/harq_top/synth/harq_top.v
-DOCS_SHIFT_LOG ?= $(BUILD)/gate/scan_shift.log
-DOCS_MBIST_LOG ?= $(BUILD)/gate/mbist.log
-DOCS_MBIST_STUCK_LOG ?= $(BUILD)/gate/mbist_stuck.log
+# gate-level bench logs, one for each corner, where % stands for the corner
+DOCS_CORNERS ?= SS FF
+DOCS_SHIFT_LOG ?= $(BUILD)/gate/%/scan_shift.bench
+DOCS_MBIST_LOG ?= $(BUILD)/gate/%/mbist.bench
+DOCS_MBIST_STUCK_LOG ?= $(BUILD)/gate/%/mbist_stuck.bench
+docs_logs = $(foreach corner,$(DOCS_CORNERS),$(subst %,$(corner),$(1)))
+# $(call docs_log_options,OPTION,LOG): the option, the corner and its log, for every corner
+docs_log_options = $(foreach corner,$(DOCS_CORNERS),$(1) $(corner) $(subst %,$(corner),$(2)))
 # the layout run that the tables are written from, named in their first line
 DOCS_RUN ?= layout-$(shell git rev-parse --short HEAD)
 
@@ -61,11 +66,13 @@ $(DOCS_GEN)/scan_chains.rst $(DOCS_GEN)/scan_flops.txt &: scripts/scan_map.py sc
 	    --summary $(DOCS_GEN)/scan_chains.rst --flops $(DOCS_GEN)/scan_flops.txt
 
 # each chain's length and polarity in the map against the gate-level shift
+# at every corner
 scan-map-check: $(DOCS_BUILD)/scan_map_check.txt
-$(DOCS_BUILD)/scan_map_check.txt: scripts/scan_map.py $(DOCS_GEN)/scan_chains.rst $(DOCS_SHIFT_LOG)
+$(DOCS_BUILD)/scan_map_check.txt: scripts/scan_map.py $(DOCS_GEN)/scan_chains.rst $(call docs_logs,$(DOCS_SHIFT_LOG))
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_map.py check --summary $(DOCS_GEN)/scan_chains.rst --log $(DOCS_SHIFT_LOG) \
-	    --out $@.run > /dev/null || (grep -v '^ok' $@.run; rm -f $@.run; exit 1)
+	$(PYTHON) scripts/scan_map.py check --summary $(DOCS_GEN)/scan_chains.rst \
+	    $(call docs_log_options,--log,$(DOCS_SHIFT_LOG)) --out $@.run > /dev/null \
+	    || (grep -v '^ok' $@.run; rm -f $@.run; exit 1)
 	mv $@.run $@
 
 # memories under BIST, their fail bits and the register sequence of a run
@@ -76,11 +83,14 @@ $(DOCS_GEN)/bist_map.rst: scripts/bist_map.py $(RTL) doc/specification.rst tb/ga
 	$(PYTHON) scripts/bist_map.py map --rtl rtl --spec doc/specification.rst --bench tb/gate/mbist_tb.sv \
 	    --part-netlist $(DOCS_PART_NETLIST) --top-netlist $(DOCS_TOP_NETLIST) --run "$(DOCS_RUN)" --out $@
 
-# each memory's result and fail bit in both gate-level BIST runs against the map
+# each memory's result and fail bit in both gate-level BIST runs of every
+# corner against the map
 bist-map-check: $(DOCS_BUILD)/bist_map_check.txt
-$(DOCS_BUILD)/bist_map_check.txt: scripts/bist_map.py $(DOCS_GEN)/bist_map.rst $(DOCS_MBIST_LOG) $(DOCS_MBIST_STUCK_LOG)
+$(DOCS_BUILD)/bist_map_check.txt: scripts/bist_map.py $(DOCS_GEN)/bist_map.rst \
+        $(call docs_logs,$(DOCS_MBIST_LOG)) $(call docs_logs,$(DOCS_MBIST_STUCK_LOG))
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/bist_map.py check --map $(DOCS_GEN)/bist_map.rst --log $(DOCS_MBIST_LOG) \
-	    --stuck-log $(DOCS_MBIST_STUCK_LOG) --stuck-memory $(DOCS_STUCK_MEMORY) --out $@.run > /dev/null \
+	$(PYTHON) scripts/bist_map.py check --map $(DOCS_GEN)/bist_map.rst $(call docs_log_options,--log,$(DOCS_MBIST_LOG)) \
+	    $(call docs_log_options,--stuck-log,$(DOCS_MBIST_STUCK_LOG)) --stuck-memory $(DOCS_STUCK_MEMORY) \
+	    --out $@.run > /dev/null \
 	    || (cat $@.run; rm -f $@.run; exit 1)
 	mv $@.run $@

@@ -14,7 +14,12 @@ TOP = "harq_top"
 # no chain is longer than this; a longer walk has met a loop
 LONGEST = 100000
 LOG_CHAIN = re.compile(r"^chain (\d+): (\d+) flops, (inverted|true)$")
-LOG_PASS = re.compile(r"^SCAN SHIFT PASS: (\d+) chains, \d+ shift cycles$")
+LOG_PASS = re.compile(r"^SCAN SHIFT PASS: (\d+) chains, \d+ shift cycles, (.+)$")
+LOG_TIMING_PASS = re.compile(r"^TIMING CHECKS PASS$")
+# the timing judge's figures, with its count at each synchronizer
+LOG_RUN = [re.compile(pattern) for pattern in (
+    r"^annotation: \d+ cells, \d+ paths, \d+ wires, \d+ checks, \d+ memories at their pins$",
+    r"^timing checks: \d+ violations, \d+ at synchronizer first stages$", r"^  \S+: \d+$")]
 
 
 def kind_of(cell, pins):
@@ -283,51 +288,83 @@ def read_summary(path):
     return chains
 
 
-def check(args):
-    mapped = read_summary(args.summary)
+def read_shift_log(path, corner):
+    """chain -> (flops, polarity) from one corner's shift run, and the findings of reading it."""
     seen = {}
     faults = []
     passed = None
-    with open(args.log) as log:
+    judged = False
+    if not os.path.isfile(path):
+        return None, [f"{corner}: no shift log at {path}"]
+    with open(path) as log:
         for number, line in enumerate(log, 1):
             line = line.rstrip("\n")
-            if not line.strip():
+            if not line.strip() or any(kind.match(line) for kind in LOG_RUN):
                 continue
             match = LOG_CHAIN.match(line)
             if match:
                 chain = int(match.group(1))
                 if chain in seen:
-                    faults.append(f"chain {chain}: twice in the log")
+                    faults.append(f"{corner}: chain {chain} twice in the log")
                 seen[chain] = (int(match.group(2)), match.group(3))
                 continue
             match = LOG_PASS.match(line)
             if match:
                 passed = int(match.group(1))
+                if match.group(2) != corner:
+                    faults.append(f"{path}:{number}: pass line of corner {match.group(2)}, expected {corner}")
                 continue
-            faults.append(f"{args.log}:{number}: unparsed line: {line}")
+            if LOG_TIMING_PASS.match(line):
+                judged = True
+                continue
+            faults.append(f"{path}:{number}: unparsed line: {line}")
     if passed is None:
-        faults.append(f"{args.log}: no pass line, the run failed or did not finish")
+        faults.append(f"{path}: no pass line, the run failed or did not finish")
     elif passed != len(seen):
-        faults.append(f"{args.log}: pass line counts {passed} chains, the log lists {len(seen)}")
+        faults.append(f"{path}: pass line counts {passed} chains, the log lists {len(seen)}")
+    if not judged:
+        faults.append(f"{path}: no timing check pass line")
+    return seen, faults
+
+
+def check(args):
+    mapped = read_summary(args.summary)
+    faults = []
+    seen = {}
+    for corner, path in args.log:
+        chains, found = read_shift_log(path, corner)
+        faults += found
+        if chains is not None:
+            seen[corner] = chains
+    corners = [corner for corner, _ in args.log if corner in seen]
 
     report = []
     differ = 0
-    for chain in sorted(set(mapped) | set(seen)):
-        if chain not in seen:
-            faults.append(f"chain {chain}: in the map, not in the shift log")
-            continue
+    for chain in sorted(set(mapped).union(*seen.values())):
         if chain not in mapped:
-            faults.append(f"chain {chain}: in the shift log, not in the map")
+            faults.append(f"chain {chain}: in the shift log of {', '.join(c for c in corners if chain in seen[c])}, "
+                          f"not in the map")
             continue
-        (length, polarity), (shifted, shift_polarity) = mapped[chain], seen[chain]
-        agree = length == shifted and polarity == shift_polarity
+        length, polarity = mapped[chain]
+        runs = []
+        agree = True
+        complete = True
+        for corner in corners:
+            if chain not in seen[corner]:
+                faults.append(f"chain {chain}: in the map, not in the shift log of {corner}")
+                complete = False
+                continue
+            shifted, shift_polarity = seen[corner][chain]
+            agree &= (shifted, shift_polarity) == (length, polarity)
+            runs.append(f"{corner} {shifted} flops {shift_polarity}")
         differ += not agree
-        report.append(f"{'ok  ' if agree else 'FAIL'}  chain {chain}: map {length} flops {polarity}, "
-                      f"shift run {shifted} flops {shift_polarity}")
+        report.append(f"{'ok  ' if agree and complete and runs else 'FAIL'}  chain {chain}: "
+                      f"map {length} flops {polarity}, shift run {', '.join(runs) if runs else 'none'}")
     findings = len(faults) + differ
+    counts = " and ".join(f"{len(seen[corner])} in the {corner} shift log" for corner in corners) or "no shift log"
     text = "\n".join(report + [f"FAIL  {fault}" for fault in faults])
     text += f"\n{'SCAN MAP FAIL' if findings else 'SCAN MAP PASS'}: {len(mapped)} chains in the map, " \
-            f"{len(seen)} in the shift log, {findings} findings\n"
+            f"{counts}, {findings} findings\n"
     print(text, end="")
     if args.out:
         with open(args.out, "w") as handle:
@@ -348,13 +385,17 @@ def main():
     build.add_argument("--run", required=True, help="name of the layout run, for the files' first line")
     build.add_argument("--summary", required=True, help="table of the chains (reStructuredText)")
     build.add_argument("--flops", required=True, help="every chain's flops in order")
-    held = commands.add_parser("check", help="hold the map to the gate-level shift log")
+    held = commands.add_parser("check", help="hold the map to the gate-level shift log of every corner")
     held.add_argument("--summary", required=True)
-    held.add_argument("--log", required=True)
+    held.add_argument("--log", required=True, nargs=2, action="append", metavar=("CORNER", "PATH"),
+                      help="the shift log of one corner, such as SS build/gate/SS/scan_shift.bench")
     held.add_argument("--out")
     args = parser.parse_args()
 
     if args.command == "check":
+        corners = [corner for corner, _ in args.log]
+        if len(set(corners)) != len(corners):
+            parser.error(f"a corner is given twice: {' '.join(corners)}")
         try:
             sys.exit(check(args))
         except (OSError, ValueError, KeyError) as error:

@@ -7,13 +7,13 @@ CASES = ROOT / "tests" / "cases" / "gate"
 HEADER = "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by\n"
 
 
-def run_script(name, *args):
-    return subprocess.run([sys.executable, str(ROOT / "scripts" / name), *map(str, args)],
+def run_script(path, *args):
+    return subprocess.run([sys.executable, str(ROOT / path), *map(str, args)],
                           capture_output=True, text=True, check=False)
 
 
 def judge_timing(log, report):
-    return run_script("gate_timing.py", "--log", log, "--report", report,
+    return run_script("tools/gate_timing.py", "--log", log, "--report", report,
                       "--synchronizers", CASES / "synchronizers.txt", "--scope", "four_state_tb.dut")
 
 
@@ -73,7 +73,7 @@ def test_missing_annotation_line_fails(tmp_path):
 def test_case_judge_rejects_a_passing_check(tmp_path):
     log = tmp_path / "run.log"
     log.write_text("FOUR STATE PASS: release order register\n")
-    result = run_script("gate_case.py", "judge", CASES / "core_reset_from_register.txt", log, 0)
+    result = run_script("scripts/gate_case.py", "judge", CASES / "core_reset_from_register.txt", log, 0)
     assert result.returncode == 1
     assert "passed on the faulty input" in result.stderr
 
@@ -81,7 +81,7 @@ def test_case_judge_rejects_a_passing_check(tmp_path):
 def test_case_judge_names_missing_findings(tmp_path):
     log = tmp_path / "run.log"
     log.write_text("FAIL reg_ack: high while rst_n is asserted at register cycle 29, core cycle 118\n")
-    result = run_script("gate_case.py", "judge", CASES / "core_reset_from_register.txt", log, 1)
+    result = run_script("scripts/gate_case.py", "judge", CASES / "core_reset_from_register.txt", log, 1)
     assert result.returncode == 1
     assert "not reported grant_ready, occ_ready" in result.stderr
 
@@ -106,7 +106,7 @@ def build_case(tmp_path, case_text):
     (tmp_path / "harq_top.v").write_text(TOP)
     (tmp_path / "harq_part.v").write_text("module harq_part ();\nendmodule\n")
     (tmp_path / "chains.txt").write_text("0 0 flop\n")
-    return run_script("gate_case.py", "build", case, "--part-netlist", tmp_path / "harq_part.v",
+    return run_script("scripts/gate_case.py", "build", case, "--part-netlist", tmp_path / "harq_part.v",
                       "--top-netlist", tmp_path / "harq_top.v", "--part-chains", tmp_path / "chains.txt",
                       "--top-chains", tmp_path / "chains.txt", "--models", ROOT / "sim" / "fakeram_256x64.v",
                       "--out", tmp_path / "out")
