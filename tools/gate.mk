@@ -61,13 +61,13 @@ define gate_run
 	$(GATE_SIM) -f $(GATE)/cells.f $(4) $(GATE_NETLISTS) $(2) --top $(basename $(notdir $(2))) \
 	    $(call gate_delays,$(3),$(2),$(1)) $(5) > $(1).run 2>&1; \
 	    status=$$?; grep -q '^$(6)' $(1).run && [ $$status -eq 0 ] || (grep -E '^(FAIL|ERROR|poppy)' $(1).run | head -40; exit 1)
-	$(PYTHON) scripts/gate_timing.py --log $(1).run --report $(1).tchk --synchronizers $(GATE_SYNCHRONIZERS) \
+	$(PYTHON) tools/gate_timing.py --log $(1).run --report $(1).tchk --synchronizers $(GATE_SYNCHRONIZERS) \
 	    --scope $(basename $(notdir $(2))).dut >> $(1).run 2>&1 || (tail -20 $(1).run; exit 1)
 	mv $(1).run $(1)
 endef
 
 GATE_INPUTS := $(GATE)/cells.f $(MACRO_MODELS) $(GATE_NETLISTS) tb/gate/top_ports.svh tb/gate/reg_port.svh \
-    tb/gate/clocks.svh scripts/gate_timing.py $(GATE_SYNCHRONIZERS)
+    tb/gate/clocks.svh tools/gate_timing.py $(GATE_SYNCHRONIZERS)
 
 scan-shift: $(GATE_CORNERS:%=$(GATE)/%/scan_shift.log)
 $(GATE)/%/scan_shift.log: tb/gate/scan_shift_tb.sv $(GATE)/scan_expected.hex $(GATE)/sdf/harq_top_%.sdf $(GATE_INPUTS)
@@ -102,6 +102,15 @@ $(GATE)/summary.txt: $(GATE_LOGS)
 	for log in $^; do echo "$$log"; grep -E '^(.*PASS|annotation|timing checks|carrier|LLR|BIST_CYCLES|release order|top control|grant|occ|ID read|chain 0:|chain 56:)' $$log \
 	    | sed 's/^/    /'; done > $@
 
+# The bench log of a judged run keeps the bench's lines and the judge's, and
+# leaves Poppy's own annotation and timing check lines in the raw .log, so
+# that the document checks read no message of the simulator.
+GATE_BENCH_LOGS := $(GATE_LOGS:.log=.bench)
+gate: $(GATE_BENCH_LOGS)
+$(GATE)/%.bench: $(GATE)/%.log
+	sed -E '/^\[(sdf|tchk)\] /d' $< > $@.run
+	mv $@.run $@
+
 # Each check once more on its faulty input at SS, where it must fail on
 # exactly the items that the case names.
 # $(call gate_case,CASE,BENCH)
@@ -122,9 +131,9 @@ endef
 # $(call timing_case,CASE)
 define timing_case
 $(GATE)/cases/$(1).verdict: $(GATE_CASES)/$(1).txt $(GATE_CASES)/$(1).log $(GATE_CASES)/$(1).tchk \
-        scripts/gate_timing.py scripts/gate_case.py $(GATE_SYNCHRONIZERS)
+        tools/gate_timing.py scripts/gate_case.py $(GATE_SYNCHRONIZERS)
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/gate_timing.py --log $(GATE_CASES)/$(1).log --report $(GATE_CASES)/$(1).tchk \
+	$(PYTHON) tools/gate_timing.py --log $(GATE_CASES)/$(1).log --report $(GATE_CASES)/$(1).tchk \
 	    --synchronizers $(GATE_SYNCHRONIZERS) --scope four_state_tb.dut > $(GATE)/cases/$(1).log 2>&1; \
 	    $(PYTHON) scripts/gate_case.py judge $$< $(GATE)/cases/$(1).log $$$$? > $$@.run || (cat $$@.run; exit 1)
 	mv $$@.run $$@
