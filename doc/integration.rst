@@ -222,26 +222,33 @@ to these layers (top routing layer M7, top supply layer M9).
 Hand-off views
 --------------
 
+``make handoff`` copies the views of each level from its final database
+into ``build/handoff/harq_top/`` and ``build/handoff/harq_part/``, with a
+MANIFEST that lists each file, its purpose and its SHA-256, and the verdict
+of the check of the timing views against the final netlist.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
-     - ``build/harq_top/final.gds``, with each partition's own layout
-   * - placed and routed design
-     - ``build/harq_top/final.def``
-   * - netlist
-     - ``build/harq_top/final.v``, with ``build/harq_part/final.v`` for the
-       partitions
-   * - parasitics
-     - ``build/harq_top/final.spef`` and ``build/harq_part/final.spef``
-   * - partition abstract and timing views
-     - ``build/harq_part/abstract/`` (LEF, Liberty at SS, TT and FF)
-   * - constraints
-     - ``constraints/harq_top/`` (``func``, ``shift``, ``mbist``)
+     - file in each level's folder
+   * - layout, the top's with each partition's own layout in place
+     - ``LEVEL.gds``
+   * - LEF abstract
+     - ``LEVEL.lef``
+   * - timing views, one corner each, written without a driving cell
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+   * - final netlist and its parasitics
+     - ``LEVEL.v``, ``LEVEL.spef``
+   * - constraints of ``func``, ``shift`` and ``mbist``, with the files that
+       they source
+     - ``sdc/``
    * - pins, scan chains, memory BIST
      - the documents Pin order, Scan chains and Memory BIST map
+
+The chip integrates ``harq_top`` by its LEF and Liberty. The top's views
+are held to its netlist with parasitics within 2 ps at each corner; the
+result of the signed build is in the hand-off record.
 
 Estimates
 ---------

@@ -215,6 +215,38 @@ timing view only, so every figure on a memory path is an estimate.
      - not read
      - 0 (router)
      - 64%
+   * - ``part-route-7``
+     - ``b9e2e1c``
+     - ``harq_part``
+     - GDS from a new synthesis (32,931 cells); outline derived again,
+       61.776 x 183.33 um; whole sign-off ``signoff-part-4``, SIGNOFF PASS
+     - +32.4 (sign-off)
+     - 0
+     - +18.4 (sign-off)
+     - not read
+     - 0 (sign-off DRC on its sample)
+     - 11,325 um2 die, 5,845 um2 of cells
+   * - ``top-route-7``
+     - working tree after ``b9e2e1c``
+     - ``harq_top``
+     - GDS, on the views of ``part-route-7`` (read for the cell growth
+       table and flat run ``flat-4``)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not read
+     - not read
+     - 49,012 cells
+   * - ``top-route-8`` to ``top-route-10``
+     - working trees after ``b9e2e1c``, separate build
+     - ``harq_top``
+     - GDS, on the views of ``part-route-7`` (see the top closure record)
+     - +56.7, +48.3, +14.9 (final stage)
+     - 0
+     - -3.4 (shift), +10.0, +8.7
+     - not read
+     - 0 (router)
+     - 43,720 cells in ``top-route-10``
 
 Records
 -------
@@ -236,3 +268,10 @@ Records
 - ``top_layout.rst``: the top's clock tree, partition clock feeds, routing
   and the scan inputs that led to the partitions' 80 ps hold window.
 - ``signoff.rst``: the whole sign-off runs of each level.
+- ``top_closure.rst``: the causes and fixes of the top's sign-off misses
+  (grid vias, slew on the test nets, crossings, shift hold, partition
+  clock feeds) and the trial layouts that tested them.
+- ``cell_growth.rst``: the cells that each level's layout added, by cause
+  and stage.
+- ``handoff_views.rst``: the check of the timing views against the final
+  netlists.

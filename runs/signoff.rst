@@ -188,8 +188,8 @@ cores, 2 hours 40 minutes, of which DRC took an hour:
             open: levels
 
 IR drop is 0.69% (4.8 mV) against the top's 2% share, fed at the bump points
-of the mesh; power is 216 mW on the workload, 200 mW of it the memories at
-3 mW each. The levels count 293,454 logic cells.
+of the mesh; power is 216 mW on the workload, 199.6 mW of it in the eight
+partitions, whose memories count at 3 mW each. The levels count 293,454 logic cells.
 
 Worst setup in ``func`` at SS is +72.0 ps and worst hold +9.1 ps at FF.
 
@@ -202,3 +202,75 @@ drives the inverted ``test_mode`` to the reset bypass gates of all eight
 partitions along the strip, and the top's layout times ``test_mode`` as a
 constant, so its repair never sized that net. Both are listed in
 ``signoff/pending``; neither has been mended and run again.
+
+signoff-part-4 (commit ``b9e2e1c``, part-route-7)
+--------------------------------------------------
+
+The partition rebuilt from synthesis at ``b9e2e1c``, with the layout margin
+of 60 ps on the memory paths, twelve cores, 30 minutes:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed
+            note: survivor 4 (all): rtl/mbist_eng.sv:134: bit 1 of a constant inverted in 'if (rst) begin'
+            note: survivor 23 (all): rtl/fb_build.sv:121: rst_q stuck at 0 as the condition of 'fb_valid <= 1'b0;'
+            note: survivor 24 (all): rtl/ready_list.sv:86: the value after 'end else if (insert[i]) begin' inverted
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    figures: ... synth_cells=32931 die_area_um2=11325 power_mw=24.747 setup_slack_ns=0.032382
+            hold_slack_ns=0.01835
+    SIGNOFF PASS harq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It is the first SIGNOFF PASS of the partition, but not of the frozen
+outline: the floorplan had derived the outline again from the new
+synthesis, whose area the memory margin had moved from 4,764 to 4,749 um2,
+and laid the partition out at 61.776 x 183.33 um. The outline of the
+freeze (62.208 x 182.52 um) is now a committed setting, and the run from a
+clean checkout lays the partition out on it again.
+
+signoff-part-5 (commit ``bffc652``, part-route-8, clean checkout)
+-------------------------------------------------------------------
+
+The first run of ``make signoff`` from a clean checkout with an empty
+``build/``, eight cores. The partition was laid out on the frozen outline
+and passed in 30 minutes:
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 133 windows; --seed draws others
+    PASS  ir           2 of 2 items passed
+            drop/VSS: 0.438 % (at most 1), 3.07 mV at u_mem_jobq.u_regfile
+    PASS  mutants      2 of 2 items passed
+            all: 86.667 % (at least 85), 26 of 30 caught
+            control: 90 % (at least 70), 18 of 20 caught
+    PASS  coverage     3 of 3 items passed
+            lines: 100 % (at least 90), 771 of 771 covered
+            branches: 99.677 % (at least 90), 309 of 310 covered
+    figures: ... synth_cells=32931 die_area_um2=11354 power_mw=24.704
+            setup_slack_ns=0.06487 hold_slack_ns=0.015832
+    SIGNOFF PASS harq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst setup is +64.9 ps at SS (``u_cbg_expand.slot_q[3]`` into the ready
+list) and worst hold +15.8 ps at FF. The mutant survivors are 4, 23, 24 and
+25 of the draw, as in ``signoff-part-4`` with 25 added.
+
+signoff-top-3 (commit ``bffc652``, top-route-11, stopped)
+-----------------------------------------------------------
+
+The top's run of the same ``make signoff`` was stopped ten minutes in,
+because one check had already failed:
+
+.. code-block:: text
+
+    FAIL  coverage     4 of 5 items passed
+            fail exclude/rst_ctl/test_mode_?: this exclusion matches 0 points
+
+The exclusion matched the ``test_mode ?`` ternaries of ``rst_ctl``, which
+the reset bypass change replaced by ``rst_bypass`` cells. It was removed at
+``5c92982``, and the top's coverage then passed (``--only coverage``). Lock,
+rebuilt, size, structure, design, equivalence, RTL, bench, gate-level
+bench and placement had passed by then. The whole ``make signoff`` was
+started again from a clean checkout of ``5c92982``.
