@@ -1,7 +1,7 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-3``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-5c92982``,
 and is rewritten with every run of the clock report.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
@@ -28,50 +28,50 @@ Registers
      - ``clk``
      - SS
      - 6264
-     - 194.6
-     - 208.1
-     - 234.4
-     - 39.8
+     - 214.4
+     - 224.3
+     - 238.9
+     - 24.4
    * - ``harq_top``
      - ``clk``
      - SS
      - 7594
-     - 261.7
-     - 277.9
-     - 300.1
-     - 38.4
+     - 267.6
+     - 282.9
+     - 311.3
+     - 43.7
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 92
+     - 280.0
      - 281.6
-     - 284.8
-     - 288.6
-     - 7.0
+     - 282.9
+     - 2.9
    * - ``harq_part``
      - ``clk``
      - FF
      - 6264
-     - 114.4
-     - 125.3
-     - 140.5
-     - 26.1
+     - 130.2
+     - 137.4
+     - 149.8
+     - 19.6
    * - ``harq_top``
      - ``clk``
      - FF
      - 7594
-     - 174.4
-     - 187.0
-     - 207.5
-     - 33.1
+     - 175.4
+     - 188.6
+     - 209.7
+     - 34.2
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 92
-     - 183.5
+     - 183.3
+     - 185.0
      - 186.7
-     - 190.4
-     - 6.9
+     - 3.5
 
 Port registers
 --------------
@@ -96,54 +96,54 @@ period of that clock.
      - ``clk``
      - SS
      - 430
-     - 205.2
-     - 208.1
-     - 11.8
+     - 222.6
+     - 224.3
+     - 9.8
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - SS
-     - 1317
-     - 288.8
-     - 277.9
-     - 22.2
+     - 1316
+     - 287.3
+     - 282.9
+     - 28.4
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 84
-     - 284.9
-     - 284.8
-     - 3.8
+     - 281.8
+     - 281.6
+     - 1.6
      - 250.0
      - yes
    * - ``harq_part``
      - ``clk``
      - FF
      - 430
-     - 123.4
-     - 125.3
-     - 10.9
+     - 137.1
+     - 137.4
+     - 6.4
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - FF
-     - 1317
-     - 196.7
-     - 187.0
-     - 20.5
+     - 1316
+     - 195.4
+     - 188.6
+     - 21.1
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 84
-     - 186.8
-     - 186.7
-     - 3.8
+     - 185.1
+     - 185.0
+     - 1.7
      - 250.0
      - yes
 
@@ -166,69 +166,69 @@ that of the copy's port registers from its own mean at SS.
      - FF offset
      - port distance
    * - ``u_part0``
-     - 408.8
-     - 39.8
-     - 130.9
-     - 262.7
-     - 26.1
-     - 75.7
-     - 11.8
-   * - ``u_part1``
-     - 421.3
-     - 39.8
-     - 143.4
-     - 270.6
-     - 26.1
-     - 83.6
-     - 11.8
-   * - ``u_part2``
-     - 417.3
-     - 39.8
+     - 422.3
+     - 24.4
      - 139.4
-     - 267.7
-     - 26.1
-     - 80.7
-     - 11.8
-   * - ``u_part3``
-     - 416.9
-     - 39.8
-     - 139.0
-     - 267.3
-     - 26.1
-     - 80.3
-     - 11.8
-   * - ``u_part4``
-     - 411.4
-     - 39.8
-     - 133.5
-     - 262.4
-     - 26.1
-     - 75.4
-     - 11.8
-   * - ``u_part5``
-     - 413.1
-     - 39.8
-     - 135.2
-     - 259.4
-     - 26.1
-     - 72.4
-     - 11.8
-   * - ``u_part6``
-     - 428.7
-     - 39.8
-     - 150.8
+     - 269.9
+     - 19.6
+     - 81.3
+     - 9.8
+   * - ``u_part1``
+     - 421.6
+     - 24.4
+     - 138.7
+     - 270.7
+     - 19.6
+     - 82.1
+     - 9.8
+   * - ``u_part2``
+     - 422.2
+     - 24.4
+     - 139.3
      - 274.6
-     - 26.1
-     - 87.6
-     - 11.8
+     - 19.6
+     - 86.0
+     - 9.8
+   * - ``u_part3``
+     - 424.2
+     - 24.4
+     - 141.3
+     - 273.2
+     - 19.6
+     - 84.6
+     - 9.8
+   * - ``u_part4``
+     - 423.1
+     - 24.4
+     - 140.2
+     - 266.7
+     - 19.6
+     - 78.1
+     - 9.8
+   * - ``u_part5``
+     - 421.3
+     - 24.4
+     - 138.4
+     - 267.1
+     - 19.6
+     - 78.5
+     - 9.8
+   * - ``u_part6``
+     - 400.6
+     - 24.4
+     - 117.7
+     - 255.0
+     - 19.6
+     - 66.4
+     - 9.8
    * - ``u_part7``
-     - 409.3
-     - 39.8
-     - 131.4
-     - 262.2
-     - 26.1
-     - 75.2
-     - 11.8
+     - 431.6
+     - 24.4
+     - 148.7
+     - 280.7
+     - 19.6
+     - 92.1
+     - 9.8
 
 Memories
 --------
@@ -251,73 +251,73 @@ less the mean of those registers.
      - pin less mean
    * - ``u_mem_desc.u_ram/clk``
      - SS
-     - 246.8
-     - 59
-     - 198.0 to 223.8
-     - 41.4
+     - 240.3
+     - 58
+     - 217.5 to 237.7
+     - 13.6
      - 85
-     - 198.8 to 223.9
-     - 40.6
+     - 220.9 to 237.7
+     - 14.5
    * - ``u_mem_jobq.u_regfile/rclk``
      - SS
-     - 251.8
-     - 81
-     - 197.8 to 218.6
-     - 47.2
+     - 254.5
+     - 86
+     - 215.0 to 238.8
+     - 32.1
      - 99
-     - 199.5 to 206.9
-     - 48.4
+     - 219.4 to 227.5
+     - 31.9
    * - ``u_mem_jobq.u_regfile/wclk``
      - SS
-     - 251.2
-     - 81
-     - 197.8 to 218.6
-     - 46.6
+     - 255.1
+     - 86
+     - 215.0 to 238.8
+     - 32.7
      - 99
-     - 199.5 to 206.9
-     - 47.8
+     - 219.4 to 227.5
+     - 32.5
    * - ``u_mem_result.u_ram/clk``
      - SS
-     - 245.1
-     - 16
-     - 198.0 to 214.3
-     - 36.8
+     - 245.9
+     - 17
+     - 217.5 to 236.9
+     - 15.8
      - 66
-     - 196.3 to 223.9
-     - 40.6
+     - 219.5 to 236.7
+     - 22.0
    * - ``u_mem_desc.u_ram/clk``
      - FF
-     - 157.3
-     - 59
-     - 115.7 to 135.3
-     - 33.1
+     - 149.4
+     - 58
+     - 134.1 to 141.5
+     - 11.6
      - 85
-     - 117.3 to 135.3
-     - 32.3
+     - 134.0 to 141.5
+     - 12.7
    * - ``u_mem_jobq.u_regfile/rclk``
      - FF
-     - 156.2
-     - 80
-     - 115.1 to 128.2
-     - 33.0
+     - 159.7
+     - 84
+     - 131.8 to 142.4
+     - 23.6
      - 99
-     - 116.7 to 126.3
-     - 32.0
+     - 134.6 to 141.3
+     - 22.4
    * - ``u_mem_jobq.u_regfile/wclk``
      - FF
-     - 155.6
-     - 80
-     - 115.1 to 128.2
-     - 32.4
+     - 160.3
+     - 84
+     - 131.8 to 142.4
+     - 24.2
      - 99
-     - 116.7 to 126.3
-     - 31.4
+     - 134.6 to 141.3
+     - 23.0
    * - ``u_mem_result.u_ram/clk``
      - FF
-     - 155.6
-     - 16
-     - 115.7 to 126.8
-     - 32.6
+     - 157.2
+     - 15
+     - 135.1 to 145.6
+     - 15.7
      - 66
-     - 117.3 to 135.3
-     - 32.2
+     - 133.3 to 140.7
+     - 21.5

@@ -267,3 +267,46 @@ are those of ``func``. ``flat-4`` did not rerun the memory path check or
 the threshold mix, and its clock figures were not written into the clock
 tree record, which still holds those of ``flat-3``. No run has timed the
 memories by anything but their typical view.
+
+Run ``flat-5`` and the memory paths of the signed partition
+----------------------------------------------------------
+
+``make signoff`` from a clean checkout of ``5c92982`` timed the final
+netlists and SPEF of ``part-route-8`` and ``top-route-11`` flat, beside the
+top's sign-off. It passed in every group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - SS setup
+     - SS hold
+     - FF hold
+   * - between registers
+     - +37.7
+     - +26.8
+     - +10.4
+   * - top to partition
+     - +154.2
+     - +180.9
+     - +67.4
+   * - partition to top
+     - +106.8
+     - +206.8
+     - +95.9
+   * - from top inputs
+     - +25.4
+     - +45.6
+     - +11.3
+   * - to top outputs
+     - +114.1
+     - +89.3
+     - +33.0
+
+The port budgets count from ``u_fb_merge.head[215]`` at SS (282.9 ps) and
+``u_job_arb.slot[976]`` at FF (188.6 ps), the registers nearest the mean of
+the top's own. The memory path check on the same partition passed with at
+least 118.8 ps of setup slack, into the descriptor bank's address from
+``u_grant_q.in_grant[3]``, against the specification's 60 ps. The threshold
+mix is 3.7% SLVT in the partition (1,477 of 39,540 cells) and 10.9% in the
+top (4,663 of 42,793).

@@ -333,6 +333,27 @@ Each run shows one clock phase between the two clocks, and the resets are
 released from power-up, not in mid-traffic (the RTL testbench covers that).
 No run was made at zero delay.
 
+Run ``gate-3``
+--------------
+
+``make signoff`` from a clean checkout of ``5c92982`` ran every bench again
+on its own build (layouts ``part-route-8`` and ``top-route-11``), with SDF
+written from that build, beside the top's sign-off. Every run passed at SS
+and at FF, with the figures of ``gate-2``::
+
+    SCAN SHIFT PASS: 64 chains, 1256 shift cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x000000 as expected, 2565 cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x010000 as expected, 2565 cycles, SS
+    FOUR STATE PASS: release order register, 9 top and 80 partition control outputs known through 1604 cycles, SS
+    GATE LATENCY PASS: grant to job at most 11 cycles, LLR 3 cycles, SS
+    TIMING CHECKS PASS
+
+The FF runs print the same lines with FF. The seven bad-input cases failed
+on exactly the items that they name. The scan chain map and the BIST map
+of ``doc/generated`` agree with the bench logs of both corners
+(``SCAN MAP PASS: 64 chains``, ``BIST MAP PASS: 24 macros in the map, 4
+runs``).
+
 Run ``gate-1``
 --------------
 

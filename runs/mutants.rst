@@ -173,6 +173,72 @@ Survivors left
        entry, a stall that no port shows. A test would fill the table to 30
        entries with results held and send a grant of two CBGs.
 
+Register reset of the crossing
+------------------------------
+
+A draw of the top with the ``rst_bypass`` wrapper in place left survivor 25
+over all modules: ``pipe_rst`` of ``u_rst_ctl.u_reg_core_bypass`` stuck at 0,
+so that ``reg_rst_n`` no longer resets the ``clk`` side of ``u_reg_if``. The
+change was made by hand in a copy of the RTL (``.pipe_rst(1'b0)`` on that
+instance) and the bench was built in Verilator as the sign-off builds it.
+All twelve runs pass with it, ``rst_reg`` included. The ``clk`` side still
+goes idle on its own once the port side's reset drops the crossing request,
+and the port side still waits for that idle state, so no acknowledge or read
+data of a cut access reaches a later one. The first access after the release
+was acknowledged after the same number of cycles in both designs.
+
+The only difference at the ports is whether a write cut in its first cycles
+takes effect. A probe run in the copy, which is not part of the bench, raised
+a write, asserted ``reg_rst_n`` 1 ns after the ``reg_clk`` edge given as the
+gap, and read the register back, 20 writes per gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap (``reg_clk`` edges)
+     - writes performed, RTL
+     - writes performed, mutant
+   * - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 20
+   * - 2
+     - 0
+     - 20
+   * - 3
+     - 17
+     - 20
+   * - 4 to 9
+     - 20
+     - 20
+
+No write was acknowledged before the reset below gap 8. The cut writes of
+``rst_reg`` fall on gaps 1 and 2, where ``DRAIN_CYCLES`` reads 501 with the
+RTL and 300 with the mutant, and partition 7's ``SB_BASE`` keeps its old value
+with the RTL and reads ``00abcdef`` with the mutant. A write held across a
+core reset and then cut by ``reg_rst_n`` differs in the same way, when the
+register reset comes 28 to 34 ``clk`` cycles after ``rst_n`` is released.
+
+The bench accepts both outcomes, and no check that the documents fix can tell
+the two designs apart. The specification (Clocks and resets) says that the
+``clk`` side drops an access in flight, and the interface description
+(Resets at the ports) that it is dropped without an acknowledge. Neither
+gives the cycle from which an access counts as taken by the ``clk`` side. The
+RTL itself performs cut writes from gap 3 on without acknowledging them, and a
+design that passes the port side's synchronized reset on to the ``clk`` side,
+as the specification words it, would perform a write at gap 2 as well. Its
+``clk`` side would see the request about one ``reg_clk`` cycle before that
+reset exists (worked out from the synchronizer stages, not simulated).
+Survivor 25 therefore stays. It can be caught once the specification fixes,
+for example, that a write whose ``reg_req`` rose fewer than three ``reg_clk``
+cycles before ``reg_rst_n`` was asserted never takes effect. ``rst_reg`` would
+then require 501 and the old ``SB_BASE``, which the mutant fails. The bench
+was not changed, and its sign-off check on the working tree passed
+(``signoff run -j 2 signoff/harq_top.toml --only lock,design,bench``, 16 of
+16 items, 382 s).
+
 Partition draw
 --------------
 
