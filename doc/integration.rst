@@ -122,7 +122,7 @@ the two. The latency is the arrival of the rising edge at the registers'
 clock pins, from the block's clock pin, midway between early and late
 with the 5% derates.
 
-.. list-table:: Clock latency at the registers (ps), run ``flat-3``
+.. list-table:: Clock latency at the registers (ps), run ``flat-5``
    :header-rows: 1
 
    * - registers
@@ -131,22 +131,18 @@ with the 5% derates.
      - FF, mean (range)
    * - ``harq_top``, own
      - ``clk``
-     - 277.9 (261.7 to 300.1)
-     - 187.0 (174.4 to 207.5)
+     - 282.9 (267.6 to 311.3)
+     - 188.6 (175.4 to 209.7)
    * - ``harq_top``, own
      - ``reg_clk``
-     - 284.8 (281.6 to 288.6)
-     - 186.7 (183.5 to 190.4)
+     - 281.6 (280.0 to 282.9)
+     - 185.0 (183.3 to 186.7)
    * - ``u_part0`` to ``u_part7``
      - ``clk``
-     - 408.8 to 428.7 (means of the copies)
-     - 259.4 to 274.6 (means of the copies)
+     - 400.6 to 431.6 (means of the copies)
+     - 255.0 to 280.7 (means of the copies)
 
-The sign-off's own figure, the mean arrival at the top's registers with the
-partitions timed by their views, is 283.9 ps at SS, 223.9 ps at TT and
-193.1 ps at FF on ``clk``, and 284.8, 220.1 and 186.9 ps on ``reg_clk``
-(run ``signoff-top-2``). The tree figures of each run are in the clock tree
-record.
+The tree figures of each run are in the clock tree record.
 
 Resets
 ------

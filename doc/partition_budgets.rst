@@ -144,37 +144,42 @@ The budgets assume that the partition's registers run ``clock_offset``
 (150 ps) behind the top's boundary registers at the slow corner, and that
 the top's data change no sooner than ``hold_window`` (80 ps) before the
 partition's clock edge at the fast corner. The run that holds them is
-``flat-3``, flat timing of the signed layouts (``part-route-5`` in all eight
-places of ``top-route-5``), with the copies' offsets taken from the clock
-tree record of the same run:
+``flat-5``, flat timing of the signed build of ``5c92982``
+(``part-route-8`` in all eight places of ``top-route-11``), with the
+copies' offsets taken from the clock tree record of the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - assumed
-     - ``flat-3``, SS
-     - ``flat-3``, FF
+     - ``flat-5``, SS
+     - ``flat-5``, FF
    * - partition registers behind the top's (mean, per copy)
      - 150 ps
-     - 130.9 to 150.8 ps
-     - 72.4 to 87.6 ps
+     - 117.7 to 148.7 ps
+     - 66.4 to 92.1 ps
    * - setup slack, top into partition
      - at least 0
-     - +174.7 ps
+     - +154.2 ps
      - not timed
    * - setup slack, partition into top
      - at least 0
-     - +65.8 ps
+     - +106.8 ps
      - not timed
    * - hold slack, top into partition
      - at least 0
-     - +194.8 ps
-     - +72.5 ps
+     - +180.9 ps
+     - +67.4 ps
    * - hold slack, partition into top
      - at least 0
-     - +234.4 ps
-     - +113.3 ps
+     - +206.8 ps
+     - +95.9 ps
+
+The copy ``u_part6`` runs 117.7 ps behind the top at SS, some 20 ps earlier
+than the others, because the last round of its clock feed on the routed
+top moved it by more than the estimate gave (see the top closure record).
+Its paths keep the slacks above.
 
 Flat timing judges these groups on every path that crosses a partition pin
 between registers, in ``func`` only, because the top's ``mbist``

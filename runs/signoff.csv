@@ -7,18 +7,18 @@ harq_part,bench_results_per_cycle,1
 harq_part,bench_single_carrier_jobs_per_cycle,0.5
 harq_part,bench_window_end_ns,7616
 harq_part,bench_window_start_ns,3866
-harq_part,cell_area_um2,5852.89
+harq_part,cell_area_um2,5782.88
 harq_part,core_area_um2,11219.8
 harq_part,die_area_um2,11354.2
 harq_part,excepted_endpoints,0
 harq_part,exceptions,7
-harq_part,hold_slack_ns,0.015247
+harq_part,hold_slack_ns,0.015832
 harq_part,period_ns,1.25
-harq_part,power_mw,24.9501
-harq_part,setup_slack_ns,0.037426
-harq_part,synth_cells,33210
+harq_part,power_mw,24.7035
+harq_part,setup_slack_ns,0.06487
+harq_part,synth_cells,32931
 harq_part,timed_endpoints,41074
-harq_part,wire_length_um,279281
+harq_part,wire_length_um,262769
 harq_top,bench_cycles,9422
 harq_top,bench_grant_to_job_cycles,11
 harq_top,bench_jobs_per_cycle,1
@@ -27,16 +27,17 @@ harq_top,bench_results_per_cycle,1
 harq_top,bench_single_carrier_jobs_per_cycle,0.5
 harq_top,bench_window_end_ns,7616
 harq_top,bench_window_start_ns,3866
-harq_top,cell_area_um2,6841.91
+harq_top,cell_area_um2,5906.46
 harq_top,core_area_um2,153463
 harq_top,die_area_um2,155336
-harq_top,excepted_endpoints,436
+harq_top,die_aspect,2.46366
+harq_top,excepted_endpoints,416
 harq_top,exceptions,10
-harq_top,hold_slack_ns,0.009099
+harq_top,hold_slack_ns,0.010257
 harq_top,max_delays_ns,1.25
 harq_top,period_ns,1.25
-harq_top,power_mw,215.958
-harq_top,setup_slack_ns,0.072046
-harq_top,synth_cells,27870
-harq_top,timed_endpoints,55645
-harq_top,wire_length_um,915884
+harq_top,power_mw,212.894
+harq_top,setup_slack_ns,0.031706
+harq_top,synth_cells,27943
+harq_top,timed_endpoints,55651
+harq_top,wire_length_um,897230

@@ -131,6 +131,26 @@ its placement met setup (+8.5 ps against -257.2 ps). Its routed setup is
 lower (+14.9 ps), on the east inputs and the scan inputs of ``u_part6``, so
 the routed repair now aims 30 ps above zero instead of 10.
 
+The build of ``make signoff`` (``top-route-11``)
+------------------------------------------------
+
+On the frozen partition the second round did not settle ``u_part6``. Its
+first round re-tapped it 12.5 ps late, the second measured it 24.1 ps late
+and moved it to another tap with an estimate of -0.1 ps, and no round
+measured the result::
+
+  eco: round 1, u_part6/clk fed by BUFx12f_ASAP7_75t_SL from clknet_5_5_0_clk, offset 12.5 ps from its aim, 8.8 by estimate
+  eco: round 2, u_part6/clk fed by BUFx4f_ASAP7_75t_R from clknet_4_3_0_clk, offset 24.1 ps from its aim, -0.1 by estimate
+
+Flat timing of that build (``flat-5``) puts ``u_part6``'s registers 117.7 ps
+behind the top's at SS, against 138.4 to 148.7 ps for the other copies
+(those figures count the offset from the flat register means, a few ps
+below the flow's own). All paths across the partition pins still pass
+(+67.4 ps hold into the partitions at FF). The cause is that a change of
+tap moves the routed arrival by up to 25 ps more than the placement
+estimate that picks it; a round that measures after rerouting and keeps
+the better of the two settings would bound it, and is not yet written.
+
 Not run
 -------
 
