@@ -85,19 +85,20 @@ FORCE:
 
 # Whole sign-off of each level, the partition first, since the top's run
 # reads the partition's verdict on the same GDS. Each runs alone.
-# SIGNOFF_FLAGS=--release runs the same two runs with the release bars.
+# A release compares its figures with the committed record instead of
+# writing one, so SIGNOFF_FLAGS=--release takes the place of --record.
 SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-part signoff-top
 signoff-part: $(BUILD)/signoff/harq_part.verdict
 $(BUILD)/signoff/harq_part.verdict: $(PART)/final.gds $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib \
         $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib FORCE
 	@mkdir -p $(@D)
-	signoff run -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) signoff/harq_part.toml > $(BUILD)/signoff/harq_part.log 2>&1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/harq_part.toml > $(BUILD)/signoff/harq_part.log 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/signoff/harq_part.log > $@; exit $$status
 signoff-top: $(BUILD)/signoff/harq_top.verdict
 $(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/final.gds $(TOP)/bumps.toml FORCE
-	signoff run -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/signoff/harq_top.log > $@; exit $$status
 
 # The project's own sign-off scripts need only the final layouts, so make -j
