@@ -247,6 +247,29 @@ timing view only, so every figure on a memory path is an estimate.
      - not read
      - 0 (router)
      - 43,720 cells in ``top-route-10``
+   * - ``part-route-8``
+     - ``bffc652``, ``5c92982`` and ``5288416``, clean checkouts
+     - ``harq_part``
+     - GDS on the frozen outline, 62.208 x 182.52 um, the same bit for bit
+       in each build; whole sign-off ``signoff-part-5``, ``-6`` and
+       ``release-part-1``, SIGNOFF PASS
+     - +64.9 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - not read
+     - 0 (sign-off DRC on its sample)
+     - 11,354 um2 die, 5,783 um2 of cells
+   * - ``top-route-11``
+     - ``5c92982`` and ``5288416``, clean checkouts
+     - ``harq_top``
+     - GDS on the views of ``part-route-8``, the same bit for bit in both
+       builds; whole sign-off ``signoff-top-4`` and ``release-top-1``
+     - +31.7 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0 (sign-off DRC on its sample)
+     - 155,336 um2 die, 42,793 cells without taps and fillers
 
 Records
 -------

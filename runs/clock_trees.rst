@@ -1,7 +1,7 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-5c92982``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-5288416``,
 and is rewritten with every run of the clock report.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between

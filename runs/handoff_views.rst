@@ -210,6 +210,60 @@ three corners.
      - 0.0
      - 0.0
      - fail
+   * - ``views-3``
+     - ``harq_part``
+     - SS
+     - 886
+     - +0.2
+     - 0.0
+     - -0.1
+     - 0.0
+     - pass
+   * - ``views-3``
+     - ``harq_part``
+     - TT
+     - 886
+     - +0.3
+     - 0.0
+     - 0.0
+     - 0.0
+     - pass
+   * - ``views-3``
+     - ``harq_part``
+     - FF
+     - 886
+     - +0.3
+     - 0.0
+     - 0.0
+     - 0.0
+     - pass
+   * - ``views-3``
+     - ``harq_top``
+     - SS
+     - 2,807
+     - **+2.2**
+     - 0.0
+     - -0.2
+     - 0.0
+     - fail
+   * - ``views-3``
+     - ``harq_top``
+     - TT
+     - 2,807
+     - **+2.3**
+     - 0.0
+     - 0.0
+     - 0.0
+     - fail
+   * - ``views-3``
+     - ``harq_top``
+     - FF
+     - 2,807
+     - **+2.3**
+     - 0.0
+     - -0.2
+     - 0.0
+     - fail
 
 An arc is one kind at one port against one clock. No port is missing on
 either side: the partition has 454 ports and the top 1,533. Every loaded net
@@ -242,6 +296,22 @@ endpoint, ``count[1]``, so that path is missing from the view.
 No fix was made. The top's views stay failed until they match the
 netlist within the tolerance, and the top's hand-off names that verdict in
 its MANIFEST.
+
+``views-3`` is the ``make handoff`` of the release build (commit
+``5288416``, a clean checkout with the layouts ``part-route-8`` and
+``top-route-11``), four threads. The partition's views pass at every
+corner. The top's fail again by a similar amount, now at
+``grant_data[67]`` in the loaded condition, and again on the setup of
+inputs only::
+
+    miss: SS loaded: grant_data[67] setup rise from clk: view 32.8 ps, netlist 35.1 ps, optimistic by 2.2 ps
+    miss: TT loaded: grant_data[67] setup rise from clk: view -6.8 ps, netlist -4.6 ps, optimistic by 2.3 ps
+    miss: FF loaded: grant_data[67] setup rise from clk: view -28.9 ps, netlist -26.6 ps, optimistic by 2.3 ps
+
+Below the tolerance, the same inputs are optimistic by 1.0 to 1.9 ps in the
+light and loaded conditions (``occ_data[6]``, ``occ_valid``,
+``res2_data[0]``, ``res3_valid``), and every input matches within 0.1 ps
+without slew.
 
 Hand-off
 --------

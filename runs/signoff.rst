@@ -274,3 +274,67 @@ the reset bypass change replaced by ``rst_bypass`` cells. It was removed at
 rebuilt, size, structure, design, equivalence, RTL, bench, gate-level
 bench and placement had passed by then. The whole ``make signoff`` was
 started again from a clean checkout of ``5c92982``.
+
+signoff-part-6 (commit ``5c92982``, part-route-8, clean checkout)
+-------------------------------------------------------------------
+
+``make -j2 signoff SIGNOFF_CORES=8`` from a clean checkout with an empty
+``build/``. The partition's layout came out bit for bit as in
+``signoff-part-5`` (GDS SHA-256 ``09edc949``), and its run gave the same
+verdict and figures: SIGNOFF PASS, 28 checks, setup +64.9 ps at SS, hold
++15.8 ps at FF, IR drop 0.438%, 24.70 mW. Its figures are the partition's
+rows of ``runs/signoff.csv``.
+
+signoff-top-4 (commit ``5c92982``, top-route-11, clean checkout)
+------------------------------------------------------------------
+
+The top's run of the same ``make signoff``, eight cores, 2 hours 17
+minutes. Every check passed its own items, and the verdict was still
+SIGNOFF FAIL, because the two rows that ``signoff/pending`` held for
+``signoff-top-2``'s misses (``harq_top:drc:rule/M6.W.2`` and
+``harq_top:electrical:slew/*``) had nothing left failing under them, and
+sign-off asks for such a row to be removed. DRC ran on 323 of the die's
+1,612 windows without a marker of a judged rule, the electrical check
+passed 19 of 19 items, slack 54 of 54 (setup +31.7 ps at SS, hold +10.3 ps
+at FF), crossings 10 of 10, levels and the eight goals. The build folder
+was lost when the machine was restarted, so this record gives the run's
+figures and not its lines.
+
+The grid change removed every M6.W.2 marker and the layout constraints
+that leave ``test_mode`` free removed the slew misses, so both rows were
+taken out. No crossing is listed as scheme ``other`` any more. IR drop is
+0.66% of the top's 2% share, power 212.9 mW, and the mutant draw caught
+27 of 30 and 18 of 20 (survivors 16, 20, 25, 96 and 98). The die is
+155,336 um2 at an aspect ratio of 2.464. The top's rows of
+``runs/signoff.csv`` are this run's figures. The project's scripts passed
+on the same build (gate-level runs ``gate-3``, flat timing ``flat-5``,
+memory path slack +118.8 ps, SLVT 3.7% and 10.9%).
+
+release-part-1 (commit ``5288416``, part-route-8, clean checkout, release bars)
+---------------------------------------------------------------------------------
+
+The release build: ``make -j2 signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` from a clean checkout with an empty ``build/``.
+A release run compares its figures with the committed record instead of
+writing one, so it was judged against the rows of ``signoff-part-6`` and
+``signoff-top-4``, whose layouts this build repeats bit for bit (partition
+GDS ``09edc949``, top GDS ``43c5ba9f``). The partition passed in 30
+minutes:
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 133 windows; --seed draws others
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... synth_cells=32931 die_area_um2=11354 power_mw=24.704
+            setup_slack_ns=0.06487 hold_slack_ns=0.015832
+    SIGNOFF PASS harq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``release: true``. The figures equal ``signoff-part-6``'s.
+The mutant survivors are 4, 23, 24 and 25 of the whole draw and 98 and 105
+of the control draw, 105 being the change on the ready list's tie flop of
+entries 0 and 4 that ``mutants-part-2`` numbered 104 (``runs/mutants.rst``).
