@@ -338,3 +338,62 @@ Its report gives ``release: true``. The figures equal ``signoff-part-6``'s.
 The mutant survivors are 4, 23, 24 and 25 of the whole draw and 98 and 105
 of the control draw, 105 being the change on the ready list's tie flop of
 entries 0 and 4 that ``mutants-part-2`` numbered 104 (``runs/mutants.rst``).
+
+release-top-1 (commit ``5288416``, top-route-11, clean checkout, release bars)
+--------------------------------------------------------------------------------
+
+The top's run of the release build, eight cores, 70 minutes. It is the
+first SIGNOFF PASS of ``harq_top``:
+
+.. code-block:: text
+
+    PASS  crossings    10 of 10 items passed, 1023 s
+    PASS  mutants      2 of 2 items passed, 1121 s
+    PASS  drc          3 of 3 items passed, 1839 s
+            note: the deck ran on 323 of the die's 1612 windows; --seed draws others
+            note: 194988 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  electrical   19 of 19 items passed, 2569 s
+    PASS  slack        54 of 54 items passed, 2570 s
+    PASS  ir           2 of 2 items passed, 2762 s
+    PASS  clocks       24 of 24 items passed, 3934 s
+    PASS  routing      6 of 6 items passed, 4226 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    figures: ... synth_cells=27943 die_area_um2=1.5534e+05 power_mw=212.89
+            setup_slack_ns=0.031706 hold_slack_ns=0.010257 die_aspect=2.4637
+    SIGNOFF PASS harq_top: 31 passed; not applicable: frozen, antenna, faults
+
+.. list-table:: Worst slack of ``release-top-1`` (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``func``, ``mbist``
+     - +31.7 (``scan_in[47]`` to ``u_part6/scan_in[5]``)
+     - +325.4
+     - +26.7
+     - +10.3 (inside ``u_reg_file``)
+   * - ``shift``
+     - +3,751
+     - +4,209
+     - +26.7
+     - +10.3
+
+The worst setup path in ``func`` is a scan input, which that mode times
+with ``scan_en`` free at the 800 MHz clock. IR drop is 0.64% on VDD and
+0.66% on VSS (4.62 mV) against the top's 2% share, at the bump points of
+the mesh. Power is 212.9 mW on the workload at TT. The mutant draw caught
+27 of 30 with one more proved equivalent, and 18 of 20 in control logic;
+the survivors are 16, 20, 25, 96 and 98 (``runs/mutants.rst``). Coverage
+is 99.8% of lines and 99.1% of branches. No crossing is listed as scheme
+``other``. Its figures equal those of ``signoff-top-4`` in the record.
+
+``make signoff`` ended with exit 0: the project's scripts passed on the
+same build (gate-level runs at SS and FF, flat timing, clock figures,
+memory path slack +118.8 ps, SLVT 3.7% and 10.9%), and ``make docs
+docs-check`` held the scan chain and BIST maps against its gate-level
+runs. The commit is tagged ``v1.0``.
