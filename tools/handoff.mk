@@ -16,11 +16,14 @@ VIEW_TOLERANCE := 2
 # the top's LEF abstract, and its timing views one corner a session
 top-abstract: $(HANDOFF_TOP)/abstract/harq_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/abstract/harq_top_%.lib)
 $(HANDOFF_TOP)/abstract/harq_top_%.lib: flow/top/abstract.tcl flow/top/settings.tcl flow/top/route_settings.tcl \
+        scripts/timing/port_wire.tcl scripts/view_port_wire.py \
         $(wildcard constraints/harq_top/*.sdc) $(PART)/abstract/harq_part.lef $(PART)/abstract/harq_part_%.lib \
         $(HANDOFF_TOP)/final.odb
 	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
 	CORNER=$* RESULTS=$(HANDOFF_TOP) PART_ABSTRACT=$(PART)/abstract laypnr -exit flow/top/abstract.tcl \
 	    > $(HANDOFF_TOP)/logs/abstract_$*.log 2>&1 || (tail -30 $(HANDOFF_TOP)/logs/abstract_$*.log; exit 1)
+	$(PYTHON) scripts/view_port_wire.py --view $(HANDOFF_TOP)/abstract/harq_top_$*.raw.lib \
+	    --growth $(HANDOFF_TOP)/abstract/harq_top_$*.port_wire --out $@
 $(HANDOFF_TOP)/abstract/harq_top.lef: $(HANDOFF_TOP)/abstract/harq_top_SS.lib ;
 
 # Each level's final netlist timed at one corner a session, under the
