@@ -264,6 +264,33 @@ three corners.
      - -0.2
      - 0.0
      - fail
+   * - ``views-4``
+     - ``harq_top``
+     - SS
+     - 2,807
+     - 0.0
+     - 0.0
+     - -0.2
+     - 0.0
+     - pass
+   * - ``views-4``
+     - ``harq_top``
+     - TT
+     - 2,807
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - pass
+   * - ``views-4``
+     - ``harq_top``
+     - FF
+     - 2,807
+     - 0.0
+     - 0.0
+     - -0.2
+     - 0.0
+     - pass
 
 An arc is one kind at one port against one clock. No port is missing on
 either side: the partition has 454 ports and the top 1,533. Every loaded net
@@ -293,9 +320,8 @@ every condition. Its worst netlist path ends at
 its ``SN`` output. The view's value, 13.87 ps, equals that of the next
 endpoint, ``count[1]``, so that path is missing from the view.
 
-No fix was made. The top's views stay failed until they match the
-netlist within the tolerance, and the top's hand-off names that verdict in
-its MANIFEST.
+No fix was made at that time. The top's hand-off names the check's
+verdict in its MANIFEST.
 
 ``views-3`` is the ``make handoff`` of the release build (commit
 ``5288416``, a clean checkout with the layouts ``part-route-8`` and
@@ -312,6 +338,33 @@ Below the tolerance, the same inputs are optimistic by 1.0 to 1.9 ps in the
 light and loaded conditions (``occ_data[6]``, ``occ_valid``,
 ``res2_data[0]``, ``res3_valid``), and every input matches within 0.1 ps
 without slew.
+
+The cause is the wire of each input port's own net. For ``grant_data[67]``
+at SS, the view and the netlist agree on the clock's slew axis and on
+every combination of the two slews once the data slew is fixed, and they
+part only along the data slew: by 0, 0.23, 0.91, 1.79, 2.24 and 2.32 ps at
+0, 5, 10, 20, 40 and 80 ps. Each of these equals, within 0.01 ps, the
+growth of the late wire delay from the port to its one sink across its
+10.77 fF net, from 5.25 ps at zero slew to 7.49 ps at 40 ps, as a slow edge
+through an RC net approaches the net's full time constant. The view writer
+keeps that delay at its zero-slew value and has no option that changes it,
+and ``set_input_transition`` in its constraints left the written view
+unchanged. Hold matches, because the early wire delay does not grow with
+slew. The other four ports differ by their own nets' growth.
+
+The top's view rule now measures, in the same session as the writer, the
+growth of each data input's latest arrival at its net's sinks between 0
+and 320 ps of slew (``scripts/timing/port_wire.tcl``), and adds it to the
+view's setup tables along the constrained pin's transition axis
+(``scripts/view_port_wire.py``, which stops on a port or table that it
+cannot find). Hold tables are left as written. ``views-4`` ran the new
+rule on a copy of the release build's databases, four threads. The SS
+view as written was that of ``views-3`` apart from its date line. All 1,190 setup tables of
+the top's inputs were given the growth at each corner, and the check
+passed at SS, TT and FF with no optimism in setup, and no setup arc more
+than 1 ps pessimistic. The partition's views are unchanged and pass.
+Combinational arcs from inputs to outputs may lack the same delay, and
+the check does not compare them.
 
 Hand-off
 --------
