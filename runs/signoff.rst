@@ -397,3 +397,48 @@ same build (gate-level runs at SS and FF, flat timing, clock figures,
 memory path slack +118.8 ps, SLVT 3.7% and 10.9%), and ``make docs
 docs-check`` held the scan chain and BIST maps against its gate-level
 runs. The commit is tagged ``v1.0``.
+
+DRC windows beyond the sampled run
+----------------------------------
+
+The DRC check reads its deck on a sample of 10 um windows, 36 of the
+partition's 133 and 323 of the top's 1,612, and ``--seed`` draws others.
+Each further seed ran ``signoff run --only drc --seed N`` on the release
+build's GDS (partition ``09edc949``, top ``43c5ba9f``), with its own
+``--out``, two or three threads each, beside the release runs.
+``scripts/drc_windows.py`` reads the window GDS files that each run leaves
+and lists the windows drawn by the given runs together, and the windows
+that none drew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs
+     - windows covered together
+     - markers of judged rules
+     - markers of rules that stock blocks break too
+   * - ``harq_part``
+     - the release run and seeds 11 to 56
+     - 125 of 133
+     - 0 in every run
+     - 15,347 to 17,315 a run, not judged
+   * - ``harq_top``
+     - the release run and seeds 1 to 4
+     - 762 of 1,612
+     - 0 in every run
+     - 185,648 to 196,109 a run, not judged
+
+Every run passed. The draw favours windows with more wires, so the
+partition's last windows came slowly: 76 after three runs, 121 after 35
+and 125 after 47. The windows never drawn are (0,14), (0,16), (0,17),
+(0,18), (6,16), (6,17) and (6,18), at the west and east ends of the row
+of memories along the north edge, where the macros are black boxes with
+no layout and the windows hold little more than the grid and the pins,
+and (0,7) on the west edge, counted in columns from the west and rows
+from the south. The partition's die
+is therefore not covered in full, and the top's, at 47%, is not either.
+Seeds 1 to 10 of the partition, run on the layout of ``bffc652`` before
+the machine was restarted, are not counted here, since their outputs
+were lost. Each top seed took 41 to 53 minutes, and each partition seed
+9 to 14.
