@@ -9,95 +9,161 @@ open_stage 10_detail_route {SS FF} constraints/harq_top/layout.sdc 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_routed 10_before_eco
 
-# The routed clock moves the partitions' offsets by up to 20 ps from what
-# the tree's estimates gave. Each feed that is off by more than the
-# tolerance on extracted wires gets the buffer whose delay, by estimate,
-# makes up the difference, and where no buffer does, another tap of the
-# tree too. The feeds and the taps that they leave or join are then routed
-# again and extracted, and a second round takes up what the estimate
-# missed.
+# The routed clock moves the partitions' offsets by up to 25 ps from what
+# the placement estimates give, since rerouting a tap of the tree moves
+# every feed on it. Each feed that is off by more than the tolerance on
+# extracted wires therefore tries the settings (tap and buffer) that its
+# estimate ranks best, each routed and extracted, and keeps the one that
+# leaves the worst feed of all eight nearest its aim. Routing a setting
+# again gives the same wires, so the kept setting is measured again once.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-proc feed_left {feed name net master error start} {
+
+proc feed_driver {name} {
+    set block [ord::get_db_block]
+    foreach iterm [[[$block findITerm $name] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "eco: $name has no feed buffer"
+}
+
+# offset of each partition's registers from its aim, on extracted wires
+proc feed_offsets {} {
+    global extraction_rules results clock_offset
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $results/10_feeds.spef
+    read_spef $results/10_feeds.spef
+    set mean [mean_clock_arrival clk SS]
+    set offsets {}
+    foreach pin [lsort -dictionary [lmap pin [get_pins u_part*/clk] { get_full_name $pin }]] {
+        set slew [get_property [get_pins $pin] slew_max_rise]
+        dict set offsets $pin [expr {[arrival $pin] + [insertion SS $slew] - $mean - $clock_offset}]
+    }
+    return $offsets
+}
+
+proc worst_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap {pin offset} $offsets { expr {abs($offset)} }]
+}
+
+# Connects a feed to a tap with a buffer at a place and routes again the
+# nets whose pins changed: the feed's own, and the taps that it leaves and
+# joins.
+proc set_feed {feed net master x y} {
+    global db route_threads reports
     set input [$feed findITerm A]
-    if {[$input getNet] ne $net} {
+    set old [$input getNet]
+    unset_dont_touch [get_cells [$feed getName]]
+    if {$old ne $net} {
         $input disconnect
         $input connect $net
     }
-    if {[$feed getMaster] ne $master} { $feed swapMaster $master }
-    estimate_parasitics -placement
-    expr {$error + [arrival $name] - $start}
-}
-set feed_rounds 2
-for {set round 1} {$round <= $feed_rounds} {incr round} {
-    if {$round > 1} {
-        extract_parasitics -ext_model_file $extraction_rules
-        write_spef $results/10_feeds.spef
-        read_spef $results/10_feeds.spef
+    if {[[$feed getMaster] getName] ne $master} { $feed swapMaster [$db findMaster $master] }
+    if {[$feed getLocation] ne [list $x $y]} {
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
     }
-    set mean [mean_clock_arrival clk SS]
-    set errors {}
-    foreach pin [get_pins u_part*/clk] {
-        set name [get_full_name $pin]
-        set slew [get_property $pin slew_max_rise]
-        set error [expr {[arrival $name] + [insertion SS $slew] - $mean - $clock_offset}]
-        if {abs($error) > $feed_tolerance} { dict set errors $name $error }
-    }
-    if {![dict size $errors]} break
-    estimate_parasitics -placement
-    set taps [clock_taps]
-    set moved {}
-    set left_taps {}
-    dict for {name error} $errors {
-        set iterm [$block findITerm $name]
-        set feed ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} { set feed [$other getInst] }
-        }
-        unset_dont_touch [get_cells [$feed getName]]
-        set start [arrival $name]
-        set tap [[$feed findITerm A] getNet]
-        set best [list $tap [$feed getMaster] $error]
-        foreach cell $feed_cells {
-            set left [feed_left $feed $name $tap [$db findMaster $cell] $error $start]
-            if {abs($left) < abs([lindex $best 2])} { set best [list $tap [$feed getMaster] $left] }
-        }
-        if {abs([lindex $best 2]) > $feed_tolerance} {
-            lassign [$feed getLocation] x y
-            set goal [expr {$start - $error}]
-            foreach net [nearest_taps $taps $goal [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 8 \
-                    [expr {2 * $feed_reach}]] {
-                foreach cell $feed_cells {
-                    set left [feed_left $feed $name $net [$db findMaster $cell] $error $start]
-                    if {abs($left) < abs([lindex $best 2])} { set best [list $net [$feed getMaster] $left] }
-                }
-            }
-        }
-        lassign $best net master left
-        feed_left $feed $name $net $master $error $start
-        if {$net ne $tap} { lappend left_taps $tap }
-        set_dont_touch [get_cells [$feed getName]]
-        lappend moved $feed
-        puts [format "eco: round %d, %s fed by %s from %s, offset %.1f ps from its aim, %.1f by estimate" $round $name \
-            [$master getName] [$net getName] $error $left]
-    }
+    set_dont_touch [get_cells [$feed getName]]
     global_route -start_incremental
     detailed_placement
-    set nets $left_taps
-    foreach feed $moved {
-        foreach iterm [$feed getITerms] { lappend nets [$iterm getNet] }
-    }
-    foreach net [lsort -unique $nets] {
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set wire [$net getWire]
+    set nets [list $old $net]
+    foreach iterm [$feed getITerms] { lappend nets [$iterm getNet] }
+    foreach each [lsort -unique $nets] {
+        if {$each eq "NULL" || [$each getSigType] ne "SIGNAL"} continue
+        set wire [$each getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
     set_thread_count $route_threads
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/10_eco_drc.rpt -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/10_eco_drc.rpt -verbose 0
     set_thread_count 4
 }
+
+# The settings of a feed within reach, each with the change in arrival
+# at the pin that it gives by estimate.
+proc feed_settings {name feed offset} {
+    global feed_cells feed_reach db dbu
+    unset_dont_touch [get_cells [$feed getName]]
+    estimate_parasitics -placement
+    set start [arrival $name]
+    set tap [[$feed findITerm A] getNet]
+    set master [[$feed getMaster] getName]
+    lassign [$feed getLocation] x y
+    set ranked {}
+    foreach net [lsort -unique [concat $tap [nearest_taps [clock_taps] [expr {$start - $offset}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 8 \
+            [expr {2 * $feed_reach}]]]] {
+        foreach cell $feed_cells {
+            if {$net eq $tap && $cell eq $master} continue
+            set input [$feed findITerm A]
+            if {[$input getNet] ne $net} {
+                $input disconnect
+                $input connect $net
+            }
+            if {[[$feed getMaster] getName] ne $cell} { $feed swapMaster [$db findMaster $cell] }
+            estimate_parasitics -placement
+            lappend ranked [list [expr {[arrival $name] - $start}] $net $cell]
+        }
+    }
+    set input [$feed findITerm A]
+    if {[$input getNet] ne $tap} {
+        $input disconnect
+        $input connect $tap
+    }
+    $feed swapMaster [$db findMaster $master]
+    set_dont_touch [get_cells [$feed getName]]
+    return $ranked
+}
+
+# Trials: the settings that the estimate ranks best with the feed where
+# it stands, then the feed moved a third and two thirds of the way towards
+# its own tap, which shortens the tap's long wire and makes the feed early.
+set feed_trials 6
+set offsets [feed_offsets]
+puts [format "eco: feeds before, worst offset %.1f ps: %s" [worst_offset $offsets] \
+    [join [lmap {pin offset} $offsets { format "%s %.1f" $pin $offset }] ", "]]
+foreach {name offset} [lsort -stride 2 -index 1 -real -decreasing [concat {*}[lmap {pin offset} $offsets { list $pin [expr {abs($offset)}] }]]] {
+    set offset [dict get $offsets $name]
+    if {abs($offset) <= $feed_tolerance} continue
+    set feed [feed_driver $name]
+    set tap [[$feed findITerm A] getNet]
+    set master [[$feed getMaster] getName]
+    lassign [$feed getLocation] x y
+    set best [list [worst_offset $offsets] $tap $master $x $y]
+    set ranked [lmap setting [feed_settings $name $feed $offset] {
+        lassign $setting change net cell
+        list [expr {abs($offset + $change)}] $net $cell [expr {$offset + $change}]
+    }]
+    set trials [lmap setting [lrange [lsort -real -index 0 $ranked] 0 $feed_trials-1] {
+        lassign $setting distance net cell guess
+        list $net $cell $x $y [format "%.1f ps by estimate" $guess]
+    }]
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] tap_x tap_y }
+    }
+    foreach share {0.333 0.667} {
+        lappend trials [list $tap $master [expr {round($x + $share * ($tap_x - $x))}] \
+            [expr {round($y + $share * ($tap_y - $y))}] [format "moved %.0f%% towards its tap" [expr {100 * $share}]]]
+    }
+    foreach trial $trials {
+        lassign $trial net cell trial_x trial_y how
+        set_feed $feed $net $cell $trial_x $trial_y
+        set measured [feed_offsets]
+        puts [format "eco: %s trial %s from %s, %s, %.1f measured, worst feed %.1f" $name $cell [$net getName] $how \
+            [dict get $measured $name] [worst_offset $measured]]
+        if {[worst_offset $measured] < [lindex $best 0]} {
+            set best [list [worst_offset $measured] $net $cell $trial_x $trial_y]
+        }
+    }
+    lassign $best worst net cell best_x best_y
+    set_feed $feed $net $cell $best_x $best_y
+    set offsets [feed_offsets]
+    lassign [$feed getLocation] x y
+    puts [format "eco: %s kept %s from %s at %.1f %.1f um, offset %.1f ps, worst feed %.1f" $name $cell [$net getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $offsets $name] [worst_offset $offsets]]
+}
+puts [format "eco: feeds after, worst offset %.1f ps: %s" [worst_offset $offsets] \
+    [join [lmap {pin offset} $offsets { format "%s %.1f" $pin $offset }] ", "]]
 
 set_thread_count $route_threads
 routed_repair $eco_setup_margin $eco_hold_margin $extraction_rules

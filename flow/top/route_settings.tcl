@@ -117,7 +117,10 @@ set extraction_rules $kit/rcx_patterns.rules
 # east inputs ended 15 to 20 ps from a miss in top-route-10, and sign-off's
 # slack differs from the flow's by about 5 ps.
 set eco_setup_margin 30
-set eco_hold_margin 5
+# Hold aims 12 ps above zero. The repair's session read the scan inputs'
+# hold at FF 8 ps better than the final report, one corner a session,
+# after the feeds' trials had rerouted taps of the tree.
+set eco_hold_margin 12
 
 # Times the open stage on extracted wires at each corner and mode loaded.
 # The extraction reaches the timer only by a SPEF, read back here, or the
