@@ -65,9 +65,13 @@ proc set_feed {feed net master x y} {
         $feed setPlacementStatus PLACED
     }
     set_dont_touch [get_cells [$feed getName]]
+    route_feed $feed [list $old $net]
+}
+
+proc route_feed {feed nets} {
+    global route_threads reports
     global_route -start_incremental
     detailed_placement
-    set nets [list $old $net]
     foreach iterm [$feed getITerms] { lappend nets [$iterm getNet] }
     foreach each [lsort -unique $nets] {
         if {$each eq "NULL" || [$each getSigType] ne "SIGNAL"} continue
@@ -78,6 +82,44 @@ proc set_feed {feed net master x y} {
     set_thread_count $route_threads
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/10_eco_drc.rpt -verbose 0
     set_thread_count 4
+}
+
+# A second buffer beside the feed, between its tap and its input, for a
+# feed that every tap leaves early.
+proc add_series {feed master} {
+    global db
+    set block [ord::get_db_block]
+    set input [$feed findITerm A]
+    set tap [$input getNet]
+    unset_dont_touch [get_cells [$feed getName]]
+    set series [odb::dbInst_create $block [$db findMaster $master] "[$feed getName]_series"]
+    set net [odb::dbNet_create $block "[$feed getName]_series"]
+    $net setSigType SIGNAL
+    [$series findITerm A] connect $tap
+    $input disconnect
+    $input connect $net
+    [$series findITerm Y] connect $net
+    lassign [$feed getLocation] x y
+    $series setLocation $x $y
+    $series setPlacementStatus PLACED
+    global_connect
+    set_dont_touch [get_cells [list [$feed getName] [$series getName]]]
+    route_feed $feed [list $tap]
+}
+
+proc drop_series {feed} {
+    set block [ord::get_db_block]
+    set series [$block findInst "[$feed getName]_series"]
+    unset_dont_touch [get_cells [list [$feed getName] [$series getName]]]
+    set tap [[$series findITerm A] getNet]
+    set net [[$feed findITerm A] getNet]
+    set input [$feed findITerm A]
+    $input disconnect
+    odb::dbInst_destroy $series
+    odb::dbNet_destroy $net
+    $input connect $tap
+    set_dont_touch [get_cells [$feed getName]]
+    route_feed $feed [list $tap]
 }
 
 # The settings of a feed within reach, each with the change in arrival
@@ -117,8 +159,10 @@ proc feed_settings {name feed offset} {
 
 # Trials: the settings that the estimate ranks best with the feed where
 # it stands, then the feed moved a third and two thirds of the way towards
-# its own tap, which shortens the tap's long wire and makes the feed early.
+# its own tap. Where none comes within the tolerance, the early setting
+# nearest its aim is tried through a second buffer.
 set feed_trials 6
+set series_cells {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set offsets [feed_offsets]
 puts [format "eco: feeds before, worst offset %.1f ps: %s" [worst_offset $offsets] \
     [join [lmap {pin offset} $offsets { format "%s %.1f" $pin $offset }] ", "]]
@@ -129,7 +173,7 @@ foreach {name offset} [lsort -stride 2 -index 1 -real -decreasing [concat {*}[lm
     set tap [[$feed findITerm A] getNet]
     set master [[$feed getMaster] getName]
     lassign [$feed getLocation] x y
-    set best [list [worst_offset $offsets] $tap $master $x $y]
+    set best [list [worst_offset $offsets] $tap $master $x $y ""]
     set ranked [lmap setting [feed_settings $name $feed $offset] {
         lassign $setting change net cell
         list [expr {abs($offset + $change)}] $net $cell [expr {$offset + $change}]
@@ -145,6 +189,7 @@ foreach {name offset} [lsort -stride 2 -index 1 -real -decreasing [concat {*}[lm
         lappend trials [list $tap $master [expr {round($x + $share * ($tap_x - $x))}] \
             [expr {round($y + $share * ($tap_y - $y))}] [format "moved %.0f%% towards its tap" [expr {100 * $share}]]]
     }
+    set early {}
     foreach trial $trials {
         lassign $trial net cell trial_x trial_y how
         set_feed $feed $net $cell $trial_x $trial_y
@@ -152,15 +197,37 @@ foreach {name offset} [lsort -stride 2 -index 1 -real -decreasing [concat {*}[lm
         puts [format "eco: %s trial %s from %s, %s, %.1f measured, worst feed %.1f" $name $cell [$net getName] $how \
             [dict get $measured $name] [worst_offset $measured]]
         if {[worst_offset $measured] < [lindex $best 0]} {
-            set best [list [worst_offset $measured] $net $cell $trial_x $trial_y]
+            set best [list [worst_offset $measured] $net $cell $trial_x $trial_y ""]
+        }
+        if {[dict get $measured $name] < -$feed_tolerance} {
+            lappend early [list [expr {-[dict get $measured $name]}] $net $cell $trial_x $trial_y]
         }
     }
-    lassign $best worst net cell best_x best_y
+
+    # the latest of the early settings, through a second buffer
+    if {[lindex $best 0] > $feed_tolerance && [llength $early]} {
+        lassign [lindex [lsort -real -index 0 $early] 0] offset_early net cell trial_x trial_y
+        foreach series_cell $series_cells {
+            set_feed $feed $net $cell $trial_x $trial_y
+            add_series $feed $series_cell
+            set measured [feed_offsets]
+            puts [format "eco: %s trial %s from %s through %s, %.1f measured, worst feed %.1f" $name $cell [$net getName] \
+                $series_cell [dict get $measured $name] [worst_offset $measured]]
+            if {[worst_offset $measured] < [lindex $best 0]} {
+                set best [list [worst_offset $measured] $net $cell $trial_x $trial_y $series_cell]
+            }
+            drop_series $feed
+        }
+    }
+
+    lassign $best worst net cell best_x best_y series_cell
     set_feed $feed $net $cell $best_x $best_y
+    if {$series_cell ne ""} { add_series $feed $series_cell }
     set offsets [feed_offsets]
     lassign [$feed getLocation] x y
-    puts [format "eco: %s kept %s from %s at %.1f %.1f um, offset %.1f ps, worst feed %.1f" $name $cell [$net getName] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $offsets $name] [worst_offset $offsets]]
+    puts [format "eco: %s kept %s from %s%s at %.1f %.1f um, offset %.1f ps, worst feed %.1f" $name $cell [$net getName] \
+        [expr {$series_cell eq "" ? "" : " through $series_cell"}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [dict get $offsets $name] [worst_offset $offsets]]
 }
 puts [format "eco: feeds after, worst offset %.1f ps: %s" [worst_offset $offsets] \
     [join [lmap {pin offset} $offsets { format "%s %.1f" $pin $offset }] ", "]]
