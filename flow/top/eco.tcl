@@ -93,7 +93,7 @@ proc add_series {feed master} {
     set tap [$input getNet]
     unset_dont_touch [get_cells [$feed getName]]
     set series [odb::dbInst_create $block [$db findMaster $master] "[$feed getName]_series"]
-    set net [odb::dbNet_create $block "[$feed getName]_series"]
+    set net [odb::dbNet_create $block "[$feed getName]_series_clk"]
     $net setSigType SIGNAL
     [$series findITerm A] connect $tap
     $input disconnect
