@@ -1,7 +1,7 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-5288416``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-6``,
 and is rewritten with every run of the clock report.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
@@ -37,7 +37,7 @@ Registers
      - SS
      - 7594
      - 267.6
-     - 282.9
+     - 283.0
      - 311.3
      - 43.7
    * - ``harq_top``
@@ -45,9 +45,9 @@ Registers
      - SS
      - 92
      - 280.0
-     - 281.6
-     - 282.9
-     - 2.9
+     - 281.7
+     - 282.8
+     - 2.8
    * - ``harq_part``
      - ``clk``
      - FF
@@ -61,7 +61,7 @@ Registers
      - FF
      - 7594
      - 175.4
-     - 188.6
+     - 188.7
      - 209.7
      - 34.2
    * - ``harq_top``
@@ -71,7 +71,7 @@ Registers
      - 183.3
      - 185.0
      - 186.7
-     - 3.5
+     - 3.4
 
 Port registers
 --------------
@@ -105,9 +105,9 @@ period of that clock.
      - ``clk``
      - SS
      - 1316
-     - 287.3
-     - 282.9
-     - 28.4
+     - 287.7
+     - 283.0
+     - 28.3
      - 62.5
      - yes
    * - ``harq_top``
@@ -115,8 +115,8 @@ period of that clock.
      - SS
      - 84
      - 281.8
-     - 281.6
-     - 1.6
+     - 281.7
+     - 1.7
      - 250.0
      - yes
    * - ``harq_part``
@@ -132,9 +132,9 @@ period of that clock.
      - ``clk``
      - FF
      - 1316
-     - 195.4
-     - 188.6
-     - 21.1
+     - 195.6
+     - 188.7
+     - 21.0
      - 62.5
      - yes
    * - ``harq_top``
@@ -168,66 +168,66 @@ that of the copy's port registers from its own mean at SS.
    * - ``u_part0``
      - 422.3
      - 24.4
-     - 139.4
+     - 139.3
      - 269.9
      - 19.6
-     - 81.3
+     - 81.2
      - 9.8
    * - ``u_part1``
      - 421.6
      - 24.4
-     - 138.7
+     - 138.6
      - 270.7
      - 19.6
-     - 82.1
+     - 82.0
      - 9.8
    * - ``u_part2``
      - 422.2
      - 24.4
-     - 139.3
+     - 139.2
      - 274.6
      - 19.6
-     - 86.0
+     - 85.9
      - 9.8
    * - ``u_part3``
      - 424.2
      - 24.4
-     - 141.3
+     - 141.2
      - 273.2
      - 19.6
-     - 84.6
+     - 84.5
      - 9.8
    * - ``u_part4``
      - 423.1
      - 24.4
-     - 140.2
+     - 140.1
      - 266.7
      - 19.6
-     - 78.1
+     - 78.0
      - 9.8
    * - ``u_part5``
-     - 421.3
+     - 421.4
      - 24.4
      - 138.4
      - 267.1
      - 19.6
-     - 78.5
+     - 78.4
      - 9.8
    * - ``u_part6``
-     - 400.6
+     - 418.4
      - 24.4
-     - 117.7
-     - 255.0
+     - 135.4
+     - 266.0
      - 19.6
-     - 66.4
+     - 77.3
      - 9.8
    * - ``u_part7``
-     - 431.6
+     - 418.4
      - 24.4
-     - 148.7
-     - 280.7
+     - 135.4
+     - 276.2
      - 19.6
-     - 92.1
+     - 87.5
      - 9.8
 
 Memories

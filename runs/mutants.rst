@@ -160,18 +160,63 @@ Survivors left
        memory model has no read side effects. The check's analysis did not
        settle it in its time.
    * - 96 (control)
-     - ``dec_any`` of partition 0 stuck at 1, so a decision without work is
-       passed to the expander
-     - A CBG reaches the decision without work only when all its code
-       blocks passed while it stayed unacknowledged, and no run produced
-       that state.
+     - ``dec_any`` of partition 0 stuck at 1 in the decision's valid term,
+       so a decision without work is passed to the expander
+     - No output changes. The decision register still empties through its
+       own release, which reads ``dec_any``, and the expander takes a
+       decision without work only while it is idle and stays idle after it.
+       Its data registers are rewritten at the next real load before they
+       are read. A copy of the RTL with exactly this change in ``u_part0``
+       gave the same job, result and feedback traces as the unchanged RTL
+       in three probe sequences, one of them loading the empty decision.
    * - 98 (control)
      - one term of the open-CBG table's two-free-entries test lost in
        partition 3
-     - It shows only when exactly two entries are free and both lie where
-       the term was lost. The second opening then waits for a further free
-       entry, a stall that no port shows. A test would fill the table to 30
-       entries with results held and send a grant of two CBGs.
+     - It shows only when exactly two entries are free, both in one aligned
+       pair, while an opening is in flight. The next descriptor read then
+       waits one cycle, until that opening is written. The specification
+       bounds only a grant's first job, which this read never is, and gives
+       the CBG rate only as a maximum.
+
+Survivors 96 and 98 were examined again on the top's draw of commit
+``e5bf298`` (``signoff run -j 4 signoff/harq_top.toml --only mutants``, 1,021
+s), which gave 27 of 30 over all modules with one more proved equivalent,
+and 18 of 20 in control logic, with survivors 16, 20 and 25 and control 96
+and 98. The partition's draw of the same commit gave 26 of 30 and 18 of 20
+(survivors 4, 23, 24 and 25, control 98 and 105). No test was added, since
+neither change has an outcome that the specification fixes.
+
+Defects found by the probes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The probes for survivor 96 ran in a scratch copy of the design, outside the
+bench, and found two faults of the unchanged design. Neither is mended, and
+neither has a bench run, since each needs a change of the frozen RTL and of
+the specification first.
+
+1. **New data combined onto older pass bits.** A decision without work
+   arises in one legal sequence: grant 1 with NDI 0 and two CBGs whose
+   code blocks all pass, grant 2 of the same transport block with NDI 1
+   and one CBG, grant 3 with NDI 0 and two CBGs. CBG 1's descriptor still
+   holds NDI 0 from grant 1, so the decision rule (specification,
+   Descriptor read-modify-write) combines grant 3's CBG 1 onto the pass
+   bits of grant 1's data. The probe saw one job (CBG 0 only) and a
+   feedback word that acknowledges both CBGs, so new data was acknowledged
+   without a decode. The specification's rules settled by the protocol
+   models clear every all-passed bit of the transport block on new data,
+   which this outcome contradicts. The message model keeps two CBGs in
+   every grant and did not reach the case. A fix decides new data once per
+   transport block, for example from the NDI of CBG 0, which every grant
+   with new data transmits, and flushes every CBG of that grant.
+2. **Feedback after its deadline behind a blocked expander.** With one
+   partition's budget at 0, a grant of 64 jobs with a far cut-off fills its
+   job queue and ready list, a grant of new data with two CBGs of 32 code
+   blocks follows, and its second decision waits for the expander. A third
+   grant of one CBG cannot start its descriptor walk until then, and its
+   feedback word left at tick ``027b`` against a deadline of ``0078``,
+   about 8,200 cycles late (the bench's deadline check failed the probe).
+   The specification requires the word to leave before the feedback
+   deadline. The cut-off of a grant that has not started is not watched.
 
 Register reset of the crossing
 ------------------------------

@@ -151,6 +151,108 @@ tap moves the routed arrival by up to 25 ps more than the placement
 estimate that picks it; a round that measures after rerouting and keeps
 the better of the two settings would bound it, and is not yet written.
 
+Measured feed trials (``top-route-12``)
+---------------------------------------
+
+A probe on the database of ``top-route-11`` before its ECO stage read every
+feed on extracted wires, then applied the first round's change to
+``u_part6`` alone, rerouted and extracted again, and then undid it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``u_part6``
+     - ``u_part7``
+     - other feeds
+   * - before the ECO, extracted
+     - +12.5
+     - +4.9
+     - -1.1 to +1.5
+   * - same state, placement estimate
+     - +2.2
+     - -4.4
+     - -6.8 to +1.9
+   * - ``u_part6`` moved to ``clknet_5_5_0_clk``
+     - +24.1
+     - -10.4
+     - -2.1 to +0.6
+   * - change undone
+     - +12.5
+     - +4.9
+     - -1.1 to +1.5
+
+The estimate is 10 ps off before any change, and a move shifts the feeds
+that share the old tap too, because that tap is routed again: ``u_part7``
+moved by 15 ps although its own setting did not change. Routing the same
+setting again gave the same figures to 0.1 ps, and one trial (reroute and
+extraction) took about 30 seconds.
+
+The ECO stage therefore no longer trusts the estimate. For each feed off
+by more than the tolerance it routes and extracts the six settings (tap
+and buffer) that the estimate ranks best, and the feed moved a third and
+two thirds of the way towards its own tap, and keeps the setting that
+leaves the worst of all eight feeds nearest its aim. The starting setting
+counts as a trial, so no feed ends worse than it began. In the first build
+of this stage (``0233999``) that left ``u_part6`` 8.2 ps late: the taps
+within 160 um of its feed arrive at 119, 146, 175 to 179 and 216 ps at SS,
+and the slowest buffer on the 146 ps tap left it 14.8 ps early. A feed
+that every tap leaves early is now tried through a second buffer beside
+it, on the early setting nearest its aim. The trials of the build of
+``b3ee143`` (``top-route-12``)::
+
+  eco: feeds before, worst offset 12.5 ps: u_part0/clk -0.1, u_part1/clk -1.1, u_part2/clk -0.5, u_part3/clk 1.5, u_part4/clk 0.7, u_part5/clk -1.0, u_part6/clk 12.5, u_part7/clk 4.9
+  eco: u_part6/clk trial BUFx2_ASAP7_75t_R from clknet_4_3_0_clk, -10.0 ps by estimate, -14.8 measured, worst feed 14.8
+  eco: u_part6/clk trial BUFx12f_ASAP7_75t_SL from clknet_5_4_0_clk, moved 67% towards its tap, 11.8 measured, worst feed 11.8
+  eco: u_part6/clk trial BUFx2_ASAP7_75t_R from clknet_4_3_0_clk through BUFx12f_ASAP7_75t_SL, -4.6 measured, worst feed 4.9
+  eco: u_part6/clk trial BUFx2_ASAP7_75t_R from clknet_4_3_0_clk through BUFx6f_ASAP7_75t_R, 5.3 measured, worst feed 5.4
+  eco: u_part6/clk kept BUFx2_ASAP7_75t_R from clknet_4_3_0_clk through BUFx12f_ASAP7_75t_SL at 493.6 59.1 um, offset -4.6 ps, worst feed 4.9
+  eco: feeds after, worst offset 4.9 ps: u_part0/clk -0.7, u_part1/clk -1.8, u_part2/clk -1.1, u_part3/clk 0.9, u_part4/clk -0.0, u_part5/clk -1.7, u_part6/clk -4.6, u_part7/clk -4.9
+
+Every feed ends within the 5 ps tolerance. Moving a feed towards its tap
+changed its arrival by less than 1 ps, since the wire then moves to the
+feed's output.
+
+The rerouted taps moved the clocks of some top registers, and in the
+first build the routed repair traded a hold buffer on ``scan_in[57]`` for
+setup. Its session read that path's hold at FF 8 ps better than the final
+report, which times one corner a session, and the build ended at -2.6 ps
+of hold on two scan inputs::
+
+  u_rst_ctl.drain_left[8]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)  209.61  207.06   -2.55 (VIOLATED)
+  u_reg_file.tick_div[0]$_SDFFE_PP1P_/SI (SDFHx1_ASAP7_75t_R)  211.83  210.39   -1.44 (VIOLATED)
+
+The repair now aims 12 ps above zero for hold instead of 5. Flat timing of
+the build of ``b3ee143`` is ``flat-6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final report, or flat timing)
+     - ``top-route-11``
+     - ``top-route-12``
+   * - worst feed offset from its aim, extracted
+     - not measured after the last round
+     - 4.9 ps
+   * - ``u_part6`` registers behind the top's at SS (flat)
+     - 117.7 ps
+     - 135.4 ps
+   * - spread of the eight copies (flat)
+     - 117.7 to 148.7 ps
+     - 135.4 to 141.2 ps
+   * - setup at SS, worst mode
+     - +33.2 ps
+     - +47.1 ps
+   * - hold at FF, worst mode
+     - +7.4 ps
+     - +14.7 ps
+   * - flat timing, setup at SS, all paths
+     - +25.4 ps (from the top's inputs)
+     - +31.1 ps (from the top's inputs)
+   * - flat timing, hold at FF, all paths
+     - +10.4 ps
+     - +14.7 ps
+
 Not run
 -------
 
