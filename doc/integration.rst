@@ -122,7 +122,7 @@ the two. The latency is the arrival of the rising edge at the registers'
 clock pins, from the block's clock pin, midway between early and late
 with the 5% derates.
 
-.. list-table:: Clock latency at the registers (ps), run ``flat-5``
+.. list-table:: Clock latency at the registers (ps), run ``flat-6``
    :header-rows: 1
 
    * - registers
@@ -131,16 +131,16 @@ with the 5% derates.
      - FF, mean (range)
    * - ``harq_top``, own
      - ``clk``
-     - 282.9 (267.6 to 311.3)
-     - 188.6 (175.4 to 209.7)
+     - 283.0 (267.6 to 311.3)
+     - 188.7 (175.4 to 209.7)
    * - ``harq_top``, own
      - ``reg_clk``
-     - 281.6 (280.0 to 282.9)
+     - 281.7 (280.0 to 282.8)
      - 185.0 (183.3 to 186.7)
    * - ``u_part0`` to ``u_part7``
      - ``clk``
-     - 400.6 to 431.6 (means of the copies)
-     - 255.0 to 280.7 (means of the copies)
+     - 418.4 to 424.2 (means of the copies)
+     - 266.0 to 276.2 (means of the copies)
 
 The tree figures of each run are in the clock tree record.
 

@@ -140,28 +140,29 @@ sign-off's constraint check holds the SDC to.
 What the budgets assume
 -----------------------
 
-The budgets assume that the partition's registers run ``clock_offset``
-(150 ps) behind the top's boundary registers at the slow corner, and that
-the top's data change no sooner than ``hold_window`` (80 ps) before the
+The budgets assume that the partition's registers run ``clock_offset`` (150
+ps) behind the top's boundary registers at the slow corner, and that the
+top's data change no sooner than ``hold_window`` (80 ps) before the
 partition's clock edge at the fast corner. The run that holds them is
-``flat-5``, flat timing of the signed build of ``5c92982``
-(``part-route-8`` in all eight places of ``top-route-11``), with the
-copies' offsets taken from the clock tree record of the same run:
+``flat-6``, flat timing of the build of ``af0cac8``, whose layouts the
+clean build of ``448909d`` repeats bit for bit (``part-route-8`` in all
+eight places of ``top-route-12``), with the copies' offsets taken from the
+clock tree record of the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - assumed
-     - ``flat-5``, SS
-     - ``flat-5``, FF
+     - ``flat-6``, SS
+     - ``flat-6``, FF
    * - partition registers behind the top's (mean, per copy)
      - 150 ps
-     - 117.7 to 148.7 ps
-     - 66.4 to 92.1 ps
+     - 135.4 to 141.2 ps
+     - 77.3 to 87.5 ps
    * - setup slack, top into partition
      - at least 0
-     - +154.2 ps
+     - +142.1 ps
      - not timed
    * - setup slack, partition into top
      - at least 0
@@ -169,17 +170,17 @@ copies' offsets taken from the clock tree record of the same run:
      - not timed
    * - hold slack, top into partition
      - at least 0
-     - +180.9 ps
-     - +67.4 ps
+     - +195.5 ps
+     - +72.4 ps
    * - hold slack, partition into top
      - at least 0
-     - +206.8 ps
-     - +95.9 ps
+     - +223.1 ps
+     - +106.0 ps
 
-The copy ``u_part6`` runs 117.7 ps behind the top at SS, some 20 ps earlier
-than the others, because the last round of its clock feed on the routed
-top moved it by more than the estimate gave (see the top closure record).
-Its paths keep the slacks above.
+The copies run 9 to 15 ps earlier than the 150 ps that the budgets
+assume, because the feeds aim at 150 ps with the partition's insertion
+delay read from its view at the pin's slew, while these offsets come from
+the flat register means (see the top closure record).
 
 Flat timing judges these groups on every path that crosses a partition pin
 between registers, in ``func`` only, because the top's ``mbist``

@@ -388,6 +388,20 @@ build then still held the earlier layout, so for this hand-off the top's
 GDS was streamed by the project's GDS rule from the current ``final.def``
 into a separate build folder.
 
+Run views-5 (layouts of ``448909d``)
+------------------------------------
+
+``make handoff`` on the build of ``af0cac8`` (``part-route-8`` and ``top-
+route-12``, the layouts that the clean build of ``448909d`` repeats bit for
+bit) took 2.5 minutes and passed at both levels. The worst optimism equals
+that of ``views-3`` for the partition (+0.3 ps of setup at TT and FF, +0.2
+at SS) and of ``views-4`` for the top (0.0 ps of setup and hold at every
+corner, -0.2 ps late at SS and FF), over the same 886 and 2,807 arcs a
+corner::
+
+    view check of harq_part: PASS
+    view check of harq_top: PASS
+
 Not checked
 -----------
 
