@@ -248,11 +248,12 @@ timing view only, so every figure on a memory path is an estimate.
      - 0 (router)
      - 43,720 cells in ``top-route-10``
    * - ``part-route-8``
-     - ``bffc652``, ``5c92982`` and ``5288416``, clean checkouts
+     - ``bffc652``, ``5c92982``, ``5288416`` and ``448909d``, clean
+       checkouts
      - ``harq_part``
      - GDS on the frozen outline, 62.208 x 182.52 um, the same bit for bit
-       in each build; whole sign-off ``signoff-part-5``, ``-6`` and
-       ``release-part-1``, SIGNOFF PASS
+       in each build; whole sign-off ``signoff-part-5``, ``-6``,
+       ``release-part-1`` and ``release-part-2``, SIGNOFF PASS
      - +64.9 (sign-off)
      - 0
      - +15.8 (sign-off)
@@ -270,6 +271,18 @@ timing view only, so every figure on a memory path is an estimate.
      - not read
      - 0 (sign-off DRC on its sample)
      - 155,336 um2 die, 42,793 cells without taps and fillers
+   * - ``top-route-12``
+     - ``b3ee143``, ``af0cac8``, and ``448909d`` from a clean checkout
+     - ``harq_top``
+     - GDS on the views of ``part-route-8``, with the feeds set by measured
+       trials; the same bit for bit in the builds of ``af0cac8`` and
+       ``448909d``; whole sign-off ``release-top-2``
+     - see ``release-top-2``
+     - 0
+     - see ``release-top-2``
+     - not read
+     - 0 (sign-off DRC on its sample)
+     - 155,336 um2 die, 43,139 cells without taps and fillers
 
 Records
 -------

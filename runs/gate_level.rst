@@ -333,6 +333,28 @@ Each run shows one clock phase between the two clocks, and the resets are
 released from power-up, not in mid-traffic (the RTL testbench covers that).
 No run was made at zero delay.
 
+Run ``gate-4``
+--------------
+
+``make signoff`` from a clean checkout of ``448909d`` (release 1.1, layouts
+``part-route-8`` and ``top-route-12``) ran every bench again on its own
+build, with SDF written from that build (358,907 cells annotated), beside
+the top's sign-off. Every run passed at SS and at FF, with the figures of
+``gate-3``::
+
+    SCAN SHIFT PASS: 64 chains, 1256 shift cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x000000 as expected, 2565 cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x010000 as expected, 2565 cycles, SS
+    FOUR STATE PASS: release order both, 9 top and 80 partition control outputs known through 1404 cycles, SS
+    FOUR STATE PASS: release order core, 9 top and 80 partition control outputs known through 1563 cycles, SS
+    FOUR STATE PASS: release order register, 9 top and 80 partition control outputs known through 1604 cycles, SS
+    GATE LATENCY PASS: grant to job at most 11 cycles, LLR 3 cycles, SS
+    TIMING CHECKS PASS
+
+The timing checks found two violations, both at synchronizer first
+stages, as in earlier runs. The seven bad-input cases failed on exactly
+the items that they name.
+
 Run ``gate-3``
 --------------
 

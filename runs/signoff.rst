@@ -440,5 +440,12 @@ from the south. The partition's die
 is therefore not covered in full, and the top's, at 47%, is not either.
 Seeds 1 to 10 of the partition, run on the layout of ``bffc652`` before
 the machine was restarted, are not counted here, since their outputs
-were lost. Each top seed took 41 to 53 minutes, and each partition seed
+were lost. Seeds 57 to 73 ran later on the same partition GDS, which release
+1.1 shares, two threads each, beside the work on release 1.1, and each
+passed without a marker of a judged rule. They and ``release-part-2``
+drew 117 windows together, (0,7) among them, so the partition's runs have
+now covered 126 of its 133 windows. The seven never drawn are those at
+the ends of the memory row named above. The window lists of seeds 11 to
+56 were read before a machine restart and are taken from this record,
+since their folders were lost with it. Each top seed took 41 to 53 minutes, and each partition seed
 9 to 14.
