@@ -276,10 +276,10 @@ timing view only, so every figure on a memory path is an estimate.
      - ``harq_top``
      - GDS on the views of ``part-route-8``, with the feeds set by measured
        trials; the same bit for bit in the builds of ``af0cac8`` and
-       ``448909d``; whole sign-off ``release-top-2``
-     - see ``release-top-2``
+       ``448909d``; whole sign-off ``release-top-2``, SIGNOFF PASS
+     - +33.5 (sign-off)
      - 0
-     - see ``release-top-2``
+     - +14.3 (sign-off)
      - not read
      - 0 (sign-off DRC on its sample)
      - 155,336 um2 die, 43,139 cells without taps and fillers

@@ -398,6 +398,89 @@ memory path slack +118.8 ps, SLVT 3.7% and 10.9%), and ``make docs
 docs-check`` held the scan chain and BIST maps against its gate-level
 runs. The commit is tagged ``v1.0``.
 
+release-part-2 (commit ``448909d``, part-route-8, clean checkout, release bars)
+---------------------------------------------------------------------------------
+
+The build of release 1.1: ``make -j2 signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` from a clean checkout with an empty ``build/``,
+judged against the committed rows of ``signoff-part-6`` and
+``signoff-top-4``. The partition's GDS is release 1.0's bit for bit
+(``09edc949``), and its run passed with the figures of ``release-part-1``
+in 48 minutes, on a machine that also ran the top's layout and the DRC
+seeds:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 2318 s
+    PASS  power        3 of 3 items passed, 2602 s
+    PASS  ir           2 of 2 items passed, 2769 s
+    PASS  gatesim      24 of 24 items passed, 2784 s
+    PASS  mutants      2 of 2 items passed, 2888 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS harq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+release-top-2 (commit ``448909d``, top-route-12, clean checkout, release bars)
+--------------------------------------------------------------------------------
+
+The top's run of the release build, eight cores, 156 minutes on a machine
+that also ran the project's scripts and DRC seeds. Its layout is the build
+of ``af0cac8`` bit for bit (GDS ``59ad65ca``), in which the ECO stage set
+the partitions' clock feeds by measured trials (``runs/top_closure.rst``):
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 1498 s
+    PASS  lvs          7 of 7 items passed, 1522 s
+    PASS  crossings    10 of 10 items passed, 1973 s
+    PASS  power        4 of 4 items passed, 3769 s
+    PASS  drc          3 of 3 items passed, 4201 s
+            note: the deck ran on 323 of the die's 1612 windows; --seed draws others
+            note: 194993 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 6410 s
+    PASS  electrical   19 of 19 items passed, 6671 s
+    PASS  slack        54 of 54 items passed, 6674 s
+    PASS  clocks       24 of 24 items passed, 8964 s
+    PASS  routing      6 of 6 items passed, 9348 s
+    PASS  record       24 of 24 items passed, 0 s
+    figures: ... cell_area_um2=5927 wire_length_um=8.974e+05 power_mw=212.91
+            setup_slack_ns=0.033521 hold_slack_ns=0.014261 die_aspect=2.4637
+    SIGNOFF PASS harq_top: 31 passed; not applicable: frozen, antenna, faults
+
+.. list-table:: Worst slack of ``release-top-2`` (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``func``, ``mbist``
+     - +33.5 (``scan_in[45]`` to a scan input of ``u_part6``)
+     - +310.6
+     - +31.3
+     - +14.3 (inside ``u_fb_merge``)
+   * - ``shift``
+     - +3,751
+     - +4,209
+     - +31.3
+     - +14.3
+
+Against ``release-top-1``, setup moved from +31.7 to +33.5 ps and hold at
+FF from +10.3 to +14.3 ps, the second from the routed repair's hold margin
+of 12 ps. Cell area grew from 5,906 to 5,927 um2. The release compares with
+the rows of ``signoff-top-4``, and every figure lies within the 2% that it
+allows, so the record was not written again. IR drop is 0.64% on VDD and
+0.66% on VSS (4.62 mV) against the top's 2% share, and power 212.9 mW.
+The mutant draw caught 27 of 30 with one more proved equivalent and 18 of
+20 in control logic, with the survivors of ``release-top-1``. Coverage is
+99.8% of lines and 99.1% of branches.
+
+``make signoff`` ended with exit 0: the project's scripts passed on the
+same build (gate-level runs ``gate-4``, flat timing with the figures of
+``flat-6``, memory path slack +118.8 ps, SLVT 3.7% and 10.8%), and ``make
+docs docs-check`` held the scan chain and BIST maps against its gate-level
+runs (``SCAN MAP PASS: 64 chains``). The commit is tagged ``v1.1``.
+
 DRC windows beyond the sampled run
 ----------------------------------
 
