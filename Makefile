@@ -29,6 +29,7 @@ PART_SYNTH := $(PART)/synth
 PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/drivers.sdc \
     constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc constraints/harq_part/memory_margin.sdc
 
+include eco/new_data.mk
 include tools/*.mk
 include scripts/docs.mk scripts/cell_growth.mk
 include model/model.mk
@@ -79,7 +80,7 @@ $(BUILD)/so_mutants_harq_top/verdict.txt: FORCE
 	    > $(BUILD)/so_mutants_harq_top.log 2>&1 || (tail -60 $(BUILD)/so_mutants_harq_top.log; exit 1)
 	tail -1 $(BUILD)/so_mutants_harq_top.log > $@
 
-ci: mutants bench test $(PART)/8_detail_place.odb equivalence early check top-early
+ci: mutants bench test $(PART)/8_detail_place.odb equivalence early check top-early eco-bench eco-test
 
 FORCE:
 
@@ -104,3 +105,4 @@ $(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/fin
 # The project's own sign-off scripts need only the final layouts, so make -j
 # runs them beside the top's sign-off.
 signoff: signoff-top gate flat-timing clock-report macro-slack vt-mix
+	$(MAKE) eco-signoff

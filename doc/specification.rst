@@ -22,9 +22,11 @@ formats, limits and structure.
 
 The RTL that this document describes was frozen as of commit ``84c09e0``.
 Later changes are made as ECOs on the frozen layout, and each one is added
-here with the review finding, report or failing test that asks for it. One
-change was made before the layout was signed off, and it leaves the
-function as it was:
+here with the review finding, report or failing test that asks for it. The
+first change below was made before the layout was signed off and leaves the
+function as it was. The second is the ECO ``new_data``, whose patch is
+applied to a copy of the frozen RTL (the README names its sign-off runs).
+Releases 1.0 and 1.1 are built from the frozen RTL and do not have it.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +41,15 @@ function as it was:
      - the crossing report of the top's sign-off runs ``signoff-top-1`` and
        ``signoff-top-2``, which could verify that path only as scheme
        ``other``
+   * - ECO ``new_data``: a grant of new data flushes every CBG that it
+       carries (Descriptor read-modify-write). The frozen decision compared
+       each CBG's own stored NDI, so a CBG that the previous grant of the
+       transport block did not carry was combined onto the pass bits of
+       older data and could be acknowledged without a decode.
+     - a probe of the bench's mutant survivor 96, which drove grants of
+       one transport block with two CBGs, then new data with one CBG, then
+       new data with two CBGs, and saw the second CBG acknowledged without
+       a job
 
 Clocks and resets
 -----------------
@@ -424,9 +435,14 @@ therefore costs two cycles of the descriptor bank.
 The result bank word at the same index holds one pass bit for each code
 block of the CBG.
 
-The decision is a flush when the descriptor is not valid, when the NDI
-differs from the descriptor's, when ``cbgfi`` is 1, or when ``cb_count_m1``
-differs from the descriptor's; otherwise it is a combine.
+The decision is a flush when the grant carries new data for its transport
+block (as in CBGs with work, so every CBG of the grant is flushed), when the
+descriptor is not valid, when the NDI differs from the descriptor's, when
+``cbgfi`` is 1, or when ``cb_count_m1`` differs from the descriptor's;
+otherwise it is a combine. The first condition is that of the ECO
+``new_data``. Without it, a CBG that the previous grant did not carry keeps
+the NDI of the data before, so new data with that NDI is combined onto the
+older data's pass bits.
 
 .. list-table:: Decision
    :header-rows: 1
@@ -666,6 +682,11 @@ a bench case.
      - a grant with new data (first grant of the transport block, NDI
        toggled) must set ``cbgti`` for every CBG up to ``cbg_count_m1``; on
        new data every all-passed bit of the transport block is cleared
+   * - new data carries fewer CBGs than the grant before it, and later new
+       data with the older NDI combines a CBG beyond that count onto the
+       older data's pass bits, so the CBG is acknowledged without a decode
+     - a grant of new data flushes every CBG that it carries, whatever its
+       descriptor holds (ECO ``new_data``)
    * - a CBG is reopened while a job of its previous opening is still in the
        decoder, so one buffer is decoded twice
      - the decoder interface assumption includes that a retransmission of a

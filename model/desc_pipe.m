@@ -18,6 +18,7 @@ type
     older: boolean;
     tb: tb_t;
     ndi: boolean;
+    new_data: boolean;
     cutoff: boolean;
     state: array [cbg_t] of cbg_state_t;
   end;
@@ -193,7 +194,7 @@ begin
         entries[e].slot := s;
         entries[e].tb := t;
         entries[e].cbg := c;
-        if !rd.desc.valid | rd.desc.ndi != slots[s].ndi then
+        if !rd.desc.valid | rd.desc.ndi != slots[s].ndi | slots[s].new_data then
           entries[e].outstanding := true;
           entries[e].passed := false;
         else
@@ -248,6 +249,7 @@ begin
           slots[k].older := false;
           slots[k].tb := grant_q.tb;
           slots[k].ndi := grant_q.ndi;
+          slots[k].new_data := !tb_seen[grant_q.tb] | tb_ndi[grant_q.tb] != grant_q.ndi;
           slots[k].cutoff := false;
           for b: cbg_t do
             assert !write_pending(grant_q.tb, b) "skip decided on a stale flop";

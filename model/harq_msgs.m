@@ -33,16 +33,18 @@ type
     ndi: boolean;
     tx: array [cbg_t] of boolean;
     cbgfi: boolean;
+    cbg_count_m1: cbg_t;
     footprint: fp_t;
     cb_count_m1: cb_t;
     seq: boolean;
   end;
 
-  cbg_state_t: enum { NOT_SENT, WAITING, OPENED, CLOSED };
+  cbg_state_t: enum { ABSENT, NOT_SENT, WAITING, OPENED, CLOSED };
 
   slot_r: record
     busy: boolean;
     g: grant_r;
+    new_data: boolean;
     cutoff: boolean;
     state: array [cbg_t] of cbg_state_t;
     ack: array [cbg_t] of boolean;
@@ -98,6 +100,7 @@ var
   fb_seq: array [proc_t] of boolean;
   last_ndi: array [proc_t] of boolean;
   last_cb_count_m1: array [proc_t] of cb_t;
+  last_cbg_count_m1: array [proc_t] of cbg_t;
 
   -- partition
   tb_seen: array [proc_t] of boolean;
@@ -208,6 +211,10 @@ begin
   end;
   all_passed[p][c] := all_ok;
   held[p][c] := !missing & !all_ok;
+  -- the footprint is read only while the CBG is held
+  if !held[p][c] then
+    undefine desc[p][c].footprint;
+  end;
   slots[s].state[c] := CLOSED;
   slots[s].ack[c] := all_ok;
   slots[s].timeout[c] := missing;
@@ -253,6 +260,7 @@ begin
     fb_seq[p] := false;
     undefine last_ndi[p];
     undefine last_cb_count_m1[p];
+    undefine last_cbg_count_m1[p];
     tb_seen[p] := false;
     undefine tb_ndi[p];
     ref_seen[p] := false;
@@ -283,21 +291,25 @@ begin
   release_units := 0;
 end;
 
--- scheduler sends a grant, same data keeps its code-block count
+-- scheduler sends a grant, same data keeps its CBG and code-block counts,
+-- and cbgti names no CBG above the count
 ruleset p: proc_t; ndi: boolean; tx0: boolean; tx1: boolean; fi: boolean;
-        f: fp_t; m: cb_t do
+        f: fp_t; n: cbg_t; m: cb_t do
 rule "grant"
-  queue_count < QDEPTH & sent[p] < MAX_SENT & (tx0 | tx1) &
-  (isundefined(last_ndi[p]) | last_ndi[p] != ndi | last_cb_count_m1[p] = m)
+  queue_count < QDEPTH & sent[p] < MAX_SENT & (tx0 | tx1) & (n = 1 | !tx1) &
+  (isundefined(last_ndi[p]) | last_ndi[p] != ndi |
+   (last_cbg_count_m1[p] = n & last_cb_count_m1[p] = m))
 ==>
 begin
   last_ndi[p] := ndi;
+  last_cbg_count_m1[p] := n;
   last_cb_count_m1[p] := m;
   queue[queue_count].process := p;
   queue[queue_count].ndi := ndi;
   queue[queue_count].tx[0] := tx0;
   queue[queue_count].tx[1] := tx1;
   queue[queue_count].cbgfi := fi;
+  queue[queue_count].cbg_count_m1 := n;
   queue[queue_count].footprint := f;
   queue[queue_count].cb_count_m1 := m;
   queue[queue_count].seq := next_seq[p];
@@ -324,10 +336,13 @@ begin
   slots[s].tokens := 0;
   slots[s].fb_sent := false;
   new_data := !tb_seen[p] | tb_ndi[p] != queue[0].ndi;
+  slots[s].new_data := new_data;
 
   -- new data transmits every CBG, so that no CBG keeps passes of older data
   for c: cbg_t do
-    if !queue[0].tx[c] & !new_data then
+    if c > queue[0].cbg_count_m1 then
+      slots[s].state[c] := ABSENT;
+    elsif !queue[0].tx[c] & !new_data then
       slots[s].state[c] := NOT_SENT;
     elsif !new_data & !queue[0].cbgfi & all_passed[p][c] then
       cover "passed CBG skipped" true;
@@ -340,6 +355,10 @@ begin
   end;
   tb_seen[p] := true;
   tb_ndi[p] := queue[0].ndi;
+
+  -- idle from here on
+  undefine slots[s].g.tx;
+  undefine slots[s].g.cbg_count_m1;
 
   -- reference: new data forgets every pass, a flush forgets the CBG's
   if !ref_seen[p] | ref_ndi[p] != queue[0].ndi then
@@ -357,7 +376,7 @@ begin
         ref_passed[p][c][b] := false;
       end;
     end;
-    if new_data | queue[0].tx[c] then
+    if (new_data & c <= queue[0].cbg_count_m1) | queue[0].tx[c] then
       ref_cb_count_m1[p][c] := queue[0].cb_count_m1;
     end;
   end;
@@ -388,7 +407,9 @@ begin
   f := slots[s].g.footprint;
   assert !open[p][c].busy "CBG opened twice";
 
-  flush := !desc[p][c].valid | slots[s].g.cbgfi;
+  -- new data flushes every CBG, since a CBG above the count of an earlier
+  -- grant still holds the NDI and pass bits of older data
+  flush := !desc[p][c].valid | slots[s].g.cbgfi | slots[s].new_data;
   if !flush then
     flush := desc[p][c].ndi != slots[s].g.ndi | desc[p][c].cb_count_m1 != slots[s].g.cb_count_m1;
   end;
@@ -436,6 +457,14 @@ begin
     desc[p][c].footprint := f;
   end;
   slots[s].state[c] := OPENED;
+
+  -- idle after the last decision
+  if forall k: cbg_t do slots[s].state[k] != WAITING end then
+    undefine slots[s].new_data;
+    undefine slots[s].g.ndi;
+    undefine slots[s].g.cbgfi;
+    undefine slots[s].g.cb_count_m1;
+  end;
 
   -- a late job falls one generation behind
   for b: cb_t do
@@ -557,7 +586,9 @@ end;
 -- feedback word once every transmitted CBG is closed
 rule "feedback"
   slots[s].busy & !slots[s].fb_sent &
-  (forall c: cbg_t do slots[s].state[c] = NOT_SENT | slots[s].state[c] = CLOSED end)
+  (forall c: cbg_t do
+     slots[s].state[c] = ABSENT | slots[s].state[c] = NOT_SENT | slots[s].state[c] = CLOSED
+   end)
 ==>
 var p: proc_t;
     ack: boolean;
@@ -571,10 +602,12 @@ begin
       if slots[s].timeout[c] then
         assert slots[s].cutoff & !ack "timeout bit without a cut-off";
       end;
-    else
+    elsif slots[s].state[c] = NOT_SENT then
       ack := all_passed[p][c];
     end;
-    assert ack = ref_ack(p, c) "feedback ACK differs from the results";
+    if slots[s].state[c] != ABSENT then
+      assert ack = ref_ack(p, c) "feedback ACK differs from the results";
+    end;
   end;
   sent[p] := sent[p] - 1;
   fb_seq[p] := !fb_seq[p];
