@@ -74,7 +74,7 @@ $(call handoff_copy,$(HANDOFF)/$(1)/$(1).v,$(BUILD)/$(1)/final.v)
 $(call handoff_copy,$(HANDOFF)/$(1)/$(1).spef,$(BUILD)/$(1)/final.spef)
 $(call handoff_copy,$(HANDOFF)/$(1)/$(1).lef,$(BUILD)/$(1)/abstract/$(1).lef)
 $(call handoff_copy,$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.lib): $(HANDOFF)/$(1)/$(1)_%.lib,$(BUILD)/$(1)/abstract/$(1)_%.lib)
-$(HANDOFF)/$(1)/MANIFEST: scripts/handoff.py signoff/$(1).toml $(wildcard constraints/$(1)/*.sdc) $(VIEW_CHECK)/$(1).txt \
+$(HANDOFF)/$(1)/MANIFEST: scripts/handoff.py signoff/$(1).toml signoff/$(1).common.toml $(wildcard constraints/$(1)/*.sdc) $(VIEW_CHECK)/$(1).txt \
         $(call handoff_files,$(1))
 	$(PYTHON) scripts/handoff.py constraints --toml signoff/$(1).toml --folder $(HANDOFF)/$(1)/sdc
 	$(PYTHON) scripts/handoff.py manifest --level $(1) --folder $(HANDOFF)/$(1) --toml signoff/$(1).toml \

@@ -119,7 +119,7 @@ doc/images/harq_top_placed.png: flow/top/picture.tcl $(TOP)/7_detail_place.odb
 # The top is not placed in CI, so its constraints are held to the limits
 # on the synthesized netlist.
 top-early: $(BUILD)/so_top_early/verdict.txt
-$(BUILD)/so_top_early/verdict.txt: signoff/harq_top.toml signoff/harq_top.limits.toml signoff/harq_top.bumps.toml \
+$(BUILD)/so_top_early/verdict.txt: signoff/harq_top.toml signoff/harq_top.common.toml signoff/harq_top.limits.toml signoff/harq_top.bumps.toml \
         $(TOP_SDC) $(TOP_SYNTH)/harq_top.v
 	signoff run -j 4 signoff/harq_top.toml --early $(TOP_SYNTH)/harq_top.v --out $(BUILD)/so_top_early \
 	    > $(BUILD)/so_top_early.log 2>&1 || (tail -40 $(BUILD)/so_top_early.log; exit 1)
