@@ -53,7 +53,7 @@ $(BUILD)/harq_top/reports/check_row.txt: scripts/check_floorplan.py flow/partiti
 
 # constraints and taps of the placed partition against its limits
 early: $(BUILD)/so_part_early/verdict.txt
-$(BUILD)/so_part_early/verdict.txt: signoff/harq_part.toml signoff/harq_part.limits.toml designs/harq_part.json \
+$(BUILD)/so_part_early/verdict.txt: signoff/harq_part.toml signoff/harq_part.limits.toml signoff/harq_part.common.toml designs/harq_part.json \
         $(wildcard constraints/harq_part/*.sdc) $(PART)/8_detail_place.odb
 	signoff run signoff/harq_part.toml --early $(PART)/8_detail_place.def --out $(BUILD)/so_part_early \
 	    > $(BUILD)/so_part_early.log 2>&1 || (tail -40 $(BUILD)/so_part_early.log; exit 1)

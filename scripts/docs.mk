@@ -45,12 +45,12 @@ $(DOCS_GEN)/pins_harq_top.rst $(DOCS_GEN)/outline_harq_top.rst &: scripts/pin_or
 # port budgets of each level in every mode, from its sign-off modes' SDC
 port-budgets: $(DOCS_GEN)/budgets_harq_part.rst $(DOCS_GEN)/budgets_harq_top.rst
 $(DOCS_GEN)/budgets_harq_part.rst: scripts/port_budgets.py scripts/sdc_record.tcl scripts/pin_order.py \
-        signoff/harq_part.toml $(wildcard constraints/harq_part/*.sdc) $(DOCS_PART_SYNTH)
+        signoff/harq_part.toml signoff/harq_part.common.toml $(wildcard constraints/harq_part/*.sdc) $(DOCS_PART_SYNTH)
 	@mkdir -p $(DOCS_GEN)
 	$(PYTHON) scripts/port_budgets.py --config signoff/harq_part.toml --netlist $(DOCS_PART_SYNTH) \
 	    --module harq_part --variables clock_offset hold_window --out $@
 $(DOCS_GEN)/budgets_harq_top.rst: scripts/port_budgets.py scripts/sdc_record.tcl scripts/pin_order.py \
-        signoff/harq_top.toml signoff/harq_top.limits.toml $(wildcard constraints/harq_top/*.sdc) $(DOCS_TOP_SYNTH)
+        signoff/harq_top.toml signoff/harq_top.common.toml signoff/harq_top.limits.toml $(wildcard constraints/harq_top/*.sdc) $(DOCS_TOP_SYNTH)
 	@mkdir -p $(DOCS_GEN)
 	$(PYTHON) scripts/port_budgets.py --config signoff/harq_top.toml --netlist $(DOCS_TOP_SYNTH) \
 	    --module harq_top --out $@

@@ -30,11 +30,20 @@ class HandoffError(Exception):
     pass
 
 
-def modes(toml):
-    """[(name, [sdc files])] in the configuration's order."""
+def mode_entries(toml):
+    """[[mode]] entries of a configuration and of the files that it includes, in order."""
     with open(toml, "rb") as file:
         config = tomllib.load(file)
-    found = [(mode["name"], [Path(sdc) for sdc in mode["sdc"]]) for mode in config.get("mode", [])]
+    included = config.get("include", [])
+    entries = []
+    for other in [included] if isinstance(included, str) else included:
+        entries += mode_entries(other)
+    return entries + config.get("mode", [])
+
+
+def modes(toml):
+    """[(name, [sdc files])] in the configuration's order."""
+    found = [(mode["name"], [Path(sdc) for sdc in mode["sdc"]]) for mode in mode_entries(toml)]
     if not found:
         raise HandoffError(f"{toml}: no [[mode]] entries")
     return found
