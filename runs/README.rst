@@ -283,6 +283,30 @@ timing view only, so every figure on a memory path is an estimate.
      - not read
      - 0 (sign-off DRC on its sample)
      - 155,336 um2 die, 43,139 cells without taps and fillers
+   * - ``part-eco-new_data``
+     - ``1906353``, on the database of ``part-route-8``
+     - ``harq_part``
+     - ECO ``new_data`` on the routed partition, two gates replaced and
+       nine nets rerouted; whole sign-off ``harq_part_new_data``, SIGNOFF
+       PASS
+     - +64.9 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - not read
+     - 0 (router); 0 (sign-off DRC on its sample)
+     - 11,354 um2 die, 5,783 um2 of cells
+   * - ``top-eco-new_data``
+     - ``1906353``, on the database of ``top-route-12``
+     - ``harq_top``
+     - timed with the views of ``part-eco-new_data``, nothing repaired, the
+       routed database of ``top-route-12`` byte for byte, GDS with the
+       changed partition; whole sign-off ``harq_top_new_data``, SIGNOFF PASS
+     - +33.5 (sign-off)
+     - 0
+     - +14.3 (sign-off)
+     - not read
+     - 0 (sign-off DRC on its sample)
+     - 155,336 um2 die, 43,139 cells without taps and fillers
 
 Records
 -------
@@ -309,5 +333,7 @@ Records
   clock feeds) and the trial layouts that tested them.
 - ``cell_growth.rst``: the cells that each level's layout added, by cause
   and stage.
+- ``eco_new_data.rst``: the ECO that flushes every CBG of a grant of new
+  data, its layout change, sign-off and scripts.
 - ``handoff_views.rst``: the check of the timing views against the final
   netlists.

@@ -190,9 +190,9 @@ Defects found by the probes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The probes for survivor 96 ran in a scratch copy of the design, outside the
-bench, and found two faults of the unchanged design. Neither is mended, and
-neither has a bench run, since each needs a change of the frozen RTL and of
-the specification first.
+bench, and found two faults of the frozen design. The first is mended by the
+ECO ``new_data`` (``runs/eco_new_data.rst``), whose bench has a case for it in
+the retransmission run. The second is not mended and has no bench run.
 
 1. **New data combined onto older pass bits.** A decision without work
    arises in one legal sequence: grant 1 with NDI 0 and two CBGs whose

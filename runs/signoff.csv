@@ -19,6 +19,26 @@ harq_part,setup_slack_ns,0.06487
 harq_part,synth_cells,32931
 harq_part,timed_endpoints,41074
 harq_part,wire_length_um,262769
+harq_part_new_data,bench_cycles,9422
+harq_part_new_data,bench_grant_to_job_cycles,11
+harq_part_new_data,bench_jobs_per_cycle,1
+harq_part_new_data,bench_llr_latency_cycles,3
+harq_part_new_data,bench_results_per_cycle,1
+harq_part_new_data,bench_single_carrier_jobs_per_cycle,0.5
+harq_part_new_data,bench_window_end_ns,7616
+harq_part_new_data,bench_window_start_ns,3866
+harq_part_new_data,cell_area_um2,5782.88
+harq_part_new_data,core_area_um2,11219.8
+harq_part_new_data,die_area_um2,11354.2
+harq_part_new_data,excepted_endpoints,0
+harq_part_new_data,exceptions,7
+harq_part_new_data,hold_slack_ns,0.015832
+harq_part_new_data,period_ns,1.25
+harq_part_new_data,power_mw,24.7035
+harq_part_new_data,setup_slack_ns,0.06487
+harq_part_new_data,synth_cells,33118
+harq_part_new_data,timed_endpoints,41074
+harq_part_new_data,wire_length_um,262821
 harq_top,bench_cycles,9422
 harq_top,bench_grant_to_job_cycles,11
 harq_top,bench_jobs_per_cycle,1
@@ -41,3 +61,25 @@ harq_top,setup_slack_ns,0.031706
 harq_top,synth_cells,27943
 harq_top,timed_endpoints,55651
 harq_top,wire_length_um,897230
+harq_top_new_data,bench_cycles,9422
+harq_top_new_data,bench_grant_to_job_cycles,11
+harq_top_new_data,bench_jobs_per_cycle,1
+harq_top_new_data,bench_llr_latency_cycles,3
+harq_top_new_data,bench_results_per_cycle,1
+harq_top_new_data,bench_single_carrier_jobs_per_cycle,0.5
+harq_top_new_data,bench_window_end_ns,7616
+harq_top_new_data,bench_window_start_ns,3866
+harq_top_new_data,cell_area_um2,5926.97
+harq_top_new_data,core_area_um2,153463
+harq_top_new_data,die_area_um2,155336
+harq_top_new_data,die_aspect,2.46366
+harq_top_new_data,excepted_endpoints,416
+harq_top_new_data,exceptions,10
+harq_top_new_data,hold_slack_ns,0.014261
+harq_top_new_data,max_delays_ns,1.25
+harq_top_new_data,period_ns,1.25
+harq_top_new_data,power_mw,212.911
+harq_top_new_data,setup_slack_ns,0.033521
+harq_top_new_data,synth_cells,27943
+harq_top_new_data,timed_endpoints,55651
+harq_top_new_data,wire_length_um,897397

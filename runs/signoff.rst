@@ -481,6 +481,14 @@ same build (gate-level runs ``gate-4``, flat timing with the figures of
 docs docs-check`` held the scan chain and BIST maps against its gate-level
 runs (``SCAN MAP PASS: 64 chains``). The commit is tagged ``v1.1``.
 
+harq_part_new_data and harq_top_new_data (commit ``1906353``)
+-------------------------------------------------------------
+
+The sign-off runs of the ECO ``new_data``, each with its own configuration,
+gave SIGNOFF PASS at both levels (29 and 31 checks) on the frozen layouts
+with the ECO made on copies of them. Their excerpts and figures are in
+``runs/eco_new_data.rst``.
+
 DRC windows beyond the sampled run
 ----------------------------------
 
@@ -511,6 +519,11 @@ that none drew.
      - 762 of 1,612
      - 0 in every run
      - 185,648 to 196,109 a run, not judged
+   * - ``harq_top``, release 1.1
+     - ``release-top-2`` and seeds 5 to 8
+     - 737 of 1,612
+     - 0 in every run
+     - 181,560 to 196,067 a run, not judged
 
 Every run passed. The draw favours windows with more wires, so the
 partition's last windows came slowly: 76 after three runs, 121 after 35
@@ -521,7 +534,11 @@ no layout and the windows hold little more than the grid and the pins,
 and (0,7) on the west edge, counted in columns from the west and rows
 from the south. The partition's die
 is therefore not covered in full, and the top's, at 47%, is not either.
-Seeds 1 to 10 of the partition, run on the layout of ``bffc652`` before
+The first four top seeds ran on release 1.0's GDS. Seeds 5 to 8 ran later
+on release 1.1's top GDS (the clean build of ``448909d``), three threads
+each at low priority beside the ECO's sign-off, 128 to 130 minutes each,
+and each passed without a marker of a judged rule. With ``release-top-2``
+they drew 737 windows, 46% of the die. Seeds 1 to 10 of the partition, run on the layout of ``bffc652`` before
 the machine was restarted, are not counted here, since their outputs
 were lost. Seeds 57 to 73 ran later on the same partition GDS, which release
 1.1 shares, two threads each, beside the work on release 1.1, and each
