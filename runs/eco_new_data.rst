@@ -205,11 +205,24 @@ fanout went from 7 to 8 and its load from 4.7 to 8.7 fF on the ECO's wires,
 which cost 9.3 ps there and 12 ps along the path (``report_checks`` to
 ``ce_in`` on both layouts at SS). The paths keep the specification's 60 ps.
 
+DRC seeds on the ECO's partition
+--------------------------------
+
+Eight further seeds (101 to 108) ran ``signoff run --only drc --seed N`` on
+the ECO's partition GDS, two threads each, four at a time, 19 to 21 minutes
+each. Each passed, with 15,952 to 17,633 markers in the rules that stock
+blocks break too, which are not judged. With the sign-off run they drew 108
+of the 133 windows, among them the three that hold the ECO's cells and
+wires: (1,4) with the new inverter, (1,5) with the new AO32 and (1,6) with
+the renamed register (columns from the west, rows from the south, 10 um
+each). A third round of four seeds was stopped at the end of the session
+and is not counted.
+
 Not done
 --------
 
 The ECO was signed off on the build of ``1906353``, in which the frozen
 databases are those of release 1.1 byte for byte (their final DEF, netlist
 and SPEF files compared), not from a clean checkout, and no release carries
-it. Its GDS of either level had no DRC seeds beyond the sign-off runs'
-samples, and ``make handoff`` still writes the frozen design's views.
+it. The top's GDS with the ECO had no DRC seeds beyond its sign-off run's
+sample, and ``make handoff`` still writes the frozen design's views.
