@@ -59,6 +59,20 @@ $(BUILD)/so_part_early/verdict.txt: signoff/harq_part.toml signoff/harq_part.lim
 	    > $(BUILD)/so_part_early.log 2>&1 || (tail -40 $(BUILD)/so_part_early.log; exit 1)
 	tail -1 $(BUILD)/so_part_early.log > $@
 
+# The platform's deck on the partition's windows that the sign-off runs
+# never drew, with the rules that those runs do not judge taken from their
+# own marker files.
+DRC_WINDOWS ?= 0,14 0,16 0,17 0,18 6,16 6,17 6,18
+DRC_REFERENCE ?= $(BUILD)/signoff/harq_part
+.PHONY: drc-windows
+drc-windows: $(BUILD)/drc_windows/harq_part.txt
+$(BUILD)/drc_windows/harq_part.txt: scripts/drc_window_check.py $(PART)/final.gds FORCE
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/drc_window_check.py --gds $(PART)/final.gds --top harq_part --windows "$(DRC_WINDOWS)" \
+	    --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --reference $(DRC_REFERENCE) \
+	    --out $(BUILD)/drc_windows/harq_part --threads 4 > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
+	mv $@.tmp $@
+
 # the floorplan check must fail on a floorplan that breaks its targets
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

@@ -549,3 +549,35 @@ the ends of the memory row named above. The window lists of seeds 11 to
 56 were read before a machine restart and are taken from this record,
 since their folders were lost with it. Each top seed took 41 to 53 minutes, and each partition seed
 9 to 14.
+
+The seven windows come no closer with more seeds, and the command has no way
+to name a window, so the item stays open in ``signoff/pending`` with a
+reason that starts with ``tool:``. The platform's own deck stands in on
+those windows: ``scripts/drc_window_check.py`` (``make drc-windows``) clips
+each window from the GDS on the sign-off runs' window grid, with a 1 um
+halo and the tap cells within the latch-up rule's 30 um, flattens it, runs
+the deck, and counts the markers whose centre lies inside the window. A
+rule that some passing sign-off run on the same GDS lists among its markers
+is one that the command does not judge, and the check fails on a marker of
+any other rule, and on a deck that did not run or a report that cannot be
+read. Its tests show it failing on an M2 wire 10 nm wide. On three windows
+that seed 57 had drawn, its counts by rule equalled that run's. On the
+partition's GDS (release 1.1, with seeds 57 to 73 as the reference), it
+took 2 minutes 20 seconds on four threads:
+
+.. code-block:: text
+
+    window (0,14) x 0.000 to 8.887, y 134.488 to 144.095: 258 rules ran in 132 s, 284 markers
+      V2.M3.AUX.2 28 not judged
+      V4.M5.AUX.2 216 not judged
+      V5.M6.AUX.2 40 not judged
+    window (6,18) x 53.321 to 62.208, y 172.914 to 182.520: 258 rules ran in 11 s, 470 markers
+      V4.M5.AUX.2 400 not judged
+      V5.M6.AUX.2 70 not judged
+    drc windows: PASS, no marker of a judged rule in 7 windows
+
+The other five windows hold the same two via rules only. 247 of the deck's
+258 rules were judged, and the 11 others are those that every seed's run
+lists. The clips hold no memory pins, since the memories are empty cells
+in the GDS and the command adds their LEF pins itself, so spacing from the
+router's wires to those pins is not checked by the stand-in.
