@@ -102,7 +102,12 @@ Results
 
 Feedback
    One word per grant, sent when every transmitted CBG of the grant has
-   closed, at the latest shortly after the grant's cut-off. Feedback words of
+   closed, at the latest shortly after the grant's cut-off. A grant that
+   stands at the head of its partition's grant queue past its cut-off
+   without having started its walk sends its word as soon as a grant slot
+   is free, with its CBGs with work marked in ``timeout``. This is the ECO
+   ``late_grant`` (specification, Late grants, which also lists the cases
+   that the bound does not cover), and releases 1.0 and 1.1 do not have it. Feedback words of
    different carriers leave in a free order, round-robin under contention.
    Words of one carrier leave in the order in which their grants completed.
 

@@ -24,9 +24,10 @@ The RTL that this document describes was frozen as of commit ``84c09e0``.
 Later changes are made as ECOs on the frozen layout, and each one is added
 here with the review finding, report or failing test that asks for it. The
 first change below was made before the layout was signed off and leaves the
-function as it was. The second is the ECO ``new_data``, whose patch is
-applied to a copy of the frozen RTL (the README names its sign-off runs).
-Releases 1.0 and 1.1 are built from the frozen RTL and do not have it.
+function as it was. The second and third are the ECOs ``new_data`` and
+``late_grant``, whose patches are applied in that order to a copy of the
+frozen RTL (the README names their sign-off runs). Releases 1.0 and 1.1 are
+built from the frozen RTL and have neither.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,15 @@ Releases 1.0 and 1.1 are built from the frozen RTL and do not have it.
        one transport block with two CBGs, then new data with one CBG, then
        new data with two CBGs, and saw the second CBG acknowledged without
        a job
+   * - ECO ``late_grant``: a grant whose cut-off is reached before its
+       descriptor walk can start is not walked and sends its feedback word
+       at once, and a decision whose grant is past its cut-off is not
+       expanded (Late grants). In the frozen design such a grant waited
+       behind a decision that waited for a blocked expander, and its
+       feedback word could leave thousands of cycles after its deadline.
+     - the same probe, which held one partition's budget at 0 behind a
+       grant of 64 jobs with a far cut-off and saw a later grant's
+       feedback word leave about 8,200 cycles after its deadline
 
 Clocks and resets
 -----------------
@@ -300,7 +310,7 @@ HARQ-ACK feedback (``fb_data``, 64 bits)
    * - 24:17
      - ``timeout``
      - bit i is 1 when CBG i was transmitted and closed at its cut-off with a
-       result missing
+       result missing, or had work in a late grant (Late grants)
    * - 27:25
      - ``cbg_count_m1``
      - as in the grant
@@ -374,6 +384,44 @@ gone. Two grants of one transport block are never in the descriptor pipeline
 together, so a grant never meets a descriptor still in flight.
 
 The slot keeps the fields that all jobs of the grant share (``grant_tab``).
+
+Late grants
+~~~~~~~~~~~
+
+A grant that has stood at the head of ``grant_q`` for a cycle without
+starting, with its cut-off reached in that cycle, is late. A late grant is not walked. It starts as soon as a
+grant slot is free and no other slot holds its process and transport block,
+even while the walker or the decision register is busy, and its feedback
+word is queued in the cycle of its start. In that word every transmitted
+CBG with work has its ``timeout`` bit set. The ``ack`` bits are the
+transport block's all-passed bits, as in any word: all clear on new data,
+and set for a CBG that passed in an earlier transmission of the same data.
+A CBG with work can have passed only when ``cbgfi`` is 1, and it then has
+both bits set.
+
+A late grant reads and writes no descriptor, opens no CBG and makes no job.
+A late grant of the same data leaves the transport block's flop state as it
+was. A late grant of new data clears the transport block's all-passed bits
+and marks the transport block as not seen, so that the next grant of it is
+taken as new data and flushes every CBG that it carries, whatever NDI the
+descriptors hold. The soft buffers then hold nothing of the late grant's
+transmission, which the feedback word reports as not decoded.
+
+A grant that has started its walk is never late. When its cut-off is reached
+while a decision of it waits in the decision register, that decision is
+dropped instead of expanded. Its descriptor is still written back, with its
+generation bumped. Its CBG, opened beside the decision, closes at once with
+a result missing, and the walk goes on with its next CBG without waiting for
+the expander.
+
+These rules are those of the ECO ``late_grant``, and they bound the feedback
+of the grant at the head of ``grant_q`` only. Three cases remain in which a
+word can still leave after its deadline. A grant queued behind a head that
+waits for the walker, with an earlier cut-off than the head's, is not
+watched until it reaches the head. A late grant still waits for a free
+grant slot and for the slot of its transport block's earlier grant, which
+are freed only once their jobs are gone. A walk that waits for room in the
+open-CBG table is not cut short at its grant's cut-off.
 
 CBGs with work
 ~~~~~~~~~~~~~~
@@ -600,7 +648,8 @@ Feedback
 ~~~~~~~~
 
 When every transmitted CBG of a grant has closed, ``fb_build`` sends one
-feedback word. ``fb_merge`` in the top forwards words from the eight
+feedback word. A grant without work, and a late grant, have their word
+queued at their start. ``fb_merge`` in the top forwards words from the eight
 partitions round-robin, through the output register at the north end of the
 centre channel, one word a cycle while ``fb_ready`` is high.
 
@@ -629,6 +678,9 @@ Expiry
    charge: at the top head buffers (counted in ``EXPIRED_DROPS``) or at the
    partition's ready list (counted in ``EXPIRED``). Its CBG then closes at
    the same cut-off with a result missing and its feedback bit in ``timeout``.
+   A grant that has not started its walk by its cut-off is handled as in
+   Late grants. It is counted in ``GRANTS`` as any grant, and in none of
+   the expiry counters.
 
 Oversized jobs and missing releases
    A job whose charge never fits waits at the head of its buffer until its

@@ -22,16 +22,30 @@ compares its layout with the frozen one, and goals of its own.
      - ``new_data.patch``, ``new_data.mk``
      - ``signoff/harq_part_new_data.toml``,
        ``signoff/harq_top_new_data.toml``
+   * - ``late_grant``
+     - A grant whose cut-off passes before its walk starts sends its
+       feedback at once, and a decision past its grant's cut-off is not
+       expanded (specification, Late grants). It follows ``new_data``.
+     - ``late_grant.patch``, ``late_grant.mk``
+     - ``signoff/harq_part_late_grant.toml``,
+       ``signoff/harq_top_late_grant.toml``
 
-The partition's ECO stage works in three steps. The patched RTL is
-synthesized as the frozen RTL was. ``flow/eco_netlist.py`` copies the input
-logic of each register that the ECO names from that netlist into the frozen
-layout's netlist, joined to the same registers, memories and ports, and
-applies the register renames that the patch makes. The layout then takes on
+An ECO starts from the frozen routed partition, or from the layout of the
+ECO that it names as its base, and applies the patches of every ECO up to
+itself in order. The partition's ECO stage works in three steps. The
+patched RTL is synthesized as the frozen RTL was. ``flow/eco_netlist.py``
+copies the input logic of each changed register from that netlist into the
+starting layout's netlist, joined to the same registers, memories and
+ports, and applies the register renames that the patch makes. An ECO names
+its changed registers, or has them found as the register inputs, clock gate
+enables and memory inputs whose logic ends on other registers than in the
+layout. A new register takes the clock and scan enable of a named
+neighbour and follows it on its scan chain. The layout then takes on
 that netlist (``flow/part/functional_eco.tcl``): cells and wires that still
 serve keep their places, the new cells are placed and routed, and the
-routed repair of the frozen flow follows. The same copy made on the frozen
-synthesis is the reference of the equivalence check. The top's own layout
+routed repair of the frozen flow follows. The same copy made on the
+starting synthesis (for the first ECO the frozen one) is the reference of
+the equivalence check. The top's own layout
 does not change, and its GDS is streamed again with the changed partition.
 
 .. list-table::
@@ -39,12 +53,14 @@ does not change, and its GDS is streamed again with the changed partition.
 
    * - command
      - does
-   * - ``make eco``
-     - the patched sources, the changed partition's layout, GDS and views,
-       and the top's GDS
-   * - ``make eco-signoff``
+   * - ``make eco``, ``make eco-NAME``
+     - for every ECO, or the one named, the patched sources, the changed
+       partition's layout, GDS and views, and the top's GDS
+   * - ``make eco-signoff``, ``make eco-signoff-NAME``
      - sign-off of the changed partition, then of the top, and the
-       project's own scripts on the changed partition in the frozen top
+       project's own scripts on the changed partition in the top, for
+       every ECO in order or for the one named
    * - ``make eco-bench eco-test``
      - the patched bench through the top and the patched reference model's
-       tests, which CI runs
+       tests of the last ECO, whose patches include those of the ones
+       before it, which CI runs

@@ -3,8 +3,9 @@
 copied in from a netlist synthesized from the changed RTL.
 
 eco_netlist.py --layout final.v --synth new.v --module TOP --models DIR
-    [--macro-models F ..] --register NAME [--register NAME ..]
-    [--rename OLD=NEW ..] --prefix PREFIX --out patched.v
+    [--macro-models F ..] (--register NAME .. | --changed)
+    [--rename OLD=NEW ..] [--new-register NAME=NEIGHBOUR ..]
+    --prefix PREFIX --out patched.v [--chains IN OUT]
 
 Each named register (its name in the new netlist) gets the D input of the new
 netlist: the gates between it and the registers, memories and ports that feed
@@ -12,6 +13,13 @@ it are copied with PREFIX on their names, and their inputs are joined to the
 same register, memory or port pins of the layout. Register names match in both
 netlists, since synthesis keeps them; gate and net names do not. Dead gates are
 left to the layout tool, which removes what no longer drives anything.
+
+With --changed the endpoints are found instead of named: every register D
+input, clock gate enable and memory input whose cone in the new netlist ends
+on other registers, memories or ports than in the layout. A register that
+only changed its inferred type keeps its layout instance under the new name.
+A register that is new takes its clock and scan enable from the named
+neighbour and follows it on the neighbour's scan chain.
 """
 import argparse
 import os
@@ -21,20 +29,31 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 from netlist import Netlist, base_cell, model_files, read_directions  # noqa: E402
 
-SEQUENTIAL = re.compile(r"^(S?DFF|DHL|DLL|ICG)")
+SEQUENTIAL = re.compile(r"^(S?DFF|SDF|DHL|DLL|ICG)")
+REGISTER = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
+KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
 def is_leaf(netlist, instance):
     """Registers, clock gates and memories end a cone."""
     cell = netlist.instances[instance][0]
-    kit_cell = re.search(r"_ASAP7_75t_(R|L|SL)$", cell)
-    return not kit_cell or SEQUENTIAL.match(base_cell(cell)) is not None
+    return not KIT_CELL.search(cell) or SEQUENTIAL.match(base_cell(cell)) is not None
+
+
+VECTORS = set()
 
 
 def escaped(name):
     if re.fullmatch(r"[A-Za-z_][\w$]*", name):
         return name
+    bit = re.fullmatch(r"([A-Za-z_]\w*)\[(\d+)\]", name)
+    if bit and bit.group(1) in VECTORS:
+        return name
     return "\\" + name + " "
+
+
+def is_port(netlist, net):
+    return net in netlist.ports or re.sub(r"\[\d+\]$", "", net) in netlist.ports
 
 
 def cone(synth, root_net):
@@ -46,7 +65,7 @@ def cone(synth, root_net):
         if net in seen:
             continue
         seen.add(net)
-        if net.startswith("'") or net in synth.ports:
+        if net.startswith("'") or is_port(synth, net):
             leaves.add(net)
             continue
         if net in synth.assigns:
@@ -69,18 +88,152 @@ def cone(synth, root_net):
     return gates, leaves
 
 
-def layout_net(layout, synth, net, renames):
+def layout_net(layout, synth, net, renames, added_registers):
     """The layout's net that carries a leaf net of the new netlist."""
     if net.startswith("'"):
         return "1'b" + net[1:]
-    if net in synth.ports:
+    if is_port(synth, net):
         return net
     instance, pin = synth.drivers[net]
+    if instance in added_registers:
+        return added_registers[instance]
     instance = renames.get(instance, instance)
     found = layout.pins.get((instance, pin))
     if found is None:
         raise ValueError(f"leaf {net} of the new netlist: the layout has no pin {instance}/{pin}")
     return found
+
+
+def supports(netlist):
+    """A function giving the registers, memories and ports at the border of a net's cone."""
+    inputs = {}
+    for (instance, pin), net in netlist.pins.items():
+        if netlist.drivers.get(net) != (instance, pin):
+            inputs.setdefault(instance, []).append(net)
+    memo = {}
+    sys.setrecursionlimit(200000)
+
+    def support(net):
+        if net in memo:
+            return memo[net]
+        driver = netlist.drivers.get(net)
+        if net.startswith("'"):
+            found = frozenset()
+        elif driver is not None and is_leaf(netlist, driver[0]):
+            found = frozenset([driver])
+        elif driver is not None:
+            found = frozenset().union(*[support(source) for source in inputs.get(driver[0], [])])
+        elif net in netlist.assigns:
+            found = support(netlist.assigns[net])
+        elif is_port(netlist, net):
+            found = frozenset([("port", net)])
+        else:
+            raise ValueError(f"{netlist.path}: net {net} has no driver")
+        memo[net] = found
+        return found
+    return support
+
+
+def endpoint_pins(netlist):
+    """(instance, pin bit) of every register D, clock gate enable and memory input."""
+    found = []
+    for (instance, pin), net in netlist.pins.items():
+        cell = netlist.instances[instance][0]
+        if not KIT_CELL.search(cell):
+            if netlist.drivers.get(net) != (instance, pin):
+                found.append((instance, pin))
+        elif pin == "D" and REGISTER.match(base_cell(cell)):
+            found.append((instance, pin))
+        elif pin == "ENA" and base_cell(cell).startswith("ICG"):
+            found.append((instance, pin))
+    return found
+
+
+def registers(netlist):
+    return {name for name, (cell, _) in netlist.instances.items()
+            if KIT_CELL.search(cell) and REGISTER.match(base_cell(cell))}
+
+
+def clocked(netlist, loads, gate):
+    """Registers that a clock gate drives, through the buffers of a clock tree."""
+    found, queue = set(), [netlist.pins[(gate, "GCLK")]]
+    while queue:
+        for instance, pin in loads.get(queue.pop(), []):
+            if is_leaf(netlist, instance):
+                found.add(instance)
+            else:
+                queue += [netlist.pins[key] for key in netlist.output_pins.get(instance, [])]
+    return found
+
+
+def load_index(netlist):
+    loads = {}
+    netlist.output_pins = {}
+    for (instance, pin), net in netlist.pins.items():
+        if netlist.drivers.get(net) == (instance, pin):
+            netlist.output_pins.setdefault(instance, []).append((instance, pin))
+        else:
+            loads.setdefault(net, []).append((instance, pin))
+    return loads
+
+
+def find_changes(layout, synth, renames, added):
+    """Endpoints of the new netlist whose cone ends on other leaves than in the layout."""
+    new_support = supports(synth)
+    old_support = supports(layout)
+    new_loads = load_index(synth)
+    old_loads = load_index(layout)
+    backward = {new: old for new, old in renames.items()}
+
+    def as_layout(leaf):
+        if leaf[0] == "port":
+            return leaf
+        return (backward.get(leaf[0], leaf[0]), leaf[1])
+    changes = []
+    for instance, pin in endpoint_pins(synth):
+        if instance in added:
+            changes.append((instance, pin, None))
+            continue
+        target = renames.get(instance, instance)
+        if (target, pin) not in layout.pins:
+            raise ValueError(f"the layout has no pin {target}/{pin}")
+        cell = synth.instances[instance][0]
+        if base_cell(cell).startswith("ICG") and \
+                {renames.get(name, name) for name in clocked(synth, new_loads, instance)} \
+                != clocked(layout, old_loads, target):
+            raise ValueError(f"clock gate {instance} drives other registers in the two netlists")
+        new = {as_layout(leaf) for leaf in new_support(synth.pins[(instance, pin)])}
+        old = set(old_support(layout.pins[(target, pin)]))
+        if new != old:
+            changes.append((instance, pin, target))
+    return changes
+
+
+def statement_span(text, name):
+    forms = {escaped(name), "\\" + name + " "}
+    pattern = re.compile(r"(\s)(?:" + "|".join(map(re.escape, forms)) + r")(\s*\()(.*?)(\);)", re.S)
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"eco_netlist.py: no instance statement of {name}")
+    return match
+
+
+def set_pin(body, pin, nets):
+    """The statement body with one pin connected to the given bits, most significant first."""
+    start = body.find(f".{pin}(")
+    if start < 0:
+        sys.exit(f"eco_netlist.py: no pin {pin} in {body[:60]}")
+    depth, end = 0, start + len(pin) + 1
+    while True:
+        if body[end] == "(":
+            depth += 1
+        elif body[end] == ")":
+            depth -= 1
+            if depth == 0:
+                break
+        end += 1
+    value = escaped(nets[0]) if len(nets) == 1 else "{" + ", ".join(map(escaped, nets)) + "}"
+    return body[:start] + f".{pin}({value})" + body[end + 1:]
 
 
 def main():
@@ -90,17 +243,22 @@ def main():
     parser.add_argument("--module", required=True)
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macro-models", nargs="*", default=[])
-    parser.add_argument("--register", action="append", required=True)
+    parser.add_argument("--register", action="append", default=[])
+    parser.add_argument("--changed", action="store_true", help="find the changed endpoints")
     parser.add_argument("--rename", action="append", default=[], help="OLD=NEW, register names in the layout")
+    parser.add_argument("--new-register", action="append", default=[], help="NAME=NEIGHBOUR")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", nargs=2, metavar=("IN", "OUT"),
                         help="scan chain list of the layout, written again with the renamed registers")
     args = parser.parse_args()
+    if bool(args.register) == args.changed:
+        sys.exit("eco_netlist.py: give either --register or --changed")
 
     outputs = read_directions(model_files(args.models, args.macro_models))
     layout = Netlist(args.layout, args.module)
     layout.pin_bits(outputs, {})
+    VECTORS.update(layout.ranges)
     synth = Netlist(args.synth, args.module)
     synth.pin_bits(outputs, {})
     synth.outputs_of = {(instance, pin) for instance, pin in synth.drivers.values()}
@@ -113,21 +271,49 @@ def main():
             sys.exit(f"eco_netlist.py: the layout has no register {old}")
         renames[new] = old
 
+    # new registers, and registers whose inferred type alone changed
+    neighbours = dict(pair.split("=", 1) for pair in args.new_register)
+    added_registers = {}
+    if args.changed:
+        old_registers = registers(layout) - set(renames.values())
+        new_registers = registers(synth)
+        unmatched = sorted(name for name in new_registers - old_registers if name not in renames)
+        stem = {}
+        for name in old_registers - new_registers:
+            stem.setdefault(name.split("$")[0], []).append(name)
+        for name in unmatched:
+            if name in neighbours:
+                added_registers[name] = args.prefix + re.sub(r"[^\w]", "_", name) + "_q"
+                continue
+            candidates = stem.get(name.split("$")[0], [])
+            if len(candidates) != 1:
+                sys.exit(f"eco_netlist.py: register {name} is new; name its neighbour with --new-register")
+            renames[name] = candidates[0]
+        for name in neighbours:
+            if name not in added_registers:
+                sys.exit(f"eco_netlist.py: {name} is not a new register of the new netlist")
+        changes = find_changes(layout, synth, renames, added_registers)
+    else:
+        changes = []
+        for register in args.register:
+            if register not in synth.instances:
+                sys.exit(f"eco_netlist.py: the new netlist has no register {register}")
+            target = renames.get(register, register)
+            if target not in layout.instances:
+                sys.exit(f"eco_netlist.py: the layout has no register {target}")
+            changes.append((register, "D", target))
+
     added_nets = {}
     added_gates = []
+    added_names = set()
     new_inputs = {}
-    for register in args.register:
-        if register not in synth.instances:
-            sys.exit(f"eco_netlist.py: the new netlist has no register {register}")
-        target = renames.get(register, register)
-        if target not in layout.instances:
-            sys.exit(f"eco_netlist.py: the layout has no register {target}")
-        root = synth.pins[(register, "D")]
+    for instance, pin, target in changes:
+        root = synth.pins[(instance, pin)]
         gates, leaves = cone(synth, root)
 
         def mapped(net):
             if net in leaves:
-                return layout_net(layout, synth, net, renames)
+                return layout_net(layout, synth, net, renames, added_registers)
             if net in synth.assigns:
                 return mapped(synth.assigns[net])
             if net not in added_nets:
@@ -135,28 +321,81 @@ def main():
             return added_nets[net]
 
         for gate in gates:
-            if gate in [g for g, _ in added_gates]:
+            if gate in added_names:
                 continue
             cell, connections = synth.instances[gate]
-            pins = {pin: [mapped(net) for net in nets] for pin, nets in connections.items()}
+            pins = {name: [mapped(net) for net in nets] for name, nets in connections.items()}
             added_gates.append((gate, (cell, pins)))
-        new_inputs[target] = (register, mapped(root))
-        print(f"{register}: {len(gates)} gates, {len(leaves)} leaf nets")
+            added_names.add(gate)
+        new_inputs.setdefault((instance, target), {})[pin] = mapped(root)
+        if not args.changed:
+            print(f"{instance}: {len(gates)} gates, {len(leaves)} leaf nets")
 
     with open(args.layout) as handle:
         text = handle.read()
-    for target, (register, net) in new_inputs.items():
-        pattern = re.compile(r"(\s)" + re.escape(escaped(target)) + r"(\s*\()(.*?)(\);)", re.S)
-        match = pattern.search(text)
-        if not match:
-            sys.exit(f"eco_netlist.py: no instance statement of {target}")
-        body = re.sub(r"\.D\([^)]*\)", f".D({escaped(net)})", match.group(3))
-        if body == match.group(3) and f".D({escaped(net)})" not in body:
-            sys.exit(f"eco_netlist.py: {target} has no D pin")
-        text = text[:match.start()] + match.group(1) + escaped(register) + match.group(2) + body + match.group(4) \
+
+    # pins of a bus are set bit by bit on the layout's list
+    edits = 0
+    for (instance, target), bits in new_inputs.items():
+        if target is None:
+            continue
+        match = statement_span(text, target)
+        body = match.group(3)
+        connections = layout.instances[target][1]
+        for pin in sorted({name.split("[")[0] for name in bits}):
+            nets = list(connections[pin])
+            for index in range(len(nets)):
+                name = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - index}]"
+                if name in bits:
+                    nets[index] = bits[name]
+            body = set_pin(body, pin, nets)
+            edits += 1
+        text = text[:match.start()] + match.group(1) + escaped(instance) + match.group(2) + body + match.group(4) \
             + text[match.end():]
 
+    edited = {instance for instance, target in new_inputs if target is not None}
+    for new, old in renames.items():
+        if new not in edited:
+            match = statement_span(text, old)
+            text = text[:match.start()] + match.group(1) + escaped(new) + match.group(2) + match.group(3) \
+                + match.group(4) + text[match.end():]
+
+    # new registers join their neighbour's clock, scan enable and chain
+    chain_lines = []
+    if args.chains:
+        with open(args.chains[0]) as source:
+            chain_lines = [line.split() for line in source if line.strip()]
+    inserted = []
     lines = [f" wire {escaped(net)};" for net in added_nets.values()]
+    lines += [f" wire {escaped(net)};" for net in added_registers.values()]
+    for register, output in added_registers.items():
+        neighbour = renames.get(neighbours[register], neighbours[register])
+        if neighbour not in layout.instances:
+            sys.exit(f"eco_netlist.py: the layout has no register {neighbour}")
+        cell, connections = layout.instances[neighbour]
+        pins = {"CLK": layout.pins[(neighbour, "CLK")],
+                "D": new_inputs[(register, None)]["D"]}
+        if "SI" in connections:
+            if not args.chains:
+                sys.exit(f"eco_netlist.py: {register} needs --chains to join a scan chain")
+            pins["SE"] = layout.pins[(neighbour, "SE")]
+            pins["SI"] = layout.pins[(neighbour, "QN")]
+            listed = neighbour.replace("[", "\\[").replace("]", "\\]")
+            at = [index for index, fields in enumerate(chain_lines) if fields[2] == listed]
+            if len(at) != 1 or at[0] + 1 >= len(chain_lines) or chain_lines[at[0] + 1][0] != chain_lines[at[0]][0]:
+                sys.exit(f"eco_netlist.py: {neighbour} is not inside one scan chain")
+            follower = chain_lines[at[0] + 1][2].replace("\\[", "[").replace("\\]", "]")
+            follower = next((new for new, old in renames.items() if old == follower), follower)
+            match = statement_span(text, follower)
+            body = set_pin(match.group(3), "SI", [output])
+            text = text[:match.start()] + match.group(1) + escaped(follower) + match.group(2) + body \
+                + match.group(4) + text[match.end():]
+            inserted.append((at[0], register))
+        else:
+            cell = synth.instances[register][0]
+        pins["QN"] = output
+        connections_text = ",\n    ".join(f".{pin}({escaped(net)})" for pin, net in pins.items())
+        lines.append(f" {cell} {escaped(register)} ({connections_text});")
     for gate, (cell, pins) in added_gates:
         name = args.prefix + re.sub(r"[^\w]", "_", gate)
         connections = ",\n    ".join(
@@ -167,20 +406,28 @@ def main():
     text = text[:end] + "\n".join(lines) + "\n" + text[end:]
     with open(args.out, "w") as handle:
         handle.write(text)
+    if args.changed:
+        print(f"{len(changes)} endpoints changed, {len(renames)} registers renamed, "
+              f"{len(added_registers)} registers added, {edits} pins set")
     print(f"{len(added_gates)} gates and {len(added_nets)} nets added, {len(new_inputs)} register inputs moved")
 
     if args.chains:
         chain_names = {old.replace("[", "\\[").replace("]", "\\]"): new.replace("[", "\\[").replace("]", "\\]")
                        for new, old in renames.items()}
         renamed = 0
-        with open(args.chains[0]) as source, open(args.chains[1], "w") as target:
-            for line in source:
-                fields = line.split()
-                if len(fields) == 3 and fields[2] in chain_names:
-                    fields[2] = chain_names[fields[2]]
-                    renamed += 1
-                    line = " ".join(fields) + "\n"
-                target.write(line)
+        for fields in chain_lines:
+            if fields[2] in chain_names:
+                fields[2] = chain_names[fields[2]]
+                renamed += 1
+        for at, register in sorted(inserted, reverse=True):
+            chain = chain_lines[at][0]
+            chain_lines.insert(at + 1, [chain, "0", register.replace("[", "\\[").replace("]", "\\]")])
+        position = {}
+        for fields in chain_lines:
+            fields[1] = str(position.get(fields[0], 0))
+            position[fields[0]] = int(fields[1]) + 1
+        with open(args.chains[1], "w") as target:
+            target.writelines(" ".join(fields) + "\n" for fields in chain_lines)
         if renamed != len(renames):
             sys.exit(f"eco_netlist.py: {renamed} of {len(renames)} renamed registers found in {args.chains[0]}")
 
