@@ -306,7 +306,8 @@ HARQ-ACK feedback (``fb_data``, 64 bits)
    * - 16:9
      - ``ack``
      - bit i is 1 when every code block of CBG i has passed, in this or an
-       earlier transmission of the same data; 0 above ``cbg_count_m1``
+       earlier transmission of the same data; 0 above ``cbg_count_m1`` and
+       where ``timeout`` is 1
    * - 24:17
      - ``timeout``
      - bit i is 1 when CBG i was transmitted and closed at its cut-off with a
@@ -393,11 +394,10 @@ starting, with its cut-off reached in that cycle, is late. A late grant is not w
 grant slot is free and no other slot holds its process and transport block,
 even while the walker or the decision register is busy, and its feedback
 word is queued in the cycle of its start. In that word every transmitted
-CBG with work has its ``timeout`` bit set. The ``ack`` bits are the
-transport block's all-passed bits, as in any word: all clear on new data,
-and set for a CBG that passed in an earlier transmission of the same data.
-A CBG with work can have passed only when ``cbgfi`` is 1, and it then has
-both bits set.
+CBG with work has its ``timeout`` bit set and its ``ack`` bit clear, as for
+a CBG that closes at its cut-off with a result missing. This holds for a
+CBG that passed before and has work only because ``cbgfi`` is 1. Every
+other CBG keeps its ``ack`` bit, as for any grant of the same data.
 
 A late grant reads and writes no descriptor, opens no CBG and makes no job.
 A late grant of the same data leaves the transport block's flop state as it

@@ -127,7 +127,18 @@
    output logic [NUM_SLOTS-1:0]       slot_used,
    output logic [4:0]                 used_count,
  
-@@ -174,7 +175,7 @@
+@@ -129,7 +130,9 @@
+       fb_data.process <= pick_pt[4:1];
+       fb_data.tb <= pick_pt[0];
+       fb_data.ndi <= fb_rd_ndi;
+-      fb_data.ack <= all_passed[pick_pt*8 +: 8] & count_mask;
++      // A late grant leaves the pass bits alone, so a passed CBG that cbgfi
++      // gave work is masked here. A CBG closed at its cut-off has none set.
++      fb_data.ack <= all_passed[pick_pt*8 +: 8] & count_mask & ~slot_timeout[pick];
+       fb_data.timeout <= slot_timeout[pick];
+       fb_data.cbg_count_m1 <= fb_rd_cbg_count_m1;
+       fb_data.deadline <= fb_rd_deadline;
+@@ -174,7 +177,7 @@
      for (int s = 0; s < NUM_SLOTS; s++) begin
        if (!slot_used[s]) begin
          slot_pending[s] <= start_pending;
@@ -242,15 +253,12 @@
          openings = {}
          for cbg in range(grant.cbg_count_m1 + 1):
              state = self.cbg_state(grant.process, grant.tb, cbg)
-@@ -265,9 +277,15 @@
+@@ -265,9 +277,12 @@
                      not_sent_ack |= 1 << cbg
              elif not new_data and not grant.cbgfi and state.all_passed:
                  skipped |= 1 << cbg
 +            elif late:
 +                late_work |= 1 << cbg
-+                # cbgfi gives a passed CBG work, and it keeps its ACK
-+                if state.all_passed:
-+                    not_sent_ack |= 1 << cbg
              else:
                  openings[cbg] = self.decide(grant, cbg, state, cutoff, new_data)
 -        plan = GrantPlan(grant, cutoff, new_data, transmitted, skipped, openings, not_sent_ack)
@@ -259,7 +267,7 @@
          for cbg, opening in openings.items():
              if not opening.work:
                  self.close(plan, cbg)
-@@ -340,9 +358,15 @@
+@@ -340,9 +355,15 @@
          for cbg in plan.openings:
              self.close(plan, cbg, timed_out=True)
  
@@ -490,7 +498,7 @@
        index = cbg_index(g.carrier, g.process, g.tb, 3'(i));
 -      if (grant_work[gid][i]) begin
 +      if (grant_work[gid][i] && grant_late[gid]) begin
-+        f.ack[i] = cbg_all_passed[index];
++        f.ack[i] = 1'b0;
 +      end else if (grant_work[gid][i]) begin
          pass = (grant_carried[gid][i] | grant_passed[gid][i]) & mask;
          all_passed = (pass == mask);
@@ -702,9 +710,9 @@
 +      check_late_word(late_new, 8'h00, 8'h03, "late grant of new data");
 +
 +      // late grant with cbgfi
-+      // cbgfi gives passed CBG 0 work: it times out and keeps its ACK bit.
++      // cbgfi gives passed CBG 0 work, so its ACK bit is clear.
 +      wait_grant_done(late_flush, 1000);
-+      check_late_word(late_flush, 8'h03, 8'h01, "late grant with cbgfi of a passed CBG");
++      check_late_word(late_flush, 8'h02, 8'h01, "late grant with cbgfi of a passed CBG");
 +
 +      // dropped decision, next grant walked
 +      wait_grant_done(blocked, 2000);
@@ -849,11 +857,11 @@
 +    assert (fb.ack, fb.timeout) == (0b01, 0)
 +
 +
-+def test_late_grant_keeps_the_ack_of_a_passed_cbg_that_cbgfi_gives_work():
++def test_late_grant_does_not_acknowledge_a_cbg_that_cbgfi_gives_work():
 +    part = configured_partition()
 +    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1})
 +    fb = part.feedback(part.start(first_grant(rv=1, cbgti=0b01, cbgfi=1), late=True))
-+    assert (fb.ack, fb.timeout) == (0b11, 0b01)
++    assert (fb.ack, fb.timeout) == (0b10, 0b01)
 +    assert part.cbg_state(3, 0, 0).all_passed
 +
 +
