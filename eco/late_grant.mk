@@ -11,3 +11,6 @@ late_grant_PREFIX := eco2_
 # endpoints are found by comparing cones. The one new register follows the
 # read stage's register of the same unit on its clock and scan chain.
 late_grant_CHANGED := --changed --new-register 'u_desc_rmw.head_late$$_SDFF_PP0_=u_desc_rmw.read_last$$_SDFF_PP0_'
+
+# cells that stay keep their places; the new ones fill the free sites
+late_grant_KEEP_PLACES := 1

@@ -17,7 +17,7 @@ left to the layout tool, which removes what no longer drives anything.
 With --changed the endpoints are found instead of named: every register D
 input, clock gate enable and memory input whose cone in the new netlist ends
 on other registers, memories or ports than in the layout. A register that
-only changed its inferred type keeps its layout instance under the new name.
+only changed its inferred type keeps its layout instance and name.
 A register that is new takes its clock and scan enable from the named
 neighbour and follows it on the neighbour's scan chain.
 """
@@ -274,6 +274,7 @@ def main():
     # new registers, and registers whose inferred type alone changed
     neighbours = dict(pair.split("=", 1) for pair in args.new_register)
     added_registers = {}
+    retyped = set()
     if args.changed:
         old_registers = registers(layout) - set(renames.values())
         new_registers = registers(synth)
@@ -289,6 +290,7 @@ def main():
             if len(candidates) != 1:
                 sys.exit(f"eco_netlist.py: register {name} is new; name its neighbour with --new-register")
             renames[name] = candidates[0]
+            retyped.add(name)
         for name in neighbours:
             if name not in added_registers:
                 sys.exit(f"eco_netlist.py: {name} is not a new register of the new netlist")
@@ -350,12 +352,13 @@ def main():
                     nets[index] = bits[name]
             body = set_pin(body, pin, nets)
             edits += 1
-        text = text[:match.start()] + match.group(1) + escaped(instance) + match.group(2) + body + match.group(4) \
+        name = target if instance in retyped else instance
+        text = text[:match.start()] + match.group(1) + escaped(name) + match.group(2) + body + match.group(4) \
             + text[match.end():]
 
     edited = {instance for instance, target in new_inputs if target is not None}
     for new, old in renames.items():
-        if new not in edited:
+        if new not in edited and new not in retyped:
             match = statement_span(text, old)
             text = text[:match.start()] + match.group(1) + escaped(new) + match.group(2) + match.group(3) \
                 + match.group(4) + text[match.end():]
@@ -385,7 +388,8 @@ def main():
             if len(at) != 1 or at[0] + 1 >= len(chain_lines) or chain_lines[at[0] + 1][0] != chain_lines[at[0]][0]:
                 sys.exit(f"eco_netlist.py: {neighbour} is not inside one scan chain")
             follower = chain_lines[at[0] + 1][2].replace("\\[", "[").replace("\\]", "]")
-            follower = next((new for new, old in renames.items() if old == follower), follower)
+            follower = next((new for new, old in renames.items() if old == follower and new not in retyped),
+                            follower)
             match = statement_span(text, follower)
             body = set_pin(match.group(3), "SI", [output])
             text = text[:match.start()] + match.group(1) + escaped(follower) + match.group(2) + body \
@@ -407,13 +411,13 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(text)
     if args.changed:
-        print(f"{len(changes)} endpoints changed, {len(renames)} registers renamed, "
+        print(f"{len(changes)} endpoints changed, {len(retyped)} registers of a new type kept, "
               f"{len(added_registers)} registers added, {edits} pins set")
     print(f"{len(added_gates)} gates and {len(added_nets)} nets added, {len(new_inputs)} register inputs moved")
 
     if args.chains:
         chain_names = {old.replace("[", "\\[").replace("]", "\\]"): new.replace("[", "\\[").replace("]", "\\]")
-                       for new, old in renames.items()}
+                       for new, old in renames.items() if new not in retyped}
         renamed = 0
         for fields in chain_lines:
             if fields[2] in chain_names:
@@ -428,8 +432,8 @@ def main():
             position[fields[0]] = int(fields[1]) + 1
         with open(args.chains[1], "w") as target:
             target.writelines(" ".join(fields) + "\n" for fields in chain_lines)
-        if renamed != len(renames):
-            sys.exit(f"eco_netlist.py: {renamed} of {len(renames)} renamed registers found in {args.chains[0]}")
+        if renamed != len(chain_names):
+            sys.exit(f"eco_netlist.py: {renamed} of {len(chain_names)} renamed registers found in {args.chains[0]}")
 
 
 if __name__ == "__main__":

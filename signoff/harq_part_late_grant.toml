@@ -11,13 +11,11 @@ gds = "build/eco_late_grant/harq_part/final.gds"
 
 # The change reaches every register behind a grant's start, so gates of that
 # logic are replaced and moved wires rerouted, but no cell that stays may
-# move. The new register joins the clock tree, and the feedback word's
-# timeout registers keep their places and clock under the names that their
-# new inferred type gives them.
+# move. The new register joins the clock tree.
 [frozen]
 start = "build/eco_new_data/harq_part/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_desc_rmw.head_late*", "u_fb_build.slot_timeout*"]
+except = ["u_desc_rmw.head_late*"]
 reason = "a functional ECO on the routed partition: a grant past its cut-off before its walk sends its feedback at once"
 
 # The ECO's own targets: no cell that stays moves, and the change stays

@@ -11,8 +11,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 report_routed 0_start
 
+# With ECO_KEEP_PLACES the cells that stay are locked while the new ones
+# are placed, so that legalizing them moves none, and repair buffers
+# instead of resizing what stays.
 remove_fillers
+set keep_places [expr {[info exists ::env(ECO_KEEP_PLACES)] && $::env(ECO_KEEP_PLACES) eq "1"}]
+if {$keep_places} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
 functional_eco $::env(ECO_NETLIST) $eco_setup_margin $extraction_rules
+if {$keep_places} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
     -output_drc $reports/1_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 report_routed 1_eco_route
