@@ -84,11 +84,11 @@ $$($(1)_PART)/0_start.odb: $$($(1)_START_PART)/final.odb
 	cp $$< $$@
 $$($(1)_PART)/final.sum: flow/part/functional_eco.tcl flow/part/route_settings.tcl flow/part/settings.tcl \
         $$(PART_LAYOUT_SDC) tools/hooks/functional_eco.tcl tools/hooks/routed_repair.tcl \
-        $$($(1)_PART)/0_start.odb $$($(1)_DIR)/patched.v FORCE
+        $$($(1)_PART)/0_start.odb $$($(1)_DIR)/patched.v eco/$(1).mk FORCE
 	@$$(stamp)
 $$($(1)_PART)/final.odb: $$($(1)_PART)/final.sum
 	@mkdir -p $$($(1)_PART)/logs
-	RESULTS=$$($(1)_PART) ECO_NETLIST=$$($(1)_DIR)/patched.v \
+	RESULTS=$$($(1)_PART) ECO_NETLIST=$$($(1)_DIR)/patched.v ECO_KEEP_PLACES=$$($(1)_KEEP_PLACES) \
 	    FLOW_HOOKS="tools/hooks/routed_repair.tcl tools/hooks/functional_eco.tcl" \
 	    laypnr -exit flow/part/functional_eco.tcl > $$($(1)_PART)/logs/eco.log 2>&1 \
 	    || (tail -30 $$($(1)_PART)/logs/eco.log; exit 1)
