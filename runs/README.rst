@@ -307,6 +307,58 @@ timing view only, so every figure on a memory path is an estimate.
      - not read
      - 0 (sign-off DRC on its sample)
      - 155,336 um2 die, 43,139 cells without taps and fillers
+   * - ``part-eco-late_grant-1``
+     - ``c24022d``, on the database of ``part-eco-new_data``
+     - ``harq_part``
+     - ECO ``late_grant`` on the routed partition, before the ``ack`` fix:
+       67 cells removed, 596 added, standing cells free to move; logic,
+       timing and layout groups and the project's scripts passed, whole run
+       stopped after 15 minutes
+     - +26.7 (stage report)
+     - 0
+     - +16.0 (stage report)
+     - not read
+     - 0 (router)
+     - 7,178 um2 of cells (stage report)
+   * - ``part-eco-late_grant-2``
+     - ``a9c4c04``, on the database of ``part-eco-new_data``
+     - ``harq_part``
+     - after the ``ack`` fix: 98 cells removed, 678 added, 158 standing
+       cells moved; whole sign-off ``harq_part_late_grant``, SIGNOFF FAIL on
+       the ECO's own goals (cells moved, added, nets rerouted), 28 checks
+       passed
+     - +42.6 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - not read
+     - 0 (router); 0 (sign-off DRC on its sample)
+     - 11,354 um2 die, 5,838 um2 of cells
+   * - ``part-eco-late_grant-3``
+     - ``b2bf6f3``, on the database of ``part-eco-new_data``
+     - ``harq_part``
+     - standing cells locked, retyped registers keep their names: 98 cells
+       removed, 779 added, none moved; whole sign-off
+       ``harq_part_late_grant`` FAIL on its own goal of at most 1,600 nets
+       rerouted (1,694), now listed as open; 28 checks passed
+     - +53.1 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - not read
+     - 0 (router); 0 (sign-off DRC on its sample)
+     - 11,354 um2 die, 5,847 um2 of cells
+   * - ``top-eco-late_grant``
+     - ``b2bf6f3``, on the database of ``top-eco-new_data``
+     - ``harq_top``
+     - timed with the views of ``part-eco-late_grant-3``: +48.0 ps setup,
+       +13.7 ps hold, nothing repaired, the routed database of
+       ``top-route-12`` byte for byte, GDS with the changed partition; no
+       whole sign-off run yet
+     - +48.0 (stage, views)
+     - 0
+     - +13.7 (stage, views)
+     - not read
+     - not run
+     - 155,336 um2 die, 43,139 cells without taps and fillers
 
 Records
 -------
@@ -335,5 +387,7 @@ Records
   and stage.
 - ``eco_new_data.rst``: the ECO that flushes every CBG of a grant of new
   data, its layout change, sign-off and scripts.
+- ``eco_late_grant.rst``: the ECO that sends the feedback of a grant past
+  its cut-off at once, its bench cases, the three layouts and sign-off.
 - ``handoff_views.rst``: the check of the timing views against the final
   netlists.

@@ -218,6 +218,22 @@ the renamed register (columns from the west, rows from the south, 10 um
 each). A third round of four seeds was stopped at the end of the session
 and is not counted.
 
+Six more seeds (109 to 114) ran later in the same way, 20 to 24 minutes
+each, and each passed. With them the runs drew 114 of the 133 windows. The
+project's stand-in (``scripts/drc_window_check.py``, ``runs/signoff.rst``)
+ran the platform's deck on the 23 windows that the runs up to seed 111 had
+not drawn, with those runs as the reference of the rules not judged, in 24
+minutes on four threads:
+
+.. code-block:: text
+
+    drc windows: PASS, no marker of a judged rule in 23 windows
+
+Dense windows took 9 to 11 minutes each and those over the memories
+seconds, and every marker fell in the 11 rules that each seed's run lists
+and does not judge. Between them, the sign-off runs and the stand-in
+covered the whole die of this GDS.
+
 Not done
 --------
 

@@ -192,7 +192,10 @@ Defects found by the probes
 The probes for survivor 96 ran in a scratch copy of the design, outside the
 bench, and found two faults of the frozen design. The first is mended by the
 ECO ``new_data`` (``runs/eco_new_data.rst``), whose bench has a case for it in
-the retransmission run. The second is not mended and has no bench run.
+the retransmission run. The second is mended by the ECO ``late_grant``
+(``runs/eco_late_grant.rst``) for a grant at the head of the grant queue, with
+cases in the expiry run. The cases that it leaves are listed there and in the
+specification's Late grants.
 
 1. **New data combined onto older pass bits.** A decision without work
    arises in one legal sequence: grant 1 with NDI 0 and two CBGs whose

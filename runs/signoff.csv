@@ -19,6 +19,26 @@ harq_part,setup_slack_ns,0.06487
 harq_part,synth_cells,32931
 harq_part,timed_endpoints,41074
 harq_part,wire_length_um,262769
+harq_part_late_grant,bench_cycles,9422
+harq_part_late_grant,bench_grant_to_job_cycles,11
+harq_part_late_grant,bench_jobs_per_cycle,1
+harq_part_late_grant,bench_llr_latency_cycles,3
+harq_part_late_grant,bench_results_per_cycle,1
+harq_part_late_grant,bench_single_carrier_jobs_per_cycle,0.5
+harq_part_late_grant,bench_window_end_ns,7616
+harq_part_late_grant,bench_window_start_ns,3866
+harq_part_late_grant,cell_area_um2,5847.16
+harq_part_late_grant,core_area_um2,11219.8
+harq_part_late_grant,die_area_um2,11354.2
+harq_part_late_grant,excepted_endpoints,0
+harq_part_late_grant,exceptions,7
+harq_part_late_grant,hold_slack_ns,0.015835
+harq_part_late_grant,period_ns,1.25
+harq_part_late_grant,power_mw,24.7145
+harq_part_late_grant,setup_slack_ns,0.053088
+harq_part_late_grant,synth_cells,39687
+harq_part_late_grant,timed_endpoints,41079
+harq_part_late_grant,wire_length_um,268044
 harq_part_new_data,bench_cycles,9422
 harq_part_new_data,bench_grant_to_job_cycles,11
 harq_part_new_data,bench_jobs_per_cycle,1
