@@ -280,3 +280,15 @@ PASS or OPEN. The top's stage timing with the changed views (+48.0 ps,
 +13.7 ps), the top's bench and coverage with the patched RTL (16 of 16
 items, ``make eco-bench``) and the project's scripts on both levels stand
 for it until then.
+
+DRC seeds on the ECO's partition
+--------------------------------
+
+Six seeds (301 to 306) ran ``signoff run --only drc --seed N`` on the third
+layout's partition GDS, two threads each, two at a time, 17 to 24 minutes
+each. Each passed, with 16,916 to 17,949 markers in the rules that stock
+blocks break too, which are not judged. With the sign-off run they drew 102
+of the 133 windows. The 31 others were not checked, neither by seeds nor by
+the project's stand-in, which did not fit in the session. An earlier round
+of seeds (201 to 206) ran on the first two layouts and is not counted.
+
