@@ -290,5 +290,5 @@ each. Each passed, with 16,916 to 17,949 markers in the rules that stock
 blocks break too, which are not judged. With the sign-off run they drew 102
 of the 133 windows. The 31 others were not checked, neither by seeds nor by
 the project's stand-in, which did not fit in the session. An earlier round
-of seeds (201 to 206) ran on the first two layouts and is not counted.
+of seeds (201 to 204) ran on the first layout, and 205 and 206 were stopped; none is counted.
 
