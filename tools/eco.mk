@@ -57,7 +57,8 @@ eco-test-$(1): $$($(1)_SRC)/patched
 $$($(1)_DIR)/synth/harq_part.v: $$($(1)_SRC)/patched tools/synth.tcl $$(PART_LAYOUT_SDC)
 	@mkdir -p $$(@D)
 	gatesyn --run-record $$(@D)/run.json tools/synth.tcl top=harq_part out=$$(@D) \
-	    sdc=constraints/harq_part/layout.sdc reset=rst files="$$($(1)_PART_RTL)" > $$(@D)/synth.log 2>&1 \
+	    sdc=constraints/harq_part/layout.sdc reset=rst files="$$($(1)_PART_RTL)" \
+	    $$(if $$($(1)_UNGATED),ungated="$$($(1)_UNGATED)") > $$(@D)/synth.log 2>&1 \
 	    || (tail -30 $$(@D)/synth.log; exit 1)
 
 # the starting layout's netlist with the changed endpoints' inputs copied in

@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE files="A B .." [reset="R .."] [blackbox="M .."]
+# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE files="A B .." [reset="R .."] [blackbox="M .."] [ungated="P .."]
 foreach word $argv {
     if {![regexp {^([a-z]+)=(.*)$} $word -> key value]} {
         error "synth.tcl: expected key=value, got '$word'"
@@ -46,7 +46,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates where they pay; scan_en reaches their test pins in layout
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_R
+set gating_options [list -auto -cells ICGx1_ASAP7_75t_R]
+
+# An ECO's new registers keep their enable multiplexers, so that the clock
+# gates of the layout keep the registers that they drive.
+if {[info exists opt(ungated)]} {
+    lappend gating_options -except $opt(ungated)
+}
+set_clock_gating {*}$gating_options
 
 if {[info exists opt(reset)]} {
     set_reset_inputs $opt(reset)
