@@ -19,7 +19,13 @@ input, clock gate enable and memory input whose cone in the new netlist ends
 on other registers, memories or ports than in the layout. A register that
 only changed its inferred type keeps its layout instance and name.
 A register that is new takes its clock and scan enable from the named
-neighbour and follows it on the neighbour's scan chain.
+neighbour and follows it on the neighbour's scan chain. A name given with
+--new-register may hold '*', and the registers that it matches follow the
+neighbour in name order. A neighbour that holds '*' deals them out in
+turn, at most four to each, over the layout's registers that it matches and
+whose clock no clock gate drives, so that no clock net takes many new loads
+and the scan chains of those registers share the new ones. Clock gates are matched by the registers that they
+drive, since synthesis numbers them, and keep their layout names.
 """
 import argparse
 import os
@@ -209,6 +215,49 @@ def find_changes(layout, synth, renames, added):
     return changes
 
 
+def match_clock_gates(layout, synth, renames):
+    """New clock gate name -> layout clock gate that drives the same registers."""
+    new_loads = load_index(synth)
+    old_loads = load_index(layout)
+    old_gates = {}
+    for name, (cell, _) in layout.instances.items():
+        if KIT_CELL.search(cell) and base_cell(cell).startswith("ICG"):
+            old_gates[frozenset(clocked(layout, old_loads, name))] = name
+    found = {}
+    for name, (cell, _) in synth.instances.items():
+        if KIT_CELL.search(cell) and base_cell(cell).startswith("ICG"):
+            driven = frozenset(renames.get(register, register) for register in clocked(synth, new_loads, name))
+            if driven not in old_gates:
+                sys.exit(f"eco_netlist.py: clock gate {name} drives registers that no clock gate of the layout "
+                         "drives; leave its registers ungated in synthesis")
+            found[name] = old_gates[driven]
+    return found
+
+
+NEW_PER_NEIGHBOUR = 4
+
+
+def ungated(netlist, register):
+    """True when the register's clock comes through buffers alone."""
+    net = netlist.pins[(register, "CLK")]
+    while not is_port(netlist, net):
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return False
+        cell = base_cell(netlist.instances[driver[0]][0])
+        if cell.startswith("ICG"):
+            return False
+        inputs = [nets for pin, nets in netlist.instances[driver[0]][1].items() if pin == "A"]
+        if not inputs:
+            return False
+        net = inputs[0][0]
+    return True
+
+
+def pattern_match(pattern, name):
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
 def statement_span(text, name):
     forms = {escaped(name), "\\" + name + " "}
     pattern = re.compile(r"(\s)(?:" + "|".join(map(re.escape, forms)) + r")(\s*\()(.*?)(\);)", re.S)
@@ -272,7 +321,8 @@ def main():
         renames[new] = old
 
     # new registers, and registers whose inferred type alone changed
-    neighbours = dict(pair.split("=", 1) for pair in args.new_register)
+    patterns = [pair.split("=", 1) for pair in args.new_register]
+    neighbours = {}
     added_registers = {}
     retyped = set()
     if args.changed:
@@ -282,8 +332,12 @@ def main():
         stem = {}
         for name in old_registers - new_registers:
             stem.setdefault(name.split("$")[0], []).append(name)
+        used = set()
         for name in unmatched:
-            if name in neighbours:
+            pattern = next((pattern for pattern, _ in patterns if pattern_match(pattern, name)), None)
+            if pattern is not None:
+                neighbours[name] = dict(patterns)[pattern]
+                used.add(pattern)
                 added_registers[name] = args.prefix + re.sub(r"[^\w]", "_", name) + "_q"
                 continue
             candidates = stem.get(name.split("$")[0], [])
@@ -291,9 +345,25 @@ def main():
                 sys.exit(f"eco_netlist.py: register {name} is new; name its neighbour with --new-register")
             renames[name] = candidates[0]
             retyped.add(name)
-        for name in neighbours:
-            if name not in added_registers:
-                sys.exit(f"eco_netlist.py: {name} is not a new register of the new netlist")
+        for pattern, _ in patterns:
+            if pattern not in used:
+                sys.exit(f"eco_netlist.py: {pattern} is not a new register of the new netlist")
+        shared = {}
+        for name in sorted(neighbours):
+            if "*" in neighbours[name]:
+                shared.setdefault(neighbours[name], []).append(name)
+        layout_registers = sorted(registers(layout))
+        for pattern, names in shared.items():
+            hosts = [name for name in layout_registers if pattern_match(pattern, name) and ungated(layout, name)]
+            if len(hosts) * NEW_PER_NEIGHBOUR < len(names):
+                sys.exit(f"eco_netlist.py: {pattern} gives {len(hosts)} registers on a free clock for "
+                         f"{len(names)} new ones")
+            for index, name in enumerate(names):
+                neighbours[name] = hosts[index % len(hosts)]
+        for new, old in match_clock_gates(layout, synth, renames).items():
+            if new != old:
+                renames[new] = old
+                retyped.add(new)
         changes = find_changes(layout, synth, renames, added_registers)
     else:
         changes = []
@@ -371,18 +441,18 @@ def main():
     inserted = []
     lines = [f" wire {escaped(net)};" for net in added_nets.values()]
     lines += [f" wire {escaped(net)};" for net in added_registers.values()]
-    for register, output in added_registers.items():
-        neighbour = renames.get(neighbours[register], neighbours[register])
+    groups = {}
+    for register in sorted(added_registers):
+        groups.setdefault(neighbours[register], []).append(register)
+    for neighbour_name, group in groups.items():
+        neighbour = renames.get(neighbour_name, neighbour_name)
         if neighbour not in layout.instances:
             sys.exit(f"eco_netlist.py: the layout has no register {neighbour}")
         cell, connections = layout.instances[neighbour]
-        pins = {"CLK": layout.pins[(neighbour, "CLK")],
-                "D": new_inputs[(register, None)]["D"]}
-        if "SI" in connections:
+        scan = "SI" in connections
+        if scan:
             if not args.chains:
-                sys.exit(f"eco_netlist.py: {register} needs --chains to join a scan chain")
-            pins["SE"] = layout.pins[(neighbour, "SE")]
-            pins["SI"] = layout.pins[(neighbour, "QN")]
+                sys.exit(f"eco_netlist.py: {group[0]} needs --chains to join a scan chain")
             listed = neighbour.replace("[", "\\[").replace("]", "\\]")
             at = [index for index, fields in enumerate(chain_lines) if fields[2] == listed]
             if len(at) != 1 or at[0] + 1 >= len(chain_lines) or chain_lines[at[0] + 1][0] != chain_lines[at[0]][0]:
@@ -390,16 +460,27 @@ def main():
             follower = chain_lines[at[0] + 1][2].replace("\\[", "[").replace("\\]", "]")
             follower = next((new for new, old in renames.items() if old == follower and new not in retyped),
                             follower)
+        scan_in = layout.pins[(neighbour, "QN")] if scan else None
+        for register in group:
+            output = added_registers[register]
+            pins = {"CLK": layout.pins[(neighbour, "CLK")],
+                    "D": new_inputs[(register, None)]["D"]}
+            if scan:
+                pins["SE"] = layout.pins[(neighbour, "SE")]
+                pins["SI"] = scan_in
+                scan_in = output
+                register_cell = cell
+            else:
+                register_cell = synth.instances[register][0]
+            pins["QN"] = output
+            connections_text = ",\n    ".join(f".{pin}({escaped(net)})" for pin, net in pins.items())
+            lines.append(f" {register_cell} {escaped(register)} ({connections_text});")
+        if scan:
             match = statement_span(text, follower)
-            body = set_pin(match.group(3), "SI", [output])
+            body = set_pin(match.group(3), "SI", [scan_in])
             text = text[:match.start()] + match.group(1) + escaped(follower) + match.group(2) + body \
                 + match.group(4) + text[match.end():]
-            inserted.append((at[0], register))
-        else:
-            cell = synth.instances[register][0]
-        pins["QN"] = output
-        connections_text = ",\n    ".join(f".{pin}({escaped(net)})" for pin, net in pins.items())
-        lines.append(f" {cell} {escaped(register)} ({connections_text});")
+            inserted.append((at[0], group))
     for gate, (cell, pins) in added_gates:
         name = args.prefix + re.sub(r"[^\w]", "_", gate)
         connections = ",\n    ".join(
@@ -423,9 +504,10 @@ def main():
             if fields[2] in chain_names:
                 fields[2] = chain_names[fields[2]]
                 renamed += 1
-        for at, register in sorted(inserted, reverse=True):
+        for at, group in sorted(inserted, reverse=True):
             chain = chain_lines[at][0]
-            chain_lines.insert(at + 1, [chain, "0", register.replace("[", "\\[").replace("]", "\\]")])
+            for register in reversed(group):
+                chain_lines.insert(at + 1, [chain, "0", register.replace("[", "\\[").replace("]", "\\]")])
         position = {}
         for fields in chain_lines:
             fields[1] = str(position.get(fields[0], 0))
