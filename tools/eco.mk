@@ -85,12 +85,12 @@ $$($(1)_PART)/0_start.odb: $$($(1)_START_PART)/final.odb
 	cp $$< $$@
 $$($(1)_PART)/final.sum: flow/part/functional_eco.tcl flow/part/route_settings.tcl flow/part/settings.tcl \
         $$(PART_LAYOUT_SDC) tools/hooks/functional_eco.tcl tools/hooks/routed_repair.tcl \
-        $$($(1)_PART)/0_start.odb $$($(1)_DIR)/patched.v eco/$(1).mk FORCE
+        $$($(1)_PART)/0_start.odb $$($(1)_DIR)/patched.v eco/$(1).mk $$($(1)_HOOKS) FORCE
 	@$$(stamp)
 $$($(1)_PART)/final.odb: $$($(1)_PART)/final.sum
 	@mkdir -p $$($(1)_PART)/logs
 	RESULTS=$$($(1)_PART) ECO_NETLIST=$$($(1)_DIR)/patched.v ECO_KEEP_PLACES=$$($(1)_KEEP_PLACES) \
-	    FLOW_HOOKS="tools/hooks/routed_repair.tcl tools/hooks/functional_eco.tcl" \
+	    FLOW_HOOKS="tools/hooks/routed_repair.tcl tools/hooks/functional_eco.tcl $$($(1)_HOOKS)" \
 	    laypnr -exit flow/part/functional_eco.tcl > $$($(1)_PART)/logs/eco.log 2>&1 \
 	    || (tail -30 $$($(1)_PART)/logs/eco.log; exit 1)
 $$($(1)_PART)/final.def $$($(1)_PART)/final.v $$($(1)_PART)/final.spef: $$($(1)_PART)/final.odb ;
