@@ -5,7 +5,10 @@ The plan was read against the requirements by reviewers who had no part in
 it, who worked concrete cases through it. Each row gives the failing case,
 its severity, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R12 come from the review of the first plan, rows S1 to
-S6 from a second reading of the plan. Bench runs are named as in
+S6 from a second reading of the plan, and rows L1 to L9 from the review of
+the start rules of the ECO ``late_feedback`` (specification, Late grants and
+Feedback bound), which worked the cases of the change through the
+specification alone. Bench runs are named as in
 ``designs/harq_top.json``.
 
 .. list-table::
@@ -154,3 +157,77 @@ S6 from a second reading of the plan. Bench runs are named as in
      - All-passed bits per CBG and the last NDI per transport block are kept
        in flops, so CBGs without work are skipped at no cost.
      - ``test=retx`` (first seven CBGs passed).
+   * - L1
+     - The feedback bound's table added steps of two different paths, and a
+       late word can wait behind 16 slot words and 3 late words for room in
+       the late-word store, not 40 cycles.
+     - minor
+     - The bound is given per path, the walked grant's path setting it, and
+       a late word's wait for the store is counted from the words ahead.
+     - ``test=expiry`` (a late grant queued behind full slots, word by its
+       deadline).
+   * - L2
+     - Up to three words of a partition are already on their way to the top
+       when a slot is freed, so a word can wait 23 turns of the merge and
+       leave 294 cycles after its cut-off, past a bound of 280.
+     - serious
+     - The bound counts those three words. With slot words and late words
+       taking turns, which the late-word store's design then asked for, it
+       is 400 cycles.
+     - ``test=expiry`` (words checked against their deadlines with
+       ``CUTOFF_LEAD`` at the bound).
+   * - L3
+     - Closes served lowest entry first let normal closes of one-block CBGs
+       starve a close at a cut-off, so its word waits without bound.
+     - serious
+     - Closes are served round-robin from the entry after the last one
+       served.
+     - ``test=expiry`` (close at a cut-off among steady closes).
+   * - L4
+     - With the cycle of a start's update of the transport block's state
+       unstated, a late grant built in the cycle after a start of new data,
+       or a walk that marks the block seen after a forget, acknowledges data
+       that was never decoded.
+     - serious
+     - A start alone writes the seen bit and the NDI, seen from the next
+       cycle; closes set all-passed bits only; a grant of the same transport
+       block does not start in the cycle after a late grant leaves.
+     - ``test=expiry`` (late grant behind a new-data start of its
+       transport block); pipeline model (late grant beside a walk).
+   * - L5
+     - A head whose cut-off is reached in the cycle a slot frees either
+       starts and forgets its transport block or goes late and keeps it, so
+       later jobs' ``combine`` and ACK bits differ.
+     - minor
+     - The outcome is fixed by the cycle (the head starts, and its walk is
+       cut), and a cut walk of the same data no longer forgets the block.
+     - ``test=expiry`` (cut walk of the same data, retransmission combines).
+   * - L6
+     - The account of the skid-buffer wait left out the late-word store and
+       the walker, and its scheduler rule named nothing seen at the ports.
+     - minor
+     - The text gives every cause, and the rule counts grants without a
+       feedback word. The wait stays unbounded inside the block.
+     - ``test=expiry`` (skid buffer held behind a full grant queue), a
+       listed miss.
+   * - L7
+     - ``CUTOFF_LEAD`` and ``TICK_DIV`` may be written in traffic, and
+       ``CUTOFF_LEAD`` resets below the bound.
+     - minor
+     - Both are written only while the block is idle, and ``CUTOFF_LEAD``
+       after ``rst_n`` before the first grant.
+     - specification only; no bench case writes them in traffic.
+   * - L8
+     - The interface counted the bound from an event that the pins do not
+       show, and promised every deadline.
+     - minor
+     - The bound counts from the grant's handshake plus three cycles, and the
+       promise is limited to grants taken three cycles before their cut-off.
+     - ``test=expiry`` (a grant taken one cycle before its cut-off).
+   * - L9
+     - Texts left from before the change: the collision row of a busy
+       transport block, the start conditions, the BIST idle list,
+       ``GRANTS``, ``TIMEOUTS`` and the order of words of one cycle.
+     - minor
+     - Each text is brought into line with the new rules.
+     - ``test=regs`` (``GRANTS``, ``TIMEOUTS``); ``test=bist``.

@@ -102,14 +102,25 @@ Results
 
 Feedback
    One word per grant, sent when every transmitted CBG of the grant has
-   closed, at the latest shortly after the grant's cut-off. A grant that
-   stands at the head of its partition's grant queue past its cut-off
-   without having started its walk sends its word as soon as a grant slot
-   is free, with its CBGs with work marked in ``timeout``. This is the ECO
-   ``late_grant`` (specification, Late grants, which also lists the cases
-   that the bound does not cover), and releases 1.0 and 1.1 do not have it. Feedback words of
-   different carriers leave in a free order, round-robin under contention.
-   Words of one carrier leave in the order in which their grants completed.
+   closed. While ``fb_ready`` stays high, the word leaves within 400 cycles
+   after the later of the grant's cut-off and three cycles after its
+   handshake, so ``CUTOFF_LEAD`` of at least 400 cycles in whole ticks gives
+   the word of every grant taken at least three cycles before its cut-off by
+   its deadline. ``CUTOFF_LEAD`` resets to 0 and must be written after
+   ``rst_n`` before the first grant. A grant that is still in its
+   partition's grant queue at its cut-off is not decoded, and its word marks
+   its CBGs with work in ``timeout``. A grant's time in the block's input
+   skid buffer, behind a grant for a carrier whose grant queue is full, is
+   not bounded. A scheduler that sends a carrier a new grant only while at
+   most three of its grants are without a feedback word never meets that
+   case (specification, Feedback bound). These rules are the ECOs ``late_grant`` and
+   ``late_feedback``, and releases 1.0 and 1.1 have neither. Feedback words
+   of different carriers leave in a free order, round-robin under
+   contention. Words of one carrier's grants that were walked or had no work
+   leave in the order in which they completed, and late grants' words in
+   the order in which they left the grant queue, the two kinds taking turns.
+   A late grant's word can leave before that of an older grant of the same
+   transport block.
 
 Occupancy release
    A release adds its units to the carrier's and to the global free count.
@@ -153,8 +164,10 @@ Collisions and their outcomes
    * - a grant for a process and transport block whose earlier grant has not
        finished (a descriptor in flight, queued jobs, or feedback not sent)
      - the grant waits at the head of its partition's grant queue until the
-       earlier grant's feedback word has left and its jobs are gone; the
-       grants behind it in that queue wait too
+       earlier grant's feedback word has left and its jobs are gone, and the
+       grants behind it wait too, except that any grant in the queue whose
+       cut-off is reached leaves as a late grant; a late grant that leaves
+       ahead of an older grant of its transport block is taken as new data
    * - a result and the cut-off of its CBG in one cycle
      - the CBG closes; the result is discarded and counted in
        ``STALE_RESULTS``, and the CBG's feedback bit is a NACK with its

@@ -24,10 +24,10 @@ The RTL that this document describes was frozen as of commit ``84c09e0``.
 Later changes are made as ECOs on the frozen layout, and each one is added
 here with the review finding, report or failing test that asks for it. The
 first change below was made before the layout was signed off and leaves the
-function as it was. The second and third are the ECOs ``new_data`` and
-``late_grant``, whose patches are applied in that order to a copy of the
+function as it was. The others are the ECOs ``new_data``, ``late_grant`` and
+``late_feedback``, whose patches are applied in that order to a copy of the
 frozen RTL (the README names their sign-off runs). Releases 1.0 and 1.1 are
-built from the frozen RTL and have neither.
+built from the frozen RTL and have none of them.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,17 @@ built from the frozen RTL and have neither.
      - the same probe, which held one partition's budget at 0 behind a
        grant of 64 jobs with a far cut-off and saw a later grant's
        feedback word leave about 8,200 cycles after its deadline
+   * - ECO ``late_feedback``: every grant in ``grant_q`` is watched for its
+       cut-off, a late grant needs no grant slot, a walk ends at its grant's
+       cut-off, and closes are served round-robin (Late grants, Results and
+       the open-CBG table, Feedback bound). After ``late_grant``
+       a grant queued behind the head, a late grant without a free slot and
+       a walk waiting for room in the open-CBG table could still send their
+       words after the deadline.
+     - the three cases of late feedback that the ECO ``late_grant``
+       listed as open, and the expiry run's cases of a grant queued behind
+       a waiting head, a late grant without a free slot and a walk waiting
+       for room in the open-CBG table, which fail on ``late_grant``
 
 Clocks and resets
 -----------------
@@ -360,8 +371,8 @@ When a partition accepts a grant it computes the grant's cut-off, ``deadline``
 - ``CUTOFF_LEAD`` (mod 2^16). Every job of the grant carries the cut-off as
 its ``deadline``. The cut-off orders jobs, drops late jobs and closes CBGs, so
 that the feedback word leaves before the feedback deadline. ``CUTOFF_LEAD``
-must cover the partition's feedback path, a full merge of eight carriers and
-the output register: at least 24 cycles, rounded up to whole ticks.
+must be at least the feedback bound of 400 cycles, rounded up to whole ticks
+(Feedback bound).
 
 Grant acceptance
 ~~~~~~~~~~~~~~~~
@@ -377,51 +388,83 @@ following hold:
 
 - a grant slot (one of 16) is free;
 - no other grant slot holds the same process and transport block;
-- the open-CBG table has room for the grant's first CBG.
+- the walker is idle, and for a grant with CBGs with work, the descriptor
+  bank can take a read and the open-CBG table has room for the first CBG;
+- the head is not late, no late grant leaves ``grant_q`` in that cycle, and
+  no late grant of the same process and transport block left in the cycle
+  before (Late grants).
 
 A grant for a process and transport block that still holds a slot therefore
 waits until the earlier grant's feedback word has left and all its jobs are
-gone. Two grants of one transport block are never in the descriptor pipeline
-together, so a grant never meets a descriptor still in flight.
+gone, or until it is late. Two grants of one transport block are never in
+the descriptor pipeline together, so a grant never meets a descriptor still
+in flight.
+
+A grant's start alone marks its transport block as seen with the grant's
+NDI, and clears the transport block's all-passed bits when the grant carries
+new data. The change is seen from the next cycle. A close sets or clears the
+all-passed bit of its own CBG only, and a late grant or a cut walk can only
+mark the transport block as not seen (forget it).
 
 The slot keeps the fields that all jobs of the grant share (``grant_tab``).
 
 Late grants
 ~~~~~~~~~~~
 
-A grant that has stood at the head of ``grant_q`` for a cycle without
-starting, with its cut-off reached in that cycle, is late. A late grant is not walked. It starts as soon as a
-grant slot is free and no other slot holds its process and transport block,
-even while the walker or the decision register is busy, and its feedback
-word is queued in the cycle of its start. In that word every transmitted
-CBG with work has its ``timeout`` bit set and its ``ack`` bit clear, as for
-a CBG that closes at its cut-off with a result missing. This holds for a
-CBG that passed before and has work only because ``cbgfi`` is 1. Every
-other CBG keeps its ``ack`` bit, as for any grant of the same data.
+Every entry of ``grant_q`` is watched, not only the head. A grant that has
+stood in ``grant_q`` for a cycle, with its cut-off reached in that cycle and
+without starting, is late. In each cycle the oldest late grant leaves
+``grant_q`` if the late-word store (four words) has room. A late grant takes
+no grant slot and waits for no other grant, for the walker or for the
+open-CBG table. A head that could start in the same cycle waits for the
+next. A late grant is not walked. It reads and writes no descriptor, opens
+no CBG and makes no job. In the next cycle it is judged against its
+transport block's flop state and its word enters the late-word store.
 
-A late grant reads and writes no descriptor, opens no CBG and makes no job.
+The word is built as for CBGs that close at their cut-off with a result
+missing. Every transmitted CBG with work has its ``timeout`` bit set and its
+``ack`` bit clear. This holds for a CBG that passed before and has work only
+because ``cbgfi`` is 1. Every other CBG has the ``ack`` bit that a grant of
+the same data would have. The pass bits are read when the word is sent, as
+for a slot's word, and no grant of the transport block starts while its
+late word waits in the store, so the bits read belong to the late grant's
+data or to a grant of it that started earlier. ``max_iter`` is 0.
+
 A late grant of the same data leaves the transport block's flop state as it
-was. A late grant of new data clears the transport block's all-passed bits
-and marks the transport block as not seen, so that the next grant of it is
-taken as new data and flushes every CBG that it carries, whatever NDI the
-descriptors hold. The soft buffers then hold nothing of the late grant's
-transmission, which the feedback word reports as not decoded.
+was. A late grant of new data forgets the transport block. It marks the
+transport block as not seen, so that the next grant of it is taken as new
+data, clears the pass bits at its start and flushes every CBG that it
+carries, whatever NDI the descriptors hold. The soft buffers then hold nothing of the
+late grant's transmission, which the word reports as not decoded.
 
-A grant that has started its walk is never late. When its cut-off is reached
-while a decision of it waits in the decision register, that decision is
-dropped instead of expanded. Its descriptor is still written back, with its
-generation bumped. Its CBG, opened beside the decision, closes at once with
-a result missing, and the walk goes on with its next CBG without waiting for
-the expander.
+A late grant can leave ``grant_q`` ahead of an older grant of the same
+process and transport block. Because the flop state does not show the older
+grant yet, the late grant is then taken as new data whatever its NDI. Every
+transmitted CBG has work, the word acknowledges no CBG, and the transport
+block is forgotten. A grant of the same process and transport block does not
+start from the cycle after a late grant leaves until its word has left, so
+that it sees the state that the late grant leaves. A late grant whose
+transport block's earlier grant still holds a slot is judged against the
+flop state as it stands, in which a CBG of the earlier grant that has not
+closed has work.
 
-These rules are those of the ECO ``late_grant``, and they bound the feedback
-of the grant at the head of ``grant_q`` only. Three cases remain in which a
-word can still leave after its deadline. A grant queued behind a head that
-waits for the walker, with an earlier cut-off than the head's, is not
-watched until it reaches the head. A late grant still waits for a free
-grant slot and for the slot of its transport block's earlier grant, which
-are freed only once their jobs are gone. A walk that waits for room in the
-open-CBG table is not cut short at its grant's cut-off.
+A grant that has started its walk is never late. A head whose cut-off is
+reached in the cycle in which it can start is not late yet, so it starts,
+and its walk then ends as below. Once its cut-off is reached the walk reads
+no further CBG. A decision of it that waits in the
+decision register is dropped instead of expanded. Its descriptor is still
+written back, and its CBG, opened beside the decision, closes at once with a
+result missing. The CBGs with work that the walk has not read close at once
+with their ``timeout`` bits set, without a descriptor read or an entry in
+the open-CBG table, so that a walk waiting for room in that table also ends
+at the cut-off. They are counted in ``TIMEOUTS`` as CBGs closed at their
+cut-off. Their descriptors are not read, so their generations are not
+bumped. When a flush decision is dropped, or when a grant of new data
+has a decision dropped or a CBG left unread, the transport block is
+forgotten as for a late grant of new data, because a descriptor written
+back as a flush, or one of older data, no longer matches the soft buffer.
+A dropped combine or an unread CBG of the same data leaves the state as it
+was, since that descriptor still matches. Jobs already made expire as in Expiry.
 
 CBGs with work
 ~~~~~~~~~~~~~~
@@ -642,16 +685,88 @@ sets its pass bit on ``crc_pass`` and keeps the highest ``iterations``. A
 result that matches no open entry is discarded and counted in
 ``STALE_RESULTS``. A CBG closes when no code block is outstanding, or when
 its cut-off is reached. On closing, its pass bitmap is written to the result
-bank and its ``all passed`` and ``held`` bits are set.
+bank and its ``all passed`` and ``held`` bits are set. Closes wait for an edge
+on which the result bank is not read, and entries that have closed are
+served round-robin, from the entry after the one served last, so that a
+close waits behind at most 31 others.
 
 Feedback
 ~~~~~~~~
 
-When every transmitted CBG of a grant has closed, ``fb_build`` sends one
-feedback word. A grant without work, and a late grant, have their word
-queued at their start. ``fb_merge`` in the top forwards words from the eight
-partitions round-robin, through the output register at the north end of the
-centre channel, one word a cycle while ``fb_ready`` is high.
+When every transmitted CBG of a grant has closed, ``fb_build`` queues one
+feedback word. A grant without work has its word queued at its start, and a
+late grant in the late-word store in the cycle after it leaves ``grant_q``.
+A partition sends the words of its slots in the order in which they were
+queued, and of two queued in one cycle the word of a closed or cut grant
+goes first. Late words leave in their own order. While both kinds wait,
+they take turns. A slot is freed, and a late word leaves its store, when
+the word leaves the partition. ``fb_merge`` in the top
+forwards words from the eight partitions round-robin, through the output
+register at the north end of the centre channel, one word a cycle while
+``fb_ready`` is high.
+
+Feedback bound
+~~~~~~~~~~~~~~
+
+While ``fb_ready`` stays high, the feedback word of every grant leaves the
+block within 400 cycles after the later of two events: the grant's cut-off,
+and three cycles after the grant's handshake at the grant port, which is
+when it reaches its partition unless the skid buffer holds it (below). The
+bound is the longer of the two paths that a grant's word can take.
+
+.. list-table:: Walked grant
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - every CBG of the grant that is open closes at the cut-off, and its
+       close record is served within 32 records, one every three cycles at
+       most because reads take the result bank first
+     - 96
+   * - the CBGs that the walk left unread are reported, and the word is
+       queued
+     - 4
+   * - the word leaves the partition after at most 15 words of other slots,
+       one late word before each slot word and before its own, and 3 words
+       already on their way to the top (the partition's output register and
+       the top's two-word buffer), 35 turns of the merge of eight
+       partitions, each at most 8 cycles
+     - 280
+   * - the merge, its output queue and the output register of the block
+     - 12
+   * - total, rounded up
+     - 400
+
+A late grant is marked one cycle after its cut-off, leaves ``grant_q`` when
+the late-word store has room, and enters the store a cycle later. At most 7
+late words go before it (4 in the store and 3 older ones in ``grant_q``),
+each after at most one slot word, and 3 words are on their way to the top,
+so its word leaves within about 170 cycles, and the walked path sets the
+bound. ``CUTOFF_LEAD`` of at least 400 cycles, rounded up to whole ticks,
+therefore gives the word of every grant taken at least three cycles before
+its cut-off by its deadline, for any traffic of its own carrier and of the
+others, as long as the skid buffer does not hold it.
+
+The bound assumes that ``CUTOFF_LEAD`` and ``TICK_DIV`` stay as they were
+when the grant was taken. ``CUTOFF_LEAD`` resets to 0, below the bound, so
+it must be written after ``rst_n`` before the first grant, as the budgets
+are. Both registers should be written only while the block is idle.
+
+The bound does not cover the time that a grant spends in the top's skid
+buffer. A grant for a carrier with room waits there behind a grant for a
+partition whose ``grant_q`` is full (Grant acceptance). That partition takes
+a grant when its head starts or when a late grant leaves. A late grant
+leaves once the late-word store has room, so the wait ends by the earliest
+cut-off among the four grants in that ``grant_q`` plus up to about 170
+cycles. That time is set by the other carrier's traffic, not by the waiting
+grant's deadline. Grants reach the block in one ordered stream, and a grant
+cannot pass an earlier one into a partition that has no room, so this wait
+is not bounded inside the block. A ``grant_q`` fills only while its grants
+wait to start, for a grant slot, for their transport block's earlier grant,
+for the walker (two cycles a CBG with work) or for room in the open-CBG
+table, and no port shows when a grant starts. A scheduler keeps a carrier
+clear of the case by sending it a new grant only while at most three of its
+grants are without a feedback word, so that its ``grant_q`` never fills.
 
 The LLR pass-through
 ~~~~~~~~~~~~~~~~~~~~
@@ -679,8 +794,8 @@ Expiry
    partition's ready list (counted in ``EXPIRED``). Its CBG then closes at
    the same cut-off with a result missing and its feedback bit in ``timeout``.
    A grant that has not started its walk by its cut-off is handled as in
-   Late grants. It is counted in ``GRANTS`` as any grant, and in none of
-   the expiry counters.
+   Late grants. It is counted in ``GRANTS`` when it leaves ``grant_q``, as
+   any grant is when it starts, and in none of the expiry counters.
 
 Oversized jobs and missing releases
    A job whose charge never fits waits at the head of its buffer until its
@@ -936,19 +1051,22 @@ acknowledged.
      - ``GRANTS``
      - read, write clears
      - 0
-     - grants accepted, saturating
+     - grants that started or left ``grant_q`` as late, saturating
 
 ``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. They
 should be written while the partition is idle. ``CUTOFF_LEAD`` must be
-written only while no grant slot is in use, because the feedback deadline of
-a held grant is rebuilt from its cut-off and the current ``CUTOFF_LEAD``.
+written only while the partition is idle, because the feedback deadline of
+a held grant is rebuilt from its cut-off and the current ``CUTOFF_LEAD``,
+and the cut-off of a grant in ``grant_q`` is taken from it in every cycle.
+A late word keeps the deadline of its grant.
 
 Memory BIST
 -----------
 
 Writing 1 to ``BIST_CTRL`` bit 0 starts the BIST of all 24 macros, if the
-block is ready and idle: every grant queue, slot, open-CBG entry, job queue,
-ready list, head buffer, skid buffer and feedback buffer empty. Otherwise the
+block is ready and idle: every grant queue, slot, late-word store, open-CBG
+entry, job queue, ready list, head buffer, skid buffer and feedback buffer
+empty. Otherwise the
 start is ignored and ``STATUS`` bit 2 is set.
 
 Each partition runs March C- on its three macros in parallel: up w0; up
