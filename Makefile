@@ -29,7 +29,7 @@ PART_SYNTH := $(PART)/synth
 PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/drivers.sdc \
     constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc constraints/harq_part/memory_margin.sdc
 
-include eco/new_data.mk eco/late_grant.mk
+include eco/new_data.mk eco/late_grant.mk eco/late_feedback.mk
 include tools/*.mk
 include scripts/docs.mk scripts/cell_growth.mk
 include model/model.mk

@@ -29,6 +29,15 @@ compares its layout with the frozen one, and goals of its own.
      - ``late_grant.patch``, ``late_grant.mk``
      - ``signoff/harq_part_late_grant.toml``,
        ``signoff/harq_top_late_grant.toml``
+   * - ``late_feedback``
+     - Every grant in ``grant_q`` is watched for its cut-off, a late grant
+       sends its word without a grant slot, a walk ends at its grant's
+       cut-off, and closes are served round-robin, so that every word
+       leaves within the feedback bound (specification, Late grants and
+       Feedback bound). It follows ``late_grant``.
+     - ``late_feedback.patch``, ``late_feedback.mk``
+     - ``signoff/harq_part_late_feedback.toml``,
+       ``signoff/harq_top_late_feedback.toml``
 
 An ECO starts from the frozen routed partition, or from the layout of the
 ECO that it names as its base, and applies the patches of every ECO up to
@@ -40,7 +49,13 @@ ports, and applies the register renames that the patch makes. An ECO names
 its changed registers, or has them found as the register inputs, clock gate
 enables and memory inputs whose logic ends on other registers than in the
 layout. A new register takes the clock and scan enable of a named
-neighbour and follows it on its scan chain. The layout then takes on
+neighbour and follows it on its scan chain, or, where the ECO names a
+pattern of neighbours, is dealt out with others over the matching
+registers on an ungated clock, at most four to each. Synthesis leaves an
+ECO's new registers ungated (its ``_UNGATED`` list), so that every clock
+gate of the layout keeps the registers that it drives, and clock gates are
+matched by those registers, since synthesis numbers them anew. An ECO may
+add hooks to its layout stage (its ``_HOOKS`` list). The layout then takes on
 that netlist (``flow/part/functional_eco.tcl``): cells and wires that still
 serve keep their places, the new cells are placed and routed, and the
 routed repair of the frozen flow follows. The same copy made on the
