@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed partition and the flow's settings to the floorplan and scan targets."""
+"""Holds the placed or routed partition and the flow's settings to the floorplan and scan targets."""
 import argparse
 import math
 import os
@@ -35,6 +35,9 @@ TURNS = {
     "FW": {"west": "south", "east": "north", "south": "west", "north": "east"},
     "FE": {"west": "north", "east": "south", "south": "east", "north": "west"},
 }
+# Fillers go into every gap after routing, so a routed layout is held to
+# the placed utilization without them.
+FILLERS = ("FILLER",)
 # cells of one input A and one output Y that repair puts on long nets
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
@@ -118,7 +121,7 @@ def check_floorplan(design, masters, settings, summary, findings):
     macro_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in macro_boxes.values())
     cell_area = 0.0
     for name, component in design["components"].items():
-        if name not in memories:
+        if name not in memories and not component["master"].startswith(FILLERS):
             cell_width, cell_height = masters[component["master"]]["size"]
             cell_area += cell_width * cell_height
 

@@ -28,3 +28,18 @@ def test_bad_floorplan_fails():
     assert any("signal pins on the south edge: grant_valid" in line for line in failed)
     assert any("supply pins on M1, M6" in line for line in failed)
     assert result.stdout.rstrip().endswith("floorplan or scan targets missed")
+
+
+def test_fillers_of_a_routed_layout_are_not_placed_cells(tmp_path):
+    placed = (ROOT / "tests" / "cases" / "floorplan_bad" / "placed.def").read_text()
+    fillers = "".join(f"    - FILLER_{index} FILLER_ASAP7_75t_R + PLACED ( {index * 216} 4320 ) N ;\n"
+                      for index in range(200))
+    routed = placed.replace("COMPONENTS 6 ;\n", "COMPONENTS 206 ;\n" + fillers)
+    (tmp_path / "routed.def").write_text(routed)
+    lines = []
+    for path in (ROOT / "tests" / "cases" / "floorplan_bad" / "placed.def", tmp_path / "routed.def"):
+        result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(path),
+                                 "--settings", str(ROOT / "flow" / "part" / "settings.tcl")],
+                                capture_output=True, text=True, check=False)
+        lines.append([line for line in result.stdout.splitlines() if "placed utilization" in line])
+    assert lines[0] == lines[1] == ["ok    placed utilization 10.8% (cells, taps and macros over the core)"]
