@@ -44,7 +44,7 @@ $(PART)/final.gds: flow/gds.py $(PART)/final.odb
 	    || (tail -20 $(PART)/logs/gds.log; exit 1)
 
 $(PART)/scan/chains.txt: $(PART)/7_scan_stitch.odb ;
-$(PART)/8_detail_place.v: $(PART)/8_detail_place.odb ;
+$(PART)/8_detail_place.def $(PART)/8_detail_place.v: $(PART)/8_detail_place.odb ;
 $(PART)/9_cts.def $(PART)/9_cts.v: $(PART)/9_cts.odb ;
 
 # timing of the partition with its clock tree in each mode: setup and hold
