@@ -34,21 +34,27 @@ include tools/*.mk
 include scripts/docs.mk scripts/cell_growth.mk
 include model/model.mk
 
-# floorplan and scan targets of the placed partition
-check: $(PART)/reports/check_floorplan.txt
-$(PART)/reports/check_floorplan.txt: scripts/check_floorplan.py flow/partition.py flow/part/settings.tcl \
-        $(PART)/8_detail_place.odb $(PART)/scan/chains.txt $(PART_SYNTH)/summary.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(PART)/8_detail_place.def --chains $(PART)/scan/chains.txt \
+# Floorplan and scan targets of the placed partition, and the row of
+# partitions in the placed top. An ECO's sign-off names its routed layouts
+# and report files instead.
+CHECK_PART_DEF ?= $(PART)/8_detail_place.def
+CHECK_PART_CHAINS ?= $(PART)/scan/chains.txt
+CHECK_TOP_DEF ?= $(BUILD)/harq_top/7_detail_place.def
+CHECK_FLOORPLAN ?= $(PART)/reports/check_floorplan.txt
+CHECK_ROW ?= $(BUILD)/harq_top/reports/check_row.txt
+check: $(CHECK_FLOORPLAN)
+$(CHECK_FLOORPLAN): scripts/check_floorplan.py flow/partition.py flow/part/settings.tcl \
+        $(CHECK_PART_DEF) $(CHECK_PART_CHAINS) $(PART_SYNTH)/summary.txt
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS) \
 	    --summary $(PART_SYNTH)/summary.txt --settings flow/part/settings.tcl > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
 	mv $@.tmp $@
 
-# the row of partitions in the placed top
-check-top: $(BUILD)/harq_top/reports/check_row.txt
-$(BUILD)/harq_top/reports/check_row.txt: scripts/check_floorplan.py flow/partition.py $(PART)/8_detail_place.odb \
-        $(BUILD)/harq_top/7_detail_place.odb
+check-top: $(CHECK_ROW)
+$(CHECK_ROW): scripts/check_floorplan.py flow/partition.py $(CHECK_PART_DEF) $(CHECK_TOP_DEF)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/check_floorplan.py --def $(PART)/8_detail_place.def --settings flow/part/settings.tcl \
-	    --top-def $(BUILD)/harq_top/7_detail_place.def > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_PART_DEF) --settings flow/part/settings.tcl \
+	    --top-def $(CHECK_TOP_DEF) > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
 	mv $@.tmp $@
 
 # constraints and taps of the placed partition against its limits
@@ -104,7 +110,7 @@ FORCE:
 # writing one, so SIGNOFF_FLAGS=--release takes the place of --record.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top signoff-frozen
 signoff-part: $(BUILD)/signoff/harq_part.verdict
 $(BUILD)/signoff/harq_part.verdict: $(PART)/final.gds $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib \
         $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib FORCE
@@ -116,7 +122,15 @@ $(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/fin
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/signoff/harq_top.log > $@; exit $$status
 
-# The project's own sign-off scripts need only the final layouts, so make -j
-# runs them beside the top's sign-off.
-signoff: signoff-top gate flat-timing clock-report macro-slack vt-mix
-	$(MAKE) eco-signoff
+# The frozen levels with the project's own scripts on their layouts, which
+# need only the final layouts, so make -j runs them beside the top's run.
+signoff-frozen: signoff-top gate flat-timing clock-report macro-slack vt-mix check check-top
+
+# The design that ships is the last ECO in ECOS, or the frozen design where
+# there is none. make signoff builds the frozen layouts and every ECO to
+# GDS, and signs off only the shipped levels, with the project's scripts
+# on their layouts. The frozen levels and the earlier ECOs have their own
+# targets (signoff-frozen, eco-signoff-NAME).
+SHIPPED := $(lastword $(ECOS))
+SHIPPED_SIGNOFF := $(if $(SHIPPED),eco-signoff-$(SHIPPED),signoff-frozen)
+signoff: $(PART)/final.gds $(TOP)/final.gds $(ECOS:%=eco-%) $(SHIPPED_SIGNOFF)
