@@ -68,10 +68,12 @@ $(ABSTRACT)/harq_part_%.lib: flow/part/abstract.tcl $(wildcard constraints/harq_
 	    > $(PART)/logs/abstract_$*.log 2>&1 || (tail -30 $(PART)/logs/abstract_$*.log; exit 1)
 $(ABSTRACT)/harq_part.lef: $(ABSTRACT)/harq_part_SS.lib ;
 
-# picture of the placed partition, drawn by OpenROAD's GUI without a screen
-# and cut down to a few colours
-picture: doc/images/harq_part_placed.png
-doc/images/harq_part_placed.png: flow/part/picture.tcl $(PART)/9_cts.odb
+# Picture of the placed partition, drawn by OpenROAD's GUI without a screen
+# and cut down to a few colours. The pictures in doc/images are copied from
+# here by make records.
+PICTURES := $(BUILD)/pictures
+picture: $(PICTURES)/harq_part_placed.png
+$(PICTURES)/harq_part_placed.png: flow/part/picture.tcl $(PART)/9_cts.odb
 	@mkdir -p $(@D) $(PART)/logs
 	PICTURE_DEF=$(PART)/9_cts.def PICTURE=$(PART)/reports/placed.png PICTURE_WIDTH=400 RESULTS=$(PART) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/part/picture.tcl > $(PART)/logs/picture.log 2>&1 \
@@ -110,8 +112,8 @@ $(EQ)/pass: $(PART)/8_detail_place.odb flow/netlist_ports.py $(PART_RTL)
 	tail -3 $(EQ)/eqcheck.log > $@
 
 # picture of the routed partition
-picture: doc/images/harq_part_routed.png
-doc/images/harq_part_routed.png: flow/part/picture.tcl $(PART)/final.odb
+picture: $(PICTURES)/harq_part_routed.png
+$(PICTURES)/harq_part_routed.png: flow/part/picture.tcl $(PART)/final.odb
 	@mkdir -p $(@D) $(PART)/logs
 	PICTURE_DEF=$(PART)/final.def PICTURE=$(PART)/reports/routed.png PICTURE_WIDTH=400 RESULTS=$(PART) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/part/picture.tcl > $(PART)/logs/picture_routed.log 2>&1 \

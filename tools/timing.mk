@@ -44,12 +44,13 @@ $(TIMING)/flat_timing.pass: scripts/flat_timing.py scripts/timing_reports.py $(T
 	    --unannotated-max $(TIMING_UNANNOTATED_MAX) --out $(TIMING)/flat_timing.txt
 	touch $@
 
-# clock figures of the partition alone and of both levels in place
-clock-report: runs/clock_trees.rst
+# Clock figures of the partition alone and of both levels in place. The
+# committed record in runs/ is copied from here by make records.
+clock-report: $(TIMING)/clock_trees.rst
 $(TIMING)/clocks_harq_part_SS.txt $(TIMING)/clocks_harq_part_FF.txt: $(TIMING)/clocks_harq_part_%.txt: \
         scripts/timing/partition_clocks.tcl $(TIMING_SESSION) $(TIMING_PART_INPUTS)
 	$(call timer_session,scripts/timing/partition_clocks.tcl,$*,clocks_harq_part_$*)
-runs/clock_trees.rst: scripts/clock_trees.py scripts/timing_reports.py $(TIMING)/clocks_harq_part_SS.txt \
+$(TIMING)/clock_trees.rst: scripts/clock_trees.py scripts/timing_reports.py $(TIMING)/clocks_harq_part_SS.txt \
         $(TIMING)/clocks_harq_part_FF.txt $(TIMING)/flat_SS.txt $(TIMING)/flat_FF.txt
 	$(PYTHON) scripts/clock_trees.py --run "$(TIMING_RUN)" --note "$(TIMING_NOTE)" --unannotated-max $(TIMING_UNANNOTATED_MAX) \
 	    --part-ss $(TIMING)/clocks_harq_part_SS.txt --part-ff $(TIMING)/clocks_harq_part_FF.txt \

@@ -109,8 +109,8 @@ $(eval $(call top_report,8_cts))
 $(eval $(call top_report,final,SPEF=$(TOP)/final.spef))
 
 # picture of the placed top, drawn by OpenROAD's GUI without a screen
-top-picture: doc/images/harq_top_placed.png
-doc/images/harq_top_placed.png: flow/top/picture.tcl $(TOP)/7_detail_place.odb
+top-picture: $(PICTURES)/harq_top_placed.png
+$(PICTURES)/harq_top_placed.png: flow/top/picture.tcl $(TOP)/7_detail_place.odb
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(TOP)/7_detail_place.def PICTURE=$@ PICTURE_WIDTH=640 RESULTS=$(TOP) PART_ABSTRACT=$(PART_ABSTRACT) \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
@@ -127,8 +127,8 @@ $(BUILD)/so_top_early/verdict.txt: signoff/harq_top.toml signoff/harq_top.common
 
 # picture of the routed top: wires of M2 to M7 over the cells, without
 # fillers, supplies and tracks
-top-picture: doc/images/harq_top_routed.png
-doc/images/harq_top_routed.png: flow/top/picture_routed.tcl $(TOP)/final.odb
+top-picture: $(PICTURES)/harq_top_routed.png
+$(PICTURES)/harq_top_routed.png: flow/top/picture_routed.tcl $(TOP)/final.odb
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(TOP)/final.def PICTURE=$(TOP)/reports/routed.png PICTURE_WIDTH=1200 RESULTS=$(TOP) \
 	    PART_ABSTRACT=$(PART_ABSTRACT) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/top/picture_routed.tcl \
