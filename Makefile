@@ -106,10 +106,11 @@ FORCE:
 
 # Whole sign-off of each level, the partition first, since the top's run
 # reads the partition's verdict on the same GDS. Each runs alone.
-# A release compares its figures with the committed record instead of
-# writing one, so SIGNOFF_FLAGS=--release takes the place of --record.
+# A run compares its figures with the committed record in runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes that record instead, on purpose, and
+# SIGNOFF_FLAGS=--release compares it at the release bars.
 SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-part signoff-top signoff-frozen
 signoff-part: $(BUILD)/signoff/harq_part.verdict
 $(BUILD)/signoff/harq_part.verdict: $(PART)/final.gds $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib \
@@ -134,3 +135,22 @@ signoff-frozen: signoff-top gate flat-timing clock-report macro-slack vt-mix che
 SHIPPED := $(lastword $(ECOS))
 SHIPPED_SIGNOFF := $(if $(SHIPPED),eco-signoff-$(SHIPPED),signoff-frozen)
 signoff: $(PART)/final.gds $(TOP)/final.gds $(ECOS:%=eco-%) $(SHIPPED_SIGNOFF)
+
+# Reports that the repository keeps, each copied from the build on purpose
+# as BUILT=COMMITTED. The clock figures are those of the design that ships.
+RECORD_TIMING := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/timing,$(TIMING))
+DOCS_TABLES := bist_map.rst budgets_harq_part.rst budgets_harq_top.rst outline_harq_part.rst outline_harq_top.rst \
+    pins_harq_part.rst pins_harq_top.rst scan_chains.rst scan_flops.txt
+PICTURE_FILES := harq_part_placed.png harq_part_routed.png harq_top_placed.png harq_top_routed.png
+RECORDS := $(RECORD_TIMING)/clock_trees.rst=runs/clock_trees.rst \
+    $(foreach table,$(DOCS_TABLES),$(DOCS_GEN)/$(table)=doc/generated/$(table)) \
+    $(foreach picture,$(PICTURE_FILES),$(PICTURES)/$(picture)=doc/images/$(picture))
+.PHONY: records
+# Nothing is copied unless every named report is built.
+records:
+	@for record in $(RECORDS); do \
+	    [ -f $${record%%=*} ] || { echo "records: $${record%%=*} is not built"; exit 1; }; \
+	done
+	@for record in $(RECORDS); do \
+	    cp $${record%%=*} $${record#*=} && echo "$${record%%=*} -> $${record#*=}"; \
+	done

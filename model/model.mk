@@ -1,4 +1,4 @@
-MODEL_BUILD := build/model
+MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_NAMES := harq_msgs desc_pipe
 

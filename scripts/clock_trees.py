@@ -124,7 +124,7 @@ def main():
 
     out = ["Clock trees", "===========", "",
            f"This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``{args.run}``,",
-           "and is rewritten with every run of the clock report.", ""] + ([args.note.strip(), ""] if args.note.strip() else []) + [
+           "and is copied into runs/ from the build on purpose, by make records.", ""] + ([args.note.strip(), ""] if args.note.strip() else []) + [
            "Every latency is the arrival of the rising edge of the clock at a clock pin, midway between",
            "the early and the late arrival with the 5% derates, in picoseconds from the clock port. The",
            "partition is timed alone from its own clock pin with its functional constraints, and the top",

@@ -1,7 +1,9 @@
-# tables of the integration and test documents, written from the layout,
-# the netlists and the constraints, and held to the gate-level runs
-DOCS_GEN := doc/generated
+# Tables of the integration and test documents, written from the layout,
+# the netlists and the constraints, and held to the gate-level runs. The
+# documents include the copies in doc/generated, which make records takes
+# from here.
 DOCS_BUILD := $(BUILD)/docs
+DOCS_GEN := $(DOCS_BUILD)/generated
 DOCS_PART_DEF ?= $(PART)/final.def
 DOCS_TOP_DEF ?= $(BUILD)/harq_top/final.def
 DOCS_PART_NETLIST ?= $(PART)/final.v
