@@ -147,10 +147,14 @@ $(BUILD)/signoff/harq_top_$(1).verdict: $(BUILD)/signoff/harq_part_$(1).verdict 
 	    > $(BUILD)/signoff/harq_top_$(1).log 2>&1; \
 	    status=$$$$?; tail -1 $(BUILD)/signoff/harq_top_$(1).log > $$@; exit $$$$status
 
-# the project's own scripts on both levels of the ECO
-eco-scripts-$(1): $$($(1)_PART)/final.v $$($(1)_PART)/final.spef $$($(1)_PART)/scan/chains.txt \
-        $$($(1)_TOP)/final.v $$($(1)_TOP)/final.spef
-	$$(MAKE) gate flat-timing macro-slack vt-mix GATE=$$($(1)_DIR)/gate TIMING=$$($(1)_DIR)/timing \
+# The project's own scripts on both levels of the ECO. The floorplan and
+# scan checks read its routed layouts.
+eco-scripts-$(1): $$($(1)_PART)/final.v $$($(1)_PART)/final.spef $$($(1)_PART)/final.def $$($(1)_PART)/scan/chains.txt \
+        $$($(1)_TOP)/final.v $$($(1)_TOP)/final.spef $$($(1)_TOP)/final.def
+	$$(MAKE) gate flat-timing clock-report macro-slack vt-mix check check-top GATE=$$($(1)_DIR)/gate TIMING=$$($(1)_DIR)/timing \
+	    CHECK_PART_DEF=$$($(1)_PART)/final.def CHECK_PART_CHAINS=$$($(1)_PART)/scan/chains.txt \
+	    CHECK_TOP_DEF=$$($(1)_TOP)/final.def CHECK_FLOORPLAN=$$($(1)_DIR)/checks/floorplan.txt \
+	    CHECK_ROW=$$($(1)_DIR)/checks/row.txt \
 	    GATE_PART_NETLIST=$$($(1)_PART)/final.v GATE_PART_SPEF=$$($(1)_PART)/final.spef \
 	    GATE_PART_CHAINS=$$($(1)_PART)/scan/chains.txt TIMING_PART_NETLIST=$$($(1)_PART)/final.v \
 	    TIMING_PART_SPEF=$$($(1)_PART)/final.spef TIMING_PART_DEF=$$($(1)_PART)/final.def \
