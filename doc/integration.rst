@@ -12,7 +12,8 @@ top's own strip.
 Every figure below names the run that made it, as listed in the table of
 runs. The tables included from ``doc/generated/`` are written by
 ``make pin-order`` from the final DEF and by ``make port-budgets`` from the
-constraints, and each names its sources in its first line.
+constraints, and each names its sources in its first line. They are built
+under ``build/docs/generated`` and copied here by ``make records``.
 
 Outline and placement
 ---------------------

@@ -60,6 +60,9 @@ does not change, and its GDS is streamed again with the changed partition.
      - sign-off of the changed partition, then of the top, and the
        project's own scripts on the changed partition in the top, for
        every ECO in order or for the one named
+   * - ``make signoff``
+     - every ECO to GDS, and the sign-off and scripts of the last ECO in
+       ``ECOS`` alone, which is the design that ships
    * - ``make eco-bench eco-test``
      - the patched bench through the top and the patched reference model's
        tests of the last ECO, whose patches include those of the ones

@@ -9,7 +9,8 @@ the clocks propagated through both trees and the 5% derates that they set
 (10% on the memories). The slow corner (SS) is timed for setup and hold and
 the fast corner (FF) for hold, each in a session of its own. ``make
 flat-timing`` runs both and judges them, and ``make clock-report`` writes
-the clock figures of the same sessions into the clock tree record.
+the clock figures of the same sessions under ``build/``, from which ``make
+records`` copies them into the clock tree record.
 
 Paths are sorted into groups: every path (``all``), paths that start at a
 register (``internal``), those of them that cross a partition pin
