@@ -30,6 +30,11 @@ PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/driver
     constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc constraints/harq_part/memory_margin.sdc
 
 include eco/new_data.mk eco/late_grant.mk
+
+# The design that ships is the last ECO in ECOS, or the frozen design where
+# there is none. Sign-off, the hand-off and the records take it.
+SHIPPED := $(lastword $(ECOS))
+
 include tools/*.mk
 include scripts/docs.mk scripts/cell_growth.mk
 include model/model.mk
@@ -127,12 +132,10 @@ $(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/fin
 # need only the final layouts, so make -j runs them beside the top's run.
 signoff-frozen: signoff-top gate flat-timing clock-report macro-slack vt-mix check check-top
 
-# The design that ships is the last ECO in ECOS, or the frozen design where
-# there is none. make signoff builds the frozen layouts and every ECO to
-# GDS, and signs off only the shipped levels, with the project's scripts
-# on their layouts. The frozen levels and the earlier ECOs have their own
-# targets (signoff-frozen, eco-signoff-NAME).
-SHIPPED := $(lastword $(ECOS))
+# make signoff builds the frozen layouts and every ECO to GDS, and signs
+# off only the levels that ship, with the project's scripts on their
+# layouts. The frozen levels and the earlier ECOs have their own targets
+# (signoff-frozen, eco-signoff-NAME).
 SHIPPED_SIGNOFF := $(if $(SHIPPED),eco-signoff-$(SHIPPED),signoff-frozen)
 signoff: $(PART)/final.gds $(TOP)/final.gds $(ECOS:%=eco-%) $(SHIPPED_SIGNOFF)
 

@@ -110,3 +110,49 @@ def test_constraints_fail_on_a_source_that_cannot_be_followed(tmp_path):
     result = handoff("constraints", "--toml", "tests/cases/handoff/harq_part.toml", "--folder", tmp_path / "sdc")
     assert result.returncode == 1
     assert "func.sdc: cannot follow 'source $budgets/ports.sdc'" in result.stderr
+
+
+def test_constraints_keep_the_self_contained_files_and_nothing_else(tmp_path):
+    folder = tmp_path / "sdc"
+    folder.mkdir()
+    (folder / "harq_part_func_SS.sdc").write_text("kept")
+    (folder / "old.sdc").write_text("left from an earlier hand-off")
+    result = handoff("constraints", "--toml", "signoff/harq_part.toml", "--folder", folder, "--keep", "harq_part_*_*.sdc")
+    assert result.returncode == 0, result.stderr
+    assert sorted(path.name for path in folder.iterdir()) == sorted(
+        ["harq_part_func_SS.sdc"] + [name.removeprefix("sdc/") for name in CONSTRAINTS])
+    assert (folder / "harq_part_func_SS.sdc").read_text() == "kept"
+
+
+def test_manifest_lists_the_self_contained_files_with_their_reference(tmp_path):
+    folder = tmp_path / "harq_part"
+    (folder / "sdc").mkdir(parents=True)
+    for name in FILES:
+        (folder / name).write_text(name)
+    for mode in ("func", "shift", "mbist"):
+        (folder / "sdc" / f"harq_part_{mode}_SS.sdc").write_text(
+            "set_input_delay 475.0000 -clock [get_clocks {clk}] -max -add_delay "
+            "-reference_pin [get_pins {u_grant_q.count_q[0]$_SDFF_PP0_/CLK}] [get_ports {grant_valid}]\n")
+    (tmp_path / "check.txt").write_text("table\nview check of harq_part: PASS\n")
+    (tmp_path / "sdc_check.txt").write_text("func_SS: 12 figures compared, 0 differ\n"
+                                            "self-contained constraints of harq_part: PASS\n")
+    copied = handoff("constraints", "--toml", "signoff/harq_part.toml", "--folder", folder / "sdc",
+                     "--keep", "harq_part_*_*.sdc")
+    assert copied.returncode == 0, copied.stderr
+    arguments = ["manifest", "--level", "harq_part", "--folder", folder, "--toml", "signoff/harq_part.toml",
+                 "--view-check", tmp_path / "check.txt", "--sdc-check", tmp_path / "sdc_check.txt",
+                 "--corners", "SS", "--ecos", "new_data", "late_grant"]
+    result = handoff(*arguments)
+    assert result.returncode == 0, result.stderr
+    text = (folder / "MANIFEST").read_text()
+    assert text.startswith("Hand-off of harq_part, the frozen design with the ECOs new_data, late_grant,")
+    assert "Self-contained constraints against the copies: self-contained constraints of harq_part: PASS." in text
+    line = next(line for line in text.splitlines() if line.startswith("sdc/harq_part_func_SS.sdc "))
+    assert line.split(None, 1)[1].startswith("constraints of mode func at SS in plain SDC, written from the final "
+                                             "netlist and parasitics, port budgets counted from "
+                                             "u_grant_q.count_q[0]$_SDFF_PP0_/CLK")
+
+    (folder / "sdc" / "harq_part_mbist_SS.sdc").unlink()
+    result = handoff(*arguments)
+    assert result.returncode == 1
+    assert "missing sdc/harq_part_mbist_SS.sdc" in result.stderr
