@@ -219,10 +219,12 @@ to these layers (top routing layer M7, top supply layer M9).
 Hand-off views
 --------------
 
-``make handoff`` copies the views of each level from its final database
-into ``build/handoff/harq_top/`` and ``build/handoff/harq_part/``, with a
-MANIFEST that lists each file, its purpose and its SHA-256, and the verdict
-of the check of the timing views against the final netlist.
+``make handoff`` copies the views of each level of the design that ships,
+the last ECO's partition and the top that holds it, from its final
+database into ``build/handoff/harq_top/`` and ``build/handoff/harq_part/``,
+with a MANIFEST that lists each file, its purpose and its SHA-256, and the
+verdicts of the check of the timing views against the final netlist and of
+the check of the self-contained constraints against the copies.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +242,10 @@ of the check of the timing views against the final netlist.
    * - constraints of ``func``, ``shift`` and ``mbist``, with the files that
        they source
      - ``sdc/``
+   * - the same constraints at SS, TT and FF in plain SDC, with the
+       reference register of the port budgets resolved, checked to give the
+       copies' slack
+     - ``sdc/LEVEL_MODE_CORNER.sdc``
    * - pins, scan chains, memory BIST
      - the documents Pin order, Scan chains and Memory BIST map
 

@@ -369,7 +369,10 @@ the check does not compare them.
 Hand-off
 --------
 
-``make handoff`` copies each level's ``final.gds``, ``final.v`` and
+``make handoff`` hands off the design that ships, the partition of the last
+ECO in ``ECOS`` and the top that holds it, or the frozen levels where there
+is no ECO. The top's views are written from its database with that
+partition's views. It copies each level's ``final.gds``, ``final.v`` and
 ``final.spef`` and its views into ``build/handoff/LEVEL``, with each mode's
 constraints as ``signoff/LEVEL.toml`` lists them in ``sdc/``. The
 constraints are copied, not flattened, with the files that they source
@@ -401,6 +404,109 @@ corner::
 
     view check of harq_part: PASS
     view check of harq_top: PASS
+
+Self-contained constraints
+--------------------------
+
+The copies source the sign-off command's helper, which finds the register
+nearest the mean clock arrival while the constraints are read. Beside them,
+each hand-off folder now holds one file for each mode and corner,
+``sdc/LEVEL_MODE_CORNER.sdc``, in which that register and every other name
+and number are resolved. A timing session reads the level's final netlist
+and SPEF, and the copy of the mode from the hand-off folder at one corner,
+as sign-off reads it (``scripts/timing/handoff_sdc.tcl``). It then writes
+the constraints as read. ``scripts/handoff_sdc.py`` keeps their commands,
+merges the Tcl lists of ports that the writer puts into the top's reset
+exceptions into one ``get_ports``, and fails on any command, query,
+variable or list that is not plain SDC. The MANIFEST names the reference
+register of each file.
+
+A second session reads the self-contained file alone, and the check
+compares the two sessions at every mode and corner: the worst setup and
+hold slack, the slack of the 100 worst endpoints of each, and the worst
+setup and hold slack through every port, which is where the port budgets
+act. Every figure must agree within 0.01 ps, the reports' resolution, and
+a figure that only one side has is a miss. An endpoint at the end of one
+side's list of worst endpoints may be missing from the other's, where ties
+fall the other way. ``make view-check`` and ``make handoff`` fail on the
+check's verdict.
+
+``make handoff-sdc-case`` changes the latest input delay of ``grant_valid``
+in the partition's ``func`` file at SS from 475 to 525 ps
+(``tests/cases/handoff_sdc/wrong_input_delay.txt``), times it, and must see
+the check fail on that port alone. ``tests/test_handoff_sdc.py`` holds the
+check to the reports of that run, and the plain-SDC rule to a short written
+file and to the project's own ``func.sdc``, which fails it.
+
+Run views-6 (the ECO ``late_grant``)
+------------------------------------
+
+``make handoff`` ran on copies of the layouts and partition views of the
+ECO ``late_grant`` (``part-eco-late_grant-3`` and the frozen top's routed
+database timed with them), four threads a session. A first call, with the
+rules of ``cf01f6a`` not yet committed, wrote the top's three views and ran
+the view check in 3.8 minutes. The call at ``cf01f6a`` redid the
+constraint sessions, their check and the MANIFESTs in 2.7 minutes. Both
+levels pass both checks::
+
+    view check of harq_part: PASS
+    self-contained constraints of harq_part: PASS
+    view check of harq_top: PASS
+    self-contained constraints of harq_top: PASS
+
+.. list-table:: Worst optimism of the views (ps), views-6
+   :header-rows: 1
+
+   * - level
+     - corner
+     - setup
+     - hold
+     - late
+     - early
+   * - ``harq_part``
+     - SS
+     - +0.2
+     - 0.0
+     - -0.1
+     - 0.0
+   * - ``harq_part``
+     - TT, FF
+     - +0.3
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``harq_top``
+     - SS, FF
+     - 0.0
+     - 0.0
+     - -0.2
+     - 0.0
+   * - ``harq_top``
+     - TT
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+
+The self-contained files gave the copies' figures exactly: 1,086 figures a
+mode and corner at the partition, and 3,214 to 3,295 at the top, none
+differing. With the planted input delay the check failed on one figure::
+
+    miss: func_SS: port setup grant_valid: copies 259.22 ps, self-contained 209.22 ps
+
+The reference register depends on the timer and on the extraction. At SS
+in ``func`` the session picks ``u_cbg_track.entry_slot[78]`` in the
+partition. OpenROAD, given a copy of the same session script, the kit's
+LEF and the same netlist and SPEF, picks ``u_grant_tab.slot[755]``, and
+the partition's sign-off run, with its own extraction, picked
+``u_fb_build.order[22]`` (its ``effective.sdc``). Timed with the
+partition's self-contained file and either of those registers in its
+place, the worst slack through the ports moved by up to 8.1 ps with the
+first and by -7.7 to +18.4 ps with the second, while the partition's worst
+setup (+31.2 ps) and hold (+42.0 ps) slack, which lie inside it, stayed as
+they were. The self-contained files therefore hold this timer's budgets on
+the handed-off SPEF, not sign-off's, and the figures that a chip team reads
+from them can differ from the sign-off report by that much at the ports.
 
 Not checked
 -----------
