@@ -139,6 +139,28 @@ signoff-frozen: signoff-top gate flat-timing clock-report macro-slack vt-mix che
 SHIPPED_SIGNOFF := $(if $(SHIPPED),eco-signoff-$(SHIPPED),signoff-frozen)
 signoff: $(PART)/final.gds $(TOP)/final.gds $(ECOS:%=eco-%) $(SHIPPED_SIGNOFF)
 
+# Combinational paths from the input to the output ports of each level that
+# ships, through cells and not through a register or macro, which the view
+# check does not compare. The top follows each partition copy by the paths
+# of the partition's own netlist. The hand-off and the view check fail on
+# any such path.
+COMB_ARCS := $(BUILD)/comb_arcs
+COMB_ARCS_LIBS = $(addprefix --lib ,$(SS_LIBS)) $(addprefix --macro-lib ,$(MEMORY_LIBS))
+.PHONY: comb-arcs
+comb-arcs: $(COMB_ARCS)/harq_part.txt $(COMB_ARCS)/harq_top.txt
+handoff view-check: comb-arcs
+$(COMB_ARCS)/harq_part.txt: scripts/comb_arcs.py scripts/netlist.py $(HANDOFF_PART)/final.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/comb_arcs.py --netlist $(HANDOFF_PART)/final.v --module harq_part $(COMB_ARCS_LIBS) \
+	    --none --out $@.run > /dev/null || (grep "^arc" $@.run | head -20; tail -1 $@.run; exit 1)
+	mv $@.run $@
+$(COMB_ARCS)/harq_top.txt: scripts/comb_arcs.py scripts/netlist.py $(HANDOFF_PART)/final.v $(HANDOFF_TOP)/final.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/comb_arcs.py --netlist $(HANDOFF_TOP)/final.v --module harq_top \
+	    --block harq_part=$(HANDOFF_PART)/final.v $(COMB_ARCS_LIBS) \
+	    --none --out $@.run > /dev/null || (grep "^arc" $@.run | head -20; tail -1 $@.run; exit 1)
+	mv $@.run $@
+
 # Reports that the repository keeps, each copied from the build on purpose
 # as BUILT=COMMITTED. The clock figures are those of the design that ships.
 RECORD_TIMING := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/timing,$(TIMING))
