@@ -364,7 +364,8 @@ the top's inputs were given the growth at each corner, and the check
 passed at SS, TT and FF with no optimism in setup, and no setup arc more
 than 1 ps pessimistic. The partition's views are unchanged and pass.
 Combinational arcs from inputs to outputs may lack the same delay, and
-the check does not compare them.
+the check does not compare them, but neither level has such a path
+(Combinational arcs, below).
 
 Hand-off
 --------
@@ -507,6 +508,39 @@ setup (+31.2 ps) and hold (+42.0 ps) slack, which lie inside it, stayed as
 they were. The self-contained files therefore hold this timer's budgets on
 the handed-off SPEF, not sign-off's, and the figures that a chip team reads
 from them can differ from the sign-off report by that much at the ports.
+
+Combinational arcs
+------------------
+
+The view check compares no arc from an input to an output, so ``make
+comb-arcs`` looks for such paths in the netlists themselves
+(``scripts/comb_arcs.py``). It reads each level's final netlist and the
+kit's Liberty at SS for the three thresholds, and takes an arc of a cell
+wherever its Liberty has a combinational timing arc from the related pin.
+A cell with an ``ff`` or ``latch`` group ends a path unless it is an
+integrated clock gate, and so does every memory. Assignments join their
+nets. From each input port bit it follows the nets forward and lists every
+output port bit reached, with one path of cells. At the top, each
+partition copy passes a path only where the partition's own netlist has
+one between the same two ports. ``make handoff`` and ``make view-check``
+fail on any path, because the views' arcs of such a path would go
+unchecked. ``tests/test_comb_arcs.py`` shows it finding paths through
+cells, an assignment, a clock gate and a block in the small netlists of
+``tests/cases/comb_arcs``, and none through a register, a latch or a
+memory.
+
+On the ECO ``late_grant`` there is none at either level::
+
+    harq_part from build/eco_late_grant/harq_part/final.v: 262 input and 192 output port bits, 40224 instances
+    combinational paths from inputs to outputs of harq_part: 0
+    block harq_part from build/eco_late_grant/harq_part/final.v: 0 combinational paths from inputs to outputs
+    harq_top from build/eco_late_grant/harq_top/final.v: 708 input and 825 output port bits, 43147 instances
+    combinational paths from inputs to outputs of harq_top: 0
+
+The frozen top's netlist is the same file, and with the frozen partition
+it also has none. Every output of the partition is driven by a buffer
+from a register, and no input reaches more than a few nets before a
+register. The two levels took 21 and 24 s.
 
 Not checked
 -----------
