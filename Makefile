@@ -30,25 +30,36 @@ PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/driver
     constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc constraints/harq_part/memory_margin.sdc
 
 include eco/new_data.mk eco/late_grant.mk eco/late_feedback.mk
+
+# The design that ships is the last ECO in ECOS, or the frozen design where
+# there is none. Sign-off, the hand-off and the records take it.
+SHIPPED := $(lastword $(ECOS))
+
 include tools/*.mk
 include scripts/docs.mk scripts/cell_growth.mk
 include model/model.mk
 
-# floorplan and scan targets of the placed partition
-check: $(PART)/reports/check_floorplan.txt
-$(PART)/reports/check_floorplan.txt: scripts/check_floorplan.py flow/partition.py flow/part/settings.tcl \
-        $(PART)/8_detail_place.odb $(PART)/scan/chains.txt $(PART_SYNTH)/summary.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(PART)/8_detail_place.def --chains $(PART)/scan/chains.txt \
+# Floorplan and scan targets of the placed partition, and the row of
+# partitions in the placed top. An ECO's sign-off names its routed layouts
+# and report files instead.
+CHECK_PART_DEF ?= $(PART)/8_detail_place.def
+CHECK_PART_CHAINS ?= $(PART)/scan/chains.txt
+CHECK_TOP_DEF ?= $(BUILD)/harq_top/7_detail_place.def
+CHECK_FLOORPLAN ?= $(PART)/reports/check_floorplan.txt
+CHECK_ROW ?= $(BUILD)/harq_top/reports/check_row.txt
+check: $(CHECK_FLOORPLAN)
+$(CHECK_FLOORPLAN): scripts/check_floorplan.py flow/partition.py flow/part/settings.tcl \
+        $(CHECK_PART_DEF) $(CHECK_PART_CHAINS) $(PART_SYNTH)/summary.txt
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS) \
 	    --summary $(PART_SYNTH)/summary.txt --settings flow/part/settings.tcl > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
 	mv $@.tmp $@
 
-# the row of partitions in the placed top
-check-top: $(BUILD)/harq_top/reports/check_row.txt
-$(BUILD)/harq_top/reports/check_row.txt: scripts/check_floorplan.py flow/partition.py $(PART)/8_detail_place.odb \
-        $(BUILD)/harq_top/7_detail_place.odb
+check-top: $(CHECK_ROW)
+$(CHECK_ROW): scripts/check_floorplan.py flow/partition.py $(CHECK_PART_DEF) $(CHECK_TOP_DEF)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/check_floorplan.py --def $(PART)/8_detail_place.def --settings flow/part/settings.tcl \
-	    --top-def $(BUILD)/harq_top/7_detail_place.def > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_PART_DEF) --settings flow/part/settings.tcl \
+	    --top-def $(CHECK_TOP_DEF) > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
 	mv $@.tmp $@
 
 # constraints and taps of the placed partition against its limits
@@ -100,11 +111,12 @@ FORCE:
 
 # Whole sign-off of each level, the partition first, since the top's run
 # reads the partition's verdict on the same GDS. Each runs alone.
-# A release compares its figures with the committed record instead of
-# writing one, so SIGNOFF_FLAGS=--release takes the place of --record.
+# A run compares its figures with the committed record in runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes that record instead, on purpose, and
+# SIGNOFF_FLAGS=--release compares it at the release bars.
 SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?= --record
-.PHONY: signoff signoff-part signoff-top
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-part signoff-top signoff-frozen
 signoff-part: $(BUILD)/signoff/harq_part.verdict
 $(BUILD)/signoff/harq_part.verdict: $(PART)/final.gds $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib \
         $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib FORCE
@@ -116,7 +128,54 @@ $(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/fin
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/signoff/harq_top.log > $@; exit $$status
 
-# The project's own sign-off scripts need only the final layouts, so make -j
-# runs them beside the top's sign-off.
-signoff: signoff-top gate flat-timing clock-report macro-slack vt-mix
-	$(MAKE) eco-signoff
+# The frozen levels with the project's own scripts on their layouts, which
+# need only the final layouts, so make -j runs them beside the top's run.
+signoff-frozen: signoff-top gate flat-timing clock-report macro-slack vt-mix check check-top
+
+# make signoff builds the frozen layouts and every ECO to GDS, and signs
+# off only the levels that ship, with the project's scripts on their
+# layouts. The frozen levels and the earlier ECOs have their own targets
+# (signoff-frozen, eco-signoff-NAME).
+SHIPPED_SIGNOFF := $(if $(SHIPPED),eco-signoff-$(SHIPPED),signoff-frozen)
+signoff: $(PART)/final.gds $(TOP)/final.gds $(ECOS:%=eco-%) $(SHIPPED_SIGNOFF)
+
+# Combinational paths from the input to the output ports of each level that
+# ships, through cells and not through a register or macro, which the view
+# check does not compare. The top follows each partition copy by the paths
+# of the partition's own netlist. The hand-off and the view check fail on
+# any such path.
+COMB_ARCS := $(BUILD)/comb_arcs
+COMB_ARCS_LIBS = $(addprefix --lib ,$(SS_LIBS)) $(addprefix --macro-lib ,$(MEMORY_LIBS))
+.PHONY: comb-arcs
+comb-arcs: $(COMB_ARCS)/harq_part.txt $(COMB_ARCS)/harq_top.txt
+handoff view-check: comb-arcs
+$(COMB_ARCS)/harq_part.txt: scripts/comb_arcs.py scripts/netlist.py $(HANDOFF_PART)/final.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/comb_arcs.py --netlist $(HANDOFF_PART)/final.v --module harq_part $(COMB_ARCS_LIBS) \
+	    --none --out $@.run > /dev/null || (grep "^arc" $@.run | head -20; tail -1 $@.run; exit 1)
+	mv $@.run $@
+$(COMB_ARCS)/harq_top.txt: scripts/comb_arcs.py scripts/netlist.py $(HANDOFF_PART)/final.v $(HANDOFF_TOP)/final.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/comb_arcs.py --netlist $(HANDOFF_TOP)/final.v --module harq_top \
+	    --block harq_part=$(HANDOFF_PART)/final.v $(COMB_ARCS_LIBS) \
+	    --none --out $@.run > /dev/null || (grep "^arc" $@.run | head -20; tail -1 $@.run; exit 1)
+	mv $@.run $@
+
+# Reports that the repository keeps, each copied from the build on purpose
+# as BUILT=COMMITTED. The clock figures are those of the design that ships.
+RECORD_TIMING := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/timing,$(TIMING))
+DOCS_TABLES := bist_map.rst budgets_harq_part.rst budgets_harq_top.rst outline_harq_part.rst outline_harq_top.rst \
+    pins_harq_part.rst pins_harq_top.rst scan_chains.rst scan_flops.txt
+PICTURE_FILES := harq_part_placed.png harq_part_routed.png harq_top_placed.png harq_top_routed.png
+RECORDS := $(RECORD_TIMING)/clock_trees.rst=runs/clock_trees.rst \
+    $(foreach table,$(DOCS_TABLES),$(DOCS_GEN)/$(table)=doc/generated/$(table)) \
+    $(foreach picture,$(PICTURE_FILES),$(PICTURES)/$(picture)=doc/images/$(picture))
+.PHONY: records
+# Nothing is copied unless every named report is built.
+records:
+	@for record in $(RECORDS); do \
+	    [ -f $${record%%=*} ] || { echo "records: $${record%%=*} is not built"; exit 1; }; \
+	done
+	@for record in $(RECORDS); do \
+	    cp $${record%%=*} $${record#*=} && echo "$${record%%=*} -> $${record#*=}"; \
+	done
