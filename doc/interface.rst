@@ -85,6 +85,11 @@ Grant
    one job for each of its code blocks with work, and finally one feedback
    word. A grant whose CBGs all passed earlier produces no job and one
    feedback word with those CBGs acknowledged.
+   A grant of new data for a process and transport block may be sent only
+   once the feedback words of every earlier grant of that transport block
+   have been received, as the HARQ protocol has it; the block's feedback
+   can acknowledge undecoded data when that rule is broken and a grant goes
+   late (specification, Grant acceptance).
 
 Jobs
    Each job leaves on exactly one decoder port, once, unless it is dropped

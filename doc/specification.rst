@@ -406,6 +406,14 @@ new data. The change is seen from the next cycle. A close sets or clears the
 all-passed bit of its own CBG only, and a late grant or a cut walk can only
 mark the transport block as not seen (forget it).
 
+The scheduler sends a grant of new data for a process and transport block
+only once it holds the feedback words of every earlier grant of that
+transport block, as the HARQ protocol has a process wait for its HARQ-ACK.
+Retransmissions of the same data may follow one another without waiting.
+Without this rule, a late grant that overtakes an older grant of its
+transport block can lead to a CBG being acknowledged for data that was not
+decoded (Rules settled by the protocol models).
+
 The slot keeps the fields that all jobs of the grant share (``grant_tab``).
 
 Late grants
@@ -867,6 +875,14 @@ a bench case.
        the decision already in flight
      - a descriptor read is issued only while the table has a free entry for
        it, counting the decision in flight
+   * - a late grant of new data leaves ``grant_q`` ahead of an older grant of
+       its transport block, the older grant then starts as new data and
+       passes, and a third grant, new data with the older grant's NDI, goes
+       late and is acknowledged on the older grant's pass bits
+     - the scheduler sends a grant of new data for a process and transport
+       block only once it holds the feedback words of every earlier grant
+       of that transport block, as the HARQ protocol has a process wait for
+       its HARQ-ACK (ECO ``late_feedback``)
 
 A CBG closed at its cut-off is not held. A CBG whose decision comes after
 its cut-off is opened and closed at once with its ``timeout`` bit set. One

@@ -14,19 +14,19 @@ late_feedback_UNGATED := u_grant_q.mark* u_desc_rmw.skip_* u_desc_rmw.walk_new* 
     u_fb_build.late_* u_cbg_track.rec_last*
 
 # The changed endpoints are found by their cones. The new registers are
-# dealt out over registers on a free clock of their own or a neighbouring
-# unit, a few to each, which also spreads them over the scan chains.
+# dealt out over registers of their own unit on an ungated clock, a few to
+# each, so that they share the clock leaves near them and the scan chains.
 late_feedback_CHANGED := --changed \
     --new-register 'u_fb_build.late_*=u_fb_build.slot_timeout*' \
     --new-register 'u_fb_build.*=u_fb_build.slot_tokens*' \
-    --new-register 'u_desc_rmw.*=u_cbg_track.last_ndi*' \
-    --new-register 'u_grant_q.*=u_cbg_track.seen*' \
+    --new-register 'u_desc_rmw.*=u_desc_rmw.*' \
+    --new-register 'u_grant_q.*=u_grant_q.*' \
     --new-register 'u_cbg_track.*=u_cbg_track.seen*'
 
 # cells that stay keep their places; the new ones fill the free sites
 late_feedback_KEEP_PLACES := 1
 
-# The first layout left 366 routing violations around the grant queue and
-# the feedback builder after one call of the detailed router, so routing
-# goes on from its wires while any are left.
+# A layout left 366 routing violations around the grant queue and the
+# feedback builder after one call of the detailed router, so routing goes on
+# from its wires while any are left.
 late_feedback_HOOKS := flow/part/route_until_clean.tcl

@@ -2,12 +2,19 @@ MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_NAMES := harq_msgs desc_pipe
 
+# the models of the design that ships, with its ECOs' patches applied
+MODEL_SOURCE := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/src/model,model)
+ifneq ($(SHIPPED),)
+$(MODEL_NAMES:%=$(MODEL_SOURCE)/%.m): $(BUILD)/eco_$(SHIPPED)/src/patched ;
+endif
+
 .PHONY: model
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
-$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: model/%.m
+# unpacked states keep the message model within its five minutes
+$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
 
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -pthread -o $@ $<
