@@ -164,8 +164,8 @@ specification alone. Bench runs are named as in
      - minor
      - The bound is given per path, the walked grant's path setting it, and
        a late word's wait for the store is counted from the words ahead.
-     - ``test=expiry`` (a late grant queued behind full slots, word by its
-       deadline).
+     - ``test=expiry`` cases ``late_without_slot`` and
+       ``late_behind_head`` (words by their deadlines).
    * - L2
      - Up to three words of a partition are already on their way to the top
        when a slot is freed, so a word can wait 23 turns of the merge and
@@ -174,15 +174,15 @@ specification alone. Bench runs are named as in
      - The bound counts those three words. With slot words and late words
        taking turns, which the late-word store's design then asked for, it
        is 400 cycles.
-     - ``test=expiry`` (words checked against their deadlines with
-       ``CUTOFF_LEAD`` at the bound).
+     - every case of ``test=expiry`` checks its words against their
+       deadlines with ``CUTOFF_LEAD`` of 512 cycles.
    * - L3
      - Closes served lowest entry first let normal closes of one-block CBGs
        starve a close at a cut-off, so its word waits without bound.
      - serious
      - Closes are served round-robin from the entry after the last one
        served.
-     - ``test=expiry`` (close at a cut-off among steady closes).
+     - ``test=expiry`` case ``close_among_steady``.
    * - L4
      - With the cycle of a start's update of the transport block's state
        unstated, a late grant built in the cycle after a start of new data,
@@ -192,8 +192,8 @@ specification alone. Bench runs are named as in
      - A start alone writes the seen bit and the NDI, seen from the next
        cycle; closes set all-passed bits only; a grant of the same transport
        block does not start in the cycle after a late grant leaves.
-     - ``test=expiry`` (late grant behind a new-data start of its
-       transport block); pipeline model (late grant beside a walk).
+     - ``test=expiry`` cases ``late_after_start`` and
+       ``late_new_beside_walk``; the pipeline model.
    * - L5
      - A head whose cut-off is reached in the cycle a slot frees either
        starts and forgets its transport block or goes late and keeps it, so
@@ -201,15 +201,16 @@ specification alone. Bench runs are named as in
      - minor
      - The outcome is fixed by the cycle (the head starts, and its walk is
        cut), and a cut walk of the same data no longer forgets the block.
-     - ``test=expiry`` (cut walk of the same data, retransmission combines).
+     - ``test=expiry`` cases ``cut_walk_same_data`` and
+       ``late_as_slot_frees``.
    * - L6
      - The account of the skid-buffer wait left out the late-word store and
        the walker, and its scheduler rule named nothing seen at the ports.
      - minor
      - The text gives every cause, and the rule counts grants without a
        feedback word. The wait stays unbounded inside the block.
-     - ``test=expiry`` (skid buffer held behind a full grant queue), a
-       listed miss.
+     - ``test=expiry`` case ``skid_buffer_wait``, which checks what the
+       block guarantees and is listed in ``tb/pending``.
    * - L7
      - ``CUTOFF_LEAD`` and ``TICK_DIV`` may be written in traffic, and
        ``CUTOFF_LEAD`` resets below the bound.
@@ -223,11 +224,12 @@ specification alone. Bench runs are named as in
      - minor
      - The bound counts from the grant's handshake plus three cycles, and the
        promise is limited to grants taken three cycles before their cut-off.
-     - ``test=expiry`` (a grant taken one cycle before its cut-off).
+     - ``test=expiry`` case ``taken_before_cutoff``.
    * - L9
      - Texts left from before the change: the collision row of a busy
        transport block, the start conditions, the BIST idle list,
        ``GRANTS``, ``TIMEOUTS`` and the order of words of one cycle.
      - minor
      - Each text is brought into line with the new rules.
-     - ``test=regs`` (``GRANTS``, ``TIMEOUTS``); ``test=bist``.
+     - ``test=expiry`` case ``late_word_order`` (``GRANTS``) and the
+       expiry run's register audit (``TIMEOUTS``); ``test=bist``.

@@ -391,8 +391,8 @@ following hold:
 - the walker is idle, and for a grant with CBGs with work, the descriptor
   bank can take a read and the open-CBG table has room for the first CBG;
 - the head is not late, no late grant leaves ``grant_q`` in that cycle, and
-  no late grant of the same process and transport block left in the cycle
-  before (Late grants).
+  no late grant of the same process and transport block waits to be judged
+  or in the late-word store (Late grants).
 
 A grant for a process and transport block that still holds a slot therefore
 waits until the earlier grant's feedback word has left and all its jobs are
