@@ -72,7 +72,7 @@ trace, since it breaks the interface's rule. A second trace, with the start
 that waits for a late word of its transport block switched off, showed a
 started grant's word leaving before an older late grant's.
 
-``make model`` at ``2faeda1`` with these models: the message model 3,155,457
+``make model`` at ``4fcb1a1`` with these models: the message model 3,155,457
 states in 177 s and the pipeline model 865,962 states in 279 s, no error,
 every cover hit, on a machine that was also routing. To stay within five
 minutes the message model takes ``job_done`` in the step of the dispatch,
@@ -100,7 +100,7 @@ grant turns late as its slot frees, a grant taken one cycle before its
 cut-off, late grants across a core reset, and the dropped-combine half of
 the same-data case), because the older RTL behaves the same in them.
 
-``make eco-bench-late_feedback`` at ``2faeda1`` passed lock, design, bench
+``make eco-bench-late_feedback`` at ``4fcb1a1`` passed lock, design, bench
 (16 items) and coverage (4 items), in 4.5 minutes. The skid-buffer case
 checks what the block guarantees and prints ``FIGURE
 skid_wait_late_cycles 838``, against 3,916 on the RTL of ``late_grant``;
