@@ -359,6 +359,63 @@ timing view only, so every figure on a memory path is an estimate.
      - not read
      - not run
      - 155,336 um2 die, 43,139 cells without taps and fillers
+   * - ``part-eco-late_feedback-1``
+     - working tree before ``378aa02``, on the database of
+       ``part-eco-late_grant-3``
+     - ``harq_part``
+     - the layout stage stopped before detailed routing (ECO-0035): the new
+       netlist's global routes left 15% of the die over what detailed
+       routing can lay
+     - not read
+     - not read
+     - not read
+     - 15% of the die over, up to 144%
+     - not run
+     - not read
+   * - ``part-eco-late_feedback-2``
+     - ``378aa02``
+     - ``harq_part``
+     - 684 cells removed and 2,963 added, standing cells locked; one call of
+       the detailed router left 366 violations and extraction stopped the
+       stage
+     - not read
+     - not read
+     - not read
+     - global routes over capacity on 11,197 edges, all with free tracks
+     - 366 (router)
+     - not read
+   * - ``part-eco-late_feedback-3``
+     - ``378aa02`` with routing continued while violations are left
+     - ``harq_part``
+     - routed clean in three calls; routed repair left setup and hold misses
+     - -100.3 (stage)
+     - -6.3
+     - -62.7 (stage)
+     - as run 2
+     - 0 (router)
+     - 7,535 um2 design area, 67% of the core
+   * - ``part-eco-late_feedback-4``
+     - working tree of ``2faeda1``
+     - ``harq_part``
+     - 659 cells removed and 2,734 added; routed clean in one call; routed
+       repair left setup and hold misses
+     - -78.7 (stage)
+     - -0.5
+     - -21.2 (stage)
+     - not read
+     - 0 (router)
+     - 7,532 um2 design area, 67% of the core
+   * - ``part-eco-late_feedback-5``
+     - ``4fcb1a1``
+     - ``harq_part``
+     - the late store's oldest word in fixed registers; routing when the
+       session's runs ended, result not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records
 -------
@@ -389,5 +446,7 @@ Records
   data, its layout change, sign-off and scripts.
 - ``eco_late_grant.rst``: the ECO that sends the feedback of a grant past
   its cut-off at once, its bench cases, the three layouts and sign-off.
+- ``eco_late_feedback.rst``: the ECO that bounds every grant's feedback,
+  its review, models and bench, and its five layout attempts, none closed.
 - ``handoff_views.rst``: the check of the timing views against the final
   netlists.
