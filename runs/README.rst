@@ -408,13 +408,15 @@ timing view only, so every figure on a memory path is an estimate.
    * - ``part-eco-late_feedback-5``
      - ``4fcb1a1``
      - ``harq_part``
-     - the late store's oldest word in fixed registers; routing when the
-       session's runs ended, result not read
+     - the late store's oldest word in fixed registers; the layout stage's
+       repair estimated +6.7 ps before routing; the first router call left
+       521 violations, and the second was running when the session's runs
+       ended, so no result was read
      - not read
      - not read
      - not read
      - not read
-     - not read
+     - 521 after the first call (router)
      - not read
 
 Records
