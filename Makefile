@@ -29,13 +29,7 @@ PART_SYNTH := $(PART)/synth
 PART_LAYOUT_SDC := constraints/harq_part/layout.sdc constraints/harq_part/drivers.sdc \
     constraints/harq_part/derates.sdc constraints/harq_part/ports.sdc constraints/harq_part/memory_margin.sdc
 
-include eco/new_data.mk eco/late_grant.mk eco/late_feedback.mk
-
-# The design that ships is the last ECO in ECOS, or the frozen design where
-# there is none. Sign-off, the hand-off and the records take it.
-SHIPPED := $(lastword $(ECOS))
-
-include tools/*.mk
+include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
 include scripts/docs.mk scripts/cell_growth.mk
 include model/model.mk
 
@@ -105,7 +99,7 @@ $(BUILD)/so_mutants_harq_top/verdict.txt: FORCE
 	    > $(BUILD)/so_mutants_harq_top.log 2>&1 || (tail -60 $(BUILD)/so_mutants_harq_top.log; exit 1)
 	tail -1 $(BUILD)/so_mutants_harq_top.log > $@
 
-ci: mutants bench test $(PART)/8_detail_place.odb equivalence early check top-early eco-bench eco-test
+ci: mutants bench test $(PART)/8_detail_place.odb equivalence early check top-early
 
 FORCE:
 
@@ -116,7 +110,7 @@ FORCE:
 # SIGNOFF_FLAGS=--release compares it at the release bars.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-part signoff-top signoff-frozen
+.PHONY: signoff signoff-part signoff-top
 signoff-part: $(BUILD)/signoff/harq_part.verdict
 $(BUILD)/signoff/harq_part.verdict: $(PART)/final.gds $(ABSTRACT)/harq_part.lef $(ABSTRACT)/harq_part_SS.lib \
         $(ABSTRACT)/harq_part_TT.lib $(ABSTRACT)/harq_part_FF.lib FORCE
@@ -128,16 +122,10 @@ $(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/fin
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/harq_top.toml > $(BUILD)/signoff/harq_top.log 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/signoff/harq_top.log > $@; exit $$status
 
-# The frozen levels with the project's own scripts on their layouts, which
-# need only the final layouts, so make -j runs them beside the top's run.
-signoff-frozen: signoff-top gate flat-timing clock-report macro-slack vt-mix check check-top
-
-# make signoff builds the frozen layouts and every ECO to GDS, and signs
-# off only the levels that ship, with the project's scripts on their
-# layouts. The frozen levels and the earlier ECOs have their own targets
-# (signoff-frozen, eco-signoff-NAME).
-SHIPPED_SIGNOFF := $(if $(SHIPPED),eco-signoff-$(SHIPPED),signoff-frozen)
-signoff: $(PART)/final.gds $(TOP)/final.gds $(ECOS:%=eco-%) $(SHIPPED_SIGNOFF)
+# make signoff builds both levels to GDS, runs the sign-off of the partition
+# and then of the top, and beside the top's run the project's own scripts,
+# which need only the final layouts.
+signoff: signoff-top gate flat-timing clock-report macro-slack vt-mix check check-top
 
 # Combinational paths from the input to the output ports of each level that
 # ships, through cells and not through a register or macro, which the view
@@ -162,8 +150,8 @@ $(COMB_ARCS)/harq_top.txt: scripts/comb_arcs.py scripts/netlist.py $(HANDOFF_PAR
 	mv $@.run $@
 
 # Reports that the repository keeps, each copied from the build on purpose
-# as BUILT=COMMITTED. The clock figures are those of the design that ships.
-RECORD_TIMING := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/timing,$(TIMING))
+# as BUILT=COMMITTED.
+RECORD_TIMING := $(TIMING)
 DOCS_TABLES := bist_map.rst budgets_harq_part.rst budgets_harq_top.rst outline_harq_part.rst outline_harq_top.rst \
     pins_harq_part.rst pins_harq_top.rst scan_chains.rst scan_flops.txt
 PICTURE_FILES := harq_part_placed.png harq_part_routed.png harq_top_placed.png harq_top_routed.png

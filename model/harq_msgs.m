@@ -4,16 +4,23 @@ const
   NPROC: 1;
   NCBG: 2;
   NCB: 1;
-  NSLOT: 2;
-  QDEPTH: 1;
+  NSLOT: 1;
+  QDEPTH: 2;
   NOPEN: 1;
+  LATE_STORE: 1;
+  NWORD: NSLOT + LATE_STORE;
   BUDGET: 2;
   FMAX: 2;
   MAX_SENT: 2;
+  NVER: 3;
 
   -- set to true to let a CBG reopen while a job of its previous opening is
   -- still in the decoder, which the decoder interface assumption rules out
   LATE_REOPEN: false;
+
+  -- set to false to let the scheduler send new data for a process before
+  -- it holds the feedback words of all earlier grants of the process
+  NEW_DATA_IN_ORDER: true;
 
 type
   proc_t: 0..NPROC-1;
@@ -26,8 +33,17 @@ type
   charge_t: 0..FMAX;
   token_count_t: 0..NCBG*NCB;
   queue_count_t: 0..QDEPTH;
+  queue_index_t: 0..QDEPTH-1;
+  word_count_t: 0..NWORD;
+  word_index_t: 0..NWORD-1;
   open_count_t: 0..NPROC*NCBG;
+  grant_id_t: scalarset(MAX_SENT);
+  position_t: 0..MAX_SENT-1;
+  sent_count_t: 0..MAX_SENT;
+  version_t: scalarset(NVER);
 
+  -- id tells the outstanding grants of a process apart, and version counts
+  -- the scheduler's new data, so that the data check needs no NDI
   grant_r: record
     process: proc_t;
     ndi: boolean;
@@ -36,7 +52,13 @@ type
     cbg_count_m1: cbg_t;
     footprint: fp_t;
     cb_count_m1: cb_t;
-    seq: boolean;
+    id: grant_id_t;
+    version: version_t;
+  end;
+
+  queued_r: record
+    g: grant_r;
+    late: boolean;
   end;
 
   cbg_state_t: enum { ABSENT, NOT_SENT, WAITING, OPENED, CLOSED };
@@ -48,9 +70,23 @@ type
     cutoff: boolean;
     state: array [cbg_t] of cbg_state_t;
     ack: array [cbg_t] of boolean;
-    timeout: array [cbg_t] of boolean;
     tokens: token_count_t;
+    fb_queued: boolean;
     fb_sent: boolean;
+  end;
+
+  -- a late word's CBGs are judged as its grant leaves, and its ACKs are
+  -- read from the all-passed flops as it is sent
+  late_cbg_t: enum { L_ABSENT, L_WORK, L_PASSED_SKIPS, L_NOT_SENT };
+
+  word_r: record
+    late: boolean;
+    slot: slot_t;
+    process: proc_t;
+    id: grant_id_t;
+    cbgs: array [cbg_t] of late_cbg_t;
+    version: version_t;
+    cb_count_m1: cb_t;
   end;
 
   desc_r: record
@@ -68,12 +104,14 @@ type
     passed: array [cb_t] of boolean;
   end;
 
-  job_loc_t: enum { NONE, READY, DONE };
+  -- a pending job is a code block with work of the decision register
+  job_loc_t: enum { NONE, PENDING, READY };
 
   job_r: record
     loc: job_loc_t;
     slot: slot_t;
     charge: charge_t;
+    flush: boolean;
   end;
 
   -- generations are kept relative to the descriptor: a job in the decoder
@@ -83,6 +121,7 @@ type
     busy: boolean;
     gen_offset: gen_t;
     stale: boolean;
+    version: version_t;
   end;
 
   buffer_r: record
@@ -93,14 +132,15 @@ type
 
 var
   -- scheduler
-  queue: array [0..QDEPTH-1] of grant_r;
+  queue: array [queue_index_t] of queued_r;
   queue_count: queue_count_t;
-  sent: array [proc_t] of 0..MAX_SENT;
-  next_seq: array [proc_t] of boolean;
-  fb_seq: array [proc_t] of boolean;
+  sent: array [proc_t] of sent_count_t;
+  order: array [proc_t] of array [position_t] of grant_id_t;
+  sent_version: array [proc_t] of array [grant_id_t] of version_t;
   last_ndi: array [proc_t] of boolean;
   last_cb_count_m1: array [proc_t] of cb_t;
   last_cbg_count_m1: array [proc_t] of cbg_t;
+  last_version: array [proc_t] of version_t;
 
   -- partition
   tb_seen: array [proc_t] of boolean;
@@ -112,18 +152,16 @@ var
   slots: array [slot_t] of slot_r;
   open: array [proc_t] of array [cbg_t] of open_r;
   jobs: array [proc_t] of array [cbg_t] of array [cb_t] of job_r;
+  words: array [word_index_t] of word_r;
+  word_count: word_count_t;
 
   -- top, decoders and combining memory controller
   free_units: units_t;
-  release_units: units_t;
   decoder: array [proc_t] of array [cbg_t] of array [cb_t] of decode_r;
   buffers: array [proc_t] of array [cbg_t] of array [cb_t] of buffer_r;
 
-  -- reference state for the data check
-  ref_seen: array [proc_t] of boolean;
-  ref_ndi: array [proc_t] of boolean;
-  ref_cb_count_m1: array [proc_t] of array [cbg_t] of cb_t;
-  ref_passed: array [proc_t] of array [cbg_t] of array [cb_t] of boolean;
+  -- code blocks that passed a decode, by data version, for the data check
+  decoded: array [proc_t] of array [version_t] of array [cbg_t] of array [cb_t] of boolean;
 
 function open_count(): open_count_t;
 var n: open_count_t;
@@ -139,6 +177,30 @@ begin
   return n;
 end;
 
+function decision_pending(): boolean;
+begin
+  return exists p: proc_t do exists c: cbg_t do exists b: cb_t do
+    jobs[p][c][b].loc = PENDING
+  end end end;
+end;
+
+function late_words(): word_count_t;
+var n: word_count_t;
+begin
+  n := 0;
+  for w: word_index_t do
+    if w < word_count & words[w].late then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function late_word_of(p: proc_t): boolean;
+begin
+  return exists w: word_index_t do w < word_count & words[w].late & words[w].process = p end;
+end;
+
 function first_waiting(s: slot_t; c: cbg_t): boolean;
 begin
   for k: cbg_t do
@@ -149,10 +211,10 @@ begin
   return true;
 end;
 
-function ref_ack(p: proc_t; c: cbg_t): boolean;
+function was_decoded(p: proc_t; v: version_t; c: cbg_t; n: cb_t): boolean;
 begin
   for b: cb_t do
-    if b <= ref_cb_count_m1[p][c] & !ref_passed[p][c][b] then
+    if b <= n & !decoded[p][v][c][b] then
       return false;
     end;
   end;
@@ -175,6 +237,33 @@ begin
   return n;
 end;
 
+function version_used(p: proc_t; v: version_t): boolean;
+begin
+  return exists k: grant_id_t do !isundefined(sent_version[p][k]) & sent_version[p][k] = v end;
+end;
+
+function grants_of(p: proc_t): 0..QDEPTH+NSLOT+NWORD;
+var n: 0..QDEPTH+NSLOT+NWORD;
+begin
+  n := 0;
+  for i: queue_index_t do
+    if i < queue_count & queue[i].g.process = p then
+      n := n + 1;
+    end;
+  end;
+  for s: slot_t do
+    if slots[s].busy & !slots[s].fb_queued & slots[s].g.process = p then
+      n := n + 1;
+    end;
+  end;
+  for w: word_index_t do
+    if w < word_count & words[w].process = p then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 procedure clear_open(p: proc_t; c: cbg_t);
 begin
   undefine open[p][c];
@@ -185,6 +274,44 @@ procedure clear_job(p: proc_t; c: cbg_t; b: cb_t);
 begin
   undefine jobs[p][c][b];
   jobs[p][c][b].loc := NONE;
+end;
+
+procedure remove_queued(i: queue_index_t);
+begin
+  for k: queue_index_t do
+    if k >= i & k < QDEPTH-1 then
+      queue[k] := queue[k+1];
+    end;
+  end;
+  undefine queue[QDEPTH-1];
+  queue_count := queue_count - 1;
+end;
+
+-- no later grant can carry a version that is neither the newest nor that of
+-- an outstanding grant, so its reference is dropped
+procedure drop_dead_versions(p: proc_t);
+begin
+  for v: version_t do
+    if (isundefined(last_version[p]) | v != last_version[p]) & !version_used(p, v) then
+      for c: cbg_t do
+        for b: cb_t do
+          decoded[p][v][c][b] := false;
+          if decoder[p][c][b].busy & !isundefined(decoder[p][c][b].version) &
+             decoder[p][c][b].version = v then
+            undefine decoder[p][c][b].version;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A forgotten transport block is new data to its next grant, whose start
+-- clears the all-passed flops.
+procedure forget(p: proc_t);
+begin
+  tb_seen[p] := false;
+  undefine tb_ndi[p];
 end;
 
 -- close writes the bitmap and the all-passed and held flops
@@ -215,9 +342,9 @@ begin
   if !held[p][c] then
     undefine desc[p][c].footprint;
   end;
+  assert !missing | slots[s].cutoff "timeout bit without a cut-off";
   slots[s].state[c] := CLOSED;
   slots[s].ack[c] := all_ok;
-  slots[s].timeout[c] := missing;
   clear_open(p, c);
 end;
 
@@ -231,13 +358,39 @@ begin
   return true;
 end;
 
--- cut-off: open CBGs close with a result missing, unsent tokens are dropped
+-- At the cut-off the walk reads no further CBG, so a CBG left unread closes
+-- at once. A decision still in the decision register is dropped, open CBGs
+-- close with a result missing and unsent tokens are dropped. A dropped
+-- flush, or an unread CBG of new data, leaves a descriptor that no longer
+-- matches its soft buffer, so the transport block is forgotten. A dropped
+-- combine or an unread CBG of the same data leaves the state as it was.
 procedure reach_cutoff(s: slot_t);
 var p: proc_t;
+    forgotten: boolean;
 begin
   p := slots[s].g.process;
   slots[s].cutoff := true;
+  forgotten := false;
   for c: cbg_t do
+    if slots[s].state[c] = WAITING then
+      cover "walk ends with a CBG unread" true;
+      cover "walk of the same data ends with a CBG unread" !slots[s].new_data;
+      slots[s].state[c] := CLOSED;
+      slots[s].ack[c] := false;
+      if slots[s].new_data then
+        forgotten := true;
+      end;
+    end;
+    for b: cb_t do
+      if jobs[p][c][b].loc = PENDING & jobs[p][c][b].slot = s then
+        cover "decision dropped" true;
+        cover "combine dropped" !jobs[p][c][b].flush;
+        if jobs[p][c][b].flush then
+          forgotten := true;
+        end;
+        clear_job(p, c, b);
+      end;
+    end;
     if open[p][c].busy & open[p][c].slot = s then
       close_cbg(p, c);
     end;
@@ -248,38 +401,46 @@ begin
       end;
     end;
   end;
+  if forgotten then
+    forget(p);
+  end;
+  undefine slots[s].new_data;
+  undefine slots[s].g.ndi;
+  undefine slots[s].g.cbgfi;
 end;
 
 startstate
 begin
   undefine queue;
   queue_count := 0;
+  undefine words;
+  word_count := 0;
   for p: proc_t do
     sent[p] := 0;
-    next_seq[p] := false;
-    fb_seq[p] := false;
+    undefine order[p];
+    undefine sent_version[p];
     undefine last_ndi[p];
     undefine last_cb_count_m1[p];
     undefine last_cbg_count_m1[p];
+    undefine last_version[p];
     tb_seen[p] := false;
     undefine tb_ndi[p];
-    ref_seen[p] := false;
-    undefine ref_ndi[p];
     for c: cbg_t do
       undefine desc[p][c];
       desc[p][c].valid := false;
       all_passed[p][c] := false;
       held[p][c] := false;
-      ref_cb_count_m1[p][c] := 0;
       clear_open(p, c);
       for b: cb_t do
         bitmap[p][c][b] := false;
-        ref_passed[p][c][b] := false;
         clear_job(p, c, b);
         undefine decoder[p][c][b];
         decoder[p][c][b].busy := false;
         undefine buffers[p][c][b];
         buffers[p][c][b].held := false;
+        for v: version_t do
+          decoded[p][v][c][b] := false;
+        end;
       end;
     end;
   end;
@@ -288,114 +449,174 @@ begin
     slots[s].busy := false;
   end;
   free_units := BUDGET;
-  release_units := 0;
 end;
 
 -- scheduler sends a grant, same data keeps its CBG and code-block counts,
--- and cbgti names no CBG above the count
+-- new data names every CBG in cbgti, and cbgti names no CBG above the count
 ruleset p: proc_t; ndi: boolean; tx0: boolean; tx1: boolean; fi: boolean;
-        f: fp_t; n: cbg_t; m: cb_t do
+        f: fp_t; n: cbg_t; m: cb_t; id: grant_id_t; v: version_t do
 rule "grant"
   queue_count < QDEPTH & sent[p] < MAX_SENT & (tx0 | tx1) & (n = 1 | !tx1) &
   (isundefined(last_ndi[p]) | last_ndi[p] != ndi |
-   (last_cbg_count_m1[p] = n & last_cb_count_m1[p] = m))
+   (last_cbg_count_m1[p] = n & last_cb_count_m1[p] = m)) &
+  (!isundefined(last_ndi[p]) & last_ndi[p] = ndi | (tx0 & (n = 0 | tx1))) &
+  (!NEW_DATA_IN_ORDER | sent[p] = 0 | last_ndi[p] = ndi) &
+  isundefined(sent_version[p][id]) &
+
+  -- new data takes a version that no outstanding grant carries
+  (isundefined(last_ndi[p]) | last_ndi[p] != ndi |
+   v = last_version[p]) &
+  (!isundefined(last_ndi[p]) & last_ndi[p] = ndi |
+   ((isundefined(last_version[p]) | v != last_version[p]) & !version_used(p, v)))
 ==>
 begin
+
   last_ndi[p] := ndi;
   last_cbg_count_m1[p] := n;
   last_cb_count_m1[p] := m;
-  queue[queue_count].process := p;
-  queue[queue_count].ndi := ndi;
-  queue[queue_count].tx[0] := tx0;
-  queue[queue_count].tx[1] := tx1;
-  queue[queue_count].cbgfi := fi;
-  queue[queue_count].cbg_count_m1 := n;
-  queue[queue_count].footprint := f;
-  queue[queue_count].cb_count_m1 := m;
-  queue[queue_count].seq := next_seq[p];
-  queue_count := queue_count + 1;
-  next_seq[p] := !next_seq[p];
+  last_version[p] := v;
+  order[p][sent[p]] := id;
+  sent_version[p][id] := v;
   sent[p] := sent[p] + 1;
+  drop_dead_versions(p);
+
+  queue[queue_count].late := false;
+  queue[queue_count].g.process := p;
+  queue[queue_count].g.ndi := ndi;
+  queue[queue_count].g.tx[0] := tx0;
+  queue[queue_count].g.tx[1] := tx1;
+  queue[queue_count].g.cbgfi := fi;
+  queue[queue_count].g.cbg_count_m1 := n;
+  queue[queue_count].g.footprint := f;
+  queue[queue_count].g.cb_count_m1 := m;
+  queue[queue_count].g.id := id;
+  queue[queue_count].g.version := v;
+  queue_count := queue_count + 1;
 end;
 end;
 
--- partition starts the grant at the head of its queue
+-- every entry of grant_q is watched for its cut-off
+ruleset i: queue_index_t do
+rule "queued cut-off"
+  i < queue_count & !queue[i].late
+==>
+begin
+  queue[i].late := true;
+end;
+end;
+
+-- The oldest late grant leaves grant_q while the late-word store has room.
+-- It takes no slot and waits for no other grant. Its NDI is judged against
+-- the flop state as it leaves, and its word reads the all-passed flops when
+-- it is sent.
+ruleset i: queue_index_t do
+rule "late grant leaves"
+  i < queue_count & queue[i].late &
+  (forall k: queue_index_t do k >= i | !queue[k].late end) &
+  late_words() < LATE_STORE
+==>
+var p: proc_t;
+    ahead: boolean;
+    same_data: boolean;
+    w: word_index_t;
+begin
+  p := queue[i].g.process;
+  ahead := exists k: queue_index_t do k < i & queue[k].g.process = p end;
+  same_data := !ahead & tb_seen[p] & tb_ndi[p] = queue[i].g.ndi;
+  cover "late grant leaves ahead of an older grant" ahead;
+  cover "late grant leaves beside a slot of its transport block"
+    exists s: slot_t do slots[s].busy & !slots[s].fb_queued & slots[s].g.process = p end;
+
+  w := word_count;
+  words[w].late := true;
+  words[w].process := p;
+  words[w].id := queue[i].g.id;
+  for c: cbg_t do
+    if c > queue[i].g.cbg_count_m1 then
+      words[w].cbgs[c] := L_ABSENT;
+    elsif !same_data | queue[i].g.cbgfi then
+      words[w].cbgs[c] := L_WORK;
+    elsif queue[i].g.tx[c] then
+      words[w].cbgs[c] := L_PASSED_SKIPS;
+    else
+      words[w].cbgs[c] := L_NOT_SENT;
+    end;
+  end;
+
+  -- a word of new data acknowledges nothing and needs no data version
+  if same_data then
+    words[w].version := queue[i].g.version;
+    words[w].cb_count_m1 := queue[i].g.cb_count_m1;
+  else
+    forget(p);
+  end;
+  word_count := word_count + 1;
+  remove_queued(i);
+end;
+end;
+
+-- Partition starts the grant at the head of its queue. A grant waits while
+-- a late word of its transport block is in the store.
 ruleset s: slot_t do
 rule "start"
-  queue_count > 0 & !slots[s].busy &
-  (forall k: slot_t do !(slots[k].busy & slots[k].g.process = queue[0].process) end) &
+  queue_count > 0 & !queue[0].late & !slots[s].busy &
+  (forall k: slot_t do !(slots[k].busy & slots[k].g.process = queue[0].g.process) end) &
+  !late_word_of(queue[0].g.process) &
   open_count() < NOPEN
 ==>
 var p: proc_t;
     new_data: boolean;
 begin
-  p := queue[0].process;
+  p := queue[0].g.process;
   slots[s].busy := true;
-  slots[s].g := queue[0];
+  slots[s].g := queue[0].g;
   slots[s].cutoff := false;
   slots[s].tokens := 0;
+  slots[s].fb_queued := false;
   slots[s].fb_sent := false;
-  new_data := !tb_seen[p] | tb_ndi[p] != queue[0].ndi;
+  new_data := !tb_seen[p] | tb_ndi[p] != queue[0].g.ndi;
   slots[s].new_data := new_data;
 
   -- new data transmits every CBG, so that no CBG keeps passes of older data
   for c: cbg_t do
-    if c > queue[0].cbg_count_m1 then
+    if c > queue[0].g.cbg_count_m1 then
       slots[s].state[c] := ABSENT;
-    elsif !queue[0].tx[c] & !new_data then
+    elsif !queue[0].g.tx[c] & !new_data then
       slots[s].state[c] := NOT_SENT;
-    elsif !new_data & !queue[0].cbgfi & all_passed[p][c] then
+      slots[s].ack[c] := all_passed[p][c];
+    elsif !new_data & !queue[0].g.cbgfi & all_passed[p][c] then
       cover "passed CBG skipped" true;
       slots[s].state[c] := CLOSED;
       slots[s].ack[c] := true;
-      slots[s].timeout[c] := false;
     else
       slots[s].state[c] := WAITING;
     end;
   end;
+
+  -- a CBG with work reads as not passed until it closes, also to a late
+  -- grant that leaves grant_q meanwhile
+  for c: cbg_t do
+    if new_data | slots[s].state[c] = WAITING then
+      all_passed[p][c] := false;
+    end;
+  end;
   tb_seen[p] := true;
-  tb_ndi[p] := queue[0].ndi;
+  tb_ndi[p] := queue[0].g.ndi;
 
   -- idle from here on
   undefine slots[s].g.tx;
   undefine slots[s].g.cbg_count_m1;
-
-  -- reference: new data forgets every pass, a flush forgets the CBG's
-  if !ref_seen[p] | ref_ndi[p] != queue[0].ndi then
-    for c: cbg_t do
-      for b: cb_t do
-        ref_passed[p][c][b] := false;
-      end;
-    end;
-  end;
-  ref_seen[p] := true;
-  ref_ndi[p] := queue[0].ndi;
-  for c: cbg_t do
-    if queue[0].tx[c] & queue[0].cbgfi then
-      for b: cb_t do
-        ref_passed[p][c][b] := false;
-      end;
-    end;
-    if (new_data & c <= queue[0].cbg_count_m1) | queue[0].tx[c] then
-      ref_cb_count_m1[p][c] := queue[0].cb_count_m1;
-    end;
-  end;
-
-  for i: 0..QDEPTH-1 do
-    if i < QDEPTH-1 then
-      queue[i] := queue[i+1];
-    end;
-  end;
-  undefine queue[QDEPTH-1];
-  queue_count := queue_count - 1;
+  remove_queued(0);
 end;
 end;
 
--- descriptor read-modify-write of one CBG, lowest first
+-- Descriptor read-modify-write of one CBG, lowest first, into the decision
+-- register. The walk reads no CBG past its grant's cut-off.
 ruleset s: slot_t; c: cbg_t do
 rule "decide"
-  slots[s].busy & slots[s].state[c] = WAITING & first_waiting(s, c) &
-  open_count() < NOPEN
+  slots[s].busy & !slots[s].fb_queued & !slots[s].cutoff & slots[s].state[c] = WAITING &
+  first_waiting(s, c) &
+  open_count() < NOPEN & !decision_pending()
 ==>
 var p: proc_t;
     flush: boolean;
@@ -427,8 +648,9 @@ begin
       open[p][c].passed[b] := !flush & bitmap[p][c][b];
       if work then
         assert jobs[p][c][b].loc = NONE "job tag still live";
-        jobs[p][c][b].loc := READY;
+        jobs[p][c][b].loc := PENDING;
         jobs[p][c][b].slot := s;
+        jobs[p][c][b].flush := flush;
         -- a code block above the held count has no buffer yet
         if held[p][c] & b <= desc[p][c].cb_count_m1 & !bitmap[p][c][b] then
           if f > h then
@@ -440,7 +662,6 @@ begin
         else
           jobs[p][c][b].charge := f;
         end;
-        slots[s].tokens := slots[s].tokens + 1;
       end;
     else
       open[p][c].outstanding[b] := false;
@@ -463,7 +684,6 @@ begin
     undefine slots[s].new_data;
     undefine slots[s].g.ndi;
     undefine slots[s].g.cbgfi;
-    undefine slots[s].g.cb_count_m1;
   end;
 
   -- a late job falls one generation behind
@@ -474,15 +694,23 @@ begin
     end;
   end;
 
-  if slots[s].cutoff then
-    reach_cutoff(s);
-  elsif nothing_outstanding(p, c) then
+  if nothing_outstanding(p, c) then
     close_cbg(p, c);
   end;
 end;
 end;
 
 ruleset p: proc_t; c: cbg_t; b: cb_t do
+
+-- the expander takes the decision register's code block as a token
+rule "expand"
+  jobs[p][c][b].loc = PENDING
+==>
+begin
+  jobs[p][c][b].loc := READY;
+  undefine jobs[p][c][b].flush;
+  slots[jobs[p][c][b].slot].tokens := slots[jobs[p][c][b].slot].tokens + 1;
+end;
 
 -- top dispatches a job that fits, charging it
 rule "dispatch"
@@ -511,18 +739,12 @@ begin
   decoder[p][c][b].busy := true;
   decoder[p][c][b].gen_offset := 0;
   decoder[p][c][b].stale := false;
-  jobs[p][c][b].loc := DONE;
-end;
+  decoder[p][c][b].version := slots[jobs[p][c][b].slot].g.version;
 
--- partition takes job_done
-rule "job done"
-  jobs[p][c][b].loc = DONE
-==>
-var s: slot_t;
-begin
-  s := jobs[p][c][b].slot;
-  assert slots[s].busy & slots[s].tokens > 0 "job_done for a slot without tokens";
-  slots[s].tokens := slots[s].tokens - 1;
+  -- the partition takes job_done with the dispatch
+  assert slots[jobs[p][c][b].slot].busy & slots[jobs[p][c][b].slot].tokens > 0
+    "job_done for a slot without tokens";
+  slots[jobs[p][c][b].slot].tokens := slots[jobs[p][c][b].slot].tokens - 1;
   clear_job(p, c, b);
 end;
 
@@ -532,13 +754,16 @@ rule "result"
   decoder[p][c][b].busy
 ==>
 begin
-  -- combining memory controller
+  -- combining memory controller, whose release the top takes at once
   assert buffers[p][c][b].held "result for a buffer the controller does not hold";
   if pass then
-    assert release_units + buffers[p][c][b].total <= BUDGET "release exceeds the budget";
-    release_units := release_units + buffers[p][c][b].total;
+    assert free_units + buffers[p][c][b].total <= BUDGET "budget saturates";
+    free_units := free_units + buffers[p][c][b].total;
     undefine buffers[p][c][b];
     buffers[p][c][b].held := false;
+    if !isundefined(decoder[p][c][b].version) then
+      decoded[p][decoder[p][c][b].version][c][b] := true;
+    end;
   end;
 
   -- partition merge
@@ -547,7 +772,6 @@ begin
     open[p][c].outstanding[b] := false;
     if pass then
       open[p][c].passed[b] := true;
-      ref_passed[p][c][b] := true;
     end;
     if nothing_outstanding(p, c) then
       close_cbg(p, c);
@@ -563,55 +787,45 @@ end;
 
 end;
 
--- top takes an occupancy release
-rule "release"
-  release_units > 0
-==>
-begin
-  assert free_units + release_units <= BUDGET "budget saturates";
-  free_units := free_units + release_units;
-  release_units := 0;
-end;
-
 ruleset s: slot_t do
 
 -- time passes to the grant's cut-off
 rule "cut-off"
-  slots[s].busy & !slots[s].cutoff
+  slots[s].busy & !slots[s].fb_queued & !slots[s].cutoff
 ==>
 begin
   reach_cutoff(s);
 end;
 
--- feedback word once every transmitted CBG is closed
-rule "feedback"
-  slots[s].busy & !slots[s].fb_sent &
+-- fb_build queues the word once every transmitted CBG is closed
+rule "queue word"
+  slots[s].busy & !slots[s].fb_queued &
   (forall c: cbg_t do
      slots[s].state[c] = ABSENT | slots[s].state[c] = NOT_SENT | slots[s].state[c] = CLOSED
    end)
 ==>
-var p: proc_t;
-    ack: boolean;
+var w: word_index_t;
+    p: proc_t;
+    tokens: token_count_t;
 begin
+  assert word_count < NWORD "word store overflow";
   p := slots[s].g.process;
-  assert sent[p] > 0 "feedback without an outstanding grant";
-  assert slots[s].g.seq = fb_seq[p] "feedback out of grant order";
-  for c: cbg_t do
-    if slots[s].state[c] = CLOSED then
-      ack := slots[s].ack[c];
-      if slots[s].timeout[c] then
-        assert slots[s].cutoff & !ack "timeout bit without a cut-off";
-      end;
-    elsif slots[s].state[c] = NOT_SENT then
-      ack := all_passed[p][c];
-    end;
-    if slots[s].state[c] != ABSENT then
-      assert ack = ref_ack(p, c) "feedback ACK differs from the results";
-    end;
-  end;
-  sent[p] := sent[p] - 1;
-  fb_seq[p] := !fb_seq[p];
-  slots[s].fb_sent := true;
+  w := word_count;
+  undefine words[w];
+  words[w].late := false;
+  words[w].slot := s;
+  words[w].process := p;
+  words[w].id := slots[s].g.id;
+  word_count := word_count + 1;
+
+  -- a slot that waits for its word to leave and its jobs to go keeps only these
+  tokens := slots[s].tokens;
+  undefine slots[s];
+  slots[s].busy := true;
+  slots[s].g.process := p;
+  slots[s].tokens := tokens;
+  slots[s].fb_queued := true;
+  slots[s].fb_sent := false;
 end;
 
 rule "free slot"
@@ -622,6 +836,69 @@ begin
   slots[s].busy := false;
 end;
 
+end;
+
+-- Slot words leave in the order in which they were queued, and late words
+-- in theirs. Either kind may go first, which covers the turns that the two
+-- take while both wait.
+ruleset late: boolean do
+rule "send word"
+  exists w: word_index_t do w < word_count & words[w].late = late end
+==>
+var i: word_index_t;
+    p: proc_t;
+    found: boolean;
+    position: position_t;
+    ack: boolean;
+begin
+  found := false;
+  for w: word_index_t do
+    if !found & w < word_count & words[w].late = late then
+      found := true;
+      i := w;
+    end;
+  end;
+  p := words[i].process;
+  found := false;
+  for k: position_t do
+    if !found & k < sent[p] & order[p][k] = words[i].id then
+      found := true;
+      position := k;
+    end;
+  end;
+  assert found "feedback word for a grant without one outstanding";
+
+  -- only a late grant's word can pass an older grant's
+  if !late then
+    assert position = 0 "feedback word of a started grant before an older grant's";
+    slots[words[i].slot].fb_sent := true;
+  else
+    cover "late word passes a slot word" exists w: word_index_t do w < i & !words[w].late end;
+    for c: cbg_t do
+      ack := (words[i].cbgs[c] = L_PASSED_SKIPS | words[i].cbgs[c] = L_NOT_SENT) &
+             all_passed[p][c];
+      assert !ack | was_decoded(p, words[i].version, c, words[i].cb_count_m1)
+        "late word acknowledges data that was not decoded";
+    end;
+  end;
+  for k: position_t do
+    if k >= position & k < sent[p] - 1 then
+      order[p][k] := order[p][k+1];
+    end;
+  end;
+  undefine order[p][sent[p] - 1];
+  sent[p] := sent[p] - 1;
+  undefine sent_version[p][words[i].id];
+  drop_dead_versions(p);
+
+  for w: word_index_t do
+    if w >= i & w < NWORD-1 then
+      words[w] := words[w+1];
+    end;
+  end;
+  undefine words[NWORD-1];
+  word_count := word_count - 1;
+end;
 end;
 
 -- a reopening over a late job is outside the decoder interface assumption
@@ -646,13 +923,29 @@ invariant "job belongs to a live slot of its process"
 invariant "open CBG belongs to its slot"
   forall p: proc_t do forall c: cbg_t do
     !open[p][c].busy |
-    (slots[open[p][c].slot].busy & slots[open[p][c].slot].g.process = p &
-     slots[open[p][c].slot].state[c] = OPENED)
+    (slots[open[p][c].slot].busy & !slots[open[p][c].slot].fb_queued &
+     slots[open[p][c].slot].g.process = p & slots[open[p][c].slot].state[c] = OPENED)
+  end end;
+
+invariant "every outstanding grant is queued, started or in the word store once"
+  forall p: proc_t do grants_of(p) = sent[p] end;
+
+invariant "late words fit the store"
+  late_words() <= LATE_STORE;
+
+-- data
+-- A started grant's ACKs stand in its slot until its word is built, and
+-- a late grant's ACKs are checked as its word is built.
+invariant "no CBG acknowledged for data that was not decoded"
+  forall s: slot_t do forall c: cbg_t do
+    !slots[s].busy | slots[s].fb_queued |
+    !(slots[s].state[c] = CLOSED | slots[s].state[c] = NOT_SENT) | !slots[s].ack[c] |
+    was_decoded(slots[s].g.process, slots[s].g.version, c, slots[s].g.cb_count_m1)
   end end;
 
 -- occupancy
 invariant "charges and releases balance"
-  free_units + release_units + charged_units() = BUDGET;
+  free_units + charged_units() = BUDGET;
 
 invariant "held memory is charged"
   forall p: proc_t do forall c: cbg_t do forall b: cb_t do
@@ -661,4 +954,4 @@ invariant "held memory is charged"
 
 -- progress
 liveness "every grant gets its feedback"
-  forall s: slot_t do !slots[s].busy | slots[s].fb_sent end;
+  forall s: slot_t do !slots[s].busy | slots[s].fb_queued end;

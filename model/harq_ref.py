@@ -190,13 +190,36 @@ class GrantPlan:
     skipped: int
     openings: dict
     not_sent_ack: int
+    late: bool = False
+    unread: list = field(default_factory=list)
+    unread_timeout: int = 0
+    word: Feedback = None
 
     @property
     def jobs(self):
         return [job for opening in self.openings.values() for job in opening.jobs]
 
+    @property
+    def key(self):
+        return (self.grant.process, self.grant.tb)
+
+
+@dataclass
+class QueuedGrant:
+    grant: Grant
+    cutoff: int
+    late: bool = False
+
+    @property
+    def key(self):
+        return (self.grant.process, self.grant.tb)
+
 
 class Partition:
+    GRANT_QUEUE = 4
+    LATE_STORE = 4
+    SLOTS = 16
+
     def __init__(self, carrier=0):
         self.carrier = carrier
         self.sb_base = 0
@@ -215,6 +238,12 @@ class Partition:
         self.stale_results = 0
         self.timeouts = 0
         self.grants = 0
+        self.grant_q = []
+        self.slots = []
+        self.late_store = []
+        self.joining = []
+        self.slot_words = []
+        self.late_turn = True
 
     def write_register(self, address, data):
         if address == 0x00:
@@ -244,38 +273,134 @@ class Partition:
             return max(footprint - state.desc.footprint, 0)
         return footprint
 
-    def start(self, grant):
-        self.grants = min(self.grants + 1, COUNTER_MAX)
+    def cutoff(self, grant):
+        return (grant.deadline - self.cutoff_lead) & TICK_MASK
+
+    # forgetting only marks the transport block as not seen, and the next
+    # grant, taken as new data, clears the all-passed bits at its start
+    def forget(self, key):
+        self.tb_ndi.pop(key, None)
+
+    # grant queue, one call a clock cycle
+
+    def enqueue(self, grant):
+        if len(self.grant_q) == self.GRANT_QUEUE:
+            return False
+        self.grant_q.append(QueuedGrant(grant, self.cutoff(grant)))
+        return True
+
+    # The caller says whether the walker and the open-CBG table can take the
+    # head's first CBG. Returns the plan of the grant that started or left.
+    def cycle(self, now, room=True):
+        self.joining = []
+
+        moved = None
+        late = [index for index, entry in enumerate(self.grant_q) if entry.late]
+        if late and len(self.late_store) < self.LATE_STORE:
+            index = late[0]
+            entry = self.grant_q.pop(index)
+            ahead = any(older.key == entry.key for older in self.grant_q[:index])
+            moved = self.leave(entry.grant, ahead)
+            self.joining.append(moved)
+        elif self.grant_q and self.can_start(self.grant_q[0], room):
+            moved = self.begin(self.grant_q.pop(0).grant)
+
+        # a grant that stood this cycle past its cut-off without starting is late
+        for entry in self.grant_q:
+            if reached(now, entry.cutoff):
+                entry.late = True
+        return moved
+
+    # a grant waits while a late word of its transport block is in the store
+    def can_start(self, entry, room):
+        busy = any(plan.key == entry.key for plan in self.slots + self.late_store)
+        return (not entry.late and not busy
+                and len(self.slots) < self.SLOTS and (room or not self.has_work(entry.grant)))
+
+    def has_work(self, grant):
+        return bool(self.work_of(grant, self.same_data(grant))[0])
+
+    def same_data(self, grant):
         key = (grant.process, grant.tb)
-        new_data = key not in self.tb_ndi or self.tb_ndi[key] != grant.ndi
-        self.tb_ndi[key] = grant.ndi
-        cutoff = (grant.deadline - self.cutoff_lead) & TICK_MASK
+        return key in self.tb_ndi and self.tb_ndi[key] == grant.ndi
+
+    # CBGs with work, CBGs skipped as passed and the ACKs of CBGs not sent
+    def work_of(self, grant, same_data):
         in_tb = (1 << (grant.cbg_count_m1 + 1)) - 1
 
         # new data transmits every CBG, so that no CBG keeps passes of older data
-        transmitted = in_tb if new_data else grant.cbgti & in_tb
-
-        skipped = 0
-        not_sent_ack = 0
-        openings = {}
+        transmitted = grant.cbgti & in_tb if same_data else in_tb
+        work = skipped = not_sent_ack = 0
         for cbg in range(grant.cbg_count_m1 + 1):
-            state = self.cbg_state(grant.process, grant.tb, cbg)
+            passed = self.cbg_state(grant.process, grant.tb, cbg).all_passed
             if not (transmitted >> cbg) & 1:
-                if state.all_passed:
-                    not_sent_ack |= 1 << cbg
-            elif not new_data and not grant.cbgfi and state.all_passed:
+                not_sent_ack |= passed << cbg
+            elif same_data and not grant.cbgfi and passed:
                 skipped |= 1 << cbg
             else:
-                openings[cbg] = self.decide(grant, cbg, state, cutoff)
-        plan = GrantPlan(grant, cutoff, new_data, transmitted, skipped, openings, not_sent_ack)
-        for cbg, opening in openings.items():
-            if not opening.work:
-                self.close(plan, cbg)
+                work |= 1 << cbg
+        return work, transmitted, skipped, not_sent_ack
+
+    # a walked grant takes a slot, and its walk reads its CBGs with work in order
+    def begin(self, grant):
+        self.grants = min(self.grants + 1, COUNTER_MAX)
+        key = (grant.process, grant.tb)
+        same_data = self.same_data(grant)
+        work, transmitted, skipped, not_sent_ack = self.work_of(grant, same_data)
+        if not same_data:
+            for cbg in range(NUM_CBGS):
+                self.cbg_state(*key, cbg).all_passed = False
+        self.tb_ndi[key] = grant.ndi
+
+        # a CBG with work reads as not passed until it closes, also for a late
+        # grant of the transport block that leaves grant_q meanwhile
+        unread = [cbg for cbg in range(NUM_CBGS) if (work >> cbg) & 1]
+        for cbg in unread:
+            self.cbg_state(grant.process, grant.tb, cbg).all_passed = False
+        plan = GrantPlan(grant, self.cutoff(grant), not same_data, transmitted, skipped, {},
+                         not_sent_ack, unread=unread)
+        self.slots.append(plan)
+        self.complete(plan)
         return plan
 
-    def decide(self, grant, cbg, state, cutoff):
+    def read(self, plan):
+        cbg = plan.unread.pop(0)
+        state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
+        opening = self.decide(plan.grant, cbg, state, plan.cutoff, plan.new_data)
+        plan.openings[cbg] = opening
+        if not opening.work:
+            self.close(plan, cbg)
+        return opening
+
+    def walk(self, plan):
+        while plan.unread:
+            self.read(plan)
+        return plan
+
+    # The model has no cycle timing: start walks every CBG with work, and the
+    # caller reaches the cut-off or drops a decision where the walk was late.
+    def start(self, grant):
+        return self.walk(self.begin(grant))
+
+    # A late grant takes no slot and is not walked. Ahead of an older grant of
+    # its transport block it is new data whatever its NDI.
+    def leave(self, grant, ahead=False):
+        self.grants = min(self.grants + 1, COUNTER_MAX)
+        key = (grant.process, grant.tb)
+        same_data = self.same_data(grant) and not ahead
+        _, transmitted, _, _ = self.work_of(grant, same_data)
+        if not same_data:
+            self.forget(key)
+        plan = GrantPlan(grant, self.cutoff(grant), not same_data, transmitted, 0, {}, 0,
+                         late=True)
+        self.late_store.append(plan)
+        return plan
+
+    def decide(self, grant, cbg, state, cutoff, new_data):
         desc = state.desc
-        flush = (not desc.valid or desc.ndi != grant.ndi or grant.cbgfi
+
+        # a CBG that a narrower grant left out still holds the older data's NDI
+        flush = (new_data or not desc.valid or desc.ndi != grant.ndi or grant.cbgfi
                  or desc.cb_count_m1 != grant.cb_count_m1)
         gen = (desc.gen + 1) % 4
         sb_base = self.flush_base(grant.process, grant.tb, cbg) if flush else desc.sb_base
@@ -333,24 +458,84 @@ class Partition:
         state.bitmap = opening.passed
         state.all_passed = opening.all_passed
         state.held = not opening.outstanding and not opening.all_passed
+        self.complete(plan)
 
+    # The walk reads no CBG past the cut-off, and the CBGs that it left unread
+    # close with their timeout bits set. Of new data, the unread descriptors
+    # still hold older data, so the transport block is forgotten.
     def reach_cutoff(self, plan):
+        for cbg in plan.unread:
+            plan.unread_timeout |= 1 << cbg
+            self.timeouts = min(self.timeouts + 1, COUNTER_MAX)
+        if plan.unread and plan.new_data:
+            self.forget(plan.key)
+        plan.unread = []
         for cbg in plan.openings:
             self.close(plan, cbg, timed_out=True)
+        self.complete(plan)
 
+    # A decision that waits past its grant's cut-off makes no job, and its CBG,
+    # opened beside it, closes at once with its results missing. A dropped
+    # flush leaves a descriptor that no longer matches the soft buffer, so the
+    # transport block is forgotten; a dropped combine leaves it as it was.
+    def drop(self, plan, cbg):
+        opening = plan.openings[cbg]
+        opening.jobs = ()
+        if opening.flush or plan.new_data:
+            self.forget(plan.key)
+        self.close(plan, cbg, timed_out=True)
+
+    # slot words leave in their queued order, late words in theirs, and the
+    # two kinds take turns while both wait
+
+    def complete(self, plan):
+        done = not plan.unread and all(opening.closed for opening in plan.openings.values())
+        if done and plan.word is None:
+            plan.word = self.feedback(plan)
+            self.slot_words.append(plan)
+
+    # late words that can leave, from the cycle after their grant left grant_q
+    @property
+    def late_words(self):
+        return [plan for plan in self.late_store if plan not in self.joining]
+
+    def send_feedback(self):
+        late_words = self.late_words
+        if late_words and (self.late_turn or not self.slot_words):
+            plan = late_words[0]
+            self.late_store.remove(plan)
+            plan.word = self.feedback(plan)
+        else:
+            plan = self.slot_words.pop(0)
+            self.slots.remove(plan)
+        self.late_turn = not plan.late
+        return plan.word
+
+    # A late word's ACK and timeout bits are read from the flops when the word
+    # is sent, by the NDI judgement made when its grant left grant_q.
     def feedback(self, plan):
-        ack = plan.skipped | plan.not_sent_ack
-        timeout = 0
-        max_iter = 0
-        for cbg, opening in plan.openings.items():
-            if not opening.closed:
-                raise RuntimeError(f"feedback with CBG {cbg} still open")
-            if opening.all_passed:
-                ack |= 1 << cbg
-            if opening.timed_out:
-                timeout |= 1 << cbg
-            max_iter = max(max_iter, opening.max_iter)
+        if plan.word is not None:
+            return plan.word
         grant = plan.grant
+        if plan.late:
+            work, _, skipped, not_sent_ack = self.work_of(grant, not plan.new_data)
+            ack = skipped | not_sent_ack
+            timeout = work
+            max_iter = 0
+        else:
+            if plan.unread:
+                raise RuntimeError(f"feedback with CBGs {plan.unread} still unread")
+            ack = plan.skipped | plan.not_sent_ack
+            timeout = plan.unread_timeout
+            max_iter = 0
+            for cbg, opening in plan.openings.items():
+                if not opening.closed:
+                    raise RuntimeError(f"feedback with CBG {cbg} still open")
+                if opening.all_passed:
+                    ack |= 1 << cbg
+                if opening.timed_out:
+                    timeout |= 1 << cbg
+                max_iter = max(max_iter, opening.max_iter)
         return Feedback(carrier=self.carrier, process=grant.process, tb=grant.tb, ndi=grant.ndi,
                         ack=ack, timeout=timeout, cbg_count_m1=grant.cbg_count_m1,
                         deadline=grant.deadline, max_iter=max_iter)

@@ -2,11 +2,7 @@ MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_NAMES := harq_msgs desc_pipe
 
-# the models of the design that ships, with its ECOs' patches applied
-MODEL_SOURCE := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/src/model,model)
-ifneq ($(SHIPPED),)
-$(MODEL_NAMES:%=$(MODEL_SOURCE)/%.m): $(BUILD)/eco_$(SHIPPED)/src/patched ;
-endif
+MODEL_SOURCE := model
 
 .PHONY: model
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)

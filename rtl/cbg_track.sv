@@ -34,6 +34,7 @@ module cbg_track
   input  logic [4:0]                 tb_pt,
   input  logic                       tb_ndi,
   input  logic                       tb_clear,
+  input  logic [31:0]                forget,
 
   output logic [255:0]               all_passed,
   output logic [255:0]               held,
@@ -234,14 +235,49 @@ module cbg_track
 
   assign rec_candidate = entry_closing & ~rec_mask;
 
+  // Closes are served round-robin from the entry after the last one served,
+  // so that a close at a cut-off waits for at most 31 others.
+  logic [4:0]          rec_last;
+  logic [NUM_OPEN-1:0] rec_after;
+  logic                rec_any_after;
+  logic [4:0]          rec_next_after;
+  logic [4:0]          rec_next_first;
+
+  always_comb begin
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      rec_after[e] = rec_candidate[e] && 5'(e) > rec_last;
+    end
+  end
+
   always_comb begin
     rec_any = 1'b0;
-    rec_next = 5'd0;
+    rec_next_first = 5'd0;
     for (int e = NUM_OPEN - 1; e >= 0; e--) begin
       if (rec_candidate[e]) begin
         rec_any = 1'b1;
-        rec_next = 5'(e);
+        rec_next_first = 5'(e);
       end
+    end
+  end
+
+  always_comb begin
+    rec_any_after = 1'b0;
+    rec_next_after = 5'd0;
+    for (int e = NUM_OPEN - 1; e >= 0; e--) begin
+      if (rec_after[e]) begin
+        rec_any_after = 1'b1;
+        rec_next_after = 5'(e);
+      end
+    end
+  end
+
+  assign rec_next = rec_any_after ? rec_next_after : rec_next_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_last <= 5'd0;
+    end else if (rec_load) begin
+      rec_last <= rec_next;
     end
   end
 
@@ -341,6 +377,14 @@ module cbg_track
       if (rep_valid) begin
         all_passed[{rec_pt, rec_cbg}] <= rep_all_passed;
         held[{rec_pt, rec_cbg}] <= !rep_timeout && !rep_all_passed;
+      end
+
+      // a transport block forgotten is taken as new data by its next grant,
+      // which clears its pass bits at its start
+      for (int t = 0; t < 32; t++) begin
+        if (forget[t]) begin
+          seen[t] <= 1'b0;
+        end
       end
     end
   end

@@ -14,6 +14,12 @@ module desc_rmw
   input  part_grant_t                queue_grant,
   input  part_grant_t                in_grant,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                       head_late,
+  input  logic                       late_take,
+  input  logic [3:0]                 late_valid,
+  input  logic [3:0][4:0]            late_pt,
+  input  logic                       late_stage_valid,
+  input  logic [4:0]                 late_stage_pt,
   output logic                       start,
   output logic [3:0]                 start_slot,
   output logic                       slot_free,
@@ -23,6 +29,7 @@ module desc_rmw
   // slot and table state
   input  logic [NUM_SLOTS-1:0]       slot_used,
   input  logic [NUM_SLOTS-1:0][4:0]  slot_pt,
+  input  logic [NUM_SLOTS-1:0]       slot_reached,
   input  logic                       room_one,
   input  logic                       room_two,
   input  logic [255:0]               all_passed,
@@ -73,6 +80,15 @@ module desc_rmw
   input  logic [3:0]                 tok_slot,
   output logic [NUM_SLOTS-1:0]       slot_hold,
 
+  // CBGs left unread by a walk cut at its cut-off
+  output logic                       skip_valid,
+  input  logic                       skip_ready,
+  output logic [3:0]                 skip_slot,
+  output logic [7:0]                 skip_work,
+  output logic [3:0]                 skip_count,
+  output logic                       walk_forget,
+  output logic [4:0]                 walk_forget_pt,
+
   output logic                       busy
 );
 
@@ -81,7 +97,8 @@ module desc_rmw
   logic [4:0] walk_pt;
   logic       walk_ndi;
   logic [1:0] walk_rv;
-  logic       walk_cbgfi;
+  logic       walk_flush_all;
+  logic       walk_new_data;
   logic [4:0] walk_cb_count_m1;
   logic [9:0] walk_footprint;
   logic [7:0] walk_remaining;
@@ -129,6 +146,7 @@ module desc_rmw
   logic [1:0][2:0]        candidate_first;
   logic [1:0][7:0]        candidate_sent;
   logic [1:0][7:0]        candidate_passed;
+  logic [1:0]             candidate_late;
 
   assign candidate[0] = queue_grant;
   assign candidate[1] = in_grant;
@@ -141,6 +159,14 @@ module desc_rmw
       for (int s = 0; s < NUM_SLOTS; s++) begin
         if (slot_used[s] && slot_pt[s] == candidate_pt[c]) begin
           candidate_busy[c] = 1'b1;
+        end
+      end
+
+      // a late grant of the transport block in the stage or the store
+      candidate_late[c] = late_stage_valid && late_stage_pt == candidate_pt[c];
+      for (int i = 0; i < 4; i++) begin
+        if (late_valid[i] && late_pt[i] == candidate_pt[c]) begin
+          candidate_late[c] = 1'b1;
         end
       end
 
@@ -195,40 +221,103 @@ module desc_rmw
   logic room_ok;
   logic walk_issue;
 
-  assign dec_fire = dec_full && (dec_ready || !dec_any);
+  // Once the walking grant's cut-off is reached, a decision of it is not
+  // expanded and no further CBG is read. Its CBG, opened beside the
+  // decision, closes at once, and the CBGs not read are reported closed.
+  logic walk_late;
+  logic walk_cut;
+  logic walk_new;
+
+  // the slot's cut-off flag follows a new grant two cycles after its start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_new <= 1'b0;
+    end else begin
+      walk_new <= walk_start;
+    end
+  end
+
+  assign walk_late = slot_reached[walk_slot] && !walk_new;
+  assign walk_cut = walk_active && walk_late;
+  assign dec_fire = dec_full && (dec_ready || !dec_any || walk_late);
   assign read_ok = run && !read_last && (!dec_full || dec_fire);
   assign room_ok = open_valid ? room_two : room_one;
-  assign walk_issue = walk_active && read_ok && room_ok;
+  assign walk_issue = walk_active && !walk_late && read_ok && room_ok;
 
-  assign start = run && head_valid && slot_free_any && !head_tb_busy && !walk_active
-                 && (!head_any_work || (read_ok && room_ok));
+  // a late grant leaves grant_q on its own path, and no grant of its
+  // transport block starts until its word has left
+  logic walk_start;
+  logic late_same_pt;
+
+  assign late_same_pt = queue_valid ? candidate_late[0] : candidate_late[1];
+  assign walk_start = run && head_valid && !head_late && !late_take && !late_same_pt
+                      && slot_free_any && !head_tb_busy && !walk_active
+                      && (!head_any_work || (read_ok && room_ok));
+  assign start = walk_start;
   assign start_slot = slot_free_first;
   assign slot_free = slot_free_any;
   assign start_work = head_work;
   assign start_new_data = !head_same_data;
 
-  assign rd_issue = walk_issue || (start && head_any_work);
+  assign rd_issue = walk_issue || (walk_start && head_any_work);
   assign read_cbg = walk_active ? walk_first : head_first;
   assign rd_addr = walk_active ? {walk_pt, walk_first} : {head_pt, head_first};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_remaining <= '0;
-    end else if (start && head_any_work) begin
+    end else if (walk_start && head_any_work) begin
       walk_remaining <= head_work & ~(8'd1 << head_first);
+    end else if (walk_cut) begin
+      walk_remaining <= '0;
     end else if (walk_issue) begin
       walk_remaining <= walk_remaining & ~(8'd1 << walk_first);
     end
   end
 
+  // CBGs left unread, reported to the slot in a cycle without a close report
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_valid <= 1'b0;
+    end else if (walk_cut) begin
+      skip_valid <= 1'b1;
+    end else if (skip_ready) begin
+      skip_valid <= 1'b0;
+    end
+  end
+
+  logic [3:0] remaining_count;
+
+  always_comb begin
+    remaining_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      remaining_count = remaining_count + {3'd0, walk_remaining[i]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_cut) begin
+      skip_slot <= walk_slot;
+      skip_work <= walk_remaining;
+      skip_count <= remaining_count;
+    end
+  end
+
+  // A dropped flush wrote back a descriptor that the soft buffer does not
+  // match, and a CBG of new data not read keeps one of older data, so the
+  // transport block is forgotten and its next grant flushes.
+  assign walk_forget = walk_late && ((walk_active && walk_new_data) || (dec_full && (walk_new_data || !dec_combine)));
+  assign walk_forget_pt = walk_pt;
+
   // a grant without work starts beside a pending decision and must leave the walker alone
   always_ff @(posedge clk) begin
-    if (start && head_any_work) begin
+    if (walk_start && head_any_work) begin
       walk_slot <= slot_free_first;
       walk_pt <= head_pt;
       walk_ndi <= head.ndi;
       walk_rv <= head.rv;
-      walk_cbgfi <= head.cbgfi;
+      walk_flush_all <= head.cbgfi || !head_same_data;
+      walk_new_data <= !head_same_data;
       walk_cb_count_m1 <= head.cb_count_m1;
       walk_footprint <= head.footprint;
     end
@@ -282,7 +371,9 @@ module desc_rmw
   assign footprint_grant = walk_footprint;
   assign footprint_held = old_desc.footprint;
 
-  assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || walk_cbgfi
+  // New data flushes every CBG of the grant, because a CBG that the last
+  // grant did not carry still holds the older data's NDI and pass bits.
+  assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || walk_flush_all
                  || (old_desc.cb_count_m1 != walk_cb_count_m1);
   assign work = flush ? stage_mask : (stage_mask & ~result_rdata);
   assign tx_count = flush ? 4'd1 : ((old_desc.tx_count == 4'hf) ? 4'hf : old_desc.tx_count + 4'd1);
@@ -329,7 +420,7 @@ module desc_rmw
 
   // the walker cannot change while the decision register is full, so the
   // grant fields come from it
-  assign dec_valid = dec_full && dec_any;
+  assign dec_valid = dec_full && dec_any && !walk_late;
   assign dec_slot = walk_slot;
   assign dec_charge_full = walk_footprint;
   assign dec_cb_shift = cb_shift;
@@ -407,8 +498,11 @@ module desc_rmw
     if (tok_valid) begin
       slot_hold[tok_slot] = 1'b1;
     end
+    if (skip_valid) begin
+      slot_hold[skip_slot] = 1'b1;
+    end
   end
 
-  assign busy = walk_active || read_last || dec_full || open_valid || wr_pending;
+  assign busy = walk_active || read_last || dec_full || open_valid || wr_pending || skip_valid;
 
 endmodule

@@ -156,6 +156,8 @@ module harq_part
   logic [2:0]  stale_count;
   logic        expired_drop;
   logic        start;
+  logic        late_take;
+  logic [2:0]  skip_closed;
   logic        rep_valid;
   logic        rep_timeout;
 
@@ -177,8 +179,8 @@ module harq_part
     .open_cbgs   (open_cbgs),
     .stale_add   (stale_count),
     .expired_add (expired_drop),
-    .timeout_add (rep_valid && rep_timeout),
-    .grant_add   (start)
+    .timeout_add ({2'd0, rep_valid && rep_timeout} + skip_closed),
+    .grant_add   (start || late_take)
   );
 
   // grant queue
@@ -187,11 +189,18 @@ module harq_part
   logic        queue_valid;
   part_grant_t queue_grant;
   part_grant_t in_grant;
+  logic        head_late;
+  logic        late_room;
+  part_grant_t late_grant;
+  logic        late_behind;
   logic        grant_q_empty;
 
   grant_q u_grant_q (
     .clk         (clk),
     .rst         (rst_q),
+    .run         (init_done && !bist_sel),
+    .now         (now_q),
+    .cutoff_lead (cutoff_lead),
     .grant_valid (grant_valid),
     .grant_data  (grant_data),
     .head_valid  (head_valid),
@@ -199,7 +208,12 @@ module harq_part
     .queue_valid (queue_valid),
     .queue_grant (queue_grant),
     .in_grant    (in_grant),
+    .head_late   (head_late),
     .pop         (start),
+    .late_room   (late_room),
+    .late_take   (late_take),
+    .late_grant  (late_grant),
+    .late_behind (late_behind),
     .leave       (grant_ready),
     .empty       (grant_q_empty)
   );
@@ -253,6 +267,19 @@ module harq_part
   // descriptor read-modify-write
   logic [7:0]   start_work;
   logic         start_new_data;
+  logic [3:0]   late_valid;
+  logic [3:0][4:0] late_pt;
+  logic         late_stage_valid;
+  logic [4:0]   late_stage_pt;
+  logic [3:0]   skip_count;
+  logic         late_forget;
+  logic [4:0]   late_forget_pt;
+  logic         skip_valid;
+  logic         skip_ready;
+  logic [3:0]   skip_slot;
+  logic [7:0]   skip_work;
+  logic         walk_forget;
+  logic [4:0]   walk_forget_pt;
   logic [NUM_SLOTS-1:0] slot_used;
   logic         room_one;
   logic         room_two;
@@ -301,6 +328,12 @@ module harq_part
     .queue_valid      (queue_valid),
     .queue_grant      (queue_grant),
     .in_grant         (in_grant),
+    .head_late        (head_late),
+    .late_take        (late_take),
+    .late_valid       (late_valid),
+    .late_pt          (late_pt),
+    .late_stage_valid (late_stage_valid),
+    .late_stage_pt    (late_stage_pt),
     .start            (start),
     .start_slot       (start_slot),
     .slot_free        (slot_free),
@@ -308,6 +341,7 @@ module harq_part
     .start_new_data   (start_new_data),
     .slot_used        (slot_used),
     .slot_pt          (slot_pt),
+    .slot_reached     (slot_reached),
     .room_one         (room_one),
     .room_two         (room_two),
     .all_passed       (all_passed),
@@ -345,6 +379,13 @@ module harq_part
     .tok_valid        (tok_valid),
     .tok_slot         (tok.slot),
     .slot_hold        (slot_hold),
+    .skip_valid       (skip_valid),
+    .skip_ready       (skip_ready),
+    .skip_slot        (skip_slot),
+    .skip_work        (skip_work),
+    .skip_count       (skip_count),
+    .walk_forget      (walk_forget),
+    .walk_forget_pt   (walk_forget_pt),
     .busy             (desc_busy)
   );
 
@@ -376,6 +417,18 @@ module harq_part
   logic [NUM_DEC-1:0]      iter_valid;
   logic [NUM_DEC-1:0][3:0] iter_slot;
   logic [NUM_DEC-1:0][4:0] iter_value;
+  logic [31:0] forget;
+
+  // transport blocks forgotten by a late grant or a walk cut at its cut-off
+  always_comb begin
+    forget = '0;
+    if (late_forget) begin
+      forget[late_forget_pt] = 1'b1;
+    end
+    if (walk_forget) begin
+      forget[walk_forget_pt] = 1'b1;
+    end
+  end
 
   cbg_track u_cbg_track (
     .clk              (clk),
@@ -401,6 +454,7 @@ module harq_part
     .tb_pt            ({head.process, head.tb}),
     .tb_ndi           (head.ndi),
     .tb_clear         (start_new_data),
+    .forget           (forget),
     .all_passed       (all_passed),
     .held             (held),
     .seen             (seen),
@@ -563,6 +617,22 @@ module harq_part
     .rep_slot           (rep_slot),
     .rep_cbg            (rep_cbg),
     .rep_timeout        (rep_timeout),
+    .skip_valid         (skip_valid),
+    .skip_ready         (skip_ready),
+    .skip_slot          (skip_slot),
+    .skip_work          (skip_work),
+    .skip_count         (skip_count),
+    .skip_closed        (skip_closed),
+    .late_take          (late_take),
+    .late_grant         (late_grant),
+    .late_behind        (late_behind),
+    .late_room          (late_room),
+    .late_valid         (late_valid),
+    .late_pt            (late_pt),
+    .late_stage_valid   (late_stage_valid),
+    .late_stage_pt      (late_stage_pt),
+    .late_forget        (late_forget),
+    .late_forget_pt     (late_forget_pt),
     .iter_valid         (iter_valid),
     .iter_slot          (iter_slot),
     .iter_value         (iter_value),
@@ -579,6 +649,8 @@ module harq_part
     .fb_rd_cbg_count_m1 (fb_rd_cbg_count_m1),
     .fb_rd_deadline     (fb_rd_deadline),
     .all_passed         (all_passed),
+    .seen               (seen),
+    .last_ndi           (last_ndi),
     .fb_valid           (fb_valid),
     .fb_data            (fb_data),
     .fb_ready           (fb_ready_q),

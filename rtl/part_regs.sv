@@ -23,7 +23,7 @@ module part_regs (
 
   input  logic [2:0]  stale_add,
   input  logic        expired_add,
-  input  logic        timeout_add,
+  input  logic [2:0]  timeout_add,
   input  logic        grant_add
 );
 
@@ -81,7 +81,7 @@ module part_regs (
     end else begin
       stale_results <= count_up(stale_results, write && word == ADDR_STALE_RESULTS, stale_add);
       expired <= count_up(expired, write && word == ADDR_EXPIRED, {2'd0, expired_add});
-      timeouts <= count_up(timeouts, write && word == ADDR_TIMEOUTS, {2'd0, timeout_add});
+      timeouts <= count_up(timeouts, write && word == ADDR_TIMEOUTS, timeout_add);
       grants <= count_up(grants, write && word == ADDR_GRANTS, {2'd0, grant_add});
     end
   end

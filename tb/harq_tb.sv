@@ -15,6 +15,31 @@ module harq_tb;
 
   localparam int J_PREDICTED = 1;
   localparam int J_DISPATCHED = 2;
+  localparam int J_SETTLED = 3;
+
+  // how a test expects a grant to start
+  localparam int L_AUTO = 0;
+  localparam int L_WALKED = 1;
+  localparam int L_LATE = 2;
+
+  // The bench takes a grant to start in its partition, and its first decision
+  // to be made, within this many cycles of the bench's own start, and each
+  // later decision once the expander has made the tokens ahead of it.
+  localparam int START_MARGIN = 64;
+
+  // cycles from the later of the cut-off and the handshake plus 3 to the word
+  localparam int FEEDBACK_BOUND = 400;
+
+  // cycles after the earliest cut-off of a full grant_q by which it takes a grant
+  localparam int SKID_TAKE_LIMIT = 170;
+
+  // Cut-off offsets swept by the cases that need the cycle of a cut-off. At
+  // offset 0 a late grant would carry its earlier grant's deadline and NDI,
+  // and the two words could not be told apart.
+  localparam int LATE_START_FIRST = 1;
+  localparam int LATE_START_ROUNDS = 4;
+  localparam int SLOT_FIRST = 0;
+  localparam int SLOT_ROUNDS = 2;
 
   // clocks and resets
   real clk_half = 0.625;
@@ -132,18 +157,34 @@ module harq_tb;
 
   // reporting
   int errors = 0;
+  int max_errors = 30;
   int feedback_checked = 0;
   bit trace_on = 1'b0;
   string test_name = "workload";
 
+  // Each case is named at the start of its messages, so that the run can
+  // give a result for every case.
+  string case_names [$];
+  int case_errors [string];
+
+  function automatic void add_case(input string name);
+    if (case_errors.exists(name))
+      return;
+    case_names.push_back(name);
+    case_errors[name] = 0;
+  endfunction
+
   function automatic void fail(input string text);
     errors++;
-    if (errors <= 30)
+    foreach (case_names[n])
+      if (text.len() > case_names[n].len() && text.substr(0, case_names[n].len()) == {case_names[n], ":"})
+        case_errors[case_names[n]]++;
+    if (errors <= max_errors)
       $display("BENCH FAIL cycle %0d: %s", cycle, text);
   endfunction
 
   always @(posedge clk)
-    if (errors > 30) begin
+    if (errors > max_errors) begin
       $display("BENCH FAIL: stopped after %0d errors in test %s", errors, test_name);
       $finish;
     end
@@ -214,10 +255,13 @@ module harq_tb;
   logic [31:0] cbg_pass [2048];
   bit cbg_all_passed [2048];
   bit cbg_held [2048];
+  bit desc_gen_unknown [2048];
+  bit desc_gen_alt [2048];
 
   // transport block state, index {carrier, process, tb}
   bit tb_seen [256];
   bit tb_ndi [256];
+  bit tb_unknown [256];
   int tb_queue [256][$];
 
   // grant records
@@ -238,7 +282,29 @@ module harq_tb;
   logic [31:0] grant_carried [MAX_GRANTS][8];
   logic [4:0] grant_max_iter [MAX_GRANTS];
   logic [63:0] grant_feedback [MAX_GRANTS];
+  logic [63:0] grant_feedback_seen [MAX_GRANTS];
   int grant_jobs [MAX_GRANTS];
+  int grant_sent [MAX_GRANTS];
+  int grant_expect [MAX_GRANTS];
+  logic [7:0] grant_drop [MAX_GRANTS];
+  bit grant_late [MAX_GRANTS];
+  bit grant_late_maybe [MAX_GRANTS];
+  bit grant_hold [MAX_GRANTS];
+  logic [7:0] grant_unread [MAX_GRANTS];
+  bit grant_cut [MAX_GRANTS];
+  bit grant_fuzzy [MAX_GRANTS];
+  bit grant_new [MAX_GRANTS];
+  int grant_start_order [MAX_GRANTS];
+  logic [7:0] late_passed [MAX_GRANTS];
+  int starts_counted = 0;
+  bit grant_check_bound [MAX_GRANTS];
+  int grant_alt_taken [MAX_GRANTS];
+  logic [7:0] grant_ack_work [MAX_GRANTS];
+  bit grant_ahead [MAX_GRANTS];
+  int grant_done_order [MAX_GRANTS];
+  string grant_case [MAX_GRANTS];
+  int grants_completed = 0;
+  int carrier_open [8];
   int grant_count = 0;
   int grants_open = 0;
   int active_list [$];
@@ -247,12 +313,18 @@ module harq_tb;
   logic [95:0] pool_word [int];
   int pool_grant [int];
   int pool_state [int];
+  bit pool_maybe [int];
+  int pool_alt [int];
+  bit pool_is_alt [int];
+  int unmade_extra = 0;
+  int settled_made = 0;
   int jobs_predicted = 0;
   int jobs_dispatched = 0;
 
   // expected counters
   int expect_grants [8];
   int expect_timeouts [8];
+  int expect_timeouts_maybe [8];
   int expect_stale_min [8];
   int expect_stale_max [8];
   int expect_discard_min = 0;
@@ -338,10 +410,13 @@ module harq_tb;
       cbg_pass[i] = '0;
       cbg_all_passed[i] = 1'b0;
       cbg_held[i] = 1'b0;
+      desc_gen_unknown[i] = 1'b0;
+      desc_gen_alt[i] = 1'b0;
     end
     for (int t = 0; t < 256; t++) begin
       tb_seen[t] = 1'b0;
       tb_ndi[t] = 1'b0;
+      tb_unknown[t] = 1'b0;
     end
   endfunction
 
@@ -355,6 +430,8 @@ module harq_tb;
       cfg_cutoff_lead[c] = '0;
       expect_grants[c] = 0;
       expect_timeouts[c] = 0;
+      expect_timeouts_maybe[c] = 0;
+      carrier_open[c] = 0;
       expect_stale_min[c] = 0;
       expect_stale_max[c] = 0;
     end
@@ -370,6 +447,11 @@ module harq_tb;
     pool_word.delete();
     pool_grant.delete();
     pool_state.delete();
+    pool_maybe.delete();
+    pool_alt.delete();
+    pool_is_alt.delete();
+    unmade_extra = 0;
+    settled_made = 0;
     jobs_predicted = 0;
     jobs_dispatched = 0;
     expect_discard_min = 0;
@@ -408,7 +490,24 @@ module harq_tb;
     grant_timeout[gid] = '0;
     grant_max_iter[gid] = '0;
     grant_feedback[gid] = '0;
+    grant_feedback_seen[gid] = '0;
     grant_jobs[gid] = 0;
+    grant_sent[gid] = 0;
+    grant_expect[gid] = L_AUTO;
+    grant_drop[gid] = '0;
+    grant_late[gid] = 1'b0;
+    grant_late_maybe[gid] = 1'b0;
+    grant_hold[gid] = 1'b0;
+    grant_unread[gid] = '0;
+    grant_cut[gid] = 1'b0;
+    grant_fuzzy[gid] = 1'b0;
+    grant_new[gid] = 1'b0;
+    grant_check_bound[gid] = 1'b0;
+    grant_alt_taken[gid] = -1;
+    grant_ack_work[gid] = '0;
+    grant_ahead[gid] = 1'b0;
+    grant_done_order[gid] = -1;
+    grant_case[gid] = "";
     for (int i = 0; i < 8; i++) begin
       grant_outstanding[gid][i] = '0;
       grant_passed[gid][i] = '0;
@@ -422,9 +521,11 @@ module harq_tb;
     int t;
     int index;
     int key;
+    int alt_key;
     bit seen_same;
     bit flush;
     bit held;
+    bit alt;
     logic [9:0] charge;
     logic [9:0] h_fp;
     logic [23:0] base;
@@ -432,15 +533,51 @@ module harq_tb;
     logic [31:0] old_pass;
     logic [10:0] sb_index;
     job_t j;
+    job_t j_alt;
+    bit reached;
+    bit dropped;
+    bit maybe;
+    bit unread;
+    bit first_read;
+    bit forget;
+    bit forget_maybe;
+    int backlog;
 
     g = grant_word[gid];
     t = tb_index(g.carrier, g.process, g.tb);
     grant_cutoff[gid] = g.deadline - cfg_cutoff_lead[g.carrier];
-    seen_same = tb_seen[t] && (tb_ndi[t] == g.ndi);
-    grant_state[gid] = G_ACTIVE;
+    grant_late[gid] = (grant_expect[gid] == L_LATE);
 
-    // new data clears every all-passed bit of the transport block
-    if (!seen_same)
+    // A late grant that leaves grant_q ahead of an older grant of its
+    // transport block is taken as new data, whatever its NDI.
+    grant_ahead[gid] = 1'b0;
+    if (grant_late[gid])
+      foreach (tb_queue[t][n])
+        if (tb_queue[t][n] != gid && grant_state[tb_queue[t][n]] == G_QUEUED)
+          grant_ahead[gid] = 1'b1;
+    seen_same = tb_seen[t] && (tb_ndi[t] == g.ndi) && !grant_ahead[gid];
+    grant_new[gid] = !seen_same;
+    grant_state[gid] = G_ACTIVE;
+    grant_start_order[gid] = starts_counted;
+    starts_counted++;
+    for (int i = 0; i < 8; i++)
+      late_passed[gid][i] = cbg_all_passed[cbg_index(g.carrier, g.process, g.tb, 3'(i))];
+    if (tb_unknown[t])
+      fail($sformatf("bench: grant %s follows a grant of its transport block that may have been late or cut short",
+                     grant_text(g)));
+
+    // A grant can be late only if it waits in its grant queue. On a carrier
+    // with no other grant in flight it starts in its first cycle there.
+    reached = surely_reached(grant_cutoff[gid], cycle);
+    grant_late_maybe[gid] = ((grant_expect[gid] == L_AUTO) && carrier_open[g.carrier] > 1 &&
+                             maybe_reached(grant_cutoff[gid], cycle + START_MARGIN)) || grant_fuzzy[gid];
+    backlog = carrier_backlog(g.carrier);
+    first_read = 1'b1;
+    forget = grant_cut[gid];
+    forget_maybe = 1'b0;
+
+    // new data clears every all-passed bit of the transport block at its start
+    if (!seen_same && !grant_late[gid])
       for (int i = 0; i < 8; i++)
         cbg_all_passed[cbg_index(g.carrier, g.process, g.tb, 3'(i))] = 1'b0;
 
@@ -450,8 +587,45 @@ module harq_tb;
       index = cbg_index(g.carrier, g.process, g.tb, 3'(i));
       if (seen_same && !g.cbgfi && cbg_all_passed[index])
         continue;
+      grant_work[gid][i] = 1'b1;
+      if (grant_late[gid])
+        continue;
 
-      flush = !desc_valid[index] || (desc_ndi[index] != g.ndi) || g.cbgfi || (desc_cb_count_m1[index] != g.cb_count_m1);
+      // The walk reads its first CBG with work as it starts, and once the
+      // cut-off is reached it reads no further CBG. An unread CBG closes at
+      // the cut-off and its descriptor is left alone.
+      unread = grant_unread[gid][i] || (reached && !first_read);
+      if (unread) begin
+        grant_unread[gid][i] = 1'b1;
+        grant_outstanding[gid][i] = cb_mask(g.cb_count_m1);
+        if (!seen_same)
+          forget = 1'b1;
+        continue;
+      end
+
+      flush = !seen_same || !desc_valid[index] || (desc_ndi[index] != g.ndi) || g.cbgfi ||
+              (desc_cb_count_m1[index] != g.cb_count_m1);
+
+      // A decision made at or after the cut-off makes no job. Dropping it
+      // forgets the transport block only for new data or a flush.
+      dropped = reached || grant_drop[gid][i];
+      maybe = !dropped && (grant_late_maybe[gid] || (grant_expect[gid] == L_AUTO &&
+              maybe_reached(grant_cutoff[gid], cycle + START_MARGIN + backlog + grant_jobs[gid])));
+      if (dropped && (!seen_same || flush))
+        forget = 1'b1;
+
+      // with the tick unknown, as just after a core reset, every cut-off is
+      // only maybe reached, and the tests give such grants far deadlines
+      if (maybe && tick_known && (!seen_same || flush))
+        forget_maybe = 1'b1;
+      if (desc_gen_unknown[index])
+        fail($sformatf("bench: grant %s reads CBG %0d, which an earlier walk may have left unread",
+                       grant_text(g), i));
+
+      // A CBG whose last grant may have had its decision dropped has one of
+      // two generations, and is held only in the first.
+      alt = desc_gen_alt[index];
+      desc_gen_alt[index] = 1'b0;
       held = cbg_held[index];
       h_fp = desc_footprint[index];
       old_pass = cbg_pass[index];
@@ -462,7 +636,6 @@ module harq_tb;
         base = desc_base[index];
       gen = desc_gen[index] + 2'd1;
 
-      grant_work[gid][i] = 1'b1;
       grant_carried[gid][i] = flush ? 32'd0 : (old_pass & cb_mask(g.cb_count_m1));
       for (int cb = 0; cb <= int'(g.cb_count_m1); cb++) begin
         if (!flush && old_pass[cb])
@@ -487,27 +660,60 @@ module harq_tb;
         j.zc = g.zc;
         j.max_iter = g.max_iter;
         j.filler = g.filler;
+        grant_outstanding[gid][i][cb] = 1'b1;
+        if (dropped)
+          continue;
         key = job_key(j);
         if (pool_state.exists(key) && pool_state[key] == J_PREDICTED)
           fail($sformatf("bench: job key reused while still pending: %s", job_text(j)));
         pool_word[key] = j;
         pool_grant[key] = gid;
         pool_state[key] = J_PREDICTED;
+        pool_maybe[key] = maybe;
+        if (alt) begin
+          j_alt = j;
+          j_alt.gen = gen + 2'd1;
+          j_alt.charge = g.footprint;
+          alt_key = job_key(j_alt);
+          pool_word[alt_key] = j_alt;
+          pool_grant[alt_key] = gid;
+          pool_state[alt_key] = J_PREDICTED;
+          pool_maybe[alt_key] = maybe;
+          pool_alt[key] = alt_key;
+          pool_alt[alt_key] = key;
+          pool_is_alt[key] = 1'b0;
+          pool_is_alt[alt_key] = 1'b1;
+        end
         jobs_predicted++;
         grant_jobs[gid]++;
-        grant_outstanding[gid][i][cb] = 1'b1;
       end
 
+      // a CBG that the walk may not have reached keeps an unknown generation
       desc_valid[index] = 1'b1;
       desc_ndi[index] = g.ndi;
       desc_gen[index] = gen;
+      desc_gen_unknown[index] = maybe && tick_known && !first_read;
       desc_cb_count_m1[index] = g.cb_count_m1;
       desc_footprint[index] = (held && h_fp > g.footprint) ? h_fp : g.footprint;
       desc_base[index] = base;
+      first_read = 1'b0;
     end
 
-    tb_seen[t] = 1'b1;
+    // a late grant leaves the descriptors alone, and new data is forgotten
+    if (grant_late[gid]) begin
+      if (!seen_same)
+        tb_seen[t] = 1'b0;
+      grant_timeout[gid] = grant_work[gid];
+      complete_grant(gid);
+      return;
+    end
+
+    // The start marks the transport block as seen. A forget only marks it as
+    // not seen again, and leaves the all-passed bits as they are.
+    tb_seen[t] = !forget;
     tb_ndi[t] = g.ndi;
+    if (!forget && (forget_maybe || (grant_late_maybe[gid] && grant_work[gid] != '0)))
+      tb_unknown[t] = 1'b1;
     grant_open[gid] = grant_work[gid];
     if (grant_open[gid] == '0)
       complete_grant(gid);
@@ -515,15 +721,61 @@ module harq_tb;
       active_list.push_back(gid);
   endfunction
 
-  function automatic void complete_grant(input int gid);
+  // jobs of started grants on a carrier not yet dispatched, an upper bound on
+  // the tokens that its expander makes ahead of a new decision
+  function automatic int carrier_backlog(input int carrier);
+    int n;
+    n = 0;
+    foreach (active_list[k])
+      if (grant_state[active_list[k]] == G_ACTIVE && int'(grant_word[active_list[k]][2:0]) == carrier)
+        n += grant_jobs[active_list[k]] - grant_sent[active_list[k]];
+    return n;
+  endfunction
+
+  // A close writes the pass bits, the all-passed bit and the held bit of its
+  // own CBG. A CBG that the walk left unread keeps its descriptor and bits.
+  function automatic void close_cbg(input int gid, input int i);
     grant_t g;
-    fb_t f;
     int index;
     int t;
+    int q;
     logic [31:0] pass;
     logic [31:0] mask;
     bit all_passed;
+    g = grant_word[gid];
+    grant_open[gid][i] = 1'b0;
+    if (grant_late[gid] || grant_unread[gid][i])
+      return;
+    index = cbg_index(g.carrier, g.process, g.tb, 3'(i));
+    mask = cb_mask(g.cb_count_m1);
+    pass = (grant_carried[gid][i] | grant_passed[gid][i]) & mask;
+    all_passed = (pass == mask);
+    cbg_pass[index] = pass;
+    cbg_all_passed[index] = all_passed;
+    cbg_held[index] = !grant_timeout[gid][i] && !all_passed;
+    grant_ack_work[gid][i] = all_passed && !grant_timeout[gid][i];
 
+    // A late word reads the pass bits as it is sent. No grant of its
+    // transport block starts until then, so only closes of grants that
+    // started before it change what it reads.
+    t = tb_index(g.carrier, g.process, g.tb);
+    foreach (tb_queue[t][n]) begin
+      q = tb_queue[t][n];
+      if (grant_state[q] == G_COMPLETE && grant_late[q] && grant_start_order[q] > grant_start_order[gid])
+        late_passed[q][i] = all_passed;
+    end
+  endfunction
+
+  // The ack bits of CBGs without work are the all-passed bits as the word is
+  // sent. A late word is built again when it leaves, and a slot's word is
+  // final once its grant completes, since its transport block cannot change
+  // while the slot is held. A late grant of new data acknowledges no CBG.
+  // The bench may start a later grant of the transport block before a late
+  // word leaves, so a late word reads its own copy of the bits.
+  function automatic logic [63:0] build_word(input int gid);
+    grant_t g;
+    fb_t f;
+    int index;
     g = grant_word[gid];
     f = '0;
     f.carrier = g.carrier;
@@ -534,35 +786,68 @@ module harq_tb;
     f.deadline = g.deadline;
     f.max_iter = grant_max_iter[gid];
     f.timeout = grant_timeout[gid];
-    mask = cb_mask(g.cb_count_m1);
     for (int i = 0; i <= int'(g.cbg_count_m1); i++) begin
       index = cbg_index(g.carrier, g.process, g.tb, 3'(i));
-      if (grant_work[gid][i]) begin
-        pass = (grant_carried[gid][i] | grant_passed[gid][i]) & mask;
-        all_passed = (pass == mask);
-        cbg_pass[index] = pass;
-        cbg_all_passed[index] = all_passed;
-        cbg_held[index] = !grant_timeout[gid][i] && !all_passed;
-        f.ack[i] = all_passed;
-      end else if (g.cbgti[i]) begin
-        f.ack[i] = 1'b1;
-      end else begin
+      if (grant_late[gid] && grant_new[gid])
+        f.ack[i] = 1'b0;
+      else if (grant_work[gid][i])
+        f.ack[i] = grant_late[gid] ? 1'b0 : grant_ack_work[gid][i];
+      else if (grant_late[gid])
+        f.ack[i] = late_passed[gid][i];
+      else
         f.ack[i] = cbg_all_passed[index];
-      end
     end
-    grant_feedback[gid] = f;
-    grant_state[gid] = G_COMPLETE;
+    return f;
+  endfunction
 
-    // the next grant of this transport block can start
-    t = tb_index(g.carrier, g.process, g.tb);
+  function automatic void complete_grant(input int gid);
+    grant_t g;
+    g = grant_word[gid];
+    grant_feedback[gid] = build_word(gid);
+    grant_state[gid] = G_COMPLETE;
+    grant_done_order[gid] = grants_completed;
+    grants_completed++;
+    start_next(tb_index(g.carrier, g.process, g.tb));
+  endfunction
+
+  // The next grant of a transport block can start, unless a test holds it.
+  function automatic void start_next(input int t);
+    int q;
     for (int n = 0; n < tb_queue[t].size(); n++) begin
-      if (grant_state[tb_queue[t][n]] == G_QUEUED) begin
-        start_grant(tb_queue[t][n]);
+      q = tb_queue[t][n];
+      if (grant_state[q] == G_QUEUED) begin
+        if (!grant_hold[q])
+          start_grant(q);
+        return;
+      end
+      if (grant_state[q] == G_ACTIVE)
+        return;
+    end
+  endfunction
+
+  // a grant that a test held back in its grant queue starts now
+  function automatic void start_held_grant(input int gid);
+    grant_t g;
+    int t;
+    grant_hold[gid] = 1'b0;
+    if (grant_state[gid] != G_QUEUED)
+      return;
+    g = grant_word[gid];
+    t = tb_index(g.carrier, g.process, g.tb);
+    foreach (tb_queue[t][n]) begin
+      if (tb_queue[t][n] == gid) begin
+        start_grant(gid);
         break;
       end
-      if (grant_state[tb_queue[t][n]] == G_ACTIVE)
+      if (grant_state[tb_queue[t][n]] == G_QUEUED || grant_state[tb_queue[t][n]] == G_ACTIVE)
         break;
     end
+  endfunction
+
+  function automatic string case_of(input int gid);
+    if (grant_case[gid] == "")
+      return "";
+    return {grant_case[gid], ": "};
   endfunction
 
   function automatic void close_by_cutoff(input int gid, input int i);
@@ -570,11 +855,14 @@ module harq_tb;
     g = grant_word[gid];
     if (!grant_open[gid][i])
       return;
-    grant_open[gid][i] = 1'b0;
     if (grant_outstanding[gid][i] != '0) begin
       grant_timeout[gid][i] = 1'b1;
-      expect_timeouts[g.carrier]++;
+      if (grant_late_maybe[gid])
+        expect_timeouts_maybe[g.carrier]++;
+      else
+        expect_timeouts[g.carrier]++;
     end
+    close_cbg(gid, i);
     if (grant_open[gid] == '0)
       complete_grant(gid);
   endfunction
@@ -587,6 +875,7 @@ module harq_tb;
     grant_taken_at[gid] = at;
     grant_state[gid] = G_QUEUED;
     grants_open++;
+    carrier_open[g.carrier]++;
     expect_grants[g.carrier]++;
     if (trace_on)
       $display("TRACE %0d GRANT %020h", at, grant_word[gid]);
@@ -596,7 +885,10 @@ module harq_tb;
       if (grant_state[tb_queue[t][n]] == G_QUEUED || grant_state[tb_queue[t][n]] == G_ACTIVE)
         first = 1'b0;
     tb_queue[t].push_back(gid);
-    if (first)
+
+    // a grant that a test expects to be late starts as it leaves grant_q,
+    // which can be ahead of an older grant of its transport block
+    if (grant_expect[gid] == L_LATE || (first && !grant_hold[gid]))
       start_grant(gid);
   endfunction
 
@@ -653,7 +945,7 @@ module harq_tb;
     if (r.iterations > grant_max_iter[gid])
       grant_max_iter[gid] = r.iterations;
     if (grant_outstanding[gid][i] == '0) begin
-      grant_open[gid][i] = 1'b0;
+      close_cbg(gid, i);
       if (grant_open[gid] == '0)
         complete_grant(gid);
     end
@@ -702,6 +994,8 @@ module harq_tb;
     int key;
     int gid;
     int buffer;
+    int settle [$];
+    bit taken_alt;
     result_t r;
     bit fail_crc;
     j = word;
@@ -719,12 +1013,39 @@ module harq_tb;
       fail($sformatf("job on port %0d matches no grant: %s", port, job_text(word)));
     end else if (pool_state[key] == J_DISPATCHED) begin
       fail($sformatf("job on port %0d dispatched twice: %s", port, job_text(word)));
+    end else if (pool_state[key] == J_SETTLED) begin
+      fail($sformatf("job on port %0d dispatched after it was counted as dropped: %s", port, job_text(word)));
     end else if (pool_word[key] !== word) begin
       fail($sformatf("job on port %0d: %s, expected %s", port, job_text(word), job_text(pool_word[key])));
     end else begin
       gid = pool_grant[key];
       pool_state[key] = J_DISPATCHED;
       jobs_dispatched++;
+
+      // the first job of a CBG with two possible generations settles it
+      if (pool_alt.exists(key)) begin
+        taken_alt = pool_is_alt[key];
+        grant_alt_taken[gid] = taken_alt;
+        if (taken_alt) begin
+          desc_gen[cbg_index(j.carrier, j.process, j.tb, j.cbg)] = j.gen;
+          desc_footprint[cbg_index(j.carrier, j.process, j.tb, j.cbg)] = grant_word[gid][53:44];
+        end
+        settle.delete();
+        foreach (pool_alt[k])
+          if (pool_grant[k] == gid && pool_word[k][10:8] == j.cbg)
+            settle.push_back(k);
+        foreach (settle[n]) begin
+          if (pool_is_alt[settle[n]] != taken_alt) begin
+            pool_word.delete(settle[n]);
+            pool_grant.delete(settle[n]);
+            pool_state.delete(settle[n]);
+            pool_maybe.delete(settle[n]);
+          end
+          pool_alt.delete(settle[n]);
+          pool_is_alt.delete(settle[n]);
+        end
+      end
+      grant_sent[gid]++;
       if (grant_first_job[gid] < 0)
         grant_first_job[gid] = cycle;
       if (ports_free && surely_reached(j.deadline, cycle - 4))
@@ -739,9 +1060,13 @@ module harq_tb;
     else
       buffer_charge[buffer] = j.charge;
 
-    if (script_drop.exists(key))
+    // a script applies to one job, so that a later generation of the same key is not held
+    if (script_drop.exists(key)) begin
+      script_drop.delete(key);
       return;
+    end
     fail_crc = script_fail.exists(key) ? script_fail[key] : chance(fail_percent);
+    script_fail.delete(key);
     r = '0;
     r.carrier = j.carrier;
     r.process = j.process;
@@ -754,7 +1079,9 @@ module harq_tb;
       r.iterations = 5'(script_iter[key]);
     else
       r.iterations = 5'(rand_range(1, (j.max_iter == 0) ? 1 : int'(j.max_iter)));
+    script_iter.delete(key);
     if (script_hold.exists(key)) begin
+      script_hold.delete(key);
       held_word.push_back(r);
       held_port.push_back(port);
       held_epoch.push_back(epoch);
@@ -906,12 +1233,73 @@ module harq_tb;
   endfunction
 
   // feedback
+
+  // Slot words and late words take turns, so the words of one transport
+  // block need not leave in the order in which their grants completed. A
+  // word is matched to the grant whose NDI, CBG count and deadline it
+  // carries, the earliest completed first.
+  function automatic int feedback_grant(input int t, input logic [63:0] word, input longint at);
+    int gid;
+    int q;
+    fb_t f;
+    grant_t g;
+    f = word;
+    gid = -1;
+    foreach (tb_queue[t][n]) begin
+      q = tb_queue[t][n];
+      g = grant_word[q];
+      if (grant_state[q] != G_COMPLETE || g.ndi != f.ndi || g.deadline != f.deadline ||
+          g.cbg_count_m1 != f.cbg_count_m1)
+        continue;
+      if (gid < 0 || grant_done_order[q] < grant_done_order[gid])
+        gid = q;
+    end
+    if (gid >= 0)
+      return gid;
+    foreach (tb_queue[t][n]) begin
+      q = tb_queue[t][n];
+      g = grant_word[q];
+      if (grant_state[q] == G_ACTIVE && g.ndi == f.ndi && g.deadline == f.deadline &&
+          g.cbg_count_m1 == f.cbg_count_m1)
+        return q;
+    end
+    foreach (tb_queue[t][n])
+      if (grant_state[tb_queue[t][n]] == G_COMPLETE &&
+          (!grant_late[tb_queue[t][n]] || maybe_reached(grant_cutoff[tb_queue[t][n]], at)) &&
+          (gid < 0 || grant_done_order[tb_queue[t][n]] < grant_done_order[gid]))
+        gid = tb_queue[t][n];
+    if (gid >= 0)
+      return gid;
+    foreach (tb_queue[t][n])
+      if (grant_state[tb_queue[t][n]] == G_ACTIVE)
+        return tb_queue[t][n];
+    foreach (tb_queue[t][n])
+      if (grant_state[tb_queue[t][n]] == G_COMPLETE)
+        return tb_queue[t][n];
+    return -1;
+  endfunction
+
+  // earliest cycle at which a tick can be reached, from the tick mirror
+  function automatic longint tick_cycle_min(input logic [15:0] tick);
+    logic [15:0] ahead;
+    ahead = tick - tick_ref;
+    return tick_lo + longint'($signed(ahead)) * tick_period;
+  endfunction
+
+  // latest cycle at which a tick is reached, from the tick mirror
+  function automatic longint tick_cycle_max(input logic [15:0] tick);
+    logic [15:0] ahead;
+    ahead = tick - tick_ref;
+    return tick_hi + longint'($signed(ahead)) * tick_period;
+  endfunction
+
   function automatic void feedback_taken(input logic [63:0] word, input longint at);
     fb_t f;
     int t;
     int gid;
     grant_t g;
     logic [63:0] identity;
+    longint bound;
     f = word;
     feedback_checked++;
     if (trace_on)
@@ -921,12 +1309,12 @@ module harq_tb;
       fail($sformatf("feedback for no open grant: %s", fb_text(word)));
       return;
     end
-    gid = tb_queue[t][0];
-    g = grant_word[gid];
-    if (grant_state[gid] == G_QUEUED) begin
-      fail($sformatf("feedback before its grant could start: %s", fb_text(word)));
+    gid = feedback_grant(t, word, at);
+    if (gid < 0) begin
+      fail($sformatf("%sfeedback before its grant could start: %s", case_of(tb_queue[t][0]), fb_text(word)));
       return;
     end
+    g = grant_word[gid];
     if (grant_state[gid] == G_ACTIVE) begin
       for (int i = 0; i < 8; i++) begin
         if (!grant_open[gid][i])
@@ -934,28 +1322,50 @@ module harq_tb;
         if (maybe_reached(grant_cutoff[gid], at)) begin
           close_by_cutoff(gid, i);
         end else begin
-          fail($sformatf("feedback before CBG %0d could close (results missing, cut-off %04h not reached): %s",
-                         i, grant_cutoff[gid], fb_text(word)));
-          grant_open[gid][i] = 1'b0;
+          fail($sformatf("%sfeedback before CBG %0d could close (results missing, cut-off %04h not reached): %s",
+                         case_of(gid), i, grant_cutoff[gid], fb_text(word)));
+          close_cbg(gid, i);
         end
       end
       if (grant_state[gid] == G_ACTIVE)
         complete_grant(gid);
     end
-    tb_queue[t].delete(0);
+    if (grant_late[gid])
+      grant_feedback[gid] = build_word(gid);
+    for (int n = 0; n < tb_queue[t].size(); n++)
+      if (tb_queue[t][n] == gid) begin
+        tb_queue[t].delete(n);
+        break;
+      end
     grant_state[gid] = G_DONE;
     grant_feedback_at[gid] = at;
+    grant_feedback_seen[gid] = word;
     grants_open--;
+    carrier_open[g.carrier]--;
     if (grant_ambiguous[gid]) begin
       identity = {15'h7fff, 5'd0, 16'hffff, 3'h7, 8'd0, 8'd0, 1'b1, 1'b1, 4'hf, 3'h7};
       if ((word & identity) !== (grant_feedback[gid] & identity))
-        fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(grant_feedback[gid])));
+        fail($sformatf("%sfeedback %s, expected %s", case_of(gid), fb_text(word), fb_text(grant_feedback[gid])));
     end else if (word !== grant_feedback[gid]) begin
-      fail($sformatf("feedback %s, expected %s", fb_text(word), fb_text(grant_feedback[gid])));
+      fail($sformatf("%sfeedback %s, expected %s", case_of(gid), fb_text(word), fb_text(grant_feedback[gid])));
     end
+    if (grant_late[gid] && !maybe_reached(grant_cutoff[gid], at))
+      fail($sformatf("%sfeedback of a late grant before its cut-off %04h (now at most %04h): %s",
+                     case_of(gid), grant_cutoff[gid], now_hi(at), fb_text(word)));
     if (feedback_deadline_check && grant_check_deadline[gid] && surely_reached(g.deadline, at))
-      fail($sformatf("feedback left after its deadline %04h (now at least %04h): %s",
-                     g.deadline, now_lo(at), fb_text(word)));
+      fail($sformatf("%sfeedback left after its deadline %04h (now at least %04h): %s",
+                     case_of(gid), g.deadline, now_lo(at), fb_text(word)));
+
+    // within the feedback bound after the later of the cut-off and the handshake plus 3
+    if (grant_check_bound[gid]) begin
+      bound = tick_cycle_max(grant_cutoff[gid]);
+      if (bound < grant_taken_at[gid] + 3)
+        bound = grant_taken_at[gid] + 3;
+      bound += FEEDBACK_BOUND;
+      if (at > bound)
+        fail($sformatf("%sfeedback %0d cycles past the feedback bound (handshake at %0d, cut-off %04h): %s",
+                       case_of(gid), at - bound, grant_taken_at[gid], grant_cutoff[gid], fb_text(word)));
+    end
     if (grant_from_source[gid])
       source_feedback(gid, word);
   endfunction
@@ -1534,6 +1944,8 @@ module harq_tb;
       int value;
       int expired_sum;
       int undispatched;
+      int unmade;
+      int made;
       job_t j;
 
       expected = '0;
@@ -1545,11 +1957,17 @@ module harq_tb;
       reg_expect(top_addr(REG_STATUS), expected, 32'h0000_003f, "STATUS");
       reg_expect(top_addr(REG_OCC_ERROR), {23'd0, expect_occ_error}, 32'hffff_ffff, "OCC_ERROR");
 
-      undispatched = 0;
+      // jobs whose decision may have been dropped may never have been made
+      undispatched = settled_made;
+      unmade = unmade_extra;
+      unmade_extra = 0;
       foreach (pool_state[key]) begin
         if (pool_state[key] != J_PREDICTED)
           continue;
-        undispatched++;
+        if (pool_maybe[key])
+          unmade++;
+        else
+          undispatched++;
         j = pool_word[key];
         if (!grant_timeout[pool_grant[key]][j.cbg])
           fail($sformatf("job never dispatched, and its CBG did not time out: %s", job_text(j)));
@@ -1559,17 +1977,40 @@ module harq_tb;
       for (int p = 0; p < 8; p++) begin
         reg_expect(part_addr(p, PREG_STATUS), 32'h0000_0003, 32'hffff_ffff, $sformatf("partition %0d STATUS", p));
         reg_expect(part_addr(p, PREG_GRANTS), 32'(expect_grants[p]), 32'hffff_ffff, $sformatf("partition %0d GRANTS", p));
-        reg_expect(part_addr(p, PREG_TIMEOUTS), 32'(expect_timeouts[p]), 32'hffff_ffff, $sformatf("partition %0d TIMEOUTS", p));
+        reg_expect_range(part_addr(p, PREG_TIMEOUTS), expect_timeouts[p], expect_timeouts[p] + expect_timeouts_maybe[p],
+                         $sformatf("partition %0d TIMEOUTS", p), value);
         reg_expect_range(part_addr(p, PREG_STALE_RESULTS), expect_stale_min[p], expect_stale_max[p],
                          $sformatf("partition %0d STALE_RESULTS", p), value);
-        reg_expect_range(part_addr(p, PREG_EXPIRED), 0, undispatched, $sformatf("partition %0d EXPIRED", p), value);
+        reg_expect_range(part_addr(p, PREG_EXPIRED), 0, undispatched + unmade, $sformatf("partition %0d EXPIRED", p), value);
         expired_sum += value;
       end
-      reg_expect_range(top_addr(REG_EXPIRED_DROPS), 0, undispatched, "EXPIRED_DROPS", value);
+      reg_expect_range(top_addr(REG_EXPIRED_DROPS), 0, undispatched + unmade, "EXPIRED_DROPS", value);
       expired_sum += value;
-      if (expired_sum != undispatched)
+      if (unmade == 0 && expired_sum != undispatched)
         fail($sformatf("EXPIRED of the partitions and EXPIRED_DROPS add up to %0d, but %0d jobs were not dispatched",
                        expired_sum, undispatched));
+      if (unmade > 0 && (expired_sum < undispatched || expired_sum > undispatched + unmade))
+        fail($sformatf("EXPIRED of the partitions and EXPIRED_DROPS add up to %0d, but %0d to %0d jobs were made and not dispatched",
+                       expired_sum, undispatched, undispatched + unmade));
+
+      // the counters tell how many of those jobs were made, so later audits are exact
+      made = expired_sum - undispatched;
+      if (made < 0)
+        made = 0;
+      if (made > unmade)
+        made = unmade;
+      settled_made += made;
+      foreach (pool_state[key])
+        if (pool_state[key] == J_PREDICTED && pool_maybe[key])
+          pool_state[key] = J_SETTLED;
+
+      // jobs that were surely made and dropped are settled too, so that their
+      // keys can come back with a later generation
+      foreach (pool_state[key])
+        if (pool_state[key] == J_PREDICTED) begin
+          pool_state[key] = J_SETTLED;
+          settled_made++;
+        end
       reg_expect_range(top_addr(REG_DISCARDED_RESULTS), expect_discard_min, expect_discard_max, "DISCARDED_RESULTS", value);
 
       for (int c = 0; c < 8; c++) begin
@@ -1593,7 +2034,7 @@ module harq_tb;
       while (grant_state[gid] != G_DONE && cycle < stop)
         @(posedge clk);
       if (grant_state[gid] != G_DONE)
-        fail($sformatf("no feedback for grant %s within %0d cycles", grant_text(grant_word[gid]), limit));
+        fail($sformatf("%sno feedback for grant %s within %0d cycles", case_of(gid), grant_text(grant_word[gid]), limit));
     endtask
 
     static task automatic wait_jobs_seen(input int gid, input int count, input int limit);
@@ -1615,6 +2056,11 @@ module harq_tb;
     static task automatic finish_run();
       $display("%0d grants, %0d jobs, %0d results, %0d feedback words, %0d register accesses, %0d cycles",
                grant_count, jobs_seen, results_sent, feedback_checked, reg_accesses, cycle);
+      foreach (case_names[n])
+        if (case_errors[case_names[n]] == 0)
+          $display("CASE %s:%s PASS", test_name, case_names[n]);
+        else
+          $display("CASE %s:%s FAIL, %0d errors", test_name, case_names[n], case_errors[case_names[n]]);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -1638,6 +2084,7 @@ module harq_tb;
       random_state = xorshift32(32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9));
     if ($test$plusargs("trace"))
       trace_on = 1'b1;
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     bench_steps::run_test(test_name);

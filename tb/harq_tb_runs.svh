@@ -400,6 +400,54 @@
       if (grant_first_job[gid] >= 0)
         fail("a grant whose CBGs had all passed produced a job");
 
+      // new data after a grant of fewer CBGs
+      // CBG 1 still holds the older data's NDI and pass bits, and its results
+      // are held back so that feedback before them fails
+      gid = send_grant(3, 6, 1, 0, 0, 8'h03, 0, 2, 3, 60, 12);
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      gid = send_grant(3, 6, 1, 1, 0, 8'h01, 0, 1, 3, 60, 12);
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      script_fail[make_job_key(3, 6, 1, 1, 2, next_gen(3, 6, 1, 1))] = 1'b1;
+      for (int cb = 0; cb < 3; cb++)
+        script_hold[make_job_key(3, 6, 1, 1, cb, next_gen(3, 6, 1, 1))] = 1'b1;
+      gid = send_grant(3, 6, 1, 0, 0, 8'h03, 0, 2, 3, 60, 12);
+      wait_jobs_seen(gid, 6, 1000);
+      if (grant_jobs[gid] != 6)
+        fail($sformatf("bench: new data after a grant of one CBG has %0d jobs, expected 6", grant_jobs[gid]));
+      wait_cycles(100);
+      if (grant_state[gid] == G_DONE)
+        fail("feedback for new data left while the results of its CBG 1 were held back");
+      release_held(3, 6, 1, -1);
+      wait_grant_done(gid, 1000);
+      wait_cycles(40);
+      gid = send_grant(3, 6, 1, 0, 1, 8'h02, 0, 2, 3, 60, 16);
+      wait_grant_done(gid, 2000);
+
+      // three CBGs narrowing to one and back
+      // CBG 2 is held, so its failed buffer is flushed and charged only its growth.
+      script_fail[make_job_key(7, 10, 1, 2, 1, next_gen(7, 10, 1, 2))] = 1'b1;
+      gid = send_grant(7, 10, 1, 1, 0, 8'h07, 0, 3, 2, 60, 20);
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      gid = send_grant(7, 10, 1, 0, 0, 8'h01, 0, 1, 2, 60, 20);
+      wait_grant_done(gid, 2000);
+      wait_cycles(40);
+      for (int cbg = 1; cbg < 3; cbg++)
+        for (int cb = 0; cb < 2; cb++)
+          script_hold[make_job_key(7, 10, 1, cbg, cb, next_gen(7, 10, 1, cbg))] = 1'b1;
+      gid = send_grant(7, 10, 1, 1, 0, 8'h07, 0, 3, 2, 60, 24);
+      wait_jobs_seen(gid, 6, 1000);
+      if (grant_jobs[gid] != 6)
+        fail($sformatf("bench: new data after a grant of one CBG has %0d jobs, expected 6", grant_jobs[gid]));
+      wait_cycles(100);
+      if (grant_state[gid] == G_DONE)
+        fail("feedback for new data left while the results of its CBGs 1 and 2 were held back");
+      release_held(7, 10, 1, -1);
+      wait_grant_done(gid, 1000);
+      wait_quiet(2000);
+
       // retransmissions that start at code block 28, with deadlines far ahead, on every carrier
       far = now_hi(cycle) + 16'h4000 + 16'd60;
       for (int c = 0; c < 8; c++) begin
@@ -523,18 +571,49 @@
 
     // cut-offs, late results, oversized charges and slot reuse
     static task automatic test_expiry();
+      string only;
       int gid;
       int blocker;
       int behind;
       int other;
       int big;
       int expiring [8];
+      int same_ndi;
+      int older_ndi;
+      int holding;
+      int blocked;
+      int late;
+      int late_same;
+      int late_new;
+      int late_flush;
+      int flush_ndi;
+      int walked;
+      int retx;
+      int repeated;
+      int after;
 
       watchdog_cycles = 30000;
-      bring_up(127, 1, 60000, 65000);
+      bring_up(127, 4, 60000, 65000);
       set_ports(100, 30);
       fail_percent = 0;
       feedback_deadline_check = 1'b1;
+
+      // +only=NAME runs one group of the late-feedback cases alone, to judge
+      // an RTL without the failures of earlier cases in the run
+      only = "";
+      void'($value$plusargs("only=%s", only));
+      if (only != "") begin
+        watchdog_cycles = cycle + 20000;
+        if (only == "feedback_bound")
+          feedback_bound();
+        else if (only == "skid_buffer_wait")
+          skid_buffer_wait();
+        else if (only == "close_among_steady")
+          close_among_steady();
+        else
+          exact_tick_cases(only);
+        return;
+      end
 
       // a CBG closes at its cut-off, reopens, then the late results arrive
       for (int cb = 0; cb < 2; cb++) begin
@@ -544,10 +623,10 @@
         script_iter[make_job_key(1, 2, 0, 0, cb, 2)] = 3 + cb;
       end
       script_fail[make_job_key(1, 2, 0, 0, 1, 2)] = 1'b1;
-      gid = send_grant(1, 2, 0, 0, 0, 8'h01, 0, 1, 2, 4, 16);
+      gid = send_grant(1, 2, 0, 0, 0, 8'h01, 0, 1, 2, 7, 16);
       grant_check_deadline[gid] = 1'b1;
       wait_grant_done(gid, 2000);
-      gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 2, 60, 16);
+      gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 2, 63, 16);
       wait_jobs_seen(gid, 2, 1000);
       release_held(1, 2, 0, 1);
       wait_cycles(60);
@@ -557,12 +636,12 @@
 
       // a job whose charge never fits holds its carrier until its cut-off
       reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd30);
-      blocker = send_grant(2, 0, 0, 1, 0, 8'h01, 0, 1, 1, 4, 40);
+      blocker = send_grant(2, 0, 0, 1, 0, 8'h01, 0, 1, 1, 7, 40);
       grant_check_deadline[blocker] = 1'b1;
-      behind = send_grant(2, 1, 0, 1, 0, 8'h01, 0, 1, 2, 10, 20);
+      behind = send_grant(2, 1, 0, 1, 0, 8'h01, 0, 1, 2, 13, 20);
       grant_check_deadline[behind] = 1'b1;
       wait_cycles(100);
-      other = send_grant(3, 0, 0, 1, 0, 8'h01, 0, 1, 1, 30, 8);
+      other = send_grant(3, 0, 0, 1, 0, 8'h01, 0, 1, 1, 33, 8);
       wait_grant_done(other, 1000);
       if (grant_first_job[other] < 0 || grant_first_job[other] - grant_taken_at[other] > 40)
         fail("traffic of another carrier stalled behind a job that does not fit");
@@ -579,9 +658,10 @@
       for (int cbg = 0; cbg < 8; cbg++)
         for (int cb = 0; cb < 32; cb++)
           script_hold[make_job_key(4, 0, 0, cbg, cb, 1)] = 1'b1;
-      big = send_grant(4, 0, 0, 1, 0, 8'hff, 0, 8, 32, 2, 1);
+      big = send_grant(4, 0, 0, 1, 0, 8'hff, 0, 8, 32, 5, 1);
+      grant_cut[big] = 1'b1;
       for (int n = 1; n <= 20; n++)
-        gid = send_grant(4, (n - 1) % 15 + 1, (n - 1) / 15, 1, 0, 8'h01, 0, 1, 1, 40, 2);
+        gid = send_grant(4, (n - 1) % 15 + 1, (n - 1) / 15, 1, 0, 8'h01, 0, 1, 1, 43, 2);
       wait_grant_done(big, 4000);
       wait_grant_done(gid, 4000);
       release_held(4, 0, 0, -1);
@@ -591,14 +671,14 @@
 
       // a NACK for a CBG with a missing result, before the feedback deadline
       script_drop[make_job_key(6, 3, 1, 1, 1, 1)] = 1'b1;
-      gid = send_grant(6, 3, 1, 1, 0, 8'h03, 0, 2, 2, 4, 8);
+      gid = send_grant(6, 3, 1, 1, 0, 8'h03, 0, 2, 2, 7, 8);
       grant_check_deadline[gid] = 1'b1;
       wait_grant_done(gid, 2000);
       if (grant_feedback[gid][24:17] != 8'h02)
         fail("the CBG with a missing result was not reported as timed out");
 
       // a grant past its cut-off on arrival: no job, every CBG timed out
-      gid = send_grant(7, 5, 0, 1, 0, 8'h01, 0, 1, 3, -4, 8);
+      gid = send_grant(7, 5, 0, 1, 0, 8'h01, 0, 1, 3, -1, 8);
       wait_grant_done(gid, 2000);
       if (grant_first_job[gid] >= 0)
         fail("a job past its cut-off was dispatched");
@@ -611,10 +691,10 @@
       for (int c = 0; c < 8; c++)
         reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0);
       for (int c = 0; c < 8; c++) begin
-        gid = send_grant(c, 10, 0, new_data_ndi(c, 10, 0), 0, 8'h01, 0, 1, 1, 4, 8);
-        gid = send_grant(c, 11, 0, new_data_ndi(c, 11, 0), 0, 8'h01, 0, 1, 1, 6, 8);
-        gid = send_grant(c, 12, 0, new_data_ndi(c, 12, 0), 0, 8'h01, 0, 1, 1, 5, 8);
-        expiring[c] = send_grant(c, 13, 0, new_data_ndi(c, 13, 0), 0, 8'h01, 0, 1, 12, 7, 8);
+        gid = send_grant(c, 10, 0, new_data_ndi(c, 10, 0), 0, 8'h01, 0, 1, 1, 7, 8);
+        gid = send_grant(c, 11, 0, new_data_ndi(c, 11, 0), 0, 8'h01, 0, 1, 1, 9, 8);
+        gid = send_grant(c, 12, 0, new_data_ndi(c, 12, 0), 0, 8'h01, 0, 1, 1, 8, 8);
+        expiring[c] = send_grant(c, 13, 0, new_data_ndi(c, 13, 0), 0, 8'h01, 0, 1, 12, 10, 8);
       end
       for (int c = 0; c < 8; c++)
         wait_grant_done(expiring[c], 3000);
@@ -629,7 +709,7 @@
       for (int c = 0; c < 8; c++)
         reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0);
       for (int c = 0; c < 8; c++)
-        expiring[c] = send_grant(c, 15, 1, 1, 0, 8'h01, 0, 1, 32, 3, 8);
+        expiring[c] = send_grant(c, 15, 1, 1, 0, 8'h01, 0, 1, 32, 6, 8);
       for (int c = 0; c < 8; c++) begin
         wait_grant_done(expiring[c], 3000);
         if (grant_first_job[expiring[c]] >= 0)
@@ -643,18 +723,802 @@
       result_pause = 1'b1;
       for (int c = 0; c < 8; c++)
         for (int n = 0; n < 16; n++)
-          gid = send_grant(c, n, 0, new_data_ndi(c, n, 0), 0, 8'h01, 0, 1, 1, 6, 4);
+          gid = send_grant(c, n, 0, new_data_ndi(c, n, 0), 0, 8'h01, 0, 1, 1, 9, 4);
       wait_grant_done(gid, 3000);
       result_pause = 1'b0;
       wait_quiet(3000);
 
       // more than 64 timeouts in every partition
-      for (int n = 0; n < 9; n++)
+      // Each round waits for its words, so that every grant starts on an idle
+      // partition and is walked rather than late.
+      for (int n = 0; n < 9; n++) begin
         for (int c = 0; c < 8; c++)
-          gid = send_grant(c, 6 + n, 1, 1, 0, 8'hff, 0, 8, 1, -4, 8);
+          expiring[c] = send_grant(c, 6 + n, 1, 1, 0, 8'hff, 0, 8, 1, -1, 8);
+        for (int c = 0; c < 8; c++)
+          wait_grant_done(expiring[c], 1000);
+      end
       wait_quiet(4000);
+
+      // A walk of new data past its cut-off reads only its first CBG, and
+      // forgets its transport block. The next grant of the same NDI is new
+      // data, and CBG 1 has the generation that the last walk to read it left.
+      gid = send_grant(1, 6, 1, 1, 1, 8'h03, 0, 8, 1, 23, 8);
+      add_case("walk_past_cutoff");
+      grant_case[gid] = "walk_past_cutoff";
+      wait_grant_done(gid, 1000);
+      check_jobs(gid, 2, 0, "walk_past_cutoff: grant after a walk past its cut-off");
+      wait_quiet(1000);
+
+      // transport blocks for late grants
+      same_ndi = new_data_ndi(0, 5, 1);
+      script_fail[make_job_key(0, 5, 1, 1, 1, next_gen(0, 5, 1, 1))] = 1'b1;
+      gid = send_grant(0, 5, 1, same_ndi, 0, 8'h07, 0, 3, 2, 23, 8);
+      wait_grant_done(gid, 1000);
+      older_ndi = new_data_ndi(0, 8, 0);
+      gid = send_grant(0, 8, 0, older_ndi, 0, 8'h03, 0, 2, 2, 23, 8);
+      wait_grant_done(gid, 1000);
+      gid = send_grant(0, 8, 0, 1 - older_ndi, 0, 8'h01, 0, 1, 2, 23, 8);
+      wait_grant_done(gid, 1000);
+      flush_ndi = new_data_ndi(0, 7, 0);
+      gid = send_grant(0, 7, 0, flush_ndi, 0, 8'h03, 0, 2, 1, 23, 8);
+      wait_grant_done(gid, 1000);
+      wait_quiet(1000);
+
+      // Carrier 0 has budget 0, and 64 jobs with a far cut-off fill its ready
+      // list and job queue. The expander stops inside CBG 0 of the next grant,
+      // whose CBG 1 decision waits, so the grants behind cannot start their walk
+      // and are late at their cut-offs.
+      reg_wr(top_addr(REG_CARRIER_FREE), 32'd0);
+      holding = send_grant(0, 0, 1, new_data_ndi(0, 0, 1), 0, 8'h03, 0, 2, 32, 83, 4);
+      grant_expect[holding] = L_WALKED;
+      blocked = send_grant(0, 1, 1, new_data_ndi(0, 1, 1), 0, 8'h03, 0, 2, 32, 15, 4);
+      grant_expect[blocked] = L_WALKED;
+      grant_drop[blocked] = 8'h02;
+      grant_check_deadline[blocked] = 1'b1;
+      late = send_grant(0, 2, 1, new_data_ndi(0, 2, 1), 0, 8'h01, 0, 1, 2, 7, 4);
+      grant_expect[late] = L_LATE;
+      grant_check_deadline[late] = 1'b1;
+      late_same = send_grant(0, 5, 1, same_ndi, 1, 8'h07, 0, 3, 2, 8, 8);
+      grant_expect[late_same] = L_LATE;
+      grant_check_deadline[late_same] = 1'b1;
+      late_new = send_grant(0, 8, 0, older_ndi, 0, 8'h03, 0, 2, 2, 9, 8);
+      grant_expect[late_new] = L_LATE;
+      grant_check_deadline[late_new] = 1'b1;
+      late_flush = send_grant(0, 7, 0, flush_ndi, 1, 8'h01, 1, 2, 1, 10, 8);
+      grant_expect[late_flush] = L_LATE;
+      grant_check_deadline[late_flush] = 1'b1;
+
+      // late grant behind a waiting decision
+      wait_grant_done(late, 1500);
+      check_late_word(late, 8'h00, 8'h01, "late grant behind a waiting decision");
+      other = send_grant(1, 0, 1, new_data_ndi(1, 0, 1), 0, 8'h01, 0, 1, 2, 33, 8);
+      wait_grant_done(other, 1000);
+      if (grant_first_job[other] < 0 || grant_first_job[other] - grant_taken_at[other] > 40)
+        fail("traffic of another carrier stalled behind a blocked expander");
+
+      // late grant of the same data
+      wait_grant_done(late_same, 1000);
+      check_late_word(late_same, 8'h05, 8'h02, "late grant of the same data");
+
+      // late grant of new data
+      wait_grant_done(late_new, 1000);
+      check_late_word(late_new, 8'h00, 8'h03, "late grant of new data");
+
+      // late grant with cbgfi
+      // cbgfi gives passed CBG 0 work, so its ACK bit is clear.
+      wait_grant_done(late_flush, 1000);
+      check_late_word(late_flush, 8'h02, 8'h01, "late grant with cbgfi of a passed CBG");
+
+      // dropped decision, next grant walked
+      wait_grant_done(blocked, 2000);
+      check_late_word(blocked, 8'h00, 8'h03, "grant whose decision waited for the expander");
+      walked = send_grant(0, 3, 1, new_data_ndi(0, 3, 1), 0, 8'h01, 0, 1, 2, 7, 4);
+      grant_expect[walked] = L_WALKED;
+      grant_drop[walked] = 8'h01;
+      grant_check_deadline[walked] = 1'b1;
+      wait_grant_done(walked, 1000);
+      check_late_word(walked, 8'h00, 8'h01, "grant walked behind a blocked expander");
+
+      // budget open again
+      reg_wr(top_addr(REG_CARRIER_FREE), 32'd60000);
+      wait_grant_done(holding, 2000);
+      if (dispatched_of(holding) != 64)
+        fail($sformatf("%0d of 64 held jobs dispatched once the budget opened", dispatched_of(holding)));
+      retx = send_grant(0, 5, 1, same_ndi, 2, 8'h02, 0, 3, 2, 23, 8);
+      grant_check_deadline[retx] = 1'b1;
+      // CBG 1 still holds passed code blocks of this NDI, so only a flush keeps
+      // it from an ACK without a decode.
+      script_fail[make_job_key(0, 8, 0, 1, 0, next_gen(0, 8, 0, 1))] = 1'b1;
+      repeated = send_grant(0, 8, 0, older_ndi, 1, 8'h03, 0, 2, 2, 23, 8);
+      grant_check_deadline[repeated] = 1'b1;
+      after = send_grant(0, 4, 1, new_data_ndi(0, 4, 1), 0, 8'h01, 0, 1, 2, 23, 8);
+      grant_check_deadline[after] = 1'b1;
+      wait_grant_done(retx, 1000);
+      wait_grant_done(repeated, 1000);
+      wait_grant_done(after, 1000);
+      check_jobs(retx, 1, 1, "retransmission after a late grant of the same data");
+      check_word(retx, 8'h07, 8'h00, "retransmission after a late grant of the same data");
+      check_jobs(repeated, 4, 0, "new data with the NDI of a late grant");
+      check_word(repeated, 8'h01, 8'h00, "new data with the NDI of a late grant");
+      check_jobs(after, 2, 0, "new data after the budget opened");
+      check_word(after, 8'h01, 8'h00, "new data after the budget opened");
+      wait_quiet(3000);
+      audit();
+
+      watchdog_cycles = cycle + 30000;
+      feedback_bound();
+      skid_buffer_wait();
+      close_among_steady();
+      exact_tick_cases("");
+    endtask
+
+    // feedback word as it left
+    static function automatic void check_word(input int gid, input logic [7:0] ack, input logic [7:0] timeout,
+                                              input string name);
+      fb_t f;
+      if (grant_state[gid] != G_DONE)
+        return;
+      f = grant_feedback_seen[gid];
+      if (f.ack !== ack || f.timeout !== timeout)
+        fail($sformatf("%s: feedback ack %02h timeout %02h, expected ack %02h timeout %02h",
+                       name, f.ack, f.timeout, ack, timeout));
+    endfunction
+
+    static function automatic void check_late_word(input int gid, input logic [7:0] ack, input logic [7:0] timeout,
+                                                   input string name);
+      check_word(gid, ack, timeout, name);
+      if (dispatched_of(gid) != 0)
+        fail($sformatf("%s: %0d jobs dispatched", name, dispatched_of(gid)));
+    endfunction
+
+    // cycles from a tick to a cycle, at least and at most, from the tick mirror
+    static function automatic longint cycles_after_tick_min(input logic [15:0] tick, input longint at);
+      return at - (tick_hi + longint'($signed(tick - tick_ref)) * tick_period);
+    endfunction
+
+    static function automatic longint cycles_after_tick_max(input logic [15:0] tick, input longint at);
+      return at - (tick_lo + longint'($signed(tick - tick_ref)) * tick_period);
+    endfunction
+
+    static function automatic void report_feedback_time(input int gid);
+      if (grant_state[gid] != G_DONE)
+        return;
+      $display("%sfeedback %0d to %0d cycles after the cut-off %04h, deadline %04h", case_of(gid),
+               cycles_after_tick_min(grant_cutoff[gid], grant_feedback_at[gid]),
+               cycles_after_tick_max(grant_cutoff[gid], grant_feedback_at[gid]),
+               grant_cutoff[gid], grant_word[gid][43:28]);
+    endfunction
+
+    static function automatic int late_grant(input int gid, input string name);
+      grant_expect[gid] = L_LATE;
+      grant_check_deadline[gid] = 1'b1;
+      grant_case[gid] = name;
+      add_case(name);
+      return gid;
+    endfunction
+
+    static function automatic int walked_grant(input int gid, input string name);
+      grant_expect[gid] = L_WALKED;
+      grant_case[gid] = name;
+      add_case(name);
+      return gid;
+    endfunction
+
+    // Words by their deadlines with CUTOFF_LEAD at the feedback bound, here
+    // four ticks of 128 cycles, for grants that the ECO late_grant still held
+    // back: a grant behind a head that waits for the walker, a late grant
+    // without a free slot or beside its transport block's earlier grant, a
+    // walk that waits for room in the open-CBG table, and a late grant ahead
+    // of an older grant of its transport block. Two cases follow the rules
+    // for a cut walk and a forget: a walk of the same data cut at its
+    // cut-off, and a late grant of new data beside a walk that then passes.
+    static task automatic feedback_bound();
+      int holding_walker;
+      int head_waiting;
+      int behind_head;
+      int slot_holders [16];
+      int no_slot;
+      int earlier;
+      int beside_earlier;
+      int earlier_ndi;
+      int fillers [4];
+      int room_walk;
+      int room_ndi;
+      int after_room;
+      int first_data;
+      int holding_older;
+      int older;
+      int ahead;
+      int ahead_ndi;
+      int held_carriers [5];
+      int cut_first;
+      int cut_holding;
+      int cut_walk;
+      int cut_retx;
+      int cut_ndi;
+      int walking;
+      int walk_ndi;
+      int late_new;
+      int next_data;
+      int room_first;
+      int room_same;
+      int room_retx;
+      int same_ndi;
+
+      // CBG 0 passed and CBG 1 failed, for the late grant ahead of an older one
+      ahead_ndi = new_data_ndi(6, 2, 1);
+      script_fail[make_job_key(6, 2, 1, 1, 0, next_gen(6, 2, 1, 1))] = 1'b1;
+      first_data = send_grant(6, 2, 1, ahead_ndi, 0, 8'h03, 0, 2, 1, 21, 8);
+      grant_case[first_data] = "late_ahead_of_older";
+      add_case("late_ahead_of_older");
+
+      // CBG 0 times out with every result missing, so it is not held, and CBG 1
+      // fails one code block, for a walk of the same data cut at its cut-off
+      cut_ndi = new_data_ndi(0, 9, 0);
+      for (int cb = 0; cb < 32; cb++)
+        script_drop[make_job_key(0, 9, 0, 0, cb, next_gen(0, 9, 0, 0))] = 1'b1;
+      script_fail[make_job_key(0, 9, 0, 1, 5, next_gen(0, 9, 0, 1))] = 1'b1;
+      cut_first = walked_grant(send_grant(0, 9, 0, cut_ndi, 0, 8'h03, 0, 2, 32, 6, 4), "cut_walk_same_data");
+      // every CBG fails one code block, for a walk of the same data that waits for room
+      same_ndi = new_data_ndi(5, 9, 0);
+      for (int cbg = 0; cbg < 4; cbg++)
+        script_fail[make_job_key(5, 9, 0, cbg, 1, next_gen(5, 9, 0, cbg))] = 1'b1;
+      room_first = walked_grant(send_grant(5, 9, 0, same_ndi, 0, 8'h0f, 0, 4, 2, 21, 4), "cut_walk_same_data");
+      wait_grant_done(first_data, 1000);
+      check_word(first_data, 8'h01, 8'h00, "late_ahead_of_older: first transmission");
+      wait_grant_done(room_first, 1000);
+      check_word(room_first, 8'h00, 8'h00, "cut_walk_same_data: first transmission of four CBGs");
+      wait_grant_done(cut_first, 1500);
+      check_word(cut_first, 8'h00, 8'h01, "cut_walk_same_data: first transmission");
+
+      // jobs of carriers 0, 1, 2, 5 and 6 wait for budget
+      held_carriers = '{0, 1, 2, 5, 6};
+      foreach (held_carriers[n])
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * held_carriers[n])), 32'd0);
+
+      // Carrier 5 has 31 open CBGs with far cut-offs. The walk of the last
+      // grant opens its CBG 0 in the last entry and waits for room.
+      for (int n = 0; n < 4; n++)
+        fillers[n] = walked_grant(send_grant(5, n, 0, new_data_ndi(5, n, 0), 0, (n < 3) ? 8'hff : 8'h7f, 0,
+                                             (n < 3) ? 8 : 7, 1, 41, 4), "walk_waiting_for_room");
+      room_ndi = new_data_ndi(5, 8, 0);
+      room_walk = walked_grant(send_grant(5, 8, 0, room_ndi, 0, 8'h0f, 0, 4, 1, 9, 4), "walk_waiting_for_room");
+      grant_unread[room_walk] = 8'h0e;
+      grant_check_deadline[room_walk] = 1'b1;
+
+      // A retransmission of the same data starts when that walk ends, opens
+      // its CBG 0 in the entry freed, and waits for room until its own
+      // cut-off. Its unread CBGs keep their descriptors. A larger footprint
+      // gives its combine a charge, which the empty budget holds back.
+      room_same = walked_grant(send_grant(5, 9, 0, same_ndi, 1, 8'h0f, 0, 4, 2, 10, 8), "cut_walk_same_data");
+      grant_unread[room_same] = 8'h0e;
+      grant_check_deadline[room_same] = 1'b1;
+
+      // 256 jobs stop the expander inside the walk, and the next grant waits
+      // for the walker at the head of grant_q with a later cut-off than the
+      // grant behind it
+      holding_walker = walked_grant(send_grant(1, 0, 0, new_data_ndi(1, 0, 0), 0, 8'hff, 0, 8, 32, 81, 4),
+                                    "late_behind_head");
+      head_waiting = walked_grant(send_grant(1, 1, 0, new_data_ndi(1, 1, 0), 0, 8'h01, 0, 1, 1, 61, 4),
+                                  "late_behind_head");
+      behind_head = late_grant(send_grant(1, 3, 0, new_data_ndi(1, 3, 0), 0, 8'h03, 0, 2, 2, 9, 4),
+                               "late_behind_head");
+
+      // every grant slot of carrier 2 in use
+      for (int n = 0; n < 16; n++)
+        slot_holders[n] = walked_grant(send_grant(2, n, 0, new_data_ndi(2, n, 0), 0, 8'h01, 0, 1, 1, 41, 4),
+                                       "late_without_slot");
+      no_slot = late_grant(send_grant(2, 0, 1, new_data_ndi(2, 0, 1), 0, 8'h01, 0, 1, 2, 9, 4), "late_without_slot");
+
+      // the earlier grant of the transport block holds its slot while its results are held
+      earlier_ndi = new_data_ndi(3, 4, 0);
+      for (int cbg = 0; cbg < 2; cbg++)
+        script_hold[make_job_key(3, 4, 0, cbg, 0, next_gen(3, 4, 0, cbg))] = 1'b1;
+      earlier = walked_grant(send_grant(3, 4, 0, earlier_ndi, 0, 8'h03, 0, 2, 1, 41, 4), "late_beside_earlier_grant");
+      beside_earlier = late_grant(send_grant(3, 4, 0, earlier_ndi, 1, 8'h03, 0, 2, 1, 9, 4),
+                                  "late_beside_earlier_grant");
+
+      // The older grant of the transport block waits for the walker, and the
+      // late one behind it leaves first.
+      holding_older = walked_grant(send_grant(6, 0, 1, new_data_ndi(6, 0, 1), 0, 8'hff, 0, 8, 32, 81, 4),
+                                   "late_ahead_of_older");
+      older = walked_grant(send_grant(6, 2, 1, ahead_ndi, 1, 8'h02, 0, 2, 1, 61, 8), "late_ahead_of_older");
+      grant_hold[older] = 1'b1;
+      ahead = late_grant(send_grant(6, 2, 1, ahead_ndi, 2, 8'h02, 0, 2, 1, 9, 4), "late_ahead_of_older");
+
+      // 64 jobs fill the ready list and the job queue of carrier 0, and the
+      // expander stops inside CBG 0 of the retransmission, whose CBG 1
+      // decision, a combine, waits and is dropped at the cut-off
+      cut_holding = walked_grant(send_grant(0, 10, 0, new_data_ndi(0, 10, 0), 0, 8'h03, 0, 2, 32, 81, 4),
+                                 "cut_walk_same_data");
+      cut_walk = walked_grant(send_grant(0, 9, 0, cut_ndi, 1, 8'h03, 0, 2, 32, 9, 4), "cut_walk_same_data");
+      grant_drop[cut_walk] = 8'h02;
+      grant_check_deadline[cut_walk] = 1'b1;
+
+      // a late grant of new data beside a walk of its transport block whose results are held
+      walk_ndi = new_data_ndi(7, 9, 0);
+      for (int cbg = 0; cbg < 2; cbg++)
+        script_hold[make_job_key(7, 9, 0, cbg, 0, next_gen(7, 9, 0, cbg))] = 1'b1;
+      walking = walked_grant(send_grant(7, 9, 0, walk_ndi, 0, 8'h03, 0, 2, 1, 41, 4), "late_new_beside_walk");
+      late_new = late_grant(send_grant(7, 9, 0, 1 - walk_ndi, 0, 8'h03, 0, 2, 1, 9, 4), "late_new_beside_walk");
+
+      // late grant behind a head that waits for the walker
+      wait_grant_done(behind_head, 1500);
+      check_late_word(behind_head, 8'h00, 8'h03, "late_behind_head");
+      report_feedback_time(behind_head);
+
+      // late grant while every slot is in use
+      wait_grant_done(no_slot, 500);
+      check_late_word(no_slot, 8'h00, 8'h01, "late_without_slot");
+      report_feedback_time(no_slot);
+
+      // late grant beside the earlier grant of its transport block, whose CBGs have work
+      wait_grant_done(beside_earlier, 500);
+      check_late_word(beside_earlier, 8'h00, 8'h03, "late_beside_earlier_grant");
+      report_feedback_time(beside_earlier);
+
+      // walk that waits for room, its unread CBGs closed at the cut-off
+      wait_grant_done(room_walk, 500);
+      check_word(room_walk, 8'h00, 8'h0f, "walk_waiting_for_room");
+      report_feedback_time(room_walk);
+
+      // late grant ahead of an older grant of the same data, taken as new data
+      wait_grant_done(ahead, 500);
+      check_late_word(ahead, 8'h00, 8'h02, "late_ahead_of_older");
+      report_feedback_time(ahead);
+
+      // walks of the same data, one whose combine decision was dropped and
+      // one that waited for room
+      wait_grant_done(cut_walk, 500);
+      check_word(cut_walk, 8'h00, 8'h03, "cut_walk_same_data");
+      report_feedback_time(cut_walk);
+      wait_grant_done(room_same, 500);
+      check_word(room_same, 8'h00, 8'h0f, "cut_walk_same_data: walk waiting for room");
+      report_feedback_time(room_same);
+
+      // late grant of new data beside the walk, every CBG with work
+      wait_grant_done(late_new, 500);
+      check_late_word(late_new, 8'h00, 8'h03, "late_new_beside_walk");
+      report_feedback_time(late_new);
+
+      // GRANTS counts a late grant as it leaves grant_q, before the grant ahead of it starts
+      add_case("late_word_order");
+      if (grant_state[older] == G_DONE || grant_state[head_waiting] == G_DONE)
+        fail("late_word_order: a grant that waits for the walker finished before the budget opened");
+      reg_expect(part_addr(6, PREG_GRANTS), 32'(expect_grants[6] - 1), 32'hffff_ffff,
+                 "late_word_order: partition 6 GRANTS with the older grant still queued");
+      reg_expect(part_addr(1, PREG_GRANTS), 32'(expect_grants[1] - 1), 32'hffff_ffff,
+                 "late_word_order: partition 1 GRANTS with the head still queued");
+
+      // budgets open, and the older grant sees its transport block forgotten
+      start_held_grant(older);
+      release_held(3, 4, 0, -1);
+      release_held(7, 9, 0, -1);
+      foreach (held_carriers[n])
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * held_carriers[n])), 32'd60000);
+      wait_grant_done(holding_walker, 2000);
+      wait_grant_done(holding_older, 2000);
+      wait_grant_done(cut_holding, 2000);
+      wait_grant_done(head_waiting, 500);
+      wait_grant_done(older, 500);
+      wait_grant_done(earlier, 500);
+      wait_grant_done(walking, 500);
+      for (int n = 0; n < 16; n++)
+        wait_grant_done(slot_holders[n], 500);
+      for (int n = 0; n < 4; n++)
+        wait_grant_done(fillers[n], 500);
+      check_jobs(older, 1, 0, "late_ahead_of_older: older grant after the late grant");
+      check_word(older, 8'h02, 8'h00, "late_ahead_of_older: older grant after the late grant");
+      check_word(earlier, 8'h03, 8'h00, "late_beside_earlier_grant: earlier grant");
+      check_word(walking, 8'h03, 8'h00, "late_new_beside_walk: walk that passed after the forget");
+
+      // a late grant's word before the word of the older grant of its transport block
+      if (grant_state[ahead] == G_DONE && grant_state[older] == G_DONE &&
+          grant_feedback_at[ahead] >= grant_feedback_at[older])
+        fail("late_word_order: the late grant's word did not leave before the older grant's");
+      if (grant_state[beside_earlier] == G_DONE && grant_state[earlier] == G_DONE &&
+          grant_feedback_at[beside_earlier] >= grant_feedback_at[earlier])
+        fail("late_word_order: the late grant's word did not leave before the earlier grant's");
+
+      // the walk of new data that ended at its cut-off forgot its transport block
+      after_room = walked_grant(send_grant(5, 8, 0, room_ndi, 1, 8'h0f, 0, 4, 1, 21, 4), "walk_waiting_for_room");
+
+      // The dropped combine left the transport block as it was, so the
+      // retransmission combines the one failed code block of CBG 1. Its
+      // generation skips the one that the dropped decision took, and it is
+      // charged in full, since that CBG closed with a result missing.
+      cut_retx = walked_grant(send_grant(0, 9, 0, cut_ndi, 2, 8'h02, 0, 2, 32, 24, 4), "cut_walk_same_data");
+
+      // Each CBG combines its one failed code block. CBG 0, which closed at
+      // the cut-off, is charged in full, and the unread CBGs are still held,
+      // so they are charged the growth of their footprint.
+      room_retx = walked_grant(send_grant(5, 9, 0, same_ndi, 2, 8'h0f, 0, 4, 2, 24, 8), "cut_walk_same_data");
+
+      // The forget leaves the transport block not seen after the walk's
+      // closes, so the grant with the walk's NDI is new data and is decoded.
+      next_data = walked_grant(send_grant(7, 9, 0, walk_ndi, 0, 8'h03, 0, 2, 1, 24, 4), "late_new_beside_walk");
+      wait_grant_done(after_room, 1000);
+      wait_grant_done(cut_retx, 1000);
+      wait_grant_done(room_retx, 1000);
+      wait_grant_done(next_data, 1000);
+      check_jobs(after_room, 4, 0, "walk_waiting_for_room: next grant of the same NDI");
+      check_word(after_room, 8'h0f, 8'h00, "walk_waiting_for_room: next grant of the same NDI");
+      check_jobs(cut_retx, 1, 1, "cut_walk_same_data: retransmission after the cut walk");
+      check_word(cut_retx, 8'h02, 8'h00, "cut_walk_same_data: retransmission after the cut walk");
+      check_jobs(room_retx, 4, 1, "cut_walk_same_data: retransmission after the walk that waited for room");
+      check_word(room_retx, 8'h0f, 8'h00, "cut_walk_same_data: retransmission after the walk that waited for room");
+      check_jobs(next_data, 2, 0, "late_new_beside_walk: grant with the walk's NDI");
+      check_word(next_data, 8'h03, 8'h00, "late_new_beside_walk: grant with the walk's NDI");
+      wait_quiet(3000);
+    endtask
+
+    // A grant for a carrier with room waits in the top's skid buffer behind a
+    // grant for a partition whose grant_q is full. The block does not bound
+    // that wait, but the full partition takes a grant by the earliest cut-off
+    // of its four queued grants plus about 170 cycles, and the waiting grant's
+    // word then leaves within the feedback bound. Its lateness against its
+    // own deadline is printed.
+    static task automatic skid_buffer_wait();
+      int slot_holders [16];
+      int queued [5];
+      int waiting;
+      longint taken;
+      longint released;
+      longint earliest;
+      longint limit;
+
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h1c), 32'd0);
+      for (int n = 0; n < 16; n++)
+        slot_holders[n] = walked_grant(send_grant(7, n, 0, new_data_ndi(7, n, 0), 0, 8'h01, 0, 1, 1, 41, 4),
+                                       "skid_buffer_wait");
+      for (int n = 0; n < 5; n++)
+        queued[n] = late_grant(send_grant(7, n, 1, new_data_ndi(7, n, 1), 0, 8'h01, 0, 1, 1, (n < 4) ? 17 : 19, 4),
+                               "skid_buffer_wait");
+
+      // it reaches its partition past its cut-off, and its walk drops its only decision
+      waiting = walked_grant(send_grant(4, 5, 1, new_data_ndi(4, 5, 1), 0, 8'h01, 0, 1, 1, 7, 4), "skid_buffer_wait");
+      grant_drop[waiting] = 8'h01;
+
+      // the skid buffer is full from the waiting grant's handshake until the
+      // full partition takes the grant ahead of it
+      while (grant_taken_at[waiting] < 0 && cycle < watchdog_cycles)
+        @(posedge clk);
+      taken = grant_taken_at[waiting];
+      @(posedge clk);
+      while (grant_ready !== 1'b1 && cycle < taken + 4000)
+        @(posedge clk);
+      released = cycle - 1;
+      earliest = tick_cycle_max(grant_cutoff[queued[0]]);
+      for (int n = 1; n < 4; n++)
+        if (tick_cycle_max(grant_cutoff[queued[n]]) < earliest)
+          earliest = tick_cycle_max(grant_cutoff[queued[n]]);
+      $display("skid_buffer_wait: the full grant_q took a grant %0d cycles after the waiting grant's handshake, at most %0d after its earliest cut-off",
+               released - taken, released - earliest);
+      if (released > earliest + SKID_TAKE_LIMIT)
+        fail($sformatf("skid_buffer_wait: the full grant_q took no grant until %0d cycles after its earliest cut-off, limit %0d",
+                       released - earliest, SKID_TAKE_LIMIT));
+
+      wait_grant_done(waiting, 3000);
+      check_word(waiting, 8'h00, 8'h01, "skid_buffer_wait");
+      if (grant_state[waiting] == G_DONE) begin
+        limit = released + 3 + FEEDBACK_BOUND;
+        if (grant_feedback_at[waiting] > limit)
+          fail($sformatf("skid_buffer_wait: the waiting grant's word left %0d cycles after it left the skid buffer, bound %0d",
+                         grant_feedback_at[waiting] - released, 3 + FEEDBACK_BOUND));
+        $display("skid_buffer_wait: feedback %0d to %0d cycles after its deadline %04h",
+                 cycles_after_tick_min(grant_word[waiting][43:28], grant_feedback_at[waiting]),
+                 cycles_after_tick_max(grant_word[waiting][43:28], grant_feedback_at[waiting]),
+                 grant_word[waiting][43:28]);
+        $display("FIGURE skid_wait_late_cycles %0d",
+                 cycles_after_tick_max(grant_word[waiting][43:28], grant_feedback_at[waiting]));
+      end
+      wait_grant_done(queued[4], 1500);
+      for (int n = 0; n < 5; n++)
+        check_late_word(queued[n], 8'h00, 8'h01, "skid_buffer_wait: late grant of the full grant_q");
+
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h1c), 32'd60000);
+      for (int n = 0; n < 16; n++)
+        wait_grant_done(slot_holders[n], 1000);
+      wait_quiet(3000);
       audit();
     endtask
+
+    // A CBG's close at its cut-off among steady closes of one-block CBGs of
+    // other grants of its carrier. It takes the last free entry of the
+    // open-CBG table, and closes are served round-robin, so its word still
+    // leaves by its deadline.
+    static task automatic close_among_steady();
+      int fillers [4];
+      int closing;
+      longint results_at_cutoff;
+      longint stop;
+
+      add_case("close_among_steady");
+      set_ports(100, 20);
+      fail_percent = 0;
+
+      // 31 entries of carrier 3 open with their results held, and the closing CBG in the last
+      for (int n = 0; n < 4; n++) begin
+        for (int cbg = 0; cbg < 8; cbg++)
+          script_hold[make_job_key(3, 10 + n, 1, cbg, 0, next_gen(3, 10 + n, 1, cbg))] = 1'b1;
+        fillers[n] = walked_grant(send_grant(3, 10 + n, 1, new_data_ndi(3, 10 + n, 1), 0, (n < 3) ? 8'hff : 8'h7f, 0,
+                                             (n < 3) ? 8 : 7, 1, 41, 4), "close_among_steady");
+      end
+      script_drop[make_job_key(3, 14, 1, 0, 0, next_gen(3, 14, 1, 0))] = 1'b1;
+      closing = walked_grant(send_grant(3, 14, 1, new_data_ndi(3, 14, 1), 0, 8'h01, 0, 1, 1, 9, 4),
+                             "close_among_steady");
+      grant_check_deadline[closing] = 1'b1;
+      wait_jobs_seen(closing, 1, 500);
+
+      // grants of eight one-block CBGs keep the other entries closing
+      for (int t = 0; t < 256; t++)
+        source_busy[t] = (t >> 5 == 3) && (tb_unknown[t] || (t >= tb_index(3, 10, 1) && t <= tb_index(3, 14, 1) && t[0]));
+      source_first = 3;
+      source_last = 3;
+      source_cbgs = 8;
+      source_cb_max = 1;
+      source_limit = 12;
+      source_deadline_low = 20;
+      source_deadline_high = 40;
+      release_held(3, -1, -1, -1);
+      source_on = 1'b1;
+      while (!surely_reached(grant_cutoff[closing], cycle) && cycle < watchdog_cycles)
+        @(posedge clk);
+      results_at_cutoff = results_sent;
+      stop = cycle + 2000;
+      while (grant_state[closing] != G_DONE && cycle < stop)
+        @(posedge clk);
+      $display("close_among_steady: %0d results merged between the cut-off and the word", results_sent - results_at_cutoff);
+      source_on = 1'b0;
+      wait_grant_done(closing, 10);
+      check_word(closing, 8'h00, 8'h01, "close_among_steady");
+      report_feedback_time(closing);
+      for (int n = 0; n < 4; n++)
+        wait_grant_done(fillers[n], 1000);
+      wait_quiet(3000);
+      source_reset();
+      source_cbgs = 0;
+      source_cb_max = 4;
+    endtask
+
+    // Cases that need the cycle of a cut-off, with one tick a cycle and
+    // CUTOFF_LEAD at the feedback bound of 400 ticks.
+    static task automatic exact_tick_cases(input string only);
+      reg_wr(top_addr(REG_TICK_DIV), 32'd0);
+      for (int p = 0; p < 8; p++)
+        reg_wr(part_addr(p, PREG_CUTOFF_LEAD), 32'd400);
+      calibrate_now();
+      $display("tick mirror at one tick a cycle: %0d cycles wide", tick_hi - tick_lo);
+      set_ports(100, 30);
+      if (only == "" || only == "late_after_start")
+        late_after_start();
+      if (only == "" || only == "late_as_slot_frees")
+        late_as_slot_frees();
+      if (only == "" || only == "taken_before_cutoff")
+        taken_before_cutoff();
+      wait_quiet(3000);
+      audit();
+    endtask
+
+    // A late grant of the old NDI leaves about the cycle after a grant of new
+    // data of its transport block starts. That start waits for the earlier
+    // grant's word, which leaves at that grant's cut-off, so the late grant's
+    // cut-off is swept across it one cycle a carrier. In every alignment the
+    // late grant is judged as new data, against either the started grant or
+    // the grant still queued ahead of it, and acknowledges no CBG.
+    static task automatic late_after_start();
+      int first [8];
+      int started [8];
+      int late [8];
+      int next [8];
+      int ndi;
+      int process;
+      int offset;
+      int gaps [$];
+      logic [15:0] base;
+      string line;
+
+      line = "";
+      for (int round = 0; round < LATE_START_ROUNDS; round++) begin
+        process = 8 + round;
+        base = now_hi(cycle) + 16'd150;
+        for (int c = 0; c < 8; c++) begin
+          offset = LATE_START_FIRST + 8 * round + c;
+          ndi = new_data_ndi(c, process, 0);
+          script_drop[make_job_key(c, process, 0, 1, 0, next_gen(c, process, 0, 1))] = 1'b1;
+          first[c] = walked_grant(send_grant_at(c, process, 0, ndi, 0, 8'h03, 0, 2, 1, base + 16'd400, 4),
+                                  "late_after_start");
+          started[c] = walked_grant(send_grant_at(c, process, 0, 1 - ndi, 0, 8'h03, 0, 2, 1, base + 16'd3000, 4),
+                                    "late_after_start");
+          late[c] = late_grant(send_grant_at(c, process, 0, ndi, 1, 8'h03, 0, 2, 1,
+                                             base + 16'(offset) + 16'd400, 4), "late_after_start");
+        end
+        for (int c = 0; c < 8; c++) begin
+          wait_grant_done(late[c], 1500);
+          wait_grant_done(started[c], 1500);
+          check_word(first[c], 8'h01, 8'h02, "late_after_start: earlier grant");
+          check_late_word(late[c], 8'h00, 8'h03, "late_after_start");
+          check_jobs(started[c], 2, 0, "late_after_start: grant of new data");
+          check_word(started[c], 8'h03, 8'h00, "late_after_start: grant of new data");
+          gaps.push_back(int'(grant_first_job[started[c]] - grant_feedback_at[first[c]]));
+        end
+
+        // new data again, which no state of the transport block may acknowledge
+        for (int c = 0; c < 8; c++)
+          next[c] = walked_grant(send_grant(c, process, 0, grant_word[late[c]][8], 2, 8'h03, 0, 2, 1, 1000, 4),
+                                 "late_after_start");
+        for (int c = 0; c < 8; c++) begin
+          wait_grant_done(next[c], 1000);
+          check_jobs(next[c], 2, 0, "late_after_start: next grant of new data");
+          check_word(next[c], 8'h03, 8'h00, "late_after_start: next grant of new data");
+        end
+      end
+      foreach (gaps[n])
+        line = $sformatf("%s %0d:%0d", line, LATE_START_FIRST + n, gaps[n]);
+      $display("late_after_start: cycles from the earlier word to the first job of new data, by cut-off offset:%s", line);
+      wait_quiet(1000);
+    endtask
+
+    // A head waits for a grant slot, and the slot frees about the cycle in
+    // which the head's cut-off is reached. The offset between the two is
+    // swept one cycle a carrier. The head is a retransmission of the same
+    // data, so whether it starts with its cut-off reached and drops its
+    // decision, or goes late, the transport block is kept and the next
+    // retransmission combines. Only the generation and the charge of that
+    // combine tell the two apart, and the offsets must show one change.
+    static task automatic late_as_slot_frees();
+      int gid;
+      int holders [8][16];
+      int head [8];
+      int retx [8];
+      int outcome [$];
+      int ndi [8];
+      int process;
+      int offset;
+      int changes;
+      logic [15:0] base;
+      string line;
+
+      // first transmissions: CBG 0 passes, CBG 1 fails one code block and is held
+      for (int round = 0; round < SLOT_ROUNDS; round++)
+        for (int c = 0; c < 8; c++) begin
+          process = 12 + round;
+          script_fail[make_job_key(c, process, 0, 1, 1, next_gen(c, process, 0, 1))] = 1'b1;
+          gid = walked_grant(send_grant(c, process, 0, new_data_ndi(c, process, 0), 0, 8'h03, 0, 2, 2, 1000, 4),
+                             "late_as_slot_frees");
+        end
+      wait_quiet(2000);
+
+      line = "";
+      for (int round = 0; round < SLOT_ROUNDS; round++) begin
+        process = 12 + round;
+        for (int c = 0; c < 8; c++)
+          reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0);
+
+        // every slot held, the first holder's only job dropped at its cut-off
+        base = now_hi(cycle) + 16'd400;
+        for (int n = 0; n < 16; n++)
+          for (int c = 0; c < 8; c++)
+            holders[c][n] = walked_grant(send_grant_at(c, n, 1, new_data_ndi(c, n, 1), 0, 8'h01, 0, 1, 1,
+                                                       (n == 0) ? base + 16'd400 : base + 16'd3000, 4),
+                                         "late_as_slot_frees");
+        for (int c = 0; c < 8; c++) begin
+          offset = SLOT_FIRST + 8 * round + c;
+          ndi[c] = int'(tb_ndi[tb_index(3'(c), 4'(process), 1'b0)]);
+          head[c] = late_grant(send_grant_at(c, process, 0, ndi[c], 1, 8'h03, 0, 2, 2,
+                                             base + 16'(offset) + 16'd400, 4), "late_as_slot_frees");
+          desc_gen_alt[cbg_index(3'(c), 4'(process), 1'b0, 3'd1)] = 1'b1;
+          expect_timeouts_maybe[c]++;
+          unmade_extra++;
+        end
+        for (int c = 0; c < 8; c++) begin
+          wait_grant_done(head[c], 1500);
+          check_word(head[c], 8'h01, 8'h02, "late_as_slot_frees: head");
+        end
+
+        // budgets open, the holders finish, and the retransmissions combine
+        for (int c = 0; c < 8; c++)
+          reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+        for (int c = 0; c < 8; c++)
+          for (int n = 0; n < 16; n++)
+            wait_grant_done(holders[c][n], 1500);
+        for (int c = 0; c < 8; c++)
+          retx[c] = walked_grant(send_grant(c, process, 0, ndi[c], 2, 8'h02, 0, 2, 2, 1000, 4), "late_as_slot_frees");
+        for (int c = 0; c < 8; c++) begin
+          wait_grant_done(retx[c], 1000);
+          check_jobs(retx[c], 1, 1, "late_as_slot_frees: retransmission");
+          check_word(retx[c], 8'h03, 8'h00, "late_as_slot_frees: retransmission");
+          outcome.push_back(grant_alt_taken[retx[c]]);
+          line = $sformatf("%s %0d:%s", line, SLOT_FIRST + 8 * round + c,
+                           (grant_alt_taken[retx[c]] == 1) ? "started" :
+                           (grant_alt_taken[retx[c]] == 0) ? "late" : "none");
+        end
+      end
+      $display("late_as_slot_frees: head's cut-off less the holder's cut-off, and what the head did:%s", line);
+
+      // later cut-offs start, earlier ones go late, with one change between
+      changes = 0;
+      foreach (outcome[n]) begin
+        if (outcome[n] < 0)
+          fail("late_as_slot_frees: a retransmission whose generation shows neither outcome");
+        if (n > 0 && outcome[n] != outcome[n - 1])
+          changes++;
+        if (n > 0 && outcome[n] < outcome[n - 1])
+          fail("late_as_slot_frees: a head with a later cut-off went late where one with an earlier cut-off started");
+      end
+      if (changes != 1)
+        fail($sformatf("late_as_slot_frees: the offsets show %0d changes between late and started, expected 1", changes));
+      wait_quiet(1000);
+    endtask
+
+    // Grants taken on consecutive cycles with one cut-off, so that one of
+    // them is taken one cycle before it, wherever the tick edge falls in the
+    // mirror's window. Each word leaves within the feedback bound after the
+    // later of the cut-off and the handshake plus 3 cycles.
+    static task automatic taken_before_cutoff();
+      int gids [$];
+      int count;
+      logic [15:0] cutoff;
+      longint first;
+      longint last;
+      longint earliest;
+      longint latest;
+      bit covered;
+
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd0);
+      count = 8 * ((int'(tick_hi - tick_lo) + 32 + 7) / 8);
+      if (count > 128)
+        count = 128;
+      cutoff = now_hi(cycle) + 16'(2 + (count - int'(tick_hi - tick_lo)) / 2);
+      for (int n = 0; n < count; n++) begin
+        gids.push_back(send_grant_at(n % 8, n / 8, 0, new_data_ndi(n % 8, n / 8, 0), 0, 8'h01, 0, 1, 1,
+                                     cutoff + 16'd400, 4));
+        grant_fuzzy[gids[n]] = 1'b1;
+        grant_check_bound[gids[n]] = 1'b1;
+        grant_case[gids[n]] = "taken_before_cutoff";
+      end
+      add_case("taken_before_cutoff");
+      foreach (gids[n])
+        wait_grant_done(gids[n], 1500);
+
+      // one handshake in the cycle before every cycle in which the cut-off can be reached
+      earliest = tick_cycle_min(cutoff);
+      latest = tick_cycle_max(cutoff);
+      first = grant_taken_at[gids[0]];
+      last = grant_taken_at[gids[count - 1]];
+      for (longint at = earliest - 1; at <= latest - 1; at++) begin
+        covered = 1'b0;
+        foreach (gids[n])
+          if (grant_taken_at[gids[n]] == at)
+            covered = 1'b1;
+        if (!covered)
+          fail($sformatf("taken_before_cutoff: no grant taken in cycle %0d, one before a possible cut-off edge", at));
+      end
+      $display("taken_before_cutoff: %0d grants taken from cycle %0d to %0d, the cut-off edge in cycles %0d to %0d",
+               count, first, last, earliest, latest);
+      foreach (gids[n])
+        check_late_word(gids[n], 8'h00, 8'h01, "taken_before_cutoff");
+      for (int c = 0; c < 8; c++)
+        reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+    endtask
+
+    // dispatched jobs of a grant
+    static function automatic void check_jobs(input int gid, input int count, input bit combine, input string name);
+      job_t j;
+      int n;
+      n = 0;
+      foreach (pool_grant[key]) begin
+        if (pool_grant[key] != gid || pool_state[key] != J_DISPATCHED)
+          continue;
+        n++;
+        j = pool_word[key];
+        if (j.combine != combine)
+          fail($sformatf("%s: job with combine %0d: %s", name, j.combine, job_text(j)));
+      end
+      if (n != count)
+        fail($sformatf("%s: %0d jobs dispatched, expected %0d", name, n, count));
+    endfunction
 
     // dispatch order across partitions, and an urgent job
     static task automatic test_urgent();
@@ -742,6 +1606,8 @@
     // core reset alone, in mid-traffic
     static task automatic test_rst_core();
       int gid;
+      int late_ndi;
+      int held_key;
       bit write_done;
       logic [31:0] data;
       logic [47:0] deferred_word [$];
@@ -805,12 +1671,31 @@
       audit();
 
       // traffic again, then a reset followed by a grant, a result and a register access in its first cycle
+      source_last = 6;
       source_on = 1'b1;
-      wait_cycles(1000);
+      wait_cycles(940);
+
+      // Late grants outstanding at the reset. A grant of carrier 7 holds its
+      // slot with its result held, and the grants of its transport block
+      // behind it turn late. With the feedback port held low, four late words
+      // wait in the late-word store and two late grants in grant_q.
+      add_case("late_across_reset");
+      late_ndi = new_data_ndi(7, 14, 1);
+      held_key = make_job_key(7, 14, 1, 0, 0, next_gen(7, 14, 1, 0));
+      script_hold[held_key] = 1'b1;
+      gid = walked_grant(send_grant(7, 14, 1, late_ndi, 0, 8'h01, 0, 1, 1, 6, 8), "late_across_reset");
+      fb_ready_percent = 0;
+      for (int n = 0; n < 6; n++)
+        gid = late_grant(send_grant_at(7, 14, 1, late_ndi, 1, 8'h01, 0, 1, 1, now_lo(cycle) + 16'd2, 8),
+                         "late_across_reset");
+      wait_cycles(60);
       source_on = 1'b0;
       result_pause = 1'b1;
       core_reset_assert();
+      fb_ready_percent = 100;
+      script_hold.delete(held_key);
       source_reset();
+      source_last = 7;
       for (int k = 0; k < 4; k++) begin
         while (result_word[k].size() > 0) begin
           deferred_word.push_back(result_word[k][0]);
@@ -872,11 +1757,18 @@
         reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
       reg_wr(top_addr(REG_GLOBAL_FREE), 32'd65000);
       wait_grant_done(gid, 2000);
+      reg_expect(part_addr(7, PREG_GRANTS), 32'd0, 32'hffff_ffff, "late_across_reset: partition 7 GRANTS after the reset");
       for (int p = 1; p < 8; p++) begin
         reg_wr(part_addr(p, PREG_SB_BASE), {8'd0, 24'(rand32())});
         reg_wr(part_addr(p, PREG_CB_SHIFT), 32'(rand_range(2, 9)));
         reg_wr(part_addr(p, PREG_CUTOFF_LEAD), 32'd2);
       end
+
+      // the late grants' words were lost, and their transport block is new again
+      gid = walked_grant(send_grant(7, 14, 1, late_ndi, 2, 8'h01, 0, 1, 1, 6, 8), "late_across_reset");
+      wait_grant_done(gid, 2000);
+      check_jobs(gid, 1, 0, "late_across_reset: grant after the reset");
+      check_word(gid, 8'h01, 8'h00, "late_across_reset: grant after the reset");
       source_on = 1'b1;
       wait_cycles(800);
       source_on = 1'b0;
@@ -889,6 +1781,9 @@
       logic [31:0] data;
       bit access_done;
       logic [23:0] old_base;
+      int held_ndi;
+      int holding;
+      int lates [5];
 
       watchdog_cycles = 20000;
       bring_up(799, 2, 60000, 65000);
@@ -900,6 +1795,19 @@
       source_on = 1'b1;
       wait_cycles(500);
       reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd500);
+
+      // Late grants outstanding across the register reset. Their transport
+      // block's earlier grant holds its slot, and with the feedback port held
+      // low their words wait in the late-word store and grant_q.
+      add_case("late_across_reg_reset");
+      held_ndi = new_data_ndi(7, 3, 0);
+      script_hold[make_job_key(7, 3, 0, 0, 0, next_gen(7, 3, 0, 0))] = 1'b1;
+      holding = walked_grant(send_grant(7, 3, 0, held_ndi, 0, 8'h01, 0, 1, 1, 6, 8), "late_across_reg_reset");
+      fb_ready_percent = 0;
+      for (int n = 0; n < 5; n++)
+        lates[n] = late_grant(send_grant_at(7, 3, 0, held_ndi, 1, 8'h01, 0, 1, 1, now_lo(cycle) + 16'd2, 8),
+                              "late_across_reg_reset");
+      wait_cycles(60);
 
       // a read cut by the reset, then a read and a write in its first cycle
       access_done = 1'b0;
@@ -918,6 +1826,16 @@
       reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID after reg_rst_n");
       reg_wr(top_addr(REG_DRAIN_CYCLES), 32'd501);
       reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd501, 32'hffff_ffff, "DRAIN_CYCLES after reg_rst_n");
+
+      // the late words leave once the feedback port is raised
+      fb_ready_percent = 100;
+      foreach (lates[n]) begin
+        wait_grant_done(lates[n], 1000);
+        check_late_word(lates[n], 8'h00, 8'h01, "late_across_reg_reset");
+      end
+      release_held(7, 3, 0, -1);
+      wait_grant_done(holding, 1000);
+      check_word(holding, 8'h01, 8'h00, "late_across_reg_reset: grant beside the late grants");
 
       // a top register write cut by the reset
       access_done = 1'b0;
@@ -969,7 +1887,7 @@
       result_t r;
       logic [15:0] addr;
 
-      watchdog_cycles = 50000;
+      watchdog_cycles = 90000;
       power_up();
 
       // reset values, read during the drain time
@@ -978,6 +1896,11 @@
       reg_expect(top_addr(REG_ID), ID_VALUE, 32'hffff_ffff, "ID");
       reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS");
       reg_expect(top_addr(REG_TICK_DIV), 32'd799, 32'hffff_ffff, "TICK_DIV");
+
+      // TICK_DIV keeps 16 bits. From here on a tick is one cycle, so that NOW
+      // wraps within the run.
+      reg_wr(top_addr(REG_TICK_DIV), 32'h0001_0000);
+      reg_expect(top_addr(REG_TICK_DIV), 32'd0, 32'hffff_ffff, "TICK_DIV");
       reg_expect(top_addr(REG_DRAIN_CYCLES), 32'd1024, 32'hffff_ffff, "DRAIN_CYCLES");
       reg_expect(top_addr(REG_GLOBAL_FREE), 32'd0, 32'hffff_ffff, "GLOBAL_FREE");
       reg_expect(top_addr(REG_OCC_ERROR), 32'd0, 32'hffff_ffff, "OCC_ERROR");
@@ -1025,13 +1948,6 @@
                      $sformatf("partition %0d CUTOFF_LEAD", p));
         end
       end
-      reg_wr(top_addr(REG_TICK_DIV), 32'h0001_0003);
-      reg_expect(top_addr(REG_TICK_DIV), 32'd3, 32'hffff_ffff, "TICK_DIV");
-      calibrate_now();
-      wait_cycles(2000);
-      check_now();
-      reg_wr(top_addr(REG_TICK_DIV), 32'd199);
-      calibrate_now();
 
       // read-only registers ignore writes
       reg_wr(top_addr(REG_ID), 32'h0);
@@ -1083,13 +1999,13 @@
       reg_expect(part_addr(4, PREG_CUTOFF_LEAD), 32'd77, 32'hffff_ffff, "partition 4 CUTOFF_LEAD after reserved writes");
 
       // counters with traffic, then cleared by a write
-      configure(199, 1, 60000, 65000);
+      configure(0, 400, 60000, 65000);
       calibrate_now();
       set_ports(100, 20);
+      gid = send_grant(5, 15, 1, 1, 0, 8'h03, 0, 2, 2, -3, 8);
       for (int c = 0; c < 8; c++)
         for (int n = 0; n < c + 1; n++)
-          gid = send_grant(c, n, 0, 1, 0, 8'h01, 0, 1, 1, 40, 8);
-      gid = send_grant(5, 15, 1, 1, 0, 8'h03, 0, 2, 2, -3, 8);
+          gid = send_grant(c, n, 0, 1, 0, 8'h01, 0, 1, 1, 1000, 8);
       for (int c = 0; c < 8; c++) begin
         r = '0;
         r.carrier = 3'(c);
@@ -1116,8 +2032,9 @@
       reg_wr(top_addr(REG_DISCARDED_RESULTS), 32'd9);
       reg_expect(top_addr(REG_DISCARDED_RESULTS), 32'd0, 32'hffff_ffff, "DISCARDED_RESULTS cleared");
       foreach (pool_state[key])
-        if (pool_state[key] == J_PREDICTED)
+        if (pool_state[key] == J_PREDICTED || pool_state[key] == J_SETTLED)
           pool_state[key] = J_DISPATCHED;
+      settled_made = 0;
       expect_discard_min = 0;
       expect_discard_max = 0;
 
@@ -1140,6 +2057,63 @@
       reg_expect(top_addr(REG_STATUS), 32'h0000_0011, 32'hffff_ffff, "STATUS after the budget errors cleared");
       wait_quiet(1000);
       audit();
+      reg_wr(top_addr(REG_GLOBAL_FREE), 32'd65000);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h0c), 32'd60000);
+      cutoff_across_wrap();
+
+      // another TICK_DIV, with NOW stepping at its rate
+      reg_wr(top_addr(REG_TICK_DIV), 32'h0001_0003);
+      reg_expect(top_addr(REG_TICK_DIV), 32'd3, 32'hffff_ffff, "TICK_DIV");
+      calibrate_now();
+      wait_cycles(400);
+      check_now();
+    endtask
+
+    // Cut-offs and deadlines across the wrap of the 16-bit tick, with one
+    // tick a cycle: a walked grant whose jobs leave before its cut-off, a CBG
+    // that closes at its cut-off, and a late grant.
+    static task automatic cutoff_across_wrap();
+      int walked;
+      int closing;
+      int holding;
+      int late;
+      logic [15:0] edge_tick;
+
+      add_case("cutoff_across_wrap");
+      feedback_deadline_check = 1'b1;
+      while (now_lo(cycle) < 16'hfe40 && cycle < watchdog_cycles - 4000)
+        @(posedge clk);
+      calibrate_now();
+      edge_tick = 16'h0000;
+      script_drop[make_job_key(3, 3, 0, 0, 0, next_gen(3, 3, 0, 0))] = 1'b1;
+      script_hold[make_job_key(4, 3, 0, 0, 0, next_gen(4, 3, 0, 0))] = 1'b1;
+      walked = walked_grant(send_grant_at(2, 3, 0, new_data_ndi(2, 3, 0), 0, 8'h01, 0, 1, 2, edge_tick + 16'h0100 + 16'd400, 8),
+                            "cutoff_across_wrap");
+      closing = walked_grant(send_grant_at(3, 3, 0, new_data_ndi(3, 3, 0), 0, 8'h01, 0, 1, 1, edge_tick + 16'h0040 + 16'd400, 8),
+                             "cutoff_across_wrap");
+      holding = walked_grant(send_grant_at(4, 3, 0, new_data_ndi(4, 3, 0), 0, 8'h01, 0, 1, 1, edge_tick + 16'h0800 + 16'd400, 8),
+                             "cutoff_across_wrap");
+      late = late_grant(send_grant_at(4, 3, 0, new_data_ndi(4, 3, 0), 1, 8'h01, 0, 1, 1, edge_tick + 16'h0020 + 16'd400, 8),
+                        "cutoff_across_wrap");
+      grant_check_deadline[walked] = 1'b1;
+      grant_check_deadline[closing] = 1'b1;
+      grant_check_bound[walked] = 1'b1;
+      grant_check_bound[closing] = 1'b1;
+      grant_check_bound[late] = 1'b1;
+      wait_grant_done(walked, 2000);
+      wait_grant_done(closing, 2000);
+      wait_grant_done(late, 2000);
+      check_jobs(walked, 2, 0, "cutoff_across_wrap: grant walked before the wrap");
+      check_word(walked, 8'h01, 8'h00, "cutoff_across_wrap: grant walked before the wrap");
+      check_word(closing, 8'h00, 8'h01, "cutoff_across_wrap: CBG closed at its cut-off");
+      if (grant_state[closing] == G_DONE && !tick_reached(now_hi(grant_feedback_at[closing]), 16'h0040))
+        fail("cutoff_across_wrap: the CBG closed before its cut-off after the wrap");
+      check_late_word(late, 8'h00, 8'h01, "cutoff_across_wrap: late grant");
+      release_held(4, 3, 0, -1);
+      wait_grant_done(holding, 2000);
+      wait_quiet(2000);
+      audit();
+      feedback_deadline_check = 1'b0;
     endtask
 
     // memory BIST refused while busy, then run while idle

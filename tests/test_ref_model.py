@@ -40,7 +40,7 @@ def run(part, grant, outcomes):
         if (job.cbg, job.cb) in outcomes:
             part.merge(plan, result_for(job, outcomes[(job.cbg, job.cb)]))
     part.reach_cutoff(plan)
-    return plan, part.feedback(plan)
+    return plan, part.send_feedback()
 
 
 # word layouts
@@ -133,6 +133,17 @@ def test_new_data_transmits_every_cbg():
     run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1})
     plan = part.start(first_grant(ndi=0, cbgti=0b01))
     assert sorted((job.cbg, job.cb) for job in plan.jobs) == [(0, 0), (0, 1), (1, 0), (1, 1)]
+
+
+def test_new_data_flushes_a_cbg_that_a_narrower_grant_left_out():
+    part = configured_partition()
+    every = {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1}
+    run(part, first_grant(ndi=0), every)
+    run(part, first_grant(cbgti=0b01, cbg_count_m1=0), every)
+    plan, fb = run(part, first_grant(ndi=0), {(0, 0): 1, (0, 1): 1, (1, 0): 1})
+    assert sorted((job.cbg, job.cb, job.combine) for job in plan.jobs) == [
+        (0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 1, 0)]
+    assert (fb.ack, fb.timeout) == (0b01, 0b10)
 
 
 def test_cbgti_above_the_cbg_count_is_ignored():
@@ -240,6 +251,344 @@ def test_feedback_keeps_the_highest_iteration_count():
         part.merge(plan, result_for(job, 1, iterations))
     fb = part.feedback(plan)
     assert (fb.ack, fb.timeout, fb.max_iter, fb.deadline, fb.ndi) == (0b11, 0, 9, 100, 1)
+
+
+# late grants and dropped decisions
+
+def test_late_grant_makes_no_job_and_reports_its_work_timed_out():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 0})
+    before = part.cbg_state(3, 0, 1).desc
+    plan = part.leave(first_grant(rv=1))
+    fb = part.feedback(plan)
+    assert plan.jobs == []
+    assert (fb.ack, fb.timeout, fb.max_iter) == (0b01, 0b10, 0)
+    assert part.cbg_state(3, 0, 1).desc == before
+    assert (part.grants, part.timeouts) == (2, 0)
+
+
+def test_late_grant_of_the_same_data_leaves_the_state():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 0})
+    part.leave(first_grant(rv=1))
+    plan, fb = run(part, first_grant(rv=2, cbgti=0b10), {(1, 1): 1})
+    assert [(job.cbg, job.cb, job.combine, job.gen) for job in plan.jobs] == [(1, 1, 1, 2)]
+    assert (fb.ack, fb.timeout) == (0b11, 0)
+
+
+def test_late_grant_of_new_data_makes_its_ndi_new_data_again():
+    # CBG 1 keeps passed data of NDI 1 under a grant of NDI 0 and one CBG
+    part = configured_partition()
+    every = {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1}
+    run(part, first_grant(), every)
+    run(part, first_grant(ndi=0, cbgti=0b01, cbg_count_m1=0), every)
+    late = part.leave(first_grant())
+    fb = part.send_feedback()
+    assert fb is late.word and (fb.ack, fb.timeout) == (0, 0b11)
+    plan, fb = run(part, first_grant(rv=1), {(0, 0): 1, (0, 1): 1, (1, 0): 0, (1, 1): 1})
+    assert sorted((job.cbg, job.cb, job.combine) for job in plan.jobs) == [
+        (0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 1, 0)]
+    assert (fb.ack, fb.timeout) == (0b01, 0)
+
+
+def test_late_grant_does_not_acknowledge_a_cbg_that_cbgfi_gives_work():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1})
+    fb = part.feedback(part.leave(first_grant(rv=1, cbgti=0b01, cbgfi=1)))
+    assert (fb.ack, fb.timeout) == (0b10, 0b01)
+    assert part.cbg_state(3, 0, 0).all_passed
+
+
+def test_dropped_decision_closes_its_cbg_at_once():
+    part = configured_partition()
+    plan = part.start(first_grant())
+    part.drop(plan, 1)
+    assert [(job.cbg, job.cb) for job in plan.jobs] == [(0, 0), (0, 1)]
+    for job in plan.jobs:
+        part.merge(plan, result_for(job, 1))
+    fb = part.feedback(plan)
+    assert (fb.ack, fb.timeout, part.timeouts) == (0b01, 0b10, 1)
+    assert part.cbg_state(3, 0, 1).desc.gen == 1
+    assert not part.cbg_state(3, 0, 1).held
+
+
+def test_dropped_decision_forgets_the_transport_block():
+    part = configured_partition()
+    plan = part.start(first_grant())
+    part.drop(plan, 1)
+    for job in plan.jobs:
+        part.merge(plan, result_for(job, 1))
+    retransmission = part.start(first_grant(rv=1, cbgti=0b10))
+    assert retransmission.new_data
+    assert sorted((job.cbg, job.cb, job.combine) for job in retransmission.jobs) == [
+        (0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 1, 0)]
+
+
+def test_walk_reads_no_cbg_past_its_cutoff():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 0, (1, 0): 1, (1, 1): 0})
+    unread = part.cbg_state(3, 0, 1).desc
+    plan = part.begin(first_grant(rv=1))
+    part.read(plan)
+    part.reach_cutoff(plan)
+    fb = part.feedback(plan)
+    assert sorted(plan.openings) == [0]
+    assert part.cbg_state(3, 0, 1).desc == unread
+    assert (fb.ack, fb.timeout) == (0, 0b11)
+    assert part.slot_words == [plan]
+
+    # the unread descriptor still matches its buffer, so the same data combines
+    part.send_feedback()
+    retransmission = part.start(first_grant(rv=2))
+    assert not retransmission.new_data
+    assert sorted((job.cbg, job.cb, job.combine) for job in retransmission.jobs) == [
+        (0, 1, 1), (1, 1, 1)]
+
+
+def test_walk_of_new_data_cut_with_a_cbg_unread_forgets_the_transport_block():
+    part = configured_partition()
+    plan = part.begin(first_grant())
+    part.read(plan)
+    part.reach_cutoff(plan)
+    assert (3, 0) not in part.tb_ndi
+    part.send_feedback()
+    retransmission = part.start(first_grant(rv=1, cbgti=0b10))
+    assert retransmission.new_data
+    assert {job.combine for job in retransmission.jobs} == {0}
+    assert len(retransmission.jobs) == 4
+
+
+def test_dropped_combine_keeps_the_transport_block():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 0})
+    plan = part.start(first_grant(rv=1, cbgti=0b10))
+    assert not plan.openings[1].flush
+    part.drop(plan, 1)
+    assert part.tb_ndi[(3, 0)] == 1
+    part.send_feedback()
+    retransmission = part.start(first_grant(rv=2, cbgti=0b10))
+    assert not retransmission.new_data
+    assert [(job.cbg, job.cb, job.combine, job.gen) for job in retransmission.jobs] == [
+        (1, 1, 1, 3)]
+
+
+def test_dropped_flush_forgets_the_transport_block():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 0})
+    plan = part.start(first_grant(rv=1, cbgti=0b10, cbgfi=1))
+    assert plan.openings[1].flush
+    part.drop(plan, 1)
+    assert (3, 0) not in part.tb_ndi
+
+
+def test_walk_waiting_for_table_room_ends_at_its_cutoff():
+    part = configured_partition()
+    part.enqueue(first_grant())
+    plan = part.cycle(now=0)
+    part.reach_cutoff(plan)
+    assert plan.openings == {}
+    assert part.feedback(plan).timeout == 0b11
+    assert part.send_feedback() is plan.word
+    assert part.slots == []
+
+
+# grant queue and late grants
+
+def test_every_queued_grant_is_watched_for_its_cutoff():
+    part = configured_partition()
+    head = first_grant(deadline=1000)
+    behind = first_grant(process=5, deadline=100)
+    part.enqueue(head)
+    part.enqueue(behind)
+    assert part.cycle(now=95, room=False) is None
+    assert part.cycle(now=96, room=False) is None
+    late = part.cycle(now=97, room=False)
+    assert late.late and late.grant == behind
+    assert [entry.grant for entry in part.grant_q] == [head]
+    assert part.late_words == []
+    part.cycle(now=98, room=False)
+    assert part.late_words == [late]
+    assert part.send_feedback().timeout == 0b11
+
+
+def test_oldest_late_grant_leaves_one_a_cycle_while_the_store_has_room():
+    part = configured_partition()
+    blocking = first_grant(process=15, deadline=1000)
+    part.enqueue(blocking)
+    for process in range(3):
+        part.enqueue(first_grant(process=process, deadline=100 + process))
+    part.cycle(now=200, room=False)
+    left = [part.cycle(now=201, room=False) for _ in range(3)]
+    assert [plan.grant.process for plan in left] == [0, 1, 2]
+
+    # the fourth word fills the late-word store
+    part.enqueue(first_grant(process=4, deadline=100))
+    part.enqueue(first_grant(process=5, deadline=100))
+    part.cycle(now=201, room=False)
+    assert part.cycle(now=201, room=False).grant.process == 4
+    assert len(part.late_store) == 4
+    assert part.cycle(now=201, room=False) is None
+    assert [entry.grant.process for entry in part.grant_q] == [15, 5]
+    part.send_feedback()
+    assert part.cycle(now=201, room=False).grant.process == 5
+
+
+def test_late_grant_needs_no_grant_slot():
+    part = configured_partition()
+    for process in range(16):
+        part.enqueue(first_grant(process=process, deadline=1000))
+        part.walk(part.cycle(now=0))
+    assert len(part.slots) == 16
+    late = first_grant(process=0, tb=1, deadline=100)
+    part.enqueue(late)
+    assert part.cycle(now=96) is None
+    plan = part.cycle(now=97)
+    assert plan.late and plan.grant == late
+    assert len(part.slots) == 16
+    assert (part.feedback(plan).timeout, plan.jobs) == (0b11, [])
+
+
+def test_late_grant_sees_work_in_an_open_cbg_of_an_earlier_grant():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1})
+    part.enqueue(first_grant(rv=1, cbgti=0b10, cbgfi=1, deadline=1000))
+    earlier = part.walk(part.cycle(now=0))
+    part.enqueue(first_grant(rv=2, cbgti=0b10, deadline=100))
+    part.cycle(now=96)
+    late = part.cycle(now=97)
+    assert late.late and not late.new_data
+    assert sorted(earlier.openings) == [1]
+    assert (part.feedback(late).ack, part.feedback(late).timeout) == (0b01, 0b10)
+
+
+def test_late_grant_ahead_of_an_older_grant_of_its_transport_block_is_new_data():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 0, (1, 0): 1, (1, 1): 1})
+    older = first_grant(rv=1, cbgti=0b01, deadline=1000)
+    part.enqueue(older)
+    part.enqueue(first_grant(rv=2, cbgti=0b01, deadline=100))
+    part.cycle(now=96, room=False)
+    late = part.cycle(now=97, room=False)
+    fb = part.feedback(late)
+    assert late.late and late.new_data
+    assert (fb.ack, fb.timeout) == (0, 0b11)
+    assert (3, 0) not in part.tb_ndi
+
+    # the older grant starts once the late word has left, as new data
+    assert part.cycle(now=98) is None
+    assert part.send_feedback() == fb
+    plan = part.walk(part.cycle(now=99))
+    assert plan.grant == older and plan.new_data
+    assert {opening.flush for opening in plan.openings.values()} == {True}
+
+
+def test_forget_keeps_the_pass_bits_until_new_data_starts():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1})
+    late = part.leave(first_grant(ndi=0))
+    assert late.new_data and (3, 0) not in part.tb_ndi
+    assert [part.cbg_state(3, 0, cbg).all_passed for cbg in (0, 1)] == [True, True]
+    assert (part.feedback(late).ack, part.feedback(late).timeout) == (0, 0b11)
+    plan = part.begin(first_grant(ndi=0, rv=1))
+    assert plan.new_data and plan.skipped == 0
+    assert [part.cbg_state(3, 0, cbg).all_passed for cbg in (0, 1)] == [False, False]
+
+
+def test_grants_counts_a_late_grant_when_it_leaves():
+    part = configured_partition()
+    for process in range(10, 10 + part.LATE_STORE):
+        part.enqueue(first_grant(process=process, deadline=100))
+    part.cycle(now=96, room=False)
+    for _ in range(part.LATE_STORE):
+        part.cycle(now=97, room=False)
+    part.enqueue(first_grant(deadline=100))
+    part.cycle(now=97, room=False)
+    part.cycle(now=98, room=False)
+    assert (part.grants, len(part.grant_q)) == (4, 1)
+    part.send_feedback()
+    part.cycle(now=99, room=False)
+    assert (part.grants, len(part.grant_q)) == (5, 0)
+
+
+def test_late_word_takes_its_acks_and_timeouts_when_it_is_sent():
+    part = configured_partition()
+    run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 0})
+    part.enqueue(first_grant(rv=1, cbgti=0b10, deadline=1000))
+    earlier = part.walk(part.cycle(now=0))
+    part.enqueue(first_grant(rv=2, cbgti=0b10, deadline=100))
+    part.cycle(now=96)
+    late = part.cycle(now=97)
+    part.cycle(now=98)
+    assert part.late_words == [late]
+    assert (part.feedback(late).ack, part.feedback(late).timeout) == (0b01, 0b10)
+
+    # the earlier grant's CBG passes after the late word has joined
+    part.merge(earlier, result_for(earlier.jobs[0], 1))
+    word = part.send_feedback()
+    assert word is late.word
+    assert (word.ack, word.timeout, word.max_iter) == (0b11, 0, 0)
+
+
+def test_grant_waits_until_the_late_word_of_its_transport_block_has_left():
+    part = configured_partition()
+    part.enqueue(first_grant(deadline=100))
+    part.enqueue(first_grant(rv=1, deadline=1000))
+    part.enqueue(first_grant(process=5, deadline=1000))
+    part.cycle(now=96, room=False)
+    late = part.cycle(now=97, room=False)
+    assert late.late
+    for now in (98, 99, 100):
+        assert part.cycle(now=now) is None
+    assert part.send_feedback() is late.word
+    plan = part.cycle(now=101)
+    assert plan.grant == first_grant(rv=1, deadline=1000) and plan.new_data
+
+
+# feedback order
+
+def test_slot_words_and_late_words_take_turns():
+    part = configured_partition()
+    for process in (1, 2):
+        part.enqueue(first_grant(process=process, deadline=1000))
+        part.reach_cutoff(part.cycle(now=0))
+    for process in (5, 6):
+        part.enqueue(first_grant(process=process, deadline=100))
+    for now in (96, 97, 98, 99):
+        part.cycle(now=now, room=False)
+    assert [plan.grant.process for plan in part.slot_words] == [1, 2]
+    assert [plan.grant.process for plan in part.late_words] == [5, 6]
+    sent = [part.send_feedback().process for _ in range(4)]
+    assert sent == [5, 1, 6, 2]
+
+
+def test_late_word_does_not_leave_in_the_cycle_in_which_it_left_grant_q():
+    part = configured_partition()
+    part.enqueue(first_grant(process=1, deadline=1000))
+    slot = part.cycle(now=0)
+    part.reach_cutoff(slot)
+    part.enqueue(first_grant(process=5, deadline=100))
+    part.cycle(now=96, room=False)
+    late = part.cycle(now=97, room=False)
+    assert part.late_words == [] and part.late_store == [late]
+    assert part.send_feedback() is slot.word
+    part.cycle(now=98, room=False)
+    assert part.send_feedback() is late.word
+
+
+def test_late_word_leaves_before_an_older_grant_of_its_transport_block():
+    part = configured_partition()
+    part.enqueue(first_grant(deadline=1000))
+    earlier = part.walk(part.cycle(now=0))
+    part.enqueue(first_grant(ndi=0, deadline=100))
+    part.cycle(now=96)
+    late = part.cycle(now=97)
+    part.cycle(now=98)
+    for job in earlier.jobs:
+        part.merge(earlier, result_for(job, 1))
+    assert (part.late_words, part.slot_words) == ([late], [earlier])
+    assert part.send_feedback() == late.word
+    assert part.send_feedback().ack == 0b11
+    assert part.slots == [] and part.late_store == []
 
 
 # top: budgets, expiry and pick
