@@ -1,13 +1,11 @@
-# The hand-off of both levels of the design that ships, the last ECO's
-# partition and the top that holds it (the frozen ones where there is no
-# ECO), with laypnr as the timer: the top's LEF and timing views, the check
+# The hand-off of both levels, with laypnr as the timer: the top's LEF and timing views, the check
 # of each level's views against its final netlist with its parasitics, the
 # self-contained constraints and their check, and a folder of each level's
 # hand-off files. This file is read before part.mk and top.mk, so it names
 # their files by path.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_PART := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/harq_part,$(PART))
-HANDOFF_TOP := $(if $(SHIPPED),$(BUILD)/eco_$(SHIPPED)/harq_top,$(BUILD)/harq_top)
+HANDOFF_PART := $(PART)
+HANDOFF_TOP := $(BUILD)/harq_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS := harq_part harq_top
 HANDOFF_MODES := func shift mbist
@@ -90,8 +88,7 @@ $(VIEW_CHECK)/sdc/$(1).copied: scripts/handoff.py signoff/$(1).toml signoff/$(1)
 $(HANDOFF)/$(1)/MANIFEST: scripts/handoff.py signoff/$(1).toml signoff/$(1).common.toml $(VIEW_CHECK)/sdc/$(1).copied \
         $(VIEW_CHECK)/$(1).txt $(VIEW_CHECK)/sdc/$(1).txt $(call handoff_files,$(1)) $(call handoff_sdc_files,$(1))
 	$(PYTHON) scripts/handoff.py manifest --level $(1) --folder $(HANDOFF)/$(1) --toml signoff/$(1).toml \
-	    --view-check $(VIEW_CHECK)/$(1).txt --sdc-check $(VIEW_CHECK)/sdc/$(1).txt --corners $(HANDOFF_CORNERS) \
-	    --ecos $(ECOS)
+	    --view-check $(VIEW_CHECK)/$(1).txt --sdc-check $(VIEW_CHECK)/sdc/$(1).txt --corners $(HANDOFF_CORNERS)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
