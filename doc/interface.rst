@@ -123,7 +123,8 @@ Feedback
    of different carriers leave in a free order, round-robin under
    contention. Words of one carrier's grants that were walked or had no work
    leave in the order in which they completed, and late grants' words in
-   the order in which they left the grant queue, the two kinds taking turns.
+   the order in which they left the grant queue, the two kinds taking turns
+   (which kind goes first is free).
    A late grant's word can leave before that of an older grant of the same
    transport block.
 
@@ -165,7 +166,9 @@ Collisions and their outcomes
      - both merge
    * - two results for one code block in one cycle, or one twice
      - the pass bits are ORed, the highest iteration count is kept, the code
-       block counts as received once
+       block counts as received once; a result that arrives in the cycle after
+       its CBG's last outstanding result still merges, and a later one is
+       discarded and counted in ``STALE_RESULTS``
    * - a grant for a process and transport block whose earlier grant has not
        finished (a descriptor in flight, queued jobs, or feedback not sent)
      - the grant waits at the head of its partition's grant queue until the
@@ -183,8 +186,11 @@ Collisions and their outcomes
      - it waits at the head of its carrier's head buffer until its cut-off,
        then it is dropped and counted in ``EXPIRED_DROPS``
    * - an urgent job on a carrier whose head buffer holds four later jobs
-     - the urgent job is sent to the head buffer and the latest job there
-       goes back to the partition, which sends it again later
+     - once its token is in the ready list, whose ``READY_DEPTH`` entries
+       include the jobs sent to the top, the urgent job is sent to the head
+       buffer and the latest job there goes back to the partition, which
+       sends it again later; behind a full ready list the token waits in the
+       job queue in arrival order
    * - a result for a CBG that was reopened (new generation)
      - discarded and counted in ``STALE_RESULTS``
    * - a BIST start while the block is busy or not ready

@@ -317,8 +317,9 @@ HARQ-ACK feedback (``fb_data``, 64 bits)
    * - 16:9
      - ``ack``
      - bit i is 1 when every code block of CBG i has passed, in this or an
-       earlier transmission of the same data; 0 above ``cbg_count_m1`` and
-       where ``timeout`` is 1
+       earlier transmission of the same data, counting only results since the
+       CBG's last flush and since the block last took the transport block as
+       new data; 0 above ``cbg_count_m1`` and where ``timeout`` is 1
    * - 24:17
      - ``timeout``
      - bit i is 1 when CBG i was transmitted and closed at its cut-off with a
@@ -409,10 +410,12 @@ mark the transport block as not seen (forget it).
 The scheduler sends a grant of new data for a process and transport block
 only once it holds the feedback words of every earlier grant of that
 transport block, as the HARQ protocol has a process wait for its HARQ-ACK.
-Retransmissions of the same data may follow one another without waiting.
-Without this rule, a late grant that overtakes an older grant of its
-transport block can lead to a CBG being acknowledged for data that was not
-decoded (Rules settled by the protocol models).
+Retransmissions of the same data that carry other CBGs may follow one
+another without waiting. A CBG is granted again at least *D* cycles after the
+feedback word of the grant that last carried it (Decoder interface
+assumption). Without the rule on new data, a late grant that overtakes an
+older grant of its transport block can lead to a CBG being acknowledged for
+data that was not decoded (Rules settled by the protocol models).
 
 The slot keeps the fields that all jobs of the grant share (``grant_tab``).
 
@@ -454,7 +457,9 @@ start from the cycle after a late grant leaves until its word has left, so
 that it sees the state that the late grant leaves. A late grant whose
 transport block's earlier grant still holds a slot is judged against the
 flop state as it stands, in which a CBG of the earlier grant that has not
-closed has work.
+closed has work, except a CBG that had passed and is open again because of
+``cbgfi``. That CBG keeps its all-passed bit until it closes, and a late
+grant of the same data without ``cbgfi`` acknowledges it.
 
 A grant that has started its walk is never late. A head whose cut-off is
 reached in the cycle in which it can start is not late yet, so it starts,
@@ -674,7 +679,9 @@ The dispatched job gets its carrier field and goes to one of the four
 decoder ports, chosen round-robin among the ports that have room. Each port
 has a two-entry skid buffer at the east edge whose output registers drive
 ``jobK_valid`` and ``jobK_data``. The block dispatches one job a cycle while
-the partitions together have jobs that fit and the decoders accept them.
+the partitions together have jobs that fit and the decoders accept them. One
+job a cycle needs jobs from more than one partition, because one carrier
+alone dispatches fewer (Decoder interface assumption).
 
 Results and the open-CBG table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,11 +714,13 @@ late grant in the late-word store in the cycle after it leaves ``grant_q``.
 A partition sends the words of its slots in the order in which they were
 queued, and of two queued in one cycle the word of a closed or cut grant
 goes first. Late words leave in their own order. While both kinds wait,
-they take turns. A slot is freed, and a late word leaves its store, when
+they take turns. Which kind goes first when both begin to wait is free.
+A slot is freed, and a late word leaves its store, when
 the word leaves the partition. ``fb_merge`` in the top
 forwards words from the eight partitions round-robin, through the output
 register at the north end of the centre channel, one word a cycle while
-``fb_ready`` is high.
+``fb_ready`` is high. The merge's output queue and the block's output
+register hold four words, which leave in the order in which they entered.
 
 Feedback bound
 ~~~~~~~~~~~~~~
@@ -795,12 +804,17 @@ Generations and late results
    and is discarded and counted. A result that reaches the partition in the
    cycle in which its CBG's cut-off is reached is discarded too, because the
    close takes effect in that cycle.
+   At the partition's pins, a result presented with the first ``now`` that
+   reaches the cut-off still merges, and one presented a cycle later is
+   discarded.
 
 Expiry
    A job whose cut-off has been reached is dropped where it is, without a
    charge: at the top head buffers (counted in ``EXPIRED_DROPS``) or at the
    partition's ready list (counted in ``EXPIRED``). Its CBG then closes at
    the same cut-off with a result missing and its feedback bit in ``timeout``.
+   A token that waits in the job queue is dropped when it reaches the ready
+   list, and its slot stays in use until then.
    A grant that has not started its walk by its cut-off is handled as in
    Late grants. It is counted in ``GRANTS`` when it leaves ``grant_q``, as
    any grant is when it starts, and in none of the expiry counters.
@@ -817,16 +831,45 @@ Drain time
    For ``DRAIN_CYCLES`` cycles after every partition has cleared its banks
    following ``rst_n``, results are discarded and counted in
    ``DISCARDED_RESULTS``, so that results from before the reset cannot reach
-   the new state.
+   the new state. The drain takes ``DRAIN_CYCLES`` as it stands when the bank
+   clear ends.
 
 Decoder interface assumption
-   Each decoder returns the result of a job within *D* cycles of accepting
-   it. A CBG stays open for about 10 cycles of pipeline plus *D*. With 32
-   open CBGs per partition, eight busy carriers sustain one job a cycle for
-   CBGs of one code block while *D* is at most about 240 cycles. One carrier
-   alone with CBGs of *k* code blocks reaches at most
-   min(*k*/2, 32 *k* / (10 + *D*)) jobs a cycle, because the descriptor bank
-   takes two cycles a CBG. That is one job a cycle from *k* = 7 at *D* = 200.
+   Each decoder returns the result of a job within *D* cycles of accepting it.
+   A CBG stays open for about 10 cycles of pipeline plus *D*, so the 32 open
+   CBGs of a partition carry at most about 32 *k* / (10 + *D*) jobs a cycle
+   for CBGs of *k* code blocks. Eight busy carriers therefore sustain one job
+   a cycle for CBGs of one code block while *D* is at most about 240 cycles.
+   One carrier alone dispatches at most 0.8 job a cycle. Its partition keeps
+   at most four jobs sent to the top (Head buffers and the job hand-over), and
+   the entry of a sent job is freed about five cycles after it was sent, so
+   the carrier gets four jobs in five cycles. With CBGs of one code block it
+   dispatches at most 0.5 job a cycle, because the descriptor bank takes two
+   cycles a CBG. The testbench measured the rates below with one carrier,
+   decoders always ready with a fixed latency *D*, every decode passing, ample
+   budgets and up to 14 grants of eight CBGs in flight.
+
+   .. list-table:: One carrier alone
+      :header-rows: 1
+
+      * - code blocks a CBG (*k*)
+        - *D* (cycles)
+        - jobs a cycle
+      * - 1
+        - 20
+        - 0.500
+      * - 2
+        - 60
+        - 0.667
+      * - 4
+        - 100
+        - 0.800
+      * - 7
+        - 200
+        - 0.800
+      * - 4, 8, 16 and 32
+        - 20
+        - 0.800
 
 Rules settled by the protocol models
 ------------------------------------
@@ -864,9 +907,9 @@ a bench case.
        descriptor holds (ECO ``new_data``)
    * - a CBG is reopened while a job of its previous opening is still in the
        decoder, so one buffer is decoded twice
-     - the decoder interface assumption includes that a retransmission of a
-       CBG is granted at least *D* cycles after the previous grant's feedback
-       word; a result that still arrives late is discarded by its generation
+     - the scheduler spaces the grants of one CBG by at least *D* cycles
+       (Grant acceptance); a result that still arrives late is discarded by
+       its generation
    * - two CBGs close at one cut-off and the feedback word leaves with a
        bitmap write pending
      - a CBG counts as closed for feedback only after its bitmap write and
@@ -892,7 +935,8 @@ Throughput and latency
 ----------------------
 
 The block sends one job a cycle while the partitions together have jobs that
-fit, and merges every result that arrives, up to four a cycle.
+fit, and merges every result that arrives, up to four a cycle. One job a
+cycle needs jobs from more than one partition (Dispatch).
 
 .. list-table:: Uncontended grant-to-job latency
    :header-rows: 1
@@ -966,7 +1010,9 @@ acknowledged.
      - ``TICK_DIV``
      - read, write
      - 799
-     - cycles per tick less one, 16 bits
+     - cycles per tick less one, 16 bits; a write keeps the divider's count,
+       and the next tick comes when the count reaches the new value, at once
+       if it is already past it
    * - 0x0C
      - ``NOW``
      - read
@@ -999,7 +1045,7 @@ acknowledged.
      - results discarded during drain time or BIST, saturating
    * - 0x24
      - ``BIST_CTRL``
-     - write
+     - write, reads 0
      - 0
      - bit 0 starts BIST
    * - 0x28
@@ -1164,8 +1210,8 @@ buffer.
    * - ``res_valid``, ``res_data``
      - in
      - 4, 84
-     - four result lanes of 21 bits (``part_result_t``), lane *k* in bits
-       21 *k* + 20 to 21 *k*
+     - four result lanes of 21 bits, each bits 23:3 of the result word
+       (``part_result_t``), lane *k* in bits 21 *k* + 20 to 21 *k*
    * - ``fb_valid``, ``fb_data``
      - out
      - 1, 46
