@@ -118,8 +118,7 @@ Feedback
    skid buffer, behind a grant for a carrier whose grant queue is full, is
    not bounded. A scheduler that sends a carrier a new grant only while at
    most three of its grants are without a feedback word never meets that
-   case (specification, Feedback bound). These rules are the ECOs ``late_grant`` and
-   ``late_feedback``, and releases 1.0 and 1.1 have neither. Feedback words
+   case (specification, Feedback bound). Feedback words
    of different carriers leave in a free order, round-robin under
    contention. Words of one carrier's grants that were walked or had no work
    leave in the order in which they completed, and late grants' words in

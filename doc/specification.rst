@@ -20,58 +20,6 @@ What is seen at the ports and registers, with the outcome of every collision,
 is given in the interface description. This document gives the function,
 formats, limits and structure.
 
-The RTL that this document describes was frozen as of commit ``84c09e0``.
-Later changes are made as ECOs on the frozen layout, and each one is added
-here with the review finding, report or failing test that asks for it. The
-first change below was made before the layout was signed off and leaves the
-function as it was. The others are the ECOs ``new_data``, ``late_grant`` and
-``late_feedback``, whose patches are applied in that order to a copy of the
-frozen RTL (the README names their sign-off runs). Releases 1.0 and 1.1 are
-built from the frozen RTL and have none of them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - asked for by
-   * - The test-mode reset bypasses of ``rst_ctl`` stand in a wrapper,
-       ``rst_bypass``, built of kit cells that synthesis keeps. Synthesis
-       had merged each bypass into the reset pipeline's output gate with a
-       redundant term, through which ``rst_n`` still reached the
-       partitions' ``rst`` with ``test_mode`` held low.
-     - the crossing report of the top's sign-off runs ``signoff-top-1`` and
-       ``signoff-top-2``, which could verify that path only as scheme
-       ``other``
-   * - ECO ``new_data``: a grant of new data flushes every CBG that it
-       carries (Descriptor read-modify-write). The frozen decision compared
-       each CBG's own stored NDI, so a CBG that the previous grant of the
-       transport block did not carry was combined onto the pass bits of
-       older data and could be acknowledged without a decode.
-     - a probe of the bench's mutant survivor 96, which drove grants of
-       one transport block with two CBGs, then new data with one CBG, then
-       new data with two CBGs, and saw the second CBG acknowledged without
-       a job
-   * - ECO ``late_grant``: a grant whose cut-off is reached before its
-       descriptor walk can start is not walked and sends its feedback word
-       at once, and a decision whose grant is past its cut-off is not
-       expanded (Late grants). In the frozen design such a grant waited
-       behind a decision that waited for a blocked expander, and its
-       feedback word could leave thousands of cycles after its deadline.
-     - the same probe, which held one partition's budget at 0 behind a
-       grant of 64 jobs with a far cut-off and saw a later grant's
-       feedback word leave about 8,200 cycles after its deadline
-   * - ECO ``late_feedback``: every grant in ``grant_q`` is watched for its
-       cut-off, a late grant needs no grant slot, a walk ends at its grant's
-       cut-off, and closes are served round-robin (Late grants, Results and
-       the open-CBG table, Feedback bound). After ``late_grant``
-       a grant queued behind the head, a late grant without a free slot and
-       a walk waiting for room in the open-CBG table could still send their
-       words after the deadline.
-     - the three cases of late feedback that the ECO ``late_grant``
-       listed as open, and the expiry run's cases of a grant queued behind
-       a waiting head, a late grant without a free slot and a walk waiting
-       for room in the open-CBG table, which fail on ``late_grant``
-
 Clocks and resets
 -----------------
 

@@ -1,13 +1,17 @@
 ECOs
 ====
 
-The RTL and layout scripts of the frozen design stay as they are, so that
-``make`` rebuilds its database. A change after the freeze is an ECO: a patch
-of the RTL, bench and reference model here, which ``make`` applies to a copy
-of the sources under ``build/``, and a stage that changes a copy of the
-frozen routed partition. Each ECO has its own sign-off configuration for
-each level, under the specification's limits, with a ``[frozen]`` table that
-compares its layout with the frozen one, and goals of its own.
+These are the functional ECOs made on the routed layouts of release 1.1.
+Their changes are part of the RTL in ``rtl/``, from which both levels are
+now laid out anew, so ``make`` and CI no longer build them. The patches,
+makefiles and sign-off configurations stay here as the record of that work,
+and they run from a checkout of commit ``c3259ec`` (``make eco``, ``make
+eco-signoff``), where ``rtl/`` is still the frozen RTL of release 1.1.
+Each ECO was a patch of the RTL, bench and reference model, which ``make``
+applied to a copy of the sources under ``build/``, and a stage that changed
+a copy of the frozen routed partition, with its own sign-off configuration
+for each level, a ``[frozen]`` table that compared its layout with the
+frozen one, and goals of its own.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +43,7 @@ compares its layout with the frozen one, and goals of its own.
      - ``signoff/harq_part_late_feedback.toml``,
        ``signoff/harq_top_late_feedback.toml``
 
-An ECO starts from the frozen routed partition, or from the layout of the
+At ``c3259ec``, an ECO starts from the frozen routed partition, or from the layout of the
 ECO that it names as its base, and applies the patches of every ECO up to
 itself in order. The partition's ECO stage works in three steps. The
 patched RTL is synthesized as the frozen RTL was. ``flow/eco_netlist.py``
