@@ -85,6 +85,12 @@ Grant
    one job for each of its code blocks with work, and finally one feedback
    word. A grant whose CBGs all passed earlier produces no job and one
    feedback word with those CBGs acknowledged.
+   Passes count only for the grant's own data. A CBG is combined only onto
+   a flush by a grant of the same data. A CBG that the grant of new data did
+   not carry, also where that grant was taken as new data because its
+   transport block was forgotten (specification, Late grants), therefore
+   gets flush jobs (``combine`` 0) from the next grant that carries it, and
+   its ``ack`` bit is 0 until a decode of that data passes.
    A grant of new data for a process and transport block may be sent only
    once the feedback words of every earlier grant of that transport block
    have been received, as the HARQ protocol has it; the block's feedback
@@ -193,7 +199,7 @@ Collisions and their outcomes
      - discarded and counted in ``DISCARDED_RESULTS``
    * - a write to ``SB_BASE`` or ``CB_SHIFT`` while CBGs are open
      - flushes decided after the write use the new values; combining jobs
-       keep the base stored at their CBG's flush
+       keep the base and the stride of their CBG's flush
 
 Resets at the ports
 -------------------

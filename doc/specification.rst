@@ -401,10 +401,12 @@ the descriptor pipeline together, so a grant never meets a descriptor still
 in flight.
 
 A grant's start alone marks its transport block as seen with the grant's
-NDI, and clears the transport block's all-passed bits when the grant carries
-new data. The change is seen from the next cycle. A close sets or clears the
-all-passed bit of its own CBG only, and a late grant or a cut walk can only
-mark the transport block as not seen (forget it).
+NDI, and clears the transport block's all-passed bits and current-data bits
+(Descriptor read-modify-write) when the grant carries new data. The change
+is seen from the next cycle. A close sets or clears the all-passed bit of
+its own CBG only, a flush sets the current-data bit of its own CBG only, and
+a late grant or a cut walk can only mark the transport block as not seen
+(forget it).
 
 The scheduler sends a grant of new data for a process and transport block
 only once it holds the feedback words of every earlier grant of that
@@ -441,9 +443,11 @@ data or to a grant of it that started earlier. ``max_iter`` is 0.
 A late grant of the same data leaves the transport block's flop state as it
 was. A late grant of new data forgets the transport block. It marks the
 transport block as not seen, so that the next grant of it is taken as new
-data, clears the pass bits at its start and flushes every CBG that it
-carries, whatever NDI the descriptors hold. The soft buffers then hold nothing of the
-late grant's transmission, which the word reports as not decoded.
+data. That grant clears the pass bits and the current-data bits at its
+start and flushes every CBG that it carries, whatever NDI the descriptors
+hold. A CBG that it does not carry is flushed by the first later grant that
+carries it. The soft buffers then hold nothing of the late grant's
+transmission, which the word reports as not decoded.
 
 A late grant can leave ``grant_q`` ahead of an older grant of the same
 process and transport block. Because the flop state does not show the older
@@ -484,6 +488,11 @@ is acknowledged at once and its descriptor is left alone:
   process and transport block);
 - ``cbgfi`` is 0;
 - every code block of the CBG has passed (flop state per CBG).
+
+A CBG with work is combined only if its descriptor belongs to the current
+data of its transport block (Descriptor read-modify-write). A CBG that the
+grant of new data did not carry is therefore flushed and decoded in full by
+the first later grant of that data that carries it.
 
 The partition works through the CBGs with work in ascending order, starting
 at the first, so passed CBGs cost no cycles.
@@ -527,21 +536,39 @@ therefore costs two cycles of the descriptor bank.
    * - 48:25
      - ``sb_base``
      - soft-buffer base of the CBG, set at a flush
-   * - 63:49
+   * - 52:49
+     - ``cb_shift``
+     - ``CB_SHIFT`` taken at the flush, the stride of the CBG's code blocks
+   * - 63:53
      - reserved
      - written as 0
 
 The result bank word at the same index holds one pass bit for each code
 block of the CBG.
 
-The decision is a flush when the grant carries new data for its transport
-block (as in CBGs with work, so every CBG of the grant is flushed), when the
-descriptor is not valid, when the NDI differs from the descriptor's, when
-``cbgfi`` is 1, or when ``cb_count_m1`` differs from the descriptor's;
-otherwise it is a combine. The first condition is that of the ECO
-``new_data``. Without it, a CBG that the previous grant did not carry keeps
-the NDI of the data before, so new data with that NDI is combined onto the
-older data's pass bits.
+The partition keeps one current-data bit for each CBG (256 in flops). The
+bit is 1 when the CBG's descriptor belongs to the current data of its
+transport block. A flush sets it as its CBG opens, and the start of a grant
+of new data clears the bits of the transport block's eight CBGs. The first
+start after the transport block is forgotten is taken as new data (Late
+grants), so it clears them as well. The bank clear after ``rst_n`` and BIST
+clear every bit. The bits of a grant's CBGs are taken from their flops as
+its walk starts, and each CBG's bit is registered beside its descriptor
+read, so the decision keeps its one cycle.
+
+The decision is a combine when all of the following hold, and a flush
+otherwise:
+
+- the grant does not carry new data for its transport block (as in CBGs
+  with work), and ``cbgfi`` is 0;
+- the CBG's current-data bit is 1;
+- the descriptor is valid, and its NDI and ``cb_count_m1`` equal the
+  grant's.
+
+A CBG that the grant of new data did not carry, or that no grant has read
+since its transport block was forgotten, can hold the descriptor and pass
+bits of older data with the same NDI. Its current-data bit is 0, so it is
+flushed, not combined onto them.
 
 .. list-table:: Decision
    :header-rows: 1
@@ -555,6 +582,9 @@ older data's pass bits.
    * - ``sb_base``
      - ``SB_BASE`` + ({process, tb, cbg} << (5 + ``CB_SHIFT``))
      - the descriptor's
+   * - ``cb_shift``
+     - ``CB_SHIFT``
+     - the descriptor's
    * - ``gen``
      - descriptor's + 1 (mod 4)
      - descriptor's + 1 (mod 4)
@@ -565,7 +595,11 @@ older data's pass bits.
      - see occupancy charging
      - see occupancy charging
 
-A code block's soft-buffer address is ``sb_base`` + (``cb`` << ``CB_SHIFT``).
+A code block's soft-buffer address is ``sb_base`` + (``cb`` << the
+``CB_SHIFT`` of its CBG's flush), the stride that the descriptor holds as
+``cb_shift``. ``SB_BASE`` and ``CB_SHIFT`` are read at the flush decision,
+and the decision register carries the base and the stride to the expander,
+so a register write between a decision and its jobs changes no address.
 
 Occupancy charging
 ~~~~~~~~~~~~~~~~~~
@@ -860,8 +894,9 @@ a bench case.
    * - new data carries fewer CBGs than the grant before it, and later new
        data with the older NDI combines a CBG beyond that count onto the
        older data's pass bits, so the CBG is acknowledged without a decode
-     - a grant of new data flushes every CBG that it carries, whatever its
-       descriptor holds (ECO ``new_data``)
+     - a CBG is combined only if its current-data bit is 1, so a grant of
+       new data flushes every CBG that it carries and a later grant of that
+       data flushes a CBG that it did not carry
    * - a CBG is reopened while a job of its previous opening is still in the
        decoder, so one buffer is decoded twice
      - the decoder interface assumption includes that a retransmission of a
@@ -1069,8 +1104,9 @@ acknowledged.
      - 0
      - grants that started or left ``grant_q`` as late, saturating
 
-``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. They
-should be written while the partition is idle. ``CUTOFF_LEAD`` must be
+``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. A
+combining job keeps the base and the stride of its CBG's flush. Both should
+be written while the partition is idle. ``CUTOFF_LEAD`` must be
 written only while the partition is idle, because the feedback deadline of
 a held grant is rebuilt from its cut-off and the current ``CUTOFF_LEAD``,
 and the cut-off of a grant in ``grant_q`` is taken from it in every cycle.

@@ -4,6 +4,7 @@ module desc_rmw
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       run,
+  input  logic                       mem_clear,
 
   // grant queue head, which is the queue's first entry or else the input
   // register; the job and feedback fields of the grant are kept in grant_tab
@@ -97,7 +98,7 @@ module desc_rmw
   logic [4:0] walk_pt;
   logic       walk_ndi;
   logic [1:0] walk_rv;
-  logic       walk_flush_all;
+  logic [7:0] walk_may_combine;
   logic       walk_new_data;
   logic [4:0] walk_cb_count_m1;
   logic [9:0] walk_footprint;
@@ -147,6 +148,12 @@ module desc_rmw
   logic [1:0][7:0]        candidate_sent;
   logic [1:0][7:0]        candidate_passed;
   logic [1:0]             candidate_late;
+  logic [1:0][7:0]        candidate_may_combine;
+  logic [1:0]             candidate_first_may_combine;
+
+  // A CBG whose descriptor was not flushed since its transport block's new
+  // data started can hold older data with the same NDI, so it is flushed.
+  logic [255:0]           desc_current;
 
   assign candidate[0] = queue_grant;
   assign candidate[1] = in_grant;
@@ -178,8 +185,10 @@ module desc_rmw
       candidate_same_data[c] = seen[candidate_pt[c]] && (last_ndi[candidate_pt[c]] == candidate[c].ndi);
       if (candidate_same_data[c] && !candidate[c].cbgfi) begin
         candidate_work[c] = candidate_sent[c] & ~candidate_passed[c];
+        candidate_may_combine[c] = desc_current[candidate_pt[c]*8 +: 8];
       end else begin
         candidate_work[c] = candidate_sent[c];
+        candidate_may_combine[c] = 8'd0;
       end
       candidate_first[c] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
@@ -187,6 +196,7 @@ module desc_rmw
           candidate_first[c] = 3'(i);
         end
       end
+      candidate_first_may_combine[c] = candidate_may_combine[c][candidate_first[c]];
     end
   end
 
@@ -196,6 +206,8 @@ module desc_rmw
   logic [7:0] head_work;
   logic       head_any_work;
   logic [2:0] head_first;
+  logic [7:0] head_may_combine;
+  logic       head_first_may_combine;
 
   assign head_pt = {head.process, head.tb};
   assign head_tb_busy = queue_valid ? candidate_busy[0] : candidate_busy[1];
@@ -203,6 +215,9 @@ module desc_rmw
   assign head_work = queue_valid ? candidate_work[0] : candidate_work[1];
   assign head_first = queue_valid ? candidate_first[0] : candidate_first[1];
   assign head_any_work = |head_work;
+
+  assign head_may_combine = queue_valid ? candidate_may_combine[0] : candidate_may_combine[1];
+  assign head_first_may_combine = queue_valid ? candidate_first_may_combine[0] : candidate_first_may_combine[1];
 
   always_comb begin
     walk_first = 3'd0;
@@ -316,7 +331,7 @@ module desc_rmw
       walk_pt <= head_pt;
       walk_ndi <= head.ndi;
       walk_rv <= head.rv;
-      walk_flush_all <= head.cbgfi || !head_same_data;
+      walk_may_combine <= head_may_combine;
       walk_new_data <= !head_same_data;
       walk_cb_count_m1 <= head.cb_count_m1;
       walk_footprint <= head.footprint;
@@ -326,6 +341,7 @@ module desc_rmw
   // read stage: the walker still holds the grant of the CBG read, because a
   // new grant starts only after the last decision of the previous one
   logic [2:0] stage_cbg;
+  logic       stage_may_combine;
   logic       stage_held;
   logic [31:0] stage_mask;
   logic [23:0] flush_offset;
@@ -342,6 +358,7 @@ module desc_rmw
   always_ff @(posedge clk) begin
     if (rd_issue) begin
       stage_cbg <= read_cbg;
+      stage_may_combine <= walk_active ? walk_may_combine[walk_first] : head_first_may_combine;
     end
   end
 
@@ -371,9 +388,7 @@ module desc_rmw
   assign footprint_grant = walk_footprint;
   assign footprint_held = old_desc.footprint;
 
-  // New data flushes every CBG of the grant, because a CBG that the last
-  // grant did not carry still holds the older data's NDI and pass bits.
-  assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || walk_flush_all
+  assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || !stage_may_combine
                  || (old_desc.cb_count_m1 != walk_cb_count_m1);
   assign work = flush ? stage_mask : (stage_mask & ~result_rdata);
   assign tx_count = flush ? 4'd1 : ((old_desc.tx_count == 4'hf) ? 4'hf : old_desc.tx_count + 4'd1);
@@ -392,6 +407,7 @@ module desc_rmw
       new_desc.footprint = footprint_grant;
     end
     new_desc.sb_base = flush ? flush_base : old_desc.sb_base;
+    new_desc.cb_shift = flush ? cb_shift : old_desc.cb_shift;
   end
 
   // decision register
@@ -415,6 +431,7 @@ module desc_rmw
       dec_held <= stage_held ? ~result_rdata : 32'd0;
       dec_charge_incr <= (footprint_grant > footprint_held) ? footprint_grant - footprint_held : 10'd0;
       dec_sb_base <= new_desc.sb_base;
+      dec_cb_shift <= new_desc.cb_shift;
     end
   end
 
@@ -423,7 +440,6 @@ module desc_rmw
   assign dec_valid = dec_full && dec_any && !walk_late;
   assign dec_slot = walk_slot;
   assign dec_charge_full = walk_footprint;
-  assign dec_cb_shift = cb_shift;
 
   // open the CBG one cycle after the decision
   always_ff @(posedge clk) begin
@@ -461,8 +477,8 @@ module desc_rmw
     end
   end
 
-  // generation and base come from the decision register, which holds them
-  // until the edge of the write at the latest
+  // generation, base and stride come from the decision register, which
+  // holds them until the edge of the write at the latest
   always_comb begin
     wr_desc = '0;
     wr_desc.valid = 1'b1;
@@ -473,12 +489,48 @@ module desc_rmw
     wr_desc.cb_count_m1 = wr_cb_count_m1;
     wr_desc.footprint = wr_footprint;
     wr_desc.sb_base = dec_sb_base;
+    wr_desc.cb_shift = dec_cb_shift;
   end
 
   assign desc_ce = rd_issue || wr_pending;
   assign desc_we = !rd_issue && wr_pending;
   assign desc_addr = rd_issue ? rd_addr : wr_addr;
   assign desc_wdata = wr_desc;
+
+  // The current-data bits of a transport block are cleared in the cycle
+  // after its start of new data, to keep the start off their enables. None
+  // is read between, because that walk flushes every CBG and no other grant
+  // of the transport block can start.
+  logic       current_clear;
+  logic [4:0] current_clear_pt;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_clear <= 1'b0;
+    end else begin
+      current_clear <= walk_start && !head_same_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      current_clear_pt <= head_pt;
+    end
+  end
+
+  // a flush sets its bit as its CBG opens
+  always_ff @(posedge clk) begin
+    if (rst || mem_clear) begin
+      desc_current <= '0;
+    end else begin
+      if (current_clear) begin
+        desc_current[current_clear_pt*8 +: 8] <= 8'd0;
+      end
+      if (open_valid && !dec_combine) begin
+        desc_current[wr_addr] <= 1'b1;
+      end
+    end
+  end
 
   // slots that tokens are still being made for
   always_ff @(posedge clk) begin

@@ -323,6 +323,7 @@ module harq_part
     .clk              (clk),
     .rst              (rst_q),
     .run              (init_done && !bist_sel),
+    .mem_clear        (mem_clear),
     .head_valid       (head_valid),
     .head             (head),
     .queue_valid      (queue_valid),

@@ -163,7 +163,8 @@ package harq_pkg;
 
   // CBG descriptor, one word of the descriptor bank
   typedef struct packed {
-    logic [14:0] reserved;
+    logic [10:0] reserved;
+    logic [3:0] cb_shift;
     logic [23:0] sb_base;
     logic [9:0] footprint;
     logic [4:0] cb_count_m1;
