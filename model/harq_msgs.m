@@ -22,6 +22,10 @@ const
   -- it holds the feedback words of all earlier grants of the process
   NEW_DATA_IN_ORDER: true;
 
+  -- set to false to let a grant combine into a CBG that no flush of the
+  -- transport block's current data wrote
+  CURRENT_DATA: true;
+
 type
   proc_t: 0..NPROC-1;
   cbg_t: 0..NCBG-1;
@@ -577,13 +581,13 @@ begin
   new_data := !tb_seen[p] | tb_ndi[p] != queue[0].g.ndi;
   slots[s].new_data := new_data;
 
-  -- new data transmits every CBG, so that no CBG keeps passes of older data
+  -- new data finds the all-passed flops of its transport block cleared
   for c: cbg_t do
     if c > queue[0].g.cbg_count_m1 then
       slots[s].state[c] := ABSENT;
-    elsif !queue[0].g.tx[c] & !new_data then
+    elsif !queue[0].g.tx[c] then
       slots[s].state[c] := NOT_SENT;
-      slots[s].ack[c] := all_passed[p][c];
+      slots[s].ack[c] := !new_data & all_passed[p][c];
     elsif !new_data & !queue[0].g.cbgfi & all_passed[p][c] then
       cover "passed CBG skipped" true;
       slots[s].state[c] := CLOSED;
@@ -598,6 +602,18 @@ begin
   for c: cbg_t do
     if new_data | slots[s].state[c] = WAITING then
       all_passed[p][c] := false;
+    end;
+
+    -- Only the decision reads the valid bit, so clearing it stands for the
+    -- current-data bit of the design. The NDI is then not read, nor are the
+    -- bitmap and code-block count of a CBG that is not held.
+    if new_data & CURRENT_DATA then
+      desc[p][c].valid := false;
+      undefine desc[p][c].ndi;
+      if !held[p][c] then
+        undefine desc[p][c].cb_count_m1;
+        undefine bitmap[p][c];
+      end;
     end;
   end;
   tb_seen[p] := true;
@@ -628,8 +644,8 @@ begin
   f := slots[s].g.footprint;
   assert !open[p][c].busy "CBG opened twice";
 
-  -- new data flushes every CBG, since a CBG above the count of an earlier
-  -- grant still holds the NDI and pass bits of older data
+  -- A CBG that no flush wrote since new data started, also one above the
+  -- count of an earlier grant, may hold the NDI and pass bits of older data.
   flush := !desc[p][c].valid | slots[s].g.cbgfi | slots[s].new_data;
   if !flush then
     flush := desc[p][c].ndi != slots[s].g.ndi | desc[p][c].cb_count_m1 != slots[s].g.cb_count_m1;

@@ -147,6 +147,7 @@ class Descriptor:
     cb_count_m1: int = 0
     footprint: int = 0
     sb_base: int = 0
+    cb_shift: int = 0
 
 
 @dataclass
@@ -155,6 +156,8 @@ class CbgState:
     bitmap: int = 0
     all_passed: bool = False
     held: bool = False
+    current: bool = False
+    opening: object = None
 
 
 @dataclass
@@ -171,6 +174,8 @@ class Opening:
     max_iter: int = 0
     closed: bool = False
     timed_out: bool = False
+    dispatched: frozenset = frozenset()
+    gone: frozenset = frozenset()
 
     def __post_init__(self):
         self.passed = self.earlier_passed
@@ -179,6 +184,13 @@ class Opening:
     @property
     def all_passed(self):
         return self.passed == (1 << (self.cb_count_m1 + 1)) - 1
+
+    # A CBG closed at its cut-off is held too when every job of the opening
+    # was dispatched, because the controller then holds all of its buffers.
+    @property
+    def held(self):
+        complete = not self.outstanding or self.work <= self.dispatched
+        return complete and not self.all_passed
 
 
 @dataclass
@@ -194,10 +206,17 @@ class GrantPlan:
     unread: list = field(default_factory=list)
     unread_timeout: int = 0
     word: Feedback = None
+    sent: bool = False
 
     @property
     def jobs(self):
         return [job for opening in self.openings.values() for job in opening.jobs]
+
+    # jobs that no decoder has taken and that were not dropped
+    @property
+    def pending(self):
+        return [job for opening in self.openings.values() for job in opening.jobs
+                if job.cb not in opening.gone]
 
     @property
     def key(self):
@@ -327,12 +346,12 @@ class Partition:
     # CBGs with work, CBGs skipped as passed and the ACKs of CBGs not sent
     def work_of(self, grant, same_data):
         in_tb = (1 << (grant.cbg_count_m1 + 1)) - 1
-
-        # new data transmits every CBG, so that no CBG keeps passes of older data
-        transmitted = grant.cbgti & in_tb if same_data else in_tb
+        transmitted = grant.cbgti & in_tb
         work = skipped = not_sent_ack = 0
+
+        # new data finds every all-passed bit of its transport block cleared
         for cbg in range(grant.cbg_count_m1 + 1):
-            passed = self.cbg_state(grant.process, grant.tb, cbg).all_passed
+            passed = same_data and self.cbg_state(grant.process, grant.tb, cbg).all_passed
             if not (transmitted >> cbg) & 1:
                 not_sent_ack |= passed << cbg
             elif same_data and not grant.cbgfi and passed:
@@ -349,7 +368,9 @@ class Partition:
         work, transmitted, skipped, not_sent_ack = self.work_of(grant, same_data)
         if not same_data:
             for cbg in range(NUM_CBGS):
-                self.cbg_state(*key, cbg).all_passed = False
+                state = self.cbg_state(*key, cbg)
+                state.all_passed = False
+                state.current = False
         self.tb_ndi[key] = grant.ndi
 
         # a CBG with work reads as not passed until it closes, also for a late
@@ -368,6 +389,7 @@ class Partition:
         state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
         opening = self.decide(plan.grant, cbg, state, plan.cutoff, plan.new_data)
         plan.openings[cbg] = opening
+        state.opening = opening
         if not opening.work:
             self.close(plan, cbg)
         return opening
@@ -399,11 +421,13 @@ class Partition:
     def decide(self, grant, cbg, state, cutoff, new_data):
         desc = state.desc
 
-        # a CBG that a narrower grant left out still holds the older data's NDI
-        flush = (new_data or not desc.valid or desc.ndi != grant.ndi or grant.cbgfi
-                 or desc.cb_count_m1 != grant.cb_count_m1)
+        # A CBG that no flush wrote since new data started can hold older data
+        # with the same NDI and code-block count, so it is flushed.
+        flush = (new_data or not state.current or not desc.valid or desc.ndi != grant.ndi
+                 or grant.cbgfi or desc.cb_count_m1 != grant.cb_count_m1)
         gen = (desc.gen + 1) % 4
         sb_base = self.flush_base(grant.process, grant.tb, cbg) if flush else desc.sb_base
+        stride = self.cb_shift if flush else desc.cb_shift
         code_blocks = range(grant.cb_count_m1 + 1)
         if flush:
             work = frozenset(code_blocks)
@@ -415,7 +439,7 @@ class Partition:
         jobs = tuple(
             Job(carrier=self.carrier, process=grant.process, tb=grant.tb, cbg=cbg, cb=cb,
                 gen=gen, combine=0 if flush else 1, rv=grant.rv,
-                sb_addr=(sb_base + (cb << self.cb_shift)) & 0xFFFFFF, deadline=cutoff,
+                sb_addr=(sb_base + (cb << stride)) & 0xFFFFFF, deadline=cutoff,
                 charge=self.charge(state, cb, grant.footprint), bg=grant.bg, zc=grant.zc,
                 max_iter=grant.max_iter, filler=grant.filler)
             for cb in sorted(work))
@@ -427,7 +451,9 @@ class Partition:
         state.desc = Descriptor(valid=True, ndi=grant.ndi, gen=gen, rv=grant.rv,
                                 tx_count=1 if flush else min(desc.tx_count + 1, 15),
                                 cb_count_m1=grant.cb_count_m1, footprint=footprint,
-                                sb_base=sb_base)
+                                sb_base=sb_base, cb_shift=stride)
+        if flush:
+            state.current = True
         return Opening(cbg, gen, flush, grant.cb_count_m1, work, earlier_passed, jobs)
 
     def merge(self, plan, result):
@@ -439,12 +465,56 @@ class Partition:
             self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
             return False
         opening.outstanding = opening.outstanding - {result.cb}
+        opening.dispatched = opening.dispatched | {result.cb}
+        opening.gone = opening.gone | {result.cb}
         if result.crc_pass:
             opening.passed |= 1 << result.cb
         opening.max_iter = max(opening.max_iter, result.iterations)
         if not opening.outstanding:
             self.close(plan, result.cbg)
+        self.settle(plan)
         return True
+
+    # a result goes to the open CBG of its tag, if any
+    def receive(self, result):
+        for plan in reversed(self.slots):
+            if plan.key == (result.process, result.tb):
+                return self.merge(plan, result)
+        self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
+        return False
+
+    # job reports of the top
+
+    def plan_of(self, job):
+        for plan in reversed(self.slots):
+            opening = plan.openings.get(job.cbg)
+            if plan.key == (job.process, job.tb) and opening and job in opening.jobs:
+                return plan
+        return None
+
+    # A dispatch reported after its CBG closed still happened before the
+    # cut-off, so the held bit is decided again while no later opening exists.
+    def job_done(self, plan, job, dispatched):
+        opening = plan.openings[job.cbg]
+        if dispatched:
+            opening.dispatched = opening.dispatched | {job.cb}
+            state = self.cbg_state(plan.grant.process, plan.grant.tb, job.cbg)
+            if opening.closed and state.opening is opening:
+                state.held = opening.held
+        else:
+            opening.gone = opening.gone | {job.cb}
+            self.settle(plan)
+
+    def job_taken(self, plan, job):
+        opening = plan.openings[job.cbg]
+        opening.dispatched = opening.dispatched | {job.cb}
+        opening.gone = opening.gone | {job.cb}
+        self.settle(plan)
+
+    # a slot stays in use until its word has left and every job is taken or dropped
+    def settle(self, plan):
+        if plan.sent and plan in self.slots and not plan.pending:
+            self.slots.remove(plan)
 
     def close(self, plan, cbg, timed_out=False):
         opening = plan.openings[cbg]
@@ -457,7 +527,7 @@ class Partition:
         state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
         state.bitmap = opening.passed
         state.all_passed = opening.all_passed
-        state.held = not opening.outstanding and not opening.all_passed
+        state.held = opening.held
         self.complete(plan)
 
     # The walk reads no CBG past the cut-off, and the CBGs that it left unread
@@ -470,6 +540,10 @@ class Partition:
         if plan.unread and plan.new_data:
             self.forget(plan.key)
         plan.unread = []
+
+        # jobs not dispatched by the cut-off are dropped
+        for opening in plan.openings.values():
+            opening.gone = opening.gone | (opening.work - opening.dispatched)
         for cbg in plan.openings:
             self.close(plan, cbg, timed_out=True)
         self.complete(plan)
@@ -507,7 +581,8 @@ class Partition:
             plan.word = self.feedback(plan)
         else:
             plan = self.slot_words.pop(0)
-            self.slots.remove(plan)
+            plan.sent = True
+            self.settle(plan)
         self.late_turn = not plan.late
         return plan.word
 
@@ -591,12 +666,27 @@ class Top:
     def offer(self, job, now):
         if self.expired(job, now):
             self.expired_drops = min(self.expired_drops + 1, COUNTER_MAX)
+            self.report(job, dispatched=False)
             return "dropped"
         if not self.fits(job):
             return "waiting"
         self.carrier_free[job.carrier] -= job.charge
         self.global_free -= job.charge
+        self.report(job, dispatched=True)
         return "dispatched"
+
+    # a job is reported as it leaves its head buffer and again when a decoder takes it
+    def report(self, job, dispatched):
+        part = self.parts[job.carrier]
+        plan = part.plan_of(job)
+        if plan is not None:
+            part.job_done(plan, job, dispatched)
+
+    def take(self, job):
+        part = self.parts[job.carrier]
+        plan = part.plan_of(job)
+        if plan is not None:
+            part.job_taken(plan, job)
 
     def pick(self, heads, now):
         live = [(index, job) for index, job in enumerate(heads)

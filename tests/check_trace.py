@@ -76,6 +76,7 @@ class Checker:
         self.pending = defaultdict(list)
         self.active = {}
         self.retired = defaultdict(list)
+        self.taking = set()
         self.counts = defaultdict(int)
 
     def reset_core(self, cycle):
@@ -84,10 +85,15 @@ class Checker:
         self.pending.clear()
         self.active.clear()
         self.retired.clear()
+        self.taking.clear()
 
-    def activate(self, key, cycle):
-        if key in self.active or not self.pending[key]:
+    # A grant waits for the jobs of the one before it to be taken, so while
+    # some of them have not been seen it starts only when its own job or word
+    # shows that it did.
+    def activate(self, key, cycle, shown=False):
+        if key in self.active or not self.pending[key] or (key in self.taking and not shown):
             return
+        self.taking.discard(key)
         grant_cycle, grant = self.pending[key].pop(0)
         plan = self.top.parts[grant.carrier].start(grant)
         now_ticks = self.time.ticks(grant_cycle)
@@ -103,19 +109,23 @@ class Checker:
         self.activate(key, cycle)
         self.counts["grants"] += 1
 
+    # a job is seen when a decoder takes it, so it was dispatched
     def job(self, cycle, word):
         job = Job.decode(word)
         key = (job.carrier, job.process, job.tb)
-        pools = []
-        if key in self.active:
-            pools.append(self.active[key].expected)
-        pools.extend(self.retired[key])
-        for pool in pools:
-            if job in pool:
-                pool.remove(job)
-                self.counts["jobs"] += 1
-                return
-        raise TraceError(f"job {word:024x} is not expected from the grants so far: {job}")
+        owners = [(plan, pool) for plan, pool in self.retired[key] if job in pool]
+        if not owners:
+            self.activate(key, cycle, shown=True)
+        if key in self.active and job in self.active[key].expected:
+            owners.append((self.active[key].plan, self.active[key].expected))
+        if not owners:
+            raise TraceError(f"job {word:024x} is not expected from the grants so far: {job}")
+        plan, pool = owners[-1]
+        pool.remove(job)
+        part = self.top.parts[job.carrier]
+        part.job_done(plan, job, dispatched=True)
+        part.job_taken(plan, job)
+        self.counts["jobs"] += 1
 
     def result(self, cycle, word):
         result = Result.decode(word)
@@ -172,6 +182,7 @@ class Checker:
     def feedback(self, cycle, word):
         fb = Feedback.decode(word)
         key = (fb.carrier, fb.process, fb.tb)
+        self.activate(key, cycle, shown=True)
         active = self.active.get(key)
         if active is None:
             raise TraceError(f"feedback {word:016x} for no grant in flight: {fb}")
@@ -222,7 +233,9 @@ class Checker:
                     opening.passed |= 1 << result.cb
             opening.max_iter = cbg_iter
             part.close(plan, opening.cbg, timed_out=True)
-        self.retired[key].append(active.expected)
+        self.retired[key].append((plan, active.expected))
+        if active.expected:
+            self.taking.add(key)
         del self.active[key]
         self.counts["feedback"] += 1
         self.activate(key, cycle)

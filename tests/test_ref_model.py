@@ -128,11 +128,14 @@ def test_ndi_toggle_flushes_and_moves_the_base():
     assert min(job.sb_addr for job in plan.jobs) == 0x21800
 
 
-def test_new_data_transmits_every_cbg():
+def test_new_data_leaves_a_cbg_that_it_does_not_carry_to_a_flush():
     part = configured_partition()
     run(part, first_grant(), {(0, 0): 1, (0, 1): 1, (1, 0): 1, (1, 1): 1})
-    plan = part.start(first_grant(ndi=0, cbgti=0b01))
-    assert sorted((job.cbg, job.cb) for job in plan.jobs) == [(0, 0), (0, 1), (1, 0), (1, 1)]
+    plan, fb = run(part, first_grant(ndi=0, cbgti=0b01), {(0, 0): 1, (0, 1): 1})
+    assert sorted((job.cbg, job.cb, job.combine) for job in plan.jobs) == [(0, 0, 0), (0, 1, 0)]
+    assert fb.ack == 0b01
+    plan = part.start(first_grant(ndi=0, rv=1, cbgti=0b10))
+    assert sorted((job.cbg, job.cb, job.combine) for job in plan.jobs) == [(1, 0, 0), (1, 1, 0)]
 
 
 def test_new_data_flushes_a_cbg_that_a_narrower_grant_left_out():
@@ -144,6 +147,63 @@ def test_new_data_flushes_a_cbg_that_a_narrower_grant_left_out():
     assert sorted((job.cbg, job.cb, job.combine) for job in plan.jobs) == [
         (0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 1, 0)]
     assert (fb.ack, fb.timeout) == (0b01, 0b10)
+
+
+def one_block_grant(**changes):
+    grant = Grant(process=0, tb=0, cb_count_m1=0, deadline=100, footprint=20, max_iter=8)
+    return grant.replace(**changes)
+
+
+def test_cbg_of_older_data_with_the_same_ndi_is_flushed_after_a_forget():
+    part = configured_partition()
+    _, fb = run(part, one_block_grant(ndi=1, cbgti=0x3F, cbg_count_m1=5),
+                {(cbg, 0): 1 for cbg in range(6)})
+    assert fb.ack == 0x3F
+    run(part, one_block_grant(ndi=0, cbgti=0x0F, cbg_count_m1=3), {(cbg, 0): 1 for cbg in range(4)})
+
+    # late new data forgets the transport block
+    late = part.leave(one_block_grant(ndi=1, cbgti=0x3F, cbg_count_m1=5))
+    assert part.send_feedback() is late.word and late.word.timeout == 0x3F
+
+    plan, fb = run(part, one_block_grant(ndi=1, rv=1, cbgti=0x04, cbg_count_m1=5), {(2, 0): 1})
+    assert plan.new_data
+    assert [(job.cbg, job.combine) for job in plan.jobs] == [(2, 0)]
+    assert fb.ack == 0x04
+
+    # CBG 5 still holds the descriptor and pass bit of the first grant's data
+    plan = part.start(one_block_grant(ndi=1, rv=2, cbgti=0x20, cbg_count_m1=5))
+    assert [(job.cbg, job.combine) for job in plan.jobs] == [(5, 0)]
+    assert plan.not_sent_ack == 0x04
+    part.merge(plan, result_for(plan.jobs[0], 1))
+    assert part.feedback(plan).ack == 0x24
+
+
+def test_cbg_left_out_since_a_forget_is_flushed():
+    part = configured_partition()
+    grant = one_block_grant(ndi=1, cbgti=0b11, cbg_count_m1=1, deadline=1000)
+    run(part, grant, {(0, 0): 1, (1, 0): 1})
+
+    # a retransmission overtakes an older one in grant_q while the slot is busy
+    first = part.start(grant.replace(rv=1, cbgti=0b01, cbgfi=1))
+    part.enqueue(grant.replace(rv=2, cbgti=0b01))
+    part.enqueue(grant.replace(rv=3, cbgti=0b01, deadline=100))
+    part.cycle(now=96)
+    late = part.cycle(now=97)
+    assert late.late and late.new_data and (0, 0) not in part.tb_ndi
+    part.merge(first, result_for(first.jobs[0], 1))
+    assert part.cycle(now=98) is None
+    part.send_feedback()
+    part.send_feedback()
+    older = part.walk(part.cycle(now=99))
+    assert older.new_data
+    assert [(job.cbg, job.combine) for job in older.jobs] == [(0, 0)]
+    part.merge(older, result_for(older.jobs[0], 1))
+    part.send_feedback()
+
+    plan = part.start(grant.replace(rv=1, cbgti=0b10))
+    assert [(job.cbg, job.combine) for job in plan.jobs] == [(1, 0)]
+    part.merge(plan, result_for(plan.jobs[0], 0))
+    assert part.feedback(plan).ack == 0b01
 
 
 def test_cbgti_above_the_cbg_count_is_ignored():
@@ -171,6 +231,25 @@ def test_cbg_not_transmitted_reports_its_flop():
     assert fb.ack == 0b01
 
 
+def test_combine_keeps_the_stride_of_its_flush():
+    part = Partition()
+    grant = Grant(process=0, tb=0, ndi=1, cbgti=0b11, cbg_count_m1=1, cb_count_m1=3,
+                  deadline=100, footprint=10)
+    first, _ = run(part, grant, {(cbg, cb): 0 for cbg in range(2) for cb in range(4)})
+    assert [job.sb_addr for job in first.jobs] == [0x00, 0x01, 0x02, 0x03, 0x20, 0x21, 0x22, 0x23]
+    part.write_register(0x00, 0x4000)
+    part.write_register(0x04, 8)
+    plan = part.start(grant.replace(rv=1))
+    addresses = {(job.cbg, job.cb): job.sb_addr for job in plan.jobs}
+    assert {job.combine for job in plan.jobs} == {1}
+    assert addresses[(1, 1)] == 0x21
+    assert addresses == {(job.cbg, job.cb): job.sb_addr for job in first.jobs}
+
+    # a flush after the write takes the new base and stride
+    plan = part.start(grant.replace(rv=2, cbgti=0b10, cbgfi=1))
+    assert [job.sb_addr for job in plan.jobs] == [0x6000, 0x6100, 0x6200, 0x6300]
+
+
 # occupancy charging
 
 def test_held_buffer_is_charged_only_its_growth():
@@ -192,10 +271,76 @@ def test_cbg_closed_at_cutoff_is_charged_in_full():
     assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(1, 1, 20)]
 
 
+@pytest.mark.parametrize("crc_pass", [1, 0])
+def test_cbg_closed_at_cutoff_with_every_job_dispatched_is_held(crc_pass):
+    top = Top()
+    top.write_register(0x0040, 100)
+    top.write_register(0x0014, 100)
+    part = top.parts[0]
+    part.write_register(0x08, 4)
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, footprint=100)
+
+    first = part.start(grant)
+    assert top.offer(first.jobs[0], now=0) == "dispatched"
+    part.merge(first, result_for(first.jobs[0], 0))
+    part.send_feedback()
+
+    # dispatched, but its result comes after the cut-off
+    second = part.start(grant.replace(rv=1))
+    assert second.jobs[0].charge == 0
+    assert top.offer(second.jobs[0], now=0) == "dispatched"
+    part.reach_cutoff(second)
+    assert part.send_feedback().timeout == 0b1
+    assert not part.merge(second, result_for(second.jobs[0], 0))
+
+    charges = []
+    for rv in (2, 3, 0):
+        plan = part.start(grant.replace(rv=rv))
+        for job in plan.jobs:
+            charges.append(job.charge)
+            assert top.offer(job, now=0) == "dispatched"
+            part.merge(plan, result_for(job, crc_pass))
+            if crc_pass:
+                top.release(Release(carrier=0, units=100))
+        part.send_feedback()
+    assert charges == ([0] if crc_pass else [0, 0, 0])
+    assert top.carrier_free[0] == (100 if crc_pass else 0)
+
+
+def test_cbg_whose_job_was_dropped_before_dispatch_is_not_held():
+    top = Top()
+    top.write_register(0x0040, 100)
+    top.write_register(0x0014, 100)
+    part = top.parts[0]
+    part.write_register(0x08, 4)
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
+    run(part, grant, {(0, 0): 0, (0, 1): 0})
+    assert part.cbg_state(0, 0, 0).held
+
+    plan = part.start(grant.replace(rv=1))
+    assert top.offer(plan.jobs[0], now=0) == "dispatched"
+    assert top.offer(plan.jobs[1], now=96) == "dropped"
+    part.reach_cutoff(plan)
+    assert not part.cbg_state(0, 0, 0).held
+    plan = part.start(grant.replace(rv=2))
+    assert [job.charge for job in plan.jobs] == [40, 40]
+
+
+def test_dispatch_reported_after_the_close_makes_the_cbg_held():
+    part = configured_partition()
+    grant = first_grant(cbgti=0b01, cbg_count_m1=0, cb_count_m1=0)
+    plan = part.start(grant)
+    part.reach_cutoff(plan)
+    assert not part.cbg_state(3, 0, 0).held
+    part.job_done(plan, plan.jobs[0], dispatched=True)
+    assert part.cbg_state(3, 0, 0).held
+    assert part.start(grant.replace(rv=1)).jobs[0].charge == 0
+
+
 def test_code_block_above_the_held_count_is_charged_in_full():
     part = configured_partition()
     run(part, first_grant(cb_count_m1=0), {(0, 0): 0, (1, 0): 1})
-    plan = part.start(first_grant(ndi=0, cb_count_m1=1, cbgti=0b01))
+    plan = part.start(first_grant(ndi=0, cb_count_m1=1))
     charges = {(job.cbg, job.cb): job.charge for job in plan.jobs}
     assert charges == {(0, 0): 0, (0, 1): 20, (1, 0): 20, (1, 1): 20}
 
@@ -234,6 +379,70 @@ def test_stale_result_is_discarded_and_counted():
     assert part.stale_results == 1
     assert part.merge(new, result_for(new.jobs[0], 1))
     assert part.feedback(new).ack == 0b1
+
+
+def test_grant_waits_until_every_job_of_the_one_before_is_taken():
+    top = Top()
+    top.write_register(0x0040, 1000)
+    top.write_register(0x0014, 1000)
+    part = top.parts[0]
+    part.write_register(0x08, 4)
+    grant = Grant(process=0, tb=0, ndi=1, cbgti=0b1, cbg_count_m1=0, cb_count_m1=7,
+                  deadline=300, footprint=10, max_iter=8)
+
+    # port 0 holds code blocks 0 and 4 past the cut-off
+    part.enqueue(grant)
+    first = part.walk(part.cycle(now=0))
+    for job in first.jobs:
+        assert top.offer(job, now=0) == "dispatched"
+    stalled = [job for job in first.jobs if job.cb in (0, 4)]
+    for job in first.jobs:
+        if job not in stalled:
+            part.merge(first, result_for(job, 0))
+    part.reach_cutoff(first)
+    assert part.send_feedback().timeout == 0b1
+
+    part.enqueue(grant.replace(ndi=0, deadline=1000))
+    assert part.cycle(now=400) is None
+    assert part.slots == [first]
+    for job in stalled:
+        top.take(job)
+    assert part.slots == []
+    for job in stalled:
+        assert not part.receive(result_for(job, 1))
+    assert part.stale_results == 2
+
+    # new data and three retransmissions, of which only the last passes
+    # outside code blocks 0 and 4
+    gens = []
+    for rv in range(4):
+        if rv:
+            part.enqueue(grant.replace(ndi=0, rv=rv, deadline=1000))
+        plan = part.walk(part.cycle(now=401))
+        gens.append(plan.openings[0].gen)
+        for job in plan.jobs:
+            assert top.offer(job, now=401) == "dispatched"
+            assert part.receive(result_for(job, int(rv == 3 and job.cb not in (0, 4))))
+        fb = part.send_feedback()
+    assert gens == [2, 3, 0, 1]
+    assert (fb.ack, fb.timeout, part.stale_results) == (0, 0, 2)
+
+
+def test_slot_waits_for_a_dispatched_job_but_not_for_a_dropped_one():
+    top = Top()
+    top.write_register(0x0040, 1000)
+    top.write_register(0x0014, 1000)
+    part = top.parts[0]
+    part.write_register(0x08, 4)
+    part.enqueue(one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1))
+    plan = part.walk(part.cycle(now=0))
+    assert top.offer(plan.jobs[0], now=0) == "dispatched"
+    assert top.offer(plan.jobs[1], now=96) == "dropped"
+    part.reach_cutoff(plan)
+    assert part.send_feedback().timeout == 0b1
+    assert part.slots == [plan]
+    top.take(plan.jobs[0])
+    assert part.slots == []
 
 
 def test_result_after_close_is_discarded():
@@ -321,7 +530,7 @@ def test_dropped_decision_forgets_the_transport_block():
     retransmission = part.start(first_grant(rv=1, cbgti=0b10))
     assert retransmission.new_data
     assert sorted((job.cbg, job.cb, job.combine) for job in retransmission.jobs) == [
-        (0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 1, 0)]
+        (1, 0, 0), (1, 1, 0)]
 
 
 def test_walk_reads_no_cbg_past_its_cutoff():
@@ -354,8 +563,8 @@ def test_walk_of_new_data_cut_with_a_cbg_unread_forgets_the_transport_block():
     part.send_feedback()
     retransmission = part.start(first_grant(rv=1, cbgti=0b10))
     assert retransmission.new_data
-    assert {job.combine for job in retransmission.jobs} == {0}
-    assert len(retransmission.jobs) == 4
+    assert sorted((job.cbg, job.cb, job.combine) for job in retransmission.jobs) == [
+        (1, 0, 0), (1, 1, 0)]
 
 
 def test_dropped_combine_keeps_the_transport_block():
@@ -471,7 +680,7 @@ def test_late_grant_ahead_of_an_older_grant_of_its_transport_block_is_new_data()
     late = part.cycle(now=97, room=False)
     fb = part.feedback(late)
     assert late.late and late.new_data
-    assert (fb.ack, fb.timeout) == (0, 0b11)
+    assert (fb.ack, fb.timeout) == (0, 0b01)
     assert (3, 0) not in part.tb_ndi
 
     # the older grant starts once the late word has left, as new data
@@ -641,8 +850,18 @@ def test_pick_takes_the_earliest_head_that_fits():
 
 # trace replay
 
+# The stored trace's grant of new data at cycle 400 names CBG 0 only, but its
+# jobs and word are those of both CBGs, so it is replayed naming both.
+def retx_lines():
+    lines = open(CASES / "retx.trace").read().splitlines()
+    index = next(number for number, line in enumerate(lines) if line.startswith("TRACE 400 GRANT"))
+    grant = Grant.decode(int(lines[index].split()[-1], 16))
+    lines[index] = f"TRACE 400 GRANT {grant.replace(cbgti=0b11).encode():020x}"
+    return lines
+
+
 def test_trace_of_a_retransmission_passes():
-    checker = check_trace.check(open(CASES / "retx.trace"))
+    checker = check_trace.check(retx_lines())
     assert dict(checker.counts) == {"grants": 3, "jobs": 9, "results": 9, "feedback": 3,
                                     "releases": 2}
 
@@ -659,14 +878,14 @@ def test_broken_trace_fails(name, message):
 
 
 def test_timeout_before_the_cutoff_fails():
-    lines = open(CASES / "retx.trace").read().splitlines()
+    lines = retx_lines()
     early = [line.replace("TRACE 580 FB", "TRACE 470 FB") for line in lines]
     with pytest.raises(check_trace.TraceError, match="differs from the model"):
         check_trace.check(sorted(early, key=lambda line: int(line.split()[1])))
 
 
 def test_results_of_one_cycle_merge_together():
-    lines = open(CASES / "retx.trace").read().splitlines()
+    lines = retx_lines()
     passed = next(line for line in lines if line.startswith("TRACE 163 RESULT"))
     result = Result.decode(int(passed.split()[-1], 16))
     failed = result.replace(crc_pass=0, iterations=8)
@@ -676,8 +895,36 @@ def test_results_of_one_cycle_merge_together():
 
 
 def test_bist_start_while_idle_clears_the_cbg_state():
-    lines = open(CASES / "retx.trace").read().splitlines()
+    lines = retx_lines()
     first_fb = lines.index(next(line for line in lines if line.startswith("TRACE 180 FB")))
     lines.insert(first_fb + 1, "TRACE 200 REGW 0024 00000001")
     with pytest.raises(check_trace.TraceError, match="is not expected"):
+        check_trace.check(lines)
+
+
+def test_job_taken_after_its_word_holds_the_next_grant_and_its_cbg():
+    grant = Grant(process=3, ndi=1, cbgti=1, deadline=30, footprint=20, zc=384, max_iter=8)
+    first = Job(process=3, gen=1, sb_addr=0x11800, deadline=26, charge=20, zc=384, max_iter=8)
+    second = first.replace(gen=2, combine=1, rv=1, deadline=56, charge=0)
+    third = first.replace(gen=3, combine=1, rv=2, deadline=116, charge=0)
+    word = Feedback(process=3, ndi=1)
+    lines = open(CASES / "retx.trace").read().splitlines()[:7] + [
+        f"TRACE 100 GRANT {grant.encode():020x}",
+        f"TRACE 111 JOB 0 {first.encode():024x}",
+        f"TRACE 150 RESULT 0 {result_for(first, 0, 8).encode():012x}",
+        f"TRACE 170 FB {word.replace(deadline=30, max_iter=8).encode():016x}",
+        f"TRACE 300 GRANT {grant.replace(rv=1, deadline=60).encode():020x}",
+        f"TRACE 580 FB {word.replace(timeout=1, deadline=60).encode():016x}",
+        f"TRACE 600 JOB 0 {second.encode():024x}",
+        f"TRACE 700 GRANT {grant.replace(rv=2, deadline=120).encode():020x}",
+        f"TRACE 711 JOB 0 {third.encode():024x}",
+        f"TRACE 750 RESULT 0 {result_for(third, 1).encode():012x}",
+        f"TRACE 770 FB {word.replace(ack=1, deadline=120, max_iter=4).encode():016x}",
+    ]
+    checker = check_trace.check(lines)
+    assert (checker.counts["jobs"], checker.counts["feedback"]) == (3, 3)
+
+    # a job that never reached a decoder leaves its CBG charged in full
+    lines.remove(f"TRACE 600 JOB 0 {second.encode():024x}")
+    with pytest.raises(check_trace.TraceError, match="TRACE 711 JOB .* is not expected"):
         check_trace.check(lines)
