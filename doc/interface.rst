@@ -97,13 +97,19 @@ Jobs
    the ports with room. Jobs leave in earliest-cut-off order among the jobs
    that are at the heads of the per-carrier head buffers and fit their
    budgets, the lower carrier first among equal cut-offs. The order of jobs
-   with equal cut-offs of one carrier follows their arrival.
+   with equal cut-offs of one carrier follows their arrival. A job may wait
+   at its port for as long as ``jobK_ready`` stays low. Until the decoder
+   takes it, the next grant of its process and transport block is not
+   started (Collisions).
 
 Results
    A result must carry the fields of its job. Each decoder returns a job's
    result within *D* cycles of taking the job; the throughput figures of the
    specification assume it. A result for a job that the block no longer
-   tracks is discarded and counted.
+   tracks is discarded and counted. This includes the result of a job that
+   a decoder took after its CBG's cut-off, which never sets an ``ack`` bit
+   while retransmissions keep the spacing of *D* cycles after the previous
+   feedback word (specification, Generations and late results).
 
 Feedback
    One word per grant, sent when every transmitted CBG of the grant has
@@ -167,9 +173,11 @@ Collisions and their outcomes
      - the pass bits are ORed, the highest iteration count is kept, the code
        block counts as received once
    * - a grant for a process and transport block whose earlier grant has not
-       finished (a descriptor in flight, queued jobs, or feedback not sent)
+       finished (a descriptor in flight, queued jobs, a job not yet taken at
+       a decoder port, or feedback not sent)
      - the grant waits at the head of its partition's grant queue until the
-       earlier grant's feedback word has left and its jobs are gone, and the
+       earlier grant's feedback word has left and every job of it has been
+       taken by a decoder or dropped, and the
        grants behind it wait too, except that any grant in the queue whose
        cut-off is reached leaves as a late grant; a late grant that leaves
        ahead of an older grant of its transport block is taken as new data
@@ -179,6 +187,11 @@ Collisions and their outcomes
        ``timeout`` bit set if a result was still missing
    * - a job's cut-off and its dispatch in one cycle
      - the job is dropped, not dispatched and not charged
+   * - a CBG closes at its cut-off with a result missing and is sent again
+     - when every job of the CBG's last transmission was dispatched, each
+       code block whose result did not pass is charged only the growth of
+       its footprint, as after a failed decode; when a job of it was dropped
+       before its dispatch, every code block is charged the full footprint
    * - a job that never fits its budget
      - it waits at the head of its carrier's head buffer until its cut-off,
        then it is dropped and counted in ``EXPIRED_DROPS``

@@ -395,10 +395,12 @@ following hold:
   or in the late-word store (Late grants).
 
 A grant for a process and transport block that still holds a slot therefore
-waits until the earlier grant's feedback word has left and all its jobs are
-gone, or until it is late. Two grants of one transport block are never in
-the descriptor pipeline together, so a grant never meets a descriptor still
-in flight.
+waits until the earlier grant's feedback word has left and every job that
+the earlier grant made has been taken by a decoder or dropped, or until it
+is late. Two grants of one transport block are never in the descriptor
+pipeline together, so a grant never meets a descriptor still in flight, and
+a grant never starts while a job of the earlier grant waits at a decoder
+port.
 
 A grant's start alone marks its transport block as seen with the grant's
 NDI, and clears the transport block's all-passed bits when the grant carries
@@ -577,11 +579,12 @@ otherwise keeps it for combining or for the next flush of the same buffer.
 For each buffer it adds up the ``charge`` of the jobs that it accepted for
 that buffer, and releases the total when it frees the buffer.
 
-The partition keeps one ``held`` bit per CBG, set when the CBG closes with
-every result in and at least one failed code block. Each code block of a held
-CBG whose pass bit is 0 then owns a buffer of the descriptor's ``footprint``
-units. A job is charged as follows, with *F* the grant's footprint and *H*
-the descriptor's:
+The partition keeps one ``held`` bit per CBG. A close sets it when at least
+one code block has not passed and either every result of the opening came
+or the top reported every job of the opening dispatched, and clears it
+otherwise. Each code block of a held CBG whose pass bit is 0 then owns a
+buffer of the descriptor's ``footprint`` units. A job is charged as follows,
+with *F* the grant's footprint and *H* the descriptor's:
 
 .. list-table::
    :header-rows: 1
@@ -596,10 +599,23 @@ the descriptor's:
 The descriptor's footprint is written back as the larger of *F* and *H* when
 the CBG is held, else *F*. A retransmission therefore charges only the growth
 of a buffer that it already occupies, and a retransmission into a budget of
-one footprint is dispatched. A CBG that closed at its cut-off with a result
-missing is not held, and its next transmission charges every code block in
-full. That charge can count a buffer twice, which the controller's release of
-the total repays.
+one footprint is dispatched. This holds after a close at the cut-off with a
+result missing too, because every job of the opening was charged and the
+controller keeps the buffers that no passing decode freed. A CBG whose
+opening lost a job before its dispatch (dropped at a head buffer, expired in
+the ready list, or with its decision dropped) is not held, and its next
+transmission charges every code block in full. That charge can count a
+buffer twice, which the controller's release of the total repays.
+
+``cbg_track`` counts, for each open entry, the jobs of the opening that the
+top has not yet reported dispatched (``job_done`` with
+``job_done_dispatched`` set). The top dispatches a job at the latest in the
+cycle before its ``now`` reaches the job's cut-off. That report reaches the
+open-CBG table two cycles later, while the partition closes the entry at
+the cut-off a cycle after that, because its ``now`` and the slot's
+cut-off flag each take a register. The count is therefore final when an
+entry closes at its cut-off, and a dispatch report always finds its entry
+open.
 
 Expansion and the ready list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,19 +632,24 @@ removes one entry a cycle. The earliest entry that has not been sent to the
 top is rebuilt into a full job from its token and the slot's fields in the
 head register, and offered to the top.
 
-Each partition counts its undispatched tokens per slot, from the token's
-creation until the top reports the job dispatched or dropped, or the
-partition drops it. A slot is freed only when its feedback word has left and
-its count is zero.
+Each partition counts the jobs of each slot, from the token's creation until
+a decoder takes the job (``job_take``), the top reports it dropped at a head
+buffer, or the ready list drops it. A slot is freed only when its feedback
+word has left and its count is zero, so a grant's slot outlives every job of
+the grant that waits in the top or at a decoder port.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps a head buffer for each partition, sorted by cut-off, of four
 entries and one more for a replacement. A job sent to the top stays in the
-partition's ready list, marked sent, until the top reports it dispatched or
-dropped (``job_done``), or evicted (``job_evict``), which makes it unsent
-again. The tag of a job is {slot, cbg, cb}, unique among live jobs.
+partition's ready list, marked sent, until the top reports it done
+(``job_done``), or evicted (``job_evict``), which makes it unsent again. The
+done report says whether the job was dispatched or dropped at its cut-off
+(``job_done_dispatched``). It frees the ready-list entry in either case, and
+a drop also ends the job's count in its slot. A dispatched job is reported
+a second time when a decoder takes it (Dispatch). The tag of a job is
+{slot, cbg, cb}, unique among live jobs.
 
 The partition sends its earliest unsent job when fewer than four of its
 entries are marked sent, or when exactly four are and that job is earlier
@@ -676,6 +697,15 @@ has a two-entry skid buffer at the east edge whose output registers drive
 ``jobK_valid`` and ``jobK_data``. The block dispatches one job a cycle while
 the partitions together have jobs that fit and the decoders accept them.
 
+The grant slot of each job is kept beside it in the skid buffer. When a
+decoder takes a job, the take is reported to the job's partition with that
+slot (``job_take``, ``job_take_slot``), in four lanes, one for each port, so
+that the takes of all four ports in one cycle are passed on together and
+none waits. The lanes are registered at the east edge and at the centre of
+the strip, like the result lanes, and then in the partition. A take is
+reported to the partition three cycles after it, and at least three cycles
+after the done report of the same job.
+
 Results and the open-CBG table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -707,8 +737,9 @@ late grant in the late-word store in the cycle after it leaves ``grant_q``.
 A partition sends the words of its slots in the order in which they were
 queued, and of two queued in one cycle the word of a closed or cut grant
 goes first. Late words leave in their own order. While both kinds wait,
-they take turns. A slot is freed, and a late word leaves its store, when
-the word leaves the partition. ``fb_merge`` in the top
+they take turns. A late word leaves its store when it leaves the partition,
+and a slot is freed once its word has left and every job of the grant has
+been taken or dropped (Expansion and the ready list). ``fb_merge`` in the top
 forwards words from the eight partitions round-robin, through the output
 register at the north end of the centre channel, one word a cycle while
 ``fb_ready`` is high.
@@ -794,7 +825,15 @@ Generations and late results
    opening, or one that arrives after its CBG closed, matches no open entry
    and is discarded and counted. A result that reaches the partition in the
    cycle in which its CBG's cut-off is reached is discarded too, because the
-   close takes effect in that cycle.
+   close takes effect in that cycle. A job can wait at a decoder port for as
+   long as the decoder holds ``jobK_ready`` low, and its grant keeps its slot
+   until the decoder takes it, so the next grant of the transport block
+   starts only after every job of the one before it has been taken or
+   dropped. The result of a taken job comes within *D* cycles of the take.
+   By then the CBG has been opened at most once more, with the next
+   generation, because a third opening needs a grant sent at least *D*
+   cycles after the second opening's feedback word. A result of an earlier
+   opening therefore never meets an open entry of its own generation.
 
 Expiry
    A job whose cut-off has been reached is dropped where it is, without a
@@ -884,9 +923,9 @@ a bench case.
        of that transport block, as the HARQ protocol has a process wait for
        its HARQ-ACK (ECO ``late_feedback``)
 
-A CBG closed at its cut-off is not held. A CBG whose decision comes after
-its cut-off is opened and closed at once with its ``timeout`` bit set. One
-``cb_count_m1`` applies to every CBG of a grant.
+A CBG whose decision comes after its cut-off is opened and closed at once
+with its ``timeout`` bit set. One ``cb_count_m1`` applies to every CBG of a
+grant.
 
 Throughput and latency
 ----------------------
@@ -1153,14 +1192,20 @@ buffer.
      - 1, 97
      - a job sent to the head buffer: slot above the job without carrier
        (``part_job_t``)
-   * - ``job_done``, ``job_done_tag``
+   * - ``job_done``, ``job_done_tag``, ``job_done_dispatched``
      - in
-     - 1, 12
-     - the tagged job was dispatched or dropped
+     - 1, 12, 1
+     - the tagged job left the head buffer, dispatched (1) or dropped at its
+       cut-off (0)
    * - ``job_evict``, ``job_evict_tag``
      - in
      - 1, 12
      - the tagged job was evicted and is unsent again
+   * - ``job_take``, ``job_take_slot``
+     - in
+     - 4, 16
+     - a decoder took a job of the partition's slot, one lane for each
+       decoder port, lane *k*'s slot in bits 4 *k* + 3 to 4 *k*
    * - ``res_valid``, ``res_data``
      - in
      - 4, 84

@@ -21,6 +21,11 @@ module cbg_track
   input  logic [NUM_DEC-1:0]         res_valid,
   input  part_result_t [NUM_DEC-1:0] res_lane,
 
+  // jobs that the top reports dispatched
+  input  logic                       disp_valid,
+  input  logic [3:0]                 disp_slot,
+  input  logic [2:0]                 disp_cbg,
+
   // result bank, shared with the descriptor reads
   input  logic                       rd_issue,
   input  logic [7:0]                 rd_addr,
@@ -69,6 +74,7 @@ module cbg_track
   logic [NUM_OPEN-1:0][1:0]   entry_gen;
   logic [NUM_OPEN-1:0][31:0]  entry_outstanding;
   logic [NUM_OPEN-1:0][31:0]  entry_failed;
+  logic [NUM_OPEN-1:0][5:0]   entry_undispatched;
 
   logic [NUM_OPEN-1:0]        entry_free;
 
@@ -227,6 +233,7 @@ module cbg_track
   logic [2:0] rec_cbg;
   logic [31:0] rec_failed;
   logic       rep_all_passed;
+  logic       rep_charged;
 
   always_comb begin
     rec_mask = '0;
@@ -304,6 +311,43 @@ module cbg_track
     end
   end
 
+  // Jobs of the opening not yet reported dispatched. The top dispatches a
+  // job at the latest in the cycle before its now reaches the cut-off, and
+  // the report is counted here a cycle before slot_reached closes the entry,
+  // so a CBG closed at its cut-off has its dispatches counted in full.
+  logic [5:0]          open_jobs;
+  logic [NUM_OPEN-1:0] disp_hit;
+
+  always_comb begin
+    open_jobs = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      open_jobs = open_jobs + {5'd0, open_work[i]};
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      disp_hit[e] = disp_valid && entry_open[e] && entry_slot[e] == disp_slot && entry_cbg[e] == disp_cbg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      if (open_valid && open_index == 5'(e)) begin
+        entry_undispatched[e] <= open_jobs;
+      end else if (disp_hit[e]) begin
+        entry_undispatched[e] <= entry_undispatched[e] - 6'd1;
+      end
+    end
+  end
+
+  // a dispatch report always finds its entry open
+  always_ff @(posedge clk) begin
+    if (!rst && !mem_clear) begin
+      assert (!disp_valid || $onehot(disp_hit));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_OPEN; e++) begin
       if (open_valid && open_index == 5'(e)) begin
@@ -359,6 +403,7 @@ module cbg_track
   assign rep_cbg = rec_cbg;
   assign rep_timeout = entry_outstanding[rec_index] != 32'd0;
   assign rep_all_passed = rec_failed == 32'd0;
+  assign rep_charged = entry_undispatched[rec_index] == 6'd0;
 
   always_ff @(posedge clk) begin
     if (rst || mem_clear) begin
@@ -376,7 +421,7 @@ module cbg_track
       end
       if (rep_valid) begin
         all_passed[{rec_pt, rec_cbg}] <= rep_all_passed;
-        held[{rec_pt, rec_cbg}] <= !rep_timeout && !rep_all_passed;
+        held[{rec_pt, rec_cbg}] <= !rep_all_passed && (!rep_timeout || rep_charged);
       end
 
       // a transport block forgotten is taken as new data by its next grant,

@@ -42,13 +42,15 @@ module fb_build
   input  logic [NUM_DEC-1:0][3:0]    iter_slot,
   input  logic [NUM_DEC-1:0][4:0]    iter_value,
 
-  // undispatched tokens
+  // tokens and jobs not yet taken by a decoder
   input  logic                       tok_add,
   input  logic [3:0]                 tok_add_slot,
   input  logic                       del0_valid,
   input  logic [3:0]                 del0_slot,
   input  logic                       del1_valid,
   input  logic [3:0]                 del1_slot,
+  input  logic [NUM_DEC-1:0]         take_valid,
+  input  logic [NUM_DEC-1:0][3:0]    take_slot,
   input  logic [NUM_SLOTS-1:0]       slot_hold,
 
   // grant fields and CBG state
@@ -73,8 +75,10 @@ module fb_build
   logic [NUM_SLOTS-1:0][3:0]  slot_pending;
   logic [NUM_SLOTS-1:0][7:0]  slot_timeout;
   logic [NUM_SLOTS-1:0][4:0]  slot_max_iter;
-  // at most the 64 queue words, the queue's read buffer, the token register
-  // and a ready list of up to 24 entries are alive at once, fewer than 128
+  // At most the 64 queue words, the queue's read buffer, the token register,
+  // a ready list of up to 24 entries, 8 jobs in the top's dispatch register
+  // and skid buffers, and 12 take reports on their way are alive at once,
+  // fewer than 128.
   logic [NUM_SLOTS-1:0][6:0]  slot_tokens;
 
   // slots in the order in which their last CBG closed; a grant without work
@@ -381,7 +385,20 @@ module fb_build
     end
   end
 
-  // tokens are counted from creation until dispatch, drop or expiry
+  // Jobs are counted from their token's creation until a decoder takes
+  // them, or until a drop at the top or an expiry in the ready list, so the
+  // slot outlives every job that a decoder port still holds.
+  logic [NUM_SLOTS-1:0][2:0] slot_takes;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_takes[s] = 3'd0;
+      for (int k = 0; k < NUM_DEC; k++) begin
+        slot_takes[s] = slot_takes[s] + {2'd0, take_valid[k] && take_slot[k] == 4'(s)};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_tokens <= '0;
@@ -390,7 +407,19 @@ module fb_build
         slot_tokens[s] <= slot_tokens[s]
                           + {6'd0, tok_add && tok_add_slot == 4'(s)}
                           - {6'd0, del0_valid && del0_slot == 4'(s)}
-                          - {6'd0, del1_valid && del1_slot == 4'(s)};
+                          - {6'd0, del1_valid && del1_slot == 4'(s)}
+                          - {4'd0, slot_takes[s]};
+      end
+    end
+  end
+
+  // a take or a drop never meets a slot without jobs
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        assert ({1'b0, slot_tokens[s]} + {7'd0, tok_add && tok_add_slot == 4'(s)}
+                >= {7'd0, del0_valid && del0_slot == 4'(s)} + {7'd0, del1_valid && del1_slot == 4'(s)}
+                   + {5'd0, slot_takes[s]});
       end
     end
   end

@@ -15,8 +15,11 @@ module harq_part
   output part_job_t   job_data,
   input  logic        job_done,
   input  job_tag_t    job_done_tag,
+  input  logic        job_done_dispatched,
   input  logic        job_evict,
   input  job_tag_t    job_evict_tag,
+  input  logic [3:0]  job_take,
+  input  logic [15:0] job_take_slot,
 
   input  logic [3:0]  res_valid,
   input  logic [83:0] res_data,
@@ -52,8 +55,11 @@ module harq_part
   logic [15:0]  now_q;
   logic         job_done_q;
   job_tag_t     job_done_tag_q;
+  logic         job_done_dispatched_q;
   logic         job_evict_q;
   job_tag_t     job_evict_tag_q;
+  logic [3:0]   job_take_q;
+  logic [NUM_DEC-1:0][3:0] job_take_slot_q;
   logic [3:0]   res_valid_q;
   part_result_t [NUM_DEC-1:0] res_lane_q;
   logic         fb_ready_q;
@@ -73,6 +79,7 @@ module harq_part
       now_q <= 16'd0;
       job_done_q <= 1'b0;
       job_evict_q <= 1'b0;
+      job_take_q <= 4'd0;
       res_valid_q <= 4'd0;
       fb_ready_q <= 1'b0;
       cfg_sel_q <= 1'b0;
@@ -81,6 +88,7 @@ module harq_part
       now_q <= now;
       job_done_q <= job_done;
       job_evict_q <= job_evict;
+      job_take_q <= job_take;
       res_valid_q <= res_valid;
       fb_ready_q <= fb_ready;
       cfg_sel_q <= cfg_sel;
@@ -90,7 +98,9 @@ module harq_part
 
   always_ff @(posedge clk) begin
     job_done_tag_q <= job_done_tag;
+    job_done_dispatched_q <= job_done_dispatched;
     job_evict_tag_q <= job_evict_tag;
+    job_take_slot_q <= job_take_slot;
     res_lane_q <= res_data;
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
@@ -444,6 +454,9 @@ module harq_part
     .slot_reached     (slot_reached),
     .res_valid        (res_valid_q),
     .res_lane         (res_lane_q),
+    .disp_valid       (job_done_q && job_done_dispatched_q),
+    .disp_slot        (job_done_tag_q.slot),
+    .disp_cbg         (job_done_tag_q.cbg),
     .rd_issue         (rd_issue),
     .rd_addr          (rd_addr),
     .result_ce        (result_ce),
@@ -592,6 +605,7 @@ module harq_part
     .job_data        (job_data),
     .job_done        (job_done_q),
     .job_done_tag    (job_done_tag_q),
+    .job_dispatched  (job_done_dispatched_q),
     .job_evict       (job_evict_q),
     .job_evict_tag   (job_evict_tag_q),
     .del0_valid      (del0_valid),
@@ -642,6 +656,8 @@ module harq_part
     .del0_slot          (del0_slot),
     .del1_valid         (del1_valid),
     .del1_slot          (del1_slot),
+    .take_valid         (job_take_q),
+    .take_slot          (job_take_slot_q),
     .slot_hold          (slot_hold),
     .slot_pt            (slot_pt),
     .fb_rd_slot         (fb_rd_slot),

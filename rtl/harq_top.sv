@@ -189,11 +189,13 @@ module harq_top
   part_job_t [NUM_PARTS-1:0] part_job_data;
   logic [NUM_PARTS-1:0] part_job_done;
   job_tag_t [NUM_PARTS-1:0] part_job_done_tag;
+  logic [NUM_PARTS-1:0] part_job_done_dispatched;
   logic [NUM_PARTS-1:0] part_job_evict;
   job_tag_t [NUM_PARTS-1:0] part_job_evict_tag;
   logic disp_valid;
   logic [1:0] disp_port;
   job_t disp_job;
+  logic [3:0] disp_slot;
   logic [NUM_DEC-1:0] port_credit_return;
   logic [NUM_PARTS-1:0] expired_drop;
   logic arb_empty;
@@ -206,6 +208,7 @@ module harq_top
     .part_job_data(part_job_data),
     .part_job_done(part_job_done),
     .part_job_done_tag(part_job_done_tag),
+    .part_job_done_dispatched(part_job_done_dispatched),
     .part_job_evict(part_job_evict),
     .part_job_evict_tag(part_job_evict_tag),
     .carrier_free(carrier_free),
@@ -216,6 +219,7 @@ module harq_top
     .disp_valid(disp_valid),
     .disp_port(disp_port),
     .disp_job(disp_job),
+    .disp_slot(disp_slot),
     .port_credit_return(port_credit_return),
     .expired_drop(expired_drop),
     .empty(arb_empty)
@@ -224,6 +228,8 @@ module harq_top
   logic [NUM_DEC-1:0] job_valid;
   logic [NUM_DEC-1:0] job_ready;
   job_t [NUM_DEC-1:0] job_data;
+  logic [NUM_PARTS-1:0][3:0] part_take_valid;
+  logic [15:0] part_take_slot;
   logic disp_empty;
 
   job_disp u_job_disp (
@@ -232,10 +238,13 @@ module harq_top
     .disp_valid(disp_valid),
     .disp_port(disp_port),
     .disp_job(disp_job),
+    .disp_slot(disp_slot),
     .port_credit_return(port_credit_return),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_data(job_data),
+    .part_take_valid(part_take_valid),
+    .part_take_slot(part_take_slot),
     .empty(disp_empty)
   );
 
@@ -405,8 +414,11 @@ module harq_top
     .job_data(part_job_data[0]),
     .job_done(part_job_done[0]),
     .job_done_tag(part_job_done_tag[0]),
+    .job_done_dispatched(part_job_done_dispatched[0]),
     .job_evict(part_job_evict[0]),
     .job_evict_tag(part_job_evict_tag[0]),
+    .job_take(part_take_valid[0]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[0]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[0]),
@@ -440,8 +452,11 @@ module harq_top
     .job_data(part_job_data[1]),
     .job_done(part_job_done[1]),
     .job_done_tag(part_job_done_tag[1]),
+    .job_done_dispatched(part_job_done_dispatched[1]),
     .job_evict(part_job_evict[1]),
     .job_evict_tag(part_job_evict_tag[1]),
+    .job_take(part_take_valid[1]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[1]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[1]),
@@ -475,8 +490,11 @@ module harq_top
     .job_data(part_job_data[2]),
     .job_done(part_job_done[2]),
     .job_done_tag(part_job_done_tag[2]),
+    .job_done_dispatched(part_job_done_dispatched[2]),
     .job_evict(part_job_evict[2]),
     .job_evict_tag(part_job_evict_tag[2]),
+    .job_take(part_take_valid[2]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[2]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[2]),
@@ -510,8 +528,11 @@ module harq_top
     .job_data(part_job_data[3]),
     .job_done(part_job_done[3]),
     .job_done_tag(part_job_done_tag[3]),
+    .job_done_dispatched(part_job_done_dispatched[3]),
     .job_evict(part_job_evict[3]),
     .job_evict_tag(part_job_evict_tag[3]),
+    .job_take(part_take_valid[3]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[3]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[3]),
@@ -545,8 +566,11 @@ module harq_top
     .job_data(part_job_data[4]),
     .job_done(part_job_done[4]),
     .job_done_tag(part_job_done_tag[4]),
+    .job_done_dispatched(part_job_done_dispatched[4]),
     .job_evict(part_job_evict[4]),
     .job_evict_tag(part_job_evict_tag[4]),
+    .job_take(part_take_valid[4]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[4]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[4]),
@@ -580,8 +604,11 @@ module harq_top
     .job_data(part_job_data[5]),
     .job_done(part_job_done[5]),
     .job_done_tag(part_job_done_tag[5]),
+    .job_done_dispatched(part_job_done_dispatched[5]),
     .job_evict(part_job_evict[5]),
     .job_evict_tag(part_job_evict_tag[5]),
+    .job_take(part_take_valid[5]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[5]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[5]),
@@ -615,8 +642,11 @@ module harq_top
     .job_data(part_job_data[6]),
     .job_done(part_job_done[6]),
     .job_done_tag(part_job_done_tag[6]),
+    .job_done_dispatched(part_job_done_dispatched[6]),
     .job_evict(part_job_evict[6]),
     .job_evict_tag(part_job_evict_tag[6]),
+    .job_take(part_take_valid[6]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[6]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[6]),
@@ -650,8 +680,11 @@ module harq_top
     .job_data(part_job_data[7]),
     .job_done(part_job_done[7]),
     .job_done_tag(part_job_done_tag[7]),
+    .job_done_dispatched(part_job_done_dispatched[7]),
     .job_evict(part_job_evict[7]),
     .job_evict_tag(part_job_evict_tag[7]),
+    .job_take(part_take_valid[7]),
+    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[7]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[7]),

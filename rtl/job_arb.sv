@@ -9,6 +9,7 @@ module job_arb
   input  part_job_t [NUM_PARTS-1:0] part_job_data,
   output logic [NUM_PARTS-1:0] part_job_done,
   output job_tag_t [NUM_PARTS-1:0] part_job_done_tag,
+  output logic [NUM_PARTS-1:0] part_job_done_dispatched,
   output logic [NUM_PARTS-1:0] part_job_evict,
   output job_tag_t [NUM_PARTS-1:0] part_job_evict_tag,
 
@@ -21,6 +22,7 @@ module job_arb
   output logic disp_valid,
   output logic [1:0] disp_port,
   output job_t disp_job,
+  output logic [3:0] disp_slot,
   input  logic [NUM_DEC-1:0] port_credit_return,
 
   output logic [NUM_PARTS-1:0] expired_drop,
@@ -201,6 +203,7 @@ module job_arb
   always_ff @(posedge clk) begin
     disp_port <= port_next;
     disp_job <= dispatch_job;
+    disp_slot <= picked.slot;
   end
 
   // arrival against the buffer, a later one goes behind equal deadlines
@@ -380,6 +383,7 @@ module job_arb
     for (int p = 0; p < NUM_PARTS; p++) begin
       part_job_done_tag[p] <= {head[p].slot, head[p].cbg, head[p].cb};
     end
+    part_job_done_dispatched <= ~expired;
   end
 
   assign empty = !(|order_valid) && !(|spare_valid) && !disp_valid;

@@ -26,6 +26,7 @@ module ready_list #(
 
   input  logic                job_done,
   input  harq_pkg::job_tag_t  job_done_tag,
+  input  logic                job_dispatched,
   input  logic                job_evict,
   input  harq_pkg::job_tag_t  job_evict_tag,
 
@@ -228,7 +229,7 @@ module ready_list #(
     end
   end
 
-  // removals, one report for each, expiries on del1
+  // drops for the slot count, those at the top on del0, expiries on del1
   logic [3:0] expire_slot;
 
   always_comb begin
@@ -246,7 +247,7 @@ module ready_list #(
       del1_valid <= 1'b0;
       del1_slot <= 4'd0;
     end else begin
-      del0_valid <= |done_hit;
+      del0_valid <= |done_hit && !job_dispatched;
       del0_slot <= job_done_tag.slot;
       del1_valid <= |expire_pick;
       del1_slot <= expire_slot;

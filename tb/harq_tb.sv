@@ -280,6 +280,7 @@ module harq_tb;
   logic [31:0] grant_outstanding [MAX_GRANTS][8];
   logic [31:0] grant_passed [MAX_GRANTS][8];
   logic [31:0] grant_carried [MAX_GRANTS][8];
+  int grant_made [MAX_GRANTS][8];
   logic [4:0] grant_max_iter [MAX_GRANTS];
   logic [63:0] grant_feedback [MAX_GRANTS];
   logic [63:0] grant_feedback_seen [MAX_GRANTS];
@@ -512,6 +513,7 @@ module harq_tb;
       grant_outstanding[gid][i] = '0;
       grant_passed[gid][i] = '0;
       grant_carried[gid][i] = '0;
+      grant_made[gid][i] = 0;
     end
     return gid;
   endfunction
@@ -637,6 +639,7 @@ module harq_tb;
       gen = desc_gen[index] + 2'd1;
 
       grant_carried[gid][i] = flush ? 32'd0 : (old_pass & cb_mask(g.cb_count_m1));
+      grant_made[gid][i] = dropped ? -1 : 0;
       for (int cb = 0; cb <= int'(g.cb_count_m1); cb++) begin
         if (!flush && old_pass[cb])
           continue;
@@ -663,6 +666,7 @@ module harq_tb;
         grant_outstanding[gid][i][cb] = 1'b1;
         if (dropped)
           continue;
+        grant_made[gid][i]++;
         key = job_key(j);
         if (pool_state.exists(key) && pool_state[key] == J_PREDICTED)
           fail($sformatf("bench: job key reused while still pending: %s", job_text(j)));
@@ -732,6 +736,18 @@ module harq_tb;
     return n;
   endfunction
 
+  // every job of a CBG's opening was dispatched, as seen at the ports
+  function automatic bit all_dispatched(input int gid, input int i);
+    int n;
+    if (grant_made[gid][i] < 0)
+      return 1'b0;
+    n = 0;
+    foreach (pool_grant[key])
+      if (pool_grant[key] == gid && int'(pool_word[key][10:8]) == i && pool_state[key] == J_DISPATCHED)
+        n++;
+    return n == grant_made[gid][i];
+  endfunction
+
   // A close writes the pass bits, the all-passed bit and the held bit of its
   // own CBG. A CBG that the walk left unread keeps its descriptor and bits.
   function automatic void close_cbg(input int gid, input int i);
@@ -752,7 +768,7 @@ module harq_tb;
     all_passed = (pass == mask);
     cbg_pass[index] = pass;
     cbg_all_passed[index] = all_passed;
-    cbg_held[index] = !grant_timeout[gid][i] && !all_passed;
+    cbg_held[index] = !all_passed && (!grant_timeout[gid][i] || all_dispatched(gid, i));
     grant_ack_work[gid][i] = all_passed && !grant_timeout[gid][i];
 
     // A late word reads the pass bits as it is sent. No grant of its

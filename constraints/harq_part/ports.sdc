@@ -35,8 +35,11 @@ port_budget $strip [get_ports {rst now[*]}] {}
 port_budget $strip [get_ports {grant_valid grant_data[*]}] [get_ports grant_ready]
 
 # job hand-over to the head buffer
-port_budget $strip [get_ports {job_done job_done_tag[*] job_evict job_evict_tag[*]}] \
+port_budget $strip [get_ports {job_done job_done_tag[*] job_done_dispatched job_evict job_evict_tag[*]}] \
     [get_ports {job_valid job_data[*]}]
+
+# decoder takes
+port_budget $strip [get_ports {job_take[*] job_take_slot[*]}] {}
 
 # result lanes
 port_budget $strip [get_ports {res_valid[*] res_data[*]}] {}

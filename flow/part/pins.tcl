@@ -15,7 +15,8 @@ set west_groups {
     {bist_start bist_done bist_fail[*] init_done idle}
     {test_mode scan_en scan_in[*]}
     {rst now[*]}
-    {job_done job_done_tag[*] job_evict job_evict_tag[*]}
+    {job_done job_done_tag[*] job_done_dispatched job_evict job_evict_tag[*]}
+    {job_take[*] job_take_slot[*]}
 }
 set east_groups {
     {job_valid job_data[*]}
