@@ -196,10 +196,12 @@ Collisions and their outcomes
    * - a job's cut-off and its dispatch in one cycle
      - the job is dropped, not dispatched and not charged
    * - a CBG closes at its cut-off with a result missing and is sent again
-     - when every job of the CBG's last transmission was dispatched, each
-       code block whose result did not pass is charged only the growth of
-       its footprint, as after a failed decode; when a job of it was dropped
-       before its dispatch, every code block is charged the full footprint
+     - when every job of the CBG's last transmission was dispatched, or that
+       transmission combined into a CBG whose buffers were held, each code
+       block whose result did not pass is charged only the growth of its
+       footprint, as after a failed decode; otherwise, and when a result of
+       the CBG passed after its close, every code block is charged the full
+       footprint (specification, Occupancy charging)
    * - a job that never fits its budget
      - it waits at the head of its carrier's head buffer until its cut-off,
        then it is dropped and counted in ``EXPIRED_DROPS``

@@ -567,9 +567,18 @@ For each buffer it adds up the ``charge`` of the jobs that it accepted for
 that buffer, and releases the total when it frees the buffer.
 
 The partition keeps one ``held`` bit per CBG. A close sets it when at least
-one code block has not passed and either every result of the opening came
-or the top reported every job of the opening dispatched, and clears it
-otherwise. Each code block of a held CBG whose pass bit is 0 then owns a
+one code block has not passed and one of the following holds, and clears it
+otherwise:
+
+- every result of the opening came;
+- the top reported every job of the opening dispatched;
+- the opening was a combine of a held CBG, whose jobs all go to buffers
+  that the controller holds.
+
+A passing result that matches no open entry clears the ``held`` bit of its
+CBG, and the close of an entry of that CBG that is open or closing at the
+time sets no ``held`` bit, because the controller freed that buffer. Each
+code block of a held CBG whose pass bit is 0 then owns a
 buffer of the descriptor's ``footprint`` units. A job is charged as follows,
 with *F* the grant's footprint and *H* the descriptor's:
 
@@ -589,10 +598,12 @@ of a buffer that it already occupies, and a retransmission into a budget of
 one footprint is dispatched. This holds after a close at the cut-off with a
 result missing too, because every job of the opening was charged and the
 controller keeps the buffers that no passing decode freed. A CBG whose
-opening lost a job before its dispatch (dropped at a head buffer, expired in
-the ready list, or with its decision dropped) is not held, and its next
-transmission charges every code block in full. That charge can count a
-buffer twice, which the controller's release of the total repays.
+opening was a flush or a combine of a CBG that was not held, and lost a job
+before its dispatch (dropped at a head buffer, expired in the ready list, or
+with its decision dropped), is not held, and nor is one that a late pass
+cleared. Its next transmission charges every code block in full. That
+charge can count a buffer twice, which the controller's release of the
+total repays, and it waits in its head buffer until it fits.
 
 ``cbg_track`` counts, for each open entry, the jobs of the opening that the
 top has not yet reported dispatched (``job_done`` with

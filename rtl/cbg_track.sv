@@ -11,6 +11,7 @@ module cbg_track
   input  logic [2:0]                 open_cbg,
   input  logic [1:0]                 open_gen,
   input  logic [31:0]                open_work,
+  input  logic                       open_combine,
 
   // slots
   input  logic [NUM_SLOTS-1:0]       slot_used,
@@ -75,6 +76,8 @@ module cbg_track
   logic [NUM_OPEN-1:0][31:0]  entry_outstanding;
   logic [NUM_OPEN-1:0][31:0]  entry_failed;
   logic [NUM_OPEN-1:0][5:0]   entry_undispatched;
+  logic [NUM_OPEN-1:0]        entry_keeps_held;
+  logic [NUM_OPEN-1:0]        entry_freed;
 
   logic [NUM_OPEN-1:0]        entry_free;
 
@@ -185,6 +188,46 @@ module cbg_track
     end
   end
 
+  // A passing result that matches no open entry still frees its buffer at
+  // the controller, so it takes the held bit from its CBG, and from the
+  // close of an entry of that CBG that is open or closing.
+  logic [NUM_DEC-1:0]      late_pass;
+  logic [NUM_DEC-1:0][7:0] late_index;
+  logic [NUM_DEC-1:0]      late_has_slot;
+  logic [NUM_DEC-1:0][3:0] late_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst || mem_clear) begin
+      late_pass <= '0;
+    end else begin
+      for (int k = 0; k < NUM_DEC; k++) begin
+        late_pass[k] <= res_valid[k] && res_lane[k].crc_pass && !lane_merged[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_DEC; k++) begin
+      late_index[k] <= {res_lane[k].process, res_lane[k].tb, res_lane[k].cbg};
+      late_has_slot[k] <= lane_has_slot[k];
+      late_slot[k] <= lane_slot[k];
+    end
+  end
+
+  logic [NUM_OPEN-1:0] late_hit;
+
+  always_comb begin
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      late_hit[e] = 1'b0;
+      for (int k = 0; k < NUM_DEC; k++) begin
+        if (late_pass[k] && late_has_slot[k] && (entry_open[e] || entry_closing[e])
+            && entry_slot[e] == late_slot[k] && entry_cbg[e] == late_index[k][2:0]) begin
+          late_hit[e] = 1'b1;
+        end
+      end
+    end
+  end
+
   // several lanes may hit one entry, even one code block
   logic [NUM_OPEN-1:0][31:0] merge_done;
   logic [NUM_OPEN-1:0][31:0] merge_pass;
@@ -234,6 +277,7 @@ module cbg_track
   logic [31:0] rec_failed;
   logic       rep_all_passed;
   logic       rep_charged;
+  logic       rep_held;
 
   always_comb begin
     rec_mask = '0;
@@ -341,6 +385,23 @@ module cbg_track
     end
   end
 
+  // A combine of a held CBG sends jobs only for code blocks whose buffers
+  // are held, so a job of it dropped before dispatch leaves the CBG held.
+  logic open_held;
+
+  assign open_held = held[{slot_pt[open_slot], open_cbg}];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      if (open_valid && open_index == 5'(e)) begin
+        entry_keeps_held[e] <= open_combine && open_held;
+        entry_freed[e] <= 1'b0;
+      end else if (late_hit[e]) begin
+        entry_freed[e] <= 1'b1;
+      end
+    end
+  end
+
   // a dispatch report always finds its entry open
   always_ff @(posedge clk) begin
     if (!rst && !mem_clear) begin
@@ -404,6 +465,8 @@ module cbg_track
   assign rep_timeout = entry_outstanding[rec_index] != 32'd0;
   assign rep_all_passed = rec_failed == 32'd0;
   assign rep_charged = entry_undispatched[rec_index] == 6'd0;
+  assign rep_held = !rep_all_passed && !entry_freed[rec_index]
+                    && (!rep_timeout || rep_charged || entry_keeps_held[rec_index]);
 
   always_ff @(posedge clk) begin
     if (rst || mem_clear) begin
@@ -421,7 +484,12 @@ module cbg_track
       end
       if (rep_valid) begin
         all_passed[{rec_pt, rec_cbg}] <= rep_all_passed;
-        held[{rec_pt, rec_cbg}] <= !rep_all_passed && (!rep_timeout || rep_charged);
+        held[{rec_pt, rec_cbg}] <= rep_held;
+      end
+      for (int k = 0; k < NUM_DEC; k++) begin
+        if (late_pass[k]) begin
+          held[late_index[k]] <= 1'b0;
+        end
       end
 
       // a transport block forgotten is taken as new data by its next grant,

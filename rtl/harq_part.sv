@@ -450,6 +450,7 @@ module harq_part
     .open_cbg         (open_cbg),
     .open_gen         (open_gen),
     .open_work        (open_work),
+    .open_combine     (dec_combine),
     .slot_used        (slot_used),
     .slot_pt          (slot_pt),
     .slot_reached     (slot_reached),
