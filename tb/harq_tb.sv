@@ -252,9 +252,12 @@ module harq_tb;
   logic [4:0] desc_cb_count_m1 [2048];
   logic [9:0] desc_footprint [2048];
   logic [23:0] desc_base [2048];
+  logic [3:0] desc_shift [2048];
+  bit desc_current [2048];
   logic [31:0] cbg_pass [2048];
   bit cbg_all_passed [2048];
   bit cbg_held [2048];
+  int cbg_held_opening [2048];
   bit desc_gen_unknown [2048];
   bit desc_gen_alt [2048];
 
@@ -280,6 +283,8 @@ module harq_tb;
   logic [31:0] grant_outstanding [MAX_GRANTS][8];
   logic [31:0] grant_passed [MAX_GRANTS][8];
   logic [31:0] grant_carried [MAX_GRANTS][8];
+  int grant_cbg_jobs [MAX_GRANTS][8];
+  int grant_mismatch [MAX_GRANTS];
   logic [4:0] grant_max_iter [MAX_GRANTS];
   logic [63:0] grant_feedback [MAX_GRANTS];
   logic [63:0] grant_feedback_seen [MAX_GRANTS];
@@ -407,9 +412,12 @@ module harq_tb;
       desc_cb_count_m1[i] = '0;
       desc_footprint[i] = '0;
       desc_base[i] = '0;
+      desc_shift[i] = '0;
+      desc_current[i] = 1'b0;
       cbg_pass[i] = '0;
       cbg_all_passed[i] = 1'b0;
       cbg_held[i] = 1'b0;
+      cbg_held_opening[i] = -1;
       desc_gen_unknown[i] = 1'b0;
       desc_gen_alt[i] = 1'b0;
     end
@@ -508,10 +516,12 @@ module harq_tb;
     grant_ahead[gid] = 1'b0;
     grant_done_order[gid] = -1;
     grant_case[gid] = "";
+    grant_mismatch[gid] = 0;
     for (int i = 0; i < 8; i++) begin
       grant_outstanding[gid][i] = '0;
       grant_passed[gid][i] = '0;
       grant_carried[gid][i] = '0;
+      grant_cbg_jobs[gid][i] = 0;
     end
     return gid;
   endfunction
@@ -532,6 +542,7 @@ module harq_tb;
     logic [1:0] gen;
     logic [31:0] old_pass;
     logic [10:0] sb_index;
+    logic [3:0] shift;
     job_t j;
     job_t j_alt;
     bit reached;
@@ -576,10 +587,13 @@ module harq_tb;
     forget = grant_cut[gid];
     forget_maybe = 1'b0;
 
-    // new data clears every all-passed bit of the transport block at its start
+    // New data clears every all-passed bit of the transport block at its
+    // start, and marks every descriptor as one of older data.
     if (!seen_same && !grant_late[gid])
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < 8; i++) begin
         cbg_all_passed[cbg_index(g.carrier, g.process, g.tb, 3'(i))] = 1'b0;
+        desc_current[cbg_index(g.carrier, g.process, g.tb, 3'(i))] = 1'b0;
+      end
 
     for (int i = 0; i <= int'(g.cbg_count_m1); i++) begin
       if (!g.cbgti[i])
@@ -603,8 +617,8 @@ module harq_tb;
         continue;
       end
 
-      flush = !seen_same || !desc_valid[index] || (desc_ndi[index] != g.ndi) || g.cbgfi ||
-              (desc_cb_count_m1[index] != g.cb_count_m1);
+      flush = !seen_same || !desc_current[index] || !desc_valid[index] || (desc_ndi[index] != g.ndi) ||
+              g.cbgfi || (desc_cb_count_m1[index] != g.cb_count_m1);
 
       // A decision made at or after the cut-off makes no job. Dropping it
       // forgets the transport block only for new data or a flush.
@@ -626,12 +640,15 @@ module harq_tb;
       // two generations, and is held only in the first.
       alt = desc_gen_alt[index];
       desc_gen_alt[index] = 1'b0;
-      held = cbg_held[index];
+      held = cbg_held[index] || opening_dispatched(cbg_held_opening[index], index);
+      cbg_held_opening[index] = -1;
       h_fp = desc_footprint[index];
       old_pass = cbg_pass[index];
+      // the stride is taken at the flush and kept for the CBG's combines
       sb_index = {g.process, g.tb, 3'(i)};
+      shift = flush ? cfg_cb_shift[g.carrier] : desc_shift[index];
       if (flush)
-        base = cfg_sb_base[g.carrier] + (24'(sb_index) << (5 + cfg_cb_shift[g.carrier]));
+        base = cfg_sb_base[g.carrier] + (24'(sb_index) << (5 + shift));
       else
         base = desc_base[index];
       gen = desc_gen[index] + 2'd1;
@@ -653,7 +670,7 @@ module harq_tb;
         j.gen = gen;
         j.combine = !flush;
         j.rv = g.rv;
-        j.sb_addr = base + (24'(cb) << cfg_cb_shift[g.carrier]);
+        j.sb_addr = base + (24'(cb) << shift);
         j.deadline = grant_cutoff[gid];
         j.charge = charge;
         j.bg = g.bg;
@@ -686,6 +703,7 @@ module harq_tb;
         end
         jobs_predicted++;
         grant_jobs[gid]++;
+        grant_cbg_jobs[gid][i]++;
       end
 
       // a CBG that the walk may not have reached keeps an unknown generation
@@ -696,6 +714,9 @@ module harq_tb;
       desc_cb_count_m1[index] = g.cb_count_m1;
       desc_footprint[index] = (held && h_fp > g.footprint) ? h_fp : g.footprint;
       desc_base[index] = base;
+      desc_shift[index] = shift;
+      if (flush)
+        desc_current[index] = 1'b1;
       first_read = 1'b0;
     end
 
@@ -732,6 +753,22 @@ module harq_tb;
     return n;
   endfunction
 
+  // every job of the CBG's opening in that grant was dispatched
+  function automatic bit opening_dispatched(input int gid, input int index);
+    int i;
+    int n;
+    if (gid < 0)
+      return 1'b0;
+    i = index % 8;
+    if (grant_cbg_jobs[gid][i] == 0)
+      return 1'b0;
+    n = 0;
+    foreach (pool_grant[key])
+      if (pool_grant[key] == gid && ((key >> 7) & 7) == i && pool_state[key] == J_DISPATCHED)
+        n++;
+    return n >= grant_cbg_jobs[gid][i];
+  endfunction
+
   // A close writes the pass bits, the all-passed bit and the held bit of its
   // own CBG. A CBG that the walk left unread keeps its descriptor and bits.
   function automatic void close_cbg(input int gid, input int i);
@@ -752,7 +789,11 @@ module harq_tb;
     all_passed = (pass == mask);
     cbg_pass[index] = pass;
     cbg_all_passed[index] = all_passed;
+    // A CBG that closed at its cut-off is held only if every job of its
+    // opening was dispatched. A job can still wait in a decoder port's skid
+    // buffer here, so that is judged when the CBG is next read.
     cbg_held[index] = !grant_timeout[gid][i] && !all_passed;
+    cbg_held_opening[index] = (grant_timeout[gid][i] && !all_passed) ? gid : -1;
     grant_ack_work[gid][i] = all_passed && !grant_timeout[gid][i];
 
     // A late word reads the pass bits as it is sent. No grant of its
@@ -981,6 +1022,29 @@ module harq_tb;
     end
   endfunction
 
+  // A case can watch a transport block whose later grants it expects to
+  // make no job. Such jobs are left to the case to report.
+  bit watch_on [int];
+  int watch_jobs [int];
+  longint watch_first_at [int];
+  logic [95:0] watch_first [int];
+
+  function automatic void unexpected_job(input int port, input logic [95:0] word);
+    job_t j;
+    int t;
+    j = word;
+    t = tb_index(j.carrier, j.process, j.tb);
+    if (!watch_on.exists(t)) begin
+      fail($sformatf("job on port %0d matches no grant: %s", port, job_text(word)));
+      return;
+    end
+    if (watch_jobs[t] == 0) begin
+      watch_first_at[t] = cycle;
+      watch_first[t] = word;
+    end
+    watch_jobs[t]++;
+  endfunction
+
   // dispatch log for order checks
   bit log_on = 1'b0;
   longint log_cycle [$];
@@ -998,8 +1062,10 @@ module harq_tb;
     bit taken_alt;
     result_t r;
     bit fail_crc;
+    int t;
     j = word;
     key = job_key(word);
+    t = tb_index(j.carrier, j.process, j.tb);
     jobs_seen++;
     if (trace_on)
       $display("TRACE %0d JOB %0d %024h", cycle, port, word);
@@ -1009,14 +1075,20 @@ module harq_tb;
       log_carrier.push_back(j.carrier);
       log_charge.push_back(j.charge);
     end
-    if (!pool_state.exists(key)) begin
-      fail($sformatf("job on port %0d matches no grant: %s", port, job_text(word)));
+    if (!pool_state.exists(key) ||
+        (watch_on.exists(t) && (pool_state[key] != J_PREDICTED || pool_word[key] !== word))) begin
+      unexpected_job(port, word);
     end else if (pool_state[key] == J_DISPATCHED) begin
-      fail($sformatf("job on port %0d dispatched twice: %s", port, job_text(word)));
+      fail($sformatf("%sjob on port %0d dispatched twice: %s", case_of(pool_grant[key]), port, job_text(word)));
     end else if (pool_state[key] == J_SETTLED) begin
-      fail($sformatf("job on port %0d dispatched after it was counted as dropped: %s", port, job_text(word)));
+      fail($sformatf("%sjob on port %0d dispatched after it was counted as dropped: %s", case_of(pool_grant[key]),
+                     port, job_text(word)));
     end else if (pool_word[key] !== word) begin
-      fail($sformatf("job on port %0d: %s, expected %s", port, job_text(word), job_text(pool_word[key])));
+      // reported once a grant, and counted for the case's own check
+      if (grant_mismatch[pool_grant[key]] == 0)
+        fail($sformatf("%sjob on port %0d: %s, expected %s", case_of(pool_grant[key]), port, job_text(word),
+                       job_text(pool_word[key])));
+      grant_mismatch[pool_grant[key]]++;
     end else begin
       gid = pool_grant[key];
       pool_state[key] = J_DISPATCHED;
@@ -1378,11 +1450,14 @@ module harq_tb;
 
   // ports while the core is in reset, and until the bank clear and drain time are over
   int reset_low_edges = 0;
+  longint reset_asserted_at = 0;
   int reset_quiet_edges = 8;
   int reset_quiet_delay = 0;
   bit reset_ports_reported = 1'b0;
   always @(posedge clk) begin
     bit active;
+    if (!rst_n && reset_low_edges == 0)
+      reset_asserted_at = cycle;
     if (!rst_n)
       reset_low_edges <= reset_low_edges + 1;
     else
@@ -1401,7 +1476,8 @@ module harq_tb;
         $display("ports went quiet %0d edges into the core reset", reset_quiet_delay);
       reset_ports_reported = 1'b0;
     end
-    if (rst_n && checks_on && cycle < ready_not_before) begin
+    // a reset released before it has reached the ports leaves them free until it does
+    if (rst_n && checks_on && cycle < ready_not_before && cycle > reset_asserted_at + reset_quiet_edges) begin
       if (grant_ready !== 1'b0 || occ_ready !== 1'b0)
         fail($sformatf("grant_ready %b occ_ready %b only %0d cycles after the core reset, before bank clear and drain time",
                        grant_ready, occ_ready, cycle - reset_release));
@@ -1469,6 +1545,27 @@ module harq_tb;
   always @(posedge reg_clk)
     if (reg_rst_n && checks_on && reg_ack === 1'b1 && !reg_in_access)
       fail("reg_ack high with no access in progress");
+
+  // when reg_ack last rose, and how often it rose while rst_n was low
+  realtime reg_ack_rise = -1.0;
+  int reg_ack_in_reset = 0;
+  always @(posedge reg_ack) begin
+    reg_ack_rise = $realtime;
+    if (!rst_n)
+      reg_ack_in_reset++;
+  end
+
+  // the first stretch of grant_ready low after a case arms the watch
+  bit ready_watch = 1'b0;
+  longint ready_low_from = -1;
+  longint ready_low_to = -1;
+  always @(posedge clk)
+    if (ready_watch) begin
+      if (ready_low_from < 0 && grant_ready === 1'b0)
+        ready_low_from = cycle;
+      else if (ready_low_from >= 0 && ready_low_to < 0 && grant_ready === 1'b1)
+        ready_low_to = cycle;
+    end
 
   function automatic void note_write(input logic [15:0] addr, input logic [31:0] data);
     int block;

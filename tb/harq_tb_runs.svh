@@ -121,12 +121,23 @@
       longint request;
       longint acknowledge;
       logic [31:0] data;
+      string only;
 
       watchdog_cycles = 30000;
       bring_up(799, 2, 60000, 65000);
       set_ports(100, 30);
       fail_percent = 0;
       feedback_deadline_check = 1'b1;
+
+      // +only=NAME runs one case alone
+      only = "";
+      void'($value$plusargs("only=%s", only));
+      if (only == "held_after_cutoff") begin
+        held_after_cutoff();
+        return;
+      end
+      if (only != "")
+        fail($sformatf("no case %s in test budget", only));
 
       // a carrier budget of one footprint serialises its jobs
       reg_wr(top_addr(REG_CARRIER_FREE), 32'd40);
@@ -282,6 +293,74 @@
         reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
       wait_quiet(8000);
       audit();
+      watchdog_cycles = cycle + 12000;
+      held_after_cutoff();
+    endtask
+
+    // A carrier budget of one footprint and a held CBG of one code block. A
+    // retransmission is dispatched into the held buffer, and its failing
+    // result comes after its cut-off, so the CBG closes with it missing while
+    // the combining memory controller still keeps the buffer and its 100
+    // units. Every job of that opening was dispatched, so the CBG stays held
+    // and the three retransmissions after it are charged only their growth.
+    static task automatic held_after_cutoff();
+      string name;
+      int ndi;
+      int gid;
+      int late_result;
+      int key;
+      int lead;
+      int retx [3];
+      logic [31:0] data;
+
+      name = "held_after_cutoff";
+      add_case(name);
+      lead = int'(cfg_cutoff_lead[2]);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd100);
+      ndi = new_data_ndi(2, 9, 0);
+      script_fail[make_job_key(2, 9, 0, 0, 0, next_gen(2, 9, 0, 0))] = 1'b1;
+      gid = walked_grant(send_grant(2, 9, 0, ndi, 0, 8'h01, 0, 1, 1, 40, 100), name);
+      wait_grant_done(gid, 1000);
+      wait_quiet(1000);
+      reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
+      if (data !== 32'd0)
+        fail($sformatf("%s: CARRIER_FREE 2 read %0d with the failed buffer of 100 units held, expected 0", name, data));
+
+      // its result is held past the cut-off, one to two ticks ahead
+      key = make_job_key(2, 9, 0, 0, 0, next_gen(2, 9, 0, 0));
+      script_fail[key] = 1'b1;
+      script_hold[key] = 1'b1;
+      late_result = walked_grant(send_grant(2, 9, 0, ndi, 1, 8'h01, 0, 1, 1, lead + 2, 100), name);
+      wait_grant_done(late_result, 3000);
+      if (grant_first_job[late_result] < 0)
+        fail($sformatf("%s: the retransmission into the held buffer was not dispatched", name));
+      check_word(late_result, 8'h00, 8'h01, {name, ": retransmission whose result came after its cut-off"});
+      wait_cycles(20);
+      release_held(2, 9, 0, -1);
+
+      // three more, two failing and the last passing
+      for (int n = 0; n < 3; n++) begin
+        wait_cycles(40);
+        if (n < 2)
+          script_fail[make_job_key(2, 9, 0, 0, 0, next_gen(2, 9, 0, 0))] = 1'b1;
+        retx[n] = walked_grant(send_grant(2, 9, 0, ndi, 2 + n, 8'h01, 0, 1, 1, lead + 3, 100), name);
+        wait_grant_done(retx[n], 3000);
+      end
+      for (int n = 0; n < 3; n++)
+        if (grant_first_job[retx[n]] < 0)
+          fail($sformatf("%s: retransmission %0d after the late result was not dispatched; a CBG that closed at its cut-off with every job dispatched stays held, so its retransmission is charged 0 into a budget of 0",
+                         name, n + 1));
+      check_word(retx[0], 8'h00, 8'h00, {name, ": first retransmission after the late result"});
+      check_word(retx[1], 8'h00, 8'h00, {name, ": second retransmission after the late result"});
+      check_word(retx[2], 8'h01, 8'h00, {name, ": third retransmission after the late result"});
+
+      // the controller releases the 100 units of the buffer when it passes
+      wait_quiet(1000);
+      reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
+      if (data !== 32'd100)
+        fail($sformatf("%s: CARRIER_FREE 2 read %0d once the held buffer passed and was released, expected 100",
+                       name, data));
+      audit();
     endtask
 
     // one carrier with one-block CBGs
@@ -335,12 +414,27 @@
       longint stop;
       logic [15:0] far;
       result_t r;
+      string only;
 
       watchdog_cycles = 20000;
       bring_up(799, 2, 60000, 65000);
       set_ports(100, 30);
       fail_percent = 0;
       feedback_deadline_check = 1'b1;
+
+      // +only=NAME runs one case alone
+      only = "";
+      void'($value$plusargs("only=%s", only));
+      if (only == "older_data_pass_bits") begin
+        older_data_pass_bits();
+        return;
+      end
+      if (only == "cb_shift_write") begin
+        cb_shift_write();
+        return;
+      end
+      if (only != "")
+        fail($sformatf("no case %s in test retx", only));
 
       // partial failure, retransmissions, and new data queued behind the last of them
       script_fail[make_job_key(2, 3, 1, 1, 1, 1)] = 1'b1;
@@ -567,6 +661,199 @@
       wait_grant_done(gid, 1000);
       wait_quiet(2000);
       audit();
+      watchdog_cycles = cycle + 12000;
+      older_data_pass_bits();
+      cb_shift_write();
+    endtask
+
+    // A grant that is not new data carries one CBG whose descriptor and pass
+    // bits belong to older data with the same NDI. Its job, a flush, is
+    // checked to be made, and the word to wait for its held result.
+    static task automatic flush_before_ack(input int gid, input int cbg, input string name, input string what);
+      longint stop;
+      grant_t g;
+      int unused [$];
+      g = grant_word[gid];
+      stop = cycle + 300;
+      while (dispatched_of(gid) == 0 && grant_state[gid] != G_DONE && cycle < stop)
+        @(posedge clk);
+      wait_cycles(100);
+      if (dispatched_of(gid) == 0)
+        fail($sformatf("%s: %s made no job for CBG %0d, which holds older data's descriptor; a grant that is not new data combines only into a CBG flushed for the current data",
+                       name, what, cbg));
+      if (grant_state[gid] == G_DONE && grant_feedback_seen[gid][9 + cbg])
+        fail($sformatf("%s: %s acknowledged CBG %0d before any decode of it passed: %s", name, what, cbg,
+                       fb_text(grant_feedback_seen[gid])));
+      release_held(g.carrier, g.process, g.tb, -1);
+      wait_grant_done(gid, 1000);
+      check_jobs(gid, 1, 0, {name, ": ", what});
+
+      // a hold that no job took must not catch a later generation
+      unused.delete();
+      foreach (script_hold[key])
+        if ((key >> 10) == tb_index(g.carrier, g.process, g.tb))
+          unused.push_back(key);
+      foreach (unused[n])
+        script_hold.delete(unused[n]);
+    endtask
+
+    // CBGs left with the descriptors and pass bits of older data of the same
+    // NDI, first by a transport block forgotten by a walk past its cut-off,
+    // then by one forgotten by a late retransmission that overtook an older
+    // one, which then starts as new data.
+    static task automatic older_data_pass_bits();
+      string name;
+      int ndi;
+      int gids [5];
+      int holder;
+      int older;
+      int late;
+      int retx;
+      int key;
+
+      name = "older_data_pass_bits";
+      add_case(name);
+
+      // six CBGs pass, then four of the other NDI, then new data of the first
+      // NDI arrives past its cut-off and forgets the transport block
+      ndi = new_data_ndi(0, 10, 1);
+      gids[0] = walked_grant(send_grant(0, 10, 1, ndi, 0, 8'h3f, 0, 6, 1, 60, 8), name);
+      wait_grant_done(gids[0], 1000);
+      check_word(gids[0], 8'h3f, 8'h00, {name, ": first data"});
+      gids[1] = walked_grant(send_grant(0, 10, 1, 1 - ndi, 0, 8'h0f, 0, 4, 1, 60, 8), name);
+      wait_grant_done(gids[1], 1000);
+      check_word(gids[1], 8'h0f, 8'h00, {name, ": second data"});
+      gids[2] = walked_grant(send_grant(0, 10, 1, ndi, 0, 8'h3f, 0, 6, 1, 0, 8), name);
+      wait_grant_done(gids[2], 1000);
+      check_late_word(gids[2], 8'h00, 8'h3f, {name, ": third data past its cut-off"});
+
+      // retransmissions of the third data, taken as new data, then as the same
+      gids[3] = walked_grant(send_grant(0, 10, 1, ndi, 1, 8'h04, 0, 6, 1, 60, 8), name);
+      wait_grant_done(gids[3], 1000);
+      check_jobs(gids[3], 1, 0, {name, ": retransmission of CBG 2 after the forget"});
+      check_word(gids[3], 8'h04, 8'h00, {name, ": retransmission of CBG 2 after the forget"});
+      script_hold[make_job_key(0, 10, 1, 5, 0, next_gen(0, 10, 1, 5))] = 1'b1;
+      gids[4] = walked_grant(send_grant(0, 10, 1, ndi, 2, 8'h20, 0, 6, 1, 60, 8), name);
+      flush_before_ack(gids[4], 5, name, "retransmission of CBG 5 of the third data");
+      check_word(gids[4], 8'h24, 8'h00, {name, ": retransmission of CBG 5 of the third data"});
+
+      // CBG 0 fails, CBG 1 passes
+      ndi = new_data_ndi(1, 11, 1);
+      script_fail[make_job_key(1, 11, 1, 0, 0, next_gen(1, 11, 1, 0))] = 1'b1;
+      gids[0] = walked_grant(send_grant(1, 11, 1, ndi, 0, 8'h03, 0, 2, 1, 60, 8), name);
+      wait_grant_done(gids[0], 1000);
+      check_word(gids[0], 8'h02, 8'h00, {name, ": data with two CBGs"});
+
+      // Retransmissions of CBG 0: the first holds its slot with its result
+      // held, the second waits for that slot, and the third goes late ahead
+      // of it, so that the transport block is forgotten and the second
+      // starts as new data.
+      key = make_job_key(1, 11, 1, 0, 0, next_gen(1, 11, 1, 0));
+      script_fail[key] = 1'b1;
+      script_hold[key] = 1'b1;
+      holder = walked_grant(send_grant(1, 11, 1, ndi, 1, 8'h01, 0, 2, 1, 60, 8), name);
+      older = walked_grant(send_grant(1, 11, 1, ndi, 2, 8'h01, 0, 2, 1, 60, 8), name);
+      late = late_grant(send_grant(1, 11, 1, ndi, 3, 8'h01, 0, 2, 1, int'(cfg_cutoff_lead[1]) + 1, 8), name);
+      wait_grant_done(late, 2000);
+      check_late_word(late, 8'h00, 8'h01, {name, ": late retransmission ahead of an older one"});
+      release_held(1, 11, 1, -1);
+      wait_grant_done(holder, 1000);
+      wait_grant_done(older, 1000);
+      check_jobs(older, 1, 0, {name, ": older retransmission after the forget"});
+      check_word(older, 8'h01, 8'h00, {name, ": older retransmission after the forget"});
+
+      // CBG 1 still holds the pass bit from before the forget
+      script_hold[make_job_key(1, 11, 1, 1, 0, next_gen(1, 11, 1, 1))] = 1'b1;
+      retx = walked_grant(send_grant(1, 11, 1, ndi, 0, 8'h02, 0, 2, 1, 60, 8), name);
+      flush_before_ack(retx, 1, name, "retransmission of CBG 1 after the forget");
+      check_word(retx, 8'h03, 8'h00, {name, ": retransmission of CBG 1 after the forget"});
+      wait_quiet(2000);
+      audit();
+    endtask
+
+    // a grant's jobs that never arrived as predicted, the first with the address it should have had
+    static function automatic void check_addresses(input int gid, input string name, input string what);
+      job_t j;
+      int missing;
+      missing = 0;
+      foreach (pool_grant[key])
+        if (pool_grant[key] == gid && pool_state[key] != J_DISPATCHED) begin
+          j = pool_word[key];
+          if (missing == 0)
+            fail($sformatf("%s: %s: job of CBG %0d code block %0d not seen at sb_addr %06h, the address that its CBG's flush set (sb_base + (cb << the CB_SHIFT taken at that flush)); %0d jobs of the grant arrived with other fields",
+                           name, what, j.cbg, j.cb, j.sb_addr, grant_mismatch[gid]));
+          missing++;
+        end
+    endfunction
+
+    // SB_BASE and CB_SHIFT written between a flush and the combine of its
+    // CBG, and between a flush decision and its expansion
+    static task automatic cb_shift_write();
+      string name;
+      int ndi;
+      int first;
+      int retx;
+      int fresh;
+      int holding;
+      int blocked;
+      int blocked_ndi;
+      int blocked_retx;
+
+      name = "cb_shift_write";
+      add_case(name);
+      reg_wr(part_addr(6, PREG_SB_BASE), 32'd0);
+      reg_wr(part_addr(6, PREG_CB_SHIFT), 32'd0);
+
+      // two held CBGs of four code blocks with a stride of one unit
+      ndi = new_data_ndi(6, 12, 1);
+      for (int cbg = 0; cbg < 2; cbg++)
+        for (int cb = 0; cb < 4; cb++)
+          script_fail[make_job_key(6, 12, 1, cbg, cb, next_gen(6, 12, 1, cbg))] = 1'b1;
+      first = walked_grant(send_grant(6, 12, 1, ndi, 0, 8'h03, 0, 2, 4, 60, 8), name);
+      wait_grant_done(first, 1000);
+      wait_quiet(1000);
+
+      // a new base and a stride of 256 units, written while the partition is idle
+      reg_wr(part_addr(6, PREG_SB_BASE), 32'h0000_0400);
+      reg_wr(part_addr(6, PREG_CB_SHIFT), 32'd8);
+      retx = walked_grant(send_grant(6, 12, 1, ndi, 1, 8'h03, 0, 2, 4, 60, 8), name);
+      fresh = walked_grant(send_grant(6, 13, 1, new_data_ndi(6, 13, 1), 0, 8'h01, 0, 1, 4, 60, 8), name);
+      wait_grant_done(retx, 1000);
+      wait_grant_done(fresh, 1000);
+      check_addresses(retx, name, "combine after the write");
+      check_jobs(retx, 8, 1, {name, ": combine after the write"});
+      check_addresses(fresh, name, "flush after the write");
+      wait_quiet(1000);
+
+      // The carrier's budget is 0, so 64 jobs of the first grant and the
+      // first code blocks of the second fill the ready list and the job
+      // queue, and the second grant's CBG 1 decision waits for the expander
+      // while the registers are written.
+      reg_wr(part_addr(6, PREG_SB_BASE), 32'h0000_2000);
+      reg_wr(part_addr(6, PREG_CB_SHIFT), 32'd2);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h18), 32'd0);
+      holding = walked_grant(send_grant(6, 14, 1, new_data_ndi(6, 14, 1), 0, 8'h03, 0, 2, 32, 60, 4), name);
+      blocked_ndi = new_data_ndi(6, 15, 1);
+      script_fail[make_job_key(6, 15, 1, 1, 3, next_gen(6, 15, 1, 1))] = 1'b1;
+      blocked = walked_grant(send_grant(6, 15, 1, blocked_ndi, 0, 8'h03, 0, 2, 32, 60, 4), name);
+      wait_cycles(300);
+      if (dispatched_of(holding) != 0)
+        fail($sformatf("%s: %0d jobs dispatched from an empty budget", name, dispatched_of(holding)));
+      reg_wr(part_addr(6, PREG_SB_BASE), 32'h0040_0000);
+      reg_wr(part_addr(6, PREG_CB_SHIFT), 32'd5);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h18), 32'd60000);
+      wait_grant_done(holding, 2000);
+      wait_grant_done(blocked, 2000);
+      check_addresses(holding, name, "flushes decided before the write");
+      check_addresses(blocked, name, "flush decided before the write and expanded after it");
+
+      // the combine of that CBG keeps its stride
+      blocked_retx = walked_grant(send_grant(6, 15, 1, blocked_ndi, 1, 8'h02, 0, 2, 32, 60, 4), name);
+      wait_grant_done(blocked_retx, 1000);
+      check_addresses(blocked_retx, name, "combine of the CBG whose flush waited");
+      check_jobs(blocked_retx, 1, 1, {name, ": combine of the CBG whose flush waited"});
+      wait_quiet(2000);
+      audit();
     endtask
 
     // cut-offs, late results, oversized charges and slot reuse
@@ -610,6 +897,8 @@
           skid_buffer_wait();
         else if (only == "close_among_steady")
           close_among_steady();
+        else if (only == "stalled_port_result")
+          stalled_port_result();
         else
           exact_tick_cases(only);
         return;
@@ -850,6 +1139,128 @@
       skid_buffer_wait();
       close_among_steady();
       exact_tick_cases("");
+      watchdog_cycles = cycle + 10000;
+      stalled_port_result();
+    endtask
+
+    // Two jobs of a grant wait in decoder port 0, whose ready stays low past
+    // their CBG's cut-off, and the scheduler sends the transport block four
+    // more times, each grant a little over D cycles after the word before.
+    // The first grant's slot is held until the port takes its last job, so
+    // none of the four may start, and each goes late at its cut-off. Were
+    // they walked, the CBG's 2-bit generation would come round to the first
+    // grant's at the fourth, and the waiting jobs' passing results would
+    // merge into it. Once the port takes them, those results are stale.
+    static task automatic stalled_port_result();
+      string name;
+      int c;
+      int process;
+      int tb;
+      int t;
+      int ndi;
+      int gen;
+      int ticks;
+      int first;
+      int later [4];
+      int next_data;
+      int waiting [$];
+      longint stop;
+      logic [31:0] data;
+      job_t j;
+
+      name = "stalled_port_result";
+      add_case(name);
+      c = 6;
+      process = 7;
+      tb = 1;
+      t = tb_index(3'(c), 4'(process), 1'(tb));
+      ticks = int'(cfg_cutoff_lead[c]) + (300 + tick_period - 1) / tick_period;
+      reg_wr(part_addr(c, PREG_STALE_RESULTS), 32'd0);
+      watch_on[t] = 1'b1;
+      watch_jobs[t] = 0;
+
+      // eight failing jobs fill the skid buffers of the four stalled ports
+      set_ports(0, 30);
+      fail_percent = 0;
+      ndi = new_data_ndi(c, process, tb);
+      gen = next_gen(c, process, tb, 0);
+      for (int cb = 0; cb < 8; cb++)
+        script_fail[make_job_key(c, process, tb, 0, cb, gen)] = 1'b1;
+      first = walked_grant(send_grant(c, process, tb, ndi, 0, 8'h01, 0, 1, 8, ticks, 8), name);
+      wait_cycles(60);
+      if (job_valid !== 4'hf)
+        fail($sformatf("%s: job_valid %b with eight jobs for four stalled ports", name, job_valid));
+
+      // ports 1 to 3 take theirs, port 0 keeps two
+      for (int k = 1; k < 4; k++)
+        ready_percent[k] = 100;
+      wait_jobs_seen(first, 6, 200);
+      foreach (pool_grant[key])
+        if (pool_grant[key] == first && pool_state[key] == J_PREDICTED) begin
+          j = pool_word[key];
+          waiting.push_back(int'(j.cb));
+        end
+      if (waiting.size() != 2)
+        fail($sformatf("%s: %0d jobs of the first grant wait at port 0, expected 2", name, waiting.size()));
+      wait_grant_done(first, 1000);
+      check_word(first, 8'h00, 8'h01, {name, ": first grant"});
+
+      // the waiting jobs will pass
+      foreach (waiting[k])
+        script_fail.delete(make_job_key(c, process, tb, 0, waiting[k], gen));
+
+      // The next grant is new data and three retransmissions follow, each
+      // with every decode failing, up to the one whose generation would be
+      // the first grant's. Were that one walked, the results of its own jobs
+      // for the waiting code blocks would be lost, so that the CBG could
+      // close only on the stale passes.
+      for (int n = 0; n < 4; n++) begin
+        wait_cycles(40);
+        if (n < 3)
+          for (int cb = 0; cb < 8; cb++)
+            script_fail[make_job_key(c, process, tb, 0, cb, (gen + 1 + n) % 4)] = 1'b1;
+        else
+          foreach (waiting[k])
+            script_drop[make_job_key(c, process, tb, 0, waiting[k], gen)] = 1'b1;
+        later[n] = late_grant(send_grant(c, process, tb, 1 - ndi, n, 8'h01, 0, 1, 8, ticks, 8), name);
+        stop = cycle + 1500;
+        while (grant_state[later[n]] != G_DONE && cycle < stop && !(n == 3 && watch_jobs[t] >= 32))
+          @(posedge clk);
+      end
+      wait_cycles(40);
+      foreach (waiting[k])
+        script_drop.delete(make_job_key(c, process, tb, 0, waiting[k], gen));
+
+      // no later grant may have started while port 0 holds the first grant's jobs
+      if (job_valid[0] !== 1'b1)
+        fail($sformatf("%s: port 0 shows no job although it never took one", name));
+      if (watch_jobs[t] > 0)
+        fail($sformatf("%s: %0d jobs of later grants of the transport block left while two jobs of the first grant waited at decoder port 0, the first at cycle %0d (%s); a grant's slot stays in use until every job it sent has been taken by a decoder",
+                       name, watch_jobs[t], watch_first_at[t], job_text(watch_first[t])));
+
+      // port 0 takes the two jobs
+      ready_percent[0] = 100;
+      wait_cycles(80);
+      wait_grant_done(later[3], 1000);
+      wait_cycles(60);
+      for (int n = 0; n < 4; n++)
+        if (grant_state[later[n]] == G_DONE && grant_feedback_seen[later[n]][9])
+          fail($sformatf("%s: grant %0d after the first acknowledges CBG 0, whose code blocks %0d and %0d passed only in the first grant's jobs that waited at port 0 (%s)",
+                         name, n + 1, waiting[0], waiting[1], fb_text(grant_feedback_seen[later[n]])));
+      reg_rd(part_addr(c, PREG_STALE_RESULTS), data);
+      if (data !== 32'(waiting.size()))
+        fail($sformatf("%s: STALE_RESULTS read %0d, expected %0d, the results of the jobs that waited at port 0 past their CBG's cut-off",
+                       name, data, waiting.size()));
+
+      // the slot is free, and the transport block, forgotten by the late grants, is new data
+      next_data = walked_grant(send_grant(c, process, tb, 1 - ndi, 0, 8'h01, 0, 1, 8, ticks, 8), name);
+      wait_grant_done(next_data, 1000);
+      check_jobs(next_data, 8, 0, {name, ": grant after the port took its jobs"});
+      check_word(next_data, 8'h01, 8'h00, {name, ": grant after the port took its jobs"});
+      set_ports(100, 30);
+      wait_quiet(2000);
+      watch_on.delete(t);
+      audit();
     endtask
 
     // feedback word as it left
@@ -1614,9 +2025,21 @@
       int deferred_port [$];
       int deferred_epoch [$];
       result_t r;
+      string only;
 
       watchdog_cycles = 30000;
       bring_up(799, 2, 60000, 65000);
+
+      // +only=NAME runs one case alone
+      only = "";
+      void'($value$plusargs("only=%s", only));
+      if (only == "reg_write_cut_by_reset") begin
+        reg_write_cut_by_reset();
+        return;
+      end
+      if (only != "")
+        fail($sformatf("no case %s in test rst_core", only));
+
       set_ports(100, 60);
       fail_percent = 3;
       source_limit = 6;
@@ -1773,6 +2196,116 @@
       wait_cycles(800);
       source_on = 1'b0;
       wait_quiet(6000);
+      audit();
+      watchdog_cycles = cycle + 20000;
+      reg_write_cut_by_reset();
+    endtask
+
+    // A write of DRAIN_CYCLES, then of partition 5's SB_BASE, with rst_n
+    // asserted 15 to 29 cycles after reg_req rose and held 4, 8 or 12
+    // cycles. The core reset can land before, during or after the write
+    // inside the block. A write still unacknowledged at the assertion is
+    // acknowledged at least 31 cycles after the release, never while rst_n
+    // is low, and its register then holds the written value. A write
+    // acknowledged before the assertion leaves the reset value.
+    static task automatic reg_write_cut_by_reset();
+      string name;
+      string what;
+      logic [15:0] addr;
+      logic [31:0] value;
+      logic [31:0] reset_value;
+      logic [31:0] data;
+      bit write_done;
+      realtime asserted;
+      realtime released;
+      int in_reset;
+      int cut;
+      int delay;
+      int earliest;
+      int latest;
+      int holds [3];
+
+      name = "reg_write_cut_by_reset";
+      add_case(name);
+      holds = '{4, 8, 12};
+      cut = 0;
+      earliest = 1000000;
+      latest = -1000000;
+      for (int target = 0; target < 2; target++)
+        for (int offset = 15; offset <= 29; offset++)
+          foreach (holds[h]) begin
+            if (target == 0) begin
+              addr = top_addr(REG_DRAIN_CYCLES);
+              what = "DRAIN_CYCLES";
+              value = 32'(1100 + 3 * offset + h);
+              reset_value = 32'd1024;
+            end else begin
+              addr = part_addr(5, PREG_SB_BASE);
+              what = "partition 5 SB_BASE";
+              value = 32'h005a_0000 + 32'(16 * offset + h);
+              reset_value = 32'd0;
+            end
+            write_done = 1'b0;
+            reg_ack_rise = -1.0;
+            in_reset = reg_ack_in_reset;
+            fork
+              begin
+                reg_wr(addr, value);
+                write_done = 1'b1;
+              end
+            join_none
+
+            // rst_n falls offset cycles after reg_req rose
+            while (reg_req !== 1'b1)
+              @(posedge clk);
+            repeat (offset)
+              @(posedge clk);
+            #(clk_half / 2.0);
+            rst_n = 1'b0;
+            asserted = $realtime;
+            clear_model_for_core_reset();
+            repeat (holds[h])
+              @(posedge clk);
+            #(clk_half / 2.0);
+            rst_n = 1'b1;
+            released = $realtime;
+            note_core_release();
+            while (!write_done && cycle < reset_release + 2000)
+              @(posedge clk);
+
+            if (!write_done)
+              fail($sformatf("%s: write of %s not acknowledged, rst_n asserted %0d cycles after reg_req and held %0d",
+                             name, what, offset, holds[h]));
+            if (reg_ack_in_reset != in_reset)
+              fail($sformatf("%s: reg_ack rose while rst_n was low, on a write of %s with rst_n asserted %0d cycles after reg_req and held %0d",
+                             name, what, offset, holds[h]));
+            if (reg_ack_rise >= 0.0 && reg_ack_rise < asserted) begin
+              reg_rd(addr, data);
+              if (data !== reset_value)
+                fail($sformatf("%s: %s read %08h after a write of %08h acknowledged before rst_n was asserted %0d cycles after reg_req, expected the reset value",
+                               name, what, data, value, offset));
+              continue;
+            end
+
+            cut++;
+            delay = $floor((reg_ack_rise - released) / (2.0 * clk_half));
+            if (delay < earliest)
+              earliest = delay;
+            if (delay > latest)
+              latest = delay;
+            if (delay < 31)
+              fail($sformatf("%s: write of %s acknowledged %0d cycles after rst_n was released (asserted %0d cycles after reg_req, held %0d); an access that a core reset cut is acknowledged at least 31 cycles after the core leaves reset",
+                             name, what, delay, offset, holds[h]));
+            reg_rd(addr, data);
+            if (data !== value)
+              fail($sformatf("%s: %s read %08h after a write of %08h with rst_n asserted %0d cycles after reg_req and held %0d; the write must be performed again once the core is out of reset",
+                             name, what, data, value, offset, holds[h]));
+          end
+      $display("%s: %0d of 90 writes still in progress at the reset, acknowledged %0d to %0d cycles after the release",
+               name, cut, earliest, latest);
+      if (cut == 0)
+        fail($sformatf("%s: no write was still in progress when rst_n was asserted", name));
+      wait_ready(3000);
       audit();
     endtask
 
@@ -2125,11 +2658,23 @@
       longint stop;
       int cycles;
       result_t r;
+      string only;
 
       watchdog_cycles = 20000;
       bring_up(799, 2, 60000, 65000);
       set_ports(100, 30);
       fail_percent = 0;
+
+      // +only=NAME runs one case alone
+      only = "";
+      void'($value$plusargs("only=%s", only));
+      if (only == "bist_after_grant") begin
+        watchdog_cycles = cycle + 30000;
+        bist_after_grant();
+        return;
+      end
+      if (only != "")
+        fail($sformatf("no case %s in test bist", only));
 
       // refused while one feedback word of every partition waits in the top
       fb_ready_percent = 0;
@@ -2209,6 +2754,126 @@
       wait_cycles(600);
       source_on = 1'b0;
       wait_quiet(4000);
+      audit();
+      watchdog_cycles = cycle + 30000;
+      bist_after_grant();
+    endtask
+
+    // A grant that never got its word is taken out of the bench's books, so
+    // that the cases after it are judged on their own.
+    static function automatic void drop_grant(input int gid);
+      grant_t g;
+      int t;
+      if (grant_state[gid] == G_DONE)
+        return;
+      g = grant_word[gid];
+      t = tb_index(g.carrier, g.process, g.tb);
+      if (grant_taken_at[gid] < 0) begin
+        for (int n = 0; n < grant_queue_ids.size(); n++)
+          if (grant_queue_ids[n] == gid) begin
+            grant_queue_ids.delete(n);
+            grant_queue_words.delete(n);
+            break;
+          end
+        grant_state[gid] = G_DONE;
+        return;
+      end
+      for (int n = 0; n < tb_queue[t].size(); n++)
+        if (tb_queue[t][n] == gid) begin
+          tb_queue[t].delete(n);
+          break;
+        end
+      grant_state[gid] = G_DONE;
+      grants_open--;
+      carrier_open[g.carrier]--;
+      tb_seen[t] = 1'b0;
+    endfunction
+
+    // A BIST start written while a grant arrives. The grant's handshake is
+    // swept one cycle a point from the cycle in which the write's request
+    // rises, until the start has twice been taken ahead of the grant. The
+    // grant gets exactly one word, and a start that is taken runs with no
+    // grant in the block.
+    static task automatic bist_after_grant();
+      string name;
+      string line;
+      int gid;
+      int taken_first;
+      bit write_done;
+      bit refused;
+      longint request;
+      longint stop;
+      logic [31:0] status;
+      string outcome;
+
+      name = "bist_after_grant";
+      add_case(name);
+      set_ports(100, 30);
+      line = "";
+      taken_first = 0;
+      for (int offset = 0; offset < 40 && taken_first < 2 && case_errors[name] == 0; offset++) begin
+        wait_quiet(3000);
+        write_done = 1'b0;
+        fork
+          begin
+            reg_wr(top_addr(REG_BIST_CTRL), 32'd1);
+            write_done = 1'b1;
+          end
+        join_none
+        while (reg_req !== 1'b1)
+          @(posedge clk);
+        request = cycle;
+        ready_low_from = -1;
+        ready_low_to = -1;
+        ready_watch = 1'b1;
+        wait_cycles(offset);
+        gid = walked_grant(send_grant(3, offset % 16, 0, new_data_ndi(3, offset % 16, 0), 0, 8'h01, 0, 1, 4, 60, 8),
+                           name);
+        while (!write_done)
+          @(posedge clk);
+        reg_rd(top_addr(REG_STATUS), status);
+        refused = status[ST_BIST_REFUSED];
+        if (refused) begin
+          expect_bist_refused = 1'b1;
+        end else begin
+          // the start was taken: the run clears the descriptors
+          clear_cbg_state();
+          expect_bist_done = 1'b0;
+          stop = cycle + 4400;
+          while (!status[ST_BIST_DONE] && cycle < stop)
+            reg_rd(top_addr(REG_STATUS), status);
+          if (!status[ST_BIST_DONE])
+            fail($sformatf("%s: BIST not done %0d cycles after its start", name, cycle - request));
+          expect_bist_done = 1'b1;
+        end
+        wait_grant_done(gid, 1500);
+        ready_watch = 1'b0;
+        outcome = "taken";
+        if (refused)
+          outcome = "refused";
+        line = $sformatf("%s %0d:%s", line, grant_taken_at[gid] - request, outcome);
+
+        // A start taken after the grant's handshake can only be right if the
+        // grant had gone before it, which its word shows.
+        outcome = "never got its word";
+        if (grant_state[gid] == G_DONE)
+          outcome = "got its word during the run";
+        if (!refused && (ready_low_from < 0 || grant_taken_at[gid] < ready_low_from) &&
+            (grant_state[gid] != G_DONE || grant_feedback_at[gid] > ready_low_from))
+          fail($sformatf("%s: BIST start taken %0d cycles after the handshake of a grant (request to handshake %0d cycles), which %s; a start is taken only with no grant between the ports and the idle check",
+                         name, ready_low_from - grant_taken_at[gid], grant_taken_at[gid] - request, outcome));
+        if (!refused && ready_low_to >= 0 && grant_taken_at[gid] >= ready_low_to)
+          taken_first++;
+        if (grant_state[gid] != G_DONE)
+          drop_grant(gid);
+        if (!refused)
+          wait_ready(2000);
+      end
+      $display("%s: cycles from the BIST_CTRL request to the grant's handshake, and the start:%s", name, line);
+      if (taken_first < 2 && case_errors[name] == 0)
+        fail($sformatf("%s: the sweep did not reach a start taken ahead of the grant", name));
+      check_now();
+      wait_quiet(3000);
       audit();
     endtask
 
