@@ -105,8 +105,8 @@ Jobs
    budgets, the lower carrier first among equal cut-offs. The order of jobs
    with equal cut-offs of one carrier follows their arrival. A job may wait
    at its port for as long as ``jobK_ready`` stays low. Until the decoder
-   takes it, the next grant of its process and transport block is not
-   started (Collisions).
+   has taken it and returned its result, the next grant of its process and
+   transport block is not started (Collisions).
 
 Results
    A result must carry the fields of its job. Each decoder returns a job's
@@ -179,13 +179,16 @@ Collisions and their outcomes
      - the pass bits are ORed, the highest iteration count is kept, the code
        block counts as received once; a result that arrives in the cycle after
        its CBG's last outstanding result still merges, and a later one is
-       discarded and counted in ``STALE_RESULTS``
+       discarded and counted in ``STALE_RESULTS``; a result sent twice also
+       counts twice toward freeing its grant's slot, so the next grant of the
+       transport block can start while one other job of the grant is still
+       being decoded
    * - a grant for a process and transport block whose earlier grant has not
-       finished (a descriptor in flight, queued jobs, a job not yet taken at
-       a decoder port, or feedback not sent)
+       finished (a descriptor in flight, queued jobs, a job at a decoder
+       port or being decoded, or feedback not sent)
      - the grant waits at the head of its partition's grant queue until the
        earlier grant's feedback word has left and every job of it has been
-       taken by a decoder or dropped, and the
+       dropped or has its result, and the
        grants behind it wait too, except that any grant in the queue whose
        cut-off is reached leaves as a late grant; a late grant that leaves
        ahead of an older grant of its transport block is taken as new data

@@ -345,11 +345,11 @@ following hold:
 
 A grant for a process and transport block that still holds a slot therefore
 waits until the earlier grant's feedback word has left and every job that
-the earlier grant made has been taken by a decoder or dropped, or until it
-is late. Two grants of one transport block are never in the descriptor
-pipeline together, so a grant never meets a descriptor still in flight, and
-a grant never starts while a job of the earlier grant waits at a decoder
-port.
+the earlier grant made has been dropped, or taken by a decoder and its
+result has come, or until it is late. Two grants of one transport block are
+never in the descriptor pipeline together, so a grant never meets a
+descriptor still in flight, and a grant's jobs never reach a decoder while
+a job of the earlier grant waits at a decoder port or is being decoded.
 
 A grant's start alone marks its transport block as seen with the grant's
 NDI, and clears the transport block's all-passed bits and current-data bits
@@ -632,9 +632,13 @@ head register, and offered to the top.
 
 Each partition counts the jobs of each slot, from the token's creation until
 a decoder takes the job (``job_take``), the top reports it dropped at a head
-buffer, or the ready list drops it. A slot is freed only when its feedback
-word has left and its count is zero, so a grant's slot outlives every job of
-the grant that waits in the top or at a decoder port.
+buffer, or the ready list drops it, and counts the taken jobs again until a
+result of the slot's transport block comes for each. A slot is freed only
+when its feedback word has left and both counts are zero, so a grant's slot
+outlives every job of the grant that waits in the top, waits at a decoder
+port or is being decoded. A take reaches the partition at least a cycle
+before its result. A result that a decoder sends twice counts twice, and the
+second count stops at zero.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -739,8 +743,8 @@ queued, and of two queued in one cycle the word of a closed or cut grant
 goes first. Late words leave in their own order. While both kinds wait,
 they take turns. Which kind goes first when both begin to wait is free.
 A late word leaves its store when it leaves the partition, and a slot is
-freed once its word has left and every job of the grant has been taken or
-dropped (Expansion and the ready list). ``fb_merge`` in the top
+freed once its word has left and every job of the grant has been dropped or
+has its result (Expansion and the ready list). ``fb_merge`` in the top
 forwards words from the eight partitions round-robin, through the output
 register at the north end of the centre channel, one word a cycle while
 ``fb_ready`` is high. The merge's output queue and the block's output
@@ -831,13 +835,12 @@ Generations and late results
    presented with the first ``now`` that reaches the cut-off still merges,
    and one presented a cycle later is discarded. A job can wait at a
    decoder port for as long as the decoder holds ``jobK_ready`` low, and its
-   grant keeps its slot until the decoder takes it, so the next grant of the
-   transport block starts only after every job of the one before it has been
-   taken or dropped. The result of a taken job comes within *D* cycles of
-   the take. By then the CBG has been opened at most once more, with the
-   next generation, because a third opening needs a grant sent at least *D*
-   cycles after the second opening's feedback word. A result of an earlier
-   opening therefore never meets an open entry of its own generation.
+   grant keeps its slot until the decoder has taken it and returned its
+   result, so the next grant of the transport block starts only after every
+   job of the one before it has been dropped or has its result. A result of
+   an earlier opening that arrives later is one that a decoder sent twice,
+   or that came after its CBG's close with no later opening; neither meets
+   an open entry of its own generation.
 
 Expiry
    A job whose cut-off has been reached is dropped where it is, without a

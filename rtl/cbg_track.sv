@@ -55,6 +55,7 @@ module cbg_track
   // merged results, for the iteration maximum of the slot
   output logic [NUM_DEC-1:0]         iter_valid,
   output logic [NUM_DEC-1:0][3:0]    iter_slot,
+  output logic [NUM_DEC-1:0]         result_valid,
   output logic [NUM_DEC-1:0][4:0]    iter_value,
 
   // close report to the slot
@@ -245,11 +246,14 @@ module cbg_track
     end
   end
 
+  // every result of a live slot's transport block, merged or not
   always_ff @(posedge clk) begin
     if (rst) begin
       iter_valid <= '0;
+      result_valid <= '0;
     end else begin
       iter_valid <= lane_merged;
+      result_valid <= res_valid & lane_has_slot;
     end
   end
 

@@ -51,6 +51,8 @@ module fb_build
   input  logic [3:0]                 del1_slot,
   input  logic [NUM_DEC-1:0]         take_valid,
   input  logic [NUM_DEC-1:0][3:0]    take_slot,
+  input  logic [NUM_DEC-1:0]         result_valid,
+  input  logic [NUM_DEC-1:0][3:0]    result_slot,
   input  logic [NUM_SLOTS-1:0]       slot_hold,
 
   // grant fields and CBG state
@@ -80,6 +82,7 @@ module fb_build
   // and skid buffers, and 12 take reports on their way are alive at once,
   // fewer than 128.
   logic [NUM_SLOTS-1:0][6:0]  slot_tokens;
+  logic [NUM_SLOTS-1:0][8:0]  slot_decoding;
 
   // slots in the order in which their last CBG closed; a grant without work
   // and a close or skip can complete in the same cycle
@@ -317,7 +320,7 @@ module fb_build
       slot_sent <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (slot_used[s] && slot_sent[s] && slot_tokens[s] == 7'd0 && !slot_hold[s]) begin
+        if (slot_used[s] && slot_sent[s] && slot_tokens[s] == 7'd0 && slot_decoding[s] == 9'd0 && !slot_hold[s]) begin
           slot_used[s] <= 1'b0;
         end
         if (slot_send && pick == 4'(s)) begin
@@ -420,6 +423,39 @@ module fb_build
         assert ({1'b0, slot_tokens[s]} + {7'd0, tok_add && tok_add_slot == 4'(s)}
                 >= {7'd0, del0_valid && del0_slot == 4'(s)} + {7'd0, del1_valid && del1_slot == 4'(s)}
                    + {5'd0, slot_takes[s]});
+      end
+    end
+  end
+
+  // Taken jobs are counted again until their results come, which the
+  // decoder interface assumption bounds by D, so the next grant of a
+  // transport block never reaches a decoder while a job of the grant before
+  // it is still decoding. A take is reported at least a cycle before its
+  // result reaches the partition. A result that a decoder sends twice counts
+  // twice, so the count stops at 0.
+  logic [NUM_SLOTS-1:0][2:0] slot_results;
+  logic [NUM_SLOTS-1:0][9:0] decoding_up;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_results[s] = 3'd0;
+      for (int k = 0; k < NUM_DEC; k++) begin
+        slot_results[s] = slot_results[s] + {2'd0, result_valid[k] && result_slot[k] == 4'(s)};
+      end
+      decoding_up[s] = {1'b0, slot_decoding[s]} + {7'd0, slot_takes[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_decoding <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (decoding_up[s] > {7'd0, slot_results[s]}) begin
+          slot_decoding[s] <= 9'(decoding_up[s] - {7'd0, slot_results[s]});
+        end else begin
+          slot_decoding[s] <= 9'd0;
+        end
       end
     end
   end

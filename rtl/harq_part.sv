@@ -427,6 +427,7 @@ module harq_part
   logic [2:0]  rep_cbg;
   logic [NUM_DEC-1:0]      iter_valid;
   logic [NUM_DEC-1:0][3:0] iter_slot;
+  logic [NUM_DEC-1:0]      result_valid;
   logic [NUM_DEC-1:0][4:0] iter_value;
   logic [31:0] forget;
 
@@ -480,6 +481,7 @@ module harq_part
     .empty            (track_empty),
     .iter_valid       (iter_valid),
     .iter_slot        (iter_slot),
+    .result_valid     (result_valid),
     .iter_value       (iter_value),
     .rep_valid        (rep_valid),
     .rep_slot         (rep_slot),
@@ -660,6 +662,8 @@ module harq_part
     .del1_slot          (del1_slot),
     .take_valid         (job_take_q),
     .take_slot          (job_take_slot_q),
+    .result_valid       (result_valid),
+    .result_slot        (iter_slot),
     .slot_hold          (slot_hold),
     .slot_pt            (slot_pt),
     .fb_rd_slot         (fb_rd_slot),
