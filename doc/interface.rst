@@ -222,7 +222,10 @@ Collisions and their outcomes
      - discarded and counted in ``DISCARDED_RESULTS``
    * - a write to ``SB_BASE`` or ``CB_SHIFT`` while CBGs are open
      - flushes decided after the write use the new values; combining jobs
-       keep the base and the stride of their CBG's flush
+       keep the base and the stride of their CBG's flush; the registers
+       must be written only while the partition is idle and holds no
+       buffer (specification, Partition registers), since a flush of a held
+       CBG at the new addresses is charged only its growth
 
 Resets at the ports
 -------------------

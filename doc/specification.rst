@@ -1151,8 +1151,13 @@ acknowledged.
      - grants that started or left ``grant_q`` as late, saturating
 
 ``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. A
-combining job keeps the base and the stride of its CBG's flush. Both should
-be written while the partition is idle. ``CUTOFF_LEAD`` must be
+combining job keeps the base and the stride of its CBG's flush. A flush of a
+held CBG is charged only the growth of its buffers (Occupancy charging),
+which is right only if it lands on the buffers that the controller holds, so
+both registers must be written only while the partition is idle and no CBG
+is held: after ``rst_n``, or after BIST with the combining memory
+controller's buffers freed. ``CB_SHIFT`` must be 11 at most, because the
+base of a CBG, {process, tb, cbg} << (5 + ``CB_SHIFT``), has 24 bits. ``CUTOFF_LEAD`` must be
 written only while the partition is idle, because the feedback deadline of
 a held grant is rebuilt from its cut-off and the current ``CUTOFF_LEAD``,
 and the cut-off of a grant in ``grant_q`` is taken from it in every cycle.
