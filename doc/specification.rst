@@ -720,14 +720,16 @@ Results need no flow control: each partition merges up to four results a
 cycle.
 
 ``cbg_track`` holds up to 32 open CBGs. An entry is opened by the decision
-with the CBG's generation, its code blocks with work as outstanding, and its
-earlier pass bits. A result merges into the entry whose process, transport
+with the CBG's generation and its code blocks with work as outstanding and
+failed, so that a combine keeps the pass bits of code blocks that passed
+before and a flush counts only its own results. A result merges into the entry whose process, transport
 block, CBG and generation match: it clears the code block's outstanding bit,
 sets its pass bit on ``crc_pass`` and keeps the highest ``iterations``. A
 result that matches no open entry is discarded and counted in
 ``STALE_RESULTS``. A CBG closes when no code block is outstanding, or when
 its cut-off is reached. On closing, its pass bitmap is written to the result
-bank and its ``all passed`` and ``held`` bits are set. Closes wait for an edge
+bank and its ``all passed`` and ``held`` bits are written (Occupancy
+charging). Closes wait for an edge
 on which the result bank is not read, and entries that have closed are
 served round-robin, from the entry after the one served last, so that a
 close waits behind at most 31 others.
