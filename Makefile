@@ -42,11 +42,12 @@ CHECK_TOP_DEF ?= $(BUILD)/harq_top/7_detail_place.def
 CHECK_FLOORPLAN ?= $(PART)/reports/check_floorplan.txt
 CHECK_ROW ?= $(BUILD)/harq_top/reports/check_row.txt
 check: $(CHECK_FLOORPLAN)
-$(CHECK_FLOORPLAN): scripts/check_floorplan.py flow/partition.py flow/part/settings.tcl \
+$(CHECK_FLOORPLAN): scripts/check_floorplan.py flow/partition.py flow/part/settings.tcl flow/part/outline.tcl \
         $(CHECK_PART_DEF) $(CHECK_PART_CHAINS) $(PART_SYNTH)/summary.txt
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS) \
-	    --summary $(PART_SYNTH)/summary.txt --settings flow/part/settings.tcl > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
+	    --summary $(PART_SYNTH)/summary.txt --outline flow/part/outline.tcl --settings flow/part/settings.tcl \
+	    > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
 	mv $@.tmp $@
 
 check-top: $(CHECK_ROW)

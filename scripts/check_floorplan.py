@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the placed or routed partition and the flow's settings to the floorplan and scan targets."""
 import argparse
+import re
 import math
 import os
 import sys
@@ -107,7 +108,7 @@ def gap_faults(name, rect, others, die):
     return faults
 
 
-def check_floorplan(design, masters, settings, summary, findings):
+def check_floorplan(design, masters, settings, summary, findings, frozen_area=None):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     core_bottom = die[1] + settings["pin_strip"]
@@ -125,12 +126,16 @@ def check_floorplan(design, masters, settings, summary, findings):
             cell_width, cell_height = masters[component["master"]]["size"]
             cell_area += cell_width * cell_height
 
-    # utilization
-    if summary:
-        sized = (summary["cell_area_um2"] + macro_area) / core_area
+    # utilization: the outline is sized at RTL freeze and kept; the area of
+    # this build's synthesis is reported beside it
+    if frozen_area is not None:
+        sized = (frozen_area + macro_area) / core_area
         findings.check(abs(sized - settings["target_utilization"]) <= 0.01,
-                       f"core sized for {100 * sized:.1f}% of the synthesized area "
+                       f"core sized for {100 * sized:.1f}% of the synthesized area at RTL freeze "
                        f"(target {100 * settings['target_utilization']:.0f}%)")
+    if summary:
+        print(f"figure: this build's synthesized area fills {100 * (summary['cell_area_um2'] + macro_area) / core_area:.1f}% "
+              f"of the core")
     placed = (cell_area + macro_area) / core_area
     findings.check(placed <= settings["place_density"] + 0.05,
                    f"placed utilization {100 * placed:.1f}% (cells, taps and macros over the core)")
@@ -291,12 +296,21 @@ def check_row(top_path, design, findings):
                    + (": " + ", ".join(wide) if wide else ""))
 
 
+def read_frozen_area(path):
+    for line in open(path):
+        found = re.search(r"synthesized area ([0-9.]+) um2 of cells", line)
+        if found:
+            return float(found.group(1))
+    raise SystemExit(f"{path}: no line names the synthesized area that sized the outline")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--summary")
+    parser.add_argument("--outline", help="the frozen outline, with the synthesized area that sized it")
     parser.add_argument("--top-def", help="placed top level, for the row of partitions")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
@@ -306,7 +320,8 @@ def main():
     masters = read_lef_macros(kit_lefs() + args.lef)
     summary = read_summary(args.summary) if args.summary else None
     findings = Findings()
-    check_floorplan(design, masters, settings, summary, findings)
+    check_floorplan(design, masters, settings, summary, findings,
+                    read_frozen_area(args.outline) if args.outline else None)
     if args.chains:
         check_chains(design, args.chains, settings, findings)
     if args.top_def:

@@ -43,3 +43,28 @@ def test_fillers_of_a_routed_layout_are_not_placed_cells(tmp_path):
                                 capture_output=True, text=True, check=False)
         lines.append([line for line in result.stdout.splitlines() if "placed utilization" in line])
     assert lines[0] == lines[1] == ["ok    placed utilization 10.8% (cells, taps and macros over the core)"]
+
+
+def test_outline_sized_for_another_area_fails(tmp_path):
+    # the frozen outline's core holds 11,219.8 um2; an outline recorded as
+    # sized for half the area misses the 54% target, the true one meets it
+    results = {}
+    for name, area in (("true", 4764.0), ("half", 2382.0)):
+        outline = tmp_path / f"{name}.tcl"
+        outline.write_text(f"# synthesized area {area} um2 of cells, 1287.4 um2 of macros\n")
+        result = subprocess.run(
+            [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+             "--def", str(ROOT / "tests" / "cases" / "floorplan_bad" / "placed.def"),
+             "--settings", str(ROOT / "flow" / "part" / "settings.tcl"), "--outline", str(outline)],
+            capture_output=True, text=True, check=False)
+        results[name] = [line for line in result.stdout.splitlines() if "core sized for" in line]
+    assert len(results["true"]) == len(results["half"]) == 1
+    assert results["half"][0].startswith("FAIL")
+    missing = tmp_path / "none.tcl"
+    missing.write_text("set die_width 62.208\n")
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--def", str(ROOT / "tests" / "cases" / "floorplan_bad" / "placed.def"),
+         "--settings", str(ROOT / "flow" / "part" / "settings.tcl"), "--outline", str(missing)],
+        capture_output=True, text=True, check=False)
+    assert result.returncode != 0 and "no line names the synthesized area" in result.stderr
