@@ -147,6 +147,17 @@ Register port
    partition register takes a few more cycles than a top register. Only one
    access can be in progress.
 
+BIST start
+   A write of 1 to ``BIST_CTRL`` takes ``grant_ready`` and ``occ_ready`` low
+   before its ``reg_ack`` rises. If the start is refused (``STATUS`` bit 2),
+   both are low for exactly five cycles and are high again before ``reg_ack``
+   rises. If it is taken, they stay low until the run ends. A grant or release
+   whose handshake comes before the ports fall is served as usual, and the
+   grant gets its one feedback word. Such a grant or release refuses the start
+   while it is in the block, and one that finished a few cycles before the
+   ports fell can refuse it as well. A grant presented while the ports are
+   low is taken once they rise.
+
 Collisions and their outcomes
 -----------------------------
 
@@ -188,7 +199,12 @@ Collisions and their outcomes
    * - a result for a CBG that was reopened (new generation)
      - discarded and counted in ``STALE_RESULTS``
    * - a BIST start while the block is busy or not ready
-     - ignored, ``STATUS`` bit 2 set; traffic continues untouched
+     - refused, ``STATUS`` bit 2 set; if the block is ready and no BIST runs,
+       ``grant_ready`` and ``occ_ready`` are low for five cycles, and traffic
+       continues otherwise untouched
+   * - a grant handshake in the last cycle before ``grant_ready`` falls for a
+       BIST start
+     - the start is refused and the grant is served
    * - results while BIST runs or during the drain time
      - discarded and counted in ``DISCARDED_RESULTS``
    * - a write to ``SB_BASE`` or ``CB_SHIFT`` while CBGs are open
@@ -216,9 +232,14 @@ Resets at the ports
        its reset value; a grant presented in the first cycle after the
        release is taken only when ``grant_ready`` rises
    * - register access across ``rst_n``
-     - an access in progress is acknowledged once the core is out of reset
-       and a further 31 cycles have passed, which lets the register side
-       settle; a write may be performed twice, and lands on the reset state
+     - an access in progress when ``rst_n`` is asserted is acknowledged once
+       the core is out of reset and a further 31 cycles have passed, never
+       while ``rst_n`` is low, and a write is then in its register; the
+       access may be performed twice; an assertion less than three
+       ``reg_clk`` cycles before ``reg_ack`` rises (five if ``rst_n`` is low
+       for less than two ``reg_clk`` cycles) can miss the access, which then
+       counts as finished before the reset, so ``reg_ack`` rises at once and
+       the reset clears a written register
    * - ``reg_rst_n`` asserted
      - ``reg_ack`` and ``reg_rdata`` are 0; an access in progress is dropped
        without an acknowledge; grants, jobs, results and feedback go on

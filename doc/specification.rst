@@ -99,8 +99,9 @@ The timing modes are ``func``, ``shift`` and ``mbist`` (BIST collars selected,
 800 MHz).
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
-Both are asynchronous and active low at the pin. Each has its own two-stage
-synchronizer, and every functional flop uses a synchronous reset, because the
+Both are asynchronous and active low at the pin. Each reaches every clock
+domain through a two-stage synchronizer of its own, and every functional flop
+uses a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The clock must run while a reset
 is asserted, and a reset must be held for at least four cycles of its clock.
 The synchronized core reset is pipelined to the partitions (``rst``, active
@@ -117,10 +118,20 @@ Reset of the core domain alone (``rst_n``)
    has cleared its descriptor and result banks (256 cycles) and the drain time
    ``DRAIN_CYCLES`` has passed. The occupancy budgets come out of reset at zero
    free and must be loaded before a job can be dispatched. The register port
-   keeps working from its own domain. A register access that is waiting for
-   the core is served once the core has left reset, and a register access
-   whose acknowledge the core reset cut off is performed again, so it can be
-   performed twice but is acknowledged once.
+   keeps working from its own domain. A register access in progress when
+   ``rst_n`` is asserted is performed once the core has left reset and 31
+   more cycles have passed, and only then acknowledged, so a write is in its
+   register when ``reg_ack`` rises. It can be performed twice but is
+   acknowledged once. To this end the ``clk`` side acknowledges an access two
+   cycles after it took effect, and only while neither the reset synchronizer
+   nor the reset pipeline holds a reset. The ``reg_clk`` side synchronizes
+   ``rst_n`` on its own and holds back ``reg_ack`` while it sees the reset and
+   for six ``reg_clk`` cycles after, so that an acknowledge cut by the reset
+   has passed its synchronizer. An assertion less than three ``reg_clk``
+   cycles before ``reg_ack`` rises can still miss the access, which then
+   counts as finished before the reset, and the reset clears a written
+   register. An assertion shorter than two ``reg_clk`` cycles can pass the
+   ``reg_clk`` side unseen, and for it that margin is five ``reg_clk`` cycles.
 
 Reset of the register domain alone (``reg_rst_n``)
    ``reg_ack`` and ``reg_rdata`` go low. The synchronized reset is passed to
@@ -1079,11 +1090,20 @@ A late word keeps the deadline of its grant.
 Memory BIST
 -----------
 
-Writing 1 to ``BIST_CTRL`` bit 0 starts the BIST of all 24 macros, if the
-block is ready and idle: every grant queue, slot, late-word store, open-CBG
-entry, job queue, ready list, head buffer, skid buffer and feedback buffer
-empty. Otherwise the
-start is ignored and ``STATUS`` bit 2 is set.
+Writing 1 to ``BIST_CTRL`` bit 0 requests the BIST of all 24 macros. The
+request first takes ``grant_ready`` and ``occ_ready`` low, and the start is
+decided five cycles later, once a grant or release taken in the last cycle
+before the ports closed has reached the registered idle flags (the input
+routes' empty flags, the gathered flag and the idle flag, one cycle each). The
+start is taken if the block is ready and idle: every grant queue, slot,
+late-word store, open-CBG entry, job queue, ready list, head buffer, skid
+buffer and feedback buffer empty. Otherwise the start is refused, ``STATUS``
+bit 2 is set and the two ports open again. The ports are therefore low for
+exactly five cycles around a refused request. A grant taken before they closed
+either has finished by the decision or refuses the start and is served, and a
+grant presented while they are low is taken after the refusal or after the
+run. The decision is made before ``reg_ack`` of the write rises. A request
+while BIST runs is refused at once.
 
 Each partition runs March C- on its three macros in parallel: up w0; up
 (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); down r0. On the 256-word

@@ -69,6 +69,8 @@ module harq_top
   logic rst_east;
   logic reg_rst;
   logic reg_rst_core;
+  logic core_rst_pending;
+  logic core_rst_reg;
   logic ready;
   logic [NUM_PARTS-1:0] part_init_done;
   logic [15:0] drain_cycles;
@@ -86,6 +88,8 @@ module harq_top
     .rst_east(rst_east),
     .reg_rst(reg_rst),
     .reg_rst_core(reg_rst_core),
+    .core_rst_pending(core_rst_pending),
+    .core_rst_reg(core_rst_reg),
     .init_done(part_init_done),
     .drain_cycles(drain_cycles),
     .ready(ready)
@@ -115,6 +119,7 @@ module harq_top
 
   // grants
   logic accept;
+  logic ports_open;
   logic [NUM_PARTS-1:0] part_grant_valid;
   part_grant_t part_grant_data;
   logic [NUM_PARTS-1:0] part_grant_ready;
@@ -124,7 +129,7 @@ module harq_top
     .clk(clk),
     .rst(rst_west),
     .rst_next(rst_west_next),
-    .accept(accept),
+    .accept(ports_open),
     .grant_valid(grant_valid),
     .grant_ready(grant_ready),
     .grant_data(grant_data),
@@ -144,7 +149,7 @@ module harq_top
     .clk(clk),
     .rst(rst_west),
     .rst_next(rst_west_next),
-    .accept(accept),
+    .accept(ports_open),
     .occ_valid(occ_valid),
     .occ_ready(occ_ready),
     .occ_data(occ_data),
@@ -295,6 +300,7 @@ module harq_top
   reg_if u_reg_if (
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .core_rst_reg(core_rst_reg),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -303,6 +309,7 @@ module harq_top
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst(rst_centre),
+    .core_rst_pending(core_rst_pending),
     .reg_rst_core(reg_rst_core),
     .access_valid(access_valid),
     .access_write(access_write),
@@ -390,7 +397,8 @@ module harq_top
     .fail(bist_fail),
     .cycles(bist_cycles),
     .idle(idle),
-    .accept(accept)
+    .accept(accept),
+    .ports_open(ports_open)
   );
 
   // partitions

@@ -20,7 +20,8 @@ module mbist_ctl
   output logic [3*NUM_PARTS-1:0] fail,
   output logic [15:0] cycles,
   output logic idle,
-  output logic accept
+  output logic accept,
+  output logic ports_open
 );
 
   // Idle must hold for four cycles in a row. The idle outputs of the units
@@ -49,13 +50,39 @@ module mbist_ctl
     end
   end
 
-  // start and refusal
+  // A start request closes the grant and occupancy ports and is decided
+  // later. The ports' ready flops follow ports_open, so a transfer can still
+  // land at the edge after the request. It shows in the routes' empty flags,
+  // in all_idle and in idle at the next three edges, so the decision reads
+  // idle five edges after the request.
+  localparam int CHECK_WAIT = 5;
+
+  logic request;
+  logic checking;
+  logic [2:0] check_count;
+  logic decide;
   logic start_ok;
   logic finishing;
   logic busy_next;
 
-  assign start_ok = ctrl_write && ctrl_start && ready && idle && !busy;
+  assign request = ctrl_write && ctrl_start && !busy && !checking;
+  assign decide = checking && check_count == 3'(CHECK_WAIT - 1);
+  assign start_ok = decide && ready && idle;
   assign busy_next = start_ok || (busy && !finishing);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b0;
+      check_count <= 3'd0;
+    end else if (request) begin
+      checking <= 1'b1;
+      check_count <= 3'd0;
+    end else if (decide) begin
+      checking <= 1'b0;
+    end else if (checking) begin
+      check_count <= check_count + 3'd1;
+    end
+  end
 
   // completion of each partition, seen as its done bit falling and rising again
   logic [NUM_PARTS-1:0] done_q;
@@ -83,13 +110,19 @@ module mbist_ctl
       finished <= '0;
       bist_start <= 1'b0;
       accept <= 1'b0;
+      ports_open <= 1'b0;
     end else begin
       busy <= busy_next;
       bist_start <= start_ok;
       accept <= ready && !busy_next;
+      ports_open <= ready && !busy_next && !request && !(checking && !decide);
 
-      if (ctrl_write) begin
-        refused <= ctrl_start && !start_ok;
+      if (ctrl_write && !ctrl_start) begin
+        refused <= 1'b0;
+      end else if (ctrl_write && ctrl_start && !request) begin
+        refused <= 1'b1;
+      end else if (decide) begin
+        refused <= !start_ok;
       end
 
       if (start_ok) begin

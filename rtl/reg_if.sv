@@ -1,6 +1,7 @@
 module reg_if (
   input  logic reg_clk,
   input  logic reg_rst,
+  input  logic core_rst_reg,
   input  logic reg_req,
   input  logic reg_write,
   input  logic [15:0] reg_addr,
@@ -10,6 +11,7 @@ module reg_if (
 
   input  logic clk,
   input  logic rst,
+  input  logic core_rst_pending,
   input  logic reg_rst_core,
   output logic access_valid,
   output logic access_write,
@@ -30,6 +32,7 @@ module reg_if (
   typedef enum logic [1:0] {
     CORE_IDLE,
     CORE_BUSY,
+    CORE_SETTLE,
     CORE_ACK
   } core_state_t;
 
@@ -57,6 +60,23 @@ module reg_if (
     .q(core_idle_seen)
   );
 
+  // A core reset seen on this side holds back the acknowledge until any
+  // acknowledge raised just before the reset has been cleared and has passed
+  // the synchronizer. The core side then performs the access again.
+  localparam int CUT_HOLD = 6;
+
+  logic [2:0] cut_hold;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      cut_hold <= 3'd0;
+    end else if (core_rst_reg) begin
+      cut_hold <= 3'(CUT_HOLD);
+    end else if (cut_hold != 3'd0) begin
+      cut_hold <= cut_hold - 3'd1;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       port_state <= PORT_IDLE;
@@ -77,7 +97,7 @@ module reg_if (
           port_state <= PORT_WAIT;
         end
         PORT_WAIT: begin
-          if (ack_seen) begin
+          if (ack_seen && !core_rst_reg && cut_hold == 3'd0) begin
             cross_req <= 1'b0;
             reg_ack <= 1'b1;
             reg_rdata <= core_rdata;
@@ -133,6 +153,14 @@ module reg_if (
     end
   end
 
+  // A write lands at the edge that raises access_done. A reset asserted at
+  // the pin before that edge shows in core_rst_pending one or two edges
+  // later and stays there until it resets this side, so the acknowledge
+  // waits two edges and then for core_rst_pending to be low.
+  localparam int SETTLE = 2;
+
+  logic [1:0] settle;
+
   // a register port reset drops the access without an acknowledge
   always_ff @(posedge clk) begin
     if (rst || reg_rst_core) begin
@@ -150,6 +178,14 @@ module reg_if (
         end
         CORE_BUSY: begin
           if (access_done) begin
+            settle <= 2'd1;
+            core_state <= CORE_SETTLE;
+          end
+        end
+        CORE_SETTLE: begin
+          if (settle != 2'(SETTLE)) begin
+            settle <= settle + 2'd1;
+          end else if (!core_rst_pending) begin
             cross_ack <= 1'b1;
             core_state <= CORE_ACK;
           end

@@ -14,6 +14,8 @@ module rst_ctl
   output logic rst_east,
   output logic reg_rst,
   output logic reg_rst_core,
+  output logic core_rst_pending,
+  output logic core_rst_reg,
 
   input  logic [NUM_PARTS-1:0] init_done,
   input  logic [15:0] drain_cycles,
@@ -24,6 +26,7 @@ module rst_ctl
   logic core_released;
   logic reg_released;
   logic reg_core_released;
+  logic core_reg_released;
 
   sync_2ff u_core_sync (
     .clk(clk),
@@ -43,6 +46,14 @@ module rst_ctl
     .q(reg_core_released)
   );
 
+  sync_2ff u_core_reg_sync (
+    .clk(reg_clk),
+    .d(rst_n),
+    .q(core_reg_released)
+  );
+
+  assign core_rst_reg = !core_reg_released;
+
   // core reset pipeline
   // The top leaves reset two cycles after the partitions, so that its first
   // register access or grant never meets a partition still in reset.
@@ -57,6 +68,9 @@ module rst_ctl
     top_delay <= {top_delay[0], core_rst};
     top_rst_q <= {3{top_delay[1]}};
   end
+
+  // a core reset on its way to the top, for the register port acknowledge
+  assign core_rst_pending = !core_released || core_rst || |top_delay;
 
   // scan controls the resets from the pins
   for (genvar part = 0; part < NUM_PARTS; part++) begin : g_part_bypass
