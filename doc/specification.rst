@@ -1207,7 +1207,10 @@ cycles of the march plus the start and status pipeline (5 cycles in this
 design). BIST leaves
 every word zero, the queue pointers reset and the CBG state cleared, as after
 the bank clear that follows ``rst_n``, so the block resumes as if reset apart
-from its registers.
+from its registers. The budget registers keep their counts, while the CBGs
+are no longer held, so before grants resume after BIST the combining memory
+controller must free every buffer and the budgets must be written again, as
+after ``rst_n``.
 
 Test
 ----
