@@ -5,10 +5,13 @@ The plan was read against the requirements by reviewers who had no part in
 it, who worked concrete cases through it. Each row gives the failing case,
 its severity, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R12 come from the review of the first plan, rows S1 to
-S6 from a second reading of the plan, and rows L1 to L9 from the review of
-the start rules of the ECO ``late_feedback`` (specification, Late grants and
-Feedback bound), which worked the cases of the change through the
-specification alone. Bench runs are named as in
+S6 from a second reading of the plan, rows L1 to L9 from the review of the
+late-grant start rules (specification, Late grants and Feedback bound), and
+rows M1 to M7 from the review of the rules that mend the six faults of
+jobs held at a decoder port, descriptors of older data, the BIST start after
+a grant, a register write cut by ``rst_n``, the held bit after a cut-off and
+the code-block stride. The later reviews worked the cases of the change
+through the specification alone. Bench runs are named as in
 ``designs/harq_top.json``.
 
 .. list-table::
@@ -42,8 +45,9 @@ specification alone. Bench runs are named as in
      - One-block CBGs cost two cycles each on the single-port bank, and a
        16-entry open-CBG table capped a carrier at 16/(10 + D) jobs a cycle.
      - serious
-     - 32 open CBGs; decoder latency D stated as an interface assumption; the
-       single-carrier limit min(k/2, 32k/(10 + D)) stated.
+     - 32 open CBGs; decoder latency D stated as an interface assumption;
+       the single-carrier rate stated (specification, Decoder interface
+       assumption).
      - ``test=workload``, ``test=single``.
    * - R4
      - BIST started with jobs queued zeroes the words while the pointers still
@@ -210,7 +214,7 @@ specification alone. Bench runs are named as in
      - The text gives every cause, and the rule counts grants without a
        feedback word. The wait stays unbounded inside the block.
      - ``test=expiry`` case ``skid_buffer_wait``, which checks what the
-       block guarantees and is listed in ``tb/pending``.
+       block guarantees and is listed in ``signoff/pending``.
    * - L7
      - ``CUTOFF_LEAD`` and ``TICK_DIV`` may be written in traffic, and
        ``CUTOFF_LEAD`` resets below the bound.
@@ -233,3 +237,69 @@ specification alone. Bench runs are named as in
      - Each text is brought into line with the new rules.
      - ``test=expiry`` case ``late_word_order`` (``GRANTS``) and the
        expiry run's register audit (``TIMEOUTS``); ``test=bist``.
+   * - M1
+     - A flush job waits at a stalled decoder port past its CBG's close; once
+       the decoder takes it, the grant's slot is freed and the next grant of
+       the transport block starts, and its combine for the same buffer
+       reaches another decoder while the flush is still being decoded.
+     - serious
+     - A slot also waits for the results of its taken jobs, which the
+       decoder interface assumption bounds by *D* (specification, Expansion
+       and the ready list). A result that a decoder sends twice counts twice
+       and can free the slot early, which the interface states.
+     - ``test=expiry`` case ``stalled_port_result``.
+   * - M2
+     - A CBG of two code blocks in a budget of two footprints: one job is
+       dispatched and fails, the other is dropped at the cut-off, so the CBG
+       is not held, and each later transmission charges the held buffer
+       again and waits for good.
+     - serious
+     - None in this design. The ``held`` bit is kept per CBG while the
+       controller holds buffers per code block, and the result bank has no
+       room for a second bit a code block. The specification states when a
+       CBG is held and that a full charge waits until it fits.
+     - no bench case; the reference model's test of a dropped job shows the
+       CBG not held.
+   * - M3
+     - BIST clears the held bits while the budgets keep their counts, so a
+       buffer held before BIST is charged again after it.
+     - serious
+     - After BIST the controller frees every buffer and the budgets are
+       written again, as after ``rst_n`` (specification, Memory BIST).
+     - specification only.
+   * - M4
+     - ``SB_BASE`` or ``CB_SHIFT`` written while a CBG is held: the next flush
+       of it goes to the new address and is charged only its growth, and
+       ``CB_SHIFT`` above 11 wraps the CBG base.
+     - serious
+     - Both are written only while the partition is idle and no CBG is held,
+       and ``CB_SHIFT`` is 11 at most (specification, Partition registers).
+     - ``test=retx`` case ``cb_shift_write`` (writes while CBGs are held,
+       for the addresses only).
+   * - M5
+     - A combine of a held CBG whose footprint grows is dropped before
+       dispatch, the CBG stays held, and the next transmission is charged
+       nothing for the growth.
+     - minor
+     - None: the count of memory is short by the growth until the buffer is
+       freed, when the release balances it.
+     - not covered.
+   * - M6
+     - A decoder that holds ``jobK_ready`` low keeps its job's grant slot,
+       so the next grant of that transport block waits at the head of the
+       grant queue and the grants behind it go late.
+     - minor
+     - None: the wait is bounded only by the decoder, and grants behind it
+       leave as late grants by the feedback bound.
+     - ``test=expiry`` case ``stalled_port_result``.
+   * - M7
+     - ``rst_n`` asserted within the synchronizer latency before ``reg_ack``
+       rises: the register side cannot yet see the reset, so the write is
+       acknowledged and then cleared.
+     - serious
+     - The clock side acknowledges only once the reset pipeline is clear and
+       the register side holds ``reg_ack`` for six ``reg_clk`` cycles after
+       it sees the reset. A window of three ``reg_clk`` cycles before
+       ``reg_ack`` (five for a reset shorter than two) remains, which the
+       specification states (Reset of the core domain alone).
+     - ``test=rst_core`` case ``reg_write_cut_by_reset``.
