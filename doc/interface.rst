@@ -210,7 +210,7 @@ Collisions and their outcomes
    * - a job's cut-off and its dispatch in one cycle
      - the job is dropped, not dispatched and not charged
    * - a CBG closes at its cut-off with a result missing and is sent again
-     - when every job of the CBG's last transmission was dispatched, or that
+     - when every job of the grant that last carried the CBG was dispatched, or that
        transmission combined into a CBG whose buffers were held, each code
        block whose result did not pass is charged only the growth of its
        footprint, as after a failed decode; otherwise, and when a result of

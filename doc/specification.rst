@@ -582,13 +582,14 @@ one code block has not passed and one of the following holds, and clears it
 otherwise:
 
 - every result of the opening came;
-- the top reported every job of the opening dispatched;
+- the top reported every job of the grant's openings dispatched;
 - the opening was a combine of a held CBG, whose jobs all go to buffers
   that the controller holds.
 
-A passing result that matches no open entry clears the ``held`` bit of its
-CBG, and the close of an entry of that CBG that is open or closing at the
-time sets no ``held`` bit, because the controller freed that buffer. Each
+A passing result clears the ``held`` bit of its CBG, since the controller
+frees that buffer; one that merges sets it again by its CBG's close. An
+entry of the CBG that is open or closing when a passing result matches no
+open entry sets no ``held`` bit at its close. Each
 code block of a held CBG whose pass bit is 0 then owns a
 buffer of the descriptor's ``footprint`` units. A job is charged as follows,
 with *F* the grant's footprint and *H* the descriptor's:
@@ -609,22 +610,21 @@ of a buffer that it already occupies, and a retransmission into a budget of
 one footprint is dispatched. This holds after a close at the cut-off with a
 result missing too, because every job of the opening was charged and the
 controller keeps the buffers that no passing decode freed. A CBG whose
-opening was a flush or a combine of a CBG that was not held, and lost a job
-before its dispatch (dropped at a head buffer, expired in the ready list, or
-with its decision dropped), is not held, and nor is one that a late pass
+opening was a flush or a combine of a CBG that was not held, and whose
+grant lost a job before its dispatch (dropped at a head buffer, expired in
+the ready list, or with its decision dropped), is not held, and nor is one that a late pass
 cleared. Its next transmission charges every code block in full. That
 charge can count a buffer twice, which the controller's release of the
 total repays, and it waits in its head buffer until it fits.
 
-``cbg_track`` counts, for each open entry, the jobs of the opening that the
-top has not yet reported dispatched (``job_done`` with
-``job_done_dispatched`` set). The top dispatches a job at the latest in the
-cycle before its ``now`` reaches the job's cut-off. That report reaches the
-open-CBG table two cycles later, while the partition closes the entry at
-the cut-off a cycle after that, because its ``now`` and the slot's
-cut-off flag each take a register. The count is therefore final when an
-entry closes at its cut-off, and a dispatch report always finds its entry
-open.
+``cbg_track`` counts, for each slot, the jobs of the grant's openings that
+the top has not yet reported dispatched (``job_done`` with
+``job_done_dispatched`` set). The CBGs of a grant share its cut-off. The top
+dispatches a job at the latest in the cycle before its ``now`` reaches the
+job's cut-off. That report reaches the open-CBG table two cycles later,
+while the partition closes the grant's entries at the cut-off a cycle after
+that, because its ``now`` and the slot's cut-off flag each take a register.
+The count is therefore final when an entry closes at its cut-off.
 
 Expansion and the ready list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -642,14 +642,13 @@ top is rebuilt into a full job from its token and the slot's fields in the
 head register, and offered to the top.
 
 Each partition counts the jobs of each slot, from the token's creation until
-a decoder takes the job (``job_take``), the top reports it dropped at a head
-buffer, or the ready list drops it, and counts the taken jobs again until a
-result of the slot's transport block comes for each. A slot is freed only
-when its feedback word has left and both counts are zero, so a grant's slot
+a result of the slot's transport block comes for it, the top reports it
+dropped at a head buffer, or the ready list drops it. A slot is freed only
+when its feedback word has left and its count is zero, so a grant's slot
 outlives every job of the grant that waits in the top, waits at a decoder
-port or is being decoded. A take reaches the partition at least a cycle
-before its result. A result that a decoder sends twice counts twice, and the
-second count stops at zero.
+port or is being decoded, which the decoder interface assumption bounds by
+*D* after the decoder takes it. A result that a decoder sends twice counts
+twice, and the count stops at zero.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,8 +659,7 @@ partition's ready list, marked sent, until the top reports it done
 (``job_done``), or evicted (``job_evict``), which makes it unsent again. The
 done report says whether the job was dispatched or dropped at its cut-off
 (``job_done_dispatched``). It frees the ready-list entry in either case, and
-a drop also ends the job's count in its slot. A dispatched job is reported
-a second time when a decoder takes it (Dispatch). The tag of a job is
+a drop also ends the job's count in its slot. The tag of a job is
 {slot, cbg, cb}, unique among live jobs.
 
 The partition sends its earliest unsent job when fewer than four of its
@@ -712,14 +710,6 @@ the partitions together have jobs that fit and the decoders accept them. One
 job a cycle needs jobs from more than one partition, because one carrier
 alone dispatches fewer (Decoder interface assumption).
 
-The grant slot of each job is kept beside it in the skid buffer. When a
-decoder takes a job, the take is reported to the job's partition with that
-slot (``job_take``, ``job_take_slot``), in four lanes, one for each port, so
-that the takes of all four ports in one cycle are passed on together and
-none waits. The lanes are registered at the east edge and at the centre of
-the strip, like the result lanes, and then in the partition. A take is
-reported to the partition three cycles after it, and at least three cycles
-after the done report of the same job.
 
 Results and the open-CBG table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1274,11 +1264,6 @@ buffer.
      - in
      - 1, 12
      - the tagged job was evicted and is unsent again
-   * - ``job_take``, ``job_take_slot``
-     - in
-     - 4, 16
-     - a decoder took a job of the partition's slot, one lane for each
-       decoder port, lane *k*'s slot in bits 4 *k* + 3 to 4 *k*
    * - ``res_valid``, ``res_data``
      - in
      - 4, 84

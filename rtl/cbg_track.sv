@@ -25,7 +25,6 @@ module cbg_track
   // jobs that the top reports dispatched
   input  logic                       disp_valid,
   input  logic [3:0]                 disp_slot,
-  input  logic [2:0]                 disp_cbg,
 
   // result bank, shared with the descriptor reads
   input  logic                       rd_issue,
@@ -76,7 +75,6 @@ module cbg_track
   logic [NUM_OPEN-1:0][1:0]   entry_gen;
   logic [NUM_OPEN-1:0][31:0]  entry_outstanding;
   logic [NUM_OPEN-1:0][31:0]  entry_failed;
-  logic [NUM_OPEN-1:0][5:0]   entry_undispatched;
   logic [NUM_OPEN-1:0]        entry_keeps_held;
   logic [NUM_OPEN-1:0]        entry_freed;
 
@@ -189,40 +187,19 @@ module cbg_track
     end
   end
 
-  // A passing result that matches no open entry still frees its buffer at
-  // the controller, so it takes the held bit from its CBG, and from the
-  // close of an entry of that CBG that is open or closing.
-  logic [NUM_DEC-1:0]      late_pass;
-  logic [NUM_DEC-1:0][7:0] late_index;
-  logic [NUM_DEC-1:0]      late_has_slot;
-  logic [NUM_DEC-1:0][3:0] late_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst || mem_clear) begin
-      late_pass <= '0;
-    end else begin
-      for (int k = 0; k < NUM_DEC; k++) begin
-        late_pass[k] <= res_valid[k] && res_lane[k].crc_pass && !lane_merged[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < NUM_DEC; k++) begin
-      late_index[k] <= {res_lane[k].process, res_lane[k].tb, res_lane[k].cbg};
-      late_has_slot[k] <= lane_has_slot[k];
-      late_slot[k] <= lane_slot[k];
-    end
-  end
-
+  // A passing result that merges nowhere still frees its buffer at the
+  // controller, so an entry of its CBG that is open or closing sets no held
+  // bit at its close. One CBG has at most one entry, because the next grant
+  // of a transport block waits for every result of the one before.
   logic [NUM_OPEN-1:0] late_hit;
 
   always_comb begin
     for (int e = 0; e < NUM_OPEN; e++) begin
       late_hit[e] = 1'b0;
       for (int k = 0; k < NUM_DEC; k++) begin
-        if (late_pass[k] && late_has_slot[k] && (entry_open[e] || entry_closing[e])
-            && entry_slot[e] == late_slot[k] && entry_cbg[e] == late_index[k][2:0]) begin
+        if (res_valid[k] && res_lane[k].crc_pass && lane_has_slot[k] && !lane_merge[k][e]
+            && (entry_open[e] || entry_closing[e])
+            && entry_slot[e] == lane_slot[k] && entry_cbg[e] == res_lane[k].cbg) begin
           late_hit[e] = 1'b1;
         end
       end
@@ -359,12 +336,14 @@ module cbg_track
     end
   end
 
-  // Jobs of the opening not yet reported dispatched. The top dispatches a
-  // job at the latest in the cycle before its now reaches the cut-off, and
-  // the report is counted here a cycle before slot_reached closes the entry,
-  // so a CBG closed at its cut-off has its dispatches counted in full.
-  logic [5:0]          open_jobs;
-  logic [NUM_OPEN-1:0] disp_hit;
+  // Jobs of each slot's openings not yet reported dispatched. The top
+  // dispatches a job at the latest in the cycle before its now reaches the
+  // cut-off, and the report is counted here a cycle before slot_reached
+  // closes the slot's entries, so at a close by cut-off the count tells
+  // whether every job of the grant's openings was dispatched. A grant has at
+  // most 256 jobs.
+  logic [5:0]                open_jobs;
+  logic [NUM_SLOTS-1:0][8:0] slot_undispatched;
 
   always_comb begin
     open_jobs = 6'd0;
@@ -373,18 +352,14 @@ module cbg_track
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < NUM_OPEN; e++) begin
-      disp_hit[e] = disp_valid && entry_open[e] && entry_slot[e] == disp_slot && entry_cbg[e] == disp_cbg;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_OPEN; e++) begin
-      if (open_valid && open_index == 5'(e)) begin
-        entry_undispatched[e] <= open_jobs;
-      end else if (disp_hit[e]) begin
-        entry_undispatched[e] <= entry_undispatched[e] - 6'd1;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (!slot_used[s]) begin
+        slot_undispatched[s] <= 9'd0;
+      end else begin
+        slot_undispatched[s] <= slot_undispatched[s]
+                                + (open_valid && open_slot == 4'(s) ? {3'd0, open_jobs} : 9'd0)
+                                - {8'd0, disp_valid && disp_slot == 4'(s)};
       end
     end
   end
@@ -406,10 +381,10 @@ module cbg_track
     end
   end
 
-  // a dispatch report always finds its entry open
+  // a dispatch report always finds its slot with jobs to dispatch
   always_ff @(posedge clk) begin
     if (!rst && !mem_clear) begin
-      assert (!disp_valid || $onehot(disp_hit));
+      assert (!disp_valid || (slot_used[disp_slot] && slot_undispatched[disp_slot] != 9'd0));
     end
   end
 
@@ -468,7 +443,7 @@ module cbg_track
   assign rep_cbg = rec_cbg;
   assign rep_timeout = entry_outstanding[rec_index] != 32'd0;
   assign rep_all_passed = rec_failed == 32'd0;
-  assign rep_charged = entry_undispatched[rec_index] == 6'd0;
+  assign rep_charged = slot_undispatched[rec_slot] == 9'd0;
   assign rep_held = !rep_all_passed && !entry_freed[rec_index]
                     && (!rep_timeout || rep_charged || entry_keeps_held[rec_index]);
 
@@ -490,9 +465,10 @@ module cbg_track
         all_passed[{rec_pt, rec_cbg}] <= rep_all_passed;
         held[{rec_pt, rec_cbg}] <= rep_held;
       end
+      // a pass frees its buffer; a merged one's close writes the bit again
       for (int k = 0; k < NUM_DEC; k++) begin
-        if (late_pass[k]) begin
-          held[late_index[k]] <= 1'b0;
+        if (res_valid[k] && res_lane[k].crc_pass) begin
+          held[{res_lane[k].process, res_lane[k].tb, res_lane[k].cbg}] <= 1'b0;
         end
       end
 

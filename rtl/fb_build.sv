@@ -49,8 +49,6 @@ module fb_build
   input  logic [3:0]                 del0_slot,
   input  logic                       del1_valid,
   input  logic [3:0]                 del1_slot,
-  input  logic [NUM_DEC-1:0]         take_valid,
-  input  logic [NUM_DEC-1:0][3:0]    take_slot,
   input  logic [NUM_DEC-1:0]         result_valid,
   input  logic [NUM_DEC-1:0][3:0]    result_slot,
   input  logic [NUM_SLOTS-1:0]       slot_hold,
@@ -77,12 +75,9 @@ module fb_build
   logic [NUM_SLOTS-1:0][3:0]  slot_pending;
   logic [NUM_SLOTS-1:0][7:0]  slot_timeout;
   logic [NUM_SLOTS-1:0][4:0]  slot_max_iter;
-  // At most the 64 queue words, the queue's read buffer, the token register,
-  // a ready list of up to 24 entries, 8 jobs in the top's dispatch register
-  // and skid buffers, and 12 take reports on their way are alive at once,
-  // fewer than 128.
-  logic [NUM_SLOTS-1:0][6:0]  slot_tokens;
-  logic [NUM_SLOTS-1:0][8:0]  slot_decoding;
+  // jobs of the slot that have neither a result nor been dropped; a grant
+  // has at most 256 jobs
+  logic [NUM_SLOTS-1:0][8:0]  slot_jobs;
 
   // slots in the order in which their last CBG closed; a grant without work
   // and a close or skip can complete in the same cycle
@@ -320,7 +315,7 @@ module fb_build
       slot_sent <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (slot_used[s] && slot_sent[s] && slot_tokens[s] == 7'd0 && slot_decoding[s] == 9'd0 && !slot_hold[s]) begin
+        if (slot_used[s] && slot_sent[s] && slot_jobs[s] == 9'd0 && !slot_hold[s]) begin
           slot_used[s] <= 1'b0;
         end
         if (slot_send && pick == 4'(s)) begin
@@ -388,53 +383,14 @@ module fb_build
     end
   end
 
-  // Jobs are counted from their token's creation until a decoder takes
-  // them, or until a drop at the top or an expiry in the ready list, so the
-  // slot outlives every job that a decoder port still holds.
-  logic [NUM_SLOTS-1:0][2:0] slot_takes;
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      slot_takes[s] = 3'd0;
-      for (int k = 0; k < NUM_DEC; k++) begin
-        slot_takes[s] = slot_takes[s] + {2'd0, take_valid[k] && take_slot[k] == 4'(s)};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_tokens <= '0;
-    end else begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        slot_tokens[s] <= slot_tokens[s]
-                          + {6'd0, tok_add && tok_add_slot == 4'(s)}
-                          - {6'd0, del0_valid && del0_slot == 4'(s)}
-                          - {6'd0, del1_valid && del1_slot == 4'(s)}
-                          - {4'd0, slot_takes[s]};
-      end
-    end
-  end
-
-  // a take or a drop never meets a slot without jobs
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        assert ({1'b0, slot_tokens[s]} + {7'd0, tok_add && tok_add_slot == 4'(s)}
-                >= {7'd0, del0_valid && del0_slot == 4'(s)} + {7'd0, del1_valid && del1_slot == 4'(s)}
-                   + {5'd0, slot_takes[s]});
-      end
-    end
-  end
-
-  // Taken jobs are counted again until their results come, which the
-  // decoder interface assumption bounds by D, so the next grant of a
-  // transport block never reaches a decoder while a job of the grant before
-  // it is still decoding. A take is reported at least a cycle before its
-  // result reaches the partition. A result that a decoder sends twice counts
-  // twice, so the count stops at 0.
+  // Jobs are counted from their token's creation until their result comes,
+  // or until a drop at the top or an expiry in the ready list, so the slot
+  // outlives every job that waits at a decoder port or is being decoded; the
+  // decoder interface assumption bounds a taken job's result by D. A result
+  // that a decoder sends twice counts twice, so the count stops at 0.
   logic [NUM_SLOTS-1:0][2:0] slot_results;
-  logic [NUM_SLOTS-1:0][9:0] decoding_up;
+  logic [NUM_SLOTS-1:0][9:0] jobs_up;
+  logic [NUM_SLOTS-1:0][9:0] jobs_down;
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
@@ -442,20 +398,31 @@ module fb_build
       for (int k = 0; k < NUM_DEC; k++) begin
         slot_results[s] = slot_results[s] + {2'd0, result_valid[k] && result_slot[k] == 4'(s)};
       end
-      decoding_up[s] = {1'b0, slot_decoding[s]} + {7'd0, slot_takes[s]};
+      jobs_up[s] = {1'b0, slot_jobs[s]} + {9'd0, tok_add && tok_add_slot == 4'(s)};
+      jobs_down[s] = {7'd0, slot_results[s]} + {9'd0, del0_valid && del0_slot == 4'(s)}
+                     + {9'd0, del1_valid && del1_slot == 4'(s)};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_decoding <= '0;
+      slot_jobs <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (decoding_up[s] > {7'd0, slot_results[s]}) begin
-          slot_decoding[s] <= 9'(decoding_up[s] - {7'd0, slot_results[s]});
+        if (jobs_up[s] > jobs_down[s]) begin
+          slot_jobs[s] <= 9'(jobs_up[s] - jobs_down[s]);
         end else begin
-          slot_decoding[s] <= 9'd0;
+          slot_jobs[s] <= 9'd0;
         end
+      end
+    end
+  end
+
+  // a drop never meets a slot without jobs
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        assert (jobs_up[s] >= {9'd0, del0_valid && del0_slot == 4'(s)} + {9'd0, del1_valid && del1_slot == 4'(s)});
       end
     end
   end

@@ -18,8 +18,6 @@ module harq_part
   input  logic        job_done_dispatched,
   input  logic        job_evict,
   input  job_tag_t    job_evict_tag,
-  input  logic [3:0]  job_take,
-  input  logic [15:0] job_take_slot,
 
   input  logic [3:0]  res_valid,
   input  logic [83:0] res_data,
@@ -58,8 +56,6 @@ module harq_part
   logic         job_done_dispatched_q;
   logic         job_evict_q;
   job_tag_t     job_evict_tag_q;
-  logic [3:0]   job_take_q;
-  logic [NUM_DEC-1:0][3:0] job_take_slot_q;
   logic [3:0]   res_valid_q;
   part_result_t [NUM_DEC-1:0] res_lane_q;
   logic         fb_ready_q;
@@ -79,7 +75,6 @@ module harq_part
       now_q <= 16'd0;
       job_done_q <= 1'b0;
       job_evict_q <= 1'b0;
-      job_take_q <= 4'd0;
       res_valid_q <= 4'd0;
       fb_ready_q <= 1'b0;
       cfg_sel_q <= 1'b0;
@@ -88,7 +83,6 @@ module harq_part
       now_q <= now;
       job_done_q <= job_done;
       job_evict_q <= job_evict;
-      job_take_q <= job_take;
       res_valid_q <= res_valid;
       fb_ready_q <= fb_ready;
       cfg_sel_q <= cfg_sel;
@@ -100,7 +94,6 @@ module harq_part
     job_done_tag_q <= job_done_tag;
     job_done_dispatched_q <= job_done_dispatched;
     job_evict_tag_q <= job_evict_tag;
-    job_take_slot_q <= job_take_slot;
     res_lane_q <= res_data;
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
@@ -459,7 +452,6 @@ module harq_part
     .res_lane         (res_lane_q),
     .disp_valid       (job_done_q && job_done_dispatched_q),
     .disp_slot        (job_done_tag_q.slot),
-    .disp_cbg         (job_done_tag_q.cbg),
     .rd_issue         (rd_issue),
     .rd_addr          (rd_addr),
     .result_ce        (result_ce),
@@ -660,8 +652,6 @@ module harq_part
     .del0_slot          (del0_slot),
     .del1_valid         (del1_valid),
     .del1_slot          (del1_slot),
-    .take_valid         (job_take_q),
-    .take_slot          (job_take_slot_q),
     .result_valid       (result_valid),
     .result_slot        (iter_slot),
     .slot_hold          (slot_hold),

@@ -200,7 +200,6 @@ module harq_top
   logic disp_valid;
   logic [1:0] disp_port;
   job_t disp_job;
-  logic [3:0] disp_slot;
   logic [NUM_DEC-1:0] port_credit_return;
   logic [NUM_PARTS-1:0] expired_drop;
   logic arb_empty;
@@ -224,7 +223,6 @@ module harq_top
     .disp_valid(disp_valid),
     .disp_port(disp_port),
     .disp_job(disp_job),
-    .disp_slot(disp_slot),
     .port_credit_return(port_credit_return),
     .expired_drop(expired_drop),
     .empty(arb_empty)
@@ -233,8 +231,6 @@ module harq_top
   logic [NUM_DEC-1:0] job_valid;
   logic [NUM_DEC-1:0] job_ready;
   job_t [NUM_DEC-1:0] job_data;
-  logic [NUM_PARTS-1:0][3:0] part_take_valid;
-  logic [15:0] part_take_slot;
   logic disp_empty;
 
   job_disp u_job_disp (
@@ -243,13 +239,10 @@ module harq_top
     .disp_valid(disp_valid),
     .disp_port(disp_port),
     .disp_job(disp_job),
-    .disp_slot(disp_slot),
     .port_credit_return(port_credit_return),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_data(job_data),
-    .part_take_valid(part_take_valid),
-    .part_take_slot(part_take_slot),
     .empty(disp_empty)
   );
 
@@ -425,8 +418,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[0]),
     .job_evict(part_job_evict[0]),
     .job_evict_tag(part_job_evict_tag[0]),
-    .job_take(part_take_valid[0]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[0]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[0]),
@@ -463,8 +454,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[1]),
     .job_evict(part_job_evict[1]),
     .job_evict_tag(part_job_evict_tag[1]),
-    .job_take(part_take_valid[1]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[1]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[1]),
@@ -501,8 +490,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[2]),
     .job_evict(part_job_evict[2]),
     .job_evict_tag(part_job_evict_tag[2]),
-    .job_take(part_take_valid[2]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[2]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[2]),
@@ -539,8 +526,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[3]),
     .job_evict(part_job_evict[3]),
     .job_evict_tag(part_job_evict_tag[3]),
-    .job_take(part_take_valid[3]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[3]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[3]),
@@ -577,8 +562,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[4]),
     .job_evict(part_job_evict[4]),
     .job_evict_tag(part_job_evict_tag[4]),
-    .job_take(part_take_valid[4]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[4]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[4]),
@@ -615,8 +598,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[5]),
     .job_evict(part_job_evict[5]),
     .job_evict_tag(part_job_evict_tag[5]),
-    .job_take(part_take_valid[5]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[5]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[5]),
@@ -653,8 +634,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[6]),
     .job_evict(part_job_evict[6]),
     .job_evict_tag(part_job_evict_tag[6]),
-    .job_take(part_take_valid[6]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[6]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[6]),
@@ -691,8 +670,6 @@ module harq_top
     .job_done_dispatched(part_job_done_dispatched[7]),
     .job_evict(part_job_evict[7]),
     .job_evict_tag(part_job_evict_tag[7]),
-    .job_take(part_take_valid[7]),
-    .job_take_slot(part_take_slot),
     .res_valid(part_res_valid[7]),
     .res_data(part_res_data),
     .fb_valid(part_fb_valid[7]),

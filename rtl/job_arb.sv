@@ -22,7 +22,6 @@ module job_arb
   output logic disp_valid,
   output logic [1:0] disp_port,
   output job_t disp_job,
-  output logic [3:0] disp_slot,
   input  logic [NUM_DEC-1:0] port_credit_return,
 
   output logic [NUM_PARTS-1:0] expired_drop,
@@ -203,7 +202,6 @@ module job_arb
   always_ff @(posedge clk) begin
     disp_port <= port_next;
     disp_job <= dispatch_job;
-    disp_slot <= picked.slot;
   end
 
   // arrival against the buffer, a later one goes behind equal deadlines

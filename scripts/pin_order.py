@@ -25,7 +25,7 @@ INTERFACES = {
         ("reset and time", ["rst", "now[*]"]),
         ("grant queue", ["grant_valid", "grant_data[*]", "grant_ready"]),
         ("job hand-over", ["job_valid", "job_data[*]", "job_done", "job_done_tag[*]", "job_done_dispatched",
-                           "job_evict", "job_evict_tag[*]", "job_take[*]", "job_take_slot[*]"]),
+                           "job_evict", "job_evict_tag[*]"]),
         ("result lanes", ["res_valid[*]", "res_data[*]"]),
         ("feedback", ["fb_valid", "fb_data[*]", "fb_ready"]),
         ("register access", ["cfg_sel", "cfg_write", "cfg_addr[*]", "cfg_wdata[*]", "cfg_ack", "cfg_rdata[*]"]),

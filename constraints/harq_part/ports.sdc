@@ -38,9 +38,6 @@ port_budget $strip [get_ports {grant_valid grant_data[*]}] [get_ports grant_read
 port_budget $strip [get_ports {job_done job_done_tag[*] job_done_dispatched job_evict job_evict_tag[*]}] \
     [get_ports {job_valid job_data[*]}]
 
-# decoder takes
-port_budget $strip [get_ports {job_take[*] job_take_slot[*]}] {}
-
 # result lanes
 port_budget $strip [get_ports {res_valid[*] res_data[*]}] {}
 

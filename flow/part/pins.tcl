@@ -16,7 +16,6 @@ set west_groups {
     {test_mode scan_en scan_in[*]}
     {rst now[*]}
     {job_done job_done_tag[*] job_done_dispatched job_evict job_evict_tag[*]}
-    {job_take[*] job_take_slot[*]}
 }
 set east_groups {
     {job_valid job_data[*]}
