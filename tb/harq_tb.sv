@@ -266,6 +266,8 @@ module harq_tb;
   bit tb_ndi [256];
   bit tb_unknown [256];
   int tb_queue [256][$];
+  int tb_results_due [256];
+  bit tb_slot_busy [256];
 
   // grant records
   logic [79:0] grant_word [MAX_GRANTS];
@@ -305,6 +307,8 @@ module harq_tb;
   bit grant_check_bound [MAX_GRANTS];
   int grant_alt_taken [MAX_GRANTS];
   logic [7:0] grant_ack_work [MAX_GRANTS];
+  logic [7:0] grant_held_combine [MAX_GRANTS];
+  logic [7:0] grant_late_pass [MAX_GRANTS];
   bit grant_ahead [MAX_GRANTS];
   int grant_done_order [MAX_GRANTS];
   string grant_case [MAX_GRANTS];
@@ -425,6 +429,8 @@ module harq_tb;
       tb_seen[t] = 1'b0;
       tb_ndi[t] = 1'b0;
       tb_unknown[t] = 1'b0;
+      tb_results_due[t] = 0;
+      tb_slot_busy[t] = 1'b0;
     end
   endfunction
 
@@ -513,6 +519,8 @@ module harq_tb;
     grant_check_bound[gid] = 1'b0;
     grant_alt_taken[gid] = -1;
     grant_ack_work[gid] = '0;
+    grant_held_combine[gid] = '0;
+    grant_late_pass[gid] = '0;
     grant_ahead[gid] = 1'b0;
     grant_done_order[gid] = -1;
     grant_case[gid] = "";
@@ -637,11 +645,13 @@ module harq_tb;
                        grant_text(g), i));
 
       // A CBG whose last grant may have had its decision dropped has one of
-      // two generations, and is held only in the first.
+      // two generations. That grant was a combine of this CBG, which keeps a
+      // held CBG held, so both charge alike.
       alt = desc_gen_alt[index];
       desc_gen_alt[index] = 1'b0;
       held = cbg_held[index] || opening_dispatched(cbg_held_opening[index], index);
       cbg_held_opening[index] = -1;
+      grant_held_combine[gid][i] = held && !flush;
       h_fp = desc_footprint[index];
       old_pass = cbg_pass[index];
       // the stride is taken at the flush and kept for the CBG's combines
@@ -690,7 +700,6 @@ module harq_tb;
         if (alt) begin
           j_alt = j;
           j_alt.gen = gen + 2'd1;
-          j_alt.charge = g.footprint;
           alt_key = job_key(j_alt);
           pool_word[alt_key] = j_alt;
           pool_grant[alt_key] = gid;
@@ -789,11 +798,13 @@ module harq_tb;
     all_passed = (pass == mask);
     cbg_pass[index] = pass;
     cbg_all_passed[index] = all_passed;
-    // A CBG that closed at its cut-off is held only if every job of its
-    // opening was dispatched. A job can still wait in a decoder port's skid
-    // buffer here, so that is judged when the CBG is next read.
-    cbg_held[index] = !grant_timeout[gid][i] && !all_passed;
-    cbg_held_opening[index] = (grant_timeout[gid][i] && !all_passed) ? gid : -1;
+    // A CBG that closed at its cut-off is held if it was a combine of a held
+    // CBG or if every job of its opening was dispatched. A job can still wait
+    // in a decoder port's skid buffer here, so the second is judged when the
+    // CBG is next read. A late pass during the opening leaves it not held.
+    cbg_held[index] = !all_passed && !grant_late_pass[gid][i] &&
+                      (!grant_timeout[gid][i] || grant_held_combine[gid][i]);
+    cbg_held_opening[index] = (grant_timeout[gid][i] && !all_passed && !grant_late_pass[gid][i]) ? gid : -1;
     grant_ack_work[gid][i] = all_passed && !grant_timeout[gid][i];
 
     // A late word reads the pass bits as it is sent. No grant of its
@@ -848,12 +859,36 @@ module harq_tb;
     grant_state[gid] = G_COMPLETE;
     grant_done_order[gid] = grants_completed;
     grants_completed++;
-    start_next(tb_index(g.carrier, g.process, g.tb));
+    tb_slot_busy[tb_index(g.carrier, g.process, g.tb)] = 1'b1;
+    free_slot(tb_index(g.carrier, g.process, g.tb));
   endfunction
+
+  // A slot is freed once every job of its grant taken by a decoder has its
+  // result. Only the head of a port's skid buffer shows, so a job of the
+  // transport block there keeps the slot too.
+  function automatic void free_slot(input int t);
+    job_t j;
+    if (!tb_slot_busy[t] || tb_results_due[t] > 0)
+      return;
+    for (int k = 0; k < 4; k++) begin
+      j = job_data[k];
+      if (job_valid[k] === 1'b1 && tb_index(j.carrier, j.process, j.tb) == t)
+        return;
+    end
+    tb_slot_busy[t] = 1'b0;
+    start_next(t);
+  endfunction
+
+  always @(posedge clk)
+    for (int t = 0; t < 256; t++)
+      if (tb_slot_busy[t])
+        free_slot(t);
 
   // The next grant of a transport block can start, unless a test holds it.
   function automatic void start_next(input int t);
     int q;
+    if (tb_slot_busy[t])
+      return;
     for (int n = 0; n < tb_queue[t].size(); n++) begin
       q = tb_queue[t][n];
       if (grant_state[q] == G_QUEUED) begin
@@ -875,6 +910,8 @@ module harq_tb;
       return;
     g = grant_word[gid];
     t = tb_index(g.carrier, g.process, g.tb);
+    if (tb_slot_busy[t])
+      return;
     foreach (tb_queue[t][n]) begin
       if (tb_queue[t][n] == gid) begin
         start_grant(gid);
@@ -929,7 +966,7 @@ module harq_tb;
 
     // a grant that a test expects to be late starts as it leaves grant_q,
     // which can be ahead of an older grant of its transport block
-    if (grant_expect[gid] == L_LATE || (first && !grant_hold[gid]))
+    if (grant_expect[gid] == L_LATE || (first && !grant_hold[gid] && !tb_slot_busy[t]))
       start_grant(gid);
   endfunction
 
@@ -954,6 +991,23 @@ module harq_tb;
     end
   end
 
+  // The controller frees the buffer of a late pass, so its CBG is not held,
+  // and neither is an opening of it in progress at the time.
+  function automatic void late_pass(input result_t r);
+    int index;
+    int t;
+    int q;
+    index = cbg_index(r.carrier, r.process, r.tb, r.cbg);
+    cbg_held[index] = 1'b0;
+    cbg_held_opening[index] = -1;
+    t = tb_index(r.carrier, r.process, r.tb);
+    foreach (tb_queue[t][n]) begin
+      q = tb_queue[t][n];
+      if (grant_state[q] == G_ACTIVE && grant_open[q][r.cbg])
+        grant_late_pass[q][r.cbg] = 1'b1;
+    end
+  endfunction
+
   // results as the partition will merge them
   function automatic void model_result(input logic [47:0] word, input longint at);
     result_t r;
@@ -965,6 +1019,8 @@ module harq_tb;
     if (!pool_grant.exists(key)) begin
       expect_stale_min[r.carrier]++;
       expect_stale_max[r.carrier]++;
+      if (r.crc_pass)
+        late_pass(r);
       return;
     end
     gid = pool_grant[key];
@@ -974,6 +1030,8 @@ module harq_tb;
     if (grant_state[gid] != G_ACTIVE || !grant_open[gid][i]) begin
       expect_stale_min[r.carrier]++;
       expect_stale_max[r.carrier]++;
+      if (r.crc_pass)
+        late_pass(r);
       return;
     end
     if (maybe_reached(grant_cutoff[gid], at + RESULT_LATENCY)) begin
@@ -1067,6 +1125,7 @@ module harq_tb;
     key = job_key(word);
     t = tb_index(j.carrier, j.process, j.tb);
     jobs_seen++;
+    tb_results_due[t]++;
     if (trace_on)
       $display("TRACE %0d JOB %0d %024h", cycle, port, word);
     if (log_on) begin
@@ -1098,10 +1157,8 @@ module harq_tb;
       if (pool_alt.exists(key)) begin
         taken_alt = pool_is_alt[key];
         grant_alt_taken[gid] = taken_alt;
-        if (taken_alt) begin
+        if (taken_alt)
           desc_gen[cbg_index(j.carrier, j.process, j.tb, j.cbg)] = j.gen;
-          desc_footprint[cbg_index(j.carrier, j.process, j.tb, j.cbg)] = grant_word[gid][53:44];
-        end
         settle.delete();
         foreach (pool_alt[k])
           if (pool_grant[k] == gid && pool_word[k][10:8] == j.cbg)
@@ -1202,7 +1259,10 @@ module harq_tb;
         buffer_charge.delete(buffer);
       end
     end
+    if (tb_results_due[tb_index(r.carrier, r.process, r.tb)] > 0)
+      tb_results_due[tb_index(r.carrier, r.process, r.tb)]--;
     model_result(word, at);
+    free_slot(tb_index(r.carrier, r.process, r.tb));
   endfunction
 
   always @(posedge clk) begin

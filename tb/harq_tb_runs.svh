@@ -388,11 +388,10 @@
       jobs_start = jobs_seen;
       wait_cycles(window);
       rate = real'(jobs_seen - jobs_start) / real'(window);
-      limit = 32.0 / real'(10 + latency);
-      if (limit > 0.5)
-        limit = 0.5;
+      // the descriptor bank takes two cycles a CBG of one code block
+      limit = 0.5;
       $display("FIGURE single_carrier_jobs_per_cycle %0.4f", rate);
-      $display("single carrier limit min(k/2, 32k/(10 + D)) = %0.4f at k = 1, D = %0d", limit, latency);
+      $display("single carrier limit with CBGs of one code block: %0.4f jobs a cycle (D = %0d)", limit, latency);
       if (rate > limit + 2.0 / real'(window))
         fail($sformatf("one carrier reached %0.4f jobs a cycle, above its limit %0.4f", rate, limit));
       source_on = 1'b0;
@@ -904,7 +903,8 @@
         return;
       end
 
-      // a CBG closes at its cut-off, reopens, then the late results arrive
+      // A CBG closes at its cut-off and its late results arrive while the
+      // reopening grant waits for the slot, so they are discarded.
       for (int cb = 0; cb < 2; cb++) begin
         script_hold[make_job_key(1, 2, 0, 0, cb, 1)] = 1'b1;
         script_iter[make_job_key(1, 2, 0, 0, cb, 1)] = 31;
@@ -916,8 +916,9 @@
       grant_check_deadline[gid] = 1'b1;
       wait_grant_done(gid, 2000);
       gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 2, 63, 16);
-      wait_jobs_seen(gid, 2, 1000);
+      wait_cycles(60);
       release_held(1, 2, 0, 1);
+      wait_jobs_seen(gid, 2, 1000);
       wait_cycles(60);
       release_held(1, 2, 0, 2);
       wait_grant_done(gid, 1000);
@@ -959,12 +960,13 @@
                dispatched_of(big), grant_feedback_at[big] - grant_taken_at[big]);
 
       // a NACK for a CBG with a missing result, before the feedback deadline
-      script_drop[make_job_key(6, 3, 1, 1, 1, 1)] = 1'b1;
+      script_hold[make_job_key(6, 3, 1, 1, 1, 1)] = 1'b1;
       gid = send_grant(6, 3, 1, 1, 0, 8'h03, 0, 2, 2, 7, 8);
       grant_check_deadline[gid] = 1'b1;
       wait_grant_done(gid, 2000);
       if (grant_feedback[gid][24:17] != 8'h02)
         fail("the CBG with a missing result was not reported as timed out");
+      release_held(6, 3, 1, -1);
 
       // a grant past its cut-off on arrival: no job, every CBG timed out
       gid = send_grant(7, 5, 0, 1, 0, 8'h01, 0, 1, 3, -1, 8);
@@ -1252,6 +1254,12 @@
         fail($sformatf("%s: STALE_RESULTS read %0d, expected %0d, the results of the jobs that waited at port 0 past their CBG's cut-off",
                        name, data, waiting.size()));
 
+      // The late grants made no job, so their scripted failures are dropped
+      // before the next grant, whose generations they would otherwise hit.
+      for (int n = 0; n < 3; n++)
+        for (int cb = 0; cb < 8; cb++)
+          script_fail.delete(make_job_key(c, process, tb, 0, cb, (gen + 1 + n) % 4));
+
       // the slot is free, and the transport block, forgotten by the late grants, is new data
       next_data = walked_grant(send_grant(c, process, tb, 1 - ndi, 0, 8'h01, 0, 1, 8, ticks, 8), name);
       wait_grant_done(next_data, 1000);
@@ -1363,11 +1371,12 @@
       grant_case[first_data] = "late_ahead_of_older";
       add_case("late_ahead_of_older");
 
-      // CBG 0 times out with every result missing, so it is not held, and CBG 1
-      // fails one code block, for a walk of the same data cut at its cut-off
+      // CBG 0 times out with every result missing, and the results pass after
+      // the close, so it is not held. CBG 1 fails one code block, for a walk of
+      // the same data cut at its cut-off.
       cut_ndi = new_data_ndi(0, 9, 0);
       for (int cb = 0; cb < 32; cb++)
-        script_drop[make_job_key(0, 9, 0, 0, cb, next_gen(0, 9, 0, 0))] = 1'b1;
+        script_hold[make_job_key(0, 9, 0, 0, cb, next_gen(0, 9, 0, 0))] = 1'b1;
       script_fail[make_job_key(0, 9, 0, 1, 5, next_gen(0, 9, 0, 1))] = 1'b1;
       cut_first = walked_grant(send_grant(0, 9, 0, cut_ndi, 0, 8'h03, 0, 2, 32, 6, 4), "cut_walk_same_data");
       // every CBG fails one code block, for a walk of the same data that waits for room
@@ -1381,6 +1390,10 @@
       check_word(room_first, 8'h00, 8'h00, "cut_walk_same_data: first transmission of four CBGs");
       wait_grant_done(cut_first, 1500);
       check_word(cut_first, 8'h00, 8'h01, "cut_walk_same_data: first transmission");
+
+      // the late passes free their buffers before the budgets are emptied
+      release_held(0, 9, 0, -1);
+      wait_quiet(1000);
 
       // jobs of carriers 0, 1, 2, 5 and 6 wait for budget
       held_carriers = '{0, 1, 2, 5, 6};
@@ -1655,7 +1668,7 @@
         fillers[n] = walked_grant(send_grant(3, 10 + n, 1, new_data_ndi(3, 10 + n, 1), 0, (n < 3) ? 8'hff : 8'h7f, 0,
                                              (n < 3) ? 8 : 7, 1, 41, 4), "close_among_steady");
       end
-      script_drop[make_job_key(3, 14, 1, 0, 0, next_gen(3, 14, 1, 0))] = 1'b1;
+      script_hold[make_job_key(3, 14, 1, 0, 0, next_gen(3, 14, 1, 0))] = 1'b1;
       closing = walked_grant(send_grant(3, 14, 1, new_data_ndi(3, 14, 1), 0, 8'h01, 0, 1, 1, 9, 4),
                              "close_among_steady");
       grant_check_deadline[closing] = 1'b1;
@@ -1671,7 +1684,8 @@
       source_limit = 12;
       source_deadline_low = 20;
       source_deadline_high = 40;
-      release_held(3, -1, -1, -1);
+      for (int n = 0; n < 4; n++)
+        release_held(3, 10 + n, 1, -1);
       source_on = 1'b1;
       while (!surely_reached(grant_cutoff[closing], cycle) && cycle < watchdog_cycles)
         @(posedge clk);
@@ -1684,6 +1698,7 @@
       wait_grant_done(closing, 10);
       check_word(closing, 8'h00, 8'h01, "close_among_steady");
       report_feedback_time(closing);
+      release_held(3, 14, 1, -1);
       for (int n = 0; n < 4; n++)
         wait_grant_done(fillers[n], 1000);
       wait_quiet(3000);
@@ -1727,6 +1742,8 @@
       int offset;
       int gaps [$];
       logic [15:0] base;
+      logic [7:0] released;
+      longint stop;
       string line;
 
       line = "";
@@ -1736,13 +1753,24 @@
         for (int c = 0; c < 8; c++) begin
           offset = LATE_START_FIRST + 8 * round + c;
           ndi = new_data_ndi(c, process, 0);
-          script_drop[make_job_key(c, process, 0, 1, 0, next_gen(c, process, 0, 1))] = 1'b1;
+          script_hold[make_job_key(c, process, 0, 1, 0, next_gen(c, process, 0, 1))] = 1'b1;
           first[c] = walked_grant(send_grant_at(c, process, 0, ndi, 0, 8'h03, 0, 2, 1, base + 16'd400, 4),
                                   "late_after_start");
           started[c] = walked_grant(send_grant_at(c, process, 0, 1 - ndi, 0, 8'h03, 0, 2, 1, base + 16'd3000, 4),
                                     "late_after_start");
           late[c] = late_grant(send_grant_at(c, process, 0, ndi, 1, 8'h03, 0, 2, 1,
                                              base + 16'(offset) + 16'd400, 4), "late_after_start");
+        end
+        // each missing result comes as its earlier grant's word is seen
+        released = '0;
+        stop = cycle + 1500;
+        while (released != 8'hff && cycle < stop) begin
+          @(posedge clk);
+          for (int c = 0; c < 8; c++)
+            if (!released[c] && grant_state[first[c]] == G_DONE) begin
+              release_held(c, process, 0, -1);
+              released[c] = 1'b1;
+            end
         end
         for (int c = 0; c < 8; c++) begin
           wait_grant_done(late[c], 1500);
@@ -1775,8 +1803,8 @@
     // swept one cycle a carrier. The head is a retransmission of the same
     // data, so whether it starts with its cut-off reached and drops its
     // decision, or goes late, the transport block is kept and the next
-    // retransmission combines. Only the generation and the charge of that
-    // combine tell the two apart, and the offsets must show one change.
+    // retransmission combines. Only the generation of that combine tells the
+    // two apart, and the offsets must show one change.
     static task automatic late_as_slot_frees();
       int gid;
       int holders [8][16];
@@ -2618,7 +2646,7 @@
         @(posedge clk);
       calibrate_now();
       edge_tick = 16'h0000;
-      script_drop[make_job_key(3, 3, 0, 0, 0, next_gen(3, 3, 0, 0))] = 1'b1;
+      script_hold[make_job_key(3, 3, 0, 0, 0, next_gen(3, 3, 0, 0))] = 1'b1;
       script_hold[make_job_key(4, 3, 0, 0, 0, next_gen(4, 3, 0, 0))] = 1'b1;
       walked = walked_grant(send_grant_at(2, 3, 0, new_data_ndi(2, 3, 0), 0, 8'h01, 0, 1, 2, edge_tick + 16'h0100 + 16'd400, 8),
                             "cutoff_across_wrap");
@@ -2642,6 +2670,7 @@
       if (grant_state[closing] == G_DONE && !tick_reached(now_hi(grant_feedback_at[closing]), 16'h0040))
         fail("cutoff_across_wrap: the CBG closed before its cut-off after the wrap");
       check_late_word(late, 8'h00, 8'h01, "cutoff_across_wrap: late grant");
+      release_held(3, 3, 0, -1);
       release_held(4, 3, 0, -1);
       wait_grant_done(holding, 2000);
       wait_quiet(2000);

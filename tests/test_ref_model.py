@@ -850,14 +850,8 @@ def test_pick_takes_the_earliest_head_that_fits():
 
 # trace replay
 
-# The stored trace's grant of new data at cycle 400 names CBG 0 only, but its
-# jobs and word are those of both CBGs, so it is replayed naming both.
 def retx_lines():
-    lines = open(CASES / "retx.trace").read().splitlines()
-    index = next(number for number, line in enumerate(lines) if line.startswith("TRACE 400 GRANT"))
-    grant = Grant.decode(int(lines[index].split()[-1], 16))
-    lines[index] = f"TRACE 400 GRANT {grant.replace(cbgti=0b11).encode():020x}"
-    return lines
+    return open(CASES / "retx.trace").read().splitlines()
 
 
 def test_trace_of_a_retransmission_passes():
