@@ -22,10 +22,11 @@ module reg_if (
   input  logic access_busy
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PORT_IDLE,
     PORT_ARM,
     PORT_WAIT,
+    PORT_GUARD,
     PORT_ACK
   } port_state_t;
 
@@ -67,6 +68,14 @@ module reg_if (
 
   logic [2:0] cut_hold;
 
+  // The core's acknowledge is held for GUARD cycles before reg_ack rises, so
+  // that a core reset asserted while the acknowledge crossed, which clears
+  // the register just written, is seen here first and the access waits for
+  // the core to perform it again.
+  localparam int GUARD = 4;
+
+  logic [2:0] guard;
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       cut_hold <= 3'd0;
@@ -98,6 +107,16 @@ module reg_if (
         end
         PORT_WAIT: begin
           if (ack_seen && !core_rst_reg && cut_hold == 3'd0) begin
+            guard <= 3'd1;
+            port_state <= PORT_GUARD;
+          end
+        end
+        PORT_GUARD: begin
+          if (core_rst_reg || !ack_seen) begin
+            port_state <= PORT_WAIT;
+          end else if (guard != 3'(GUARD)) begin
+            guard <= guard + 3'd1;
+          end else begin
             cross_req <= 1'b0;
             reg_ack <= 1'b1;
             reg_rdata <= core_rdata;
