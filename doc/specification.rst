@@ -75,7 +75,10 @@ Reset of the core domain alone (``rst_n``)
    nor the reset pipeline holds a reset. The ``reg_clk`` side synchronizes
    ``rst_n`` on its own and holds back ``reg_ack`` while it sees the reset and
    for six ``reg_clk`` cycles after, so that an acknowledge cut by the reset
-   has passed its synchronizer. An assertion less than three ``reg_clk``
+   has passed its synchronizer. It also holds the core's acknowledge for four
+   ``reg_clk`` cycles before ``reg_ack`` rises, so that a reset asserted while
+   that acknowledge crossed is seen first, and the access waits for the core
+   to perform it again. An assertion less than three ``reg_clk``
    cycles before ``reg_ack`` rises can still miss the access, which then
    counts as finished before the reset, and the reset clears a written
    register. An assertion shorter than two ``reg_clk`` cycles can pass the
