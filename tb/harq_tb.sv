@@ -294,6 +294,7 @@ module harq_tb;
   int grant_sent [MAX_GRANTS];
   int grant_expect [MAX_GRANTS];
   logic [7:0] grant_drop [MAX_GRANTS];
+  bit grant_lost_decision [MAX_GRANTS];
   bit grant_late [MAX_GRANTS];
   bit grant_late_maybe [MAX_GRANTS];
   bit grant_hold [MAX_GRANTS];
@@ -509,6 +510,7 @@ module harq_tb;
     grant_sent[gid] = 0;
     grant_expect[gid] = L_AUTO;
     grant_drop[gid] = '0;
+    grant_lost_decision[gid] = 1'b0;
     grant_late[gid] = 1'b0;
     grant_late_maybe[gid] = 1'b0;
     grant_hold[gid] = 1'b0;
@@ -635,6 +637,8 @@ module harq_tb;
               maybe_reached(grant_cutoff[gid], cycle + START_MARGIN + backlog + grant_jobs[gid])));
       if (dropped && (!seen_same || flush))
         forget = 1'b1;
+      if (dropped)
+        grant_lost_decision[gid] = 1'b1;
 
       // with the tick unknown, as just after a core reset, every cut-off is
       // only maybe reached, and the tests give such grants far deadlines
@@ -649,7 +653,7 @@ module harq_tb;
       // held CBG held, so both charge alike.
       alt = desc_gen_alt[index];
       desc_gen_alt[index] = 1'b0;
-      held = cbg_held[index] || opening_dispatched(cbg_held_opening[index], index);
+      held = cbg_held[index] || grant_dispatched(cbg_held_opening[index]);
       cbg_held_opening[index] = -1;
       grant_held_combine[gid][i] = held && !flush;
       h_fp = desc_footprint[index];
@@ -762,20 +766,22 @@ module harq_tb;
     return n;
   endfunction
 
-  // every job of the CBG's opening in that grant was dispatched
-  function automatic bit opening_dispatched(input int gid, input int index);
-    int i;
+  // every job of the grant's openings was dispatched, and no decision of it was dropped
+  function automatic bit grant_dispatched(input int gid);
+    int total;
     int n;
-    if (gid < 0)
+    if (gid < 0 || grant_lost_decision[gid])
       return 1'b0;
-    i = index % 8;
-    if (grant_cbg_jobs[gid][i] == 0)
+    total = 0;
+    for (int i = 0; i < 8; i++)
+      total += grant_cbg_jobs[gid][i];
+    if (total == 0)
       return 1'b0;
     n = 0;
     foreach (pool_grant[key])
-      if (pool_grant[key] == gid && ((key >> 7) & 7) == i && pool_state[key] == J_DISPATCHED)
+      if (pool_grant[key] == gid && pool_state[key] == J_DISPATCHED)
         n++;
-    return n >= grant_cbg_jobs[gid][i];
+    return n >= total;
   endfunction
 
   // A close writes the pass bits, the all-passed bit and the held bit of its
@@ -799,9 +805,10 @@ module harq_tb;
     cbg_pass[index] = pass;
     cbg_all_passed[index] = all_passed;
     // A CBG that closed at its cut-off is held if it was a combine of a held
-    // CBG or if every job of its opening was dispatched. A job can still wait
-    // in a decoder port's skid buffer here, so the second is judged when the
-    // CBG is next read. A late pass during the opening leaves it not held.
+    // CBG or if every job of its grant's openings was dispatched. A job can
+    // still wait in a decoder port's skid buffer here, so the second is judged
+    // when the CBG is next read. A late pass during the opening leaves it not
+    // held.
     cbg_held[index] = !all_passed && !grant_late_pass[gid][i] &&
                       (!grant_timeout[gid][i] || grant_held_combine[gid][i]);
     cbg_held_opening[index] = (grant_timeout[gid][i] && !all_passed && !grant_late_pass[gid][i]) ? gid : -1;

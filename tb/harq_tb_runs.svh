@@ -136,6 +136,10 @@
         held_after_cutoff();
         return;
       end
+      if (only == "held_per_grant") begin
+        held_per_grant();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test budget", only));
 
@@ -295,6 +299,8 @@
       audit();
       watchdog_cycles = cycle + 12000;
       held_after_cutoff();
+      watchdog_cycles = cycle + 12000;
+      held_per_grant();
     endtask
 
     // A carrier budget of one footprint and a held CBG of one code block. A
@@ -360,6 +366,79 @@
       if (data !== 32'd100)
         fail($sformatf("%s: CARRIER_FREE 2 read %0d once the held buffer passed and was released, expected 100",
                        name, data));
+      audit();
+    endtask
+
+    // Two CBGs of one code block in one grant, on a carrier budget of one
+    // footprint. One job is dispatched and its failing result held past the
+    // cut-off, the other waits for budget and expires in its head buffer. The
+    // grant lost a job, so neither CBG is held, and the next transmission of
+    // the dispatched CBG is charged its footprint in full although the
+    // controller still keeps that buffer. Its pass releases both charges.
+    static task automatic held_per_grant();
+      string name;
+      int ndi;
+      int gid;
+      int retx;
+      int sent;
+      int lead;
+      int keys [2];
+      int key;
+      logic [31:0] data;
+
+      name = "held_per_grant";
+      add_case(name);
+      lead = int'(cfg_cutoff_lead[2]);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd100);
+      ndi = new_data_ndi(2, 10, 0);
+      for (int cbg = 0; cbg < 2; cbg++) begin
+        keys[cbg] = make_job_key(2, 10, 0, cbg, 0, next_gen(2, 10, 0, cbg));
+        script_fail[keys[cbg]] = 1'b1;
+        script_hold[keys[cbg]] = 1'b1;
+      end
+      gid = walked_grant(send_grant(2, 10, 0, ndi, 0, 8'h03, 0, 2, 1, lead + 2, 100), name);
+      wait_grant_done(gid, 3000);
+      check_word(gid, 8'h00, 8'h03, {name, ": grant with one job expired"});
+
+      // exactly one of the two jobs fits the budget
+      sent = -1;
+      for (int cbg = 0; cbg < 2; cbg++)
+        if (pool_state.exists(keys[cbg]) && pool_state[keys[cbg]] == J_DISPATCHED)
+          sent = (sent < 0) ? cbg : 2;
+      if (sent < 0 || sent > 1) begin
+        fail($sformatf("%s: %s of the two jobs dispatched on a budget of one footprint, expected one", name,
+                       (sent < 0) ? "neither" : "both"));
+        return;
+      end
+      script_fail.delete(keys[1 - sent]);
+      script_hold.delete(keys[1 - sent]);
+      wait_cycles(20);
+      release_held(2, 10, 0, -1);
+      wait_quiet(1000);
+      reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
+      if (data !== 32'd0)
+        fail($sformatf("%s: CARRIER_FREE 2 read %0d with the failed buffer of 100 units kept, expected 0", name, data));
+
+      // the retransmission of the dispatched CBG takes a whole footprint
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd100);
+      key = make_job_key(2, 10, 0, sent, 0, next_gen(2, 10, 0, sent));
+      script_hold[key] = 1'b1;
+      retx = walked_grant(send_grant(2, 10, 0, ndi, 1, 8'(1 << sent), 0, 2, 1, lead + 3, 100), name);
+      wait_jobs_seen(retx, 1, 3000);
+      wait_cycles(10);
+      reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
+      if (data !== 32'd0)
+        fail($sformatf("%s: CARRIER_FREE 2 read %0d after the retransmission of CBG %0d was dispatched, expected 0; a CBG whose grant lost a job before its dispatch is not held, so its next job is charged 100 in full",
+                       name, data, sent));
+      release_held(2, 10, 0, -1);
+      wait_grant_done(retx, 3000);
+      check_word(retx, 8'(1 << sent), 8'h00, {name, ": retransmission of the dispatched CBG"});
+
+      // the controller releases both charges of the buffer when it passes
+      wait_quiet(1000);
+      reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
+      if (data !== 32'd200)
+        fail($sformatf("%s: CARRIER_FREE 2 read %0d once the buffer charged twice passed, expected 200", name, data));
       audit();
     endtask
 
@@ -2225,7 +2304,6 @@
       source_on = 1'b0;
       wait_quiet(6000);
       audit();
-      watchdog_cycles = cycle + 20000;
       reg_write_cut_by_reset();
     endtask
 
@@ -2252,9 +2330,11 @@
       int earliest;
       int latest;
       int holds [3];
+      longint started;
 
       name = "reg_write_cut_by_reset";
       add_case(name);
+      started = cycle;
       holds = '{4, 8, 12};
       cut = 0;
       earliest = 1000000;
@@ -2262,6 +2342,10 @@
       for (int target = 0; target < 2; target++)
         for (int offset = 15; offset <= 29; offset++)
           foreach (holds[h]) begin
+            // A cut write is acknowledged only after the reset, the core's
+            // restart and 31 more cycles, so the watchdog is set per point,
+            // past the acknowledge limit below and the read that follows.
+            watchdog_cycles = cycle + 2500;
             if (target == 0) begin
               addr = top_addr(REG_DRAIN_CYCLES);
               what = "DRAIN_CYCLES";
@@ -2329,12 +2413,15 @@
               fail($sformatf("%s: %s read %08h after a write of %08h with rst_n asserted %0d cycles after reg_req and held %0d; the write must be performed again once the core is out of reset",
                              name, what, data, value, offset, holds[h]));
           end
-      $display("%s: %0d of 90 writes still in progress at the reset, acknowledged %0d to %0d cycles after the release",
-               name, cut, earliest, latest);
+      $display("%s: %0d of 90 writes still in progress at the reset, acknowledged %0d to %0d cycles after the release, %0d cycles in all",
+               name, cut, earliest, latest, cycle - started);
       if (cut == 0)
         fail($sformatf("%s: no write was still in progress when rst_n was asserted", name));
+      watchdog_cycles = cycle + 12000;
+      started = cycle;
       wait_ready(3000);
       audit();
+      $display("%s: ready and audited %0d cycles after the last write", name, cycle - started);
     endtask
 
     // register reset alone, in mid-access, with the core busy
@@ -2343,6 +2430,7 @@
       bit access_done;
       logic [23:0] old_base;
       int held_ndi;
+      int held_key;
       int holding;
       int lates [5];
 
@@ -2362,7 +2450,13 @@
       // low their words wait in the late-word store and grant_q.
       add_case("late_across_reg_reset");
       held_ndi = new_data_ndi(7, 3, 0);
-      script_hold[make_job_key(7, 3, 0, 0, 0, next_gen(7, 3, 0, 0))] = 1'b1;
+      held_key = make_job_key(7, 3, 0, 0, 0, next_gen(7, 3, 0, 0));
+      script_hold[held_key] = 1'b1;
+
+      // The held result must pass for the acknowledge below. Left to the
+      // random failure rate it draws from a stream that every cycle of
+      // register access shifts.
+      script_fail[held_key] = 1'b0;
       holding = walked_grant(send_grant(7, 3, 0, held_ndi, 0, 8'h01, 0, 1, 1, 6, 8), "late_across_reg_reset");
       fb_ready_percent = 0;
       for (int n = 0; n < 5; n++)
