@@ -174,8 +174,10 @@ class Opening:
     max_iter: int = 0
     closed: bool = False
     timed_out: bool = False
+    keeps_held: bool = False
     dispatched: frozenset = frozenset()
-    gone: frozenset = frozenset()
+    dropped: frozenset = frozenset()
+    freed: bool = False
 
     def __post_init__(self):
         self.passed = self.earlier_passed
@@ -184,13 +186,6 @@ class Opening:
     @property
     def all_passed(self):
         return self.passed == (1 << (self.cb_count_m1 + 1)) - 1
-
-    # A CBG closed at its cut-off is held too when every job of the opening
-    # was dispatched, because the controller then holds all of its buffers.
-    @property
-    def held(self):
-        complete = not self.outstanding or self.work <= self.dispatched
-        return complete and not self.all_passed
 
 
 @dataclass
@@ -207,16 +202,22 @@ class GrantPlan:
     unread_timeout: int = 0
     word: Feedback = None
     sent: bool = False
+    live: int = 0
 
     @property
     def jobs(self):
         return [job for opening in self.openings.values() for job in opening.jobs]
 
-    # jobs that no decoder has taken and that were not dropped
+    # a dropped decision's code blocks count as never dispatched
     @property
-    def pending(self):
-        return [job for opening in self.openings.values() for job in opening.jobs
-                if job.cb not in opening.gone]
+    def charged(self):
+        return all(opening.work <= opening.dispatched for opening in self.openings.values())
+
+    # A CBG closed at its cut-off is held too when every job of its grant was
+    # dispatched, because the controller then holds all of its buffers.
+    def held(self, opening):
+        complete = not opening.outstanding or self.charged or opening.keeps_held
+        return complete and not opening.all_passed and not opening.freed
 
     @property
     def key(self):
@@ -389,6 +390,7 @@ class Partition:
         state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
         opening = self.decide(plan.grant, cbg, state, plan.cutoff, plan.new_data)
         plan.openings[cbg] = opening
+        plan.live += len(opening.jobs)
         state.opening = opening
         if not opening.work:
             self.close(plan, cbg)
@@ -454,19 +456,25 @@ class Partition:
                                 sb_base=sb_base, cb_shift=stride)
         if flush:
             state.current = True
-        return Opening(cbg, gen, flush, grant.cb_count_m1, work, earlier_passed, jobs)
+        return Opening(cbg, gen, flush, grant.cb_count_m1, work, earlier_passed, jobs,
+                       keeps_held=not flush and state.held)
 
+    # Every result of the slot's transport block ends the count of one job,
+    # and a duplicate counts again.
     def merge(self, plan, result):
+        plan.live = max(plan.live - 1, 0)
         opening = plan.openings.get(result.cbg)
         match = (opening is not None and not opening.closed
                  and result.process == plan.grant.process and result.tb == plan.grant.tb
                  and result.gen == opening.gen)
+        if result.crc_pass:
+            self.pass_seen(result, match)
         if not match:
             self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
+            self.settle(plan)
             return False
         opening.outstanding = opening.outstanding - {result.cb}
         opening.dispatched = opening.dispatched | {result.cb}
-        opening.gone = opening.gone | {result.cb}
         if result.crc_pass:
             opening.passed |= 1 << result.cb
         opening.max_iter = max(opening.max_iter, result.iterations)
@@ -475,12 +483,22 @@ class Partition:
         self.settle(plan)
         return True
 
+    # A pass frees its buffer at the controller, so it clears the held bit,
+    # and the close of a CBG that it did not merge into writes none.
+    def pass_seen(self, result, merged=False):
+        state = self.cbg_state(result.process, result.tb, result.cbg)
+        state.held = False
+        if state.opening is not None and not merged:
+            state.opening.freed = True
+
     # a result goes to the open CBG of its tag, if any
     def receive(self, result):
         for plan in reversed(self.slots):
             if plan.key == (result.process, result.tb):
                 return self.merge(plan, result)
         self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
+        if result.crc_pass:
+            self.pass_seen(result)
         return False
 
     # job reports of the top
@@ -492,28 +510,25 @@ class Partition:
                 return plan
         return None
 
-    # A dispatch reported after its CBG closed still happened before the
-    # cut-off, so the held bit is decided again while no later opening exists.
+    # A dispatch reported after its grant's CBGs closed still happened before
+    # the cut-off, so their held bits are decided again while no later opening
+    # of them exists.
     def job_done(self, plan, job, dispatched):
         opening = plan.openings[job.cbg]
         if dispatched:
             opening.dispatched = opening.dispatched | {job.cb}
-            state = self.cbg_state(plan.grant.process, plan.grant.tb, job.cbg)
-            if opening.closed and state.opening is opening:
-                state.held = opening.held
-        else:
-            opening.gone = opening.gone | {job.cb}
+            for closed in plan.openings.values():
+                state = self.cbg_state(plan.grant.process, plan.grant.tb, closed.cbg)
+                if closed.closed and state.opening is closed:
+                    state.held = plan.held(closed)
+        elif job.cb not in opening.dropped:
+            opening.dropped = opening.dropped | {job.cb}
+            plan.live = max(plan.live - 1, 0)
             self.settle(plan)
 
-    def job_taken(self, plan, job):
-        opening = plan.openings[job.cbg]
-        opening.dispatched = opening.dispatched | {job.cb}
-        opening.gone = opening.gone | {job.cb}
-        self.settle(plan)
-
-    # a slot stays in use until its word has left and every job is taken or dropped
+    # a slot stays in use until its word has left and every job has its result or was dropped
     def settle(self, plan):
-        if plan.sent and plan in self.slots and not plan.pending:
+        if plan.sent and plan in self.slots and not plan.live:
             self.slots.remove(plan)
 
     def close(self, plan, cbg, timed_out=False):
@@ -527,7 +542,7 @@ class Partition:
         state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
         state.bitmap = opening.passed
         state.all_passed = opening.all_passed
-        state.held = opening.held
+        state.held = plan.held(opening)
         self.complete(plan)
 
     # The walk reads no CBG past the cut-off, and the CBGs that it left unread
@@ -543,7 +558,9 @@ class Partition:
 
         # jobs not dispatched by the cut-off are dropped
         for opening in plan.openings.values():
-            opening.gone = opening.gone | (opening.work - opening.dispatched)
+            lost = {job.cb for job in opening.jobs} - opening.dispatched - opening.dropped
+            opening.dropped = opening.dropped | lost
+            plan.live = max(plan.live - len(lost), 0)
         for cbg in plan.openings:
             self.close(plan, cbg, timed_out=True)
         self.complete(plan)
@@ -554,6 +571,7 @@ class Partition:
     # transport block is forgotten; a dropped combine leaves it as it was.
     def drop(self, plan, cbg):
         opening = plan.openings[cbg]
+        plan.live = max(plan.live - len(opening.jobs), 0)
         opening.jobs = ()
         if opening.flush or plan.new_data:
             self.forget(plan.key)
@@ -675,18 +693,12 @@ class Top:
         self.report(job, dispatched=True)
         return "dispatched"
 
-    # a job is reported as it leaves its head buffer and again when a decoder takes it
+    # a job is reported as it leaves its head buffer
     def report(self, job, dispatched):
         part = self.parts[job.carrier]
         plan = part.plan_of(job)
         if plan is not None:
             part.job_done(plan, job, dispatched)
-
-    def take(self, job):
-        part = self.parts[job.carrier]
-        plan = part.plan_of(job)
-        if plan is not None:
-            part.job_taken(plan, job)
 
     def pick(self, heads, now):
         live = [(index, job) for index, job in enumerate(heads)

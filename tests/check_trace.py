@@ -77,6 +77,7 @@ class Checker:
         self.active = {}
         self.retired = defaultdict(list)
         self.taking = set()
+        self.decoding = defaultdict(list)
         self.counts = defaultdict(int)
 
     def reset_core(self, cycle):
@@ -86,12 +87,22 @@ class Checker:
         self.active.clear()
         self.retired.clear()
         self.taking.clear()
+        self.decoding.clear()
 
-    # A grant waits for the jobs of the one before it to be taken, so while
-    # some of them have not been seen it starts only when its own job or word
-    # shows that it did.
+    # A grant waits until every job of the one before it has its result or
+    # was dropped. A drop is not in the trace, so while some of those jobs
+    # have not been seen the grant starts only when its own job or word shows
+    # that it did, but a job that a decoder took holds it until its result.
     def activate(self, key, cycle, shown=False):
-        if key in self.active or not self.pending[key] or (key in self.taking and not shown):
+        if key in self.active or not self.pending[key]:
+            return
+        if self.decoding[key]:
+            if shown:
+                job = self.decoding[key][0]
+                raise TraceError(f"a grant starts while job {job} of the grant before it "
+                                 f"waits for its result")
+            return
+        if key in self.taking and not shown:
             return
         self.taking.discard(key)
         grant_cycle, grant = self.pending[key].pop(0)
@@ -122,22 +133,28 @@ class Checker:
             raise TraceError(f"job {word:024x} is not expected from the grants so far: {job}")
         plan, pool = owners[-1]
         pool.remove(job)
-        part = self.top.parts[job.carrier]
-        part.job_done(plan, job, dispatched=True)
-        part.job_taken(plan, job)
+        self.top.parts[job.carrier].job_done(plan, job, dispatched=True)
+        self.decoding[key].append(job)
         self.counts["jobs"] += 1
 
+    # A result of a grant whose word has left merges nowhere, and a pass then
+    # frees its buffer.
     def result(self, cycle, word):
         result = Result.decode(word)
         key = (result.carrier, result.process, result.tb)
-        active = self.active.get(key)
         self.counts["results"] += 1
-        if active is None:
-            return
-        opening = active.plan.openings.get(result.cbg)
+        for job in self.decoding[key]:
+            if (job.cbg, job.cb, job.gen) == (result.cbg, result.cb, result.gen):
+                self.decoding[key].remove(job)
+                break
+        active = self.active.get(key)
+        opening = active.plan.openings.get(result.cbg) if active else None
         if opening is None or opening.gen != result.gen or result.cb not in opening.work:
-            return
-        active.results[result.cbg].append((cycle, result))
+            if result.crc_pass:
+                self.top.parts[result.carrier].pass_seen(result)
+        else:
+            active.results[result.cbg].append((cycle, result))
+        self.activate(key, cycle)
 
     def cbg_choices(self, active, opening, cycle):
         cut_cycle = self.time.cycle_of(active.cutoff_ticks)
@@ -231,6 +248,9 @@ class Checker:
             for result in merged:
                 if result.crc_pass:
                     opening.passed |= 1 << result.cb
+            for _, result in active.results[opening.cbg]:
+                if result.crc_pass and result not in merged:
+                    opening.freed = True
             opening.max_iter = cbg_iter
             part.close(plan, opening.cbg, timed_out=True)
         self.retired[key].append((plan, active.expected))

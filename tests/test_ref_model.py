@@ -307,12 +307,17 @@ def test_cbg_closed_at_cutoff_with_every_job_dispatched_is_held(crc_pass):
     assert top.carrier_free[0] == (100 if crc_pass else 0)
 
 
-def test_cbg_whose_job_was_dropped_before_dispatch_is_not_held():
+def budget_top(units):
     top = Top()
-    top.write_register(0x0040, 100)
-    top.write_register(0x0014, 100)
+    top.write_register(0x0040, units)
+    top.write_register(0x0014, units)
+    top.parts[0].write_register(0x08, 4)
+    return top
+
+
+def test_combine_of_a_held_cbg_stays_held_after_losing_a_job():
+    top = budget_top(100)
     part = top.parts[0]
-    part.write_register(0x08, 4)
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
     run(part, grant, {(0, 0): 0, (0, 1): 0})
     assert part.cbg_state(0, 0, 0).held
@@ -321,9 +326,76 @@ def test_cbg_whose_job_was_dropped_before_dispatch_is_not_held():
     assert top.offer(plan.jobs[0], now=0) == "dispatched"
     assert top.offer(plan.jobs[1], now=96) == "dropped"
     part.reach_cutoff(plan)
-    assert not part.cbg_state(0, 0, 0).held
+    assert part.cbg_state(0, 0, 0).held
     plan = part.start(grant.replace(rv=2))
-    assert [job.charge for job in plan.jobs] == [40, 40]
+    assert [job.charge for job in plan.jobs] == [0, 0]
+
+
+# CBG 0 loses its job before dispatch, so neither CBG is held, CBG 1 although
+# its own job was dispatched
+def test_held_after_a_cutoff_counts_the_undispatched_jobs_of_the_grant():
+    top = budget_top(200)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b11, cbg_count_m1=1, footprint=40)
+    plan = part.start(grant)
+    lost, charged = plan.jobs
+    assert top.offer(lost, now=96) == "dropped"
+    assert top.offer(charged, now=0) == "dispatched"
+    part.reach_cutoff(plan)
+    assert part.send_feedback().timeout == 0b11
+    assert [part.cbg_state(0, 0, cbg).held for cbg in (0, 1)] == [False, False]
+    plan = part.start(grant.replace(rv=1))
+    assert [(job.cbg, job.charge) for job in plan.jobs] == [(0, 40), (1, 40)]
+
+    # with every job of the grant dispatched both CBGs are held
+    for job in plan.jobs:
+        assert top.offer(job, now=0) == "dispatched"
+    part.reach_cutoff(plan)
+    assert [part.cbg_state(0, 0, cbg).held for cbg in (0, 1)] == [True, True]
+
+
+def test_late_pass_clears_the_held_bit_at_once():
+    top = budget_top(100)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, footprint=40)
+    first = part.start(grant)
+    assert top.offer(first.jobs[0], now=0) == "dispatched"
+    part.reach_cutoff(first)
+    assert part.cbg_state(0, 0, 0).held
+    assert not part.receive(result_for(first.jobs[0], 1))
+    assert not part.cbg_state(0, 0, 0).held
+    part.send_feedback()
+    assert part.start(grant.replace(rv=1)).jobs[0].charge == 40
+
+
+def test_open_cbg_missed_by_a_late_pass_sets_no_held_bit():
+    part = configured_partition()
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, deadline=1000)
+    first = part.start(grant)
+    part.job_done(first, first.jobs[0], dispatched=True)
+    part.reach_cutoff(first)
+    part.send_feedback()
+    assert part.cbg_state(0, 0, 0).held
+
+    # the first opening's job is decoded twice and its second result passes
+    assert not part.receive(result_for(first.jobs[0], 0))
+    plan = part.start(grant.replace(rv=1))
+    assert plan.jobs[0].charge == 0
+    assert not part.receive(result_for(first.jobs[0], 1))
+    assert part.merge(plan, result_for(plan.jobs[0], 0))
+    assert plan.openings[0].closed and not part.cbg_state(0, 0, 0).held
+
+
+def test_merged_pass_clears_the_held_bit_until_its_cbg_closes():
+    part = configured_partition()
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1)
+    run(part, grant, {(0, 0): 0, (0, 1): 0})
+    assert part.cbg_state(0, 0, 0).held
+    plan = part.start(grant.replace(rv=1))
+    part.merge(plan, result_for(plan.jobs[0], 1))
+    assert not part.cbg_state(0, 0, 0).held
+    part.merge(plan, result_for(plan.jobs[1], 0))
+    assert part.cbg_state(0, 0, 0).held
 
 
 def test_dispatch_reported_after_the_close_makes_the_cbg_held():
@@ -381,7 +453,7 @@ def test_stale_result_is_discarded_and_counted():
     assert part.feedback(new).ack == 0b1
 
 
-def test_grant_waits_until_every_job_of_the_one_before_is_taken():
+def test_grant_waits_until_every_job_of_the_one_before_has_its_result():
     top = Top()
     top.write_register(0x0040, 1000)
     top.write_register(0x0014, 1000)
@@ -402,14 +474,14 @@ def test_grant_waits_until_every_job_of_the_one_before_is_taken():
     part.reach_cutoff(first)
     assert part.send_feedback().timeout == 0b1
 
+    # the decoder takes both, and the next grant waits for both results
     part.enqueue(grant.replace(ndi=0, deadline=1000))
     assert part.cycle(now=400) is None
+    assert not part.receive(result_for(stalled[0], 1))
+    assert part.cycle(now=400) is None
     assert part.slots == [first]
-    for job in stalled:
-        top.take(job)
+    assert not part.receive(result_for(stalled[1], 1))
     assert part.slots == []
-    for job in stalled:
-        assert not part.receive(result_for(job, 1))
     assert part.stale_results == 2
 
     # new data and three retransmissions, of which only the last passes
@@ -428,7 +500,7 @@ def test_grant_waits_until_every_job_of_the_one_before_is_taken():
     assert (fb.ack, fb.timeout, part.stale_results) == (0, 0, 2)
 
 
-def test_slot_waits_for_a_dispatched_job_but_not_for_a_dropped_one():
+def test_slot_waits_for_the_result_of_a_dispatched_job_but_not_for_a_dropped_one():
     top = Top()
     top.write_register(0x0040, 1000)
     top.write_register(0x0014, 1000)
@@ -441,7 +513,7 @@ def test_slot_waits_for_a_dispatched_job_but_not_for_a_dropped_one():
     part.reach_cutoff(plan)
     assert part.send_feedback().timeout == 0b1
     assert part.slots == [plan]
-    top.take(plan.jobs[0])
+    assert not part.receive(result_for(plan.jobs[0], 0))
     assert part.slots == []
 
 
@@ -916,6 +988,7 @@ def test_job_taken_after_its_word_holds_the_next_grant_and_its_cbg():
         f"TRACE 300 GRANT {grant.replace(rv=1, deadline=60).encode():020x}",
         f"TRACE 580 FB {word.replace(timeout=1, deadline=60).encode():016x}",
         f"TRACE 600 JOB 0 {second.encode():024x}",
+        f"TRACE 650 RESULT 0 {result_for(second, 0, 8).encode():012x}",
         f"TRACE 700 GRANT {grant.replace(rv=2, deadline=120).encode():020x}",
         f"TRACE 711 JOB 0 {third.encode():024x}",
         f"TRACE 750 RESULT 0 {result_for(third, 1).encode():012x}",
@@ -924,7 +997,19 @@ def test_job_taken_after_its_word_holds_the_next_grant_and_its_cbg():
     checker = check_trace.check(lines)
     assert (checker.counts["jobs"], checker.counts["feedback"]) == (3, 3)
 
-    # a job that never reached a decoder leaves its CBG charged in full
-    lines.remove(f"TRACE 600 JOB 0 {second.encode():024x}")
+    # the next grant waits for the taken job's result, not only for its take
+    late_result = f"TRACE 650 RESULT 0 {result_for(second, 0, 8).encode():012x}"
+    waiting = [line for line in lines if line != late_result]
+    with pytest.raises(check_trace.TraceError, match="TRACE 711 JOB .* waits for its result"):
+        check_trace.check(waiting)
+
+    # a late pass frees the buffer, so the next job is charged in full
+    passing = [line.replace(late_result, f"TRACE 650 RESULT 0 {result_for(second, 1, 8).encode():012x}")
+               for line in lines]
     with pytest.raises(check_trace.TraceError, match="TRACE 711 JOB .* is not expected"):
-        check_trace.check(lines)
+        check_trace.check(passing)
+
+    # a combine of a held CBG stays held when its job never reached a decoder
+    lines.remove(f"TRACE 600 JOB 0 {second.encode():024x}")
+    lines.remove(late_result)
+    assert check_trace.check(lines).counts["jobs"] == 2
