@@ -26,6 +26,10 @@ const
   -- transport block's current data wrote
   CURRENT_DATA: true;
 
+  -- set to true to hold a combine of a held CBG that lost a job before
+  -- dispatch, so that its next transmission charges less than the buffer grew
+  HELD_COMBINE: false;
+
 type
   proc_t: 0..NPROC-1;
   cbg_t: 0..NCBG-1;
@@ -75,6 +79,7 @@ type
     state: array [cbg_t] of cbg_state_t;
     ack: array [cbg_t] of boolean;
     tokens: token_count_t;
+    lost: boolean;
     fb_queued: boolean;
     fb_sent: boolean;
   end;
@@ -106,6 +111,8 @@ type
     cb_count_m1: cb_t;
     outstanding: array [cb_t] of boolean;
     passed: array [cb_t] of boolean;
+    keeps_held: boolean;
+    freed: boolean;
   end;
 
   -- a pending job is a code block with work of the decision register
@@ -341,7 +348,9 @@ begin
     end;
   end;
   all_passed[p][c] := all_ok;
-  held[p][c] := !missing & !all_ok;
+  held[p][c] := !all_ok & !open[p][c].freed &
+                (!missing | !slots[s].lost | open[p][c].keeps_held);
+  cover "held after a close with a result missing" missing & held[p][c];
   -- the footprint is read only while the CBG is held
   if !held[p][c] then
     undefine desc[p][c].footprint;
@@ -375,6 +384,11 @@ begin
   p := slots[s].g.process;
   slots[s].cutoff := true;
   forgotten := false;
+
+  -- a job not dispatched by the cut-off is lost to the held decision
+  slots[s].lost := exists c: cbg_t do exists b: cb_t do
+                     jobs[p][c][b].loc != NONE & jobs[p][c][b].slot = s
+                   end end;
   for c: cbg_t do
     if slots[s].state[c] = WAITING then
       cover "walk ends with a CBG unread" true;
@@ -411,6 +425,7 @@ begin
   undefine slots[s].new_data;
   undefine slots[s].g.ndi;
   undefine slots[s].g.cbgfi;
+  undefine slots[s].lost;
 end;
 
 startstate
@@ -576,6 +591,7 @@ begin
   slots[s].g := queue[0].g;
   slots[s].cutoff := false;
   slots[s].tokens := 0;
+  slots[s].lost := false;
   slots[s].fb_queued := false;
   slots[s].fb_sent := false;
   new_data := !tb_seen[p] | tb_ndi[p] != queue[0].g.ndi;
@@ -657,6 +673,8 @@ begin
   open[p][c].busy := true;
   open[p][c].slot := s;
   open[p][c].cb_count_m1 := slots[s].g.cb_count_m1;
+  open[p][c].keeps_held := HELD_COMBINE & !flush & held[p][c];
+  open[p][c].freed := false;
   for b: cb_t do
     if b <= slots[s].g.cb_count_m1 then
       work := flush | !bitmap[p][c][b];
@@ -757,10 +775,10 @@ begin
   decoder[p][c][b].stale := false;
   decoder[p][c][b].version := slots[jobs[p][c][b].slot].g.version;
 
-  -- the partition takes job_done with the dispatch
+  -- the partition takes job_done with the dispatch, and counts the job
+  -- until its result
   assert slots[jobs[p][c][b].slot].busy & slots[jobs[p][c][b].slot].tokens > 0
     "job_done for a slot without tokens";
-  slots[jobs[p][c][b].slot].tokens := slots[jobs[p][c][b].slot].tokens - 1;
   clear_job(p, c, b);
 end;
 
@@ -779,6 +797,30 @@ begin
     buffers[p][c][b].held := false;
     if !isundefined(decoder[p][c][b].version) then
       decoded[p][decoder[p][c][b].version][c][b] := true;
+    end;
+  end;
+
+  -- the slot of the transport block counts the result
+  assert exists s: slot_t do
+           slots[s].busy & slots[s].g.process = p & slots[s].tokens > 0
+         end "result for a slot without jobs";
+  for s: slot_t do
+    if slots[s].busy & slots[s].g.process = p & slots[s].tokens > 0 then
+      slots[s].tokens := slots[s].tokens - 1;
+    end;
+  end;
+
+  -- A pass frees its buffer and clears the held flop, which a merge's close
+  -- writes again. An open CBG that the pass missed sets no held bit.
+  if pass then
+    cover "pass clears the held flop of a closed CBG" held[p][c] & !open[p][c].busy;
+    held[p][c] := false;
+    if open[p][c].busy then
+      if decoder[p][c][b].gen_offset != 0 then
+        open[p][c].freed := true;
+      end;
+    else
+      undefine desc[p][c].footprint;
     end;
   end;
 
