@@ -281,9 +281,11 @@ through the specification alone. Bench runs are named as in
        dispatch, the CBG stays held, and the next transmission is charged
        nothing for the growth.
      - minor
-     - None: the count of memory is short by the growth until the buffer is
-       freed, when the release balances it.
-     - not covered.
+     - A combine keeps its CBG held through a lost job only when it did not
+       grow the footprint (specification, Occupancy charging).
+     - the reference model's test of a growing combine that loses a job, and
+       the message model, which finds the under-count with the clause
+       unconditional.
    * - M6
      - A decoder that holds ``jobK_ready`` low keeps its job's grant slot,
        so the next grant of that transport block waits at the head of the

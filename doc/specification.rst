@@ -586,8 +586,10 @@ otherwise:
 
 - every result of the opening came;
 - the top reported every job of the grant's openings dispatched;
-- the opening was a combine of a held CBG, whose jobs all go to buffers
-  that the controller holds.
+- the opening was a combine of a held CBG that did not grow its footprint
+  (*F* at most *H*), whose jobs all go to buffers that the controller holds
+  and charged in full. A combine that grows it writes the larger footprint
+  back, and a growth charge lost with a dropped job would be missing.
 
 A passing result clears the ``held`` bit of its CBG, since the controller
 frees that buffer; one that merges sets it again by its CBG's close. An
@@ -613,7 +615,8 @@ of a buffer that it already occupies, and a retransmission into a budget of
 one footprint is dispatched. This holds after a close at the cut-off with a
 result missing too, because every job of the opening was charged and the
 controller keeps the buffers that no passing decode freed. A CBG whose
-opening was a flush or a combine of a CBG that was not held, and whose
+opening was a flush, a combine that grew the footprint or a combine of a CBG
+that was not held, and whose
 grant lost a job before its dispatch (dropped at a head buffer, expired in
 the ready list, or with its decision dropped), is not held, and nor is one that a late pass
 cleared. Its next transmission charges every code block in full. That

@@ -28,7 +28,7 @@ const
 
   -- set to true to hold a combine of a held CBG that lost a job before
   -- dispatch, so that its next transmission charges less than the buffer grew
-  HELD_COMBINE: false;
+  HELD_COMBINE: true;
 
 type
   proc_t: 0..NPROC-1;
@@ -673,7 +673,10 @@ begin
   open[p][c].busy := true;
   open[p][c].slot := s;
   open[p][c].cb_count_m1 := slots[s].g.cb_count_m1;
-  open[p][c].keeps_held := HELD_COMBINE & !flush & held[p][c];
+  open[p][c].keeps_held := false;
+  if held[p][c] then
+    open[p][c].keeps_held := HELD_COMBINE & !flush & f <= h;
+  end;
   open[p][c].freed := false;
   for b: cb_t do
     if b <= slots[s].g.cb_count_m1 then

@@ -457,7 +457,7 @@ class Partition:
         if flush:
             state.current = True
         return Opening(cbg, gen, flush, grant.cb_count_m1, work, earlier_passed, jobs,
-                       keeps_held=not flush and state.held)
+                       keeps_held=not flush and state.held and grant.footprint <= desc.footprint)
 
     # Every result of the slot's transport block ends the count of one job,
     # and a duplicate counts again.

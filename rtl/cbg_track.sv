@@ -12,6 +12,7 @@ module cbg_track
   input  logic [1:0]                 open_gen,
   input  logic [31:0]                open_work,
   input  logic                       open_combine,
+  input  logic                       open_grows,
 
   // slots
   input  logic [NUM_SLOTS-1:0]       slot_used,
@@ -364,8 +365,11 @@ module cbg_track
     end
   end
 
-  // A combine of a held CBG sends jobs only for code blocks whose buffers
-  // are held, so a job of it dropped before dispatch leaves the CBG held.
+  // A combine of a held CBG that does not grow the footprint sends jobs only
+  // for code blocks whose buffers are held and charged in full, so a job of
+  // it dropped before dispatch leaves the CBG held. A growing one whose
+  // growth charge is lost must not, since the descriptor keeps the larger
+  // footprint.
   logic open_held;
 
   assign open_held = held[{slot_pt[open_slot], open_cbg}];
@@ -373,7 +377,7 @@ module cbg_track
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_OPEN; e++) begin
       if (open_valid && open_index == 5'(e)) begin
-        entry_keeps_held[e] <= open_combine && open_held;
+        entry_keeps_held[e] <= open_combine && !open_grows && open_held;
         entry_freed[e] <= 1'b0;
       end else if (late_hit[e]) begin
         entry_freed[e] <= 1'b1;

@@ -445,6 +445,7 @@ module harq_part
     .open_gen         (open_gen),
     .open_work        (open_work),
     .open_combine     (dec_combine),
+    .open_grows       (dec_charge_incr != 10'd0),
     .slot_used        (slot_used),
     .slot_pt          (slot_pt),
     .slot_reached     (slot_reached),

@@ -650,12 +650,12 @@ module harq_tb;
 
       // A CBG whose last grant may have had its decision dropped has one of
       // two generations. That grant was a combine of this CBG, which keeps a
-      // held CBG held, so both charge alike.
+      // held CBG held unless it grew the footprint, so both charge alike.
       alt = desc_gen_alt[index];
       desc_gen_alt[index] = 1'b0;
       held = cbg_held[index] || grant_dispatched(cbg_held_opening[index]);
       cbg_held_opening[index] = -1;
-      grant_held_combine[gid][i] = held && !flush;
+      grant_held_combine[gid][i] = held && !flush && g.footprint <= desc_footprint[index];
       h_fp = desc_footprint[index];
       old_pass = cbg_pass[index];
       // the stride is taken at the flush and kept for the CBG's combines

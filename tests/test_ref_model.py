@@ -331,6 +331,26 @@ def test_combine_of_a_held_cbg_stays_held_after_losing_a_job():
     assert [job.charge for job in plan.jobs] == [0, 0]
 
 
+# A combine that grows the footprint and loses its growth charge with a job
+# dropped before dispatch leaves the CBG not held, since the descriptor keeps
+# the larger footprint that nothing charged
+def test_growing_combine_of_a_held_cbg_is_not_held_after_losing_a_job():
+    top = budget_top(200)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
+    run(part, grant, {(0, 0): 0, (0, 1): 0})
+    assert part.cbg_state(0, 0, 0).held
+
+    plan = part.start(grant.replace(rv=1, footprint=60))
+    assert [job.charge for job in plan.jobs] == [20, 20]
+    assert top.offer(plan.jobs[0], now=0) == "dispatched"
+    assert top.offer(plan.jobs[1], now=96) == "dropped"
+    part.reach_cutoff(plan)
+    assert not part.cbg_state(0, 0, 0).held
+    plan = part.start(grant.replace(rv=2, footprint=60))
+    assert [job.charge for job in plan.jobs] == [60, 60]
+
+
 # CBG 0 loses its job before dispatch, so neither CBG is held, CBG 1 although
 # its own job was dispatched
 def test_held_after_a_cutoff_counts_the_undispatched_jobs_of_the_grant():
