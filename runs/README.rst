@@ -418,6 +418,86 @@ timing view only, so every figure on a memory path is an estimate.
      - not read
      - 521 after the first call (router)
      - not read
+   * - ``relayout-part-1``
+     - ``ee8469c``
+     - ``harq_part``
+     - GDS, the RTL with the three ECOs folded in
+     - +37.7 (stage report; +27.0 at global route)
+     - 0
+     - +16.2
+     - 218 edges over the adjusted capacity by 226 tracks, all with free tracks
+     - 0 (router)
+     - 35,649 cells synthesized, 5,027 um2, 68% placed
+   * - ``relayout-top-1``
+     - ``ee8469c``
+     - ``harq_top``
+     - GDS
+     - +74.8 (stage report)
+     - 0
+     - +14.7
+     - not read
+     - 0 (router)
+     - 27,943 cells synthesized
+   * - ``relayout-part-2``
+     - ``e513ddd``
+     - ``harq_part``
+     - GDS, the six mends as first written
+     - +44.3 (stage report)
+     - 0
+     - +16.5
+     - not read
+     - 0 (router)
+     - 39,996 cells and 7,227 registers synthesized, over the scan budget, 74% placed
+   * - ``relayout-top-2``
+     - ``e513ddd``
+     - ``harq_top``
+     - stopped at the scan stitch: 160 partition inputs of the take lanes unconstrained
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``relayout-part-3``
+     - ``2ee0c69``
+     - ``harq_part``
+     - GDS, counts within the scan budget
+     - +60.9 (stage report)
+     - 0
+     - +16.2
+     - not read
+     - 0 (router)
+     - 39,213 cells and 6,991 registers synthesized, 72% placed
+   * - ``relayout-top-3``
+     - ``2ee0c69``
+     - ``harq_top``
+     - GDS
+     - +31.0 (stage report; -25.4 before the routed repair, grant skid buffer)
+     - 0
+     - +14.8
+     - not read
+     - 0 (router)
+     - not read
+   * - ``relayout-part-4``
+     - ``fc3b70f``
+     - ``harq_part``
+     - GDS and views
+     - +58.9 (stage report; +34.1 at global route)
+     - 0
+     - +15.3
+     - 797 edges over the adjusted capacity by 801 tracks, all with free tracks
+     - 0 (router)
+     - 40,410 cells and 6,991 registers synthesized, 5,673 um2, 73% placed
+   * - ``relayout-top-4``
+     - ``fc3b70f``
+     - ``harq_top``
+     - GDS
+     - +32.8 (stage report; +17.1 at global route)
+     - 0
+     - +3.8
+     - 1,773 edges over the adjusted capacity by 1,779 tracks, all with free tracks
+     - 0 (router)
+     - 27,974 cells and 7,710 registers synthesized
 
 Records
 -------
@@ -450,5 +530,8 @@ Records
   its cut-off at once, its bench cases, the three layouts and sign-off.
 - ``eco_late_feedback.rst``: the ECO that bounds every grant's feedback,
   its review, models and bench, and its five layout attempts, none closed.
+- ``relayout.rst``: both levels laid out anew from the RTL with the three
+  ECOs folded in and the six design faults mended, the scan budget that
+  shaped the mends, and the sign-off of the result.
 - ``handoff_views.rst``: the check of the timing views against the final
   netlists.
