@@ -1344,21 +1344,19 @@ Cell counts
 ~~~~~~~~~~~
 
 The plan estimated 26,000 cells for each partition and 17,000 for the top.
-Synthesis of the frozen RTL gave 33,210 partition cells at ``READY_DEPTH`` 8
-(run ``part-cts-2``) and 27,870 top cells (run ``top-place-3``), 28% and 64%
-over the estimates, and these counts replace them as the planned sizes. The
-partition's excess is mostly the open-CBG table, whose 32 entries and four
-result lanes a cycle the throughput needs, and the top's is the head
-buffers and the pick across eight partitions. Layout adds about 21% to the
-partition and 75% to the top, most of it repeaters on the strip buses and
-hold cells (see the cell growth record). The eight partitions and the top
-hold 368,000 standard cells after layout, without taps and fillers, against
-about 225,000 in the requirements.
+Synthesis of the RTL described here gives 40,410 partition cells at
+``READY_DEPTH`` 8 and 27,974 top cells (runs ``relayout-part-4`` and
+``relayout-top-4``), 55% and 65% over the estimates, and these counts
+replace them as the planned sizes. The partition's excess is mostly the
+open-CBG table, whose 32 entries and four result lanes a cycle the
+throughput needs, and the top's is the head buffers and the pick across
+eight partitions. Layout adds about 19% to the partition and 55% to the
+top, most of it repeaters on the strip buses and hold cells. The eight
+partitions and the top hold 427,000 standard cells after layout, without
+taps and fillers, against about 225,000 in the requirements.
 
 The tables give each unit's cells in the synthesis and the final netlist of
-runs ``part-route-6`` (32,931 cells synthesized) and ``top-route-7`` (27,943),
-which differ from the counts above by later changes to the constraints and
-the reset bypass. A cell between registers counts with the unit of the
+those runs. A cell between registers counts with the unit of the
 nearest register or memory that it feeds, else of the nearest that feeds
 it, and a cell that layout added goes by the same rule in the final
 netlist. Memories, partitions, taps and fillers are left out.
@@ -1373,79 +1371,79 @@ netlist. Memories, partitions, taps and fillers are left out.
      - cells after layout
    * - ``u_cbg_track``
      - open-CBG table and result merge
-     - 18,426
-     - 3,039
-     - 21,160
+     - 21,576
+     - 3,256
+     - 24,867
    * - ``u_fb_build``
      - feedback words
-     - 3,832
-     - 547
-     - 4,211
+     - 6,138
+     - 759
+     - 6,579
    * - ``u_ready_list``
      - ready list, ``READY_DEPTH`` 8
-     - 3,168
+     - 3,151
      - 703
-     - 3,778
+     - 3,860
    * - ``u_desc_rmw``
      - descriptor read-modify-write
-     - 1,886
-     - 182
-     - 2,071
+     - 3,238
+     - 475
+     - 3,515
    * - ``u_grant_tab``
      - grant slots
-     - 1,434
+     - 1,414
      - 848
-     - 2,033
+     - 2,051
    * - ``u_cbg_expand``
      - CBG expansion
-     - 1,146
+     - 1,141
      - 185
-     - 1,309
+     - 1,283
    * - ``u_grant_q``
      - grant queue
-     - 758
-     - 308
-     - 1,353
+     - 894
+     - 312
+     - 1,440
    * - ``u_part_regs``
      - partition registers
-     - 582
+     - 1,168
      - 141
-     - 706
+     - 1,261
    * - ``u_mem_result``
      - result bitmap memory and its collar
-     - 578
+     - 570
      - 0
-     - 701
+     - 729
    * - ``u_job_queue``
      - pending-job queue
      - 356
      - 120
-     - 426
+     - 427
    * - ``u_mbist_eng``
      - BIST engine
-     - 275
+     - 270
      - 25
-     - 304
+     - 298
    * - ``harq_part``
      - its own port registers
-     - 236
-     - 166
-     - 1,179
+     - 230
+     - 167
+     - 1,103
    * - ``u_mem_jobq``
      - job queue memory and its collar
-     - 153
+     - 151
      - 0
-     - 358
+     - 372
    * - ``u_mem_desc``
      - descriptor memory and its collar
-     - 101
+     - 113
      - 0
-     - 261
+     - 209
    * - total
      - all units
-     - 32,931
-     - 6,264
-     - 39,850
+     - 40,410
+     - 6,991
+     - 47,994
 
 .. list-table:: Top cells by unit
    :header-rows: 1
@@ -1457,76 +1455,76 @@ netlist. Memories, partitions, taps and fillers are left out.
      - cells after layout
    * - ``u_job_arb``
      - head buffers and the earliest-deadline pick
-     - 15,816
-     - 3,765
-     - 22,184
+     - 15,330
+     - 3,773
+     - 19,651
    * - ``u_fb_merge``
      - feedback merge
-     - 2,586
+     - 2,583
      - 1,034
-     - 4,842
+     - 4,228
    * - ``u_job_disp``
      - decoder job ports
-     - 2,209
+     - 2,212
      - 780
-     - 3,950
+     - 3,855
    * - ``u_occ_budget``
      - occupancy budgets
-     - 2,123
+     - 2,550
      - 153
-     - 2,407
+     - 2,725
    * - ``u_llr_pipe``
      - LLR stations
      - 1,644
      - 819
-     - 6,389
+     - 5,521
    * - ``u_reg_file``
      - register file
-     - 1,124
+     - 1,126
      - 266
-     - 2,874
+     - 2,167
    * - ``u_grant_route``
      - grant skid buffer and routing
-     - 789
+     - 788
      - 278
-     - 2,073
+     - 1,766
    * - ``u_res_route``
      - result lanes
-     - 494
+     - 500
      - 219
-     - 2,050
+     - 1,439
    * - ``u_reg_if``
      - register port crossing
-     - 367
-     - 134
-     - 611
+     - 426
+     - 143
+     - 678
    * - ``u_mbist_ctl``
      - BIST control
-     - 302
-     - 98
-     - 523
+     - 325
+     - 103
+     - 478
    * - ``u_rst_ctl``
      - reset synchronizers and test bypass
-     - 175
-     - 46
-     - 229
+     - 176
+     - 48
+     - 201
    * - ``u_time_base``
      - tick counter
      - 162
      - 32
-     - 282
+     - 268
    * - ``u_occ_route``
      - occupancy release
      - 152
      - 62
-     - 377
+     - 307
    * - (between ports and partitions)
      - port feeds of the partitions
      - 0
      - 0
-     - 221
+     - 128
    * - total
      - all units
-     - 27,943
-     - 7,686
-     - 49,012
+     - 27,974
+     - 7,710
+     - 43,412
