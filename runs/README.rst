@@ -498,6 +498,26 @@ timing view only, so every figure on a memory path is an estimate.
      - 1,773 edges over the adjusted capacity by 1,779 tracks, all with free tracks
      - 0 (router)
      - 27,974 cells and 7,710 registers synthesized
+   * - ``signoff-part-7``
+     - ``fc3b70f``
+     - ``harq_part``
+     - whole sign-off of ``relayout-part-4``: FAIL on mutants (24 of 30) alone
+     - +69.3 (sign-off)
+     - 0
+     - +15.0
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 6,850.8 um2 of cells placed, 73%
+   * - ``flat-7``
+     - ``fc3b70f``
+     - both
+     - flat timing of ``relayout-part-4`` in ``relayout-top-4``
+     - +32.8
+     - 0
+     - +9.4 (from the top's inputs, FF)
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------

@@ -581,3 +581,43 @@ The other five windows hold the same two via rules only. 247 of the deck's
 lists. The clips hold no memory pins, since the memories are empty cells
 in the GDS and the command adds their LEF pins itself, so spacing from the
 router's wires to those pins is not checked by the stand-in.
+
+New layout: ``signoff-part-7``
+------------------------------
+
+The whole run of the partition laid out anew from ``rtl/`` (run
+``relayout-part-4``, commit ``fc3b70f``), eight cores, 35 minutes, with
+``--record``, which wrote the new design's figures into ``runs/signoff.csv``.
+Every check but the mutant draw passed:
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed, 580 s
+    PASS  corners      14 of 14 items passed, 580 s
+    PASS  bench        15 of 15 items passed, 625 s
+    PASS  drc          3 of 3 items passed, 1661 s
+    PASS  ir           2 of 2 items passed, 1744 s
+    PASS  gatesim      24 of 24 items passed, 1918 s
+    FAIL  mutants      1 of 2 items passed, 2092 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL harq_part (not signed off): 27 passed; failed: mutants
+
+Setup was +69.3 ps at SS in ``func`` and ``mbist``, hold +15.0 ps at FF,
+static IR drop 0.44% (3.07 mV), coverage 99.3% of lines and 99.0% of
+branches, and the control draw 16 of 20. The survivors of the draw over all
+modules are 4 (a reset constant of ``bist_fail``), 15 and 17 (the term that
+keeps a CBG from being held after a passing result that did not merge, which
+no bench case exercises), 25 (the reset of ``fb_valid``), and 26 and 27 (the
+ready list's equal-cut-off flags), so the run is not signed off. The trial
+partition of the folded RTL before the mends (``relayout-part-1``) had
+passed the same 26 checks and caught 25 of its 30.
+
+The project's scripts passed on the same build: scan shift through all 64
+chains, gate-level BIST with and without a stuck bit, the four-state and
+latency runs at SS and FF, flat timing (``flat-7``: between registers
++32.8 ps setup at SS and +14.9 ps hold at FF, from the top's inputs +9.4 ps
+hold, across partition pins +75.3 ps setup and +54.2 ps hold), memory path
+slack (+135.9 ps), the Vt mix and the floorplan and scan checks. The
+four-state case that feeds the core synchronizer from ``reg_rst_n`` no
+longer lists ``reg_ack``, which the register side now holds through its own
+``rst_n`` synchronizer.
