@@ -140,6 +140,10 @@
         held_per_grant();
         return;
       end
+      if (only == "stale_beside_held") begin
+        stale_beside_held();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test budget", only));
 
@@ -301,6 +305,8 @@
       held_after_cutoff();
       watchdog_cycles = cycle + 12000;
       held_per_grant();
+      watchdog_cycles = cycle + 12000;
+      stale_beside_held();
     endtask
 
     // A carrier budget of one footprint and a held CBG of one code block. A
@@ -439,6 +445,102 @@
       reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
       if (data !== 32'd200)
         fail($sformatf("%s: CARRIER_FREE 2 read %0d once the buffer charged twice passed, expected 200", name, data));
+      audit();
+    endtask
+
+    // Five grants on carrier 0 keep 18 CBGs of one code block open with their
+    // results held: eight of process 8, seven of process 9, then CBG 2 of
+    // processes 10, 11 and 12, which open in the table's lowest free entries
+    // 15 to 17 and the slots 2 to 4. Each of the last three gets a result of
+    // an earlier generation that matches no open entry, a failing one on
+    // lane 0 for processes 10 and 12 and a passing one on lane 1 for process
+    // 11. All three then close with their own failing results. Processes 10
+    // and 12 stay held, and their retransmissions are charged 0, while the
+    // controller freed the buffer of process 11, so its retransmission is
+    // charged the footprint of 40.
+    static task automatic stale_beside_held();
+      string name;
+      int gids [5];
+      int retx [3];
+      int gens [3];
+      int key;
+      result_t r;
+      logic [31:0] data;
+
+      name = "stale_beside_held";
+      add_case(name);
+      for (int cbg = 0; cbg < 8; cbg++)
+        script_hold[make_job_key(0, 8, 0, cbg, 0, next_gen(0, 8, 0, cbg))] = 1'b1;
+      for (int cbg = 0; cbg < 7; cbg++)
+        script_hold[make_job_key(0, 9, 0, cbg, 0, next_gen(0, 9, 0, cbg))] = 1'b1;
+      for (int n = 0; n < 3; n++) begin
+        gens[n] = next_gen(0, 10 + n, 0, 2);
+        key = make_job_key(0, 10 + n, 0, 2, 0, gens[n]);
+        script_hold[key] = 1'b1;
+        script_fail[key] = 1'b1;
+      end
+      gids[0] = walked_grant(send_grant(0, 8, 0, new_data_ndi(0, 8, 0), 0, 8'hff, 0, 8, 1, 40, 40), name);
+      gids[1] = walked_grant(send_grant(0, 9, 0, new_data_ndi(0, 9, 0), 0, 8'h7f, 0, 7, 1, 40, 40), name);
+      for (int n = 0; n < 3; n++)
+        gids[2 + n] = walked_grant(send_grant(0, 10 + n, 0, new_data_ndi(0, 10 + n, 0), 0, 8'h04, 0, 3, 1, 40, 40),
+                                   name);
+      wait_jobs_seen(gids[0], 8, 2000);
+      wait_jobs_seen(gids[1], 7, 2000);
+      wait_jobs_seen(gids[2], 1, 2000);
+      wait_jobs_seen(gids[3], 1, 2000);
+      wait_jobs_seen(gids[4], 1, 2000);
+      wait_cycles(20);
+
+      // results of the previous generation
+      for (int n = 0; n < 3; n++) begin
+        r = '0;
+        r.carrier = 3'd0;
+        r.process = 4'(10 + n);
+        r.tb = 1'b0;
+        r.cbg = 3'd2;
+        r.cb = 5'd0;
+        r.gen = 2'(gens[n] - 1);
+        r.crc_pass = (n == 1);
+        r.iterations = 5'd4;
+        inject_result((n == 1) ? 1 : 0, r);
+        wait_cycles(4);
+      end
+      wait_cycles(20);
+      release_held(0, -1, -1, -1);
+      for (int n = 0; n < 5; n++)
+        wait_grant_done(gids[n], 2000);
+      check_word(gids[2], 8'h00, 8'h00, {name, ": process 10 with a failing result of an earlier generation"});
+      check_word(gids[3], 8'h00, 8'h00, {name, ": process 11 with a passing result of an earlier generation"});
+      check_word(gids[4], 8'h00, 8'h00, {name, ": process 12 with a failing result of an earlier generation"});
+      wait_quiet(2000);
+
+      // the retransmissions on a budget of 100, their results held
+      reg_wr(top_addr(REG_CARRIER_FREE), 32'd100);
+      for (int n = 0; n < 3; n++) begin
+        script_hold[make_job_key(0, 10 + n, 0, 2, 0, next_gen(0, 10 + n, 0, 2))] = 1'b1;
+        retx[n] = walked_grant(send_grant(0, 10 + n, 0, int'(grant_word[gids[2 + n]][8]), 1, 8'h04, 0, 3, 1, 40, 40),
+                               name);
+      end
+      for (int n = 0; n < 3; n++)
+        wait_jobs_seen(retx[n], 1, 2000);
+      wait_cycles(20);
+      for (int n = 0; n < 3; n++)
+        if (grant_mismatch[retx[n]] != 0 || dispatched_of(retx[n]) != 1)
+          fail($sformatf("%s: the retransmission of process %0d was not dispatched with charge %0d; %s", name,
+                         10 + n, (n == 1) ? 40 : 0,
+                         (n == 1) ? "a passing result that merges nowhere leaves its CBG not held at its close"
+                                  : "a failing result that merges nowhere leaves the CBG held"));
+      reg_rd(top_addr(REG_CARRIER_FREE), data);
+      if (data !== 32'd60)
+        fail($sformatf("%s: CARRIER_FREE 0 read %0d after the retransmissions were dispatched, expected 60", name,
+                       data));
+      release_held(0, -1, -1, -1);
+      for (int n = 0; n < 3; n++) begin
+        wait_grant_done(retx[n], 2000);
+        check_word(retx[n], 8'h04, 8'h00, $sformatf("%s: retransmission of process %0d", name, 10 + n));
+      end
+      wait_quiet(2000);
+      reg_wr(top_addr(REG_CARRIER_FREE), 32'd60000);
       audit();
     endtask
 
