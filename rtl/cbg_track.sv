@@ -385,9 +385,20 @@ module cbg_track
     end
   end
 
+  // Assertions start after a reset of eight cycles. The reset arrives through
+  // registers that power up undefined, and a shorter pulse from them leaves
+  // the neighbouring level unreset.
+  logic [3:0] reset_run = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_run != 4'd8) begin
+      reset_run <= rst ? reset_run + 4'd1 : 4'd0;
+    end
+  end
+
   // a dispatch report always finds its slot with jobs to dispatch
   always_ff @(posedge clk) begin
-    if (!rst && !mem_clear) begin
+    if (reset_run == 4'd8 && !rst && !mem_clear) begin
       assert (!disp_valid || (slot_used[disp_slot] && slot_undispatched[disp_slot] != 9'd0));
     end
   end

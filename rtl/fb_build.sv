@@ -418,9 +418,20 @@ module fb_build
     end
   end
 
+  // Assertions start after a reset of eight cycles. The reset arrives through
+  // registers that power up undefined, and a shorter pulse from them leaves
+  // the neighbouring level unreset.
+  logic [3:0] reset_run = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_run != 4'd8) begin
+      reset_run <= rst ? reset_run + 4'd1 : 4'd0;
+    end
+  end
+
   // a drop never meets a slot without jobs
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_run == 4'd8 && !rst) begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
         assert (jobs_up[s] >= {9'd0, del0_valid && del0_slot == 4'(s)} + {9'd0, del1_valid && del1_slot == 4'(s)});
       end

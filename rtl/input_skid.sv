@@ -64,9 +64,20 @@ module input_skid #(
     end
   end
 
+  // Assertions start after a reset of eight cycles. The reset arrives through
+  // registers that power up undefined, and a shorter pulse from them leaves
+  // the neighbouring level unreset.
+  logic [3:0] reset_run = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_run != 4'd8) begin
+      reset_run <= rst ? reset_run + 4'd1 : 4'd0;
+    end
+  end
+
   // the registered ready never lets a third entry in
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_run == 4'd8 && !rst) begin
       assert (!(push && count == 2'd2));
     end
   end
