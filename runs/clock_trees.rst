@@ -1,8 +1,8 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-6``,
-and is rewritten with every run of the clock report.
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-91a790e``,
+and is copied into runs/ from the build on purpose, by make records.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
 the early and the late arrival with the 5% derates, in picoseconds from the clock port. The
@@ -27,51 +27,51 @@ Registers
    * - ``harq_part``
      - ``clk``
      - SS
-     - 6264
-     - 214.4
-     - 224.3
-     - 238.9
-     - 24.4
+     - 6991
+     - 209.2
+     - 219.6
+     - 241.5
+     - 32.3
    * - ``harq_top``
      - ``clk``
      - SS
-     - 7594
-     - 267.6
-     - 283.0
-     - 311.3
-     - 43.7
+     - 7609
+     - 234.3
+     - 252.3
+     - 279.8
+     - 45.4
    * - ``harq_top``
      - ``reg_clk``
      - SS
-     - 92
-     - 280.0
-     - 281.7
-     - 282.8
-     - 2.8
+     - 101
+     - 254.8
+     - 256.7
+     - 262.8
+     - 8.0
    * - ``harq_part``
      - ``clk``
      - FF
-     - 6264
-     - 130.2
-     - 137.4
-     - 149.8
-     - 19.6
+     - 6991
+     - 127.0
+     - 134.1
+     - 147.4
+     - 20.4
    * - ``harq_top``
      - ``clk``
      - FF
-     - 7594
-     - 175.4
-     - 188.7
-     - 209.7
-     - 34.2
+     - 7609
+     - 161.8
+     - 178.1
+     - 199.9
+     - 38.1
    * - ``harq_top``
      - ``reg_clk``
      - FF
-     - 92
-     - 183.3
-     - 185.0
-     - 186.7
-     - 3.4
+     - 101
+     - 165.4
+     - 168.0
+     - 170.7
+     - 5.2
 
 Port registers
 --------------
@@ -95,55 +95,55 @@ period of that clock.
    * - ``harq_part``
      - ``clk``
      - SS
-     - 430
-     - 222.6
-     - 224.3
-     - 9.8
+     - 431
+     - 216.5
+     - 219.6
+     - 9.6
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - SS
      - 1316
-     - 287.7
-     - 283.0
-     - 28.3
+     - 249.1
+     - 252.3
+     - 20.8
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - SS
-     - 84
-     - 281.8
-     - 281.7
-     - 1.7
+     - 86
+     - 256.9
+     - 256.7
+     - 6.0
      - 250.0
      - yes
    * - ``harq_part``
      - ``clk``
      - FF
-     - 430
-     - 137.1
-     - 137.4
-     - 6.4
+     - 431
+     - 132.4
+     - 134.1
+     - 7.2
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - FF
      - 1316
-     - 195.6
-     - 188.7
-     - 21.0
+     - 177.8
+     - 178.1
+     - 19.7
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - FF
-     - 84
-     - 185.1
-     - 185.0
-     - 1.7
+     - 86
+     - 168.1
+     - 168.0
+     - 2.7
      - 250.0
      - yes
 
@@ -166,69 +166,69 @@ that of the copy's port registers from its own mean at SS.
      - FF offset
      - port distance
    * - ``u_part0``
-     - 422.3
-     - 24.4
-     - 139.3
-     - 269.9
-     - 19.6
-     - 81.2
-     - 9.8
+     - 386.2
+     - 32.3
+     - 133.9
+     - 261.7
+     - 20.4
+     - 83.6
+     - 9.6
    * - ``u_part1``
-     - 421.6
-     - 24.4
-     - 138.6
-     - 270.7
-     - 19.6
-     - 82.0
-     - 9.8
+     - 390.4
+     - 32.3
+     - 138.1
+     - 261.0
+     - 20.4
+     - 82.9
+     - 9.6
    * - ``u_part2``
-     - 422.2
-     - 24.4
-     - 139.2
-     - 274.6
-     - 19.6
-     - 85.9
-     - 9.8
+     - 396.0
+     - 32.3
+     - 143.7
+     - 266.6
+     - 20.4
+     - 88.5
+     - 9.6
    * - ``u_part3``
-     - 424.2
-     - 24.4
-     - 141.2
-     - 273.2
-     - 19.6
-     - 84.5
-     - 9.8
+     - 387.5
+     - 32.3
+     - 135.2
+     - 251.8
+     - 20.4
+     - 73.7
+     - 9.6
    * - ``u_part4``
-     - 423.1
-     - 24.4
-     - 140.1
-     - 266.7
-     - 19.6
-     - 78.0
-     - 9.8
+     - 399.1
+     - 32.3
+     - 146.8
+     - 266.3
+     - 20.4
+     - 88.2
+     - 9.6
    * - ``u_part5``
-     - 421.4
-     - 24.4
-     - 138.4
-     - 267.1
-     - 19.6
-     - 78.4
-     - 9.8
+     - 385.3
+     - 32.3
+     - 133.0
+     - 255.6
+     - 20.4
+     - 77.5
+     - 9.6
    * - ``u_part6``
-     - 418.4
-     - 24.4
-     - 135.4
-     - 266.0
-     - 19.6
-     - 77.3
-     - 9.8
+     - 391.2
+     - 32.3
+     - 138.9
+     - 262.6
+     - 20.4
+     - 84.5
+     - 9.6
    * - ``u_part7``
-     - 418.4
-     - 24.4
-     - 135.4
-     - 276.2
-     - 19.6
-     - 87.5
-     - 9.8
+     - 398.5
+     - 32.3
+     - 146.2
+     - 262.1
+     - 20.4
+     - 84.0
+     - 9.6
 
 Memories
 --------
@@ -251,73 +251,73 @@ less the mean of those registers.
      - pin less mean
    * - ``u_mem_desc.u_ram/clk``
      - SS
-     - 240.3
-     - 58
-     - 217.5 to 237.7
-     - 13.6
-     - 85
-     - 220.9 to 237.7
-     - 14.5
+     - 223.9
+     - 62
+     - 213.6 to 229.3
+     - 2.5
+     - 89
+     - 215.0 to 229.3
+     - 3.7
    * - ``u_mem_jobq.u_regfile/rclk``
      - SS
-     - 254.5
-     - 86
-     - 215.0 to 238.8
-     - 32.1
+     - 255.5
+     - 78
+     - 213.6 to 229.8
+     - 37.3
      - 99
-     - 219.4 to 227.5
-     - 31.9
+     - 210.6 to 221.6
+     - 39.8
    * - ``u_mem_jobq.u_regfile/wclk``
      - SS
-     - 255.1
-     - 86
-     - 215.0 to 238.8
-     - 32.7
+     - 254.9
+     - 78
+     - 213.6 to 229.8
+     - 36.7
      - 99
-     - 219.4 to 227.5
-     - 32.5
+     - 210.6 to 221.6
+     - 39.2
    * - ``u_mem_result.u_ram/clk``
      - SS
-     - 245.9
-     - 17
-     - 217.5 to 236.9
-     - 15.8
+     - 246.7
+     - 15
+     - 213.6 to 236.5
+     - 20.4
      - 66
-     - 219.5 to 236.7
-     - 22.0
+     - 215.0 to 227.7
+     - 27.4
    * - ``u_mem_desc.u_ram/clk``
      - FF
-     - 149.4
-     - 58
-     - 134.1 to 141.5
-     - 11.6
-     - 85
-     - 134.0 to 141.5
-     - 12.7
+     - 136.1
+     - 59
+     - 132.0 to 138.6
+     - 1.3
+     - 89
+     - 130.5 to 138.6
+     - 2.0
    * - ``u_mem_jobq.u_regfile/rclk``
      - FF
-     - 159.7
-     - 84
-     - 131.8 to 142.4
-     - 23.6
+     - 160.5
+     - 78
+     - 129.0 to 140.2
+     - 27.3
      - 99
-     - 134.6 to 141.3
-     - 22.4
+     - 127.8 to 134.9
+     - 28.4
    * - ``u_mem_jobq.u_regfile/wclk``
      - FF
-     - 160.3
-     - 84
-     - 131.8 to 142.4
-     - 24.2
+     - 159.9
+     - 78
+     - 129.0 to 140.2
+     - 26.7
      - 99
-     - 134.6 to 141.3
-     - 23.0
+     - 127.8 to 134.9
+     - 27.8
    * - ``u_mem_result.u_ram/clk``
      - FF
-     - 157.2
-     - 15
-     - 135.1 to 145.6
-     - 15.7
+     - 157.6
+     - 14
+     - 132.0 to 141.6
+     - 21.3
      - 66
-     - 133.3 to 140.7
-     - 21.5
+     - 130.7 to 138.4
+     - 23.9
