@@ -116,14 +116,14 @@ Clocks
 
 ``clk`` is distributed along the strip as one tree that feeds the top's
 registers and, through a buffer of its own each, the eight partitions'
-clock pins. The partitions' registers run about 150 ps behind the top's,
-which the partition port budgets carry. ``reg_clk`` has a tree of its own,
+clock pins. The partitions' registers run 133 to 147 ps behind the top's at
+SS, which the partition port budgets carry as 150 ps. ``reg_clk`` has a tree of its own,
 balanced to the mean of the core registers so that shift can pass between
 the two. The latency is the arrival of the rising edge at the registers'
 clock pins, from the block's clock pin, midway between early and late
 with the 5% derates.
 
-.. list-table:: Clock latency at the registers (ps), run ``flat-6``
+.. list-table:: Clock latency at the registers (ps), run ``timing-91a790e`` on the layouts of ``fc3b70f``
    :header-rows: 1
 
    * - registers
@@ -132,16 +132,16 @@ with the 5% derates.
      - FF, mean (range)
    * - ``harq_top``, own
      - ``clk``
-     - 283.0 (267.6 to 311.3)
-     - 188.7 (175.4 to 209.7)
+     - 252.3 (234.3 to 279.8)
+     - 178.1 (161.8 to 199.9)
    * - ``harq_top``, own
      - ``reg_clk``
-     - 281.7 (280.0 to 282.8)
-     - 185.0 (183.3 to 186.7)
+     - 256.7 (254.8 to 262.8)
+     - 168.0 (165.4 to 170.7)
    * - ``u_part0`` to ``u_part7``
      - ``clk``
-     - 418.4 to 424.2 (means of the copies)
-     - 266.0 to 276.2 (means of the copies)
+     - 385.3 to 399.1 (means of the copies)
+     - 251.8 to 266.6 (means of the copies)
 
 The tree figures of each run are in the clock tree record.
 

@@ -144,40 +144,39 @@ The budgets assume that the partition's registers run ``clock_offset`` (150
 ps) behind the top's boundary registers at the slow corner, and that the
 top's data change no sooner than ``hold_window`` (80 ps) before the
 partition's clock edge at the fast corner. The run that holds them is
-``flat-6``, flat timing of the build of ``af0cac8``, whose layouts the
-clean build of ``448909d`` repeats bit for bit (``part-route-8`` in all
-eight places of ``top-route-12``), with the copies' offsets taken from the
-clock tree record of the same run:
+``flat-7``, flat timing of the layouts of ``fc3b70f`` (``relayout-part-4``
+in all eight places of ``relayout-top-4``), with the copies' offsets taken
+from the clock tree record of the same build:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - assumed
-     - ``flat-6``, SS
-     - ``flat-6``, FF
+     - ``flat-7``, SS
+     - ``flat-7``, FF
    * - partition registers behind the top's (mean, per copy)
      - 150 ps
-     - 135.4 to 141.2 ps
-     - 77.3 to 87.5 ps
+     - 133.0 to 146.8 ps
+     - 73.7 to 88.5 ps
    * - setup slack, top into partition
      - at least 0
-     - +142.1 ps
+     - +190.0 ps
      - not timed
    * - setup slack, partition into top
      - at least 0
-     - +106.8 ps
+     - +75.3 ps
      - not timed
    * - hold slack, top into partition
      - at least 0
-     - +195.5 ps
-     - +72.4 ps
+     - +158.7 ps
+     - +54.2 ps
    * - hold slack, partition into top
      - at least 0
-     - +223.1 ps
-     - +106.0 ps
+     - +217.3 ps
+     - +102.4 ps
 
-The copies run 9 to 15 ps earlier than the 150 ps that the budgets
+The copies run 3 to 17 ps earlier than the 150 ps that the budgets
 assume, because the feeds aim at 150 ps with the partition's insertion
 delay read from its view at the pin's slew, while these offsets come from
 the flat register means (see the top closure record).
