@@ -79,14 +79,14 @@ because the drops of the two levels add.
      - run
    * - ``harq_top``
      - 2%
-     - 0.69% (4.8 mV)
-     - 216.0 mW, of which 199.6 mW in the eight partitions
-     - ``signoff-top-2``
+     - 0.70% (4.92 mV)
+     - 219.3 mW, of which 204.1 mW in the eight partitions
+     - ``signoff-top-8``
    * - ``harq_part``
      - 1%
      - 0.44% (3.07 mV)
-     - 24.95 mW, of which 18.0 mW in the memories
-     - ``signoff-part-3``
+     - 25.5 mW, of which 18.0 mW in the memories
+     - ``signoff-part-8``
 
 Both were analysed at the typical corner (0.7 V), with the activity of the
 bench's sustained workload and 3 mW added for each active memory.

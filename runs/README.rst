@@ -518,6 +518,46 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - n/a
      - n/a
+   * - ``signoff-top-7``
+     - ``fc3b70f``
+     - ``harq_top``
+     - whole sign-off of ``relayout-top-4``: FAIL on gatesim (an RTL assertion judged state before reset), levels and rebuilt
+     - +44.9 (sign-off)
+     - 0
+     - +7.4
+     - n/a
+     - 0 (sign-off, 323 of 1,612 windows)
+     - 27,950 logic cells
+   * - ``signoff-part-8``
+     - ``d2d6357``
+     - ``harq_part``
+     - whole sign-off of ``relayout-part-4``: PASS
+     - +69.3 (sign-off)
+     - 0
+     - +15.0
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 6,850.8 um2 of cells placed, 73%
+   * - ``signoff-part-9``
+     - ``18e9e58``
+     - ``harq_part``
+     - the same, rerun by ``make signoff-top``: PASS, same figures
+     - +69.3 (sign-off)
+     - 0
+     - +15.0
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 6,850.8 um2 of cells placed, 73%
+   * - ``signoff-top-8``
+     - ``fc19265``
+     - ``harq_top``
+     - whole sign-off of ``relayout-top-4``: PASS
+     - +44.9 (sign-off)
+     - 0
+     - +7.4
+     - n/a
+     - 0 (sign-off, 323 of 1,612 windows)
+     - 27,950 logic cells
 
 Records
 -------

@@ -105,3 +105,34 @@ and the die at 156,000 um2. The mended RTL's 5,673 um2 of cells fill 61.8%
 of the same core, and the placed partition reaches 73%. The floorplan check
 judges the outline against the area that sized it and prints the build's
 own fill; ``signoff/pending`` lists the miss of the 54% target.
+
+Sign-off
+--------
+
+The first whole run of the partition (``signoff-part-7``) caught 24 of 30
+mutants, and a bench case for results that merge into no open entry beside
+held CBGs brought it to 26. The first run of the top (``signoff-top-7``)
+failed its gate-level runs on an RTL assertion that judged a partition's
+state before the top's reset pipeline had reset both levels, and the
+assertions now wait for a reset of eight cycles. Neither change moved a
+netlist, so the layouts stand, and both levels then passed
+(``signoff-part-9`` and ``signoff-top-8``; ``runs/signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - verdict
+   * - ``harq_part``
+     - +69.3
+     - +15.0
+     - 0.44%
+     - SIGNOFF PASS
+   * - ``harq_top``
+     - +44.9
+     - +7.4
+     - 0.70%
+     - SIGNOFF PASS

@@ -621,3 +621,96 @@ slack (+135.9 ps), the Vt mix and the floorplan and scan checks. The
 four-state case that feeds the core synchronizer from ``reg_rst_n`` no
 longer lists ``reg_ack``, which the register side now holds through its own
 ``rst_n`` synchronizer.
+
+``signoff-top-7``
+-----------------
+
+The whole run of the top laid out anew (``relayout-top-4`` on
+``relayout-part-4``, commit ``fc3b70f``), with ``--record``:
+
+.. code-block:: text
+
+    FAIL  gatesim      0 of 24 items passed, 648 s
+            fail synth/test=latency: fails from seed3: %Error: cbg_track.sv:391:
+                 Assertion failed in harq_tb.dut.u_u_part4.u_cbg_track: 'assert' failed.
+    ERROR rebuilt      run error rebuilt.built: there is no file build/harq_top/bumps.toml
+    FAIL  levels       harq_part: build/signoff/harq_part/report.json says FAIL
+    SIGNOFF FAIL harq_top (not signed off): 27 passed; failed: gatesim, levels; error: rebuilt
+
+The layout checks all passed: setup +44.9 ps at SS, hold +7.4 ps at FF,
+static IR drop 0.70% (4.92 mV) against the top's 2% share, DRC clean on
+323 of the die's 1,612 windows, LVS, routing, crossings, and the mutant
+draw (27 of 30, control 16 of 20). The bump file had not been built
+before the run; ``make signoff-top`` builds it, and it is identical to
+the committed one.
+
+Every gate-level run of the top's synthesized and final netlists, with the
+partitions' RTL inside them, stopped at 3 ns from the third random start on
+the assertion that a dispatch report finds its slot with jobs. The
+partitions' reset comes from registers of the top's reset pipeline
+(synchronizer, ``core_rst``, ``part_rst_q``), which power up undefined, so
+in the first four cycles a partition can see a short reset pulse, be
+cleared by it, and then take the top's undefined outputs while the top
+itself is not yet reset. The assertion judged that state. The RTL's
+assertions now start once their reset has lasted eight cycles, which only
+a real reset gives (commit ``d2d6357``). The synthesized netlists of both
+levels came out identical byte for byte, so the layouts stand, and the
+top's gate-level check alone then passed 24 of 24.
+
+``signoff-part-8`` and ``signoff-part-9``
+-----------------------------------------
+
+Whole runs of the partition of ``relayout-part-4`` at commits ``d2d6357``
+and ``18e9e58`` (the same RTL), twelve cores, 25 and 27 minutes, both with
+``--record``. The
+second was started by ``make signoff-top``, which reruns the partition
+before the top, and wrote the same figures:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 1462 s
+    PASS  gatesim      24 of 24 items passed, 1391 s
+    PASS  slack        54 of 54 items passed, 430 s
+    PASS  drc          3 of 3 items passed, 681 s
+    PASS  ir           2 of 2 items passed, 1278 s
+    SIGNOFF PASS harq_part: 28 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+
+The mutant draw caught 26 of 30 (87%) and 16 of 20 in control logic, with
+the bench case for results that merge into no open entry beside held CBGs.
+Setup is +69.3 ps at SS in ``func`` and ``mbist``, hold +15.0 ps at FF,
+static IR drop 0.44% (3.07 mV) against the partition's 1% share, power
+25.5 mW on the workload (18.0 mW in the memories), coverage 99.8% of lines
+and 99.5% of branches. DRC ran on 36 of the die's 133 windows; the
+platform's deck on the seven windows that sign-off runs have never drawn
+(``make drc-windows``) found no marker of a judged rule in the new GDS.
+
+``signoff-top-8``
+-----------------
+
+The whole run of the top of ``relayout-top-4`` at commit ``fc19265``,
+started by ``make signoff-top`` after ``signoff-part-9``, twelve cores,
+82 minutes, with ``--record``, which left the recorded figures unchanged:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 630 s
+    PASS  mutants      2 of 2 items passed, 1369 s
+    PASS  drc          3 of 3 items passed, 1947 s
+    PASS  slack        54 of 54 items passed, 2985 s
+    PASS  clocks       24 of 24 items passed, 4521 s
+    PASS  ir           2 of 2 items passed, 4728 s
+    PASS  routing      6 of 6 items passed, 4899 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS harq_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Setup is +44.9 ps at SS (``u_reg_file.occ_wr_valid`` into ``u_occ_budget.free``),
+hold +7.4 ps at FF, static IR drop 0.70% (4.92 mV) against the top's 2%
+share, power 219.3 mW on the workload (204.1 mW in the eight partitions),
+DRC clean on 323 of the die's 1,612 windows, and the mutant draw 27 of 30
+(control 16 of 20). The levels count 350,774 cells.
+
+A clean checkout of ``fc19265`` builds both layouts bit for bit as the
+build that these runs judged: the synthesized, placed and final netlists,
+DEF, SPEF, GDS, the partition's views and the bump file have equal SHA-256
+sums.
