@@ -558,6 +558,26 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - 0 (sign-off, 323 of 1,612 windows)
      - 27,950 logic cells
+   * - ``release-part-3``
+     - ``fc19265``
+     - ``harq_part``
+     - whole sign-off at the release bars from a clean checkout: PASS
+     - +69.3 (sign-off)
+     - 0
+     - +15.0
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 6,850.8 um2 of cells placed, 73%
+   * - ``release-top-3``
+     - ``fc19265``
+     - ``harq_top``
+     - whole sign-off at the release bars from a clean checkout: PASS
+     - +44.9 (sign-off)
+     - 0
+     - +7.4
+     - n/a
+     - 0 (sign-off, 323 of 1,612 windows)
+     - 27,950 logic cells
 
 Records
 -------

@@ -714,3 +714,22 @@ A clean checkout of ``fc19265`` builds both layouts bit for bit as the
 build that these runs judged: the synthesized, placed and final netlists,
 DEF, SPEF, GDS, the partition's views and the bump file have equal SHA-256
 sums.
+
+``release-part-3`` and ``release-top-3``
+----------------------------------------
+
+Both levels at the release bars (``make signoff-top SIGNOFF_FLAGS=--release``)
+in a clean checkout of ``fc19265`` with a build of its own, whose layouts
+equal those of ``signoff-part-9`` and ``signoff-top-8`` bit for bit. Twelve
+cores, 100 minutes for both:
+
+.. code-block:: text
+
+    SIGNOFF PASS harq_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS harq_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+Every recorded figure matched ``runs/signoff.csv`` (the record check passed
+23 and 25 items). The lock check had nothing to compare, because the clean
+checkout stood apart from the folder that holds the specification's locked
+limits; the committed limit files are those that ``signoff-part-9`` and
+``signoff-top-8`` compared and passed.
