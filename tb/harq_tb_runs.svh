@@ -1077,6 +1077,8 @@
           skid_buffer_wait();
         else if (only == "close_among_steady")
           close_among_steady();
+        else if (only == "cut_walk_two_open")
+          cut_walk_two_open();
         else if (only == "stalled_port_result")
           stalled_port_result();
         else
@@ -1321,6 +1323,7 @@
       feedback_bound();
       skid_buffer_wait();
       close_among_steady();
+      cut_walk_two_open();
       exact_tick_cases("");
       watchdog_cycles = cycle + 10000;
       stalled_port_result();
@@ -1755,6 +1758,32 @@
       check_jobs(next_data, 2, 0, "late_new_beside_walk: grant with the walk's NDI");
       check_word(next_data, 8'h03, 8'h00, "late_new_beside_walk: grant with the walk's NDI");
       wait_quiet(3000);
+    endtask
+
+    // Nine grants of carrier 4 hold slots 0 to 8 and 30 open CBGs with the
+    // carrier's budget at 0. The walk of a tenth grant, in slot 9, opens CBGs 0
+    // and 1, waits for room and is cut at its cut-off with two CBGs unread.
+    // The slot then waits for two closes after the unread CBGs are reported,
+    // and the word must still leave.
+    static task automatic cut_walk_two_open();
+      int fillers [9];
+      int walk;
+
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * 4)), 32'd0);
+      for (int n = 0; n < 9; n++)
+        fillers[n] = walked_grant(send_grant(4, n, 1, new_data_ndi(4, n, 1), 0, (n < 3) ? 8'hff : 8'h01, 0,
+                                             (n < 3) ? 8 : 1, 1, 41, 4), "cut_walk_two_open");
+      walk = walked_grant(send_grant(4, 9, 1, new_data_ndi(4, 9, 1), 0, 8'h0f, 0, 4, 1, 9, 4), "cut_walk_two_open");
+      grant_unread[walk] = 8'h0c;
+      grant_check_deadline[walk] = 1'b1;
+      wait_grant_done(walk, 3000);
+      check_word(walk, 8'h00, 8'h0f, "cut_walk_two_open");
+      report_feedback_time(walk);
+
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * 4)), 32'd60000);
+      for (int n = 0; n < 9; n++)
+        wait_grant_done(fillers[n], 2000);
+      wait_quiet(2000);
     endtask
 
     // A grant for a carrier with room waits in the top's skid buffer behind a
