@@ -434,3 +434,176 @@ drives the partitions, and each passed all twelve runs in
        and did not catch it, and was left out. The change would show only
        where the urgent job's first offer is held back by a job already in
        flight to the fifth place, which no run produces.
+
+Runs mutants-part-4 and mutants-top-5
+-------------------------------------
+
+The whole sign-off runs ``signoff-part-9`` and ``signoff-top-8`` passed both
+bars, but left three control survivors in the partition draw and five
+survivors in the top draw that were not yet explained here. Each was read
+from the draw's note and tried in the bench, which was built as the sign-off
+builds it, around the draw's own mutated design and switched to one mutant at
+a time. One bench case was added. The draws were then measured again on the
+new bench (``signoff run -j 3 CONFIG --only lock,design,bench,mutants``),
+with the draws unchanged. Both passed every item run, the partition's
+mutants in 712 s and the top's in 1,597 s::
+
+    mutants-part-4
+    PASS  bench        15 of 15 items passed, 324 s
+    all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+    mutants-top-5
+    PASS  bench        16 of 16 items passed, 476 s
+    all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Only partition mutant 97 changed its verdict. Coverage and the gate-level
+runs were not run on the new bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - partition, all modules
+     - 26 of 30 (``signoff-part-9``)
+     - 26 of 30 (``mutants-part-4``)
+     - 85%
+   * - partition, control logic
+     - 16 of 20 (``signoff-part-9``)
+     - 17 of 20 (``mutants-part-4``)
+     - 70%
+   * - top, all modules
+     - 27 of 30 (``signoff-top-8``)
+     - 27 of 30 (``mutants-top-5``)
+     - 85%
+   * - top, control logic
+     - 16 of 20 (``signoff-top-8``)
+     - 16 of 20 (``mutants-top-5``)
+     - 70%
+
+Test added
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - test, and what the run reports with the mutant
+   * - partition 97 (control)
+     - bit 0 of slot 9's count of CBGs still to close is set when a cut walk
+       reports its unread CBGs. A cut with an even number of CBGs still open
+       then leaves the slot one close short, and the grant's feedback word
+       never leaves.
+     - Nine grants of carrier 4 hold slots 0 to 8 and 30 open CBGs with the
+       carrier's budget at 0. A tenth grant in slot 9 opens CBGs 0 and 1,
+       waits for room in the open-CBG table and is cut at its cut-off, with
+       CBGs 2 and 3 unread. Its word must leave with all four CBGs timed
+       out (``expiry``). With the mutant the run reports ``cut_walk_two_open:
+       no feedback for grant c4 p9 tb1 ... within 3000 cycles``. No earlier run
+       cut a walk in slot 9 with an even count of CBGs still to close, since
+       all twelve passed with the mutant.
+
+The case lengthens the ``expiry`` run from 40,347 to 41,164 cycles. In the
+bench check of ``mutants-part-4`` the twelve runs took 34.2 s together in the
+simulator, against 42.1 s for the unchanged bench in the partition's last
+whole run, on a busier machine. The 40 s budget therefore depends on the
+load as much as on the bench.
+
+Survivors explained
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why it survives
+   * - top 8
+     - In the register port's reset guard, bit 2 of the hold count after a
+       core reset is ignored, so an acknowledge can enter the four-cycle
+       guard two ``reg_clk`` cycles after the port side stops seeing
+       ``rst_n`` instead of six.
+     - No outcome at the ports changes. The core reset clears the core
+       side's acknowledge seven ``clk`` cycles after the assertion, through
+       the synchronizer and the reset pipeline, and the port side's copy
+       falls at most about two ``reg_clk`` cycles after that side's own view
+       of the reset ends (worked out from the synchronizer stages). An
+       acknowledge cut by the reset can therefore still be seen for a cycle
+       when the shortened hold ends, and the guard then sends the access
+       back to wait, because it needs the acknowledge for four more cycles. A
+       probe outside the bench swept ``reg_write_cut_by_reset`` over
+       ``rst_n`` asserted 15 to 75 cycles after ``reg_req`` and held 2, 3, 5,
+       8 or 12 cycles, on ``DRAIN_CYCLES`` and a partition's ``SB_BASE``
+       (610 writes). The sweep crosses the end of the write. From 36 cycles
+       on (``DRAIN_CYCLES``) and from 40 (``SB_BASE``) every write counted as
+       finished before the reset, which cleared it. The read-back
+       values, and the cycles in which the read-backs were acknowledged,
+       matched those of the unchanged design at every point.
+   * - top 107 (control)
+     - The guard count starts at 0 instead of 1, so ``reg_ack`` rises one
+       ``reg_clk`` cycle later on every access.
+     - The interface description gives the acknowledge as a few
+       ``reg_clk`` cycles after the request, with no exact count, and a
+       longer guard only widens the margin of the rules on a reset
+       asserted before ``reg_ack`` rises. ``rst_core`` with the mutant acknowledged
+       the cut writes 70 to 78 cycles after the release, against 66 to 74,
+       and passed.
+   * - top 96 (control)
+     - one term of the open-CBG table's two-free-entries test lost in
+       partition 3
+     - As survivor 98 of ``mutants-3`` above: the next descriptor read
+       waits one cycle, and no timing that it changes is specified.
+   * - top 102 (control)
+     - ``dec_any`` of partition 0 stuck at 1 in the decision's valid term
+     - As survivor 96 of ``mutants-3`` above: the expander takes a decision
+       without work only while idle, and no output changes.
+   * - partition 101 (control)
+     - the BIST engine's read enable of the job queue macro held at 1
+     - As survivor 20 of the top draw: the extra reads during BIST change no
+       output, because the model of the macro has no read side effects and
+       the compare takes read data only in the cycle after its own reads.
+
+Survivors still open
+~~~~~~~~~~~~~~~~~~~~
+
+Both of these break a rule that the specification fixes, so each needs a
+bench case. Neither case was written in this round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what it breaks, and the case needed
+   * - top 106 (control)
+     - Entry 0 of partition 5's open-CBG table takes its freed and
+       keeps-held flags from every opening of another entry, not only its
+       own.
+     - A late passing result that cleared the CBG's held state is
+       forgotten when another CBG opens before entry 0 closes, so the CBG
+       closes as held and its next transmission is charged only the growth
+       of its footprint (specification, Occupancy charging, which charges
+       a CBG that a late pass cleared in full). The case needs, on
+       carrier 5 and with entry 0 free, a CBG that fails one code block and
+       gets a late passing result of its earlier generation while open,
+       another grant opening before it closes, and a retransmission whose
+       charge is read from ``CARRIER_FREE`` after its dispatch.
+   * - partition 107 (control)
+     - The equal-cut-off flop of ready-list entries 0 and 4 follows the
+       incoming token's cut-off in every cycle without an insertion into
+       entry 0.
+     - While four jobs are sent, an unsent job in entry 0 that is earlier
+       than the sent job in entry 4 but no other sent job is taken as equal
+       to it whenever the next incoming token has its cut-off, as the
+       grant's own next job has. The partition then holds back a job that
+       the specification (Head buffers and the job hand-over) says it
+       sends, and
+       an urgent job can expire. The case needs four sent jobs that do not
+       fit, the three in entries 1 to 3 no later than the urgent job, the
+       one in entry 4 later, and an urgent grant of two code blocks whose
+       first lands in entry 0.
