@@ -6,12 +6,13 @@ it, who worked concrete cases through it. Each row gives the failing case,
 its severity, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R12 come from the review of the first plan, rows S1 to
 S6 from a second reading of the plan, rows L1 to L9 from the review of the
-late-grant start rules (specification, Late grants and Feedback bound), and
+late-grant start rules (specification, Late grants and Feedback bound),
 rows M1 to M7 from the review of the rules that mend the six faults of
 jobs held at a decoder port, descriptors of older data, the BIST start after
 a grant, a register write cut by ``rst_n``, the held bit after a cut-off and
-the code-block stride. The later reviews worked the cases of the change
-through the specification alone. Bench runs are named as in
+the code-block stride, and row M8 gives the costs that the mend of M2
+leaves. The later reviews worked the cases of the change through the
+specification alone. Bench runs are named as in
 ``designs/harq_top.json``.
 
 .. list-table::
@@ -27,7 +28,7 @@ through the specification alone. Bench runs are named as in
      - A partition job is 93 bits but the queue macro is 64 bits wide, so two
        words a job would halve the queue's rate.
      - serious
-     - The queue and the ready list hold 49-bit tokens; the shared fields of
+     - The queue and the ready list hold 50-bit tokens; the shared fields of
        a grant stay in ``grant_tab`` and the job is rebuilt in the head
        register.
      - ``test=workload`` checks every field of every job against the bench's
@@ -119,10 +120,12 @@ through the specification alone. Bench runs are named as in
        so an old token is rebuilt with the new grant's fields and its result
        can merge into the new grant.
      - serious
-     - Each slot counts its undispatched tokens and is freed only when its
-       feedback has left and the count is zero; one live grant per process
-       and transport block.
-     - ``test=expiry`` (slot reuse with queued tokens).
+     - A slot is freed only when its feedback has left and no open-CBG entry
+       of it remains, and an entry stays until every job of its opening has
+       its first result or is dropped; one live grant per process and
+       transport block.
+     - ``test=expiry`` (slot reuse with queued tokens, and with results sent
+       twice).
    * - S2
      - A job that expires in its head buffer is never dropped, and one that
        never fits blocks every carrier through the shared grant skid buffer.
@@ -239,41 +242,45 @@ through the specification alone. Bench runs are named as in
        expiry run's register audit (``TIMEOUTS``); ``test=bist``.
    * - M1
      - A flush job waits at a stalled decoder port past its CBG's close; once
-       the decoder takes it, the grant's slot is freed and the next grant of
-       the transport block starts, and its combine for the same buffer
-       reaches another decoder while the flush is still being decoded.
+       the decoder takes it, or once a decoder sends another result of the
+       grant twice, the grant's slot is freed and the next grant of the
+       transport block starts, and its combine for the same buffer reaches
+       another decoder while the flush is still being decoded.
      - serious
-     - A slot also waits for the results of its taken jobs, which the
-       decoder interface assumption bounds by *D* (specification, Expansion
-       and the ready list). A result that a decoder sends twice counts twice
-       and can free the slot early, which the interface states.
-     - ``test=expiry`` case ``stalled_port_result``.
+     - Each job is resolved once, by its first result or its drop, and its
+       open-CBG entry, and with it the slot, stays until every job of the
+       opening is resolved; a result sent again resolves no other job
+       (specification, Results and the open-CBG table).
+     - ``test=expiry`` case ``stalled_port_result`` and the expiry run's
+       cases of results sent twice.
    * - M2
      - A CBG of two code blocks in a budget of two footprints: one job is
        dispatched and fails, the other is dropped at the cut-off, so the CBG
        is not held, and each later transmission charges the held buffer
        again and waits for good.
      - serious
-     - None in this design. The ``held`` bit is kept per CBG while the
-       controller holds buffers per code block, and the result bank has no
-       room for a second bit a code block. The specification states when a
-       CBG is held and that a full charge waits until it fits.
-     - no bench case; the reference model's test of a dropped job shows the
-       CBG not held.
+     - The partition keeps a state for each code block (passed, held or
+       missing) in a mode per CBG and the result bank word, with the level
+       of the held buffers in the descriptor, so a held buffer is charged
+       its growth after any loss of jobs, and more only in mode PRIOR (M8)
+       (specification, Occupancy charging).
+     - ``test=budget`` (one job dispatched and one dropped in a budget of one
+       footprint).
    * - M3
-     - BIST clears the held bits while the budgets keep their counts, so a
-       buffer held before BIST is charged again after it.
+     - BIST clears the buffer state of every CBG while the budgets keep
+       their counts, so a buffer held before BIST is charged again after it.
      - serious
      - After BIST the controller frees every buffer and the budgets are
        written again, as after ``rst_n`` (specification, Memory BIST).
      - specification only.
    * - M4
-     - ``SB_BASE`` or ``CB_SHIFT`` written while a CBG is held: the next flush
-       of it goes to the new address and is charged only its growth, and
-       ``CB_SHIFT`` above 11 wraps the CBG base.
+     - ``SB_BASE`` or ``CB_SHIFT`` written while a code block is held: the
+       next flush of it goes to the new address and is charged only its
+       growth, and ``CB_SHIFT`` above 11 wraps the CBG base.
      - serious
-     - Both are written only while the partition is idle and no CBG is held,
-       and ``CB_SHIFT`` is 11 at most (specification, Partition registers).
+     - Both are written only while the partition is idle and no code block
+       is held, and ``CB_SHIFT`` is 11 at most (specification, Partition
+       registers).
      - ``test=retx`` case ``cb_shift_write`` (writes while CBGs are held,
        for the addresses only).
    * - M5
@@ -281,15 +288,16 @@ through the specification alone. Bench runs are named as in
        dispatch, the CBG stays held, and the next transmission is charged
        nothing for the growth.
      - minor
-     - A combine keeps its CBG held through a lost job only when it did not
-       grow the footprint (specification, Occupancy charging).
-     - the reference model's test of a growing combine that loses a job, and
-       the message model, which finds the under-count with the clause
-       unconditional.
+     - A held code block whose job is dropped stays held at its earlier
+       level, and an opening that grew the level and lost such a job leaves
+       the CBG in mode PRIOR, which charges from the earlier level
+       (specification, Occupancy charging).
+     - ``test=budget`` (a growing combine that is dropped, then
+       retransmissions at the earlier footprint).
    * - M6
-     - A decoder that holds ``jobK_ready`` low keeps its job's grant slot,
-       so the next grant of that transport block waits at the head of the
-       grant queue and the grants behind it go late.
+     - A decoder that holds ``jobK_ready`` low keeps its job's open-CBG entry
+       and grant slot, so the next grant of that transport block waits at
+       the head of the grant queue and the grants behind it go late.
      - minor
      - None: the wait is bounded only by the decoder, and grants behind it
        leave as late grants by the feedback bound.
@@ -305,3 +313,17 @@ through the specification alone. Bench runs are named as in
        ``reg_ack`` (five for a reset shorter than two) remains, which the
        specification states (Reset of the core domain alone).
      - ``test=rst_core`` case ``reg_write_cut_by_reset``.
+   * - M8
+     - A CBG with both held and missing code blocks, or one whose opening
+       grew the level and lost the job of a held code block, needs its pass
+       bits and its held bits, and the result bank word holds one bit a code
+       block.
+     - minor
+     - None: the word keeps the held bits, so modes MIXED and PRIOR decode
+       every code block again, the passed ones too, and PRIOR charges a
+       buffer that the opening grew from the earlier level, at most *F* - *L*
+       high. A code block without a buffer in a CBG that holds one is
+       charged the larger of *F* and *L*. The controller's release repays
+       both (specification, Occupancy charging).
+     - ``test=budget`` (the cases of M2 and M5, which reach modes MIXED and
+       PRIOR).

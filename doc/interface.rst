@@ -105,17 +105,24 @@ Jobs
    budgets, the lower carrier first among equal cut-offs. The order of jobs
    with equal cut-offs of one carrier follows their arrival. A job may wait
    at its port for as long as ``jobK_ready`` stays low. Until the decoder
-   has taken it and returned its result, the next grant of its process and
-   transport block is not started (Collisions).
+   has taken it and returned its first result, the next grant of its process
+   and transport block is not started, and a result that a decoder sends
+   again for another job never counts for this one (Collisions).
 
 Results
    A result must carry the fields of its job. Each decoder returns a job's
-   result within *D* cycles of taking the job; the throughput figures of the
-   specification assume it. A result for a job that the block no longer
-   tracks is discarded and counted. This includes the result of a job that
-   a decoder took after its CBG's cut-off, which never sets an ``ack`` bit
-   while retransmissions keep the spacing of *D* cycles after the previous
-   feedback word (specification, Generations and late results).
+   result, and any repeat of it, within *D* cycles of taking the job, which
+   the throughput figures and the generations of the specification assume.
+   A result merges into its CBG's feedback only while the CBG is open. A
+   result that comes after its CBG closed is
+   discarded and counted in ``STALE_RESULTS``, and so is one for an earlier
+   opening, which never merges into a later opening while retransmissions
+   keep the spacing of *D* cycles after the previous feedback word. The
+   first result of a job still counts for the CBG's next transmission when
+   it comes after the close. A pass frees its code block's buffer and a
+   failure leaves the buffer held, as before the close (Collisions, a CBG
+   that closes at its cut-off, and specification, Generations and late
+   results).
 
 Feedback
    One word per grant, sent when every transmitted CBG of the grant has
@@ -142,8 +149,8 @@ Feedback
 Occupancy release
    A release adds its units to the carrier's and to the global free count.
    The combining memory controller must follow the release rule of the
-   specification (release, for each code-block buffer, the total charge of
-   the jobs that used it, when it frees the buffer).
+   specification (free a code-block buffer when a decode of it passes CRC,
+   and release then the total charge of the jobs that used it).
 
 LLR bus
    ``llr_out`` and ``llr_out_valid`` show in cycle *c* + 3 what ``llr_in``
@@ -187,35 +194,42 @@ Collisions and their outcomes
    * - two results for one CBG in one cycle (different code blocks)
      - both merge
    * - two results for one code block in one cycle, or one twice
-     - the pass bits are ORed, the highest iteration count is kept, the code
-       block counts as received once; a result that arrives in the cycle after
-       its CBG's last outstanding result still merges, and a later one is
-       discarded and counted in ``STALE_RESULTS``; a result sent twice also
-       counts twice toward freeing its grant's slot, so the next grant of the
-       transport block can start while one other job of the grant is still
-       being decoded
+     - the pass bits are ORed, the highest iteration count is kept, and the
+       code block counts as received once; a result that arrives in the cycle
+       after its CBG's last outstanding result still merges, and a later one
+       is discarded and counted in ``STALE_RESULTS``; only the first result
+       of the job counts toward starting the next grant of the transport
+       block
    * - a grant for a process and transport block whose earlier grant has not
        finished (a descriptor in flight, queued jobs, a job at a decoder
        port or being decoded, or feedback not sent)
      - the grant waits at the head of its partition's grant queue until the
        earlier grant's feedback word has left and every job of it has been
-       dropped or has its result, and the
+       dropped or has its first result, and the
        grants behind it wait too, except that any grant in the queue whose
        cut-off is reached leaves as a late grant; a late grant that leaves
        ahead of an older grant of its transport block is taken as new data
    * - a result and the cut-off of its CBG in one cycle
      - the CBG closes; the result is discarded and counted in
        ``STALE_RESULTS``, and the CBG's feedback bit is a NACK with its
-       ``timeout`` bit set if a result was still missing
+       ``timeout`` bit set if a result was still missing; the result still
+       counts for the CBG's next transmission as one that came after the
+       close (Results)
    * - a job's cut-off and its dispatch in one cycle
      - the job is dropped, not dispatched and not charged
    * - a CBG closes at its cut-off with a result missing and is sent again
-     - when every job of the grant that last carried the CBG was dispatched, or that
-       transmission combined into a CBG whose buffers were held, each code
-       block whose result did not pass is charged only the growth of its
-       footprint, as after a failed decode; otherwise, and when a result of
-       the CBG passed after its close, every code block is charged the full
-       footprint (specification, Occupancy charging)
+     - Each code block is charged by the state of its own buffer once every
+       job of the earlier opening has its first result or was dropped. A
+       code block whose last dispatched job came after the CBG's last flush
+       and passed, also after the close, is passed and gets no job in a
+       combine. One whose last dispatched job failed is held and is charged
+       only the growth of its buffer. Any other is missing and is charged as
+       a code block without a buffer. Where the CBG then has both held and
+       missing code blocks, or the earlier opening raised the footprint and
+       lost the job of a held code block, every code block gets a job, the
+       passed ones too, and in the second case a held code block is charged
+       from its level before that opening (specification, Occupancy
+       charging).
    * - a job that never fits its budget
      - it waits at the head of its carrier's head buffer until its cut-off,
        then it is dropped and counted in ``EXPIRED_DROPS``
@@ -240,8 +254,8 @@ Collisions and their outcomes
      - flushes decided after the write use the new values; combining jobs
        keep the base and the stride of their CBG's flush; the registers
        must be written only while the partition is idle and holds no
-       buffer (specification, Partition registers), since a flush of a held
-       CBG at the new addresses is charged only its growth
+       buffer (specification, Partition registers), since a flush at the new
+       addresses charges a held code block only its growth
 
 Resets at the ports
 -------------------

@@ -280,8 +280,10 @@ HARQ-ACK feedback (``fb_data``, 64 bits)
      - ``ack``
      - bit i is 1 when every code block of CBG i has passed, in this or an
        earlier transmission of the same data, counting only results since the
-       CBG's last flush and since the block last took the transport block as
-       new data; 0 above ``cbg_count_m1`` and where ``timeout`` is 1
+       CBG's last opening that decoded every code block (a flush, or an
+       opening in mode MIXED or PRIOR, Occupancy charging) and since the block
+       last took the transport block as new data; 0 above ``cbg_count_m1`` and
+       where ``timeout`` is 1
    * - 24:17
      - ``timeout``
      - bit i is 1 when CBG i was transmitted and closed at its cut-off with a
@@ -359,8 +361,8 @@ following hold:
 
 A grant for a process and transport block that still holds a slot therefore
 waits until the earlier grant's feedback word has left and every job that
-the earlier grant made has been dropped, or taken by a decoder and its
-result has come, or until it is late. Two grants of one transport block are
+the earlier grant made has been dropped or has its first result (Results and
+the open-CBG table), or until it is late. Two grants of one transport block are
 never in the descriptor pipeline together, so a grant never meets a
 descriptor still in flight, and a grant's jobs never reach a decoder while
 a job of the earlier grant waits at a decoder port or is being decoded.
@@ -432,20 +434,21 @@ grant of the same data without ``cbgfi`` acknowledges it.
 A grant that has started its walk is never late. A head whose cut-off is
 reached in the cycle in which it can start is not late yet, so it starts,
 and its walk then ends as below. Once its cut-off is reached the walk reads
-no further CBG. A decision of it that waits in the
-decision register is dropped instead of expanded. Its descriptor is still
-written back, and its CBG, opened beside the decision, closes at once with a
-result missing. The CBGs with work that the walk has not read close at once
-with their ``timeout`` bits set, without a descriptor read or an entry in
-the open-CBG table, so that a walk waiting for room in that table also ends
-at the cut-off. They are counted in ``TIMEOUTS`` as CBGs closed at their
+no further CBG. A decision of it that waits in the decision register is
+dropped instead of expanded. Its descriptor is still written back, and its
+CBG, opened beside the decision, closes at once with a result missing, with
+each of its code blocks with work counted as a dropped job (Occupancy
+charging). The CBGs with work that the walk has not read close at once with
+their ``timeout`` bits set, without a descriptor read or an entry in the
+open-CBG table, so that a walk waiting for room in that table also ends at
+the cut-off. They are counted in ``TIMEOUTS`` as CBGs closed at their
 cut-off. Their descriptors are not read, so their generations are not
-bumped. When a flush decision is dropped, or when a grant of new data
-has a decision dropped or a CBG left unread, the transport block is
-forgotten as for a late grant of new data, because a descriptor written
-back as a flush, or one of older data, no longer matches the soft buffer.
-A dropped combine or an unread CBG of the same data leaves the state as it
-was, since that descriptor still matches. Jobs already made expire as in Expiry.
+bumped. When a flush decision is dropped, or when a grant of new data has a
+decision dropped or a CBG left unread, the transport block is forgotten as
+for a late grant of new data, because a descriptor written back as a flush,
+or one of older data, no longer matches the soft buffer. A dropped combine
+or an unread CBG of the same data leaves the state as it was, since that
+descriptor still matches. Jobs already made expire as in Expiry.
 
 CBGs with work
 ~~~~~~~~~~~~~~
@@ -501,19 +504,23 @@ therefore costs two cycles of the descriptor bank.
      - code blocks less one, from the flushing grant
    * - 24:15
      - ``footprint``
-     - units charged for each held code-block buffer
+     - level of the CBG's held code-block buffers, in units
    * - 48:25
      - ``sb_base``
      - soft-buffer base of the CBG, set at a flush
    * - 52:49
      - ``cb_shift``
      - ``CB_SHIFT`` taken at the flush, the stride of the CBG's code blocks
-   * - 63:53
+   * - 62:53
+     - ``prior``
+     - level that the last decision took for the held buffers
+   * - 63
      - reserved
      - written as 0
 
-The result bank word at the same index holds one pass bit for each code
-block of the CBG.
+The result bank word at the same index holds one bit for each code block of
+the CBG, a pass bit or a held bit as the CBG's mode says (Occupancy
+charging).
 
 The partition keeps one current-data bit for each CBG (256 in flops). The
 bit is 1 when the CBG's descriptor belongs to the current data of its
@@ -547,7 +554,8 @@ flushed, not combined onto them.
      - combine
    * - code blocks with work
      - every code block of the CBG
-     - those whose pass bit is 0
+     - those that have not passed, or every code block in modes MIXED and
+       PRIOR
    * - ``sb_base``
      - ``SB_BASE`` + ({process, tb, cbg} << (5 + ``CB_SHIFT``))
      - the descriptor's
@@ -560,7 +568,7 @@ flushed, not combined onto them.
    * - ``tx_count``
      - 1
      - descriptor's + 1, saturating
-   * - ``footprint`` written back
+   * - ``footprint`` and ``prior`` written back
      - see occupancy charging
      - see occupancy charging
 
@@ -580,81 +588,136 @@ otherwise keeps it for combining or for the next flush of the same buffer.
 For each buffer it adds up the ``charge`` of the jobs that it accepted for
 that buffer, and releases the total when it frees the buffer.
 
-The partition keeps one ``held`` bit per CBG. A close sets it when at least
-one code block has not passed and one of the following holds, and clears it
-otherwise:
-
-- every result of the opening came;
-- the top reported every job of the grant's openings dispatched;
-- the opening was a combine of a held CBG that did not grow its footprint
-  (*F* at most *H*), whose jobs all go to buffers that the controller holds
-  and charged in full. A combine that grows it writes the larger footprint
-  back, and a growth charge lost with a dropped job would be missing.
-
-A passing result clears the ``held`` bit of its CBG, since the controller
-frees that buffer; one that merges sets it again by its CBG's close. An
-entry of the CBG that is open or closing when a passing result matches no
-open entry sets no ``held`` bit at its close. Each
-code block of a held CBG whose pass bit is 0 then owns a
-buffer of the descriptor's ``footprint`` units. A job is charged as follows,
-with *F* the grant's footprint and *H* the descriptor's:
+The partition follows each code block of a CBG in one of three states:
 
 .. list-table::
    :header-rows: 1
 
-   * - code block
-     - ``charge``
-   * - its buffer is held (CBG held and pass bit 0)
-     - *F* - *H* when *F* > *H*, else 0
-   * - any other
+   * - state
+     - meaning
+   * - passed
+     - its last dispatched job came after its CBG's last flush and passed,
+       so the controller holds no buffer for it
+   * - held
+     - its last dispatched job failed, so the controller holds its buffer
+   * - missing
+     - neither of the above, so the controller holds no buffer for it
+
+The states of an opening's code blocks with work change when its open-CBG
+entry is freed, after every job of the opening has been resolved (Results
+and the open-CBG table). Code blocks without work keep their state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job of the code block
+     - new state
+   * - its first result passed, or a later result of it passed
+     - passed
+   * - its results failed
+     - held
+   * - dropped, the code block held before the opening
+     - held, at the level that it had
+   * - dropped, the code block not held before the opening
+     - missing
+
+Each CBG has a mode in two flops, ``held`` and ``held_map``, which says what
+its result bank word holds and at which level *L* its held buffers stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``held``, ``held_map``
+     - code blocks
+     - result bank word
+     - level *L*
+   * - NONE
+     - 0, 0
+     - none held
+     - pass bits
+     -
+   * - HELD
+     - 1, 0
+     - every code block that has not passed is held
+     - pass bits
+     - descriptor's ``footprint``
+   * - MIXED
+     - 1, 1
+     - some held and some missing
+     - held bits
+     - descriptor's ``footprint``
+   * - PRIOR
+     - 0, 1
+     - some held, at two levels
+     - held bits
+     - descriptor's ``prior``
+
+After an opening the CBG is in mode NONE when no code block is held, HELD
+when every code block that has not passed is held, and MIXED otherwise. An
+opening grows the level when its CBG holds a buffer and *F* > *L*, with *F*
+the grant's footprint. When such an opening loses the job of a held code
+block, that buffer stays at *L* while the descriptor's ``footprint`` says
+*F*, so the CBG goes to mode PRIOR instead, which takes *L* from ``prior``.
+
+A job is charged as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held code block
+     - any other code block
+   * - NONE
+     -
      - *F*
+   * - HELD, MIXED, PRIOR
+     - *F* - *L* when *F* > *L*, else 0
+     - the larger of *F* and *L*
 
-The descriptor's footprint is written back as the larger of *F* and *H* when
-the CBG is held, else *F*. A retransmission therefore charges only the growth
-of a buffer that it already occupies, and a retransmission into a budget of
-one footprint is dispatched. This holds after a close at the cut-off with a
-result missing too, because every job of the opening was charged and the
-controller keeps the buffers that no passing decode freed. A CBG whose
-opening was a flush, a combine that grew the footprint or a combine of a CBG
-that was not held, and whose
-grant lost a job before its dispatch (dropped at a head buffer, expired in
-the ready list, or with its decision dropped), is not held, and nor is one that a late pass
-cleared. Its next transmission charges every code block in full. That
-charge can count a buffer twice, which the controller's release of the
-total repays, and it waits in its head buffer until it fits.
+Each decision writes the descriptor's ``footprint`` back as the larger of
+*F* and *L* when the CBG holds a buffer, else *F*, and ``prior`` as the level
+that it took (*L*, or *F* in mode NONE). Outside mode PRIOR a held buffer is
+therefore charged exactly its growth, and in every mode the top's budget
+never counts less than the controller holds. This holds after a close at the
+cut-off with a result missing too, because a result that comes after the
+close still sets its code block's state. A job that does not grow its held
+buffer is charged 0 and fits a budget that the CBG has spent, and when it
+passes, the release of its total makes room for the code blocks that hold no
+buffer.
 
-``cbg_track`` counts, for each slot, the jobs of the grant's openings that
-the top has not yet reported dispatched (``job_done`` with
-``job_done_dispatched`` set). The CBGs of a grant share its cut-off. The top
-dispatches a job at the latest in the cycle before its ``now`` reaches the
-job's cut-off. That report reaches the open-CBG table two cycles later,
-while the partition closes the grant's entries at the cut-off a cycle after
-that, because its ``now`` and the slot's cut-off flag each take a register.
-The count is therefore final when an entry closes at its cut-off.
+The modes cost the following:
+
+- in modes MIXED and PRIOR the result bank word keeps no pass bits, so every
+  code block of the CBG is decoded again, the passed ones too, and the CBG is
+  acknowledged only when each of them passes again;
+- in mode PRIOR a buffer that the last opening brought to *F* is charged from
+  *L* again, which counts it at most *F* - *L* high;
+- a code block without a buffer in a CBG that holds one is charged the larger
+  of *F* and *L*, so that every held buffer stands at one level, which counts
+  it *L* - *F* high when *F* < *L*.
+
+The controller's release of the total repays each of these when it frees the
+buffer, and a charge that counts high waits in its head buffer until it fits.
 
 Expansion and the ready list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cbg_expand`` turns each decision into one job token a cycle, one for each
-code block with work, in ascending order. A token (49 bits) holds the slot,
-CBG, code block, generation, combine flag, charge and soft-buffer address.
-Tokens pass through the 64-entry pending-job queue (``job_queue``, the 64x64
-register file), which is bypassed while it is empty, into the ready list.
+code block with work, in ascending order. A token (50 bits) holds the slot,
+CBG, code block, generation, combine flag, charge and soft-buffer address,
+and a ``held`` bit that is 1 when the code block's buffer was held at the
+decision. Tokens pass through the 64-entry pending-job queue (``job_queue``,
+the 64x64 register file), which is bypassed while it is empty, into the
+ready list.
 
 The ready list holds ``READY_DEPTH`` entries in flops, each a token and its
 cut-off, sorted by cut-off (ties in arrival order). It takes one token and
 removes one entry a cycle. The earliest entry that has not been sent to the
 top is rebuilt into a full job from its token and the slot's fields in the
-head register, and offered to the top.
-
-Each partition counts the jobs of each slot, from the token's creation until
-a result of the slot's transport block comes for it, the top reports it
-dropped at a head buffer, or the ready list drops it. A slot is freed only
-when its feedback word has left and its count is zero, so a grant's slot
-outlives every job of the grant that waits in the top, waits at a decoder
-port or is being decoded, which the decoder interface assumption bounds by
-*D* after the decoder takes it. A result that a decoder sends twice counts
-twice, and the count stops at zero.
+head register, and offered to the top. Each job that is dropped, at a head
+buffer or in the ready list, is reported to the open-CBG table with its
+slot, CBG, code block and ``held`` bit.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,7 +728,7 @@ partition's ready list, marked sent, until the top reports it done
 (``job_done``), or evicted (``job_evict``), which makes it unsent again. The
 done report says whether the job was dispatched or dropped at its cut-off
 (``job_done_dispatched``). It frees the ready-list entry in either case, and
-a drop also ends the job's count in its slot. The tag of a job is
+a drop is reported to the open-CBG table. The tag of a job is
 {slot, cbg, cb}, unique among live jobs.
 
 The partition sends its earliest unsent job when fewer than four of its
@@ -726,20 +789,33 @@ raises a lane's valid bit only at the partition of the result's carrier.
 Results need no flow control: each partition merges up to four results a
 cycle.
 
-``cbg_track`` holds up to 32 open CBGs. An entry is opened by the decision
-with the CBG's generation and its code blocks with work as outstanding and
-failed, so that a combine keeps the pass bits of code blocks that passed
-before and a flush counts only its own results. A result merges into the entry whose process, transport
-block, CBG and generation match: it clears the code block's outstanding bit,
-sets its pass bit on ``crc_pass`` and keeps the highest ``iterations``. A
-result that matches no open entry is discarded and counted in
-``STALE_RESULTS``. A CBG closes when no code block is outstanding, or when
-its cut-off is reached. On closing, its pass bitmap is written to the result
-bank and its ``all passed`` and ``held`` bits are written (Occupancy
-charging). Closes wait for an edge
-on which the result bank is not read, and entries that have closed are
+``cbg_track`` holds up to 32 open-CBG entries. An entry is opened by the
+decision with the CBG's generation and its code blocks with work as
+outstanding and failed, so that code blocks without work keep their pass
+bits and a flush counts only its own results. A result merges
+into the open entry whose process, transport block, CBG and generation
+match: it clears the code block's outstanding bit, sets its pass bit on
+``crc_pass`` and keeps the highest ``iterations``. A result that matches no
+open entry is discarded and counted in ``STALE_RESULTS``. A CBG closes when
+no code block is outstanding, or when its cut-off is reached. The entry's
+first record then writes the CBG's all-passed bit and reports the close to
+``fb_build`` with its ``timeout`` and all-passed bits as they stand at the
+close.
+
+Each job of an opening is resolved once, by its first result, whatever its
+CRC outcome, or by its drop at a head buffer or in the ready list. The entry
+stays after its close until every job of it is resolved. A result of its
+generation that comes in that time is discarded for feedback and counted in
+``STALE_RESULTS``, but a first result still resolves its job, and a pass
+marks its code block passed (Occupancy charging). A result for a job that is
+already resolved, on another lane in the same cycle or later, resolves no
+other job. A drop resolves its job with the ``held`` bit of its token. Once
+every job is resolved, the entry's final record writes the result bank word
+and the CBG's mode, and frees the entry. An entry whose jobs are all
+resolved at its first record does both in that record. Records wait for an
+edge on which the result bank is not read, and entries with a record due are
 served round-robin, from the entry after the one served last, so that a
-close waits behind at most 31 others.
+record waits behind at most 31 others.
 
 Feedback
 ~~~~~~~~
@@ -752,8 +828,8 @@ queued, and of two queued in one cycle the word of a closed or cut grant
 goes first. Late words leave in their own order. While both kinds wait,
 they take turns. Which kind goes first when both begin to wait is free.
 A late word leaves its store when it leaves the partition, and a slot is
-freed once its word has left and every job of the grant has been dropped or
-has its result (Expansion and the ready list). ``fb_merge`` in the top
+freed once its word has left and no open-CBG entry of it remains (Results
+and the open-CBG table). ``fb_merge`` in the top
 forwards words from the eight partitions round-robin, through the output
 register at the north end of the centre channel, one word a cycle while
 ``fb_ready`` is high. The merge's output queue and the block's output
@@ -774,7 +850,7 @@ bound is the longer of the two paths that a grant's word can take.
    * - step
      - cycles
    * - every CBG of the grant that is open closes at the cut-off, and its
-       close record is served within 32 records, one every three cycles at
+       first record is served within 32 records, one every three cycles at
        most because reads take the result bank first
      - 96
    * - the CBGs that the walk left unread are reported, and the word is
@@ -842,14 +918,17 @@ Generations and late results
    cycle in which its CBG's cut-off is reached is discarded too, because the
    close takes effect in that cycle. At the partition's pins, a result
    presented with the first ``now`` that reaches the cut-off still merges,
-   and one presented a cycle later is discarded. A job can wait at a
-   decoder port for as long as the decoder holds ``jobK_ready`` low, and its
-   grant keeps its slot until the decoder has taken it and returned its
-   result, so the next grant of the transport block starts only after every
-   job of the one before it has been dropped or has its result. A result of
-   an earlier opening that arrives later is one that a decoder sent twice,
-   or that came after its CBG's close with no later opening; neither meets
-   an open entry of its own generation.
+   and one presented a cycle later is discarded. Such a result still counts
+   for its job and its code block's buffer (Results and the open-CBG table).
+
+   A job can wait at a decoder port for as long as the decoder holds
+   ``jobK_ready`` low, and the next grant of its transport block waits until
+   the decoder has taken it and returned a result (Grant acceptance). A
+   repeated result of another job does not end that wait. A result that
+   comes later still is one that a decoder sent again, within *D* of taking
+   its job. The CBG is granted again at least *D* after the word of the
+   grant that last carried it, so such a result meets at most the next
+   opening of its CBG, whose generation differs, and is discarded.
 
 Expiry
    A job whose cut-off has been reached is dropped where it is, without a
@@ -857,7 +936,7 @@ Expiry
    partition's ready list (counted in ``EXPIRED``). Its CBG then closes at
    the same cut-off with a result missing and its feedback bit in ``timeout``.
    A token that waits in the job queue is dropped when it reaches the ready
-   list, and its slot stays in use until then.
+   list, and its open-CBG entry and slot stay in use until then.
    A grant that has not started its walk by its cut-off is handled as in
    Late grants. It is counted in ``GRANTS`` when it leaves ``grant_q``, as
    any grant is when it starts, and in none of the expiry counters.
@@ -878,7 +957,8 @@ Drain time
    clear ends.
 
 Decoder interface assumption
-   Each decoder returns the result of a job within *D* cycles of accepting it.
+   Each decoder returns the result of a job, and any repeat of it, within *D*
+   cycles of accepting it.
    A CBG stays open for about 10 cycles of pipeline plus *D*, so the 32 open
    CBGs of a partition carry at most about 32 *k* / (10 + *D*) jobs a cycle
    for CBGs of *k* code blocks. Eight busy carriers therefore sustain one job
@@ -929,11 +1009,12 @@ a bench case.
    * - a flush job expires before dispatch and the same data is sent again,
        so the combining job names a buffer that the controller never received
      - the combining memory controller decodes a combining job for a buffer
-       that it does not hold as a flush; the job carries the full charge,
-       because its CBG is not held
+       that it does not hold as a flush; the job is charged as one without a
+       buffer, because its code block is missing
    * - a held CBG is flushed by data with more code blocks
      - a code block counts as held only below the descriptor's
-       ``cb_count_m1`` + 1; a new code block is charged in full
+       ``cb_count_m1`` + 1; a new code block is charged as one without a
+       buffer
    * - a grant repeats the NDI with another ``cb_count_m1``, and a passed CBG
        is skipped with an ACK
      - a grant that repeats the NDI of its transport block must keep its
@@ -956,8 +1037,8 @@ a bench case.
        its generation
    * - two CBGs close at one cut-off and the feedback word leaves with a
        bitmap write pending
-     - a CBG counts as closed for feedback only after its bitmap write and
-       its flop update
+     - a CBG counts as closed for feedback only after its flop update, and
+       its slot is freed only after its bitmap write
    * - a read is issued for a CBG while the open-CBG table has room only for
        the decision already in flight
      - a descriptor read is issued only while the table has a free entry for
@@ -1137,7 +1218,7 @@ acknowledged.
      - read
      - 0
      - bit 0 banks cleared, bit 1 idle, bits 12:8 slots in use, bits 21:16
-       open CBGs
+       open-CBG entries in use
    * - 0x10
      - ``STALE_RESULTS``
      - read, write clears
@@ -1160,17 +1241,17 @@ acknowledged.
      - grants that started or left ``grant_q`` as late, saturating
 
 ``SB_BASE`` and ``CB_SHIFT`` apply to flushes decided after the write. A
-combining job keeps the base and the stride of its CBG's flush. A flush of a
-held CBG is charged only the growth of its buffers (Occupancy charging),
-which is right only if it lands on the buffers that the controller holds, so
-both registers must be written only while the partition is idle and no CBG
-is held: after ``rst_n``, or after BIST with the combining memory
-controller's buffers freed. ``CB_SHIFT`` must be 11 at most, because the
-base of a CBG, {process, tb, cbg} << (5 + ``CB_SHIFT``), has 24 bits. ``CUTOFF_LEAD`` must be
-written only while the partition is idle, because the feedback deadline of
-a held grant is rebuilt from its cut-off and the current ``CUTOFF_LEAD``,
-and the cut-off of a grant in ``grant_q`` is taken from it in every cycle.
-A late word keeps the deadline of its grant.
+combining job keeps the base and the stride of its CBG's flush. A flush
+charges a held code block only the growth of its buffer (Occupancy
+charging), which is right only if it lands on the buffer that the controller
+holds, so both registers must be written only while the partition is idle
+and no code block is held: after ``rst_n``, or after BIST with the combining
+memory controller's buffers freed. ``CB_SHIFT`` must be 11 at most, because
+the base of a CBG, {process, tb, cbg} << (5 + ``CB_SHIFT``), has 24 bits.
+``CUTOFF_LEAD`` must be written only while the partition is idle, because
+the feedback deadline of a held grant is rebuilt from its cut-off and the
+current ``CUTOFF_LEAD``, and the cut-off of a grant in ``grant_q`` is taken
+from it in every cycle. A late word keeps the deadline of its grant.
 
 Memory BIST
 -----------
@@ -1195,18 +1276,18 @@ Each partition runs March C- on its three macros in parallel: up w0; up
 banks that takes 2,560 cycles. While BIST runs, ``grant_ready`` and
 ``occ_ready`` are low and results are discarded and counted. At the end
 ``STATUS`` bit 3 is set, ``BIST_FAIL`` holds one bit for each macro and
-``BIST_CYCLES`` the run's length, which is less than 4,000 cycles.
-The start clears ``BIST_FAIL`` and ``BIST_CYCLES``. While the run goes on,
+``BIST_CYCLES`` the run's length, which is less than 4,000 cycles. The start
+clears ``BIST_FAIL`` and ``BIST_CYCLES``. While the run goes on,
 ``BIST_CYCLES`` reads the cycles counted so far, and each partition's three
-bits of ``BIST_FAIL`` read 0 until that partition's march ends. The length is the 2,560
-cycles of the march plus the start and status pipeline (5 cycles in this
-design). BIST leaves
-every word zero, the queue pointers reset and the CBG state cleared, as after
-the bank clear that follows ``rst_n``, so the block resumes as if reset apart
-from its registers. The budget registers keep their counts, while the CBGs
-are no longer held, so before grants resume after BIST the combining memory
-controller must free every buffer and the budgets must be written again, as
-after ``rst_n``.
+bits of ``BIST_FAIL`` read 0 until that partition's march ends. The length
+is the 2,560 cycles of the march plus the start and status pipeline (5
+cycles in this design). BIST leaves every word zero, the queue pointers
+reset and the CBG state cleared, as after the bank clear that follows
+``rst_n``, so the block resumes as if reset apart from its registers. The
+budget registers keep their counts, while every CBG returns to mode NONE
+with no code block held, so before grants resume after BIST the combining
+memory controller must free every buffer and the budgets must be written
+again, as after ``rst_n``.
 
 Test
 ----
