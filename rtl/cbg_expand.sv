@@ -31,15 +31,16 @@ module cbg_expand (
   logic [9:0]  charge_incr_q;
   logic [23:0] sb_base_q;
   logic [3:0]  cb_shift_q;
-  logic [31:2] held_q;
 
-  // The code block after the one in the token register is found a cycle
-  // ahead, so only the first token of a decision pays for the search.
+  // Code blocks whose buffers are held go first, in the low half of the
+  // order, so that a job charged in full never stands at a head buffer ahead
+  // of a held one of its CBG that could free the budget. The code block after
+  // the one in the token register is found a cycle ahead, so only the first
+  // token of a decision pays for the search.
   logic        next_valid_q;
-  logic [4:0]  next_cb_q;
-  logic        next_held_q;
+  logic [5:0]  next_place_q;
   logic [19:0] next_offset_q;
-  logic [31:2] rest_q;
+  logic [63:2] rest_q;
 
   logic advance;
   logic load;
@@ -50,70 +51,72 @@ module cbg_expand (
   assign busy = tok_valid || next_valid_q;
 
   // first and second code blocks of a new decision
-  logic [31:0] dec_first;
-  logic [31:0] dec_rest;
-  logic [31:0] dec_second;
-  logic [4:0]  dec_first_cb;
-  logic [4:0]  dec_second_cb;
+  logic [63:0] dec_order;
+  logic [63:0] dec_first;
+  logic [63:0] dec_rest;
+  logic [63:0] dec_second;
+  logic [5:0]  dec_first_place;
+  logic [5:0]  dec_second_place;
   logic [23:0] dec_sb_addr;
+
+  assign dec_order = {dec_work & ~dec_held, dec_work & dec_held};
 
   always_comb begin
     logic seen;
     seen = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      dec_first[i] = dec_work[i] && !seen;
-      seen = seen || dec_work[i];
+    for (int i = 0; i < 64; i++) begin
+      dec_first[i] = dec_order[i] && !seen;
+      seen = seen || dec_order[i];
     end
   end
 
-  assign dec_rest = dec_work & ~dec_first;
+  assign dec_rest = dec_order & ~dec_first;
 
   always_comb begin
     logic seen;
     seen = 1'b0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 64; i++) begin
       dec_second[i] = dec_rest[i] && !seen;
       seen = seen || dec_rest[i];
     end
   end
 
   always_comb begin
-    dec_first_cb = 5'd0;
-    dec_second_cb = 5'd0;
-    for (int i = 0; i < 32; i++) begin
+    dec_first_place = 6'd0;
+    dec_second_place = 6'd0;
+    for (int i = 0; i < 64; i++) begin
       if (dec_first[i])
-        dec_first_cb = dec_first_cb | 5'(i);
+        dec_first_place = dec_first_place | 6'(i);
       if (dec_second[i])
-        dec_second_cb = dec_second_cb | 5'(i);
+        dec_second_place = dec_second_place | 6'(i);
     end
   end
 
-  assign dec_sb_addr = dec_sb_base + {4'd0, 20'(dec_first_cb) << dec_cb_shift};
+  assign dec_sb_addr = dec_sb_base + {4'd0, 20'(dec_first_place[4:0]) << dec_cb_shift};
 
   // following code block of a decision already held
-  logic [31:2] rest_first;
-  logic [4:0]  rest_first_cb;
+  logic [63:2] rest_first;
+  logic [5:0]  rest_first_place;
 
   always_comb begin
     logic seen;
     seen = 1'b0;
-    for (int i = 2; i < 32; i++) begin
+    for (int i = 2; i < 64; i++) begin
       rest_first[i] = rest_q[i] && !seen;
       seen = seen || rest_q[i];
     end
   end
 
   always_comb begin
-    rest_first_cb = 5'd0;
-    for (int i = 2; i < 32; i++) begin
+    rest_first_place = 6'd0;
+    for (int i = 2; i < 64; i++) begin
       if (rest_first[i])
-        rest_first_cb = rest_first_cb | 5'(i);
+        rest_first_place = rest_first_place | 6'(i);
     end
   end
 
   // token register, sharing the decision's fields with the lookahead
-  logic [4:0]  tok_cb_q;
-  logic [9:0]  tok_charge_q;
+  logic [5:0]  tok_place_q;
   logic [23:0] tok_sb_addr_q;
 
   always_ff @(posedge clk) begin
@@ -127,32 +130,31 @@ module cbg_expand (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      tok_cb_q <= dec_first_cb;
-      tok_charge_q <= |(dec_first & dec_held) ? dec_charge_incr : dec_charge_full;
+      tok_place_q <= dec_first_place;
       tok_sb_addr_q <= dec_sb_addr;
     end else if (advance) begin
-      tok_cb_q <= next_cb_q;
-      tok_charge_q <= next_held_q ? charge_incr_q : charge_full_q;
+      tok_place_q <= next_place_q;
       tok_sb_addr_q <= sb_base_q + {4'd0, next_offset_q};
     end
   end
 
   assign tok.slot = slot_q;
   assign tok.cbg = cbg_q;
-  assign tok.cb = tok_cb_q;
+  assign tok.cb = tok_place_q[4:0];
   assign tok.gen = gen_q;
   assign tok.combine = combine_q;
-  assign tok.charge = tok_charge_q;
+  assign tok.held = !tok_place_q[5];
+  assign tok.charge = tok_place_q[5] ? charge_full_q : charge_incr_q;
   assign tok.sb_addr = tok_sb_addr_q;
 
   // lookahead
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid_q <= 1'b0;
-      rest_q <= 30'd0;
+      rest_q <= 62'd0;
     end else if (load) begin
       next_valid_q <= |dec_rest;
-      rest_q <= dec_rest[31:2] & ~dec_second[31:2];
+      rest_q <= dec_rest[63:2] & ~dec_second[63:2];
     end else if (advance) begin
       next_valid_q <= |rest_q;
       rest_q <= rest_q & ~rest_first;
@@ -161,19 +163,16 @@ module cbg_expand (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      next_cb_q <= dec_second_cb;
-      next_held_q <= |(dec_second & dec_held);
-      next_offset_q <= 20'(dec_second_cb) << dec_cb_shift;
+      next_place_q <= dec_second_place;
+      next_offset_q <= 20'(dec_second_place[4:0]) << dec_cb_shift;
     end else if (advance) begin
-      next_cb_q <= rest_first_cb;
-      next_held_q <= |(rest_first & held_q);
-      next_offset_q <= 20'(rest_first_cb) << cb_shift_q;
+      next_place_q <= rest_first_place;
+      next_offset_q <= 20'(rest_first_place[4:0]) << cb_shift_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      held_q <= dec_held[31:2];
       slot_q <= dec_slot;
       cbg_q <= dec_cbg;
       gen_q <= dec_gen;

@@ -11,8 +11,12 @@ module cbg_track
   input  logic [2:0]                 open_cbg,
   input  logic [1:0]                 open_gen,
   input  logic [31:0]                open_work,
-  input  logic                       open_combine,
   input  logic                       open_grows,
+
+  // the last opening's decision dropped at its cut-off before expansion
+  input  logic                       cut_valid,
+  input  logic [31:0]                cut_work,
+  input  logic [31:0]                cut_held,
 
   // slots
   input  logic [NUM_SLOTS-1:0]       slot_used,
@@ -23,9 +27,10 @@ module cbg_track
   input  logic [NUM_DEC-1:0]         res_valid,
   input  part_result_t [NUM_DEC-1:0] res_lane,
 
-  // jobs that the top reports dispatched
-  input  logic                       disp_valid,
-  input  logic [3:0]                 disp_slot,
+  // jobs dropped before dispatch, with the held bit of their token
+  input  logic                       drop_valid,
+  input  job_tag_t                   drop_tag,
+  input  logic                       drop_held,
 
   // result bank, shared with the descriptor reads
   input  logic                       rd_issue,
@@ -44,6 +49,7 @@ module cbg_track
 
   output logic [255:0]               all_passed,
   output logic [255:0]               held,
+  output logic [255:0]               held_map,
   output logic [31:0]                seen,
   output logic [31:0]                last_ndi,
 
@@ -55,11 +61,12 @@ module cbg_track
   // merged results, for the iteration maximum of the slot
   output logic [NUM_DEC-1:0]         iter_valid,
   output logic [NUM_DEC-1:0][3:0]    iter_slot,
-  output logic [NUM_DEC-1:0]         result_valid,
   output logic [NUM_DEC-1:0][4:0]    iter_value,
 
-  // close report to the slot
+  // close report to the slot, and entries of the slot left after it
   output logic                       rep_valid,
+  output logic                       drain_start,
+  output logic                       drain_end,
   output logic [3:0]                 rep_slot,
   output logic [2:0]                 rep_cbg,
   output logic                       rep_timeout,
@@ -67,21 +74,36 @@ module cbg_track
   output logic [2:0]                 stale_count
 );
 
-  // open-CBG table; a code block is outstanding until its result is merged,
-  // and failed until a result with its CRC passed is merged
+  // Open-CBG table. Each code block of an opening's work has two bits:
+  // awaiting (failed 1, outstanding 1), failed result or held buffer after a
+  // drop (1, 0), and passed or missing (0, 0), where a missing code block, a
+  // drop without a held buffer or a late pass, only sets the entry's flag.
+  // An entry stays after its close until no code block awaits, so that every
+  // job of the opening leaves it once.
   logic [NUM_OPEN-1:0]        entry_open;
   logic [NUM_OPEN-1:0]        entry_closing;
+  logic [NUM_OPEN-1:0]        entry_drain;
   logic [NUM_OPEN-1:0][3:0]   entry_slot;
   logic [NUM_OPEN-1:0][2:0]   entry_cbg;
   logic [NUM_OPEN-1:0][1:0]   entry_gen;
   logic [NUM_OPEN-1:0][31:0]  entry_outstanding;
   logic [NUM_OPEN-1:0][31:0]  entry_failed;
-  logic [NUM_OPEN-1:0]        entry_keeps_held;
-  logic [NUM_OPEN-1:0]        entry_freed;
+  logic [NUM_OPEN-1:0]        entry_grows;
+  logic [NUM_OPEN-1:0]        entry_any_held;
+  logic [NUM_OPEN-1:0]        entry_any_missing;
+  logic [NUM_OPEN-1:0]        entry_held_drop;
+  logic [NUM_OPEN-1:0]        entry_timeout;
 
   logic [NUM_OPEN-1:0]        entry_free;
+  logic [NUM_OPEN-1:0]        entry_done;
 
-  assign entry_free = ~(entry_open | entry_closing);
+  assign entry_free = ~(entry_open | entry_closing | entry_drain);
+
+  always_comb begin
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      entry_done[e] = entry_outstanding[e] == 32'd0;
+    end
+  end
 
   // free entry for the next opening
   logic [4:0] open_index;
@@ -144,31 +166,44 @@ module cbg_track
     end
   end
 
-  // result matching; a result in the cycle of a close by cut-off is not merged
+  // Result matching. Every result of an entry's generation settles its code
+  // block, and only those of an open entry merge; a result in the cycle of a
+  // close by cut-off does not. A drop comes as one more lane that never
+  // merges: one of a held buffer settles like a failed result, any other
+  // like a late pass.
   logic [NUM_OPEN-1:0]              entry_expire;
-  logic [NUM_DEC-1:0][NUM_OPEN-1:0] lane_merge;
+  logic [NUM_OPEN-1:0]              entry_merges;
+  logic [NUM_DEC:0][NUM_OPEN-1:0]   lane_hit;
   logic [NUM_DEC-1:0]               lane_merged;
-  logic [NUM_DEC-1:0][31:0]         lane_done;
-  logic [NUM_DEC-1:0][31:0]         lane_pass;
+  logic [NUM_DEC:0][31:0]           lane_done;
+  logic [NUM_DEC:0]                 lane_pass;
 
   always_comb begin
     for (int e = 0; e < NUM_OPEN; e++) begin
       entry_expire[e] = entry_open[e] && slot_reached[entry_slot[e]];
+      entry_merges[e] = entry_open[e] && !entry_expire[e];
     end
   end
 
   always_comb begin
     for (int k = 0; k < NUM_DEC; k++) begin
+      lane_merged[k] = 1'b0;
       for (int e = 0; e < NUM_OPEN; e++) begin
-        lane_merge[k][e] = res_valid[k] && lane_has_slot[k] && entry_open[e] && !entry_expire[e]
-                           && entry_slot[e] == lane_slot[k]
-                           && entry_cbg[e] == res_lane[k].cbg
-                           && entry_gen[e] == res_lane[k].gen;
+        lane_hit[k][e] = res_valid[k] && lane_has_slot[k] && !entry_free[e]
+                         && entry_slot[e] == lane_slot[k]
+                         && entry_cbg[e] == res_lane[k].cbg
+                         && entry_gen[e] == res_lane[k].gen;
+        lane_merged[k] = lane_merged[k] || (lane_hit[k][e] && entry_merges[e]);
       end
-      lane_merged[k] = |lane_merge[k];
       lane_done[k] = 32'd1 << res_lane[k].cb;
-      lane_pass[k] = res_lane[k].crc_pass ? lane_done[k] : 32'd0;
+      lane_pass[k] = res_lane[k].crc_pass;
     end
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      lane_hit[NUM_DEC][e] = drop_valid && !entry_free[e]
+                             && entry_slot[e] == drop_tag.slot && entry_cbg[e] == drop_tag.cbg;
+    end
+    lane_done[NUM_DEC] = 32'd1 << drop_tag.cb;
+    lane_pass[NUM_DEC] = !drop_held;
   end
 
   logic [2:0] stale_sum;
@@ -188,50 +223,78 @@ module cbg_track
     end
   end
 
-  // A passing result that merges nowhere still frees its buffer at the
-  // controller, so an entry of its CBG that is open or closing sets no held
-  // bit at its close. One CBG has at most one entry, because the next grant
-  // of a transport block waits for every result of the one before.
-  logic [NUM_OPEN-1:0] late_hit;
+  // A decision dropped before expansion drops every job of the opening
+  // made just before it, in the cycle of that opening or later.
+  logic [4:0]  last_open_index;
+  logic [4:0]  cut_index;
+  logic [31:0] cut_keep;
+  logic [31:0] cut_lose;
+  logic        cut_with_open;
+  logic        cut_later;
+
+  always_ff @(posedge clk) begin
+    if (open_valid) begin
+      last_open_index <= open_index;
+    end
+  end
+
+  assign cut_with_open = cut_valid && open_valid;
+  assign cut_later = cut_valid && !open_valid;
+  assign cut_index = open_valid ? open_index : last_open_index;
+  assign cut_keep = cut_work & cut_held;
+  assign cut_lose = cut_work & ~cut_held;
+
+  // A pass that does not merge frees the buffer at the controller but sets
+  // no pass bit, so its code block is left missing. Several lanes may hit one
+  // entry, even one code block.
+  logic [NUM_OPEN-1:0][31:0] res_done;
+  logic [NUM_OPEN-1:0][31:0] res_pass;
+  logic [NUM_OPEN-1:0][31:0] drop_bits;
+  logic [NUM_OPEN-1:0][31:0] out_clear;
+  logic [NUM_OPEN-1:0][31:0] fail_clear;
+  logic [NUM_OPEN-1:0]       hit_fail;
+  logic [NUM_OPEN-1:0]       hit_late_pass;
+  logic [NUM_OPEN-1:0]       hit_held_drop;
 
   always_comb begin
     for (int e = 0; e < NUM_OPEN; e++) begin
-      late_hit[e] = 1'b0;
-      for (int k = 0; k < NUM_DEC; k++) begin
-        if (res_valid[k] && res_lane[k].crc_pass && lane_has_slot[k] && !lane_merge[k][e]
-            && (entry_open[e] || entry_closing[e])
-            && entry_slot[e] == lane_slot[k] && entry_cbg[e] == res_lane[k].cbg) begin
-          late_hit[e] = 1'b1;
+      res_done[e] = '0;
+      res_pass[e] = '0;
+      hit_fail[e] = 1'b0;
+      hit_late_pass[e] = 1'b0;
+      for (int k = 0; k <= NUM_DEC; k++) begin
+        if (lane_hit[k][e]) begin
+          hit_fail[e] = hit_fail[e] | !lane_pass[k];
+          hit_late_pass[e] = hit_late_pass[e] | (lane_pass[k] && (k == NUM_DEC || !entry_merges[e]));
         end
+      end
+      for (int k = 0; k < NUM_DEC; k++) begin
+        if (lane_hit[k][e]) begin
+          res_done[e] = res_done[e] | lane_done[k];
+          res_pass[e] = res_pass[e] | (lane_pass[k] ? lane_done[k] : 32'd0);
+        end
+      end
+      drop_bits[e] = lane_hit[NUM_DEC][e] ? lane_done[NUM_DEC] : 32'd0;
+      hit_held_drop[e] = lane_hit[NUM_DEC][e] && drop_held;
+
+      out_clear[e] = res_done[e] | drop_bits[e];
+      fail_clear[e] = res_pass[e] | (drop_held ? 32'd0 : drop_bits[e]);
+      if (cut_later && cut_index == 5'(e)) begin
+        out_clear[e] = out_clear[e] | cut_work;
+        fail_clear[e] = fail_clear[e] | cut_lose;
+        hit_fail[e] = hit_fail[e] || cut_keep != 32'd0;
+        hit_late_pass[e] = hit_late_pass[e] || cut_lose != 32'd0;
+        hit_held_drop[e] = hit_held_drop[e] || cut_keep != 32'd0;
       end
     end
   end
 
-  // several lanes may hit one entry, even one code block
-  logic [NUM_OPEN-1:0][31:0] merge_done;
-  logic [NUM_OPEN-1:0][31:0] merge_pass;
-
-  always_comb begin
-    for (int e = 0; e < NUM_OPEN; e++) begin
-      merge_done[e] = '0;
-      merge_pass[e] = '0;
-      for (int k = 0; k < NUM_DEC; k++) begin
-        if (lane_merge[k][e]) begin
-          merge_done[e] = merge_done[e] | lane_done[k];
-          merge_pass[e] = merge_pass[e] | lane_pass[k];
-        end
-      end
-    end
-  end
-
-  // every result of a live slot's transport block, merged or not
+  // every result, for the iteration maximum of the slot
   always_ff @(posedge clk) begin
     if (rst) begin
       iter_valid <= '0;
-      result_valid <= '0;
     end else begin
       iter_valid <= lane_merged;
-      result_valid <= res_valid & lane_has_slot;
     end
   end
 
@@ -242,13 +305,20 @@ module cbg_track
     end
   end
 
-  // close selection; the entry is freed in the cycle after its bitmap is
-  // written, and a closing entry no longer merges, so a code block still
-  // outstanding means that it closed at its cut-off
+  // Records. A closing entry's first record reports the close to the slot;
+  // the final record, once no code block awaits, writes the bank word and
+  // the CBG's buffer state. One record does both when the entry is done at
+  // its selection.
   logic       rec_valid;
   logic       rec_written;
   logic       rec_load;
+  logic       rec_go;
   logic [4:0] rec_index;
+  logic       rec_first;
+  logic       rec_final;
+  logic       rec_map;
+  logic       rec_mode_held;
+  logic       rec_prior;
   logic [NUM_OPEN-1:0] rec_mask;
   logic [NUM_OPEN-1:0] rec_candidate;
   logic       rec_any;
@@ -257,18 +327,15 @@ module cbg_track
   logic [4:0] rec_pt;
   logic [2:0] rec_cbg;
   logic [31:0] rec_failed;
-  logic       rep_all_passed;
-  logic       rep_charged;
-  logic       rep_held;
 
   always_comb begin
     rec_mask = '0;
     rec_mask[rec_index] = rec_valid;
   end
 
-  assign rec_candidate = entry_closing & ~rec_mask;
+  assign rec_candidate = (entry_closing | (entry_drain & entry_done)) & ~rec_mask;
 
-  // Closes are served round-robin from the entry after the last one served,
+  // Records are served round-robin from the entry after the last one served,
   // so that a close at a cut-off waits for at most 31 others.
   logic [4:0]          rec_last;
   logic [NUM_OPEN-1:0] rec_after;
@@ -306,6 +373,9 @@ module cbg_track
 
   assign rec_next = rec_any_after ? rec_next_after : rec_next_first;
 
+  // a grown level with a held buffer dropped leaves buffers at two levels
+  assign rec_prior = entry_any_held[rec_next] && entry_grows[rec_next] && entry_held_drop[rec_next];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_last <= 5'd0;
@@ -316,19 +386,54 @@ module cbg_track
 
   assign rec_load = rec_any && (!rec_valid || rec_written);
 
+  // Only a final record writes the bank; the read issue drives only the bank
+  // pins here, because it is late.
+  assign rec_go = rec_valid && !rec_written && (!rd_issue || !rec_final);
+
+  always_ff @(posedge clk) begin
+    if (rst || mem_clear) begin
+      rec_valid <= 1'b0;
+      rec_written <= 1'b0;
+    end else begin
+      if (rec_load) begin
+        rec_valid <= 1'b1;
+      end else if (rec_written) begin
+        rec_valid <= 1'b0;
+      end
+      rec_written <= rec_go;
+    end
+  end
+
+  // The kind of record and the CBG's next state are taken at the selection.
+  // An entry that is not done then gets its final record later, and one that
+  // is done changes no more.
+  always_ff @(posedge clk) begin
+    if (rec_load) begin
+      rec_index <= rec_next;
+      rec_slot <= entry_slot[rec_next];
+      rec_cbg <= entry_cbg[rec_next];
+      rec_first <= entry_closing[rec_next];
+      rec_final <= entry_done[rec_next];
+      rec_map <= entry_any_missing[rec_next] || rec_prior;
+      rec_mode_held <= (entry_any_held[rec_next] || entry_any_missing[rec_next]) && !rec_prior;
+    end
+  end
+
   // table update
   always_ff @(posedge clk) begin
     if (rst || mem_clear) begin
       entry_open <= '0;
       entry_closing <= '0;
+      entry_drain <= '0;
     end else begin
       for (int e = 0; e < NUM_OPEN; e++) begin
-        if (entry_open[e] && (entry_expire[e] || entry_outstanding[e] == 32'd0)) begin
+        if (entry_open[e] && (entry_expire[e] || entry_done[e])) begin
           entry_open[e] <= 1'b0;
           entry_closing[e] <= 1'b1;
         end
         if (rec_written && rec_index == 5'(e)) begin
           entry_closing[e] <= 1'b0;
+          entry_drain[e] <= !rec_final;
         end
         if (open_valid && open_index == 5'(e)) begin
           entry_open[e] <= 1'b1;
@@ -337,50 +442,34 @@ module cbg_track
     end
   end
 
-  // Jobs of each slot's openings not yet reported dispatched. The top
-  // dispatches a job at the latest in the cycle before its now reaches the
-  // cut-off, and the report is counted here a cycle before slot_reached
-  // closes the slot's entries, so at a close by cut-off the count tells
-  // whether every job of the grant's openings was dispatched. A grant has at
-  // most 256 jobs.
-  logic [5:0]                open_jobs;
-  logic [NUM_SLOTS-1:0][8:0] slot_undispatched;
-
-  always_comb begin
-    open_jobs = 6'd0;
-    for (int i = 0; i < 32; i++) begin
-      open_jobs = open_jobs + {5'd0, open_work[i]};
-    end
-  end
-
+  // The close takes the feedback bit's state: a result missing or a job
+  // dropped is a timeout, and a missing code block has not passed.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (!slot_used[s]) begin
-        slot_undispatched[s] <= 9'd0;
-      end else begin
-        slot_undispatched[s] <= slot_undispatched[s]
-                                + (open_valid && open_slot == 4'(s) ? {3'd0, open_jobs} : 9'd0)
-                                - {8'd0, disp_valid && disp_slot == 4'(s)};
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      if (entry_open[e] && (entry_expire[e] || entry_done[e])) begin
+        entry_timeout[e] <= !entry_done[e] || entry_held_drop[e] || entry_any_missing[e];
       end
     end
   end
 
-  // A combine of a held CBG that does not grow the footprint sends jobs only
-  // for code blocks whose buffers are held and charged in full, so a job of
-  // it dropped before dispatch leaves the CBG held. A growing one whose
-  // growth charge is lost must not, since the descriptor keeps the larger
-  // footprint.
-  logic open_held;
-
-  assign open_held = held[{slot_pt[open_slot], open_cbg}];
-
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_OPEN; e++) begin
       if (open_valid && open_index == 5'(e)) begin
-        entry_keeps_held[e] <= open_combine && !open_grows && open_held;
-        entry_freed[e] <= 1'b0;
-      end else if (late_hit[e]) begin
-        entry_freed[e] <= 1'b1;
+        entry_slot[e] <= open_slot;
+        entry_cbg[e] <= open_cbg;
+        entry_gen[e] <= open_gen;
+        entry_grows[e] <= open_grows;
+        entry_outstanding[e] <= cut_with_open ? 32'd0 : open_work;
+        entry_failed[e] <= open_work & ~(cut_with_open ? cut_lose : 32'd0);
+        entry_any_held[e] <= cut_with_open && cut_keep != 32'd0;
+        entry_any_missing[e] <= cut_with_open && cut_lose != 32'd0;
+        entry_held_drop[e] <= cut_with_open && cut_keep != 32'd0;
+      end else if (!entry_free[e]) begin
+        entry_outstanding[e] <= entry_outstanding[e] & ~out_clear[e];
+        entry_failed[e] <= entry_failed[e] & ~fail_clear[e];
+        entry_any_held[e] <= entry_any_held[e] || hit_fail[e];
+        entry_any_missing[e] <= entry_any_missing[e] || hit_late_pass[e];
+        entry_held_drop[e] <= entry_held_drop[e] || hit_held_drop[e];
       end
     end
   end
@@ -396,76 +485,47 @@ module cbg_track
     end
   end
 
-  // a dispatch report always finds its slot with jobs to dispatch
+  // a drop always finds its code block awaiting in the entry of its CBG
+  logic drop_found;
+
+  always_comb begin
+    drop_found = 1'b0;
+    for (int e = 0; e < NUM_OPEN; e++) begin
+      if (lane_hit[NUM_DEC][e] && |(entry_outstanding[e] & lane_done[NUM_DEC])) begin
+        drop_found = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_run == 4'd8 && !rst && !mem_clear) begin
-      assert (!disp_valid || (slot_used[disp_slot] && slot_undispatched[disp_slot] != 9'd0));
+      assert (!drop_valid || drop_found);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_OPEN; e++) begin
-      if (open_valid && open_index == 5'(e)) begin
-        entry_slot[e] <= open_slot;
-        entry_cbg[e] <= open_cbg;
-        entry_gen[e] <= open_gen;
-        entry_outstanding[e] <= open_work;
-        entry_failed[e] <= open_work;
-      end else if (entry_open[e]) begin
-        entry_outstanding[e] <= entry_outstanding[e] & ~merge_done[e];
-        entry_failed[e] <= entry_failed[e] & ~merge_pass[e];
-      end
-    end
-  end
-
-  // close record, written to the result bank on an edge without a read; the
-  // read issue drives only the bank pins here, because it is late
-  always_ff @(posedge clk) begin
-    if (rst || mem_clear) begin
-      rec_valid <= 1'b0;
-      rec_written <= 1'b0;
-    end else begin
-      if (rec_load) begin
-        rec_valid <= 1'b1;
-      end else if (rec_written) begin
-        rec_valid <= 1'b0;
-      end
-      rec_written <= result_we;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rec_load) begin
-      rec_index <= rec_next;
-      rec_slot <= entry_slot[rec_next];
-      rec_cbg <= entry_cbg[rec_next];
-    end
-  end
-
+  // bank word: pass bits, or held bits when a code block is missing or the
+  // buffers stand at two levels; pass bits above the CBG's code block count
+  // are written as 1, held bits as 0
   assign rec_failed = entry_failed[rec_index];
-
-  // pass bits above the CBG's code block count are written as 1; no decision
-  // reads them, because a change of count is a flush
   assign rec_pt = slot_pt[rec_slot];
-  assign result_ce = rd_issue || (rec_valid && !rec_written);
-  assign result_we = !rd_issue && rec_valid && !rec_written;
+  assign result_ce = rd_issue || (rec_valid && !rec_written && rec_final);
+  assign result_we = !rd_issue && rec_valid && !rec_written && rec_final;
   assign result_addr = rd_issue ? rd_addr : {rec_pt, rec_cbg};
-  assign result_wdata = ~rec_failed;
+  assign result_wdata = rec_map ? rec_failed : ~rec_failed;
 
-  // report to the slot and CBG state update, in the cycle after the write
-  assign rep_valid = rec_written;
+  // report to the slot and CBG state update, in the cycle after the record
+  assign rep_valid = rec_written && rec_first;
+  assign drain_start = rec_written && rec_first && !rec_final;
+  assign drain_end = rec_written && !rec_first;
   assign rep_slot = rec_slot;
   assign rep_cbg = rec_cbg;
-  assign rep_timeout = entry_outstanding[rec_index] != 32'd0;
-  assign rep_all_passed = rec_failed == 32'd0;
-  assign rep_charged = slot_undispatched[rec_slot] == 9'd0;
-  assign rep_held = !rep_all_passed && !entry_freed[rec_index]
-                    && (!rep_timeout || rep_charged || entry_keeps_held[rec_index]);
+  assign rep_timeout = entry_timeout[rec_index];
 
   always_ff @(posedge clk) begin
     if (rst || mem_clear) begin
       all_passed <= '0;
       held <= '0;
+      held_map <= '0;
       seen <= '0;
       last_ndi <= '0;
     end else begin
@@ -477,14 +537,11 @@ module cbg_track
         end
       end
       if (rep_valid) begin
-        all_passed[{rec_pt, rec_cbg}] <= rep_all_passed;
-        held[{rec_pt, rec_cbg}] <= rep_held;
+        all_passed[{rec_pt, rec_cbg}] <= rec_failed == 32'd0 && entry_done[rec_index] && !entry_any_missing[rec_index];
       end
-      // a pass frees its buffer; a merged one's close writes the bit again
-      for (int k = 0; k < NUM_DEC; k++) begin
-        if (res_valid[k] && res_lane[k].crc_pass) begin
-          held[{res_lane[k].process, res_lane[k].tb, res_lane[k].cbg}] <= 1'b0;
-        end
+      if (rec_written && rec_final) begin
+        held[{rec_pt, rec_cbg}] <= rec_mode_held;
+        held_map[{rec_pt, rec_cbg}] <= rec_map;
       end
 
       // a transport block forgotten is taken as new data by its next grant,

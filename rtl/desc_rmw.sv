@@ -35,6 +35,7 @@ module desc_rmw
   input  logic                       room_two,
   input  logic [255:0]               all_passed,
   input  logic [255:0]               held,
+  input  logic [255:0]               held_map,
   input  logic [31:0]                seen,
   input  logic [31:0]                last_ndi,
 
@@ -65,6 +66,7 @@ module desc_rmw
   output logic [31:0]                dec_held,
   output logic [9:0]                 dec_charge_full,
   output logic [9:0]                 dec_charge_incr,
+  output logic                       dec_cut,
   output logic [23:0]                dec_sb_base,
   output logic [3:0]                 dec_cb_shift,
 
@@ -120,6 +122,7 @@ module desc_rmw
   logic [3:0] wr_tx_count;
   logic [4:0] wr_cb_count_m1;
   logic [9:0] wr_footprint;
+  logic [9:0] wr_prior;
   logic [3:0] expand_slot;
 
   // slot allocation
@@ -343,6 +346,7 @@ module desc_rmw
   logic [2:0] stage_cbg;
   logic       stage_may_combine;
   logic       stage_held;
+  logic       stage_map;
   logic [31:0] stage_mask;
   logic [23:0] flush_offset;
   logic [23:0] flush_base;
@@ -363,6 +367,7 @@ module desc_rmw
   end
 
   assign stage_held = held[{walk_pt, stage_cbg}];
+  assign stage_map = held_map[{walk_pt, stage_cbg}];
   assign flush_offset = {16'd0, walk_pt, stage_cbg} << (5 + cb_shift);
   assign flush_base = sb_base + flush_offset;
 
@@ -372,7 +377,7 @@ module desc_rmw
     end
   end
 
-  // decision; the old RV and reserved bits are not read, and only the fields
+  // decision; the old RV and reserved bit are not read, and only the fields
   // that the decision register lacks are kept for the write
   /* verilator lint_off UNUSEDSIGNAL */
   desc_t      old_desc;
@@ -382,15 +387,21 @@ module desc_rmw
   logic [31:0] work;
   logic [9:0] footprint_grant;
   logic [9:0] footprint_held;
+  logic       holds_buffer;
+  logic       grows;
   logic [3:0] tx_count;
 
+  // A CBG whose bank word holds held bits and that is not marked held takes
+  // the earlier level of its buffers, since some of them may not have grown.
   assign old_desc = desc_t'(desc_rdata);
   assign footprint_grant = walk_footprint;
-  assign footprint_held = old_desc.footprint;
+  assign footprint_held = (stage_map && !stage_held) ? old_desc.prior : old_desc.footprint;
+  assign holds_buffer = stage_held || stage_map;
+  assign grows = footprint_grant > footprint_held;
 
   assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || !stage_may_combine
                  || (old_desc.cb_count_m1 != walk_cb_count_m1);
-  assign work = flush ? stage_mask : (stage_mask & ~result_rdata);
+  assign work = (flush || stage_map) ? stage_mask : (stage_mask & ~result_rdata);
   assign tx_count = flush ? 4'd1 : ((old_desc.tx_count == 4'hf) ? 4'hf : old_desc.tx_count + 4'd1);
 
   always_comb begin
@@ -401,11 +412,12 @@ module desc_rmw
     new_desc.rv = walk_rv;
     new_desc.tx_count = tx_count;
     new_desc.cb_count_m1 = walk_cb_count_m1;
-    if (stage_held && footprint_held > footprint_grant) begin
+    if (holds_buffer && !grows) begin
       new_desc.footprint = footprint_held;
     end else begin
       new_desc.footprint = footprint_grant;
     end
+    new_desc.prior = holds_buffer ? footprint_held : footprint_grant;
     new_desc.sb_base = flush ? flush_base : old_desc.sb_base;
     new_desc.cb_shift = flush ? cb_shift : old_desc.cb_shift;
   end
@@ -428,8 +440,9 @@ module desc_rmw
       dec_combine <= !flush;
       dec_work <= work;
       dec_any <= |work;
-      dec_held <= stage_held ? ~result_rdata : 32'd0;
-      dec_charge_incr <= (footprint_grant > footprint_held) ? footprint_grant - footprint_held : 10'd0;
+      dec_held <= stage_map ? result_rdata : (stage_held ? ~result_rdata : 32'd0);
+      dec_charge_incr <= grows ? footprint_grant - footprint_held : 10'd0;
+      dec_charge_full <= new_desc.footprint;
       dec_sb_base <= new_desc.sb_base;
       dec_cb_shift <= new_desc.cb_shift;
     end
@@ -438,8 +451,8 @@ module desc_rmw
   // the walker cannot change while the decision register is full, so the
   // grant fields come from it
   assign dec_valid = dec_full && dec_any && !walk_late;
+  assign dec_cut = dec_full && dec_any && walk_late;
   assign dec_slot = walk_slot;
-  assign dec_charge_full = walk_footprint;
 
   // open the CBG one cycle after the decision
   always_ff @(posedge clk) begin
@@ -474,6 +487,7 @@ module desc_rmw
       wr_tx_count <= new_desc.tx_count;
       wr_cb_count_m1 <= new_desc.cb_count_m1;
       wr_footprint <= new_desc.footprint;
+      wr_prior <= new_desc.prior;
     end
   end
 
@@ -488,6 +502,7 @@ module desc_rmw
     wr_desc.tx_count = wr_tx_count;
     wr_desc.cb_count_m1 = wr_cb_count_m1;
     wr_desc.footprint = wr_footprint;
+    wr_desc.prior = wr_prior;
     wr_desc.sb_base = dec_sb_base;
     wr_desc.cb_shift = dec_cb_shift;
   end

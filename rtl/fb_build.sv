@@ -42,16 +42,11 @@ module fb_build
   input  logic [NUM_DEC-1:0][3:0]    iter_slot,
   input  logic [NUM_DEC-1:0][4:0]    iter_value,
 
-  // tokens and jobs not yet taken by a decoder
-  input  logic                       tok_add,
-  input  logic [3:0]                 tok_add_slot,
-  input  logic                       del0_valid,
-  input  logic [3:0]                 del0_slot,
-  input  logic                       del1_valid,
-  input  logic [3:0]                 del1_slot,
-  input  logic [NUM_DEC-1:0]         result_valid,
-  input  logic [NUM_DEC-1:0][3:0]    result_slot,
+  // slots with a walk or an expansion, and open-CBG entries that outlive
+  // their close report
   input  logic [NUM_SLOTS-1:0]       slot_hold,
+  input  logic                       drain_start,
+  input  logic                       drain_end,
 
   // grant fields and CBG state
   input  logic [NUM_SLOTS-1:0][4:0]  slot_pt,
@@ -75,9 +70,9 @@ module fb_build
   logic [NUM_SLOTS-1:0][3:0]  slot_pending;
   logic [NUM_SLOTS-1:0][7:0]  slot_timeout;
   logic [NUM_SLOTS-1:0][4:0]  slot_max_iter;
-  // jobs of the slot that have neither a result nor been dropped; a grant
-  // has at most 256 jobs
-  logic [NUM_SLOTS-1:0][8:0]  slot_jobs;
+  // entries of the slot with jobs left after their close report; a grant
+  // has at most eight
+  logic [NUM_SLOTS-1:0][3:0]  slot_drains;
 
   // slots in the order in which their last CBG closed; a grant without work
   // and a close or skip can complete in the same cycle
@@ -315,7 +310,7 @@ module fb_build
       slot_sent <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (slot_used[s] && slot_sent[s] && slot_jobs[s] == 9'd0 && !slot_hold[s]) begin
+        if (slot_used[s] && slot_sent[s] && slot_drains[s] == 4'd0 && !slot_hold[s]) begin
           slot_used[s] <= 1'b0;
         end
         if (slot_send && pick == 4'(s)) begin
@@ -326,6 +321,36 @@ module fb_build
           slot_sent[s] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_drains <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (rep_slot == 4'(s)) begin
+          slot_drains[s] <= slot_drains[s] + {3'd0, drain_start} - {3'd0, drain_end};
+        end
+      end
+    end
+  end
+
+  // Assertions start after a reset of eight cycles. The reset arrives through
+  // registers that power up undefined, and a shorter pulse from them leaves
+  // the neighbouring level unreset.
+  logic [3:0] reset_run = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_run != 4'd8) begin
+      reset_run <= rst ? reset_run + 4'd1 : 4'd0;
+    end
+  end
+
+  // an entry's final record after its close report finds its slot draining
+  always_ff @(posedge clk) begin
+    if (reset_run == 4'd8 && !rst) begin
+      assert (!drain_end || (slot_used[rep_slot] && slot_drains[rep_slot] != 4'd0));
     end
   end
 
@@ -379,61 +404,6 @@ module fb_build
         slot_max_iter[s] <= 5'd0;
       end else begin
         slot_max_iter[s] <= max5(slot_max_iter[s], merge_iter[s]);
-      end
-    end
-  end
-
-  // Jobs are counted from their token's creation until their result comes,
-  // or until a drop at the top or an expiry in the ready list, so the slot
-  // outlives every job that waits at a decoder port or is being decoded; the
-  // decoder interface assumption bounds a taken job's result by D. A result
-  // that a decoder sends twice counts twice, so the count stops at 0.
-  logic [NUM_SLOTS-1:0][2:0] slot_results;
-  logic [NUM_SLOTS-1:0][9:0] jobs_up;
-  logic [NUM_SLOTS-1:0][9:0] jobs_down;
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      slot_results[s] = 3'd0;
-      for (int k = 0; k < NUM_DEC; k++) begin
-        slot_results[s] = slot_results[s] + {2'd0, result_valid[k] && result_slot[k] == 4'(s)};
-      end
-      jobs_up[s] = {1'b0, slot_jobs[s]} + {9'd0, tok_add && tok_add_slot == 4'(s)};
-      jobs_down[s] = {7'd0, slot_results[s]} + {9'd0, del0_valid && del0_slot == 4'(s)}
-                     + {9'd0, del1_valid && del1_slot == 4'(s)};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_jobs <= '0;
-    end else begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (jobs_up[s] > jobs_down[s]) begin
-          slot_jobs[s] <= 9'(jobs_up[s] - jobs_down[s]);
-        end else begin
-          slot_jobs[s] <= 9'd0;
-        end
-      end
-    end
-  end
-
-  // Assertions start after a reset of eight cycles. The reset arrives through
-  // registers that power up undefined, and a shorter pulse from them leaves
-  // the neighbouring level unreset.
-  logic [3:0] reset_run = 4'd0;
-
-  always_ff @(posedge clk) begin
-    if (reset_run != 4'd8) begin
-      reset_run <= rst ? reset_run + 4'd1 : 4'd0;
-    end
-  end
-
-  // a drop never meets a slot without jobs
-  always_ff @(posedge clk) begin
-    if (reset_run == 4'd8 && !rst) begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        assert (jobs_up[s] >= {9'd0, del0_valid && del0_slot == 4'(s)} + {9'd0, del1_valid && del1_slot == 4'(s)});
       end
     end
   end

@@ -288,6 +288,9 @@ module harq_part
   logic         room_two;
   logic [255:0] all_passed;
   logic [255:0] held;
+  logic [255:0] held_map;
+  logic         drain_start;
+  logic         drain_end;
   logic [31:0]  seen;
   logic [31:0]  last_ndi;
   logic         desc_ce;
@@ -308,6 +311,7 @@ module harq_part
   logic [31:0]  dec_held;
   logic [9:0]   dec_charge_full;
   logic [9:0]   dec_charge_incr;
+  logic         dec_cut;
   logic [23:0]  dec_sb_base;
   logic [3:0]   dec_cb_shift;
   logic         open_valid;
@@ -350,6 +354,7 @@ module harq_part
     .room_two         (room_two),
     .all_passed       (all_passed),
     .held             (held),
+    .held_map         (held_map),
     .seen             (seen),
     .last_ndi         (last_ndi),
     .sb_base          (sb_base),
@@ -372,6 +377,7 @@ module harq_part
     .dec_held         (dec_held),
     .dec_charge_full  (dec_charge_full),
     .dec_charge_incr  (dec_charge_incr),
+    .dec_cut          (dec_cut),
     .dec_sb_base      (dec_sb_base),
     .dec_cb_shift     (dec_cb_shift),
     .open_valid       (open_valid),
@@ -420,7 +426,6 @@ module harq_part
   logic [2:0]  rep_cbg;
   logic [NUM_DEC-1:0]      iter_valid;
   logic [NUM_DEC-1:0][3:0] iter_slot;
-  logic [NUM_DEC-1:0]      result_valid;
   logic [NUM_DEC-1:0][4:0] iter_value;
   logic [31:0] forget;
 
@@ -444,15 +449,18 @@ module harq_part
     .open_cbg         (open_cbg),
     .open_gen         (open_gen),
     .open_work        (open_work),
-    .open_combine     (dec_combine),
-    .open_grows       (dec_charge_incr != 10'd0),
+    .open_grows       (dec_charge_incr != 10'd0 && dec_held != 32'd0),
+    .cut_valid        (dec_cut),
+    .cut_work         (dec_work),
+    .cut_held         (dec_held),
     .slot_used        (slot_used),
     .slot_pt          (slot_pt),
     .slot_reached     (slot_reached),
     .res_valid        (res_valid_q),
     .res_lane         (res_lane_q),
-    .disp_valid       (job_done_q && job_done_dispatched_q),
-    .disp_slot        (job_done_tag_q.slot),
+    .drop_valid       (drop_valid),
+    .drop_tag         (drop_tag),
+    .drop_held        (drop_held),
     .rd_issue         (rd_issue),
     .rd_addr          (rd_addr),
     .result_ce        (result_ce),
@@ -466,6 +474,7 @@ module harq_part
     .forget           (forget),
     .all_passed       (all_passed),
     .held             (held),
+    .held_map         (held_map),
     .seen             (seen),
     .last_ndi         (last_ndi),
     .room_one         (room_one),
@@ -474,9 +483,10 @@ module harq_part
     .empty            (track_empty),
     .iter_valid       (iter_valid),
     .iter_slot        (iter_slot),
-    .result_valid     (result_valid),
     .iter_value       (iter_value),
     .rep_valid        (rep_valid),
+    .drain_start      (drain_start),
+    .drain_end        (drain_end),
     .rep_slot         (rep_slot),
     .rep_cbg          (rep_cbg),
     .rep_timeout      (rep_timeout),
@@ -512,10 +522,9 @@ module harq_part
   logic   jq_ren;
   logic [5:0]  jq_raddr;
   logic [63:0] jq_rdata;
-  logic   del0_valid;
-  logic [3:0] del0_slot;
-  logic   del1_valid;
-  logic [3:0] del1_slot;
+  logic     drop_valid;
+  job_tag_t drop_tag;
+  logic     drop_held;
   logic   ready_empty;
 
   cbg_expand u_cbg_expand (
@@ -605,10 +614,9 @@ module harq_part
     .job_dispatched  (job_done_dispatched_q),
     .job_evict       (job_evict_q),
     .job_evict_tag   (job_evict_tag_q),
-    .del0_valid      (del0_valid),
-    .del0_slot       (del0_slot),
-    .del1_valid      (del1_valid),
-    .del1_slot       (del1_slot),
+    .drop_valid      (drop_valid),
+    .drop_tag        (drop_tag),
+    .drop_held       (drop_held),
     .expired_drop    (expired_drop),
     .empty           (ready_empty)
   );
@@ -647,15 +655,9 @@ module harq_part
     .iter_valid         (iter_valid),
     .iter_slot          (iter_slot),
     .iter_value         (iter_value),
-    .tok_add            (tok_valid && tok_ready),
-    .tok_add_slot       (tok.slot),
-    .del0_valid         (del0_valid),
-    .del0_slot          (del0_slot),
-    .del1_valid         (del1_valid),
-    .del1_slot          (del1_slot),
-    .result_valid       (result_valid),
-    .result_slot        (iter_slot),
     .slot_hold          (slot_hold),
+    .drain_start        (drain_start),
+    .drain_end          (drain_end),
     .slot_pt            (slot_pt),
     .fb_rd_slot         (fb_rd_slot),
     .fb_rd_ndi          (fb_rd_ndi),

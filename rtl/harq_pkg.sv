@@ -150,10 +150,12 @@ package harq_pkg;
     logic [2:0] carrier;
   } occ_t;
 
-  // job token, one word of the pending-job queue (49 of 64 bits used)
+  // job token, one word of the pending-job queue (50 of 64 bits used); held
+  // marks a code block whose buffer the controller held at the decision
   typedef struct packed {
     logic [23:0] sb_addr;
     logic [9:0] charge;
+    logic       held;
     logic       combine;
     logic [1:0] gen;
     logic [4:0] cb;
@@ -163,7 +165,8 @@ package harq_pkg;
 
   // CBG descriptor, one word of the descriptor bank
   typedef struct packed {
-    logic [10:0] reserved;
+    logic       reserved;
+    logic [9:0] prior;
     logic [3:0] cb_shift;
     logic [23:0] sb_base;
     logic [9:0] footprint;

@@ -24,7 +24,7 @@ module job_queue (
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  localparam int TOKEN_WIDTH = 49;
+  localparam int TOKEN_WIDTH = 50;
 
   // Words leave the macro through a two-entry output buffer, so the macro's
   // read data never reaches the ready list's insertion logic in one cycle.

@@ -30,10 +30,9 @@ module ready_list #(
   input  logic                job_evict,
   input  harq_pkg::job_tag_t  job_evict_tag,
 
-  output logic                del0_valid,
-  output logic [3:0]          del0_slot,
-  output logic                del1_valid,
-  output logic [3:0]          del1_slot,
+  output logic                drop_valid,
+  output harq_pkg::job_tag_t  drop_tag,
+  output logic                drop_held,
   output logic                expired_drop,
   output logic                empty
 );
@@ -129,14 +128,18 @@ module ready_list #(
     end
   end
 
-  // earliest of each candidate set
+  // Earliest of each candidate set. An expiry waits while the top reports a
+  // drop, so that the open-CBG table takes one drop a cycle.
   logic [DEPTH-1:0] offer_pick;
   logic [DEPTH-1:0] expire_pick;
+  logic             top_drop;
+
+  assign top_drop = job_done && !job_dispatched;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       offer_pick[i] = offer_candidate[i];
-      expire_pick[i] = expire_candidate[i];
+      expire_pick[i] = expire_candidate[i] && !top_drop;
       for (int j = 0; j < DEPTH; j++) begin
         if (j != i && offer_candidate[j] && !precedes[i][j])
           offer_pick[i] = 1'b0;
@@ -229,32 +232,43 @@ module ready_list #(
     end
   end
 
-  // drops for the slot count, those at the top on del0, expiries on del1
-  logic [3:0] expire_slot;
+  // drops for the open-CBG table, at the top or by expiry
+  harq_pkg::job_tag_t expire_tag;
+  logic             expire_held;
+  logic             done_held;
+  logic             expire_valid;
 
   always_comb begin
-    expire_slot = 4'd0;
+    expire_tag = '0;
+    expire_held = 1'b0;
+    done_held = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (expire_pick[i])
-        expire_slot = expire_slot | token_q[i].slot;
+      if (expire_pick[i]) begin
+        expire_tag = expire_tag | {token_q[i].slot, token_q[i].cbg, token_q[i].cb};
+        expire_held = expire_held | token_q[i].held;
+      end
+      if (done_hit[i]) begin
+        done_held = done_held | token_q[i].held;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      del0_valid <= 1'b0;
-      del0_slot <= 4'd0;
-      del1_valid <= 1'b0;
-      del1_slot <= 4'd0;
+      drop_valid <= 1'b0;
+      expire_valid <= 1'b0;
     end else begin
-      del0_valid <= |done_hit && !job_dispatched;
-      del0_slot <= job_done_tag.slot;
-      del1_valid <= |expire_pick;
-      del1_slot <= expire_slot;
+      drop_valid <= (|done_hit && !job_dispatched) || |expire_pick;
+      expire_valid <= |expire_pick;
     end
   end
 
-  assign expired_drop = del1_valid;
+  always_ff @(posedge clk) begin
+    drop_tag <= top_drop ? job_done_tag : expire_tag;
+    drop_held <= top_drop ? done_held : expire_held;
+  end
+
+  assign expired_drop = expire_valid;
 
   assign empty = !(|valid_q);
 
