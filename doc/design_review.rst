@@ -259,11 +259,13 @@ specification alone. Bench runs are named as in
        is not held, and each later transmission charges the held buffer
        again and waits for good.
      - serious
-     - The partition keeps a state for each code block (passed, held or
-       missing) in a mode per CBG and the result bank word, with the level
-       of the held buffers in the descriptor, so a held buffer is charged
-       its growth after any loss of jobs, and more only in mode PRIOR (M8)
-       (specification, Occupancy charging).
+     - The partition tracks which code blocks hold a buffer, through a mode
+       per CBG and the result bank word, with the level of the held buffers
+       in the descriptor, so a held buffer is charged its growth after any
+       loss of jobs, and more only in mode PRIOR (M8). Held code blocks are
+       expanded first, so their jobs reach the head buffer ahead of the
+       CBG's jobs charged in full (specification, Occupancy charging, and
+       Expansion and the ready list).
      - ``test=budget`` (one job dispatched and one dropped in a budget of one
        footprint).
    * - M3
@@ -314,16 +316,17 @@ specification alone. Bench runs are named as in
        specification states (Reset of the core domain alone).
      - ``test=rst_core`` case ``reg_write_cut_by_reset``.
    * - M8
-     - A CBG with both held and missing code blocks, or one whose opening
-       grew the level and lost the job of a held code block, needs its pass
-       bits and its held bits, and the result bank word holds one bit a code
-       block.
+     - A CBG with a missing code block, or one whose opening grew the level
+       and lost the job of a held code block, needs its pass bits and its
+       held bits, while the result bank word holds one bit a code block and
+       the open-CBG entry one flag for a missing code block.
      - minor
      - None: the word keeps the held bits, so modes MIXED and PRIOR decode
-       every code block again, the passed ones too, and PRIOR charges a
-       buffer that the opening grew from the earlier level, at most *F* - *L*
-       high. A code block without a buffer in a CBG that holds one is
-       charged the larger of *F* and *L*. The controller's release repays
-       both (specification, Occupancy charging).
+       every code block again, the passed ones too, and a pass that does not
+       merge sends its CBG to mode MIXED. PRIOR charges a buffer
+       that the opening grew from the earlier level, at most *F* - *L* high.
+       A code block without a buffer is charged the larger of *F* and *L* in
+       modes HELD, MIXED and PRIOR. The controller's release repays both
+       (specification, Occupancy charging).
      - ``test=budget`` (the cases of M2 and M5, which reach modes MIXED and
        PRIOR).

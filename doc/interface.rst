@@ -113,16 +113,16 @@ Results
    A result must carry the fields of its job. Each decoder returns a job's
    result, and any repeat of it, within *D* cycles of taking the job, which
    the throughput figures and the generations of the specification assume.
-   A result merges into its CBG's feedback only while the CBG is open. A
-   result that comes after its CBG closed is
-   discarded and counted in ``STALE_RESULTS``, and so is one for an earlier
-   opening, which never merges into a later opening while retransmissions
-   keep the spacing of *D* cycles after the previous feedback word. The
-   first result of a job still counts for the CBG's next transmission when
-   it comes after the close. A pass frees its code block's buffer and a
-   failure leaves the buffer held, as before the close (Collisions, a CBG
-   that closes at its cut-off, and specification, Generations and late
-   results).
+   A result merges into its CBG's feedback only while the CBG is open, and
+   any other result is discarded and counted in ``STALE_RESULTS``. This
+   includes the result of a job that a decoder took after its CBG's cut-off,
+   which never sets an ``ack`` bit while retransmissions keep the spacing of
+   *D* cycles after the previous feedback word. The first result of a job
+   that comes after the close still counts for the CBG's next transmission.
+   A failure leaves the buffer held. A pass frees the buffer but counts as
+   no pass, so the next transmission decodes every code block of the CBG
+   again and charges this one as a code block without a buffer (Collisions,
+   and specification, Generations and late results).
 
 Feedback
    One word per grant, sent when every transmitted CBG of the grant has
@@ -197,7 +197,9 @@ Collisions and their outcomes
      - the pass bits are ORed, the highest iteration count is kept, and the
        code block counts as received once; a result that arrives in the cycle
        after its CBG's last outstanding result still merges, and a later one
-       is discarded and counted in ``STALE_RESULTS``; only the first result
+       is discarded and counted in ``STALE_RESULTS``, but a later pass counts
+       as no pass as in Results, so it can leave the CBG's ``ack`` bit 0 and
+       its next transmission decodes every code block; only the first result
        of the job counts toward starting the next grant of the transport
        block
    * - a grant for a process and transport block whose earlier grant has not
@@ -220,15 +222,16 @@ Collisions and their outcomes
    * - a CBG closes at its cut-off with a result missing and is sent again
      - Each code block is charged by the state of its own buffer once every
        job of the earlier opening has its first result or was dropped. A
-       code block whose last dispatched job came after the CBG's last flush
-       and passed, also after the close, is passed and gets no job in a
-       combine. One whose last dispatched job failed is held and is charged
-       only the growth of its buffer. Any other is missing and is charged as
-       a code block without a buffer. Where the CBG then has both held and
-       missing code blocks, or the earlier opening raised the footprint and
-       lost the job of a held code block, every code block gets a job, the
-       passed ones too, and in the second case a held code block is charged
-       from its level before that opening (specification, Occupancy
+       code block whose result passed while the CBG was open is passed and
+       gets no job in a combine. One whose last result failed, also after
+       the close, or whose job was dropped while its buffer was held, is
+       held and is charged only the growth of its buffer. Where a pass came
+       after the close, or a job was dropped while its code block held no
+       buffer, every code block gets a job, the passed ones too, and those
+       not held are charged as code blocks without a buffer. Where the
+       earlier opening raised the footprint and lost the job of a held code
+       block, every code block gets a job as well, and a held code block is
+       charged from its level before that opening (specification, Occupancy
        charging).
    * - a job that never fits its budget
      - it waits at the head of its carrier's head buffer until its cut-off,

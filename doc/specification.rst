@@ -282,8 +282,9 @@ HARQ-ACK feedback (``fb_data``, 64 bits)
        earlier transmission of the same data, counting only results since the
        CBG's last opening that decoded every code block (a flush, or an
        opening in mode MIXED or PRIOR, Occupancy charging) and since the block
-       last took the transport block as new data; 0 above ``cbg_count_m1`` and
-       where ``timeout`` is 1
+       last took the transport block as new data, and none is missing
+       (Results and the open-CBG table); 0 above ``cbg_count_m1`` and where
+       ``timeout`` is 1
    * - 24:17
      - ``timeout``
      - bit i is 1 when CBG i was transmitted and closed at its cut-off with a
@@ -436,19 +437,21 @@ reached in the cycle in which it can start is not late yet, so it starts,
 and its walk then ends as below. Once its cut-off is reached the walk reads
 no further CBG. A decision of it that waits in the decision register is
 dropped instead of expanded. Its descriptor is still written back, and its
-CBG, opened beside the decision, closes at once with a result missing, with
-each of its code blocks with work counted as a dropped job (Occupancy
-charging). The CBGs with work that the walk has not read close at once with
-their ``timeout`` bits set, without a descriptor read or an entry in the
-open-CBG table, so that a walk waiting for room in that table also ends at
-the cut-off. They are counted in ``TIMEOUTS`` as CBGs closed at their
-cut-off. Their descriptors are not read, so their generations are not
-bumped. When a flush decision is dropped, or when a grant of new data has a
-decision dropped or a CBG left unread, the transport block is forgotten as
-for a late grant of new data, because a descriptor written back as a flush,
-or one of older data, no longer matches the soft buffer. A dropped combine
-or an unread CBG of the same data leaves the state as it was, since that
-descriptor still matches. Jobs already made expire as in Expiry.
+CBG, opened beside the decision, closes at once with its ``timeout`` bit
+set. The jobs of the dropped decision are never made and count as dropped,
+all at once, so the code blocks held at the decision stay held and the
+others become missing (Occupancy charging). The CBGs with work that the walk
+has not read close at once with their ``timeout`` bits set, without a
+descriptor read or an entry in the open-CBG table, so that a walk waiting
+for room in that table also ends at the cut-off. They are counted in
+``TIMEOUTS`` as CBGs closed at their cut-off. Their descriptors are not
+read, so their generations are not bumped. When a flush decision is dropped,
+or when a grant of new data has a decision dropped or a CBG left unread, the
+transport block is forgotten as for a late grant of new data, because a
+descriptor written back as a flush, or one of older data, no longer matches
+the soft buffer. A dropped combine or an unread CBG of the same data leaves
+the transport block's state as it was, since that descriptor still matches.
+Jobs already made expire as in Expiry.
 
 CBGs with work
 ~~~~~~~~~~~~~~
@@ -596,12 +599,13 @@ The partition follows each code block of a CBG in one of three states:
    * - state
      - meaning
    * - passed
-     - its last dispatched job came after its CBG's last flush and passed,
-       so the controller holds no buffer for it
+     - a decode of it passed while its CBG was open, so the controller holds
+       no buffer for it
    * - held
-     - its last dispatched job failed, so the controller holds its buffer
+     - a decode of it failed and none has passed since, so the controller
+       holds its buffer
    * - missing
-     - neither of the above, so the controller holds no buffer for it
+     - the controller holds no buffer for it, and it does not count as passed
 
 The states of an opening's code blocks with work change when its open-CBG
 entry is freed, after every job of the opening has been resolved (Results
@@ -610,55 +614,62 @@ and the open-CBG table). Code blocks without work keep their state.
 .. list-table::
    :header-rows: 1
 
-   * - job of the code block
+   * - job of the code block in the opening
      - new state
-   * - its first result passed, or a later result of it passed
+   * - a result passed and merged
      - passed
    * - its results failed
      - held
-   * - dropped, the code block held before the opening
+   * - a pass did not merge
+     - missing
+   * - dropped, the code block held at the decision
      - held, at the level that it had
-   * - dropped, the code block not held before the opening
+   * - dropped, the code block not held at the decision
      - missing
 
-Each CBG has a mode in two flops, ``held`` and ``held_map``, which says what
-its result bank word holds and at which level *L* its held buffers stand:
+A pass that merges outweighs a failure of the same code block, and a pass
+that does not merge outweighs every other result of it.
+
+The open-CBG entry keeps a single flag for a missing code block, and the
+result bank word one bit a code block. Each CBG has a mode in two flops,
+``held`` and ``held_map``, which says what its word holds and at which level
+*L* its held buffers stand. The final record of an opening sets the mode:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - ``held``, ``held_map``
-     - code blocks
+     - after an opening with
      - result bank word
      - level *L*
    * - NONE
      - 0, 0
-     - none held
+     - no code block held or missing
      - pass bits
      -
    * - HELD
      - 1, 0
-     - every code block that has not passed is held
+     - a code block held and none missing
      - pass bits
      - descriptor's ``footprint``
    * - MIXED
      - 1, 1
-     - some held and some missing
+     - a code block missing, whether or not one is held
      - held bits
      - descriptor's ``footprint``
    * - PRIOR
      - 0, 1
-     - some held, at two levels
+     - the job of a held code block dropped in an opening that grew the level
      - held bits
      - descriptor's ``prior``
 
-After an opening the CBG is in mode NONE when no code block is held, HELD
-when every code block that has not passed is held, and MIXED otherwise. An
-opening grows the level when its CBG holds a buffer and *F* > *L*, with *F*
-the grant's footprint. When such an opening loses the job of a held code
-block, that buffer stays at *L* while the descriptor's ``footprint`` says
-*F*, so the CBG goes to mode PRIOR instead, which takes *L* from ``prior``.
+An opening grows the level when it has work on a held code block and
+*F* > *L*, with *F* the grant's footprint. When it then loses the job of a
+held code block, that buffer stays at *L* while the descriptor's
+``footprint`` says *F*, so the CBG goes to mode PRIOR whatever else the
+opening left, and PRIOR takes *L* from ``prior``. In modes MIXED and PRIOR a
+code block that is not held may have passed or be missing.
 
 A job is charged as follows:
 
@@ -676,26 +687,29 @@ A job is charged as follows:
      - the larger of *F* and *L*
 
 Each decision writes the descriptor's ``footprint`` back as the larger of
-*F* and *L* when the CBG holds a buffer, else *F*, and ``prior`` as the level
-that it took (*L*, or *F* in mode NONE). Outside mode PRIOR a held buffer is
-therefore charged exactly its growth, and in every mode the top's budget
-never counts less than the controller holds. This holds after a close at the
-cut-off with a result missing too, because a result that comes after the
-close still sets its code block's state. A job that does not grow its held
-buffer is charged 0 and fits a budget that the CBG has spent, and when it
-passes, the release of its total makes room for the code blocks that hold no
-buffer.
+*F* and *L* in modes HELD, MIXED and PRIOR, else *F*, and ``prior`` as the
+level that it took (*L*, or *F* in mode NONE). Outside mode PRIOR a held
+buffer is therefore charged exactly its growth, and in every mode the top's
+budget never counts less than the controller holds. This holds after a close
+at the cut-off with a result missing too, because a result that comes after
+the close still sets its code block's state. A job that does not grow its
+held buffer is charged 0, fits a budget that the CBG has spent, and is
+expanded ahead of the CBG's other jobs. When it passes, the release of its
+total makes room for the code blocks that hold no buffer.
 
 The modes cost the following:
 
-- in modes MIXED and PRIOR the result bank word keeps no pass bits, so every
-  code block of the CBG is decoded again, the passed ones too, and the CBG is
-  acknowledged only when each of them passes again;
-- in mode PRIOR a buffer that the last opening brought to *F* is charged from
-  *L* again, which counts it at most *F* - *L* high;
-- a code block without a buffer in a CBG that holds one is charged the larger
-  of *F* and *L*, so that every held buffer stands at one level, which counts
-  it *L* - *F* high when *F* < *L*.
+- In modes MIXED and PRIOR every code block of the CBG is decoded again, the
+  passed ones too, and the CBG is acknowledged only when each of them passes
+  again. A pass that does not merge therefore costs a decode of every code
+  block of its CBG at the next transmission, because it sends the CBG to
+  mode MIXED.
+- In mode PRIOR a buffer that the last opening brought to *F* is charged
+  from *L* again, which counts it at most *F* - *L* high.
+- In modes HELD, MIXED and PRIOR a code block without a buffer is charged
+  the larger of *F* and *L*, so that every held buffer stands at one level.
+  This counts it *L* - *F* high when *F* < *L*, also in mode MIXED with no
+  code block held.
 
 The controller's release of the total repays each of these when it frees the
 buffer, and a charge that counts high waits in its head buffer until it fits.
@@ -704,20 +718,25 @@ Expansion and the ready list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cbg_expand`` turns each decision into one job token a cycle, one for each
-code block with work, in ascending order. A token (50 bits) holds the slot,
-CBG, code block, generation, combine flag, charge and soft-buffer address,
-and a ``held`` bit that is 1 when the code block's buffer was held at the
+code block with work. The code blocks held at the decision go first, in
+ascending order, and the others follow in ascending order, so that a job
+charged in full never stands at a head buffer ahead of a held job of its CBG
+whose pass could free the budget. A token (50 bits) holds the slot, CBG,
+code block, generation, combine flag, charge and soft-buffer address, and a
+``held`` bit that is 1 when the code block's buffer was held at the
 decision. Tokens pass through the 64-entry pending-job queue (``job_queue``,
 the 64x64 register file), which is bypassed while it is empty, into the
 ready list.
 
 The ready list holds ``READY_DEPTH`` entries in flops, each a token and its
-cut-off, sorted by cut-off (ties in arrival order). It takes one token and
-removes one entry a cycle. The earliest entry that has not been sent to the
-top is rebuilt into a full job from its token and the slot's fields in the
-head register, and offered to the top. Each job that is dropped, at a head
-buffer or in the ready list, is reported to the open-CBG table with its
-slot, CBG, code block and ``held`` bit.
+cut-off, sorted by cut-off (ties in arrival order). It takes one token a
+cycle. The earliest entry that has not been sent to the top is rebuilt into
+a full job from its token and the slot's fields in the head register, and
+offered to the top. Each job that is dropped, at a head buffer or in the
+ready list, is reported to the open-CBG table with its slot, CBG, code block
+and ``held`` bit, one drop a cycle. A drop that the top reports goes first,
+and the ready list drops its earliest expired entry only in a cycle in which
+the top reports no drop.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,30 +811,34 @@ cycle.
 ``cbg_track`` holds up to 32 open-CBG entries. An entry is opened by the
 decision with the CBG's generation and its code blocks with work as
 outstanding and failed, so that code blocks without work keep their pass
-bits and a flush counts only its own results. A result merges
-into the open entry whose process, transport block, CBG and generation
-match: it clears the code block's outstanding bit, sets its pass bit on
-``crc_pass`` and keeps the highest ``iterations``. A result that matches no
-open entry is discarded and counted in ``STALE_RESULTS``. A CBG closes when
-no code block is outstanding, or when its cut-off is reached. The entry's
-first record then writes the CBG's all-passed bit and reports the close to
-``fb_build`` with its ``timeout`` and all-passed bits as they stand at the
-close.
+bits and a flush counts only its own results. A result merges into the open
+entry whose process, transport block, CBG and generation match: it clears
+the code block's outstanding bit, sets its pass bit on ``crc_pass`` and
+keeps the highest ``iterations``. A result that does not merge is discarded
+and counted in ``STALE_RESULTS``. A CBG closes when no code block is
+outstanding, or when its cut-off is reached. Its ``timeout`` bit is taken at
+the close, and is 1 when a code block was still outstanding or a job of the
+opening had been dropped. The entry's first record reports the close to
+``fb_build`` with that bit, and writes the CBG's all-passed bit, which is 1
+when every code block with work has passed and none is missing (Occupancy
+charging).
 
 Each job of an opening is resolved once, by its first result, whatever its
 CRC outcome, or by its drop at a head buffer or in the ready list. The entry
 stays after its close until every job of it is resolved. A result of its
-generation that comes in that time is discarded for feedback and counted in
-``STALE_RESULTS``, but a first result still resolves its job, and a pass
-marks its code block passed (Occupancy charging). A result for a job that is
-already resolved, on another lane in the same cycle or later, resolves no
-other job. A drop resolves its job with the ``held`` bit of its token. Once
-every job is resolved, the entry's final record writes the result bank word
-and the CBG's mode, and frees the entry. An entry whose jobs are all
-resolved at its first record does both in that record. Records wait for an
-edge on which the result bank is not read, and entries with a record due are
-served round-robin, from the entry after the one served last, so that a
-record waits behind at most 31 others.
+generation that comes in that time does not merge, but a first result still
+resolves its job. A failure leaves its code block held. A pass leaves it
+missing, because the controller frees the buffer but a pass that does not
+merge sets no pass bit, and this holds too for a pass that repeats one that
+merged. A result for a job that is already resolved, on another lane
+in the same cycle or later, resolves no other job. A drop resolves its job
+with the ``held`` bit of its token. Once every job is resolved, the entry's
+final record writes the result bank word and the CBG's mode, and frees the
+entry. An entry whose jobs are all resolved when its first record is taken
+up does both in that record. A record that writes the result bank waits for
+an edge on which the bank is not read. Entries with a record due are served
+round-robin, from the entry after the one served last, so that a record
+waits behind at most 31 others.
 
 Feedback
 ~~~~~~~~
@@ -827,13 +850,16 @@ A partition sends the words of its slots in the order in which they were
 queued, and of two queued in one cycle the word of a closed or cut grant
 goes first. Late words leave in their own order. While both kinds wait,
 they take turns. Which kind goes first when both begin to wait is free.
-A late word leaves its store when it leaves the partition, and a slot is
-freed once its word has left and no open-CBG entry of it remains (Results
-and the open-CBG table). ``fb_merge`` in the top
-forwards words from the eight partitions round-robin, through the output
-register at the north end of the centre channel, one word a cycle while
-``fb_ready`` is high. The merge's output queue and the block's output
-register hold four words, which leave in the order in which they entered.
+A late word leaves its store when it leaves the partition. A slot is freed
+once its word has left, no walk or expansion of it is in progress, and
+every open-CBG entry of it has had its final record (Results and the
+open-CBG table). To this end ``fb_build`` counts for each slot the entries
+that still had jobs at their first record, and the final record of each
+counts it down. ``fb_merge`` in the top forwards words from the eight
+partitions round-robin, through the output register at the north end of the
+centre channel, one word a cycle while ``fb_ready`` is high. The merge's
+output queue and the block's output register hold four words, which leave in
+the order in which they entered.
 
 Feedback bound
 ~~~~~~~~~~~~~~
@@ -913,22 +939,24 @@ Errors and limits
 
 Generations and late results
    Each opening of a CBG bumps its 2-bit generation. A result from an earlier
-   opening, or one that arrives after its CBG closed, matches no open entry
-   and is discarded and counted. A result that reaches the partition in the
-   cycle in which its CBG's cut-off is reached is discarded too, because the
-   close takes effect in that cycle. At the partition's pins, a result
-   presented with the first ``now`` that reaches the cut-off still merges,
-   and one presented a cycle later is discarded. Such a result still counts
-   for its job and its code block's buffer (Results and the open-CBG table).
+   opening, or one that arrives after its CBG closed, does not merge and is
+   discarded and counted. A result that reaches the partition in the cycle
+   in which its CBG's cut-off is reached is discarded too, because the close
+   takes effect in that cycle. At the partition's pins, a result presented
+   with the first ``now`` that reaches the cut-off still merges, and one
+   presented a cycle later is discarded. A result of the CBG's own opening
+   that comes after its close still resolves its job and sets its code
+   block's state, but a pass of it never counts as one (Results and the
+   open-CBG table).
 
    A job can wait at a decoder port for as long as the decoder holds
    ``jobK_ready`` low, and the next grant of its transport block waits until
-   the decoder has taken it and returned a result (Grant acceptance). A
-   repeated result of another job does not end that wait. A result that
-   comes later still is one that a decoder sent again, within *D* of taking
-   its job. The CBG is granted again at least *D* after the word of the
-   grant that last carried it, so such a result meets at most the next
-   opening of its CBG, whose generation differs, and is discarded.
+   the decoder has taken it and returned its first result (Grant
+   acceptance). A repeated result of another job does not end that wait. A
+   result that comes later still is one that a decoder sent again, within
+   *D* of taking its job. The CBG is granted again at least *D* after the
+   word of the grant that last carried it, so such a result meets at most
+   the next opening of its CBG, whose generation differs, and is discarded.
 
 Expiry
    A job whose cut-off has been reached is dropped where it is, without a
