@@ -262,8 +262,9 @@ module cbg_track
       res_pass[e] = '0;
       hit_fail[e] = 1'b0;
       hit_late_pass[e] = 1'b0;
+      // once no code block awaits, a result can only repeat an earlier one
       for (int k = 0; k <= NUM_DEC; k++) begin
-        if (lane_hit[k][e]) begin
+        if (lane_hit[k][e] && !entry_done[e]) begin
           hit_fail[e] = hit_fail[e] | !lane_pass[k];
           hit_late_pass[e] = hit_late_pass[e] | (lane_pass[k] && (k == NUM_DEC || !entry_merges[e]));
         end
