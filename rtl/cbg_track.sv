@@ -48,7 +48,6 @@ module cbg_track
   input  logic [31:0]                forget,
 
   output logic [255:0]               all_passed,
-  output logic [255:0]               held,
   output logic [255:0]               held_map,
   output logic [31:0]                seen,
   output logic [31:0]                last_ndi,
@@ -318,7 +317,6 @@ module cbg_track
   logic       rec_first;
   logic       rec_final;
   logic       rec_map;
-  logic       rec_mode_held;
   logic       rec_prior;
   logic [NUM_OPEN-1:0] rec_mask;
   logic [NUM_OPEN-1:0] rec_candidate;
@@ -416,7 +414,6 @@ module cbg_track
       rec_first <= entry_closing[rec_next];
       rec_final <= entry_done[rec_next];
       rec_map <= entry_any_missing[rec_next] || rec_prior;
-      rec_mode_held <= (entry_any_held[rec_next] || entry_any_missing[rec_next]) && !rec_prior;
     end
   end
 
@@ -525,7 +522,6 @@ module cbg_track
   always_ff @(posedge clk) begin
     if (rst || mem_clear) begin
       all_passed <= '0;
-      held <= '0;
       held_map <= '0;
       seen <= '0;
       last_ndi <= '0;
@@ -541,7 +537,6 @@ module cbg_track
         all_passed[{rec_pt, rec_cbg}] <= rec_failed == 32'd0 && entry_done[rec_index] && !entry_any_missing[rec_index];
       end
       if (rec_written && rec_final) begin
-        held[{rec_pt, rec_cbg}] <= rec_mode_held;
         held_map[{rec_pt, rec_cbg}] <= rec_map;
       end
 

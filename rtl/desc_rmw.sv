@@ -34,7 +34,6 @@ module desc_rmw
   input  logic                       room_one,
   input  logic                       room_two,
   input  logic [255:0]               all_passed,
-  input  logic [255:0]               held,
   input  logic [255:0]               held_map,
   input  logic [31:0]                seen,
   input  logic [31:0]                last_ndi,
@@ -345,7 +344,6 @@ module desc_rmw
   // new grant starts only after the last decision of the previous one
   logic [2:0] stage_cbg;
   logic       stage_may_combine;
-  logic       stage_held;
   logic       stage_map;
   logic [31:0] stage_mask;
   logic [23:0] flush_offset;
@@ -366,7 +364,6 @@ module desc_rmw
     end
   end
 
-  assign stage_held = held[{walk_pt, stage_cbg}];
   assign stage_map = held_map[{walk_pt, stage_cbg}];
   assign flush_offset = {16'd0, walk_pt, stage_cbg} << (5 + cb_shift);
   assign flush_base = sb_base + flush_offset;
@@ -391,12 +388,13 @@ module desc_rmw
   logic       grows;
   logic [3:0] tx_count;
 
-  // A CBG whose bank word holds held bits and that is not marked held takes
-  // the earlier level of its buffers, since some of them may not have grown.
+  // A bank word of pass bits means a held buffer for every code block that
+  // has not passed. A word of held bits takes the level of the decision
+  // before, since some of its buffers may not have grown since.
   assign old_desc = desc_t'(desc_rdata);
   assign footprint_grant = walk_footprint;
-  assign footprint_held = (stage_map && !stage_held) ? old_desc.prior : old_desc.footprint;
-  assign holds_buffer = stage_held || stage_map;
+  assign footprint_held = stage_map ? old_desc.prior : old_desc.footprint;
+  assign holds_buffer = stage_map ? |result_rdata : (old_desc.valid && !(&result_rdata));
   assign grows = footprint_grant > footprint_held;
 
   assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || !stage_may_combine
@@ -440,7 +438,7 @@ module desc_rmw
       dec_combine <= !flush;
       dec_work <= work;
       dec_any <= |work;
-      dec_held <= stage_map ? result_rdata : (stage_held ? ~result_rdata : 32'd0);
+      dec_held <= stage_map ? result_rdata : (old_desc.valid ? ~result_rdata : 32'd0);
       dec_charge_incr <= grows ? footprint_grant - footprint_held : 10'd0;
       dec_charge_full <= new_desc.footprint;
       dec_sb_base <= new_desc.sb_base;

@@ -287,7 +287,6 @@ module harq_part
   logic         room_one;
   logic         room_two;
   logic [255:0] all_passed;
-  logic [255:0] held;
   logic [255:0] held_map;
   logic         drain_start;
   logic         drain_end;
@@ -353,7 +352,6 @@ module harq_part
     .room_one         (room_one),
     .room_two         (room_two),
     .all_passed       (all_passed),
-    .held             (held),
     .held_map         (held_map),
     .seen             (seen),
     .last_ndi         (last_ndi),
@@ -473,7 +471,6 @@ module harq_part
     .tb_clear         (start_new_data),
     .forget           (forget),
     .all_passed       (all_passed),
-    .held             (held),
     .held_map         (held_map),
     .seen             (seen),
     .last_ndi         (last_ndi),
