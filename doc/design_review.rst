@@ -9,8 +9,8 @@ S6 from a second reading of the plan, rows L1 to L9 from the review of the
 late-grant start rules (specification, Late grants and Feedback bound),
 rows M1 to M7 from the review of the rules that mend the six faults of
 jobs held at a decoder port, descriptors of older data, the BIST start after
-a grant, a register write cut by ``rst_n``, the held bit after a cut-off and
-the code-block stride, and row M8 gives the costs that the mend of M2
+a grant, a register write cut by ``rst_n``, the buffers held after a cut-off
+and the code-block stride, and row M8 gives the costs that the mend of M2
 leaves. The later reviews worked the cases of the change through the
 specification alone. Bench runs are named as in
 ``designs/harq_top.json``.
@@ -259,10 +259,11 @@ specification alone. Bench runs are named as in
        is not held, and each later transmission charges the held buffer
        again and waits for good.
      - serious
-     - The partition tracks which code blocks hold a buffer, through a mode
-       per CBG and the result bank word, with the level of the held buffers
-       in the descriptor, so a held buffer is charged its growth after any
-       loss of jobs, and more only in mode PRIOR (M8). Held code blocks are
+     - The partition tracks which code blocks hold a buffer, through the
+       result bank word and one flop per CBG that says whether the word
+       holds pass bits or held bits, with the level of the held buffers in
+       the descriptor, so a held buffer is charged its growth after any loss
+       of jobs, and more only with held bits (M8). Held code blocks are
        expanded first, so their jobs reach the head buffer ahead of the
        CBG's jobs charged in full (specification, Occupancy charging, and
        Expansion and the ready list).
@@ -292,8 +293,8 @@ specification alone. Bench runs are named as in
      - minor
      - A held code block whose job is dropped stays held at its earlier
        level, and an opening that grew the level and lost such a job leaves
-       the CBG in mode PRIOR, which charges from the earlier level
-       (specification, Occupancy charging).
+       held bits, which charge from the earlier level (specification,
+       Occupancy charging).
      - ``test=budget`` (a growing combine that is dropped, then
        retransmissions at the earlier footprint).
    * - M6
@@ -321,12 +322,14 @@ specification alone. Bench runs are named as in
        held bits, while the result bank word holds one bit a code block and
        the open-CBG entry one flag for a missing code block.
      - minor
-     - None: the word keeps the held bits, so modes MIXED and PRIOR decode
-       every code block again, the passed ones too, and a pass that does not
-       merge sends its CBG to mode MIXED. PRIOR charges a buffer
-       that the opening grew from the earlier level, at most *F* - *L* high.
-       A code block without a buffer is charged the larger of *F* and *L* in
-       modes HELD, MIXED and PRIOR. The controller's release repays both
-       (specification, Occupancy charging).
-     - ``test=budget`` (the cases of M2 and M5, which reach modes MIXED and
-       PRIOR).
+     - None: the word keeps the held bits, so every code block is decoded
+       again, the passed ones too, and a pass that does not merge leaves
+       held bits. Held bits take the level before the last opening, so a
+       buffer that the opening grew is charged at most *F* - *L* high, and
+       in a carrier budget of one footprint that job waits out its cut-off
+       at every transmission above *L*. A code block without a buffer is
+       charged the larger of *F* and *L* while its CBG holds one. The
+       controller's release repays both (specification, Occupancy
+       charging).
+     - ``test=budget`` (the cases of M2 and M5, which leave held bits); the
+       wait of a grown buffer charged from the earlier level has no case.

@@ -225,13 +225,13 @@ Collisions and their outcomes
        code block whose result passed while the CBG was open is passed and
        gets no job in a combine. One whose last result failed, also after
        the close, or whose job was dropped while its buffer was held, is
-       held and is charged only the growth of its buffer. Where a pass came
-       after the close, or a job was dropped while its code block held no
-       buffer, every code block gets a job, the passed ones too, and those
-       not held are charged as code blocks without a buffer. Where the
-       earlier opening raised the footprint and lost the job of a held code
-       block, every code block gets a job as well, and a held code block is
-       charged from its level before that opening (specification, Occupancy
+       held. Where a pass came after the close, a job was dropped while its
+       code block held no buffer, or the earlier opening raised the
+       footprint and lost the job of a held code block, every code block
+       gets a job, the passed ones too. A held code block is then charged
+       its growth over its level before the earlier opening, and the others
+       as code blocks without a buffer. Otherwise a held code block is
+       charged only the growth of its buffer (specification, Occupancy
        charging).
    * - a job that never fits its budget
      - it waits at the head of its carrier's head buffer until its cut-off,

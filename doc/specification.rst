@@ -281,10 +281,10 @@ HARQ-ACK feedback (``fb_data``, 64 bits)
      - bit i is 1 when every code block of CBG i has passed, in this or an
        earlier transmission of the same data, counting only results since the
        CBG's last opening that decoded every code block (a flush, or an
-       opening in mode MIXED or PRIOR, Occupancy charging) and since the block
-       last took the transport block as new data, and none is missing
-       (Results and the open-CBG table); 0 above ``cbg_count_m1`` and where
-       ``timeout`` is 1
+       opening of a CBG whose word holds held bits, Occupancy charging) and
+       since the block last took the transport block as new data, and none
+       is missing (Results and the open-CBG table); 0 above
+       ``cbg_count_m1`` and where ``timeout`` is 1
    * - 24:17
      - ``timeout``
      - bit i is 1 when CBG i was transmitted and closed at its cut-off with a
@@ -507,7 +507,8 @@ therefore costs two cycles of the descriptor bank.
      - code blocks less one, from the flushing grant
    * - 24:15
      - ``footprint``
-     - level of the CBG's held code-block buffers, in units
+     - level to which the last decision's jobs bring their buffers, in
+       units
    * - 48:25
      - ``sb_base``
      - soft-buffer base of the CBG, set at a flush
@@ -522,8 +523,8 @@ therefore costs two cycles of the descriptor bank.
      - written as 0
 
 The result bank word at the same index holds one bit for each code block of
-the CBG, a pass bit or a held bit as the CBG's mode says (Occupancy
-charging).
+the CBG, pass bits or held bits as the CBG's ``held_map`` flop says
+(Occupancy charging).
 
 The partition keeps one current-data bit for each CBG (256 in flops). The
 bit is 1 when the CBG's descriptor belongs to the current data of its
@@ -557,8 +558,8 @@ flushed, not combined onto them.
      - combine
    * - code blocks with work
      - every code block of the CBG
-     - those that have not passed, or every code block in modes MIXED and
-       PRIOR
+     - those that have not passed, or every code block when the word holds
+       held bits
    * - ``sb_base``
      - ``SB_BASE`` + ({process, tb, cbg} << (5 + ``CB_SHIFT``))
      - the descriptor's
@@ -631,87 +632,85 @@ A pass that merges outweighs a failure of the same code block, and a pass
 that does not merge outweighs every other result of it.
 
 The open-CBG entry keeps a single flag for a missing code block, and the
-result bank word one bit a code block. Each CBG has a mode in two flops,
-``held`` and ``held_map``, which says what its word holds and at which level
-*L* its held buffers stand. The final record of an opening sets the mode:
+result bank word one bit a code block. One flop for each CBG (``held_map``,
+256 in all) says what its word holds, and with it which code blocks hold a
+buffer and at which level *L* the held buffers stand. The final record of an
+opening writes the word and the flop:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - ``held``, ``held_map``
+   * - ``held_map``
      - after an opening with
      - result bank word
+     - code blocks held
      - level *L*
-   * - NONE
-     - 0, 0
-     - no code block held or missing
-     - pass bits
-     -
-   * - HELD
-     - 1, 0
-     - a code block held and none missing
-     - pass bits
+   * - 0
+     - no code block missing, and no job of a held code block dropped in an
+       opening that grew the level
+     - pass bits, written as 1 above the CBG's code blocks
+     - every code block whose pass bit is 0, if the descriptor is valid
      - descriptor's ``footprint``
-   * - MIXED
-     - 1, 1
-     - a code block missing, whether or not one is held
-     - held bits
-     - descriptor's ``footprint``
-   * - PRIOR
-     - 0, 1
-     - the job of a held code block dropped in an opening that grew the level
-     - held bits
+   * - 1
+     - a code block missing, or the job of a held code block dropped in an
+       opening that grew the level
+     - held bits, written as 0 above the CBG's code blocks
+     - every code block whose held bit is 1
      - descriptor's ``prior``
 
+A CBG holds a buffer when its word marks a code block held. One whose
+descriptor is not valid, whose pass bits are all 1 or whose held bits are
+all 0 holds none. In a word of held bits a code block that is not held may
+have passed or be missing.
+
 An opening grows the level when it has work on a held code block and
-*F* > *L*, with *F* the grant's footprint. When it then loses the job of a
-held code block, that buffer stays at *L* while the descriptor's
-``footprint`` says *F*, so the CBG goes to mode PRIOR whatever else the
-opening left, and PRIOR takes *L* from ``prior``. In modes MIXED and PRIOR a
-code block that is not held may have passed or be missing.
+*F* > *L*, with *F* the grant's footprint. A held buffer whose job such an
+opening drops stays at *L* while the descriptor's ``footprint`` says *F*,
+so that opening leaves held bits whatever else it left.
 
 A job is charged as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - held code block
-     - any other code block
-   * - NONE
-     -
-     - *F*
-   * - HELD, MIXED, PRIOR
+   * - code block
+     - charge
+   * - held
      - *F* - *L* when *F* > *L*, else 0
+   * - not held, in a CBG that holds a buffer
      - the larger of *F* and *L*
+   * - not held, in a CBG that holds none
+     - *F*
 
 Each decision writes the descriptor's ``footprint`` back as the larger of
-*F* and *L* in modes HELD, MIXED and PRIOR, else *F*, and ``prior`` as the
-level that it took (*L*, or *F* in mode NONE). Outside mode PRIOR a held
-buffer is therefore charged exactly its growth, and in every mode the top's
-budget never counts less than the controller holds. This holds after a close
-at the cut-off with a result missing too, because a result that comes after
-the close still sets its code block's state. A job that does not grow its
-held buffer is charged 0, fits a budget that the CBG has spent, and is
-expanded ahead of the CBG's other jobs. When it passes, the release of its
-total makes room for the code blocks that hold no buffer.
+*F* and *L* when the CBG holds a buffer, else *F*, and ``prior`` as the
+level that it took (*L*, or *F* when the CBG holds none). A held buffer that
+stands at *L* is therefore charged exactly its growth, and the top's budget
+never counts less than the controller holds. This holds after a close at
+the cut-off with a result missing too, because a result that comes after
+the close still sets its code block's state. A job charged 0 fits a budget
+that the CBG has spent, and when it passes, the release of its total makes
+room for the code blocks that hold no buffer.
 
-The modes cost the following:
+These rules cost the following:
 
-- In modes MIXED and PRIOR every code block of the CBG is decoded again, the
-  passed ones too, and the CBG is acknowledged only when each of them passes
-  again. A pass that does not merge therefore costs a decode of every code
-  block of its CBG at the next transmission, because it sends the CBG to
-  mode MIXED.
-- In mode PRIOR a buffer that the last opening brought to *F* is charged
-  from *L* again, which counts it at most *F* - *L* high.
-- In modes HELD, MIXED and PRIOR a code block without a buffer is charged
-  the larger of *F* and *L*, so that every held buffer stands at one level.
-  This counts it *L* - *F* high when *F* < *L*, also in mode MIXED with no
-  code block held.
+- With held bits every code block of the CBG is decoded again, the passed
+  ones too, and the CBG is acknowledged only when each of them passes again.
+  A pass that does not merge therefore costs a decode of every code block of
+  its CBG at the next transmission.
+- With held bits *L* is the level that the last decision took, which stays
+  as long as the word keeps held bits. A buffer that an opening brought to
+  *F* is therefore charged from *L* again at each later opening, at most
+  *F* - *L* high each time. In a carrier budget of one footprint, spent on
+  the CBG's buffers, that job never fits. It waits at its head buffer until
+  its cut-off, with the carrier's jobs behind it, and so does its job at
+  every later transmission with a footprint above *L*, until one comes with
+  a footprint of at most *L* or the budget is written.
+- A code block without a buffer in a CBG that holds one is charged the
+  larger of *F* and *L*, so that every held buffer stands at one level. This
+  counts it *L* - *F* high when *F* < *L*.
 
-The controller's release of the total repays each of these when it frees the
+The controller's release of the total repays each excess when it frees the
 buffer, and a charge that counts high waits in its head buffer until it fits.
 
 Expansion and the ready list
@@ -833,7 +832,7 @@ merge sets no pass bit, and this holds too for a pass that repeats one that
 merged. A result for a job that is already resolved, on another lane
 in the same cycle or later, resolves no other job. A drop resolves its job
 with the ``held`` bit of its token. Once every job is resolved, the entry's
-final record writes the result bank word and the CBG's mode, and frees the
+final record writes the result bank word and ``held_map``, and frees the
 entry. An entry whose jobs are all resolved when its first record is taken
 up does both in that record. A record that writes the result bank waits for
 an edge on which the bank is not read. Entries with a record due are served
@@ -1312,10 +1311,10 @@ is the 2,560 cycles of the march plus the start and status pipeline (5
 cycles in this design). BIST leaves every word zero, the queue pointers
 reset and the CBG state cleared, as after the bank clear that follows
 ``rst_n``, so the block resumes as if reset apart from its registers. The
-budget registers keep their counts, while every CBG returns to mode NONE
-with no code block held, so before grants resume after BIST the combining
-memory controller must free every buffer and the budgets must be written
-again, as after ``rst_n``.
+budget registers keep their counts, while every CBG is left holding no
+buffer, so before grants resume after BIST the combining memory controller
+must free every buffer and the budgets must be written again, as after
+``rst_n``.
 
 Test
 ----
@@ -1453,19 +1452,20 @@ Cell counts
 ~~~~~~~~~~~
 
 The plan estimated 26,000 cells for each partition and 17,000 for the top.
-Synthesis of the RTL described here gives 40,410 partition cells at
-``READY_DEPTH`` 8 and 27,974 top cells (runs ``relayout-part-4`` and
-``relayout-top-4``), 55% and 65% over the estimates, and these counts
-replace them as the planned sizes. The partition's excess is mostly the
-open-CBG table, whose 32 entries and four result lanes a cycle the
-throughput needs, and the top's is the head buffers and the pick across
-eight partitions. Layout adds about 19% to the partition and 55% to the
-top, most of it repeaters on the strip buses and hold cells. The eight
-partitions and the top hold 427,000 standard cells after layout, without
-taps and fillers, against about 225,000 in the requirements.
+Synthesis of the RTL described here gives 40,202 partition cells, 6,927 of
+them registers, at ``READY_DEPTH`` 8 and 27,974 top cells, 55% and 65% over
+the estimates, and these counts replace them as the planned sizes. The
+partition's excess is mostly the open-CBG table, whose 32 entries and four
+result lanes a cycle the throughput needs, and the top's is the head buffers
+and the pick across eight partitions. In the layout runs ``relayout-part-4``
+and ``relayout-top-4`` layout adds about 19% to the partition and 55% to the
+top, most of it repeaters on the strip buses and hold cells, and the eight
+partitions and the top hold 427,000 standard cells, without taps and
+fillers, against about 225,000 in the requirements.
 
 The tables give each unit's cells in the synthesis and the final netlist of
-those runs. A cell between registers counts with the unit of the
+those runs. Their partition was synthesized from an earlier RTL, with 40,410
+cells and 6,991 flops. A cell between registers counts with the unit of the
 nearest register or memory that it feeds, else of the nearest that feeds
 it, and a cell that layout added goes by the same rule in the final
 netlist. Memories, partitions, taps and fillers are left out.
