@@ -49,6 +49,7 @@ module cbg_track
 
   output logic [255:0]               all_passed,
   output logic [255:0]               held_map,
+  output logic [255:0]               held_prior,
   output logic [31:0]                seen,
   output logic [31:0]                last_ndi,
 
@@ -318,6 +319,7 @@ module cbg_track
   logic       rec_final;
   logic       rec_map;
   logic       rec_prior;
+  logic       rec_prior_q;
   logic [NUM_OPEN-1:0] rec_mask;
   logic [NUM_OPEN-1:0] rec_candidate;
   logic       rec_any;
@@ -414,6 +416,7 @@ module cbg_track
       rec_first <= entry_closing[rec_next];
       rec_final <= entry_done[rec_next];
       rec_map <= entry_any_missing[rec_next] || rec_prior;
+      rec_prior_q <= rec_prior;
     end
   end
 
@@ -519,9 +522,16 @@ module cbg_track
   assign rep_cbg = rec_cbg;
   assign rep_timeout = entry_timeout[rec_index];
 
+  // A CBG whose word holds held bits has not passed, so its all-passed flop
+  // says instead whether its buffers stand at the descriptor's prior level.
+  logic [255:0] passed_or_prior;
+
+  assign all_passed = passed_or_prior & ~held_map;
+  assign held_prior = passed_or_prior & held_map;
+
   always_ff @(posedge clk) begin
     if (rst || mem_clear) begin
-      all_passed <= '0;
+      passed_or_prior <= '0;
       held_map <= '0;
       seen <= '0;
       last_ndi <= '0;
@@ -530,14 +540,17 @@ module cbg_track
         seen[tb_pt] <= 1'b1;
         last_ndi[tb_pt] <= tb_ndi;
         if (tb_clear) begin
-          all_passed[tb_pt*8 +: 8] <= 8'd0;
+          passed_or_prior[tb_pt*8 +: 8] <= passed_or_prior[tb_pt*8 +: 8] & held_map[tb_pt*8 +: 8];
         end
       end
       if (rep_valid) begin
-        all_passed[{rec_pt, rec_cbg}] <= rec_failed == 32'd0 && entry_done[rec_index] && !entry_any_missing[rec_index];
+        passed_or_prior[{rec_pt, rec_cbg}] <= rec_failed == 32'd0 && entry_done[rec_index] && !entry_any_missing[rec_index];
       end
       if (rec_written && rec_final) begin
         held_map[{rec_pt, rec_cbg}] <= rec_map;
+        if (rec_map) begin
+          passed_or_prior[{rec_pt, rec_cbg}] <= rec_prior_q;
+        end
       end
 
       // a transport block forgotten is taken as new data by its next grant,

@@ -35,6 +35,7 @@ module desc_rmw
   input  logic                       room_two,
   input  logic [255:0]               all_passed,
   input  logic [255:0]               held_map,
+  input  logic [255:0]               held_prior,
   input  logic [31:0]                seen,
   input  logic [31:0]                last_ndi,
 
@@ -345,6 +346,7 @@ module desc_rmw
   logic [2:0] stage_cbg;
   logic       stage_may_combine;
   logic       stage_map;
+  logic       stage_prior;
   logic [31:0] stage_mask;
   logic [23:0] flush_offset;
   logic [23:0] flush_base;
@@ -365,6 +367,7 @@ module desc_rmw
   end
 
   assign stage_map = held_map[{walk_pt, stage_cbg}];
+  assign stage_prior = held_prior[{walk_pt, stage_cbg}];
   assign flush_offset = {16'd0, walk_pt, stage_cbg} << (5 + cb_shift);
   assign flush_base = sb_base + flush_offset;
 
@@ -389,11 +392,11 @@ module desc_rmw
   logic [3:0] tx_count;
 
   // A bank word of pass bits means a held buffer for every code block that
-  // has not passed. A word of held bits takes the level of the decision
-  // before, since some of its buffers may not have grown since.
+  // has not passed. A word of held bits marked prior takes the level of the
+  // decision before, since some of its buffers may not have grown since.
   assign old_desc = desc_t'(desc_rdata);
   assign footprint_grant = walk_footprint;
-  assign footprint_held = stage_map ? old_desc.prior : old_desc.footprint;
+  assign footprint_held = stage_prior ? old_desc.prior : old_desc.footprint;
   assign holds_buffer = stage_map ? |result_rdata : (old_desc.valid && !(&result_rdata));
   assign grows = footprint_grant > footprint_held;
 

@@ -288,6 +288,7 @@ module harq_part
   logic         room_two;
   logic [255:0] all_passed;
   logic [255:0] held_map;
+  logic [255:0] held_prior;
   logic         drain_start;
   logic         drain_end;
   logic [31:0]  seen;
@@ -353,6 +354,7 @@ module harq_part
     .room_two         (room_two),
     .all_passed       (all_passed),
     .held_map         (held_map),
+    .held_prior       (held_prior),
     .seen             (seen),
     .last_ndi         (last_ndi),
     .sb_base          (sb_base),
@@ -472,6 +474,7 @@ module harq_part
     .forget           (forget),
     .all_passed       (all_passed),
     .held_map         (held_map),
+    .held_prior       (held_prior),
     .seen             (seen),
     .last_ndi         (last_ndi),
     .room_one         (room_one),
