@@ -263,10 +263,11 @@ specification alone. Bench runs are named as in
        result bank word and one flop per CBG that says whether the word
        holds pass bits or held bits, with the level of the held buffers in
        the descriptor, so a held buffer is charged its growth after any loss
-       of jobs, and more only with held bits (M8). Held code blocks are
-       expanded first, so their jobs reach the head buffer ahead of the
-       CBG's jobs charged in full (specification, Occupancy charging, and
-       Expansion and the ready list).
+       of jobs, and more only after an opening that grew the level and lost
+       a held job (M8). Held code blocks are expanded first, so their jobs
+       reach the head buffer ahead of the CBG's jobs charged in full
+       (specification, Occupancy charging, and Expansion and the ready
+       list).
      - ``test=budget`` (one job dispatched and one dropped in a budget of one
        footprint).
    * - M3
@@ -293,7 +294,7 @@ specification alone. Bench runs are named as in
      - minor
      - A held code block whose job is dropped stays held at its earlier
        level, and an opening that grew the level and lost such a job leaves
-       held bits, which charge from the earlier level (specification,
+       held bits that charge from the earlier level (specification,
        Occupancy charging).
      - ``test=budget`` (a growing combine that is dropped, then
        retransmissions at the earlier footprint).
@@ -324,12 +325,16 @@ specification alone. Bench runs are named as in
      - minor
      - None: the word keeps the held bits, so every code block is decoded
        again, the passed ones too, and a pass that does not merge leaves
-       held bits. Held bits take the level before the last opening, so a
-       buffer that the opening grew is charged at most *F* - *L* high, and
-       in a carrier budget of one footprint that job waits out its cut-off
-       at every transmission above *L*. A code block without a buffer is
-       charged the larger of *F* and *L* while its CBG holds one. The
-       controller's release repays both (specification, Occupancy
-       charging).
+       held bits. Held bits take the descriptor's footprint as their level,
+       or its prior after an opening that grew the level and lost a held
+       job, a choice kept in the CBG's all-passed flop. After such an
+       opening the buffers that did grow are charged from the earlier level,
+       at most *F* - *L* high, and a carrier budget of two footprints or
+       more that the CBG's buffers have spent can leave their jobs waiting
+       out their cut-offs at every transmission above *L*. A code block
+       without a buffer is charged the larger of *F* and *L* while its CBG
+       holds one. The controller's release repays both (specification,
+       Occupancy charging).
      - ``test=budget`` (the cases of M2 and M5, which leave held bits); the
-       wait of a grown buffer charged from the earlier level has no case.
+       wait of a grown buffer charged from the earlier level, and held bits
+       at the footprint after an opening that grew the level, have no case.

@@ -228,10 +228,11 @@ Collisions and their outcomes
        held. Where a pass came after the close, a job was dropped while its
        code block held no buffer, or the earlier opening raised the
        footprint and lost the job of a held code block, every code block
-       gets a job, the passed ones too. A held code block is then charged
-       its growth over its level before the earlier opening, and the others
-       as code blocks without a buffer. Otherwise a held code block is
-       charged only the growth of its buffer (specification, Occupancy
+       gets a job, the passed ones too, and those not held are charged as
+       code blocks without a buffer. A held code block is charged its growth
+       over the level to which the earlier opening brought the buffers, or,
+       where that opening raised the footprint and lost the job of a held
+       code block, over the level before it (specification, Occupancy
        charging).
    * - a job that never fits its budget
      - it waits at the head of its carrier's head buffer until its cut-off,

@@ -634,8 +634,8 @@ that does not merge outweighs every other result of it.
 The open-CBG entry keeps a single flag for a missing code block, and the
 result bank word one bit a code block. One flop for each CBG (``held_map``,
 256 in all) says what its word holds, and with it which code blocks hold a
-buffer and at which level *L* the held buffers stand. The final record of an
-opening writes the word and the flop:
+buffer. The level *L* at which the held buffers stand is a field of the
+descriptor. The final record of an opening writes the word and the flop:
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +656,8 @@ opening writes the word and the flop:
        opening that grew the level
      - held bits, written as 0 above the CBG's code blocks
      - every code block whose held bit is 1
-     - descriptor's ``prior``
+     - descriptor's ``prior`` after an opening that grew the level and lost
+       the job of a held code block, else descriptor's ``footprint``
 
 A CBG holds a buffer when its word marks a code block held. One whose
 descriptor is not valid, whose pass bits are all 1 or whose held bits are
@@ -666,7 +667,17 @@ have passed or be missing.
 An opening grows the level when it has work on a held code block and
 *F* > *L*, with *F* the grant's footprint. A held buffer whose job such an
 opening drops stays at *L* while the descriptor's ``footprint`` says *F*,
-so that opening leaves held bits whatever else it left.
+so that opening leaves held bits whatever else it left, and they take *L*
+from ``prior``. Every other opening leaves its held buffers at the
+descriptor's ``footprint``.
+
+A CBG whose word holds held bits has not passed, so its all-passed flop
+(Results and the open-CBG table) keeps this choice instead. The final record
+that writes held bits sets the flop when *L* comes from ``prior`` and clears
+it otherwise, in place of the value that the close wrote. Both readers of
+all-passed (the test for CBGs with work and the feedback word's ``ack``)
+see the flop masked with ``held_map``, so such a CBG reads as not passed. A
+start of new data keeps the flop of a CBG whose word holds held bits.
 
 A job is charged as follows:
 
@@ -698,14 +709,16 @@ These rules cost the following:
   ones too, and the CBG is acknowledged only when each of them passes again.
   A pass that does not merge therefore costs a decode of every code block of
   its CBG at the next transmission.
-- With held bits *L* is the level that the last decision took, which stays
-  as long as the word keeps held bits. A buffer that an opening brought to
-  *F* is therefore charged from *L* again at each later opening, at most
-  *F* - *L* high each time. In a carrier budget of one footprint, spent on
-  the CBG's buffers, that job never fits. It waits at its head buffer until
-  its cut-off, with the carrier's jobs behind it, and so does its job at
-  every later transmission with a footprint above *L*, until one comes with
-  a footprint of at most *L* or the budget is written.
+- After an opening that grew the level and lost the job of a held code
+  block, *L* is the level before that opening, so a buffer that the opening
+  did grow to *F* is charged from *L* again, at most *F* - *L* high. Such
+  an opening held two buffers at least and grew one of them. Once the CBG's
+  held buffers have spent the carrier's budget, of two footprints for
+  example, their jobs can wait at their head buffer until their cut-off,
+  with the carrier's jobs behind them. A transmission that loses its held
+  jobs in this way again grows the level, so *L* stays, and every later
+  transmission with a footprint above *L* can wait in the same way, until
+  one comes with a footprint of at most *L* or the budget is written.
 - A code block without a buffer in a CBG that holds one is charged the
   larger of *F* and *L*, so that every held buffer stands at one level. This
   counts it *L* - *F* high when *F* < *L*.
@@ -832,10 +845,11 @@ merge sets no pass bit, and this holds too for a pass that repeats one that
 merged. A result for a job that is already resolved, on another lane
 in the same cycle or later, resolves no other job. A drop resolves its job
 with the ``held`` bit of its token. Once every job is resolved, the entry's
-final record writes the result bank word and ``held_map``, and frees the
-entry. An entry whose jobs are all resolved when its first record is taken
-up does both in that record. A record that writes the result bank waits for
-an edge on which the bank is not read. Entries with a record due are served
+final record writes the result bank word and ``held_map``, with held bits
+also the level choice (Occupancy charging), and frees the entry. An entry
+whose jobs are all resolved when its first record is taken up does both in
+that record. A record that writes the result bank waits for an edge on
+which the bank is not read. Entries with a record due are served
 round-robin, from the entry after the one served last, so that a record
 waits behind at most 31 others.
 
@@ -1452,8 +1466,8 @@ Cell counts
 ~~~~~~~~~~~
 
 The plan estimated 26,000 cells for each partition and 17,000 for the top.
-Synthesis of the RTL described here gives 40,202 partition cells, 6,927 of
-them registers, at ``READY_DEPTH`` 8 and 27,974 top cells, 55% and 65% over
+Synthesis of the RTL described here gives 42,552 partition cells, 6,928 of
+them registers, at ``READY_DEPTH`` 8 and 27,974 top cells, 64% and 65% over
 the estimates, and these counts replace them as the planned sizes. The
 partition's excess is mostly the open-CBG table, whose 32 entries and four
 result lanes a cycle the throughput needs, and the top's is the head buffers
