@@ -1,4 +1,5 @@
 from dataclasses import dataclass, field, fields
+from enum import Enum
 
 NUM_PARTS = 8
 NUM_CBGS = 8
@@ -146,18 +147,46 @@ class Descriptor:
     tx_count: int = 0
     cb_count_m1: int = 0
     footprint: int = 0
+    prior: int = 0
     sb_base: int = 0
     cb_shift: int = 0
 
 
+# buffers that the combining memory controller holds for a CBG
+class Mode(Enum):
+    NONE = 0
+    HELD = 1
+    MIXED = 2
+    PRIOR = 3
+
+
+# In NONE and HELD the bitmap holds the pass bits, in MIXED and PRIOR the held
+# bits, so the code blocks that passed are not known there. A held bit above
+# the code-block count keeps a buffer that a flush of fewer code blocks left.
 @dataclass
 class CbgState:
     desc: Descriptor = field(default_factory=Descriptor)
     bitmap: int = 0
+    mode: Mode = Mode.NONE
     all_passed: bool = False
-    held: bool = False
     current: bool = False
     opening: object = None
+
+    @property
+    def held(self):
+        return self.mode is not Mode.NONE
+
+    # held code blocks, pass bits and the level that each held buffer is charged
+    def buffers(self):
+        count = self.desc.cb_count_m1 + 1
+        if self.mode is Mode.NONE:
+            return frozenset(), self.bitmap, None
+        if self.mode is Mode.HELD:
+            held = frozenset(cb for cb in range(count) if not (self.bitmap >> cb) & 1)
+            return held, self.bitmap, self.desc.footprint
+        held = frozenset(cb for cb in range(32) if (self.bitmap >> cb) & 1)
+        level = self.desc.prior if self.mode is Mode.PRIOR else self.desc.footprint
+        return held, 0, level
 
 
 @dataclass
@@ -169,14 +198,15 @@ class Opening:
     work: frozenset
     earlier_passed: int
     jobs: tuple
+    held_before: frozenset = frozenset()
+    grew: bool = False
     passed: int = 0
     outstanding: frozenset = frozenset()
     max_iter: int = 0
     closed: bool = False
     timed_out: bool = False
-    keeps_held: bool = False
     dispatched: frozenset = frozenset()
-    dropped: frozenset = frozenset()
+    outcomes: dict = field(default_factory=dict)
     freed: bool = False
 
     def __post_init__(self):
@@ -186,6 +216,11 @@ class Opening:
     @property
     def all_passed(self):
         return self.passed == (1 << (self.cb_count_m1 + 1)) - 1
+
+    # a job is resolved by its first result or by its drop
+    @property
+    def unresolved(self):
+        return self.work - set(self.outcomes)
 
 
 @dataclass
@@ -202,22 +237,14 @@ class GrantPlan:
     unread_timeout: int = 0
     word: Feedback = None
     sent: bool = False
-    live: int = 0
 
     @property
     def jobs(self):
         return [job for opening in self.openings.values() for job in opening.jobs]
 
-    # a dropped decision's code blocks count as never dispatched
     @property
-    def charged(self):
-        return all(opening.work <= opening.dispatched for opening in self.openings.values())
-
-    # A CBG closed at its cut-off is held too when every job of its grant was
-    # dispatched, because the controller then holds all of its buffers.
-    def held(self, opening):
-        complete = not opening.outstanding or self.charged or opening.keeps_held
-        return complete and not opening.all_passed and not opening.freed
+    def live(self):
+        return sum(len(opening.unresolved) for opening in self.openings.values())
 
     @property
     def key(self):
@@ -285,13 +312,6 @@ class Partition:
     def flush_base(self, process, tb, cbg):
         index = (process << 4) | (tb << 3) | cbg
         return (self.sb_base + (index << (5 + self.cb_shift))) & 0xFFFFFF
-
-    def charge(self, state, cb, footprint):
-        held_buffer = (state.held and cb <= state.desc.cb_count_m1
-                       and not (state.bitmap >> cb) & 1)
-        if held_buffer:
-            return max(footprint - state.desc.footprint, 0)
-        return footprint
 
     def cutoff(self, grant):
         return (grant.deadline - self.cutoff_lead) & TICK_MASK
@@ -390,7 +410,6 @@ class Partition:
         state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
         opening = self.decide(plan.grant, cbg, state, plan.cutoff, plan.new_data)
         plan.openings[cbg] = opening
-        plan.live += len(opening.jobs)
         state.opening = opening
         if not opening.work:
             self.close(plan, cbg)
@@ -422,6 +441,9 @@ class Partition:
 
     def decide(self, grant, cbg, state, cutoff, new_data):
         desc = state.desc
+        if state.opening is not None and not state.opening.freed:
+            raise RuntimeError(f"CBG {cbg} opened again while jobs "
+                               f"{sorted(state.opening.unresolved)} of its last opening are unresolved")
 
         # A CBG that no flush wrote since new data started can hold older data
         # with the same NDI and code-block count, so it is flushed.
@@ -431,74 +453,79 @@ class Partition:
         sb_base = self.flush_base(grant.process, grant.tb, cbg) if flush else desc.sb_base
         stride = self.cb_shift if flush else desc.cb_shift
         code_blocks = range(grant.cb_count_m1 + 1)
-        if flush:
+        held, passed, level = state.buffers()
+        if flush or state.mode in (Mode.MIXED, Mode.PRIOR):
             work = frozenset(code_blocks)
             earlier_passed = 0
         else:
-            work = frozenset(cb for cb in code_blocks if not (state.bitmap >> cb) & 1)
-            earlier_passed = state.bitmap & ((1 << (grant.cb_count_m1 + 1)) - 1)
+            work = frozenset(cb for cb in code_blocks if not (passed >> cb) & 1)
+            earlier_passed = passed & ((1 << (grant.cb_count_m1 + 1)) - 1)
+
+        # A held buffer is charged its growth above the level, and any other
+        # code block of a CBG with held buffers the level at least, so that
+        # every held buffer of the CBG stands at the level written back.
+        footprint = grant.footprint
+        charges = {}
+        for cb in work:
+            if level is None:
+                charges[cb] = footprint
+            elif cb in held:
+                charges[cb] = max(footprint - level, 0)
+            else:
+                charges[cb] = max(footprint, level)
 
         jobs = tuple(
             Job(carrier=self.carrier, process=grant.process, tb=grant.tb, cbg=cbg, cb=cb,
                 gen=gen, combine=0 if flush else 1, rv=grant.rv,
                 sb_addr=(sb_base + (cb << stride)) & 0xFFFFFF, deadline=cutoff,
-                charge=self.charge(state, cb, grant.footprint), bg=grant.bg, zc=grant.zc,
+                charge=charges[cb], bg=grant.bg, zc=grant.zc,
                 max_iter=grant.max_iter, filler=grant.filler)
             for cb in sorted(work))
 
         # descriptor write-back
-        footprint = grant.footprint
-        if state.held:
-            footprint = max(footprint, desc.footprint)
         state.desc = Descriptor(valid=True, ndi=grant.ndi, gen=gen, rv=grant.rv,
                                 tx_count=1 if flush else min(desc.tx_count + 1, 15),
-                                cb_count_m1=grant.cb_count_m1, footprint=footprint,
+                                cb_count_m1=grant.cb_count_m1,
+                                footprint=footprint if level is None else max(footprint, level),
+                                prior=footprint if level is None else level,
                                 sb_base=sb_base, cb_shift=stride)
         if flush:
             state.current = True
         return Opening(cbg, gen, flush, grant.cb_count_m1, work, earlier_passed, jobs,
-                       keeps_held=not flush and state.held and grant.footprint <= desc.footprint)
+                       held_before=held, grew=level is not None and footprint > level)
 
-    # Every result of the slot's transport block ends the count of one job,
-    # and a duplicate counts again.
+    # The first result of a job resolves it, and a repeat resolves nothing. A
+    # result merges while its CBG is open, and one that comes after the close
+    # is discarded but still sets the buffer state of its code block.
     def merge(self, plan, result):
-        plan.live = max(plan.live - 1, 0)
         opening = plan.openings.get(result.cbg)
-        match = (opening is not None and not opening.closed
+        match = (opening is not None and not opening.freed
                  and result.process == plan.grant.process and result.tb == plan.grant.tb
-                 and result.gen == opening.gen)
-        if result.crc_pass:
-            self.pass_seen(result, match)
+                 and result.gen == opening.gen and result.cb in opening.work)
         if not match:
             self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
-            self.settle(plan)
+            return False
+        outcome = opening.outcomes.get(result.cb)
+        if outcome is None or (outcome == "fail" and result.crc_pass):
+            opening.outcomes[result.cb] = "pass" if result.crc_pass else "fail"
+        if opening.closed:
+            self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
+            self.free(plan, opening)
             return False
         opening.outstanding = opening.outstanding - {result.cb}
-        opening.dispatched = opening.dispatched | {result.cb}
         if result.crc_pass:
             opening.passed |= 1 << result.cb
         opening.max_iter = max(opening.max_iter, result.iterations)
         if not opening.outstanding:
             self.close(plan, result.cbg)
-        self.settle(plan)
         return True
 
-    # A pass frees its buffer at the controller, so it clears the held bit,
-    # and the close of a CBG that it did not merge into writes none.
-    def pass_seen(self, result, merged=False):
-        state = self.cbg_state(result.process, result.tb, result.cbg)
-        state.held = False
-        if state.opening is not None and not merged:
-            state.opening.freed = True
-
-    # a result goes to the open CBG of its tag, if any
+    # a result goes to the slot of its transport block, if any
     def receive(self, result):
         for plan in reversed(self.slots):
             if plan.key == (result.process, result.tb):
                 return self.merge(plan, result)
         self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
-        if result.crc_pass:
-            self.pass_seen(result)
         return False
 
     # job reports of the top
@@ -510,25 +537,55 @@ class Partition:
                 return plan
         return None
 
-    # A dispatch reported after its grant's CBGs closed still happened before
-    # the cut-off, so their held bits are decided again while no later opening
-    # of them exists.
+    # a drop resolves its job, and a dispatch waits for the job's first result
     def job_done(self, plan, job, dispatched):
         opening = plan.openings[job.cbg]
         if dispatched:
+            if opening.outcomes.get(job.cb) == "drop":
+                raise RuntimeError(f"job {job} reported dispatched after its drop")
             opening.dispatched = opening.dispatched | {job.cb}
-            for closed in plan.openings.values():
-                state = self.cbg_state(plan.grant.process, plan.grant.tb, closed.cbg)
-                if closed.closed and state.opening is closed:
-                    state.held = plan.held(closed)
-        elif job.cb not in opening.dropped:
-            opening.dropped = opening.dropped | {job.cb}
-            plan.live = max(plan.live - 1, 0)
-            self.settle(plan)
+        elif job.cb not in opening.outcomes:
+            opening.outcomes[job.cb] = "drop"
+            self.free(plan, opening)
 
-    # a slot stays in use until its word has left and every job has its result or was dropped
+    # The entry of an opening is freed once its CBG has closed and every job
+    # is resolved. Only then are the bitmap and the buffer state written.
+    def free(self, plan, opening):
+        if opening.freed or not opening.closed or opening.unresolved:
+            return
+        opening.freed = True
+        state = self.cbg_state(plan.grant.process, plan.grant.tb, opening.cbg)
+        passed = held = 0
+        missing = False
+        for cb in range(opening.cb_count_m1 + 1):
+            outcome = opening.outcomes.get(cb, "pass")
+            if outcome == "pass":
+                passed |= 1 << cb
+            elif outcome == "fail" or cb in opening.held_before:
+                held |= 1 << cb
+            else:
+                missing = True
+        above = {cb for cb in opening.held_before if cb > opening.cb_count_m1}
+        for cb in above:
+            held |= 1 << cb
+
+        # A growing opening that lost the job of a held buffer leaves held
+        # buffers at two levels, and the lower one is kept.
+        lost_held = any(opening.outcomes.get(cb) == "drop" for cb in opening.held_before)
+        if not held:
+            state.mode, state.bitmap = Mode.NONE, passed
+        elif opening.grew and (lost_held or above):
+            state.mode, state.bitmap = Mode.PRIOR, held
+        elif not missing and not above:
+            state.mode, state.bitmap = Mode.HELD, passed
+        else:
+            state.mode, state.bitmap = Mode.MIXED, held
+        self.settle(plan)
+
+    # a slot stays in use until its word has left and every entry of it is freed
     def settle(self, plan):
-        if plan.sent and plan in self.slots and not plan.live:
+        done = all(opening.freed for opening in plan.openings.values())
+        if plan.sent and plan in self.slots and done:
             self.slots.remove(plan)
 
     def close(self, plan, cbg, timed_out=False):
@@ -540,10 +597,9 @@ class Partition:
         if opening.timed_out:
             self.timeouts = min(self.timeouts + 1, COUNTER_MAX)
         state = self.cbg_state(plan.grant.process, plan.grant.tb, cbg)
-        state.bitmap = opening.passed
         state.all_passed = opening.all_passed
-        state.held = plan.held(opening)
         self.complete(plan)
+        self.free(plan, opening)
 
     # The walk reads no CBG past the cut-off, and the CBGs that it left unread
     # close with their timeout bits set. Of new data, the unread descriptors
@@ -558,11 +614,11 @@ class Partition:
 
         # jobs not dispatched by the cut-off are dropped
         for opening in plan.openings.values():
-            lost = {job.cb for job in opening.jobs} - opening.dispatched - opening.dropped
-            opening.dropped = opening.dropped | lost
-            plan.live = max(plan.live - len(lost), 0)
-        for cbg in plan.openings:
+            for cb in opening.unresolved - opening.dispatched:
+                opening.outcomes[cb] = "drop"
+        for cbg, opening in plan.openings.items():
             self.close(plan, cbg, timed_out=True)
+            self.free(plan, opening)
         self.complete(plan)
 
     # A decision that waits past its grant's cut-off makes no job, and its CBG,
@@ -571,8 +627,9 @@ class Partition:
     # transport block is forgotten; a dropped combine leaves it as it was.
     def drop(self, plan, cbg):
         opening = plan.openings[cbg]
-        plan.live = max(plan.live - len(opening.jobs), 0)
         opening.jobs = ()
+        for cb in opening.work:
+            opening.outcomes[cb] = "drop"
         if opening.flush or plan.new_data:
             self.forget(plan.key)
         self.close(plan, cbg, timed_out=True)

@@ -92,7 +92,8 @@ class Checker:
     # A grant waits until every job of the one before it has its result or
     # was dropped. A drop is not in the trace, so while some of those jobs
     # have not been seen the grant starts only when its own job or word shows
-    # that it did, but a job that a decoder took holds it until its result.
+    # that they were dropped, but a job that a decoder took holds it until its
+    # result.
     def activate(self, key, cycle, shown=False):
         if key in self.active or not self.pending[key]:
             return
@@ -105,6 +106,10 @@ class Checker:
         if key in self.taking and not shown:
             return
         self.taking.discard(key)
+        for plan, pool in self.retired[key]:
+            for job in pool:
+                self.top.parts[key[0]].job_done(plan, job, dispatched=False)
+            pool.clear()
         grant_cycle, grant = self.pending[key].pop(0)
         plan = self.top.parts[grant.carrier].start(grant)
         now_ticks = self.time.ticks(grant_cycle)
@@ -137,8 +142,8 @@ class Checker:
         self.decoding[key].append(job)
         self.counts["jobs"] += 1
 
-    # A result of a grant whose word has left merges nowhere, and a pass then
-    # frees its buffer.
+    # A result of a grant whose word has left merges nowhere, but it still
+    # resolves its job if it is the first.
     def result(self, cycle, word):
         result = Result.decode(word)
         key = (result.carrier, result.process, result.tb)
@@ -149,11 +154,14 @@ class Checker:
                 break
         active = self.active.get(key)
         opening = active.plan.openings.get(result.cbg) if active else None
-        if opening is None or opening.gen != result.gen or result.cb not in opening.work:
-            if result.crc_pass:
-                self.top.parts[result.carrier].pass_seen(result)
-        else:
+        if opening is not None and opening.gen == result.gen and result.cb in opening.work:
             active.results[result.cbg].append((cycle, result))
+        else:
+            for plan, _ in reversed(self.retired[key]):
+                retired = plan.openings.get(result.cbg)
+                if retired is not None and not retired.freed and retired.gen == result.gen:
+                    self.top.parts[result.carrier].merge(plan, result)
+                    break
         self.activate(key, cycle)
 
     def cbg_choices(self, active, opening, cycle):
@@ -243,16 +251,15 @@ class Checker:
             raise TraceError(f"feedback {word:016x} ({fb}) differs from the model, "
                              f"which allows {', '.join(readings) or 'no word yet'}")
 
-        for opening, (_, _, cbg_iter, merged) in zip(openings, picked):
-            opening.outstanding = opening.work - {result.cb for result in merged}
+        # results that did not merge come after the close
+        for opening, (_, _, _, merged) in zip(openings, picked):
             for result in merged:
-                if result.crc_pass:
-                    opening.passed |= 1 << result.cb
-            for _, result in active.results[opening.cbg]:
-                if result.crc_pass and result not in merged:
-                    opening.freed = True
-            opening.max_iter = cbg_iter
+                part.merge(plan, result)
             part.close(plan, opening.cbg, timed_out=True)
+            taken = {id(result) for result in merged}
+            for _, result in active.results[opening.cbg]:
+                if id(result) not in taken:
+                    part.merge(plan, result)
         self.retired[key].append((plan, active.expected))
         if active.expected:
             self.taking.add(key)

@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
 import check_trace  # noqa: E402
-from harq_ref import (Feedback, Grant, Job, Partition, Release, Result, Top,  # noqa: E402
+from harq_ref import (Feedback, Grant, Job, Mode, Partition, Release, Result, Top,  # noqa: E402
                       earlier, reached)
 
 CASES = ROOT / "tests" / "cases"
@@ -244,6 +244,7 @@ def test_combine_keeps_the_stride_of_its_flush():
     assert {job.combine for job in plan.jobs} == {1}
     assert addresses[(1, 1)] == 0x21
     assert addresses == {(job.cbg, job.cb): job.sb_addr for job in first.jobs}
+    part.reach_cutoff(plan)
 
     # a flush after the write takes the new base and stride
     plan = part.start(grant.replace(rv=2, cbgti=0b10, cbgfi=1))
@@ -320,40 +321,45 @@ def test_combine_of_a_held_cbg_stays_held_after_losing_a_job():
     part = top.parts[0]
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
     run(part, grant, {(0, 0): 0, (0, 1): 0})
-    assert part.cbg_state(0, 0, 0).held
+    assert part.cbg_state(0, 0, 0).mode is Mode.HELD
 
     plan = part.start(grant.replace(rv=1))
     assert top.offer(plan.jobs[0], now=0) == "dispatched"
     assert top.offer(plan.jobs[1], now=96) == "dropped"
     part.reach_cutoff(plan)
-    assert part.cbg_state(0, 0, 0).held
+    assert not part.receive(result_for(plan.jobs[0], 0))
+    assert part.cbg_state(0, 0, 0).mode is Mode.HELD
     plan = part.start(grant.replace(rv=2))
     assert [job.charge for job in plan.jobs] == [0, 0]
 
 
-# A combine that grows the footprint and loses its growth charge with a job
-# dropped before dispatch leaves the CBG not held, since the descriptor keeps
-# the larger footprint that nothing charged
-def test_growing_combine_of_a_held_cbg_is_not_held_after_losing_a_job():
+# The dispatched code block grew to 60 units and the dropped one stayed at 40,
+# so both are charged from 40 and the grown one 20 units too many.
+def test_growing_combine_that_loses_a_job_charges_from_the_earlier_level():
     top = budget_top(200)
     part = top.parts[0]
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
     run(part, grant, {(0, 0): 0, (0, 1): 0})
-    assert part.cbg_state(0, 0, 0).held
 
     plan = part.start(grant.replace(rv=1, footprint=60))
     assert [job.charge for job in plan.jobs] == [20, 20]
     assert top.offer(plan.jobs[0], now=0) == "dispatched"
     assert top.offer(plan.jobs[1], now=96) == "dropped"
     part.reach_cutoff(plan)
-    assert not part.cbg_state(0, 0, 0).held
+    assert not part.receive(result_for(plan.jobs[0], 0))
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap, state.desc.footprint, state.desc.prior) == (
+        Mode.PRIOR, 0b11, 60, 40)
     plan = part.start(grant.replace(rv=2, footprint=60))
-    assert [job.charge for job in plan.jobs] == [60, 60]
+    assert [job.charge for job in plan.jobs] == [20, 20]
+    part.reach_cutoff(plan)
+    plan = part.start(grant.replace(rv=3))
+    assert [job.charge for job in plan.jobs] == [0, 0]
 
 
-# CBG 0 loses its job before dispatch, so neither CBG is held, CBG 1 although
-# its own job was dispatched
-def test_held_after_a_cutoff_counts_the_undispatched_jobs_of_the_grant():
+# CBG 0 loses its job before dispatch and holds no buffer, whereas CBG 1's
+# job failed after the cut-off and holds its buffer
+def test_buffer_state_after_a_cutoff_is_kept_for_each_code_block():
     top = budget_top(200)
     part = top.parts[0]
     grant = one_block_grant(cbgti=0b11, cbg_count_m1=1, footprint=40)
@@ -363,70 +369,112 @@ def test_held_after_a_cutoff_counts_the_undispatched_jobs_of_the_grant():
     assert top.offer(charged, now=0) == "dispatched"
     part.reach_cutoff(plan)
     assert part.send_feedback().timeout == 0b11
-    assert [part.cbg_state(0, 0, cbg).held for cbg in (0, 1)] == [False, False]
+    assert part.slots == [plan]
+    assert not part.receive(result_for(charged, 0))
+    assert part.slots == []
+    assert [part.cbg_state(0, 0, cbg).mode for cbg in (0, 1)] == [Mode.NONE, Mode.HELD]
     plan = part.start(grant.replace(rv=1))
-    assert [(job.cbg, job.charge) for job in plan.jobs] == [(0, 40), (1, 40)]
+    assert [(job.cbg, job.charge) for job in plan.jobs] == [(0, 40), (1, 0)]
 
-    # with every job of the grant dispatched both CBGs are held
+    # with every job dispatched and failing after the cut-off both CBGs are held
     for job in plan.jobs:
         assert top.offer(job, now=0) == "dispatched"
     part.reach_cutoff(plan)
-    assert [part.cbg_state(0, 0, cbg).held for cbg in (0, 1)] == [True, True]
+    for job in plan.jobs:
+        assert not part.merge(plan, result_for(job, 0))
+    assert [part.cbg_state(0, 0, cbg).mode for cbg in (0, 1)] == [Mode.HELD, Mode.HELD]
 
 
-def test_late_pass_clears_the_held_bit_at_once():
+def test_late_pass_counts_its_code_block_as_passed():
     top = budget_top(100)
     part = top.parts[0]
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, footprint=40)
     first = part.start(grant)
     assert top.offer(first.jobs[0], now=0) == "dispatched"
     part.reach_cutoff(first)
-    assert part.cbg_state(0, 0, 0).held
+    assert part.send_feedback().timeout == 0b1
+    assert part.slots == [first]
     assert not part.receive(result_for(first.jobs[0], 1))
-    assert not part.cbg_state(0, 0, 0).held
-    part.send_feedback()
-    assert part.start(grant.replace(rv=1)).jobs[0].charge == 40
+    top.release(Release(carrier=0, units=40))
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap, state.all_passed, part.stale_results) == (Mode.NONE, 1, False, 1)
+
+    # the CBG has work, but its code block passed and gets no job
+    plan = part.start(grant.replace(rv=1))
+    assert plan.jobs == []
+    assert part.feedback(plan).ack == 0b1
 
 
-def test_open_cbg_missed_by_a_late_pass_sets_no_held_bit():
+def test_repeat_after_its_entry_is_freed_changes_nothing():
     part = configured_partition()
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, deadline=1000)
     first = part.start(grant)
     part.job_done(first, first.jobs[0], dispatched=True)
     part.reach_cutoff(first)
     part.send_feedback()
-    assert part.cbg_state(0, 0, 0).held
-
-    # the first opening's job is decoded twice and its second result passes
     assert not part.receive(result_for(first.jobs[0], 0))
+    assert part.cbg_state(0, 0, 0).mode is Mode.HELD
+
+    # the first opening's result comes again after the CBG reopened
     plan = part.start(grant.replace(rv=1))
     assert plan.jobs[0].charge == 0
-    assert not part.receive(result_for(first.jobs[0], 1))
+    assert not part.receive(result_for(first.jobs[0], 0))
+    assert plan.live == 1 and part.stale_results == 2
     assert part.merge(plan, result_for(plan.jobs[0], 0))
-    assert plan.openings[0].closed and not part.cbg_state(0, 0, 0).held
+    assert plan.openings[0].freed and part.cbg_state(0, 0, 0).mode is Mode.HELD
 
 
-def test_merged_pass_clears_the_held_bit_until_its_cbg_closes():
+def test_buffer_state_is_written_when_the_entry_is_freed():
     part = configured_partition()
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1)
     run(part, grant, {(0, 0): 0, (0, 1): 0})
-    assert part.cbg_state(0, 0, 0).held
     plan = part.start(grant.replace(rv=1))
     part.merge(plan, result_for(plan.jobs[0], 1))
-    assert not part.cbg_state(0, 0, 0).held
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap) == (Mode.HELD, 0b00)
     part.merge(plan, result_for(plan.jobs[1], 0))
-    assert part.cbg_state(0, 0, 0).held
+    assert (state.mode, state.bitmap) == (Mode.HELD, 0b01)
+    plan = part.start(grant.replace(rv=2))
+    assert [(job.cb, job.charge) for job in plan.jobs] == [(1, 0)]
 
 
-def test_dispatch_reported_after_the_close_makes_the_cbg_held():
-    part = configured_partition()
-    grant = first_grant(cbgti=0b01, cbg_count_m1=0, cb_count_m1=0)
-    plan = part.start(grant)
+# A flush of a held CBG charges its passed code blocks the level, and a CBG
+# with held and missing buffers gives every code block a job.
+def test_mixed_cbg_decodes_every_code_block_again():
+    top = budget_top(300)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=2, footprint=40)
+    run(part, grant, {(0, 0): 1, (0, 1): 0, (0, 2): 0})
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap) == (Mode.HELD, 0b001)
+
+    plan = part.start(grant.replace(rv=1, cbgfi=1, footprint=30))
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [
+        (0, 0, 40), (1, 0, 0), (2, 0, 0)]
+    assert top.offer(plan.jobs[1], now=0) == "dispatched"
     part.reach_cutoff(plan)
-    assert not part.cbg_state(3, 0, 0).held
-    part.job_done(plan, plan.jobs[0], dispatched=True)
-    assert part.cbg_state(3, 0, 0).held
-    assert part.start(grant.replace(rv=1)).jobs[0].charge == 0
+    assert not part.merge(plan, result_for(plan.jobs[1], 0))
+    assert (state.mode, state.bitmap, state.desc.footprint) == (Mode.MIXED, 0b110, 40)
+
+    plan = part.start(grant.replace(rv=2, footprint=50))
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [
+        (0, 1, 50), (1, 1, 10), (2, 1, 10)]
+    for job in plan.jobs:
+        assert top.offer(job, now=0) == "dispatched"
+        part.merge(plan, result_for(job, int(job.cb == 0)))
+    assert (state.mode, state.bitmap, state.desc.footprint) == (Mode.HELD, 0b001, 50)
+
+
+def test_flush_of_fewer_code_blocks_keeps_a_held_buffer_above_its_count():
+    part = configured_partition()
+    grant = one_block_grant(ndi=1, cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
+    run(part, grant, {(0, 0): 1, (0, 1): 0})
+    narrow, _ = run(part, grant.replace(ndi=0, cb_count_m1=0), {(0, 0): 1})
+    assert [(job.cb, job.charge) for job in narrow.jobs] == [(0, 40)]
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap) == (Mode.MIXED, 0b10)
+    plan = part.start(grant)
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(0, 0, 40), (1, 0, 0)]
 
 
 def test_code_block_above_the_held_count_is_charged_in_full():
@@ -1027,3 +1075,176 @@ def test_job_taken_after_its_word_holds_the_next_grant_and_its_cbg():
     lines.remove(f"TRACE 600 JOB 0 {second.encode():024x}")
     lines.remove(late_result)
     assert check_trace.check(lines).counts["jobs"] == 2
+
+
+# repeated results and held buffers
+
+def walk_next(part, grant, now):
+    part.enqueue(grant)
+    return part.walk(part.cycle(now=now))
+
+
+def test_repeated_results_leave_the_next_grant_waiting_for_jobs_at_a_port():
+    top = Top()
+    part = top.parts[2]
+    part.write_register(0x08, 4)
+    grant = Grant(carrier=2, process=14, tb=1, ndi=1, cbgti=0b1, cbg_count_m1=0, cb_count_m1=7,
+                  deadline=300, footprint=0, max_iter=8)
+    first = walk_next(part, grant, now=0)
+    for job in first.jobs:
+        assert top.offer(job, now=0) == "dispatched"
+
+    # port 0 holds code blocks 0 and 4, the other decoders send each result twice
+    waiting = [job for job in first.jobs if job.cb in (0, 4)]
+    for job in first.jobs:
+        if job not in waiting:
+            assert part.receive(result_for(job, 0))
+            assert part.receive(result_for(job, 0))
+    part.reach_cutoff(first)
+    assert part.send_feedback().timeout == 0b1
+
+    # new data waits for both results at port 0, which come late and are discarded
+    part.enqueue(grant.replace(ndi=0, deadline=1000))
+    assert part.cycle(now=400) is None
+    assert not part.receive(result_for(waiting[0], 1))
+    assert part.cycle(now=400) is None
+    assert not part.receive(result_for(waiting[1], 1))
+    assert part.stale_results == 2
+
+    # new data and three retransmissions, of which only the last passes outside
+    # code blocks 0 and 4; its opening has the first grant's generation
+    gens = []
+    for rv in range(4):
+        if rv:
+            part.enqueue(grant.replace(ndi=0, rv=rv, deadline=1000))
+        plan = part.walk(part.cycle(now=401))
+        gens.append(plan.openings[0].gen)
+        for job in plan.jobs:
+            assert top.offer(job, now=401) == "dispatched"
+            assert part.receive(result_for(job, int(rv == 3 and job.cb not in (0, 4))))
+        fb = part.send_feedback()
+    assert gens == [2, 3, 0, 1]
+    assert (fb.ack, fb.timeout, part.stale_results) == (0, 0, 2)
+
+
+def test_slot_of_a_cut_grant_outlives_repeated_results_until_its_last_job():
+    top = budget_top(0)
+    part = top.parts[0]
+    every = {"cbgti": 0x1F, "cbg_count_m1": 4, "footprint": 0, "max_iter": 8}
+    earlier = walk_next(part, Grant(process=4, tb=1, ndi=1, cb_count_m1=26, deadline=100, **every),
+                        now=0)
+    for job in earlier.jobs:
+        assert top.offer(job, now=0) == "dispatched"
+        part.receive(result_for(job, 0))
+    part.send_feedback()
+    assert part.slots == []
+
+    # fifteen other slots stay busy
+    for process in range(16):
+        if process != 8:
+            walk_next(part, one_block_grant(process=process, cbgti=0b1, deadline=5000), now=10)
+
+    # CBG 4's tokens are still in the partition at the cut-off, and one result
+    # in ten comes twice
+    cut = walk_next(part, Grant(process=8, tb=0, ndi=1, cb_count_m1=29, deadline=1000, **every),
+                    now=10)
+    assert len(part.slots) == 16
+    late = [job for job in cut.jobs if job.cbg == 2 and job.cb in (28, 29)]
+    for count, job in enumerate(job for job in cut.jobs if job.cbg < 4):
+        assert top.offer(job, now=10) == "dispatched"
+        if job not in late:
+            for _ in range(1 + (count % 10 == 0)):
+                part.receive(result_for(job, 0))
+    part.reach_cutoff(cut)
+    assert part.send_feedback().timeout == 0b10100
+
+    # the next grant of another transport block needs this slot
+    part.enqueue(Grant(process=4, tb=1, ndi=1, rv=1, cb_count_m1=26, deadline=2000,
+                       **dict(every, cbgti=0b10110)))
+    assert part.cycle(now=1001) is None
+    assert not part.receive(result_for(late[0], 0))
+    assert not part.receive(result_for(late[0], 0))
+    assert part.cycle(now=1001) is None
+    assert not part.receive(result_for(late[1], 0))
+    assert cut not in part.slots
+    plan = part.walk(part.cycle(now=1001))
+    assert (plan.grant.process, plan.grant.tb) == (4, 1)
+    assert {(job.process, job.tb, job.cbg) for job in plan.jobs} == {(4, 1, 1), (4, 1, 2), (4, 1, 4)}
+    assert max(job.cb for job in plan.jobs) == 26
+
+
+def test_drop_after_a_repeated_result_counts_against_the_remaining_job():
+    top = budget_top(100)
+    part = top.parts[0]
+    plan = walk_next(part, one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=100),
+                     now=0)
+    first, second = plan.jobs
+    assert top.offer(first, now=0) == "dispatched"
+    assert top.offer(second, now=0) == "waiting"
+    assert part.receive(result_for(first, 0))
+    assert part.receive(result_for(first, 0))
+    assert plan.live == 1
+    assert top.offer(second, now=96) == "dropped"
+    assert (plan.live, top.expired_drops) == (0, 1)
+    part.reach_cutoff(plan)
+    assert part.send_feedback().timeout == 0b1
+    assert part.slots == []
+
+
+def test_retransmission_after_a_lost_job_is_dispatched_into_one_footprint():
+    top = budget_top(100)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=100)
+    plan = walk_next(part, grant, now=0)
+    first, second = plan.jobs
+    assert (first.charge, second.charge) == (100, 100)
+    assert top.offer(first, now=0) == "dispatched"
+    assert part.receive(result_for(first, 0))
+    assert top.offer(second, now=96) == "dropped"
+    part.reach_cutoff(plan)
+    assert part.send_feedback().timeout == 0b1
+    assert top.carrier_free[0] == 0
+
+    # the held code block goes first at no charge, and its release lets the other follow
+    plan = walk_next(part, grant.replace(rv=1, deadline=1000), now=100)
+    first, second = plan.jobs
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(0, 1, 0), (1, 1, 100)]
+    assert top.offer(first, now=100) == "dispatched"
+    assert top.offer(second, now=100) == "waiting"
+    assert part.receive(result_for(first, 1))
+    top.release(Release(carrier=0, units=100))
+    assert top.offer(second, now=100) == "dispatched"
+    assert part.receive(result_for(second, 1))
+    top.release(Release(carrier=0, units=100))
+    assert part.send_feedback().ack == 0b1
+    assert top.carrier_free[0] == 100
+
+
+def test_retransmission_after_a_lost_growing_combine_is_charged_from_the_held_level():
+    top = budget_top(100)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, footprint=100)
+    plan = walk_next(part, grant, now=0)
+    assert top.offer(plan.jobs[0], now=0) == "dispatched"
+    assert part.receive(result_for(plan.jobs[0], 0))
+    part.send_feedback()
+
+    # the growth of 10 never fits and its job expires
+    plan = walk_next(part, grant.replace(rv=1, footprint=110, deadline=200), now=100)
+    assert plan.jobs[0].charge == 10
+    assert top.offer(plan.jobs[0], now=100) == "waiting"
+    assert top.offer(plan.jobs[0], now=196) == "dropped"
+    part.reach_cutoff(plan)
+    assert part.send_feedback().timeout == 0b1
+
+    plan = walk_next(part, grant.replace(rv=2, deadline=300), now=200)
+    assert [(job.combine, job.charge) for job in plan.jobs] == [(1, 0)]
+    assert top.offer(plan.jobs[0], now=200) == "dispatched"
+    assert part.receive(result_for(plan.jobs[0], 1))
+    top.release(Release(carrier=0, units=100))
+    assert part.send_feedback().ack == 0b1
+    assert top.carrier_free[0] == 100
+
+    # a passed CBG has no work in the next retransmission
+    plan = walk_next(part, grant.replace(rv=3, deadline=400), now=300)
+    assert plan.jobs == [] and part.send_feedback().ack == 0b1
