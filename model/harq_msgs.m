@@ -2,8 +2,8 @@
 
 const
   NPROC: 1;
-  NCBG: 2;
-  NCB: 1;
+  NCBG: 1;
+  NCB: 2;
   NSLOT: 1;
   QDEPTH: 2;
   NOPEN: 1;
@@ -14,9 +14,8 @@ const
   MAX_SENT: 2;
   NVER: 3;
 
-  -- set to true to let a CBG reopen while a job of its previous opening is
-  -- still in the decoder, which the decoder interface assumption rules out
-  LATE_REOPEN: false;
+  -- set to false to have each result sent once
+  REPEATS: true;
 
   -- set to false to let the scheduler send new data for a process before
   -- it holds the feedback words of all earlier grants of the process
@@ -26,9 +25,28 @@ const
   -- transport block's current data wrote
   CURRENT_DATA: true;
 
-  -- set to true to hold a combine of a held CBG that lost a job before
-  -- dispatch, so that its next transmission charges less than the buffer grew
-  HELD_COMBINE: true;
+  -- set to true to free a slot once its word has left and as many results
+  -- and drops have come as it made jobs, a repeated result counting again,
+  -- and to free an entry at its close, so that a later pass clears the
+  -- buffer state of its code block
+  COUNT_RESULTS: false;
+
+  -- set to true to keep one held bit per CBG, set at the end of an opening
+  -- in which a code block did not pass and no job was dropped, or which
+  -- combined into a held CBG without growing it
+  HELD_BIT: false;
+
+  -- set to false to charge from the grown level after a growing opening
+  -- lost the job of a held buffer
+  EARLIER_LEVEL: true;
+
+  -- set to true to let the top dispatch any job of the carrier that fits,
+  -- not only the first in cut-off and arrival order
+  ANY_ORDER: false;
+
+  -- set to true to expand the code blocks of held buffers ahead of the
+  -- others of their CBG
+  HELD_FIRST: false;
 
 type
   proc_t: 0..NPROC-1;
@@ -39,7 +57,7 @@ type
   fp_t: 1..FMAX;
   units_t: 0..BUDGET;
   charge_t: 0..FMAX;
-  token_count_t: 0..NCBG*NCB;
+  job_count_t: 0..NCBG*NCB;
   queue_count_t: 0..QDEPTH;
   queue_index_t: 0..QDEPTH-1;
   word_count_t: 0..NWORD;
@@ -49,6 +67,9 @@ type
   position_t: 0..MAX_SENT-1;
   sent_count_t: 0..MAX_SENT;
   version_t: scalarset(NVER);
+
+  -- cbgti as a number, bit c for CBG c
+  tx_mask_t: 1..2*NCBG-1;
 
   -- id tells the outstanding grants of a process apart, and version counts
   -- the scheduler's new data, so that the data check needs no NDI
@@ -78,8 +99,7 @@ type
     cutoff: boolean;
     state: array [cbg_t] of cbg_state_t;
     ack: array [cbg_t] of boolean;
-    tokens: token_count_t;
-    lost: boolean;
+    count: job_count_t;
     fb_queued: boolean;
     fb_sent: boolean;
   end;
@@ -102,17 +122,30 @@ type
     valid: boolean;
     ndi: boolean;
     footprint: fp_t;
+    prior: fp_t;
     cb_count_m1: cb_t;
   end;
 
+  -- buffers that the controller holds for a CBG, as the partition knows
+  -- them: in M_NONE and M_HELD the bitmap holds pass bits, in M_MIXED and
+  -- M_PRIOR held bits
+  mode_t: enum { M_NONE, M_HELD, M_MIXED, M_PRIOR };
+
+  -- a code block's job in its entry: no work, waiting, or resolved by a
+  -- drop or by its first result
+  resolution_t: enum { R_IDLE, R_WAIT, R_DROP, R_FAIL, R_PASS };
+
+  -- an entry stays after its close until every job of it is resolved
   open_r: record
     busy: boolean;
+    closed: boolean;
     slot: slot_t;
     cb_count_m1: cb_t;
-    outstanding: array [cb_t] of boolean;
-    passed: array [cb_t] of boolean;
-    keeps_held: boolean;
-    freed: boolean;
+    grew: boolean;
+    combine_held: boolean;
+    resolution: array [cb_t] of resolution_t;
+    merged: array [cb_t] of boolean;
+    held_before: array [cb_t] of boolean;
   end;
 
   -- a pending job is a code block with work of the decision register
@@ -133,6 +166,16 @@ type
     gen_offset: gen_t;
     stale: boolean;
     version: version_t;
+    epoch: boolean;
+  end;
+
+  -- one repeated result in flight, which carries the outcome of the first
+  repeat_r: record
+    pending: boolean;
+    process: proc_t;
+    cbg: cbg_t;
+    cb: cb_t;
+    reopened: boolean;
   end;
 
   buffer_r: record
@@ -158,17 +201,22 @@ var
   tb_ndi: array [proc_t] of boolean;
   desc: array [proc_t] of array [cbg_t] of desc_r;
   bitmap: array [proc_t] of array [cbg_t] of array [cb_t] of boolean;
+  mode: array [proc_t] of array [cbg_t] of mode_t;
   all_passed: array [proc_t] of array [cbg_t] of boolean;
-  held: array [proc_t] of array [cbg_t] of boolean;
   slots: array [slot_t] of slot_r;
   open: array [proc_t] of array [cbg_t] of open_r;
   jobs: array [proc_t] of array [cbg_t] of array [cb_t] of job_r;
   words: array [word_index_t] of word_r;
   word_count: word_count_t;
 
+  -- flips at each start over a live job, so that a decode of the grant
+  -- before stands out
+  epoch: array [proc_t] of boolean;
+
   -- top, decoders and combining memory controller
   free_units: units_t;
   decoder: array [proc_t] of array [cbg_t] of array [cb_t] of decode_r;
+  repeat: repeat_r;
   buffers: array [proc_t] of array [cbg_t] of array [cb_t] of buffer_r;
 
   -- code blocks that passed a decode, by data version, for the data check
@@ -193,6 +241,29 @@ begin
   return exists p: proc_t do exists c: cbg_t do exists b: cb_t do
     jobs[p][c][b].loc = PENDING
   end end end;
+end;
+
+function decoding(): boolean;
+begin
+  return exists p: proc_t do exists c: cbg_t do exists b: cb_t do
+    decoder[p][c][b].busy
+  end end end;
+end;
+
+function expanded_before(p: proc_t; c: cbg_t; n: cb_t; b: cb_t): boolean;
+begin
+  if HELD_FIRST & open[p][c].held_before[n] != open[p][c].held_before[b] then
+    return open[p][c].held_before[n];
+  end;
+  return n < b;
+end;
+
+-- jobs of one grant leave in the order in which they were made
+function first_job(p: proc_t; c: cbg_t; b: cb_t): boolean;
+begin
+  return !exists k: cbg_t do exists n: cb_t do
+           (k < c | (k = c & expanded_before(p, c, n, b))) & jobs[p][k][n].loc != NONE
+         end end;
 end;
 
 function late_words(): word_count_t;
@@ -222,6 +293,14 @@ begin
   return true;
 end;
 
+function tx_bit(mask: tx_mask_t; c: cbg_t): boolean;
+begin
+  if c = 0 then
+    return mask % 2 = 1;
+  end;
+  return mask >= 2;
+end;
+
 function was_decoded(p: proc_t; v: version_t; c: cbg_t; n: cb_t): boolean;
 begin
   for b: cb_t do
@@ -246,6 +325,71 @@ begin
     end;
   end;
   return n;
+end;
+
+function held_size(): 0..FMAX*NPROC*NCBG*NCB;
+var n: 0..FMAX*NPROC*NCBG*NCB;
+begin
+  n := 0;
+  for p: proc_t do
+    for c: cbg_t do
+      for b: cb_t do
+        if buffers[p][c][b].held then
+          n := n + buffers[p][c][b].size;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- A held code block of a CBG in M_HELD is one that has not passed, below
+-- the descriptor's count. In M_MIXED and M_PRIOR a held bit above the count
+-- stands for a buffer that a flush of fewer code blocks left.
+function held_code_block(p: proc_t; c: cbg_t; b: cb_t): boolean;
+begin
+  if mode[p][c] = M_NONE then
+    return false;
+  elsif mode[p][c] = M_HELD then
+    return b <= desc[p][c].cb_count_m1 & !bitmap[p][c][b];
+  end;
+  return bitmap[p][c][b];
+end;
+
+function held_level(p: proc_t; c: cbg_t): fp_t;
+begin
+  if mode[p][c] = M_PRIOR then
+    return desc[p][c].prior;
+  end;
+  return desc[p][c].footprint;
+end;
+
+function process_live(p: proc_t): boolean;
+begin
+  return exists c: cbg_t do exists b: cb_t do
+           jobs[p][c][b].loc != NONE | decoder[p][c][b].busy
+         end end;
+end;
+
+function may_dispatch(p: proc_t; c: cbg_t; b: cb_t): boolean;
+begin
+  return jobs[p][c][b].loc = READY & !slots[jobs[p][c][b].slot].cutoff &
+         (ANY_ORDER | first_job(p, c, b));
+end;
+
+-- Nothing is decoded, no job that may leave fits, and a job waits that
+-- would not grow the buffer that the controller holds for it. No release
+-- can come before the cut-off drops the jobs.
+function stuck(): boolean;
+begin
+  return !decoding() & !decision_pending() &
+         (forall p: proc_t do forall c: cbg_t do forall b: cb_t do
+            !may_dispatch(p, c, b) | jobs[p][c][b].charge > free_units
+          end end end) &
+         (exists p: proc_t do exists c: cbg_t do exists b: cb_t do
+            jobs[p][c][b].loc = READY & buffers[p][c][b].held &
+            slots[jobs[p][c][b].slot].g.footprint <= buffers[p][c][b].size
+          end end end);
 end;
 
 function version_used(p: proc_t; v: version_t): boolean;
@@ -287,6 +431,12 @@ begin
   jobs[p][c][b].loc := NONE;
 end;
 
+procedure clear_repeat();
+begin
+  undefine repeat;
+  repeat.pending := false;
+end;
+
 procedure remove_queued(i: queue_index_t);
 begin
   for k: queue_index_t do
@@ -296,6 +446,16 @@ begin
   end;
   undefine queue[QDEPTH-1];
   queue_count := queue_count - 1;
+end;
+
+-- the old slot count: every result of the transport block and every drop
+procedure count_down(p: proc_t);
+begin
+  for s: slot_t do
+    if slots[s].busy & slots[s].g.process = p & slots[s].count > 0 then
+      slots[s].count := slots[s].count - 1;
+    end;
+  end;
 end;
 
 -- no later grant can carry a version that is neither the newest nor that of
@@ -325,7 +485,99 @@ begin
   undefine tb_ndi[p];
 end;
 
--- close writes the bitmap and the all-passed and held flops
+-- The entry is freed once it has closed and every job is resolved, and
+-- writes the bitmap and the buffer state of the CBG. A job still in the
+-- decoder counts as held, which happens only with COUNT_RESULTS.
+procedure free_entry(p: proc_t; c: cbg_t);
+var passed: array [cb_t] of boolean;
+    held: array [cb_t] of boolean;
+    any_held: boolean;
+    missing: boolean;
+    above: boolean;
+    lost_held: boolean;
+    dropped: boolean;
+    failed: boolean;
+    r: resolution_t;
+begin
+  any_held := false;
+  missing := false;
+  above := false;
+  lost_held := false;
+  dropped := false;
+  failed := false;
+  for b: cb_t do
+    passed[b] := false;
+    held[b] := false;
+    if b <= open[p][c].cb_count_m1 then
+      r := open[p][c].resolution[b];
+      if r = R_IDLE | r = R_PASS then
+        passed[b] := true;
+      else
+        failed := true;
+        if r = R_DROP then
+          dropped := true;
+          if open[p][c].held_before[b] then
+            lost_held := true;
+          end;
+        end;
+        if r != R_DROP | open[p][c].held_before[b] then
+          held[b] := true;
+          any_held := true;
+        else
+          missing := true;
+        end;
+      end;
+    elsif open[p][c].held_before[b] then
+      held[b] := true;
+      any_held := true;
+      above := true;
+    end;
+  end;
+
+  if HELD_BIT then
+    if failed & (!dropped | open[p][c].combine_held) then
+      mode[p][c] := M_HELD;
+    else
+      mode[p][c] := M_NONE;
+    end;
+    bitmap[p][c] := passed;
+  elsif !any_held then
+    mode[p][c] := M_NONE;
+    bitmap[p][c] := passed;
+  elsif EARLIER_LEVEL & open[p][c].grew & (lost_held | above) then
+    cover "CBG held at its earlier level" true;
+    mode[p][c] := M_PRIOR;
+    bitmap[p][c] := held;
+  elsif !missing & !above then
+    mode[p][c] := M_HELD;
+    bitmap[p][c] := passed;
+  else
+    cover "CBG with held and missing buffers" missing;
+    cover "held buffer above the code-block count" above;
+    mode[p][c] := M_MIXED;
+    bitmap[p][c] := held;
+  end;
+
+  -- the footprint is read only while the CBG holds a buffer, the prior
+  -- level only in M_PRIOR
+  if mode[p][c] = M_NONE then
+    undefine desc[p][c].footprint;
+  end;
+  if mode[p][c] != M_PRIOR then
+    undefine desc[p][c].prior;
+  end;
+  clear_open(p, c);
+end;
+
+procedure try_free(p: proc_t; c: cbg_t);
+begin
+  if open[p][c].busy & open[p][c].closed &
+     (forall b: cb_t do open[p][c].resolution[b] != R_WAIT end) then
+    free_entry(p, c);
+  end;
+end;
+
+-- close decides the CBG's feedback bit and writes the all-passed flop
 procedure close_cbg(p: proc_t; c: cbg_t);
 var s: slot_t;
     missing: boolean;
@@ -336,47 +588,82 @@ begin
   all_ok := true;
   for b: cb_t do
     if b <= open[p][c].cb_count_m1 then
-      bitmap[p][c][b] := open[p][c].passed[b];
-      if open[p][c].outstanding[b] then
+      if open[p][c].resolution[b] != R_IDLE & !open[p][c].merged[b] then
         missing := true;
       end;
-      if !open[p][c].passed[b] then
+      if open[p][c].resolution[b] != R_IDLE &
+         !(open[p][c].merged[b] & open[p][c].resolution[b] = R_PASS) then
         all_ok := false;
       end;
-    else
-      bitmap[p][c][b] := false;
     end;
   end;
+  cover "CBG closes with a job in the decoder"
+    exists b: cb_t do open[p][c].resolution[b] = R_WAIT end;
   all_passed[p][c] := all_ok;
-  held[p][c] := !all_ok & !open[p][c].freed &
-                (!missing | !slots[s].lost | open[p][c].keeps_held);
-  cover "held after a close with a result missing" missing & held[p][c];
-  -- the footprint is read only while the CBG is held
-  if !held[p][c] then
-    undefine desc[p][c].footprint;
-  end;
   assert !missing | slots[s].cutoff "timeout bit without a cut-off";
   slots[s].state[c] := CLOSED;
   slots[s].ack[c] := all_ok;
-  clear_open(p, c);
+  open[p][c].closed := true;
+  undefine open[p][c].merged;
+  if COUNT_RESULTS then
+    free_entry(p, c);
+  else
+    try_free(p, c);
+  end;
 end;
 
 function nothing_outstanding(p: proc_t; c: cbg_t): boolean;
 begin
   for b: cb_t do
-    if b <= open[p][c].cb_count_m1 & open[p][c].outstanding[b] then
+    if b <= open[p][c].cb_count_m1 & open[p][c].resolution[b] != R_IDLE &
+       !open[p][c].merged[b] then
       return false;
     end;
   end;
   return true;
 end;
 
+-- The first result resolves its job. It merges while its CBG is open, and
+-- after the close it is discarded but still sets the buffer state.
+procedure resolve(p: proc_t; c: cbg_t; b: cb_t; pass: boolean);
+begin
+  if open[p][c].resolution[b] = R_WAIT then
+    if pass then
+      open[p][c].resolution[b] := R_PASS;
+    else
+      open[p][c].resolution[b] := R_FAIL;
+    end;
+    if !open[p][c].closed then
+      open[p][c].merged[b] := true;
+      if nothing_outstanding(p, c) then
+        close_cbg(p, c);
+      end;
+    else
+      cover "late result resolves its job" true;
+      cover "late pass frees a buffer" pass;
+      try_free(p, c);
+    end;
+  end;
+end;
+
+procedure drop_job(p: proc_t; c: cbg_t; b: cb_t);
+begin
+  clear_job(p, c, b);
+  if COUNT_RESULTS then
+    count_down(p);
+  end;
+  if open[p][c].busy & open[p][c].resolution[b] = R_WAIT then
+    open[p][c].resolution[b] := R_DROP;
+  end;
+end;
+
 -- At the cut-off the walk reads no further CBG, so a CBG left unread closes
--- at once. A decision still in the decision register is dropped, open CBGs
--- close with a result missing and unsent tokens are dropped. A dropped
--- flush, or an unread CBG of new data, leaves a descriptor that no longer
--- matches its soft buffer, so the transport block is forgotten. A dropped
--- combine or an unread CBG of the same data leaves the state as it was.
+-- at once. A decision still in the decision register is dropped, jobs not
+-- dispatched are dropped and open CBGs close with a result missing. A
+-- dropped flush, or an unread CBG of new data, leaves a descriptor that no
+-- longer matches its soft buffer, so the transport block is forgotten. A
+-- dropped combine or an unread CBG of the same data leaves the state as it
+-- was.
 procedure reach_cutoff(s: slot_t);
 var p: proc_t;
     forgotten: boolean;
@@ -384,11 +671,6 @@ begin
   p := slots[s].g.process;
   slots[s].cutoff := true;
   forgotten := false;
-
-  -- a job not dispatched by the cut-off is lost to the held decision
-  slots[s].lost := exists c: cbg_t do exists b: cb_t do
-                     jobs[p][c][b].loc != NONE & jobs[p][c][b].slot = s
-                   end end;
   for c: cbg_t do
     if slots[s].state[c] = WAITING then
       cover "walk ends with a CBG unread" true;
@@ -406,17 +688,14 @@ begin
         if jobs[p][c][b].flush then
           forgotten := true;
         end;
-        clear_job(p, c, b);
+        drop_job(p, c, b);
+      elsif jobs[p][c][b].loc = READY & jobs[p][c][b].slot = s then
+        cover "job dropped at the head buffer" open[p][c].held_before[b];
+        drop_job(p, c, b);
       end;
     end;
-    if open[p][c].busy & open[p][c].slot = s then
+    if open[p][c].busy & open[p][c].slot = s & !open[p][c].closed then
       close_cbg(p, c);
-    end;
-    for b: cb_t do
-      if jobs[p][c][b].loc = READY & jobs[p][c][b].slot = s then
-        clear_job(p, c, b);
-        slots[s].tokens := slots[s].tokens - 1;
-      end;
     end;
   end;
   if forgotten then
@@ -425,7 +704,6 @@ begin
   undefine slots[s].new_data;
   undefine slots[s].g.ndi;
   undefine slots[s].g.cbgfi;
-  undefine slots[s].lost;
 end;
 
 startstate
@@ -434,6 +712,7 @@ begin
   queue_count := 0;
   undefine words;
   word_count := 0;
+  clear_repeat();
   for p: proc_t do
     sent[p] := 0;
     undefine order[p];
@@ -444,11 +723,12 @@ begin
     undefine last_version[p];
     tb_seen[p] := false;
     undefine tb_ndi[p];
+    epoch[p] := false;
     for c: cbg_t do
       undefine desc[p][c];
       desc[p][c].valid := false;
       all_passed[p][c] := false;
-      held[p][c] := false;
+      mode[p][c] := M_NONE;
       clear_open(p, c);
       for b: cb_t do
         bitmap[p][c][b] := false;
@@ -472,13 +752,15 @@ end;
 
 -- scheduler sends a grant, same data keeps its CBG and code-block counts,
 -- new data names every CBG in cbgti, and cbgti names no CBG above the count
-ruleset p: proc_t; ndi: boolean; tx0: boolean; tx1: boolean; fi: boolean;
+ruleset p: proc_t; ndi: boolean; mask: tx_mask_t; fi: boolean;
         f: fp_t; n: cbg_t; m: cb_t; id: grant_id_t; v: version_t do
 rule "grant"
-  queue_count < QDEPTH & sent[p] < MAX_SENT & (tx0 | tx1) & (n = 1 | !tx1) &
+  queue_count < QDEPTH & sent[p] < MAX_SENT &
+  (forall c: cbg_t do c <= n | !tx_bit(mask, c) end) &
   (isundefined(last_ndi[p]) | last_ndi[p] != ndi |
    (last_cbg_count_m1[p] = n & last_cb_count_m1[p] = m)) &
-  (!isundefined(last_ndi[p]) & last_ndi[p] = ndi | (tx0 & (n = 0 | tx1))) &
+  (!isundefined(last_ndi[p]) & last_ndi[p] = ndi |
+   (forall c: cbg_t do c > n | tx_bit(mask, c) end)) &
   (!NEW_DATA_IN_ORDER | sent[p] = 0 | last_ndi[p] = ndi) &
   isundefined(sent_version[p][id]) &
 
@@ -502,8 +784,9 @@ begin
   queue[queue_count].late := false;
   queue[queue_count].g.process := p;
   queue[queue_count].g.ndi := ndi;
-  queue[queue_count].g.tx[0] := tx0;
-  queue[queue_count].g.tx[1] := tx1;
+  for c: cbg_t do
+    queue[queue_count].g.tx[c] := tx_bit(mask, c);
+  end;
   queue[queue_count].g.cbgfi := fi;
   queue[queue_count].g.cbg_count_m1 := n;
   queue[queue_count].g.footprint := f;
@@ -590,12 +873,18 @@ begin
   slots[s].busy := true;
   slots[s].g := queue[0].g;
   slots[s].cutoff := false;
-  slots[s].tokens := 0;
-  slots[s].lost := false;
   slots[s].fb_queued := false;
   slots[s].fb_sent := false;
+  if COUNT_RESULTS then
+    slots[s].count := 0;
+  end;
   new_data := !tb_seen[p] | tb_ndi[p] != queue[0].g.ndi;
   slots[s].new_data := new_data;
+  if process_live(p) then
+    epoch[p] := !epoch[p];
+  else
+    epoch[p] := false;
+  end;
 
   -- new data finds the all-passed flops of its transport block cleared
   for c: cbg_t do
@@ -622,11 +911,11 @@ begin
 
     -- Only the decision reads the valid bit, so clearing it stands for the
     -- current-data bit of the design. The NDI is then not read, nor are the
-    -- bitmap and code-block count of a CBG that is not held.
+    -- bitmap and code-block count of a CBG that holds no buffer.
     if new_data & CURRENT_DATA then
       desc[p][c].valid := false;
       undefine desc[p][c].ndi;
-      if !held[p][c] then
+      if mode[p][c] = M_NONE then
         undefine desc[p][c].cb_count_m1;
         undefine bitmap[p][c];
       end;
@@ -652,9 +941,10 @@ rule "decide"
 ==>
 var p: proc_t;
     flush: boolean;
-    work: boolean;
+    every: boolean;
+    held: boolean;
     f: fp_t;
-    h: fp_t;
+    level: fp_t;
 begin
   p := slots[s].g.process;
   f := slots[s].g.footprint;
@@ -666,53 +956,66 @@ begin
   if !flush then
     flush := desc[p][c].ndi != slots[s].g.ndi | desc[p][c].cb_count_m1 != slots[s].g.cb_count_m1;
   end;
-  if held[p][c] then
-    h := desc[p][c].footprint;
+  if mode[p][c] != M_NONE then
+    level := held_level(p, c);
   end;
 
+  -- passes are not kept in M_MIXED and M_PRIOR, so every code block gets a job
+  every := flush | mode[p][c] = M_MIXED | mode[p][c] = M_PRIOR;
+
   open[p][c].busy := true;
+  open[p][c].closed := false;
   open[p][c].slot := s;
   open[p][c].cb_count_m1 := slots[s].g.cb_count_m1;
-  open[p][c].keeps_held := false;
-  if held[p][c] then
-    open[p][c].keeps_held := HELD_COMBINE & !flush & f <= h;
+  open[p][c].grew := mode[p][c] != M_NONE & f > level;
+  if HELD_BIT then
+    open[p][c].combine_held := !flush & mode[p][c] = M_HELD & f <= level;
   end;
-  open[p][c].freed := false;
   for b: cb_t do
-    if b <= slots[s].g.cb_count_m1 then
-      work := flush | !bitmap[p][c][b];
-      open[p][c].outstanding[b] := work;
-      open[p][c].passed[b] := !flush & bitmap[p][c][b];
-      if work then
-        assert jobs[p][c][b].loc = NONE "job tag still live";
-        jobs[p][c][b].loc := PENDING;
-        jobs[p][c][b].slot := s;
-        jobs[p][c][b].flush := flush;
-        -- a code block above the held count has no buffer yet
-        if held[p][c] & b <= desc[p][c].cb_count_m1 & !bitmap[p][c][b] then
-          if f > h then
-            jobs[p][c][b].charge := f - h;
-          else
-            jobs[p][c][b].charge := 0;
-          end;
-          assert buffers[p][c][b].held & buffers[p][c][b].size >= h "growth charge for a buffer that is not held";
+    held := held_code_block(p, c, b);
+    open[p][c].held_before[b] := held;
+    open[p][c].merged[b] := false;
+    if b <= slots[s].g.cb_count_m1 & (every | !bitmap[p][c][b]) then
+      open[p][c].resolution[b] := R_WAIT;
+      assert jobs[p][c][b].loc = NONE "job tag still live";
+      jobs[p][c][b].loc := PENDING;
+      jobs[p][c][b].slot := s;
+      jobs[p][c][b].flush := flush;
+      if mode[p][c] = M_NONE then
+        jobs[p][c][b].charge := f;
+      elsif held then
+        assert buffers[p][c][b].held "growth charge for a buffer that is not held";
+        if f > level then
+          jobs[p][c][b].charge := f - level;
         else
-          jobs[p][c][b].charge := f;
+          jobs[p][c][b].charge := 0;
         end;
+      elsif f > level then
+        jobs[p][c][b].charge := f;
+      else
+        jobs[p][c][b].charge := level;
+      end;
+      if COUNT_RESULTS then
+        slots[s].count := slots[s].count + 1;
       end;
     else
-      open[p][c].outstanding[b] := false;
-      open[p][c].passed[b] := false;
+      open[p][c].resolution[b] := R_IDLE;
     end;
   end;
 
   desc[p][c].valid := true;
   desc[p][c].ndi := slots[s].g.ndi;
   desc[p][c].cb_count_m1 := slots[s].g.cb_count_m1;
-  if held[p][c] & h > f then
-    desc[p][c].footprint := h;
-  else
+  if mode[p][c] = M_NONE then
     desc[p][c].footprint := f;
+    desc[p][c].prior := f;
+  else
+    if level > f then
+      desc[p][c].footprint := level;
+    else
+      desc[p][c].footprint := f;
+    end;
+    desc[p][c].prior := level;
   end;
   slots[s].state[c] := OPENED;
 
@@ -723,11 +1026,21 @@ begin
     undefine slots[s].g.cbgfi;
   end;
 
-  -- a late job falls one generation behind
+  -- A late job falls one generation behind. A repeat comes within D of the
+  -- decoder taking its job, and the CBG is granted again at least D after
+  -- the word of the grant that carried it, so a repeat meets at most one
+  -- reopening.
   for b: cb_t do
     if decoder[p][c][b].busy then
       decoder[p][c][b].gen_offset := (decoder[p][c][b].gen_offset + 1) % 4;
       decoder[p][c][b].stale := true;
+    end;
+  end;
+  if repeat.pending & repeat.process = p & repeat.cbg = c then
+    if repeat.reopened then
+      clear_repeat();
+    else
+      repeat.reopened := true;
     end;
   end;
 
@@ -739,20 +1052,19 @@ end;
 
 ruleset p: proc_t; c: cbg_t; b: cb_t do
 
--- the expander takes the decision register's code block as a token
+-- the expander takes the decision register's code blocks in order
 rule "expand"
-  jobs[p][c][b].loc = PENDING
+  jobs[p][c][b].loc = PENDING &
+  (forall n: cb_t do !expanded_before(p, c, n, b) | jobs[p][c][n].loc != PENDING end)
 ==>
 begin
   jobs[p][c][b].loc := READY;
   undefine jobs[p][c][b].flush;
-  slots[jobs[p][c][b].slot].tokens := slots[jobs[p][c][b].slot].tokens + 1;
 end;
 
 -- top dispatches a job that fits, charging it
 rule "dispatch"
-  jobs[p][c][b].loc = READY & !slots[jobs[p][c][b].slot].cutoff &
-  jobs[p][c][b].charge <= free_units
+  may_dispatch(p, c, b) & jobs[p][c][b].charge <= free_units
 ==>
 var f: fp_t;
 begin
@@ -777,18 +1089,14 @@ begin
   decoder[p][c][b].gen_offset := 0;
   decoder[p][c][b].stale := false;
   decoder[p][c][b].version := slots[jobs[p][c][b].slot].g.version;
-
-  -- the partition takes job_done with the dispatch, and counts the job
-  -- until its result
-  assert slots[jobs[p][c][b].slot].busy & slots[jobs[p][c][b].slot].tokens > 0
-    "job_done for a slot without tokens";
+  decoder[p][c][b].epoch := epoch[p];
   clear_job(p, c, b);
 end;
 
--- decoder returns a result, possibly after the cut-off
-ruleset pass: boolean do
+-- decoder returns a result, possibly after the cut-off, and may send it again
+ruleset pass: boolean; again: boolean do
 rule "result"
-  decoder[p][c][b].busy
+  decoder[p][c][b].busy & (!again | REPEATS & !repeat.pending)
 ==>
 begin
   -- combining memory controller, whose release the top takes at once
@@ -803,49 +1111,55 @@ begin
     end;
   end;
 
-  -- the slot of the transport block counts the result
-  assert exists s: slot_t do
-           slots[s].busy & slots[s].g.process = p & slots[s].tokens > 0
-         end "result for a slot without jobs";
-  for s: slot_t do
-    if slots[s].busy & slots[s].g.process = p & slots[s].tokens > 0 then
-      slots[s].tokens := slots[s].tokens - 1;
-    end;
-  end;
-
-  -- A pass frees its buffer and clears the held flop, which a merge's close
-  -- writes again. An open CBG that the pass missed sets no held bit.
-  if pass then
-    cover "pass clears the held flop of a closed CBG" held[p][c] & !open[p][c].busy;
-    held[p][c] := false;
-    if open[p][c].busy then
-      if decoder[p][c][b].gen_offset != 0 then
-        open[p][c].freed := true;
-      end;
-    else
-      undefine desc[p][c].footprint;
-    end;
-  end;
-
-  -- partition merge
+  -- With COUNT_RESULTS a result can come after its entry was freed, and a
+  -- pass then clears the buffer state of its code block at once.
   if open[p][c].busy & decoder[p][c][b].gen_offset = 0 then
     assert !decoder[p][c][b].stale "stale result merged";
-    open[p][c].outstanding[b] := false;
-    if pass then
-      open[p][c].passed[b] := true;
-    end;
-    if nothing_outstanding(p, c) then
-      close_cbg(p, c);
-    end;
-  else
-    cover "late result discarded" true;
+    resolve(p, c, b, pass);
+  elsif pass & mode[p][c] = M_HELD then
+    bitmap[p][c][b] := true;
+  elsif pass & mode[p][c] != M_NONE then
+    bitmap[p][c][b] := false;
+  end;
+  if COUNT_RESULTS then
+    count_down(p);
   end;
 
+  if again then
+    repeat.pending := true;
+    repeat.process := p;
+    repeat.cbg := c;
+    repeat.cb := b;
+    repeat.reopened := false;
+  end;
   undefine decoder[p][c][b];
   decoder[p][c][b].busy := false;
 end;
 end;
 
+end;
+
+-- A repeated result resolves nothing. While its CBG is open it merges, which
+-- changes nothing as it has the outcome of the first.
+rule "repeated result"
+  repeat.pending
+==>
+var p: proc_t;
+    c: cbg_t;
+begin
+  p := repeat.process;
+  c := repeat.cbg;
+  if open[p][c].busy & !repeat.reopened & !open[p][c].closed then
+    cover "repeated result merges" true;
+    assert open[p][c].merged[repeat.cb] "repeat merged ahead of its first result";
+  else
+    cover "repeated result discarded" true;
+    cover "repeated result discarded after a reopening" repeat.reopened;
+  end;
+  if COUNT_RESULTS then
+    count_down(p);
+  end;
+  clear_repeat();
 end;
 
 ruleset s: slot_t do
@@ -867,7 +1181,7 @@ rule "queue word"
 ==>
 var w: word_index_t;
     p: proc_t;
-    tokens: token_count_t;
+    count: job_count_t;
 begin
   assert word_count < NWORD "word store overflow";
   p := slots[s].g.process;
@@ -879,18 +1193,26 @@ begin
   words[w].id := slots[s].g.id;
   word_count := word_count + 1;
 
-  -- a slot that waits for its word to leave and its jobs to go keeps only these
-  tokens := slots[s].tokens;
+  -- a slot that waits for its word to leave and its entries to be freed
+  -- keeps only these
+  if COUNT_RESULTS then
+    count := slots[s].count;
+  end;
   undefine slots[s];
   slots[s].busy := true;
   slots[s].g.process := p;
-  slots[s].tokens := tokens;
   slots[s].fb_queued := true;
   slots[s].fb_sent := false;
+  if COUNT_RESULTS then
+    slots[s].count := count;
+  end;
 end;
 
 rule "free slot"
-  slots[s].busy & slots[s].fb_sent & slots[s].tokens = 0
+  slots[s].busy & slots[s].fb_sent &
+  (COUNT_RESULTS & slots[s].count = 0 |
+   !COUNT_RESULTS &
+   (forall p: proc_t do forall c: cbg_t do !open[p][c].busy | open[p][c].slot != s end end))
 ==>
 begin
   undefine slots[s];
@@ -962,12 +1284,11 @@ begin
 end;
 end;
 
--- a reopening over a late job is outside the decoder interface assumption
-assume "no reopening over a late job"
-  LATE_REOPEN |
-  (forall p: proc_t do forall c: cbg_t do forall b: cb_t do
-     !decoder[p][c][b].busy | !decoder[p][c][b].stale
-   end end end);
+-- order
+invariant "no grant starts while a job of the grant before it is unresolved"
+  forall p: proc_t do forall c: cbg_t do forall b: cb_t do
+    !decoder[p][c][b].busy | decoder[p][c][b].epoch = epoch[p]
+  end end end;
 
 -- ownership
 invariant "one slot per process"
@@ -981,11 +1302,12 @@ invariant "job belongs to a live slot of its process"
     (slots[jobs[p][c][b].slot].busy & slots[jobs[p][c][b].slot].g.process = p)
   end end end;
 
-invariant "open CBG belongs to its slot"
+invariant "entry belongs to a live slot of its process"
   forall p: proc_t do forall c: cbg_t do
     !open[p][c].busy |
-    (slots[open[p][c].slot].busy & !slots[open[p][c].slot].fb_queued &
-     slots[open[p][c].slot].g.process = p & slots[open[p][c].slot].state[c] = OPENED)
+    (slots[open[p][c].slot].busy & slots[open[p][c].slot].g.process = p &
+     (open[p][c].closed |
+      (!slots[open[p][c].slot].fb_queued & slots[open[p][c].slot].state[c] = OPENED)))
   end end;
 
 invariant "every outstanding grant is queued, started or in the word store once"
@@ -1008,11 +1330,23 @@ invariant "no CBG acknowledged for data that was not decoded"
 invariant "charges and releases balance"
   free_units + charged_units() = BUDGET;
 
+invariant "the budget never counts less than the controller holds"
+  BUDGET - free_units >= held_size();
+
 invariant "held memory is charged"
   forall p: proc_t do forall c: cbg_t do forall b: cb_t do
     !buffers[p][c][b].held | buffers[p][c][b].total >= buffers[p][c][b].size
   end end end;
 
+-- the buffer state of an opening is written when its entry is freed
+invariant "a code block counted as held has its buffer at the controller"
+  forall p: proc_t do forall c: cbg_t do forall b: cb_t do
+    open[p][c].busy | !held_code_block(p, c, b) | buffers[p][c][b].held
+  end end end;
+
 -- progress
+invariant "a job that grows no held buffer is not stuck behind the budget"
+  !stuck();
+
 liveness "every grant gets its feedback"
   forall s: slot_t do !slots[s].busy | slots[s].fb_queued end;

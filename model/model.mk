@@ -1,15 +1,28 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS := 4
-MODEL_NAMES := harq_msgs desc_pipe
+MODEL_NAMES := desc_pipe harq_cbgs harq_msgs
 
 MODEL_SOURCE := model
 
 .PHONY: model
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
-# unpacked states keep the message model within its five minutes
-$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
+$(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+# The message model with two CBGs of one code block. Each result comes once,
+# because repeated results took this size close to five minutes, and the
+# covers of two code blocks and of repeats go.
+$(MODEL_BUILD)/harq_cbgs.m: $(MODEL_SOURCE)/harq_msgs.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  NCBG: 1;/  NCBG: 2;/' -e 's/^  NCB: 2;/  NCB: 1;/' -e 's/^  REPEATS: true;/  REPEATS: false;/' \
+	    -e '/cover "\(CBG with held and missing buffers\|held buffer above the code-block count\|repeated result\)/d' \
+	    $< > $@
+	grep -q '^  NCBG: 2;' $@ && grep -q '^  NCB: 1;' $@ && grep -q '^  REPEATS: false;' $@
+
+# unpacked states keep the message model within its five minutes
+$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
 
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
