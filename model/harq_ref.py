@@ -6,6 +6,7 @@ NUM_CBGS = 8
 TICK_MASK = 0xFFFF
 BUDGET_MAX = 0xFFFF
 COUNTER_MAX = 0xFFFF
+WORD_MASK = 0xFFFFFFFF
 
 
 def bit_field(word, low, width):
@@ -160,9 +161,10 @@ class Mode(Enum):
     PRIOR = 3
 
 
-# In NONE and HELD the bitmap holds the pass bits, in MIXED and PRIOR the held
-# bits, so the code blocks that passed are not known there. A held bit above
-# the code-block count keeps a buffer that a flush of fewer code blocks left.
+# The bitmap is the result bank word. In NONE and HELD it holds pass bits, in
+# MIXED and PRIOR held bits, so the code blocks that passed are not known
+# there. Above the code-block count a pass bit is 1 and a held bit 0, so a
+# buffer that a flush of fewer code blocks left is no longer known.
 @dataclass
 class CbgState:
     desc: Descriptor = field(default_factory=Descriptor)
@@ -178,11 +180,10 @@ class CbgState:
 
     # held code blocks, pass bits and the level that each held buffer is charged
     def buffers(self):
-        count = self.desc.cb_count_m1 + 1
         if self.mode is Mode.NONE:
             return frozenset(), self.bitmap, None
         if self.mode is Mode.HELD:
-            held = frozenset(cb for cb in range(count) if not (self.bitmap >> cb) & 1)
+            held = frozenset(cb for cb in range(32) if not (self.bitmap >> cb) & 1)
             return held, self.bitmap, self.desc.footprint
         held = frozenset(cb for cb in range(32) if (self.bitmap >> cb) & 1)
         level = self.desc.prior if self.mode is Mode.PRIOR else self.desc.footprint
@@ -200,6 +201,9 @@ class Opening:
     jobs: tuple
     held_before: frozenset = frozenset()
     grew: bool = False
+    any_held: bool = False
+    missing: bool = False
+    held_drop: bool = False
     passed: int = 0
     outstanding: frozenset = frozenset()
     max_iter: int = 0
@@ -465,6 +469,7 @@ class Partition:
         # code block of a CBG with held buffers the level at least, so that
         # every held buffer of the CBG stands at the level written back.
         footprint = grant.footprint
+        held = held & work
         charges = {}
         for cb in work:
             if level is None:
@@ -474,13 +479,16 @@ class Partition:
             else:
                 charges[cb] = max(footprint, level)
 
+        # Held code blocks go first, so that a job charged in full never waits
+        # at the head buffer ahead of one that can free the budget.
+        order = sorted(held) + sorted(work - held)
         jobs = tuple(
             Job(carrier=self.carrier, process=grant.process, tb=grant.tb, cbg=cbg, cb=cb,
                 gen=gen, combine=0 if flush else 1, rv=grant.rv,
                 sb_addr=(sb_base + (cb << stride)) & 0xFFFFFF, deadline=cutoff,
                 charge=charges[cb], bg=grant.bg, zc=grant.zc,
                 max_iter=grant.max_iter, filler=grant.filler)
-            for cb in sorted(work))
+            for cb in order)
 
         # descriptor write-back
         state.desc = Descriptor(valid=True, ndi=grant.ndi, gen=gen, rv=grant.rv,
@@ -496,7 +504,10 @@ class Partition:
 
     # The first result of a job resolves it, and a repeat resolves nothing. A
     # result merges while its CBG is open, and one that comes after the close
-    # is discarded but still sets the buffer state of its code block.
+    # is discarded but still sets the buffer state. While a job of the entry
+    # awaits, a failed result marks a buffer held and a pass after the close
+    # marks a code block missing, a repeat too, since the entry keeps no more
+    # than its flags. Once none awaits, the entry is freed.
     def merge(self, plan, result):
         opening = plan.openings.get(result.cbg)
         match = (opening is not None and not opening.freed
@@ -505,6 +516,11 @@ class Partition:
         if not match:
             self.stale_results = min(self.stale_results + 1, COUNTER_MAX)
             return False
+        if opening.unresolved:
+            if not result.crc_pass:
+                opening.any_held = True
+            elif opening.closed:
+                opening.missing = True
         outcome = opening.outcomes.get(result.cb)
         if outcome is None or (outcome == "fail" and result.crc_pass):
             opening.outcomes[result.cb] = "pass" if result.crc_pass else "fail"
@@ -545,8 +561,16 @@ class Partition:
                 raise RuntimeError(f"job {job} reported dispatched after its drop")
             opening.dispatched = opening.dispatched | {job.cb}
         elif job.cb not in opening.outcomes:
-            opening.outcomes[job.cb] = "drop"
+            self.lose(opening, job.cb)
             self.free(plan, opening)
+
+    # a lost job leaves a held buffer held and any other code block missing
+    def lose(self, opening, cb):
+        opening.outcomes[cb] = "drop"
+        if cb in opening.held_before:
+            opening.any_held = opening.held_drop = True
+        else:
+            opening.missing = True
 
     # The entry of an opening is freed once its CBG has closed and every job
     # is resolved. Only then are the bitmap and the buffer state written.
@@ -555,31 +579,21 @@ class Partition:
             return
         opening.freed = True
         state = self.cbg_state(plan.grant.process, plan.grant.tb, opening.cbg)
-        passed = held = 0
-        missing = False
-        for cb in range(opening.cb_count_m1 + 1):
-            outcome = opening.outcomes.get(cb, "pass")
-            if outcome == "pass":
-                passed |= 1 << cb
-            elif outcome == "fail" or cb in opening.held_before:
+        held = 0
+        for cb, outcome in opening.outcomes.items():
+            if outcome == "fail" or (outcome == "drop" and cb in opening.held_before):
                 held |= 1 << cb
-            else:
-                missing = True
-        above = {cb for cb in opening.held_before if cb > opening.cb_count_m1}
-        for cb in above:
-            held |= 1 << cb
 
         # A growing opening that lost the job of a held buffer leaves held
         # buffers at two levels, and the lower one is kept.
-        lost_held = any(opening.outcomes.get(cb) == "drop" for cb in opening.held_before)
-        if not held:
-            state.mode, state.bitmap = Mode.NONE, passed
-        elif opening.grew and (lost_held or above):
+        if opening.any_held and opening.grew and opening.held_drop:
             state.mode, state.bitmap = Mode.PRIOR, held
-        elif not missing and not above:
-            state.mode, state.bitmap = Mode.HELD, passed
-        else:
+        elif opening.missing:
             state.mode, state.bitmap = Mode.MIXED, held
+        elif opening.any_held:
+            state.mode, state.bitmap = Mode.HELD, ~held & WORD_MASK
+        else:
+            state.mode, state.bitmap = Mode.NONE, WORD_MASK
         self.settle(plan)
 
     # a slot stays in use until its word has left and every entry of it is freed
@@ -614,8 +628,8 @@ class Partition:
 
         # jobs not dispatched by the cut-off are dropped
         for opening in plan.openings.values():
-            for cb in opening.unresolved - opening.dispatched:
-                opening.outcomes[cb] = "drop"
+            for cb in sorted(opening.unresolved - opening.dispatched):
+                self.lose(opening, cb)
         for cbg, opening in plan.openings.items():
             self.close(plan, cbg, timed_out=True)
             self.free(plan, opening)
@@ -628,8 +642,8 @@ class Partition:
     def drop(self, plan, cbg):
         opening = plan.openings[cbg]
         opening.jobs = ()
-        for cb in opening.work:
-            opening.outcomes[cb] = "drop"
+        for cb in sorted(opening.work):
+            self.lose(opening, cb)
         if opening.flush or plan.new_data:
             self.forget(plan.key)
         self.close(plan, cbg, timed_out=True)

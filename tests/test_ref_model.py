@@ -263,13 +263,16 @@ def test_held_buffer_is_charged_only_its_growth():
     assert part.cbg_state(3, 0, 0).desc.footprint == 24
 
 
-def test_cbg_closed_at_cutoff_is_charged_in_full():
+# code block 1 of CBG 0 never reached a decoder, so it is missing and CBG 0
+# keeps no pass bits
+def test_cbg_with_a_lost_job_is_decoded_again_in_full():
     part = configured_partition()
     _, fb = run(part, first_grant(), {(0, 0): 1, (1, 0): 1, (1, 1): 1})
-    assert fb.timeout == 0b01
-    assert not part.cbg_state(3, 0, 0).held
+    assert (fb.ack, fb.timeout) == (0b10, 0b01)
+    state = part.cbg_state(3, 0, 0)
+    assert (state.mode, state.bitmap) == (Mode.MIXED, 0)
     plan = part.start(first_grant(cbgti=0b01))
-    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(1, 1, 20)]
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(0, 1, 20), (1, 1, 20)]
 
 
 @pytest.mark.parametrize("crc_pass", [1, 0])
@@ -372,7 +375,7 @@ def test_buffer_state_after_a_cutoff_is_kept_for_each_code_block():
     assert part.slots == [plan]
     assert not part.receive(result_for(charged, 0))
     assert part.slots == []
-    assert [part.cbg_state(0, 0, cbg).mode for cbg in (0, 1)] == [Mode.NONE, Mode.HELD]
+    assert [part.cbg_state(0, 0, cbg).mode for cbg in (0, 1)] == [Mode.MIXED, Mode.HELD]
     plan = part.start(grant.replace(rv=1))
     assert [(job.cbg, job.charge) for job in plan.jobs] == [(0, 40), (1, 0)]
 
@@ -385,7 +388,7 @@ def test_buffer_state_after_a_cutoff_is_kept_for_each_code_block():
     assert [part.cbg_state(0, 0, cbg).mode for cbg in (0, 1)] == [Mode.HELD, Mode.HELD]
 
 
-def test_late_pass_counts_its_code_block_as_passed():
+def test_late_pass_leaves_its_code_block_missing():
     top = budget_top(100)
     part = top.parts[0]
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, footprint=40)
@@ -397,12 +400,16 @@ def test_late_pass_counts_its_code_block_as_passed():
     assert not part.receive(result_for(first.jobs[0], 1))
     top.release(Release(carrier=0, units=40))
     state = part.cbg_state(0, 0, 0)
-    assert (state.mode, state.bitmap, state.all_passed, part.stale_results) == (Mode.NONE, 1, False, 1)
+    assert (state.mode, state.bitmap, state.all_passed, part.stale_results) == (Mode.MIXED, 0, False, 1)
 
-    # the CBG has work, but its code block passed and gets no job
+    # the controller freed the buffer, so the code block is decoded again and
+    # charged in full, and the CBG is acknowledged only when that decode passes
     plan = part.start(grant.replace(rv=1))
-    assert plan.jobs == []
-    assert part.feedback(plan).ack == 0b1
+    assert ([(job.cb, job.combine, job.charge) for job in plan.jobs], plan.skipped) == ([(0, 1, 40)], 0)
+    assert top.offer(plan.jobs[0], now=0) == "dispatched"
+    assert part.merge(plan, result_for(plan.jobs[0], 1))
+    assert part.send_feedback().ack == 0b1
+    assert (state.mode, state.bitmap) == (Mode.NONE, 0xFFFFFFFF)
 
 
 def test_repeat_after_its_entry_is_freed_changes_nothing():
@@ -431,50 +438,53 @@ def test_buffer_state_is_written_when_the_entry_is_freed():
     plan = part.start(grant.replace(rv=1))
     part.merge(plan, result_for(plan.jobs[0], 1))
     state = part.cbg_state(0, 0, 0)
-    assert (state.mode, state.bitmap) == (Mode.HELD, 0b00)
+    assert (state.mode, state.bitmap & 0b11) == (Mode.HELD, 0b00)
     part.merge(plan, result_for(plan.jobs[1], 0))
-    assert (state.mode, state.bitmap) == (Mode.HELD, 0b01)
+    assert (state.mode, state.bitmap & 0b11) == (Mode.HELD, 0b01)
     plan = part.start(grant.replace(rv=2))
     assert [(job.cb, job.charge) for job in plan.jobs] == [(1, 0)]
 
 
-# A flush of a held CBG charges its passed code blocks the level, and a CBG
-# with held and missing buffers gives every code block a job.
+# A flush of a held CBG charges its passed code blocks the level and sends
+# its held ones first, and a CBG with held and missing buffers gives every
+# code block a job.
 def test_mixed_cbg_decodes_every_code_block_again():
     top = budget_top(300)
     part = top.parts[0]
     grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=2, footprint=40)
     run(part, grant, {(0, 0): 1, (0, 1): 0, (0, 2): 0})
     state = part.cbg_state(0, 0, 0)
-    assert (state.mode, state.bitmap) == (Mode.HELD, 0b001)
+    assert (state.mode, state.bitmap & 0b111) == (Mode.HELD, 0b001)
 
     plan = part.start(grant.replace(rv=1, cbgfi=1, footprint=30))
     assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [
-        (0, 0, 40), (1, 0, 0), (2, 0, 0)]
-    assert top.offer(plan.jobs[1], now=0) == "dispatched"
+        (1, 0, 0), (2, 0, 0), (0, 0, 40)]
+    assert top.offer(plan.jobs[0], now=0) == "dispatched"
     part.reach_cutoff(plan)
-    assert not part.merge(plan, result_for(plan.jobs[1], 0))
+    assert not part.merge(plan, result_for(plan.jobs[0], 0))
     assert (state.mode, state.bitmap, state.desc.footprint) == (Mode.MIXED, 0b110, 40)
 
     plan = part.start(grant.replace(rv=2, footprint=50))
     assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [
-        (0, 1, 50), (1, 1, 10), (2, 1, 10)]
+        (1, 1, 10), (2, 1, 10), (0, 1, 50)]
     for job in plan.jobs:
         assert top.offer(job, now=0) == "dispatched"
         part.merge(plan, result_for(job, int(job.cb == 0)))
-    assert (state.mode, state.bitmap, state.desc.footprint) == (Mode.HELD, 0b001, 50)
+    assert (state.mode, state.bitmap & 0b111, state.desc.footprint) == (Mode.HELD, 0b001, 50)
 
 
-def test_flush_of_fewer_code_blocks_keeps_a_held_buffer_above_its_count():
+# The bank word has a pass bit of 1 above the count, so code block 1, whose
+# buffer the controller still holds, is charged in full again.
+def test_flush_of_fewer_code_blocks_forgets_a_held_buffer_above_its_count():
     part = configured_partition()
     grant = one_block_grant(ndi=1, cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
     run(part, grant, {(0, 0): 1, (0, 1): 0})
     narrow, _ = run(part, grant.replace(ndi=0, cb_count_m1=0), {(0, 0): 1})
     assert [(job.cb, job.charge) for job in narrow.jobs] == [(0, 40)]
     state = part.cbg_state(0, 0, 0)
-    assert (state.mode, state.bitmap) == (Mode.MIXED, 0b10)
+    assert (state.mode, state.bitmap) == (Mode.NONE, 0xFFFFFFFF)
     plan = part.start(grant)
-    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(0, 0, 40), (1, 0, 0)]
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(0, 0, 40), (1, 0, 40)]
 
 
 def test_code_block_above_the_held_count_is_charged_in_full():
@@ -657,8 +667,8 @@ def test_dropped_decision_closes_its_cbg_at_once():
         part.merge(plan, result_for(job, 1))
     fb = part.feedback(plan)
     assert (fb.ack, fb.timeout, part.timeouts) == (0b01, 0b10, 1)
-    assert part.cbg_state(3, 0, 1).desc.gen == 1
-    assert not part.cbg_state(3, 0, 1).held
+    state = part.cbg_state(3, 0, 1)
+    assert (state.desc.gen, state.mode, state.bitmap) == (1, Mode.MIXED, 0)
 
 
 def test_dropped_decision_forgets_the_transport_block():
@@ -1070,6 +1080,11 @@ def test_job_taken_after_its_word_holds_the_next_grant_and_its_cbg():
                for line in lines]
     with pytest.raises(check_trace.TraceError, match="TRACE 711 JOB .* is not expected"):
         check_trace.check(passing)
+    charged = third.replace(charge=20)
+    passing = [line.replace(f"{third.encode():024x}", f"{charged.encode():024x}")
+                   .replace(f"{result_for(third, 1).encode():012x}", f"{result_for(charged, 1).encode():012x}")
+               for line in passing]
+    assert check_trace.check(passing).counts["feedback"] == 3
 
     # a combine of a held CBG stays held when its job never reached a decoder
     lines.remove(f"TRACE 600 JOB 0 {second.encode():024x}")
@@ -1248,3 +1263,75 @@ def test_retransmission_after_a_lost_growing_combine_is_charged_from_the_held_le
     # a passed CBG has no work in the next retransmission
     plan = walk_next(part, grant.replace(rv=3, deadline=400), now=300)
     assert plan.jobs == [] and part.send_feedback().ack == 0b1
+
+
+# Code block 0 passed and code block 1 is held, and the budget is one
+# footprint, spent on code block 1's buffer.
+def test_held_code_block_goes_first_and_frees_a_budget_of_one_footprint():
+    top = budget_top(40)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
+    plan = walk_next(part, grant, now=0)
+    first, second = plan.jobs
+    assert top.offer(first, now=0) == "dispatched"
+    assert part.receive(result_for(first, 1))
+    top.release(Release(carrier=0, units=40))
+    assert top.offer(second, now=0) == "dispatched"
+    assert part.receive(result_for(second, 0))
+    assert part.send_feedback().ack == 0
+    assert top.carrier_free[0] == 0
+
+    plan = walk_next(part, grant.replace(rv=1, cbgfi=1, footprint=20, deadline=1000), now=100)
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(1, 0, 0), (0, 0, 40)]
+    held, other = plan.jobs
+    assert top.offer(held, now=100) == "dispatched"
+    assert top.offer(other, now=100) == "waiting"
+    assert part.receive(result_for(held, 1))
+    top.release(Release(carrier=0, units=40))
+    assert top.offer(other, now=100) == "dispatched"
+    assert part.receive(result_for(other, 1))
+    assert part.send_feedback().ack == 0b1
+
+
+# A pass of code block 0 sent twice: the repeat comes after the cut-off,
+# while code block 1 is still decoded or once its result is in.
+@pytest.mark.parametrize("repeat_first, mode, bitmap, jobs", [
+    (True, Mode.MIXED, 0b10, [(1, 1, 0), (0, 1, 40)]),
+    (False, Mode.HELD, 0b01, [(1, 1, 0)]),
+])
+def test_repeated_pass_after_the_close_counts_while_a_job_awaits(repeat_first, mode, bitmap, jobs):
+    top = budget_top(100)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
+    plan = walk_next(part, grant, now=0)
+    first, second = plan.jobs
+    for job in plan.jobs:
+        assert top.offer(job, now=0) == "dispatched"
+    assert part.receive(result_for(first, 1))
+    part.reach_cutoff(plan)
+    assert part.send_feedback().timeout == 0b1
+
+    late = [result_for(first, 1), result_for(second, 0)]
+    for result in late if repeat_first else late[::-1]:
+        assert not part.receive(result)
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap & 0b11, part.stale_results) == (mode, bitmap, 2)
+    plan = walk_next(part, grant.replace(rv=1, deadline=1000), now=100)
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == jobs
+
+
+def test_decision_dropped_at_a_cut_walk_keeps_held_buffers_held():
+    part = configured_partition()
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
+    run(part, grant, {(0, 0): 1, (0, 1): 0})
+    plan = part.start(grant.replace(rv=1, cbgfi=1))
+    assert [(job.cb, job.charge) for job in plan.jobs] == [(1, 0), (0, 40)]
+    part.drop(plan, 0)
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap) == (Mode.MIXED, 0b10)
+    assert (0, 0) not in part.tb_ndi
+    part.send_feedback()
+
+    # the flush was lost, so the next grant flushes too
+    plan = part.start(grant.replace(rv=2))
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(1, 0, 0), (0, 0, 40)]
