@@ -31,9 +31,18 @@ const
   -- buffer state of its code block
   COUNT_RESULTS: false;
 
+  -- what a pass that comes after the close leaves: 0 a code block missing,
+  -- 1 one passed, 2 one held
+  LATE_PASS: 0;
+
+  -- set to true to keep a buffer that a flush of fewer code blocks leaves
+  -- above its count, as a held bit of a CBG in M_MIXED or M_PRIOR
+  KEEP_ABOVE: false;
+
   -- set to true to keep one held bit per CBG, set at the end of an opening
   -- in which a code block did not pass and no job was dropped, or which
-  -- combined into a held CBG without growing it
+  -- combined into a held CBG without growing it, where a late pass counts
+  -- as passed
   HELD_BIT: false;
 
   -- set to false to charge from the grown level after a growing opening
@@ -44,9 +53,9 @@ const
   -- not only the first in cut-off and arrival order
   ANY_ORDER: false;
 
-  -- set to true to expand the code blocks of held buffers ahead of the
-  -- others of their CBG
-  HELD_FIRST: false;
+  -- set to false to expand the code blocks of a CBG in ascending order
+  -- alone, rather than those of held buffers first
+  HELD_FIRST: true;
 
 type
   proc_t: 0..NPROC-1;
@@ -131,9 +140,11 @@ type
   -- M_PRIOR held bits
   mode_t: enum { M_NONE, M_HELD, M_MIXED, M_PRIOR };
 
-  -- a code block's job in its entry: no work, waiting, or resolved by a
-  -- drop or by its first result
-  resolution_t: enum { R_IDLE, R_WAIT, R_DROP, R_FAIL, R_PASS };
+  -- A code block's job in its entry: no work, waiting, or resolved by a
+  -- drop or by its first result. Before the close a result merges, so
+  -- R_PASS and R_FAIL then mean merged. R_LATE is a pass that did not merge,
+  -- which leaves the code block missing.
+  resolution_t: enum { R_IDLE, R_WAIT, R_DROP, R_FAIL, R_PASS, R_LATE };
 
   -- an entry stays after its close until every job of it is resolved
   open_r: record
@@ -144,7 +155,6 @@ type
     grew: boolean;
     combine_held: boolean;
     resolution: array [cb_t] of resolution_t;
-    merged: array [cb_t] of boolean;
     held_before: array [cb_t] of boolean;
   end;
 
@@ -175,6 +185,7 @@ type
     process: proc_t;
     cbg: cbg_t;
     cb: cb_t;
+    pass: boolean;
     reopened: boolean;
   end;
 
@@ -343,15 +354,18 @@ begin
   return n;
 end;
 
--- A held code block of a CBG in M_HELD is one that has not passed, below
--- the descriptor's count. In M_MIXED and M_PRIOR a held bit above the count
--- stands for a buffer that a flush of fewer code blocks left.
+-- A held code block of a CBG in M_HELD is one that has not passed, and in
+-- M_MIXED and M_PRIOR one with its held bit set. Both lie within the
+-- descriptor's count, because the bank word has pass bits of 1 and held bits
+-- of 0 above it, unless KEEP_ABOVE is set.
 function held_code_block(p: proc_t; c: cbg_t; b: cb_t): boolean;
 begin
   if mode[p][c] = M_NONE then
     return false;
+  elsif b > desc[p][c].cb_count_m1 then
+    return KEEP_ABOVE & mode[p][c] != M_HELD & bitmap[p][c][b];
   elsif mode[p][c] = M_HELD then
-    return b <= desc[p][c].cb_count_m1 & !bitmap[p][c][b];
+    return !bitmap[p][c][b];
   end;
   return bitmap[p][c][b];
 end;
@@ -486,8 +500,13 @@ begin
 end;
 
 -- The entry is freed once it has closed and every job is resolved, and
--- writes the bitmap and the buffer state of the CBG. A job still in the
--- decoder counts as held, which happens only with COUNT_RESULTS.
+-- writes the bitmap and the buffer state of the CBG. A code block that failed
+-- or lost the job of its held buffer is held, one that lost its job without
+-- a held buffer or passed late is missing, and a missing code block is kept
+-- only as a flag of the CBG, so the bitmap then holds held bits. A code block
+-- above the opening's count is neither, so a buffer that a flush of fewer
+-- code blocks left is no longer known. A job still in the decoder counts as
+-- held, which happens only with COUNT_RESULTS.
 procedure free_entry(p: proc_t; c: cbg_t);
 var passed: array [cb_t] of boolean;
     held: array [cb_t] of boolean;
@@ -505,32 +524,34 @@ begin
   lost_held := false;
   dropped := false;
   failed := false;
+  undefine passed;
+  undefine held;
   for b: cb_t do
-    passed[b] := false;
-    held[b] := false;
     if b <= open[p][c].cb_count_m1 then
       r := open[p][c].resolution[b];
-      if r = R_IDLE | r = R_PASS then
-        passed[b] := true;
-      else
+      passed[b] := r = R_IDLE | r = R_PASS | (r = R_LATE & (LATE_PASS = 1 | HELD_BIT));
+      held[b] := r = R_FAIL | r = R_WAIT | (r = R_DROP & open[p][c].held_before[b]) |
+                 (r = R_LATE & LATE_PASS = 2);
+      if held[b] then
+        any_held := true;
+      elsif !passed[b] then
+        missing := true;
+      end;
+      if !passed[b] then
         failed := true;
-        if r = R_DROP then
-          dropped := true;
-          if open[p][c].held_before[b] then
-            lost_held := true;
-          end;
-        end;
-        if r != R_DROP | open[p][c].held_before[b] then
-          held[b] := true;
-          any_held := true;
-        else
-          missing := true;
+      end;
+      if r = R_DROP then
+        dropped := true;
+        if open[p][c].held_before[b] then
+          lost_held := true;
         end;
       end;
-    elsif open[p][c].held_before[b] then
-      held[b] := true;
-      any_held := true;
-      above := true;
+    elsif KEEP_ABOVE then
+      held[b] := open[p][c].held_before[b];
+      if held[b] then
+        any_held := true;
+        above := true;
+      end;
     end;
   end;
 
@@ -540,22 +561,22 @@ begin
     else
       mode[p][c] := M_NONE;
     end;
-    bitmap[p][c] := passed;
-  elsif !any_held then
-    mode[p][c] := M_NONE;
-    bitmap[p][c] := passed;
-  elsif EARLIER_LEVEL & open[p][c].grew & (lost_held | above) then
+  elsif EARLIER_LEVEL & any_held & open[p][c].grew & (lost_held | above) then
     cover "CBG held at its earlier level" true;
     mode[p][c] := M_PRIOR;
-    bitmap[p][c] := held;
-  elsif !missing & !above then
-    mode[p][c] := M_HELD;
-    bitmap[p][c] := passed;
-  else
-    cover "CBG with held and missing buffers" missing;
-    cover "held buffer above the code-block count" above;
+  elsif missing | above then
+    cover "CBG with held and missing buffers" any_held;
+    cover "CBG with a missing buffer and none held" !any_held;
     mode[p][c] := M_MIXED;
+  elsif any_held then
+    mode[p][c] := M_HELD;
+  else
+    mode[p][c] := M_NONE;
+  end;
+  if mode[p][c] = M_MIXED | mode[p][c] = M_PRIOR then
     bitmap[p][c] := held;
+  else
+    bitmap[p][c] := passed;
   end;
 
   -- the footprint is read only while the CBG holds a buffer, the prior
@@ -577,22 +598,25 @@ begin
   end;
 end;
 
--- close decides the CBG's feedback bit and writes the all-passed flop
+-- The close decides the CBG's feedback bit and writes the all-passed flop,
+-- which needs every code block of the work passed, none awaiting and none
+-- missing. Every result so far merged, and a drop comes only at the cut-off.
 procedure close_cbg(p: proc_t; c: cbg_t);
 var s: slot_t;
     missing: boolean;
     all_ok: boolean;
+    r: resolution_t;
 begin
   s := open[p][c].slot;
   missing := false;
   all_ok := true;
   for b: cb_t do
     if b <= open[p][c].cb_count_m1 then
-      if open[p][c].resolution[b] != R_IDLE & !open[p][c].merged[b] then
+      r := open[p][c].resolution[b];
+      if r = R_WAIT | r = R_DROP then
         missing := true;
       end;
-      if open[p][c].resolution[b] != R_IDLE &
-         !(open[p][c].merged[b] & open[p][c].resolution[b] = R_PASS) then
+      if r != R_IDLE & r != R_PASS then
         all_ok := false;
       end;
     end;
@@ -604,7 +628,6 @@ begin
   slots[s].state[c] := CLOSED;
   slots[s].ack[c] := all_ok;
   open[p][c].closed := true;
-  undefine open[p][c].merged;
   if COUNT_RESULTS then
     free_entry(p, c);
   else
@@ -614,33 +637,32 @@ end;
 
 function nothing_outstanding(p: proc_t; c: cbg_t): boolean;
 begin
-  for b: cb_t do
-    if b <= open[p][c].cb_count_m1 & open[p][c].resolution[b] != R_IDLE &
-       !open[p][c].merged[b] then
-      return false;
-    end;
-  end;
-  return true;
+  return forall b: cb_t do open[p][c].resolution[b] != R_WAIT end;
 end;
 
 -- The first result resolves its job. It merges while its CBG is open, and
--- after the close it is discarded but still sets the buffer state.
+-- after the close it is discarded but still sets the buffer state: a late
+-- pass has freed the buffer and leaves its code block missing.
 procedure resolve(p: proc_t; c: cbg_t; b: cb_t; pass: boolean);
 begin
   if open[p][c].resolution[b] = R_WAIT then
-    if pass then
-      open[p][c].resolution[b] := R_PASS;
-    else
-      open[p][c].resolution[b] := R_FAIL;
-    end;
     if !open[p][c].closed then
-      open[p][c].merged[b] := true;
+      if pass then
+        open[p][c].resolution[b] := R_PASS;
+      else
+        open[p][c].resolution[b] := R_FAIL;
+      end;
       if nothing_outstanding(p, c) then
         close_cbg(p, c);
       end;
     else
       cover "late result resolves its job" true;
-      cover "late pass frees a buffer" pass;
+      cover "late pass leaves its code block missing" pass;
+      if pass then
+        open[p][c].resolution[b] := R_LATE;
+      else
+        open[p][c].resolution[b] := R_FAIL;
+      end;
       try_free(p, c);
     end;
   end;
@@ -973,10 +995,11 @@ begin
   end;
   for b: cb_t do
     held := held_code_block(p, c, b);
-    open[p][c].held_before[b] := held;
-    open[p][c].merged[b] := false;
+    open[p][c].held_before[b] := KEEP_ABOVE & held & b > slots[s].g.cb_count_m1;
+    cover "held buffer above the count of a flush" held & b > slots[s].g.cb_count_m1;
     if b <= slots[s].g.cb_count_m1 & (every | !bitmap[p][c][b]) then
       open[p][c].resolution[b] := R_WAIT;
+      open[p][c].held_before[b] := held;
       assert jobs[p][c][b].loc = NONE "job tag still live";
       jobs[p][c][b].loc := PENDING;
       jobs[p][c][b].slot := s;
@@ -1052,12 +1075,14 @@ end;
 
 ruleset p: proc_t; c: cbg_t; b: cb_t do
 
--- the expander takes the decision register's code blocks in order
+-- the expander takes the decision register's code blocks in order, those of
+-- held buffers first
 rule "expand"
   jobs[p][c][b].loc = PENDING &
   (forall n: cb_t do !expanded_before(p, c, n, b) | jobs[p][c][n].loc != PENDING end)
 ==>
 begin
+  cover "held code block expanded first" exists n: cb_t do n < b & jobs[p][c][n].loc = PENDING end;
   jobs[p][c][b].loc := READY;
   undefine jobs[p][c][b].flush;
 end;
@@ -1130,6 +1155,7 @@ begin
     repeat.process := p;
     repeat.cbg := c;
     repeat.cb := b;
+    repeat.pass := pass;
     repeat.reopened := false;
   end;
   undefine decoder[p][c][b];
@@ -1140,18 +1166,30 @@ end;
 end;
 
 -- A repeated result resolves nothing. While its CBG is open it merges, which
--- changes nothing as it has the outcome of the first.
+-- changes nothing as it has the outcome of the first. After the close, while
+-- another job of the entry awaits, the partition cannot tell it from a first
+-- result, so a repeated pass leaves its code block missing. Once no job
+-- awaits, the entry is freed and the result is discarded.
 rule "repeated result"
   repeat.pending
 ==>
 var p: proc_t;
     c: cbg_t;
+    b: cb_t;
 begin
   p := repeat.process;
   c := repeat.cbg;
+  b := repeat.cb;
   if open[p][c].busy & !repeat.reopened & !open[p][c].closed then
     cover "repeated result merges" true;
-    assert open[p][c].merged[repeat.cb] "repeat merged ahead of its first result";
+    assert open[p][c].resolution[b] = R_PASS | open[p][c].resolution[b] = R_FAIL
+      "repeat merged ahead of its first result";
+  elsif open[p][c].busy & !repeat.reopened then
+    cover "repeated result after the close" true;
+    if repeat.pass & open[p][c].resolution[b] = R_PASS then
+      cover "repeated pass leaves a merged code block missing" true;
+      open[p][c].resolution[b] := R_LATE;
+    end;
   else
     cover "repeated result discarded" true;
     cover "repeated result discarded after a reopening" repeat.reopened;

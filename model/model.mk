@@ -1,6 +1,6 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS := 4
-MODEL_NAMES := desc_pipe harq_cbgs harq_msgs
+MODEL_NAMES := desc_pipe harq_cbgs harq_msgs harq_open2
 
 MODEL_SOURCE := model
 
@@ -12,14 +12,20 @@ $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	cp $< $@
 
 # The message model with two CBGs of one code block. Each result comes once,
-# because repeated results took this size close to five minutes, and the
-# covers of two code blocks and of repeats go.
+# because repeated results take this size past five minutes, and the covers
+# of two code blocks and of repeats go.
 $(MODEL_BUILD)/harq_cbgs.m: $(MODEL_SOURCE)/harq_msgs.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  NCBG: 1;/  NCBG: 2;/' -e 's/^  NCB: 2;/  NCB: 1;/' -e 's/^  REPEATS: true;/  REPEATS: false;/' \
-	    -e '/cover "\(CBG with held and missing buffers\|held buffer above the code-block count\|repeated result\)/d' \
+	    -e '/cover "\(CBG with held and missing buffers\|held buffer above the count\|held code block expanded first\|repeated \(result\|pass\)\)/d' \
 	    $< > $@
 	grep -q '^  NCBG: 2;' $@ && grep -q '^  NCB: 1;' $@ && grep -q '^  REPEATS: false;' $@
+
+# the same with two open-CBG entries, so that the jobs of both CBGs of a grant
+# wait together
+$(MODEL_BUILD)/harq_open2.m: $(MODEL_BUILD)/harq_cbgs.m
+	sed -e 's/^  NOPEN: 1;/  NOPEN: 2;/' $< > $@
+	grep -q '^  NOPEN: 2;' $@
 
 # unpacked states keep the message model within its five minutes
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
