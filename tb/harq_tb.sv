@@ -17,6 +17,12 @@ module harq_tb;
   localparam int J_DISPATCHED = 2;
   localparam int J_SETTLED = 3;
 
+  // how a CBG's buffers stand after its last opening
+  localparam int M_NONE = 0;
+  localparam int M_HELD = 1;
+  localparam int M_MIXED = 2;
+  localparam int M_PRIOR = 3;
+
   // how a test expects a grant to start
   localparam int L_AUTO = 0;
   localparam int L_WALKED = 1;
@@ -256,8 +262,10 @@ module harq_tb;
   bit desc_current [2048];
   logic [31:0] cbg_pass [2048];
   bit cbg_all_passed [2048];
-  bit cbg_held [2048];
-  int cbg_held_opening [2048];
+  int cbg_mode [2048];
+  logic [31:0] cbg_held_bits [2048];
+  logic [9:0] desc_prior [2048];
+  int cbg_opening [2048];
   bit desc_gen_unknown [2048];
   bit desc_gen_alt [2048];
 
@@ -267,6 +275,7 @@ module harq_tb;
   bit tb_unknown [256];
   int tb_queue [256][$];
   int tb_results_due [256];
+  int job_due [int];
   bit tb_slot_busy [256];
 
   // grant records
@@ -294,7 +303,6 @@ module harq_tb;
   int grant_sent [MAX_GRANTS];
   int grant_expect [MAX_GRANTS];
   logic [7:0] grant_drop [MAX_GRANTS];
-  bit grant_lost_decision [MAX_GRANTS];
   bit grant_late [MAX_GRANTS];
   bit grant_late_maybe [MAX_GRANTS];
   bit grant_hold [MAX_GRANTS];
@@ -308,8 +316,12 @@ module harq_tb;
   bit grant_check_bound [MAX_GRANTS];
   int grant_alt_taken [MAX_GRANTS];
   logic [7:0] grant_ack_work [MAX_GRANTS];
-  logic [7:0] grant_held_combine [MAX_GRANTS];
-  logic [7:0] grant_late_pass [MAX_GRANTS];
+  logic [31:0] grant_made [MAX_GRANTS][8];
+  logic [31:0] grant_held_before [MAX_GRANTS][8];
+  logic [7:0] grant_grew [MAX_GRANTS];
+  logic [31:0] grant_answered [MAX_GRANTS][8];
+  logic [31:0] grant_pass_seen [MAX_GRANTS][8];
+  longint grant_closed_at [MAX_GRANTS][8];
   bit grant_ahead [MAX_GRANTS];
   int grant_done_order [MAX_GRANTS];
   string grant_case [MAX_GRANTS];
@@ -352,6 +364,7 @@ module harq_tb;
   // traffic counts
   longint jobs_seen = 0;
   longint results_sent = 0;
+  longint results_repeated = 0;
   int epoch = 0;
   longint reset_release = 0;
   longint ready_not_before = 0;
@@ -373,6 +386,9 @@ module harq_tb;
   bit script_hold [int];
   bit script_drop [int];
   int script_iter [int];
+  int script_repeat [int];
+  int port_repeat [4];
+  int repeat_percent = 0;
   logic [47:0] held_word [$];
   int held_port [$];
   int held_epoch [$];
@@ -421,8 +437,10 @@ module harq_tb;
       desc_current[i] = 1'b0;
       cbg_pass[i] = '0;
       cbg_all_passed[i] = 1'b0;
-      cbg_held[i] = 1'b0;
-      cbg_held_opening[i] = -1;
+      cbg_mode[i] = M_NONE;
+      cbg_held_bits[i] = '0;
+      desc_prior[i] = '0;
+      cbg_opening[i] = -1;
       desc_gen_unknown[i] = 1'b0;
       desc_gen_alt[i] = 1'b0;
     end
@@ -433,6 +451,7 @@ module harq_tb;
       tb_results_due[t] = 0;
       tb_slot_busy[t] = 1'b0;
     end
+    job_due.delete();
   endfunction
 
   function automatic void clear_model_for_core_reset();
@@ -510,7 +529,6 @@ module harq_tb;
     grant_sent[gid] = 0;
     grant_expect[gid] = L_AUTO;
     grant_drop[gid] = '0;
-    grant_lost_decision[gid] = 1'b0;
     grant_late[gid] = 1'b0;
     grant_late_maybe[gid] = 1'b0;
     grant_hold[gid] = 1'b0;
@@ -521,8 +539,7 @@ module harq_tb;
     grant_check_bound[gid] = 1'b0;
     grant_alt_taken[gid] = -1;
     grant_ack_work[gid] = '0;
-    grant_held_combine[gid] = '0;
-    grant_late_pass[gid] = '0;
+    grant_grew[gid] = '0;
     grant_ahead[gid] = 1'b0;
     grant_done_order[gid] = -1;
     grant_case[gid] = "";
@@ -532,6 +549,11 @@ module harq_tb;
       grant_passed[gid][i] = '0;
       grant_carried[gid][i] = '0;
       grant_cbg_jobs[gid][i] = 0;
+      grant_made[gid][i] = '0;
+      grant_held_before[gid][i] = '0;
+      grant_answered[gid][i] = '0;
+      grant_pass_seen[gid][i] = '0;
+      grant_closed_at[gid][i] = -1;
     end
     return gid;
   endfunction
@@ -544,10 +566,13 @@ module harq_tb;
     int alt_key;
     bit seen_same;
     bit flush;
-    bit held;
+    bit holds;
+    bit every;
     bit alt;
+    int mode;
     logic [9:0] charge;
-    logic [9:0] h_fp;
+    logic [9:0] level;
+    logic [31:0] held_bits;
     logic [23:0] base;
     logic [1:0] gen;
     logic [31:0] old_pass;
@@ -637,8 +662,6 @@ module harq_tb;
               maybe_reached(grant_cutoff[gid], cycle + START_MARGIN + backlog + grant_jobs[gid])));
       if (dropped && (!seen_same || flush))
         forget = 1'b1;
-      if (dropped)
-        grant_lost_decision[gid] = 1'b1;
 
       // with the tick unknown, as just after a core reset, every cut-off is
       // only maybe reached, and the tests give such grants far deadlines
@@ -649,15 +672,28 @@ module harq_tb;
                        grant_text(g), i));
 
       // A CBG whose last grant may have had its decision dropped has one of
-      // two generations. That grant was a combine of this CBG, which keeps a
-      // held CBG held unless it grew the footprint, so both charge alike.
+      // two generations. That grant was a combine of this CBG without growth,
+      // whose dropped jobs leave held code blocks held, so both charge alike.
       alt = desc_gen_alt[index];
       desc_gen_alt[index] = 1'b0;
-      held = cbg_held[index] || grant_dispatched(cbg_held_opening[index]);
-      cbg_held_opening[index] = -1;
-      grant_held_combine[gid][i] = held && !flush && g.footprint <= desc_footprint[index];
-      h_fp = desc_footprint[index];
-      old_pass = cbg_pass[index];
+
+      // Held code blocks are charged their growth from the level, and the
+      // others the larger of the footprint and the level. In MIXED and
+      // PRIOR the pass bits are lost, so every code block gets a job.
+      fold_opening(index);
+      mode = cbg_mode[index];
+      holds = (mode != M_NONE);
+      level = (mode == M_PRIOR) ? desc_prior[index] : desc_footprint[index];
+      if (mode == M_HELD)
+        held_bits = ~cbg_pass[index] & cb_mask(desc_cb_count_m1[index]);
+      else if (holds)
+        held_bits = cbg_held_bits[index] & cb_mask(desc_cb_count_m1[index]);
+      else
+        held_bits = '0;
+      every = flush || mode == M_MIXED || mode == M_PRIOR;
+      old_pass = every ? 32'd0 : cbg_pass[index];
+      grant_held_before[gid][i] = held_bits;
+      grant_grew[gid][i] = holds && g.footprint > level;
       // the stride is taken at the flush and kept for the CBG's combines
       sb_index = {g.process, g.tb, 3'(i)};
       shift = flush ? cfg_cb_shift[g.carrier] : desc_shift[index];
@@ -667,14 +703,16 @@ module harq_tb;
         base = desc_base[index];
       gen = desc_gen[index] + 2'd1;
 
-      grant_carried[gid][i] = flush ? 32'd0 : (old_pass & cb_mask(g.cb_count_m1));
+      grant_carried[gid][i] = old_pass & cb_mask(g.cb_count_m1);
       for (int cb = 0; cb <= int'(g.cb_count_m1); cb++) begin
-        if (!flush && old_pass[cb])
+        if (old_pass[cb])
           continue;
-        if (held && !old_pass[cb] && cb <= int'(desc_cb_count_m1[index]))
-          charge = (g.footprint > h_fp) ? (g.footprint - h_fp) : 10'd0;
-        else
+        if (!holds)
           charge = g.footprint;
+        else if (held_bits[cb])
+          charge = (g.footprint > level) ? (g.footprint - level) : 10'd0;
+        else
+          charge = (g.footprint > level) ? g.footprint : level;
         j = '0;
         j.carrier = g.carrier;
         j.process = g.process;
@@ -692,6 +730,7 @@ module harq_tb;
         j.max_iter = g.max_iter;
         j.filler = g.filler;
         grant_outstanding[gid][i][cb] = 1'b1;
+        grant_made[gid][i][cb] = 1'b1;
         if (dropped)
           continue;
         key = job_key(j);
@@ -725,7 +764,9 @@ module harq_tb;
       desc_gen[index] = gen;
       desc_gen_unknown[index] = maybe && tick_known && !first_read;
       desc_cb_count_m1[index] = g.cb_count_m1;
-      desc_footprint[index] = (held && h_fp > g.footprint) ? h_fp : g.footprint;
+      desc_footprint[index] = (holds && level > g.footprint) ? level : g.footprint;
+      desc_prior[index] = holds ? level : g.footprint;
+      cbg_opening[index] = gid;
       desc_base[index] = base;
       desc_shift[index] = shift;
       if (flush)
@@ -749,6 +790,12 @@ module harq_tb;
     if (!forget && (forget_maybe || (grant_late_maybe[gid] && grant_work[gid] != '0)))
       tb_unknown[t] = 1'b1;
     grant_open[gid] = grant_work[gid];
+
+    // A CBG whose late results all passed has work but no job, and its
+    // opening closes at once with every code block passed.
+    for (int i = 0; i < 8; i++)
+      if (grant_open[gid][i] && !grant_unread[gid][i] && grant_outstanding[gid][i] == '0)
+        close_cbg(gid, i);
     if (grant_open[gid] == '0)
       complete_grant(gid);
     else
@@ -766,26 +813,49 @@ module harq_tb;
     return n;
   endfunction
 
-  // every job of the grant's openings was dispatched, and no decision of it was dropped
-  function automatic bit grant_dispatched(input int gid);
-    int total;
-    int n;
-    if (gid < 0 || grant_lost_decision[gid])
-      return 1'b0;
-    total = 0;
-    for (int i = 0; i < 8; i++)
-      total += grant_cbg_jobs[gid][i];
-    if (total == 0)
-      return 1'b0;
-    n = 0;
-    foreach (pool_grant[key])
-      if (pool_grant[key] == gid && pool_state[key] == J_DISPATCHED)
-        n++;
-    return n >= total;
+  // An opening's buffer state is written once every job of it has its first
+  // result or was dropped, which the next read of its CBG waits for. A code
+  // block whose job got a passing result has passed, one whose result failed
+  // is held, and one whose job was dropped stays held if it was held, else
+  // it is missing. Code blocks without a job had passed. Held code blocks
+  // stand at two levels when a grown opening lost a held one, and the CBG
+  // then keeps the earlier level.
+  function automatic void fold_opening(input int index);
+    int gid;
+    int i;
+    grant_t g;
+    logic [31:0] mask;
+    logic [31:0] made;
+    logic [31:0] pass;
+    logic [31:0] held;
+    logic [31:0] missing;
+    logic [31:0] lost_held;
+    gid = cbg_opening[index];
+    if (gid < 0)
+      return;
+    cbg_opening[index] = -1;
+    g = grant_word[gid];
+    i = index & 7;
+    mask = cb_mask(g.cb_count_m1);
+    made = grant_made[gid][i];
+    pass = (mask & ~made) | (made & grant_pass_seen[gid][i]);
+    held = made & ~grant_pass_seen[gid][i] & (grant_answered[gid][i] | grant_held_before[gid][i]);
+    missing = mask & ~pass & ~held;
+    lost_held = made & ~grant_answered[gid][i] & grant_held_before[gid][i];
+    if (held == '0)
+      cbg_mode[index] = M_NONE;
+    else if (grant_grew[gid][i] && lost_held != '0)
+      cbg_mode[index] = M_PRIOR;
+    else if (missing == '0)
+      cbg_mode[index] = M_HELD;
+    else
+      cbg_mode[index] = M_MIXED;
+    cbg_pass[index] = pass & mask;
+    cbg_held_bits[index] = held & mask;
   endfunction
 
-  // A close writes the pass bits, the all-passed bit and the held bit of its
-  // own CBG. A CBG that the walk left unread keeps its descriptor and bits.
+  // A close writes the all-passed bit of its own CBG. A CBG that the walk
+  // left unread keeps its descriptor and bits.
   function automatic void close_cbg(input int gid, input int i);
     grant_t g;
     int index;
@@ -802,16 +872,7 @@ module harq_tb;
     mask = cb_mask(g.cb_count_m1);
     pass = (grant_carried[gid][i] | grant_passed[gid][i]) & mask;
     all_passed = (pass == mask);
-    cbg_pass[index] = pass;
     cbg_all_passed[index] = all_passed;
-    // A CBG that closed at its cut-off is held if it was a combine of a held
-    // CBG or if every job of its grant's openings was dispatched. A job can
-    // still wait in a decoder port's skid buffer here, so the second is judged
-    // when the CBG is next read. A late pass during the opening leaves it not
-    // held.
-    cbg_held[index] = !all_passed && !grant_late_pass[gid][i] &&
-                      (!grant_timeout[gid][i] || grant_held_combine[gid][i]);
-    cbg_held_opening[index] = (grant_timeout[gid][i] && !all_passed && !grant_late_pass[gid][i]) ? gid : -1;
     grant_ack_work[gid][i] = all_passed && !grant_timeout[gid][i];
 
     // A late word reads the pass bits as it is sent. No grant of its
@@ -998,21 +1059,35 @@ module harq_tb;
     end
   end
 
-  // The controller frees the buffer of a late pass, so its CBG is not held,
-  // and neither is an opening of it in progress at the time.
-  function automatic void late_pass(input result_t r);
+  // The first result of a job, and any pass among its results, decide its
+  // code block's buffer state when the opening's entry is freed. A result
+  // that a decoder repeats resolves nothing more.
+  function automatic void answer_result(input result_t r);
+    int key;
+    int gid;
     int index;
-    int t;
-    int q;
-    index = cbg_index(r.carrier, r.process, r.tb, r.cbg);
-    cbg_held[index] = 1'b0;
-    cbg_held_opening[index] = -1;
-    t = tb_index(r.carrier, r.process, r.tb);
-    foreach (tb_queue[t][n]) begin
-      q = tb_queue[t][n];
-      if (grant_state[q] == G_ACTIVE && grant_open[q][r.cbg])
-        grant_late_pass[q][r.cbg] = 1'b1;
+    bit first;
+    key = make_job_key(r.carrier, r.process, r.tb, r.cbg, r.cb, r.gen);
+    first = job_due.exists(key) && job_due[key] > 0;
+    if (first) begin
+      job_due[key]--;
+      if (tb_results_due[tb_index(r.carrier, r.process, r.tb)] > 0)
+        tb_results_due[tb_index(r.carrier, r.process, r.tb)]--;
     end
+    if (!pool_grant.exists(key) || pool_state[key] != J_DISPATCHED)
+      return;
+    gid = pool_grant[key];
+    index = cbg_index(r.carrier, r.process, r.tb, r.cbg);
+    if (cbg_opening[index] != gid) begin
+      if (first)
+        fail($sformatf("bench: first result of a job of grant %s after a later grant read its CBG",
+                       grant_text(grant_word[gid])));
+      return;
+    end
+    if (first)
+      grant_answered[gid][r.cbg][r.cb] = 1'b1;
+    if (r.crc_pass)
+      grant_pass_seen[gid][r.cbg][r.cb] = 1'b1;
   endfunction
 
   // results as the partition will merge them
@@ -1026,8 +1101,6 @@ module harq_tb;
     if (!pool_grant.exists(key)) begin
       expect_stale_min[r.carrier]++;
       expect_stale_max[r.carrier]++;
-      if (r.crc_pass)
-        late_pass(r);
       return;
     end
     gid = pool_grant[key];
@@ -1035,10 +1108,14 @@ module harq_tb;
     if (grant_state[gid] == G_ACTIVE && grant_open[gid][i] && surely_reached(grant_cutoff[gid], at))
       close_by_cutoff(gid, i);
     if (grant_state[gid] != G_ACTIVE || !grant_open[gid][i]) begin
+      // a result in the cycle after the one that closed its CBG still merges
+      if (grant_closed_at[gid][i] >= 0 && at <= grant_closed_at[gid][i] + 1) begin
+        if (maybe_reached(grant_cutoff[gid], at + RESULT_LATENCY))
+          expect_stale_max[r.carrier]++;
+        return;
+      end
       expect_stale_min[r.carrier]++;
       expect_stale_max[r.carrier]++;
-      if (r.crc_pass)
-        late_pass(r);
       return;
     end
     if (maybe_reached(grant_cutoff[gid], at + RESULT_LATENCY)) begin
@@ -1051,6 +1128,7 @@ module harq_tb;
     if (r.iterations > grant_max_iter[gid])
       grant_max_iter[gid] = r.iterations;
     if (grant_outstanding[gid][i] == '0) begin
+      grant_closed_at[gid][i] = at;
       close_cbg(gid, i);
       if (grant_open[gid] == '0)
         complete_grant(gid);
@@ -1133,6 +1211,10 @@ module harq_tb;
     t = tb_index(j.carrier, j.process, j.tb);
     jobs_seen++;
     tb_results_due[t]++;
+    if (job_due.exists(key))
+      job_due[key]++;
+    else
+      job_due[key] = 1;
     if (trace_on)
       $display("TRACE %0d JOB %0d %024h", cycle, port, word);
     if (log_on) begin
@@ -1159,6 +1241,8 @@ module harq_tb;
       gid = pool_grant[key];
       pool_state[key] = J_DISPATCHED;
       jobs_dispatched++;
+      if (cbg_opening[cbg_index(j.carrier, j.process, j.tb, j.cbg)] != gid)
+        fail($sformatf("bench: job taken after a later grant read its CBG: %s", job_text(word)));
 
       // the first job of a CBG with two possible generations settles it
       if (pool_alt.exists(key)) begin
@@ -1216,16 +1300,37 @@ module harq_tb;
     else
       r.iterations = 5'(rand_range(1, (j.max_iter == 0) ? 1 : int'(j.max_iter)));
     script_iter.delete(key);
+
+    // a repeat goes out on the same port a few cycles after the result
+    if (script_repeat.exists(key))
+      r.reserved[23:16] = 8'(script_repeat[key]);
+    else if (port_repeat[port] > 0)
+      r.reserved[23:16] = 8'(port_repeat[port]);
+    else if (chance(repeat_percent))
+      r.reserved[23:16] = 8'(rand_range(1, 6));
+    script_repeat.delete(key);
     if (script_hold.exists(key)) begin
       script_hold.delete(key);
       held_word.push_back(r);
       held_port.push_back(port);
       held_epoch.push_back(epoch);
     end else begin
-      result_due[port].push_back(cycle + decoder_latency[port]);
-      result_word[port].push_back(r);
-      result_epoch[port].push_back(epoch);
+      queue_result(port, cycle + decoder_latency[port], r, epoch);
     end
+  endfunction
+
+  // A queued result word keeps the delay of its repeat in bits 47:40, and
+  // bit 39 marks a repeat. Both are cleared on the port. Results of a port
+  // leave in the order of their due cycles.
+  function automatic void queue_result(input int port, input longint due, input logic [47:0] word,
+                                       input int from_epoch);
+    int n;
+    n = result_due[port].size();
+    while (n > 0 && result_due[port][n - 1] > due)
+      n--;
+    result_due[port].insert(n, due);
+    result_word[port].insert(n, word);
+    result_epoch[port].insert(n, from_epoch);
   endfunction
 
   always @(posedge clk) begin
@@ -1242,7 +1347,6 @@ module harq_tb;
     result_t r;
     int buffer;
     r = word;
-    results_sent++;
     if (trace_on)
       $display("TRACE %0d RESULT %0d %012h", at, port, word);
     if (at >= discard_sure_from && at <= discard_sure_to) begin
@@ -1266,21 +1370,31 @@ module harq_tb;
         buffer_charge.delete(buffer);
       end
     end
-    if (tb_results_due[tb_index(r.carrier, r.process, r.tb)] > 0)
-      tb_results_due[tb_index(r.carrier, r.process, r.tb)]--;
+    answer_result(r);
     model_result(word, at);
     free_slot(tb_index(r.carrier, r.process, r.tb));
   endfunction
 
   always @(posedge clk) begin
+    logic [47:0] word;
+    int from_epoch;
     for (int k = 0; k < 4; k++) begin
       if (!result_pause && result_due[k].size() > 0 && result_due[k][0] <= cycle) begin
-        res_valid[k] <= 1'b1;
-        res_data[k] <= result_word[k][0];
-        result_sent(k, result_word[k][0], result_epoch[k][0], cycle + 1);
+        word = result_word[k][0];
+        from_epoch = result_epoch[k][0];
         result_due[k].delete(0);
         result_word[k].delete(0);
         result_epoch[k].delete(0);
+        if (word[47:40] != 8'd0)
+          queue_result(k, cycle + longint'(word[47:40]), {8'd0, 1'b1, 15'd0, word[23:0]}, from_epoch);
+        if (word[39])
+          results_repeated++;
+        else
+          results_sent++;
+        word[47:24] = '0;
+        res_valid[k] <= 1'b1;
+        res_data[k] <= word;
+        result_sent(k, word, from_epoch, cycle + 1);
       end else begin
         res_valid[k] <= 1'b0;
         res_data[k] <= {16'(rand32()), rand32()};
@@ -2218,8 +2332,8 @@ module harq_tb;
     endtask
 
     static task automatic finish_run();
-      $display("%0d grants, %0d jobs, %0d results, %0d feedback words, %0d register accesses, %0d cycles",
-               grant_count, jobs_seen, results_sent, feedback_checked, reg_accesses, cycle);
+      $display("%0d grants, %0d jobs, %0d results and %0d repeats, %0d feedback words, %0d register accesses, %0d cycles",
+               grant_count, jobs_seen, results_sent, results_repeated, feedback_checked, reg_accesses, cycle);
       foreach (case_names[n])
         if (case_errors[case_names[n]] == 0)
           $display("CASE %s:%s PASS", test_name, case_names[n]);
@@ -2241,6 +2355,7 @@ module harq_tb;
     for (int k = 0; k < 4; k++) begin
       decoder_latency[k] = 40;
       ready_percent[k] = 100;
+      port_repeat[k] = 0;
     end
     source_reset();
     seed = 1;

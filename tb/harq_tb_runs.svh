@@ -14,6 +14,7 @@
       bring_up(799, 2, 60000, 65000);
       set_ports(100, latency);
       fail_percent = 4;
+      repeat_percent = 5;
       feedback_deadline_check = 1'b1;
       source_first = 0;
       source_last = 7;
@@ -88,6 +89,7 @@
       for (int k = 0; k < 4; k++)
         decoder_latency[k] = 20 + 15 * k;
       fail_percent = 5;
+      repeat_percent = 5;
       grant_bubble_percent = 30;
       source_limit = 6;
       source_on = 1'b1;
@@ -187,6 +189,7 @@
       for (int c = 5; c < 8; c++)
         reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd150);
       set_ports(100, 6);
+      repeat_percent = 5;
       source_first = 5;
       source_last = 7;
       source_cb_max = 2;
@@ -195,6 +198,7 @@
       wait_cycles(2500);
       source_on = 1'b0;
       wait_quiet(6000);
+      repeat_percent = 0;
       audit();
 
       // a global budget write while jobs are dispatched
@@ -377,10 +381,10 @@
 
     // Two CBGs of one code block in one grant, on a carrier budget of one
     // footprint. One job is dispatched and its failing result held past the
-    // cut-off, the other waits for budget and expires in its head buffer. The
-    // grant lost a job, so neither CBG is held, and the next transmission of
-    // the dispatched CBG is charged its footprint in full although the
-    // controller still keeps that buffer. Its pass releases both charges.
+    // cut-off, the other waits for budget and expires in its head buffer.
+    // Buffers are held per code block, so the grant's lost job leaves the
+    // dispatched CBG held, and its next transmission is charged 0 into the
+    // buffer that the controller keeps. Its pass releases the first charge.
     static task automatic held_per_grant();
       string name;
       int ndi;
@@ -425,7 +429,7 @@
       if (data !== 32'd0)
         fail($sformatf("%s: CARRIER_FREE 2 read %0d with the failed buffer of 100 units kept, expected 0", name, data));
 
-      // the retransmission of the dispatched CBG takes a whole footprint
+      // the retransmission of the dispatched CBG goes into its held buffer
       reg_wr(top_addr(REG_CARRIER_FREE + 8'h08), 32'd100);
       key = make_job_key(2, 10, 0, sent, 0, next_gen(2, 10, 0, sent));
       script_hold[key] = 1'b1;
@@ -433,18 +437,18 @@
       wait_jobs_seen(retx, 1, 3000);
       wait_cycles(10);
       reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
-      if (data !== 32'd0)
-        fail($sformatf("%s: CARRIER_FREE 2 read %0d after the retransmission of CBG %0d was dispatched, expected 0; a CBG whose grant lost a job before its dispatch is not held, so its next job is charged 100 in full",
+      if (data !== 32'd100)
+        fail($sformatf("%s: CARRIER_FREE 2 read %0d after the retransmission of CBG %0d was dispatched, expected 100; its code block's failed buffer is held whatever became of the grant's other job, so its next job is charged 0",
                        name, data, sent));
       release_held(2, 10, 0, -1);
       wait_grant_done(retx, 3000);
       check_word(retx, 8'(1 << sent), 8'h00, {name, ": retransmission of the dispatched CBG"});
 
-      // the controller releases both charges of the buffer when it passes
+      // the controller releases the buffer's 100 units when it passes
       wait_quiet(1000);
       reg_rd(top_addr(REG_CARRIER_FREE + 8'h08), data);
       if (data !== 32'd200)
-        fail($sformatf("%s: CARRIER_FREE 2 read %0d once the buffer charged twice passed, expected 200", name, data));
+        fail($sformatf("%s: CARRIER_FREE 2 read %0d once the held buffer passed, expected 200", name, data));
       audit();
     endtask
 
@@ -452,12 +456,11 @@
     // results held: eight of process 8, seven of process 9, then CBG 2 of
     // processes 10, 11 and 12, which open in the table's lowest free entries
     // 15 to 17 and the slots 2 to 4. Each of the last three gets a result of
-    // an earlier generation that matches no open entry, a failing one on
-    // lane 0 for processes 10 and 12 and a passing one on lane 1 for process
-    // 11. All three then close with their own failing results. Processes 10
-    // and 12 stay held, and their retransmissions are charged 0, while the
-    // controller freed the buffer of process 11, so its retransmission is
-    // charged the footprint of 40.
+    // an earlier generation that matches no job, a failing one on lane 0 for
+    // processes 10 and 12 and a passing one on lane 1 for process 11. Such a
+    // result is counted stale and resolves no job, so all three close with
+    // their own failing results held, and their retransmissions are charged
+    // 0.
     static task automatic stale_beside_held();
       string name;
       int gids [5];
@@ -510,7 +513,7 @@
       for (int n = 0; n < 5; n++)
         wait_grant_done(gids[n], 2000);
       check_word(gids[2], 8'h00, 8'h00, {name, ": process 10 with a failing result of an earlier generation"});
-      check_word(gids[3], 8'h00, 8'h00, {name, ": process 11 with a passing result of an earlier generation"});
+      check_word(gids[3], 8'h00, 8'h00, {name, ": process 11 with a passing result of another generation"});
       check_word(gids[4], 8'h00, 8'h00, {name, ": process 12 with a failing result of an earlier generation"});
       wait_quiet(2000);
 
@@ -526,13 +529,11 @@
       wait_cycles(20);
       for (int n = 0; n < 3; n++)
         if (grant_mismatch[retx[n]] != 0 || dispatched_of(retx[n]) != 1)
-          fail($sformatf("%s: the retransmission of process %0d was not dispatched with charge %0d; %s", name,
-                         10 + n, (n == 1) ? 40 : 0,
-                         (n == 1) ? "a passing result that merges nowhere leaves its CBG not held at its close"
-                                  : "a failing result that merges nowhere leaves the CBG held"));
+          fail($sformatf("%s: the retransmission of process %0d was not dispatched with charge 0; a result of another generation resolves no job, so the failed buffer stays held",
+                         name, 10 + n));
       reg_rd(top_addr(REG_CARRIER_FREE), data);
-      if (data !== 32'd60)
-        fail($sformatf("%s: CARRIER_FREE 0 read %0d after the retransmissions were dispatched, expected 60", name,
+      if (data !== 32'd100)
+        fail($sformatf("%s: CARRIER_FREE 0 read %0d after the retransmissions were dispatched, expected 100", name,
                        data));
       release_held(0, -1, -1, -1);
       for (int n = 0; n < 3; n++) begin
@@ -1081,30 +1082,36 @@
           cut_walk_two_open();
         else if (only == "stalled_port_result")
           stalled_port_result();
+        else if (only == "held_and_missing" || only == "repeat_beside_stalled_port" ||
+                 only == "tokens_beside_repeats" || only == "repeat_before_drop")
+          repeat_cases(only);
         else
           exact_tick_cases(only);
         return;
       end
 
       // A CBG closes at its cut-off and its late results arrive while the
-      // reopening grant waits for the slot, so they are discarded.
+      // reopening grant waits for the slot, so they are discarded. Both pass,
+      // so the controller frees the buffers, and the reopening combines no
+      // code block and acknowledges the CBG.
+      add_case("late_passes_free");
       for (int cb = 0; cb < 2; cb++) begin
         script_hold[make_job_key(1, 2, 0, 0, cb, 1)] = 1'b1;
         script_iter[make_job_key(1, 2, 0, 0, cb, 1)] = 31;
-        script_hold[make_job_key(1, 2, 0, 0, cb, 2)] = 1'b1;
-        script_iter[make_job_key(1, 2, 0, 0, cb, 2)] = 3 + cb;
       end
-      script_fail[make_job_key(1, 2, 0, 0, 1, 2)] = 1'b1;
       gid = send_grant(1, 2, 0, 0, 0, 8'h01, 0, 1, 2, 7, 16);
       grant_check_deadline[gid] = 1'b1;
+      grant_case[gid] = "late_passes_free";
       wait_grant_done(gid, 2000);
       gid = send_grant(1, 2, 0, 0, 1, 8'h01, 0, 1, 2, 63, 16);
+      grant_case[gid] = "late_passes_free";
       wait_cycles(60);
+      if (grant_first_job[gid] >= 0 || grant_state[gid] == G_DONE)
+        fail("late_passes_free: the reopening went ahead while the results of the earlier grant were missing");
       release_held(1, 2, 0, 1);
-      wait_jobs_seen(gid, 2, 1000);
-      wait_cycles(60);
-      release_held(1, 2, 0, 2);
       wait_grant_done(gid, 1000);
+      check_jobs(gid, 0, 1, "late_passes_free: reopening after two late passes");
+      check_word(gid, 8'h01, 8'h00, "late_passes_free: reopening after two late passes");
       wait_quiet(2000);
 
       // a job whose charge never fits holds its carrier until its cut-off
@@ -1327,6 +1334,269 @@
       exact_tick_cases("");
       watchdog_cycles = cycle + 10000;
       stalled_port_result();
+      repeat_cases("");
+    endtask
+
+    // Cases of repeated results and of buffers held per code block. The old
+    // slot count stopped the run on its own assertion in the last two, which
+    // therefore come last.
+    static task automatic repeat_cases(input string only);
+      watchdog_cycles = cycle + 20000;
+      if (only == "" || only == "held_and_missing")
+        held_and_missing();
+      if (only == "" || only == "repeat_beside_stalled_port")
+        repeat_beside_stalled_port();
+      if (only == "" || only == "tokens_beside_repeats")
+        tokens_beside_repeats();
+      if (only == "" || only == "repeat_before_drop")
+        repeat_before_drop();
+      audit();
+    endtask
+
+    // charge of a grant's job, or -1 where the bench predicted none
+    static function automatic int job_charge(input int gid, input int cbg, input int cb);
+      job_t j;
+      foreach (pool_grant[key])
+        if (pool_grant[key] == gid) begin
+          j = pool_word[key];
+          if (int'(j.cbg) == cbg && int'(j.cb) == cb)
+            return int'(j.charge);
+        end
+      return -1;
+    endfunction
+
+    static function automatic bit job_dispatched(input int gid, input int cbg, input int cb);
+      job_t j;
+      foreach (pool_grant[key])
+        if (pool_grant[key] == gid && pool_state[key] == J_DISPATCHED) begin
+          j = pool_word[key];
+          if (int'(j.cbg) == cbg && int'(j.cb) == cb)
+            return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+
+    static function automatic void check_charge(input int gid, input int cbg, input int cb, input bit dispatched,
+                                                input int charge, input string name);
+      if (job_dispatched(gid, cbg, cb) != dispatched)
+        fail($sformatf("%s: job of CBG %0d code block %0d %s, expected it %s", name, cbg, cb,
+                       job_dispatched(gid, cbg, cb) ? "dispatched" : "not dispatched",
+                       dispatched ? "dispatched" : "dropped"));
+      if (job_charge(gid, cbg, cb) != charge)
+        fail($sformatf("bench: %s: job of CBG %0d code block %0d predicted with charge %0d, the rules give %0d", name,
+                       cbg, cb, job_charge(gid, cbg, cb), charge));
+    endfunction
+
+    static task automatic expect_free(input int c, input int units, input string name, input string what);
+      logic [31:0] data;
+      reg_rd(top_addr(REG_CARRIER_FREE + 8'(4 * c)), data);
+      if (data !== 32'(units))
+        fail($sformatf("%s: CARRIER_FREE %0d read %0d %s, expected %0d", name, c, data, what, units));
+    endtask
+
+    // A carrier budget of one footprint of 100 units. In the first grant a
+    // CBG of two code blocks has code block 0 dispatched and failed, so the
+    // controller holds its buffer and all 100 units, and code block 1 never
+    // fits and is dropped at its cut-off. The CBG then holds one buffer and
+    // misses the other, so its retransmission decodes both, code block 0
+    // charged 0 into its buffer and code block 1 the footprint, which fits
+    // once the pass of code block 0 has released its 100 units. In the
+    // second, a held CBG of one code block is retransmitted with a footprint
+    // of 110, whose growth of 10 never fits and is dropped. The held buffer
+    // stays at 100 units, the level before that opening, so the next
+    // retransmission with a footprint of 100 is charged 0.
+    static task automatic held_and_missing();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int first;
+      int grown;
+      int retx;
+
+      name = "held_and_missing";
+      add_case(name);
+      c = 3;
+      set_ports(100, 30);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+
+      // one code block held and one missing
+      ndi = new_data_ndi(c, 15, 1);
+      script_fail[make_job_key(c, 15, 1, 0, 0, next_gen(c, 15, 1, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, 15, 1, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h01, {name, ": first grant, code block 1 dropped"});
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 0, 1, 1'b0, 100, {name, ": first grant"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of code block 0 held");
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 15, 1, ndi, 1, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": retransmission, held code block 0 charged 0 and dispatched"});
+      check_charge(retx, 0, 1, 1'b1, 100, {name, ": retransmission, missing code block 1 charged 100 after the release"});
+      check_jobs(retx, 2, 1, {name, ": retransmission"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission"});
+      wait_quiet(1000);
+      expect_free(c, 100, name, "once both buffers passed");
+
+      // a held buffer whose growth was lost
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      ndi = new_data_ndi(c, 14, 1);
+      script_fail[make_job_key(c, 14, 1, 0, 0, next_gen(c, 14, 1, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, 14, 1, ndi, 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h00, {name, ": held buffer of 100 units"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer held");
+      wait_cycles(40);
+      grown = walked_grant(send_grant(c, 14, 1, ndi, 1, 8'h01, 0, 1, 1, ticks, 110), name);
+      wait_grant_done(grown, 1500);
+      check_charge(grown, 0, 0, 1'b0, 10, {name, ": retransmission with a footprint of 110"});
+      check_word(grown, 8'h00, 8'h01, {name, ": retransmission with a footprint of 110"});
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 14, 1, ndi, 2, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": retransmission with a footprint of 100 after the lost growth"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission with a footprint of 100 after the lost growth"});
+      wait_quiet(1000);
+      expect_free(c, 100, name, "once the held buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+    endtask
+
+    // Fifteen grants of one job each hold slots 0 to 14 of carrier 5 with
+    // their results held, and a grant of five CBGs of 30 code blocks takes
+    // slot 15. A budget of 60 units lets 60 of its jobs out, CBGs 0 and 1,
+    // and 73 of its other tokens wait in the ready list and the job queue
+    // until its cut-off. Every result fails and comes twice, those of CBG 1
+    // from the word on, while those tokens are dropped. A grant of another transport block waits for a slot
+    // meanwhile, and gets slot 15 once the last token of the first grant has
+    // been dropped. The budget opens as the first word leaves, so a token of
+    // the first grant rebuilt in the freed slot would leave as a job of the
+    // second grant's transport block.
+    static task automatic tokens_beside_repeats();
+      string name;
+      int c;
+      int lead;
+      int gen;
+      int first;
+      int waiting;
+      int holders [$];
+      int t;
+      int key;
+      logic [31:0] data;
+
+      name = "tokens_beside_repeats";
+      add_case(name);
+      c = 5;
+      lead = int'(cfg_cutoff_lead[c]);
+      set_ports(100, 30);
+      fail_percent = 0;
+      reg_wr(part_addr(c, PREG_STALE_RESULTS), 32'd0);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60);
+      t = tb_index(3'(c), 4'd4, 1'b1);
+      watch_on[t] = 1'b1;
+      watch_jobs[t] = 0;
+
+      for (int n = 0; n < 16; n++) begin
+        if (n == 4)
+          continue;
+        script_hold[make_job_key(c, n, 1, 0, 0, next_gen(c, n, 1, 0))] = 1'b1;
+        holders.push_back(walked_grant(send_grant(c, n, 1, new_data_ndi(c, n, 1), 0, 8'h01, 0, 1, 1,
+                                                  lead + (3000 + tick_period - 1) / tick_period, 0), name));
+      end
+      for (int cbg = 0; cbg < 5; cbg++) begin
+        gen = next_gen(c, 8, 0, cbg);
+        for (int cb = 0; cb < 30; cb++) begin
+          key = make_job_key(c, 8, 0, cbg, cb, gen);
+          script_fail[key] = 1'b1;
+          if (cbg < 2)
+            script_repeat[key] = 1;
+          if (cbg == 1)
+            script_hold[key] = 1'b1;
+        end
+      end
+      first = walked_grant(send_grant(c, 8, 0, new_data_ndi(c, 8, 0), 0, 8'h1f, 0, 5, 30,
+                                      lead + (400 + tick_period - 1) / tick_period, 1), name);
+      waiting = walked_grant(send_grant(c, 4, 1, new_data_ndi(c, 4, 1), 0, 8'h1f, 0, 5, 27,
+                                        lead + (2000 + tick_period - 1) / tick_period, 1), name);
+      wait_jobs_seen(first, 60, 400);
+      wait_cycles(40);
+      reg_expect(part_addr(c, PREG_STATUS), 32'h0000_1000, 32'h0000_1f00,
+                 {name, ": partition 5 STATUS with every slot in use"});
+      if (dispatched_of(first) != 60)
+        fail($sformatf("%s: %0d jobs of the first grant dispatched on a budget of 60, expected 60", name,
+                       dispatched_of(first)));
+      wait_grant_done(first, 1500);
+      release_held(c, 8, 0, -1);
+      check_word(first, 8'h00, 8'h1e, {name, ": first grant"});
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+
+      wait_grant_done(waiting, 2000);
+      if (watch_jobs[t] > 0)
+        fail($sformatf("%s: %0d jobs of the waiting grant's transport block that it does not have, the first at cycle %0d (%s); the first grant's slot is kept until its last token is dropped",
+                       name, watch_jobs[t], watch_first_at[t], job_text(watch_first[t])));
+      check_jobs(waiting, 135, 0, {name, ": grant that waited for the slot"});
+      check_word(waiting, 8'h1f, 8'h00, {name, ": grant that waited for the slot"});
+      reg_rd(part_addr(c, PREG_STALE_RESULTS), data);
+      if (data !== 32'd60)
+        fail($sformatf("%s: STALE_RESULTS read %0d, expected 60, the results of CBG 1 and their repeats after its close",
+                       name, data));
+      release_held(c, -1, 1, -1);
+      foreach (holders[n])
+        wait_grant_done(holders[n], 1000);
+      wait_quiet(2000);
+      watch_on.delete(t);
+    endtask
+
+    // A budget of 100 units and one grant of a CBG of two code blocks with
+    // a footprint of 100. Code block 0 is dispatched and its failing result
+    // comes twice, while code block 1 never fits and is dropped at its
+    // cut-off. The repeat merges into the open CBG and resolves no other
+    // job, so the drop is counted against code block 1, and the next grant
+    // of the transport block starts.
+    static task automatic repeat_before_drop();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int key;
+      int first;
+      int retx;
+      logic [31:0] data;
+
+      name = "repeat_before_drop";
+      add_case(name);
+      c = 3;
+      set_ports(100, 20);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+      reg_wr(part_addr(c, PREG_STALE_RESULTS), 32'd0);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      ndi = new_data_ndi(c, 13, 1);
+      key = make_job_key(c, 13, 1, 0, 0, next_gen(c, 13, 1, 0));
+      script_fail[key] = 1'b1;
+      script_repeat[key] = 1;
+      first = walked_grant(send_grant(c, 13, 1, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h01, {name, ": grant whose code block 1 was dropped"});
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": grant whose code block 1 was dropped"});
+      check_charge(first, 0, 1, 1'b0, 100, {name, ": grant whose code block 1 was dropped"});
+      reg_rd(part_addr(c, PREG_STALE_RESULTS), data);
+      if (data !== 32'd0)
+        fail($sformatf("%s: STALE_RESULTS read %0d, expected 0; the repeat merges into the CBG still open", name, data));
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 13, 1, ndi, 1, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": retransmission"});
+      check_charge(retx, 0, 1, 1'b1, 100, {name, ": retransmission"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission"});
+      wait_quiet(1000);
+      expect_free(c, 100, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      set_ports(100, 30);
     endtask
 
     // Two jobs of a grant wait in decoder port 0, whose ready stays low past
@@ -1338,14 +1608,29 @@
     // grant's at the fourth, and the waiting jobs' passing results would
     // merge into it. Once the port takes them, those results are stale.
     static task automatic stalled_port_result();
-      string name;
-      int c;
-      int process;
-      int tb;
+      stalled_port("stalled_port_result", 6, 7, 1, 30, 8, 300, 1'b0);
+      audit();
+    endtask
+
+    // The same with the decoders of ports 1 to 3 sending every result twice,
+    // in consecutive cycles, a decoder latency of 20, footprints of 0 and
+    // later grants whose cut-offs come 150 cycles after them. A repeated
+    // result resolves no other job, so the slot is still held by the two
+    // jobs at port 0. Were the fourth later grant walked, its own decodes of
+    // the waiting code blocks would fail and the stale passes would
+    // acknowledge the CBG.
+    static task automatic repeat_beside_stalled_port();
+      stalled_port("repeat_beside_stalled_port", 2, 14, 1, 20, 0, 150, 1'b1);
+    endtask
+
+    static task automatic stalled_port(input string name, input int c, input int process, input int tb,
+                                       input int latency, input int footprint, input int later_cycles,
+                                       input bit repeated);
       int t;
       int ndi;
       int gen;
       int ticks;
+      int later_ticks;
       int first;
       int later [4];
       int next_data;
@@ -1354,32 +1639,31 @@
       logic [31:0] data;
       job_t j;
 
-      name = "stalled_port_result";
       add_case(name);
-      c = 6;
-      process = 7;
-      tb = 1;
       t = tb_index(3'(c), 4'(process), 1'(tb));
       ticks = int'(cfg_cutoff_lead[c]) + (300 + tick_period - 1) / tick_period;
+      later_ticks = int'(cfg_cutoff_lead[c]) + (later_cycles + tick_period - 1) / tick_period;
       reg_wr(part_addr(c, PREG_STALE_RESULTS), 32'd0);
       watch_on[t] = 1'b1;
       watch_jobs[t] = 0;
 
       // eight failing jobs fill the skid buffers of the four stalled ports
-      set_ports(0, 30);
+      set_ports(0, latency);
       fail_percent = 0;
       ndi = new_data_ndi(c, process, tb);
       gen = next_gen(c, process, tb, 0);
       for (int cb = 0; cb < 8; cb++)
         script_fail[make_job_key(c, process, tb, 0, cb, gen)] = 1'b1;
-      first = walked_grant(send_grant(c, process, tb, ndi, 0, 8'h01, 0, 1, 8, ticks, 8), name);
+      first = walked_grant(send_grant(c, process, tb, ndi, 0, 8'h01, 0, 1, 8, ticks, footprint), name);
       wait_cycles(60);
       if (job_valid !== 4'hf)
         fail($sformatf("%s: job_valid %b with eight jobs for four stalled ports", name, job_valid));
 
       // ports 1 to 3 take theirs, port 0 keeps two
-      for (int k = 1; k < 4; k++)
+      for (int k = 1; k < 4; k++) begin
         ready_percent[k] = 100;
+        port_repeat[k] = repeated ? 1 : 0;
+      end
       wait_jobs_seen(first, 6, 200);
       foreach (pool_grant[key])
         if (pool_grant[key] == first && pool_state[key] == J_PREDICTED) begin
@@ -1390,6 +1674,8 @@
         fail($sformatf("%s: %0d jobs of the first grant wait at port 0, expected 2", name, waiting.size()));
       wait_grant_done(first, 1000);
       check_word(first, 8'h00, 8'h01, {name, ": first grant"});
+      for (int k = 1; k < 4; k++)
+        port_repeat[k] = 0;
 
       // the waiting jobs will pass
       foreach (waiting[k])
@@ -1398,24 +1684,29 @@
       // The next grant is new data and three retransmissions follow, each
       // with every decode failing, up to the one whose generation would be
       // the first grant's. Were that one walked, the results of its own jobs
-      // for the waiting code blocks would be lost, so that the CBG could
-      // close only on the stale passes.
+      // for the waiting code blocks would be lost or would fail, so that the
+      // CBG could pass only on the stale passes.
       for (int n = 0; n < 4; n++) begin
         wait_cycles(40);
         if (n < 3)
           for (int cb = 0; cb < 8; cb++)
             script_fail[make_job_key(c, process, tb, 0, cb, (gen + 1 + n) % 4)] = 1'b1;
+        else if (repeated)
+          foreach (waiting[k])
+            script_fail[make_job_key(c, process, tb, 0, waiting[k], gen)] = 1'b1;
         else
           foreach (waiting[k])
             script_drop[make_job_key(c, process, tb, 0, waiting[k], gen)] = 1'b1;
-        later[n] = late_grant(send_grant(c, process, tb, 1 - ndi, n, 8'h01, 0, 1, 8, ticks, 8), name);
+        later[n] = late_grant(send_grant(c, process, tb, 1 - ndi, n, 8'h01, 0, 1, 8, later_ticks, footprint), name);
         stop = cycle + 1500;
         while (grant_state[later[n]] != G_DONE && cycle < stop && !(n == 3 && watch_jobs[t] >= 32))
           @(posedge clk);
       end
       wait_cycles(40);
-      foreach (waiting[k])
+      foreach (waiting[k]) begin
         script_drop.delete(make_job_key(c, process, tb, 0, waiting[k], gen));
+        script_fail.delete(make_job_key(c, process, tb, 0, waiting[k], gen));
+      end
 
       // no later grant may have started while port 0 holds the first grant's jobs
       if (job_valid[0] !== 1'b1)
@@ -1445,14 +1736,13 @@
           script_fail.delete(make_job_key(c, process, tb, 0, cb, (gen + 1 + n) % 4));
 
       // the slot is free, and the transport block, forgotten by the late grants, is new data
-      next_data = walked_grant(send_grant(c, process, tb, 1 - ndi, 0, 8'h01, 0, 1, 8, ticks, 8), name);
+      watch_on.delete(t);
+      next_data = walked_grant(send_grant(c, process, tb, 1 - ndi, 0, 8'h01, 0, 1, 8, ticks, footprint), name);
       wait_grant_done(next_data, 1000);
       check_jobs(next_data, 8, 0, {name, ": grant after the port took its jobs"});
       check_word(next_data, 8'h01, 8'h00, {name, ": grant after the port took its jobs"});
       set_ports(100, 30);
       wait_quiet(2000);
-      watch_on.delete(t);
-      audit();
     endtask
 
     // feedback word as it left
@@ -1555,12 +1845,14 @@
       grant_case[first_data] = "late_ahead_of_older";
       add_case("late_ahead_of_older");
 
-      // CBG 0 times out with every result missing, and the results pass after
-      // the close, so it is not held. CBG 1 fails one code block, for a walk of
-      // the same data cut at its cut-off.
+      // CBG 0 times out with every result missing, and the results fail after
+      // the close, so its buffers are held. CBG 1 fails one code block, for a
+      // walk of the same data cut at its cut-off.
       cut_ndi = new_data_ndi(0, 9, 0);
-      for (int cb = 0; cb < 32; cb++)
+      for (int cb = 0; cb < 32; cb++) begin
         script_hold[make_job_key(0, 9, 0, 0, cb, next_gen(0, 9, 0, 0))] = 1'b1;
+        script_fail[make_job_key(0, 9, 0, 0, cb, next_gen(0, 9, 0, 0))] = 1'b1;
+      end
       script_fail[make_job_key(0, 9, 0, 1, 5, next_gen(0, 9, 0, 1))] = 1'b1;
       cut_first = walked_grant(send_grant(0, 9, 0, cut_ndi, 0, 8'h03, 0, 2, 32, 6, 4), "cut_walk_same_data");
       // every CBG fails one code block, for a walk of the same data that waits for room
@@ -1575,7 +1867,7 @@
       wait_grant_done(cut_first, 1500);
       check_word(cut_first, 8'h00, 8'h01, "cut_walk_same_data: first transmission");
 
-      // the late passes free their buffers before the budgets are emptied
+      // the late results come before the budgets are emptied
       release_held(0, 9, 0, -1);
       wait_quiet(1000);
 
@@ -1597,7 +1889,8 @@
       // A retransmission of the same data starts when that walk ends, opens
       // its CBG 0 in the entry freed, and waits for room until its own
       // cut-off. Its unread CBGs keep their descriptors. A larger footprint
-      // gives its combine a charge, which the empty budget holds back.
+      // gives its combine a charge, which the empty budget holds back, and
+      // the lost job of a held code block leaves CBG 0 at its earlier level.
       room_same = walked_grant(send_grant(5, 9, 0, same_ndi, 1, 8'h0f, 0, 4, 2, 10, 8), "cut_walk_same_data");
       grant_unread[room_same] = 8'h0e;
       grant_check_deadline[room_same] = 1'b1;
@@ -1635,11 +1928,12 @@
       ahead = late_grant(send_grant(6, 2, 1, ahead_ndi, 2, 8'h02, 0, 2, 1, 9, 4), "late_ahead_of_older");
 
       // 64 jobs fill the ready list and the job queue of carrier 0, and the
-      // expander stops inside CBG 0 of the retransmission, whose CBG 1
-      // decision, a combine, waits and is dropped at the cut-off
+      // expander stops inside CBG 0 of the retransmission, whose combine
+      // grows the footprint, so that its jobs are charged. Its CBG 1
+      // decision, a combine, waits and is dropped at the cut-off.
       cut_holding = walked_grant(send_grant(0, 10, 0, new_data_ndi(0, 10, 0), 0, 8'h03, 0, 2, 32, 81, 4),
                                  "cut_walk_same_data");
-      cut_walk = walked_grant(send_grant(0, 9, 0, cut_ndi, 1, 8'h03, 0, 2, 32, 9, 4), "cut_walk_same_data");
+      cut_walk = walked_grant(send_grant(0, 9, 0, cut_ndi, 1, 8'h03, 0, 2, 32, 9, 8), "cut_walk_same_data");
       grant_drop[cut_walk] = 8'h02;
       grant_check_deadline[cut_walk] = 1'b1;
 
@@ -1731,15 +2025,17 @@
       // the walk of new data that ended at its cut-off forgot its transport block
       after_room = walked_grant(send_grant(5, 8, 0, room_ndi, 1, 8'h0f, 0, 4, 1, 21, 4), "walk_waiting_for_room");
 
-      // The dropped combine left the transport block as it was, so the
-      // retransmission combines the one failed code block of CBG 1. Its
-      // generation skips the one that the dropped decision took, and it is
-      // charged in full, since that CBG closed with a result missing.
+      // The dropped combine left the transport block as it was, and its
+      // generation is skipped. It grew the footprint and lost the job of the
+      // held code block, so CBG 1 keeps its earlier level and pass bits no
+      // longer, and the retransmission decodes all 32 code blocks again, the
+      // held one charged from that level.
       cut_retx = walked_grant(send_grant(0, 9, 0, cut_ndi, 2, 8'h02, 0, 2, 32, 24, 4), "cut_walk_same_data");
 
-      // Each CBG combines its one failed code block. CBG 0, which closed at
-      // the cut-off, is charged in full, and the unread CBGs are still held,
-      // so they are charged the growth of their footprint.
+      // CBG 0 lost the grown job of its held code block, so both its code
+      // blocks are decoded, the held one charged its growth from the earlier
+      // level. The unread CBGs are still held, so each combines its failed
+      // code block, charged the growth of its footprint.
       room_retx = walked_grant(send_grant(5, 9, 0, same_ndi, 2, 8'h0f, 0, 4, 2, 24, 8), "cut_walk_same_data");
 
       // The forget leaves the transport block not seen after the walk's
@@ -1751,9 +2047,9 @@
       wait_grant_done(next_data, 1000);
       check_jobs(after_room, 4, 0, "walk_waiting_for_room: next grant of the same NDI");
       check_word(after_room, 8'h0f, 8'h00, "walk_waiting_for_room: next grant of the same NDI");
-      check_jobs(cut_retx, 1, 1, "cut_walk_same_data: retransmission after the cut walk");
+      check_jobs(cut_retx, 32, 1, "cut_walk_same_data: retransmission after the cut walk");
       check_word(cut_retx, 8'h02, 8'h00, "cut_walk_same_data: retransmission after the cut walk");
-      check_jobs(room_retx, 4, 1, "cut_walk_same_data: retransmission after the walk that waited for room");
+      check_jobs(room_retx, 5, 1, "cut_walk_same_data: retransmission after the walk that waited for room");
       check_word(room_retx, 8'h0f, 8'h00, "cut_walk_same_data: retransmission after the walk that waited for room");
       check_jobs(next_data, 2, 0, "late_new_beside_walk: grant with the walk's NDI");
       check_word(next_data, 8'h03, 8'h00, "late_new_beside_walk: grant with the walk's NDI");
