@@ -1468,7 +1468,9 @@
 
     // Fifteen grants of one job each hold slots 0 to 14 of carrier 5 with
     // their results held, and a grant of five CBGs of 30 code blocks takes
-    // slot 15. A budget of 60 units lets 60 of its jobs out, CBGs 0 and 1,
+    // slot 15. Every footprint is 10 units, above any level that earlier
+    // cases left in these CBGs. A budget of 750 units lets the holders' jobs
+    // and 60 of the grant's out, CBGs 0 and 1,
     // and 73 of its other tokens wait in the ready list and the job queue
     // until its cut-off. Every result fails and comes twice, those of CBG 1
     // from the word on, while those tokens are dropped. A grant of another transport block waits for a slot
@@ -1495,7 +1497,7 @@
       set_ports(100, 30);
       fail_percent = 0;
       reg_wr(part_addr(c, PREG_STALE_RESULTS), 32'd0);
-      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd750);
       t = tb_index(3'(c), 4'd4, 1'b1);
       watch_on[t] = 1'b1;
       watch_jobs[t] = 0;
@@ -1505,7 +1507,7 @@
           continue;
         script_hold[make_job_key(c, n, 1, 0, 0, next_gen(c, n, 1, 0))] = 1'b1;
         holders.push_back(walked_grant(send_grant(c, n, 1, new_data_ndi(c, n, 1), 0, 8'h01, 0, 1, 1,
-                                                  lead + (3000 + tick_period - 1) / tick_period, 0), name));
+                                                  lead + (3000 + tick_period - 1) / tick_period, 10), name));
       end
       for (int cbg = 0; cbg < 5; cbg++) begin
         gen = next_gen(c, 8, 0, cbg);
@@ -1519,15 +1521,15 @@
         end
       end
       first = walked_grant(send_grant(c, 8, 0, new_data_ndi(c, 8, 0), 0, 8'h1f, 0, 5, 30,
-                                      lead + (400 + tick_period - 1) / tick_period, 1), name);
+                                      lead + (400 + tick_period - 1) / tick_period, 10), name);
       waiting = walked_grant(send_grant(c, 4, 1, new_data_ndi(c, 4, 1), 0, 8'h1f, 0, 5, 27,
-                                        lead + (2000 + tick_period - 1) / tick_period, 1), name);
+                                        lead + (2000 + tick_period - 1) / tick_period, 10), name);
       wait_jobs_seen(first, 60, 400);
       wait_cycles(40);
       reg_expect(part_addr(c, PREG_STATUS), 32'h0000_1000, 32'h0000_1f00,
                  {name, ": partition 5 STATUS with every slot in use"});
       if (dispatched_of(first) != 60)
-        fail($sformatf("%s: %0d jobs of the first grant dispatched on a budget of 60, expected 60", name,
+        fail($sformatf("%s: %0d jobs of the first grant dispatched on a budget of 600 after the holders, expected 60", name,
                        dispatched_of(first)));
       wait_grant_done(first, 1500);
       release_held(c, 8, 0, -1);
@@ -1876,11 +1878,20 @@
       foreach (held_carriers[n])
         reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * held_carriers[n])), 32'd0);
 
-      // Carrier 5 has 31 open CBGs with far cut-offs. The walk of the last
-      // grant opens its CBG 0 in the last entry and waits for room.
-      for (int n = 0; n < 4; n++)
+      // Carrier 5 has 31 open CBGs with far cut-offs, whose jobs use up its
+      // budget of 310 units and whose results are held. The walk of the last
+      // grant opens its CBG 0 in the last entry and waits for room. Its job
+      // waits for budget at the top and is dropped at its cut-off, which frees
+      // the entry; a token behind the fillers' in the job queue would keep it.
+      // A footprint of 10 lies above every level that earlier cases left in
+      // these CBGs.
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * 5)), 32'd310);
+      for (int n = 0; n < 4; n++) begin
+        for (int cbg = 0; cbg < 8; cbg++)
+          script_hold[make_job_key(5, n, 0, cbg, 0, next_gen(5, n, 0, cbg))] = 1'b1;
         fillers[n] = walked_grant(send_grant(5, n, 0, new_data_ndi(5, n, 0), 0, (n < 3) ? 8'hff : 8'h7f, 0,
-                                             (n < 3) ? 8 : 7, 1, 41, 4), "walk_waiting_for_room");
+                                             (n < 3) ? 8 : 7, 1, 41, 10), "walk_waiting_for_room");
+      end
       room_ndi = new_data_ndi(5, 8, 0);
       room_walk = walked_grant(send_grant(5, 8, 0, room_ndi, 0, 8'h0f, 0, 4, 1, 9, 4), "walk_waiting_for_room");
       grant_unread[room_walk] = 8'h0e;
@@ -1996,6 +2007,8 @@
       start_held_grant(older);
       release_held(3, 4, 0, -1);
       release_held(7, 9, 0, -1);
+      for (int n = 0; n < 4; n++)
+        release_held(5, n, 0, -1);
       foreach (held_carriers[n])
         reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * held_carriers[n])), 32'd60000);
       wait_grant_done(holding_walker, 2000);
