@@ -1082,7 +1082,7 @@
           cut_walk_two_open();
         else if (only == "stalled_port_result")
           stalled_port_result();
-        else if (only == "held_and_missing" || only == "repeat_beside_stalled_port" ||
+        else if (only == "held_and_missing" || only == "mixed_states" || only == "repeat_beside_stalled_port" ||
                  only == "tokens_beside_repeats" || only == "repeat_before_drop")
           repeat_cases(only);
         else
@@ -1344,6 +1344,8 @@
       watchdog_cycles = cycle + 20000;
       if (only == "" || only == "held_and_missing")
         held_and_missing();
+      if (only == "" || only == "mixed_states")
+        mixed_states();
       if (only == "" || only == "repeat_beside_stalled_port")
         repeat_beside_stalled_port();
       if (only == "" || only == "tokens_beside_repeats")
@@ -1463,6 +1465,89 @@
       check_word(retx, 8'h01, 8'h00, {name, ": retransmission with a footprint of 100 after the lost growth"});
       wait_quiet(1000);
       expect_free(c, 100, name, "once the held buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+    endtask
+
+    // Two CBGs of two code blocks with a footprint of 100. In the first,
+    // code block 0 passes and code block 1 is dropped, its budget kept back
+    // by the controller's release until the cut-off. No buffer is held, so
+    // the CBG keeps its pass bits, and the retransmission decodes code block 1
+    // alone at the full footprint. In the second, code block 0 fails, code
+    // block 1 passes, and a flush by cbgfi grows the footprint to 110: code
+    // block 0 is charged its growth of 10 and fails again, and code block 1
+    // never fits and is dropped. One buffer is held at 110 units and one is
+    // missing, so the next retransmission decodes both, code block 0 charged
+    // 0 from that level and code block 1 the footprint.
+    static task automatic mixed_states();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int first;
+      int grown;
+      int retx;
+      int t;
+
+      name = "mixed_states";
+      add_case(name);
+      c = 3;
+      set_ports(100, 30);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+
+      // passed and missing
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      occ_enable = 1'b0;
+      ndi = new_data_ndi(c, 12, 1);
+      first = walked_grant(send_grant(c, 12, 1, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h01, {name, ": code block 0 passed and code block 1 dropped"});
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": code block 0 passed and code block 1 dropped"});
+      check_charge(first, 0, 1, 1'b0, 100, {name, ": code block 0 passed and code block 1 dropped"});
+      occ_enable = 1'b1;
+      wait_quiet(1000);
+      expect_free(c, 100, name, "once the passed buffer was released");
+      wait_cycles(40);
+      t = tb_index(3'(c), 4'd12, 1'b1);
+      watch_on[t] = 1'b1;
+      watch_jobs[t] = 0;
+      retx = walked_grant(send_grant(c, 12, 1, ndi, 1, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      if (watch_jobs[t] > 0)
+        fail($sformatf("%s: %0d jobs beyond the one for code block 1, the first %s; with no buffer held the CBG keeps its pass bits, and code block 0 passed",
+                       name, watch_jobs[t], job_text(watch_first[t])));
+      watch_on.delete(t);
+      check_jobs(retx, 1, 1, {name, ": retransmission after a pass and a drop, no buffer held"});
+      check_charge(retx, 0, 1, 1'b1, 100, {name, ": retransmission after a pass and a drop, no buffer held"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission after a pass and a drop, no buffer held"});
+      wait_quiet(1000);
+
+      // held at a grown level and missing
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd1000);
+      ndi = new_data_ndi(c, 11, 1);
+      script_fail[make_job_key(c, 11, 1, 0, 0, next_gen(c, 11, 1, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, 11, 1, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h00, {name, ": code block 0 held at 100 units"});
+      wait_quiet(1000);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd10);
+      wait_cycles(40);
+      script_fail[make_job_key(c, 11, 1, 0, 0, next_gen(c, 11, 1, 0))] = 1'b1;
+      grown = walked_grant(send_grant(c, 11, 1, ndi, 1, 8'h01, 1, 1, 2, ticks, 110), name);
+      wait_grant_done(grown, 1500);
+      check_charge(grown, 0, 0, 1'b1, 10, {name, ": flush growing the footprint to 110"});
+      check_charge(grown, 0, 1, 1'b0, 110, {name, ": flush growing the footprint to 110"});
+      check_word(grown, 8'h00, 8'h01, {name, ": flush growing the footprint to 110"});
+      wait_quiet(1000);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd110);
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 11, 1, ndi, 2, 8'h01, 0, 1, 2, ticks, 110), name);
+      wait_grant_done(retx, 1500);
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": retransmission after the grown flush"});
+      check_charge(retx, 0, 1, 1'b1, 110, {name, ": retransmission after the grown flush"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission after the grown flush"});
+      wait_quiet(1000);
+      expect_free(c, 220, name, "once both buffers passed");
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
     endtask
 
