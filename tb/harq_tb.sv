@@ -17,11 +17,10 @@ module harq_tb;
   localparam int J_DISPATCHED = 2;
   localparam int J_SETTLED = 3;
 
-  // how a CBG's buffers stand after its last opening
-  localparam int M_NONE = 0;
-  localparam int M_HELD = 1;
-  localparam int M_MIXED = 2;
-  localparam int M_PRIOR = 3;
+  // cycles after a cut-off by which every job of it left undispatched has
+  // been dropped, an upper bound used only to judge whether an entry still
+  // has a job awaiting
+  localparam int DROP_LATENCY = 200;
 
   // how a test expects a grant to start
   localparam int L_AUTO = 0;
@@ -262,7 +261,8 @@ module harq_tb;
   bit desc_current [2048];
   logic [31:0] cbg_pass [2048];
   bit cbg_all_passed [2048];
-  int cbg_mode [2048];
+  bit cbg_held_map [2048];
+  bit cbg_level_prior [2048];
   logic [31:0] cbg_held_bits [2048];
   logic [9:0] desc_prior [2048];
   int cbg_opening [2048];
@@ -320,7 +320,8 @@ module harq_tb;
   logic [31:0] grant_held_before [MAX_GRANTS][8];
   logic [7:0] grant_grew [MAX_GRANTS];
   logic [31:0] grant_answered [MAX_GRANTS][8];
-  logic [31:0] grant_pass_seen [MAX_GRANTS][8];
+  logic [31:0] grant_pass_merged [MAX_GRANTS][8];
+  logic [31:0] grant_pass_late [MAX_GRANTS][8];
   longint grant_closed_at [MAX_GRANTS][8];
   bit grant_ahead [MAX_GRANTS];
   int grant_done_order [MAX_GRANTS];
@@ -437,7 +438,8 @@ module harq_tb;
       desc_current[i] = 1'b0;
       cbg_pass[i] = '0;
       cbg_all_passed[i] = 1'b0;
-      cbg_mode[i] = M_NONE;
+      cbg_held_map[i] = 1'b0;
+      cbg_level_prior[i] = 1'b0;
       cbg_held_bits[i] = '0;
       desc_prior[i] = '0;
       cbg_opening[i] = -1;
@@ -552,7 +554,8 @@ module harq_tb;
       grant_made[gid][i] = '0;
       grant_held_before[gid][i] = '0;
       grant_answered[gid][i] = '0;
-      grant_pass_seen[gid][i] = '0;
+      grant_pass_merged[gid][i] = '0;
+      grant_pass_late[gid][i] = '0;
       grant_closed_at[gid][i] = -1;
     end
     return gid;
@@ -569,7 +572,6 @@ module harq_tb;
     bit holds;
     bit every;
     bit alt;
-    int mode;
     logic [9:0] charge;
     logic [9:0] level;
     logic [31:0] held_bits;
@@ -678,19 +680,19 @@ module harq_tb;
       desc_gen_alt[index] = 1'b0;
 
       // Held code blocks are charged their growth from the level, and the
-      // others the larger of the footprint and the level. In MIXED and
-      // PRIOR the pass bits are lost, so every code block gets a job.
+      // others the larger of the footprint and the level, or the footprint
+      // where the CBG holds no buffer. A word of held bits has lost the pass
+      // bits, so every code block gets a job.
       fold_opening(index);
-      mode = cbg_mode[index];
-      holds = (mode != M_NONE);
-      level = (mode == M_PRIOR) ? desc_prior[index] : desc_footprint[index];
-      if (mode == M_HELD)
-        held_bits = ~cbg_pass[index] & cb_mask(desc_cb_count_m1[index]);
-      else if (holds)
+      if (cbg_held_map[index])
         held_bits = cbg_held_bits[index] & cb_mask(desc_cb_count_m1[index]);
+      else if (desc_valid[index])
+        held_bits = ~cbg_pass[index] & cb_mask(desc_cb_count_m1[index]);
       else
         held_bits = '0;
-      every = flush || mode == M_MIXED || mode == M_PRIOR;
+      holds = (held_bits != '0);
+      level = (cbg_held_map[index] && cbg_level_prior[index]) ? desc_prior[index] : desc_footprint[index];
+      every = flush || cbg_held_map[index];
       old_pass = every ? 32'd0 : cbg_pass[index];
       grant_held_before[gid][i] = held_bits;
       grant_grew[gid][i] = holds && g.footprint > level;
@@ -813,13 +815,15 @@ module harq_tb;
     return n;
   endfunction
 
-  // An opening's buffer state is written once every job of it has its first
-  // result or was dropped, which the next read of its CBG waits for. A code
-  // block whose job got a passing result has passed, one whose result failed
-  // is held, and one whose job was dropped stays held if it was held, else
-  // it is missing. Code blocks without a job had passed. Held code blocks
-  // stand at two levels when a grown opening lost a held one, and the CBG
-  // then keeps the earlier level.
+  // An opening's buffer state is written once every job of it has been
+  // resolved, which the next read of its CBG waits for. A code block whose
+  // pass merged has passed, unless a pass came after the merge while the
+  // entry still had a job awaiting, which leaves it missing as a pass that
+  // did not merge does. One whose results failed is held, and one whose job
+  // was dropped stays held if it was held, else it is missing. Code blocks
+  // without a job keep their state. Any missing code block, or a held job
+  // lost by an opening that grew the level, leaves a word of held bits, and
+  // only the latter takes its level from the descriptor's prior.
   function automatic void fold_opening(input int index);
     int gid;
     int i;
@@ -827,8 +831,8 @@ module harq_tb;
     logic [31:0] mask;
     logic [31:0] made;
     logic [31:0] pass;
-    logic [31:0] held;
     logic [31:0] missing;
+    logic [31:0] held;
     logic [31:0] lost_held;
     gid = cbg_opening[index];
     if (gid < 0)
@@ -838,18 +842,12 @@ module harq_tb;
     i = index & 7;
     mask = cb_mask(g.cb_count_m1);
     made = grant_made[gid][i];
-    pass = (mask & ~made) | (made & grant_pass_seen[gid][i]);
-    held = made & ~grant_pass_seen[gid][i] & (grant_answered[gid][i] | grant_held_before[gid][i]);
-    missing = mask & ~pass & ~held;
+    missing = made & (grant_pass_late[gid][i] | (~grant_answered[gid][i] & ~grant_held_before[gid][i]));
+    pass = (mask & ~made) | (made & grant_pass_merged[gid][i] & ~missing);
+    held = made & ~pass & ~missing;
     lost_held = made & ~grant_answered[gid][i] & grant_held_before[gid][i];
-    if (held == '0)
-      cbg_mode[index] = M_NONE;
-    else if (grant_grew[gid][i] && lost_held != '0)
-      cbg_mode[index] = M_PRIOR;
-    else if (missing == '0)
-      cbg_mode[index] = M_HELD;
-    else
-      cbg_mode[index] = M_MIXED;
+    cbg_held_map[index] = (missing != '0) || (grant_grew[gid][i] && lost_held != '0);
+    cbg_level_prior[index] = grant_grew[gid][i] && lost_held != '0;
     cbg_pass[index] = pass & mask;
     cbg_held_bits[index] = held & mask;
   endfunction
@@ -1059,13 +1057,41 @@ module harq_tb;
     end
   end
 
-  // The first result of a job, and any pass among its results, decide its
-  // code block's buffer state when the opening's entry is freed. A result
-  // that a decoder repeats resolves nothing more.
-  function automatic void answer_result(input result_t r);
+  // Whether a job of an opening other than code block skip still awaits at
+  // cycle at: dispatched without a result, or not dispatched and not yet
+  // dropped at the cut-off. Returns 2 where the drops may be under way.
+  function automatic int opening_awaits(input int gid, input int i, input int skip, input longint at);
+    int state;
+    logic [31:0] open;
+    job_t j;
+    state = 0;
+    open = grant_made[gid][i] & ~grant_answered[gid][i];
+    open[skip] = 1'b0;
+    if (open == '0)
+      return 0;
+    foreach (pool_grant[key]) begin
+      if (pool_grant[key] != gid)
+        continue;
+      j = pool_word[key];
+      if (int'(j.cbg) != i || !open[j.cb])
+        continue;
+      if (pool_state[key] == J_DISPATCHED || !maybe_reached(grant_cutoff[gid], at))
+        return 1;
+      if (!surely_reached(grant_cutoff[gid], at - DROP_LATENCY))
+        state = 2;
+    end
+    return state;
+  endfunction
+
+  // The first result of a job resolves it. A pass that merges leaves its
+  // code block passed, and a pass that does not merge, while a job of the
+  // entry awaits, leaves it missing. Once no job awaits, a result changes
+  // nothing.
+  function automatic void answer_result(input result_t r, input bit merged, input longint at);
     int key;
     int gid;
     int index;
+    int awaits;
     bit first;
     key = make_job_key(r.carrier, r.process, r.tb, r.cbg, r.cb, r.gen);
     first = job_due.exists(key) && job_due[key] > 0;
@@ -1084,14 +1110,26 @@ module harq_tb;
                        grant_text(grant_word[gid])));
       return;
     end
+    if (first) begin
+      awaits = 1;
+    end else begin
+      awaits = opening_awaits(gid, r.cbg, r.cb, at);
+      if (awaits == 2 && r.crc_pass && !merged)
+        fail($sformatf("bench: repeated pass of %s after its CBG's close while the drops of its entry may be under way",
+                       grant_text(grant_word[gid])));
+    end
     if (first)
       grant_answered[gid][r.cbg][r.cb] = 1'b1;
-    if (r.crc_pass)
-      grant_pass_seen[gid][r.cbg][r.cb] = 1'b1;
+    if (r.crc_pass && awaits == 1) begin
+      if (merged)
+        grant_pass_merged[gid][r.cbg][r.cb] = 1'b1;
+      else
+        grant_pass_late[gid][r.cbg][r.cb] = 1'b1;
+    end
   endfunction
 
   // results as the partition will merge them
-  function automatic void model_result(input logic [47:0] word, input longint at);
+  function automatic bit model_result(input logic [47:0] word, input longint at);
     result_t r;
     int key;
     int gid;
@@ -1101,7 +1139,7 @@ module harq_tb;
     if (!pool_grant.exists(key)) begin
       expect_stale_min[r.carrier]++;
       expect_stale_max[r.carrier]++;
-      return;
+      return 1'b0;
     end
     gid = pool_grant[key];
     i = r.cbg;
@@ -1112,11 +1150,11 @@ module harq_tb;
       if (grant_closed_at[gid][i] >= 0 && at <= grant_closed_at[gid][i] + 1) begin
         if (maybe_reached(grant_cutoff[gid], at + RESULT_LATENCY))
           expect_stale_max[r.carrier]++;
-        return;
+        return 1'b1;
       end
       expect_stale_min[r.carrier]++;
       expect_stale_max[r.carrier]++;
-      return;
+      return 1'b0;
     end
     if (maybe_reached(grant_cutoff[gid], at + RESULT_LATENCY)) begin
       grant_ambiguous[gid] = 1'b1;
@@ -1133,6 +1171,7 @@ module harq_tb;
       if (grant_open[gid] == '0)
         complete_grant(gid);
     end
+    return 1'b1;
   endfunction
 
   // budgets
@@ -1370,8 +1409,7 @@ module harq_tb;
         buffer_charge.delete(buffer);
       end
     end
-    answer_result(r);
-    model_result(word, at);
+    answer_result(r, model_result(word, at), at);
     free_slot(tb_index(r.carrier, r.process, r.tb));
   endfunction
 

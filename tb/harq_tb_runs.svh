@@ -1092,8 +1092,9 @@
 
       // A CBG closes at its cut-off and its late results arrive while the
       // reopening grant waits for the slot, so they are discarded. Both pass,
-      // so the controller frees the buffers, and the reopening combines no
-      // code block and acknowledges the CBG.
+      // so the controller frees the buffers, but a pass that does not merge
+      // leaves its code block missing. The reopening combines both code
+      // blocks at the full footprint and acknowledges the CBG.
       add_case("late_passes_free");
       for (int cb = 0; cb < 2; cb++) begin
         script_hold[make_job_key(1, 2, 0, 0, cb, 1)] = 1'b1;
@@ -1110,7 +1111,9 @@
         fail("late_passes_free: the reopening went ahead while the results of the earlier grant were missing");
       release_held(1, 2, 0, 1);
       wait_grant_done(gid, 1000);
-      check_jobs(gid, 0, 1, "late_passes_free: reopening after two late passes");
+      check_jobs(gid, 2, 1, "late_passes_free: reopening after two late passes");
+      check_charge(gid, 0, 0, 1'b1, 16, "late_passes_free: reopening after two late passes");
+      check_charge(gid, 0, 1, 1'b1, 16, "late_passes_free: reopening after two late passes");
       check_word(gid, 8'h01, 8'h00, "late_passes_free: reopening after two late passes");
       wait_quiet(2000);
 
@@ -1470,9 +1473,10 @@
 
     // Two CBGs of two code blocks with a footprint of 100. In the first,
     // code block 0 passes and code block 1 is dropped, its budget kept back
-    // by the controller's release until the cut-off. No buffer is held, so
-    // the CBG keeps its pass bits, and the retransmission decodes code block 1
-    // alone at the full footprint. In the second, code block 0 fails, code
+    // by the controller's release until the cut-off. The missing code block
+    // leaves a word of held bits with none set, so the retransmission decodes
+    // both code blocks, each at the full footprint, and code block 1 fits once
+    // the pass of code block 0 has released its units. In the second, code block 0 fails, code
     // block 1 passes, and a flush by cbgfi grows the footprint to 110: code
     // block 0 is charged its growth of 10 and fails again, and code block 1
     // never fits and is dropped. One buffer is held at 110 units and one is
@@ -1486,7 +1490,6 @@
       int first;
       int grown;
       int retx;
-      int t;
 
       name = "mixed_states";
       add_case(name);
@@ -1508,19 +1511,14 @@
       wait_quiet(1000);
       expect_free(c, 100, name, "once the passed buffer was released");
       wait_cycles(40);
-      t = tb_index(3'(c), 4'd12, 1'b1);
-      watch_on[t] = 1'b1;
-      watch_jobs[t] = 0;
       retx = walked_grant(send_grant(c, 12, 1, ndi, 1, 8'h01, 0, 1, 2, ticks, 100), name);
       wait_grant_done(retx, 1500);
-      if (watch_jobs[t] > 0)
-        fail($sformatf("%s: %0d jobs beyond the one for code block 1, the first %s; with no buffer held the CBG keeps its pass bits, and code block 0 passed",
-                       name, watch_jobs[t], job_text(watch_first[t])));
-      watch_on.delete(t);
-      check_jobs(retx, 1, 1, {name, ": retransmission after a pass and a drop, no buffer held"});
-      check_charge(retx, 0, 1, 1'b1, 100, {name, ": retransmission after a pass and a drop, no buffer held"});
-      check_word(retx, 8'h01, 8'h00, {name, ": retransmission after a pass and a drop, no buffer held"});
+      check_jobs(retx, 2, 1, {name, ": retransmission after a pass and a drop, held bits with none set"});
+      check_charge(retx, 0, 0, 1'b1, 100, {name, ": retransmission after a pass and a drop, held bits with none set"});
+      check_charge(retx, 0, 1, 1'b1, 100, {name, ": retransmission after a pass and a drop, held bits with none set"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission after a pass and a drop, held bits with none set"});
       wait_quiet(1000);
+      expect_free(c, 100, name, "once both buffers passed");
 
       // held at a grown level and missing
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd1000);
