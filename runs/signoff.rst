@@ -733,3 +733,41 @@ Every recorded figure matched ``runs/signoff.csv`` (the record check passed
 checkout stood apart from the folder that holds the specification's locked
 limits; the committed limit files are those that ``signoff-part-9`` and
 ``signoff-top-8`` compared and passed.
+
+``signoff-part-10``
+-------------------
+
+The whole run of the partition of ``relayout-part-8`` (RTL of ``e290adb``)
+at commit ``4d4557a``, started by ``make signoff SIGNOFF_FLAGS=--record``,
+twelve cores, 33 minutes. It wrote the partition's figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  bench        15 of 15 items passed, 575 s
+    PASS  coverage     3 of 3 items passed, 651 s
+    PASS  slack        54 of 54 items passed, 725 s
+    PASS  drc          3 of 3 items passed, 1274 s
+    PASS  ir           2 of 2 items passed, 1599 s
+    PASS  gatesim      24 of 24 items passed, 1930 s
+    FAIL  mutants      1 of 2 items passed, 1984 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    SIGNOFF FAIL harq_part (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +56.3 ps at SS, hold +14.5 ps at FF, static IR drop 0.44%
+(3.07 mV), power 25.1 mW on the workload, coverage 99.8% of lines and
+99.6% of branches, and 50,327 cells placed (75.7%). The control draw caught
+17 of 20. Of the five survivors of the whole draw, four lie in the new
+open-CBG table logic: a late pass that no longer marks its CBG missing
+(15), the grew flag of an entry loaded by every opening (97, control), and
+code blocks 20, 30 and 31 in a dropped decision or a result (22, 1, 21);
+``runs/mutants.rst`` follows them. DRC ran on 36 of the die's 133 windows,
+as sign-off 1.6d still draws its own sample; the platform's deck on the
+seven windows that no run has drawn (``make drc-windows``) found no marker
+of a judged rule in this GDS.
+
+The make run stopped after this verdict, so the project's scripts of
+``make signoff`` (gate-level runs, flat timing, clock figures, memory path
+slack, the Vt mix and the floorplan checks) ran only as far as the
+partition's floorplan check, which failed on the placed utilization
+(71.9% against 0.66 plus five points).
