@@ -1083,7 +1083,7 @@
         else if (only == "stalled_port_result")
           stalled_port_result();
         else if (only == "held_and_missing" || only == "mixed_states" || only == "repeat_beside_stalled_port" ||
-                 only == "tokens_beside_repeats" || only == "repeat_before_drop")
+                 only == "tokens_beside_repeats" || only == "repeat_before_drop" || only == "repeat_after_close")
           repeat_cases(only);
         else
           exact_tick_cases(only);
@@ -1355,6 +1355,8 @@
         tokens_beside_repeats();
       if (only == "" || only == "repeat_before_drop")
         repeat_before_drop();
+      if (only == "" || only == "repeat_after_close")
+        repeat_after_close();
       audit();
     endtask
 
@@ -1681,6 +1683,81 @@
       wait_quiet(1000);
       expect_free(c, 100, name, "once both buffers passed");
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      set_ports(100, 30);
+    endtask
+
+    // A CBG of two code blocks whose decoder answers are sent by the case.
+    // Code block 0 passes before the cut-off and its pass comes again after
+    // the close, while code block 1 still awaits, and code block 1 fails
+    // after that. The repeat leaves code block 0 missing, so the CBG's word
+    // holds held bits, and the retransmission decodes both code blocks, code
+    // block 1 charged 0 into its held buffer and code block 0 the footprint.
+    static task automatic repeat_after_close();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int gen;
+      int first;
+      int retx;
+      longint start;
+      longint stop;
+      result_t r;
+      logic [31:0] data;
+
+      name = "repeat_after_close";
+      add_case(name);
+      c = 3;
+      set_ports(100, 20);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (400 + tick_period - 1) / tick_period;
+      reg_wr(part_addr(c, PREG_STALE_RESULTS), 32'd0);
+      ndi = new_data_ndi(c, 9, 1);
+      gen = next_gen(c, 9, 1, 0);
+      for (int cb = 0; cb < 2; cb++)
+        script_drop[make_job_key(c, 9, 1, 0, cb, gen)] = 1'b1;
+      first = walked_grant(send_grant(c, 9, 1, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_jobs_seen(first, 2, 400);
+
+      // the pass merges, its repeat and the failure come after the close
+      r = '0;
+      r.carrier = 3'(c);
+      r.process = 4'd9;
+      r.tb = 1'b1;
+      r.gen = 2'(gen);
+      r.iterations = 5'd4;
+      r.crc_pass = 1'b1;
+      start = tick_cycle_min(grant_cutoff[first]) - 60;
+      if (cycle >= start)
+        fail($sformatf("%s: both jobs taken at cycle %0d, too late for a pass before the cut-off at %0d", name, cycle,
+                       start + 60));
+      while (cycle < start)
+        @(posedge clk);
+      inject_result(0, r);
+      stop = tick_cycle_max(grant_cutoff[first]) + 20;
+      while (cycle < stop)
+        @(posedge clk);
+      inject_result(0, r);
+      wait_cycles(20);
+      r.cb = 5'd1;
+      r.crc_pass = 1'b0;
+      inject_result(1, r);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h01, {name, ": code block 1 awaiting at the cut-off"});
+      wait_quiet(1000);
+      reg_rd(part_addr(c, PREG_STALE_RESULTS), data);
+      if (data !== 32'd2)
+        fail($sformatf("%s: STALE_RESULTS read %0d, expected 2, the repeated pass and the failure after the close",
+                       name, data));
+
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 9, 1, ndi, 1, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      check_jobs(retx, 2, 1, {name, ": retransmission after a repeated pass beside an awaiting job"});
+      check_charge(retx, 0, 0, 1'b1, 100, {name, ": retransmission after a repeated pass beside an awaiting job"});
+      check_charge(retx, 0, 1, 1'b1, 0, {name, ": retransmission after a repeated pass beside an awaiting job"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission after a repeated pass beside an awaiting job"});
+      wait_quiet(1000);
       set_ports(100, 30);
     endtask
 
