@@ -1083,7 +1083,9 @@
         else if (only == "stalled_port_result")
           stalled_port_result();
         else if (only == "held_and_missing" || only == "mixed_states" || only == "repeat_beside_stalled_port" ||
-                 only == "tokens_beside_repeats" || only == "repeat_before_drop" || only == "repeat_after_close")
+                 only == "tokens_beside_repeats" || only == "repeat_before_drop" || only == "repeat_after_close" ||
+                 only == "growth_lost_again" || only == "last_of_21" || only == "late_pass_beside_open" ||
+                 only == "cut_growth_of_held")
           repeat_cases(only);
         else
           exact_tick_cases(only);
@@ -1357,6 +1359,15 @@
         repeat_before_drop();
       if (only == "" || only == "repeat_after_close")
         repeat_after_close();
+      watchdog_cycles = cycle + 20000;
+      if (only == "" || only == "growth_lost_again")
+        growth_lost_again();
+      if (only == "" || only == "last_of_21")
+        last_of_21();
+      if (only == "" || only == "late_pass_beside_open")
+        late_pass_beside_open();
+      if (only == "" || only == "cut_growth_of_held")
+        cut_growth_of_held();
       audit();
     endtask
 
@@ -1759,6 +1770,351 @@
       check_word(retx, 8'h01, 8'h00, {name, ": retransmission after a repeated pass beside an awaiting job"});
       wait_quiet(1000);
       set_ports(100, 30);
+    endtask
+
+    // A transport block of carrier c that no late or cut grant has left in
+    // doubt and that has no job pending, one whose descriptors
+    // were never written where there is one.
+    // The cases that follow take their transport blocks here, because the
+    // random grants of earlier cases leave some of carrier 3 in doubt.
+    static function automatic int clear_tb(input int c, ref int taken [$]);
+      int t;
+      bit fresh;
+      bit pending [256];
+      job_t j;
+      foreach (pool_word[key])
+        if (pool_state[key] == J_PREDICTED) begin
+          j = pool_word[key];
+          pending[tb_index(j.carrier, j.process, j.tb)] = 1'b1;
+        end
+      for (int pass = 0; pass < 2; pass++)
+        for (int p = 15; p >= 0; p--)
+          for (int b = 1; b >= 0; b--) begin
+            t = tb_index(3'(c), 4'(p), 1'(b));
+            fresh = 1'b1;
+            for (int g = 0; g < 8; g++)
+              fresh = fresh && !desc_valid[cbg_index(3'(c), 4'(p), 1'(b), 3'(g))];
+            if (!tb_unknown[t] && !pending[t] && !(t inside {taken}) && (fresh || pass == 1)) begin
+              taken.push_back(t);
+              return t;
+            end
+          end
+      fail($sformatf("bench: carrier %0d has no transport block left that is known", c));
+      return tb_index(3'(c), 4'd0, 1'b0);
+    endfunction
+
+    // CBGs of one code block each, eight to a grant, whose results are held
+    // back, so that they keep the lowest open-CBG entries
+    static function automatic void open_fillers(input int c, input int count, input int ticks, input string name,
+                                                ref int taken [$], output int grants [$]);
+      int cbgs;
+      int t;
+      int p;
+      int b;
+      grants.delete();
+      while (count > 0) begin
+        cbgs = (count > 8) ? 8 : count;
+        t = clear_tb(c, taken);
+        p = (t >> 1) & 15;
+        b = t & 1;
+        for (int g = 0; g < cbgs; g++)
+          script_hold[make_job_key(c, p, b, g, 0, next_gen(c, p, b, g))] = 1'b1;
+        grants.push_back(walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'((1 << cbgs) - 1), 0, cbgs, 1,
+                                                 ticks, 4), name));
+        count -= cbgs;
+      end
+    endfunction
+
+    static task automatic close_fillers(input int c, input int grants [$]);
+      foreach (grants[n]) begin
+        wait_jobs_seen(grants[n], int'(grant_word[grants[n]][22:20]) + 1, 400);
+        release_held(c, int'(grant_word[grants[n]][6:3]), int'(grant_word[grants[n]][7]), -1);
+      end
+      foreach (grants[n])
+        wait_grant_done(grants[n], 1500);
+    endtask
+
+    // A held CBG of one code block is retransmitted with a footprint of 110
+    // while two CBGs of another transport block are open, and its growth of
+    // 10 never fits and is dropped. A grant of a third transport block is
+    // decided while that job waits, so the CBG's record comes after a
+    // decision that grew nothing. The held buffer stays at 100 units, and a
+    // second retransmission with a footprint of 110 is charged its growth of
+    // 10 again.
+    static task automatic growth_lost_again();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int first;
+      int earlier;
+      int grown;
+      int later;
+      int regrown;
+      int taken [$];
+      int t;
+      int held;
+      int held_tb;
+      int first_other;
+      int first_other_tb;
+      int second_other;
+      int second_other_tb;
+
+      name = "growth_lost_again";
+      add_case(name);
+      c = 3;
+      set_ports(100, 30);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      t = clear_tb(c, taken);
+      held = (t >> 1) & 15;
+      held_tb = t & 1;
+      t = clear_tb(c, taken);
+      first_other = (t >> 1) & 15;
+      first_other_tb = t & 1;
+      t = clear_tb(c, taken);
+      second_other = (t >> 1) & 15;
+      second_other_tb = t & 1;
+
+      ndi = new_data_ndi(c, held, held_tb);
+      script_fail[make_job_key(c, held, held_tb, 0, 0, next_gen(c, held, held_tb, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, held, held_tb, ndi, 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h00, {name, ": held buffer of 100 units"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer held");
+
+      // every job of the three grants waits for the budget until its cut-off
+      wait_cycles(40);
+      earlier = walked_grant(send_grant(c, first_other, first_other_tb, new_data_ndi(c, first_other, first_other_tb), 0, 8'h03, 0, 2, 1, ticks, 100), name);
+      grown = walked_grant(send_grant(c, held, held_tb, ndi, 1, 8'h01, 0, 1, 1, ticks, 110), name);
+      later = walked_grant(send_grant(c, second_other, second_other_tb, new_data_ndi(c, second_other, second_other_tb), 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(earlier, 1500);
+      wait_grant_done(grown, 1500);
+      wait_grant_done(later, 1500);
+      check_charge(grown, 0, 0, 1'b0, 10, {name, ": retransmission with a footprint of 110"});
+      check_word(grown, 8'h00, 8'h01, {name, ": retransmission with a footprint of 110"});
+      check_word(earlier, 8'h00, 8'h03, {name, ": grant decided before the growth"});
+      check_charge(later, 0, 0, 1'b0, 100, {name, ": grant decided while the growth waits"});
+      check_word(later, 8'h00, 8'h01, {name, ": grant decided while the growth waits"});
+      wait_quiet(1000);
+
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd10);
+      wait_cycles(40);
+      regrown = walked_grant(send_grant(c, held, held_tb, ndi, 2, 8'h01, 0, 1, 1, ticks, 110), name);
+      wait_grant_done(regrown, 1500);
+      check_charge(regrown, 0, 0, 1'b1, 10, {name, ": second retransmission with a footprint of 110"});
+      check_word(regrown, 8'h01, 8'h00, {name, ": second retransmission with a footprint of 110"});
+      wait_quiet(1000);
+      expect_free(c, 110, name, "once the held buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+    endtask
+
+    // Ten CBGs are held open, and a CBG of 21 code blocks opens beside them.
+    // Its code block 20 is answered by the case on decoder port 2, once the
+    // other 20 have passed and well before the cut-off. The CBG closes on
+    // that pass and is acknowledged.
+    static task automatic last_of_21();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int gen;
+      int first;
+      int fillers [$];
+      longint stop;
+      result_t r;
+      int taken [$];
+      int t;
+      int own;
+      int own_tb;
+
+      name = "last_of_21";
+      add_case(name);
+      c = 3;
+      set_ports(100, 30);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (400 + tick_period - 1) / tick_period;
+      open_fillers(c, 10, ticks + (1000 + tick_period - 1) / tick_period, name, taken, fillers);
+      t = clear_tb(c, taken);
+      own = (t >> 1) & 15;
+      own_tb = t & 1;
+      ndi = new_data_ndi(c, own, own_tb);
+      gen = next_gen(c, own, own_tb, 0);
+      script_drop[make_job_key(c, own, own_tb, 0, 20, gen)] = 1'b1;
+      first = walked_grant(send_grant(c, own, own_tb, ndi, 0, 8'h01, 0, 1, 21, ticks, 4), name);
+      wait_jobs_seen(first, 21, 400);
+      wait_cycles(60);
+
+      r = '0;
+      r.carrier = 3'(c);
+      r.process = 4'(own);
+      r.tb = 1'(own_tb);
+      r.gen = 2'(gen);
+      r.cb = 5'd20;
+      r.iterations = 5'd3;
+      r.crc_pass = 1'b1;
+      stop = tick_cycle_min(grant_cutoff[first]) - 40;
+      if (cycle >= stop)
+        fail($sformatf("%s: code block 20 answered at cycle %0d, too close to the cut-off at %0d", name, cycle,
+                       stop + 40));
+      inject_result(2, r);
+      wait_grant_done(first, 1500);
+      check_jobs(first, 21, 0, {name, ": new data"});
+      check_word(first, 8'h01, 8'h00, {name, ": code block 20 passed last"});
+      close_fillers(c, fillers);
+      wait_quiet(1000);
+    endtask
+
+    // Twenty-five CBGs are held open, and a CBG of one code block opens
+    // beside them. Its pass comes on decoder port 2 after its cut-off, so it
+    // does not merge and leaves the code block missing. The retransmission
+    // decodes it again at the full footprint.
+    static task automatic late_pass_beside_open();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int gen;
+      int first;
+      int retx;
+      int fillers [$];
+      longint stop;
+      result_t r;
+      int taken [$];
+      int t;
+      int own;
+      int own_tb;
+
+      name = "late_pass_beside_open";
+      add_case(name);
+      c = 3;
+      set_ports(100, 30);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+      open_fillers(c, 25, ticks + (1000 + tick_period - 1) / tick_period, name, taken, fillers);
+      t = clear_tb(c, taken);
+      own = (t >> 1) & 15;
+      own_tb = t & 1;
+      ndi = new_data_ndi(c, own, own_tb);
+      gen = next_gen(c, own, own_tb, 0);
+      script_drop[make_job_key(c, own, own_tb, 0, 0, gen)] = 1'b1;
+      first = walked_grant(send_grant(c, own, own_tb, ndi, 0, 8'h01, 0, 1, 1, ticks, 40), name);
+      wait_jobs_seen(first, 1, 400);
+
+      r = '0;
+      r.carrier = 3'(c);
+      r.process = 4'(own);
+      r.tb = 1'(own_tb);
+      r.gen = 2'(gen);
+      r.iterations = 5'd3;
+      r.crc_pass = 1'b1;
+      stop = tick_cycle_max(grant_cutoff[first]) + 20;
+      while (cycle < stop)
+        @(posedge clk);
+      inject_result(2, r);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h01, {name, ": pass after the cut-off"});
+      close_fillers(c, fillers);
+      wait_quiet(1000);
+
+      retx = walked_grant(send_grant(c, own, own_tb, ndi, 1, 8'h01, 0, 1, 1, ticks, 40), name);
+      wait_grant_done(retx, 1500);
+      check_jobs(retx, 1, 1, {name, ": retransmission after a pass that did not merge"});
+      check_charge(retx, 0, 0, 1'b1, 40, {name, ": retransmission after a pass that did not merge"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission after a pass that did not merge"});
+      wait_quiet(1000);
+    endtask
+
+    // A CBG of 31 code blocks holds the buffer of code block 30 at 4 units.
+    // Two CBGs are held open and the tokens of a later grant, charged more
+    // than the budget, fill the job queue, so that the retransmission of the
+    // CBG with a footprint of 6 opens beside them and its decision waits for
+    // expansion until its cut-off. The dropped decision leaves code block 30
+    // held at 4 units in a word of held bits, so the next retransmission
+    // decodes every code block, code block 30 charged its growth of 2 and the
+    // others the footprint.
+    static task automatic cut_growth_of_held();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int first;
+      int third;
+      int queued;
+      int grown;
+      int retx;
+      int fillers [$];
+      int taken [$];
+      int t;
+      int held;
+      int held_tb;
+      int third_tb;
+      int queued_tb;
+      int third_p;
+      int queued_p;
+      int ndi_queued;
+
+      name = "cut_growth_of_held";
+      add_case(name);
+      c = 3;
+      set_ports(100, 30);
+      fail_percent = 0;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+      t = clear_tb(c, taken);
+      held = (t >> 1) & 15;
+      held_tb = t & 1;
+      t = clear_tb(c, taken);
+      third_p = (t >> 1) & 15;
+      third_tb = t & 1;
+      t = clear_tb(c, taken);
+      queued_p = (t >> 1) & 15;
+      queued_tb = t & 1;
+
+      ndi = new_data_ndi(c, held, held_tb);
+      script_fail[make_job_key(c, held, held_tb, 0, 30, next_gen(c, held, held_tb, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, held, held_tb, ndi, 0, 8'h01, 0, 1, 31, ticks, 4), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h00, {name, ": code block 30 failed"});
+      wait_quiet(1000);
+
+      // the third CBG frees its entry once the queued grant has opened its own
+      open_fillers(c, 2, ticks + (2000 + tick_period - 1) / tick_period, name, taken, fillers);
+      script_hold[make_job_key(c, third_p, third_tb, 0, 0, next_gen(c, third_p, third_tb, 0))] = 1'b1;
+      third = walked_grant(send_grant(c, third_p, third_tb, new_data_ndi(c, third_p, third_tb), 0, 8'h01, 0, 1, 1,
+                                      ticks + (2000 + tick_period - 1) / tick_period, 4), name);
+      wait_jobs_seen(third, 1, 400);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd500);
+      ndi_queued = new_data_ndi(c, queued_p, queued_tb);
+      queued = walked_grant(send_grant(c, queued_p, queued_tb, ndi_queued, 0, 8'h07, 0, 3, 26,
+                                       ticks + (800 + tick_period - 1) / tick_period, 1000), name);
+      wait_cycles(200);
+      release_held(c, third_p, third_tb, -1);
+      wait_grant_done(third, 1000);
+      wait_cycles(40);
+
+      grown = walked_grant(send_grant(c, held, held_tb, ndi, 1, 8'h01, 0, 1, 31, ticks, 6), name);
+      grant_drop[grown] = 8'h01;
+      wait_grant_done(grown, 1500);
+      check_jobs(grown, 0, 1, {name, ": retransmission cut before expansion"});
+      check_word(grown, 8'h00, 8'h01, {name, ": retransmission cut before expansion"});
+      wait_grant_done(queued, 3000);
+      check_word(queued, 8'h00, 8'h07, {name, ": tokens charged more than the budget"});
+      close_fillers(c, fillers);
+      wait_quiet(1000);
+
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd182);
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, held, held_tb, ndi, 2, 8'h01, 0, 1, 31, ticks, 6), name);
+      wait_grant_done(retx, 1500);
+      check_jobs(retx, 31, 1, {name, ": retransmission after the cut growth"});
+      check_charge(retx, 0, 30, 1'b1, 2, {name, ": retransmission after the cut growth"});
+      check_charge(retx, 0, 0, 1'b1, 6, {name, ": retransmission after the cut growth"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission after the cut growth"});
+      wait_quiet(1000);
+      expect_free(c, 186, name, "once every buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
     endtask
 
     // Two jobs of a grant wait in decoder port 0, whose ready stays low past
