@@ -1357,6 +1357,7 @@
         repeat_before_drop();
       if (only == "" || only == "repeat_after_close")
         repeat_after_close();
+      if (only == "") carrier_state_cases();
       audit();
     endtask
 
@@ -3598,6 +3599,126 @@
       check_now();
       wait_quiet(3000);
       audit();
+    endtask
+
+    // Missing and held code blocks on carriers 1 and 5. On carrier 1 a grant
+    // of five CBGs of one code block opens the open-CBG entries 0 to 4 in
+    // order, so the drop below is taken on entry 4. The buffers of CBGs 0 to
+    // 3 fail and hold the budget of 400 units, so the job of CBG 4 is dropped
+    // at its cut-off and leaves its code block missing, and the next grant of
+    // CBG 4 decodes it again. On carrier 5, with a budget of one footprint of
+    // 100, a held buffer is retransmitted twice with a footprint of 110. The
+    // first of these loses the held job at its cut-off, so the held bits take
+    // the level of 100 from the descriptor's prior, and the second charges
+    // the growth of 10 again, which does not fit either. A CBG of two code
+    // blocks then grows its held buffer to 110 while its other code block is
+    // dropped, so its held bits take the level of 110 from the footprint, and
+    // the next retransmission charges 0 for held code block 0.
+    static task automatic carrier_state_cases();
+      string name;
+      int c;
+      int ndi;
+      int ticks;
+      int first;
+      int grown;
+      int retx;
+
+      name = "drop_leaves_missing";
+      add_case(name);
+      c = 1;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd400);
+      ndi = new_data_ndi(c, 12, 0);
+      for (int cbg = 0; cbg < 4; cbg++)
+        script_fail[make_job_key(c, 12, 0, cbg, 0, next_gen(c, 12, 0, cbg))] = 1'b1;
+      first = walked_grant(send_grant(c, 12, 0, ndi, 0, 8'h1f, 0, 5, 1, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h10, {name, ": CBG 4 dropped behind four held buffers"});
+      check_charge(first, 4, 0, 1'b0, 100, {name, ": first grant"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with four failed buffers held");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 12, 0, ndi, 1, 8'h10, 0, 5, 1, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      check_jobs(retx, 1, 1, {name, ": retransmission of CBG 4"});
+      check_charge(retx, 4, 0, 1'b1, 100, {name, ": missing code block of CBG 4 charged the footprint"});
+      check_word(retx, 8'h10, 8'h00, {name, ": retransmission of CBG 4"});
+
+      // release the held buffers
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 12, 0, ndi, 2, 8'h0f, 0, 5, 1, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      check_word(retx, 8'h1f, 8'h00, {name, ": retransmission of the held CBGs"});
+      wait_quiet(1000);
+      expect_free(c, 500, name, "once every buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+
+      name = "lost_growth_charged";
+      add_case(name);
+      c = 5;
+      ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      ndi = new_data_ndi(c, 14, 1);
+      script_fail[make_job_key(c, 14, 1, 0, 0, next_gen(c, 14, 1, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, 14, 1, ndi, 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h00, {name, ": held buffer of 100 units"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer held");
+
+      // growth lost twice
+      wait_cycles(40);
+      grown = walked_grant(send_grant(c, 14, 1, ndi, 1, 8'h01, 0, 1, 1, ticks, 110), name);
+      wait_grant_done(grown, 1500);
+      check_charge(grown, 0, 0, 1'b0, 10, {name, ": first retransmission with a footprint of 110"});
+      check_word(grown, 8'h00, 8'h01, {name, ": first retransmission with a footprint of 110"});
+      wait_cycles(40);
+      grown = walked_grant(send_grant(c, 14, 1, ndi, 2, 8'h01, 0, 1, 1, ticks, 110), name);
+      wait_grant_done(grown, 1500);
+      check_charge(grown, 0, 0, 1'b0, 10, {name, ": second retransmission with a footprint of 110, level 100 from prior"});
+      check_word(grown, 8'h00, 8'h01, {name, ": second retransmission with a footprint of 110"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the held buffer still at 100 units");
+
+      // back to the held level
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 14, 1, ndi, 3, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(retx, 1500);
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": retransmission with a footprint of 100"});
+      check_word(retx, 8'h01, 8'h00, {name, ": retransmission with a footprint of 100"});
+      wait_quiet(1000);
+      expect_free(c, 100, name, "once the held buffer passed");
+
+      // growth kept, another code block dropped
+      name = "kept_growth_charged";
+      add_case(name);
+      ndi = new_data_ndi(c, 13, 1);
+      script_fail[make_job_key(c, 13, 1, 0, 0, next_gen(c, 13, 1, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, 13, 1, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 1500);
+      check_word(first, 8'h00, 8'h01, {name, ": code block 1 dropped behind the held buffer"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer held");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd10);
+      wait_cycles(40);
+      script_fail[make_job_key(c, 13, 1, 0, 0, next_gen(c, 13, 1, 0))] = 1'b1;
+      grown = walked_grant(send_grant(c, 13, 1, ndi, 1, 8'h01, 0, 1, 2, ticks, 110), name);
+      wait_grant_done(grown, 1500);
+      check_charge(grown, 0, 0, 1'b1, 10, {name, ": held code block 0 grown to 110"});
+      check_charge(grown, 0, 1, 1'b0, 110, {name, ": missing code block 1 dropped"});
+      check_word(grown, 8'h00, 8'h01, {name, ": retransmission with a footprint of 110"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the buffer grown to 110 units");
+      wait_cycles(40);
+      retx = walked_grant(send_grant(c, 13, 1, ndi, 2, 8'h01, 0, 1, 2, ticks, 110), name);
+      wait_grant_done(retx, 1500);
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": held code block 0 at the level of 110 charged 0"});
+      check_charge(retx, 0, 1, 1'b1, 110, {name, ": missing code block 1 charged 110 after the release"});
+      check_word(retx, 8'h01, 8'h00, {name, ": second retransmission with a footprint of 110"});
+      wait_quiet(1000);
+      expect_free(c, 110, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
     endtask
 
     static task automatic run_test(input string name);
