@@ -578,6 +578,106 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - 0 (sign-off, 323 of 1,612 windows)
      - 27,950 logic cells
+   * - ``relayout-part-5``
+     - before ``55e5d48`` (working tree)
+     - ``harq_part``
+     - global route: stopped (GRT-0232)
+     - not reached
+     - n/a
+     - not reached
+     - global route failed
+     - n/a
+     - 54,059 cells and 7,165 registers synthesized, 7,271 um2
+   * - ``relayout-part-6``
+     - ``55e5d48``
+     - ``harq_part``
+     - GDS and views
+     - +43.3 (stage report)
+     - 0
+     - +15.7
+     - not read
+     - 0 (router)
+     - 42,533 cells and 7,184 registers synthesized, 5,942 um2, 77% placed
+   * - ``relayout-top-5``
+     - ``55e5d48``
+     - ``harq_top``
+     - GDS
+     - +30.8 (stage report)
+     - 0
+     - +14.3
+     - not read
+     - 0 (router)
+     - 27,974 cells and 7,710 registers synthesized
+   * - ``relayout-part-7``
+     - ``577b673``
+     - ``harq_part``
+     - GDS and views
+     - +24.4 (stage report)
+     - 0
+     - +19.4
+     - not read
+     - 0 (router)
+     - 42,367 cells and 7,184 registers synthesized, 77% placed
+   * - ``relayout-top-6``
+     - ``577b673``
+     - ``harq_top``
+     - GDS
+     - +55.5 (stage report)
+     - 0
+     - +14.3
+     - not read
+     - 0 (router)
+     - 27,974 cells synthesized
+   * - ``relayout-part-8``
+     - ``e290adb``
+     - ``harq_part``
+     - GDS and views
+     - +46.0 (stage report; +26.0 at global route)
+     - 0
+     - +16.1
+     - 124 tracks over on 121 edges, none short of tracks
+     - 0 (router)
+     - 42,552 cells and 6,928 registers synthesized, 5,913 um2, 71.9% placed (floorplan check FAIL, density 0.66)
+   * - ``relayout-top-7``
+     - ``e290adb``
+     - ``harq_top``
+     - GDS
+     - +31.8 (stage report; +16.3 at global route)
+     - 0
+     - +9.8
+     - 363 tracks over on 362 edges, none short of tracks
+     - 0 (router)
+     - 27,974 cells and 7,710 registers synthesized
+   * - ``signoff-part-10``
+     - ``4d4557a``
+     - ``harq_part``
+     - whole sign-off of ``relayout-part-8``: FAIL on mutants (25 of 30) alone
+     - +56.3 (sign-off)
+     - 0
+     - +14.5
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 7,153.0 um2 of cells placed, 75.7%
+   * - ``relayout-part-9``
+     - ``3f513e5``
+     - ``harq_part``
+     - GDS and views, placement density 0.68
+     - +20.2 (stage report; +16.1 at global route)
+     - 0
+     - +16.0
+     - 1,395 tracks over on 1,379 edges, none short of tracks
+     - 0 (router)
+     - 42,552 cells synthesized, 72.1% placed (floorplan check passes)
+   * - ``signoff-top-9``
+     - ``4d4557a``
+     - ``harq_top``
+     - whole sign-off of ``relayout-top-7``: FAIL on mutants (24 of 30), one gate-level run and levels
+     - +42.2 (sign-off)
+     - 0
+     - +9.0
+     - n/a
+     - 0 (sign-off, 323 of 1,612 windows)
+     - 27,950 logic cells, 367,694 over both levels
 
 Records
 -------
@@ -615,3 +715,6 @@ Records
   shaped the mends, and the sign-off of the result.
 - ``handoff_views.rst``: the check of the timing views against the final
   netlists.
+- ``buffer_state.rst``: every job resolved once and the buffer state kept
+  per code block, the trial layouts that the partition's area and scan
+  budget shaped, and their sign-off.

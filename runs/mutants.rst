@@ -607,3 +607,61 @@ bench case. Neither case was written in this round.
        fit, the three in entries 1 to 3 no later than the urgent job, the
        one in entry 4 later, and an urgent grant of two code blocks whose
        first lands in entry 0.
+
+Draws of the mended RTL
+-----------------------
+
+The mend of repeated results and of the buffer state per code block
+(``runs/buffer_state.rst``) replaced most of ``cbg_track``, so both draws
+changed. Top mutant 106 of the earlier draw named the freed and keeps-held
+flags, which no longer exist. On the RTL of ``e290adb`` and the bench of
+``7240556``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - whole draw
+     - control draw
+   * - ``signoff-part-10``
+     - 25 of 30 (83.3%, bar 85%)
+     - 17 of 20
+   * - ``signoff-top-9``
+     - 24 of 30 (80.0%, bar 85%)
+     - passed
+
+Survivors in the new logic, each a rule of the specification (Occupancy
+charging; Results and the open-CBG table) that a bench case must drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - case needed
+   * - partition 15, top 4 (``u_part1``)
+     - a pass that does not merge no longer marks its CBG missing
+     - a late pass, then a transmission that must decode that code block
+       again, on the carrier of the mutated instance
+   * - partition 97 (control), top 104 (``u_part5``)
+     - the grew flag, or the level choice of the record, follows other
+       entries
+     - a grown opening that loses its held job, then a transmission at the
+       grown footprint, which must be charged from the prior level
+   * - partition 22, 1, 21
+     - code blocks 20, 30 and 31 of a result or of a dropped decision
+     - CBGs of 21 and 32 code blocks with a late result and a walk cut at
+       its cut-off
+   * - top 6 (``u_part2``)
+     - the first code block of a decision is expanded twice when it is code
+       block 27 without a held buffer
+     - a decision whose first code block with work is 27
+   * - top 95, 98, 105
+     - an entry's expiry, the room for two openings, a decision without
+       work sent to the expansion
+     - not yet analysed
+
+The other survivors (partition 4, 102, 104; top 8, 21, 24, 26) lie in
+logic that this change left alone. Those that the sections above explain
+keep their reasons; the rest were not analysed in this round. Partition 107
+of the earlier draw still wants its case.

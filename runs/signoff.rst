@@ -771,3 +771,38 @@ The make run stopped after this verdict, so the project's scripts of
 slack, the Vt mix and the floorplan checks) ran only as far as the
 partition's floorplan check, which failed on the placed utilization
 (71.9% against 0.66 plus five points).
+
+``signoff-top-9``
+-----------------
+
+The whole run of the top of ``relayout-top-7`` at commit ``4d4557a``,
+started by hand after ``signoff-part-10``, twelve cores, 88 minutes, with
+``--record``:
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 565 s
+    PASS  coverage     4 of 4 items passed, 586 s
+    FAIL  gatesim      23 of 24 items passed, 640 s
+            fail final/test=expiry,seed=7: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 50107: bench: grant c5 p8 tb0 ndi1 rv0 cbgti1f cbgfi0 cbgs5 cbs30 dl5b45 fp10 follows a grant of its transport block that may have been late or cut short
+    FAIL  mutants      1 of 2 items passed, 920 s
+            fail all: 80 % (at least 85), 24 of 30 caught
+    PASS  drc          3 of 3 items passed, 2048 s
+    PASS  ir           2 of 2 items passed, 3738 s
+    PASS  slack        54 of 54 items passed, 3948 s
+    PASS  routing      6 of 6 items passed, 5286 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail harq_part: build/signoff/harq_part/report.json says FAIL
+    SIGNOFF FAIL harq_top (not signed off): 27 passed; failed: mutants, gatesim, levels; not applicable: frozen, antenna, faults, record
+
+Setup is +42.2 ps at SS, hold +9.0 ps at FF, static IR drop 0.81%
+(5.67 mV) against the top's 2% share, power 216.0 mW on the workload,
+coverage 99.5% of lines and 98.9% of branches, and DRC clean on 323 of the
+die's 1,612 windows. The control draw caught 16 of 20.
+
+The gate-level miss is the bench's own: on the final netlist the expiry
+run's traffic differs from the RTL's, and the case ``tokens_beside_repeats``
+picks a transport block of carrier 5 whose earlier grant the bench cannot
+place before or after its cut-off, so the bench stops rather than guess.
+The same run passes on the RTL and on the synthesized netlist. The case
+wants a transport block that no earlier traffic has touched.
