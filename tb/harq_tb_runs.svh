@@ -1563,27 +1563,37 @@
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
     endtask
 
-    // Fifteen grants of one job each hold slots 0 to 14 of carrier 5 with
-    // their results held, and a grant of five CBGs of 30 code blocks takes
-    // slot 15. Every footprint is 10 units, above any level that earlier
-    // cases left in these CBGs. A budget of 750 units lets the holders' jobs
-    // and 60 of the grant's out, CBGs 0 and 1,
-    // and 73 of its other tokens wait in the ready list and the job queue
-    // until its cut-off. Every result fails and comes twice, those of CBG 1
-    // from the word on, while those tokens are dropped. A grant of another transport block waits for a slot
-    // meanwhile, and gets slot 15 once the last token of the first grant has
-    // been dropped. The budget opens as the first word leaves, so a token of
-    // the first grant rebuilt in the freed slot would leave as a job of the
-    // second grant's transport block.
+    // Fifteen grants of one job each hold all but one grant slot of carrier
+    // 5 with their results held, and a grant of five CBGs of 30 code blocks
+    // takes the last. Once the holders' jobs are out the budget is set to 600
+    // units, so 60 jobs of the grant leave, CBGs 0 and 1, and 73 of its other
+    // tokens wait in the ready list and the job queue until its cut-off.
+    // Every result fails and comes twice, those of CBG 1 from the word on,
+    // while those tokens are dropped. A grant of another transport block waits
+    // for a slot meanwhile, and gets the grant's slot once the last token of
+    // the grant has been dropped. The budget opens as the first word leaves,
+    // so a token of the first grant rebuilt in the freed slot would leave as a
+    // job of the second grant's transport block. The transport blocks are
+    // taken where no earlier grant left doubt, and the first grant's CBGs
+    // all pass in a grant before it, so that each of its jobs is charged
+    // the footprint of 10 units.
     static task automatic tokens_beside_repeats();
       string name;
       int c;
       int lead;
       int gen;
+      int clean;
       int first;
       int waiting;
       int holders [$];
+      int taken [$];
+      int first_tb;
+      int first_p;
+      int first_b;
+      int waiting_tb;
       int t;
+      int p;
+      int b;
       int key;
       logic [31:0] data;
 
@@ -1594,22 +1604,37 @@
       set_ports(100, 30);
       fail_percent = 0;
       reg_wr(part_addr(c, PREG_STALE_RESULTS), 32'd0);
-      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd750);
-      t = tb_index(3'(c), 4'd4, 1'b1);
-      watch_on[t] = 1'b1;
-      watch_jobs[t] = 0;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      first_tb = clear_tb(c, taken);
+      first_p = (first_tb >> 1) & 15;
+      first_b = first_tb & 1;
+      waiting_tb = clear_tb(c, taken);
+      watch_on[waiting_tb] = 1'b1;
+      watch_jobs[waiting_tb] = 0;
 
-      for (int n = 0; n < 16; n++) begin
-        if (n == 4)
-          continue;
-        script_hold[make_job_key(c, n, 1, 0, 0, next_gen(c, n, 1, 0))] = 1'b1;
-        holders.push_back(walked_grant(send_grant(c, n, 1, new_data_ndi(c, n, 1), 0, 8'h01, 0, 1, 1,
+      // the grant's CBGs pass first, so that they hold no buffer
+      clean = walked_grant(send_grant(c, first_p, first_b, new_data_ndi(c, first_p, first_b), 0, 8'h1f, 0, 5, 30,
+                                      lead + (1000 + tick_period - 1) / tick_period, 10), name);
+      wait_grant_done(clean, 2000);
+      check_word(clean, 8'h1f, 8'h00, {name, ": grant that clears the CBGs"});
+
+      // slot holders
+      for (int n = 0; n < 15; n++) begin
+        t = clear_tb(c, taken);
+        p = (t >> 1) & 15;
+        b = t & 1;
+        script_hold[make_job_key(c, p, b, 0, 0, next_gen(c, p, b, 0))] = 1'b1;
+        holders.push_back(walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 1,
                                                   lead + (3000 + tick_period - 1) / tick_period, 10), name));
       end
+      foreach (holders[n])
+        wait_jobs_seen(holders[n], 1, 400);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd600);
+
       for (int cbg = 0; cbg < 5; cbg++) begin
-        gen = next_gen(c, 8, 0, cbg);
+        gen = next_gen(c, first_p, first_b, cbg);
         for (int cb = 0; cb < 30; cb++) begin
-          key = make_job_key(c, 8, 0, cbg, cb, gen);
+          key = make_job_key(c, first_p, first_b, cbg, cb, gen);
           script_fail[key] = 1'b1;
           if (cbg < 2)
             script_repeat[key] = 1;
@@ -1617,9 +1642,11 @@
             script_hold[key] = 1'b1;
         end
       end
-      first = walked_grant(send_grant(c, 8, 0, new_data_ndi(c, 8, 0), 0, 8'h1f, 0, 5, 30,
+      first = walked_grant(send_grant(c, first_p, first_b, new_data_ndi(c, first_p, first_b), 0, 8'h1f, 0, 5, 30,
                                       lead + (400 + tick_period - 1) / tick_period, 10), name);
-      waiting = walked_grant(send_grant(c, 4, 1, new_data_ndi(c, 4, 1), 0, 8'h1f, 0, 5, 27,
+      p = (waiting_tb >> 1) & 15;
+      b = waiting_tb & 1;
+      waiting = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h1f, 0, 5, 27,
                                         lead + (2000 + tick_period - 1) / tick_period, 10), name);
       wait_jobs_seen(first, 60, 400);
       wait_cycles(40);
@@ -1629,25 +1656,26 @@
         fail($sformatf("%s: %0d jobs of the first grant dispatched on a budget of 600 after the holders, expected 60", name,
                        dispatched_of(first)));
       wait_grant_done(first, 1500);
-      release_held(c, 8, 0, -1);
+      release_held(c, first_p, first_b, -1);
       check_word(first, 8'h00, 8'h1e, {name, ": first grant"});
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
 
       wait_grant_done(waiting, 2000);
-      if (watch_jobs[t] > 0)
+      if (watch_jobs[waiting_tb] > 0)
         fail($sformatf("%s: %0d jobs of the waiting grant's transport block that it does not have, the first at cycle %0d (%s); the first grant's slot is kept until its last token is dropped",
-                       name, watch_jobs[t], watch_first_at[t], job_text(watch_first[t])));
+                       name, watch_jobs[waiting_tb], watch_first_at[waiting_tb], job_text(watch_first[waiting_tb])));
       check_jobs(waiting, 135, 0, {name, ": grant that waited for the slot"});
       check_word(waiting, 8'h1f, 8'h00, {name, ": grant that waited for the slot"});
       reg_rd(part_addr(c, PREG_STALE_RESULTS), data);
       if (data !== 32'd60)
         fail($sformatf("%s: STALE_RESULTS read %0d, expected 60, the results of CBG 1 and their repeats after its close",
                        name, data));
-      release_held(c, -1, 1, -1);
+      foreach (holders[n])
+        release_held(c, int'(grant_word[holders[n]][6:3]), int'(grant_word[holders[n]][7]), -1);
       foreach (holders[n])
         wait_grant_done(holders[n], 1000);
       wait_quiet(2000);
-      watch_on.delete(t);
+      watch_on.delete(waiting_tb);
     endtask
 
     // A budget of 100 units and one grant of a CBG of two code blocks with
@@ -1776,8 +1804,8 @@
     // A transport block of carrier c that no late or cut grant has left in
     // doubt and that has no job pending, one whose descriptors
     // were never written where there is one.
-    // The cases that follow take their transport blocks here, because the
-    // random grants of earlier cases leave some of carrier 3 in doubt.
+    // Cases take their transport blocks here, because the random grants of
+    // earlier cases leave some of them in doubt.
     static function automatic int clear_tb(input int c, ref int taken [$]);
       int t;
       bit fresh;
