@@ -57,6 +57,17 @@ $(CHECK_ROW): scripts/check_floorplan.py flow/partition.py $(CHECK_PART_DEF) $(C
 	    --top-def $(CHECK_TOP_DEF) > $@.tmp || (cat $@.tmp; rm -f $@.tmp; exit 1)
 	mv $@.tmp $@
 
+# Proofs that survivors of the top's mutant draw change no output, since the
+# sign-off decides no survivor at the top's size. Each proof also runs on a
+# broken copy of its module and must find a counterexample there.
+MUTANT_PROOFS := $(BUILD)/mutant_proofs
+.PHONY: mutant-proofs
+mutant-proofs: $(MUTANT_PROOFS)/summary.txt
+$(MUTANT_PROOFS)/summary.txt: scripts/mutant_proofs.py $(wildcard formal/*.sv) rtl/harq_pkg.sv rtl/job_disp.sv \
+        rtl/desc_rmw.sv rtl/cbg_expand.sv
+	$(PYTHON) scripts/mutant_proofs.py --out $(MUTANT_PROOFS).run > /dev/null || (cat $(MUTANT_PROOFS).run/summary.txt; exit 1)
+	rm -rf $(MUTANT_PROOFS) && mv $(MUTANT_PROOFS).run $(MUTANT_PROOFS)
+
 # constraints and taps of the placed partition against its limits
 early: $(BUILD)/so_part_early/verdict.txt
 $(BUILD)/so_part_early/verdict.txt: signoff/harq_part.toml signoff/harq_part.limits.toml signoff/harq_part.common.toml designs/harq_part.json \
@@ -126,7 +137,7 @@ $(BUILD)/signoff/harq_top.verdict: $(BUILD)/signoff/harq_part.verdict $(TOP)/fin
 # make signoff builds both levels to GDS, runs the sign-off of the partition
 # and then of the top, and beside the top's run the project's own scripts,
 # which need only the final layouts.
-signoff: signoff-top gate flat-timing clock-report macro-slack vt-mix check check-top
+signoff: signoff-top gate flat-timing clock-report macro-slack vt-mix check check-top mutant-proofs
 
 # Combinational paths from the input to the output ports of each level that
 # ships, through cells and not through a register or macro, which the view
