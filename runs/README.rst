@@ -678,6 +678,37 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - 0 (sign-off, 323 of 1,612 windows)
      - 27,950 logic cells, 367,694 over both levels
+   * - ``relayout-top-8``
+     - ``b50b107``
+     - ``harq_top``
+     - GDS, on the partition of ``relayout-part-9`` (built again at
+       ``b50b107``, the same DEF and GDS)
+     - +33.9 (stage report; +0.8 at global route)
+     - 0
+     - +14.4
+     - 163 tracks over on 163 edges, none short of tracks
+     - 0 (router)
+     - 27,974 cells and 7,710 registers synthesized, 97,250 um2 placed (63%)
+   * - ``flat-8``
+     - ``b50b107``
+     - both
+     - flat timing of ``relayout-part-9`` in ``relayout-top-8``
+     - +20.2
+     - 0
+     - +14.4 (between registers, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff-part-11``
+     - ``41093a3``
+     - ``harq_part``
+     - whole sign-off of ``relayout-part-9``: PASS
+     - +38.3 (sign-off)
+     - 0
+     - +15.3
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 7,170.8 um2 of cells placed, 75.9%
 
 Records
 -------

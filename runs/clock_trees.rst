@@ -1,7 +1,7 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-91a790e``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-8``,
 and is copied into runs/ from the build on purpose, by make records.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
@@ -27,51 +27,51 @@ Registers
    * - ``harq_part``
      - ``clk``
      - SS
-     - 6991
-     - 209.2
-     - 219.6
-     - 241.5
-     - 32.3
+     - 6928
+     - 211.1
+     - 220.9
+     - 240.3
+     - 29.2
    * - ``harq_top``
      - ``clk``
      - SS
      - 7609
-     - 234.3
-     - 252.3
-     - 279.8
-     - 45.4
+     - 246.0
+     - 269.4
+     - 293.4
+     - 47.4
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 101
-     - 254.8
-     - 256.7
-     - 262.8
-     - 8.0
+     - 268.2
+     - 271.0
+     - 273.5
+     - 5.3
    * - ``harq_part``
      - ``clk``
      - FF
-     - 6991
-     - 127.0
-     - 134.1
-     - 147.4
-     - 20.4
+     - 6928
+     - 125.7
+     - 133.3
+     - 146.4
+     - 20.6
    * - ``harq_top``
      - ``clk``
      - FF
      - 7609
-     - 161.8
-     - 178.1
-     - 199.9
-     - 38.1
+     - 164.5
+     - 185.3
+     - 206.6
+     - 42.2
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 101
-     - 165.4
-     - 168.0
-     - 170.7
-     - 5.2
+     - 174.5
+     - 177.4
+     - 180.4
+     - 5.9
 
 Port registers
 --------------
@@ -95,55 +95,55 @@ period of that clock.
    * - ``harq_part``
      - ``clk``
      - SS
-     - 431
-     - 216.5
-     - 219.6
-     - 9.6
+     - 434
+     - 217.6
+     - 220.9
+     - 9.5
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - SS
-     - 1316
-     - 249.1
-     - 252.3
-     - 20.8
+     - 1317
+     - 270.7
+     - 269.4
+     - 24.0
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 86
-     - 256.9
-     - 256.7
-     - 6.0
+     - 270.8
+     - 271.0
+     - 2.8
      - 250.0
      - yes
    * - ``harq_part``
      - ``clk``
      - FF
-     - 431
-     - 132.4
-     - 134.1
-     - 7.2
+     - 434
+     - 131.1
+     - 133.3
+     - 7.0
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - FF
-     - 1316
-     - 177.8
-     - 178.1
-     - 19.7
+     - 1317
+     - 186.3
+     - 185.3
+     - 21.3
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 86
-     - 168.1
-     - 168.0
-     - 2.7
+     - 177.1
+     - 177.4
+     - 2.9
      - 250.0
      - yes
 
@@ -166,69 +166,69 @@ that of the copy's port registers from its own mean at SS.
      - FF offset
      - port distance
    * - ``u_part0``
-     - 386.2
-     - 32.3
-     - 133.9
-     - 261.7
-     - 20.4
-     - 83.6
-     - 9.6
+     - 411.4
+     - 29.2
+     - 142.0
+     - 271.4
+     - 20.6
+     - 86.1
+     - 9.5
    * - ``u_part1``
-     - 390.4
-     - 32.3
-     - 138.1
-     - 261.0
-     - 20.4
-     - 82.9
-     - 9.6
+     - 404.7
+     - 29.2
+     - 135.3
+     - 261.5
+     - 20.6
+     - 76.2
+     - 9.5
    * - ``u_part2``
-     - 396.0
-     - 32.3
-     - 143.7
-     - 266.6
-     - 20.4
-     - 88.5
-     - 9.6
+     - 407.6
+     - 29.2
+     - 138.2
+     - 260.8
+     - 20.6
+     - 75.5
+     - 9.5
    * - ``u_part3``
-     - 387.5
-     - 32.3
-     - 135.2
-     - 251.8
-     - 20.4
-     - 73.7
-     - 9.6
+     - 400.9
+     - 29.2
+     - 131.5
+     - 260.5
+     - 20.6
+     - 75.2
+     - 9.5
    * - ``u_part4``
-     - 399.1
-     - 32.3
-     - 146.8
-     - 266.3
-     - 20.4
-     - 88.2
-     - 9.6
+     - 406.9
+     - 29.2
+     - 137.5
+     - 263.9
+     - 20.6
+     - 78.6
+     - 9.5
    * - ``u_part5``
-     - 385.3
-     - 32.3
-     - 133.0
-     - 255.6
-     - 20.4
-     - 77.5
-     - 9.6
+     - 398.2
+     - 29.2
+     - 128.8
+     - 261.8
+     - 20.6
+     - 76.5
+     - 9.5
    * - ``u_part6``
-     - 391.2
-     - 32.3
-     - 138.9
-     - 262.6
-     - 20.4
-     - 84.5
-     - 9.6
+     - 394.3
+     - 29.2
+     - 124.9
+     - 250.9
+     - 20.6
+     - 65.6
+     - 9.5
    * - ``u_part7``
-     - 398.5
-     - 32.3
-     - 146.2
-     - 262.1
-     - 20.4
-     - 84.0
-     - 9.6
+     - 410.6
+     - 29.2
+     - 141.2
+     - 263.9
+     - 20.6
+     - 78.6
+     - 9.5
 
 Memories
 --------
@@ -251,73 +251,73 @@ less the mean of those registers.
      - pin less mean
    * - ``u_mem_desc.u_ram/clk``
      - SS
-     - 223.9
-     - 62
-     - 213.6 to 229.3
-     - 2.5
-     - 89
-     - 215.0 to 229.3
-     - 3.7
+     - 260.2
+     - 68
+     - 214.8 to 230.4
+     - 38.7
+     - 141
+     - 214.8 to 232.5
+     - 38.9
    * - ``u_mem_jobq.u_regfile/rclk``
      - SS
-     - 255.5
-     - 78
-     - 213.6 to 229.8
-     - 37.3
-     - 99
-     - 210.6 to 221.6
-     - 39.8
+     - 263.4
+     - 93
+     - 211.8 to 227.7
+     - 43.5
+     - 101
+     - 212.3 to 225.0
+     - 47.2
    * - ``u_mem_jobq.u_regfile/wclk``
      - SS
-     - 254.9
-     - 78
-     - 213.6 to 229.8
-     - 36.7
-     - 99
-     - 210.6 to 221.6
-     - 39.2
+     - 263.3
+     - 93
+     - 211.8 to 227.7
+     - 43.4
+     - 101
+     - 212.3 to 225.0
+     - 47.1
    * - ``u_mem_result.u_ram/clk``
      - SS
-     - 246.7
-     - 15
-     - 213.6 to 236.5
-     - 20.4
-     - 66
-     - 215.0 to 227.7
-     - 27.4
+     - 258.3
+     - 11
+     - 217.1 to 234.0
+     - 29.5
+     - 96
+     - 214.8 to 230.3
+     - 37.5
    * - ``u_mem_desc.u_ram/clk``
      - FF
-     - 136.1
-     - 59
-     - 132.0 to 138.6
-     - 1.3
-     - 89
-     - 130.5 to 138.6
-     - 2.0
+     - 166.6
+     - 66
+     - 130.2 to 140.3
+     - 32.0
+     - 141
+     - 130.2 to 142.2
+     - 32.2
    * - ``u_mem_jobq.u_regfile/rclk``
      - FF
-     - 160.5
-     - 78
-     - 129.0 to 140.2
-     - 27.3
-     - 99
-     - 127.8 to 134.9
-     - 28.4
+     - 164.1
+     - 92
+     - 127.4 to 137.9
+     - 31.6
+     - 101
+     - 128.5 to 132.7
+     - 33.3
    * - ``u_mem_jobq.u_regfile/wclk``
      - FF
-     - 159.9
-     - 78
-     - 129.0 to 140.2
-     - 26.7
-     - 99
-     - 127.8 to 134.9
-     - 27.8
+     - 164.1
+     - 92
+     - 127.4 to 137.9
+     - 31.6
+     - 101
+     - 128.5 to 132.7
+     - 33.3
    * - ``u_mem_result.u_ram/clk``
      - FF
-     - 157.6
-     - 14
-     - 132.0 to 141.6
-     - 21.3
-     - 66
-     - 130.7 to 138.4
-     - 23.9
+     - 164.8
+     - 8
+     - 131.0 to 140.3
+     - 27.7
+     - 96
+     - 129.0 to 140.2
+     - 31.2

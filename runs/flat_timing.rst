@@ -311,3 +311,46 @@ least 118.8 ps of setup slack, into the descriptor bank's address from
 ``u_grant_q.in_grant[3]``, against the specification's 60 ps. The threshold
 mix is 3.7% SLVT in the partition (1,477 of 39,540 cells) and 10.9% in the
 top (4,663 of 42,793).
+
+Run ``flat-8``
+--------------
+
+The final netlists and SPEF of ``relayout-part-9`` and ``relayout-top-8``
+(built at ``b50b107``, RTL of the mend of repeated results and per code
+block buffer state) were timed flat as part of ``make signoff``. Every
+group passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - SS setup
+     - SS hold
+     - FF hold
+   * - between registers
+     - +20.2
+     - +31.8
+     - +14.4
+   * - top to partition
+     - +147.8
+     - +180.1
+     - +72.9
+   * - partition to top
+     - +34.3
+     - +212.5
+     - +100.0
+   * - from top inputs
+     - +124.2
+     - +56.4
+     - +18.8
+   * - to top outputs
+     - +87.5
+     - +114.1
+     - +46.4
+
+The port budgets count from ``u_job_arb.head_charge[63]`` at SS (269.3 ps)
+and ``u_job_arb.slot[220]`` at FF (185.3 ps). The memory path check on the
+same partition passed with at least 142.9 ps of setup slack, into the
+result bank's address from ``u_grant_q.in_grant[2]``, against the
+specification's 60 ps. The threshold mix is 4.0% SLVT in the partition
+(2,033 of 50,440 cells) and 15.3% in the top (6,563 of 42,957).

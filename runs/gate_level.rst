@@ -333,6 +333,30 @@ Each run shows one clock phase between the two clocks, and the resets are
 released from power-up, not in mid-traffic (the RTL testbench covers that).
 No run was made at zero delay.
 
+Run ``gate-5``
+--------------
+
+The benches ran on the layouts of the mended RTL (``relayout-part-9`` and
+``relayout-top-8``, built at ``b50b107``), with SDF written from that build
+(445,925 cells annotated), as part of ``make signoff``. Every run passed at
+SS and at FF::
+
+    SCAN SHIFT PASS: 64 chains, 1256 shift cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x000000 as expected, 2565 cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x010000 as expected, 2565 cycles, SS
+    FOUR STATE PASS: release order both, 9 top and 80 partition control outputs known through 1404 cycles, SS
+    FOUR STATE PASS: release order core, 9 top and 80 partition control outputs known through 1579 cycles, SS
+    FOUR STATE PASS: release order register, 9 top and 80 partition control outputs known through 1604 cycles, SS
+    GATE LATENCY PASS: grant to job at most 11 cycles, LLR 3 cycles, SS
+    TIMING CHECKS PASS
+
+The timing checks found one violation in each of the six BIST runs, at a
+synchronizer first stage, and none elsewhere. The seven bad-input cases
+failed on exactly the items that they name, and the scan chain and BIST
+maps of ``doc/generated`` agree with the bench logs of both corners
+(``SCAN MAP PASS: 64 chains``, ``BIST MAP PASS: 24 macros in the map, 4
+runs, 0 findings``).
+
 Run ``gate-4``
 --------------
 

@@ -655,7 +655,7 @@ charging; Results and the open-CBG table) that a bench case must drive:
    * - top 6 (``u_part2``)
      - the first code block of a decision is expanded twice when it is code
        block 27 without a held buffer
-     - a decision whose first code block with work is 27
+     - none: no decision starts there (see below)
    * - top 95, 98, 105
      - an entry's expiry, the room for two openings, a decision without
        work sent to the expansion
@@ -663,5 +663,74 @@ charging; Results and the open-CBG table) that a bench case must drive:
 
 The other survivors (partition 4, 102, 104; top 8, 21, 24, 26) lie in
 logic that this change left alone. Those that the sections above explain
-keep their reasons; the rest were not analysed in this round. Partition 107
+keep their reasons, and the top's are explained below. Partition 107
 of the earlier draw still wants its case.
+
+Bench cases written against these survivors (``drop_leaves_missing``,
+``lost_growth_charged``, ``kept_growth_charged``, ``late_pass_beside_open``
+and others) catch partition 1, 15 and 22 and top 4 and 104. On the bench of
+``1f5cea2`` and the layouts ``relayout-part-9`` and ``relayout-top-8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - whole draw
+     - control draw
+   * - ``signoff-part-11``
+     - 28 of 30 (93.3%), survivors 4 and 21
+     - 18 of 20
+   * - ``signoff-top-10``
+     - 25 of 30 (83.3%, bar 85%), survivors 6, 8, 21, 24 and 26
+     - 16 of 20
+
+No bench case can catch the five survivors of the top's draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no case catches it
+   * - 6 (``u_part2``)
+     - ``dec_first[59]`` stuck at 0 in ``dec_rest``
+     - A decision's work either lies wholly in held code blocks (a combine
+       with pass bits) or contains code block 0 (a flush, or a word of held
+       bits), so the first code block of a decision is held or is code
+       block 0, and bits 33 to 63 of ``dec_first`` are never set. Proved by
+       ``make mutant-proofs`` on ``desc_rmw`` and ``cbg_expand``.
+   * - 8
+     - ``cut_hold[2]`` stuck at 0 in the register port's wait after a core
+       reset
+     - At the specified clocks the acknowledge that a core reset cuts has
+       passed the register side's synchronizer at least one ``reg_clk``
+       cycle before the shortened wait ends, and a new acknowledge waits for
+       the core's hold-off after its reset, so the wait's upper bit changes
+       no access. Not proved.
+   * - 21 (``u_part6``)
+     - the job queue's macro reads in every cycle
+     - The job queue takes the read data only in the cycle after its own
+       read, and BIST compares only after its own reads, so the extra reads
+       change no output. Read from the RTL and not proved.
+   * - 24
+     - ``skid_valid[0]`` stuck at 0 in ``job_disp``'s empty flag
+     - A skid entry is filled only while its port's output register is
+       full and is emptied into it, so the skid term of the flag is
+       redundant. Proved by ``make mutant-proofs`` on ``job_disp``.
+   * - 26
+     - the core side of the register port never takes the pipelined
+       ``reg_rst_n``
+     - Without it, that side drops an access only when the request falls,
+       a few cycles later, so an access that reaches it in that window is
+       performed, still without an acknowledge. The interface leaves open
+       whether an access cut by ``reg_rst_n`` takes effect.
+
+The sign-off decides none of them at the top's size (its note: "survivors
+were not tried for differences that no output uses: the design is too
+large"), so the top's draw stands in ``signoff/pending`` as a tool row.
+Each proof of ``make mutant-proofs`` also runs on a broken copy of its
+module (a skid buffer out of reset full, a code-block mask without code
+block 0, an expander that takes every code block as first) and finds a
+counterexample there. Control survivors 95, 98, 105 and 109 of the top
+were not analysed.
+

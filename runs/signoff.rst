@@ -806,3 +806,35 @@ picks a transport block of carrier 5 whose earlier grant the bench cannot
 place before or after its cut-off, so the bench stops rather than guess.
 The same run passes on the RTL and on the synthesized netlist. The case
 wants a transport block that no earlier traffic has touched.
+
+``signoff-part-11``
+-------------------
+
+The whole run of the partition of ``relayout-part-9`` (placement density
+0.68, RTL of ``e290adb``, built again at ``b50b107`` with the same DEF and
+GDS), started by ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12``
+at ``41093a3``, 27 minutes:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  bench        15 of 15 items passed, 384 s
+    PASS  coverage     3 of 3 items passed, 409 s
+    PASS  drc          3 of 3 items passed, 496 s
+    PASS  slack        54 of 54 items passed, 481 s
+    PASS  ir           2 of 2 items passed, 1393 s
+    PASS  mutants      2 of 2 items passed, 1558 s
+    PASS  gatesim      24 of 24 items passed, 1618 s
+    SIGNOFF PASS harq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +38.3 ps at SS, hold +15.3 ps at FF, static IR drop 0.44%
+(3.07 mV), power 25.2 mW on the workload, coverage 99.8% of lines and
+99.6% of branches, and 50,440 cells placed (75.9%). The whole draw caught
+28 of 30 and the control draw 18 of 20 (survivors 4 and 21, 102 and 104).
+The equivalence check notes that 7 of its 21,231 compare points (bits of
+``u_cbg_track.open_count``) rest on 20,000 random cycles and not on a full
+proof. DRC ran on 36 of the die's 133 windows, as sign-off 1.6d still
+draws its own sample; the platform's deck on the seven windows that no run
+has drawn (``make drc-windows``) found no marker of a judged rule in this
+GDS. The bench runs took 51 s together, above the 40 s that the sign-off
+asks for, which slows its gate-level and mutant checks.
