@@ -709,6 +709,16 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - 0 (sign-off, 36 of 133 windows)
      - 7,170.8 um2 of cells placed, 75.9%
+   * - ``signoff-top-10``
+     - ``41093a3``
+     - ``harq_top``
+     - whole sign-off of ``relayout-top-8``: OPEN on the mutant draw (25 of 30, a tool row)
+     - +49.8 (sign-off)
+     - 0
+     - +14.1
+     - n/a
+     - 0 (sign-off, 323 of 1,612 windows)
+     - 27,950 logic cells, 367,694 over both levels
 
 Records
 -------

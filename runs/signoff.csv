@@ -69,20 +69,20 @@ harq_top,bench_single_carrier_jobs_per_cycle,0.5
 harq_top,bench_skid_wait_late_cycles,805
 harq_top,bench_window_end_ns,7696
 harq_top,bench_window_start_ns,3946
-harq_top,cell_area_um2,5889.07
+harq_top,cell_area_um2,5958.95
 harq_top,core_area_um2,153463
 harq_top,die_area_um2,155336
 harq_top,die_aspect,2.46366
 harq_top,excepted_endpoints,424
 harq_top,exceptions,10
-harq_top,hold_slack_ns,0.009005
+harq_top,hold_slack_ns,0.014078
 harq_top,max_delays_ns,1.25
 harq_top,period_ns,1.25
-harq_top,power_mw,215.989
-harq_top,setup_slack_ns,0.042218
+harq_top,power_mw,217.314
+harq_top,setup_slack_ns,0.049767
 harq_top,synth_cells,27974
 harq_top,timed_endpoints,55813
-harq_top,wire_length_um,906959
+harq_top,wire_length_um,912599
 harq_top_new_data,bench_cycles,9422
 harq_top_new_data,bench_grant_to_job_cycles,11
 harq_top_new_data,bench_jobs_per_cycle,1

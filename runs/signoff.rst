@@ -838,3 +838,45 @@ draws its own sample; the platform's deck on the seven windows that no run
 has drawn (``make drc-windows``) found no marker of a judged rule in this
 GDS. The bench runs took 51 s together, above the 40 s that the sign-off
 asks for, which slows its gate-level and mutant checks.
+
+``signoff-top-10``
+------------------
+
+The whole run of the top of ``relayout-top-8``, on the partition of
+``signoff-part-11``, started by the same ``make signoff`` after it, twelve
+cores, 82 minutes:
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 460 s
+    PASS  coverage     4 of 4 items passed, 490 s
+    PASS  gatesim      24 of 24 items passed, 535 s
+    OPEN  mutants      1 of 2 items passed, 921 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent) [open: tool: ...]
+    PASS  slack        54 of 54 items passed, 3250 s
+    PASS  drc          3 of 3 items passed, 3365 s
+    PASS  ir           2 of 2 items passed, 3899 s
+    PASS  routing      6 of 6 items passed, 4914 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN harq_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, faults, record
+
+Setup is +49.8 ps at SS, hold +14.1 ps at FF, static IR drop 0.78%
+(5.47 mV) against the top's 2% share, power 217.3 mW on the workload,
+coverage 99.5% of lines and 98.9% of branches, and DRC clean on 323 of
+the die's 1,612 windows. The levels count 367,694 logic cells. The gate-level
+expiry run passes on both netlists from every start, since the case
+``tokens_beside_repeats`` now takes transport blocks that no earlier grant
+left in doubt.
+
+The whole draw caught 25 of 30 and the control draw 16 of 20. No bench case
+can catch the five survivors of the whole draw (``runs/mutants.rst``):
+two change no output under any input, which ``make mutant-proofs`` proves
+on their modules, one changes only reads whose data nothing uses, and two
+act only where the interface leaves the register port's outcome open. The
+sign-off decides none of them at this size, so the draw stands in
+``signoff/pending`` as a tool row, and the verdict is OPEN, not PASS.
+``make signoff`` then found the project's scripts up to date from the
+same layouts (gate-level runs ``gate-5``, flat timing ``flat-8``, clock
+figures, memory path slack, the Vt mix and both floorplan checks, every
+one passing); the mutant proofs, added to ``make signoff`` while this run
+went on, were run by ``make mutant-proofs`` and passed.
