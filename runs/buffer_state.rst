@@ -121,21 +121,69 @@ its frozen core (``signoff/pending``, utilization).
 Sign-off
 --------
 
-The whole run of the partition of ``relayout-part-8`` (``signoff-part-10``)
-passed every check but mutants: 25 of 30 against 85%, 17 of 20 in control
-logic, with +56.3 ps setup, +14.5 ps hold and 0.44% static IR drop.
-The whole run of the top (``signoff-top-9``) passed every check but three: mutants (24 of 30), the gate-level expiry run on the final netlist, where a bench self-check stopped on a grant that follows one whose lateness the bench cannot tell, and the level check, which reads the partition's FAIL. It gave +42.2 ps setup, +9.0 ps hold and 0.81% static IR drop. Both draws left survivors in the new table logic, each on one
-entry or lane of one partition instance (``runs/mutants.rst``). Bench cases
-written after the runs drive those entries and lanes: by hand, against the
-sign-off's own mutated netlists, they catch partition survivors 1, 15, 22
-and 97 and top survivors 4 and 104; CI's draw of the top on the head's bench caught 25 of 30, still under the
-85% bar; no whole draw of the partition has run on it.
+The first whole runs judged the layouts of ``relayout-part-8`` and
+``relayout-top-7``. The partition (``signoff-part-10``) passed every check
+but mutants: 25 of 30 against 85%, 17 of 20 in control logic, with
++56.3 ps setup, +14.5 ps hold and 0.44% static IR drop. The top
+(``signoff-top-9``) failed on mutants (24 of 30), on the gate-level expiry
+run on the final netlist, where a bench self-check stopped on a grant that
+follows one whose lateness the bench cannot tell, and on the level check,
+which reads the partition's FAIL; it gave +42.2 ps setup, +9.0 ps hold and
+0.81% static IR drop. The floorplan check failed on the partition's placed
+utilization, 71.9% against the placement density of 0.66 plus five points.
 
-The floorplan check failed on the partition's placed utilization, 71.9%
-against the placement density of 0.66 plus five points. The head commit
-sets the density to 0.68 (``relayout-part-9``: 72.1% placed, routed clean,
-+20.2 ps setup and +16.0 ps hold by the stage reports), which neither run
-judged.
+The fixes that followed: bench cases that drive the surviving entries and
+lanes of the new table logic on the carriers of the mutated instances, the
+case ``tokens_beside_repeats`` moved to transport blocks that no earlier
+grant left in doubt, and a placement density of 0.68. Both levels were
+then laid out again (``relayout-part-9``, ``relayout-top-8``) and judged by
+one ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-part-10``
+     - ``signoff-part-11``
+     - ``signoff-top-9``
+     - ``signoff-top-10``
+   * - verdict
+     - FAIL (mutants)
+     - PASS
+     - FAIL (mutants, gatesim, levels)
+     - OPEN (mutants, a tool row)
+   * - setup (ps)
+     - +56.3
+     - +38.3
+     - +42.2
+     - +49.8
+   * - hold (ps)
+     - +14.5
+     - +15.3
+     - +9.0
+     - +14.1
+   * - IR drop
+     - 0.44%
+     - 0.44%
+     - 0.81%
+     - 0.78%
+   * - mutants, whole draw
+     - 25 of 30
+     - 28 of 30
+     - 24 of 30
+     - 25 of 30
+   * - mutants, control draw
+     - 17 of 20
+     - 18 of 20
+     - 16 of 20
+     - 16 of 20
+
+The top's five survivors cannot be caught by a bench case: two are proved
+to change no output (``make mutant-proofs``), one changes only reads whose
+data nothing uses, and two act only where the interface leaves the
+register port's outcome open (``runs/mutants.rst``). The sign-off decides
+none of them at the top's size, so the top's draw stands in
+``signoff/pending`` as a tool row and the top is not signed off.
 
 Not covered
 -----------
@@ -149,5 +197,5 @@ Not covered
 - The bench checks the jobs of a decision as a set, not the held-first
   order, and no case checks that a start of new data keeps the level choice
   of a CBG with held bits.
-- The bench's twelve runs take 64 s on the mended RTL, which simulates
-  about 1.5 times slower a cycle, against the 40 s asked.
+- The bench's twelve runs take 51 to 61 s on the mended RTL, which
+  simulates about 1.5 times slower a cycle, against the 40 s asked.
