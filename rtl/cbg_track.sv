@@ -11,6 +11,7 @@ module cbg_track
   input  logic [2:0]                 open_cbg,
   input  logic [1:0]                 open_gen,
   input  logic [31:0]                open_work,
+  input  logic [31:0]                open_keep,
   input  logic                       open_grows,
 
   // the last opening's decision dropped at its cut-off before expansion
@@ -78,6 +79,7 @@ module cbg_track
   // awaiting (failed 1, outstanding 1), failed result or held buffer after a
   // drop (1, 0), and passed or missing (0, 0), where a missing code block, a
   // drop without a held buffer or a late pass, only sets the entry's flag.
+  // A buffer held above the opening's count has no job and is kept as (0, 1).
   // An entry stays after its close until no code block awaits, so that every
   // job of the opening leaves it once.
   logic [NUM_OPEN-1:0]        entry_open;
@@ -101,7 +103,7 @@ module cbg_track
 
   always_comb begin
     for (int e = 0; e < NUM_OPEN; e++) begin
-      entry_done[e] = entry_outstanding[e] == 32'd0;
+      entry_done[e] = (entry_outstanding[e] & entry_failed[e]) == 32'd0;
     end
   end
 
@@ -460,7 +462,7 @@ module cbg_track
         entry_cbg[e] <= open_cbg;
         entry_gen[e] <= open_gen;
         entry_grows[e] <= open_grows;
-        entry_outstanding[e] <= cut_with_open ? 32'd0 : open_work;
+        entry_outstanding[e] <= (cut_with_open ? 32'd0 : open_work) | open_keep;
         entry_failed[e] <= open_work & ~(cut_with_open ? cut_lose : 32'd0);
         entry_any_held[e] <= cut_with_open && cut_keep != 32'd0;
         entry_any_missing[e] <= cut_with_open && cut_lose != 32'd0;
@@ -492,7 +494,7 @@ module cbg_track
   always_comb begin
     drop_found = 1'b0;
     for (int e = 0; e < NUM_OPEN; e++) begin
-      if (lane_hit[NUM_DEC][e] && |(entry_outstanding[e] & lane_done[NUM_DEC])) begin
+      if (lane_hit[NUM_DEC][e] && |(entry_outstanding[e] & entry_failed[e] & lane_done[NUM_DEC])) begin
         drop_found = 1'b1;
       end
     end
@@ -504,15 +506,18 @@ module cbg_track
     end
   end
 
-  // bank word: pass bits, or held bits when a code block is missing or the
-  // buffers stand at two levels; pass bits above the CBG's code block count
-  // are written as 1, held bits as 0
+  // Bank word: pass bits, or held bits when a code block is missing or the
+  // buffers stand at two levels. Above the CBG's code block count only kept
+  // buffers read held. The close's pass test leaves them out.
+  logic [31:0] rec_held;
+
   assign rec_failed = entry_failed[rec_index];
+  assign rec_held = rec_failed | entry_outstanding[rec_index];
   assign rec_pt = slot_pt[rec_slot];
   assign result_ce = rd_issue || (rec_valid && !rec_written && rec_final);
   assign result_we = !rd_issue && rec_valid && !rec_written && rec_final;
   assign result_addr = rd_issue ? rd_addr : {rec_pt, rec_cbg};
-  assign result_wdata = rec_map ? rec_failed : ~rec_failed;
+  assign result_wdata = rec_map ? rec_held : ~rec_held;
 
   // report to the slot and CBG state update, in the cycle after the record
   assign rep_valid = rec_written && rec_first;

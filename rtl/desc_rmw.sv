@@ -76,6 +76,7 @@ module desc_rmw
   output logic [2:0]                 open_cbg,
   output logic [1:0]                 open_gen,
   output logic [31:0]                open_work,
+  output logic [31:0]                open_keep,
 
   // slots whose tokens are still being made
   input  logic                       expand_busy,
@@ -389,6 +390,9 @@ module desc_rmw
   logic [9:0] footprint_held;
   logic       holds_buffer;
   logic       grows;
+  logic [31:0] held_now;
+  logic       kept_any;
+  logic [9:0] footprint_larger;
   logic [3:0] tx_count;
 
   // A bank word of pass bits means a held buffer for every code block that
@@ -399,6 +403,12 @@ module desc_rmw
   assign footprint_held = stage_prior ? old_desc.prior : old_desc.footprint;
   assign holds_buffer = stage_map ? |result_rdata : (old_desc.valid && !(&result_rdata));
   assign grows = footprint_grant > footprint_held;
+  assign footprint_larger = (holds_buffer && !grows) ? footprint_held : footprint_grant;
+
+  // A buffer held above the new count gets no job, so it stays at the held
+  // level. The CBG keeps that level, to avoid undercharging it later.
+  assign held_now = stage_map ? result_rdata : (old_desc.valid ? ~result_rdata : 32'd0);
+  assign kept_any = |(held_now & ~stage_mask);
 
   assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || !stage_may_combine
                  || (old_desc.cb_count_m1 != walk_cb_count_m1);
@@ -413,7 +423,7 @@ module desc_rmw
     new_desc.rv = walk_rv;
     new_desc.tx_count = tx_count;
     new_desc.cb_count_m1 = walk_cb_count_m1;
-    if (holds_buffer && !grows) begin
+    if (holds_buffer && (!grows || kept_any)) begin
       new_desc.footprint = footprint_held;
     end else begin
       new_desc.footprint = footprint_grant;
@@ -441,9 +451,9 @@ module desc_rmw
       dec_combine <= !flush;
       dec_work <= work;
       dec_any <= |work;
-      dec_held <= stage_map ? result_rdata : (old_desc.valid ? ~result_rdata : 32'd0);
+      dec_held <= held_now;
       dec_charge_incr <= grows ? footprint_grant - footprint_held : 10'd0;
-      dec_charge_full <= new_desc.footprint;
+      dec_charge_full <= footprint_larger;
       dec_sb_base <= new_desc.sb_base;
       dec_cb_shift <= new_desc.cb_shift;
     end
@@ -468,6 +478,9 @@ module desc_rmw
   assign open_cbg = dec_cbg;
   assign open_gen = dec_gen;
   assign open_work = dec_work;
+
+  // every held code block within the count has work
+  assign open_keep = dec_held & ~dec_work;
 
   // descriptor write-back on the next edge without a read
   always_ff @(posedge clk) begin

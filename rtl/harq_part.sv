@@ -319,6 +319,7 @@ module harq_part
   logic [2:0]   open_cbg;
   logic [1:0]   open_gen;
   logic [31:0]  open_work;
+  logic [31:0]  open_keep;
   logic         expand_busy;
   logic         tok_valid;
   logic         tok_ready;
@@ -385,6 +386,7 @@ module harq_part
     .open_cbg         (open_cbg),
     .open_gen         (open_gen),
     .open_work        (open_work),
+    .open_keep        (open_keep),
     .expand_busy      (expand_busy),
     .tok_valid        (tok_valid),
     .tok_slot         (tok.slot),
@@ -449,6 +451,7 @@ module harq_part
     .open_cbg         (open_cbg),
     .open_gen         (open_gen),
     .open_work        (open_work),
+    .open_keep        (open_keep),
     .open_grows       (dec_charge_incr != 10'd0 && dec_held != 32'd0),
     .cut_valid        (dec_cut),
     .cut_work         (dec_work),

@@ -204,11 +204,13 @@ module job_arb
     disp_job <= dispatch_job;
   end
 
-  // arrival against the buffer, a later one goes behind equal deadlines
+  // arrival against the buffer: deadline, then charge, and behind equal keys
   always_comb begin
     for (int p = 0; p < NUM_PARTS; p++) begin
       for (int s = 0; s < HEAD_DEPTH; s++) begin
-        slot_behind[p][s] = !earlier(part_job_data[p].deadline, slot[p][s].deadline);
+        slot_behind[p][s] = !(earlier(part_job_data[p].deadline, slot[p][s].deadline)
+                              || (part_job_data[p].deadline == slot[p][s].deadline
+                                  && part_job_data[p].charge < slot[p][s].charge));
         slot_busy[p][s] = 1'b0;
         for (int i = 0; i < HEAD_DEPTH; i++) begin
           slot_busy[p][s] = slot_busy[p][s] || (order_valid[p][i] && order[p][i] == 2'(s));

@@ -47,7 +47,7 @@ module ready_list #(
   // Entries stay where they were inserted, and their order is kept as a
   // matrix with one flop per pair (precedes[i][j] is 1 when entry i goes first).
   logic [DEPTH-1:0][DEPTH-1:0]        precedes;
-  logic [DEPTH-1:0][DEPTH-1:0]        same_cutoff;
+  logic [DEPTH-1:0][DEPTH-1:0]        same_key;
 
   // insertion
   logic [DEPTH-1:0] insert;
@@ -66,17 +66,20 @@ module ready_list #(
     end
   end
 
-  // ties go behind the entries already held, so equal cut-offs keep arrival order
+  // Equal cut-offs go by charge, smaller first, so that a held code block
+  // passes a job of its grant that waits for budget. Full ties keep arrival
+  // order. The top's head buffers use the same key.
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      new_before[j] = harq_pkg::earlier(cut_rd_cutoff, cutoff_q[j]);
-      new_same[j] = cut_rd_cutoff == cutoff_q[j];
+      new_before[j] = harq_pkg::earlier(cut_rd_cutoff, cutoff_q[j])
+                   || (cut_rd_cutoff == cutoff_q[j] && in_token.charge < token_q[j].charge);
+      new_same[j] = cut_rd_cutoff == cutoff_q[j] && in_token.charge == token_q[j].charge;
     end
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_row
     assign precedes[i][i] = 1'b0;
-    assign same_cutoff[i][i] = 1'b1;
+    assign same_key[i][i] = 1'b1;
 
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
       logic order_q;
@@ -97,8 +100,8 @@ module ready_list #(
 
       assign precedes[i][j] = order_q;
       assign precedes[j][i] = !order_q;
-      assign same_cutoff[i][j] = same_q;
-      assign same_cutoff[j][i] = same_q;
+      assign same_key[i][j] = same_q;
+      assign same_key[j][i] = same_q;
     end
   end
 
@@ -116,13 +119,13 @@ module ready_list #(
     end
   end
 
-  // An equal cut-off never overtakes, because the top would evict the new job
+  // An equal key never overtakes, because the top would evict the new job
   // again and the same pair would trade places every cycle.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       ahead_of_sent[i] = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
-        if (sent_q[j] && precedes[i][j] && !same_cutoff[i][j])
+        if (sent_q[j] && precedes[i][j] && !same_key[i][j])
           ahead_of_sent[i] = 1'b1;
       end
     end
