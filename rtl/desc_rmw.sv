@@ -106,6 +106,7 @@ module desc_rmw
   logic [4:0] walk_cb_count_m1;
   logic [9:0] walk_footprint;
   logic [7:0] walk_remaining;
+  logic [7:0] walk_held;
   logic       walk_active;
   logic [2:0] walk_first;
 
@@ -148,6 +149,7 @@ module desc_rmw
   logic [1:0]             candidate_busy;
   logic [1:0]             candidate_same_data;
   logic [1:0][7:0]        candidate_work;
+  logic [1:0][7:0]        candidate_held;
   logic [1:0][2:0]        candidate_first;
   logic [1:0][7:0]        candidate_sent;
   logic [1:0][7:0]        candidate_passed;
@@ -194,9 +196,17 @@ module desc_rmw
         candidate_work[c] = candidate_sent[c];
         candidate_may_combine[c] = 8'd0;
       end
+      // CBGs that may hold a buffer are read first, so that their held jobs
+      // reach the ready list ahead of full charges of the same grant
+      candidate_held[c] = candidate_work[c] & ~candidate_passed[c];
       candidate_first[c] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
         if (candidate_work[c][i]) begin
+          candidate_first[c] = 3'(i);
+        end
+      end
+      for (int i = 7; i >= 0; i--) begin
+        if (candidate_held[c][i]) begin
           candidate_first[c] = 3'(i);
         end
       end
@@ -208,6 +218,7 @@ module desc_rmw
   logic       head_tb_busy;
   logic       head_same_data;
   logic [7:0] head_work;
+  logic [7:0] head_held;
   logic       head_any_work;
   logic [2:0] head_first;
   logic [7:0] head_may_combine;
@@ -217,6 +228,7 @@ module desc_rmw
   assign head_tb_busy = queue_valid ? candidate_busy[0] : candidate_busy[1];
   assign head_same_data = queue_valid ? candidate_same_data[0] : candidate_same_data[1];
   assign head_work = queue_valid ? candidate_work[0] : candidate_work[1];
+  assign head_held = queue_valid ? candidate_held[0] : candidate_held[1];
   assign head_first = queue_valid ? candidate_first[0] : candidate_first[1];
   assign head_any_work = |head_work;
 
@@ -227,6 +239,11 @@ module desc_rmw
     walk_first = 3'd0;
     for (int i = 7; i >= 0; i--) begin
       if (walk_remaining[i]) begin
+        walk_first = 3'(i);
+      end
+    end
+    for (int i = 7; i >= 0; i--) begin
+      if (walk_remaining[i] && walk_held[i]) begin
         walk_first = 3'(i);
       end
     end
@@ -291,6 +308,12 @@ module desc_rmw
       walk_remaining <= '0;
     end else if (walk_issue) begin
       walk_remaining <= walk_remaining & ~(8'd1 << walk_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start && head_any_work) begin
+      walk_held <= head_held;
     end
   end
 
