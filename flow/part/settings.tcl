@@ -104,7 +104,7 @@ set clock_layers M4-M6
 set clock_wire_layer M5
 
 # placement
-set place_density 0.68
+set place_density 0.71
 
 # clock tree
 set clock_buffer BUFx12f_ASAP7_75t_L
