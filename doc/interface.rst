@@ -102,8 +102,10 @@ Jobs
    because its cut-off was reached. Which port carries a job is free among
    the ports with room. Jobs leave in earliest-cut-off order among the jobs
    that are at the heads of the per-carrier head buffers and fit their
-   budgets, the lower carrier first among equal cut-offs. The order of jobs
-   with equal cut-offs of one carrier follows their arrival. A job may wait
+   budgets, the lower carrier first among equal cut-offs. Jobs of one
+   carrier with equal cut-offs leave in the order of their charge, smaller
+   first, and of equal charges in the order in which the partition made
+   them (specification, Expansion and the ready list). A job may wait
    at its port for as long as ``jobK_ready`` stays low. Until the decoder
    has taken it and returned its first result, the next grant of its process
    and transport block is not started, and a result that a decoder sends
@@ -237,6 +239,22 @@ Collisions and their outcomes
    * - a job that never fits its budget
      - it waits at the head of its carrier's head buffer until its cut-off,
        then it is dropped and counted in ``EXPIRED_DROPS``
+   * - a grant whose held code blocks spend the carrier's budget, with jobs
+       that are charged in full made ahead of its held jobs (a CBG without a
+       buffer before a held CBG)
+     - each held job overtakes the jobs of larger charge once its token is in
+       the ready list, so it is dispatched first, and its pass releases the
+       budget for the others; when ``READY_DEPTH`` or more jobs of the
+       carrier that do not fit wait ahead of it, its token stays in the job
+       queue and the jobs are dropped at the cut-off
+   * - a grant of new data with fewer code blocks than a CBG whose buffer
+       above that count is held
+     - the buffer stays held and gets no job; the CBG is acknowledged once
+       its code blocks within the count pass; the next grant whose count
+       covers the buffer charges it as held, and until then the CBG's
+       decisions keep the held level *L* as the footprint, so a buffer of
+       the CBG that grows above *L* is charged its growth again by later
+       grants (specification, Occupancy charging)
    * - an urgent job on a carrier whose head buffer holds four later jobs
      - once its token is in the ready list, whose ``READY_DEPTH`` entries
        include the jobs sent to the top, the urgent job is sent to the head

@@ -507,8 +507,8 @@ therefore costs two cycles of the descriptor bank.
      - code blocks less one, from the flushing grant
    * - 24:15
      - ``footprint``
-     - level to which the last decision's jobs bring their buffers, in
-       units
+     - level at which the last decision counts the CBG's buffers, in units
+       (Occupancy charging)
    * - 48:25
      - ``sb_base``
      - soft-buffer base of the CBG, set at a flush
@@ -648,16 +648,25 @@ descriptor. The final record of an opening writes the word and the flop:
    * - 0
      - no code block missing, and no job of a held code block dropped in an
        opening that grew the level
-     - pass bits, written as 1 above the CBG's code blocks
+     - pass bits
      - every code block whose pass bit is 0, if the descriptor is valid
      - descriptor's ``footprint``
    * - 1
      - a code block missing, or the job of a held code block dropped in an
        opening that grew the level
-     - held bits, written as 0 above the CBG's code blocks
+     - held bits
      - every code block whose held bit is 1
      - descriptor's ``prior`` after an opening that grew the level and lost
        the job of a held code block, else descriptor's ``footprint``
+
+The word also covers the code blocks above the opening's count. The final
+record keeps the state that such a code block had at the opening's decision,
+so one that was held then reads held (0 in a word of pass bits, 1 in a word
+of held bits) and every other one reads not held. A buffer kept in this
+way stays held until a grant whose count covers it decodes it. It has no job
+in the opening and takes no part in its close, so a CBG whose code blocks
+within the count all passed is acknowledged. Its word then holds pass bits,
+and ``held_map`` does not mask its all-passed flop.
 
 A CBG holds a buffer when its word marks a code block held. One whose
 descriptor is not valid, whose pass bits are all 1 or whose held bits are
@@ -666,10 +675,10 @@ have passed or be missing.
 
 An opening grows the level when it has work on a held code block and
 *F* > *L*, with *F* the grant's footprint. A held buffer whose job such an
-opening drops stays at *L* while the descriptor's ``footprint`` says *F*,
-so that opening leaves held bits whatever else it left, and they take *L*
-from ``prior``. Every other opening leaves its held buffers at the
-descriptor's ``footprint``.
+opening drops stays at *L* while the buffers of its dispatched jobs reach
+*F*, so that opening leaves held bits whatever else it left, and they take
+*L* from ``prior``. Every other opening leaves its held buffers at the
+descriptor's ``footprint`` or above it.
 
 A CBG whose word holds held bits has not passed, so its all-passed flop
 (Results and the open-CBG table) keeps this choice instead. The final record
@@ -695,9 +704,12 @@ A job is charged as follows:
 
 Each decision writes the descriptor's ``footprint`` back as the larger of
 *F* and *L* when the CBG holds a buffer, else *F*, and ``prior`` as the
-level that it took (*L*, or *F* when the CBG holds none). A held buffer that
-stands at *L* is therefore charged exactly its growth, and the top's budget
-never counts less than the controller holds. This holds after a close at
+level that it took (*L*, or *F* when the CBG holds none). A decision in a
+CBG that holds a buffer above the grant's count writes *L* back as
+``footprint`` whatever *F* is, because that buffer gets no job and stays at
+*L*. Every held buffer therefore stands at *L* or above, a held buffer that
+stands at *L* is charged exactly its growth, and the top's budget never
+counts less than the controller holds. This holds after a close at
 the cut-off with a result missing too, because a result that comes after
 the close still sets its code block's state. A job charged 0 fits a budget
 that the CBG has spent, and when it passes, the release of its total makes
@@ -719,6 +731,18 @@ These rules cost the following:
   jobs in this way again grows the level, so *L* stays, and every later
   transmission with a footprint above *L* can wait in the same way, until
   one comes with a footprint of at most *L* or the budget is written.
+- While a CBG keeps a buffer above the count, a held buffer within the count
+  that an opening grows to *F* is still recorded at *L*, so later openings
+  charge its growth again until it passes, and its jobs can wait in the
+  same way.
+- Both waits need a carrier budget larger than the footprint of the waiting
+  grant. The opening that left two levels held a buffer at each, and the
+  held job would fit at its exact charge only if the budget also covered
+  its growth to the waiting grant's footprint, so a budget of one footprint
+  is never affected.
+- A kept buffer stays spent until a grant whose count covers it decodes it.
+  While it spends a budget of one footprint, grants whose count leaves it
+  out wait at their head buffer until their cut-off.
 - A code block without a buffer in a CBG that holds one is charged the
   larger of *F* and *L*, so that every held buffer stands at one level. This
   counts it *L* - *F* high when *F* < *L*.
@@ -731,36 +755,45 @@ Expansion and the ready list
 
 ``cbg_expand`` turns each decision into one job token a cycle, one for each
 code block with work. The code blocks held at the decision go first, in
-ascending order, and the others follow in ascending order, so that a job
-charged in full never stands at a head buffer ahead of a held job of its CBG
-whose pass could free the budget. A token (50 bits) holds the slot, CBG,
-code block, generation, combine flag, charge and soft-buffer address, and a
-``held`` bit that is 1 when the code block's buffer was held at the
-decision. Tokens pass through the 64-entry pending-job queue (``job_queue``,
-the 64x64 register file), which is bypassed while it is empty, into the
-ready list.
+ascending order, and the others follow in ascending order, so that the held
+jobs of a CBG reach the ready list ahead of its other jobs. A token (50
+bits) holds the slot, CBG, code block, generation, combine flag, charge and
+soft-buffer address, and a ``held`` bit that is 1 when the code block's
+buffer was held at the decision. Tokens pass through the 64-entry
+pending-job queue (``job_queue``, the 64x64 register file), which is
+bypassed while it is empty, into the ready list.
 
 The ready list holds ``READY_DEPTH`` entries in flops, each a token and its
-cut-off, sorted by cut-off (ties in arrival order). It takes one token a
-cycle. The earliest entry that has not been sent to the top is rebuilt into
-a full job from its token and the slot's fields in the head register, and
-offered to the top. Each job that is dropped, at a head buffer or in the
-ready list, is reported to the open-CBG table with its slot, CBG, code block
-and ``held`` bit, one drop a cycle. A drop that the top reports goes first,
-and the ready list drops its earliest expired entry only in a cycle in which
-the top reports no drop.
+cut-off, sorted by cut-off, then by charge, smaller first, and then by
+arrival. A job is earlier than another when it comes first in this order,
+both for the send rule and for the eviction (Head buffers and the job
+hand-over). It takes one token a cycle. The earliest entry that has not been
+sent to the top is rebuilt into a full job from its token and the slot's
+fields in the head register, and offered to the top. Each job that is
+dropped, at a head buffer or in the ready list, is reported to the open-CBG
+table with its slot, CBG, code block and ``held`` bit, one drop a cycle. A
+drop that the top reports goes first, and the ready list drops its earliest
+expired entry only in a cycle in which the top reports no drop.
+
+Within one grant, and with footprints of at least one unit, a held job
+always has the smaller charge, so every held job of a grant goes ahead of
+the grant's other jobs, and its pass can free the budget for them. This
+holds only for a held job that reaches the ready list. Tokens leave the job
+queue in arrival order, so when ``READY_DEPTH`` or more jobs of the carrier
+that do not fit wait ahead of a held job, its token stays in the job queue,
+and the jobs wait until the cut-off drops them.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top keeps a head buffer for each partition, sorted by cut-off, of four
-entries and one more for a replacement. A job sent to the top stays in the
-partition's ready list, marked sent, until the top reports it done
-(``job_done``), or evicted (``job_evict``), which makes it unsent again. The
-done report says whether the job was dispatched or dropped at its cut-off
-(``job_done_dispatched``). It frees the ready-list entry in either case, and
-a drop is reported to the open-CBG table. The tag of a job is
-{slot, cbg, cb}, unique among live jobs.
+The top keeps a head buffer for each partition, sorted in the order of the
+ready list, of four entries and one more for a replacement. A job sent to
+the top stays in the partition's ready list, marked sent, until the top
+reports it done (``job_done``), or evicted (``job_evict``), which makes it
+unsent again. The done report says whether the job was dispatched or dropped
+at its cut-off (``job_done_dispatched``). It frees the ready-list entry in
+either case, and a drop is reported to the open-CBG table. The tag of a job
+is {slot, cbg, cb}, unique among live jobs.
 
 The partition sends its earliest unsent job when fewer than four of its
 entries are marked sent, or when exactly four are and that job is earlier
@@ -1053,9 +1086,26 @@ a bench case.
        that it does not hold as a flush; the job is charged as one without a
        buffer, because its code block is missing
    * - a held CBG is flushed by data with more code blocks
-     - a code block counts as held only below the descriptor's
-       ``cb_count_m1`` + 1; a new code block is charged as one without a
-       buffer
+     - above the count of the opening that wrote the word, a code block
+       reads held only if it was held at that opening's decision; a new code
+       block is charged as one without a buffer
+   * - a flush of new data with fewer code blocks leaves a held buffer above
+       its count, and every later grant charges that buffer in full against
+       the budget that it spends
+     - the final record keeps a code block above the count that was held at
+       the decision, and a decision in a CBG that keeps one writes *L* back
+       as the footprint (Occupancy charging)
+   * - a kept buffer written as a held bit, or recorded at ``prior`` because
+       it stays at *L* below a grown footprint, gives a CBG that passed a
+       word of held bits, whose ``held_map`` masks the all-passed flop
+     - a kept buffer takes the polarity of the word, and the footprint stays
+       at *L* while it is kept, so that only a missing code block or a lost
+       held job in an opening that grew the level leaves held bits
+   * - a job charged in full stands at the head buffer ahead of a held job
+       of the same grant and another CBG, whose pass alone could free the
+       budget
+     - the ready list and the head buffers order equal cut-offs by charge,
+       smaller first (Expansion and the ready list)
    * - a grant repeats the NDI with another ``cb_count_m1``, and a passed CBG
        is skipped with an ACK
      - a grant that repeats the NDI of its transport block must keep its
