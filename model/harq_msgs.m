@@ -35,9 +35,10 @@ const
   -- 1 one passed, 2 one held
   LATE_PASS: 0;
 
-  -- set to true to keep a buffer that a flush of fewer code blocks leaves
-  -- above its count, as a held bit of a CBG in M_MIXED or M_PRIOR
-  KEEP_ABOVE: false;
+  -- set to false to write every code block above an opening's count as not
+  -- held, which forgets a buffer that a flush of fewer code blocks leaves
+  -- there
+  KEEP_ABOVE: true;
 
   -- set to true to keep one held bit per CBG, set at the end of an opening
   -- in which a code block did not pass and no job was dropped, or which
@@ -56,6 +57,10 @@ const
   -- set to false to expand the code blocks of a CBG in ascending order
   -- alone, rather than those of held buffers first
   HELD_FIRST: true;
+
+  -- set to false to have the jobs of a grant leave in the order in which
+  -- they were made, rather than by charge, smaller first
+  CHARGE_ORDER: true;
 
 type
   proc_t: 0..NPROC-1;
@@ -269,11 +274,24 @@ begin
   return n < b;
 end;
 
--- jobs of one grant leave in the order in which they were made
+-- Jobs of one grant share their cut-off, so the ready list and the head
+-- buffer order them by charge and then by arrival. A job still in the
+-- decision register has not arrived.
+function ahead_of(p: proc_t; k: cbg_t; n: cb_t; c: cbg_t; b: cb_t): boolean;
+var made_before: boolean;
+begin
+  made_before := k < c | (k = c & expanded_before(p, c, n, b));
+  if !CHARGE_ORDER | jobs[p][k][n].loc != READY then
+    return made_before;
+  end;
+  return jobs[p][k][n].charge < jobs[p][c][b].charge |
+         (jobs[p][k][n].charge = jobs[p][c][b].charge & made_before);
+end;
+
 function first_job(p: proc_t; c: cbg_t; b: cb_t): boolean;
 begin
   return !exists k: cbg_t do exists n: cb_t do
-           (k < c | (k = c & expanded_before(p, c, n, b))) & jobs[p][k][n].loc != NONE
+           jobs[p][k][n].loc != NONE & !(k = c & n = b) & ahead_of(p, k, n, c, b)
          end end;
 end;
 
@@ -355,15 +373,12 @@ begin
 end;
 
 -- A held code block of a CBG in M_HELD is one that has not passed, and in
--- M_MIXED and M_PRIOR one with its held bit set. Both lie within the
--- descriptor's count, because the bank word has pass bits of 1 and held bits
--- of 0 above it, unless KEEP_ABOVE is set.
+-- M_MIXED and M_PRIOR one with its held bit set. Above the descriptor's
+-- count that is a buffer kept from an earlier decision.
 function held_code_block(p: proc_t; c: cbg_t; b: cb_t): boolean;
 begin
-  if mode[p][c] = M_NONE then
+  if mode[p][c] = M_NONE | (!KEEP_ABOVE & b > desc[p][c].cb_count_m1) then
     return false;
-  elsif b > desc[p][c].cb_count_m1 then
-    return KEEP_ABOVE & mode[p][c] != M_HELD & bitmap[p][c][b];
   elsif mode[p][c] = M_HELD then
     return !bitmap[p][c][b];
   end;
@@ -504,15 +519,14 @@ end;
 -- or lost the job of its held buffer is held, one that lost its job without
 -- a held buffer or passed late is missing, and a missing code block is kept
 -- only as a flag of the CBG, so the bitmap then holds held bits. A code block
--- above the opening's count is neither, so a buffer that a flush of fewer
--- code blocks left is no longer known. A job still in the decoder counts as
--- held, which happens only with COUNT_RESULTS.
+-- above the opening's count keeps the held state of its decision, in either
+-- kind of word. A job still in the decoder counts as held, which happens only
+-- with COUNT_RESULTS.
 procedure free_entry(p: proc_t; c: cbg_t);
 var passed: array [cb_t] of boolean;
     held: array [cb_t] of boolean;
     any_held: boolean;
     missing: boolean;
-    above: boolean;
     lost_held: boolean;
     dropped: boolean;
     failed: boolean;
@@ -520,7 +534,6 @@ var passed: array [cb_t] of boolean;
 begin
   any_held := false;
   missing := false;
-  above := false;
   lost_held := false;
   dropped := false;
   failed := false;
@@ -548,9 +561,9 @@ begin
       end;
     elsif KEEP_ABOVE then
       held[b] := open[p][c].held_before[b];
+      passed[b] := !held[b];
       if held[b] then
         any_held := true;
-        above := true;
       end;
     end;
   end;
@@ -561,10 +574,10 @@ begin
     else
       mode[p][c] := M_NONE;
     end;
-  elsif EARLIER_LEVEL & any_held & open[p][c].grew & (lost_held | above) then
+  elsif EARLIER_LEVEL & any_held & open[p][c].grew & lost_held then
     cover "CBG held at its earlier level" true;
     mode[p][c] := M_PRIOR;
-  elsif missing | above then
+  elsif missing then
     cover "CBG with held and missing buffers" any_held;
     cover "CBG with a missing buffer and none held" !any_held;
     mode[p][c] := M_MIXED;
@@ -967,6 +980,7 @@ var p: proc_t;
     held: boolean;
     f: fp_t;
     level: fp_t;
+    kept: boolean;
 begin
   p := slots[s].g.process;
   f := slots[s].g.footprint;
@@ -982,6 +996,11 @@ begin
     level := held_level(p, c);
   end;
 
+  -- a buffer kept above the grant's count stays at the level, so the level
+  -- is written back whatever the footprint
+  kept := exists b: cb_t do b > slots[s].g.cb_count_m1 & held_code_block(p, c, b) end;
+  cover "held buffer above the count keeps the level" kept & f > level;
+
   -- passes are not kept in M_MIXED and M_PRIOR, so every code block gets a job
   every := flush | mode[p][c] = M_MIXED | mode[p][c] = M_PRIOR;
 
@@ -995,7 +1014,7 @@ begin
   end;
   for b: cb_t do
     held := held_code_block(p, c, b);
-    open[p][c].held_before[b] := KEEP_ABOVE & held & b > slots[s].g.cb_count_m1;
+    open[p][c].held_before[b] := held & b > slots[s].g.cb_count_m1;
     cover "held buffer above the count of a flush" held & b > slots[s].g.cb_count_m1;
     if b <= slots[s].g.cb_count_m1 & (every | !bitmap[p][c][b]) then
       open[p][c].resolution[b] := R_WAIT;
@@ -1033,7 +1052,7 @@ begin
     desc[p][c].footprint := f;
     desc[p][c].prior := f;
   else
-    if level > f then
+    if level > f | kept then
       desc[p][c].footprint := level;
     else
       desc[p][c].footprint := f;
@@ -1381,6 +1400,13 @@ invariant "a code block counted as held has its buffer at the controller"
   forall p: proc_t do forall c: cbg_t do forall b: cb_t do
     open[p][c].busy | !held_code_block(p, c, b) | buffers[p][c][b].held
   end end end;
+
+-- The design reads the all-passed flop masked with held_map, which the
+-- model leaves out, so no CBG whose word holds held bits may read as passed.
+invariant "a passed CBG has a word of pass bits"
+  forall p: proc_t do forall c: cbg_t do
+    !all_passed[p][c] | mode[p][c] = M_NONE | mode[p][c] = M_HELD
+  end end;
 
 -- progress
 invariant "a job that grows no held buffer is not stuck behind the budget"
