@@ -3,6 +3,7 @@ from enum import Enum
 
 NUM_PARTS = 8
 NUM_CBGS = 8
+READY_DEPTH = 8
 TICK_MASK = 0xFFFF
 BUDGET_MAX = 0xFFFF
 COUNTER_MAX = 0xFFFF
@@ -163,8 +164,8 @@ class Mode(Enum):
 
 # The bitmap is the result bank word. In NONE and HELD it holds pass bits, in
 # MIXED and PRIOR held bits, so the code blocks that passed are not known
-# there. Above the code-block count a pass bit is 1 and a held bit 0, so a
-# buffer that a flush of fewer code blocks left is no longer known.
+# there. Above the code-block count a bit reads held only for a buffer that
+# was held at the decision of the opening that wrote the word.
 @dataclass
 class CbgState:
     desc: Descriptor = field(default_factory=Descriptor)
@@ -200,6 +201,7 @@ class Opening:
     earlier_passed: int
     jobs: tuple
     held_before: frozenset = frozenset()
+    kept: frozenset = frozenset()
     grew: bool = False
     any_held: bool = False
     missing: bool = False
@@ -467,8 +469,11 @@ class Partition:
 
         # A held buffer is charged its growth above the level, and any other
         # code block of a CBG with held buffers the level at least, so that
-        # every held buffer of the CBG stands at the level written back.
+        # every held buffer of the CBG stands at the level written back. A
+        # buffer kept above the count stays at the level, so the level is
+        # written back whatever the footprint.
         footprint = grant.footprint
+        kept = frozenset(cb for cb in held if cb > grant.cb_count_m1)
         held = held & work
         charges = {}
         for cb in work:
@@ -494,13 +499,14 @@ class Partition:
         state.desc = Descriptor(valid=True, ndi=grant.ndi, gen=gen, rv=grant.rv,
                                 tx_count=1 if flush else min(desc.tx_count + 1, 15),
                                 cb_count_m1=grant.cb_count_m1,
-                                footprint=footprint if level is None else max(footprint, level),
+                                footprint=(footprint if level is None else
+                                           level if kept else max(footprint, level)),
                                 prior=footprint if level is None else level,
                                 sb_base=sb_base, cb_shift=stride)
         if flush:
             state.current = True
         return Opening(cbg, gen, flush, grant.cb_count_m1, work, earlier_passed, jobs,
-                       held_before=held, grew=level is not None and footprint > level)
+                       held_before=held, kept=kept, grew=level is not None and footprint > level)
 
     # The first result of a job resolves it, and a repeat resolves nothing. A
     # result merges while its CBG is open, and one that comes after the close
@@ -580,17 +586,20 @@ class Partition:
         opening.freed = True
         state = self.cbg_state(plan.grant.process, plan.grant.tb, opening.cbg)
         held = 0
+        for cb in opening.kept:
+            held |= 1 << cb
         for cb, outcome in opening.outcomes.items():
             if outcome == "fail" or (outcome == "drop" and cb in opening.held_before):
                 held |= 1 << cb
+        any_held = opening.any_held or bool(opening.kept)
 
         # A growing opening that lost the job of a held buffer leaves held
         # buffers at two levels, and the lower one is kept.
-        if opening.any_held and opening.grew and opening.held_drop:
+        if any_held and opening.grew and opening.held_drop:
             state.mode, state.bitmap = Mode.PRIOR, held
         elif opening.missing:
             state.mode, state.bitmap = Mode.MIXED, held
-        elif opening.any_held:
+        elif any_held:
             state.mode, state.bitmap = Mode.HELD, ~held & WORD_MASK
         else:
             state.mode, state.bitmap = Mode.NONE, WORD_MASK
@@ -703,6 +712,41 @@ class Partition:
         return Feedback(carrier=self.carrier, process=grant.process, tb=grant.tb, ndi=grant.ndi,
                         ack=ack, timeout=timeout, cbg_count_m1=grant.cbg_count_m1,
                         deadline=grant.deadline, max_iter=max_iter)
+
+
+# Job tokens wait in the job queue in arrival order and enter the ready list
+# while it has room. The ready list, and the head buffer that the top keeps of
+# its front, are sorted by cut-off, then by charge, then by arrival.
+def ahead(job, other):
+    if job.deadline != other.deadline:
+        return earlier(job.deadline, other.deadline)
+    return job.charge < other.charge
+
+
+class ReadyList:
+    def __init__(self, depth=READY_DEPTH):
+        self.depth = depth
+        self.queue = []
+        self.entries = []
+
+    @property
+    def head(self):
+        return self.entries[0] if self.entries else None
+
+    def arrive(self, job):
+        self.queue.append(job)
+        self.fill()
+
+    def leave(self, job):
+        self.entries.remove(job)
+        self.fill()
+
+    def fill(self):
+        while self.queue and len(self.entries) < self.depth:
+            job = self.queue.pop(0)
+            index = next((index for index, entry in enumerate(self.entries) if ahead(job, entry)),
+                         len(self.entries))
+            self.entries.insert(index, job)
 
 
 class Top:

@@ -9,8 +9,8 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
 import check_trace  # noqa: E402
-from harq_ref import (Feedback, Grant, Job, Mode, Partition, Release, Result, Top,  # noqa: E402
-                      earlier, reached)
+from harq_ref import (READY_DEPTH, Feedback, Grant, Job, Mode, Partition, ReadyList,  # noqa: E402
+                      Release, Result, Top, earlier, reached)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -473,18 +473,76 @@ def test_mixed_cbg_decodes_every_code_block_again():
     assert (state.mode, state.bitmap & 0b111, state.desc.footprint) == (Mode.HELD, 0b001, 50)
 
 
-# The bank word has a pass bit of 1 above the count, so code block 1, whose
-# buffer the controller still holds, is charged in full again.
-def test_flush_of_fewer_code_blocks_forgets_a_held_buffer_above_its_count():
+# Code block 1, whose buffer the controller still holds, keeps a pass bit of
+# 0 above the count of the narrower flush, which is acknowledged on code
+# block 0 alone.
+def test_flush_of_fewer_code_blocks_keeps_a_held_buffer_above_its_count():
     part = configured_partition()
     grant = one_block_grant(ndi=1, cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
     run(part, grant, {(0, 0): 1, (0, 1): 0})
-    narrow, _ = run(part, grant.replace(ndi=0, cb_count_m1=0), {(0, 0): 1})
+    narrow, fb = run(part, grant.replace(ndi=0, cb_count_m1=0), {(0, 0): 1})
     assert [(job.cb, job.charge) for job in narrow.jobs] == [(0, 40)]
     state = part.cbg_state(0, 0, 0)
-    assert (state.mode, state.bitmap) == (Mode.NONE, 0xFFFFFFFF)
+    assert (fb.ack, state.mode, state.bitmap) == (0b1, Mode.HELD, 0xFFFFFFFD)
+    same, fb = run(part, grant.replace(ndi=0, cb_count_m1=0, rv=1), {})
+    assert (same.jobs, fb.ack) == ([], 0b1)
     plan = part.start(grant)
-    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(0, 0, 40), (1, 0, 40)]
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(1, 0, 0), (0, 0, 40)]
+
+
+# Code block 1 keeps its buffer in a budget of one footprint. The narrower
+# flush cannot fit and expires, and the next grant that covers code block 1
+# sends it first at no charge, so its pass frees the budget.
+def test_buffer_kept_above_a_count_is_dispatched_into_a_spent_budget():
+    top = budget_top(100)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=100)
+    plan = walk_next(part, grant, now=0)
+    first, second = plan.jobs
+    assert top.offer(first, now=0) == "dispatched"
+    assert part.receive(result_for(first, 1))
+    top.release(Release(carrier=0, units=100))
+    assert top.offer(second, now=0) == "dispatched"
+    assert part.receive(result_for(second, 0))
+    part.send_feedback()
+    assert top.carrier_free[0] == 0
+
+    narrow = walk_next(part, grant.replace(ndi=1, cb_count_m1=0, deadline=200), now=100)
+    assert [(job.cb, job.charge) for job in narrow.jobs] == [(0, 100)]
+    assert top.offer(narrow.jobs[0], now=100) == "waiting"
+    assert top.offer(narrow.jobs[0], now=196) == "dropped"
+    part.reach_cutoff(narrow)
+    assert part.send_feedback().timeout == 0b1
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap) == (Mode.MIXED, 0b10)
+
+    plan = walk_next(part, grant.replace(deadline=400), now=300)
+    assert [(job.cb, job.combine, job.charge) for job in plan.jobs] == [(1, 0, 0), (0, 0, 100)]
+    held, other = plan.jobs
+    assert top.offer(held, now=300) == "dispatched"
+    assert top.offer(other, now=300) == "waiting"
+    assert part.receive(result_for(held, 1))
+    top.release(Release(carrier=0, units=100))
+    assert top.offer(other, now=300) == "dispatched"
+    assert part.receive(result_for(other, 1))
+    top.release(Release(carrier=0, units=100))
+    assert part.send_feedback().ack == 0b1
+    assert top.carrier_free[0] == 100
+
+
+# Code block 0 fails at 60 units beside code block 1, kept at 40 above the
+# count. The descriptor keeps 40, so code block 1 is charged its growth of 20
+# and code block 0, already at 60, is charged 20 too many.
+def test_level_stays_while_a_buffer_is_kept_above_the_count():
+    part = configured_partition()
+    grant = one_block_grant(cbgti=0b1, cbg_count_m1=0, cb_count_m1=1, footprint=40)
+    run(part, grant, {(0, 0): 1, (0, 1): 0})
+    narrow, _ = run(part, grant.replace(ndi=1, cb_count_m1=0, footprint=60), {(0, 0): 0})
+    assert [(job.cb, job.charge) for job in narrow.jobs] == [(0, 60)]
+    state = part.cbg_state(0, 0, 0)
+    assert (state.mode, state.bitmap, state.desc.footprint) == (Mode.HELD, 0xFFFFFFFC, 40)
+    plan = part.start(grant.replace(footprint=60))
+    assert [(job.cb, job.charge) for job in plan.jobs] == [(0, 20), (1, 20)]
 
 
 def test_code_block_above_the_held_count_is_charged_in_full():
@@ -996,6 +1054,62 @@ def test_pick_takes_the_earliest_head_that_fits():
     heads[5] = Job(carrier=5, charge=5, deadline=0xFFF8)
     heads[6] = Job(carrier=6, charge=5, deadline=0xFFF8)
     assert top.pick(heads, now=0xFF00)[0] == 5
+
+
+# job order at equal cut-offs
+
+def test_ready_list_orders_by_cutoff_then_charge_then_arrival():
+    ready = ReadyList()
+    late = Job(cbg=0, deadline=0x0010, charge=0)
+    urgent = Job(cbg=1, deadline=0xFFF0, charge=100)
+    cheap = Job(cbg=2, deadline=0xFFF0, charge=40)
+    tied = Job(cbg=3, deadline=0xFFF0, charge=40)
+    for job in (late, urgent, cheap, tied):
+        ready.arrive(job)
+    assert ready.entries == [cheap, tied, urgent, late]
+
+
+# CBG 1 is held and spends a budget of one footprint, and CBG 0 passed. The
+# expander makes CBG 0's full-charge job first, and CBG 1's job overtakes it.
+def test_held_cbg_goes_ahead_of_a_full_charge_cbg_of_its_grant():
+    top = budget_top(100)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b11, cbg_count_m1=1, footprint=100)
+    plan = walk_next(part, grant, now=0)
+    for job in plan.jobs:
+        assert top.offer(job, now=0) == "dispatched"
+        assert part.receive(result_for(job, int(job.cbg == 0)))
+        if job.cbg == 0:
+            top.release(Release(carrier=0, units=100))
+    assert part.send_feedback().ack == 0b01
+    assert top.carrier_free[0] == 0
+
+    plan = walk_next(part, grant.replace(ndi=1, deadline=1000), now=100)
+    assert [(job.cbg, job.charge) for job in plan.jobs] == [(0, 100), (1, 0)]
+    ready = ReadyList()
+    for job in plan.jobs:
+        ready.arrive(job)
+    while ready.head is not None:
+        job = ready.head
+        assert top.offer(job, now=100) == "dispatched"
+        ready.leave(job)
+        assert part.receive(result_for(job, 1))
+        top.release(Release(carrier=0, units=100))
+    assert part.send_feedback().ack == 0b11
+    assert top.carrier_free[0] == 100
+
+
+# Jobs of CBG 0 that do not fit fill the ready list, and CBG 1's held job
+# overtakes them only once its token has left the job queue.
+@pytest.mark.parametrize("ahead_of_it, reaches_the_head",
+                         [(READY_DEPTH - 1, True), (READY_DEPTH, False)])
+def test_held_job_overtakes_only_within_the_ready_list(ahead_of_it, reaches_the_head):
+    ready = ReadyList()
+    held = Job(cbg=1, deadline=96, charge=0)
+    for cb in range(ahead_of_it):
+        ready.arrive(Job(cbg=0, cb=cb, deadline=96, charge=100))
+    ready.arrive(held)
+    assert (ready.head == held, held in ready.queue) == (reaches_the_head, not reaches_the_head)
 
 
 # trace replay
