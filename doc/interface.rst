@@ -242,11 +242,13 @@ Collisions and their outcomes
    * - a grant whose held code blocks spend the carrier's budget, with jobs
        that are charged in full made ahead of its held jobs (a CBG without a
        buffer before a held CBG)
-     - each held job overtakes the jobs of larger charge once its token is in
+     - a grant of new data reads the CBGs that had not all passed first, and
+       each held job overtakes the jobs of larger charge once its token is in
        the ready list, so it is dispatched first, and its pass releases the
        budget for the others; when ``READY_DEPTH`` or more jobs of the
        carrier that do not fit wait ahead of it, its token stays in the job
-       queue and the jobs are dropped at the cut-off
+       queue and the jobs are dropped at the cut-off (specification,
+       Expansion and the ready list)
    * - a grant of new data with fewer code blocks than a CBG whose buffer
        above that count is held
      - the buffer stays held and gets no job; the CBG is acknowledged once

@@ -469,8 +469,14 @@ data of its transport block (Descriptor read-modify-write). A CBG that the
 grant of new data did not carry is therefore flushed and decoded in full by
 the first later grant of that data that carries it.
 
-The partition works through the CBGs with work in ascending order, starting
-at the first, so passed CBGs cost no cycles.
+The partition works through the CBGs with work in two sets, each in
+ascending order: first those whose all-passed bit is clear at the grant's
+start, then the others. The sets are taken before a start of new data
+clears the all-passed bits, so a grant of new data reads first the CBGs
+that had not all passed under the older data, which are the ones that can
+hold a buffer (Expansion and the ready list). For a grant of the same data
+every CBG with work has a clear bit, so it is read in ascending order.
+Passed CBGs cost no cycles.
 
 Descriptor read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,7 +748,10 @@ These rules cost the following:
   is never affected.
 - A kept buffer stays spent until a grant whose count covers it decodes it.
   While it spends a budget of one footprint, grants whose count leaves it
-  out wait at their head buffer until their cut-off.
+  out wait at their head buffer until their cut-off. Meanwhile its CBG holds
+  a buffer, so the code blocks of such grants are charged the larger of *F*
+  and *L*, and with *F* < *L* they can wait in the same way in a budget
+  above one footprint.
 - A code block without a buffer in a CBG that holds one is charged the
   larger of *F* and *L*, so that every held buffer stands at one level. This
   counts it *L* - *F* high when *F* < *L*.
@@ -779,9 +788,15 @@ Within one grant, and with footprints of at least one unit, a held job
 always has the smaller charge, so every held job of a grant goes ahead of
 the grant's other jobs, and its pass can free the budget for them. This
 holds only for a held job that reaches the ready list. Tokens leave the job
-queue in arrival order, so when ``READY_DEPTH`` or more jobs of the carrier
-that do not fit wait ahead of a held job, its token stays in the job queue,
-and the jobs wait until the cut-off drops them.
+queue in arrival order. The walk reads first the CBGs that can hold a
+buffer (CBGs with work), so the jobs of its own grant that are made ahead
+of a held job belong to held CBGs of lower index, to CBGs whose word holds
+held bits, which may hold no buffer, or to CBGs that were never opened. A
+CBG whose code blocks within its count passed and that keeps a buffer above
+it is read with the passed ones. When ``READY_DEPTH`` or more jobs of the
+carrier that do not fit wait ahead of a held job, whether of its own grant
+or of others, its token stays in the job queue, and the jobs wait until the
+cut-off drops them.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
