@@ -387,12 +387,16 @@ class Partition:
                 work |= 1 << cbg
         return work, transmitted, skipped, not_sent_ack
 
-    # a walked grant takes a slot, and its walk reads its CBGs with work in order
+    # A walked grant takes a slot. Its walk reads first the CBGs with work
+    # that had not all passed at its start, before new data clears the flags,
+    # and then the others, each set in ascending order.
     def begin(self, grant):
         self.grants = min(self.grants + 1, COUNTER_MAX)
         key = (grant.process, grant.tb)
         same_data = self.same_data(grant)
         work, transmitted, skipped, not_sent_ack = self.work_of(grant, same_data)
+        with_work = [cbg for cbg in range(NUM_CBGS) if (work >> cbg) & 1]
+        passed_before = {cbg for cbg in with_work if self.cbg_state(*key, cbg).all_passed}
         if not same_data:
             for cbg in range(NUM_CBGS):
                 state = self.cbg_state(*key, cbg)
@@ -402,7 +406,8 @@ class Partition:
 
         # a CBG with work reads as not passed until it closes, also for a late
         # grant of the transport block that leaves grant_q meanwhile
-        unread = [cbg for cbg in range(NUM_CBGS) if (work >> cbg) & 1]
+        unread = [cbg for cbg in with_work if cbg not in passed_before]
+        unread += [cbg for cbg in with_work if cbg in passed_before]
         for cbg in unread:
             self.cbg_state(grant.process, grant.tb, cbg).all_passed = False
         plan = GrantPlan(grant, self.cutoff(grant), not same_data, transmitted, skipped, {},

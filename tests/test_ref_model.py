@@ -1069,9 +1069,9 @@ def test_ready_list_orders_by_cutoff_then_charge_then_arrival():
     assert ready.entries == [cheap, tied, urgent, late]
 
 
-# CBG 1 is held and spends a budget of one footprint, and CBG 0 passed. The
-# expander makes CBG 0's full-charge job first, and CBG 1's job overtakes it.
-def test_held_cbg_goes_ahead_of_a_full_charge_cbg_of_its_grant():
+# CBG 1 is held and spends a budget of one footprint, and CBG 0 passed, so
+# new data reads CBG 1 first and its job charged 0 leaves first.
+def test_new_data_reads_its_held_cbg_first():
     top = budget_top(100)
     part = top.parts[0]
     grant = one_block_grant(cbgti=0b11, cbg_count_m1=1, footprint=100)
@@ -1085,10 +1085,41 @@ def test_held_cbg_goes_ahead_of_a_full_charge_cbg_of_its_grant():
     assert top.carrier_free[0] == 0
 
     plan = walk_next(part, grant.replace(ndi=1, deadline=1000), now=100)
+    assert [(job.cbg, job.charge) for job in plan.jobs] == [(1, 0), (0, 100)]
+    ready = ReadyList()
+    for job in plan.jobs:
+        ready.arrive(job)
+    while ready.head is not None:
+        job = ready.head
+        assert top.offer(job, now=100) == "dispatched"
+        ready.leave(job)
+        assert part.receive(result_for(job, 1))
+        top.release(Release(carrier=0, units=100))
+    assert part.send_feedback().ack == 0b11
+    assert top.carrier_free[0] == 100
+
+
+# CBG 0 is missing and CBG 1 held in a budget of one footprint. A
+# retransmission reads both in ascending order, since neither passed, and
+# CBG 1's job charged 0 overtakes CBG 0's in the ready list.
+def test_held_cbg_overtakes_a_missing_cbg_of_its_retransmission():
+    top = budget_top(100)
+    part = top.parts[0]
+    grant = one_block_grant(cbgti=0b11, cbg_count_m1=1, footprint=100)
+    plan = walk_next(part, grant, now=0)
+    first, second = plan.jobs
+    assert top.offer(second, now=0) == "dispatched"
+    assert part.receive(result_for(second, 0))
+    part.reach_cutoff(plan)
+    assert part.send_feedback().ack == 0b00
+    assert top.carrier_free[0] == 0
+
+    plan = walk_next(part, grant.replace(rv=1, deadline=1000), now=100)
     assert [(job.cbg, job.charge) for job in plan.jobs] == [(0, 100), (1, 0)]
     ready = ReadyList()
     for job in plan.jobs:
         ready.arrive(job)
+    assert [job.cbg for job in ready.entries] == [1, 0]
     while ready.head is not None:
         job = ready.head
         assert top.offer(job, now=100) == "dispatched"
