@@ -11,7 +11,9 @@ rows M1 to M7 from the review of the rules that mend the six faults of
 jobs held at a decoder port, descriptors of older data, the BIST start after
 a grant, a register write cut by ``rst_n``, the buffers held after a cut-off
 and the code-block stride, and row M8 gives the costs that the mend of M2
-leaves. The later reviews worked the cases of the change through the
+leaves. Rows N1 to N3 come from the review of the change that keeps held
+buffers above a smaller code-block count and orders equal cut-offs by
+charge, which mends two stalls that the message model found. The later reviews worked the cases of the change through the
 specification alone. Bench runs are named as in
 ``designs/harq_top.json``.
 
@@ -338,3 +340,38 @@ specification alone. Bench runs are named as in
      - ``test=budget`` (the cases of M2 and M5, which leave held bits); the
        wait of a grown buffer charged from the earlier level, and held bits
        at the footprint after an opening that grew the level, have no case.
+   * - N1
+     - A budget of one footprint and a grant of eight CBGs of two code
+       blocks, whose CBG 7 holds the budget's only buffer: the ready list's
+       eight entries fill with the full-charge jobs of CBGs 0 to 3, so the
+       held token never leaves the job queue, and every grant of new data
+       of that transport block waits until its cut-off.
+     - serious
+     - The walk reads the CBGs that had not all passed at the grant's start
+       first (specification, CBGs with work), so a grant of new data makes
+       its held jobs first.
+     - ``test=budget`` case ``held_cbg_deep``.
+   * - N2
+     - A kept buffer above the count makes its CBG hold a buffer, so a grant
+       of fewer code blocks charges each of them the larger of *F* and *L*:
+       with a budget of 300, a kept buffer of 200 and *F* = 100, each job is
+       charged 200 and waits, where it was charged 100 and dispatched
+       before.
+     - minor
+     - None: it is the rule that keeps every held buffer at one level, and
+       the controller's release repays it. The specification states the cost
+       (Occupancy charging).
+     - The bench's charge check of every job; no case drives the wait.
+   * - N3
+     - A retransmission whose CBG 0 of eight or more code blocks is missing
+       with no buffer, and whose CBG 1, carried alone by an earlier
+       retransmission, holds a budget of one footprint: neither has passed,
+       so the walk reads CBG 0 first, its jobs fill the ready list, and CBG
+       1's held token stays in the job queue until the cut-off, at every
+       such retransmission.
+     - serious
+     - None within the flop budget: the walk cannot tell a word of held bits
+       with a buffer from one without before it reads the bank, and a flag
+       a CBG (256 flops) does not fit the partition's 7,000. The
+       specification states the limit (Expansion and the ready list).
+     - No case; listed as open.
