@@ -575,6 +575,7 @@ module harq_tb;
     logic [9:0] charge;
     logic [9:0] level;
     logic [31:0] held_bits;
+    logic [31:0] held_above;
     logic [23:0] base;
     logic [1:0] gen;
     logic [31:0] old_pass;
@@ -682,15 +683,17 @@ module harq_tb;
       // Held code blocks are charged their growth from the level, and the
       // others the larger of the footprint and the level, or the footprint
       // where the CBG holds no buffer. A word of held bits has lost the pass
-      // bits, so every code block gets a job.
+      // bits, so every code block gets a job. The word covers all 32 code
+      // blocks, since a buffer held above a smaller count stays held.
       fold_opening(index);
       if (cbg_held_map[index])
-        held_bits = cbg_held_bits[index] & cb_mask(desc_cb_count_m1[index]);
+        held_bits = cbg_held_bits[index];
       else if (desc_valid[index])
-        held_bits = ~cbg_pass[index] & cb_mask(desc_cb_count_m1[index]);
+        held_bits = ~cbg_pass[index];
       else
         held_bits = '0;
       holds = (held_bits != '0);
+      held_above = held_bits & ~cb_mask(g.cb_count_m1);
       level = (cbg_held_map[index] && cbg_level_prior[index]) ? desc_prior[index] : desc_footprint[index];
       every = flush || cbg_held_map[index];
       old_pass = every ? 32'd0 : cbg_pass[index];
@@ -766,7 +769,9 @@ module harq_tb;
       desc_gen[index] = gen;
       desc_gen_unknown[index] = maybe && tick_known && !first_read;
       desc_cb_count_m1[index] = g.cb_count_m1;
-      desc_footprint[index] = (holds && level > g.footprint) ? level : g.footprint;
+      // a buffer held above the count keeps the level as the footprint, so
+      // that every held buffer stands at the level or above
+      desc_footprint[index] = (held_above != '0 || (holds && level > g.footprint)) ? level : g.footprint;
       desc_prior[index] = holds ? level : g.footprint;
       cbg_opening[index] = gid;
       desc_base[index] = base;
@@ -821,9 +826,11 @@ module harq_tb;
   // entry still had a job awaiting, which leaves it missing as a pass that
   // did not merge does. One whose results failed is held, and one whose job
   // was dropped stays held if it was held, else it is missing. Code blocks
-  // without a job keep their state. Any missing code block, or a held job
-  // lost by an opening that grew the level, leaves a word of held bits, and
-  // only the latter takes its level from the descriptor's prior.
+  // without a job keep their state, and so does a code block above the
+  // opening's count that was held at the decision. Any missing code block,
+  // or a held job lost by an opening that grew the level, leaves a word of
+  // held bits, and only the latter takes its level from the descriptor's
+  // prior.
   function automatic void fold_opening(input int index);
     int gid;
     int i;
@@ -834,6 +841,7 @@ module harq_tb;
     logic [31:0] missing;
     logic [31:0] held;
     logic [31:0] lost_held;
+    logic [31:0] kept;
     gid = cbg_opening[index];
     if (gid < 0)
       return;
@@ -848,8 +856,9 @@ module harq_tb;
     lost_held = made & ~grant_answered[gid][i] & grant_held_before[gid][i];
     cbg_held_map[index] = (missing != '0) || (grant_grew[gid][i] && lost_held != '0);
     cbg_level_prior[index] = grant_grew[gid][i] && lost_held != '0;
-    cbg_pass[index] = pass & mask;
-    cbg_held_bits[index] = held & mask;
+    kept = grant_held_before[gid][i] & ~mask;
+    cbg_pass[index] = (pass & mask) | (~mask & ~kept);
+    cbg_held_bits[index] = (held & mask) | kept;
   endfunction
 
   // A close writes the all-passed bit of its own CBG. A CBG that the walk
@@ -1233,6 +1242,7 @@ module harq_tb;
   logic [15:0] log_cutoff [$];
   int log_carrier [$];
   int log_charge [$];
+  logic [95:0] log_word [$];
 
   // decoder ports
   function automatic void take_job(input int port, input logic [95:0] word);
@@ -1261,6 +1271,7 @@ module harq_tb;
       log_cutoff.push_back(j.deadline);
       log_carrier.push_back(j.carrier);
       log_charge.push_back(j.charge);
+      log_word.push_back(word);
     end
     if (!pool_state.exists(key) ||
         (watch_on.exists(t) && (pool_state[key] != J_PREDICTED || pool_word[key] !== word))) begin

@@ -146,6 +146,14 @@
         stale_beside_held();
         return;
       end
+      if (only == "held_above_count") begin
+        held_above_count();
+        return;
+      end
+      if (only == "held_cbg_behind_full") begin
+        held_cbg_behind_full();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test budget", only));
 
@@ -215,6 +223,7 @@
       log_charge.delete();
       log_carrier.delete();
       log_cutoff.delete();
+      log_word.delete();
       log_on = 1'b1;
       reg_wr(top_addr(REG_GLOBAL_FREE), 32'd600);
       budget_known[8] = 1'b0;
@@ -311,6 +320,10 @@
       held_per_grant();
       watchdog_cycles = cycle + 12000;
       stale_beside_held();
+      watchdog_cycles = cycle + 16000;
+      held_above_count();
+      watchdog_cycles = cycle + 12000;
+      held_cbg_behind_full();
     endtask
 
     // A carrier budget of one footprint and a held CBG of one code block. A
@@ -543,6 +556,247 @@
       wait_quiet(2000);
       reg_wr(top_addr(REG_CARRIER_FREE), 32'd60000);
       audit();
+    endtask
+
+    // A carrier budget of one footprint of 100 units. New data of a CBG of
+    // two code blocks leaves code block 1 held, and new data of one code
+    // block then finds no budget and is dropped at its cut-off. Code block 1
+    // lies above that grant's count and stays held at 100 units, so the next
+    // new data of two code blocks charges it 0 and dispatches it first, and
+    // its pass releases the units for code block 0. On a second carrier with
+    // room for both, the grant of one code block passes and is acknowledged
+    // beside the buffer above its count, a grant of the same data makes no
+    // job, and new data of two code blocks again charges the kept buffer 0.
+    static task automatic held_above_count();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int short_ticks;
+      int ndi;
+      int first;
+      int short_grant;
+      int same;
+      int wide;
+      int expired;
+      int timeouts;
+      int t;
+
+      name = "held_above_count";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 4;
+      p = 11;
+      b = 0;
+      expect_unused(c, p, b, name);
+      expect_unused(3, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      short_ticks = int'(cfg_cutoff_lead[c]) + 2;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+
+      // code block 0 passes and code block 1 fails
+      ndi = new_data_ndi(c, p, b);
+      script_fail[make_job_key(c, p, b, 0, 1, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 0, 1, 1'b1, 100, {name, ": first grant"});
+      check_word(first, 8'h00, 8'h00, {name, ": first grant, code block 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of code block 1 held");
+
+      // one code block, with no budget left
+      read_drops(c, expired, timeouts);
+      short_grant = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 1, short_ticks, 100),
+                                 name);
+      wait_grant_done(short_grant, 3000);
+      check_charge(short_grant, 0, 0, 1'b0, 100, {name, ": new data of one code block"});
+      check_word(short_grant, 8'h00, 8'h01, {name, ": new data of one code block"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the grant of one code block");
+      expect_free(c, 0, name, "with code block 1 still held");
+
+      // two code blocks again
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      wide = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(wide, 3000);
+      log_on = 1'b0;
+      check_jobs(wide, 2, 0, {name, ": new data of two code blocks"});
+      check_charge(wide, 0, 1, 1'b1, 0, {name, ": held code block 1 above the last count charged 0"});
+      check_charge(wide, 0, 0, 1'b1, 100, {name, ": code block 0 charged 100 after the release"});
+      check_order(c, 0, 1, 0, 0, {name, ": new data of two code blocks"});
+      check_word(wide, 8'h01, 8'h00, {name, ": new data of two code blocks"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the grant of two code blocks");
+      expect_free(c, 100, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+
+      // room for both code blocks
+      c = 3;
+      read_drops(c, expired, timeouts);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd300);
+      script_fail[make_job_key(c, p, b, 0, 1, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_word(first, 8'h00, 8'h00, {name, ": first grant on carrier 3, code block 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with the failed buffer of code block 1 held");
+      wait_cycles(40);
+      ndi = new_data_ndi(c, p, b);
+      short_grant = walked_grant(send_grant(c, p, b, ndi, 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(short_grant, 3000);
+      check_jobs(short_grant, 1, 0, {name, ": new data of one code block on carrier 3"});
+      check_charge(short_grant, 0, 0, 1'b1, 100, {name, ": new data of one code block on carrier 3"});
+      check_word(short_grant, 8'h01, 8'h00, {name, ": new data of one code block beside the buffer above its count"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with code block 1 still held");
+
+      // the same data again has passed
+      t = tb_index(3'(c), 4'(p), 1'(b));
+      watch_on[t] = 1'b1;
+      watch_jobs[t] = 0;
+      wait_cycles(40);
+      same = walked_grant(send_grant(c, p, b, ndi, 1, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(same, 3000);
+      wait_quiet(1000);
+      if (watch_jobs[t] > 0)
+        fail($sformatf("%s: %0d jobs for a grant of passed data, the first %s", name, watch_jobs[t],
+                       job_text(watch_first[t])));
+      watch_on.delete(t);
+      check_word(same, 8'h01, 8'h00, {name, ": grant of the same data"});
+
+      // the kept buffer is charged 0 once covered again
+      wait_cycles(40);
+      wide = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(wide, 3000);
+      check_charge(wide, 0, 1, 1'b1, 0, {name, ": held code block 1 on carrier 3 charged 0"});
+      check_charge(wide, 0, 0, 1'b1, 100, {name, ": code block 0 on carrier 3"});
+      check_word(wide, 8'h01, 8'h00, {name, ": new data of two code blocks on carrier 3"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "on carrier 3");
+      expect_free(c, 300, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // A carrier budget of one footprint of 100 units and two CBGs of one
+    // code block. CBG 0 passes and CBG 1 fails, so its buffer holds all 100
+    // units. New data of both CBGs makes a job of charge 100 for CBG 0 and
+    // one of charge 0 for CBG 1, with one cut-off. The job of charge 0 goes
+    // ahead at its head buffer, and its pass releases the units for CBG 0.
+    static task automatic held_cbg_behind_full();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int retx;
+      int expired;
+      int timeouts;
+
+      name = "held_cbg_behind_full";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 1;
+      p = 11;
+      b = 0;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+
+      script_fail[make_job_key(c, p, b, 1, 0, next_gen(c, p, b, 1))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 1, 0, 1'b1, 100, {name, ": first grant"});
+      check_word(first, 8'h01, 8'h00, {name, ": first grant, CBG 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of CBG 1 held");
+
+      // new data of both CBGs
+      read_drops(c, expired, timeouts);
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      retx = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 100), name);
+      wait_grant_done(retx, 3000);
+      log_on = 1'b0;
+      check_jobs(retx, 2, 0, {name, ": new data"});
+      check_charge(retx, 1, 0, 1'b1, 0, {name, ": held CBG 1 charged 0"});
+      check_charge(retx, 0, 0, 1'b1, 100, {name, ": CBG 0 charged 100 after the release"});
+      check_order(c, 1, 0, 0, 0, {name, ": new data"});
+      check_word(retx, 8'h03, 8'h00, {name, ": new data"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "after the new data");
+      expect_free(c, 100, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // a transport block that no grant of the run has touched
+    static function automatic void expect_unused(input int c, input int p, input int b, input string name);
+      int t;
+      bit used;
+      t = tb_index(3'(c), 4'(p), 1'(b));
+      used = tb_seen[t] || tb_unknown[t] || tb_queue[t].size() > 0;
+      for (int g = 0; g < 8; g++)
+        used = used || desc_valid[cbg_index(3'(c), 4'(p), 1'(b), 3'(g))];
+      if (used)
+        fail($sformatf("%s: carrier %0d process %0d tb %0d was used before the case", name, c, p, b));
+    endfunction
+
+    static function automatic void clear_log();
+      log_cycle.delete();
+      log_charge.delete();
+      log_carrier.delete();
+      log_cutoff.delete();
+      log_word.delete();
+    endfunction
+
+    // the first two jobs of carrier c in the dispatch log
+    static function automatic void check_order(input int c, input int first_cbg, input int first_cb,
+                                               input int second_cbg, input int second_cb, input string name);
+      job_t seen [$];
+      foreach (log_word[n])
+        if (log_carrier[n] == c)
+          seen.push_back(log_word[n]);
+      if (seen.size() < 2) begin
+        fail($sformatf("%s: %0d jobs dispatched on carrier %0d, expected CBG %0d code block %0d and then CBG %0d code block %0d",
+                       name, seen.size(), c, first_cbg, first_cb, second_cbg, second_cb));
+        return;
+      end
+      if (int'(seen[0].cbg) != first_cbg || int'(seen[0].cb) != first_cb || int'(seen[1].cbg) != second_cbg ||
+          int'(seen[1].cb) != second_cb)
+        fail($sformatf("%s: jobs dispatched as %s, then %s, expected CBG %0d code block %0d first", name,
+                       job_text(seen[0]), job_text(seen[1]), first_cbg, first_cb));
+    endfunction
+
+    // jobs dropped at their cut-off, in partition c and at the top's head
+    // buffers, and the CBGs of partition c closed at their cut-off
+    static task automatic read_drops(input int c, output int expired, output int timeouts);
+      logic [31:0] data;
+      reg_rd(part_addr(c, PREG_EXPIRED), data);
+      expired = int'(data);
+      reg_rd(top_addr(REG_EXPIRED_DROPS), data);
+      expired += int'(data);
+      reg_rd(part_addr(c, PREG_TIMEOUTS), data);
+      timeouts = int'(data);
+    endtask
+
+    static task automatic expect_drops(input int c, input int expired, input int timeouts, input string name,
+                                       input string what);
+      int seen_expired;
+      int seen_timeouts;
+      read_drops(c, seen_expired, seen_timeouts);
+      if (seen_expired != expired || seen_timeouts != timeouts)
+        fail($sformatf("%s: EXPIRED of partition %0d and EXPIRED_DROPS add up to %0d and TIMEOUTS reads %0d %s, expected %0d and %0d",
+                       name, c, seen_expired, seen_timeouts, what, expired, timeouts));
     endtask
 
     // one carrier with one-block CBGs
@@ -3054,6 +3308,7 @@
       log_charge.delete();
       log_carrier.delete();
       log_cutoff.delete();
+      log_word.delete();
       log_on = 1'b1;
       reg_wr(top_addr(REG_GLOBAL_FREE), 32'd60000);
       stop = cycle + 500;
