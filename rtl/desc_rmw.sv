@@ -76,6 +76,7 @@ module desc_rmw
   output logic [2:0]                 open_cbg,
   output logic [1:0]                 open_gen,
   output logic [31:0]                open_work,
+  output logic [31:0]                open_keep,
 
   // slots whose tokens are still being made
   input  logic                       expand_busy,
@@ -105,6 +106,7 @@ module desc_rmw
   logic [4:0] walk_cb_count_m1;
   logic [9:0] walk_footprint;
   logic [7:0] walk_remaining;
+  logic [7:0] walk_held;
   logic       walk_active;
   logic [2:0] walk_first;
 
@@ -147,6 +149,7 @@ module desc_rmw
   logic [1:0]             candidate_busy;
   logic [1:0]             candidate_same_data;
   logic [1:0][7:0]        candidate_work;
+  logic [1:0][7:0]        candidate_held;
   logic [1:0][2:0]        candidate_first;
   logic [1:0][7:0]        candidate_sent;
   logic [1:0][7:0]        candidate_passed;
@@ -193,9 +196,17 @@ module desc_rmw
         candidate_work[c] = candidate_sent[c];
         candidate_may_combine[c] = 8'd0;
       end
+      // CBGs that may hold a buffer are read first, so that their held jobs
+      // reach the ready list ahead of full charges of the same grant
+      candidate_held[c] = candidate_work[c] & ~candidate_passed[c];
       candidate_first[c] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
         if (candidate_work[c][i]) begin
+          candidate_first[c] = 3'(i);
+        end
+      end
+      for (int i = 7; i >= 0; i--) begin
+        if (candidate_held[c][i]) begin
           candidate_first[c] = 3'(i);
         end
       end
@@ -207,6 +218,7 @@ module desc_rmw
   logic       head_tb_busy;
   logic       head_same_data;
   logic [7:0] head_work;
+  logic [7:0] head_held;
   logic       head_any_work;
   logic [2:0] head_first;
   logic [7:0] head_may_combine;
@@ -216,6 +228,7 @@ module desc_rmw
   assign head_tb_busy = queue_valid ? candidate_busy[0] : candidate_busy[1];
   assign head_same_data = queue_valid ? candidate_same_data[0] : candidate_same_data[1];
   assign head_work = queue_valid ? candidate_work[0] : candidate_work[1];
+  assign head_held = queue_valid ? candidate_held[0] : candidate_held[1];
   assign head_first = queue_valid ? candidate_first[0] : candidate_first[1];
   assign head_any_work = |head_work;
 
@@ -226,6 +239,11 @@ module desc_rmw
     walk_first = 3'd0;
     for (int i = 7; i >= 0; i--) begin
       if (walk_remaining[i]) begin
+        walk_first = 3'(i);
+      end
+    end
+    for (int i = 7; i >= 0; i--) begin
+      if (walk_remaining[i] && walk_held[i]) begin
         walk_first = 3'(i);
       end
     end
@@ -290,6 +308,12 @@ module desc_rmw
       walk_remaining <= '0;
     end else if (walk_issue) begin
       walk_remaining <= walk_remaining & ~(8'd1 << walk_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start && head_any_work) begin
+      walk_held <= head_held;
     end
   end
 
@@ -389,6 +413,9 @@ module desc_rmw
   logic [9:0] footprint_held;
   logic       holds_buffer;
   logic       grows;
+  logic [31:0] held_now;
+  logic       kept_any;
+  logic [9:0] footprint_larger;
   logic [3:0] tx_count;
 
   // A bank word of pass bits means a held buffer for every code block that
@@ -399,6 +426,12 @@ module desc_rmw
   assign footprint_held = stage_prior ? old_desc.prior : old_desc.footprint;
   assign holds_buffer = stage_map ? |result_rdata : (old_desc.valid && !(&result_rdata));
   assign grows = footprint_grant > footprint_held;
+  assign footprint_larger = (holds_buffer && !grows) ? footprint_held : footprint_grant;
+
+  // A buffer held above the new count gets no job, so it stays at the held
+  // level. The CBG keeps that level, to avoid undercharging it later.
+  assign held_now = stage_map ? result_rdata : (old_desc.valid ? ~result_rdata : 32'd0);
+  assign kept_any = |(held_now & ~stage_mask);
 
   assign flush = !old_desc.valid || (old_desc.ndi != walk_ndi) || !stage_may_combine
                  || (old_desc.cb_count_m1 != walk_cb_count_m1);
@@ -413,7 +446,7 @@ module desc_rmw
     new_desc.rv = walk_rv;
     new_desc.tx_count = tx_count;
     new_desc.cb_count_m1 = walk_cb_count_m1;
-    if (holds_buffer && !grows) begin
+    if (holds_buffer && (!grows || kept_any)) begin
       new_desc.footprint = footprint_held;
     end else begin
       new_desc.footprint = footprint_grant;
@@ -441,9 +474,9 @@ module desc_rmw
       dec_combine <= !flush;
       dec_work <= work;
       dec_any <= |work;
-      dec_held <= stage_map ? result_rdata : (old_desc.valid ? ~result_rdata : 32'd0);
+      dec_held <= held_now;
       dec_charge_incr <= grows ? footprint_grant - footprint_held : 10'd0;
-      dec_charge_full <= new_desc.footprint;
+      dec_charge_full <= footprint_larger;
       dec_sb_base <= new_desc.sb_base;
       dec_cb_shift <= new_desc.cb_shift;
     end
@@ -468,6 +501,9 @@ module desc_rmw
   assign open_cbg = dec_cbg;
   assign open_gen = dec_gen;
   assign open_work = dec_work;
+
+  // every held code block within the count has work
+  assign open_keep = dec_held & ~dec_work;
 
   // descriptor write-back on the next edge without a read
   always_ff @(posedge clk) begin
