@@ -628,7 +628,7 @@
       check_jobs(wide, 2, 0, {name, ": new data of two code blocks"});
       check_charge(wide, 0, 1, 1'b1, 0, {name, ": held code block 1 above the last count charged 0"});
       check_charge(wide, 0, 0, 1'b1, 100, {name, ": code block 0 charged 100 after the release"});
-      check_order(c, 0, 1, 0, 0, {name, ": new data of two code blocks"});
+      check_order(c, p, 0, 1, p, 0, 0, {name, ": new data of two code blocks"});
       check_word(wide, 8'h01, 8'h00, {name, ": new data of two code blocks"});
       wait_quiet(1000);
       expect_drops(c, expired + 1, timeouts + 1, name, "after the grant of two code blocks");
@@ -687,7 +687,10 @@
     // code block. CBG 0 passes and CBG 1 fails, so its buffer holds all 100
     // units. New data of both CBGs makes a job of charge 100 for CBG 0 and
     // one of charge 0 for CBG 1, with one cut-off. The job of charge 0 goes
-    // ahead at its head buffer, and its pass releases the units for CBG 0.
+    // ahead, and its pass releases the units for CBG 0. Then a held buffer
+    // of another transport block spends the budget again, and two grants
+    // with one cut-off follow, a fresh transport block charged 100 first and
+    // the held one charged 0 second. The job of charge 0 again goes ahead.
     static task automatic held_cbg_behind_full();
       string name;
       int c;
@@ -696,8 +699,10 @@
       int ticks;
       int first;
       int retx;
+      int full;
       int expired;
       int timeouts;
+      logic [15:0] deadline;
 
       name = "held_cbg_behind_full";
       add_case(name);
@@ -730,10 +735,42 @@
       check_jobs(retx, 2, 0, {name, ": new data"});
       check_charge(retx, 1, 0, 1'b1, 0, {name, ": held CBG 1 charged 0"});
       check_charge(retx, 0, 0, 1'b1, 100, {name, ": CBG 0 charged 100 after the release"});
-      check_order(c, 1, 0, 0, 0, {name, ": new data"});
+      check_order(c, p, 1, 0, p, 0, 0, {name, ": new data"});
       check_word(retx, 8'h03, 8'h00, {name, ": new data"});
       wait_quiet(1000);
       expect_drops(c, expired, timeouts, name, "after the new data");
+      expect_free(c, 100, name, "once both buffers passed");
+
+      // a held buffer on another transport block
+      expect_unused(c, 12, b, name);
+      expect_unused(c, 13, b, name);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      script_fail[make_job_key(c, 12, b, 0, 0, next_gen(c, 12, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, 12, b, new_data_ndi(c, 12, b), 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_word(first, 8'h00, 8'h00, {name, ": process 12, its code block failed"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of process 12 held");
+
+      // Grants of two transport blocks with one cut-off, the one charged in
+      // full first, so that only the order of equal cut-offs puts the held
+      // job ahead.
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      deadline = now_hi(cycle) + 16'(ticks);
+      full = walked_grant(send_grant_at(c, 13, b, new_data_ndi(c, 13, b), 0, 8'h01, 0, 1, 1, deadline, 100), name);
+      retx = walked_grant(send_grant_at(c, 12, b, new_data_ndi(c, 12, b), 0, 8'h01, 0, 1, 1, deadline, 100), name);
+      wait_grant_done(full, 3000);
+      wait_grant_done(retx, 3000);
+      log_on = 1'b0;
+      check_charge(full, 0, 0, 1'b1, 100, {name, ": process 13 charged 100 after the release"});
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": held process 12 charged 0"});
+      check_order(c, 12, 0, 0, 13, 0, 0, {name, ": two grants of one cut-off"});
+      check_word(full, 8'h01, 8'h00, {name, ": process 13"});
+      check_word(retx, 8'h01, 8'h00, {name, ": process 12"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "after the two grants of one cut-off");
       expect_free(c, 100, name, "once both buffers passed");
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
       audit();
@@ -759,22 +796,23 @@
       log_word.delete();
     endfunction
 
-    // the first two jobs of carrier c in the dispatch log
-    static function automatic void check_order(input int c, input int first_cbg, input int first_cb,
-                                               input int second_cbg, input int second_cb, input string name);
+    // the first two jobs of carrier c in the dispatch log, by process, CBG and code block
+    static function automatic void check_order(input int c, input int first_p, input int first_cbg, input int first_cb,
+                                               input int second_p, input int second_cbg, input int second_cb,
+                                               input string name);
       job_t seen [$];
       foreach (log_word[n])
         if (log_carrier[n] == c)
           seen.push_back(log_word[n]);
       if (seen.size() < 2) begin
-        fail($sformatf("%s: %0d jobs dispatched on carrier %0d, expected CBG %0d code block %0d and then CBG %0d code block %0d",
-                       name, seen.size(), c, first_cbg, first_cb, second_cbg, second_cb));
+        fail($sformatf("%s: %0d jobs dispatched on carrier %0d, expected process %0d CBG %0d code block %0d and then process %0d CBG %0d code block %0d",
+                       name, seen.size(), c, first_p, first_cbg, first_cb, second_p, second_cbg, second_cb));
         return;
       end
-      if (int'(seen[0].cbg) != first_cbg || int'(seen[0].cb) != first_cb || int'(seen[1].cbg) != second_cbg ||
-          int'(seen[1].cb) != second_cb)
-        fail($sformatf("%s: jobs dispatched as %s, then %s, expected CBG %0d code block %0d first", name,
-                       job_text(seen[0]), job_text(seen[1]), first_cbg, first_cb));
+      if (int'(seen[0].process) != first_p || int'(seen[0].cbg) != first_cbg || int'(seen[0].cb) != first_cb ||
+          int'(seen[1].process) != second_p || int'(seen[1].cbg) != second_cbg || int'(seen[1].cb) != second_cb)
+        fail($sformatf("%s: jobs dispatched as %s, then %s, expected process %0d CBG %0d code block %0d first", name,
+                       job_text(seen[0]), job_text(seen[1]), first_p, first_cbg, first_cb));
     endfunction
 
     // jobs dropped at their cut-off, in partition c and at the top's head
