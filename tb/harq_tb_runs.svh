@@ -788,6 +788,21 @@
         fail($sformatf("%s: carrier %0d process %0d tb %0d was used before the case", name, c, p, b));
     endfunction
 
+    // The CBG that a walk of these CBGs reads last. Those whose all-passed
+    // bit is clear at the start are read first, then the others, each in
+    // ascending order.
+    static function automatic int last_walked(input int c, input int p, input int b, input logic [7:0] work);
+      int last;
+      last = -1;
+      for (int i = 0; i < 8; i++)
+        if (work[i] && !cbg_all_passed[cbg_index(3'(c), 4'(p), 1'(b), 3'(i))])
+          last = i;
+      for (int i = 0; i < 8; i++)
+        if (work[i] && cbg_all_passed[cbg_index(3'(c), 4'(p), 1'(b), 3'(i))])
+          last = i;
+      return last;
+    endfunction
+
     static function automatic void clear_log();
       log_cycle.delete();
       log_charge.delete();
@@ -4279,18 +4294,21 @@
     endtask
 
     // Missing and held code blocks on carriers 1 and 5. On carrier 1 a grant
-    // of five CBGs of one code block opens the open-CBG entries 0 to 4 in
-    // order, so the drop below is taken on entry 4. The buffers of CBGs 0 to
-    // 3 fail and hold the budget of 400 units, so the job of CBG 4 is dropped
-    // at its cut-off and leaves its code block missing, and the next grant of
-    // CBG 4 decodes it again. On carrier 5, with a budget of one footprint of
-    // 100, a held buffer is retransmitted twice with a footprint of 110. The
-    // first of these loses the held job at its cut-off, so the held bits take
-    // the level of 100 from the descriptor's prior, and the second charges
-    // the growth of 10 again, which does not fit either. A CBG of two code
-    // blocks then grows its held buffer to 110 while its other code block is
-    // dropped, so its held bits take the level of 110 from the footprint, and
-    // the next retransmission charges 0 for held code block 0.
+    // of five CBGs of one code block opens the open-CBG entries 0 to 4 in the
+    // order of its walk, so the drop below is taken on entry 4 by the CBG read
+    // last. The new data reads the CBGs that had not all passed under the
+    // older data first, so which CBG that is follows from the transport
+    // block's history. The buffers of the other four fail and hold the budget
+    // of 400 units, so the job of the last CBG is dropped at its cut-off and
+    // leaves its code block missing, and the next grant of that CBG decodes it
+    // again. On carrier 5, with a budget of one footprint of 100, a held
+    // buffer is retransmitted twice with a footprint of 110. The first of
+    // these loses the held job at its cut-off, so the held bits take the level
+    // of 100 from the descriptor's prior, and the second charges the growth of
+    // 10 again, which does not fit either. A CBG of two code blocks then grows
+    // its held buffer to 110 while its other code block is dropped, so its
+    // held bits take the level of 110 from the footprint, and the next
+    // retransmission charges 0 for held code block 0.
     static task automatic carrier_state_cases();
       string name;
       int c;
@@ -4299,6 +4317,8 @@
       int first;
       int grown;
       int retx;
+      int last;
+      logic [7:0] dropped;
 
       name = "drop_leaves_missing";
       add_case(name);
@@ -4306,25 +4326,31 @@
       ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd400);
       ndi = new_data_ndi(c, 12, 0);
-      for (int cbg = 0; cbg < 4; cbg++)
-        script_fail[make_job_key(c, 12, 0, cbg, 0, next_gen(c, 12, 0, cbg))] = 1'b1;
+      last = last_walked(c, 12, 0, 8'h1f);
+      dropped = 8'(1 << last);
+      $display("%s: the walk of new data reads CBG %0d last", name, last);
+      for (int cbg = 0; cbg < 5; cbg++)
+        if (cbg != last)
+          script_fail[make_job_key(c, 12, 0, cbg, 0, next_gen(c, 12, 0, cbg))] = 1'b1;
       first = walked_grant(send_grant(c, 12, 0, ndi, 0, 8'h1f, 0, 5, 1, ticks, 100), name);
       wait_grant_done(first, 1500);
-      check_word(first, 8'h00, 8'h10, {name, ": CBG 4 dropped behind four held buffers"});
-      check_charge(first, 4, 0, 1'b0, 100, {name, ": first grant"});
+      check_word(first, 8'h00, dropped, $sformatf("%s: CBG %0d dropped behind four held buffers", name, last));
+      for (int cbg = 0; cbg < 5; cbg++)
+        check_charge(first, cbg, 0, cbg != last, 100, {name, ": first grant"});
       wait_quiet(1000);
       expect_free(c, 0, name, "with four failed buffers held");
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
       wait_cycles(40);
-      retx = walked_grant(send_grant(c, 12, 0, ndi, 1, 8'h10, 0, 5, 1, ticks, 100), name);
+      retx = walked_grant(send_grant(c, 12, 0, ndi, 1, dropped, 0, 5, 1, ticks, 100), name);
       wait_grant_done(retx, 1500);
-      check_jobs(retx, 1, 1, {name, ": retransmission of CBG 4"});
-      check_charge(retx, 4, 0, 1'b1, 100, {name, ": missing code block of CBG 4 charged the footprint"});
-      check_word(retx, 8'h10, 8'h00, {name, ": retransmission of CBG 4"});
+      check_jobs(retx, 1, 1, $sformatf("%s: retransmission of CBG %0d", name, last));
+      check_charge(retx, last, 0, 1'b1, 100,
+                   $sformatf("%s: missing code block of CBG %0d charged the footprint", name, last));
+      check_word(retx, dropped, 8'h00, $sformatf("%s: retransmission of CBG %0d", name, last));
 
       // release the held buffers
       wait_cycles(40);
-      retx = walked_grant(send_grant(c, 12, 0, ndi, 2, 8'h0f, 0, 5, 1, ticks, 100), name);
+      retx = walked_grant(send_grant(c, 12, 0, ndi, 2, 8'h1f & ~dropped, 0, 5, 1, ticks, 100), name);
       wait_grant_done(retx, 1500);
       check_word(retx, 8'h1f, 8'h00, {name, ": retransmission of the held CBGs"});
       wait_quiet(1000);
