@@ -154,6 +154,10 @@
         held_cbg_behind_full();
         return;
       end
+      if (only == "held_cbg_deep") begin
+        held_cbg_deep();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test budget", only));
 
@@ -324,6 +328,8 @@
       held_above_count();
       watchdog_cycles = cycle + 12000;
       held_cbg_behind_full();
+      watchdog_cycles = cycle + 16000;
+      held_cbg_deep();
     endtask
 
     // A carrier budget of one footprint and a held CBG of one code block. A
@@ -776,6 +782,84 @@
       audit();
     endtask
 
+    // A carrier budget of one footprint of 100 units and eight CBGs of two
+    // code blocks. In the first grant every decode passes but that of CBG 7
+    // code block 0, whose buffer keeps the 100 units, so CBG 7 code block 1
+    // never fits and is dropped at its cut-off. New data then reads CBG 7
+    // first, as the only CBG that had not all passed, so its held job enters
+    // the ready list ahead of the 15 full charges and goes out first at
+    // charge 0. Its pass releases the units, and the other jobs follow one at
+    // a time in the order of the walk.
+    static task automatic held_cbg_deep();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int retx;
+      int expired;
+      int timeouts;
+      int cbgs [$];
+      int cbs [$];
+
+      name = "held_cbg_deep";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 2;
+      p = 12;
+      b = 0;
+      expect_unused(c, p, b, name);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      read_drops(c, expired, timeouts);
+
+      // Jobs leave about 40 cycles apart here, so the shortest room of one
+      // tick (800 cycles) covers the 15 that fit.
+      ticks = int'(cfg_cutoff_lead[c]) + 2;
+
+      // CBG 7 code block 0 fails
+      script_fail[make_job_key(c, p, b, 7, 0, next_gen(c, p, b, 7))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'hff, 0, 8, 2, ticks, 100), name);
+      wait_grant_done(first, 4000);
+      for (int cbg = 0; cbg < 8; cbg++)
+        for (int cb = 0; cb < 2; cb++)
+          check_charge(first, cbg, cb, !(cbg == 7 && cb == 1), 100, {name, ": first grant"});
+      check_word(first, 8'h7f, 8'h80, {name, ": first grant, CBG 7 code block 0 failed"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the first grant");
+      expect_free(c, 0, name, "with the failed buffer of CBG 7 code block 0 held");
+
+      // new data of all eight CBGs, 16 jobs in at least two ticks
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      retx = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'hff, 0, 8, 2, ticks, 100), name);
+      wait_grant_done(retx, 4000);
+      log_on = 1'b0;
+      check_jobs(retx, 16, 0, {name, ": new data"});
+      check_charge(retx, 7, 0, 1'b1, 0, {name, ": held CBG 7 code block 0 charged 0"});
+      check_charge(retx, 7, 1, 1'b1, 100, {name, ": missing CBG 7 code block 1 charged 100"});
+      for (int cbg = 0; cbg < 7; cbg++)
+        for (int cb = 0; cb < 2; cb++)
+          check_charge(retx, cbg, cb, 1'b1, 100, {name, ": new data"});
+      cbgs = {7, 7};
+      cbs = {0, 1};
+      for (int cbg = 0; cbg < 7; cbg++)
+        for (int cb = 0; cb < 2; cb++) begin
+          cbgs.push_back(cbg);
+          cbs.push_back(cb);
+        end
+      check_sequence(c, cbgs, cbs, {name, ": new data"});
+      check_word(retx, 8'hff, 8'h00, {name, ": new data"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the new data");
+      expect_free(c, 100, name, "once every buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
     // a transport block that no grant of the run has touched
     static function automatic void expect_unused(input int c, input int p, input int b, input string name);
       int t;
@@ -801,6 +885,23 @@
         if (work[i] && cbg_all_passed[cbg_index(3'(c), 4'(p), 1'(b), 3'(i))])
           last = i;
       return last;
+    endfunction
+
+    // every job of carrier c in the dispatch log, by CBG and code block
+    static function automatic void check_sequence(input int c, input int cbgs [$], input int cbs [$],
+                                                  input string name);
+      job_t seen [$];
+      foreach (log_word[n])
+        if (log_carrier[n] == c)
+          seen.push_back(log_word[n]);
+      if (seen.size() != cbgs.size())
+        fail($sformatf("%s: %0d jobs dispatched on carrier %0d, expected %0d", name, seen.size(), c, cbgs.size()));
+      foreach (seen[n])
+        if (n < cbgs.size() && (int'(seen[n].cbg) != cbgs[n] || int'(seen[n].cb) != cbs[n])) begin
+          fail($sformatf("%s: job %0d dispatched on carrier %0d is %s, expected CBG %0d code block %0d", name, n, c,
+                         job_text(seen[n]), cbgs[n], cbs[n]));
+          return;
+        end
     endfunction
 
     static function automatic void clear_log();
