@@ -158,6 +158,10 @@
         held_cbg_deep();
         return;
       end
+      if (only == "level_written_back") begin
+        level_written_back();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test budget", only));
 
@@ -330,6 +334,8 @@
       held_cbg_behind_full();
       watchdog_cycles = cycle + 16000;
       held_cbg_deep();
+      watchdog_cycles = cycle + 12000;
+      level_written_back();
     endtask
 
     // A carrier budget of one footprint and a held CBG of one code block. A
@@ -856,6 +862,84 @@
       wait_quiet(1000);
       expect_drops(c, expired + 1, timeouts + 1, name, "after the new data");
       expect_free(c, 100, name, "once every buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // A carrier budget of 300 units. New data of a CBG of two code blocks at
+    // a footprint of 100 leaves code block 1 held at 100. New data of one
+    // code block at 150 has no work on it, so its decision writes the level
+    // of 100 back as the footprint, and code block 0 is charged the larger of
+    // 150 and the level. New data of two code blocks at 150 then charges held
+    // code block 1 its growth of 50 and code block 0 150, which take the
+    // last 200 units.
+    static task automatic level_written_back();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int short_grant;
+      int wide;
+      int expired;
+      int timeouts;
+
+      name = "level_written_back";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 3;
+      p = 13;
+      b = 0;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd300);
+      read_drops(c, expired, timeouts);
+
+      // code block 1 fails at 100
+      script_fail[make_job_key(c, p, b, 0, 1, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 0, 1, 1'b1, 100, {name, ": first grant"});
+      check_word(first, 8'h00, 8'h00, {name, ": first grant, code block 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with code block 1 held at 100");
+
+      // one code block at 150, its result held back
+      wait_cycles(40);
+      script_hold[make_job_key(c, p, b, 0, 0, next_gen(c, p, b, 0))] = 1'b1;
+      short_grant = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 1, ticks, 150),
+                                 name);
+      wait_jobs_seen(short_grant, 1, 3000);
+      wait_cycles(10);
+      expect_free(c, 50, name, "while code block 0 of the grant at 150 is decoded");
+      release_held(c, p, b, -1);
+      wait_grant_done(short_grant, 3000);
+      check_jobs(short_grant, 1, 0, {name, ": new data of one code block at 150"});
+      check_charge(short_grant, 0, 0, 1'b1, 150, {name, ": code block 0 charged the larger of 150 and the level"});
+      check_word(short_grant, 8'h01, 8'h00, {name, ": new data of one code block at 150"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with code block 1 still held at 100");
+
+      // two code blocks at 150, their results held back
+      wait_cycles(40);
+      for (int cb = 0; cb < 2; cb++)
+        script_hold[make_job_key(c, p, b, 0, cb, next_gen(c, p, b, 0))] = 1'b1;
+      wide = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 150), name);
+      wait_jobs_seen(wide, 2, 3000);
+      wait_cycles(10);
+      expect_free(c, 0, name, "while both code blocks of the grant at 150 are decoded");
+      release_held(c, p, b, -1);
+      wait_grant_done(wide, 3000);
+      check_jobs(wide, 2, 0, {name, ": new data of two code blocks at 150"});
+      check_charge(wide, 0, 1, 1'b1, 50, {name, ": held code block 1 charged its growth from the level of 100"});
+      check_charge(wide, 0, 0, 1'b1, 150, {name, ": code block 0 charged 150"});
+      check_word(wide, 8'h01, 8'h00, {name, ": new data of two code blocks at 150"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "after the grants at 150");
+      expect_free(c, 300, name, "once both buffers passed");
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
       audit();
     endtask
