@@ -591,6 +591,8 @@ module harq_tb;
     bit forget;
     bit forget_maybe;
     int backlog;
+    int i;
+    int walk [$];
 
     g = grant_word[gid];
     t = tb_index(g.carrier, g.process, g.tb);
@@ -633,7 +635,15 @@ module harq_tb;
         desc_current[cbg_index(g.carrier, g.process, g.tb, 3'(i))] = 1'b0;
       end
 
-    for (int i = 0; i <= int'(g.cbg_count_m1); i++) begin
+    // The walk reads the CBGs whose all-passed bit was clear at the start
+    // first, and then the others, each set in ascending order.
+    for (int passed = 0; passed < 2; passed++)
+      for (int n = 0; n <= int'(g.cbg_count_m1); n++)
+        if (late_passed[gid][n] == 1'(passed))
+          walk.push_back(n);
+
+    foreach (walk[n]) begin
+      i = walk[n];
       if (!g.cbgti[i])
         continue;
       index = cbg_index(g.carrier, g.process, g.tb, 3'(i));

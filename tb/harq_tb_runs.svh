@@ -162,6 +162,10 @@
         level_written_back();
         return;
       end
+      if (only == "cut_walk_reads_held") begin
+        cut_walk_reads_held();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test budget", only));
 
@@ -336,6 +340,8 @@
       held_cbg_deep();
       watchdog_cycles = cycle + 12000;
       level_written_back();
+      watchdog_cycles = cycle + 12000;
+      cut_walk_reads_held();
     endtask
 
     // A carrier budget of one footprint and a held CBG of one code block. A
@@ -943,6 +949,68 @@
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
       audit();
     endtask
+
+    // Two CBGs of one code block, CBG 0 passed and CBG 1 held. New data past
+    // its cut-off on arrival starts on an idle partition, and its walk reads
+    // CBG 1 alone, as the only CBG that had not all passed. Its decision is
+    // dropped and CBG 0 is left unread, so only CBG 1 has its generation
+    // bumped, and its code block stays held. The next new data carries both
+    // CBGs with the generations that this leaves and charges CBG 1 nothing.
+    static task automatic cut_walk_reads_held();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int cut;
+      int again;
+      int gens [2];
+
+      name = "cut_walk_reads_held";
+      add_case(name);
+      c = 1;
+      p = 14;
+      b = 0;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      gens[0] = next_gen(c, p, b, 0);
+      gens[1] = next_gen(c, p, b, 1);
+      script_fail[make_job_key(c, p, b, 1, 0, gens[1])] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 8), name);
+      wait_grant_done(first, 1000);
+      check_word(first, 8'h01, 8'h00, {name, ": first grant, CBG 1 failed"});
+      wait_quiet(1000);
+
+      // past its cut-off
+      cut = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, -1, 8), name);
+      wait_grant_done(cut, 1000);
+      check_late_word(cut, 8'h00, 8'h03, {name, ": walk past its cut-off"});
+      wait_quiet(1000);
+
+      // both CBGs again
+      again = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 8), name);
+      wait_grant_done(again, 1000);
+      check_jobs(again, 2, 0, {name, ": new data after the cut walk"});
+      check_gen(again, 0, 0, 2'(gens[0] + 1), {name, ": CBG 0, left unread by the cut walk"});
+      check_gen(again, 1, 0, 2'(gens[1] + 2), {name, ": CBG 1, read by the cut walk"});
+      check_charge(again, 1, 0, 1'b1, 0, {name, ": held CBG 1 charged 0"});
+      check_charge(again, 0, 0, 1'b1, 8, {name, ": CBG 0"});
+      check_word(again, 8'h03, 8'h00, {name, ": new data after the cut walk"});
+      wait_quiet(1000);
+    endtask
+
+    static function automatic void check_gen(input int gid, input int cbg, input int cb, input logic [1:0] gen,
+                                             input string name);
+      job_t j;
+      foreach (pool_grant[key])
+        if (pool_grant[key] == gid) begin
+          j = pool_word[key];
+          if (int'(j.cbg) == cbg && int'(j.cb) == cb && j.gen != gen)
+            fail($sformatf("bench: %s: job of CBG %0d code block %0d predicted with generation %0d, the rules give %0d",
+                           name, cbg, cb, j.gen, gen));
+        end
+    endfunction
 
     // a transport block that no grant of the run has touched
     static function automatic void expect_unused(input int c, input int p, input int b, input string name);
