@@ -146,6 +146,26 @@
         stale_beside_held();
         return;
       end
+      if (only == "held_above_count") begin
+        held_above_count();
+        return;
+      end
+      if (only == "held_cbg_behind_full") begin
+        held_cbg_behind_full();
+        return;
+      end
+      if (only == "held_cbg_deep") begin
+        held_cbg_deep();
+        return;
+      end
+      if (only == "level_written_back") begin
+        level_written_back();
+        return;
+      end
+      if (only == "cut_walk_reads_held") begin
+        cut_walk_reads_held();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test budget", only));
 
@@ -215,6 +235,7 @@
       log_charge.delete();
       log_carrier.delete();
       log_cutoff.delete();
+      log_word.delete();
       log_on = 1'b1;
       reg_wr(top_addr(REG_GLOBAL_FREE), 32'd600);
       budget_known[8] = 1'b0;
@@ -311,6 +332,16 @@
       held_per_grant();
       watchdog_cycles = cycle + 12000;
       stale_beside_held();
+      watchdog_cycles = cycle + 16000;
+      held_above_count();
+      watchdog_cycles = cycle + 12000;
+      held_cbg_behind_full();
+      watchdog_cycles = cycle + 16000;
+      held_cbg_deep();
+      watchdog_cycles = cycle + 12000;
+      level_written_back();
+      watchdog_cycles = cycle + 12000;
+      cut_walk_reads_held();
     endtask
 
     // A carrier budget of one footprint and a held CBG of one code block. A
@@ -543,6 +574,535 @@
       wait_quiet(2000);
       reg_wr(top_addr(REG_CARRIER_FREE), 32'd60000);
       audit();
+    endtask
+
+    // A carrier budget of one footprint of 100 units. New data of a CBG of
+    // two code blocks leaves code block 1 held, and new data of one code
+    // block then finds no budget and is dropped at its cut-off. Code block 1
+    // lies above that grant's count and stays held at 100 units, so the next
+    // new data of two code blocks charges it 0 and dispatches it first, and
+    // its pass releases the units for code block 0. On a second carrier with
+    // room for both, the grant of one code block passes and is acknowledged
+    // beside the buffer above its count, a grant of the same data makes no
+    // job, and new data of two code blocks again charges the kept buffer 0.
+    static task automatic held_above_count();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int short_ticks;
+      int ndi;
+      int first;
+      int short_grant;
+      int same;
+      int wide;
+      int expired;
+      int timeouts;
+      int t;
+
+      name = "held_above_count";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 4;
+      p = 11;
+      b = 0;
+      expect_unused(c, p, b, name);
+      expect_unused(3, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      short_ticks = int'(cfg_cutoff_lead[c]) + 2;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+
+      // code block 0 passes and code block 1 fails
+      ndi = new_data_ndi(c, p, b);
+      script_fail[make_job_key(c, p, b, 0, 1, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 0, 1, 1'b1, 100, {name, ": first grant"});
+      check_word(first, 8'h00, 8'h00, {name, ": first grant, code block 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of code block 1 held");
+
+      // one code block, with no budget left
+      read_drops(c, expired, timeouts);
+      short_grant = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 1, short_ticks, 100),
+                                 name);
+      wait_grant_done(short_grant, 3000);
+      check_charge(short_grant, 0, 0, 1'b0, 100, {name, ": new data of one code block"});
+      check_word(short_grant, 8'h00, 8'h01, {name, ": new data of one code block"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the grant of one code block");
+      expect_free(c, 0, name, "with code block 1 still held");
+
+      // two code blocks again
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      wide = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(wide, 3000);
+      log_on = 1'b0;
+      check_jobs(wide, 2, 0, {name, ": new data of two code blocks"});
+      check_charge(wide, 0, 1, 1'b1, 0, {name, ": held code block 1 above the last count charged 0"});
+      check_charge(wide, 0, 0, 1'b1, 100, {name, ": code block 0 charged 100 after the release"});
+      check_order(c, p, 0, 1, p, 0, 0, {name, ": new data of two code blocks"});
+      check_word(wide, 8'h01, 8'h00, {name, ": new data of two code blocks"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the grant of two code blocks");
+      expect_free(c, 100, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+
+      // room for both code blocks
+      c = 3;
+      read_drops(c, expired, timeouts);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd300);
+      script_fail[make_job_key(c, p, b, 0, 1, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_word(first, 8'h00, 8'h00, {name, ": first grant on carrier 3, code block 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with the failed buffer of code block 1 held");
+      wait_cycles(40);
+      ndi = new_data_ndi(c, p, b);
+      short_grant = walked_grant(send_grant(c, p, b, ndi, 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(short_grant, 3000);
+      check_jobs(short_grant, 1, 0, {name, ": new data of one code block on carrier 3"});
+      check_charge(short_grant, 0, 0, 1'b1, 100, {name, ": new data of one code block on carrier 3"});
+      check_word(short_grant, 8'h01, 8'h00, {name, ": new data of one code block beside the buffer above its count"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with code block 1 still held");
+
+      // the same data again has passed
+      t = tb_index(3'(c), 4'(p), 1'(b));
+      watch_on[t] = 1'b1;
+      watch_jobs[t] = 0;
+      wait_cycles(40);
+      same = walked_grant(send_grant(c, p, b, ndi, 1, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(same, 3000);
+      wait_quiet(1000);
+      if (watch_jobs[t] > 0)
+        fail($sformatf("%s: %0d jobs for a grant of passed data, the first %s", name, watch_jobs[t],
+                       job_text(watch_first[t])));
+      watch_on.delete(t);
+      check_word(same, 8'h01, 8'h00, {name, ": grant of the same data"});
+
+      // the kept buffer is charged 0 once covered again
+      wait_cycles(40);
+      wide = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(wide, 3000);
+      check_charge(wide, 0, 1, 1'b1, 0, {name, ": held code block 1 on carrier 3 charged 0"});
+      check_charge(wide, 0, 0, 1'b1, 100, {name, ": code block 0 on carrier 3"});
+      check_word(wide, 8'h01, 8'h00, {name, ": new data of two code blocks on carrier 3"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "on carrier 3");
+      expect_free(c, 300, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // A carrier budget of one footprint of 100 units and two CBGs of one
+    // code block. CBG 0 passes and CBG 1 fails, so its buffer holds all 100
+    // units. New data of both CBGs makes a job of charge 100 for CBG 0 and
+    // one of charge 0 for CBG 1, with one cut-off. The job of charge 0 goes
+    // ahead, and its pass releases the units for CBG 0. Then a held buffer
+    // of another transport block spends the budget again, and two grants
+    // with one cut-off follow, a fresh transport block charged 100 first and
+    // the held one charged 0 second. The job of charge 0 again goes ahead.
+    static task automatic held_cbg_behind_full();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int retx;
+      int full;
+      int expired;
+      int timeouts;
+      logic [15:0] deadline;
+
+      name = "held_cbg_behind_full";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 1;
+      p = 11;
+      b = 0;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+
+      script_fail[make_job_key(c, p, b, 1, 0, next_gen(c, p, b, 1))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 1, 0, 1'b1, 100, {name, ": first grant"});
+      check_word(first, 8'h01, 8'h00, {name, ": first grant, CBG 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of CBG 1 held");
+
+      // new data of both CBGs
+      read_drops(c, expired, timeouts);
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      retx = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 100), name);
+      wait_grant_done(retx, 3000);
+      log_on = 1'b0;
+      check_jobs(retx, 2, 0, {name, ": new data"});
+      check_charge(retx, 1, 0, 1'b1, 0, {name, ": held CBG 1 charged 0"});
+      check_charge(retx, 0, 0, 1'b1, 100, {name, ": CBG 0 charged 100 after the release"});
+      check_order(c, p, 1, 0, p, 0, 0, {name, ": new data"});
+      check_word(retx, 8'h03, 8'h00, {name, ": new data"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "after the new data");
+      expect_free(c, 100, name, "once both buffers passed");
+
+      // a held buffer on another transport block
+      expect_unused(c, 12, b, name);
+      expect_unused(c, 13, b, name);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      script_fail[make_job_key(c, 12, b, 0, 0, next_gen(c, 12, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, 12, b, new_data_ndi(c, 12, b), 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_word(first, 8'h00, 8'h00, {name, ": process 12, its code block failed"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of process 12 held");
+
+      // Grants of two transport blocks with one cut-off, the one charged in
+      // full first, so that only the order of equal cut-offs puts the held
+      // job ahead.
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      deadline = now_hi(cycle) + 16'(ticks);
+      full = walked_grant(send_grant_at(c, 13, b, new_data_ndi(c, 13, b), 0, 8'h01, 0, 1, 1, deadline, 100), name);
+      retx = walked_grant(send_grant_at(c, 12, b, new_data_ndi(c, 12, b), 0, 8'h01, 0, 1, 1, deadline, 100), name);
+      wait_grant_done(full, 3000);
+      wait_grant_done(retx, 3000);
+      log_on = 1'b0;
+      check_charge(full, 0, 0, 1'b1, 100, {name, ": process 13 charged 100 after the release"});
+      check_charge(retx, 0, 0, 1'b1, 0, {name, ": held process 12 charged 0"});
+      check_order(c, 12, 0, 0, 13, 0, 0, {name, ": two grants of one cut-off"});
+      check_word(full, 8'h01, 8'h00, {name, ": process 13"});
+      check_word(retx, 8'h01, 8'h00, {name, ": process 12"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "after the two grants of one cut-off");
+      expect_free(c, 100, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // A carrier budget of one footprint of 100 units and eight CBGs of two
+    // code blocks. In the first grant every decode passes but that of CBG 7
+    // code block 0, whose buffer keeps the 100 units, so CBG 7 code block 1
+    // never fits and is dropped at its cut-off. New data then reads CBG 7
+    // first, as the only CBG that had not all passed, so its held job enters
+    // the ready list ahead of the 15 full charges and goes out first at
+    // charge 0. Its pass releases the units, and the other jobs follow one at
+    // a time in the order of the walk.
+    static task automatic held_cbg_deep();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int retx;
+      int expired;
+      int timeouts;
+      int cbgs [$];
+      int cbs [$];
+
+      name = "held_cbg_deep";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 2;
+      p = 12;
+      b = 0;
+      expect_unused(c, p, b, name);
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      read_drops(c, expired, timeouts);
+
+      // Jobs leave about 40 cycles apart here, so the shortest room of one
+      // tick (800 cycles) covers the 15 that fit.
+      ticks = int'(cfg_cutoff_lead[c]) + 2;
+
+      // CBG 7 code block 0 fails
+      script_fail[make_job_key(c, p, b, 7, 0, next_gen(c, p, b, 7))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'hff, 0, 8, 2, ticks, 100), name);
+      wait_grant_done(first, 4000);
+      for (int cbg = 0; cbg < 8; cbg++)
+        for (int cb = 0; cb < 2; cb++)
+          check_charge(first, cbg, cb, !(cbg == 7 && cb == 1), 100, {name, ": first grant"});
+      check_word(first, 8'h7f, 8'h80, {name, ": first grant, CBG 7 code block 0 failed"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the first grant");
+      expect_free(c, 0, name, "with the failed buffer of CBG 7 code block 0 held");
+
+      // new data of all eight CBGs, 16 jobs in at least two ticks
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      wait_cycles(40);
+      clear_log();
+      log_on = 1'b1;
+      retx = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'hff, 0, 8, 2, ticks, 100), name);
+      wait_grant_done(retx, 4000);
+      log_on = 1'b0;
+      check_jobs(retx, 16, 0, {name, ": new data"});
+      check_charge(retx, 7, 0, 1'b1, 0, {name, ": held CBG 7 code block 0 charged 0"});
+      check_charge(retx, 7, 1, 1'b1, 100, {name, ": missing CBG 7 code block 1 charged 100"});
+      for (int cbg = 0; cbg < 7; cbg++)
+        for (int cb = 0; cb < 2; cb++)
+          check_charge(retx, cbg, cb, 1'b1, 100, {name, ": new data"});
+      cbgs = {7, 7};
+      cbs = {0, 1};
+      for (int cbg = 0; cbg < 7; cbg++)
+        for (int cb = 0; cb < 2; cb++) begin
+          cbgs.push_back(cbg);
+          cbs.push_back(cb);
+        end
+      check_sequence(c, cbgs, cbs, {name, ": new data"});
+      check_word(retx, 8'hff, 8'h00, {name, ": new data"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the new data");
+      expect_free(c, 100, name, "once every buffer passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // A carrier budget of 300 units. New data of a CBG of two code blocks at
+    // a footprint of 100 leaves code block 1 held at 100. New data of one
+    // code block at 150 has no work on it, so its decision writes the level
+    // of 100 back as the footprint, and code block 0 is charged the larger of
+    // 150 and the level. New data of two code blocks at 150 then charges held
+    // code block 1 its growth of 50 and code block 0 150, which take the
+    // last 200 units.
+    static task automatic level_written_back();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int short_grant;
+      int wide;
+      int expired;
+      int timeouts;
+
+      name = "level_written_back";
+      add_case(name);
+      set_ports(100, 30);
+      fail_percent = 0;
+      c = 3;
+      p = 13;
+      b = 0;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd300);
+      read_drops(c, expired, timeouts);
+
+      // code block 1 fails at 100
+      script_fail[make_job_key(c, p, b, 0, 1, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 3000);
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 0, 1, 1'b1, 100, {name, ": first grant"});
+      check_word(first, 8'h00, 8'h00, {name, ": first grant, code block 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with code block 1 held at 100");
+
+      // one code block at 150, its result held back
+      wait_cycles(40);
+      script_hold[make_job_key(c, p, b, 0, 0, next_gen(c, p, b, 0))] = 1'b1;
+      short_grant = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 1, ticks, 150),
+                                 name);
+      wait_jobs_seen(short_grant, 1, 3000);
+      wait_cycles(10);
+      expect_free(c, 50, name, "while code block 0 of the grant at 150 is decoded");
+      release_held(c, p, b, -1);
+      wait_grant_done(short_grant, 3000);
+      check_jobs(short_grant, 1, 0, {name, ": new data of one code block at 150"});
+      check_charge(short_grant, 0, 0, 1'b1, 150, {name, ": code block 0 charged the larger of 150 and the level"});
+      check_word(short_grant, 8'h01, 8'h00, {name, ": new data of one code block at 150"});
+      wait_quiet(1000);
+      expect_free(c, 200, name, "with code block 1 still held at 100");
+
+      // two code blocks at 150, their results held back
+      wait_cycles(40);
+      for (int cb = 0; cb < 2; cb++)
+        script_hold[make_job_key(c, p, b, 0, cb, next_gen(c, p, b, 0))] = 1'b1;
+      wide = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 150), name);
+      wait_jobs_seen(wide, 2, 3000);
+      wait_cycles(10);
+      expect_free(c, 0, name, "while both code blocks of the grant at 150 are decoded");
+      release_held(c, p, b, -1);
+      wait_grant_done(wide, 3000);
+      check_jobs(wide, 2, 0, {name, ": new data of two code blocks at 150"});
+      check_charge(wide, 0, 1, 1'b1, 50, {name, ": held code block 1 charged its growth from the level of 100"});
+      check_charge(wide, 0, 0, 1'b1, 150, {name, ": code block 0 charged 150"});
+      check_word(wide, 8'h01, 8'h00, {name, ": new data of two code blocks at 150"});
+      wait_quiet(1000);
+      expect_drops(c, expired, timeouts, name, "after the grants at 150");
+      expect_free(c, 300, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // Two CBGs of one code block, CBG 0 passed and CBG 1 held. New data past
+    // its cut-off on arrival starts on an idle partition, and its walk reads
+    // CBG 1 alone, as the only CBG that had not all passed. Its decision is
+    // dropped and CBG 0 is left unread, so only CBG 1 has its generation
+    // bumped, and its code block stays held. The next new data carries both
+    // CBGs with the generations that this leaves and charges CBG 1 nothing.
+    static task automatic cut_walk_reads_held();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ticks;
+      int first;
+      int cut;
+      int again;
+      int gens [2];
+
+      name = "cut_walk_reads_held";
+      add_case(name);
+      c = 1;
+      p = 14;
+      b = 0;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 3;
+      gens[0] = next_gen(c, p, b, 0);
+      gens[1] = next_gen(c, p, b, 1);
+      script_fail[make_job_key(c, p, b, 1, 0, gens[1])] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 8), name);
+      wait_grant_done(first, 1000);
+      check_word(first, 8'h01, 8'h00, {name, ": first grant, CBG 1 failed"});
+      wait_quiet(1000);
+
+      // past its cut-off
+      cut = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, -1, 8), name);
+      wait_grant_done(cut, 1000);
+      check_late_word(cut, 8'h00, 8'h03, {name, ": walk past its cut-off"});
+      wait_quiet(1000);
+
+      // both CBGs again
+      again = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h03, 0, 2, 1, ticks, 8), name);
+      wait_grant_done(again, 1000);
+      check_jobs(again, 2, 0, {name, ": new data after the cut walk"});
+      check_gen(again, 0, 0, 2'(gens[0] + 1), {name, ": CBG 0, left unread by the cut walk"});
+      check_gen(again, 1, 0, 2'(gens[1] + 2), {name, ": CBG 1, read by the cut walk"});
+      check_charge(again, 1, 0, 1'b1, 0, {name, ": held CBG 1 charged 0"});
+      check_charge(again, 0, 0, 1'b1, 8, {name, ": CBG 0"});
+      check_word(again, 8'h03, 8'h00, {name, ": new data after the cut walk"});
+      wait_quiet(1000);
+    endtask
+
+    static function automatic void check_gen(input int gid, input int cbg, input int cb, input logic [1:0] gen,
+                                             input string name);
+      job_t j;
+      foreach (pool_grant[key])
+        if (pool_grant[key] == gid) begin
+          j = pool_word[key];
+          if (int'(j.cbg) == cbg && int'(j.cb) == cb && j.gen != gen)
+            fail($sformatf("bench: %s: job of CBG %0d code block %0d predicted with generation %0d, the rules give %0d",
+                           name, cbg, cb, j.gen, gen));
+        end
+    endfunction
+
+    // a transport block that no grant of the run has touched
+    static function automatic void expect_unused(input int c, input int p, input int b, input string name);
+      int t;
+      bit used;
+      t = tb_index(3'(c), 4'(p), 1'(b));
+      used = tb_seen[t] || tb_unknown[t] || tb_queue[t].size() > 0;
+      for (int g = 0; g < 8; g++)
+        used = used || desc_valid[cbg_index(3'(c), 4'(p), 1'(b), 3'(g))];
+      if (used)
+        fail($sformatf("%s: carrier %0d process %0d tb %0d was used before the case", name, c, p, b));
+    endfunction
+
+    // The CBG that a walk of these CBGs reads last. Those whose all-passed
+    // bit is clear at the start are read first, then the others, each in
+    // ascending order.
+    static function automatic int last_walked(input int c, input int p, input int b, input logic [7:0] work);
+      int last;
+      last = -1;
+      for (int i = 0; i < 8; i++)
+        if (work[i] && !cbg_all_passed[cbg_index(3'(c), 4'(p), 1'(b), 3'(i))])
+          last = i;
+      for (int i = 0; i < 8; i++)
+        if (work[i] && cbg_all_passed[cbg_index(3'(c), 4'(p), 1'(b), 3'(i))])
+          last = i;
+      return last;
+    endfunction
+
+    // every job of carrier c in the dispatch log, by CBG and code block
+    static function automatic void check_sequence(input int c, input int cbgs [$], input int cbs [$],
+                                                  input string name);
+      job_t seen [$];
+      foreach (log_word[n])
+        if (log_carrier[n] == c)
+          seen.push_back(log_word[n]);
+      if (seen.size() != cbgs.size())
+        fail($sformatf("%s: %0d jobs dispatched on carrier %0d, expected %0d", name, seen.size(), c, cbgs.size()));
+      foreach (seen[n])
+        if (n < cbgs.size() && (int'(seen[n].cbg) != cbgs[n] || int'(seen[n].cb) != cbs[n])) begin
+          fail($sformatf("%s: job %0d dispatched on carrier %0d is %s, expected CBG %0d code block %0d", name, n, c,
+                         job_text(seen[n]), cbgs[n], cbs[n]));
+          return;
+        end
+    endfunction
+
+    static function automatic void clear_log();
+      log_cycle.delete();
+      log_charge.delete();
+      log_carrier.delete();
+      log_cutoff.delete();
+      log_word.delete();
+    endfunction
+
+    // the first two jobs of carrier c in the dispatch log, by process, CBG and code block
+    static function automatic void check_order(input int c, input int first_p, input int first_cbg, input int first_cb,
+                                               input int second_p, input int second_cbg, input int second_cb,
+                                               input string name);
+      job_t seen [$];
+      foreach (log_word[n])
+        if (log_carrier[n] == c)
+          seen.push_back(log_word[n]);
+      if (seen.size() < 2) begin
+        fail($sformatf("%s: %0d jobs dispatched on carrier %0d, expected process %0d CBG %0d code block %0d and then process %0d CBG %0d code block %0d",
+                       name, seen.size(), c, first_p, first_cbg, first_cb, second_p, second_cbg, second_cb));
+        return;
+      end
+      if (int'(seen[0].process) != first_p || int'(seen[0].cbg) != first_cbg || int'(seen[0].cb) != first_cb ||
+          int'(seen[1].process) != second_p || int'(seen[1].cbg) != second_cbg || int'(seen[1].cb) != second_cb)
+        fail($sformatf("%s: jobs dispatched as %s, then %s, expected process %0d CBG %0d code block %0d first", name,
+                       job_text(seen[0]), job_text(seen[1]), first_p, first_cbg, first_cb));
+    endfunction
+
+    // jobs dropped at their cut-off, in partition c and at the top's head
+    // buffers, and the CBGs of partition c closed at their cut-off
+    static task automatic read_drops(input int c, output int expired, output int timeouts);
+      logic [31:0] data;
+      reg_rd(part_addr(c, PREG_EXPIRED), data);
+      expired = int'(data);
+      reg_rd(top_addr(REG_EXPIRED_DROPS), data);
+      expired += int'(data);
+      reg_rd(part_addr(c, PREG_TIMEOUTS), data);
+      timeouts = int'(data);
+    endtask
+
+    static task automatic expect_drops(input int c, input int expired, input int timeouts, input string name,
+                                       input string what);
+      int seen_expired;
+      int seen_timeouts;
+      read_drops(c, seen_expired, seen_timeouts);
+      if (seen_expired != expired || seen_timeouts != timeouts)
+        fail($sformatf("%s: EXPIRED of partition %0d and EXPIRED_DROPS add up to %0d and TIMEOUTS reads %0d %s, expected %0d and %0d",
+                       name, c, seen_expired, seen_timeouts, what, expired, timeouts));
     endtask
 
     // one carrier with one-block CBGs
@@ -3054,6 +3614,7 @@
       log_charge.delete();
       log_carrier.delete();
       log_cutoff.delete();
+      log_word.delete();
       log_on = 1'b1;
       reg_wr(top_addr(REG_GLOBAL_FREE), 32'd60000);
       stop = cycle + 500;
@@ -3986,18 +4547,21 @@
     endtask
 
     // Missing and held code blocks on carriers 1 and 5. On carrier 1 a grant
-    // of five CBGs of one code block opens the open-CBG entries 0 to 4 in
-    // order, so the drop below is taken on entry 4. The buffers of CBGs 0 to
-    // 3 fail and hold the budget of 400 units, so the job of CBG 4 is dropped
-    // at its cut-off and leaves its code block missing, and the next grant of
-    // CBG 4 decodes it again. On carrier 5, with a budget of one footprint of
-    // 100, a held buffer is retransmitted twice with a footprint of 110. The
-    // first of these loses the held job at its cut-off, so the held bits take
-    // the level of 100 from the descriptor's prior, and the second charges
-    // the growth of 10 again, which does not fit either. A CBG of two code
-    // blocks then grows its held buffer to 110 while its other code block is
-    // dropped, so its held bits take the level of 110 from the footprint, and
-    // the next retransmission charges 0 for held code block 0.
+    // of five CBGs of one code block opens the open-CBG entries 0 to 4 in the
+    // order of its walk, so the drop below is taken on entry 4 by the CBG read
+    // last. The new data reads the CBGs that had not all passed under the
+    // older data first, so which CBG that is follows from the transport
+    // block's history. The buffers of the other four fail and hold the budget
+    // of 400 units, so the job of the last CBG is dropped at its cut-off and
+    // leaves its code block missing, and the next grant of that CBG decodes it
+    // again. On carrier 5, with a budget of one footprint of 100, a held
+    // buffer is retransmitted twice with a footprint of 110. The first of
+    // these loses the held job at its cut-off, so the held bits take the level
+    // of 100 from the descriptor's prior, and the second charges the growth of
+    // 10 again, which does not fit either. A CBG of two code blocks then grows
+    // its held buffer to 110 while its other code block is dropped, so its
+    // held bits take the level of 110 from the footprint, and the next
+    // retransmission charges 0 for held code block 0.
     static task automatic carrier_state_cases();
       string name;
       int c;
@@ -4006,6 +4570,8 @@
       int first;
       int grown;
       int retx;
+      int last;
+      logic [7:0] dropped;
 
       name = "drop_leaves_missing";
       add_case(name);
@@ -4013,25 +4579,31 @@
       ticks = int'(cfg_cutoff_lead[c]) + (200 + tick_period - 1) / tick_period;
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd400);
       ndi = new_data_ndi(c, 12, 0);
-      for (int cbg = 0; cbg < 4; cbg++)
-        script_fail[make_job_key(c, 12, 0, cbg, 0, next_gen(c, 12, 0, cbg))] = 1'b1;
+      last = last_walked(c, 12, 0, 8'h1f);
+      dropped = 8'(1 << last);
+      $display("%s: the walk of new data reads CBG %0d last", name, last);
+      for (int cbg = 0; cbg < 5; cbg++)
+        if (cbg != last)
+          script_fail[make_job_key(c, 12, 0, cbg, 0, next_gen(c, 12, 0, cbg))] = 1'b1;
       first = walked_grant(send_grant(c, 12, 0, ndi, 0, 8'h1f, 0, 5, 1, ticks, 100), name);
       wait_grant_done(first, 1500);
-      check_word(first, 8'h00, 8'h10, {name, ": CBG 4 dropped behind four held buffers"});
-      check_charge(first, 4, 0, 1'b0, 100, {name, ": first grant"});
+      check_word(first, 8'h00, dropped, $sformatf("%s: CBG %0d dropped behind four held buffers", name, last));
+      for (int cbg = 0; cbg < 5; cbg++)
+        check_charge(first, cbg, 0, cbg != last, 100, {name, ": first grant"});
       wait_quiet(1000);
       expect_free(c, 0, name, "with four failed buffers held");
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
       wait_cycles(40);
-      retx = walked_grant(send_grant(c, 12, 0, ndi, 1, 8'h10, 0, 5, 1, ticks, 100), name);
+      retx = walked_grant(send_grant(c, 12, 0, ndi, 1, dropped, 0, 5, 1, ticks, 100), name);
       wait_grant_done(retx, 1500);
-      check_jobs(retx, 1, 1, {name, ": retransmission of CBG 4"});
-      check_charge(retx, 4, 0, 1'b1, 100, {name, ": missing code block of CBG 4 charged the footprint"});
-      check_word(retx, 8'h10, 8'h00, {name, ": retransmission of CBG 4"});
+      check_jobs(retx, 1, 1, $sformatf("%s: retransmission of CBG %0d", name, last));
+      check_charge(retx, last, 0, 1'b1, 100,
+                   $sformatf("%s: missing code block of CBG %0d charged the footprint", name, last));
+      check_word(retx, dropped, 8'h00, $sformatf("%s: retransmission of CBG %0d", name, last));
 
       // release the held buffers
       wait_cycles(40);
-      retx = walked_grant(send_grant(c, 12, 0, ndi, 2, 8'h0f, 0, 5, 1, ticks, 100), name);
+      retx = walked_grant(send_grant(c, 12, 0, ndi, 2, 8'h1f & ~dropped, 0, 5, 1, ticks, 100), name);
       wait_grant_done(retx, 1500);
       check_word(retx, 8'h1f, 8'h00, {name, ": retransmission of the held CBGs"});
       wait_quiet(1000);
