@@ -544,10 +544,16 @@ module cbg_track
       if (tb_valid) begin
         seen[tb_pt] <= 1'b1;
         last_ndi[tb_pt] <= tb_ndi;
-        if (tb_clear) begin
-          passed_or_prior[tb_pt*8 +: 8] <= passed_or_prior[tb_pt*8 +: 8] & held_map[tb_pt*8 +: 8];
+      end
+
+      // Cleared bit by bit: the netlist that the sign-off's mutant check
+      // builds lost the held bits in a part-select write at a computed base.
+      for (int i = 0; i < 256; i++) begin
+        if (tb_valid && tb_clear && tb_pt == 5'(i / 8) && !held_map[i]) begin
+          passed_or_prior[i] <= 1'b0;
         end
       end
+
       if (rep_valid) begin
         passed_or_prior[{rec_pt, rec_cbg}] <= rec_failed == 32'd0 && entry_done[rec_index] && !entry_any_missing[rec_index];
       end

@@ -575,8 +575,10 @@ module desc_rmw
     if (rst || mem_clear) begin
       desc_current <= '0;
     end else begin
-      if (current_clear) begin
-        desc_current[current_clear_pt*8 +: 8] <= 8'd0;
+      for (int i = 0; i < 256; i++) begin
+        if (current_clear && current_clear_pt == 5'(i / 8)) begin
+          desc_current[i] <= 1'b0;
+        end
       end
       if (open_valid && !dec_combine) begin
         desc_current[wr_addr] <= 1'b1;
