@@ -368,7 +368,10 @@ specification alone. Bench runs are named as in
        retransmission, holds a budget of one footprint: neither has passed,
        so the walk reads CBG 0 first, its jobs fill the ready list, and CBG
        1's held token stays in the job queue until the cut-off, at every
-       such retransmission.
+       such retransmission. A CBG whose code blocks within its count passed
+       and that keeps a buffer above it is read with the passed CBGs, so a
+       grant of new data can leave its held job behind eight full charges
+       in the same way, once.
      - serious
      - None within the flop budget: the walk cannot tell a word of held bits
        with a buffer from one without before it reads the bank, and a flag

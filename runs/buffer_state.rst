@@ -193,7 +193,8 @@ Not covered
   block count are forgotten by a flush of new data, a CBG charged in full
   stands ahead of a held CBG of the same grant, and after a grown opening
   that lost a held job a budget of two footprints can wait for a grant of
-  the earlier footprint.
+  the earlier footprint. The first two were mended later
+  (``runs/held_order.rst``).
 - The bench checks the jobs of a decision as a set, not the held-first
   order, and no case checks that a start of new data keeps the level choice
   of a CBG with held bits.
