@@ -719,6 +719,98 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - 0 (sign-off, 323 of 1,612 windows)
      - 27,950 logic cells, 367,694 over both levels
+   * - ``relayout-part-10``
+     - ``f13a333``
+     - ``harq_part``
+     - GDS; stopped before the top when the walk order followed
+     - +31.9 (stage report)
+     - 0
+     - +15.5
+     - not read
+     - 0 (router)
+     - 44,331 cells synthesized
+   * - ``relayout-part-11``
+     - ``4cce1df``
+     - ``harq_part``
+     - GDS and views, placement density 0.68; the floorplan check failed
+       (placed 75.0%)
+     - +30.2 (stage report)
+     - 0
+     - +15.4
+     - not read
+     - 0 (router)
+     - 44,902 cells synthesized, 75.0% placed
+   * - ``relayout-top-9``
+     - ``4cce1df``
+     - ``harq_top``
+     - GDS, on ``relayout-part-11``; not judged
+     - +59.2 (stage report)
+     - 0
+     - +14.8
+     - not read
+     - 0 (router)
+     - 29,437 cells and 7,710 registers synthesized
+   * - ``relayout-part-12``
+     - ``5550294``
+     - ``harq_part``
+     - GDS and views, placement density 0.71
+     - +24.2 (stage report; +0.6 at global route)
+     - 0
+     - +15.5
+     - 6,449 tracks over, none short of tracks
+     - 0 (router)
+     - 44,902 cells synthesized, 74.8% placed
+   * - ``relayout-top-10``
+     - ``5550294``
+     - ``harq_top``
+     - GDS, on ``relayout-part-12``
+     - +36.4 (stage report; -8.2 at global route)
+     - 0
+     - +14.3
+     - 340 tracks over, none short of tracks
+     - 0 (router)
+     - 29,437 cells and 7,710 registers synthesized, 97,474 um2 placed (64%)
+   * - ``flat-9``
+     - ``5550294``
+     - both
+     - flat timing of ``relayout-part-12`` in ``relayout-top-10``
+     - +24.2
+     - 0
+     - +14.3 (between registers, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff-part-12``
+     - ``1281b0c``
+     - ``harq_part``
+     - whole sign-off of ``relayout-part-12``: FAIL, the mutant check's
+       netlist fails the expiry run with no mutant on
+     - +33.1 (sign-off)
+     - 0
+     - +14.9
+     - n/a
+     - 0 (sign-off)
+     - 44,902 cells synthesized
+   * - ``relayout-part-13``
+     - ``d79b992``
+     - ``harq_part``
+     - GDS and views, placement density 0.71
+     - +21.9 (stage report; +4.8 at global route)
+     - 0
+     - +19.0
+     - 4,044 tracks over, none short of tracks
+     - 0 (router)
+     - 43,147 cells synthesized, 73.5% placed
+   * - ``relayout-top-11``
+     - ``d79b992``
+     - ``harq_top``
+     - GDS, on ``relayout-part-13``
+     - +69.2 (stage report; +36.2 at global route)
+     - 0
+     - +14.0
+     - 44 tracks over, none short of tracks
+     - 0 (router)
+     - 29,437 cells and 7,710 registers synthesized, 97,503 um2 placed (64%)
 
 Records
 -------
@@ -759,3 +851,7 @@ Records
 - ``buffer_state.rst``: every job resolved once and the buffer state kept
   per code block, the trial layouts that the partition's area and scan
   budget shaped, and their sign-off.
+- ``held_order.rst``: held buffers kept above a smaller code-block count,
+  equal cut-offs ordered by charge and the walk of CBGs that may hold a
+  buffer first, the mutant check's netlist that lost a held flag, and the
+  layouts and sign-off of the result.

@@ -880,3 +880,58 @@ same layouts (gate-level runs ``gate-5``, flat timing ``flat-8``, clock
 figures, memory path slack, the Vt mix and both floorplan checks, every
 one passing); the mutant proofs, added to ``make signoff`` while this run
 went on, were run by ``make mutant-proofs`` and passed.
+
+``signoff-part-12``
+-------------------
+
+The whole run of the partition of ``relayout-part-12`` (placement density
+0.71, RTL of ``4cce1df``), started by ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` at ``1281b0c``, 48 minutes
+beside other runs:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 366 s
+    PASS  bench        15 of 15 items passed, 793 s
+    PASS  coverage     3 of 3 items passed, 849 s
+    ERROR mutants      0 of 1 items passed, 1047 s
+            error run: with no mutant on, run test=expiry,seed=7 of harq_tb does not pass on the RTL as Yosys reads it: BENCH FAIL cycle 26281: late_after_start: job on port 0: c0 p9 tb0 cbg0 cb0 gen1 ... chg8 ..., expected ... chg4 ...
+    PASS  drc          3 of 3 items passed, 1300 s
+    PASS  ir           2 of 2 items passed, 2512 s
+    PASS  gatesim      24 of 24 items passed, 2849 s
+    SIGNOFF FAIL harq_part (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +33.1 ps at SS, hold +14.9 ps at FF and power 25.3 mW. The
+mutant check's own netlist of the RTL lost a held CBG's prior-level flag
+in a part-select write at a computed base, which the RTL keeps
+(``runs/held_order.rst``). ``make`` stopped at this verdict, so the top was
+not judged on this layout.
+
+``signoff-part-13``
+-------------------
+
+The whole run of the partition of ``relayout-part-13`` (the same
+placement density, RTL of ``d79b992``, whose two part-select clears are
+written bit by bit), started by ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=12`` at ``7b32f73``, 48 minutes:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 268 s
+    PASS  slack        54 of 54 items passed, 645 s
+    PASS  bench        15 of 15 items passed, 694 s
+    PASS  drc          3 of 3 items passed, 1369 s
+    PASS  coverage     3 of 3 items passed, 1662 s
+    PASS  ir           2 of 2 items passed, 2388 s
+    PASS  gatesim      24 of 24 items passed, 2466 s
+    PASS  mutants      2 of 2 items passed, 2552 s
+    SIGNOFF PASS harq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +29.4 ps at SS, hold +18.3 ps at FF, static IR drop 0.44%
+(3.07 mV), power 25.2 mW on the workload, and coverage 99.8% of lines and
+99.6% of branches. The whole draw caught 28 of 30 (survivors 5 and 21) and
+the control draw 18 of 20 (survivors 102 and 104, and one more proved
+equivalent). The equivalence check proved all 185 outputs, 6,936
+registers and 262 memory inputs, with no point left to random simulation.
+DRC ran on 36 of the die's 133 windows of its own choosing. The bench runs
+took 85 s together against the 40 s that the sign-off asks for.
