@@ -1174,6 +1174,10 @@
         cb_shift_write();
         return;
       end
+      if (only == "new_data_clears_passed") begin
+        new_data_clears_passed();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test retx", only));
 
@@ -1402,9 +1406,10 @@
       wait_grant_done(gid, 1000);
       wait_quiet(2000);
       audit();
-      watchdog_cycles = cycle + 12000;
+      watchdog_cycles = cycle + 18000;
       older_data_pass_bits();
       cb_shift_write();
+      new_data_clears_passed();
     endtask
 
     // A grant that is not new data carries one CBG whose descriptor and pass
@@ -1508,6 +1513,70 @@
       retx = walked_grant(send_grant(1, 11, 1, ndi, 0, 8'h02, 0, 2, 1, 60, 8), name);
       flush_before_ack(retx, 1, name, "retransmission of CBG 1 after the forget");
       check_word(retx, 8'h03, 8'h00, {name, ": retransmission of CBG 1 after the forget"});
+      wait_quiet(2000);
+      audit();
+    endtask
+
+    // New data that carries CBG 0 alone clears the pass bits of CBG 1, so
+    // the next grant of that data flushes CBG 1. The clear sits in each
+    // partition, so carriers 2 and 3 both run it.
+    static task automatic new_data_clears_passed();
+      string name;
+      string what;
+      int taken [$];
+      int t;
+      int carrier [2];
+      int process [2];
+      int tb [2];
+      int ndi [2];
+      int first [2];
+      int second [2];
+      int third [2];
+
+      name = "new_data_clears_passed";
+      add_case(name);
+
+      // both CBGs pass
+      for (int n = 0; n < 2; n++) begin
+        carrier[n] = 2 + n;
+        t = clear_tb(carrier[n], taken);
+        process[n] = (t >> 1) & 15;
+        tb[n] = t & 1;
+        ndi[n] = new_data_ndi(carrier[n], process[n], tb[n]);
+        first[n] = walked_grant(send_grant(carrier[n], process[n], tb[n], ndi[n], 0, 8'h03, 0, 2, 1, 60, 8), name);
+      end
+      for (int n = 0; n < 2; n++) begin
+        what = $sformatf("carrier %0d first data", carrier[n]);
+        wait_grant_done(first[n], 1000);
+        check_jobs(first[n], 2, 0, {name, ": ", what});
+        check_word(first[n], 8'h03, 8'h00, {name, ": ", what});
+      end
+      wait_cycles(40);
+
+      // new data with CBG 0 alone
+      for (int n = 0; n < 2; n++)
+        second[n] = walked_grant(send_grant(carrier[n], process[n], tb[n], 1 - ndi[n], 0, 8'h01, 0, 2, 1, 60, 8),
+                                 name);
+      for (int n = 0; n < 2; n++) begin
+        what = $sformatf("carrier %0d new data of CBG 0", carrier[n]);
+        wait_grant_done(second[n], 1000);
+        check_jobs(second[n], 1, 0, {name, ": ", what});
+        check_word(second[n], 8'h01, 8'h00, {name, ": ", what});
+      end
+      wait_cycles(40);
+
+      // CBG 1 of the same data, with its result held back
+      for (int n = 0; n < 2; n++) begin
+        script_hold[make_job_key(carrier[n], process[n], tb[n], 1, 0,
+                                 next_gen(carrier[n], process[n], tb[n], 1))] = 1'b1;
+        third[n] = walked_grant(send_grant(carrier[n], process[n], tb[n], 1 - ndi[n], 1, 8'h02, 0, 2, 1, 60, 8),
+                                name);
+      end
+      for (int n = 0; n < 2; n++) begin
+        what = $sformatf("carrier %0d CBG 1 of data whose first grant carried CBG 0 alone", carrier[n]);
+        flush_before_ack(third[n], 1, name, what);
+        check_word(third[n], 8'h03, 8'h00, {name, ": ", what});
+      end
       wait_quiet(2000);
       audit();
     endtask
