@@ -354,3 +354,51 @@ same partition passed with at least 142.9 ps of setup slack, into the
 result bank's address from ``u_grant_q.in_grant[2]``, against the
 specification's 60 ps. The threshold mix is 4.0% SLVT in the partition
 (2,033 of 50,440 cells) and 15.3% in the top (6,563 of 42,957).
+
+Run ``flat-10``
+---------------
+
+The final netlists and SPEF of ``relayout-part-13`` and ``relayout-top-11``
+(built at ``d79b992``, RTL that keeps held buffers above a smaller count,
+orders equal cut-offs by charge and walks CBGs that may hold a buffer
+first) were timed flat beside the top's sign-off. Every group passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - SS setup
+     - SS hold
+     - FF hold
+   * - between registers
+     - +21.9
+     - +28.4
+     - +14.0
+   * - top to partition
+     - +179.2
+     - +172.0
+     - +63.0
+   * - partition to top
+     - +69.5
+     - +228.3
+     - +120.2
+   * - from top inputs
+     - +98.2
+     - +52.3
+     - +15.7
+   * - to top outputs
+     - +97.7
+     - +95.2
+     - +30.4
+
+The head buffers' insertion now compares charges beside deadlines, and the
+partition-to-top group, which ends there, kept +69.5 ps. The port budgets
+count from ``u_job_arb.slot[2644]`` at SS (260.1 ps) and
+``u_job_disp.skid_job[240]`` at FF (174.6 ps). The memory path check passed
+with at least 111.9 ps of setup slack, into the result bank's address from
+``u_grant_q.in_grant[2]``, against the specification's 60 ps; the walk's
+choice of its first CBG lies on that path and took about 30 ps of it. The
+threshold mix is 2.1% SLVT in the partition (1,083 of 51,933 cells) and
+15.9% in the top (7,225 of 45,477). ``flat-9``, on ``relayout-part-12``
+and ``relayout-top-10``, had given +24.2 ps, +37.0 ps across the partition
+pins and +14.3 ps of hold.

@@ -333,6 +333,31 @@ Each run shows one clock phase between the two clocks, and the resets are
 released from power-up, not in mid-traffic (the RTL testbench covers that).
 No run was made at zero delay.
 
+Run ``gate-6``
+--------------
+
+The benches ran on the layouts of ``relayout-part-13`` and
+``relayout-top-11`` (built at ``d79b992``), with SDF written from that
+build (445,925 cells annotated), beside the top's sign-off. Every bench
+passed at SS and at FF, with the figures of ``gate-5``, but the four-state
+run that releases ``reg_rst_n`` first failed at SS on one timing check::
+
+    FOUR STATE PASS: release order register, 9 top and 80 partition control outputs known through 1604 cycles, SS
+    FAIL timing four_state_tb.dut.u_reg_file.occ_wr_data[14]$_SDFFE_PP0P_: $hold at 73389 ps, limit 15 ps, short by 13 ps
+
+The limit of 15 ps is that of the unconditional hold check on the scan
+flop's scan input (SI, falling). That input is driven, through two hold
+buffers, by ``u_reg_if.cut_hold[1]``, a ``reg_clk`` register that the
+chain places just before it. In ``func`` the scan enable is 0, so the flop
+does not sample SI, and the two clocks are asynchronous, so the input
+moves at any point of the ``clk`` period. In ``shift`` both clocks are the
+one scan clock, and sign-off times that hop there. The judge counts every
+timing check outside a synchronizer's first stage, so the run fails. The
+check of a scan input while the scan enable is 0 is not yet left out, and
+the miss stands in ``signoff/pending`` (``gate_four_state_register``). The
+FF run passed, as did the other thirteen runs and the seven bad-input
+cases, each failing on exactly the items that it names.
+
 Run ``gate-5``
 --------------
 

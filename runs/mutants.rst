@@ -683,6 +683,12 @@ and others) catch partition 1, 15 and 22 and top 4 and 104. On the bench of
    * - ``signoff-top-10``
      - 25 of 30 (83.3%, bar 85%), survivors 6, 8, 21, 24 and 26
      - 16 of 20
+   * - ``signoff-part-13``
+     - 28 of 30 (93.3%), survivors 5 and 21
+     - 18 of 20, survivors 102 and 104, one more proved equivalent
+   * - ``signoff-top-11``
+     - 24 of 30 (80.0%, bar 85%), survivors 4, 6, 8, 21, 24 and 26
+     - 16 of 20, survivors 95, 97, 99 and 106
 
 No bench case can catch the five survivors of the top's draw:
 
@@ -734,3 +740,16 @@ block 0, an expander that takes every code block as first) and finds a
 counterexample there. Control survivors 95, 98, 105 and 109 of the top
 were not analysed.
 
+The draw of ``signoff-top-11`` is the same as that of ``signoff-top-10``
+but for survivor 4 (``u_part2``), which inverts ``!held_map[i]`` in the
+all-passed clear at a start of new data, now written bit by bit, and
+control survivor 97 (``u_part3``), which never clears. No case sent new
+data without a CBG that had passed under the older data and then a grant
+of that data carrying it. The case ``retx:new_data_clears_passed`` does so
+on carriers 2 and 3 and fails on either mutant in a copy of the RTL (seven
+errors on the mutated carrier), so both want catching in the next draw; it
+came after ``signoff-top-11``. Survivors 6, 8, 21, 24 and 26 are those of
+the table above, and ``make mutant-proofs`` passed again on the RTL of
+``d79b992``. Even with survivor 4 caught the draw reaches 25 of 30 against
+26, so the tool row stands. Control survivors 95, 99 and 106 of the top
+and 5, 21, 102 and 104 of the partition were not analysed.

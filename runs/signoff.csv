@@ -1,5 +1,5 @@
 name,figure,value
-harq_part,bench_cycles,10465
+harq_part,bench_cycles,10497
 harq_part,bench_grant_to_job_cycles,11
 harq_part,bench_jobs_per_cycle,1
 harq_part,bench_llr_latency_cycles,3
@@ -8,18 +8,18 @@ harq_part,bench_single_carrier_jobs_per_cycle,0.5
 harq_part,bench_skid_wait_late_cycles,805
 harq_part,bench_window_end_ns,7696
 harq_part,bench_window_start_ns,3946
-harq_part,cell_area_um2,7170.82
+harq_part,cell_area_um2,7357.87
 harq_part,core_area_um2,11219.8
 harq_part,die_area_um2,11354.2
 harq_part,excepted_endpoints,0
 harq_part,exceptions,7
-harq_part,hold_slack_ns,0.015316
+harq_part,hold_slack_ns,0.018315
 harq_part,period_ns,1.25
-harq_part,power_mw,25.2336
-harq_part,setup_slack_ns,0.038272
-harq_part,synth_cells,42552
-harq_part,timed_endpoints,45282
-harq_part,wire_length_um,346949
+harq_part,power_mw,25.2423
+harq_part,setup_slack_ns,0.029421
+harq_part,synth_cells,43147
+harq_part,timed_endpoints,45317
+harq_part,wire_length_um,368916
 harq_part_late_grant,bench_cycles,9422
 harq_part_late_grant,bench_grant_to_job_cycles,11
 harq_part_late_grant,bench_jobs_per_cycle,1
