@@ -396,8 +396,9 @@ partition-to-top group, which ends there, kept +69.5 ps. The port budgets
 count from ``u_job_arb.slot[2644]`` at SS (260.1 ps) and
 ``u_job_disp.skid_job[240]`` at FF (174.6 ps). The memory path check passed
 with at least 111.9 ps of setup slack, into the result bank's address from
-``u_grant_q.in_grant[2]``, against the specification's 60 ps; the walk's
-choice of its first CBG lies on that path and took about 30 ps of it. The
+``u_grant_q.in_grant[2]``, against the specification's 60 ps. It was
++142.9 ps in ``flat-8``; the walk's choice of its first CBG now lies on
+that path, which was not traced further. The
 threshold mix is 2.1% SLVT in the partition (1,083 of 51,933 cells) and
 15.9% in the top (7,225 of 45,477). ``flat-9``, on ``relayout-part-12``
 and ``relayout-top-10``, had given +24.2 ps, +37.0 ps across the partition
