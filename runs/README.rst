@@ -811,6 +811,36 @@ timing view only, so every figure on a memory path is an estimate.
      - 44 tracks over, none short of tracks
      - 0 (router)
      - 29,437 cells and 7,710 registers synthesized, 97,503 um2 placed (64%)
+   * - ``signoff-part-13``
+     - ``7b32f73``
+     - ``harq_part``
+     - whole sign-off of ``relayout-part-13``: PASS
+     - +29.4 (sign-off)
+     - 0
+     - +18.3
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 7,357.9 um2 of cells placed
+   * - ``flat-10``
+     - ``d79b992``
+     - both
+     - flat timing of ``relayout-part-13`` in ``relayout-top-11``
+     - +21.9
+     - 0
+     - +14.0 (between registers, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff-top-11``
+     - ``7b32f73``
+     - ``harq_top``
+     - whole sign-off of ``relayout-top-11``: OPEN on the mutant draw (24 of 30, a tool row)
+     - +79.6 (sign-off)
+     - 0
+     - +13.9
+     - n/a
+     - 0 (sign-off, 323 of 1,612 windows)
+     - 29,413 logic cells, 374,037 over both levels
 
 Records
 -------

@@ -741,15 +741,19 @@ counterexample there. Control survivors 95, 98, 105 and 109 of the top
 were not analysed.
 
 The draw of ``signoff-top-11`` is the same as that of ``signoff-top-10``
-but for survivor 4 (``u_part2``), which inverts ``!held_map[i]`` in the
-all-passed clear at a start of new data, now written bit by bit, and
-control survivor 97 (``u_part3``), which never clears. No case sent new
-data without a CBG that had passed under the older data and then a grant
-of that data carrying it. The case ``retx:new_data_clears_passed`` does so
-on carriers 2 and 3 and fails on either mutant in a copy of the RTL (seven
-errors on the mutated carrier), so both want catching in the next draw; it
-came after ``signoff-top-11``. Survivors 6, 8, 21, 24 and 26 are those of
-the table above, and ``make mutant-proofs`` passed again on the RTL of
-``d79b992``. Even with survivor 4 caught the draw reaches 25 of 30 against
-26, so the tool row stands. Control survivors 95, 99 and 106 of the top
-and 5, 21, 102 and 104 of the partition were not analysed.
+but for survivor 4 (``u_part2``) and control survivor 97 (``u_part3``).
+Each acts on one flag of the all-passed clear at a start of new data, now
+a loop over the 256 flags: survivor 4 inverts ``!held_map[i]`` for flag 39
+(process 2, transport block 0, CBG 7), and survivor 97 never clears flag
+56 (process 3, transport block 1, CBG 0). No case sends new data without a
+CBG that had passed under the older data on those flags. The case
+``retx:new_data_clears_passed`` sends such new data on carriers 2 and 3 for
+process 15, transport block 1, and fails with either mutant applied to
+every flag in a copy of the RTL (seven errors on the mutated carrier), but
+it does not touch flags 39 and 56, so the CI run at ``4a7d907`` still drew
+24 of 30 with survivor 4. A case that clears every flag of a carrier is
+wanted. Survivors 6, 8, 21, 24 and 26 are those of the table above, and
+``make mutant-proofs`` passed again on the RTL of ``d79b992``. Even with
+survivor 4 caught the draw would reach 25 of 30 against 26, so the tool
+row stands. Control survivors 95, 99 and 106 of the top and 5, 21, 102 and
+104 of the partition were not analysed.

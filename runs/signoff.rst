@@ -935,3 +935,38 @@ equivalent). The equivalence check proved all 185 outputs, 6,936
 registers and 262 memory inputs, with no point left to random simulation.
 DRC ran on 36 of the die's 133 windows of its own choosing. The bench runs
 took 85 s together against the 40 s that the sign-off asks for.
+
+``signoff-top-11``
+------------------
+
+The whole run of the top of ``relayout-top-11``, on the partition of
+``signoff-part-13``, started by the same ``make signoff`` after it, twelve
+cores, 95 minutes beside the project's scripts and a CI run:
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 448 s
+    PASS  coverage     4 of 4 items passed, 610 s
+    PASS  gatesim      24 of 24 items passed, 785 s
+    OPEN  mutants      1 of 2 items passed, 1625 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 2335 s
+    PASS  slack        54 of 54 items passed, 3879 s
+    PASS  ir           2 of 2 items passed, 5195 s
+    PASS  routing      6 of 6 items passed, 6000 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN harq_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, faults, record
+
+Setup is +79.6 ps at SS, hold +13.9 ps at FF, static IR drop 0.80%
+(5.58 mV) against the top's 2% share, power 217.4 mW on the workload,
+coverage 99.5% of lines and 98.9% of branches, and DRC clean on 323 of the
+die's 1,612 windows. The levels count 374,037 cells. The whole draw caught
+24 of 30 and the control draw 16 of 20: survivors 6, 8, 21, 24 and 26 are
+those of ``signoff-top-10``, and survivor 4 acts on one all-passed flag of
+carrier 2 that no case clears (``runs/mutants.rst``). The sign-off decides
+no survivor at this size, so the draw stands in ``signoff/pending`` as a
+tool row, and the verdict is OPEN, not PASS. The project's scripts on the
+same layouts (``gate-6``, ``flat-10``, clock figures, memory path slack,
+the Vt mix, both floorplan checks and the mutant proofs) passed but for
+the SS four-state run that releases ``reg_rst_n`` first
+(``runs/gate_level.rst``).
