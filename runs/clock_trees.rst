@@ -1,7 +1,7 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-8``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-acdbb18``,
 and is copied into runs/ from the build on purpose, by make records.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
@@ -27,51 +27,51 @@ Registers
    * - ``harq_part``
      - ``clk``
      - SS
-     - 6928
-     - 211.1
-     - 220.9
-     - 240.3
-     - 29.2
+     - 6936
+     - 197.5
+     - 210.0
+     - 231.7
+     - 34.2
    * - ``harq_top``
      - ``clk``
      - SS
      - 7609
-     - 246.0
-     - 269.4
-     - 293.4
-     - 47.4
+     - 243.2
+     - 260.1
+     - 277.8
+     - 34.6
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 101
-     - 268.2
-     - 271.0
-     - 273.5
-     - 5.3
+     - 265.9
+     - 269.4
+     - 273.8
+     - 8.0
    * - ``harq_part``
      - ``clk``
      - FF
-     - 6928
-     - 125.7
-     - 133.3
-     - 146.4
-     - 20.6
+     - 6936
+     - 116.5
+     - 126.7
+     - 140.2
+     - 23.7
    * - ``harq_top``
      - ``clk``
      - FF
      - 7609
-     - 164.5
-     - 185.3
-     - 206.6
-     - 42.2
+     - 162.7
+     - 174.6
+     - 184.9
+     - 22.2
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 101
-     - 174.5
-     - 177.4
-     - 180.4
-     - 5.9
+     - 172.0
+     - 176.6
+     - 179.1
+     - 7.1
 
 Port registers
 --------------
@@ -95,55 +95,55 @@ period of that clock.
    * - ``harq_part``
      - ``clk``
      - SS
-     - 434
-     - 217.6
-     - 220.9
-     - 9.5
+     - 431
+     - 206.4
+     - 210.0
+     - 11.1
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - SS
      - 1317
-     - 270.7
-     - 269.4
-     - 24.0
+     - 260.6
+     - 260.1
+     - 17.7
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 86
-     - 270.8
-     - 271.0
-     - 2.8
+     - 269.2
+     - 269.4
+     - 4.5
      - 250.0
      - yes
    * - ``harq_part``
      - ``clk``
      - FF
-     - 434
-     - 131.1
-     - 133.3
-     - 7.0
+     - 431
+     - 124.6
+     - 126.7
+     - 9.3
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - FF
      - 1317
-     - 186.3
-     - 185.3
-     - 21.3
+     - 175.3
+     - 174.6
+     - 11.9
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 86
-     - 177.1
-     - 177.4
-     - 2.9
+     - 176.3
+     - 176.6
+     - 4.6
      - 250.0
      - yes
 
@@ -166,69 +166,69 @@ that of the copy's port registers from its own mean at SS.
      - FF offset
      - port distance
    * - ``u_part0``
-     - 411.4
-     - 29.2
-     - 142.0
-     - 271.4
-     - 20.6
-     - 86.1
-     - 9.5
+     - 399.7
+     - 34.2
+     - 139.6
+     - 255.5
+     - 23.7
+     - 80.9
+     - 11.1
    * - ``u_part1``
-     - 404.7
-     - 29.2
-     - 135.3
-     - 261.5
-     - 20.6
-     - 76.2
-     - 9.5
+     - 396.2
+     - 34.2
+     - 136.1
+     - 244.5
+     - 23.7
+     - 69.9
+     - 11.1
    * - ``u_part2``
-     - 407.6
-     - 29.2
-     - 138.2
-     - 260.8
-     - 20.6
-     - 75.5
-     - 9.5
+     - 403.9
+     - 34.2
+     - 143.8
+     - 257.5
+     - 23.7
+     - 82.9
+     - 11.1
    * - ``u_part3``
-     - 400.9
-     - 29.2
-     - 131.5
-     - 260.5
-     - 20.6
-     - 75.2
-     - 9.5
+     - 405.6
+     - 34.2
+     - 145.5
+     - 259.1
+     - 23.7
+     - 84.5
+     - 11.1
    * - ``u_part4``
-     - 406.9
-     - 29.2
-     - 137.5
-     - 263.9
-     - 20.6
-     - 78.6
-     - 9.5
+     - 399.1
+     - 34.2
+     - 139.0
+     - 257.5
+     - 23.7
+     - 82.9
+     - 11.1
    * - ``u_part5``
-     - 398.2
-     - 29.2
-     - 128.8
-     - 261.8
-     - 20.6
-     - 76.5
-     - 9.5
+     - 402.3
+     - 34.2
+     - 142.2
+     - 257.7
+     - 23.7
+     - 83.1
+     - 11.1
    * - ``u_part6``
-     - 394.3
-     - 29.2
-     - 124.9
-     - 250.9
-     - 20.6
-     - 65.6
-     - 9.5
+     - 402.6
+     - 34.2
+     - 142.5
+     - 259.5
+     - 23.7
+     - 84.9
+     - 11.1
    * - ``u_part7``
-     - 410.6
-     - 29.2
-     - 141.2
-     - 263.9
-     - 20.6
-     - 78.6
-     - 9.5
+     - 402.1
+     - 34.2
+     - 142.0
+     - 256.5
+     - 23.7
+     - 81.9
+     - 11.1
 
 Memories
 --------
@@ -251,73 +251,73 @@ less the mean of those registers.
      - pin less mean
    * - ``u_mem_desc.u_ram/clk``
      - SS
-     - 260.2
+     - 232.4
      - 68
-     - 214.8 to 230.4
-     - 38.7
+     - 202.0 to 222.6
+     - 20.5
      - 141
-     - 214.8 to 232.5
-     - 38.9
+     - 202.8 to 221.7
+     - 21.3
    * - ``u_mem_jobq.u_regfile/rclk``
      - SS
-     - 263.4
-     - 93
-     - 211.8 to 227.7
-     - 43.5
+     - 242.1
+     - 98
+     - 198.0 to 223.1
+     - 33.9
      - 101
-     - 212.3 to 225.0
-     - 47.2
+     - 202.8 to 215.8
+     - 35.2
    * - ``u_mem_jobq.u_regfile/wclk``
      - SS
-     - 263.3
-     - 93
-     - 211.8 to 227.7
-     - 43.4
+     - 242.7
+     - 98
+     - 198.0 to 223.1
+     - 34.5
      - 101
-     - 212.3 to 225.0
-     - 47.1
+     - 202.8 to 215.8
+     - 35.8
    * - ``u_mem_result.u_ram/clk``
      - SS
-     - 258.3
-     - 11
-     - 217.1 to 234.0
-     - 29.5
+     - 234.1
+     - 9
+     - 202.0 to 221.2
+     - 17.5
      - 96
-     - 214.8 to 230.3
-     - 37.5
+     - 204.3 to 221.6
+     - 23.2
    * - ``u_mem_desc.u_ram/clk``
      - FF
-     - 166.6
-     - 66
-     - 130.2 to 140.3
-     - 32.0
+     - 145.5
+     - 68
+     - 121.3 to 133.0
+     - 17.9
      - 141
-     - 130.2 to 142.2
-     - 32.2
+     - 122.2 to 130.5
+     - 17.8
    * - ``u_mem_jobq.u_regfile/rclk``
      - FF
-     - 164.1
-     - 92
-     - 127.4 to 137.9
-     - 31.6
+     - 150.7
+     - 98
+     - 117.0 to 130.9
+     - 25.3
      - 101
-     - 128.5 to 132.7
-     - 33.3
+     - 121.9 to 126.2
+     - 26.9
    * - ``u_mem_jobq.u_regfile/wclk``
      - FF
-     - 164.1
-     - 92
-     - 127.4 to 137.9
-     - 31.6
+     - 151.2
+     - 98
+     - 117.0 to 130.9
+     - 25.8
      - 101
-     - 128.5 to 132.7
-     - 33.3
+     - 121.9 to 126.2
+     - 27.4
    * - ``u_mem_result.u_ram/clk``
      - FF
-     - 164.8
-     - 8
-     - 131.0 to 140.3
-     - 27.7
+     - 148.4
+     - 6
+     - 128.7 to 132.8
+     - 18.5
      - 96
-     - 129.0 to 140.2
-     - 31.2
+     - 125.4 to 129.9
+     - 20.4
