@@ -1,7 +1,7 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``timing-acdbb18``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-10``,
 and is copied into runs/ from the build on purpose, by make records.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
