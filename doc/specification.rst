@@ -475,7 +475,8 @@ start, then the others. The sets are taken before a start of new data
 clears the all-passed bits, so a grant of new data reads first the CBGs
 that had not all passed under the older data, which are the ones that can
 hold a buffer (Expansion and the ready list). For a grant of the same data
-every CBG with work has a clear bit, so it is read in ascending order.
+with ``cbgfi`` 0 every CBG with work has a clear bit, so it is read in
+ascending order; with ``cbgfi`` 1 the CBGs that had all passed come last.
 Passed CBGs cost no cycles.
 
 Descriptor read-modify-write
