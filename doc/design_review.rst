@@ -373,8 +373,11 @@ specification alone. Bench runs are named as in
        grant of new data can leave its held job behind eight full charges
        in the same way, once.
      - serious
-     - None within the flop budget: the walk cannot tell a word of held bits
-       with a buffer from one without before it reads the bank, and a flag
-       a CBG (256 flops) does not fit the partition's 7,000. The
-       specification states the limit (Expansion and the ready list).
-     - No case; listed as open.
+     - While the ready list is full, the job queue's first token takes the
+       place of the latest unsent entry when it is earlier, and that entry's
+       token, or else the first token, goes back to the queue's tail, so the
+       list comes to hold the earliest waiting tokens (specification,
+       Expansion and the ready list). A held job still waits behind
+       65 + ``READY_DEPTH`` tokens that do not fit, or behind a full list of
+       such jobs with earlier cut-offs until their cut-off.
+     - ``test=open_stalls`` case ``held_behind_ready_depth``.

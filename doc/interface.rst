@@ -104,8 +104,10 @@ Jobs
    that are at the heads of the per-carrier head buffers and fit their
    budgets, the lower carrier first among equal cut-offs. Jobs of one
    carrier with equal cut-offs leave in the order of their charge, smaller
-   first, and of equal charges in the order in which the partition made
-   them (specification, Expansion and the ready list). A job may wait
+   first, and of equal charges in the order in which they entered the
+   partition's ready list, which is the order in which the partition made
+   them unless the list was full (specification, Expansion and the ready
+   list). A job may wait
    at its port for as long as ``jobK_ready`` stays low. Until the decoder
    has taken it and returned its first result, the next grant of its process
    and transport block is not started, and a result that a decoder sends
@@ -242,13 +244,12 @@ Collisions and their outcomes
    * - a grant whose held code blocks spend the carrier's budget, with jobs
        that are charged in full made ahead of its held jobs (a CBG without a
        buffer before a held CBG)
-     - a grant of new data reads the CBGs that had not all passed first, and
-       each held job overtakes the jobs of larger charge once its token is in
-       the ready list, so it is dispatched first, and its pass releases the
-       budget for the others; when ``READY_DEPTH`` or more jobs of the
-       carrier that do not fit wait ahead of it, its token stays in the job
-       queue and the jobs are dropped at the cut-off (specification,
-       Expansion and the ready list)
+     - each held job takes the place of a later job in a full ready list and
+       overtakes the jobs of larger charge, so it is dispatched first, and
+       its pass releases the budget for the others; a held job waits only
+       behind 65 + ``READY_DEPTH`` jobs that do not fit, or behind a full
+       list of such jobs with earlier cut-offs, until their cut-off
+       (specification, Expansion and the ready list)
    * - a grant of new data with fewer code blocks than a CBG whose buffer
        above that count is held
      - the buffer stays held and gets no job; the CBG is acknowledged once
@@ -261,8 +262,8 @@ Collisions and their outcomes
      - once its token is in the ready list, whose ``READY_DEPTH`` entries
        include the jobs sent to the top, the urgent job is sent to the head
        buffer and the latest job there goes back to the partition, which
-       sends it again later; behind a full ready list the token waits in the
-       job queue in arrival order
+       sends it again later; a full ready list takes the urgent token in
+       place of its latest unsent entry, which goes back to the job queue
    * - a result for a CBG that was reopened (new generation)
      - discarded and counted in ``STALE_RESULTS``
    * - a BIST start while the block is busy or not ready

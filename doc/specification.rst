@@ -787,17 +787,28 @@ expired entry only in a cycle in which the top reports no drop.
 
 Within one grant, and with footprints of at least one unit, a held job
 always has the smaller charge, so every held job of a grant goes ahead of
-the grant's other jobs, and its pass can free the budget for them. This
-holds only for a held job that reaches the ready list. Tokens leave the job
-queue in arrival order. The walk reads first the CBGs that can hold a
-buffer (CBGs with work), so the jobs of its own grant that are made ahead
-of a held job belong to held CBGs of lower index, to CBGs whose word holds
-held bits, which may hold no buffer, or to CBGs that were never opened. A
-CBG whose code blocks within its count passed and that keeps a buffer above
-it is read with the passed ones. When ``READY_DEPTH`` or more jobs of the
-carrier that do not fit wait ahead of a held job, whether of its own grant
-or of others, its token stays in the job queue, and the jobs wait until the
-cut-off drops them.
+the grant's other jobs, and its pass can free the budget for them.
+
+Tokens leave the job queue in arrival order while the ready list has a free
+entry. While the list is full, the queue's first token is compared with the
+latest entry that has not been sent to the top. A token that is earlier
+takes that entry's place, and the entry's token goes to the tail of the job
+queue. Otherwise the first token itself goes to the tail. The list therefore
+comes to hold the earliest of the waiting tokens, whatever the order in which
+they were made, and a held job is not kept out by a full list of jobs that do
+not fit. A token sent back takes the queue's write port in a cycle in which
+the expander has no token to write or the queue has no room for one. The
+expander fills at most 63 words, so a token sent back always finds one. After
+each change that can let a token in (a token written by the expander, a job
+done or evicted at the top, or a replacement) the queue is passed through once
+and then left alone, so a list whose jobs wait for budget does not keep the
+queue busy.
+
+Two waits remain. A held job whose token the expander has not yet written
+waits while the queue holds 65 tokens and the list is full, that is behind
+65 + ``READY_DEPTH`` jobs of the carrier that do not fit. A held job whose
+cut-off is later than those of a full list of jobs that do not fit waits
+until their cut-off, since the order puts the cut-off first.
 
 Head buffers and the job hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -519,6 +519,10 @@ module harq_part
   logic   queue_out_ready;
   token_t queue_out_token;
   logic   queue_empty;
+  logic   queue_back_valid;
+  logic   queue_back_ready;
+  token_t queue_back_token;
+  logic [6:0] queue_depth;
   logic   jq_wen;
   logic [5:0]  jq_waddr;
   logic [63:0] jq_wdata;
@@ -560,6 +564,10 @@ module harq_part
     .in_valid  (tok_valid),
     .in_ready  (queue_in_ready),
     .in_token  (tok),
+    .back_valid (queue_back_valid),
+    .back_ready (queue_back_ready),
+    .back_token (queue_back_token),
+    .depth     (queue_depth),
     .out_valid (queue_out_valid),
     .out_ready (queue_out_ready),
     .out_token (queue_out_token),
@@ -600,6 +608,11 @@ module harq_part
     .in_valid        (queue_out_valid),
     .in_ready        (queue_out_ready),
     .in_token        (queue_out_token),
+    .queue_depth     (queue_depth),
+    .queue_filled    (tok_valid && tok_ready),
+    .back_ready      (queue_back_ready),
+    .back_valid      (queue_back_valid),
+    .back_token      (queue_back_token),
     .cut_rd_slot     (cut_rd_slot),
     .cut_rd_cutoff   (cut_rd_cutoff),
     .job_rd_slot     (job_rd_slot),

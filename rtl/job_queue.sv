@@ -7,6 +7,11 @@ module job_queue (
   output logic             in_ready,
   input  harq_pkg::token_t in_token,
 
+  input  logic             back_valid,
+  output logic             back_ready,
+  input  harq_pkg::token_t back_token,
+  output logic [6:0]       depth,
+
   output logic             out_valid,
   input  logic             out_ready,
   output harq_pkg::token_t out_token,
@@ -45,8 +50,19 @@ module job_queue (
   // output, bypassed while the queue is empty
   assign out_valid = !buffer_empty || (queue_empty && in_valid);
   assign out_token = buffer_empty ? in_token : buffer0_q;
-  assign in_ready = stored_q != 7'd64;
   assign empty = queue_empty;
+  assign depth = stored_q + {5'd0, buffer_count_q} + {6'd0, read_pending_q};
+
+  // A token that the ready list sends back takes the write port in a cycle
+  // in which the expander has none to write or no room. New tokens leave one
+  // word free for it, so a write never meets a read of the same word.
+  logic             push;
+  harq_pkg::token_t push_token;
+
+  assign in_ready = stored_q < 7'd63;
+  assign back_ready = !in_valid || !in_ready;
+  assign push = (in_valid && in_ready) || back_valid;
+  assign push_token = back_valid ? back_token : in_token;
 
   logic       pop_buffer;
   logic       bypass;
@@ -58,14 +74,14 @@ module job_queue (
   assign pop_buffer = !buffer_empty && out_ready;
   assign bypass = queue_empty && in_valid && out_ready;
   assign kept = buffer_count_q - {1'b0, pop_buffer};
-  assign to_buffer = in_valid && !bypass && stored_q == 7'd0 && !read_pending_q && kept != 2'd2;
-  assign to_memory = in_valid && in_ready && !bypass && !to_buffer;
+  assign to_buffer = push && !bypass && stored_q == 7'd0 && !read_pending_q && kept != 2'd2;
+  assign to_memory = push && !bypass && !to_buffer;
   assign issue_read = stored_q != 7'd0 && (kept + {1'b0, read_pending_q}) < 2'd2;
 
   // macro ports
   assign wen = to_memory;
   assign waddr = write_ptr_q;
-  assign wdata = {{(64 - TOKEN_WIDTH){1'b0}}, in_token};
+  assign wdata = {{(64 - TOKEN_WIDTH){1'b0}}, push_token};
   assign ren = issue_read;
   assign raddr = read_ptr_q;
 
@@ -91,7 +107,7 @@ module job_queue (
   harq_pkg::token_t append_token;
 
   assign append = read_pending_q || to_buffer;
-  assign append_token = read_pending_q ? rdata[TOKEN_WIDTH-1:0] : in_token;
+  assign append_token = read_pending_q ? rdata[TOKEN_WIDTH-1:0] : push_token;
 
   always_ff @(posedge clk) begin
     if (rst || mem_clear)

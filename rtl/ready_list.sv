@@ -9,6 +9,12 @@ module ready_list #(
   output logic                in_ready,
   input  harq_pkg::token_t    in_token,
 
+  input  logic [6:0]          queue_depth,
+  input  logic                queue_filled,
+  input  logic                back_ready,
+  output logic                back_valid,
+  output harq_pkg::token_t    back_token,
+
   output logic [3:0]          cut_rd_slot,
   input  logic [15:0]         cut_rd_cutoff,
 
@@ -54,14 +60,18 @@ module ready_list #(
   logic [DEPTH-1:0] new_before;
   logic [DEPTH-1:0] new_same;
 
-  assign in_ready = !(&valid_q);
+  logic full;
+
+  assign full = &valid_q;
   assign cut_rd_slot = in_token.slot;
+
+  logic [DEPTH-1:0] replace;
 
   always_comb begin
     logic taken;
     taken = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      insert[i] = in_valid && !valid_q[i] && !taken;
+      insert[i] = (in_valid && !valid_q[i] && !taken) || replace[i];
       taken = taken || !valid_q[i];
     end
   end
@@ -104,6 +114,9 @@ module ready_list #(
       assign same_key[j][i] = same_q;
     end
   end
+
+  logic [DEPTH-1:0] done_hit;
+  logic [DEPTH-1:0] evict_hit;
 
   // candidates
   logic [DEPTH-1:0] reached;
@@ -150,6 +163,57 @@ module ready_list #(
           expire_pick[i] = 1'b0;
       end
     end
+  end
+
+  // Rotation through the job queue. While the list is full, the queue's head
+  // takes the place of the latest unsent entry if it goes first, and that
+  // entry goes back to the queue's tail; otherwise the head itself goes back.
+  // Without it a job that fits waits behind a full list of jobs that do not.
+  // One pass over the queue is made after each change that can open a place.
+  logic [DEPTH-1:0] latest_unsent;
+  logic [DEPTH-1:0] unsent;
+  logic [6:0]       rotations_q;
+  logic             rotate;
+  logic             replacing;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      unsent[i] = valid_q[i] && !sent_q[i];
+    for (int i = 0; i < DEPTH; i++) begin
+      latest_unsent[i] = unsent[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != i && unsent[j] && !precedes[j][i])
+          latest_unsent[i] = 1'b0;
+      end
+    end
+  end
+
+  assign rotate = in_valid && full && back_ready && rotations_q < queue_depth;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      replace[i] = rotate && latest_unsent[i] && !reached[i] && new_before[i];
+  end
+
+  assign replacing = |replace;
+  assign in_ready = !full || rotate;
+  assign back_valid = rotate;
+
+  always_comb begin
+    back_token = replacing ? '0 : in_token;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (replace[i])
+        back_token = back_token | token_q[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rotations_q <= 7'd0;
+    else if (replacing || queue_filled || |done_hit || |evict_hit || !full)
+      rotations_q <= 7'd0;
+    else if (rotate)
+      rotations_q <= rotations_q + 7'd1;
   end
 
   // offer
@@ -201,9 +265,6 @@ module ready_list #(
   end
 
   // reports from the top
-  logic [DEPTH-1:0] done_hit;
-  logic [DEPTH-1:0] evict_hit;
-
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       done_hit[i] = job_done && sent_q[i]
