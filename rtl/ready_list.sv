@@ -170,11 +170,17 @@ module ready_list #(
   // entry goes back to the queue's tail; otherwise the head itself goes back.
   // Without it a job that fits waits behind a full list of jobs that do not.
   // One pass over the queue is made after each change that can open a place.
+  // The choice is registered and carried out in the next cycle, so the
+  // compare does not reach the queue's write port.
   logic [DEPTH-1:0] latest_unsent;
   logic [DEPTH-1:0] unsent;
-  logic [6:0]       rotations_q;
+  logic [DEPTH-1:0] target;
+  logic [DEPTH-1:0] chosen_q;
+  logic             choose;
+  logic             chosen_valid_q;
+  logic             swap;
   logic             rotate;
-  logic             replacing;
+  logic [6:0]       rotations_q;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
@@ -185,32 +191,54 @@ module ready_list #(
         if (j != i && unsent[j] && !precedes[j][i])
           latest_unsent[i] = 1'b0;
       end
+      target[i] = latest_unsent[i] && !reached[i] && new_before[i];
     end
   end
 
-  assign rotate = in_valid && full && back_ready && rotations_q < queue_depth;
+  assign choose = in_valid && full && back_ready && !chosen_valid_q && rotations_q < queue_depth;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      chosen_valid_q <= 1'b0;
+    else
+      chosen_valid_q <= choose;
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose)
+      chosen_q <= target;
+  end
+
+  // A chosen entry that was sent or reached its cut-off meanwhile stays. A
+  // full list has at least three unsent entries and sends one a cycle, so
+  // the chosen entry is never the one offered in the cycle of the swap.
+  assign swap = |(chosen_q & unsent & ~reached);
+  assign rotate = chosen_valid_q && in_valid && full && back_ready && (swap || !(|chosen_q));
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      replace[i] = rotate && latest_unsent[i] && !reached[i] && new_before[i];
+      replace[i] = rotate && chosen_q[i];
   end
 
-  assign replacing = |replace;
   assign in_ready = !full || rotate;
   assign back_valid = rotate;
 
+  harq_pkg::token_t chosen_token;
+
   always_comb begin
-    back_token = replacing ? '0 : in_token;
+    chosen_token = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (replace[i])
-        back_token = back_token | token_q[i];
+      if (chosen_q[i])
+        chosen_token = chosen_token | token_q[i];
     end
   end
+
+  assign back_token = swap ? chosen_token : in_token;
 
   always_ff @(posedge clk) begin
     if (rst)
       rotations_q <= 7'd0;
-    else if (replacing || queue_filled || |done_hit || |evict_hit || !full)
+    else if ((rotate && swap) || queue_filled || |done_hit || |evict_hit || !full)
       rotations_q <= 7'd0;
     else if (rotate)
       rotations_q <= rotations_q + 7'd1;
