@@ -56,13 +56,20 @@ gate_delays = -sdf $(if $(filter FF,$(1)),min,max):$(basename $(notdir $(2))).du
 # simulation, passed only on a clean exit, its bench's pass line, a full
 # annotation and no timing violation beyond the synchronizers
 GATE_NETLISTS := $(GATE_PART_NETLIST) $(GATE_TOP_NETLIST)
+
+# The functional and BIST benches hold scan_en at 0 throughout, so the
+# judge leaves out the checks of the scan flops' SI and SE pins in their
+# runs. It confirms the constant in the bench and finds each check's pin
+# in the run's SDF. Scan shift keeps these checks.
+GATE_SCAN_OFF_BENCHES := tb/gate/mbist_tb.sv tb/gate/four_state_tb.sv tb/gate/latency_tb.sv
+gate_scan_off = $(if $(filter $(1),$(GATE_SCAN_OFF_BENCHES)),--scan-enable-low $(1) --sdf $(GATE)/sdf/harq_top_$(2).sdf)
 define gate_run
 	@mkdir -p $(dir $(1))
 	$(GATE_SIM) -f $(GATE)/cells.f $(4) $(GATE_NETLISTS) $(2) --top $(basename $(notdir $(2))) \
 	    $(call gate_delays,$(3),$(2),$(1)) $(5) > $(1).run 2>&1; \
 	    status=$$?; grep -q '^$(6)' $(1).run && [ $$status -eq 0 ] || (grep -E '^(FAIL|ERROR|poppy)' $(1).run | head -40; exit 1)
 	$(PYTHON) tools/gate_timing.py --log $(1).run --report $(1).tchk --synchronizers $(GATE_SYNCHRONIZERS) \
-	    --scope $(basename $(notdir $(2))).dut >> $(1).run 2>&1 || (tail -20 $(1).run; exit 1)
+	    --scope $(basename $(notdir $(2))).dut $(call gate_scan_off,$(2),$(3)) >> $(1).run 2>&1 || (tail -20 $(1).run; exit 1)
 	mv $(1).run $(1)
 endef
 
