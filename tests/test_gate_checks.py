@@ -12,9 +12,20 @@ def run_script(path, *args):
                           capture_output=True, text=True, check=False)
 
 
-def judge_timing(log, report):
+def judge_timing(log, report, *options, scope="four_state_tb.dut"):
     return run_script("tools/gate_timing.py", "--log", log, "--report", report,
-                      "--synchronizers", CASES / "synchronizers.txt", "--scope", "four_state_tb.dut")
+                      "--synchronizers", CASES / "synchronizers.txt", "--scope", scope, *options)
+
+
+# as the functional and BIST runs call the judge
+def judge_scan_off(case, sdf=CASES / "scan_input.sdf", bench=ROOT / "tb" / "gate" / "four_state_tb.sv"):
+    return judge_timing(CASES / f"{case}.log", CASES / f"{case}.tchk", "--scan-enable-low", bench, "--sdf", sdf)
+
+
+def judge_case(case, result, tmp_path):
+    log = tmp_path / "judged.log"
+    log.write_text(result.stdout)
+    return run_script("scripts/gate_case.py", "judge", CASES / f"{case}.txt", log, result.returncode)
 
 
 def failures(result):
@@ -68,6 +79,100 @@ def test_missing_annotation_line_fails(tmp_path):
     result = judge_timing(log, report)
     assert result.returncode == 1
     assert failures(result) == ["FAIL sdf: no annotation line in the log"]
+
+
+def test_scan_input_check_left_out_while_scan_en_is_low():
+    result = judge_scan_off("scan_input_func")
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    assert "timing checks: 2 violations, 1 at synchronizer first stages" in lines
+    assert "timing checks left out at scan inputs with scan_en held at 0: 1" in lines
+    assert ("  four_state_tb.dut.u_reg_file.occ_wr_data[14]$_SDFFE_PP0P_: $hold on SI or SE, limit 15 ps: 1"
+            in lines)
+    assert lines[-1] == "TIMING CHECKS PASS"
+
+
+def test_scan_input_check_in_shift_run_fails(tmp_path):
+    result = judge_timing(CASES / "scan_input_shift.log", CASES / "scan_input_shift.tchk", scope="scan_shift_tb.dut")
+    assert result.returncode == 1
+    found = failures(result)
+    assert len(found) == 2
+    assert all("occ_wr_data[14]$_SDFFE_PP0P_: $hold at 2141 ps, limit 15 ps" in line for line in found)
+    assert "left out" not in result.stdout
+    verdict = judge_case("scan_input_shift", result, tmp_path)
+    assert verdict.returncode == 0, verdict.stderr
+
+
+def test_shift_bench_is_refused_as_scan_en_low():
+    result = judge_timing(CASES / "scan_input_shift.log", CASES / "scan_input_shift.tchk",
+                          "--scan-enable-low", ROOT / "tb" / "gate" / "scan_shift_tb.sv",
+                          "--sdf", CASES / "scan_input.sdf", scope="scan_shift_tb.dut")
+    assert result.returncode == 1
+    assert "scan_en is not held at 0" in result.stderr
+    assert "TIMING CHECKS PASS" not in result.stdout
+
+
+def test_bench_that_moves_scan_en_is_refused(tmp_path):
+    bench = tmp_path / "four_state_tb.sv"
+    text = (ROOT / "tb" / "gate" / "four_state_tb.sv").read_text()
+    bench.write_text(text.replace("endmodule", "  initial #100 scan_en = 1'b1;\nendmodule"))
+    for header in ("clocks.svh", "top_ports.svh", "reg_port.svh"):
+        (tmp_path / header).write_text((ROOT / "tb" / "gate" / header).read_text())
+    result = judge_scan_off("scan_input_func", bench=bench)
+    assert result.returncode == 1
+    assert "scan_en is not held at 0" in result.stderr
+
+
+def test_data_pin_check_in_functional_run_fails(tmp_path):
+    result = judge_scan_off("scan_input_data")
+    assert result.returncode == 1
+    found = failures(result)
+    assert len(found) == 2
+    assert all("occ_wr_data[14]$_SDFFE_PP0P_: $hold at 3641 ps, limit 9 ps, short by 7 ps" in line for line in found)
+    assert "timing checks left out at scan inputs with scan_en held at 0: 1" in result.stdout.splitlines()
+    verdict = judge_case("scan_input_data", result, tmp_path)
+    assert verdict.returncode == 0, verdict.stderr
+
+
+def test_truncated_report_fails():
+    result = judge_scan_off("scan_input_truncated")
+    assert result.returncode == 1
+    assert "unreadable row" in result.stderr
+    assert "TIMING CHECKS PASS" not in result.stdout
+
+
+def test_unreadable_delay_file_check_fails(tmp_path):
+    sdf = tmp_path / "scan_input.sdf"
+    text = (CASES / "scan_input.sdf").read_text()
+    flop = text.index("(INSTANCE u_reg_file")
+    line = "    (HOLD (negedge D) (posedge CLK) (9.00::9.00))"
+    assert text.index(line, flop) < text.index("(CELL", flop)
+    sdf.write_text(text[:flop] + text[flop:].replace(line, "    (HOLD (negedge D) (posedge CLK) 15.04)", 1))
+    result = judge_scan_off("scan_input_func", sdf=sdf)
+    assert result.returncode == 1
+    assert "unreadable timing checks of u_reg_file.occ_wr_data[14]$_SDFFE_PP0P_" in result.stderr
+    assert "TIMING CHECKS PASS" not in result.stdout
+
+
+def test_limit_shared_with_the_data_pin_fails(tmp_path):
+    sdf = tmp_path / "scan_input.sdf"
+    text = (CASES / "scan_input.sdf").read_text()
+    flop = text.index("(INSTANCE u_reg_file")
+    line = "    (HOLD (negedge D) (posedge CLK) (9.00::9.00))"
+    sdf.write_text(text[:flop] + text[flop:].replace(line, "    (HOLD (negedge D) (posedge CLK) (15.20::15.20))", 1))
+    result = judge_scan_off("scan_input_func", sdf=sdf)
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL timing four_state_tb.dut.u_reg_file.occ_wr_data[14]$_SDFFE_PP0P_: "
+                                "$hold at 2141 ps, limit 15 ps, short by 13 ps"]
+
+
+def test_scan_input_check_without_its_instance_in_the_delay_file_fails(tmp_path):
+    sdf = tmp_path / "scan_input.sdf"
+    sdf.write_text((CASES / "scan_input.sdf").read_text().replace("occ_wr_data\\[14\\]", "occ_wr_data\\[15\\]"))
+    result = judge_scan_off("scan_input_func", sdf=sdf)
+    assert result.returncode == 1
+    assert len(failures(result)) == 1
+    assert "timing checks left out at scan inputs with scan_en held at 0: 0" in result.stdout.splitlines()
 
 
 def test_case_judge_rejects_a_passing_check(tmp_path):
