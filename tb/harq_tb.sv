@@ -388,6 +388,11 @@ module harq_tb;
   bit script_drop [int];
   int script_iter [int];
   int script_repeat [int];
+
+  // A case may state the charge of a job, by job key, in place of the one
+  // that the charging rules give. Only the open run does, for charges that
+  // the design does not give yet.
+  int expect_charge [int];
   int port_repeat [4];
   int repeat_percent = 0;
   logic [47:0] held_word [$];
@@ -749,6 +754,10 @@ module harq_tb;
         if (dropped)
           continue;
         key = job_key(j);
+        if (expect_charge.exists(key)) begin
+          j.charge = 10'(expect_charge[key]);
+          expect_charge.delete(key);
+        end
         if (pool_state.exists(key) && pool_state[key] == J_PREDICTED)
           fail($sformatf("bench: job key reused while still pending: %s", job_text(j)));
         pool_word[key] = j;

@@ -4746,6 +4746,287 @@
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
     endtask
 
+    // Budget stalls that the design does not resolve yet. The run stands
+    // apart from the bench runs that sign-off judges, and make bench-open
+    // fails while any of its cases fails.
+    static task automatic test_open_stalls();
+      string only;
+
+      watchdog_cycles = 20000;
+      bring_up(799, 2, 60000, 65535);
+      set_ports(100, 20);
+      fail_percent = 0;
+      feedback_deadline_check = 1'b1;
+
+      // each case runs to its end, so the run reports every miss
+      if (!$test$plusargs("max_errors="))
+        max_errors = 200;
+
+      // +only=NAME runs one case alone
+      only = "";
+      void'($value$plusargs("only=%s", only));
+      if (!(only inside {"", "held_behind_ready_depth", "grown_buffer_charged_once", "kept_buffer_new_data_charge"}))
+        fail($sformatf("no case %s in test open_stalls", only));
+      watchdog_cycles = cycle + 16000;
+      if (only == "" || only == "held_behind_ready_depth")
+        held_behind_ready_depth();
+      watchdog_cycles = cycle + 16000;
+      if (only == "" || only == "grown_buffer_charged_once")
+        grown_buffer_charged_once();
+      watchdog_cycles = cycle + 16000;
+      if (only == "" || only == "kept_buffer_new_data_charge")
+        kept_buffer_new_data_charge();
+    endtask
+
+    // Carrier 2 on a budget of one footprint of 100 units. Transport block Q
+    // (process 8, tb 1) keeps a failed buffer, so new data of X (process 0,
+    // tb 1, two CBGs of eight code blocks) finds no room and expires. Once
+    // Q passes, CBG 1 of X alone leaves its code block 0 held and the budget
+    // spent again. The next grant of both CBGs reads CBG 0 first, as neither
+    // had passed, and its eight jobs of charge 100 fill the ready list ahead
+    // of the held job of charge 0, the only one that fits. That job must
+    // still reach the top, and its pass frees the units for the others.
+    static task automatic held_behind_ready_depth();
+      string name;
+      int c;
+      int b;
+      int q;
+      int x;
+      int q_ndi;
+      int x_ndi;
+      int ticks;
+      int gid;
+      int both [3];
+      int cbgs [$];
+      int cbs [$];
+      int expired;
+      int timeouts;
+
+      name = "held_behind_ready_depth";
+      add_case(name);
+      c = 2;
+      q = 8;
+      x = 0;
+      b = 1;
+      expect_unused(c, q, b, name);
+      expect_unused(c, x, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 2;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd100);
+      read_drops(c, expired, timeouts);
+
+      // Q fails and keeps its buffer
+      q_ndi = new_data_ndi(c, q, b);
+      script_fail[make_job_key(c, q, b, 0, 0, next_gen(c, q, b, 0))] = 1'b1;
+      gid = walked_grant(send_grant(c, q, b, q_ndi, 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(gid, 2000);
+      check_charge(gid, 0, 0, 1'b1, 100, {name, ": new data of Q"});
+      check_word(gid, 8'h00, 8'h00, {name, ": new data of Q, failed"});
+      wait_quiet(1000);
+      expect_free(c, 0, name, "with the failed buffer of Q held");
+
+      // new data of X, no room for any job
+      x_ndi = new_data_ndi(c, x, b);
+      gid = walked_grant(send_grant(c, x, b, x_ndi, 0, 8'h03, 0, 2, 8, ticks, 100), name);
+      wait_grant_done(gid, 3000);
+      check_jobs(gid, 0, 0, {name, ": new data of X"});
+      check_word(gid, 8'h00, 8'h03, {name, ": new data of X"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 16, timeouts + 2, name, "after the new data of X");
+
+      // the audit settles the expired jobs, whose keys come back within the case
+      audit();
+
+      // Q again, charged 0, passes
+      wait_cycles(100);
+      gid = walked_grant(send_grant(c, q, b, q_ndi, 1, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(gid, 2000);
+      check_charge(gid, 0, 0, 1'b1, 0, {name, ": Q again, into its held buffer"});
+      check_word(gid, 8'h01, 8'h00, {name, ": Q again"});
+      wait_quiet(1000);
+      expect_free(c, 100, name, "once Q passed");
+
+      // CBG 1 of X alone: code block 0 fails, the others find no room
+      wait_cycles(100);
+      script_fail[make_job_key(c, x, b, 1, 0, next_gen(c, x, b, 1))] = 1'b1;
+      gid = walked_grant(send_grant(c, x, b, x_ndi, 1, 8'h02, 0, 2, 8, ticks, 100), name);
+      wait_grant_done(gid, 3000);
+      check_jobs(gid, 1, 1, {name, ": CBG 1 of X"});
+      check_charge(gid, 1, 0, 1'b1, 100, {name, ": CBG 1 of X"});
+      check_word(gid, 8'h00, 8'h02, {name, ": CBG 1 of X, code block 0 failed"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 23, timeouts + 3, name, "after CBG 1 of X");
+      expect_free(c, 0, name, "with code block 0 of X's CBG 1 held");
+
+      // both CBGs of X three times, every decode passing
+      for (int n = 0; n < 3; n++) begin
+        wait_cycles(100);
+        clear_log();
+        log_on = (n == 0);
+        both[n] = walked_grant(send_grant(c, x, b, x_ndi, 2 + n, 8'h03, 0, 2, 8, ticks, 100), name);
+        wait_grant_done(both[n], 3000);
+        log_on = 1'b0;
+        if (n == 0) begin
+          check_charge(both[n], 1, 0, 1'b1, 0, {name, ": held code block 0 of CBG 1 charged 0"});
+          check_charge(both[n], 0, 0, 1'b1, 100, {name, ": code block 0 of CBG 0"});
+          cbgs = {1};
+          cbs = {0};
+          for (int cb = 0; cb < 8; cb++) begin
+            cbgs.push_back(0);
+            cbs.push_back(cb);
+          end
+          for (int cb = 1; cb < 8; cb++) begin
+            cbgs.push_back(1);
+            cbs.push_back(cb);
+          end
+          check_sequence(c, cbgs, cbs, {name, ": first grant of both CBGs of X"});
+        end
+        check_word(both[n], 8'h03, 8'h00, $sformatf("%s: grant %0d of both CBGs of X", name, n + 1));
+        wait_quiet(1000);
+      end
+      expect_drops(c, expired + 23, timeouts + 3, name, "after the three grants of both CBGs of X");
+      expect_free(c, 100, name, "once X passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // Carrier 1 on a budget of 250 units and a CBG of two code blocks
+    // (process 8, tb 1). Both fail at a footprint of 100. The same data at
+    // 150 grows code block 0 to 150 and it fails again, while the growth of
+    // code block 1 finds no room and expires, so the two buffers stand at
+    // 150 and 100. Each is then charged from its own level, code block 0
+    // nothing and code block 1 its growth of 50, which fits once the pass of
+    // code block 0 has released 150.
+    static task automatic grown_buffer_charged_once();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ndi;
+      int ticks;
+      int first;
+      int grown;
+      int retx [3];
+      int expired;
+      int timeouts;
+
+      name = "grown_buffer_charged_once";
+      add_case(name);
+      c = 1;
+      p = 8;
+      b = 1;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 2;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd250);
+      read_drops(c, expired, timeouts);
+
+      // both code blocks fail at 100
+      ndi = new_data_ndi(c, p, b);
+      for (int cb = 0; cb < 2; cb++)
+        script_fail[make_job_key(c, p, b, 0, cb, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, ndi, 0, 8'h01, 0, 1, 2, ticks, 100), name);
+      wait_grant_done(first, 2000);
+      check_charge(first, 0, 0, 1'b1, 100, {name, ": first grant"});
+      check_charge(first, 0, 1, 1'b1, 100, {name, ": first grant"});
+      check_word(first, 8'h00, 8'h00, {name, ": first grant, both code blocks failed"});
+      wait_quiet(1000);
+      expect_free(c, 50, name, "with both failed buffers held at 100");
+
+      // at 150 code block 0 grows and fails, code block 1 finds no room
+      wait_cycles(100);
+      script_fail[make_job_key(c, p, b, 0, 0, next_gen(c, p, b, 0))] = 1'b1;
+      grown = walked_grant(send_grant(c, p, b, ndi, 1, 8'h01, 0, 1, 2, ticks, 150), name);
+      wait_grant_done(grown, 3000);
+      check_charge(grown, 0, 0, 1'b1, 50, {name, ": growth of code block 0"});
+      check_charge(grown, 0, 1, 1'b0, 50, {name, ": growth of code block 1"});
+      check_word(grown, 8'h00, 8'h01, {name, ": grant at 150, code block 1 expired"});
+      wait_quiet(1000);
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the grant at 150");
+      expect_free(c, 0, name, "with code block 0 held at 150 and code block 1 at 100");
+
+      // three more at 150, every decode passing
+      for (int n = 0; n < 3; n++) begin
+        wait_cycles(100);
+        clear_log();
+        log_on = (n == 0);
+        if (n == 0)
+          expect_charge[make_job_key(c, p, b, 0, 0, next_gen(c, p, b, 0))] = 0;
+        retx[n] = walked_grant(send_grant(c, p, b, ndi, 2 + n, 8'h01, 0, 1, 2, ticks, 150), name);
+        wait_grant_done(retx[n], 3000);
+        log_on = 1'b0;
+        if (n == 0) begin
+          check_charge(retx[n], 0, 0, 1'b1, 0, {name, ": code block 0, already at 150"});
+          check_charge(retx[n], 0, 1, 1'b1, 50, {name, ": code block 1 at 100, after the release"});
+          check_order(c, p, 0, 0, p, 0, 1, {name, ": first grant after the growth"});
+        end
+        check_word(retx[n], 8'h01, 8'h00, $sformatf("%s: grant %0d after the growth", name, n + 1));
+        wait_quiet(1000);
+      end
+      expect_drops(c, expired + 1, timeouts + 1, name, "after the three grants that follow the growth");
+      expect_free(c, 250, name, "once both buffers passed");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
+    // Carrier 0 on a budget of 300 units, process 9, tb 0. New data A of two
+    // code blocks at 200 passes code block 0 and keeps the failed buffer of
+    // code block 1. New data B of one code block at 100 leaves that buffer
+    // above its count. B's code block 0 holds no buffer, so it is charged
+    // its footprint and fits the 100 units left.
+    static task automatic kept_buffer_new_data_charge();
+      string name;
+      int c;
+      int p;
+      int b;
+      int ndi;
+      int ticks;
+      int first;
+      int fresh;
+      int again [3];
+      int expired;
+      int timeouts;
+
+      name = "kept_buffer_new_data_charge";
+      add_case(name);
+      c = 0;
+      p = 9;
+      b = 0;
+      expect_unused(c, p, b, name);
+      ticks = int'(cfg_cutoff_lead[c]) + 2;
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd300);
+      read_drops(c, expired, timeouts);
+
+      // A: code block 0 passes, code block 1 fails
+      script_fail[make_job_key(c, p, b, 0, 1, next_gen(c, p, b, 0))] = 1'b1;
+      first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'h01, 0, 1, 2, ticks, 200), name);
+      wait_grant_done(first, 2000);
+      check_charge(first, 0, 0, 1'b1, 200, {name, ": new data A"});
+      check_charge(first, 0, 1, 1'b1, 200, {name, ": new data A"});
+      check_word(first, 8'h00, 8'h00, {name, ": new data A, code block 1 failed"});
+      wait_quiet(1000);
+      expect_free(c, 100, name, "with code block 1 of A held at 200");
+
+      // B, and B again three times, every decode passing
+      wait_cycles(100);
+      ndi = new_data_ndi(c, p, b);
+      expect_charge[make_job_key(c, p, b, 0, 0, next_gen(c, p, b, 0))] = 100;
+      fresh = walked_grant(send_grant(c, p, b, ndi, 0, 8'h01, 0, 1, 1, ticks, 100), name);
+      wait_grant_done(fresh, 3000);
+      check_charge(fresh, 0, 0, 1'b1, 100, {name, ": code block 0 of B, without a buffer"});
+      check_word(fresh, 8'h01, 8'h00, {name, ": new data B"});
+      wait_quiet(1000);
+      for (int n = 0; n < 3; n++) begin
+        wait_cycles(100);
+        again[n] = walked_grant(send_grant(c, p, b, ndi, 1 + n, 8'h01, 0, 1, 1, ticks, 100), name);
+        wait_grant_done(again[n], 3000);
+        check_word(again[n], 8'h01, 8'h00, $sformatf("%s: B again, grant %0d", name, n + 1));
+        wait_quiet(1000);
+      end
+      expect_drops(c, expired, timeouts, name, "after B and its three grants again");
+      expect_free(c, 100, name, "with code block 1 of A still held at 200");
+      reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
+      audit();
+    endtask
+
     static task automatic run_test(input string name);
       case (name)
         "workload": test_workload();
@@ -4760,6 +5041,7 @@
         "rst_reg": test_rst_reg();
         "regs": test_regs();
         "bist": test_bist();
+        "open_stalls": test_open_stalls();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
