@@ -1519,7 +1519,10 @@
 
     // New data that carries CBG 0 alone clears the pass bits of CBG 1, so
     // the next grant of that data flushes CBG 1. The clear sits in each
-    // partition, so carriers 2 and 3 both run it.
+    // partition, so carriers 2 and 3 both run it. Then every CBG of every
+    // transport block of those carriers passes, and new data that carries
+    // no CBG must clear all eight all-passed bits, which its word reports as
+    // the ack bits of CBGs without work.
     static task automatic new_data_clears_passed();
       string name;
       string what;
@@ -1532,6 +1535,9 @@
       int first [2];
       int second [2];
       int third [2];
+      int every_ndi [64];
+      int every_first [64];
+      int every_second [64];
 
       name = "new_data_clears_passed";
       add_case(name);
@@ -1576,6 +1582,34 @@
         what = $sformatf("carrier %0d CBG 1 of data whose first grant carried CBG 0 alone", carrier[n]);
         flush_before_ack(third[n], 1, name, what);
         check_word(third[n], 8'h03, 8'h00, {name, ": ", what});
+      end
+      wait_quiet(1000);
+
+      // every CBG of every transport block of carriers 2 and 3 passes
+      for (int n = 0; n < 64; n++) begin
+        every_ndi[n] = new_data_ndi(2 + n / 32, (n >> 1) & 15, n & 1);
+        every_first[n] = walked_grant(send_grant(2 + n / 32, (n >> 1) & 15, n & 1, every_ndi[n], 0, 8'hff, 0, 8, 1,
+                                                 60, 8), name);
+      end
+      for (int n = 0; n < 64; n++) begin
+        wait_grant_done(every_first[n], 3000);
+        check_word(every_first[n], 8'hff, 8'h00,
+                   $sformatf("%s: carrier %0d process %0d tb %0d, every CBG passed", name, 2 + n / 32, (n >> 1) & 15,
+                             n & 1));
+      end
+      wait_cycles(40);
+
+      // new data that carries no CBG
+      for (int n = 0; n < 64; n++)
+        every_second[n] = walked_grant(send_grant(2 + n / 32, (n >> 1) & 15, n & 1, 1 - every_ndi[n], 0, 8'h00, 0, 8,
+                                                  1, 60, 8), name);
+      for (int n = 0; n < 64; n++) begin
+        wait_grant_done(every_second[n], 1000);
+        check_jobs(every_second[n], 0, 0, $sformatf("%s: carrier %0d process %0d tb %0d, new data of no CBG", name,
+                                                    2 + n / 32, (n >> 1) & 15, n & 1));
+        check_word(every_second[n], 8'h00, 8'h00,
+                   $sformatf("%s: carrier %0d process %0d tb %0d, new data of no CBG clears every all-passed bit", name,
+                             2 + n / 32, (n >> 1) & 15, n & 1));
       end
       wait_quiet(2000);
       audit();
