@@ -338,8 +338,10 @@ specification alone. Bench runs are named as in
        holds one. The controller's release repays both (specification,
        Occupancy charging).
      - ``test=budget`` (the cases of M2 and M5, which leave held bits); the
-       wait of a grown buffer charged from the earlier level, and held bits
-       at the footprint after an opening that grew the level, have no case.
+       wait of a grown buffer charged from the earlier level is
+       ``test=open_stalls`` case ``grown_buffer_charged_once``, a listed
+       failing case (``make bench-open``); held bits at the footprint after
+       an opening that grew the level have no case.
    * - N1
      - A budget of one footprint and a grant of eight CBGs of two code
        blocks, whose CBG 7 holds the budget's only buffer: the ready list's
@@ -361,7 +363,8 @@ specification alone. Bench runs are named as in
      - None: it is the rule that keeps every held buffer at one level, and
        the controller's release repays it. The specification states the cost
        (Occupancy charging).
-     - The bench's charge check of every job; no case drives the wait.
+     - ``test=open_stalls`` case ``kept_buffer_new_data_charge``, a listed
+       failing case (``make bench-open``).
    * - N3
      - A retransmission whose CBG 0 of eight or more code blocks is missing
        with no buffer, and whose CBG 1, carried alone by an earlier
