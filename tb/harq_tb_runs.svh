@@ -1056,6 +1056,40 @@
         end
     endfunction
 
+    // every job of carrier c in the dispatch log once, with its charge, the first entry first
+    static function automatic void check_first_then_any(input int c, input int p, input int b, input int cbgs [$],
+                                                         input int cbs [$], input int charges [$], input string name);
+      job_t seen [$];
+      int hits;
+      foreach (log_word[n])
+        if (log_carrier[n] == c)
+          seen.push_back(log_word[n]);
+      if (seen.size() != cbgs.size())
+        fail($sformatf("%s: %0d jobs dispatched on carrier %0d, expected %0d", name, seen.size(), c, cbgs.size()));
+      if (seen.size() == 0)
+        return;
+      if (int'(seen[0].process) != p || int'(seen[0].tb) != b || int'(seen[0].cbg) != cbgs[0] ||
+          int'(seen[0].cb) != cbs[0] || int'(seen[0].charge) != charges[0])
+        fail($sformatf("%s: first job dispatched on carrier %0d is %s, expected process %0d tb %0d CBG %0d code block %0d charge %0d",
+                       name, c, job_text(seen[0]), p, b, cbgs[0], cbs[0], charges[0]));
+
+      // each job once, with its charge
+      foreach (cbgs[k]) begin
+        hits = 0;
+        foreach (seen[n])
+          if (int'(seen[n].process) == p && int'(seen[n].tb) == b && int'(seen[n].cbg) == cbgs[k] &&
+              int'(seen[n].cb) == cbs[k]) begin
+            hits++;
+            if (int'(seen[n].charge) != charges[k])
+              fail($sformatf("%s: job %0d dispatched on carrier %0d is %s, expected charge %0d", name, n, c,
+                             job_text(seen[n]), charges[k]));
+          end
+        if (hits != 1)
+          fail($sformatf("%s: CBG %0d code block %0d of process %0d tb %0d dispatched %0d times on carrier %0d, expected once",
+                         name, cbgs[k], cbs[k], p, b, hits, c));
+      end
+    endfunction
+
     static function automatic void clear_log();
       log_cycle.delete();
       log_charge.delete();
@@ -4819,7 +4853,9 @@
     // spent again. The next grant of both CBGs reads CBG 0 first, as neither
     // had passed, and its eight jobs of charge 100 fill the ready list ahead
     // of the held job of charge 0, the only one that fits. That job must
-    // still reach the top, and its pass frees the units for the others.
+    // still reach the top first, and its pass frees the units for the
+    // others. These have one cut-off and one charge and went through a full
+    // ready list, so their order is free.
     static task automatic held_behind_ready_depth();
       string name;
       int c;
@@ -4833,6 +4869,7 @@
       int both [3];
       int cbgs [$];
       int cbs [$];
+      int charges [$];
       int expired;
       int timeouts;
 
@@ -4904,15 +4941,18 @@
           check_charge(both[n], 0, 0, 1'b1, 100, {name, ": code block 0 of CBG 0"});
           cbgs = {1};
           cbs = {0};
+          charges = {0};
           for (int cb = 0; cb < 8; cb++) begin
             cbgs.push_back(0);
             cbs.push_back(cb);
+            charges.push_back(100);
           end
           for (int cb = 1; cb < 8; cb++) begin
             cbgs.push_back(1);
             cbs.push_back(cb);
+            charges.push_back(100);
           end
-          check_sequence(c, cbgs, cbs, {name, ": first grant of both CBGs of X"});
+          check_first_then_any(c, x, b, cbgs, cbs, charges, {name, ": first grant of both CBGs of X"});
         end
         check_word(both[n], 8'h03, 8'h00, $sformatf("%s: grant %0d of both CBGs of X", name, n + 1));
         wait_quiet(1000);
