@@ -746,12 +746,26 @@ class ReadyList:
         self.entries.remove(job)
         self.fill()
 
+    def insert(self, job):
+        index = next((index for index, entry in enumerate(self.entries) if ahead(job, entry)),
+                     len(self.entries))
+        self.entries.insert(index, job)
+
+    # A full list swaps its latest entry for an earlier token of the queue,
+    # whose tokens go round once after each change.
     def fill(self):
         while self.queue and len(self.entries) < self.depth:
+            self.insert(self.queue.pop(0))
+        turns = 0
+        while self.queue and turns < len(self.queue):
             job = self.queue.pop(0)
-            index = next((index for index, entry in enumerate(self.entries) if ahead(job, entry)),
-                         len(self.entries))
-            self.entries.insert(index, job)
+            if ahead(job, self.entries[-1]):
+                self.queue.append(self.entries.pop())
+                self.insert(job)
+                turns = 0
+            else:
+                self.queue.append(job)
+                turns += 1
 
 
 class Top:

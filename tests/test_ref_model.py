@@ -1130,17 +1130,21 @@ def test_held_cbg_overtakes_a_missing_cbg_of_its_retransmission():
     assert top.carrier_free[0] == 100
 
 
-# Jobs of CBG 0 that do not fit fill the ready list, and CBG 1's held job
-# overtakes them only once its token has left the job queue.
-@pytest.mark.parametrize("ahead_of_it, reaches_the_head",
-                         [(READY_DEPTH - 1, True), (READY_DEPTH, False)])
-def test_held_job_overtakes_only_within_the_ready_list(ahead_of_it, reaches_the_head):
+# Jobs of CBG 0 that do not fit fill the ready list. CBG 1's held job takes
+# the latest entry's place, since it comes first, while a held job of a later
+# cut-off stays in the queue.
+@pytest.mark.parametrize("ahead_of_it, deadline, reaches_the_head",
+                         [(READY_DEPTH - 1, 96, True), (READY_DEPTH, 96, True),
+                          (READY_DEPTH + 20, 96, True), (READY_DEPTH, 97, False)])
+def test_held_job_passes_a_full_ready_list(ahead_of_it, deadline, reaches_the_head):
     ready = ReadyList()
-    held = Job(cbg=1, deadline=96, charge=0)
+    held = Job(cbg=1, deadline=deadline, charge=0)
     for cb in range(ahead_of_it):
         ready.arrive(Job(cbg=0, cb=cb, deadline=96, charge=100))
     ready.arrive(held)
     assert (ready.head == held, held in ready.queue) == (reaches_the_head, not reaches_the_head)
+    assert len(ready.entries) == min(ahead_of_it + 1, READY_DEPTH)
+    assert len(ready.entries) + len(ready.queue) == ahead_of_it + 1
 
 
 # trace replay
