@@ -795,13 +795,16 @@
     endtask
 
     // A carrier budget of one footprint of 100 units and eight CBGs of two
-    // code blocks. In the first grant every decode passes but that of CBG 7
-    // code block 0, whose buffer keeps the 100 units, so CBG 7 code block 1
-    // never fits and is dropped at its cut-off. New data then reads CBG 7
-    // first, as the only CBG that had not all passed, so its held job enters
-    // the ready list ahead of the 15 full charges and goes out first at
-    // charge 0. Its pass releases the units, and the other jobs follow one at
-    // a time in the order of the walk.
+    // code blocks, whose 16 full-charge tokens fill the ready list. In the
+    // first grant every decode passes but that of CBG 7 code block 0, whose
+    // buffer keeps the 100 units, so the jobs that had not left before it
+    // never fit and are dropped at their cut-off. Equal keys leave in a free
+    // order once the list is full, so which jobs those are is read from the
+    // dispatch log, and the word, the drops and the timeouts follow from it.
+    // New data then reads the CBGs that had not all passed first, and its
+    // held job goes out first at charge 0 past the full charges. Its pass
+    // releases the units, and the other 15 follow one at a time, in any
+    // order, each charged 100.
     static task automatic held_cbg_deep();
       string name;
       int c;
@@ -812,8 +815,16 @@
       int retx;
       int expired;
       int timeouts;
+      int held_at;
+      int dropped;
+      int closed;
+      bit sent;
+      logic [7:0] ack;
+      logic [7:0] timeout;
+      job_t seen [$];
       int cbgs [$];
       int cbs [$];
+      int charges [$];
 
       name = "held_cbg_deep";
       add_case(name);
@@ -827,19 +838,60 @@
       read_drops(c, expired, timeouts);
 
       // Jobs leave about 40 cycles apart here, so the shortest room of one
-      // tick (800 cycles) covers the 15 that fit.
+      // tick (800 cycles) covers all 16.
       ticks = int'(cfg_cutoff_lead[c]) + 2;
 
       // CBG 7 code block 0 fails
       script_fail[make_job_key(c, p, b, 7, 0, next_gen(c, p, b, 7))] = 1'b1;
+      clear_log();
+      log_on = 1'b1;
       first = walked_grant(send_grant(c, p, b, new_data_ndi(c, p, b), 0, 8'hff, 0, 8, 2, ticks, 100), name);
       wait_grant_done(first, 4000);
-      for (int cbg = 0; cbg < 8; cbg++)
-        for (int cb = 0; cb < 2; cb++)
-          check_charge(first, cbg, cb, !(cbg == 7 && cb == 1), 100, {name, ": first grant"});
-      check_word(first, 8'h7f, 8'h80, {name, ": first grant, CBG 7 code block 0 failed"});
+      log_on = 1'b0;
+
+      // the failed buffer spends the budget, so it is the last job out
+      foreach (log_word[n])
+        if (log_carrier[n] == c)
+          seen.push_back(log_word[n]);
+      held_at = -1;
+      foreach (seen[n])
+        if (int'(seen[n].process) == p && int'(seen[n].tb) == b && int'(seen[n].cbg) == 7 && int'(seen[n].cb) == 0)
+          held_at = n;
+      if (held_at < 0)
+        fail($sformatf("%s: first grant: CBG 7 code block 0 not dispatched, %0d jobs were", name, seen.size()));
+      else if (held_at != seen.size() - 1)
+        fail($sformatf("%s: first grant: %0d jobs dispatched after CBG 7 code block 0, whose failed buffer keeps the whole budget",
+                       name, seen.size() - 1 - held_at));
+      $display("%s: first grant dispatched %0d of 16 jobs, CBG 7 code block 0 in place %0d", name, seen.size(),
+               held_at);
+
+      // word, drops and timeouts of that outcome
+      ack = 8'h00;
+      timeout = 8'h00;
+      dropped = 0;
+      for (int cbg = 0; cbg < 8; cbg++) begin
+        ack[cbg] = cbg != 7;
+        for (int cb = 0; cb < 2; cb++) begin
+          sent = 1'b0;
+          foreach (seen[n])
+            if (int'(seen[n].process) == p && int'(seen[n].tb) == b && int'(seen[n].cbg) == cbg &&
+                int'(seen[n].cb) == cb)
+              sent = 1'b1;
+          check_charge(first, cbg, cb, sent, 100, {name, ": first grant"});
+          if (!sent) begin
+            ack[cbg] = 1'b0;
+            timeout[cbg] = 1'b1;
+            dropped++;
+          end
+        end
+      end
+      closed = $countones(timeout);
+      if (seen.size() + dropped != 16)
+        fail($sformatf("%s: first grant: %0d jobs dispatched on carrier %0d and %0d dropped, expected 16 in all", name,
+                       seen.size(), c, dropped));
+      check_word(first, ack, timeout, {name, ": first grant, CBG 7 code block 0 failed"});
       wait_quiet(1000);
-      expect_drops(c, expired + 1, timeouts + 1, name, "after the first grant");
+      expect_drops(c, expired + dropped, timeouts + closed, name, "after the first grant");
       expect_free(c, 0, name, "with the failed buffer of CBG 7 code block 0 held");
 
       // new data of all eight CBGs, 16 jobs in at least two ticks
@@ -852,21 +904,23 @@
       log_on = 1'b0;
       check_jobs(retx, 16, 0, {name, ": new data"});
       check_charge(retx, 7, 0, 1'b1, 0, {name, ": held CBG 7 code block 0 charged 0"});
-      check_charge(retx, 7, 1, 1'b1, 100, {name, ": missing CBG 7 code block 1 charged 100"});
+      check_charge(retx, 7, 1, 1'b1, 100, {name, ": CBG 7 code block 1 charged 100"});
       for (int cbg = 0; cbg < 7; cbg++)
         for (int cb = 0; cb < 2; cb++)
           check_charge(retx, cbg, cb, 1'b1, 100, {name, ": new data"});
       cbgs = {7, 7};
       cbs = {0, 1};
+      charges = {0, 100};
       for (int cbg = 0; cbg < 7; cbg++)
         for (int cb = 0; cb < 2; cb++) begin
           cbgs.push_back(cbg);
           cbs.push_back(cb);
+          charges.push_back(100);
         end
-      check_sequence(c, cbgs, cbs, {name, ": new data"});
+      check_first_then_any(c, p, b, cbgs, cbs, charges, {name, ": new data"});
       check_word(retx, 8'hff, 8'h00, {name, ": new data"});
       wait_quiet(1000);
-      expect_drops(c, expired + 1, timeouts + 1, name, "after the new data");
+      expect_drops(c, expired + dropped, timeouts + closed, name, "after the new data");
       expect_free(c, 100, name, "once every buffer passed");
       reg_wr(top_addr(REG_CARRIER_FREE + 8'(4 * c)), 32'd60000);
       audit();
