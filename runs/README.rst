@@ -841,6 +841,79 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - 0 (sign-off, 323 of 1,612 windows)
      - 29,413 logic cells, 374,037 over both levels
+   * - ``rebuild-part-13``
+     - ``d1f173e``
+     - ``harq_part``
+     - GDS and views, the RTL of ``relayout-part-13`` laid out again on
+       this session's machine, as the reference for the next change
+     - +21.9 (stage report)
+     - 0
+     - +19.0
+     - 4,044 tracks over, none short of tracks
+     - 0 (router)
+     - 43,147 cells synthesized, 73.5% placed
+   * - ``rebuild-top-11``
+     - ``d1f173e``
+     - ``harq_top``
+     - GDS, on ``rebuild-part-13``
+     - +69.2 (stage report)
+     - 0
+     - +14.0
+     - 44 tracks over, none short of tracks
+     - 0 (router)
+     - 29,437 cells synthesized
+   * - ``relayout-part-14``
+     - ``e8d94d9``
+     - ``harq_part``
+     - GDS and views, first layout of the ready list's rotation; stopped
+       before the top, since the job queue's write data missed the 60 ps
+       memory path target (``ready_rotation.rst``)
+     - +31.4 (stage report), job queue write data last
+     - 0
+     - +17.3
+     - not kept
+     - not kept
+     - 44,290 cells and 6,943 flops synthesized
+   * - ``relayout-part-15``
+     - ``6d0c337``
+     - ``harq_part``
+     - GDS and views, the rotation's choice registered
+     - +28.1 (stage report)
+     - 0
+     - +16.9
+     - 1,445 tracks over, none short of tracks
+     - 0 (router)
+     - 44,063 cells and 6,952 flops synthesized, 74.4% placed
+   * - ``relayout-top-12``
+     - ``6d0c337``
+     - ``harq_top``
+     - GDS, on ``relayout-part-15``
+     - +36.8 (stage report)
+     - 0
+     - +14.8
+     - 67 tracks over, none short of tracks
+     - 0 (router)
+     - 29,437 cells synthesized, 97,460 um2 placed (64%)
+   * - ``flat-11``
+     - ``6d0c337``
+     - both
+     - flat timing of ``relayout-part-15`` in ``relayout-top-12``
+     - +28.1
+     - 0
+     - +14.8 (between registers, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff-part-14``
+     - ``1fda0c9``
+     - ``harq_part``
+     - whole sign-off of ``relayout-part-15``: PASS
+     - +39.9 (sign-off)
+     - 0
+     - +16.5
+     - n/a
+     - 0 (sign-off, 36 of 133 windows)
+     - 7,315.1 um2 of cells placed
 
 Records
 -------

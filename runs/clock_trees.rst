@@ -1,7 +1,7 @@
 Clock trees
 ===========
 
-This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-10``,
+This record is written by ``scripts/clock_trees.py`` from the clock figures of run ``flat-11``,
 and is copied into runs/ from the build on purpose, by make records.
 
 Every latency is the arrival of the rising edge of the clock at a clock pin, midway between
@@ -27,51 +27,51 @@ Registers
    * - ``harq_part``
      - ``clk``
      - SS
-     - 6936
-     - 197.5
-     - 210.0
-     - 231.7
-     - 34.2
+     - 6952
+     - 216.4
+     - 227.8
+     - 241.5
+     - 25.2
    * - ``harq_top``
      - ``clk``
      - SS
      - 7609
-     - 243.2
-     - 260.1
-     - 277.8
-     - 34.6
+     - 249.0
+     - 266.9
+     - 282.6
+     - 33.6
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 101
-     - 265.9
-     - 269.4
-     - 273.8
-     - 8.0
+     - 263.1
+     - 266.8
+     - 272.2
+     - 9.1
    * - ``harq_part``
      - ``clk``
      - FF
-     - 6936
-     - 116.5
-     - 126.7
-     - 140.2
-     - 23.7
+     - 6952
+     - 128.8
+     - 138.4
+     - 148.0
+     - 19.2
    * - ``harq_top``
      - ``clk``
      - FF
      - 7609
-     - 162.7
-     - 174.6
-     - 184.9
-     - 22.2
+     - 170.3
+     - 185.9
+     - 197.2
+     - 27.0
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 101
-     - 172.0
-     - 176.6
-     - 179.1
-     - 7.1
+     - 169.4
+     - 174.6
+     - 177.7
+     - 8.4
 
 Port registers
 --------------
@@ -95,55 +95,55 @@ period of that clock.
    * - ``harq_part``
      - ``clk``
      - SS
-     - 431
-     - 206.4
-     - 210.0
-     - 11.1
+     - 436
+     - 225.2
+     - 227.8
+     - 10.0
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - SS
      - 1317
-     - 260.6
-     - 260.1
-     - 17.7
+     - 264.7
+     - 266.9
+     - 17.9
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - SS
      - 86
-     - 269.2
-     - 269.4
-     - 4.5
+     - 266.6
+     - 266.8
+     - 5.4
      - 250.0
      - yes
    * - ``harq_part``
      - ``clk``
      - FF
-     - 431
-     - 124.6
-     - 126.7
-     - 9.3
+     - 436
+     - 137.6
+     - 138.4
+     - 9.7
      - 62.5
      - yes
    * - ``harq_top``
      - ``clk``
      - FF
      - 1317
-     - 175.3
-     - 174.6
-     - 11.9
+     - 183.4
+     - 185.9
+     - 15.6
      - 62.5
      - yes
    * - ``harq_top``
      - ``reg_clk``
      - FF
      - 86
-     - 176.3
-     - 176.6
-     - 4.6
+     - 174.3
+     - 174.6
+     - 5.2
      - 250.0
      - yes
 
@@ -166,69 +166,69 @@ that of the copy's port registers from its own mean at SS.
      - FF offset
      - port distance
    * - ``u_part0``
-     - 399.7
-     - 34.2
-     - 139.6
-     - 255.5
-     - 23.7
-     - 80.9
-     - 11.1
+     - 409.9
+     - 25.2
+     - 143.0
+     - 267.6
+     - 19.2
+     - 81.7
+     - 10.0
    * - ``u_part1``
-     - 396.2
-     - 34.2
-     - 136.1
-     - 244.5
-     - 23.7
-     - 69.9
-     - 11.1
-   * - ``u_part2``
-     - 403.9
-     - 34.2
+     - 410.7
+     - 25.2
      - 143.8
-     - 257.5
-     - 23.7
-     - 82.9
-     - 11.1
+     - 261.4
+     - 19.2
+     - 75.5
+     - 10.0
+   * - ``u_part2``
+     - 405.1
+     - 25.2
+     - 138.2
+     - 267.6
+     - 19.2
+     - 81.7
+     - 10.0
    * - ``u_part3``
-     - 405.6
-     - 34.2
-     - 145.5
-     - 259.1
-     - 23.7
-     - 84.5
-     - 11.1
+     - 411.1
+     - 25.2
+     - 144.2
+     - 266.9
+     - 19.2
+     - 81.0
+     - 10.0
    * - ``u_part4``
-     - 399.1
-     - 34.2
-     - 139.0
-     - 257.5
-     - 23.7
-     - 82.9
-     - 11.1
+     - 407.8
+     - 25.2
+     - 140.9
+     - 270.6
+     - 19.2
+     - 84.7
+     - 10.0
    * - ``u_part5``
-     - 402.3
-     - 34.2
-     - 142.2
-     - 257.7
-     - 23.7
-     - 83.1
-     - 11.1
+     - 411.2
+     - 25.2
+     - 144.3
+     - 267.1
+     - 19.2
+     - 81.2
+     - 10.0
    * - ``u_part6``
-     - 402.6
-     - 34.2
-     - 142.5
-     - 259.5
-     - 23.7
-     - 84.9
-     - 11.1
+     - 411.0
+     - 25.2
+     - 144.1
+     - 267.4
+     - 19.2
+     - 81.5
+     - 10.0
    * - ``u_part7``
-     - 402.1
-     - 34.2
-     - 142.0
-     - 256.5
-     - 23.7
-     - 81.9
-     - 11.1
+     - 412.4
+     - 25.2
+     - 145.5
+     - 268.8
+     - 19.2
+     - 82.9
+     - 10.0
 
 Memories
 --------
@@ -251,73 +251,73 @@ less the mean of those registers.
      - pin less mean
    * - ``u_mem_desc.u_ram/clk``
      - SS
-     - 232.4
-     - 68
-     - 202.0 to 222.6
-     - 20.5
+     - 254.7
+     - 74
+     - 217.3 to 234.5
+     - 24.1
      - 141
-     - 202.8 to 221.7
-     - 21.3
+     - 224.7 to 234.6
+     - 24.1
    * - ``u_mem_jobq.u_regfile/rclk``
      - SS
-     - 242.1
-     - 98
-     - 198.0 to 223.1
-     - 33.9
+     - 258.5
+     - 36
+     - 217.3 to 235.6
+     - 29.8
      - 101
-     - 202.8 to 215.8
-     - 35.2
+     - 218.5 to 237.4
+     - 32.1
    * - ``u_mem_jobq.u_regfile/wclk``
      - SS
-     - 242.7
-     - 98
-     - 198.0 to 223.1
-     - 34.5
+     - 258.5
+     - 36
+     - 217.3 to 235.6
+     - 29.8
      - 101
-     - 202.8 to 215.8
-     - 35.8
+     - 218.5 to 237.4
+     - 32.1
    * - ``u_mem_result.u_ram/clk``
      - SS
-     - 234.1
-     - 9
-     - 202.0 to 221.2
-     - 17.5
+     - 255.9
+     - 19
+     - 217.3 to 237.9
+     - 23.6
      - 96
-     - 204.3 to 221.6
-     - 23.2
+     - 224.6 to 234.6
+     - 25.6
    * - ``u_mem_desc.u_ram/clk``
      - FF
-     - 145.5
-     - 68
-     - 121.3 to 133.0
-     - 17.9
+     - 158.3
+     - 73
+     - 133.4 to 143.3
+     - 19.5
      - 141
-     - 122.2 to 130.5
-     - 17.8
+     - 135.4 to 143.4
+     - 17.9
    * - ``u_mem_jobq.u_regfile/rclk``
      - FF
-     - 150.7
-     - 98
-     - 117.0 to 130.9
-     - 25.3
+     - 155.8
+     - 34
+     - 133.0 to 142.3
+     - 17.9
      - 101
-     - 121.9 to 126.2
-     - 26.9
+     - 133.0 to 140.6
+     - 19.5
    * - ``u_mem_jobq.u_regfile/wclk``
      - FF
-     - 151.2
-     - 98
-     - 117.0 to 130.9
-     - 25.8
+     - 155.9
+     - 34
+     - 133.0 to 142.3
+     - 18.0
      - 101
-     - 121.9 to 126.2
-     - 27.4
+     - 133.0 to 140.6
+     - 19.6
    * - ``u_mem_result.u_ram/clk``
      - FF
-     - 148.4
-     - 6
-     - 128.7 to 132.8
-     - 18.5
+     - 159.7
+     - 17
+     - 133.4 to 143.3
+     - 19.7
      - 96
-     - 125.4 to 129.9
-     - 20.4
+     - 135.7 to 143.4
+     - 18.5

@@ -333,6 +333,41 @@ Each run shows one clock phase between the two clocks, and the resets are
 released from power-up, not in mid-traffic (the RTL testbench covers that).
 No run was made at zero delay.
 
+Run ``gate-7``
+--------------
+
+The benches ran on the layouts of ``relayout-part-15`` and
+``relayout-top-12`` (built at ``6d0c337``), with SDF written from that
+build (454,218 cells annotated), before the sign-off of those layouts.
+Every bench passed at SS and at FF::
+
+    SCAN SHIFT PASS: 64 chains, 1256 shift cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x000000 as expected, 2565 cycles, SS
+    GATE MBIST PASS: BIST_FAIL 0x010000 as expected, 2565 cycles, SS
+    FOUR STATE PASS: release order both, 9 top and 80 partition control outputs known through 1404 cycles, SS
+    FOUR STATE PASS: release order core, 9 top and 80 partition control outputs known through 1579 cycles, SS
+    FOUR STATE PASS: release order register, 9 top and 80 partition control outputs known through 1604 cycles, SS
+    GATE LATENCY PASS: grant to job at most 11 cycles, LLR 3 cycles, SS
+    TIMING CHECKS PASS
+
+The timing checks found one violation in each of the two BIST runs at SS
+(with every macro passing and with one stuck), at a synchronizer first
+stage, and none elsewhere. The seven bad-input cases failed on exactly the items
+that they name.
+
+The judge now leaves out the timing checks of a scan flop's scan input and
+scan enable (SI and SE) in the runs that hold ``scan_en`` at 0 (BIST,
+four-state and latency), since such a flop does not sample SI while SE is
+0, and it still judges them in the scan shift runs. It confirms from the
+bench that ``scan_en`` is a constant 0 and finds each check's pin in the
+run's SDF, because the simulator's report names no pin, and it counts every
+check that it leaves out. In ``gate-7`` it left out none: the hold check
+at ``u_reg_file.occ_wr_data[14]`` that failed ``gate-6`` did not fire on
+these layouts. The rule is therefore exercised only by the cases of
+``tests/test_gate_checks.py`` (a scan-input hold left out in a functional
+run, the same report failing in a shift run, a data-pin check and a cut
+report still failing).
+
 Run ``gate-6``
 --------------
 
