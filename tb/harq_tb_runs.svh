@@ -1266,6 +1266,10 @@
         new_data_clears_passed();
         return;
       end
+      if (only == "new_data_keeps_current") begin
+        new_data_keeps_current();
+        return;
+      end
       if (only != "")
         fail($sformatf("no case %s in test retx", only));
 
@@ -1498,6 +1502,8 @@
       older_data_pass_bits();
       cb_shift_write();
       new_data_clears_passed();
+      watchdog_cycles = cycle + 6000;
+      new_data_keeps_current();
     endtask
 
     // A grant that is not new data carries one CBG whose descriptor and pass
@@ -1699,6 +1705,58 @@
                    $sformatf("%s: carrier %0d process %0d tb %0d, new data of no CBG clears every all-passed bit", name,
                              2 + n / 32, (n >> 1) & 15, n & 1));
       end
+      wait_quiet(2000);
+      audit();
+    endtask
+
+    // New data of one transport block clears the current-data bits of its own
+    // CBGs only. Every CBG of carrier 2 is flushed and fails, and each
+    // transport block's start of new data is followed by that of another,
+    // the last by new data of no CBG on process 0 tb 0. A retransmission of
+    // every CBG must then combine.
+    static task automatic new_data_keeps_current();
+      string name;
+      string what;
+      int ndi [32];
+      int first [32];
+      int retx [32];
+      int no_cbg;
+
+      name = "new_data_keeps_current";
+      add_case(name);
+
+      // every CBG flushed, every decode failed
+      for (int n = 0; n < 32; n++) begin
+        ndi[n] = new_data_ndi(2, n >> 1, n & 1);
+        for (int g = 0; g < 8; g++)
+          script_fail[make_job_key(2, n >> 1, n & 1, g, 0, next_gen(2, n >> 1, n & 1, g))] = 1'b1;
+        first[n] = walked_grant(send_grant(2, n >> 1, n & 1, ndi[n], 0, 8'hff, 0, 8, 1, 60, 8), name);
+      end
+      for (int n = 0; n < 32; n++) begin
+        what = $sformatf("process %0d tb %0d new data", n >> 1, n & 1);
+        wait_grant_done(first[n], 3000);
+        check_jobs(first[n], 8, 0, {name, ": ", what});
+        check_word(first[n], 8'h00, 8'h00, {name, ": ", what});
+      end
+
+      // The last block's bits see a later start only from new data of no CBG
+      // on process 0 tb 0, after that block's retransmission. The next grant
+      // is sent once that word has left, because a grant that starts in the
+      // cycle after a start of new data still reads the bits from before it.
+      for (int n = 0; n < 31; n++)
+        retx[n] = walked_grant(send_grant(2, n >> 1, n & 1, ndi[n], 1, 8'hff, 0, 8, 1, 60, 8), name);
+      wait_grant_done(retx[0], 3000);
+      no_cbg = walked_grant(send_grant(2, 0, 0, 1 - ndi[0], 0, 8'h00, 0, 8, 1, 60, 8), name);
+      wait_grant_done(no_cbg, 3000);
+      retx[31] = walked_grant(send_grant(2, 15, 1, ndi[31], 1, 8'hff, 0, 8, 1, 60, 8), name);
+      for (int n = 0; n < 32; n++) begin
+        what = $sformatf("process %0d tb %0d retransmission after other blocks' new data", n >> 1, n & 1);
+        wait_grant_done(retx[n], 3000);
+        check_jobs(retx[n], 8, 1, {name, ": ", what});
+        check_word(retx[n], 8'hff, 8'h00, {name, ": ", what});
+      end
+      check_jobs(no_cbg, 0, 0, {name, ": process 0 tb 0 new data of no CBG"});
+      check_word(no_cbg, 8'h00, 8'h00, {name, ": process 0 tb 0 new data of no CBG"});
       wait_quiet(2000);
       audit();
     endtask
