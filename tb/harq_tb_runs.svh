@@ -1227,6 +1227,116 @@
       source_on = 1'b0;
       wait_quiet(6000);
       audit();
+      open_table_full();
+    endtask
+
+    // Every entry of carrier 5's open-CBG table waits for code block 31 of
+    // a CBG of 32 code blocks. One entry of the second quarter then frees,
+    // and a grant of two CBGs must open its second CBG only into an entry
+    // that has freed since. While that walk waits, with fb_ready low, late
+    // words fill the top's output queue and the partition's late-word store,
+    // and the grant queued behind the walk must still start and make its
+    // job. Every CBG passes once the held results go out.
+    static task automatic open_table_full();
+      string name;
+      int taken [$];
+      int t [16];
+      int process [16];
+      int tb [16];
+      int ndi [16];
+      int full [4];
+      int pair;
+      int late [10];
+      int behind;
+      longint stop;
+      result_t r;
+      int n;
+
+      name = "open_table_full";
+      add_case(name);
+      watchdog_cycles = cycle + 8000;
+      for (int k = 0; k < 16; k++) begin
+        t[k] = clear_tb(5, taken);
+        process[k] = (t[k] >> 1) & 15;
+        tb[k] = t[k] & 1;
+        ndi[k] = new_data_ndi(5, process[k], tb[k]);
+      end
+
+      // 32 openings hold the whole table
+      for (int k = 0; k < 4; k++) begin
+        for (int g = 0; g < 8; g++)
+          script_hold[make_job_key(5, process[k], tb[k], g, 31, next_gen(5, process[k], tb[k], g))] = 1'b1;
+        full[k] = walked_grant(send_grant(5, process[k], tb[k], ndi[k], 0, 8'hff, 0, 8, 32, 60, 8), name);
+      end
+      stop = cycle + 3000;
+      while (held_word.size() < 32 && cycle < stop)
+        @(posedge clk);
+      if (held_word.size() < 32)
+        fail($sformatf("%s: %0d of 32 jobs of code block 31 dispatched", name, held_word.size()));
+      wait_cycles(100);
+
+      // the first CBG of the second grant frees its entry
+      n = 0;
+      while (n < held_word.size()) begin
+        r = held_word[n];
+        if (r.process == process[1] && r.tb == tb[1] && r.cbg == 3'd0) begin
+          result_due[held_port[n]].push_back(cycle);
+          result_word[held_port[n]].push_back(held_word[n]);
+          result_epoch[held_port[n]].push_back(held_epoch[n]);
+          held_word.delete(n);
+          held_port.delete(n);
+          held_epoch.delete(n);
+        end else begin
+          n++;
+        end
+      end
+      wait_cycles(100);
+
+      // two CBGs for one free entry, the first held open
+      fb_ready_percent = 0;
+      script_hold[make_job_key(5, process[4], tb[4], 0, 0, next_gen(5, process[4], tb[4], 0))] = 1'b1;
+      pair = walked_grant(send_grant(5, process[4], tb[4], ndi[4], 0, 8'h03, 0, 2, 1, 60, 8), name);
+      wait_cycles(100);
+
+      // six late words fill the merge's input buffer and output queue, and
+      // four the store
+      for (int k = 0; k < 10; k++) begin
+        late[k] = late_grant(send_grant(5, process[5 + k], tb[5 + k], ndi[5 + k], 0, 8'h01, 0, 1, 1, 0, 8), name);
+        grant_check_deadline[late[k]] = 1'b0;
+      end
+      behind = walked_grant(send_grant(5, process[15], tb[15], ndi[15], 0, 8'h01, 0, 1, 1, 60, 8), name);
+      wait_cycles(100);
+      if (dispatched_of(pair) != 1)
+        fail($sformatf("%s: %0d jobs of two CBGs made with one entry free", name, dispatched_of(pair)));
+
+      // the walk ends, and the grant behind it starts beside a full store
+      release_held(5, process[4], tb[4], -1);
+      stop = cycle + 400;
+      while (dispatched_of(behind) == 0 && cycle < stop)
+        @(posedge clk);
+      if (dispatched_of(behind) == 0)
+        fail($sformatf("%s: grant behind the walk made no job in 400 cycles while late words of other transport blocks filled the store",
+                       name));
+      fb_ready_percent = 100;
+
+      wait_grant_done(pair, 1000);
+      check_jobs(pair, 2, 0, {name, ": two CBGs with one entry free"});
+      check_word(pair, 8'h03, 8'h00, {name, ": two CBGs with one entry free"});
+      for (int k = 0; k < 10; k++) begin
+        wait_grant_done(late[k], 1000);
+        check_late_word(late[k], 8'h00, 8'h01, $sformatf("%s: late word %0d", name, k));
+      end
+      wait_grant_done(behind, 1000);
+      check_word(behind, 8'h01, 8'h00, {name, ": grant behind the walk"});
+
+      release_held(5, -1, -1, -1);
+      for (int k = 0; k < 4; k++) begin
+        wait_grant_done(full[k], 1000);
+        check_jobs(full[k], 256, 0, $sformatf("%s: grant %0d of 32 code blocks a CBG", name, k));
+        check_word(full[k], 8'hff, 8'h00, $sformatf("%s: grant %0d of 32 code blocks a CBG", name, k));
+      end
+      wait_quiet(2000);
+      audit();
     endtask
 
     // combine, flush and feedback bitmaps over retransmissions
