@@ -914,6 +914,16 @@ timing view only, so every figure on a memory path is an estimate.
      - n/a
      - 0 (sign-off, 36 of 133 windows)
      - 7,315.1 um2 of cells placed
+   * - ``signoff-top-12``
+     - ``1fda0c9``
+     - ``harq_top``
+     - whole sign-off of ``relayout-top-12``: OPEN on the mutant draw (25 of 30, a tool row)
+     - +54.4 (sign-off)
+     - 0
+     - +14.2
+     - n/a
+     - 0 (sign-off, 323 of 1,612 windows)
+     - 29,413 logic cells, 381,533 over both levels
 
 Records
 -------
@@ -958,3 +968,6 @@ Records
   equal cut-offs ordered by charge and the walk of CBGs that may hold a
   buffer first, the mutant check's netlist that lost a held flag, and the
   layouts and sign-off of the result.
+- ``ready_rotation.rst``: a held job kept out of a full ready list, the
+  rotation through the job queue that lets it in, the first layout's memory
+  path miss and the registered choice that met it.

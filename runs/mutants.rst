@@ -757,3 +757,78 @@ wanted. Survivors 6, 8, 21, 24 and 26 are those of the table above, and
 survivor 4 caught the draw would reach 25 of 30 against 26, so the tool
 row stands. Control survivors 95, 99 and 106 of the top and 5, 21, 102 and
 104 of the partition were not analysed.
+
+Draws of the ready list's rotation
+----------------------------------
+
+On the RTL of ``6d0c337`` and the bench of ``1fda0c9``, whose case
+``retx:new_data_clears_passed`` now sets and clears every all-passed flag
+of carriers 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - whole draw
+     - control draw
+   * - ``signoff-part-14``
+     - 27 of 30 (90.0%), survivors 5, 21 and 28
+     - 18 of 20, survivors 102 and 104, one more proved equivalent
+   * - ``signoff-top-12``
+     - 25 of 30 (83.3%, bar 85%), survivors 6, 8, 21, 24 and 26
+     - 15 of 20, survivors 95, 99, 104, 106 and 109
+
+The extended case catches survivor 4 of ``signoff-top-11``. The top's five
+survivors are those of the table above; survivor 21 is now the job queue's
+read enable held at 1 in ``u_part6``'s memory wrapper, the same extra
+reads. ``make mutant-proofs`` passed again on the RTL of ``6d0c337``. At
+25 of 30 against 26, the tool row stands.
+
+After these runs the bench gained two cases (``5c7486f``, ``51b96b9``),
+each shown to fail on a copy of the RTL with the mutant applied and to
+pass on ``rtl/``; no sign-off draw has run with them yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - case, or why no case catches it
+   * - partition 28
+     - one current-data bit cleared whenever any transport block starts new
+       data
+     - ``retx:new_data_keeps_current``: every CBG of carrier 2's 32
+       transport blocks held, new data on each other block in turn, then
+       every CBG granted again, which must combine; fails for each of the
+       256 bits
+   * - partition 21, top control 104
+     - bit 31 of an entry's clear at a cut walk; the pairing of free
+       open-CBG entries in ``u_part5``
+     - ``single:open_table_full``: carrier 5's 32 open-CBG entries filled
+       with CBGs of 32 code blocks, one entry freed, then a grant of two
+       CBGs
+   * - partition control 102
+     - a late word of any transport block holds back the queued grant
+     - ``single:open_table_full`` with the late-word store full and a grant
+       of another transport block queued; when the grant stands in the
+       input register instead, the mutant delays it by one cycle only, which
+       no check can place
+   * - top control 95
+     - ``entry_open[4]`` stuck at 1 in an entry's expiry
+     - none: every reader of the expiry also requires the entry open
+   * - top control 106
+     - a decision without work sent to the expansion
+     - none: no decision is without work (a CBG whose code blocks all
+       passed has no work unless ``cbgfi`` is 1, which flushes), and such
+       a decision would load nothing
+   * - partition 5
+     - a partition's BIST fail bits out of reset at 010
+     - none at the top's ports: the top reads them only when that
+       partition's march ends, after the start has cleared them
+   * - partition control 104
+     - the job queue memory read while BIST runs
+     - none: no reader takes data from those reads
+   * - top control 99, 109
+     - a CBG read one cycle later when exactly two aligned entries are
+       free; every ``reg_ack`` one ``reg_clk`` cycle later
+     - none without a fixed latency, which the interface does not state
